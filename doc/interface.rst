@@ -1,0 +1,674 @@
+Far atomic engine interface
+===========================
+
+The engine is one flat block, ``atomic_engine``. This document gives what is seen at its ports and in its registers, so that you can drive and check the block without its RTL. Every output is driven from a flip-flop, and every input is captured in a flip-flop before it is used, so no path runs from an input to an output within one cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.111 ns (900 MHz) in function, 10 ns in scan shift. Every port except APB and test is sampled on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously and released through a two-stage synchronizer on ``clk``.
+   * - ``pclk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - APB reset, active low, released through a two-stage synchronizer on ``pclk``.
+
+Each reset must be held low for at least 40 ns. That is 36 ``clk`` cycles and 4 ``pclk`` cycles, which covers the synchronizer of the other domain (two cycles) and one more cycle of the handshake between the domains. The engine resets correctly with either reset alone, with both together and with overlapping resets.
+
+Core reset
+~~~~~~~~~~
+
+The core reset is the slice's reset. While ``rst_n`` is low, and for two ``clk`` cycles after its release, the engine:
+
+- drives ``mesh_rx_linkactiveack`` and ``mesh_tx_linkactivereq`` low, so both CHI links are in STOP,
+- asserts no ``*_lcrdv`` output and no ``*_flitv`` output,
+- drives ``tag_ready``, ``da_rdata_ready`` low and ``da_rd_valid``, ``da_wr_valid``, ``tag_release_valid`` low,
+- forgets every pending line, queued operation, granted and held credit and unsent response.
+
+An APB access to a core register (address 0x020 and above) while the core is in reset completes in its access phase with ``apb_pslverr`` high and ``apb_prdata`` zero, and a write has no effect. ``STATUS.CORE_RESET`` reads 1. APB control registers in the ``pclk`` domain keep their values through a core reset.
+
+After the core reset, the engine raises ``mesh_tx_linkactivereq`` on the third ``clk`` cycle if ``CTRL.LINK_UP`` is 1, and acknowledges ``mesh_rx_linkactivereq`` as described under link activation. Credits are granted afresh.
+
+APB reset
+~~~~~~~~~
+
+``presetn`` resets the APB registers to their reset values and abandons a core register access in flight. It does not disturb the core: traffic continues, counters keep counting and a running BIST continues. ``CTRL.LINK_UP`` returns to 1, so a link that software had taken down comes up again. While ``presetn`` is low ``apb_pready`` is low.
+
+Mesh stop (CHI)
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``mesh_req_in_flit``, ``mesh_req_in_flitv``, ``mesh_req_in_lcrdv``
+     - in, in, out
+     - 128, 1, 1
+   * - ``mesh_rsp_in_flit``, ``mesh_rsp_in_flitv``, ``mesh_rsp_in_lcrdv``
+     - in, in, out
+     - 64, 1, 1
+   * - ``mesh_dat_in_flit``, ``mesh_dat_in_flitv``, ``mesh_dat_in_lcrdv``
+     - in, in, out
+     - 360, 1, 1
+   * - ``mesh_snp_out_flit``, ``mesh_snp_out_flitv``, ``mesh_snp_out_lcrdv``
+     - out, out, in
+     - 96, 1, 1
+   * - ``mesh_rsp_out_flit``, ``mesh_rsp_out_flitv``, ``mesh_rsp_out_lcrdv``
+     - out, out, in
+     - 64, 1, 1
+   * - ``mesh_dat_out_flit``, ``mesh_dat_out_flitv``, ``mesh_dat_out_lcrdv``
+     - out, out, in
+     - 360, 1, 1
+   * - ``mesh_rx_linkactivereq``, ``mesh_rx_linkactiveack``
+     - in, out
+     - 1, 1
+   * - ``mesh_tx_linkactivereq``, ``mesh_tx_linkactiveack``
+     - out, in
+     - 1, 1
+
+The inbound channels (REQ in, RSP in, DAT in) form the engine's receive link and the outbound channels form its transmit link. A flit is transferred in a cycle in which its ``flitv`` is high. A flit may be sent only with a credit: the receiver grants one credit per cycle in which it asserts ``lcrdv``, and each flit uses one. A channel never holds more than 15 credits.
+
+Link activation
+~~~~~~~~~~~~~~~
+
+Both links follow the CHI link handshake, with the states STOP (req 0, ack 0), ACTIVATE (1, 0), RUN (1, 1) and DEACTIVATE (0, 1).
+
+Receive link: when ``mesh_rx_linkactivereq`` rises, the engine raises ``mesh_rx_linkactiveack`` one to three cycles later and then grants credits on REQ in, RSP in and DAT in up to the space it has: 15 on REQ, 15 on RSP and 15 on DAT. When ``mesh_rx_linkactivereq`` falls, the engine grants no more credits and continues to accept flits. The mesh stop returns every credit that it still holds, with flits whose opcode is the channel's LCrdReturn (REQ opcode 0x00, RSP 0x0, DAT 0x0). Once every granted credit has been used or returned, the engine lowers ``mesh_rx_linkactiveack``. A flit that arrives without a credit is an error of the sender, and its effect is undefined.
+
+Transmit link: the engine raises ``mesh_tx_linkactivereq`` when ``CTRL.LINK_UP`` is 1 and it is out of reset. It counts credits on ``mesh_*_out_lcrdv`` from then on, and sends flits only while ``mesh_tx_linkactiveack`` is high and ``mesh_tx_linkactivereq`` is high. When software clears ``CTRL.LINK_UP``, the engine finishes every response that it owes, then lowers ``mesh_tx_linkactivereq`` and sends one LCrdReturn flit for each credit that it still holds (SNP opcode 0x00, RSP 0x0, DAT 0x0), one per channel per cycle. The mesh stop then lowers ``mesh_tx_linkactiveack``. Software must only clear ``CTRL.LINK_UP`` after the receive link is in STOP.
+
+Flit layouts
+~~~~~~~~~~~~
+
+Fields follow CHI Issue B in its order, from bit 0 upwards, with 7-bit node IDs, 8-bit TxnID and DBID and 48-bit addresses. The engine ignores QoS and TraceTag on input and drives them as 0. Unlisted upper bits are driven 0 and ignored on input.
+
+REQ flit, 128 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 3:0
+     - QoS
+     - ignored
+   * - 10:4
+     - TgtID
+     - ignored (the mesh stop routes by it)
+   * - 17:11
+     - SrcID
+     - requester; every response goes to it
+   * - 25:18
+     - TxnID
+     - returned in every response
+   * - 32:26
+     - ReturnNID
+     - ignored
+   * - 33
+     - StashNIDValid / Endian
+     - must be 0; operands are little-endian
+   * - 41:34
+     - ReturnTxnID
+     - ignored
+   * - 47:42
+     - Opcode
+     - 0x28 to 0x2F AtomicStore, 0x30 to 0x37 AtomicLoad, 0x38 AtomicSwap, 0x39 AtomicCompare
+   * - 50:48
+     - Size
+     - outbound data is 2 to the power Size bytes
+   * - 98:51
+     - Addr
+     - byte address; the line is Addr[47:6]
+   * - 99
+     - NS
+     - ignored
+   * - 100
+     - LikelyShared
+     - ignored
+   * - 101
+     - AllowRetry
+     - ignored; the engine never retries
+   * - 103:102
+     - Order
+     - ignored
+   * - 107:104
+     - PCrdType
+     - ignored
+   * - 111:108
+     - MemAttr
+     - ignored
+   * - 112
+     - SnpAttr
+     - ignored
+   * - 117:113
+     - LPID
+     - ignored
+   * - 118
+     - Excl / SnoopMe
+     - ignored
+   * - 119
+     - ExpCompAck
+     - must be 0
+   * - 120
+     - TraceTag
+     - ignored
+   * - 127:121
+     - reserved
+     - 0
+
+For AtomicStore and AtomicLoad the low three opcode bits select the operation: 0 ADD, 1 CLR, 2 EOR, 3 SET, 4 SMAX, 5 SMIN, 6 UMAX, 7 UMIN. A request with any other opcode is outside this interface. The sizes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Size (bytes)
+     - Alignment of Addr
+   * - AtomicStore, AtomicLoad
+     - 1, 2, 4, 8
+     - to the size
+   * - AtomicSwap
+     - 1, 2, 4, 8
+     - to the size
+   * - AtomicCompare
+     - 2, 4, 8, 16, 32 (compare and swap values together)
+     - to half the size
+
+A request with another size or alignment is outside this interface.
+
+SNP flit, 96 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 3:0
+     - QoS
+     - 0
+   * - 10:4
+     - SrcID
+     - ``CTRL.NODE_ID``
+   * - 18:11
+     - TxnID
+     - the pending-line entry (0 to N - 1), upper bits 0
+   * - 25:19
+     - FwdNID
+     - 0
+   * - 33:26
+     - FwdTxnID
+     - 0
+   * - 38:34
+     - Opcode
+     - 0x07 SnpUnique
+   * - 83:39
+     - Addr
+     - line address Addr[47:6] followed by three zero bits, so this field is Addr[47:3]
+   * - 84
+     - NS
+     - 0
+   * - 85
+     - DoNotGoToSD
+     - 1
+   * - 86
+     - RetToSrc
+     - 0
+   * - 87
+     - TraceTag
+     - 0
+   * - 94:88
+     - TgtID
+     - node of the snooped core, ``CTRL.CORE_BASE`` + core number, modulo 128
+   * - 95
+     - reserved
+     - 0
+
+CHI Issue B has no TgtID in a SNP flit, so the engine places it in the padding at bits 94:88 for the mesh stop to route by.
+
+RSP flit, 64 bits (both directions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 3:0
+     - QoS
+     - 0 out, ignored in
+   * - 10:4
+     - TgtID
+     - the requester's SrcID out, ignored in
+   * - 17:11
+     - SrcID
+     - ``CTRL.NODE_ID`` out; the snooped core in
+   * - 25:18
+     - TxnID
+     - the request's TxnID out; the snoop's TxnID in
+   * - 29:26
+     - Opcode
+     - out: 0x4 Comp, 0x5 CompDBIDResp, 0x6 DBIDResp; in: 0x1 SnpResp
+   * - 31:30
+     - RespErr
+     - out: 0b00 OK, 0b10 DERR; in: ignored
+   * - 34:32
+     - Resp
+     - out 0; in: ignored
+   * - 37:35
+     - FwdState
+     - 0
+   * - 45:38
+     - DBID
+     - out: the operation slot; in: ignored
+   * - 49:46
+     - PCrdType
+     - 0
+   * - 50
+     - TraceTag
+     - 0
+   * - 63:51
+     - reserved
+     - 0
+
+DAT flit, 360 bits (both directions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 3:0
+     - QoS
+     - 0 out, ignored in
+   * - 10:4
+     - TgtID
+     - the requester's SrcID out, ignored in
+   * - 17:11
+     - SrcID
+     - ``CTRL.NODE_ID`` out; the sender in
+   * - 25:18
+     - TxnID
+     - out: the request's TxnID; in: the DBID for write data, the snoop's TxnID for snoop data
+   * - 32:26
+     - HomeNID
+     - ``CTRL.NODE_ID`` out, ignored in
+   * - 35:33
+     - Opcode
+     - out: 0x4 CompData; in: 0x1 SnpRespData, 0x3 NonCopyBackWrData
+   * - 37:36
+     - RespErr
+     - out: 0b00 OK, 0b10 DERR; in: ignored
+   * - 40:38
+     - Resp
+     - 0 out, ignored in
+   * - 43:41
+     - FwdState / DataPull
+     - 0
+   * - 51:44
+     - DBID
+     - out: the operation slot; ignored in
+   * - 53:52
+     - CCID
+     - out: Addr[5:4] of the request; ignored in
+   * - 55:54
+     - DataID
+     - 0b00 for bytes 0 to 31 of the line, 0b10 for bytes 32 to 63
+   * - 56
+     - TraceTag
+     - 0
+   * - 88:57
+     - BE
+     - byte enables of the 32 data bytes
+   * - 344:89
+     - Data
+     - 32 bytes, byte k of the beat at bits 96 + 8k : 89 + 8k
+   * - 352:345
+     - DataParity
+     - bit j is the even parity of data bytes 4j to 4j + 3
+   * - 353
+     - HeaderParity
+     - even parity of bits 56:0
+   * - 357:354
+     - Poison
+     - 0 out, ignored in
+   * - 359:358
+     - reserved
+     - 0
+
+Issue B's byte parity (DataCheck, 32 bits) does not fit in the 15 spare bits of the 360-bit channel, so the engine carries one parity bit for every 32 data bits and one for the header. The engine drives both on every DAT flit that it sends and does not check them on input, so that a mesh stop that checks no parity can be joined. Parity checking on input is left to the mesh stop.
+
+Transactions
+~~~~~~~~~~~~
+
+Each request is answered as follows. The operation slot (0 to 255) is given as DBID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Responses, in order
+   * - AtomicLoad, AtomicSwap, AtomicCompare
+     - DBIDResp on RSP; the requester then sends the operand as one NonCopyBackWrData flit with TxnID equal to the DBID; CompData on DAT with the old value
+   * - AtomicStore, when its line has already been read and checked in the engine and the target word has no uncorrectable error
+     - CompDBIDResp on RSP; then the operand as above
+   * - AtomicStore, otherwise
+     - DBIDResp on RSP; then the operand; then Comp on RSP after the operation is executed
+
+The operand flit carries the outbound data in the bytes of its beat that the address names (DataID from Addr[5]), with BE set on those bytes. For AtomicCompare the outbound data is 2 to the power Size bytes at the address aligned down to that size. The compare value occupies the half at Addr and the swap value the other half. A NonCopyBackWrData flit whose TxnID names no slot waiting for data is outside this interface.
+
+CompData is one flit, on the beat that holds the target bytes, with BE set on the inbound bytes. The inbound size is the outbound size for AtomicLoad and AtomicSwap, and half of it for AtomicCompare, whose old value is returned at Addr. Data bytes without BE are driven 0.
+
+A response carries RespErr DERR when the 64-bit word (or, for a 16-byte compare, either word) that the operation reads has an uncorrectable error. The operation then changes nothing: the stored data and check bits stay as they were. CompData still carries the raw stored bytes.
+
+Operation semantics
+~~~~~~~~~~~~~~~~~~~
+
+Let ``old`` be the target bytes before the operation and ``op`` the operand, both as little-endian integers of the request's size. The new value is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - New value
+   * - ADD
+     - ``old + op``, modulo 2 to the power of the size in bits
+   * - CLR
+     - ``old & ~op``
+   * - EOR
+     - ``old ^ op``
+   * - SET
+     - ``old | op``
+   * - SMAX, SMIN
+     - the greater or smaller of ``old`` and ``op`` as signed integers
+   * - UMAX, UMIN
+     - the greater or smaller as unsigned integers
+   * - Swap
+     - ``op``
+   * - Compare
+     - the swap value if ``old`` equals the compare value, else ``old``
+
+The old value returned is ``old``, and an AtomicStore returns no value.
+
+Ordering
+~~~~~~~~
+
+Requests to one line execute in the order in which their REQ flits arrived, whatever order their operands arrive in. Requests to different lines execute in any order. Each line is read from the data array once when it is first allocated, and written back once when its queue empties, with every operation that joined it applied. A request for a line that is still being written back waits until the write-back has been accepted by the data array, and then reads the new data. An operation is never lost or applied twice.
+
+Responses of one request come in the order given above. Responses of different requests may pass each other, and the first response of a line that has just become held may pass queued responses.
+
+Credits and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine never drops an inbound flit that was sent with a credit. It holds outbound flits while it has no credit, and stops granting REQ credits when its ingress queue or its operation slots are full. Each request takes one operation slot, or two for a 32-byte AtomicCompare. There are 256 slots.
+
+Snoops
+------
+
+When a request allocates a new pending line, the engine sends one SnpUnique for each core named in the hand-off's sharer vector, in rising core order at up to one flit a cycle. Each snooped core must answer either with one SnpResp on RSP, or with SnpRespData on DAT: two flits, one for each half of the line (DataID 0b00 and 0b10), in either order, with all BE bits set. The response of a core is counted when its SnpResp arrives or when its second SnpRespData flit arrives. The TxnID of a response must be the snoop's. A half that a core returns is taken as the newest copy of that half, and the data array's copy of it is discarded.
+
+The line is held when every response is counted and both halves are present. The first operation then executes, and its response leaves on RSP or DAT at most 10 ``clk`` cycles after the last snoop response flit or the last half of the line arrives at the engine's ports, whichever is later, provided an outbound credit is held.
+
+Tag pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``tag_handoff``
+     - in
+     - 128
+     - the hand-off of one atomic request
+   * - ``tag_valid``, ``tag_ready``
+     - in, out
+     - 1, 1
+     - transfer in a cycle in which both are high
+   * - ``tag_release_addr``
+     - out
+     - 42
+     - line address of a finished line
+   * - ``tag_release_count``
+     - out
+     - 9
+     - number of hand-offs that this release completes, 1 to 256
+   * - ``tag_release_valid``, ``tag_release_ready``
+     - out, in
+     - 1, 1
+     - transfer in a cycle in which both are high
+
+Hand-off layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 41:0
+     - line address, Addr[47:6]
+   * - 57:42
+     - data-array location of the line
+   * - 121:58
+     - sharer vector, bit i for core i
+   * - 123:122
+     - directory state: 0 invalid, 1 shared clean, 2 unique clean, 3 unique dirty
+   * - 127:124
+     - reserved, 0
+
+The tag pipeline sends exactly one hand-off for each atomic request, in the order in which the requests arrive on REQ in. The engine pairs the k-th REQ flit with the k-th hand-off and checks that their line addresses agree. The directory state is recorded and not otherwise used. Either the request or the hand-off may come first.
+
+What the slice guarantees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the acceptance of a hand-off until a release that completes it, the slice sends no request, snoop or grant for that line to any core, changes no directory entry of the line and neither reads nor writes the line in the data array. The sharer vector of a hand-off is current when it is accepted. A hand-off for a line that already has an accepted and unreleased hand-off carries an empty sharer vector and its directory state is invalid, since the slice has kept the line since the first one.
+
+A release is sent when the write-back of a line has been accepted by the data array. Its count is the number of hand-offs whose requests the write-back covers. The slice keeps a line blocked until every accepted hand-off of it has been released, and then records the line as held by no core, since the engine invalidated every sharer. A line can be released more than once while hand-offs keep arriving, with each hand-off counted in exactly one release.
+
+Data array
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``da_rd_addr``, ``da_rd_valid``, ``da_rd_ready``
+     - out, out, in
+     - 16, 1, 1
+   * - ``da_rdata``, ``da_rdata_valid``, ``da_rdata_ready``
+     - in, in, out
+     - 576, 1, 1
+   * - ``da_wr_addr``, ``da_wdata``, ``da_wr_valid``, ``da_wr_ready``
+     - out, out, out, in
+     - 16, 576, 1, 1
+
+Each is a valid/ready transfer. The location is the hand-off's. Read data returns in the order of the read requests, any number of cycles later, and at most 32 reads are outstanding. A line of 576 bits is eight codewords of 72 bits. Codeword w occupies bits 72w + 71 : 72w, with data bytes 8w to 8w + 7 of the line in bits 72w + 63 : 72w (little-endian) and check bits in 72w + 71 : 72w + 64.
+
+The data array must complete a write before any later read of the same location, counting from the cycles in which each was accepted. The engine issues a read only after every older write-back has been accepted.
+
+Check bits
+~~~~~~~~~~
+
+Each 64-bit data word d has eight check bits c, an extended Hamming code. Data bit i (0 to 63) is placed at the i-th codeword position in the ascending list of positions 3 to 71 that are not powers of two. For j from 0 to 6, c[j] is the XOR of the data bits whose position has bit j set. c[7] is the XOR of all 64 data bits and c[6:0].
+
+On a read the engine computes the syndrome s, the recomputed c[6:0] XOR the stored c[6:0], and the parity p of all 72 stored bits. Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s, p
+     - Meaning
+     - Action
+   * - 0, 0
+     - no error
+     - none
+   * - any, 1, with s at most 71
+     - single error at position s (0 is c[7], a power of two is a check bit)
+     - corrected, counted in ``ECC_CORRECTED``
+   * - non-zero, 0; or s above 71 with p 1
+     - uncorrectable
+     - word marked bad, counted in ``ECC_UNCORRECTED``
+
+A corrected word is written back with new check bits. A bad word is written back exactly as it was read. Check bits of snoop data are computed by the engine.
+
+APB
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``apb_paddr``
+     - in
+     - 12
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+   * - ``apb_pwdata``, ``apb_pstrb``
+     - in
+     - 32, 4
+   * - ``apb_prdata``
+     - out
+     - 32
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+
+The slave follows APB4 on ``pclk``. Registers in the ``pclk`` domain (below 0x020) answer in the first access-phase cycle. Core registers (0x020 and above) are read or written through a handshake with the ``clk`` domain and answer within 12 ``pclk`` cycles. An unmapped address answers with ``apb_pslverr``. Writes to read-only registers are ignored without an error. ``apb_pstrb`` selects the bytes written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x0AE0_0100
+     - identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0001
+     - bit 0 LINK_UP; bits 14:8 NODE_ID; bits 22:16 CORE_BASE
+   * - 0x008
+     - STATUS
+     - RO
+     - see fields
+     - bit 0 CORE_RESET; bit 1 IDLE; bit 2 RX_STOP; bit 3 TX_STOP; bit 8 BIST_BUSY; bit 9 BIST_DONE; bit 10 BIST_REFUSED
+   * - 0x00C
+     - BIST_CTRL
+     - WO
+     - 0
+     - bit 0 START: writing 1 starts the memory BIST
+   * - 0x010
+     - BIST_FAIL
+     - RO
+     - 0
+     - bits 9:0 one fail bit per macro, in the order of the memory table below
+   * - 0x020
+     - ECC_CORRECTED
+     - RO, core
+     - 0
+     - words corrected, saturating at 0xFFFF_FFFF
+   * - 0x024
+     - ECC_UNCORRECTED
+     - RO, core
+     - 0
+     - words found bad, saturating
+   * - 0x028
+     - OPERATIONS
+     - RO, core
+     - 0
+     - operations executed, wrapping
+   * - 0x02C
+     - COUNTER_CLEAR
+     - WO, core
+     - 0
+     - writing 1 to bit 0 clears the three counters
+
+NODE_ID and CORE_BASE are read by the core without synchronizing each bit, so they must be written only while both links are in STOP, or in the first 100 ns after the core reset ends before traffic starts. STATUS.CORE_RESET is 1 from within three ``pclk`` cycles of ``rst_n`` falling until three ``pclk`` cycles after the core reset ends. IDLE is 1 when no line is pending or retiring, the ingress queue and the response queues are empty and no hand-off is waiting. RX_STOP and TX_STOP show each link in STOP. The status bits other than the BIST bits pass through two-stage synchronizers and lag the core by up to three ``pclk`` cycles.
+
+Memory BIST
+~~~~~~~~~~~
+
+A write of 1 to BIST_CTRL.START starts the BIST only when RX_STOP, TX_STOP and IDLE are all 1 and no BIST is running. Otherwise the start is refused: BIST_REFUSED is set and BIST_DONE is not. A start that is taken clears BIST_DONE, BIST_REFUSED and BIST_FAIL and sets BIST_BUSY. The BIST runs a March C- test on each macro in turn, with a solid and then a checkerboard background, through muxes at the macro inputs. When it ends, BIST_BUSY falls, BIST_DONE rises and BIST_FAIL holds a 1 for each macro that read a wrong value. A full run takes under 40,000 ``clk`` cycles. The contents of every macro are lost, and the engine starts empty afterwards. A core reset stops a running BIST with BIST_DONE low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fail bit
+     - Macro
+     - Role
+   * - 0, 1
+     - ``fakeram7_64x256``
+     - line buffer, bytes 0 to 31 and 32 to 63 of each line
+   * - 2, 3
+     - ``fakeram_256x64``
+     - operand banks 0 and 1
+   * - 4
+     - ``fakeram_256x64``
+     - descriptors and queue links
+   * - 5
+     - ``fakeregfile_64x64``
+     - sharer vectors
+   * - 6, 7
+     - ``fakeregfile_64x64``
+     - ingress queue, bits 63:0 and 127:64 of each REQ flit
+   * - 8, 9
+     - ``fakeregfile_64x64``
+     - egress queue of old values, bits 63:0 and 127:64
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in every test mode: the reset synchronizers are bypassed by their pins
+   * - ``test_scan_en``
+     - in
+     - 1
+     - shift enable; also opens every clock gate
+   * - ``test_scan_in``
+     - in
+     - 17
+     - chain inputs: 0 to 15 on ``clk``, 16 on ``pclk``
+   * - ``test_scan_out``
+     - out
+     - 17
+     - chain outputs
+
+In function ``test_mode`` and ``test_scan_en`` are 0. The chains are stitched after placement. In the RTL ``test_scan_out`` is driven 0.
