@@ -44,7 +44,7 @@ After the core reset, the engine raises ``mesh_tx_linkactivereq`` on the third `
 APB reset
 ~~~~~~~~~
 
-``presetn`` resets the APB registers to their reset values and abandons a core register access in flight. It does not disturb the core: traffic continues, counters keep counting and a running BIST continues. ``CTRL.LINK_UP`` returns to 1, so a link that software had taken down comes up again. While ``presetn`` is low ``apb_pready`` is low.
+``presetn`` resets the APB registers to their reset values and abandons a core register access in flight. It does not disturb the core: traffic continues, counters keep counting and a running BIST continues. ``CTRL`` returns to its reset value: ``LINK_UP`` becomes 1, so a link that software had taken down comes up again, and ``NODE_ID`` and ``CORE_BASE`` become 0, which the core uses from then on. Software that uses other values must write them again before traffic resumes. While ``presetn`` is low ``apb_pready`` is low.
 
 Mesh stop (CHI)
 ---------------
@@ -87,7 +87,7 @@ Link activation
 
 Both links follow the CHI link handshake, with the states STOP (req 0, ack 0), ACTIVATE (1, 0), RUN (1, 1) and DEACTIVATE (0, 1).
 
-Receive link: when ``mesh_rx_linkactivereq`` rises, the engine raises ``mesh_rx_linkactiveack`` one to three cycles later and then grants credits on REQ in, RSP in and DAT in up to the space it has: 15 on REQ, 15 on RSP and 15 on DAT. When ``mesh_rx_linkactivereq`` falls, the engine grants no more credits and continues to accept flits. The mesh stop returns every credit that it still holds, with flits whose opcode is the channel's LCrdReturn (REQ opcode 0x00, RSP 0x0, DAT 0x0). Once every granted credit has been used or returned, the engine lowers ``mesh_rx_linkactiveack``. A flit that arrives without a credit is an error of the sender, and its effect is undefined.
+Receive link: when ``mesh_rx_linkactivereq`` rises, the engine raises ``mesh_rx_linkactiveack`` one to three cycles later and then grants credits on REQ in, RSP in and DAT in up to the space of its receive buffer, which holds four flits on each channel. When ``mesh_rx_linkactivereq`` falls, the engine grants no more credits and continues to accept flits. The mesh stop returns every credit that it still holds, with flits whose opcode is the channel's LCrdReturn (REQ opcode 0x00, RSP 0x0, DAT 0x0). Once every granted credit has been used or returned, the engine lowers ``mesh_rx_linkactiveack``. A flit that arrives without a credit is an error of the sender, and its effect is undefined.
 
 Transmit link: the engine raises ``mesh_tx_linkactivereq`` when ``CTRL.LINK_UP`` is 1 and it is out of reset. It counts credits on ``mesh_*_out_lcrdv`` from then on, and sends flits only while ``mesh_tx_linkactiveack`` is high and ``mesh_tx_linkactivereq`` is high. When software clears ``CTRL.LINK_UP``, the engine finishes every response that it owes, then lowers ``mesh_tx_linkactivereq`` and sends one LCrdReturn flit for each credit that it still holds (SNP opcode 0x00, RSP 0x0, DAT 0x0), one per channel per cycle. The mesh stop then lowers ``mesh_tx_linkactiveack``. Software must only clear ``CTRL.LINK_UP`` after the receive link is in STOP.
 

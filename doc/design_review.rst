@@ -1,0 +1,96 @@
+Design review
+=============
+
+Before design work started, the plan was read against the requirements by reviewers who had no part in it. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. Every finding in rows 1 to 11 was fixed in the plan. A second review of the plan, made on the same terms, found the cases in rows 12 to 16, and their fixes are part of the specification. A later change to the architecture is reviewed the same way and added here.
+
+In the last column a ``+test=`` name is a run of the testbench, and the message and pipeline models are the two Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - Two operations on one line issue two cycles apart (a late operand, or the order A, B, A). The second reads the slot before the first has written it, both return the same old value and one update is lost. A write-back read could also overtake the last write.
+     - high
+     - Working-line register forwarding at any distance. Slot reads wait for an eviction of that slot in R, X or W. A line retires only after its eviction leaves W.
+     - Pipeline model (issue gaps of 1, 2 and 3, order A, B, A), ``+test=ordering``, ``+test=random``
+   * - 2
+     - Dirty snoop data is stored without check bits, so a lock released from 1 to 0 is corrected back to 1 in R. A fill delayed behind write-backs also overwrites the newer dirty half.
+     - high
+     - SEC-DED encoders on the snoop-data path. A dirty bit per half discards a later fill of that half.
+     - ``+test=snoop``, pipeline model (fill against dirty data)
+   * - 3
+     - A compare of up to 16 bytes brings 32 bytes (compare and swap values) and returns 16, but a slot held 128 bits and an egress entry held old value and header together.
+     - high
+     - 128-bit compare path. A 32-byte AtomicCompare takes a second operation slot. Egress regfiles hold old values only, with headers in flops.
+     - ``+test=random`` (AtomicCompare of 2 to 32 bytes, matching and not)
+   * - 4
+     - DBIDResp at allocation and CompData at W make two egress writes per operation. A run falls to one every two cycles, and the queue stops draining while a DAT credit is withheld.
+     - high
+     - Dataless responses from a flip-flop queue onto RSP. The two egress regfiles form one 128-bit old-value queue for DAT.
+     - ``+test=workload`` (``run_cycles_per_100_ops`` with DAT credits withheld), ``+test=credits``
+   * - 5
+     - A compare-and-swap run moves 128 bits in and 128 bits out per cycle, but the two 64-bit single-port banks give 128 bits a cycle in all, so the run reaches only one every two cycles.
+     - high
+     - Flip-flop operand buffer for the streaming line, loaded from the DAT-in register. The banks serve other lines.
+     - ``+test=workload`` (run group with compare-and-swap), ``+test=ordering`` (operands out of order)
+   * - 6
+     - The line-buffer port budget left out fills, dirty snoop writes and write-back reads. Spread then costs 2 + 2/k cycles for k operations a line, and a line that becomes held during a run waits about 28 cycles for its first response.
+     - high
+     - No line-buffer write inside a run. The first operation takes the fill register. The first operation of a newly held line goes first at issue and at the response queues. The spread figure is measured on held lines with at least four operations each and counts the write-back read of each line.
+     - ``+test=workload`` (``spread_cycles_per_100_ops``, ``snoop_to_response_cycles`` at most 10), ``+test=snoop`` (line held in mid-run)
+   * - 7
+     - The quarter-load bound needs a full-load rate of 0.25 (1 - i) / (0.4 - i), which is 0.85 at 15% idle, above the 0.8 that the plan allowed. Operations at quarter load also cost more energy, since none forwarded.
+     - high
+     - Forwarding at any distance. Full-load mix mostly runs. Idle power under 10%. SLVT only where needed.
+     - Power of ``+test=idle``, ``+test=quarter`` and ``+test=workload`` on the final netlist
+   * - 8
+     - Credits already held by the mesh stop cannot be withdrawn. A request arriving during BIST or a core reset alone is lost, its hand-off pairs with every later request wrongly, and APB hangs on a core register during a core reset.
+     - high
+     - CHI link activation ports. The core reset is the slice reset and returns the links to STOP. BIST start refused unless the links are in STOP and the engine is idle. Core registers answer with PSLVERR during a core reset.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``, ``+test=bist``, ``+test=credits``
+   * - 9
+     - CompDBIDResp is sent for an AtomicStore before its word is checked, so a double-bit error found later in R has no response left to carry it.
+     - medium
+     - CompDBIDResp only once the line has passed R and the word is good, otherwise DBIDResp and then Comp. A bad-word bit per word.
+     - ``+test=ecc``, message model (early and late Comp)
+   * - 10
+     - A 55 um channel between the line macros cannot hold the pipeline and check-bit store (3,270 um2 of cells in 2,570 um2), and 576 word pins per macro need 110 um at four M5 tracks each.
+     - high
+     - Channel widened to 110 um. North pins in word order along the whole edge, counted exactly with spares.
+     - Floorplan check in CI, placement run in runs/ with utilization and congestion
+   * - 11
+     - VSS landings on rows offset by 25 um give 10 VSS against 15 VDD on 250 x 125 um, and about twice the drop on VSS.
+     - medium
+     - VSS moved into the VDD rows and IR reported per rail. Replaced by the single grid of row 15.
+     - ``signoff`` ir with per-rail sources
+   * - 12
+     - The slice cannot tell which hand-offs a write-back completes. Line L has hand-offs h1 and h2, with h2 still in the ingress queue behind a request that waits for a free table entry. h1 executes, L retires and is written back, and the slice grants L to a core. h2 then allocates L with an empty sharer vector, and that core's update is lost.
+     - high
+     - Release output (``tag_release_addr``, ``tag_release_count``) sent when a write-back is accepted, counting the hand-offs it covers. The slice keeps the line blocked until every accepted hand-off is released.
+     - Message model, ``+test=ordering`` (hand-offs behind a full table)
+   * - 13
+     - A late data-array fill lands in a slot that belongs to another line. Line A takes slot 5, and its read waits behind write-backs. Dirty halves from the snoops make A held without the fill, and A executes and retires. The read is accepted and then the write-back, slot 5 goes to line C, and the data of A lands in it with valid check bits and no error.
+     - high
+     - A slot is freed only when its write-back has been accepted and its data-array read has returned and been discarded.
+     - Pipeline model (late fill against slot reuse), ``+test=snoop`` (fill delayed behind write-backs)
+   * - 14
+     - A contended compare-and-swap run settles at half rate. Its 16-byte operands use both single-port banks, and the operands collected during a 40-cycle snoop round keep every new operand more than eight ahead, so each one spills and writes both banks, two bank cycles per operation.
+     - high
+     - On the streaming line DBIDResp is sent only after an entry of the flip-flop operand buffer is reserved. The buffer has 16 entries of 128 bits, sized for the round trip from DBIDResp to operand, so the banks only drain.
+     - ``+test=workload`` (run group after a snoop round, ``run_cycles_per_100_ops``)
+   * - 15
+     - The power plan counted twice the bumps that a 50 um pitch gives, so the IR sign-off would be optimistic.
+     - high
+     - VDD and VSS alternate on one 50 um grid, 8 and 7 landings on 250 x 125 um. Only those landings are IR sources, and the M8 and M9 straps are sized for them.
+     - ``signoff`` ir with the landings of each rail as its sources, floorplan check of the landing positions
+   * - 16
+     - The flit formats had no snoop target and no room for DAT parity. A CHI Issue B SNP flit has no TgtID, and a DAT flit with DataCheck needs 57 + 32 + 256 + 32 = 377 bits against 360.
+     - high
+     - TgtID in the SNP padding (bits 94:88), core i at node ``CORE_BASE`` + i. DAT parity of 8 data bits and one header bit in the 15 spare bits, driven and not checked on input.
+     - ``+test=snoop`` (TgtID for each core), ``+test=random`` (parity of every DAT flit out)

@@ -1,0 +1,104 @@
+// One inbound CHI channel
+
+module chi_receive_channel #(
+  parameter int WIDTH = 64,
+  parameter int OPCODE_LSB = 26,
+  parameter int OPCODE_BITS = 4,
+  parameter int BUFFER_INDEX_BITS = 2
+) (
+  input logic clk,
+  input logic reset,
+  input logic test_enable,
+  input logic [WIDTH-1:0] mesh_flit,
+  input logic mesh_flitv,
+  output logic mesh_lcrdv,
+  input logic grant_enable,
+  output logic valid,
+  input logic ready,
+  output logic [WIDTH-1:0] flit,
+  output logic credits_returned,
+  output logic holding
+);
+
+  localparam int DEPTH = 1 << BUFFER_INDEX_BITS;
+  localparam int COUNT_BITS = BUFFER_INDEX_BITS + 1;
+
+  logic capture_clk;
+  logic capture_valid;
+  logic [WIDTH-1:0] capture_flit;
+  logic credit_return;
+  logic push;
+  logic pop;
+  logic grant;
+  logic [COUNT_BITS-1:0] reserved;
+  logic [COUNT_BITS-1:0] reserved_after_release;
+  logic [COUNT_BITS-1:0] outstanding;
+
+  // capture the port, clocked only when a flit arrives
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(reset || mesh_flitv),
+    .test_enable(test_enable),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_flit <= mesh_flit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= mesh_flitv;
+    end
+  end
+
+  // drop LCrdReturn flits
+  assign credit_return = capture_valid && capture_flit[OPCODE_LSB +: OPCODE_BITS] == '0;
+  assign push = capture_valid && !credit_return;
+
+  flit_fifo #(
+    .WIDTH(WIDTH),
+    .INDEX_BITS(BUFFER_INDEX_BITS)
+  ) u_fifo (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .push(push),
+    .push_flit(capture_flit),
+    .pop(pop),
+    .head_flit(flit),
+    .not_empty(valid)
+  );
+
+  assign pop = valid && ready;
+
+  // Count a credit as reserved space from its grant until its flit leaves the FIFO or returns it.
+  // The capture register is not counted as space, because it must push in the next cycle.
+  assign reserved_after_release = reserved - COUNT_BITS'(pop) - COUNT_BITS'(credit_return);
+  assign grant = grant_enable && reserved_after_release != COUNT_BITS'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved <= '0;
+      outstanding <= '0;
+      mesh_lcrdv <= 1'b0;
+    end else begin
+      reserved <= reserved_after_release + COUNT_BITS'(grant);
+      outstanding <= outstanding + COUNT_BITS'(grant) - COUNT_BITS'(capture_valid);
+      mesh_lcrdv <= grant;
+    end
+  end
+
+  assign credits_returned = outstanding == '0;
+  assign holding = capture_valid || valid;
+
+  // flag a flit sent without a credit
+  always_ff @(posedge clk) begin
+    if (!reset && capture_valid) begin
+      assert (outstanding != '0) else $error("chi_receive_channel: flit without a credit");
+    end
+  end
+
+endmodule
