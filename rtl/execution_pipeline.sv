@@ -1,0 +1,448 @@
+// Execution pipeline: issue, read and correct, execute, write
+
+module execution_pipeline
+  import atomic_engine_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic test_enable,
+
+  // issue
+  input logic iss_valid,
+  output logic iss_ready,
+  input op_desc_t iss_desc,
+  input logic [SLOT_BITS-1:0] iss_slot,
+  input logic [255:0] iss_operand,
+  input logic iss_last,
+  input logic iss_first,
+
+  // results
+  output logic res_valid,
+  output op_desc_t res_desc,
+  output logic [127:0] res_old,
+  output logic res_error,
+  output logic res_first,
+
+  // eviction done
+  output logic evict_valid,
+  output logic [SLOT_BITS-1:0] evict_slot,
+
+  // fill from the data array
+  input logic fill_valid,
+  output logic fill_ready,
+  input logic [SLOT_BITS-1:0] fill_slot,
+  input logic [LINE_W-1:0] fill_line,
+  input logic [1:0] fill_mask,
+
+  // dirty snoop data
+  input logic sdat_valid,
+  output logic sdat_ready,
+  input logic [SLOT_BITS-1:0] sdat_slot,
+  input logic sdat_half,
+  input logic [255:0] sdat_data,
+
+  // write-back read
+  input logic wbr_valid,
+  output logic wbr_ready,
+  input logic [SLOT_BITS-1:0] wbr_slot,
+  output logic wbr_data_valid,
+  output logic [LINE_W-1:0] wbr_data,
+
+  // line state
+  output logic [SLOTS-1:0] slot_checked,
+  output logic [SLOTS-1:0][7:0] slot_bad,
+
+  // counters and clock wake
+  output logic [3:0] ecc_corrected,
+  output logic [3:0] ecc_uncorrected,
+  output logic op_executed,
+  output logic busy,
+
+  // memory BIST
+  input mbist_req_t mbist,
+  output logic [1:0] mbist_fail
+);
+
+  // stage R
+  logic r_valid;
+  logic r_read;
+  logic r_forward;
+  logic [SLOT_BITS-1:0] r_slot;
+  op_desc_t r_desc;
+  logic [255:0] r_operand;
+  logic r_last;
+  logic r_first;
+  logic r_clk;
+
+  // stage X
+  logic x_valid;
+  logic x_forward;
+  logic [SLOT_BITS-1:0] x_slot;
+  op_desc_t x_desc;
+  logic [127:0] x_operand;
+  logic [127:0] x_swap;
+  logic x_last;
+  logic x_first;
+  logic x_read;
+  logic [511:0] x_line;
+  logic [63:0] x_check;
+  logic [7:0] x_bad;
+  logic [7:0] x_corrected;
+  logic x_clk;
+  logic x_line_clk;
+
+  // working line
+  logic wl_valid;
+  logic wl_dirty;
+  logic wl_last;
+  logic [SLOT_BITS-1:0] wl_slot;
+  logic [511:0] wl_data;
+  logic [63:0] wl_check;
+  logic [7:0] wl_bad;
+  logic wl_clk;
+
+  // stage W
+  logic w_valid;
+  logic w_clk;
+
+  // issue
+  logic predict_forward;
+  logic issue_hazard;
+  logic wbr_blocked;
+  logic read_valid;
+  logic read_ready;
+  logic issue_accept;
+
+  // read and correct
+  logic [511:0] read_data;
+  logic [63:0] read_check;
+  logic [511:0] corrected_line;
+  logic [7:0] word_corrected;
+  logic [7:0] word_bad;
+  logic [3:0][1:0] corrected_pairs;
+  logic [3:0][1:0] bad_pairs;
+  logic [3:0] corrected_count;
+  logic [3:0] bad_count;
+  logic [15:0] byte_mask;
+  logic [127:0] bit_mask;
+  logic [127:0] operand_masked;
+  logic [127:0] swap_masked;
+  logic [127:0] operand_placed;
+  logic [127:0] swap_placed;
+
+  // execute
+  logic [511:0] line_in;
+  logic [63:0] check_in;
+  logic [7:0] bad_in;
+  logic [511:0] new_line;
+  logic [127:0] old_value;
+  logic op_error;
+
+  // eviction and line writes
+  logic evict;
+  logic line_write_valid;
+  logic [SLOT_BITS-1:0] line_write_slot;
+
+  // Predict whether the working line will hold this slot when the operation
+  // reaches X: the newest operation ahead in R or X decides, else the
+  // working line as it stands.
+  always_comb begin
+    if (r_valid) begin
+      predict_forward = r_slot == iss_slot;
+    end else if (x_valid) begin
+      predict_forward = x_slot == iss_slot;
+    end else begin
+      predict_forward = wl_valid && wl_slot == iss_slot;
+    end
+  end
+
+  // A slot read waits while a newer copy of the line is in R, X or a working
+  // line that still has to be evicted, because the macro data would be stale.
+  // A write-back read comes only after the line's last operation, whose
+  // eviction holds the port as it leaves X, so R and X are enough there.
+  assign issue_hazard = (r_valid && r_slot == iss_slot) || (x_valid && x_slot == iss_slot) || (wl_dirty && wl_slot == iss_slot);
+  assign wbr_blocked = (r_valid && r_slot == wbr_slot) || (x_valid && x_slot == wbr_slot);
+
+  assign read_valid = iss_valid && !predict_forward && !issue_hazard;
+  assign iss_ready = predict_forward || (!issue_hazard && read_ready);
+  assign issue_accept = iss_valid && iss_ready;
+
+  // Evict when another slot takes X, or when the line's queue has emptied and
+  // no operation of the slot is in R or X. An operation accepted in the same
+  // cycle is not in this write and will cause its own eviction.
+  assign evict = wl_dirty && (x_valid ? x_slot != wl_slot : wl_last && !(r_valid && r_slot == wl_slot));
+  assign evict_valid = evict;
+  assign evict_slot = wl_slot;
+
+  line_buffer u_line_buffer (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .evict_valid(evict),
+    .evict_slot(wl_slot),
+    .evict_data(wl_data),
+    .evict_bad(wl_bad),
+    .evict_check(wl_check),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_slot(fill_slot),
+    .fill_line(fill_line),
+    .fill_mask(fill_mask),
+    .sdat_valid(sdat_valid),
+    .sdat_ready(sdat_ready),
+    .sdat_slot(sdat_slot),
+    .sdat_half(sdat_half),
+    .sdat_data(sdat_data),
+    .wbr_valid(wbr_valid),
+    .wbr_blocked(wbr_blocked),
+    .wbr_ready(wbr_ready),
+    .wbr_slot(wbr_slot),
+    .wbr_data_valid(wbr_data_valid),
+    .wbr_data(wbr_data),
+    .read_valid(read_valid),
+    .read_ready(read_ready),
+    .read_slot(iss_slot),
+    .read_used(r_read),
+    .read_data(read_data),
+    .read_check(read_check),
+    .line_write_valid(line_write_valid),
+    .line_write_slot(line_write_slot),
+    .checked_valid(x_read),
+    .checked_slot(x_slot),
+    .checked_bad(x_bad),
+    .slot_checked(slot_checked),
+    .slot_bad(slot_bad),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail)
+  );
+
+  // register the accepted operation
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r_valid <= 1'b0;
+      r_read <= 1'b0;
+    end else begin
+      r_valid <= issue_accept;
+      r_read <= issue_accept && !predict_forward;
+    end
+  end
+
+  clock_gate u_r_gate (
+    .clk(clk),
+    .enable(reset || issue_accept),
+    .test_enable(test_enable),
+    .gated_clk(r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_forward <= predict_forward;
+    r_slot <= iss_slot;
+    r_desc <= iss_desc;
+    r_operand <= iss_operand;
+    r_last <= iss_last;
+    r_first <= iss_first;
+  end
+
+  // correct each word of the line read from the slot
+  for (genvar word = 0; word < 8; word++) begin : g_decoder
+    secded_decoder u_decoder (
+      .data(read_data[64*word +: 64]),
+      .check(read_check[8*word +: 8]),
+      .corrected_data(corrected_line[64*word +: 64]),
+      .corrected(word_corrected[word]),
+      .uncorrectable(word_bad[word])
+    );
+  end
+
+  // place the operand and swap value at the target's byte lanes
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      byte_mask[lane] = lane < (1 << r_desc.size);
+      bit_mask[8*lane +: 8] = {8{byte_mask[lane]}};
+    end
+  end
+
+  assign operand_masked = r_operand[127:0] & bit_mask;
+  assign swap_masked = r_operand[255:128] & bit_mask;
+
+  // Shift left in stages. The target is aligned to its size, so each
+  // offset bit only has to move the lanes that can still hold operand bytes.
+  always_comb begin
+    operand_placed = operand_masked;
+    swap_placed = swap_masked;
+    if (r_desc.offset[0]) begin
+      operand_placed[15:0] = {operand_placed[7:0], 8'd0};
+      swap_placed[15:0] = {swap_placed[7:0], 8'd0};
+    end
+    if (r_desc.offset[1]) begin
+      operand_placed[31:0] = {operand_placed[15:0], 16'd0};
+      swap_placed[31:0] = {swap_placed[15:0], 16'd0};
+    end
+    if (r_desc.offset[2]) begin
+      operand_placed[63:0] = {operand_placed[31:0], 32'd0};
+      swap_placed[63:0] = {swap_placed[31:0], 32'd0};
+    end
+    if (r_desc.offset[3]) begin
+      operand_placed = {operand_placed[63:0], 64'd0};
+      swap_placed = {swap_placed[63:0], 64'd0};
+    end
+  end
+
+  // register stage R
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      x_valid <= 1'b0;
+      x_read <= 1'b0;
+    end else begin
+      x_valid <= r_valid;
+      x_read <= r_read;
+    end
+  end
+
+  clock_gate u_x_gate (
+    .clk(clk),
+    .enable(reset || r_valid),
+    .test_enable(test_enable),
+    .gated_clk(x_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    x_forward <= r_forward;
+    x_slot <= r_slot;
+    x_desc <= r_desc;
+    x_operand <= operand_placed;
+    x_swap <= swap_placed;
+    x_last <= r_last;
+    x_first <= r_first;
+  end
+
+  clock_gate u_x_line_gate (
+    .clk(clk),
+    .enable(reset || r_read),
+    .test_enable(test_enable),
+    .gated_clk(x_line_clk)
+  );
+
+  always_ff @(posedge x_line_clk) begin
+    x_line <= corrected_line;
+    x_check <= read_check;
+    x_bad <= word_bad;
+    x_corrected <= word_corrected;
+  end
+
+  // Count the words corrected and found bad from the flags registered at the
+  // end of R, one stage after the read, to keep the counting off the decode path.
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      corrected_pairs[pair] = 2'(x_corrected[2*pair]) + 2'(x_corrected[2*pair + 1]);
+      bad_pairs[pair] = 2'(x_bad[2*pair]) + 2'(x_bad[2*pair + 1]);
+    end
+  end
+
+  assign corrected_count = (4'(corrected_pairs[0]) + 4'(corrected_pairs[1])) + (4'(corrected_pairs[2]) + 4'(corrected_pairs[3]));
+  assign bad_count = (4'(bad_pairs[0]) + 4'(bad_pairs[1])) + (4'(bad_pairs[2]) + 4'(bad_pairs[3]));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ecc_corrected <= 4'd0;
+      ecc_uncorrected <= 4'd0;
+    end else if (x_read) begin
+      ecc_corrected <= corrected_count;
+      ecc_uncorrected <= bad_count;
+    end else begin
+      ecc_corrected <= 4'd0;
+      ecc_uncorrected <= 4'd0;
+    end
+  end
+
+  // take the working line or the line read at R
+  assign line_in = x_forward ? wl_data : x_line;
+  assign check_in = x_forward ? wl_check : x_check;
+  assign bad_in = x_forward ? wl_bad : x_bad;
+
+  atomic_alu u_atomic_alu (
+    .line(line_in),
+    .bad_words(bad_in),
+    .kind(x_desc.kind),
+    .size(x_desc.size),
+    .offset(x_desc.offset),
+    .operand(x_operand),
+    .swap_value(x_swap),
+    .new_line(new_line),
+    .old_value(old_value),
+    .error(op_error)
+  );
+
+  // update the working line
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wl_valid <= 1'b0;
+      wl_dirty <= 1'b0;
+    end else if (x_valid) begin
+      wl_valid <= 1'b1;
+      wl_dirty <= 1'b1;
+    end else begin
+      if (line_write_valid && line_write_slot == wl_slot) begin
+        wl_valid <= 1'b0;
+      end
+      if (evict) begin
+        wl_dirty <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_wl_gate (
+    .clk(clk),
+    .enable(reset || x_valid),
+    .test_enable(test_enable),
+    .gated_clk(wl_clk)
+  );
+
+  always_ff @(posedge wl_clk) begin
+    wl_slot <= x_slot;
+    wl_last <= x_last;
+    wl_data <= new_line;
+    wl_check <= check_in;
+    wl_bad <= bad_in;
+  end
+
+  // register the results
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      w_valid <= 1'b0;
+    end else begin
+      w_valid <= x_valid;
+    end
+  end
+
+  clock_gate u_w_gate (
+    .clk(clk),
+    .enable(reset || x_valid),
+    .test_enable(test_enable),
+    .gated_clk(w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    res_desc <= x_desc;
+    res_old <= old_value;
+    res_error <= op_error;
+    res_first <= x_first;
+  end
+
+  assign res_valid = w_valid;
+  assign op_executed = w_valid;
+
+  // The top registers busy before the block gate, so busy in one cycle
+  // enables the edge at the end of the next. R and X therefore cover the
+  // edges that W and an eviction after the last operation need.
+  assign busy = r_valid || x_valid;
+
+  // check that no fill or snoop write meets a copy of its slot in the pipeline
+  always_ff @(posedge clk) begin
+    if (!reset && line_write_valid) begin
+      assert (!(wl_dirty && wl_slot == line_write_slot) && !(r_valid && r_slot == line_write_slot) && !(x_valid && x_slot == line_write_slot))
+        else $error("execution_pipeline: slot %0d written while its line is in the pipeline", line_write_slot);
+    end
+  end
+
+endmodule

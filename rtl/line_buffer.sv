@@ -1,0 +1,292 @@
+// Line buffer: two line macros, check-bit store and port arbiter
+
+module line_buffer
+  import atomic_engine_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic test_enable,
+
+  // eviction write from W
+  input logic evict_valid,
+  input logic [SLOT_BITS-1:0] evict_slot,
+  input logic [511:0] evict_data,
+  input logic [7:0] evict_bad,
+  input logic [63:0] evict_check,
+
+  // fill from the data array
+  input logic fill_valid,
+  output logic fill_ready,
+  input logic [SLOT_BITS-1:0] fill_slot,
+  input logic [LINE_W-1:0] fill_line,
+  input logic [1:0] fill_mask,
+
+  // dirty snoop data
+  input logic sdat_valid,
+  output logic sdat_ready,
+  input logic [SLOT_BITS-1:0] sdat_slot,
+  input logic sdat_half,
+  input logic [255:0] sdat_data,
+
+  // write-back read
+  input logic wbr_valid,
+  input logic wbr_blocked,
+  output logic wbr_ready,
+  input logic [SLOT_BITS-1:0] wbr_slot,
+  output logic wbr_data_valid,
+  output logic [LINE_W-1:0] wbr_data,
+
+  // issue read, data in the next cycle
+  input logic read_valid,
+  output logic read_ready,
+  input logic [SLOT_BITS-1:0] read_slot,
+  input logic read_used,
+  output logic [511:0] read_data,
+  output logic [63:0] read_check,
+
+  // new data written by a fill or snoop data
+  output logic line_write_valid,
+  output logic [SLOT_BITS-1:0] line_write_slot,
+
+  // slot state found at R
+  input logic checked_valid,
+  input logic [SLOT_BITS-1:0] checked_slot,
+  input logic [7:0] checked_bad,
+  output logic [SLOTS-1:0] slot_checked,
+  output logic [SLOTS-1:0][7:0] slot_bad,
+
+  // memory BIST
+  input mbist_req_t mbist,
+  output logic [1:0] mbist_fail
+);
+
+  logic fill_write;
+  logic sdat_write;
+  logic wbr_read;
+  logic issue_read;
+  logic port_read;
+  logic [1:0] half_write;
+  logic [SLOT_BITS-1:0] port_slot;
+  logic [1:0][255:0] fill_data;
+  logic [1:0][31:0] fill_check;
+  logic [7:0][63:0] encoder_data;
+  logic [7:0][7:0] encoded;
+  logic [1:0][31:0] store_data;
+  logic [1:0][255:0] macro_wdata;
+  logic [1:0] macro_enable;
+  logic [1:0][255:0] macro_rdata;
+  logic macro_rdata_used;
+  logic [SLOTS-1:0][63:0] check_store;
+  logic [SLOT_BITS-1:0] store_read_slot;
+  logic [SLOTS-1:0] store_select;
+  logic [63:0] store_read;
+  logic [1:0] half_clear;
+
+  // arbitrate the single port: eviction, fill, snoop data, write-back read, issue read
+  assign fill_ready = !evict_valid;
+  assign sdat_ready = !evict_valid && !fill_valid;
+  assign wbr_ready = !evict_valid && !fill_valid && !sdat_valid && !wbr_blocked;
+  assign read_ready = !evict_valid && !fill_valid && !sdat_valid && !(wbr_valid && !wbr_blocked);
+
+  assign fill_write = fill_valid && fill_ready && fill_mask != 2'b00;
+  assign sdat_write = sdat_valid && sdat_ready;
+  assign wbr_read = wbr_valid && wbr_ready;
+  assign issue_read = read_valid && read_ready;
+  assign port_read = wbr_read || issue_read;
+
+  always_comb begin
+    if (evict_valid) begin
+      port_slot = evict_slot;
+    end else if (fill_valid) begin
+      port_slot = fill_slot;
+    end else if (sdat_valid) begin
+      port_slot = sdat_slot;
+    end else if (wbr_read) begin
+      port_slot = wbr_slot;
+    end else begin
+      port_slot = read_slot;
+    end
+  end
+
+  // write only the halves that change
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      half_write[half] = evict_valid || (fill_write && fill_mask[half]) || (sdat_write && sdat_half == half[0]);
+    end
+  end
+
+  assign line_write_valid = fill_write || sdat_write;
+  assign line_write_slot = fill_valid ? fill_slot : sdat_slot;
+
+  // split the fill codewords into data and check bits
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      fill_data[word / 4][64*(word % 4) +: 64] = fill_line[72*word +: 64];
+      fill_check[word / 4][8*(word % 4) +: 8] = fill_line[72*word + 64 +: 8];
+    end
+  end
+
+  // Share the encoders between eviction and snoop data, which never meet on
+  // the port. Snoop data feeds both halves and only its own half is written.
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      encoder_data[word] = evict_valid ? evict_data[64*word +: 64] : sdat_data[64*(word % 4) +: 64];
+    end
+  end
+
+  for (genvar word = 0; word < 8; word++) begin : g_encoder
+    secded_encoder u_encoder (
+      .data(encoder_data[word]),
+      .check(encoded[word])
+    );
+  end
+
+  // Keep a bad word's stored check bits on eviction, so that it stays bad.
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      if (evict_valid) begin
+        store_data[word / 4][8*(word % 4) +: 8] = evict_bad[word] ? evict_check[8*word +: 8] : encoded[word];
+      end else if (fill_valid) begin
+        store_data[word / 4][8*(word % 4) +: 8] = fill_check[word / 4][8*(word % 4) +: 8];
+      end else begin
+        store_data[word / 4][8*(word % 4) +: 8] = encoded[word];
+      end
+    end
+  end
+
+  // select the macro inputs
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      if (evict_valid) begin
+        macro_wdata[half] = evict_data[256*half +: 256];
+      end else if (fill_valid) begin
+        macro_wdata[half] = fill_data[half];
+      end else begin
+        macro_wdata[half] = sdat_data;
+      end
+      macro_enable[half] = half_write[half] || port_read;
+    end
+  end
+
+  assign macro_rdata_used = read_used || wbr_data_valid;
+
+  sram_64x256 #(
+    .MACRO_ID(4'd0)
+  ) u_low_half (
+    .clk(clk),
+    .reset(reset),
+    .enable(macro_enable[0]),
+    .write(half_write[0]),
+    .addr(port_slot),
+    .wdata(macro_wdata[0]),
+    .rdata(macro_rdata[0]),
+    .rdata_used(macro_rdata_used),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[0])
+  );
+
+  sram_64x256 #(
+    .MACRO_ID(4'd1)
+  ) u_high_half (
+    .clk(clk),
+    .reset(reset),
+    .enable(macro_enable[1]),
+    .write(half_write[1]),
+    .addr(port_slot),
+    .wdata(macro_wdata[1]),
+    .rdata(macro_rdata[1]),
+    .rdata_used(macro_rdata_used),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[1])
+  );
+
+  // store the check bits, one gate per half slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_store
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic store_enable;
+      logic store_clk;
+      logic [31:0] stored;
+
+      assign store_enable = reset || (half_write[half] && port_slot == SLOT_BITS'(slot));
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(store_enable),
+        .test_enable(test_enable),
+        .gated_clk(store_clk)
+      );
+
+      always_ff @(posedge store_clk) begin
+        stored <= store_data[half];
+      end
+
+      assign check_store[slot][32*half +: 32] = stored;
+    end
+  end
+
+  // Read the check bits in the cycle of the macro read and register them, so
+  // that at R they arrive from flops and only the macro data is late. No
+  // store write can meet a read, because both use the single port.
+  assign store_read_slot = wbr_valid && !wbr_blocked ? wbr_slot : read_slot;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      store_select[slot] = store_read_slot == SLOT_BITS'(slot);
+    end
+  end
+
+  // Select the slot as an AND-OR over a decoded address. A plain index
+  // becomes a tree of 4,032 two-input muxes, about twice the cells.
+  always_comb begin
+    store_read = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      store_read = store_read | ({64{store_select[slot]}} & check_store[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_read) begin
+      read_check <= store_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wbr_data_valid <= 1'b0;
+    end else begin
+      wbr_data_valid <= wbr_read;
+    end
+  end
+
+  assign read_data = {macro_rdata[1], macro_rdata[0]};
+
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      wbr_data[72*word +: 72] = {read_check[8*word +: 8], read_data[64*word +: 64]};
+    end
+  end
+
+  // Clear the written halves on a fill or snoop write, and record what a
+  // read found once its flags reach X.
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      half_clear[half] = half_write[half] && !evict_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (reset) begin
+        slot_checked[slot] <= 1'b0;
+        slot_bad[slot] <= 8'd0;
+      end else if (line_write_valid && line_write_slot == SLOT_BITS'(slot)) begin
+        slot_checked[slot] <= 1'b0;
+        slot_bad[slot] <= slot_bad[slot] & ~{{4{half_clear[1]}}, {4{half_clear[0]}}};
+      end else if (checked_valid && checked_slot == SLOT_BITS'(slot)) begin
+        slot_checked[slot] <= 1'b1;
+        slot_bad[slot] <= checked_bad;
+      end
+    end
+  end
+
+endmodule
