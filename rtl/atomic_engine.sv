@@ -279,10 +279,519 @@ module atomic_engine
     .mbist_fail(mbist_fail[1:0])
   );
 
-  // control units: request_ingress, pending_line_table, operation_queue,
-  // snoop_sequencer, issue_scheduler, data_array_port, response_queue
+  // control units
   logic engine_idle;
   logic control_busy;
+  logic [6:0] node_id;
+  logic [6:0] core_base;
+
+  // pairs from ingress
+  logic tag_seen;
+  logic ingress_busy;
+  logic ingress_empty;
+  logic pair_valid;
+  logic pair_ready;
+  op_desc_t pair_desc;
+  logic [LINE_ADDR_BITS-1:0] pair_line;
+  logic pair_wide;
+  logic [LOCATION_BITS-1:0] pair_location;
+  logic [CORES-1:0] pair_sharers;
+
+  // resources for allocation
+  logic [2:0] pool_count;
+  logic [3:0][OP_BITS-1:0] pool_slot;
+  logic opbuf_single_ok;
+  logic [3:0] opbuf_single_index;
+  logic opbuf_pair_ok;
+  logic [3:0] opbuf_pair_index;
+  logic stream_room;
+  logic write_room;
+  logic dbid_room;
+  logic read_room;
+  logic [SLOTS-1:0] slot_free;
+
+  // new operations and lines
+  logic enq_valid;
+  logic enq_ram;
+  logic enq_stream;
+  logic enq_opbuf;
+  logic enq_wide;
+  op_desc_t enq_desc;
+  logic [OP_BITS-1:0] enq_link;
+  logic [OP_BITS-1:0] enq_second;
+  logic [3:0] enq_index;
+  logic [1:0] enq_slots;
+  logic [LINES-1:0] join_vec;
+  logic [OP_BITS-1:0] join_tail;
+  logic alloc_valid;
+  logic [ENTRY_BITS-1:0] alloc_entry;
+  logic [SLOT_BITS-1:0] alloc_slot;
+  logic [LOCATION_BITS-1:0] alloc_location;
+  logic [CORES-1:0] alloc_sharers;
+
+  // snoops and line data
+  logic snoop_sent_valid;
+  logic [ENTRY_BITS-1:0] snoop_sent_entry;
+  logic round_done_valid;
+  logic snoop_response_valid;
+  logic [ENTRY_BITS-1:0] snoop_response_entry;
+  logic snoop_data_valid;
+  logic [ENTRY_BITS-1:0] snoop_data_entry;
+  logic snoop_data_half;
+  logic [SLOT_BITS-1:0] snoop_data_slot;
+  logic snoop_empty;
+  logic write_data_valid;
+  logic write_data_ready;
+  logic fill_done_valid;
+  logic [ENTRY_BITS-1:0] fill_done_entry;
+  logic [1:0] fill_done_mask;
+
+  // heads, refills and operands
+  logic [LINES-1:0] refill_wanted;
+  logic [LINES-1:0][OP_BITS-1:0] head_slot;
+  logic refill_valid;
+  logic [ENTRY_BITS-1:0] refill_entry;
+  op_desc_t refill_desc;
+  logic [OP_BITS-1:0] refill_link;
+  logic refill_opbuf;
+  logic [3:0] refill_index;
+  logic refill_ready;
+  logic [1:0] refill_bank;
+  logic arrival_valid;
+  logic [OP_BITS-1:0] arrival_slot;
+  logic [1:0] arrival_bank;
+  logic [LINES-1:0] first_ready;
+  logic [LINES-1:0] spread_ready;
+  op_desc_t [LINES-1:0] head_desc;
+  logic [LINES-1:0][OP_BITS-1:0] head_link;
+  logic [LINES-1:0] head_opbuf;
+  logic [LINES-1:0][3:0] head_index;
+  logic [LINES-1:0][1:0] head_bank;
+  logic [LINES-1:0][SLOT_BITS-1:0] entry_slot;
+  logic [LINES-1:0][OP_BITS-1:0] entry_tail;
+  logic [LINES-1:0][LINE_ADDR_BITS-1:0] entry_line;
+  logic [LINES-1:0][LOCATION_BITS-1:0] entry_location;
+  logic [LINES-1:0][8:0] entry_count;
+  logic table_empty;
+  logic table_queued;
+  logic queue_empty;
+
+  // issue
+  logic issue_valid;
+  logic [ENTRY_BITS-1:0] issue_entry;
+  logic issue_head;
+  logic [OP_BITS-1:0] issue_link;
+  logic stream_valid;
+  logic [ENTRY_BITS-1:0] stream_entry;
+  logic stream_start;
+  logic [OP_BITS-1:0] stream_start_link;
+  logic [OP_BITS-1:0] stream_start_tail;
+  logic stream_start_joined;
+  logic stream_idle;
+  logic cand_valid;
+  logic cand_ready;
+  op_desc_t cand_desc;
+  logic [OP_BITS-1:0] cand_link;
+  logic cand_opbuf;
+  logic [3:0] cand_index;
+  logic [1:0] cand_bank;
+  logic take_stream;
+  logic [1:0] bank_read;
+  logic [OP_BITS-1:0] bank_read_slot;
+  logic [63:0] bank_rdata0;
+  logic [63:0] bank_rdata1;
+  logic [3:0] opbuf_read_index;
+  logic [127:0] opbuf_low;
+  logic [127:0] opbuf_high;
+  logic issue_free_valid;
+  logic [OP_BITS-1:0] issue_free_slot;
+  logic issue_free_opbuf;
+  logic [3:0] issue_free_index;
+  logic issue_free_wide;
+  logic [4:0] result_room;
+  logic [LINES-1:0] inflight;
+  logic scheduler_empty;
+
+  // retire and write-back
+  logic retire_valid;
+  logic [ENTRY_BITS-1:0] retire_entry;
+  logic [OP_BITS-1:0] retire_tail;
+  logic [ENTRY_BITS-1:0] writeback_entry;
+  logic writeback_taken;
+  logic data_array_empty;
+  logic response_empty;
+
+  request_ingress u_request_ingress (
+    .clk(clk_core),
+    .port_clk(clk),
+    .reset(core_reset),
+    .clock_on(block_enable),
+    .wake(block_wake),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_flit(req_flit),
+    .tag_handoff(tag_handoff),
+    .tag_valid(tag_valid),
+    .tag_ready(tag_ready),
+    .pair_valid(pair_valid),
+    .pair_ready(pair_ready),
+    .pair_desc(pair_desc),
+    .pair_line(pair_line),
+    .pair_wide(pair_wide),
+    .pair_location(pair_location),
+    .pair_sharers(pair_sharers),
+    .tag_seen(tag_seen),
+    .busy(ingress_busy),
+    .empty(ingress_empty),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[7:6])
+  );
+
+  pending_line_table u_pending_line_table (
+    .clk(clk_core),
+    .reset(core_reset),
+    .pair_valid(pair_valid),
+    .pair_ready(pair_ready),
+    .pair_desc(pair_desc),
+    .pair_line(pair_line),
+    .pair_wide(pair_wide),
+    .pair_location(pair_location),
+    .pair_sharers(pair_sharers),
+    .pool_count(pool_count),
+    .pool_slot(pool_slot),
+    .opbuf_single_ok(opbuf_single_ok),
+    .opbuf_single_index(opbuf_single_index),
+    .opbuf_pair_ok(opbuf_pair_ok),
+    .opbuf_pair_index(opbuf_pair_index),
+    .stream_room(stream_room),
+    .write_room(write_room),
+    .dbid_room(dbid_room),
+    .read_room(read_room),
+    .slot_free(slot_free),
+    .slot_checked(slot_checked),
+    .slot_bad(slot_bad),
+    .stream_valid(stream_valid),
+    .stream_entry(stream_entry),
+    .enq_valid(enq_valid),
+    .enq_ram(enq_ram),
+    .enq_stream(enq_stream),
+    .enq_opbuf(enq_opbuf),
+    .enq_wide(enq_wide),
+    .enq_desc(enq_desc),
+    .enq_link(enq_link),
+    .enq_second(enq_second),
+    .enq_index(enq_index),
+    .enq_slots(enq_slots),
+    .join_vec(join_vec),
+    .join_tail(join_tail),
+    .alloc_valid(alloc_valid),
+    .alloc_entry(alloc_entry),
+    .alloc_slot(alloc_slot),
+    .alloc_location(alloc_location),
+    .alloc_sharers(alloc_sharers),
+    .snoop_sent_valid(snoop_sent_valid),
+    .snoop_sent_entry(snoop_sent_entry),
+    .round_done_valid(round_done_valid),
+    .snoop_response_valid(snoop_response_valid),
+    .snoop_response_entry(snoop_response_entry),
+    .snoop_data_valid(snoop_data_valid),
+    .snoop_data_entry(snoop_data_entry),
+    .snoop_data_half(snoop_data_half),
+    .fill_done_valid(fill_done_valid),
+    .fill_done_entry(fill_done_entry),
+    .fill_done_mask(fill_done_mask),
+    .refill_wanted(refill_wanted),
+    .head_slot(head_slot),
+    .refill_valid(refill_valid),
+    .refill_entry(refill_entry),
+    .refill_desc(refill_desc),
+    .refill_link(refill_link),
+    .refill_opbuf(refill_opbuf),
+    .refill_index(refill_index),
+    .refill_ready(refill_ready),
+    .refill_bank(refill_bank),
+    .arrival_valid(arrival_valid),
+    .arrival_slot(arrival_slot),
+    .arrival_bank(arrival_bank),
+    .first_ready(first_ready),
+    .spread_ready(spread_ready),
+    .head_desc(head_desc),
+    .head_link(head_link),
+    .head_opbuf(head_opbuf),
+    .head_index(head_index),
+    .head_bank(head_bank),
+    .entry_slot(entry_slot),
+    .entry_tail(entry_tail),
+    .entry_line(entry_line),
+    .entry_location(entry_location),
+    .entry_count(entry_count),
+    .issue_valid(issue_valid),
+    .issue_entry(issue_entry),
+    .issue_head(issue_head),
+    .issue_link(issue_link),
+    .evict_valid(evict_valid),
+    .evict_slot(evict_slot),
+    .inflight(inflight),
+    .retire_valid(retire_valid),
+    .retire_entry(retire_entry),
+    .retire_tail(retire_tail),
+    .writeback_taken(writeback_taken),
+    .writeback_entry(writeback_entry),
+    .queued(table_queued),
+    .empty(table_empty)
+  );
+
+  operation_queue u_operation_queue (
+    .clk(clk_core),
+    .reset(core_reset),
+    .pool_count(pool_count),
+    .pool_slot(pool_slot),
+    .opbuf_single_ok(opbuf_single_ok),
+    .opbuf_single_index(opbuf_single_index),
+    .opbuf_pair_ok(opbuf_pair_ok),
+    .opbuf_pair_index(opbuf_pair_index),
+    .stream_room(stream_room),
+    .write_room(write_room),
+    .enq_valid(enq_valid),
+    .enq_ram(enq_ram),
+    .enq_stream(enq_stream),
+    .enq_opbuf(enq_opbuf),
+    .enq_wide(enq_wide),
+    .enq_desc(enq_desc),
+    .enq_link(enq_link),
+    .enq_second(enq_second),
+    .enq_index(enq_index),
+    .enq_slots(enq_slots),
+    .retire_free_valid(retire_valid),
+    .retire_free_slot(retire_tail),
+    .issue_free_valid(issue_free_valid),
+    .issue_free_slot(issue_free_slot),
+    .issue_free_opbuf(issue_free_opbuf),
+    .issue_free_index(issue_free_index),
+    .issue_free_wide(issue_free_wide),
+    .refill_wanted(refill_wanted),
+    .head_slot(head_slot),
+    .refill_valid(refill_valid),
+    .refill_entry(refill_entry),
+    .refill_desc(refill_desc),
+    .refill_link(refill_link),
+    .refill_opbuf(refill_opbuf),
+    .refill_index(refill_index),
+    .refill_ready(refill_ready),
+    .refill_bank(refill_bank),
+    .stream_start(stream_start),
+    .stream_start_link(stream_start_link),
+    .stream_start_tail(stream_start_tail),
+    .stream_start_joined(stream_start_joined),
+    .stream_start_join_tail(join_tail),
+    .stream_idle(stream_idle),
+    .cand_valid(cand_valid),
+    .cand_ready(cand_ready),
+    .cand_desc(cand_desc),
+    .cand_link(cand_link),
+    .cand_opbuf(cand_opbuf),
+    .cand_index(cand_index),
+    .cand_bank(cand_bank),
+    .take_stream(take_stream),
+    .write_data_valid(write_data_valid),
+    .write_data_ready(write_data_ready),
+    .dat_in_flit(dat_in_flit),
+    .arrival_valid(arrival_valid),
+    .arrival_slot(arrival_slot),
+    .arrival_bank(arrival_bank),
+    .bank_read(bank_read),
+    .bank_read_slot(bank_read_slot),
+    .bank_rdata0(bank_rdata0),
+    .bank_rdata1(bank_rdata1),
+    .opbuf_read_index(opbuf_read_index),
+    .opbuf_low(opbuf_low),
+    .opbuf_high(opbuf_high),
+    .empty(queue_empty),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[4:2])
+  );
+
+  snoop_sequencer u_snoop_sequencer (
+    .clk(clk_core),
+    .reset(core_reset),
+    .clock_on(block_enable),
+    .node_id(node_id),
+    .core_base(core_base),
+    .alloc_valid(alloc_valid),
+    .alloc_entry(alloc_entry),
+    .alloc_slot(alloc_slot),
+    .alloc_sharers(alloc_sharers),
+    .entry_line(entry_line),
+    .entry_slot(entry_slot),
+    .snoop_sent_valid(snoop_sent_valid),
+    .snoop_sent_entry(snoop_sent_entry),
+    .round_done_valid(round_done_valid),
+    .snoop_response_valid(snoop_response_valid),
+    .snoop_response_entry(snoop_response_entry),
+    .snoop_data_valid(snoop_data_valid),
+    .snoop_data_entry(snoop_data_entry),
+    .snoop_data_half(snoop_data_half),
+    .snoop_data_slot(snoop_data_slot),
+    .rsp_in_valid(rsp_in_valid),
+    .rsp_in_ready(rsp_in_ready),
+    .rsp_in_flit(rsp_in_flit),
+    .dat_in_valid(dat_in_valid),
+    .dat_in_ready(dat_in_ready),
+    .dat_in_flit(dat_in_flit),
+    .write_data_valid(write_data_valid),
+    .write_data_ready(write_data_ready),
+    .sdat_valid(sdat_valid),
+    .sdat_ready(sdat_ready),
+    .sdat_slot(sdat_slot),
+    .sdat_half(sdat_half),
+    .sdat_data(sdat_data),
+    .snp_out_valid(snp_out_valid),
+    .snp_out_ready(snp_out_ready),
+    .snp_out_flit(snp_out_flit),
+    .empty(snoop_empty),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[5])
+  );
+
+  issue_scheduler u_issue_scheduler (
+    .clk(clk_core),
+    .reset(core_reset),
+    .first_ready(first_ready),
+    .spread_ready(spread_ready),
+    .head_desc(head_desc),
+    .head_link(head_link),
+    .head_opbuf(head_opbuf),
+    .head_index(head_index),
+    .head_bank(head_bank),
+    .entry_slot(entry_slot),
+    .entry_tail(entry_tail),
+    .join_vec(join_vec),
+    .retire_valid(retire_valid),
+    .retire_entry(retire_entry),
+    .issue_valid(issue_valid),
+    .issue_entry(issue_entry),
+    .issue_head(issue_head),
+    .issue_link(issue_link),
+    .stream_valid(stream_valid),
+    .stream_entry(stream_entry),
+    .stream_start(stream_start),
+    .stream_start_link(stream_start_link),
+    .stream_start_tail(stream_start_tail),
+    .stream_start_joined(stream_start_joined),
+    .stream_idle(stream_idle),
+    .cand_valid(cand_valid),
+    .cand_ready(cand_ready),
+    .cand_desc(cand_desc),
+    .cand_link(cand_link),
+    .cand_opbuf(cand_opbuf),
+    .cand_index(cand_index),
+    .cand_bank(cand_bank),
+    .take_stream(take_stream),
+    .bank_read(bank_read),
+    .bank_read_slot(bank_read_slot),
+    .bank_rdata0(bank_rdata0),
+    .bank_rdata1(bank_rdata1),
+    .opbuf_read_index(opbuf_read_index),
+    .opbuf_low(opbuf_low),
+    .opbuf_high(opbuf_high),
+    .issue_free_valid(issue_free_valid),
+    .issue_free_slot(issue_free_slot),
+    .issue_free_opbuf(issue_free_opbuf),
+    .issue_free_index(issue_free_index),
+    .issue_free_wide(issue_free_wide),
+    .iss_valid(iss_valid),
+    .iss_ready(iss_ready),
+    .iss_desc(iss_desc),
+    .iss_slot(iss_slot),
+    .iss_operand(iss_operand),
+    .iss_last(iss_last),
+    .iss_first(iss_first),
+    .res_valid(res_valid),
+    .result_room(result_room),
+    .inflight(inflight),
+    .empty(scheduler_empty)
+  );
+
+  data_array_port u_data_array_port (
+    .clk(clk_core),
+    .reset(core_reset),
+    .wake(block_wake),
+    .alloc_valid(alloc_valid),
+    .alloc_slot(alloc_slot),
+    .alloc_location(alloc_location),
+    .alloc_entry(alloc_entry),
+    .read_room(read_room),
+    .slot_free(slot_free),
+    .retire_valid(retire_valid),
+    .retire_entry(retire_entry),
+    .writeback_entry(writeback_entry),
+    .writeback_slot(entry_slot[writeback_entry]),
+    .writeback_location(entry_location[writeback_entry]),
+    .writeback_line(entry_line[writeback_entry]),
+    .writeback_count(entry_count[writeback_entry]),
+    .writeback_taken(writeback_taken),
+    .snoop_data_valid(snoop_data_valid),
+    .snoop_data_slot(snoop_data_slot),
+    .snoop_data_half(snoop_data_half),
+    .fill_done_valid(fill_done_valid),
+    .fill_done_entry(fill_done_entry),
+    .fill_done_mask(fill_done_mask),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_slot(fill_slot),
+    .fill_line(fill_line),
+    .fill_mask(fill_mask),
+    .wbr_valid(wbr_valid),
+    .wbr_ready(wbr_ready),
+    .wbr_slot(wbr_slot),
+    .wbr_data_valid(wbr_data_valid),
+    .wbr_data(wbr_data),
+    .da_rd_addr(da_rd_addr),
+    .da_rd_valid(da_rd_valid),
+    .da_rd_ready(da_rd_ready),
+    .da_rdata(da_rdata),
+    .da_rdata_valid(da_rdata_valid),
+    .da_rdata_ready(da_rdata_ready),
+    .da_wr_addr(da_wr_addr),
+    .da_wdata(da_wdata),
+    .da_wr_valid(da_wr_valid),
+    .da_wr_ready(da_wr_ready),
+    .tag_release_addr(tag_release_addr),
+    .tag_release_count(tag_release_count),
+    .tag_release_valid(tag_release_valid),
+    .tag_release_ready(tag_release_ready),
+    .empty(data_array_empty)
+  );
+
+  response_queue u_response_queue (
+    .clk(clk_core),
+    .reset(core_reset),
+    .node_id(node_id),
+    .dbid_valid(enq_valid),
+    .dbid_desc(enq_desc),
+    .dbid_room(dbid_room),
+    .res_valid(res_valid),
+    .res_desc(res_desc),
+    .res_old(res_old),
+    .res_error(res_error),
+    .res_first(res_first),
+    .result_room(result_room),
+    .rsp_out_valid(rsp_out_valid),
+    .rsp_out_ready(rsp_out_ready),
+    .rsp_out_flit(rsp_out_flit),
+    .dat_out_valid(dat_out_valid),
+    .dat_out_ready(dat_out_ready),
+    .dat_out_flit(dat_out_flit),
+    .empty(response_empty),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[9:8])
+  );
+
+  // Idle means no state in any control unit. Busy also covers a transfer
+  // offered to a control unit, so that the clock runs before it is taken.
+  assign engine_idle = ingress_empty && table_empty && queue_empty && snoop_empty && scheduler_empty && data_array_empty && response_empty;
+  assign control_busy = !engine_idle || ingress_busy || tag_seen || rsp_in_valid || dat_in_valid;
+  assign responses_owed = !ingress_empty || table_queued || !scheduler_empty || !response_empty;
 
   // memory BIST
   logic bist_start;
@@ -307,8 +816,6 @@ module atomic_engine
   );
 
   // registers and crossings
-  logic [6:0] node_id;
-  logic [6:0] core_base;
 
   apb_registers u_apb_registers (
     .pclk(pclk),

@@ -1,0 +1,372 @@
+// Data-array port: line reads, write-back and release
+
+module data_array_port
+  import atomic_engine_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic wake,
+
+  // allocation of a new line
+  input logic alloc_valid,
+  input logic [SLOT_BITS-1:0] alloc_slot,
+  input logic [LOCATION_BITS-1:0] alloc_location,
+  input logic [ENTRY_BITS-1:0] alloc_entry,
+  output logic read_room,
+  output logic [SLOTS-1:0] slot_free,
+
+  // retired lines and the table entry at the head of the write-back queue
+  input logic retire_valid,
+  input logic [ENTRY_BITS-1:0] retire_entry,
+  output logic [ENTRY_BITS-1:0] writeback_entry,
+  input logic [SLOT_BITS-1:0] writeback_slot,
+  input logic [LOCATION_BITS-1:0] writeback_location,
+  input logic [LINE_ADDR_BITS-1:0] writeback_line,
+  input logic [8:0] writeback_count,
+  output logic writeback_taken,
+
+  // dirty snoop data written to a half
+  input logic snoop_data_valid,
+  input logic [SLOT_BITS-1:0] snoop_data_slot,
+  input logic snoop_data_half,
+
+  // fill written for a table entry
+  output logic fill_done_valid,
+  output logic [ENTRY_BITS-1:0] fill_done_entry,
+  output logic [1:0] fill_done_mask,
+
+  // line buffer
+  output logic fill_valid,
+  input logic fill_ready,
+  output logic [SLOT_BITS-1:0] fill_slot,
+  output logic [LINE_W-1:0] fill_line,
+  output logic [1:0] fill_mask,
+  output logic wbr_valid,
+  input logic wbr_ready,
+  output logic [SLOT_BITS-1:0] wbr_slot,
+  input logic wbr_data_valid,
+  input logic [LINE_W-1:0] wbr_data,
+
+  // data array
+  output logic [LOCATION_BITS-1:0] da_rd_addr,
+  output logic da_rd_valid,
+  input logic da_rd_ready,
+  input logic [LINE_W-1:0] da_rdata,
+  input logic da_rdata_valid,
+  output logic da_rdata_ready,
+  output logic [LOCATION_BITS-1:0] da_wr_addr,
+  output logic [LINE_W-1:0] da_wdata,
+  output logic da_wr_valid,
+  input logic da_wr_ready,
+
+  // tag pipeline release
+  output logic [LINE_ADDR_BITS-1:0] tag_release_addr,
+  output logic [8:0] tag_release_count,
+  output logic tag_release_valid,
+  input logic tag_release_ready,
+
+  // status
+  output logic empty
+);
+
+  localparam int READ_DEPTH = 16;
+  localparam int RETIRE_DEPTH = 1 << $clog2(LINES);
+
+  typedef enum logic [1:0] {
+    WB_IDLE,
+    WB_READ,
+    WB_DATA,
+    WB_WRITE
+  } writeback_state_e;
+
+  // slot state
+  logic [SLOTS-1:0] slot_busy;
+  logic [SLOTS-1:0] read_pending;
+  logic [SLOTS-1:0][1:0] wanted_halves;
+  logic [SLOTS-1:0] alloc_onehot;
+  logic [SLOTS-1:0] written_back_onehot;
+  logic [SLOTS-1:0] consume_onehot;
+  logic [SLOTS-1:0] filled_onehot;
+  logic [SLOTS-1:0] snoop_onehot;
+
+  // read ring: waiting, issued and returned entries in request order
+  logic [4:0] ring_write;
+  logic [4:0] ring_issue;
+  logic [4:0] ring_return;
+  logic [LOCATION_BITS-1:0] ring_location [READ_DEPTH];
+  logic [SLOT_BITS-1:0] ring_slot [READ_DEPTH];
+  logic [ENTRY_BITS-1:0] ring_entry [READ_DEPTH];
+  logic [7:0] ring_sequence [READ_DEPTH];
+  logic [7:0] retired_count;
+  logic [7:0] accepted_count;
+  logic [7:0] writebacks_ahead;
+  logic issue_ready;
+  logic issue_load;
+
+  // read data
+  logic capture;
+  logic captured;
+  logic captured_next;
+  logic [SLOT_BITS-1:0] captured_slot;
+  logic [ENTRY_BITS-1:0] captured_entry;
+  logic [1:0] captured_mask;
+  logic consume;
+
+  // write-back
+  writeback_state_e writeback_state;
+  logic [ENTRY_BITS-1:0] retire_head;
+  logic retire_empty;
+  logic retire_full;
+  logic writeback_start;
+  logic writeback_accept;
+  logic [LINE_ADDR_BITS-1:0] writeback_line_q;
+  logic [8:0] writeback_count_q;
+  logic [1:0] release_valid;
+  logic [LINE_ADDR_BITS-1:0] release_line [2];
+  logic [8:0] release_count [2];
+  logic release_pop;
+  logic [1:0] release_next;
+
+  // queue a read for each new line
+  assign read_room = ring_write - ring_return != 5'(READ_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      ring_location[ring_write[3:0]] <= alloc_location;
+      ring_slot[ring_write[3:0]] <= alloc_slot;
+      ring_entry[ring_write[3:0]] <= alloc_entry;
+      ring_sequence[ring_write[3:0]] <= retired_count + 8'(retire_valid);
+    end
+  end
+
+  // A read waits for every write-back retired before its line was
+  // allocated, so that a line read again gets the data written back.
+  assign writebacks_ahead = ring_sequence[ring_issue[3:0]] - accepted_count;
+  assign issue_ready = ring_issue != ring_write && (writebacks_ahead == 8'd0 || writebacks_ahead[7]);
+  assign issue_load = issue_ready && (!da_rd_valid || da_rd_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_write <= '0;
+      ring_issue <= '0;
+      ring_return <= '0;
+      da_rd_valid <= 1'b0;
+      retired_count <= '0;
+      accepted_count <= '0;
+    end else begin
+      if (alloc_valid) begin
+        ring_write <= ring_write + 5'd1;
+      end
+      if (issue_load) begin
+        ring_issue <= ring_issue + 5'd1;
+      end
+      if (capture) begin
+        ring_return <= ring_return + 5'd1;
+      end
+      if (issue_load) begin
+        da_rd_valid <= 1'b1;
+      end else if (da_rd_ready) begin
+        da_rd_valid <= 1'b0;
+      end
+      if (retire_valid) begin
+        retired_count <= retired_count + 8'd1;
+      end
+      if (writeback_accept) begin
+        accepted_count <= accepted_count + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      da_rd_addr <= ring_location[ring_issue[3:0]];
+    end
+  end
+
+  // Capture read data. da_rdata_ready is registered and is high only in
+  // cycles that the core clock will close.
+  assign capture = da_rdata_valid && da_rdata_ready;
+  assign captured_next = capture || (captured && !consume);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      captured <= 1'b0;
+      da_rdata_ready <= 1'b0;
+    end else begin
+      captured <= captured_next;
+      da_rdata_ready <= wake && !captured_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      fill_line <= da_rdata;
+      captured_slot <= ring_slot[ring_return[3:0]];
+      captured_entry <= ring_entry[ring_return[3:0]];
+    end
+  end
+
+  // Fill only the halves still wanted. Data for a slot whose line has
+  // already been made whole by snoop data is dropped.
+  assign captured_mask = wanted_halves[captured_slot];
+  assign fill_valid = captured && captured_mask != 2'b00;
+  assign fill_slot = captured_slot;
+  assign fill_mask = captured_mask;
+  assign consume = captured && (captured_mask == 2'b00 || fill_ready);
+
+  assign fill_done_valid = fill_valid && fill_ready;
+  assign fill_done_entry = captured_entry;
+  assign fill_done_mask = captured_mask;
+
+  // slot state
+  assign alloc_onehot = alloc_valid ? SLOTS'(1) << alloc_slot : '0;
+  assign written_back_onehot = writeback_accept ? SLOTS'(1) << wbr_slot : '0;
+  assign consume_onehot = consume ? SLOTS'(1) << captured_slot : '0;
+  assign filled_onehot = fill_done_valid ? SLOTS'(1) << captured_slot : '0;
+  assign snoop_onehot = snoop_data_valid ? SLOTS'(1) << snoop_data_slot : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_busy <= '0;
+      read_pending <= '0;
+    end else begin
+      if (alloc_valid || writeback_accept) begin
+        slot_busy <= (slot_busy & ~written_back_onehot) | alloc_onehot;
+      end
+      if (alloc_valid || consume) begin
+        read_pending <= (read_pending & ~consume_onehot) | alloc_onehot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (reset || alloc_onehot[slot]) begin
+        wanted_halves[slot] <= {2{alloc_onehot[slot]}};
+      end else if (filled_onehot[slot]) begin
+        wanted_halves[slot] <= 2'b00;
+      end else if (snoop_onehot[slot]) begin
+        wanted_halves[slot][snoop_data_half] <= 1'b0;
+      end
+    end
+  end
+
+  assign slot_free = ~slot_busy & ~read_pending;
+
+  // write-back queue of retired entries
+  register_queue #(
+    .WIDTH(ENTRY_BITS),
+    .DEPTH(RETIRE_DEPTH)
+  ) u_retired (
+    .clk(clk),
+    .reset(reset),
+    .push(retire_valid),
+    .push_data(retire_entry),
+    .pop(writeback_taken),
+    .head(retire_head),
+    .count(),
+    .empty(retire_empty),
+    .full(retire_full)
+  );
+
+  assign writeback_entry = retire_head;
+
+  // Start a write-back only when its release will find room, because the
+  // release can't be refused once the data array has taken the write.
+  assign writeback_start = writeback_state == WB_IDLE && !retire_empty && !release_valid[1];
+  assign writeback_taken = wbr_valid && wbr_ready;
+  assign writeback_accept = da_wr_valid && da_wr_ready;
+  assign wbr_valid = writeback_state == WB_READ;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      writeback_state <= WB_IDLE;
+      da_wr_valid <= 1'b0;
+    end else begin
+      case (writeback_state)
+        WB_IDLE: begin
+          if (writeback_start) begin
+            writeback_state <= WB_READ;
+          end
+        end
+        WB_READ: begin
+          if (writeback_taken) begin
+            writeback_state <= WB_DATA;
+          end
+        end
+        WB_DATA: begin
+          if (wbr_data_valid) begin
+            writeback_state <= WB_WRITE;
+            da_wr_valid <= 1'b1;
+          end
+        end
+        default: begin
+          if (da_wr_ready) begin
+            writeback_state <= WB_IDLE;
+            da_wr_valid <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // take the retired entry's fields while it still holds them
+  always_ff @(posedge clk) begin
+    if (writeback_start) begin
+      wbr_slot <= writeback_slot;
+      da_wr_addr <= writeback_location;
+      writeback_line_q <= writeback_line;
+      writeback_count_q <= writeback_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_state == WB_DATA && wbr_data_valid) begin
+      da_wdata <= wbr_data;
+    end
+  end
+
+  // release queue; entry 0 drives the port
+  assign release_pop = tag_release_valid && tag_release_ready;
+
+  assign release_next = 2'(release_valid[0]) + 2'(release_valid[1]) - 2'(release_pop) + 2'(writeback_accept);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_valid <= 2'b00;
+    end else begin
+      release_valid <= {release_next == 2'd2, release_next != 2'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_pop) begin
+      release_line[0] <= release_valid[1] ? release_line[1] : writeback_line_q;
+      release_count[0] <= release_valid[1] ? release_count[1] : writeback_count_q;
+      release_line[1] <= writeback_line_q;
+      release_count[1] <= writeback_count_q;
+    end else if (writeback_accept && release_valid[0]) begin
+      release_line[1] <= writeback_line_q;
+      release_count[1] <= writeback_count_q;
+    end else if (writeback_accept) begin
+      release_line[0] <= writeback_line_q;
+      release_count[0] <= writeback_count_q;
+    end
+  end
+
+  assign tag_release_valid = release_valid[0];
+  assign tag_release_addr = release_line[0];
+  assign tag_release_count = release_count[0];
+
+  // status
+  assign empty = ring_write == ring_return && !da_rd_valid && !captured && writeback_state == WB_IDLE && retire_empty && release_valid == 2'b00;
+
+  // the data array never returns more reads than were issued
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(capture && ring_return == ring_issue)) else $error("data_array_port: read data without a read");
+      assert (!(retire_valid && retire_full)) else $error("data_array_port: write-back queue overflow");
+    end
+  end
+
+endmodule

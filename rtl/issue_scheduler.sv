@@ -1,0 +1,325 @@
+// Issue scheduler
+
+module issue_scheduler
+  import atomic_engine_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+
+  // heads of the pending lines
+  input logic [LINES-1:0] first_ready,
+  input logic [LINES-1:0] spread_ready,
+  input op_desc_t [LINES-1:0] head_desc,
+  input logic [LINES-1:0][OP_BITS-1:0] head_link,
+  input logic [LINES-1:0] head_opbuf,
+  input logic [LINES-1:0][3:0] head_index,
+  input logic [LINES-1:0][1:0] head_bank,
+  input logic [LINES-1:0][SLOT_BITS-1:0] entry_slot,
+  input logic [LINES-1:0][OP_BITS-1:0] entry_tail,
+  input logic [LINES-1:0] join_vec,
+  input logic retire_valid,
+  input logic [ENTRY_BITS-1:0] retire_entry,
+  output logic issue_valid,
+  output logic [ENTRY_BITS-1:0] issue_entry,
+  output logic issue_head,
+  output logic [OP_BITS-1:0] issue_link,
+
+  // streaming line
+  output logic stream_valid,
+  output logic [ENTRY_BITS-1:0] stream_entry,
+  output logic stream_start,
+  output logic [OP_BITS-1:0] stream_start_link,
+  output logic [OP_BITS-1:0] stream_start_tail,
+  output logic stream_start_joined,
+  input logic stream_idle,
+  input logic cand_valid,
+  input logic cand_ready,
+  input op_desc_t cand_desc,
+  input logic [OP_BITS-1:0] cand_link,
+  input logic cand_opbuf,
+  input logic [3:0] cand_index,
+  input logic [1:0] cand_bank,
+  output logic take_stream,
+
+  // operands and slots
+  output logic [1:0] bank_read,
+  output logic [OP_BITS-1:0] bank_read_slot,
+  input logic [63:0] bank_rdata0,
+  input logic [63:0] bank_rdata1,
+  output logic [3:0] opbuf_read_index,
+  input logic [127:0] opbuf_low,
+  input logic [127:0] opbuf_high,
+  output logic issue_free_valid,
+  output logic [OP_BITS-1:0] issue_free_slot,
+  output logic issue_free_opbuf,
+  output logic [3:0] issue_free_index,
+  output logic issue_free_wide,
+
+  // execution pipeline
+  output logic iss_valid,
+  input logic iss_ready,
+  output op_desc_t iss_desc,
+  output logic [SLOT_BITS-1:0] iss_slot,
+  output logic [255:0] iss_operand,
+  output logic iss_last,
+  output logic iss_first,
+  input logic res_valid,
+
+  // response room and operations in flight
+  input logic [4:0] result_room,
+  output logic [LINES-1:0] inflight,
+
+  // status
+  output logic empty
+);
+
+  localparam int PICK_BITS = $clog2(LINES);
+  localparam int FLIGHT_DEPTH = 8;
+
+  logic first_found;
+  logic [PICK_BITS-1:0] first_pick;
+  logic [LINES-1:0] spread_mask;
+  logic masked_found;
+  logic [PICK_BITS-1:0] masked_pick;
+  logic spread_found;
+  logic [PICK_BITS-1:0] any_pick;
+  logic [PICK_BITS-1:0] spread_pick;
+  logic stream_ok;
+  logic stage_free;
+  logic room_ok;
+  logic pick;
+  logic choose_first;
+  logic choose_stream;
+  logic from_head;
+  logic [PICK_BITS-1:0] head_pick;
+  logic [ENTRY_BITS-1:0] entry;
+  op_desc_t desc;
+  logic [OP_BITS-1:0] link;
+  logic opbuf;
+  logic [3:0] index;
+  logic [1:0] bank;
+  logic wide;
+
+  // issue stage
+  logic issue_fresh;
+  logic [1:0] issue_bank;
+  logic [255:0] issue_raw;
+  logic [255:0] bank_raw;
+  logic [255:0] raw;
+  logic [127:0] raw_shifted;
+  logic compare_high;
+
+  // operations between pick and result
+  logic [ENTRY_BITS-1:0] flight [FLIGHT_DEPTH];
+  logic [2:0] flight_write;
+  logic [2:0] flight_read;
+  logic [3:0] flight_count;
+
+  // first operations of newly held lines, lowest entry first
+  find_first #(
+    .WIDTH(LINES)
+  ) u_first_pick (
+    .vector(first_ready),
+    .found(first_found),
+    .index(first_pick)
+  );
+
+  // other held lines in turn
+  find_first #(
+    .WIDTH(LINES)
+  ) u_masked_pick (
+    .vector(spread_ready & spread_mask),
+    .found(masked_found),
+    .index(masked_pick)
+  );
+
+  find_first #(
+    .WIDTH(LINES)
+  ) u_any_pick (
+    .vector(spread_ready),
+    .found(spread_found),
+    .index(any_pick)
+  );
+
+  assign spread_pick = masked_found ? masked_pick : any_pick;
+
+  // First operation, then the streaming line, then any other held line.
+  assign stream_ok = stream_valid && cand_valid && cand_ready;
+  assign stage_free = !iss_valid || iss_ready;
+  assign room_ok = 5'(flight_count) < result_room;
+  assign pick = stage_free && room_ok && (first_found || stream_ok || spread_found);
+  assign choose_first = first_found;
+  assign choose_stream = !first_found && stream_ok;
+  assign from_head = !choose_stream;
+  assign head_pick = first_found ? first_pick : spread_pick;
+  assign entry = from_head ? ENTRY_BITS'(head_pick) : stream_entry;
+
+  always_comb begin
+    if (from_head) begin
+      desc = head_desc[head_pick];
+      link = head_link[head_pick];
+      opbuf = head_opbuf[head_pick];
+      index = head_index[head_pick];
+      bank = head_bank[head_pick];
+    end else begin
+      desc = cand_desc;
+      link = cand_link;
+      opbuf = cand_opbuf;
+      index = cand_index;
+      bank = cand_bank;
+    end
+  end
+
+  assign wide = desc.kind == OP_COMPARE && desc.size == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spread_mask <= '1;
+    end else if (pick && !choose_first && !choose_stream) begin
+      spread_mask <= ~((LINES'(2) << spread_pick) - LINES'(1));
+    end
+  end
+
+  // tell the table and the queue
+  assign issue_valid = pick;
+  assign issue_entry = entry;
+  assign issue_head = from_head;
+  assign issue_link = link;
+  assign take_stream = pick && choose_stream;
+
+  assign issue_free_valid = pick;
+  assign issue_free_slot = desc.op_slot;
+  assign issue_free_opbuf = opbuf;
+  assign issue_free_index = index;
+  assign issue_free_wide = wide;
+
+  // A line issued from its head while no run is streaming becomes the
+  // streaming line, and the walker starts on the rest of its queue.
+  assign stream_start = pick && from_head && stream_idle;
+  assign stream_start_link = link;
+  assign stream_start_tail = entry_tail[head_pick];
+  assign stream_start_joined = join_vec[head_pick];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_valid <= 1'b0;
+    end else if (stream_start) begin
+      stream_valid <= 1'b1;
+    end else if (retire_valid && retire_entry == stream_entry) begin
+      stream_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_start) begin
+      stream_entry <= ENTRY_BITS'(head_pick);
+    end
+  end
+
+  // read the operand from the banks, with data in the issue cycle, or from the operand buffer
+  assign bank_read = pick && !opbuf ? bank : 2'b00;
+  assign bank_read_slot = desc.op_slot;
+  assign opbuf_read_index = index;
+
+  // issue register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      iss_valid <= 1'b0;
+    end else if (stage_free) begin
+      iss_valid <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      iss_desc <= desc;
+      iss_slot <= entry_slot[entry];
+      iss_last <= link == entry_tail[entry];
+      iss_first <= choose_first;
+      issue_fresh <= !opbuf;
+      issue_bank <= bank;
+      issue_raw <= {wide ? opbuf_high : 128'd0, opbuf_low};
+    end else if (iss_valid && !iss_ready && issue_fresh) begin
+      issue_fresh <= 1'b0;
+      issue_raw <= bank_raw;
+    end
+  end
+
+  // operand block from the banks read last cycle
+  always_comb begin
+    case (issue_bank)
+      2'b11: bank_raw = {128'd0, bank_rdata1, bank_rdata0};
+      2'b10: bank_raw = {192'd0, bank_rdata1};
+      default: bank_raw = {192'd0, bank_rdata0};
+    endcase
+  end
+
+  // Split a compare block into compare and swap values. The compare value is
+  // the half at the address.
+  assign raw = issue_fresh ? bank_raw : issue_raw;
+  always_comb begin
+    case (iss_desc.size)
+      3'd0: raw_shifted = raw[135:8];
+      3'd1: raw_shifted = raw[143:16];
+      3'd2: raw_shifted = raw[159:32];
+      3'd3: raw_shifted = raw[191:64];
+      default: raw_shifted = raw[255:128];
+    endcase
+  end
+
+  assign compare_high = iss_desc.offset[iss_desc.size];
+
+  always_comb begin
+    if (iss_desc.kind == OP_COMPARE) begin
+      iss_operand = compare_high ? {raw[127:0], raw_shifted} : {raw_shifted, raw[127:0]};
+    end else begin
+      iss_operand = {128'd0, raw[127:0]};
+    end
+  end
+
+  // operations between pick and result, in order
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flight_write <= '0;
+      flight_read <= '0;
+      flight_count <= '0;
+    end else begin
+      if (pick) begin
+        flight_write <= flight_write + 3'd1;
+      end
+      if (res_valid) begin
+        flight_read <= flight_read + 3'd1;
+      end
+      if (pick != res_valid) begin
+        flight_count <= flight_count + 4'(pick) - 4'(res_valid);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      flight[flight_write] <= entry;
+    end
+  end
+
+  // lines with an operation in flight after this cycle's result
+  always_comb begin
+    inflight = '0;
+    for (int position = 1; position < FLIGHT_DEPTH + 1; position++) begin
+      if (4'(position) <= flight_count - 4'(res_valid)) begin
+        inflight[PICK_BITS'(flight[3'(flight_read + 3'(res_valid) + 3'(position - 1))])] = 1'b1;
+      end
+    end
+  end
+
+  assign empty = !iss_valid && flight_count == '0;
+
+  // results come only for issued operations
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(res_valid && flight_count == '0)) else $error("issue_scheduler: result without an issue");
+      assert (!(pick && flight_count == 4'(FLIGHT_DEPTH))) else $error("issue_scheduler: too many operations in flight");
+    end
+  end
+
+endmodule

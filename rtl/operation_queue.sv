@@ -1,0 +1,838 @@
+// Operation queue: slots, descriptors, operands and the stream buffer
+
+module operation_queue
+  import atomic_engine_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+
+  // free slots and operand-buffer entries offered to the table
+  output logic [2:0] pool_count,
+  output logic [3:0][OP_BITS-1:0] pool_slot,
+  output logic opbuf_single_ok,
+  output logic [3:0] opbuf_single_index,
+  output logic opbuf_pair_ok,
+  output logic [3:0] opbuf_pair_index,
+  output logic stream_room,
+  output logic write_room,
+
+  // new operation from the table
+  input logic enq_valid,
+  input logic enq_ram,
+  input logic enq_stream,
+  input logic enq_opbuf,
+  input logic enq_wide,
+  input op_desc_t enq_desc,
+  input logic [OP_BITS-1:0] enq_link,
+  input logic [OP_BITS-1:0] enq_second,
+  input logic [3:0] enq_index,
+  input logic [1:0] enq_slots,
+
+  // slots given back
+  input logic retire_free_valid,
+  input logic [OP_BITS-1:0] retire_free_slot,
+  input logic issue_free_valid,
+  input logic [OP_BITS-1:0] issue_free_slot,
+  input logic issue_free_opbuf,
+  input logic [3:0] issue_free_index,
+  input logic issue_free_wide,
+
+  // head refill for the table
+  input logic [LINES-1:0] refill_wanted,
+  input logic [LINES-1:0][OP_BITS-1:0] head_slot,
+  output logic refill_valid,
+  output logic [ENTRY_BITS-1:0] refill_entry,
+  output op_desc_t refill_desc,
+  output logic [OP_BITS-1:0] refill_link,
+  output logic refill_opbuf,
+  output logic [3:0] refill_index,
+  output logic refill_ready,
+  output logic [1:0] refill_bank,
+
+  // streaming line
+  input logic stream_start,
+  input logic [OP_BITS-1:0] stream_start_link,
+  input logic [OP_BITS-1:0] stream_start_tail,
+  input logic stream_start_joined,
+  input logic [OP_BITS-1:0] stream_start_join_tail,
+  output logic stream_idle,
+  output logic cand_valid,
+  output logic cand_ready,
+  output op_desc_t cand_desc,
+  output logic [OP_BITS-1:0] cand_link,
+  output logic cand_opbuf,
+  output logic [3:0] cand_index,
+  output logic [1:0] cand_bank,
+  input logic take_stream,
+
+  // operands from DAT in
+  input logic write_data_valid,
+  output logic write_data_ready,
+  input logic [DAT_W-1:0] dat_in_flit,
+  output logic arrival_valid,
+  output logic [OP_BITS-1:0] arrival_slot,
+  output logic [1:0] arrival_bank,
+
+  // operand reads at issue
+  input logic [1:0] bank_read,
+  input logic [OP_BITS-1:0] bank_read_slot,
+  output logic [63:0] bank_rdata0,
+  output logic [63:0] bank_rdata1,
+  input logic [3:0] opbuf_read_index,
+  output logic [127:0] opbuf_low,
+  output logic [127:0] opbuf_high,
+
+  // status
+  output logic empty,
+
+  // memory BIST
+  input mbist_req_t mbist,
+  output logic [2:0] mbist_fail
+);
+
+  localparam int STREAM_DEPTH = 32;
+  localparam int OPBUF_DEPTH = 16;
+  localparam int PREFETCH_DEPTH = 3;
+  localparam int DESC_W = $bits(op_desc_t);
+  localparam int QUEUED_W = DESC_W + OP_BITS + 1 + 4;
+
+  // a queued operation: descriptor, queue link and operand-buffer entry
+  typedef struct packed {
+    op_desc_t desc;
+    logic [OP_BITS-1:0] link;
+    logic opbuf;
+    logic [3:0] index;
+  } queued_t;
+
+  // per-slot state
+  logic [OPS-1:0] slot_free;
+  logic [OPS-1:0] present;
+  logic [OPS-1:0] bank_of;
+
+  // slot pool
+  logic [2:0] pool_used;
+  logic [2:0] pool_left;
+  logic low_found;
+  logic high_found;
+  logic [OP_BITS-1:0] low_slot;
+  logic [OP_BITS-1:0] high_slot;
+  logic add_low;
+  logic add_high;
+  logic [OP_BITS-1:0] second_free;
+  logic second_free_valid;
+  logic [6:0][OP_BITS-1:0] pool_extended;
+  logic [OPS-1:0] take_onehot;
+  logic [OPS-1:0] issue_onehot;
+  logic [OPS-1:0] give_onehot;
+  logic [OPS-1:0] written_onehot;
+
+  // descriptor RAM
+  logic ram_enable;
+  logic [OP_BITS-1:0] ram_addr;
+  logic [63:0] ram_wdata;
+  logic [63:0] ram_rdata;
+  queued_t read_word;
+  logic table_write;
+  queued_t table_word;
+  logic write_drain;
+  logic [1:0] write_count;
+  logic [1:0][OP_BITS-1:0] write_slot;
+  queued_t [1:0] write_word;
+  logic forward;
+  logic forward_table;
+  logic forward_second;
+  logic forward_first;
+  queued_t forward_word;
+
+  // walker over the streaming line's queue in the RAM
+  logic walk_read;
+  logic walk_inflight;
+  logic [OP_BITS-1:0] walk_slot;
+  logic [OP_BITS-1:0] walk_next;
+  logic [OP_BITS-1:0] walk_end;
+  logic walk_has;
+  logic [OP_BITS-1:0] source_addr;
+  logic source_has;
+  logic walk_present;
+  logic [1:0] walk_bank;
+
+  // prefetched operations of the streaming line
+  queued_t [PREFETCH_DEPTH-1:0] prefetch;
+  logic [PREFETCH_DEPTH-1:0] prefetch_ready;
+  logic [PREFETCH_DEPTH-1:0][1:0] prefetch_bank;
+  logic [1:0] prefetch_count;
+  logic prefetch_push;
+  logic prefetch_pop;
+  logic push_ready;
+  logic [1:0] push_bank;
+
+  // stream buffer
+  queued_t stream [STREAM_DEPTH];
+  logic [5:0] stream_write;
+  logic [5:0] stream_read;
+  logic [5:0] stream_count;
+  logic stream_pop;
+  queued_t stream_head;
+
+  // candidate choice
+  logic from_prefetch;
+  logic from_bypass;
+  logic from_stream;
+  queued_t cand;
+
+  // refill
+  logic [LINES-1:0] refill_mask;
+  logic refill_found;
+  logic [$clog2(LINES)-1:0] refill_pick;
+  logic refill_read;
+  logic refill_picked;
+  logic [$clog2(LINES)-1:0] refill_choice;
+  logic refill_inflight;
+  logic [OP_BITS-1:0] refill_slot;
+
+  // operand buffer
+  logic [OPBUF_DEPTH-1:0] opbuf_reserved;
+  logic [OPBUF_DEPTH-1:0] opbuf_valid;
+  logic [OPBUF_DEPTH-1:0] opbuf_upper;
+  logic [OPBUF_DEPTH-1:0][OP_BITS-1:0] opbuf_tag;
+  logic [127:0] opbuf_data [OPBUF_DEPTH];
+  logic [OPBUF_DEPTH/2-1:0][OP_BITS-1:0] opbuf_second;
+  logic [OPBUF_DEPTH/2-1:0] pair_free;
+  logic [OPBUF_DEPTH-1:0] opbuf_match;
+  logic [$clog2(OPBUF_DEPTH/2)-1:0] pair_pick;
+
+  // operand intake
+  logic [31:0] byte_enable;
+  logic [255:0] beat;
+  logic start_found;
+  logic [4:0] start;
+  logic [127:0] half_data;
+  logic [15:0] half_enable;
+  logic [15:0] block_enable;
+  logic [255:0] block;
+  logic intake_push;
+  logic intake_target;
+  logic [1:0] intake_valid;
+  logic second_older;
+  logic [1:0][OP_BITS-1:0] intake_slot;
+  logic [1:0][255:0] intake_block;
+  logic [1:0] intake_wide;
+  logic [1:0][OPBUF_DEPTH-1:0] entry_match;
+  logic operand_entry;
+  logic [OP_BITS-1:0] operand_slot;
+  logic [255:0] operand_block;
+  logic operand_wide;
+  logic operand_pending;
+  logic to_opbuf;
+  logic write_bank0;
+  logic write_bank1;
+  logic operand_written;
+  logic [1:0] bank_used;
+  logic [1:0][1:0] entry_written;
+  logic [1:0] half_written;
+  logic prefer_bank1;
+
+  function automatic logic wide16(input op_desc_t desc);
+    return desc.kind == OP_COMPARE && desc.size == 3'd3;
+  endfunction
+
+  // Offer up to four free slots. Two encoders find the lowest and the
+  // highest free slot, so two slots can refill the pool in one cycle.
+  find_first #(
+    .WIDTH(OPS)
+  ) u_low_free (
+    .vector(slot_free),
+    .found(low_found),
+    .index(low_slot)
+  );
+
+  find_first #(
+    .WIDTH(OPS),
+    .HIGHEST(1'b1)
+  ) u_high_free (
+    .vector(slot_free),
+    .found(high_found),
+    .index(high_slot)
+  );
+
+  assign pool_used = enq_valid ? 3'(enq_slots) : 3'd0;
+  assign pool_left = pool_count - pool_used;
+  assign add_low = low_found && pool_left < 3'd4;
+  assign add_high = high_found && high_slot != low_slot && pool_left < 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pool_count <= '0;
+    end else if (pool_used != 3'd0 || add_low) begin
+      pool_count <= pool_left + 3'(add_low) + 3'(add_high);
+    end
+  end
+
+  assign pool_extended = {{3{{OP_BITS{1'b0}}}}, pool_slot};
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < 4; position++) begin
+      if (32'(position) < 32'(pool_left)) begin
+        pool_slot[position] <= pool_extended[position + 32'(pool_used)];
+      end else if (32'(position) == 32'(pool_left) && add_low) begin
+        pool_slot[position] <= low_slot;
+      end else if (32'(position) == 32'(pool_left) + 1 && add_high) begin
+        pool_slot[position] <= high_slot;
+      end
+    end
+  end
+
+  // the second slot of a 32-byte compare is freed with the first
+  assign second_free_valid = issue_free_valid && issue_free_opbuf && issue_free_wide;
+  assign second_free = opbuf_second[issue_free_index[3:1]];
+
+  // one-hot slot events
+  assign take_onehot = (add_low ? OPS'(1) << low_slot : '0) | (add_high ? OPS'(1) << high_slot : '0);
+  assign issue_onehot = issue_free_valid ? OPS'(1) << issue_free_slot : '0;
+  assign give_onehot = issue_onehot | (retire_free_valid ? OPS'(1) << retire_free_slot : '0) | (second_free_valid ? OPS'(1) << second_free : '0);
+  assign written_onehot = operand_written ? OPS'(1) << operand_slot : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_free <= '1;
+    end else if (add_low || issue_free_valid || retire_free_valid) begin
+      slot_free <= (slot_free & ~take_onehot) | give_onehot;
+    end
+  end
+
+  // Descriptor RAM. The streaming line's walker reads first, then queued
+  // writes from the table, then head refills of other lines. Table writes
+  // always pass through a two-entry queue, so that they never wait on issue
+  // in their own cycle, and a read of a queued slot takes the queued word.
+  assign table_write = enq_valid && enq_ram;
+  assign table_word = {enq_desc, enq_link, enq_opbuf, enq_index};
+  assign write_drain = write_count != 2'd0 && !walk_read;
+  assign write_room = write_count != 2'd2;
+  assign ram_enable = walk_read || write_drain || refill_read;
+  assign ram_addr = walk_read ? source_addr : write_drain ? write_slot[0] : head_slot[refill_choice];
+  assign ram_wdata = 64'(write_word[0]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_count <= 2'd0;
+    end else if (table_write != write_drain) begin
+      write_count <= write_count + 2'(table_write) - 2'(write_drain);
+    end
+  end
+
+  // entry 0 is the oldest
+  always_ff @(posedge clk) begin
+    if (write_drain && write_count == 2'd2) begin
+      write_slot[0] <= write_slot[1];
+      write_word[0] <= write_word[1];
+    end else if (table_write && (write_count == 2'd0 || (write_drain && write_count == 2'd1))) begin
+      write_slot[0] <= enq_desc.op_slot;
+      write_word[0] <= table_word;
+    end
+    if (table_write && (write_count == 2'd2 || (write_count == 2'd1 && !write_drain))) begin
+      write_slot[1] <= enq_desc.op_slot;
+      write_word[1] <= table_word;
+    end
+  end
+
+  // Forward a word that is still queued, or written by the table in the same
+  // cycle, to the walker. A refill reads a head that was written long before,
+  // so it never needs this.
+  assign forward_table = table_write && enq_desc.op_slot == source_addr;
+  assign forward_second = write_count == 2'd2 && write_slot[1] == source_addr;
+  assign forward_first = write_count != 2'd0 && write_slot[0] == source_addr;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      forward <= 1'b0;
+    end else begin
+      forward <= walk_read && (forward_table || forward_second || forward_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward_table) begin
+      forward_word <= table_word;
+    end else if (forward_second) begin
+      forward_word <= write_word[1];
+    end else if (forward_first) begin
+      forward_word <= write_word[0];
+    end
+  end
+
+  sram_256x64 #(
+    .MACRO_ID(4'd4)
+  ) u_descriptors (
+    .clk(clk),
+    .reset(reset),
+    .enable(ram_enable),
+    .write(write_drain),
+    .addr(ram_addr),
+    .wdata(ram_wdata),
+    .rdata(ram_rdata),
+    .rdata_used(walk_inflight || refill_inflight),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[2])
+  );
+
+  assign read_word = forward ? forward_word : queued_t'(ram_rdata[QUEUED_W-1:0]);
+
+  // Walk the streaming line's queue from the RAM, one link a cycle. The next
+  // address comes straight from the word just read. At the start the walk
+  // ends at the line's tail as it stands. An operation that joins the line in
+  // the same cycle extends the end by the next cycle.
+  always_comb begin
+    if (stream_start) begin
+      source_addr = stream_start_link;
+      source_has = stream_start_link != stream_start_tail;
+    end else if (walk_inflight) begin
+      source_addr = read_word.link;
+      source_has = read_word.link != walk_end;
+    end else begin
+      source_addr = walk_next;
+      source_has = walk_has;
+    end
+  end
+
+  assign walk_read = source_has && 32'(prefetch_count) + 32'(walk_inflight) < PREFETCH_DEPTH;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_inflight <= 1'b0;
+      walk_has <= 1'b0;
+    end else begin
+      walk_inflight <= walk_read;
+      walk_has <= (source_has && !walk_read) || (stream_start && stream_start_joined && stream_start_link == stream_start_tail);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_start) begin
+      walk_end <= stream_start_joined ? stream_start_join_tail : stream_start_tail;
+    end
+    if (walk_read) begin
+      walk_slot <= source_addr;
+    end else if (stream_start || walk_inflight) begin
+      walk_next <= source_addr;
+    end
+  end
+
+  assign walk_present = present[walk_slot];
+  assign walk_bank = wide16(read_word.desc) ? 2'b11 : bank_of[walk_slot] ? 2'b10 : 2'b01;
+
+  // candidate of the streaming line: prefetched, just read, then the stream buffer
+  assign stream_head = stream[stream_read[4:0]];
+  assign from_prefetch = prefetch_count != 2'd0;
+  assign from_bypass = !from_prefetch && walk_inflight;
+  assign from_stream = !from_prefetch && !walk_inflight && !walk_has && stream_count != '0;
+
+  always_comb begin
+    if (from_prefetch) begin
+      cand = prefetch[0];
+    end else if (from_bypass) begin
+      cand = read_word;
+    end else begin
+      cand = stream_head;
+    end
+  end
+
+  assign cand_valid = from_prefetch || from_bypass || from_stream;
+  assign cand_desc = cand.desc;
+  assign cand_link = cand.link;
+  assign cand_opbuf = cand.opbuf;
+  assign cand_index = cand.index;
+
+  always_comb begin
+    if (cand.opbuf) begin
+      cand_ready = opbuf_valid[cand.index];
+      cand_bank = 2'b00;
+    end else if (from_prefetch) begin
+      cand_ready = prefetch_ready[0];
+      cand_bank = prefetch_bank[0];
+    end else begin
+      cand_ready = walk_present;
+      cand_bank = walk_bank;
+    end
+  end
+
+  // A push into the stream buffer in this cycle belongs to the current
+  // streaming line, so the stream may not move to another line then.
+  assign stream_idle = prefetch_count == 2'd0 && !walk_inflight && !walk_has && stream_count == '0 && !(enq_valid && enq_stream);
+
+  // prefetch queue; entry 0 is the oldest
+  assign prefetch_pop = take_stream && from_prefetch;
+  assign prefetch_push = walk_inflight && !(take_stream && from_bypass);
+  assign push_ready = walk_present || (arrival_valid && arrival_slot == walk_slot);
+  assign push_bank = arrival_valid && arrival_slot == walk_slot ? arrival_bank : walk_bank;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefetch_count <= '0;
+    end else if (prefetch_push != prefetch_pop) begin
+      prefetch_count <= prefetch_count + 2'(prefetch_push) - 2'(prefetch_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < PREFETCH_DEPTH; position++) begin
+      if (prefetch_push && 32'(prefetch_count) - 32'(prefetch_pop) == position) begin
+        prefetch[position] <= read_word;
+        prefetch_ready[position] <= push_ready;
+        prefetch_bank[position] <= push_bank;
+      end else if (prefetch_pop && position + 1 < PREFETCH_DEPTH) begin
+        prefetch[position] <= prefetch[position+1];
+        prefetch_ready[position] <= prefetch_ready[position+1] || (arrival_valid && arrival_slot == prefetch[position+1].desc.op_slot);
+        prefetch_bank[position] <= arrival_valid && arrival_slot == prefetch[position+1].desc.op_slot ? arrival_bank : prefetch_bank[position+1];
+      end else if (arrival_valid && arrival_slot == prefetch[position].desc.op_slot) begin
+        prefetch_ready[position] <= 1'b1;
+        prefetch_bank[position] <= arrival_bank;
+      end
+    end
+  end
+
+  // stream buffer: new operations of the streaming line, in arrival order
+  assign stream_pop = take_stream && from_stream;
+  assign stream_room = stream_count != 6'(STREAM_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_write <= '0;
+      stream_read <= '0;
+      stream_count <= '0;
+    end else begin
+      if (enq_valid && enq_stream) begin
+        stream_write <= stream_write + 6'd1;
+      end
+      if (stream_pop) begin
+        stream_read <= stream_read + 6'd1;
+      end
+      if ((enq_valid && enq_stream) != stream_pop) begin
+        stream_count <= stream_count + 6'(enq_valid && enq_stream) - 6'(stream_pop);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < STREAM_DEPTH; position++) begin
+      if (enq_valid && enq_stream && stream_write[4:0] == 5'(position)) begin
+        stream[position] <= {enq_desc, enq_link, 1'b1, enq_index};
+      end
+    end
+  end
+
+  // Refill the head of one other line at a time. The line is picked a cycle
+  // ahead, so that the read waits only for a free port in its own cycle.
+  assign refill_mask = refill_wanted & ~(refill_inflight ? LINES'(1) << refill_entry : '0) & ~(refill_picked ? LINES'(1) << refill_choice : '0);
+
+  find_first #(
+    .WIDTH(LINES)
+  ) u_refill_pick (
+    .vector(refill_mask),
+    .found(refill_found),
+    .index(refill_pick)
+  );
+
+  assign refill_read = refill_picked && refill_wanted[refill_choice] && !walk_read && write_count == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refill_inflight <= 1'b0;
+      refill_picked <= 1'b0;
+    end else begin
+      refill_inflight <= refill_read;
+      if (refill_read || !refill_picked || !refill_wanted[refill_choice]) begin
+        refill_picked <= refill_found;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((refill_read || !refill_picked || !refill_wanted[refill_choice]) && refill_found) begin
+      refill_choice <= refill_pick;
+    end
+    if (refill_read) begin
+      refill_entry <= ENTRY_BITS'(refill_choice);
+      refill_slot <= head_slot[refill_choice];
+    end
+  end
+
+  assign refill_valid = refill_inflight;
+  assign refill_desc = read_word.desc;
+  assign refill_link = read_word.link;
+  assign refill_opbuf = read_word.opbuf;
+  assign refill_index = read_word.index;
+  assign refill_ready = present[refill_slot];
+  assign refill_bank = wide16(read_word.desc) ? 2'b11 : bank_of[refill_slot] ? 2'b10 : 2'b01;
+
+  // operand buffer: a pair of entries holds a 32-byte compare
+  always_comb begin
+    for (int pair = 0; pair < OPBUF_DEPTH / 2; pair++) begin
+      pair_free[pair] = !opbuf_reserved[2*pair] && !opbuf_reserved[2*pair+1];
+    end
+  end
+
+  find_first #(
+    .WIDTH(OPBUF_DEPTH)
+  ) u_single_pick (
+    .vector(~opbuf_reserved),
+    .found(opbuf_single_ok),
+    .index(opbuf_single_index)
+  );
+
+  find_first #(
+    .WIDTH(OPBUF_DEPTH / 2)
+  ) u_pair_pick (
+    .vector(pair_free),
+    .found(opbuf_pair_ok),
+    .index(pair_pick)
+  );
+
+  assign opbuf_pair_index = {pair_pick, 1'b0};
+
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < OPBUF_DEPTH; index++) begin
+      if (reset) begin
+        opbuf_reserved[index] <= 1'b0;
+        opbuf_valid[index] <= 1'b0;
+      end else begin
+        if (enq_valid && enq_opbuf && (enq_index == 4'(index) || (enq_wide && (enq_index | 4'd1) == 4'(index)))) begin
+          opbuf_reserved[index] <= 1'b1;
+        end else if (issue_free_valid && issue_free_opbuf
+                     && (issue_free_index == 4'(index) || (issue_free_wide && (issue_free_index | 4'd1) == 4'(index)))) begin
+          opbuf_reserved[index] <= 1'b0;
+        end
+        if (opbuf_match[index]) begin
+          opbuf_valid[index] <= 1'b1;
+        end else if (issue_free_valid && issue_free_opbuf
+                     && (issue_free_index == 4'(index) || (issue_free_wide && (issue_free_index | 4'd1) == 4'(index)))) begin
+          opbuf_valid[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < OPBUF_DEPTH; index++) begin
+      if (enq_valid && enq_opbuf && (enq_index == 4'(index) || (enq_wide && (enq_index | 4'd1) == 4'(index)))) begin
+        opbuf_tag[index] <= enq_desc.op_slot;
+        opbuf_upper[index] <= enq_wide && index[0];
+      end
+      if (opbuf_match[index]) begin
+        opbuf_data[index] <= index[0] && opbuf_upper[index] ? operand_block[255:128] : operand_block[127:0];
+      end
+    end
+    for (int pair = 0; pair < OPBUF_DEPTH / 2; pair++) begin
+      if (enq_valid && enq_opbuf && enq_wide && enq_index[3:1] == 3'(pair)) begin
+        opbuf_second[pair] <= enq_second;
+      end
+    end
+  end
+
+  assign opbuf_low = opbuf_data[opbuf_read_index];
+  assign opbuf_high = opbuf_data[opbuf_read_index | 4'd1];
+
+  // Take the operand block from the beat: it starts at the lowest enabled
+  // byte, so shift it down to byte 0. Blocks up to 16 bytes lie in one half.
+  assign byte_enable = dat_in_flit[88:57];
+  assign beat = dat_in_flit[344:89];
+
+  find_first #(
+    .WIDTH(32)
+  ) u_start (
+    .vector(byte_enable),
+    .found(start_found),
+    .index(start)
+  );
+
+  assign half_data = start[4] ? beat[255:128] : beat[127:0];
+  assign half_enable = start[4] ? byte_enable[31:16] : byte_enable[15:0];
+  assign block = {beat[255:128], half_data >> {start[3:0], 3'b000}};
+  assign block_enable = half_enable >> start[3:0];
+
+  // Two-entry intake. Either entry may be written first, so that an operand
+  // for the operand buffer never waits behind one that waits for a bank.
+  assign write_data_ready = !(intake_valid[0] && intake_valid[1]);
+  assign intake_push = write_data_valid && write_data_ready;
+  assign intake_target = intake_valid[0] ? 1'b1 : 1'b0;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (intake_push && intake_target == entry[0]) begin
+        intake_slot[entry] <= dat_in_flit[25:18];
+        intake_block[entry] <= block;
+        intake_wide[entry] <= block_enable[8];
+      end
+    end
+  end
+
+  // choose the entry to write: one bound for the operand buffer, else the older
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      for (int index = 0; index < OPBUF_DEPTH; index++) begin
+        entry_match[entry][index] = intake_valid[entry] && opbuf_reserved[index] && !opbuf_valid[index] && opbuf_tag[index] == intake_slot[entry];
+      end
+    end
+  end
+
+  assign operand_entry = entry_match[0] == '0 && (entry_match[1] != '0 || (intake_valid[1] && second_older) || !intake_valid[0]);
+  assign operand_pending = intake_valid[operand_entry];
+  assign operand_slot = intake_slot[operand_entry];
+  assign operand_block = intake_block[operand_entry];
+  assign operand_wide = intake_wide[operand_entry];
+  assign opbuf_match = entry_match[operand_entry];
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (reset) begin
+        intake_valid[entry] <= 1'b0;
+      end else if (intake_push && intake_target == entry[0]) begin
+        intake_valid[entry] <= 1'b1;
+      end else if (operand_written && operand_entry == entry[0]) begin
+        intake_valid[entry] <= 1'b0;
+      end
+    end
+    if (intake_push) begin
+      second_older <= !intake_target;
+    end
+  end
+
+  // Write an operand to its reserved buffer entry, else to a bank that issue
+  // does not read in this cycle. The two halves of a 16-byte operand may go
+  // in different cycles, so that a run reading the banks does not stall it.
+  assign to_opbuf = opbuf_match != '0;
+
+  always_comb begin
+    write_bank0 = 1'b0;
+    write_bank1 = 1'b0;
+    if (operand_pending && !to_opbuf) begin
+      if (operand_wide) begin
+        write_bank0 = !half_written[0] && !bank_read[0];
+        write_bank1 = !half_written[1] && !bank_read[1];
+      end else if (!bank_read[prefer_bank1]) begin
+        write_bank0 = !prefer_bank1;
+        write_bank1 = prefer_bank1;
+      end else if (!bank_read[!prefer_bank1]) begin
+        write_bank0 = prefer_bank1;
+        write_bank1 = !prefer_bank1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (!operand_pending) begin
+      operand_written = 1'b0;
+    end else if (to_opbuf) begin
+      operand_written = 1'b1;
+    end else if (operand_wide) begin
+      operand_written = (half_written[0] || write_bank0) && (half_written[1] || write_bank1);
+    end else begin
+      operand_written = write_bank0 || write_bank1;
+    end
+  end
+
+  assign half_written = entry_written[operand_entry];
+
+  // alternate the banks of narrow operands, so that issue reads both banks evenly
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefer_bank1 <= 1'b0;
+    end else if (operand_written && !to_opbuf && !operand_wide) begin
+      prefer_bank1 <= !write_bank1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (reset || (intake_push && intake_target == entry[0])) begin
+        entry_written[entry] <= 2'b00;
+      end else if (operand_entry == entry[0]) begin
+        entry_written[entry] <= entry_written[entry] | {write_bank1, write_bank0};
+      end
+    end
+  end
+
+  sram_256x64 #(
+    .MACRO_ID(4'd2)
+  ) u_bank0 (
+    .clk(clk),
+    .reset(reset),
+    .enable(bank_read[0] || write_bank0),
+    .write(write_bank0),
+    .addr(write_bank0 ? operand_slot : bank_read_slot),
+    .wdata(operand_block[63:0]),
+    .rdata(bank_rdata0),
+    .rdata_used(bank_used[0]),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[0])
+  );
+
+  sram_256x64 #(
+    .MACRO_ID(4'd3)
+  ) u_bank1 (
+    .clk(clk),
+    .reset(reset),
+    .enable(bank_read[1] || write_bank1),
+    .write(write_bank1),
+    .addr(write_bank1 ? operand_slot : bank_read_slot),
+    .wdata(operand_wide ? operand_block[127:64] : operand_block[63:0]),
+    .rdata(bank_rdata1),
+    .rdata_used(bank_used[1]),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[1])
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_used <= 2'b00;
+    end else begin
+      bank_used <= bank_read;
+    end
+  end
+
+  // Tell the table and the prefetch queue a cycle later, which cuts the path
+  // from issue through the bank choice. The present bits carry the same news
+  // for descriptors read in the meantime.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= operand_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_written) begin
+      arrival_slot <= operand_slot;
+      arrival_bank <= to_opbuf ? 2'b00 : operand_wide ? 2'b11 : {write_bank1, write_bank0};
+    end
+  end
+
+  // operand state of each slot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      present <= '0;
+    end else if (issue_free_valid || operand_written) begin
+      present <= (present & ~issue_onehot) | written_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((write_bank0 || write_bank1) && !operand_wide) begin
+      bank_of[operand_slot] <= write_bank1;
+    end
+  end
+
+  // status
+  assign empty = intake_valid == 2'b00 && prefetch_count == 2'd0 && !walk_inflight && !walk_has && stream_count == '0 && !refill_inflight;
+
+  // a slot is never written twice before it issues, write data always has byte enables, and a refill never meets a queued write
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(refill_read && table_write && enq_desc.op_slot == ram_addr)) else $error("operation_queue: refill of a slot being written");
+      assert (!(operand_written && present[operand_slot])) else $error("operation_queue: second operand for slot %0d", operand_slot);
+      assert (!(intake_push && !start_found)) else $error("operation_queue: write data without byte enables");
+    end
+  end
+
+endmodule

@@ -1,0 +1,463 @@
+// Pending-line table
+
+module pending_line_table
+  import atomic_engine_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+
+  // paired request from ingress
+  input logic pair_valid,
+  output logic pair_ready,
+  input op_desc_t pair_desc,
+  input logic [LINE_ADDR_BITS-1:0] pair_line,
+  input logic pair_wide,
+  input logic [LOCATION_BITS-1:0] pair_location,
+  input logic [CORES-1:0] pair_sharers,
+
+  // resources offered by the other units
+  input logic [2:0] pool_count,
+  input logic [3:0][OP_BITS-1:0] pool_slot,
+  input logic opbuf_single_ok,
+  input logic [3:0] opbuf_single_index,
+  input logic opbuf_pair_ok,
+  input logic [3:0] opbuf_pair_index,
+  input logic stream_room,
+  input logic write_room,
+  input logic dbid_room,
+  input logic read_room,
+  input logic [SLOTS-1:0] slot_free,
+  input logic [SLOTS-1:0] slot_checked,
+  input logic [SLOTS-1:0][7:0] slot_bad,
+  input logic stream_valid,
+  input logic [ENTRY_BITS-1:0] stream_entry,
+
+  // new operation for the operation queue and its DBIDResp
+  output logic enq_valid,
+  output logic enq_ram,
+  output logic enq_stream,
+  output logic enq_opbuf,
+  output logic enq_wide,
+  output op_desc_t enq_desc,
+  output logic [OP_BITS-1:0] enq_link,
+  output logic [OP_BITS-1:0] enq_second,
+  output logic [3:0] enq_index,
+  output logic [1:0] enq_slots,
+  output logic [LINES-1:0] join_vec,
+  output logic [OP_BITS-1:0] join_tail,
+
+  // new line
+  output logic alloc_valid,
+  output logic [ENTRY_BITS-1:0] alloc_entry,
+  output logic [SLOT_BITS-1:0] alloc_slot,
+  output logic [LOCATION_BITS-1:0] alloc_location,
+  output logic [CORES-1:0] alloc_sharers,
+
+  // snoop round and line data
+  input logic snoop_sent_valid,
+  input logic [ENTRY_BITS-1:0] snoop_sent_entry,
+  input logic round_done_valid,
+  input logic snoop_response_valid,
+  input logic [ENTRY_BITS-1:0] snoop_response_entry,
+  input logic snoop_data_valid,
+  input logic [ENTRY_BITS-1:0] snoop_data_entry,
+  input logic snoop_data_half,
+  input logic fill_done_valid,
+  input logic [ENTRY_BITS-1:0] fill_done_entry,
+  input logic [1:0] fill_done_mask,
+
+  // head refill from the descriptor RAM
+  output logic [LINES-1:0] refill_wanted,
+  output logic [LINES-1:0][OP_BITS-1:0] head_slot,
+  input logic refill_valid,
+  input logic [ENTRY_BITS-1:0] refill_entry,
+  input op_desc_t refill_desc,
+  input logic [OP_BITS-1:0] refill_link,
+  input logic refill_opbuf,
+  input logic [3:0] refill_index,
+  input logic refill_ready,
+  input logic [1:0] refill_bank,
+
+  // operand written
+  input logic arrival_valid,
+  input logic [OP_BITS-1:0] arrival_slot,
+  input logic [1:0] arrival_bank,
+
+  // heads for issue
+  output logic [LINES-1:0] first_ready,
+  output logic [LINES-1:0] spread_ready,
+  output op_desc_t [LINES-1:0] head_desc,
+  output logic [LINES-1:0][OP_BITS-1:0] head_link,
+  output logic [LINES-1:0] head_opbuf,
+  output logic [LINES-1:0][3:0] head_index,
+  output logic [LINES-1:0][1:0] head_bank,
+  output logic [LINES-1:0][SLOT_BITS-1:0] entry_slot,
+  output logic [LINES-1:0][OP_BITS-1:0] entry_tail,
+  output logic [LINES-1:0][LINE_ADDR_BITS-1:0] entry_line,
+  output logic [LINES-1:0][LOCATION_BITS-1:0] entry_location,
+  output logic [LINES-1:0][8:0] entry_count,
+  input logic issue_valid,
+  input logic [ENTRY_BITS-1:0] issue_entry,
+  input logic issue_head,
+  input logic [OP_BITS-1:0] issue_link,
+
+  // eviction, retire and write-back
+  input logic evict_valid,
+  input logic [SLOT_BITS-1:0] evict_slot,
+  input logic [LINES-1:0] inflight,
+  output logic retire_valid,
+  output logic [ENTRY_BITS-1:0] retire_entry,
+  output logic [OP_BITS-1:0] retire_tail,
+  input logic writeback_taken,
+  input logic [ENTRY_BITS-1:0] writeback_entry,
+
+  // status
+  output logic queued,
+  output logic empty
+);
+
+  localparam int PICK_BITS = $clog2(LINES);
+
+  // entries
+  logic [LINES-1:0] valid;
+  logic [LINES-1:0] retiring;
+  logic [LINES-1:0] active;
+  logic [LINES-1:0] held;
+  logic [LINES-1:0][7:0] owed;
+  logic [LINES-1:0] round_done;
+  logic [LINES-1:0][1:0] halves;
+  logic [LINES-1:0] first;
+  logic [LINES-1:0] head_valid;
+  logic [LINES-1:0] head_ready;
+  logic [LINES-1:0] stream_vec;
+
+  // stage P3
+  logic p3_valid;
+  op_desc_t p3_desc;
+  logic [LINE_ADDR_BITS-1:0] p3_line;
+  logic p3_wide;
+  logic [LOCATION_BITS-1:0] p3_location;
+  logic [CORES-1:0] p3_sharers;
+  logic [LINES-1:0] p3_match;
+  logic p3_same;
+  logic [ENTRY_BITS-1:0] last_entry;
+  logic [LINES-1:0] pair_match;
+  logic p3_go;
+
+  logic match_found;
+  logic [PICK_BITS-1:0] match_pick;
+  logic hit;
+  logic [ENTRY_BITS-1:0] target;
+  logic free_found;
+  logic [PICK_BITS-1:0] free_pick;
+  logic lb_found;
+  logic [SLOT_BITS-1:0] lb_pick;
+  logic [SLOT_BITS-1:0] target_lb;
+  logic target_stream;
+  logic target_empty;
+  logic early_comp;
+  logic [1:0] need_slots;
+  logic need_opbuf;
+  logic opbuf_ok;
+  logic to_head;
+  logic stall;
+  logic [OP_BITS-1:0] op_slot;
+  logic [OP_BITS-1:0] second_slot;
+  logic [OP_BITS-1:0] new_tail;
+
+  logic [LINES-1:0] evict_match;
+  logic [LINES-1:0] waiting_vec;
+  logic [LINES-1:0] retire_vec;
+  logic retire_found;
+  logic [PICK_BITS-1:0] retire_pick;
+
+  logic [LINES-1:0] alloc_vec;
+  logic [LINES-1:0] load_vec;
+  logic [LINES-1:0] issue_vec;
+  logic [LINES-1:0] refill_vec;
+  logic [LINES-1:0] arrival_vec;
+  logic [LINES-1:0] sent_vec;
+  logic [LINES-1:0] response_vec;
+  logic [LINES-1:0] data_vec;
+  logic [LINES-1:0] fill_vec;
+  logic [LINES-1:0] taken_vec;
+
+  // state of each entry
+  assign active = valid & ~retiring;
+
+  always_comb begin
+    for (int entry = 0; entry < LINES; entry++) begin
+      held[entry] = active[entry] && round_done[entry] && owed[entry] == 8'd0 && halves[entry] == 2'b11;
+      stream_vec[entry] = stream_valid && stream_entry == ENTRY_BITS'(entry);
+      first_ready[entry] = held[entry] && first[entry] && head_valid[entry] && head_ready[entry];
+      spread_ready[entry] = held[entry] && !first[entry] && head_valid[entry] && head_ready[entry] && !stream_vec[entry];
+      refill_wanted[entry] = active[entry] && !head_valid[entry] && head_slot[entry] != entry_tail[entry] && !stream_vec[entry];
+    end
+  end
+
+  // match the waiting pair against the lines pending now
+  always_comb begin
+    for (int entry = 0; entry < LINES; entry++) begin
+      pair_match[entry] = active[entry] && entry_line[entry] == pair_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      p3_valid <= 1'b0;
+    end else if (pair_ready) begin
+      p3_valid <= pair_valid;
+    end
+  end
+
+  // The line in P3 may not be in the table yet, so a request for the same
+  // line right behind it takes P3's entry.
+  always_ff @(posedge clk) begin
+    if (pair_valid && pair_ready) begin
+      p3_desc <= pair_desc;
+      p3_line <= pair_line;
+      p3_wide <= pair_wide;
+      p3_location <= pair_location;
+      p3_sharers <= pair_sharers;
+      p3_match <= pair_match;
+      p3_same <= p3_valid && p3_line == pair_line;
+    end
+    if (p3_go) begin
+      last_entry <= hit ? target : ENTRY_BITS'(free_pick);
+    end
+  end
+
+  // join a pending line or allocate a new one
+  find_first #(
+    .WIDTH(LINES)
+  ) u_match_pick (
+    .vector(p3_match & active),
+    .found(match_found),
+    .index(match_pick)
+  );
+
+  find_first #(
+    .WIDTH(LINES)
+  ) u_free_pick (
+    .vector(~valid),
+    .found(free_found),
+    .index(free_pick)
+  );
+
+  find_first #(
+    .WIDTH(SLOTS)
+  ) u_slot_pick (
+    .vector(slot_free),
+    .found(lb_found),
+    .index(lb_pick)
+  );
+
+  // The entry of the request ahead may have retired while this one waited.
+  assign hit = p3_same ? active[PICK_BITS'(last_entry)] : match_found;
+  assign target = p3_same ? last_entry : ENTRY_BITS'(match_pick);
+  assign target_lb = entry_slot[target];
+  assign target_stream = stream_valid && stream_entry == target;
+  assign target_empty = head_slot[target] == entry_tail[target];
+
+  // AtomicStore completes at once only on a held line whose word is known good
+  assign early_comp = p3_desc.store && hit && held[PICK_BITS'(target)] && slot_checked[target_lb] && !slot_bad[target_lb][p3_desc.offset[5:3]];
+
+  assign need_slots = 2'(!hit) + 2'(p3_wide) + 2'd1;
+  assign need_opbuf = p3_wide || (hit && target_stream);
+  assign opbuf_ok = p3_wide ? opbuf_pair_ok : opbuf_single_ok;
+  assign to_head = !hit || (!target_stream && target_empty);
+
+  assign stall = !dbid_room || pool_count < 3'(need_slots) || (need_opbuf && !opbuf_ok) || (hit && target_stream && !stream_room)
+               || (hit && !target_stream && !target_empty && !write_room)
+               || (hit && entry_count[target] == 9'd256) || (!hit && (!free_found || !lb_found || !read_room));
+  assign p3_go = p3_valid && !stall;
+  assign pair_ready = !p3_valid || p3_go;
+
+  // take the slots, reserving the new tail ahead
+  assign op_slot = hit ? entry_tail[target] : pool_slot[0];
+  assign second_slot = hit ? pool_slot[0] : pool_slot[1];
+  assign new_tail = pool_slot[2'(!hit) + 2'(p3_wide)];
+
+  always_comb begin
+    enq_desc = p3_desc;
+    enq_desc.op_slot = op_slot;
+    enq_desc.early_comp = early_comp;
+  end
+
+  assign enq_valid = p3_go;
+  assign enq_ram = hit && !target_stream && !target_empty;
+  assign enq_stream = hit && target_stream;
+  assign enq_opbuf = need_opbuf;
+  assign enq_wide = p3_wide;
+  assign enq_link = new_tail;
+  assign enq_second = second_slot;
+  assign enq_index = p3_wide ? opbuf_pair_index : opbuf_single_index;
+  assign enq_slots = need_slots;
+  assign join_vec = p3_go && hit ? LINES'(1) << target : '0;
+  assign join_tail = new_tail;
+
+  assign alloc_valid = p3_go && !hit;
+  assign alloc_entry = ENTRY_BITS'(free_pick);
+  assign alloc_slot = lb_pick;
+  assign alloc_location = p3_location;
+  assign alloc_sharers = p3_sharers;
+
+  // A line retires at an eviction that finds its queue empty and none of its
+  // operations between issue and result. A request for the line waiting in P3
+  // keeps it held, because that request will join it, unless the line has
+  // counted 256 hand-offs and must be released first.
+  always_comb begin
+    for (int entry = 0; entry < LINES; entry++) begin
+      waiting_vec[entry] = p3_valid && (p3_same ? last_entry == ENTRY_BITS'(entry) : p3_match[entry]) && entry_count[entry] != 9'd256;
+      evict_match[entry] = active[entry] && entry_slot[entry] == evict_slot;
+      retire_vec[entry] = evict_valid && evict_match[entry] && head_slot[entry] == entry_tail[entry] && !inflight[entry] && !waiting_vec[entry];
+    end
+  end
+
+  find_first #(
+    .WIDTH(LINES)
+  ) u_retire_pick (
+    .vector(retire_vec),
+    .found(retire_found),
+    .index(retire_pick)
+  );
+
+  // tell the other units one cycle later
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= retire_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_found) begin
+      retire_entry <= ENTRY_BITS'(retire_pick);
+      retire_tail <= entry_tail[retire_pick];
+    end
+  end
+
+  // events of each entry in this cycle
+  always_comb begin
+    for (int entry = 0; entry < LINES; entry++) begin
+      alloc_vec[entry] = alloc_valid && free_pick == PICK_BITS'(entry);
+      load_vec[entry] = p3_go && to_head && (alloc_vec[entry] || join_vec[entry]);
+      issue_vec[entry] = issue_valid && issue_entry == ENTRY_BITS'(entry);
+      refill_vec[entry] = refill_valid && refill_entry == ENTRY_BITS'(entry);
+      arrival_vec[entry] = arrival_valid && head_slot[entry] == arrival_slot;
+      sent_vec[entry] = snoop_sent_valid && snoop_sent_entry == ENTRY_BITS'(entry);
+      response_vec[entry] = snoop_response_valid && snoop_response_entry == ENTRY_BITS'(entry);
+      data_vec[entry] = snoop_data_valid && snoop_data_entry == ENTRY_BITS'(entry);
+      fill_vec[entry] = fill_done_valid && fill_done_entry == ENTRY_BITS'(entry);
+      taken_vec[entry] = writeback_taken && writeback_entry == ENTRY_BITS'(entry);
+    end
+  end
+
+  // entry updates
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (reset) begin
+        valid[entry] <= 1'b0;
+        retiring[entry] <= 1'b0;
+        head_valid[entry] <= 1'b0;
+      end else begin
+        if (alloc_vec[entry]) begin
+          valid[entry] <= 1'b1;
+        end else if (taken_vec[entry]) begin
+          valid[entry] <= 1'b0;
+        end
+        if (alloc_vec[entry]) begin
+          retiring[entry] <= 1'b0;
+        end else if (retire_vec[entry]) begin
+          retiring[entry] <= 1'b1;
+        end
+        if (load_vec[entry] || refill_vec[entry]) begin
+          head_valid[entry] <= 1'b1;
+        end else if (issue_vec[entry] && issue_head) begin
+          head_valid[entry] <= 1'b0;
+        end
+      end
+
+      // line fields
+      if (alloc_vec[entry]) begin
+        entry_line[entry] <= p3_line;
+        entry_location[entry] <= p3_location;
+        entry_slot[entry] <= lb_pick;
+      end
+
+      // snoop round and halves present
+      if (alloc_vec[entry]) begin
+        owed[entry] <= 8'd0;
+        round_done[entry] <= p3_sharers == '0;
+        halves[entry] <= 2'b00;
+      end else begin
+        if (sent_vec[entry] || response_vec[entry] || data_vec[entry]) begin
+          owed[entry] <= owed[entry] + (sent_vec[entry] ? 8'd2 : 8'd0) - (response_vec[entry] ? 8'd2 : 8'd0) - 8'(data_vec[entry]);
+        end
+        if (sent_vec[entry] && round_done_valid) begin
+          round_done[entry] <= 1'b1;
+        end
+        if (data_vec[entry] || fill_vec[entry]) begin
+          halves[entry] <= halves[entry] | (data_vec[entry] ? 2'b01 << snoop_data_half : 2'b00) | (fill_vec[entry] ? fill_done_mask : 2'b00);
+        end
+      end
+
+      // queue pointers and hand-off count
+      if (alloc_vec[entry]) begin
+        first[entry] <= 1'b1;
+        head_slot[entry] <= op_slot;
+        entry_count[entry] <= 9'd1;
+      end else begin
+        if (issue_vec[entry]) begin
+          first[entry] <= 1'b0;
+          head_slot[entry] <= issue_link;
+        end
+        if (join_vec[entry]) begin
+          entry_count[entry] <= entry_count[entry] + 9'd1;
+        end
+      end
+      if (alloc_vec[entry] || join_vec[entry]) begin
+        entry_tail[entry] <= new_tail;
+      end
+
+      // head descriptor
+      if (load_vec[entry]) begin
+        head_desc[entry] <= enq_desc;
+        head_link[entry] <= new_tail;
+        head_opbuf[entry] <= need_opbuf;
+        head_index[entry] <= enq_index;
+      end else if (refill_vec[entry]) begin
+        head_desc[entry] <= refill_desc;
+        head_link[entry] <= refill_link;
+        head_opbuf[entry] <= refill_opbuf;
+        head_index[entry] <= refill_index;
+      end
+      if (load_vec[entry] || issue_vec[entry]) begin
+        head_ready[entry] <= 1'b0;
+      end else if (arrival_vec[entry]) begin
+        head_ready[entry] <= 1'b1;
+      end else if (refill_vec[entry]) begin
+        head_ready[entry] <= refill_ready;
+      end
+      if (arrival_vec[entry]) begin
+        head_bank[entry] <= arrival_bank;
+      end else if (refill_vec[entry]) begin
+        head_bank[entry] <= refill_bank;
+      end
+    end
+  end
+
+  // lines with operations still to answer
+  always_comb begin
+    queued = p3_valid;
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (active[entry] && head_slot[entry] != entry_tail[entry]) begin
+        queued = 1'b1;
+      end
+    end
+  end
+
+  assign empty = valid == '0 && !p3_valid;
+
+endmodule

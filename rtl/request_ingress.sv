@@ -1,0 +1,236 @@
+// Request ingress and tag hand-off pairing
+
+module request_ingress
+  import atomic_engine_pkg::*;
+(
+  input logic clk,
+  input logic port_clk,
+  input logic reset,
+  input logic clock_on,
+  input logic wake,
+
+  // requests from the receive link
+  input logic req_valid,
+  output logic req_ready,
+  input logic [REQ_W-1:0] req_flit,
+
+  // tag pipeline port
+  input logic [127:0] tag_handoff,
+  input logic tag_valid,
+  output logic tag_ready,
+
+  // paired request to the table
+  output logic pair_valid,
+  input logic pair_ready,
+  output op_desc_t pair_desc,
+  output logic [LINE_ADDR_BITS-1:0] pair_line,
+  output logic pair_wide,
+  output logic [LOCATION_BITS-1:0] pair_location,
+  output logic [CORES-1:0] pair_sharers,
+
+  // status
+  output logic tag_seen,
+  output logic busy,
+  output logic empty,
+
+  // memory BIST
+  input mbist_req_t mbist,
+  output logic [1:0] mbist_fail
+);
+
+  localparam int QUEUE_DEPTH = 64;
+  localparam int DECODED_DEPTH = 4;
+  localparam int HANDOFF_DEPTH = 4;
+  localparam int DECODED_W = $bits(op_desc_t) + LINE_ADDR_BITS + 1;
+  localparam int HANDOFF_W = LINE_ADDR_BITS + LOCATION_BITS + CORES;
+
+  logic push;
+  logic [5:0] write_pointer;
+  logic [5:0] read_pointer;
+  logic [6:0] stored;
+  logic read;
+  logic read_pending;
+  logic [REQ_W-1:0] read_flit;
+
+  logic [5:0] opcode;
+  logic [2:0] request_size;
+  op_desc_t decoded_desc;
+  logic decoded_wide;
+  logic [DECODED_W-1:0] decoded_head;
+  logic [$clog2(DECODED_DEPTH):0] decoded_count;
+  logic decoded_empty;
+
+  logic handoff_push;
+  logic [HANDOFF_W-1:0] handoff_head;
+  logic [$clog2(HANDOFF_DEPTH):0] handoff_count;
+  logic [$clog2(HANDOFF_DEPTH):0] handoff_count_next;
+  logic handoff_empty;
+  logic pop;
+  logic [LINE_ADDR_BITS-1:0] pair_line_check;
+
+  // Accept only in a cycle that the core clock will close, because the
+  // receiver runs on the ungated clock.
+  assign req_ready = clock_on && stored != 7'(QUEUE_DEPTH);
+  assign push = req_valid && req_ready;
+
+  // ingress queue pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+      if (read) begin
+        read_pointer <= read_pointer + 6'd1;
+      end
+      if (push != read) begin
+        stored <= stored + 7'(push) - 7'(read);
+      end
+    end
+  end
+
+  regfile_64x64 #(
+    .MACRO_ID(4'd6)
+  ) u_queue_low (
+    .clk(clk),
+    .reset(reset),
+    .write_enable(push),
+    .write_addr(write_pointer),
+    .wdata(req_flit[63:0]),
+    .read_enable(read),
+    .read_addr(read_pointer),
+    .rdata(read_flit[63:0]),
+    .rdata_used(read_pending),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[0])
+  );
+
+  regfile_64x64 #(
+    .MACRO_ID(4'd7)
+  ) u_queue_high (
+    .clk(clk),
+    .reset(reset),
+    .write_enable(push),
+    .write_addr(write_pointer),
+    .wdata(req_flit[127:64]),
+    .read_enable(read),
+    .read_addr(read_pointer),
+    .rdata(read_flit[127:64]),
+    .rdata_used(read_pending),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[1])
+  );
+
+  // Read ahead while the decoded queue has room for the read in flight, so
+  // that requests leave at one per cycle without a path from the table.
+  assign read = stored != '0 && 32'(decoded_count) + 32'(read_pending) < DECODED_DEPTH;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read;
+    end
+  end
+
+  // decode the flit read last cycle
+  assign opcode = read_flit[47:42];
+  assign request_size = read_flit[50:48];
+
+  always_comb begin
+    decoded_desc = '0;
+    decoded_desc.store = opcode[5:3] == 3'b101;
+    decoded_desc.offset = read_flit[56:51];
+    decoded_desc.src_id = read_flit[17:11];
+    decoded_desc.txn_id = read_flit[25:18];
+    decoded_desc.size = request_size;
+    if (opcode == REQ_ATOMICSWAP) begin
+      decoded_desc.kind = OP_SWAP;
+    end else if (opcode == REQ_ATOMICCOMPARE) begin
+      decoded_desc.kind = OP_COMPARE;
+      decoded_desc.size = request_size - 3'd1;
+    end else begin
+      decoded_desc.kind = op_kind_e'({1'b0, opcode[2:0]});
+    end
+  end
+
+  assign decoded_wide = opcode == REQ_ATOMICCOMPARE && request_size == 3'd5;
+
+  register_queue #(
+    .WIDTH(DECODED_W),
+    .DEPTH(DECODED_DEPTH)
+  ) u_decoded (
+    .clk(clk),
+    .reset(reset),
+    .push(read_pending),
+    .push_data({decoded_desc, read_flit[98:57], decoded_wide}),
+    .pop(pop),
+    .head(decoded_head),
+    .count(decoded_count),
+    .empty(decoded_empty),
+    .full()
+  );
+
+  // Hand-offs. tag_ready is registered and is high only in cycles that the
+  // core clock will close, so a hand-off is never taken while the clock is off.
+  assign handoff_push = tag_valid && tag_ready;
+
+  register_queue #(
+    .WIDTH(HANDOFF_W),
+    .DEPTH(HANDOFF_DEPTH)
+  ) u_handoff (
+    .clk(clk),
+    .reset(reset),
+    .push(handoff_push),
+    .push_data(tag_handoff[121:0]),
+    .pop(pop),
+    .head(handoff_head),
+    .count(handoff_count),
+    .empty(handoff_empty),
+    .full()
+  );
+
+  assign handoff_count_next = handoff_count + ($clog2(HANDOFF_DEPTH)+1)'(handoff_push) - ($clog2(HANDOFF_DEPTH)+1)'(pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_ready <= 1'b0;
+    end else begin
+      tag_ready <= wake && handoff_count_next != ($clog2(HANDOFF_DEPTH)+1)'(HANDOFF_DEPTH);
+    end
+  end
+
+  // see a hand-off while the core clock is stopped
+  always_ff @(posedge port_clk) begin
+    if (reset) begin
+      tag_seen <= 1'b0;
+    end else begin
+      tag_seen <= tag_valid;
+    end
+  end
+
+  // pair the k-th request with the k-th hand-off
+  assign pair_valid = !decoded_empty && !handoff_empty;
+  assign pop = pair_valid && pair_ready;
+
+  assign pair_desc = decoded_head[DECODED_W-1 -: $bits(op_desc_t)];
+  assign pair_line = decoded_head[LINE_ADDR_BITS:1];
+  assign pair_wide = decoded_head[0];
+  assign pair_line_check = handoff_head[LINE_ADDR_BITS-1:0];
+  assign pair_location = handoff_head[LINE_ADDR_BITS +: LOCATION_BITS];
+  assign pair_sharers = handoff_head[LINE_ADDR_BITS+LOCATION_BITS +: CORES];
+
+  always_ff @(posedge clk) begin
+    if (!reset && pair_valid) begin
+      assert (pair_line == pair_line_check) else $error("request_ingress: request line %h and hand-off line %h differ", pair_line, pair_line_check);
+    end
+  end
+
+  // status
+  assign empty = stored == '0 && !read_pending && decoded_empty && handoff_empty;
+  assign busy = !empty || req_valid;
+
+endmodule

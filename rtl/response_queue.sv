@@ -1,0 +1,383 @@
+// Response queues onto RSP and DAT
+
+module response_queue
+  import atomic_engine_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic [6:0] node_id,
+
+  // DBIDResp and CompDBIDResp at allocation
+  input logic dbid_valid,
+  input op_desc_t dbid_desc,
+  output logic dbid_room,
+
+  // results of the pipeline, without back-pressure
+  input logic res_valid,
+  input op_desc_t res_desc,
+  input logic [127:0] res_old,
+  input logic res_error,
+  input logic res_first,
+  output logic [4:0] result_room,
+
+  // transmit link
+  output logic rsp_out_valid,
+  input logic rsp_out_ready,
+  output logic [RSP_W-1:0] rsp_out_flit,
+  output logic dat_out_valid,
+  input logic dat_out_ready,
+  output logic [DAT_W-1:0] dat_out_flit,
+
+  // status
+  output logic empty,
+
+  // memory BIST
+  input mbist_req_t mbist,
+  output logic [1:0] mbist_fail
+);
+
+  localparam int DBID_DEPTH = 8;
+  localparam int COMP_DEPTH = 8;
+  localparam int EGRESS_DEPTH = 16;
+  localparam int RSP_HEADER_W = 7 + 8 + 8 + 1;
+  localparam int DAT_HEADER_W = RSP_HEADER_W + 3 + 6;
+
+  // a dataless response: target, transaction, DBID and one of two opcodes or an error bit
+  logic [RSP_HEADER_W-1:0] dbid_head;
+  logic dbid_empty;
+  logic dbid_full;
+  logic dbid_pop;
+
+  logic [RSP_HEADER_W-1:0] comp_header;
+  logic [RSP_HEADER_W-1:0] comp_head;
+  logic [$clog2(COMP_DEPTH):0] comp_count;
+  logic comp_empty;
+  logic comp_full;
+  logic comp_push;
+  logic comp_pop;
+
+  logic result_comp;
+  logic result_data;
+  logic rsp_free;
+  logic dat_free;
+  logic first_comp_direct;
+  logic first_data_direct;
+  logic prefer_comp;
+  logic rsp_load;
+  logic [RSP_W-1:0] rsp_next;
+
+  logic [DAT_HEADER_W-1:0] data_header;
+  logic egress_push;
+  logic [3:0] egress_write;
+  logic [3:0] egress_read;
+  logic [4:0] egress_count;
+  logic egress_fetch;
+  logic egress_fetched;
+  logic [DAT_HEADER_W-1:0] egress_header [EGRESS_DEPTH];
+  logic [DAT_HEADER_W-1:0] fetched_header;
+  logic [127:0] fetched_old;
+  logic [1:0][DAT_HEADER_W-1:0] stage_header;
+  logic [1:0][127:0] stage_old;
+  logic [1:0] stage_count;
+  logic stage_pop;
+  logic dat_load;
+  logic [DAT_HEADER_W-1:0] dat_header_next;
+  logic [127:0] dat_old_next;
+  logic [4:0] comp_room_next;
+  logic [4:0] egress_room_next;
+
+  // build a dataless response flit
+  function automatic logic [RSP_W-1:0] rsp_flit(input logic [RSP_HEADER_W-1:0] header, input logic [3:0] opcode,
+                                               input logic [6:0] source);
+    logic [RSP_W-1:0] flit;
+    flit = '0;
+    flit[10:4] = header[23:17];
+    flit[17:11] = source;
+    flit[25:18] = header[16:9];
+    flit[29:26] = opcode;
+    flit[31:30] = header[0] ? RESPERR_DERR : RESPERR_OK;
+    flit[45:38] = header[8:1];
+    return flit;
+  endfunction
+
+  // Build CompData. The old value is repeated across the beat and then
+  // masked by the byte enables, which places it at its offset without a shifter.
+  function automatic logic [DAT_W-1:0] dat_flit(input logic [DAT_HEADER_W-1:0] header, input logic [127:0] old,
+                                               input logic [6:0] source);
+    logic [DAT_W-1:0] flit;
+    logic [2:0] size;
+    logic [5:0] offset;
+    logic [31:0] byte_enable;
+    logic [15:0] repeat16;
+    logic [31:0] repeat32;
+    logic [63:0] repeat64;
+    logic [127:0] repeat128;
+    logic [255:0] data;
+    size = header[8:6];
+    offset = header[5:0];
+    byte_enable = ((32'd1 << (6'd1 << size)) - 32'd1) << offset[4:0];
+    repeat16 = size == 3'd0 ? {2{old[7:0]}} : old[15:0];
+    repeat32 = size <= 3'd1 ? {2{repeat16}} : old[31:0];
+    repeat64 = size <= 3'd2 ? {2{repeat32}} : old[63:0];
+    repeat128 = size <= 3'd3 ? {2{repeat64}} : old;
+    for (int lane = 0; lane < 32; lane++) begin
+      data[8*lane +: 8] = byte_enable[lane] ? repeat128[8*(lane%16) +: 8] : 8'd0;
+    end
+    flit = '0;
+    flit[10:4] = header[32:26];
+    flit[17:11] = source;
+    flit[25:18] = header[25:18];
+    flit[32:26] = source;
+    flit[35:33] = DAT_COMPDATA;
+    flit[37:36] = header[9] ? RESPERR_DERR : RESPERR_OK;
+    flit[51:44] = header[17:10];
+    flit[53:52] = offset[5:4];
+    flit[55:54] = {offset[5], 1'b0};
+    flit[88:57] = byte_enable;
+    flit[344:89] = data;
+    return flit;
+  endfunction
+
+  // DBIDResp queue: the low bit selects CompDBIDResp
+  register_queue #(
+    .WIDTH(RSP_HEADER_W),
+    .DEPTH(DBID_DEPTH)
+  ) u_dbid (
+    .clk(clk),
+    .reset(reset),
+    .push(dbid_valid),
+    .push_data({dbid_desc.src_id, dbid_desc.txn_id, dbid_desc.op_slot, dbid_desc.early_comp}),
+    .pop(dbid_pop),
+    .head(dbid_head),
+    .count(),
+    .empty(dbid_empty),
+    .full(dbid_full)
+  );
+
+  assign dbid_room = !dbid_full;
+
+  // sort the results
+  assign result_comp = res_valid && res_desc.store && !res_desc.early_comp;
+  assign result_data = res_valid && !res_desc.store;
+  assign comp_header = {res_desc.src_id, res_desc.txn_id, res_desc.op_slot, res_error};
+  assign data_header = {res_desc.src_id, res_desc.txn_id, res_desc.op_slot, res_error, res_desc.size, res_desc.offset};
+
+  // A newly held line's first response goes straight to the output register
+  // when it is free, passing the queues. Other responses do so only when
+  // their queue is empty.
+  assign rsp_free = !rsp_out_valid || rsp_out_ready;
+  assign dat_free = !dat_out_valid || dat_out_ready;
+  assign first_comp_direct = result_comp && rsp_free && (res_first || (comp_empty && dbid_empty));
+  assign first_data_direct = result_data && dat_free && (res_first || (egress_count == '0 && !egress_fetched && stage_count == '0));
+
+  // Comp queue
+  assign comp_push = result_comp && !first_comp_direct;
+
+  register_queue #(
+    .WIDTH(RSP_HEADER_W),
+    .DEPTH(COMP_DEPTH)
+  ) u_comp (
+    .clk(clk),
+    .reset(reset),
+    .push(comp_push),
+    .push_data(comp_header),
+    .pop(comp_pop),
+    .head(comp_head),
+    .count(comp_count),
+    .empty(comp_empty),
+    .full(comp_full)
+  );
+
+  // RSP output: first response, then the two queues in turn
+  always_comb begin
+    rsp_load = 1'b0;
+    dbid_pop = 1'b0;
+    comp_pop = 1'b0;
+    rsp_next = '0;
+    if (rsp_free) begin
+      if (first_comp_direct) begin
+        rsp_load = 1'b1;
+        rsp_next = rsp_flit(comp_header, RSP_COMP, node_id);
+      end else if (!comp_empty && (prefer_comp || dbid_empty)) begin
+        rsp_load = 1'b1;
+        comp_pop = 1'b1;
+        rsp_next = rsp_flit(comp_head, RSP_COMP, node_id);
+      end else if (!dbid_empty) begin
+        rsp_load = 1'b1;
+        dbid_pop = 1'b1;
+        rsp_next = rsp_flit({dbid_head[RSP_HEADER_W-1:1], 1'b0}, dbid_head[0] ? RSP_COMPDBIDRESP : RSP_DBIDRESP, node_id);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_out_valid <= 1'b0;
+      prefer_comp <= 1'b0;
+    end else begin
+      if (rsp_free) begin
+        rsp_out_valid <= rsp_load;
+      end
+      if (comp_pop) begin
+        prefer_comp <= 1'b0;
+      end else if (dbid_pop) begin
+        prefer_comp <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_load) begin
+      rsp_out_flit <= rsp_next;
+    end
+  end
+
+  // egress queue: headers in flops, old values in the two register files
+  assign egress_push = result_data && !first_data_direct;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      egress_write <= '0;
+      egress_read <= '0;
+      egress_count <= '0;
+    end else begin
+      if (egress_push) begin
+        egress_write <= egress_write + 4'd1;
+      end
+      if (egress_fetch) begin
+        egress_read <= egress_read + 4'd1;
+      end
+      if (egress_push != egress_fetch) begin
+        egress_count <= egress_count + 5'(egress_push) - 5'(egress_fetch);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < EGRESS_DEPTH; index++) begin
+      if (egress_push && egress_write == 4'(index)) begin
+        egress_header[index] <= data_header;
+      end
+    end
+  end
+
+  regfile_64x64 #(
+    .MACRO_ID(4'd8)
+  ) u_egress_low (
+    .clk(clk),
+    .reset(reset),
+    .write_enable(egress_push),
+    .write_addr({2'b00, egress_write}),
+    .wdata(res_old[63:0]),
+    .read_enable(egress_fetch),
+    .read_addr({2'b00, egress_read}),
+    .rdata(fetched_old[63:0]),
+    .rdata_used(egress_fetched),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[0])
+  );
+
+  regfile_64x64 #(
+    .MACRO_ID(4'd9)
+  ) u_egress_high (
+    .clk(clk),
+    .reset(reset),
+    .write_enable(egress_push),
+    .write_addr({2'b00, egress_write}),
+    .wdata(res_old[127:64]),
+    .read_enable(egress_fetch),
+    .read_addr({2'b00, egress_read}),
+    .rdata(fetched_old[127:64]),
+    .rdata_used(egress_fetched),
+    .mbist(mbist),
+    .mbist_fail(mbist_fail[1])
+  );
+
+  // Fetch into a two-entry stage. The stage count is taken after this
+  // cycle's pop so that the fetch keeps up with one flit per cycle.
+  assign stage_pop = dat_free && !first_data_direct && stage_count != 2'd0;
+  assign egress_fetch = egress_count != '0 && 32'(stage_count) - 32'(stage_pop) + 32'(egress_fetched) < 2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      egress_fetched <= 1'b0;
+    end else begin
+      egress_fetched <= egress_fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (egress_fetch) begin
+      fetched_header <= egress_header[egress_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_count <= '0;
+    end else if (egress_fetched != stage_pop) begin
+      stage_count <= stage_count + 2'(egress_fetched) - 2'(stage_pop);
+    end
+  end
+
+  // stage entry 0 is the oldest
+  always_ff @(posedge clk) begin
+    if (stage_pop) begin
+      stage_header[0] <= egress_fetched && stage_count == 2'd1 ? fetched_header : stage_header[1];
+      stage_old[0] <= egress_fetched && stage_count == 2'd1 ? fetched_old : stage_old[1];
+    end else if (egress_fetched && stage_count == 2'd0) begin
+      stage_header[0] <= fetched_header;
+      stage_old[0] <= fetched_old;
+    end
+    if (egress_fetched && stage_count - 2'(stage_pop) == 2'd1) begin
+      stage_header[1] <= fetched_header;
+      stage_old[1] <= fetched_old;
+    end
+  end
+
+  // DAT output
+  assign dat_load = first_data_direct || stage_pop;
+  assign dat_header_next = first_data_direct ? data_header : stage_header[0];
+  assign dat_old_next = first_data_direct ? res_old : stage_old[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dat_out_valid <= 1'b0;
+    end else if (dat_free) begin
+      dat_out_valid <= dat_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dat_load) begin
+      dat_out_flit <= dat_flit(dat_header_next, dat_old_next, node_id);
+    end
+  end
+
+  // Room for results: each operation between issue and result may need one
+  // entry of either queue.
+  assign comp_room_next = 5'(COMP_DEPTH) - 5'(comp_count) - 5'(comp_push) + 5'(comp_pop);
+  assign egress_room_next = 5'(EGRESS_DEPTH) - egress_count - 5'(egress_push) + 5'(egress_fetch);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_room <= '0;
+    end else if (comp_room_next < egress_room_next) begin
+      result_room <= comp_room_next;
+    end else begin
+      result_room <= egress_room_next;
+    end
+  end
+
+  // status
+  assign empty = dbid_empty && comp_empty && egress_count == '0 && !egress_fetched && stage_count == '0 && !rsp_out_valid && !dat_out_valid;
+
+  // the result queues never overflow, because issue waits for room
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(comp_push && comp_full)) else $error("response_queue: Comp queue overflow");
+      assert (!(egress_push && egress_count == 5'(EGRESS_DEPTH))) else $error("response_queue: egress queue overflow");
+    end
+  end
+
+endmodule
