@@ -617,7 +617,7 @@ NODE_ID and CORE_BASE are read by the core without synchronizing each bit, so th
 Memory BIST
 ~~~~~~~~~~~
 
-A write of 1 to BIST_CTRL.START starts the BIST only when RX_STOP, TX_STOP and IDLE are all 1 and no BIST is running. Otherwise the start is refused: BIST_REFUSED is set and BIST_DONE is not. A start that is taken clears BIST_DONE, BIST_REFUSED and BIST_FAIL and sets BIST_BUSY. The BIST runs a March C- test on each macro in turn, with a solid and then a checkerboard background, through muxes at the macro inputs. When it ends, BIST_BUSY falls, BIST_DONE rises and BIST_FAIL holds a 1 for each macro that read a wrong value. A full run takes under 40,000 ``clk`` cycles. The contents of every macro are lost, and the engine starts empty afterwards. A core reset stops a running BIST with BIST_DONE low.
+A write of 1 to BIST_CTRL.START starts the BIST only when RX_STOP, TX_STOP and IDLE are all 1 and no BIST is running. Otherwise the start is refused: BIST_REFUSED is set and BIST_DONE is not. A start that is taken clears BIST_DONE, BIST_REFUSED and BIST_FAIL and sets BIST_BUSY. From the write of START until the core has taken or refused the start, which takes at most 12 ``pclk`` cycles, STATUS reads BIST_BUSY 1 and BIST_DONE and BIST_REFUSED 0, so software polls STATUS until BIST_BUSY is 0 or BIST_DONE is 1. The BIST runs a March C- test on each macro in turn, with a solid and then a checkerboard background, through muxes at the macro inputs. When it ends, BIST_BUSY falls, BIST_DONE rises and BIST_FAIL holds a 1 for each macro that read a wrong value. A full run takes under 40,000 ``clk`` cycles. The contents of every macro are lost, and the engine starts empty afterwards. A core reset stops a running BIST with BIST_DONE low.
 
 .. list-table::
    :header-rows: 1

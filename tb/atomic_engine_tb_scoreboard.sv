@@ -1,0 +1,422 @@
+// Far atomic engine scoreboard
+
+package scoreboard_pkg;
+  import atomic_engine_tb_pkg::*;
+  import reference_model_pkg::*;
+
+  longint credit_restricted_cycle = -1;
+  request_record round_at_entry[int];
+
+  // static methods, since Verilator compiles class methods out of line
+  class scoreboard;
+
+    static function int ones(input logic [63:0] value);
+      int count;
+      count = 0;
+      for (int i = 0; i < 64; i++) begin
+        count += int'(value[i]);
+      end
+      return count;
+    endfunction
+
+    static function string describe(input request_record r);
+      return $sformatf("%s size %0d addr %h src %h txn %h (request %0d, position %0d)", kind_name(r.kind), 1 << r.size,
+                       r.address, r.source, r.txn_id, r.index, r.position);
+    endfunction
+
+    static function request_record find_request(input logic [6:0] target, input logic [7:0] txn_id, input string what);
+      logic [14:0] key;
+      key = {target, txn_id};
+      if (!by_transaction.exists(key)) begin
+        fail($sformatf("%s for node %h TxnID %h matches no open request", what, target, txn_id));
+        return null;
+      end
+      return by_transaction[key];
+    endfunction
+
+    // take an operation slot as DBID; a slot can be reused once its operation has executed, which the ports
+    // show only as the operand having been sent
+    static function void take_dbid(input request_record r, input logic [7:0] dbid);
+      if (awaiting_operand.exists(int'(dbid))) begin
+        fail($sformatf("DBID %h given to %s still waits for the operand of request %0d", dbid, describe(r),
+                       awaiting_operand[int'(dbid)].index));
+      end
+      awaiting_operand[int'(dbid)] = r;
+      r.dbid = dbid;
+      r.dbid_seen = 1'b1;
+    endfunction
+
+    // line is held: every snoop answered and both halves present
+    static function bit allocation_held(input request_record fresh);
+      if (fresh == null) begin
+        return 1'b1;
+      end
+      if (fresh.answers != ones(fresh.handoff_sharers)) begin
+        return 1'b0;
+      end
+      return fresh.fill_seen || fresh.dirty_halves == 2;
+    endfunction
+
+    // a request has executed: order on its line and the first-response latency
+    static function void complete(input request_record r);
+      line_record l;
+      longint ready;
+      longint data_cycle;
+      int latency;
+      l = lines[r.line];
+      if (!r.handoff_accepted) begin
+        fail($sformatf("%s executed before its hand-off was accepted", describe(r)));
+      end
+      for (int p = 0; p < r.position; p++) begin
+        if (!l.requests[p].operand_sent) begin
+          fail($sformatf("%s executed before request %0d of its line, whose operand is not sent", describe(r), l.requests[p].index));
+          break;
+        end
+      end
+      r.done = 1'b1;
+      operations_done++;
+      by_transaction.delete({r.source, r.txn_id});
+      if (r.group > 0) begin
+        if (!group_count.exists(r.group)) begin
+          group_first[r.group] = cycle;
+          group_count[r.group] = 0;
+        end
+        group_last[r.group] = cycle;
+        group_count[r.group]++;
+      end
+
+      // first operation of a newly allocated line
+      if (r.fresh) begin
+        if (r.answers != ones(r.handoff_sharers)) begin
+          fail($sformatf("%s executed after %0d of %0d snoop responses", describe(r), r.answers, ones(r.handoff_sharers)));
+        end
+        if (r.dirty_halves == 2) begin
+          data_cycle = r.dirty_cycle;
+        end else if (r.fill_seen) begin
+          data_cycle = r.fill_cycle;
+        end else begin
+          fail($sformatf("%s executed before its line data arrived", describe(r)));
+          data_cycle = cycle;
+        end
+        ready = data_cycle;
+        if (r.handoff_sharers != 0 && r.last_answer_cycle > ready) begin
+          ready = r.last_answer_cycle;
+        end
+        if (r.operand_cycle > ready) begin
+          ready = r.operand_cycle;
+        end
+        latency = int'(cycle - ready);
+        if (credit_restricted_cycle < ready) begin
+          r.latency_measured = 1'b1;
+          if (latency > snoop_latency_max) begin
+            snoop_latency_max = latency;
+          end
+          if (r.latency_limit > 0 && latency > r.latency_limit) begin
+            fail($sformatf("first response of newly held line %h after %0d cycles, limit %0d", r.line, latency, r.latency_limit));
+          end
+        end
+      end
+    endfunction
+
+    // RSP out; returns the request whose operand is now due
+    static function request_record check_rsp_out(input logic [63:0] flit);
+      request_record r;
+      line_record l;
+      logic [3:0] opcode;
+      logic [1:0] error;
+      opcode = flit[29:26];
+      error = flit[31:30];
+      if (flit[3:0] != 0 || flit[17:11] != node_id || flit[37:32] != 0 || flit[63:46] != 0) begin
+        fail($sformatf("RSP out flit %h has a wrong QoS, SrcID, Resp, FwdState or upper field", flit));
+      end
+      if (opcode != RSP_DBIDRESP && opcode != RSP_COMPDBIDRESP && opcode != RSP_COMP) begin
+        fail($sformatf("RSP out opcode %h", opcode));
+        return null;
+      end
+      r = find_request(flit[10:4], flit[25:18], $sformatf("RSP out opcode %h", opcode));
+      if (r == null) begin
+        return null;
+      end
+      if (!r.request_sent) begin
+        fail($sformatf("response before the REQ flit of %s", describe(r)));
+      end
+      l = lines[r.line];
+      case (opcode)
+        RSP_DBIDRESP: begin
+          if (r.dbid_seen) begin
+            fail($sformatf("second DBIDResp for %s", describe(r)));
+            return null;
+          end
+          if (error != RESPERR_OK) begin
+            fail($sformatf("DBIDResp with RespErr %b for %s", error, describe(r)));
+          end
+          if (r.kind == KIND_STORE && r.expect_early == 1) begin
+            fail($sformatf("DBIDResp where CompDBIDResp is due for %s", describe(r)));
+          end
+          take_dbid(r, flit[45:38]);
+          if (r.kind == KIND_STORE) begin
+            late_count++;
+          end
+          return r;
+        end
+        RSP_COMPDBIDRESP: begin
+          if (r.kind != KIND_STORE || r.dbid_seen) begin
+            fail($sformatf("CompDBIDResp for %s", describe(r)));
+            return null;
+          end
+          if (error != RESPERR_OK) begin
+            fail($sformatf("CompDBIDResp with RespErr %b for %s", error, describe(r)));
+          end
+          if (r.expected_error || r.fresh || r.expect_early == 0) begin
+            fail($sformatf("CompDBIDResp for %s, whose word is bad or whose line is not yet checked", describe(r)));
+          end
+          if (!r.handoff_accepted || !allocation_held(l.current_fresh)) begin
+            fail($sformatf("CompDBIDResp for %s before its line is held", describe(r)));
+          end
+          take_dbid(r, flit[45:38]);
+          r.early = 1'b1;
+          early_count++;
+          return r;
+        end
+        default: begin
+          if (r.kind != KIND_STORE || !r.dbid_seen || r.early || !r.operand_sent) begin
+            fail($sformatf("Comp out of order for %s", describe(r)));
+            return null;
+          end
+          if (flit[45:38] != r.dbid) begin
+            fail($sformatf("Comp DBID %h, DBIDResp gave %h, for %s", flit[45:38], r.dbid, describe(r)));
+          end
+          if (error != (r.expected_error ? RESPERR_DERR : RESPERR_OK)) begin
+            fail($sformatf("Comp RespErr %b for %s", error, describe(r)));
+          end
+          complete(r);
+          return null;
+        end
+      endcase
+    endfunction
+
+    // DAT out: CompData with the old value, and the parity of every DAT flit (review finding 16)
+    static function void check_dat_out(input logic [359:0] flit);
+      request_record r;
+      int lane;
+      int count;
+      logic [31:0] enable;
+      logic [255:0] data;
+      if (!dat_parity_good(flit)) begin
+        fail($sformatf("DAT out parity wrong in flit %h", flit));
+      end
+      if (flit[3:0] != 0 || flit[17:11] != node_id || flit[32:26] != node_id || flit[43:38] != 0 || flit[56] != 0 ||
+          flit[359:354] != 0) begin
+        fail($sformatf("DAT out flit %h has a wrong QoS, SrcID, HomeNID, Resp, FwdState, TraceTag or Poison", flit));
+      end
+      if (flit[35:33] != DAT_COMPDATA) begin
+        fail($sformatf("DAT out opcode %h", flit[35:33]));
+        return;
+      end
+      r = find_request(flit[10:4], flit[25:18], "CompData");
+      if (r == null) begin
+        return;
+      end
+      if (r.kind == KIND_STORE || !r.dbid_seen || !r.operand_sent) begin
+        fail($sformatf("CompData out of order for %s", describe(r)));
+        return;
+      end
+      if (flit[51:44] != r.dbid) begin
+        fail($sformatf("CompData DBID %h, DBIDResp gave %h, for %s", flit[51:44], r.dbid, describe(r)));
+      end
+      lane = int'(r.address[4:0]);
+      count = model::target_bytes(r);
+      enable = '0;
+      data = '0;
+      for (int k = 0; k < count; k++) begin
+        enable[lane + k] = 1'b1;
+        data[8 * (lane + k) +: 8] = r.expected_old[8 * k +: 8];
+      end
+      if (flit[55:54] != {r.address[5], 1'b0} || flit[53:52] != r.address[5:4]) begin
+        fail($sformatf("CompData DataID %b CCID %b for %s", flit[55:54], flit[53:52], describe(r)));
+      end
+      if (flit[88:57] != enable) begin
+        fail($sformatf("CompData BE %h, expected %h, for %s", flit[88:57], enable, describe(r)));
+      end
+      if (flit[344:89] != data) begin
+        fail($sformatf("CompData %h, expected %h, for %s", flit[344:89], data, describe(r)));
+      end
+      if (flit[37:36] != (r.expected_error ? RESPERR_DERR : RESPERR_OK)) begin
+        fail($sformatf("CompData RespErr %b for %s", flit[37:36], describe(r)));
+      end
+      complete(r);
+    endfunction
+
+    // the operand has left the requester
+    static function void operand_sent(input request_record r);
+      r.operand_sent = 1'b1;
+      r.operand_cycle = cycle;
+      awaiting_operand.delete(int'(r.dbid));
+      if (r.early) begin
+        r.done = 1'b1;
+        operations_done++;
+        by_transaction.delete({r.source, r.txn_id});
+      end
+    endfunction
+
+    // SNP out; returns the fresh request of the snooped round and the core
+    static function request_record check_snoop(input logic [95:0] flit, output int core);
+      request_record f;
+      logic [41:0] line;
+      logic [6:0] target;
+      int entry;
+      core = -1;
+      line = flit[83:42];
+      target = flit[94:88];
+      entry = int'(flit[18:11]);
+      if (flit[3:0] != 0 || flit[10:4] != node_id || flit[38:34] != SNP_UNIQUE || flit[33:19] != 0 || flit[41:39] != 0 ||
+          flit[84] != 0 || flit[85] != 1'b1 || flit[87:86] != 0 || flit[95] != 0) begin
+        fail($sformatf("SNP flit %h has a wrong field", flit));
+      end
+      if (entry >= PENDING_LINES) begin
+        fail($sformatf("SNP TxnID %h is not a pending-line entry", flit[18:11]));
+      end
+      core = int'(7'(target - core_base));
+      if (core >= CORES || !lines.exists(line) || lines[line].current_fresh == null) begin
+        fail($sformatf("SNP to node %h for line %h, which has no snoop round", target, line));
+        return null;
+      end
+      f = lines[line].current_fresh;
+      if (!f.handoff_sharers[core] || f.snooped[core]) begin
+        fail($sformatf("SNP to core %0d for line %h, sharers %h, already snooped %h", core, line, f.handoff_sharers, f.snooped));
+        return null;
+      end
+      if (core < f.last_snooped_core) begin
+        fail($sformatf("SNP to core %0d after core %0d for line %h", core, f.last_snooped_core, line));
+      end
+      if (f.snooped == 0) begin
+        if (round_at_entry.exists(entry) && round_at_entry[entry] != f &&
+            round_at_entry[entry].answers != ones(round_at_entry[entry].handoff_sharers)) begin
+          fail($sformatf("SNP TxnID %0d reused for line %h during the round of line %h", entry, line, round_at_entry[entry].line));
+        end
+        round_at_entry[entry] = f;
+        f.snoop_entry = 8'(entry);
+      end else if (f.snoop_entry != 8'(entry)) begin
+        fail($sformatf("SNP TxnID %0d differs from %0d in one round of line %h", entry, f.snoop_entry, line));
+      end
+      f.snooped[core] = 1'b1;
+      f.last_snooped_core = core;
+      return f;
+    endfunction
+
+    // a snoop answer flit has been sent
+    static function void snoop_answer_sent(input request_record f, input bit data_flit, input bit last_flit);
+      if (data_flit) begin
+        f.dirty_halves++;
+        if (f.dirty_halves == 2) begin
+          f.dirty_cycle = cycle;
+        end
+      end
+      if (last_flit) begin
+        f.answers++;
+        f.last_answer_cycle = cycle;
+      end
+    endfunction
+
+    // data array accesses only while the engine holds an unreleased hand-off of the line
+    static function bit location_owned(input logic [15:0] location, input string what);
+      line_record l;
+      if (!line_at_location.exists(int'(location))) begin
+        fail($sformatf("data-array %s of location %h, which belongs to no line", what, location));
+        return 1'b0;
+      end
+      l = lines[line_at_location[int'(location)]];
+      if (l.accepted == l.released) begin
+        fail($sformatf("data-array %s of location %h while line %h is released", what, location, l.line));
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // a read request; the first after a fresh hand-off fills that round
+    static function request_record read_accepted(input logic [15:0] location);
+      line_record l;
+      if (!location_owned(location, "read")) begin
+        return null;
+      end
+      l = lines[line_at_location[int'(location)]];
+      if (l.current_fresh != null && !l.current_fresh.read_tagged) begin
+        l.current_fresh.read_tagged = 1'b1;
+        return l.current_fresh;
+      end
+      return null;
+    endfunction
+
+    static function void fill_returned(input request_record f);
+      if (f != null && !f.fill_seen) begin
+        f.fill_seen = 1'b1;
+        f.fill_cycle = cycle;
+      end
+    endfunction
+
+    static function void write_accepted(input logic [15:0] location, input logic [575:0] data);
+      void'(location_owned(location, "write"));
+      write_location.push_back(location);
+      write_data.push_back(data);
+      writes_pending++;
+    endfunction
+
+    // a release matches the oldest write-back and counts the hand-offs that it covers
+    static function void release_accepted(input logic [41:0] line, input int count);
+      line_record l;
+      logic [15:0] location;
+      logic [575:0] data;
+      logic [575:0] expected;
+      int covered;
+      if (write_location.size() == 0) begin
+        fail($sformatf("release of line %h without a write-back", line));
+        return;
+      end
+      location = write_location.pop_front();
+      data = write_data.pop_front();
+      writes_pending--;
+      if (!lines.exists(line) || lines[line].location != location) begin
+        fail($sformatf("release of line %h does not match the write-back of location %h", line, location));
+        return;
+      end
+      l = lines[line];
+      covered = l.released + count;
+      if (count < 1 || covered > l.accepted) begin
+        fail($sformatf("release of line %h counts %0d, with %0d accepted and %0d released hand-offs", line, count, l.accepted,
+                       l.released));
+        return;
+      end
+      for (int p = l.released; p < covered; p++) begin
+        if (!l.requests[p].operand_sent) begin
+          fail($sformatf("release of line %h counts request %0d, whose operand is not sent", line, l.requests[p].index));
+        end
+        l.requests[p].released = 1'b1;
+      end
+      expected = l.requests[covered - 1].line_after;
+      if (data != expected) begin
+        for (int w = 0; w < 8; w++) begin
+          if (data[72 * w +: 72] != expected[72 * w +: 72]) begin
+            fail($sformatf("write-back of line %h (count %0d) word %0d is %h, expected %h", line, count, w, data[72 * w +: 72],
+                           expected[72 * w +: 72]));
+            break;
+          end
+        end
+      end
+      l.released = covered;
+    endfunction
+
+    // cycles per 100 operations of a measured group
+    static function int group_figure(input int group);
+      longint span;
+      longint gaps;
+      if (!group_count.exists(group) || group_count[group] < 2) begin
+        return -1;
+      end
+      span = group_last[group] - group_first[group];
+      gaps = longint'(group_count[group]) - 1;
+      return int'((100 * span + gaps / 2) / gaps);
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,325 @@
+// Check-bit, snoop and credit runs
+
+module directed_tests
+  import atomic_engine_tb_pkg::*;
+  import reference_model_pkg::*;
+  import scoreboard_pkg::*;
+  import traffic_pkg::*;
+(
+  input logic clk
+);
+
+  task automatic expect_counters(input int corrected, input int uncorrected, input bit at_least);
+    logic [31:0] value;
+    logic error;
+    atomic_engine_tb.apb.read(REG_ECC_CORRECTED, value, error);
+    if (error || (at_least ? int'(value) < corrected : int'(value) != corrected)) begin
+      fail($sformatf("ECC_CORRECTED reads %0d, expected %s%0d", value, at_least ? "at least " : "", corrected));
+    end
+    atomic_engine_tb.apb.read(REG_ECC_UNCORRECTED, value, error);
+    if (error || (at_least ? int'(value) < uncorrected : int'(value) != uncorrected)) begin
+      fail($sformatf("ECC_UNCORRECTED reads %0d, expected %s%0d", value, at_least ? "at least " : "", uncorrected));
+    end
+  endtask
+
+  function automatic void inject(input request_record r, input int word, input bit double_error);
+    int first;
+    int second;
+    first = random_range(0, 71);
+    second = (first + random_range(1, 71)) % 72;
+    r.error_mask[72 * word + first] = 1'b1;
+    if (double_error) begin
+      r.error_mask[72 * word + second] = 1'b1;
+    end
+  endfunction
+
+  // three flipped bits whose syndrome points beyond position 71, with odd parity: uncorrectable
+  function automatic void inject_beyond(input request_record r, input int word);
+    logic [71:0] mask;
+    logic [7:0] check;
+    forever begin
+      mask = '0;
+      while ($countones(mask) < 3) begin
+        mask[random_range(0, 71)] = 1'b1;
+      end
+      check = check_bits(mask[63:0]);
+      if ((check[6:0] ^ mask[70:64]) > 7'd71) begin
+        r.error_mask[72 * word +: 72] = mask;
+        return;
+      end
+    end
+  endfunction
+
+  // single and double errors under AtomicStore, AtomicLoad and AtomicCompare (review finding 9)
+  task automatic ecc();
+    request_record r;
+    request_record held;
+    request_record first;
+    request_record store_good;
+    request_record store_bad;
+    logic [41:0] line;
+    int corrected;
+    int uncorrected;
+    int kinds [5] = '{KIND_STORE, KIND_LOAD, KIND_COMPARE, KIND_COMPARE, KIND_SWAP};
+    int sizes [5] = '{3, 2, 3, 4, 1};
+    atomic_engine_tb.watchdog_limit = 60000;
+    atomic_engine_tb.start_engine(7'h11, 7'h40);
+    atomic_engine_tb.apb.expect_write(REG_COUNTER_CLEAR, 32'h1);
+    expect_counters(0, 0, 1'b0);
+
+    // one error in the target word of a fresh line, one operation each: single, double, or odd beyond position 71
+    corrected = 0;
+    uncorrected = 0;
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int k = 0; k < 5; k++) begin
+        line = traffic::new_line();
+        r = traffic::request_now(line, kinds[k], random_range(0, 7), sizes[k], traffic::aligned_offset(kinds[k], sizes[k]), COMPARE_RANDOM);
+        model::plan_snoops(r, '0, -1);
+        if (pass % 3 == 2) begin
+          inject_beyond(r, int'(r.address[5:3]));
+        end else begin
+          inject(r, int'(r.address[5:3]), pass % 3 == 1);
+        end
+        r.expect_early = 0;
+        model::issue(r);
+        atomic_engine_tb.drain(3000);
+        if (pass % 3 != 0) begin
+          uncorrected++;
+        end else begin
+          corrected++;
+        end
+      end
+    end
+    expect_counters(corrected, uncorrected, 1'b0);
+    atomic_engine_tb.apb.expect_read(REG_OPERATIONS, 32'(requests.size()), '1);
+    $display("check-bit errors in the target word: %0d corrected, %0d bad", corrected, uncorrected);
+
+    // a checked line held open by an operand: CompDBIDResp for a good word, DBIDResp and Comp DERR for a bad one
+    line = traffic::new_line();
+    first = traffic::request_now(line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    model::plan_snoops(first, '0, -1);
+    inject(first, 2, 1'b0);
+    inject(first, 5, 1'b1);
+    model::issue(first);
+    held = traffic::request_now(line, KIND_LOAD, OPERATION_SET, 3, 8, COMPARE_RANDOM);
+    held.operand_hold = 1'b1;
+    model::issue(held);
+
+    // stores to the bad word while the line is read and checked never get CompDBIDResp
+    for (int i = 0; i < 8; i++) begin
+      r = traffic::request_now(line, KIND_STORE, OPERATION_ADD, 3, 40, COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      model::issue(r);
+    end
+    atomic_engine_tb.wait_request(first.index, 1'b1, 2000);
+    atomic_engine_tb.wait_cycles(4);
+    store_good = traffic::request_now(line, KIND_STORE, OPERATION_ADD, 3, 16, COMPARE_RANDOM);
+    store_good.expect_early = 1;
+    model::issue(store_good);
+    store_bad = traffic::request_now(line, KIND_STORE, OPERATION_EOR, 3, 40, COMPARE_RANDOM);
+    store_bad.expect_early = 0;
+    model::issue(store_bad);
+    model::issue(traffic::request_now(line, KIND_LOAD, OPERATION_ADD, 3, 40, COMPARE_RANDOM));
+    model::issue(traffic::request_now(line, KIND_COMPARE, 0, 5, 32, COMPARE_MATCH));
+    model::issue(traffic::request_now(line, KIND_COMPARE, 0, 4, 16, COMPARE_MATCH));
+    r = traffic::request_now(line, KIND_STORE, OPERATION_SET, 2, 28, COMPARE_RANDOM);
+    r.expect_early = 1;
+    model::issue(r);
+    atomic_engine_tb.wait_request(r.index, 1'b0, 2000);
+    atomic_engine_tb.mesh.release_operands();
+    atomic_engine_tb.drain(3000);
+    expect_counters(corrected + 1, uncorrected + 1, 1'b1);
+
+    // the bad word stays bad in the data array and in the next allocation
+    r = traffic::request_now(line, KIND_LOAD, OPERATION_ADD, 3, 40, COMPARE_RANDOM);
+    model::issue(r);
+    r = traffic::request_now(line, KIND_STORE, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    model::issue(r);
+    atomic_engine_tb.drain(3000);
+    atomic_engine_tb.apb.expect_write(REG_COUNTER_CLEAR, 32'h1);
+    expect_counters(0, 0, 1'b0);
+    atomic_engine_tb.apb.expect_read(REG_OPERATIONS, 32'h0, '1);
+    $display("check-bit cases done at cycle %0d", cycle);
+  endtask
+
+  // one fresh line with a sharer pattern, some operations on it
+  task automatic snoop_case(input string name, input logic [63:0] sharers, input int dirty_core, input bit upper_first,
+                            input int operations);
+    request_record r;
+    logic [41:0] line;
+    line = traffic::new_line();
+    for (int i = 0; i < operations; i++) begin
+      r = traffic::request_now(line, KIND_LOAD, random_range(0, 7), 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+      if (i == 0) begin
+        model::plan_snoops(r, sharers, dirty_core);
+        r.dirty_upper_first = upper_first;
+      end
+      r.offer_cycle += longint'(i);
+      model::issue(r);
+    end
+    atomic_engine_tb.drain(4000);
+    $display("snoop case %s done at cycle %0d", name, cycle);
+  endtask
+
+  // snoop patterns, dirty halves against the fill, and the SNP target node (review findings 2, 13 and 16)
+  task automatic snoop();
+    logic [63:0] several;
+    request_record r;
+    logic [41:0] stuck [4];
+    atomic_engine_tb.watchdog_limit = 60000;
+    atomic_engine_tb.start_engine(7'h3C, 7'h50);
+    several = 64'h8000_0400_0021_0002;
+    snoop_case("no sharers", '0, -1, 1'b0, 2);
+    snoop_case("one clean sharer", 64'h1 << 17, -1, 1'b0, 2);
+    snoop_case("one dirty sharer, upper half first", 64'h1 << 63, 63, 1'b1, 3);
+    snoop_case("one dirty sharer, lower half first", 64'h1 << 1, 1, 1'b0, 3);
+    snoop_case("several clean sharers", several, -1, 1'b0, 2);
+    snoop_case("several sharers, one dirty", several, 42, 1'b1, 2);
+    snoop_case("all 64 clean", '1, -1, 1'b0, 3);
+    snoop_case("all 64, one dirty", '1, 48, 1'b0, 3);
+
+    // dirty halves long before the fill, then long after it
+    read_latency_min = 60;
+    read_latency_max = 80;
+    snoop_delay_min = 1;
+    snoop_delay_max = 3;
+    snoop_case("dirty data before the fill", several, 1, 1'b1, 2);
+    read_latency_min = 1;
+    read_latency_max = 2;
+    snoop_delay_min = 50;
+    snoop_delay_max = 70;
+    snoop_case("dirty data after the fill", several, 21, 1'b0, 2);
+    snoop_case("clean answers after the fill", several, -1, 1'b0, 2);
+    atomic_engine_tb.nominal_settings();
+
+    // a fill that waits behind write-backs while dirty data makes the line held
+    write_ready_percent = 0;
+    for (int i = 0; i < 4; i++) begin
+      stuck[i] = traffic::new_line();
+      model::issue(traffic::request_now(stuck[i], KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM));
+    end
+    atomic_engine_tb.wait_cycles(150);
+    r = traffic::request_now(traffic::new_line(), KIND_SWAP, 0, 3, 24, COMPARE_RANDOM);
+    model::plan_snoops(r, several, 21);
+    model::issue(r);
+    model::issue(traffic::request_now(r.line, KIND_LOAD, OPERATION_ADD, 3, 24, COMPARE_RANDOM));
+    atomic_engine_tb.wait_cycles(300);
+    write_ready_percent = 100;
+    atomic_engine_tb.drain(4000);
+    $display("snoop case fill behind write-backs done at cycle %0d", cycle);
+
+    // rounds of several lines at once use distinct entries
+    for (int i = 0; i < 12; i++) begin
+      r = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      model::plan_snoops(r, model::random_sharers() | 64'h1, chance(30) ? 0 : -1);
+      r.offer_cycle += longint'(i);
+      model::issue(r);
+    end
+    atomic_engine_tb.drain(6000);
+    atomic_engine_tb.ordering.held_during_run();
+    $display("snoop cases done at cycle %0d", cycle);
+  endtask
+
+  task automatic traffic_burst(input int count);
+    traffic::choose_lines(0, 5);
+    plan_percent = 40;
+    for (int i = 0; i < count; i++) begin
+      void'(traffic::random_stream(1, cycle + longint'(i), 1));
+    end
+  endtask
+
+  task automatic expect_status(input logic [31:0] expected, input logic [31:0] mask);
+    atomic_engine_tb.wait_pclk(4);
+    atomic_engine_tb.apb.expect_read(REG_STATUS, expected, mask);
+  endtask
+
+  // link activation and deactivation, withheld and single credits (review findings 4 and 8)
+  task automatic credits();
+    request_record r;
+    atomic_engine_tb.watchdog_limit = 60000;
+    atomic_engine_tb.start_engine(7'h05, 7'h10);
+
+    // outbound credits one at a time, withheld for a while, then at random
+    for (int ch = 0; ch < 3; ch++) begin
+      credit_mode[ch] = CREDIT_SINGLE;
+    end
+    traffic_burst(60);
+    atomic_engine_tb.drain(8000);
+    $display("credits granted one at a time: done at cycle %0d", cycle);
+    for (int ch = 0; ch < 3; ch++) begin
+      credit_mode[ch] = CREDIT_WITHHELD;
+    end
+    atomic_engine_tb.wait_cycles(20);
+    traffic_burst(40);
+    atomic_engine_tb.wait_cycles(300);
+    for (int ch = 0; ch < 3; ch++) begin
+      credit_mode[ch] = CREDIT_RANDOM;
+    end
+    credit_percent = 25;
+    atomic_engine_tb.drain(8000);
+    atomic_engine_tb.nominal_settings();
+    atomic_engine_tb.wait_cycles(40);
+    for (int ch = 0; ch < 3; ch++) begin
+      if (atomic_engine_tb.mesh.granted_credits(ch) != CREDIT_LIMIT || atomic_engine_tb.mesh.held_credits(ch) == 0) begin
+        fail($sformatf("channel %0d: %0d outbound credits granted, %0d inbound held", ch,
+                       atomic_engine_tb.mesh.granted_credits(ch), atomic_engine_tb.mesh.held_credits(ch)));
+      end
+    end
+
+    // receive link down and up again
+    atomic_engine_tb.mesh.receive_link(1'b0);
+    expect_status(32'h4, 32'hC);
+    atomic_engine_tb.mesh.receive_link(1'b1);
+    traffic_burst(30);
+    atomic_engine_tb.drain(4000);
+    $display("receive link cycled at cycle %0d", cycle);
+
+    // transmit link down with CTRL.LINK_UP, and up again
+    atomic_engine_tb.mesh.receive_link(1'b0);
+    atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b0));
+    atomic_engine_tb.mesh.transmit_link(1'b0);
+    expect_status(32'hE, 32'hF);
+    atomic_engine_tb.apb.expect_read(REG_CTRL, atomic_engine_tb.ctrl_value(1'b0), '1);
+    atomic_engine_tb.wait_cycles(60);
+    if (atomic_engine_tb.mesh_tx_linkactivereq) begin
+      fail("mesh_tx_linkactivereq rose while CTRL.LINK_UP is 0");
+    end
+    atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b1));
+    atomic_engine_tb.mesh.transmit_link(1'b1);
+    atomic_engine_tb.mesh.receive_link(1'b1);
+    expect_status(32'h0, 32'hD);
+    traffic_burst(30);
+    atomic_engine_tb.drain(4000);
+    $display("transmit link cycled at cycle %0d", cycle);
+
+    // LINK_UP cleared while CompData is still owed: the link stays up until it is sent; the engine first spends the
+    // DAT credits that it holds
+    credit_mode[2] = CREDIT_WITHHELD;
+    atomic_engine_tb.wait_cycles(30);
+    for (int i = 0; i < CREDIT_LIMIT + 9; i++) begin
+      r = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      model::issue(r);
+    end
+    while (!r.operand_sent) begin
+      atomic_engine_tb.wait_cycles(1);
+    end
+    atomic_engine_tb.wait_cycles(60);
+    atomic_engine_tb.mesh.receive_link(1'b0);
+    atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b0));
+    atomic_engine_tb.wait_cycles(100);
+    if (!atomic_engine_tb.mesh_tx_linkactivereq) begin
+      fail("mesh_tx_linkactivereq fell while CompData was owed");
+    end
+    credit_mode[2] = CREDIT_FREE;
+    atomic_engine_tb.mesh.transmit_link(1'b0);
+    atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b1));
+    atomic_engine_tb.mesh.transmit_link(1'b1);
+    atomic_engine_tb.mesh.receive_link(1'b1);
+    atomic_engine_tb.drain(4000);
+    traffic_burst(20);
+    atomic_engine_tb.drain(4000);
+    $display("credit cases done at cycle %0d", cycle);
+  endtask
+
+endmodule

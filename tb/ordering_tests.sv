@@ -1,0 +1,203 @@
+// Ordering runs
+
+module ordering_tests
+  import atomic_engine_tb_pkg::*;
+  import reference_model_pkg::*;
+  import scoreboard_pkg::*;
+  import traffic_pkg::*;
+(
+  input logic clk
+);
+
+  function automatic void offer_at(input request_record r, input longint offer, input int operand_delay);
+    r.offer_cycle = offer;
+    r.handoff_cycle = offer;
+    r.operand_delay = operand_delay;
+    model::issue(r);
+  endfunction
+
+  // a line turns held while another line's run executes; its first response within 10 cycles (review finding 6)
+  task automatic held_during_run();
+    request_record r;
+    request_record late;
+    logic [41:0] run_line;
+    longint offer;
+    run_line = traffic::new_line();
+    offer = cycle + 2;
+    snoop_delay_min = 12;
+    snoop_delay_max = 20;
+    for (int i = 0; i < 64; i++) begin
+      r = model::new_request(run_line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      offer_at(r, offer + longint'(i), 3);
+      if (i == 16) begin
+        late = model::new_request(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 8, COMPARE_RANDOM);
+        model::plan_snoops(late, (64'h1 << 9) | (64'h1 << 40), -1);
+        late.latency_limit = 10;
+        offer_at(late, offer + longint'(i), 1);
+      end
+    end
+    atomic_engine_tb.drain(4000);
+    atomic_engine_tb.nominal_settings();
+    if (!late.latency_measured) begin
+      fail("the line held during a run was not measured");
+    end
+    $display("line held during a run answered within the limit at cycle %0d", cycle);
+  endtask
+
+  task automatic ordering();
+    request_record r;
+    request_record first;
+    request_record heads[$];
+    logic [41:0] line;
+    logic [41:0] other;
+    logic [41:0] pattern[$];
+    longint offer;
+    atomic_engine_tb.watchdog_limit = 60000;
+    atomic_engine_tb.start_engine(7'h2A, 7'h7E);
+
+    // counter with issue gaps of 1, 2 and 3 cycles (review finding 1)
+    line = traffic::new_line();
+    offer = cycle + 2;
+    for (int i = 0; i < 36; i++) begin
+      r = model::new_request(line, (i % 4 == 3) ? KIND_STORE : KIND_LOAD, OPERATION_ADD, 3, 16, COMPARE_RANDOM);
+      traffic::set_operand(r, 64'd1);
+      offer_at(r, offer, 2);
+      offer += longint'(1 + i % 3);
+    end
+    atomic_engine_tb.drain(3000);
+    $display("counter with issue gaps done at cycle %0d", cycle);
+
+    // lines A, B, A (review finding 1)
+    line = traffic::new_line();
+    other = traffic::new_line();
+    offer = cycle + 2;
+    for (int i = 0; i < 24; i++) begin
+      pattern.push_back((i % 2 == 0) ? line : other);
+    end
+    pattern.push_back(line);
+    pattern.push_back(line);
+    pattern.push_back(other);
+    pattern.push_back(line);
+    pattern.push_back(other);
+    pattern.push_back(other);
+    pattern.push_back(line);
+    foreach (pattern[i]) begin
+      r = model::new_request(pattern[i], chance(70) ? KIND_LOAD : KIND_SWAP, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      offer_at(r, offer, 2);
+      offer += (i < 24) ? 1 : 2;
+    end
+    atomic_engine_tb.drain(3000);
+    $display("lines A, B, A done at cycle %0d", cycle);
+
+    // AtomicCompare at 2 to 32 bytes, at both halves, matching and not (review finding 3)
+    offer = cycle + 2;
+    for (int size = 1; size <= 5; size++) begin
+      line = traffic::new_line();
+      for (int upper = 0; upper < 2; upper++) begin
+        for (int match = 0; match < 2; match++) begin
+          int offset;
+          offset = (random_range(0, 63) & ~((1 << size) - 1)) + upper * ((1 << size) / 2);
+          r = model::new_request(line, KIND_COMPARE, 0, size, offset, match == 1 ? COMPARE_MATCH : COMPARE_MISMATCH);
+          offer_at(r, offer, 2);
+          offer += 2;
+        end
+      end
+    end
+    atomic_engine_tb.drain(3000);
+    $display("AtomicCompare sizes done at cycle %0d", cycle);
+
+    // operands returned out of order by more than eight (review finding 5)
+    line = traffic::new_line();
+    offer = cycle + 2;
+    for (int i = 0; i < 16; i++) begin
+      r = model::new_request(line, (i % 2 == 0) ? KIND_LOAD : KIND_COMPARE, OPERATION_ADD, (i % 2 == 0) ? 3 : 4, 0, COMPARE_MATCH);
+      offer_at(r, offer + longint'(i), 6 + 3 * (15 - i));
+    end
+    atomic_engine_tb.drain(3000);
+    $display("operands out of order done at cycle %0d", cycle);
+
+    held_during_run();
+
+    // a request for a line whose write-back has not been accepted yet
+    write_ready_percent = 0;
+    line = traffic::new_line();
+    first = traffic::request_now(line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    model::issue(first);
+    atomic_engine_tb.wait_request(first.index, 1'b1, 2000);
+    atomic_engine_tb.wait_cycles(40);
+    r = traffic::request_now(line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    model::issue(r);
+    atomic_engine_tb.wait_cycles(80);
+    write_ready_percent = 100;
+    atomic_engine_tb.drain(3000);
+    $display("request during write-back done at cycle %0d", cycle);
+
+    // lines allocated together, then each allocated again alone while its old entry is free
+    pattern.delete();
+    for (int i = 0; i < 12; i++) begin
+      pattern.push_back(traffic::new_line());
+      model::issue(traffic::request_now(pattern[i], KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM));
+    end
+    atomic_engine_tb.drain(3000);
+    foreach (pattern[i]) begin
+      model::issue(traffic::request_now(pattern[i], KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM));
+      atomic_engine_tb.drain(1000);
+    end
+    $display("lines allocated again after retiring done at cycle %0d", cycle);
+
+    // hand-off well before its request, then well after it
+    line = traffic::new_line();
+    other = traffic::new_line();
+    offer = cycle + 60;
+    for (int i = 0; i < 16; i++) begin
+      r = model::new_request((i % 3 == 0) ? other : line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      r.offer_cycle = offer + longint'(i);
+      r.handoff_cycle = (i < 8) ? cycle + longint'(i) : r.offer_cycle + 50;
+      model::issue(r);
+    end
+    atomic_engine_tb.drain(3000);
+    $display("hand-off before and after request done at cycle %0d", cycle);
+
+    // a second hand-off waits behind a request that needs a free table entry while its line retires (review finding 12)
+    for (int i = 0; i < PENDING_LINES - 1; i++) begin
+      r = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      r.operand_hold = 1'b1;
+      r.operand_delay = 0;
+      model::issue(r);
+    end
+    line = traffic::new_line();
+    first = traffic::request_now(line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    first.operand_delay = 80;
+    model::issue(first);
+    model::issue(traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM));
+    r = traffic::request_now(line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    traffic::set_operand(r, 64'd5);
+    model::issue(r);
+    atomic_engine_tb.wait_request(first.index, 1'b1, 3000);
+    atomic_engine_tb.wait_cycles(80);
+    $display("line retired with %0d of %0d hand-offs released, second hand-off %s", lines[line].released,
+             lines[line].accepted, r.handoff_accepted ? "accepted" : "not accepted");
+    atomic_engine_tb.mesh.release_operands();
+    atomic_engine_tb.drain(4000);
+    $display("release counts done at cycle %0d", cycle);
+
+    // a fill delayed until its line has retired and its slot could be reused (review finding 13)
+    read_hold_until = cycle + 600;
+    offer = cycle + 2;
+    line = traffic::new_line();
+    r = model::new_request(line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    model::plan_snoops(r, 64'h1 << 5, 5);
+    offer_at(r, offer, 1);
+    offer_at(model::new_request(line, KIND_STORE, OPERATION_ADD, 3, 8, COMPARE_RANDOM), offer + 1, 1);
+    for (int i = 0; i < 30; i++) begin
+      r = model::new_request(traffic::new_line(), KIND_SWAP, 0, 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+      model::plan_snoops(r, 64'h1 << i, i);
+      offer_at(r, offer + 40 + 3 * longint'(i), 1);
+      heads.push_back(r);
+    end
+    offer_at(model::new_request(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM), offer + 200, 1);
+    atomic_engine_tb.drain(4000);
+    $display("late fill against slot reuse done at cycle %0d", cycle);
+  endtask
+
+endmodule

@@ -1,0 +1,293 @@
+// BIST and reset runs
+
+module reset_tests
+  import atomic_engine_tb_pkg::*;
+  import reference_model_pkg::*;
+  import scoreboard_pkg::*;
+  import traffic_pkg::*;
+(
+  input logic clk,
+  input logic pclk
+);
+
+  localparam logic [31:0] STATUS_BITS = 32'h70F;
+
+  function automatic logic [6:0] random_node();
+    return 7'(random_range(1, 127));
+  endfunction
+
+  // requests on a few lines, offered from now on
+  function automatic void burst(input int count, input int gap_max);
+    void'(traffic::random_stream(count, cycle + 2, gap_max));
+  endfunction
+
+  task automatic expect_status(input logic [31:0] expected, input logic [31:0] mask);
+    atomic_engine_tb.wait_pclk(4);
+    atomic_engine_tb.apb.expect_read(REG_STATUS, expected, mask);
+  endtask
+
+  task automatic links_down();
+    atomic_engine_tb.mesh.receive_link(1'b0);
+    atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b0));
+    atomic_engine_tb.mesh.transmit_link(1'b0);
+  endtask
+
+  task automatic links_up();
+    atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b1));
+    atomic_engine_tb.mesh.transmit_link(1'b1);
+    atomic_engine_tb.mesh.receive_link(1'b1);
+  endtask
+
+  // BIST refused while the links are up, then run with both links in STOP (review finding 8)
+  task automatic bist();
+    request_record waiting;
+    logic [31:0] status;
+    logic error;
+    longint started;
+    atomic_engine_tb.watchdog_limit = 80000;
+    atomic_engine_tb.start_engine(random_node(), random_node());
+    traffic::choose_lines(2, 6);
+    burst(40, 2);
+    atomic_engine_tb.wait_cycles(30);
+    atomic_engine_tb.apb.expect_write(REG_BIST_CTRL, 32'h1);
+    atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h400, 32'h700);
+    atomic_engine_tb.drain(6000);
+    $display("BIST start refused while traffic runs");
+
+    // with both links in STOP, a hand-off that waits for its request still keeps the BIST from starting
+    links_down();
+    waiting = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    model::issue(waiting);
+    atomic_engine_tb.wait_cycles(100);
+    if (waiting.handoff_accepted) begin
+      expect_status(32'h40C, STATUS_BITS);
+      atomic_engine_tb.apb.expect_write(REG_BIST_CTRL, 32'h1);
+      atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h400, 32'h700);
+    end else begin
+      $display("hand-off not taken while the receive link is in STOP");
+    end
+    links_up();
+    atomic_engine_tb.drain(3000);
+    links_down();
+    expect_status(32'h40E, STATUS_BITS);
+    atomic_engine_tb.apb.expect_write(REG_BIST_CTRL, 32'h1);
+    started = cycle;
+    atomic_engine_tb.wait_pclk(2);
+    atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h100, 32'h700);
+    do begin
+      atomic_engine_tb.wait_pclk(50);
+      atomic_engine_tb.apb.read(REG_STATUS, status, error);
+    end while (!status[STATUS_BIST_DONE] && cycle - started < 45000);
+    $display("BIST done after %0d cycles", cycle - started);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_BUSY] || status[STATUS_BIST_REFUSED] || cycle - started > 40500) begin
+      fail($sformatf("BIST did not finish in 40,000 cycles, STATUS %h", status));
+    end
+    atomic_engine_tb.apb.expect_read(REG_BIST_FAIL, 32'h0, 32'h3FF);
+
+    // the engine starts empty and works
+    links_up();
+    traffic::choose_lines(3, 8);
+    burst(120, 2);
+    atomic_engine_tb.drain(8000);
+    expect_status(32'h202, STATUS_BITS);
+    $display("traffic after BIST done at cycle %0d", cycle);
+  endtask
+
+  // core reset alone in mid-traffic, at the minimum length (review finding 8)
+  task automatic core_reset_in_traffic(input bit register_first);
+    logic [31:0] data;
+    logic error;
+    request_record r;
+    int edges;
+    traffic::choose_lines(3, 8);
+    burst(150, 2);
+    atomic_engine_tb.wait_cycles(random_range(150, 400));
+    #(real'(random_range(0, 1000)) * 1ps);
+    fork
+      atomic_engine_tb.core_reset_pulse(RESET_NS);
+      // access with its setup phase on the fourth pclk edge, once STATUS.CORE_RESET must show the reset
+      begin
+        repeat (3) @(posedge pclk);
+        if (register_first) begin
+          atomic_engine_tb.apb.read(REG_OPERATIONS, data, error);
+          if (!error || data != 0) begin
+            fail($sformatf("core register read during core reset gave %h, PSLVERR %b", data, error));
+          end
+          atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h1, 32'h1);
+        end else begin
+          atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h1, 32'h1);
+        end
+      end
+    join
+    $display("core reset released at cycle %0d", cycle);
+
+    // accesses in the first cycle after the reset: link activation, a hand-off and an APB access
+    r = traffic::request_now(spread_lines[0], KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    r.offer_cycle = cycle;
+    r.handoff_cycle = cycle;
+    model::issue(r);
+    if (!register_first) begin
+      atomic_engine_tb.apb.read(REG_OPERATIONS, data, error);
+      if (!error && data != 0) begin
+        fail($sformatf("OPERATIONS reads %h right after a core reset", data));
+      end
+    end
+    edges = 0;
+    while (!atomic_engine_tb.mesh_tx_linkactivereq && edges < 20) begin
+      @(negedge clk);
+      edges++;
+    end
+    if (edges > 6) begin
+      fail($sformatf("mesh_tx_linkactivereq rose %0d cycles after the core reset", edges));
+    end
+    atomic_engine_tb.mesh.receive_link(1'b1);
+    atomic_engine_tb.mesh.transmit_link(1'b1);
+    atomic_engine_tb.wait_pclk(4);
+    atomic_engine_tb.apb.expect_read(REG_OPERATIONS, 32'h0, 32'hFFFF_FF00);
+    atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h0, 32'h1);
+    atomic_engine_tb.apb.expect_read(REG_CTRL, atomic_engine_tb.ctrl_value(1'b1), '1);
+
+    // traffic against the fresh model
+    burst(150, 2);
+    atomic_engine_tb.drain(8000);
+    $display("traffic after core reset done at cycle %0d", cycle);
+  endtask
+
+  task automatic reset_core();
+    atomic_engine_tb.watchdog_limit = 40000;
+    atomic_engine_tb.start_engine(random_node(), random_node());
+    core_reset_in_traffic(1'b1);
+    core_reset_in_traffic(1'b0);
+  endtask
+
+  // unmapped address, a write to a read-only register, and a byte-lane write while both links are in STOP
+  task automatic register_access();
+    logic [31:0] data;
+    logic error;
+    bit abandoned;
+    atomic_engine_tb.apb.read(REG_UNMAPPED, data, error);
+    if (!error) begin
+      fail("APB read of an unmapped address answered without PSLVERR");
+    end
+    atomic_engine_tb.apb.expect_write(REG_ID, 32'hFFFF_FFFF);
+    atomic_engine_tb.apb.expect_read(REG_ID, ID_VALUE, '1);
+    atomic_engine_tb.apb.access(1'b1, REG_CTRL, 32'h00AB_CD01, 4'b0010, data, error, abandoned);
+    if (error) begin
+      fail("APB byte-lane write of CTRL answered with PSLVERR");
+    end
+    atomic_engine_tb.apb.expect_read(REG_CTRL, 32'h0000_4D00, 32'h007F_7F01);
+  endtask
+
+  // APB reset alone in mid-traffic; traffic carries on
+  task automatic reset_apb();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] data;
+    logic error;
+    bit abandoned;
+    atomic_engine_tb.watchdog_limit = 40000;
+    atomic_engine_tb.start_engine(7'h00, 7'h00);
+    traffic::choose_lines(3, 8);
+    burst(300, 1);
+    atomic_engine_tb.wait_cycles(200);
+    atomic_engine_tb.apb.read(REG_OPERATIONS, count_before, error);
+    fork
+      atomic_engine_tb.apb.access(1'b0, REG_ECC_CORRECTED, '0, '0, data, error, abandoned);
+      begin
+        atomic_engine_tb.wait_pclk(random_range(0, 3));
+        #(real'(random_range(0, 9000)) * 1ps);
+        atomic_engine_tb.apb_reset_pulse(RESET_NS);
+      end
+    join
+    atomic_engine_tb.apb.read(REG_OPERATIONS, count_after, error);
+    if (error || count_after < count_before) begin
+      fail($sformatf("OPERATIONS reads %0d (PSLVERR %b) after the APB reset, %0d before", count_after, error, count_before));
+    end
+    atomic_engine_tb.apb.expect_read(REG_ID, ID_VALUE, '1);
+    atomic_engine_tb.apb.expect_read(REG_CTRL, CTRL_RESET, '1);
+    atomic_engine_tb.drain(8000);
+    $display("traffic through an APB reset done at cycle %0d", cycle);
+
+    // registers return to reset values, and a link taken down comes up again
+    links_down();
+    expect_status(32'h00E, 32'h00F);
+    register_access();
+    atomic_engine_tb.apb_reset_pulse(RESET_NS);
+    atomic_engine_tb.apb.expect_read(REG_OPERATIONS, 32'(requests.size()), '1);
+    atomic_engine_tb.apb.expect_read(REG_CTRL, CTRL_RESET, '1);
+    atomic_engine_tb.apb.expect_read(REG_BIST_FAIL, 32'h0, '1);
+    atomic_engine_tb.mesh.transmit_link(1'b1);
+    atomic_engine_tb.mesh.receive_link(1'b1);
+    expect_status(32'h0, 32'h00D);
+    burst(100, 1);
+    atomic_engine_tb.drain(8000);
+    $display("traffic after a second APB reset done at cycle %0d", cycle);
+  endtask
+
+  // both resets, together or overlapping, landing in each cycle of a core register access
+  task automatic resets_in_access(input int landing, input int order);
+    logic [31:0] data;
+    logic error;
+    bit abandoned;
+    int core_delay;
+    int apb_delay;
+    core_delay = (order == 1) ? 0 : random_range(0, 30);
+    apb_delay = (order == 2) ? 0 : random_range(0, 30);
+    if (order == 0) begin
+      core_delay = 0;
+      apb_delay = 0;
+    end
+    atomic_engine_tb.mesh.rx_wanted = 1'b0;
+    fork
+      atomic_engine_tb.apb.access(1'b0, REG_OPERATIONS, '0, '0, data, error, abandoned);
+      begin
+        atomic_engine_tb.wait_pclk(landing);
+        #(real'(random_range(0, 9000)) * 1ps);
+        fork
+          begin
+            #(core_delay * 1ns);
+            atomic_engine_tb.core_reset_pulse(RESET_NS);
+          end
+          begin
+            #(apb_delay * 1ns);
+            atomic_engine_tb.apb_reset_pulse(RESET_NS);
+          end
+        join
+      end
+    join
+
+    // new node IDs within 100 ns of the reset, with the receive link still in STOP
+    node_id = random_node();
+    core_base = random_node();
+    atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b1));
+    atomic_engine_tb.apb.expect_read(REG_ID, ID_VALUE, '1);
+    atomic_engine_tb.apb.expect_read(REG_OPERATIONS, 32'h0, '1);
+    atomic_engine_tb.apb.expect_read(REG_ECC_UNCORRECTED, 32'h0, '1);
+    atomic_engine_tb.mesh.transmit_link(1'b1);
+    atomic_engine_tb.mesh.receive_link(1'b1);
+    expect_status(32'h0, 32'h70D);
+  endtask
+
+  task automatic reset_both();
+    atomic_engine_tb.watchdog_limit = 60000;
+    atomic_engine_tb.apb.core_wait_limit = 16;
+    atomic_engine_tb.start_engine(random_node(), random_node());
+    for (int landing = 0; landing < 12; landing++) begin
+      traffic::choose_lines(2, 6);
+      for (int ch = 0; ch < 3; ch++) begin
+        credit_mode[ch] = random_range(CREDIT_FREE, CREDIT_RANDOM);
+      end
+      credit_percent = random_range(30, 100);
+      read_ready_percent = random_range(30, 100);
+      write_ready_percent = random_range(30, 100);
+      burst(80, 3);
+      atomic_engine_tb.wait_cycles(random_range(40, 300));
+      resets_in_access(landing, landing % 3);
+      atomic_engine_tb.nominal_settings();
+      burst(40, 2);
+      atomic_engine_tb.drain(6000);
+      $display("resets landing in cycle %0d of an APB access (order %0d) done at cycle %0d", landing, landing % 3, cycle);
+    end
+  endtask
+
+endmodule
