@@ -1,0 +1,81 @@
+# Far atomic engine flow settings
+
+export DESIGN_NAME = atomic_engine
+export PLATFORM = asap7
+
+ENGINE_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export ENGINE_HOME
+export WORK_HOME ?= $(ENGINE_HOME)/build/flow
+
+# Fix the thread count so that runs repeat exactly.
+export NUM_CORES = 8
+
+# Design
+export VERILOG_FILES ?= $(ENGINE_HOME)/rtl/atomic_engine_pkg.sv \
+	$(filter-out %/atomic_engine_pkg.sv,$(sort $(wildcard $(ENGINE_HOME)/rtl/*.sv)))
+export SDC_FILE = $(ENGINE_HOME)/constraints/atomic_engine.sdc
+
+# The hooks after the clock tree read the SDC again, by this name.
+export ENGINE_SDC = $(SDC_FILE)
+
+# Leave test_scan_en free in the flow, so that shift paths get hold repair.
+export SCAN_ENABLE_FREE = 1
+
+# Macros
+KIT_VIEWS = $(FLOW_HOME)/platforms/asap7
+MACROS = fakeram7_64x256 fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(KIT_VIEWS)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(KIT_VIEWS)/lib/NLDM/$(macro).lib)
+
+# Corners: synthesis at the slow corner, repair at both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(ENGINE_HOME)/flow/layer_rc.tcl
+
+# Synthesis maps to RVT alone, and repair moves critical cells to LVT.
+# SLVT stays out until a path needs it, because it leaks about 40 times RVT.
+export ASAP7_USE_VT = RVT LVT
+
+# DFFHQx4 has no scan twin. The platform sets this list with '=', so override it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(ENGINE_HOME)/flow/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+
+# The SDC sets its period through a variable, which the flow cannot read.
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# A gate costs about as much as three enable multiplexers, so gate four or more.
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan: the 2:1 die that flow/floorplan.tcl derives for 48% utilization
+# after scan, from the first synthesis of the whole RTL (48.3%)
+export DIE_AREA ?= 0 0 325.08 162.54
+export CORE_AREA ?= 1.08 1.08 324.00 161.46
+export FOOTPRINT_TCL = $(ENGINE_HOME)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ENGINE_HOME)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(ENGINE_HOME)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(ENGINE_HOME)/flow/macro_place.tcl
+export TAPCELL_TCL = $(ENGINE_HOME)/flow/tapcell.tcl
+export PDN_TCL = $(ENGINE_HOME)/flow/pdn.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_HOME)/flow/scan_stitch.tcl
+
+# Clock tree: port budgets follow the built tree, so repair runs in the hook
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_HOME)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,65 @@
+"""Digest of the inputs of one flow stage
+
+    python3 flow/stage_digest.py synthesis|floorplan|place
+
+Prints one line per setting of flow/config.mk that the stage reads, as the flow
+expands it, and one per project file named in those settings with its SHA-256.
+A stage is rerun when this text changes. The flow's own description of its
+variables says which stage reads each one; a setting that it does not list
+counts for every stage. The constraints count from the floorplan on.
+"""
+
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+import yaml
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+CONFIG = os.path.join(ROOT, "flow", "config.mk")
+STAGES = {"synthesis": "synth", "floorplan": "floorplan", "place": "place"}
+
+# Synthesis takes its period from ABC_CLOCK_PERIOD_IN_PS and only copies the
+# SDC, so the constraints count from the floorplan on, where flow.mk copies them.
+MOVED = {"SDC_FILE": ["floorplan", "place"], "ENGINE_SDC": ["floorplan", "place"]}
+
+
+def settings_in_config():
+    names = []
+    with open(CONFIG) as handle:
+        for line in handle:
+            match = re.match(r"^(?:override\s+)?(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?+]?=", line)
+            if match and match.group(1) not in names:
+                names.append(match.group(1))
+    return names
+
+
+def main():
+    stage = STAGES[sys.argv[1]]
+    flow_home = os.environ["FLOW_HOME"]
+    with open(os.path.join(flow_home, "scripts", "variables.yaml")) as handle:
+        known = yaml.safe_load(handle)
+    names = []
+    for name in settings_in_config():
+        stages = MOVED.get(name) or known.get(name, {}).get("stages")
+        if not stages or stage in stages or "All stages" in stages:
+            names.append(name)
+    output = subprocess.run(
+        ["make", "-s", "-f", os.path.join(flow_home, "Makefile"), f"DESIGN_CONFIG={CONFIG}"]
+        + [f"print-{name}" for name in names],
+        capture_output=True, text=True, check=True, cwd=ROOT).stdout
+    for line in output.splitlines():
+        name, _, value = line.partition(": ")
+        if name not in names:
+            continue
+        print(f"{name}={value}")
+        for word in value.split():
+            if word.startswith(ROOT + os.sep) and os.path.isfile(word):
+                with open(word, "rb") as handle:
+                    digest = hashlib.sha256(handle.read()).hexdigest()
+                print(f"  {os.path.relpath(word, ROOT)} {digest}")
+
+
+main()

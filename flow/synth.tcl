@@ -1,0 +1,78 @@
+# Atomic engine synthesis
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Map to the primary threshold voltage only. Repair swaps critical cells later.
+set map_libs {}
+foreach lib $::env(LIB_FILES) {
+    if {![regexp {_(LVT|SLVT)_} [file tail $lib]]} {
+        lappend map_libs $lib
+    }
+}
+set map_lib_args {}
+foreach lib $map_libs {
+    lappend map_lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach cell $::env(DONT_USE_CELLS) {
+    lappend dont_use_args -dont_use $cell
+}
+
+# Keep the clock gates of the RTL
+setattr -set keep 1 t:$::env(CLOCK_GATE_CELL)
+
+# Elaborate and optimize. Skip the quick generic ABC pass, which leaves adders
+# and counters as slow ripple chains that the mapping below cannot undo.
+synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $::env(DESIGN_NAME) -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+
+# Name registers after the wires they drive
+renames -wire
+opt -purge
+
+# Map adders and latches
+extract_fa
+techmap -map $::env(ADDER_MAP_FILE)
+techmap
+opt -fast -purge
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Gate the clocks of enabled registers
+set rtl_gates [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL)]
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+set all_gates [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL)]
+
+# The inserted gates must open in scan shift like the RTL's own gates.
+yosys cd $::env(DESIGN_NAME)
+set inserted 0
+foreach gate $all_gates {
+    if {$gate ni $rtl_gates} {
+        connect -port [lindex [split $gate /] end] SE test_scan_en
+        incr inserted
+    }
+}
+yosys cd ..
+puts "Clock gates: [llength $rtl_gates] from the RTL, $inserted inserted"
+
+# Map registers and logic
+dfflibmap {*}$map_lib_args {*}$dont_use_args
+opt
+setundef -zero
+abc -script $::env(SCRIPTS_DIR)/abc_speed.script {*}$map_lib_args {*}$dont_use_args \
+    -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
+splitnets
+opt_clean -purge
+
+# Tie cells and buffers for feed-throughs
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Report and write
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
