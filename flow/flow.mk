@@ -47,3 +47,7 @@ check-floorplan: place
 
 layout-picture: place
 	cd $(ENGINE_HOME) && $(PICTURE_PYTHON) scripts/layout_picture.py $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/layout.png
+
+# Constraints, macros and supplies of the placed design
+check-placed: place
+	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/check_placed.tcl

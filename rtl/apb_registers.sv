@@ -48,6 +48,8 @@ module apb_registers (
   // pclk domain
   logic [9:0] word_address;
   logic setup;
+  logic setup_missed;
+  logic access_start;
   logic complete;
   logic aligned;
   logic pclk_hit;
@@ -109,6 +111,9 @@ module apb_registers (
   // decode the APB address
   assign word_address = apb_paddr[11:2];
   assign setup = apb_psel && !apb_penable;
+  // setup phase lost in the last two edges of the APB reset
+  assign setup_missed = apb_psel && apb_penable && !apb_pready && !core_waiting;
+  assign access_start = setup || setup_missed;
   assign complete = apb_psel && apb_penable && apb_pready;
   assign aligned = apb_paddr[1:0] == 2'b00;
   assign pclk_hit = aligned && word_address <= ADDRESS_BIST_FAIL;
@@ -265,7 +270,7 @@ module apb_registers (
   );
 
   assign handshake_free = !core_request && !core_ack_seen;
-  assign begin_request = (setup && core_hit || core_waiting && !core_started) && handshake_free && !core_reset_seen;
+  assign begin_request = (access_start && core_hit || core_waiting && !core_started) && handshake_free && !core_reset_seen;
   assign complete_ok = core_waiting && core_started && core_ack_seen && !core_reset_seen;
   assign complete_error = core_waiting && core_reset_seen;
 
@@ -289,7 +294,7 @@ module apb_registers (
         core_started <= 1'b0;
       end
 
-      if (setup && core_hit && !core_reset_seen) begin
+      if (access_start && core_hit && !core_reset_seen) begin
         core_waiting <= 1'b1;
       end else if (complete_ok || complete_error) begin
         core_waiting <= 1'b0;
@@ -310,7 +315,7 @@ module apb_registers (
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
-    end else if (setup && !(core_hit && !core_reset_seen)) begin
+    end else if (access_start && !(core_hit && !core_reset_seen)) begin
       apb_pready <= 1'b1;
       apb_pslverr <= !pclk_hit;
       apb_prdata <= pclk_hit ? read_value : '0;

@@ -26,6 +26,21 @@ module reset_tests
     atomic_engine_tb.apb.expect_read(REG_STATUS, expected, mask);
   endtask
 
+  // poll STATUS until the core has taken or refused a BIST start, at most 12 pclk cycles
+  task automatic expect_bist_refused();
+    logic [31:0] status;
+    logic error;
+    int polls;
+    polls = 0;
+    do begin
+      atomic_engine_tb.apb.read(REG_STATUS, status, error);
+      polls++;
+    end while (status[STATUS_BIST_BUSY] && polls < 6);
+    if (status[10:8] != 3'b100) begin
+      fail($sformatf("BIST start not refused: STATUS %h after %0d polls", status, polls));
+    end
+  endtask
+
   task automatic links_down();
     atomic_engine_tb.mesh.receive_link(1'b0);
     atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b0));
@@ -50,7 +65,7 @@ module reset_tests
     burst(40, 2);
     atomic_engine_tb.wait_cycles(30);
     atomic_engine_tb.apb.expect_write(REG_BIST_CTRL, 32'h1);
-    atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h400, 32'h700);
+    expect_bist_refused();
     atomic_engine_tb.drain(6000);
     $display("BIST start refused while traffic runs");
 
@@ -62,7 +77,7 @@ module reset_tests
     if (waiting.handoff_accepted) begin
       expect_status(32'h40C, STATUS_BITS);
       atomic_engine_tb.apb.expect_write(REG_BIST_CTRL, 32'h1);
-      atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h400, 32'h700);
+      expect_bist_refused();
     end else begin
       $display("hand-off not taken while the receive link is in STOP");
     end

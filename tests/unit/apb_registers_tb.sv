@@ -583,6 +583,47 @@ module apb_registers_tb;
     end
     check(model_corrected > 1000, "counters did not keep counting through APB resets");
 
+    $display("apb_registers_tb: access on the first edges after the APB reset");
+    for (int round = 0; round < 48; round++) begin
+      logic [11:0] address;
+      bit write;
+      bit second_edge;
+      bit both;
+      real lead;
+      real phase;
+      address = round[0] ? OPERATIONS : CTRL;
+      write = round[0] ? 1'b0 : round[3];
+      second_edge = round[1];
+      both = round[2];
+      lead = $urandom_range(0, 30000) / 1000.0;
+      phase = 1.0 + $urandom_range(0, 8000) / 1000.0;
+      quiet();
+      pclk_step();
+      presetn <= 1'b0;
+      rst_n <= !both;
+      wait_pclk(5);
+      // core reset released up to 30 ns before presetn, which rises inside a pclk cycle
+      #(40.0 + phase - lead);
+      rst_n <= 1'b1;
+      #(lead);
+      presetn <= 1'b1;
+      // setup phase on the first or the second edge after presetn rises
+      if (second_edge) begin
+        pclk_step();
+      end
+      apb_transfer(address, write, 32'h0011_2200, 4'hF, value, error, cycles);
+      check(cycles <= (is_core(address) ? 12 : 3), $sformatf("access to 0x%03h after the APB reset took %0d cycles", address, cycles));
+      check(!error || (both && is_core(address)), $sformatf("access to 0x%03h after the APB reset: pslverr", address));
+      if (!error && !write) begin
+        check(value == (is_core(address) ? 32'(model_operations) : 32'h0000_0001), $sformatf("read of 0x%03h after the APB reset gave 0x%08h", address, value));
+      end
+      if (write) begin
+        expect_read(CTRL, 32'h0011_2200);
+      end
+      wait_pclk(3);
+      check_counters();
+    end
+
     $display("apb_registers_tb: longest core access %0d pclk cycles", longest_core_access);
     if (errors == 0) begin
       $display("apb_registers_tb: %0d checks, TEST PASS", checks);
