@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/atomic_engine.toml
 CORES ?= 8
 
-.PHONY: all ci lock bench mutants early model signoff clean
+.PHONY: all ci bench mutants early model clean
 
 all: ci
 
@@ -23,3 +23,12 @@ model:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# what CI runs: sign-off of the RTL and bench, the flow through placement,
+# the early sign-off run on the placed database and the floorplan checks
+PLACED_DB := build/flow/results/asap7/atomic_engine/base/3_place.odb
+
+ci: mutants place check-placed check-floorplan early
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out build/signoff/early -j $(CORES)
