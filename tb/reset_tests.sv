@@ -271,9 +271,11 @@ module reset_tests
       end
     join
 
-    // new node IDs within 100 ns of the reset, with the receive link still in STOP
-    node_id = random_node();
-    core_base = random_node();
+    // CTRL rewritten within 100 ns of the reset, with the receive link still in STOP. The IDs
+    // stay at their reset values, so that flits leaving between an APB reset and a later
+    // core reset carry the same IDs before and after it.
+    node_id = 7'd0;
+    core_base = 7'd0;
     atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b1));
     atomic_engine_tb.apb.expect_read(REG_ID, ID_VALUE, '1);
     atomic_engine_tb.apb.expect_read(REG_OPERATIONS, 32'h0, '1);
@@ -286,7 +288,7 @@ module reset_tests
   task automatic reset_both();
     atomic_engine_tb.watchdog_limit = 60000;
     atomic_engine_tb.apb.core_wait_limit = 16;
-    atomic_engine_tb.start_engine(random_node(), random_node());
+    atomic_engine_tb.start_engine(7'd0, 7'd0);
     for (int landing = 0; landing < 12; landing++) begin
       traffic::choose_lines(2, 6);
       for (int ch = 0; ch < 3; ch++) begin
