@@ -54,6 +54,14 @@ The die is 325.08 x 162.54 um, sized for 48% starting utilization from the synth
      - -668.9
      - -4,887
 
-Slack is at the slow corner with the 5% derates, 10% on the macros, 35 ps of setup uncertainty and the scan flops in. The worst paths seen in the flow's reports of this and the previous run start at the operation queue's slot free list (about 1.7 ns), run from the pending-line table's match stage to its head link (about 30 logic levels), and from the check-bit store through the syndrome to the ECC counters. These need pipelining in the RTL. The target for this stage was -56 ps, so it is missed.
+The worst path after detailed placement, from the flow's report ``3_5_place_dp_timing.rpt``:
+
+.. code-block:: text
+
+   Startpoint: u_pending_line_table.p3_match[22]$_DFFE_PP_
+   Endpoint: u_operation_queue.stream[17][12]$_DFFE_PP_
+   u_operation_queue.stream[17][12]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1013.10 1681.96 -668.86 (VIOLATED)
+
+Slack is at the slow corner with the 5% derates, 10% on the macros, 35 ps of setup uncertainty and the scan flops in. Other failing paths seen in the flow's reports of this and the previous run start at the operation queue's slot free list (about 1.7 ns), run from the pending-line table's match stage to its head link (about 30 logic levels), and from the check-bit store through the syndrome to the ECC counters. These need pipelining in the RTL. The target for this stage was -56 ps, so it is missed.
 
 Not run: clock tree, routing, hold repair, IR and power.
