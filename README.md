@@ -23,7 +23,7 @@ Figures come from runs on this repository's `main`. Bench figures are from `sign
 | Flops behind clock gates | at least 90% | 98.7% after synthesis | met at synthesis |
 | Idle and quarter-load power | at most 15% and 40% of full load | not measured | open |
 | Static IR drop | at most 2.4% at full load | not measured | open |
-| Mutants caught | 85% overall, 70% in control | 80% and 75% | open (overall) |
+| Mutants caught | 85% overall, 70% in control | 83% (25 of 30) and 70% (14 of 20), `make mutants` on commit `ee1dde2` | open (overall) |
 | Coverage | 90% of lines and branches | 94% and 93% on nine of twelve runs, measured before the last fixes | not yet in CI |
 | BIST on the final netlist | all ten macros pass | passes on RTL (`+test=bist`); no netlist simulation yet | open |
 
@@ -36,7 +36,7 @@ Open, each listed in `signoff/pending` or below:
 - The cell count is about 2.4 times the estimate, mostly flip-flops (26,000 after synthesis). The operation queue (about 25,000 cells) and the pending-line table (about 19,000) are the largest units. The pending-line count stays at the planned 32 because moving it within 24 to 40 changes the total by only about 2,400 cells.
 - Setup misses by about 670 ps at placement. The worst paths are in the operation queue's slot free list, the pending-line table's match-to-head-link path and the ECC counter path; they need pipelining in the RTL.
 - The snoop-to-response figure is 62 cycles, for spread lines whose fill arrives while a hot run executes.
-- Mutants: 24 of 30 caught against 26 needed.
+- Mutants: 25 of 30 caught against 26 needed.
 - Clock tree, routing, GDS, power, IR, hold, gate-level simulation, scan shift simulation and the project's own power-ratio scripts have not been run.
 
 ## Building
