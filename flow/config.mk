@@ -34,8 +34,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(ENGINE_HOME)/flow/layer_rc.tcl
 
-# Synthesis maps to RVT alone, and repair moves critical cells to LVT.
-# SLVT stays out until a path needs it, because it leaks about 40 times RVT.
+# Flops map to RVT. Logic maps to RVT and LVT, which took the ideal-wire worst
+# slack from -243 to -74 ps. SLVT stays out until a path needs it, because it
+# leaks about 40 times RVT.
 export ASAP7_USE_VT = RVT LVT
 
 # DFFHQx4 has no scan twin. The platform sets this list with '=', so override it.
@@ -78,9 +79,14 @@ export POST_CTS_TCL = $(ENGINE_HOME)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 
 # CTS_ARGS replaces the flow's tree options, so the stock flags are repeated.
-# BUFx12 drives the trunk, as its M5 wires are long.
+# BUFx12 drives the trunk, as its M5 wires are long. LVT buffers take about
+# 100 ps off the insertion delay of 26,000 flops.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-root_buf BUFx12_ASAP7_75t_R -buf_list "BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R"
+	-root_buf BUFx12_ASAP7_75t_L -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
+
+# Clock gates below the block gate are split to at most this many loads each
+# (flow/pre_cts.tcl), so that no gate is clocked far ahead of its flops.
+export CLOCK_GATE_MAX_SINKS = 32
 
 # With the clock tree built, the SDC gives reference pins behind the gates that
 # test_scan_en drives, and the stock metrics report then does not end.

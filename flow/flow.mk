@@ -11,12 +11,13 @@ FLOW_PYTHON ?= /usr/bin/python3
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 .PHONY: synthesis synth-report floorplan place place-report check-floorplan layout-picture flow-digests
-.PHONY: cts route final views routed-picture
+.PHONY: cts global-route route final views routed-picture
 
 synthesis: $(FLOW_STAMPS)/synthesis.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
+global-route: $(FLOW_STAMPS)/global_route.done
 route: $(FLOW_STAMPS)/route.done
 final: $(FLOW_STAMPS)/final.done
 views: $(FLOW_STAMPS)/views.done
@@ -53,11 +54,15 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.digest $(FLOW_STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# Global route, then detailed route only when no global-route cell overflows
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.digest $(FLOW_STAMPS)/cts.done
+# Global route, which fails on any overflow, so that detailed route starts
+# only without it
+$(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/route.digest $(FLOW_STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
 	@overflow=$$(cat $(FLOW_REPORTS)/5_1_grt_overflow.txt) && echo "Route: global route overflow $$overflow" && \
 		if [ "$$overflow" != 0 ]; then echo "Route: stopped before detailed route, see $(FLOW_REPORTS)/congestion.png"; exit 1; fi
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.digest $(FLOW_STAMPS)/global_route.done
 	$(ORFS) do-5_2_route
 	touch $@
 

@@ -4,10 +4,10 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Map to the primary threshold voltage only. Repair swaps critical cells later.
+# Map to RVT and LVT. Registers take the first library that has them, RVT.
 set map_libs {}
 foreach lib $::env(LIB_FILES) {
-    if {![regexp {_(LVT|SLVT)_} [file tail $lib]]} {
+    if {![regexp {_SLVT_} [file tail $lib]]} {
         lappend map_libs $lib
     }
 }
