@@ -86,7 +86,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 # Clock gates below the block gate are split to at most this many loads each
 # (flow/pre_cts.tcl), so that no gate is clocked far ahead of its flops.
-export CLOCK_GATE_MAX_SINKS = 32
+export CLOCK_GATE_MAX_SINKS = 64
 
 # With the clock tree built, the SDC gives reference pins behind the gates that
 # test_scan_en drives, and the stock metrics report then does not end.
