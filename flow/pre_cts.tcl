@@ -72,7 +72,7 @@ proc split_loads {loads limit} {
         [split_loads [lrange $sorted $first end] $limit]]
 }
 
-set gate_limit [expr {[info exists ::env(CLOCK_GATE_MAX_SINKS)] ? $::env(CLOCK_GATE_MAX_SINKS) : 32}]
+set gate_limit [expr {[info exists ::env(CLOCK_GATE_MAX_SINKS)] ? $::env(CLOCK_GATE_MAX_SINKS) : 64}]
 set leaf_gates {}
 set upper_gates {}
 foreach inst [$block getInsts] {
