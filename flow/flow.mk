@@ -11,7 +11,7 @@ FLOW_PYTHON ?= /usr/bin/python3
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 .PHONY: synthesis synth-report floorplan place place-report check-floorplan layout-picture flow-digests
-.PHONY: cts global-route route final views routed-picture
+.PHONY: cts cts-trial global-route route final views routed-picture
 
 synthesis: $(FLOW_STAMPS)/synthesis.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -80,6 +80,16 @@ $(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/views.digest $(FLOW_STAMPS)/final.done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/atomic_engine.gds
 	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/atomic_engine.sdc
 	touch $@
+
+# Clock-tree trial on the placed database, without repair, with the options of
+# the settings or others, for example
+# make cts-trial TRIAL=lvt TRIAL_CTS_ARGS='-sink_clustering_enable -root_buf BUFx12_ASAP7_75t_L'
+TRIAL ?= trial
+TRIAL_CTS_ARGS ?=
+cts-trial: place
+	TRIAL_OUT=$(FLOW_BUILD)/trials/$(TRIAL) TRIAL_CTS_ARGS='$(TRIAL_CTS_ARGS)' \
+		$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/cts_trial.tcl RUN_LOG_NAME_STEM=4_trial_$(TRIAL)
+	cd $(ENGINE_HOME) && $(FLOW_PYTHON) scripts/clock_arrivals.py $(FLOW_BUILD)/trials/$(TRIAL)/arrivals.txt
 
 # Timing after global placement (with scan) and after detailed placement
 place-report: place
