@@ -11,7 +11,7 @@ FLOW_PYTHON ?= /usr/bin/python3
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 .PHONY: synthesis synth-report floorplan place place-report check-floorplan layout-picture flow-digests
-.PHONY: cts cts-trial global-route route final views routed-picture
+.PHONY: cts cts-trial endpoint-report global-route route final views routed-picture
 
 synthesis: $(FLOW_STAMPS)/synthesis.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -90,6 +90,11 @@ cts-trial: place
 	TRIAL_OUT=$(FLOW_BUILD)/trials/$(TRIAL) TRIAL_CTS_ARGS='$(TRIAL_CTS_ARGS)' \
 		$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/cts_trial.tcl RUN_LOG_NAME_STEM=4_trial_$(TRIAL)
 	cd $(ENGINE_HOME) && $(FLOW_PYTHON) scripts/clock_arrivals.py $(FLOW_BUILD)/trials/$(TRIAL)/arrivals.txt
+
+# Every violating endpoint after the clock tree and after global route
+endpoint-report: global-route
+	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_endpoints.tcl REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_endpoints
+	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_endpoints.tcl REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_endpoints
 
 # Timing after global placement (with scan) and after detailed placement
 place-report: place
