@@ -4,7 +4,10 @@ module chi_receive_channel #(
   parameter int WIDTH = 64,
   parameter int OPCODE_LSB = 26,
   parameter int OPCODE_BITS = 4,
-  parameter int BUFFER_INDEX_BITS = 2
+  parameter int BUFFER_INDEX_BITS = 2,
+  parameter bit SIDE_PATH = 1'b0,
+  parameter int SIDE_OPCODE = 0,
+  parameter logic [WIDTH-1:0] SIDE_FIELDS = '1
 ) (
   input logic clk,
   input logic reset,
@@ -29,6 +32,20 @@ module chi_receive_channel #(
   logic credit_return;
   logic push;
   logic pop;
+  logic capture_side;
+  logic side_valid;
+  logic [WIDTH-1:0] side_flit;
+  logic side_offer;
+  logic [WIDTH-1:0] side_offer_flit;
+  logic side_pop;
+  logic side_load;
+  logic side_overflow;
+  logic fifo_push;
+  logic fifo_pop;
+  logic fifo_stored;
+  logic [WIDTH-1:0] fifo_head;
+  logic main_offer;
+  logic [WIDTH-1:0] main_flit;
   logic grant;
   logic [COUNT_BITS-1:0] reserved;
   logic [COUNT_BITS-1:0] kept_after_release;
@@ -65,6 +82,51 @@ module chi_receive_channel #(
   assign credit_return = capture_valid && capture_flit[OPCODE_LSB +: OPCODE_BITS] == '0;
   assign push = capture_valid && !credit_return;
 
+  // Flits of the side opcode pass the buffer through a register of their own,
+  // so that they never wait behind flits that the unit behind holds back. A
+  // side flit that finds the register taken joins the buffer.
+  if (SIDE_PATH) begin : g_side
+    logic side_clk;
+
+    assign capture_side = push && capture_flit[OPCODE_LSB +: OPCODE_BITS] == OPCODE_BITS'(SIDE_OPCODE);
+    assign side_offer = side_valid || capture_side;
+    assign side_offer_flit = side_valid ? side_flit : capture_flit & SIDE_FIELDS;
+    assign side_pop = side_offer && ready;
+    assign side_load = capture_side && (side_valid ? side_pop : !side_pop);
+    assign side_overflow = capture_side && side_valid && !side_pop;
+
+    clock_gate u_side_gate (
+      .clk(clk),
+      .enable(reset || side_load),
+      .test_enable(test_enable),
+      .gated_clk(side_clk)
+    );
+
+    always_ff @(posedge side_clk) begin
+      side_flit <= capture_flit & SIDE_FIELDS;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        side_valid <= 1'b0;
+      end else begin
+        side_valid <= side_load || (side_valid && !side_pop);
+      end
+    end
+  end else begin : g_no_side
+    assign capture_side = 1'b0;
+    assign side_offer = 1'b0;
+    assign side_offer_flit = '0;
+    assign side_pop = 1'b0;
+    assign side_load = 1'b0;
+    assign side_overflow = 1'b0;
+    assign side_valid = 1'b0;
+    assign side_flit = '0;
+  end
+
+  // buffer the other flits
+  assign fifo_push = push && (!capture_side || side_overflow);
+
   flit_fifo #(
     .WIDTH(WIDTH),
     .INDEX_BITS(BUFFER_INDEX_BITS)
@@ -72,16 +134,24 @@ module chi_receive_channel #(
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .push(push),
+    .push(fifo_push),
     .push_flit(capture_flit),
-    .pop(pop),
-    .head_flit(flit),
-    .not_empty(valid)
+    .pop(fifo_pop),
+    .head_flit(fifo_head),
+    .not_empty(fifo_stored)
   );
 
+  // Offer a flit in its capture cycle when nothing is stored ahead of it. If
+  // the unit behind takes it, the buffer writes and skips the entry.
+  assign main_offer = fifo_stored || (push && !capture_side);
+  assign main_flit = fifo_stored ? fifo_head : capture_flit;
+  assign fifo_pop = ready && !side_offer && main_offer;
+
+  assign valid = side_offer || main_offer;
+  assign flit = side_offer ? side_offer_flit : main_flit;
   assign pop = valid && ready;
 
-  // Count a credit as reserved space from its grant until its flit leaves the FIFO or returns it.
+  // Count a credit as reserved space from its grant until its flit leaves the channel or returns it.
   // The capture register is not counted as space, because it must push in the next cycle.
   // The counts are formed for both values of the pop, whose ready comes late from the unit behind.
   assign kept_after_release = reserved - COUNT_BITS'(credit_return);
@@ -107,7 +177,7 @@ module chi_receive_channel #(
   end
 
   assign credits_returned = outstanding == '0;
-  assign holding = capture_valid || valid;
+  assign holding = capture_valid || side_valid || fifo_stored;
 
   // flag a flit sent without a credit
   always_ff @(posedge clk) begin

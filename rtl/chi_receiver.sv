@@ -33,6 +33,9 @@ module chi_receiver
   // four flits of space on each channel
   localparam int BUFFER_INDEX_BITS = 2;
 
+  // SnpRespData keeps only what the line buffer takes: TxnID, opcode, DataID and data
+  localparam logic [DAT_W-1:0] SNOOP_FIELDS = (DAT_W'(8'hff) << 18) | (DAT_W'(3'h7) << 33) | (DAT_W'(2'h3) << 54) | (DAT_W'({256{1'b1}}) << 89);
+
   logic request_seen;
   logic grant_enable;
   logic req_returned;
@@ -114,7 +117,10 @@ module chi_receiver
     .WIDTH(DAT_W),
     .OPCODE_LSB(33),
     .OPCODE_BITS(3),
-    .BUFFER_INDEX_BITS(BUFFER_INDEX_BITS)
+    .BUFFER_INDEX_BITS(BUFFER_INDEX_BITS),
+    .SIDE_PATH(1'b1),
+    .SIDE_OPCODE(int'(DAT_SNPRESPDATA)),
+    .SIDE_FIELDS(SNOOP_FIELDS)
   ) u_dat (
     .clk(clk),
     .reset(reset),
@@ -141,7 +147,8 @@ module chi_receiver
     end
   end
 
-  // Wake the block clock from the capture cycle on, one cycle before the FIFO shows the flit.
-  assign rx_busy = any_holding || request_seen != mesh_rx_linkactiveack;
+  // Wake the block clock from the arrival of a flit at the port, one cycle
+  // before its channel offers it.
+  assign rx_busy = any_holding || mesh_req_in_flitv || mesh_rsp_in_flitv || mesh_dat_in_flitv || request_seen != mesh_rx_linkactiveack;
 
 endmodule
