@@ -57,6 +57,16 @@ module response_queue
 
   logic result_comp;
   logic result_data;
+  logic rsp_held_valid;
+  logic [RSP_W-1:0] rsp_held_flit;
+  logic rsp_pass;
+  logic rsp_passed;
+  logic [RSP_W-1:0] first_rsp_flit;
+  logic dat_held_valid;
+  logic [DAT_W-1:0] dat_held_flit;
+  logic dat_pass;
+  logic dat_passed;
+  logic [DAT_W-1:0] first_dat_flit;
   logic rsp_free;
   logic dat_free;
   logic first_comp_direct;
@@ -84,10 +94,8 @@ module response_queue
   logic [1:0] stage_count;
   logic stage_pop;
   logic dat_load;
-  logic [DAT_HEADER_W-1:0] dat_header_next;
   logic [287:0] direct_payload;
   logic [287:0] stage_payload;
-  logic [287:0] dat_payload_next;
   logic [4:0] comp_room;
   logic [4:0] comp_room_less;
   logic [4:0] comp_room_more;
@@ -181,17 +189,30 @@ module response_queue
   assign comp_header = {res_desc.src_id, res_desc.txn_id, res_desc.op_slot, res_error};
   assign data_header = {res_desc.src_id, res_desc.txn_id, res_desc.op_slot, res_error, res_desc.size, res_desc.offset};
 
-  // A newly held line's first response goes straight to the output register
-  // when it is free, passing the queues. Other responses do so only when
-  // their queue is empty.
-  assign rsp_free = !rsp_out_valid || rsp_out_ready;
-  assign dat_free = !dat_out_valid || dat_out_ready;
-  assign first_comp_direct = result_comp && rsp_free && (res_first || (comp_empty && dbid_empty));
+  // A newly held line's first response is offered to the transmitter in its
+  // result cycle, ahead of the flit in the output register. Other responses
+  // are offered so only when nothing of their channel waits. A response that
+  // the transmitter cannot take goes to the free output register, or else to
+  // its queue.
   assign data_idle = egress_count == '0 && !egress_fetched && stage_count == '0;
-  assign first_data_direct = result_data && dat_free && (res_first || data_idle);
+  assign rsp_pass = result_comp && (res_first || (comp_empty && dbid_empty && !rsp_held_valid));
+  assign rsp_passed = rsp_pass && rsp_out_ready;
+  assign dat_pass = result_data && (res_first || (data_idle && !dat_held_valid));
+  assign dat_passed = dat_pass && dat_out_ready;
+
+  assign rsp_out_valid = rsp_pass || rsp_held_valid;
+  assign rsp_out_flit = rsp_pass ? first_rsp_flit : rsp_held_flit;
+  assign dat_out_valid = dat_pass || dat_held_valid;
+  assign dat_out_flit = dat_pass ? first_dat_flit : dat_held_flit;
+
+  // Other responses go to the free output register only when their queue is empty.
+  assign rsp_free = !rsp_held_valid || (rsp_out_ready && !rsp_pass);
+  assign dat_free = !dat_held_valid || (dat_out_ready && !dat_pass);
+  assign first_comp_direct = result_comp && !rsp_passed && rsp_free && (res_first || (comp_empty && dbid_empty));
+  assign first_data_direct = result_data && !dat_passed && dat_free && (res_first || data_idle);
 
   // Comp queue
-  assign comp_push = result_comp && !first_comp_direct;
+  assign comp_push = result_comp && !rsp_passed && !first_comp_direct;
 
   register_queue #(
     .WIDTH(RSP_HEADER_W),
@@ -208,7 +229,9 @@ module response_queue
     .full(comp_full)
   );
 
-  // RSP output: first response, then the two queues in turn
+  // RSP output register: first response, then the two queues in turn
+  assign first_rsp_flit = rsp_flit(comp_header, RSP_COMP, node_id);
+
   always_comb begin
     rsp_load = 1'b0;
     dbid_pop = 1'b0;
@@ -217,7 +240,7 @@ module response_queue
     if (rsp_free) begin
       if (first_comp_direct) begin
         rsp_load = 1'b1;
-        rsp_next = rsp_flit(comp_header, RSP_COMP, node_id);
+        rsp_next = first_rsp_flit;
       end else if (!comp_empty && (prefer_comp || dbid_empty)) begin
         rsp_load = 1'b1;
         comp_pop = 1'b1;
@@ -232,11 +255,11 @@ module response_queue
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rsp_out_valid <= 1'b0;
+      rsp_held_valid <= 1'b0;
       prefer_comp <= 1'b0;
     end else begin
       if (rsp_free) begin
-        rsp_out_valid <= rsp_load;
+        rsp_held_valid <= rsp_load;
       end
       if (comp_pop) begin
         prefer_comp <= 1'b0;
@@ -248,12 +271,12 @@ module response_queue
 
   always_ff @(posedge clk) begin
     if (rsp_load) begin
-      rsp_out_flit <= rsp_next;
+      rsp_held_flit <= rsp_next;
     end
   end
 
   // egress queue: headers in flops, old values in the two register files
-  assign egress_push = result_data && !first_data_direct;
+  assign egress_push = result_data && !dat_passed && !first_data_direct;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -360,24 +383,23 @@ module response_queue
     end
   end
 
-  // DAT output
+  // DAT output register
   assign dat_load = first_data_direct || stage_pop;
-  assign dat_header_next = first_data_direct ? data_header : stage_header[0];
   assign direct_payload = dat_payload(data_header, res_old);
   assign stage_payload = dat_payload(stage_header[0], stage_old[0]);
-  assign dat_payload_next = first_data_direct ? direct_payload : stage_payload;
+  assign first_dat_flit = dat_flit(data_header, direct_payload, node_id);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      dat_out_valid <= 1'b0;
+      dat_held_valid <= 1'b0;
     end else if (dat_free) begin
-      dat_out_valid <= dat_load;
+      dat_held_valid <= dat_load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (dat_load) begin
-      dat_out_flit <= dat_flit(dat_header_next, dat_payload_next, node_id);
+      dat_held_flit <= first_data_direct ? first_dat_flit : dat_flit(stage_header[0], stage_payload, node_id);
     end
   end
 
@@ -421,7 +443,7 @@ module response_queue
   end
 
   // status
-  assign empty = dbid_empty && comp_empty && egress_count == '0 && !egress_fetched && stage_count == '0 && !rsp_out_valid && !dat_out_valid;
+  assign empty = dbid_empty && comp_empty && egress_count == '0 && !egress_fetched && stage_count == '0 && !rsp_held_valid && !dat_held_valid;
 
   // the result queues never overflow, because issue waits for room
   always_ff @(posedge clk) begin
