@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the plan was read against the requirements by reviewers who had no part in it. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. Every finding in rows 1 to 11 was fixed in the plan. A second review of the plan, made on the same terms, found the cases in rows 12 to 16, and their fixes are part of the specification. A later change to the architecture is reviewed the same way and added here. Rows 17 to 19 come from the review of the re-pipelined control units and pipeline. Rows 17 and 18 are fixed in the RTL, and row 19 is fixed in the specification but not yet in the pipeline model.
+Before design work started, the plan was read against the requirements by reviewers who had no part in it. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. Every finding in rows 1 to 11 was fixed in the plan. A second review of the plan, made on the same terms, found the cases in rows 12 to 16, and their fixes are part of the specification. A later change to the architecture is reviewed the same way and added here. Rows 17 to 19 come from the review of the re-pipelined control units and pipeline. Rows 17 and 18 are fixed in the RTL, and row 19 is fixed in the specification but not yet in the pipeline model. Rows 20 and 21 come from traces of the first-response misses in the testbench. Row 20 is fixed in the RTL, and row 21 is fixed in part.
 
 In the last column a ``+test=`` name is a run of the testbench, and the message and pipeline models are the two Murphi models.
 
@@ -98,7 +98,7 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - Fills, dirty snoop writes and write-back reads wait at the line-buffer port while a newly held line's first operation is in the issue register. When about 20 lines become held together, their first operations issue one every two cycles for about 40 cycles, so a fill captured in that time waits about 40 cycles and its line misses the 10-cycle first-response budget. The wait is bounded only by about two cycles a pending line (64 at 32 lines).
      - high
      - A fill, snoop write or write-back read lets one first operation read the port ahead of it, and then goes before issue reads. Issue also leaves the operand banks to a full intake while any pending line, held or not, waits for its first operand, so that the fill case beside a compare-and-swap run is answered within 10 cycles (17 before).
-     - ``+test=ordering`` (first response after data that arrives during another line's run; the dirty snoop data case is still a listed miss at 11 cycles), ``+test=workload`` (``snoop_to_response_cycles``, a listed miss at 41)
+     - ``+test=ordering`` (first response after data that arrives during another line's run; the dirty snoop data case is row 20), ``+test=workload`` (``snoop_to_response_cycles``, row 21)
    * - 18
      - A head refill from the descriptor RAM waits until the descriptor write ring is empty. While the table writes one descriptor a cycle the ring never empties, so the issue stage can stay idle with a held line waiting for its head (up to 102 cycles in ``+test=workload``).
      - medium
@@ -109,3 +109,13 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - medium
      - The fill register is taken out of stage I in the specification, and the port order of row 17 is described there. The pipeline model still has the fill register and is open.
      - Pipeline model, to be rerun on the new port order
+   * - 20
+     - A line turns held by dirty snoop data that arrives during a compare-and-swap run on another line. The run keeps the operand intake full, so write data stands at the head of the DAT-in flit buffer, and the SnpRespData flits wait behind it for two cycles. The first response comes 11 cycles after the data.
+     - high
+     - SnpRespData is offered from the capture register, or from a snoop-data register of its own, ahead of the flit buffer, and joins the buffer only when that register is taken. Every inbound channel also offers a flit in its capture cycle when nothing is stored ahead. The case is answered in 8 cycles, and in 7 with the response path of row 21.
+     - ``+test=ordering`` (dirty snoop data during another line's compare-and-swap run)
+   * - 21
+     - In ``+test=workload`` the first operands of the 32 spread-group lines arrive one a cycle, and the last first response comes 41 cycles after its operand. Two of the 11 cycles from operand to response only wait, one in the flit buffer and one in the response queue's output register. The rest of the delay is the port: each first operation reads its slot and its eviction writes it, so first operations of different lines issue one every two cycles.
+     - high
+     - The flit buffer is passed as in row 20, and a first response, or any result while nothing of its channel waits, goes to the transmitter in its result cycle. The figure falls to 39 cycles, and the single first operation takes 9. The port share is left, since two port cycles per operation are the spread budget. Meeting 10 cycles for such a group needs a second line-buffer port or halves that are read and written on their own.
+     - ``+test=workload`` (``snoop_to_response_cycles``, a listed goal miss at 39), ``+test=ordering``
