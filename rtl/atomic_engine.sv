@@ -121,6 +121,9 @@ module atomic_engine
   logic dat_in_valid;
   logic dat_in_ready;
   logic [DAT_W-1:0] dat_in_flit;
+  logic snoop_in_valid;
+  logic snoop_in_ready;
+  logic [DAT_W-1:0] snoop_in_flit;
   logic rx_stop;
   logic rx_busy;
 
@@ -148,6 +151,9 @@ module atomic_engine
     .dat_valid(dat_in_valid),
     .dat_ready(dat_in_ready),
     .dat_flit(dat_in_flit),
+    .snoop_data_valid(snoop_in_valid),
+    .snoop_data_ready(snoop_in_ready),
+    .snoop_data_flit(snoop_in_flit),
     .rx_stop(rx_stop),
     .rx_busy(rx_busy)
   );
@@ -649,7 +655,9 @@ module atomic_engine
     .rsp_in_flit(rsp_in_flit),
     .dat_in_valid(dat_in_valid),
     .dat_in_ready(dat_in_ready),
-    .dat_in_flit(dat_in_flit),
+    .snoop_in_valid(snoop_in_valid),
+    .snoop_in_ready(snoop_in_ready),
+    .snoop_in_flit(snoop_in_flit),
     .write_data_valid(write_data_valid),
     .write_data_ready(write_data_ready),
     .first_waiting(first_waiting),
@@ -810,7 +818,7 @@ module atomic_engine
   // Idle means no state in any control unit. Busy also covers a transfer
   // offered to a control unit, so that the clock runs before it is taken.
   assign engine_idle = ingress_empty && table_empty && queue_empty && snoop_empty && scheduler_empty && data_array_empty && response_empty;
-  assign control_busy = !engine_idle || ingress_busy || tag_seen || rsp_in_valid || dat_in_valid;
+  assign control_busy = !engine_idle || ingress_busy || tag_seen || rsp_in_valid || dat_in_valid || snoop_in_valid;
   assign responses_owed = !ingress_empty || table_queued || !scheduler_empty || !response_empty;
 
   // memory BIST

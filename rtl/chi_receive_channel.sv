@@ -19,6 +19,9 @@ module chi_receive_channel #(
   output logic valid,
   input logic ready,
   output logic [WIDTH-1:0] flit,
+  output logic side_valid,
+  input logic side_ready,
+  output logic [WIDTH-1:0] side_flit,
   output logic credits_returned,
   output logic holding
 );
@@ -33,13 +36,14 @@ module chi_receive_channel #(
   logic push;
   logic pop;
   logic capture_side;
-  logic side_valid;
-  logic [WIDTH-1:0] side_flit;
-  logic side_offer;
-  logic [WIDTH-1:0] side_offer_flit;
+  logic head_side;
+  logic side_held;
+  logic [WIDTH-1:0] side_held_flit;
   logic side_pop;
-  logic side_load;
+  logic side_from_capture;
+  logic side_from_head;
   logic side_overflow;
+  logic main_pop;
   logic fifo_push;
   logic fifo_pop;
   logic fifo_stored;
@@ -82,46 +86,52 @@ module chi_receive_channel #(
   assign credit_return = capture_valid && capture_flit[OPCODE_LSB +: OPCODE_BITS] == '0;
   assign push = capture_valid && !credit_return;
 
-  // Flits of the side opcode pass the buffer through a register of their own,
-  // so that they never wait behind flits that the unit behind holds back. A
-  // side flit that finds the register taken joins the buffer.
+  // Flits of the side opcode leave on an output of their own, from the
+  // capture register or from a register of their own, so that they never wait
+  // behind flits that the unit behind holds back. A side flit that finds the
+  // register taken joins the buffer, and moves to the register when it reaches
+  // the head and the register is free.
   if (SIDE_PATH) begin : g_side
     logic side_clk;
 
     assign capture_side = push && capture_flit[OPCODE_LSB +: OPCODE_BITS] == OPCODE_BITS'(SIDE_OPCODE);
-    assign side_offer = side_valid || capture_side;
-    assign side_offer_flit = side_valid ? side_flit : capture_flit & SIDE_FIELDS;
-    assign side_pop = side_offer && ready;
-    assign side_load = capture_side && (side_valid ? side_pop : !side_pop);
-    assign side_overflow = capture_side && side_valid && !side_pop;
+    assign head_side = fifo_stored && fifo_head[OPCODE_LSB +: OPCODE_BITS] == OPCODE_BITS'(SIDE_OPCODE);
+    assign side_valid = side_held || capture_side;
+    assign side_flit = side_held ? side_held_flit : capture_flit & SIDE_FIELDS;
+    assign side_pop = side_valid && side_ready;
+    assign side_from_capture = capture_side && (side_held ? side_pop : !side_pop);
+    assign side_from_head = head_side && !side_held && !capture_side;
+    assign side_overflow = capture_side && side_held && !side_pop;
 
     clock_gate u_side_gate (
       .clk(clk),
-      .enable(reset || side_load),
+      .enable(reset || side_from_capture || side_from_head),
       .test_enable(test_enable),
       .gated_clk(side_clk)
     );
 
     always_ff @(posedge side_clk) begin
-      side_flit <= capture_flit & SIDE_FIELDS;
+      side_held_flit <= (side_from_head ? fifo_head : capture_flit) & SIDE_FIELDS;
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        side_valid <= 1'b0;
+        side_held <= 1'b0;
       end else begin
-        side_valid <= side_load || (side_valid && !side_pop);
+        side_held <= side_from_capture || side_from_head || (side_held && !side_pop);
       end
     end
   end else begin : g_no_side
     assign capture_side = 1'b0;
-    assign side_offer = 1'b0;
-    assign side_offer_flit = '0;
-    assign side_pop = 1'b0;
-    assign side_load = 1'b0;
-    assign side_overflow = 1'b0;
+    assign head_side = 1'b0;
     assign side_valid = 1'b0;
     assign side_flit = '0;
+    assign side_pop = 1'b0;
+    assign side_from_capture = 1'b0;
+    assign side_from_head = 1'b0;
+    assign side_overflow = 1'b0;
+    assign side_held = 1'b0;
+    assign side_held_flit = '0;
   end
 
   // buffer the other flits
@@ -143,13 +153,11 @@ module chi_receive_channel #(
 
   // Offer a flit in its capture cycle when nothing is stored ahead of it. If
   // the unit behind takes it, the buffer writes and skips the entry.
-  assign main_offer = fifo_stored || (push && !capture_side);
-  assign main_flit = fifo_stored ? fifo_head : capture_flit;
-  assign fifo_pop = ready && !side_offer && main_offer;
-
-  assign valid = side_offer || main_offer;
-  assign flit = side_offer ? side_offer_flit : main_flit;
-  assign pop = valid && ready;
+  assign valid = fifo_stored ? !head_side : push && !capture_side;
+  assign flit = fifo_stored ? fifo_head : capture_flit;
+  assign main_pop = valid && ready;
+  assign fifo_pop = main_pop || side_from_head;
+  assign pop = main_pop || side_pop;
 
   // Count a credit as reserved space from its grant until its flit leaves the channel or returns it.
   // The capture register is not counted as space, because it must push in the next cycle.
@@ -177,7 +185,7 @@ module chi_receive_channel #(
   end
 
   assign credits_returned = outstanding == '0;
-  assign holding = capture_valid || side_valid || fifo_stored;
+  assign holding = capture_valid || side_held || fifo_stored;
 
   // flag a flit sent without a credit
   always_ff @(posedge clk) begin

@@ -26,6 +26,9 @@ module chi_receiver
   output logic dat_valid,
   input logic dat_ready,
   output logic [DAT_W-1:0] dat_flit,
+  output logic snoop_data_valid,
+  input logic snoop_data_ready,
+  output logic [DAT_W-1:0] snoop_data_flit,
   output logic rx_stop,
   output logic rx_busy
 );
@@ -89,6 +92,9 @@ module chi_receiver
     .valid(req_valid),
     .ready(req_ready),
     .flit(req_flit),
+    .side_valid(),
+    .side_ready(1'b0),
+    .side_flit(),
     .credits_returned(req_returned),
     .holding(req_holding)
   );
@@ -109,6 +115,9 @@ module chi_receiver
     .valid(rsp_valid),
     .ready(rsp_ready),
     .flit(rsp_flit),
+    .side_valid(),
+    .side_ready(1'b0),
+    .side_flit(),
     .credits_returned(rsp_returned),
     .holding(rsp_holding)
   );
@@ -132,6 +141,9 @@ module chi_receiver
     .valid(dat_valid),
     .ready(dat_ready),
     .flit(dat_flit),
+    .side_valid(snoop_data_valid),
+    .side_ready(snoop_data_ready),
+    .side_flit(snoop_data_flit),
     .credits_returned(dat_returned),
     .holding(dat_holding)
   );

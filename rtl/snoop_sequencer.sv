@@ -36,7 +36,9 @@ module snoop_sequencer
   input logic [RSP_W-1:0] rsp_in_flit,
   input logic dat_in_valid,
   output logic dat_in_ready,
-  input logic [DAT_W-1:0] dat_in_flit,
+  input logic snoop_in_valid,
+  output logic snoop_in_ready,
+  input logic [DAT_W-1:0] snoop_in_flit,
   output logic write_data_valid,
   input logic write_data_ready,
 
@@ -77,7 +79,6 @@ module snoop_sequencer
   logic snoop_free;
   logic send;
   logic [SNP_W-1:0] snoop_flit;
-  logic data_is_snoop;
   logic [ENTRY_BITS-1:0] data_entry;
   logic snoop_passed;
   logic snoop_yield;
@@ -198,14 +199,14 @@ module snoop_sequencer
   assign snoop_response_entry = rsp_in_flit[18 +: ENTRY_BITS];
 
   // send dirty halves to the line buffer and write data to the operation queue
-  assign data_is_snoop = dat_in_flit[35:33] == DAT_SNPRESPDATA;
-  assign data_entry = dat_in_flit[18 +: ENTRY_BITS];
-  assign sdat_valid = dat_in_valid && data_is_snoop && clock_on && !snoop_yield;
+  assign data_entry = snoop_in_flit[18 +: ENTRY_BITS];
+  assign sdat_valid = snoop_in_valid && clock_on && !snoop_yield;
   assign sdat_slot = entry_slot[data_entry];
-  assign sdat_half = dat_in_flit[55];
-  assign sdat_data = dat_in_flit[344:89];
-  assign write_data_valid = dat_in_valid && !data_is_snoop && clock_on;
-  assign dat_in_ready = clock_on && (data_is_snoop ? sdat_ready && !snoop_yield : write_data_ready);
+  assign sdat_half = snoop_in_flit[55];
+  assign sdat_data = snoop_in_flit[344:89];
+  assign snoop_in_ready = clock_on && sdat_ready && !snoop_yield;
+  assign write_data_valid = dat_in_valid && clock_on;
+  assign dat_in_ready = clock_on && write_data_ready;
 
   // Let one first operation of a newly held line read the line-buffer port
   // ahead of each snoop data flit, then keep the place ahead of issue.
@@ -214,7 +215,7 @@ module snoop_sequencer
   always_ff @(posedge clk) begin
     if (reset || snoop_data_valid) begin
       snoop_passed <= 1'b0;
-    end else if (dat_in_valid && data_is_snoop && first_reading) begin
+    end else if (snoop_in_valid && first_reading) begin
       snoop_passed <= 1'b1;
     end
   end
