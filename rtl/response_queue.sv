@@ -133,7 +133,18 @@ module response_queue
     logic [255:0] data;
     size = header[8:6];
     offset = header[5:0];
-    byte_enable = ((32'd1 << (6'd1 << size)) - 32'd1) << offset[4:0];
+
+    // The old value is aligned to its size, so a lane is enabled when its
+    // address bits above the size match the offset. This compare replaces a
+    // shifter on the path from W to the DAT parity.
+    for (int lane = 0; lane < 32; lane++) begin
+      byte_enable[lane] = 1'b1;
+      for (int bit_index = 0; bit_index < 5; bit_index++) begin
+        if (3'(bit_index) >= size && 1'(lane >> bit_index) != offset[bit_index]) begin
+          byte_enable[lane] = 1'b0;
+        end
+      end
+    end
     repeat16 = size == 3'd0 ? {2{old[7:0]}} : old[15:0];
     repeat32 = size <= 3'd1 ? {2{repeat16}} : old[31:0];
     repeat64 = size <= 3'd2 ? {2{repeat32}} : old[63:0];
