@@ -112,7 +112,7 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
    * - 20
      - A line turns held by dirty snoop data that arrives during a compare-and-swap run on another line. The run keeps the operand intake full, so write data stands at the head of the DAT-in flit buffer, and the SnpRespData flits wait behind it for two cycles. The first response comes 11 cycles after the data.
      - high
-     - SnpRespData is offered from the capture register, or from a snoop-data register of its own, ahead of the flit buffer, and joins the buffer only when that register is taken. Every inbound channel also offers a flit in its capture cycle when nothing is stored ahead. The case is answered in 8 cycles, and in 7 with the response path of row 21.
+     - SnpRespData leaves the receiver on an output of its own, from the capture register or from a snoop-data register, and joins the flit buffer only when that register is taken. Every inbound channel also offers a flit in its capture cycle when nothing is stored ahead. The case is answered in 8 cycles, and in 7 with the response path of row 21.
      - ``+test=ordering`` (dirty snoop data during another line's compare-and-swap run)
    * - 21
      - In ``+test=workload`` the first operands of the 32 spread-group lines arrive one a cycle, and the last first response comes 41 cycles after its operand. Two of the 11 cycles from operand to response only wait, one in the flit buffer and one in the response queue's output register. The rest of the delay is the port: each first operation reads its slot and its eviction writes it, so first operations of different lines issue one every two cycles.
