@@ -26,12 +26,18 @@ module chi_receiver
   output logic dat_valid,
   input logic dat_ready,
   output logic [DAT_W-1:0] dat_flit,
+  output logic snoop_data_valid,
+  input logic snoop_data_ready,
+  output logic [DAT_W-1:0] snoop_data_flit,
   output logic rx_stop,
   output logic rx_busy
 );
 
   // four flits of space on each channel
   localparam int BUFFER_INDEX_BITS = 2;
+
+  // SnpRespData keeps only what the line buffer takes: TxnID, opcode, DataID and data
+  localparam logic [DAT_W-1:0] SNOOP_FIELDS = (DAT_W'(8'hff) << 18) | (DAT_W'(3'h7) << 33) | (DAT_W'(2'h3) << 54) | (DAT_W'({256{1'b1}}) << 89);
 
   logic request_seen;
   logic grant_enable;
@@ -86,6 +92,9 @@ module chi_receiver
     .valid(req_valid),
     .ready(req_ready),
     .flit(req_flit),
+    .side_valid(),
+    .side_ready(1'b0),
+    .side_flit(),
     .credits_returned(req_returned),
     .holding(req_holding)
   );
@@ -106,6 +115,9 @@ module chi_receiver
     .valid(rsp_valid),
     .ready(rsp_ready),
     .flit(rsp_flit),
+    .side_valid(),
+    .side_ready(1'b0),
+    .side_flit(),
     .credits_returned(rsp_returned),
     .holding(rsp_holding)
   );
@@ -114,7 +126,10 @@ module chi_receiver
     .WIDTH(DAT_W),
     .OPCODE_LSB(33),
     .OPCODE_BITS(3),
-    .BUFFER_INDEX_BITS(BUFFER_INDEX_BITS)
+    .BUFFER_INDEX_BITS(BUFFER_INDEX_BITS),
+    .SIDE_PATH(1'b1),
+    .SIDE_OPCODE(int'(DAT_SNPRESPDATA)),
+    .SIDE_FIELDS(SNOOP_FIELDS)
   ) u_dat (
     .clk(clk),
     .reset(reset),
@@ -126,6 +141,9 @@ module chi_receiver
     .valid(dat_valid),
     .ready(dat_ready),
     .flit(dat_flit),
+    .side_valid(snoop_data_valid),
+    .side_ready(snoop_data_ready),
+    .side_flit(snoop_data_flit),
     .credits_returned(dat_returned),
     .holding(dat_holding)
   );
@@ -141,7 +159,8 @@ module chi_receiver
     end
   end
 
-  // Wake the block clock from the capture cycle on, one cycle before the FIFO shows the flit.
-  assign rx_busy = any_holding || request_seen != mesh_rx_linkactiveack;
+  // Wake the block clock from the arrival of a flit at the port, one cycle
+  // before its channel offers it.
+  assign rx_busy = any_holding || mesh_req_in_flitv || mesh_rsp_in_flitv || mesh_dat_in_flitv || request_seen != mesh_rx_linkactiveack;
 
 endmodule
