@@ -198,7 +198,8 @@ module pending_line_table
   logic [LINES-1:0] taken_vec;
   logic [LINES-1:0][3:0] owed_small;
   logic [LINES-1:0] owed_clear;
-  logic [LINES-1:0][7:0] owed_step;
+  logic [LINES-1:0][5:0] owed_choice;
+  logic [LINES-1:0][7:0] owed_next;
   logic [LINES-1:0] held_next;
 
   // state of each entry
@@ -344,7 +345,7 @@ module pending_line_table
 
   assign enq_valid = p3_go;
   assign enq_ram = hit && !target_stream && !target_empty;
-  assign enq_stream = hit && target_stream;
+  assign enq_stream = p3_valid && hit && target_stream;
   assign enq_opbuf = need_opbuf;
   assign enq_wide = p3_wide;
   assign enq_link = new_tail;
@@ -427,15 +428,21 @@ module pending_line_table
       for (int value = 0; value < 4; value++) begin
         owed_small[entry][value] = owed[entry] == 8'(value);
       end
-      case ({sent_vec[entry], response_vec[entry], data_vec[entry]})
-        3'b001: owed_step[entry] = -8'sd1;
-        3'b010: owed_step[entry] = -8'sd2;
-        3'b011: owed_step[entry] = -8'sd3;
-        3'b100: owed_step[entry] = 8'd2;
-        3'b101: owed_step[entry] = 8'd1;
-        3'b111: owed_step[entry] = -8'sd1;
-        default: owed_step[entry] = 8'd0;
-      endcase
+      // Form every count that the events can leave beside the register, and
+      // let the late events pick one through an AND-OR select rather than
+      // an adder.
+      owed_choice[entry][0] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b100;
+      owed_choice[entry][1] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b101;
+      owed_choice[entry][2] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b001 || {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b111;
+      owed_choice[entry][3] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b010;
+      owed_choice[entry][4] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b011;
+      owed_choice[entry][5] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b110;
+      owed_next[entry] = ({8{owed_choice[entry][0]}} & (owed[entry] + 8'd2))
+                         | ({8{owed_choice[entry][1]}} & (owed[entry] + 8'd1))
+                         | ({8{owed_choice[entry][2]}} & (owed[entry] - 8'd1))
+                         | ({8{owed_choice[entry][3]}} & (owed[entry] - 8'd2))
+                         | ({8{owed_choice[entry][4]}} & (owed[entry] - 8'd3))
+                         | ({8{owed_choice[entry][5]}} & owed[entry]);
       if (sent_vec[entry] && !response_vec[entry]) begin
         owed_clear[entry] = 1'b0;
       end else begin
@@ -494,7 +501,7 @@ module pending_line_table
         halves[entry] <= 2'b00;
       end else begin
         if (sent_vec[entry] || response_vec[entry] || data_vec[entry]) begin
-          owed[entry] <= owed[entry] + owed_step[entry];
+          owed[entry] <= owed_next[entry];
         end
         if (sent_vec[entry] && round_done_valid) begin
           round_done[entry] <= 1'b1;
