@@ -143,6 +143,7 @@ module operation_queue
 
   // descriptor RAM
   logic ram_enable;
+  logic [OP_BITS-1:0] local_addr;
   logic [OP_BITS-1:0] ram_addr;
   logic [63:0] ram_wdata;
   logic [63:0] ram_rdata;
@@ -168,8 +169,9 @@ module operation_queue
   logic continue_has;
   logic continue_read;
   logic start_has;
+  logic start_read;
   logic [OP_BITS-1:0] source_addr;
-  logic [OPS-1:0] walk_onehot;
+  logic source_arrival;
   logic walk_upper;
   logic walk_present;
   logic [1:0] walk_bank;
@@ -195,8 +197,8 @@ module operation_queue
   logic [5:0] stream_write;
   logic [5:0] stream_read;
   logic [5:0] stream_next_read;
-  logic [3:0] stream_next_index;
-  logic [3:0] stream_head_index;
+  queued_t stream_next;
+  queued_t stream_word;
   logic stream_push;
   logic stream_pop;
   queued_t stream_head;
@@ -221,8 +223,8 @@ module operation_queue
   logic [1:0] choice_queued;
   logic refill_go;
   logic refill_inflight;
-  logic [OP_BITS-1:0] refill_slot;
-  logic [OPS-1:0] refill_onehot;
+  logic choice_arrival;
+  logic refill_present;
   logic refill_upper;
 
   // operand buffer
@@ -406,8 +408,11 @@ module operation_queue
   assign table_word = {enq_desc, enq_link, enq_opbuf, enq_index};
   assign write_drain = write_valid != 2'b00 && !walk_read && !refill_go;
   assign write_room = write_valid != 2'b11;
-  assign ram_enable = walk_read || write_drain || refill_read;
-  assign ram_addr = walk_read ? source_addr : refill_go ? choice_slot : write_word[write_head].desc.op_slot;
+  assign ram_enable = start_read || continue_read || refill_go || write_valid != 2'b00;
+
+  // The late stream start meets the address at its last select.
+  assign local_addr = continue_read ? continue_addr : refill_go ? choice_slot : write_word[write_head].desc.op_slot;
+  assign ram_addr = start_read ? stream_start_link : local_addr;
   assign ram_wdata = 64'(write_word[write_head]);
 
   always_ff @(posedge clk) begin
@@ -498,7 +503,8 @@ module operation_queue
   assign continue_read = continue_has && 32'(prefetch_count) + 32'(walk_inflight) < PREFETCH_DEPTH;
   assign start_has = stream_start_link != stream_start_tail;
   assign source_addr = stream_start ? stream_start_link : continue_addr;
-  assign walk_read = (stream_start && start_has) || continue_read;
+  assign start_read = stream_start && start_has;
+  assign walk_read = start_read || continue_read;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -510,31 +516,34 @@ module operation_queue
     end
   end
 
+  // Load the walker's registers under enables formed from flops, since the
+  // late stream start would otherwise reach the clock gates. The end loads
+  // in every idle cycle, the next address in every cycle but a pause, and
+  // the slot just read in every cycle, because each is used only in the
+  // state that follows its own load.
   always_ff @(posedge clk) begin
-    if (stream_start) begin
+    if (!walk_inflight && !walk_has) begin
       walk_end <= stream_start_joined ? stream_start_join_tail : stream_start_tail;
     end
-    if (walk_read) begin
-      walk_slot <= source_addr;
-      walk_onehot <= OPS'(1) << source_addr;
-    end else if (stream_start || walk_inflight) begin
+    if (walk_inflight || !walk_has) begin
       walk_next <= source_addr;
     end
+    walk_slot <= source_addr;
   end
 
-  // Look up the walked slot through an AND-OR select. The slot is also kept
-  // one-hot, because its present bit feeds cand_ready early in the cycle.
-  assign walk_present = (present & walk_onehot) != '0;
-  assign walk_upper = (bank_of & walk_onehot) != '0;
+  // Look up the present and bank bits of the slot being read, together with
+  // this cycle's arrival, and keep them in flops. They feed cand_ready early
+  // in the next cycle.
+  assign source_arrival = arrival_valid && arrival_slot == source_addr;
+
+  always_ff @(posedge clk) begin
+    walk_present <= present[source_addr] || source_arrival;
+    walk_upper <= source_arrival && arrival_narrow ? arrival_bank[1] : bank_of[source_addr];
+  end
+
   assign walk_bank = wide16(read_word.desc) ? 2'b11 : walk_upper ? 2'b10 : 2'b01;
 
   // candidate of the streaming line: prefetched, just read, then the stream buffer
-  always_comb begin
-    stream_head = '0;
-    for (int position = 0; position < STREAM_DEPTH; position++) begin
-      stream_head = stream_head | (stream_read[4:0] == 5'(position) ? stream[position] : '0);
-    end
-  end
   assign from_prefetch = prefetch_count != 2'd0;
   assign from_bypass = !from_prefetch && walk_inflight;
   assign from_stream = !from_prefetch && !walk_inflight && !walk_has && stream_write != stream_read;
@@ -561,7 +570,7 @@ module operation_queue
   // the buffer lookup off the path from the RAM.
   assign prefetch_usable = prefetch_first.opbuf ? opbuf_valid[prefetch_first.index] : prefetch_first_ready;
   assign bypass_usable = !read_word.opbuf && walk_present;
-  assign stream_usable = opbuf_valid[stream_head_index];
+  assign stream_usable = opbuf_valid[stream_head.index];
 
   always_comb begin
     if (from_prefetch) begin
@@ -576,9 +585,10 @@ module operation_queue
     end
   end
 
-  // A push into the stream buffer in this cycle belongs to the current
-  // streaming line, so the stream may not move to another line then.
-  assign stream_idle = prefetch_count == 2'd0 && !walk_inflight && !walk_has && stream_write == stream_read && !stream_push;
+  // A pair waiting in P3 for the streaming line may push into the stream
+  // buffer in this cycle, so the stream does not move to another line then.
+  // The check leaves out the table's late stall.
+  assign stream_idle = prefetch_count == 2'd0 && !walk_inflight && !walk_has && stream_write == stream_read && !enq_stream;
 
   // Prefetch ring. The word in flight is always written to the free entry at
   // the tail, and the late take_stream only moves the pointers and valid bits.
@@ -661,29 +671,34 @@ module operation_queue
     end
   end
 
-  // Keep the operand-buffer index of the head beside the buffer, so that the
-  // ready check of a stream candidate does not wait for the head select.
+  // Keep the head of the buffer in its own register, loaded from the entry
+  // behind it or from the table's word, so that the candidate and its ready
+  // check do not wait for a 32-way select.
   assign stream_next_read = stream_read + 6'd1;
-  assign stream_next_index = stream[stream_next_read[4:0]].index;
+  assign stream_next = stream[stream_next_read[4:0]];
+  assign stream_word = {enq_desc, enq_link, 1'b1, enq_index};
 
   always_ff @(posedge clk) begin
     if (stream_pop) begin
-      stream_head_index <= stream_write == stream_next_read ? enq_index : stream_next_index;
+      stream_head <= stream_write == stream_next_read ? stream_word : stream_next;
     end else if (stream_write == stream_read) begin
-      stream_head_index <= enq_index;
+      stream_head <= stream_word;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < STREAM_DEPTH; position++) begin
       if (stream_push && stream_write[4:0] == 5'(position)) begin
-        stream[position] <= {enq_desc, enq_link, 1'b1, enq_index};
+        stream[position] <= stream_word;
       end
     end
   end
 
   // Refill the head of one other line at a time. The line is picked a cycle
-  // ahead, so that the read waits only for a free port in its own cycle.
+  // ahead, so that the read waits only for a free port in its own cycle. The
+  // pick also moves on when the walker takes the port from a refill, which
+  // keeps the walker's late read off the pick's enables. The line left
+  // behind is picked again later.
   assign refill_mask = refill_wanted & ~(refill_inflight ? LINES'(1) << refill_entry : '0) & ~(refill_picked ? LINES'(1) << refill_choice : '0);
 
   find_first #(
@@ -710,21 +725,26 @@ module operation_queue
       refill_picked <= 1'b0;
     end else begin
       refill_inflight <= refill_read;
-      if (refill_read || !refill_picked || !refill_wanted[refill_choice]) begin
+      if (refill_go || !refill_picked || !refill_wanted[refill_choice]) begin
         refill_picked <= refill_found;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((refill_read || !refill_picked || !refill_wanted[refill_choice]) && refill_found) begin
+    if ((refill_go || !refill_picked || !refill_wanted[refill_choice]) && refill_found) begin
       refill_choice <= refill_pick;
       choice_slot <= head_slot[refill_pick];
     end
-    if (refill_read) begin
-      refill_entry <= ENTRY_BITS'(refill_choice);
-      refill_slot <= choice_slot;
-    end
+    refill_entry <= ENTRY_BITS'(refill_choice);
+  end
+
+  // operand state of the chosen head, looked up in the cycle of its read
+  assign choice_arrival = arrival_valid && arrival_slot == choice_slot;
+
+  always_ff @(posedge clk) begin
+    refill_present <= present[choice_slot] || choice_arrival;
+    refill_upper <= choice_arrival && arrival_narrow ? arrival_bank[1] : bank_of[choice_slot];
   end
 
   assign refill_valid = refill_inflight;
@@ -732,9 +752,7 @@ module operation_queue
   assign refill_link = read_word.link;
   assign refill_opbuf = read_word.opbuf;
   assign refill_index = read_word.index;
-  assign refill_onehot = OPS'(1) << refill_slot;
-  assign refill_ready = (present & refill_onehot) != '0;
-  assign refill_upper = (bank_of & refill_onehot) != '0;
+  assign refill_ready = refill_present;
   assign refill_bank = wide16(read_word.desc) ? 2'b11 : refill_upper ? 2'b10 : 2'b01;
 
   // operand buffer: a pair of entries holds a 32-byte compare
@@ -898,7 +916,8 @@ module operation_queue
 
   // Prepare each bank's claim from the intake, so that the late bank_read
   // comes in last. A narrow operand spills to the other bank when issue reads
-  // its preferred one.
+  // its preferred one. The macro address takes bank_read as its select, since
+  // a read and a write never meet on one bank.
   assign bank_go = operand_pending && !to_opbuf;
   assign claim_bank0 = bank_go && (operand_wide ? !half_written[0] : !prefer_bank1);
   assign claim_bank1 = bank_go && (operand_wide ? !half_written[1] : prefer_bank1);
@@ -947,7 +966,7 @@ module operation_queue
     .reset(reset),
     .enable(bank_read[0] || write_bank0),
     .write(write_bank0),
-    .addr(write_bank0 ? operand_slot : bank_read_slot),
+    .addr(bank_read[0] ? bank_read_slot : operand_slot),
     .wdata(operand_block[63:0]),
     .rdata(bank_rdata0),
     .rdata_used(bank_used[0]),
@@ -962,7 +981,7 @@ module operation_queue
     .reset(reset),
     .enable(bank_read[1] || write_bank1),
     .write(write_bank1),
-    .addr(write_bank1 ? operand_slot : bank_read_slot),
+    .addr(bank_read[1] ? bank_read_slot : operand_slot),
     .wdata(operand_wide ? operand_block[127:64] : operand_block[63:0]),
     .rdata(bank_rdata1),
     .rdata_used(bank_used[1]),
@@ -989,10 +1008,8 @@ module operation_queue
   end
 
   always_ff @(posedge clk) begin
-    if (operand_written) begin
-      arrival_slot <= operand_slot;
-      arrival_bank <= to_opbuf ? 2'b00 : operand_wide ? 2'b11 : {write_bank1, write_bank0};
-    end
+    arrival_slot <= operand_slot;
+    arrival_bank <= to_opbuf ? 2'b00 : operand_wide ? 2'b11 : {write_bank1, write_bank0};
   end
 
   // Operand state of each slot, set from the registered arrival. Every
