@@ -152,6 +152,11 @@ module pending_line_table
   // per-entry terms of the target choice
   logic [LINES-1:0] empty_vec;
   logic [LINES-1:0] full_vec;
+  logic [LINES-1:0] near_full_vec;
+  logic [OP_BITS-1:0] issue_tail;
+  logic issue_empties;
+  logic next_empty;
+  logic next_full;
 
   logic p3_hit;
   logic next_hit;
@@ -159,6 +164,8 @@ module pending_line_table
   logic free_found;
   logic [PICK_BITS-1:0] free_pick;
   logic [LINES-1:0] free_vec;
+  logic free_next_found;
+  logic [PICK_BITS-1:0] free_next_pick;
   logic [SLOT_BITS-1:0] lb_pick;
   logic target_stream;
   logic target_empty;
@@ -198,8 +205,7 @@ module pending_line_table
   logic [LINES-1:0] taken_vec;
   logic [LINES-1:0][3:0] owed_small;
   logic [LINES-1:0] owed_clear;
-  logic [LINES-1:0][5:0] owed_choice;
-  logic [LINES-1:0][7:0] owed_next;
+  logic [LINES-1:0][7:0] owed_step;
   logic [LINES-1:0] held_next;
 
   // state of each entry
@@ -278,14 +284,26 @@ module pending_line_table
     end
   end
 
-  // free entry and free line-buffer slot for a new line
+  // Pick the free entry for a new line a cycle ahead from the valid bits as
+  // this cycle's allocation and write-back leave them, so that the stall
+  // takes it from a flop.
   find_first #(
     .WIDTH(LINES)
   ) u_free_pick (
-    .vector(~valid),
-    .found(free_found),
-    .index(free_pick)
+    .vector((~valid | taken_vec) & ~alloc_vec),
+    .found(free_next_found),
+    .index(free_next_pick)
   );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_found <= 1'b1;
+      free_pick <= '0;
+    end else begin
+      free_found <= free_next_found;
+      free_pick <= free_next_pick;
+    end
+  end
 
   assign lb_pick = slot_pick;
 
@@ -294,14 +312,48 @@ module pending_line_table
       free_vec[entry] = free_pick == PICK_BITS'(entry);
       empty_vec[entry] = head_slot[entry] == entry_tail[entry];
       full_vec[entry] = entry_count[entry] == 9'd256;
+      near_full_vec[entry] = entry_count[entry] == 9'd255;
     end
+  end
+
+  // Keep the target's empty and full terms in flops. While a pair waits in
+  // P3, only an issue can empty its line's queue. A pair that follows P3 on
+  // the same line finds P3's operation queued, and a pair for another line
+  // takes its entry's terms as this cycle's issue leaves them.
+  always_comb begin
+    issue_tail = '0;
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (issue_vec[entry]) begin
+        issue_tail = issue_tail | entry_tail[entry];
+      end
+    end
+  end
+
+  assign issue_empties = issue_link == issue_tail;
+
+  always_comb begin
+    if (pair_valid && pair_ready) begin
+      if (pair_same) begin
+        next_empty = 1'b0;
+        next_full = hit && (p3_target & near_full_vec) != '0;
+      end else begin
+        next_empty = (pair_match & empty_vec & ~issue_vec) != '0 || ((pair_match & issue_vec) != '0 && issue_empties);
+        next_full = (pair_match & full_vec) != '0;
+      end
+    end else begin
+      next_empty = target_empty || ((p3_target & issue_vec) != '0 && issue_empties);
+      next_full = target_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    target_empty <= next_empty;
+    target_full <= next_full;
   end
 
   // select the target's terms with the one-hot target
   assign hit = p3_hit;
   assign target_stream = stream_valid && (p3_target & stream_line) != '0;
-  assign target_empty = (p3_target & empty_vec) != '0;
-  assign target_full = (p3_target & full_vec) != '0;
   assign target_held = (p3_target & held) != '0;
 
   always_comb begin
@@ -346,7 +398,7 @@ module pending_line_table
   assign enq_valid = p3_go;
   assign enq_ram = hit && !target_stream && !target_empty;
   assign enq_stream = p3_valid && hit && target_stream;
-  assign enq_opbuf = need_opbuf;
+  assign enq_opbuf = p3_valid && need_opbuf;
   assign enq_wide = p3_wide;
   assign enq_link = new_tail;
   assign enq_second = second_slot;
@@ -428,21 +480,15 @@ module pending_line_table
       for (int value = 0; value < 4; value++) begin
         owed_small[entry][value] = owed[entry] == 8'(value);
       end
-      // Form every count that the events can leave beside the register, and
-      // let the late events pick one through an AND-OR select rather than
-      // an adder.
-      owed_choice[entry][0] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b100;
-      owed_choice[entry][1] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b101;
-      owed_choice[entry][2] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b001 || {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b111;
-      owed_choice[entry][3] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b010;
-      owed_choice[entry][4] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b011;
-      owed_choice[entry][5] = {sent_vec[entry], response_vec[entry], data_vec[entry]} == 3'b110;
-      owed_next[entry] = ({8{owed_choice[entry][0]}} & (owed[entry] + 8'd2))
-                         | ({8{owed_choice[entry][1]}} & (owed[entry] + 8'd1))
-                         | ({8{owed_choice[entry][2]}} & (owed[entry] - 8'd1))
-                         | ({8{owed_choice[entry][3]}} & (owed[entry] - 8'd2))
-                         | ({8{owed_choice[entry][4]}} & (owed[entry] - 8'd3))
-                         | ({8{owed_choice[entry][5]}} & owed[entry]);
+      case ({sent_vec[entry], response_vec[entry], data_vec[entry]})
+        3'b001: owed_step[entry] = -8'sd1;
+        3'b010: owed_step[entry] = -8'sd2;
+        3'b011: owed_step[entry] = -8'sd3;
+        3'b100: owed_step[entry] = 8'd2;
+        3'b101: owed_step[entry] = 8'd1;
+        3'b111: owed_step[entry] = -8'sd1;
+        default: owed_step[entry] = 8'd0;
+      endcase
       if (sent_vec[entry] && !response_vec[entry]) begin
         owed_clear[entry] = 1'b0;
       end else begin
@@ -501,7 +547,7 @@ module pending_line_table
         halves[entry] <= 2'b00;
       end else begin
         if (sent_vec[entry] || response_vec[entry] || data_vec[entry]) begin
-          owed[entry] <= owed_next[entry];
+          owed[entry] <= owed[entry] + owed_step[entry];
         end
         if (sent_vec[entry] && round_done_valid) begin
           round_done[entry] <= 1'b1;
@@ -567,5 +613,16 @@ module pending_line_table
   end
 
   assign empty = valid == '0 && !p3_valid;
+
+  // the target's registered terms match the entry, and a new line takes a free entry
+  always_ff @(posedge clk) begin
+    if (!reset && p3_valid && hit) begin
+      assert (target_empty == ((p3_target & empty_vec) != '0)) else $error("pending_line_table: registered empty term of the target is wrong");
+      assert (target_full == ((p3_target & full_vec) != '0)) else $error("pending_line_table: registered full term of the target is wrong");
+    end
+    if (!reset && alloc_valid) begin
+      assert (!valid[free_pick]) else $error("pending_line_table: new line in a valid entry %0d", free_pick);
+    end
+  end
 
 endmodule
