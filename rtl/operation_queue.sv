@@ -171,7 +171,6 @@ module operation_queue
   logic start_has;
   logic start_read;
   logic [OP_BITS-1:0] source_addr;
-  logic source_arrival;
   logic walk_upper;
   logic walk_present;
   logic [1:0] walk_bank;
@@ -234,7 +233,12 @@ module operation_queue
   logic [OPBUF_DEPTH-1:0][OP_BITS-1:0] opbuf_tag;
   logic [127:0] opbuf_data [OPBUF_DEPTH];
   logic [OPBUF_DEPTH/2-1:0][OP_BITS-1:0] opbuf_second;
+  logic [OPBUF_DEPTH-1:0] offer_taken;
+  logic [OPBUF_DEPTH-1:0] offer_free;
   logic [OPBUF_DEPTH/2-1:0] pair_free;
+  logic single_found;
+  logic [3:0] single_pick;
+  logic pair_found;
   logic [OPBUF_DEPTH-1:0] opbuf_match;
   logic [$clog2(OPBUF_DEPTH/2)-1:0] pair_pick;
 
@@ -531,15 +535,10 @@ module operation_queue
     walk_slot <= source_addr;
   end
 
-  // Look up the present and bank bits of the slot being read, together with
-  // this cycle's arrival, and keep them in flops. They feed cand_ready early
-  // in the next cycle.
-  assign source_arrival = arrival_valid && arrival_slot == source_addr;
-
-  always_ff @(posedge clk) begin
-    walk_present <= present[source_addr] || source_arrival;
-    walk_upper <= source_arrival && arrival_narrow ? arrival_bank[1] : bank_of[source_addr];
-  end
+  // Look up the walked slot with its binary number, kept in a flop, rather
+  // than decoding the late walk address into 256 flops.
+  assign walk_present = present[walk_slot];
+  assign walk_upper = bank_of[walk_slot];
 
   assign walk_bank = wide16(read_word.desc) ? 2'b11 : walk_upper ? 2'b10 : 2'b01;
 
@@ -762,29 +761,54 @@ module operation_queue
     end
   end
 
+  // Offer the next cycle's entries from flops, so that the table's stall
+  // does not wait for the encoders. The entries on offer to a pair in P3 that
+  // needs the buffer are left out, whether or not it moves on, and the
+  // entries freed in this cycle are counted in, so that every offer is free
+  // in the cycle it is taken.
+  always_comb begin
+    for (int index = 0; index < OPBUF_DEPTH; index++) begin
+      offer_taken[index] = enq_opbuf && (enq_wide ? opbuf_pair_index[3:1] == 3'(index / 2) : opbuf_single_index == 4'(index));
+    end
+  end
+
+  assign offer_free = ~((opbuf_reserved & ~opbuf_freed) | offer_taken);
+
   always_comb begin
     for (int pair = 0; pair < OPBUF_DEPTH / 2; pair++) begin
-      pair_free[pair] = !opbuf_reserved[2*pair] && !opbuf_reserved[2*pair+1];
+      pair_free[pair] = offer_free[2*pair] && offer_free[2*pair+1];
     end
   end
 
   find_first #(
     .WIDTH(OPBUF_DEPTH)
   ) u_single_pick (
-    .vector(~opbuf_reserved),
-    .found(opbuf_single_ok),
-    .index(opbuf_single_index)
+    .vector(offer_free),
+    .found(single_found),
+    .index(single_pick)
   );
 
   find_first #(
     .WIDTH(OPBUF_DEPTH / 2)
   ) u_pair_pick (
     .vector(pair_free),
-    .found(opbuf_pair_ok),
+    .found(pair_found),
     .index(pair_pick)
   );
 
-  assign opbuf_pair_index = {pair_pick, 1'b0};
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      opbuf_single_ok <= 1'b1;
+      opbuf_single_index <= '0;
+      opbuf_pair_ok <= 1'b1;
+      opbuf_pair_index <= '0;
+    end else begin
+      opbuf_single_ok <= single_found;
+      opbuf_single_index <= single_pick;
+      opbuf_pair_ok <= pair_found;
+      opbuf_pair_index <= {pair_pick, 1'b0};
+    end
+  end
 
 
   always_ff @(posedge clk) begin
@@ -1037,13 +1061,14 @@ module operation_queue
   // status
   assign empty = intake_valid == 2'b00 && prefetch_count == 2'd0 && !walk_inflight && !walk_has && stream_write == stream_read && !refill_inflight;
 
-  // a slot is never written twice before it issues, write data always has byte enables, and a refill never meets a queued write
+  // a slot is never written twice before it issues, write data always has byte enables, a refill never meets a queued write, and an offered entry is free
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(refill_read && table_write && enq_desc.op_slot == ram_addr)) else $error("operation_queue: refill of a slot being written");
       assert (!(refill_read && choice_slot != head_slot[refill_choice])) else $error("operation_queue: refill of a moved head");
       assert (!(operand_written && present[operand_slot])) else $error("operation_queue: second operand for slot %0d", operand_slot);
       assert (!(intake_push && !start_found)) else $error("operation_queue: write data without byte enables");
+      assert (!(enq_valid && enq_opbuf && opbuf_reserved[enq_index])) else $error("operation_queue: operand-buffer entry %0d reserved twice", enq_index);
     end
   end
 
