@@ -674,7 +674,14 @@ module operation_queue
   // behind it or from the table's word, so that the candidate and its ready
   // check do not wait for a 32-way select.
   assign stream_next_read = stream_read + 6'd1;
-  assign stream_next = stream[stream_next_read[4:0]];
+
+  // select the entry behind the head as an AND-OR over a decoded pointer
+  always_comb begin
+    stream_next = '0;
+    for (int position = 0; position < STREAM_DEPTH; position++) begin
+      stream_next = stream_next | (stream_next_read[4:0] == 5'(position) ? stream[position] : '0);
+    end
+  end
   assign stream_word = {enq_desc, enq_link, 1'b1, enq_index};
 
   always_ff @(posedge clk) begin
@@ -848,8 +855,18 @@ module operation_queue
     end
   end
 
-  assign opbuf_low = opbuf_data[opbuf_read_index];
-  assign opbuf_high = opbuf_data[opbuf_read_index | 4'd1];
+  // Read the entry and its odd partner as AND-OR selects over the decoded
+  // index. An indexed read of the array becomes a shifter over all entries.
+  always_comb begin
+    opbuf_low = '0;
+    opbuf_high = '0;
+    for (int index = 0; index < OPBUF_DEPTH; index++) begin
+      opbuf_low = opbuf_low | (opbuf_read_index == 4'(index) ? opbuf_data[index] : '0);
+      if (index % 2 == 1) begin
+        opbuf_high = opbuf_high | (opbuf_read_index[3:1] == 3'(index / 2) ? opbuf_data[index] : '0);
+      end
+    end
+  end
 
   // The operand block starts at the lowest enabled byte of the beat. Blocks
   // up to 16 bytes lie in one half. The intake keeps the beat as it came
