@@ -85,9 +85,13 @@ module line_buffer
   logic [1:0][31:0] store_pending_data;
   logic [1:0] store_bypass;
   logic [1:0][31:0] check_read;
-  logic [SLOTS-1:0] fill_hit;
-  logic [SLOTS-1:0] sdat_hit;
+  logic clear_valid;
+  logic [SLOT_BITS-1:0] clear_slot;
+  logic [1:0] clear_halves;
+  logic [SLOTS-1:0] clear_hit;
   logic [SLOTS-1:0] checked_hit;
+  logic [SLOTS-1:0] checked_flag;
+  logic [SLOTS-1:0][7:0] bad_flags;
 
   // arbitrate the single port: eviction, fill, snoop data, write-back read, issue read
   assign fill_ready = !evict_valid;
@@ -296,13 +300,27 @@ module line_buffer
     end
   end
 
-  // Clear the written halves on a fill or snoop write, and record what a
-  // read found once its flags reach X. The snoop data is decoded apart from
-  // the fill and takes the last select, because its slot arrives late.
+  // Register a fill or snoop write and clear the written halves of its slot
+  // in the next cycle, so that the late snoop data ends at a few flops
+  // instead of 64 slots. The slot's outputs are masked in the cycle between.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= line_write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_slot <= line_write_slot;
+    clear_halves <= fill_valid ? fill_mask : {sdat_half, !sdat_half};
+  end
+
+  // A read's flags that reach X while a clear is pending come after its
+  // write, so they take precedence over the clear.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      fill_hit[slot] = fill_write && fill_slot == SLOT_BITS'(slot);
-      sdat_hit[slot] = sdat_write && sdat_slot == SLOT_BITS'(slot);
+      clear_hit[slot] = clear_valid && clear_slot == SLOT_BITS'(slot);
       checked_hit[slot] = checked_valid && checked_slot == SLOT_BITS'(slot);
     end
   end
@@ -310,18 +328,22 @@ module line_buffer
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (reset) begin
-        slot_checked[slot] <= 1'b0;
-        slot_bad[slot] <= 8'd0;
-      end else if (sdat_hit[slot]) begin
-        slot_checked[slot] <= 1'b0;
-        slot_bad[slot] <= slot_bad[slot] & ~{{4{sdat_half}}, {4{!sdat_half}}};
-      end else if (fill_hit[slot]) begin
-        slot_checked[slot] <= 1'b0;
-        slot_bad[slot] <= slot_bad[slot] & ~{{4{fill_mask[1]}}, {4{fill_mask[0]}}};
+        checked_flag[slot] <= 1'b0;
+        bad_flags[slot] <= 8'd0;
       end else if (checked_hit[slot]) begin
-        slot_checked[slot] <= 1'b1;
-        slot_bad[slot] <= checked_bad;
+        checked_flag[slot] <= 1'b1;
+        bad_flags[slot] <= checked_bad;
+      end else if (clear_hit[slot]) begin
+        checked_flag[slot] <= 1'b0;
+        bad_flags[slot] <= bad_flags[slot] & ~{{4{clear_halves[1]}}, {4{clear_halves[0]}}};
       end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_checked[slot] = checked_flag[slot] && !clear_hit[slot];
+      slot_bad[slot] = clear_hit[slot] ? bad_flags[slot] & ~{{4{clear_halves[1]}}, {4{clear_halves[0]}}} : bad_flags[slot];
     end
   end
 
