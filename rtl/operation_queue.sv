@@ -289,7 +289,7 @@ module operation_queue
   // encoders find the lowest and the highest free slot, so two slots can
   // refill the pool in one cycle. The refill is decided from the pool size
   // before this cycle's take, so that the late enq_valid and enq_slots only
-  // select among shifted copies of the pool.
+  // select among shifted copies of the pool and among precomputed counts.
   find_first #(
     .WIDTH(OPS)
   ) u_low_free (
@@ -345,7 +345,11 @@ module operation_queue
     if (reset) begin
       pool_count <= '0;
     end else if (enq_valid) begin
-      pool_count <= pool_total - 3'(enq_slots);
+      case (enq_slots)
+        2'd1: pool_count <= pool_total - 3'd1;
+        2'd2: pool_count <= pool_total - 3'd2;
+        default: pool_count <= pool_total - 3'd3;
+      endcase
     end else begin
       pool_count <= pool_total;
     end
@@ -354,7 +358,11 @@ module operation_queue
   always_ff @(posedge clk) begin
     for (int position = 0; position < POOL_DEPTH; position++) begin
       if (enq_valid) begin
-        pool_entry[position] <= pool_extended[position + 32'(enq_slots)];
+        case (enq_slots)
+          2'd1: pool_entry[position] <= pool_extended[position + 1];
+          2'd2: pool_entry[position] <= pool_extended[position + 2];
+          default: pool_entry[position] <= pool_extended[position + 3];
+        endcase
       end else if (add_low) begin
         pool_entry[position] <= pool_extended[position];
       end

@@ -153,8 +153,7 @@ module pending_line_table
   logic [LINES-1:0] empty_vec;
   logic [LINES-1:0] full_vec;
   logic [LINES-1:0] near_full_vec;
-  logic [OP_BITS-1:0] issue_tail;
-  logic issue_empties;
+  logic [OP_BITS-1:0] match_tail;
   logic next_empty;
   logic next_full;
 
@@ -164,8 +163,11 @@ module pending_line_table
   logic free_found;
   logic [PICK_BITS-1:0] free_pick;
   logic [LINES-1:0] free_vec;
-  logic free_next_found;
-  logic [PICK_BITS-1:0] free_next_pick;
+  logic [LINES-1:0] free_avail;
+  logic stay_found;
+  logic [PICK_BITS-1:0] stay_pick;
+  logic moved_found;
+  logic [PICK_BITS-1:0] moved_pick;
   logic [SLOT_BITS-1:0] lb_pick;
   logic target_stream;
   logic target_empty;
@@ -285,23 +287,37 @@ module pending_line_table
   end
 
   // Pick the free entry for a new line a cycle ahead from the valid bits as
-  // this cycle's allocation and write-back leave them, so that the stall
-  // takes it from a flop.
+  // this cycle's write-back leaves them, so that the stall takes it from a
+  // flop. A second encoder leaves out the entry on offer, and the late
+  // allocation only chooses between the two.
+  assign free_avail = ~valid | taken_vec;
+
   find_first #(
     .WIDTH(LINES)
-  ) u_free_pick (
-    .vector((~valid | taken_vec) & ~alloc_vec),
-    .found(free_next_found),
-    .index(free_next_pick)
+  ) u_free_stay (
+    .vector(free_avail),
+    .found(stay_found),
+    .index(stay_pick)
+  );
+
+  find_first #(
+    .WIDTH(LINES)
+  ) u_free_moved (
+    .vector(free_avail & ~free_vec),
+    .found(moved_found),
+    .index(moved_pick)
   );
 
   always_ff @(posedge clk) begin
     if (reset) begin
       free_found <= 1'b1;
       free_pick <= '0;
+    end else if (alloc_valid) begin
+      free_found <= moved_found;
+      free_pick <= moved_pick;
     end else begin
-      free_found <= free_next_found;
-      free_pick <= free_next_pick;
+      free_found <= stay_found;
+      free_pick <= stay_pick;
     end
   end
 
@@ -319,17 +335,17 @@ module pending_line_table
   // Keep the target's empty and full terms in flops. While a pair waits in
   // P3, only an issue can empty its line's queue. A pair that follows P3 on
   // the same line finds P3's operation queued, and a pair for another line
-  // takes its entry's terms as this cycle's issue leaves them.
+  // takes its entry's terms as this cycle's issue leaves them. The tails are
+  // chosen by the early entry vectors, so that the late issue meets only a
+  // compare.
   always_comb begin
-    issue_tail = '0;
+    match_tail = '0;
     for (int entry = 0; entry < LINES; entry++) begin
-      if (issue_vec[entry]) begin
-        issue_tail = issue_tail | entry_tail[entry];
+      if (pair_match[entry]) begin
+        match_tail = match_tail | entry_tail[entry];
       end
     end
   end
-
-  assign issue_empties = issue_link == issue_tail;
 
   always_comb begin
     if (pair_valid && pair_ready) begin
@@ -337,11 +353,11 @@ module pending_line_table
         next_empty = 1'b0;
         next_full = hit && (p3_target & near_full_vec) != '0;
       end else begin
-        next_empty = (pair_match & empty_vec & ~issue_vec) != '0 || ((pair_match & issue_vec) != '0 && issue_empties);
+        next_empty = (pair_match & empty_vec & ~issue_vec) != '0 || ((pair_match & issue_vec) != '0 && issue_link == match_tail);
         next_full = (pair_match & full_vec) != '0;
       end
     end else begin
-      next_empty = target_empty || ((p3_target & issue_vec) != '0 && issue_empties);
+      next_empty = target_empty || ((p3_target & issue_vec) != '0 && issue_link == target_tail);
       next_full = target_full;
     end
   end
@@ -368,7 +384,9 @@ module pending_line_table
   // AtomicStore completes at once only on a held line whose word is known good
   assign early_comp = p3_desc.store && hit && target_held && slot_checked[p3_slot] && !slot_bad[p3_slot][p3_desc.offset[5:3]];
 
-  assign need_slots = 2'(!hit) + 2'(p3_wide) + 2'd1;
+  // Count and select the slots with plain muxes, since the adders map to
+  // slow half-adder cells.
+  assign need_slots = hit ? (p3_wide ? 2'd2 : 2'd1) : (p3_wide ? 2'd3 : 2'd2);
   assign need_opbuf = p3_wide || (hit && target_stream);
   assign to_head = !hit || (!target_stream && target_empty);
 
@@ -387,7 +405,7 @@ module pending_line_table
   // take the slots, reserving the new tail ahead
   assign op_slot = hit ? target_tail : pool_slot[0];
   assign second_slot = hit ? pool_slot[0] : pool_slot[1];
-  assign new_tail = pool_slot[2'(!hit) + 2'(p3_wide)];
+  assign new_tail = hit ? (p3_wide ? pool_slot[1] : pool_slot[0]) : (p3_wide ? pool_slot[2] : pool_slot[1]);
 
   always_comb begin
     enq_desc = p3_desc;
