@@ -208,6 +208,10 @@ module pending_line_table
   logic [LINES-1:0][3:0] owed_small;
   logic [LINES-1:0] owed_clear;
   logic [LINES-1:0][7:0] owed_step;
+  logic [LINES-1:0][3:0] owed_low;
+  logic [LINES-1:0][5:0] owed_up;
+  logic [LINES-1:0][5:0] owed_down;
+  logic [LINES-1:0][7:0] owed_next;
   logic [LINES-1:0] held_next;
 
   // state of each entry
@@ -507,6 +511,21 @@ module pending_line_table
         3'b111: owed_step[entry] = -8'sd1;
         default: owed_step[entry] = 8'd0;
       endcase
+
+      // Add the step to the two low bits, and let the sign and carry of that
+      // sum choose among the upper bits and their neighbours, which are formed
+      // from the register. An 8-bit adder would ripple behind the late events.
+      owed_low[entry] = 4'(owed[entry][1:0]) + owed_step[entry][3:0];
+      owed_up[entry] = owed[entry][7:2] + 6'd1;
+      owed_down[entry] = owed[entry][7:2] - 6'd1;
+      if (owed_low[entry][3]) begin
+        owed_next[entry] = {owed_down[entry], owed_low[entry][1:0]};
+      end else if (owed_low[entry][2]) begin
+        owed_next[entry] = {owed_up[entry], owed_low[entry][1:0]};
+      end else begin
+        owed_next[entry] = {owed[entry][7:2], owed_low[entry][1:0]};
+      end
+
       if (sent_vec[entry] && !response_vec[entry]) begin
         owed_clear[entry] = 1'b0;
       end else begin
@@ -565,7 +584,7 @@ module pending_line_table
         halves[entry] <= 2'b00;
       end else begin
         if (sent_vec[entry] || response_vec[entry] || data_vec[entry]) begin
-          owed[entry] <= owed[entry] + owed_step[entry];
+          owed[entry] <= owed_next[entry];
         end
         if (sent_vec[entry] && round_done_valid) begin
           round_done[entry] <= 1'b1;
@@ -632,8 +651,13 @@ module pending_line_table
 
   assign empty = valid == '0 && !p3_valid;
 
-  // the target's registered terms match the entry, and a new line takes a free entry
+  // the target's registered terms match the entry, a new line takes a free entry, and the split count adds up
   always_ff @(posedge clk) begin
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (!reset) begin
+        assert (owed_next[entry] == owed[entry] + owed_step[entry]) else $error("pending_line_table: snoop count of entry %0d adds up wrong", entry);
+      end
+    end
     if (!reset && p3_valid && hit) begin
       assert (target_empty == ((p3_target & empty_vec) != '0)) else $error("pending_line_table: registered empty term of the target is wrong");
       assert (target_full == ((p3_target & full_vec) != '0)) else $error("pending_line_table: registered full term of the target is wrong");
