@@ -514,17 +514,16 @@ module pending_line_table
 
       // Add the step to the two low bits, and let the sign and carry of that
       // sum choose among the upper bits and their neighbours, which are formed
-      // from the register. An 8-bit adder would ripple behind the late events.
+      // from the register. An 8-bit adder would ripple behind the late events,
+      // and a mux select would let synthesis share the two neighbours back
+      // into one adder, so the choice is an AND-OR.
       owed_low[entry] = 4'(owed[entry][1:0]) + owed_step[entry][3:0];
       owed_up[entry] = owed[entry][7:2] + 6'd1;
       owed_down[entry] = owed[entry][7:2] - 6'd1;
-      if (owed_low[entry][3]) begin
-        owed_next[entry] = {owed_down[entry], owed_low[entry][1:0]};
-      end else if (owed_low[entry][2]) begin
-        owed_next[entry] = {owed_up[entry], owed_low[entry][1:0]};
-      end else begin
-        owed_next[entry] = {owed[entry][7:2], owed_low[entry][1:0]};
-      end
+      owed_next[entry][1:0] = owed_low[entry][1:0];
+      owed_next[entry][7:2] = ({6{owed_low[entry][3]}} & owed_down[entry])
+                              | ({6{!owed_low[entry][3] && owed_low[entry][2]}} & owed_up[entry])
+                              | ({6{!owed_low[entry][3] && !owed_low[entry][2]}} & owed[entry][7:2]);
 
       if (sent_vec[entry] && !response_vec[entry]) begin
         owed_clear[entry] = 1'b0;
