@@ -152,6 +152,10 @@ module pending_line_table
   // per-entry terms of the target choice
   logic [LINES-1:0] empty_vec;
   logic [LINES-1:0] full_vec;
+  logic [LINES-1:0] near_full_vec;
+  logic [OP_BITS-1:0] match_tail;
+  logic next_empty;
+  logic next_full;
 
   logic p3_hit;
   logic next_hit;
@@ -159,6 +163,11 @@ module pending_line_table
   logic free_found;
   logic [PICK_BITS-1:0] free_pick;
   logic [LINES-1:0] free_vec;
+  logic [LINES-1:0] free_avail;
+  logic stay_found;
+  logic [PICK_BITS-1:0] stay_pick;
+  logic moved_found;
+  logic [PICK_BITS-1:0] moved_pick;
   logic [SLOT_BITS-1:0] lb_pick;
   logic target_stream;
   logic target_empty;
@@ -199,6 +208,10 @@ module pending_line_table
   logic [LINES-1:0][3:0] owed_small;
   logic [LINES-1:0] owed_clear;
   logic [LINES-1:0][7:0] owed_step;
+  logic [LINES-1:0][3:0] owed_low;
+  logic [LINES-1:0][5:0] owed_up;
+  logic [LINES-1:0][5:0] owed_down;
+  logic [LINES-1:0][7:0] owed_next;
   logic [LINES-1:0] held_next;
 
   // state of each entry
@@ -277,14 +290,40 @@ module pending_line_table
     end
   end
 
-  // free entry and free line-buffer slot for a new line
+  // Pick the free entry for a new line a cycle ahead from the valid bits as
+  // this cycle's write-back leaves them, so that the stall takes it from a
+  // flop. A second encoder leaves out the entry on offer, and the late
+  // allocation only chooses between the two.
+  assign free_avail = ~valid | taken_vec;
+
   find_first #(
     .WIDTH(LINES)
-  ) u_free_pick (
-    .vector(~valid),
-    .found(free_found),
-    .index(free_pick)
+  ) u_free_stay (
+    .vector(free_avail),
+    .found(stay_found),
+    .index(stay_pick)
   );
+
+  find_first #(
+    .WIDTH(LINES)
+  ) u_free_moved (
+    .vector(free_avail & ~free_vec),
+    .found(moved_found),
+    .index(moved_pick)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_found <= 1'b1;
+      free_pick <= '0;
+    end else if (alloc_valid) begin
+      free_found <= moved_found;
+      free_pick <= moved_pick;
+    end else begin
+      free_found <= stay_found;
+      free_pick <= stay_pick;
+    end
+  end
 
   assign lb_pick = slot_pick;
 
@@ -293,14 +332,48 @@ module pending_line_table
       free_vec[entry] = free_pick == PICK_BITS'(entry);
       empty_vec[entry] = head_slot[entry] == entry_tail[entry];
       full_vec[entry] = entry_count[entry] == 9'd256;
+      near_full_vec[entry] = entry_count[entry] == 9'd255;
     end
+  end
+
+  // Keep the target's empty and full terms in flops. While a pair waits in
+  // P3, only an issue can empty its line's queue. A pair that follows P3 on
+  // the same line finds P3's operation queued, and a pair for another line
+  // takes its entry's terms as this cycle's issue leaves them. The tails are
+  // chosen by the early entry vectors, so that the late issue meets only a
+  // compare.
+  always_comb begin
+    match_tail = '0;
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (pair_match[entry]) begin
+        match_tail = match_tail | entry_tail[entry];
+      end
+    end
+  end
+
+  always_comb begin
+    if (pair_valid && pair_ready) begin
+      if (pair_same) begin
+        next_empty = 1'b0;
+        next_full = hit && (p3_target & near_full_vec) != '0;
+      end else begin
+        next_empty = (pair_match & empty_vec & ~issue_vec) != '0 || ((pair_match & issue_vec) != '0 && issue_link == match_tail);
+        next_full = (pair_match & full_vec) != '0;
+      end
+    end else begin
+      next_empty = target_empty || ((p3_target & issue_vec) != '0 && issue_link == target_tail);
+      next_full = target_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    target_empty <= next_empty;
+    target_full <= next_full;
   end
 
   // select the target's terms with the one-hot target
   assign hit = p3_hit;
   assign target_stream = stream_valid && (p3_target & stream_line) != '0;
-  assign target_empty = (p3_target & empty_vec) != '0;
-  assign target_full = (p3_target & full_vec) != '0;
   assign target_held = (p3_target & held) != '0;
 
   always_comb begin
@@ -315,7 +388,9 @@ module pending_line_table
   // AtomicStore completes at once only on a held line whose word is known good
   assign early_comp = p3_desc.store && hit && target_held && slot_checked[p3_slot] && !slot_bad[p3_slot][p3_desc.offset[5:3]];
 
-  assign need_slots = 2'(!hit) + 2'(p3_wide) + 2'd1;
+  // Count and select the slots with plain muxes, since the adders map to
+  // slow half-adder cells.
+  assign need_slots = hit ? (p3_wide ? 2'd2 : 2'd1) : (p3_wide ? 2'd3 : 2'd2);
   assign need_opbuf = p3_wide || (hit && target_stream);
   assign to_head = !hit || (!target_stream && target_empty);
 
@@ -334,7 +409,7 @@ module pending_line_table
   // take the slots, reserving the new tail ahead
   assign op_slot = hit ? target_tail : pool_slot[0];
   assign second_slot = hit ? pool_slot[0] : pool_slot[1];
-  assign new_tail = pool_slot[2'(!hit) + 2'(p3_wide)];
+  assign new_tail = hit ? (p3_wide ? pool_slot[1] : pool_slot[0]) : (p3_wide ? pool_slot[2] : pool_slot[1]);
 
   always_comb begin
     enq_desc = p3_desc;
@@ -344,8 +419,8 @@ module pending_line_table
 
   assign enq_valid = p3_go;
   assign enq_ram = hit && !target_stream && !target_empty;
-  assign enq_stream = hit && target_stream;
-  assign enq_opbuf = need_opbuf;
+  assign enq_stream = p3_valid && hit && target_stream;
+  assign enq_opbuf = p3_valid && need_opbuf;
   assign enq_wide = p3_wide;
   assign enq_link = new_tail;
   assign enq_second = second_slot;
@@ -436,6 +511,20 @@ module pending_line_table
         3'b111: owed_step[entry] = -8'sd1;
         default: owed_step[entry] = 8'd0;
       endcase
+
+      // Add the step to the two low bits, and let the sign and carry of that
+      // sum choose among the upper bits and their neighbours, which are formed
+      // from the register. An 8-bit adder would ripple behind the late events,
+      // and a mux select would let synthesis share the two neighbours back
+      // into one adder, so the choice is an AND-OR.
+      owed_low[entry] = 4'(owed[entry][1:0]) + owed_step[entry][3:0];
+      owed_up[entry] = owed[entry][7:2] + 6'd1;
+      owed_down[entry] = owed[entry][7:2] - 6'd1;
+      owed_next[entry][1:0] = owed_low[entry][1:0];
+      owed_next[entry][7:2] = ({6{owed_low[entry][3]}} & owed_down[entry])
+                              | ({6{!owed_low[entry][3] && owed_low[entry][2]}} & owed_up[entry])
+                              | ({6{!owed_low[entry][3] && !owed_low[entry][2]}} & owed[entry][7:2]);
+
       if (sent_vec[entry] && !response_vec[entry]) begin
         owed_clear[entry] = 1'b0;
       end else begin
@@ -494,7 +583,7 @@ module pending_line_table
         halves[entry] <= 2'b00;
       end else begin
         if (sent_vec[entry] || response_vec[entry] || data_vec[entry]) begin
-          owed[entry] <= owed[entry] + owed_step[entry];
+          owed[entry] <= owed_next[entry];
         end
         if (sent_vec[entry] && round_done_valid) begin
           round_done[entry] <= 1'b1;
@@ -560,5 +649,21 @@ module pending_line_table
   end
 
   assign empty = valid == '0 && !p3_valid;
+
+  // the target's registered terms match the entry, a new line takes a free entry, and the split count adds up
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (!reset) begin
+        assert (owed_next[entry] == owed[entry] + owed_step[entry]) else $error("pending_line_table: snoop count of entry %0d adds up wrong", entry);
+      end
+    end
+    if (!reset && p3_valid && hit) begin
+      assert (target_empty == ((p3_target & empty_vec) != '0)) else $error("pending_line_table: registered empty term of the target is wrong");
+      assert (target_full == ((p3_target & full_vec) != '0)) else $error("pending_line_table: registered full term of the target is wrong");
+    end
+    if (!reset && alloc_valid) begin
+      assert (!valid[free_pick]) else $error("pending_line_table: new line in a valid entry %0d", free_pick);
+    end
+  end
 
 endmodule
