@@ -79,25 +79,37 @@ module issue_scheduler
   localparam int PICK_BITS = $clog2(LINES);
   localparam int FLIGHT_DEPTH = 8;
 
+  // pick
   logic first_found;
-  logic [PICK_BITS-1:0] first_pick;
+  logic [LINES-1:0] first_below;
+  logic [LINES-1:0] first_vec;
+  logic [LINES-1:0] stream_mask;
+  logic [LINES-1:0] spread_open;
+  logic [LINES-1:0] spread_vec;
   logic [LINES-1:0] spread_mask;
-  logic masked_found;
-  logic [PICK_BITS-1:0] masked_pick;
-  logic spread_found;
-  logic [PICK_BITS-1:0] any_pick;
-  logic [PICK_BITS-1:0] spread_pick;
+  logic spread_hit;
   logic stream_ok;
   logic stage_free;
   logic room_ok;
   logic pick;
   logic choose_first;
   logic choose_stream;
+  logic choose_spread;
   logic from_head;
-  logic [PICK_BITS-1:0] head_pick;
-  logic [LINES-1:0] head_vec;
-  logic [LINES-1:0] spread_open;
   logic bank_hold;
+
+  // next spread candidate
+  logic [LINES-1:0] taken_above;
+  logic [2*LINES-1:0] taken_search;
+  logic [2*LINES-1:0] taken_below;
+  logic [LINES-1:0] taken_next;
+  logic [2*LINES-1:0] kept_search;
+  logic [2*LINES-1:0] kept_below;
+  logic [LINES-1:0] kept_next;
+
+  // select
+  logic [LINES-1:0] head_vec;
+  logic [ENTRY_BITS-1:0] head_entry;
   logic [ENTRY_BITS-1:0] entry;
   op_desc_t desc;
   logic [OP_BITS-1:0] link;
@@ -119,11 +131,16 @@ module issue_scheduler
 
   // issue stage
   logic issue_fresh;
+  logic buffer_fresh;
+  logic [3:0] buffer_index;
   logic [1:0] issue_bank;
   logic [255:0] issue_raw;
   logic [255:0] bank_raw;
+  logic [255:0] buffer_raw;
+  logic [255:0] held_raw;
   logic [255:0] raw;
   logic [127:0] raw_shifted;
+  logic issue_wide;
   logic compare_high;
 
   // operations between pick and result
@@ -136,35 +153,28 @@ module issue_scheduler
   logic [LINES-1:0] inflight_all;
   logic [LINES-1:0] inflight_after;
 
+  // Mark the bits below each set bit in log depth, so that a lowest-first
+  // search stays one-hot and shallow.
+  function automatic logic [2*LINES-1:0] set_below(input logic [2*LINES-1:0] vector);
+    logic [2*LINES-1:0] below;
+    below = vector << 1;
+    for (int distance = 1; distance < 2 * LINES; distance = distance * 2) begin
+      below = below | (below << distance);
+    end
+    return below;
+  endfunction
+
   // first operations of newly held lines, lowest entry first
-  find_first #(
-    .WIDTH(LINES)
-  ) u_first_pick (
-    .vector(first_ready),
-    .found(first_found),
-    .index(first_pick)
-  );
+  assign first_below = LINES'(set_below((2*LINES)'(first_ready)));
+  assign first_vec = first_ready & ~first_below;
+  assign first_found = first_ready != '0;
 
-  // other held lines in turn, leaving out the streaming line
-  assign spread_open = stream_valid ? spread_ready & ~stream_line : spread_ready;
-
-  find_first #(
-    .WIDTH(LINES)
-  ) u_masked_pick (
-    .vector(spread_open & spread_mask),
-    .found(masked_found),
-    .index(masked_pick)
-  );
-
-  find_first #(
-    .WIDTH(LINES)
-  ) u_any_pick (
-    .vector(spread_open),
-    .found(spread_found),
-    .index(any_pick)
-  );
-
-  assign spread_pick = masked_found ? masked_pick : any_pick;
+  // The other held lines are taken in turn from a candidate that was chosen
+  // in the previous cycle, so that their select starts from a flop. A
+  // candidate whose head has left or whose line now streams is passed over.
+  assign stream_mask = stream_valid ? stream_line : '0;
+  assign spread_open = spread_ready & ~stream_mask;
+  assign spread_hit = (spread_vec & spread_open) != '0;
 
   // First operation, then the streaming line, then any other held line.
   // Issue leaves one cycle to the operand intake after a cycle in which it
@@ -173,12 +183,11 @@ module issue_scheduler
   assign stream_ok = stream_valid && cand_valid && cand_ready;
   assign stage_free = !iss_valid || iss_ready;
   assign room_ok = 5'(flight_count) < result_room;
-  assign pick = stage_free && room_ok && !bank_hold && (first_found || stream_ok || spread_found);
+  assign pick = stage_free && room_ok && !bank_hold && (first_found || stream_ok || spread_hit);
   assign choose_first = first_found;
   assign choose_stream = !first_found && stream_ok;
+  assign choose_spread = pick && !first_found && !stream_ok;
   assign from_head = !choose_stream;
-  assign head_pick = first_found ? first_pick : spread_pick;
-  assign entry = from_head ? ENTRY_BITS'(head_pick) : stream_entry;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -188,14 +197,35 @@ module issue_scheduler
     end
   end
 
-  // Select the head fields with one-hot AND-OR rather than an index mux.
-  always_comb begin
-    for (int line = 0; line < LINES; line++) begin
-      head_vec[line] = head_pick == PICK_BITS'(line);
+  // Search the open lines above the last spread pick first, then all open
+  // lines. The lower half of the doubled vector holds the lines above.
+  assign taken_above = LINES'(set_below((2*LINES)'(spread_vec)));
+  assign taken_search = {spread_open & ~spread_vec, spread_open & taken_above};
+  assign kept_search = {spread_open, spread_open & spread_mask};
+  assign taken_below = set_below(taken_search);
+  assign kept_below = set_below(kept_search);
+
+  assign taken_next = (taken_search[LINES-1:0] & ~taken_below[LINES-1:0]) | (taken_search[2*LINES-1:LINES] & ~taken_below[2*LINES-1:LINES]);
+  assign kept_next = (kept_search[LINES-1:0] & ~kept_below[LINES-1:0]) | (kept_search[2*LINES-1:LINES] & ~kept_below[2*LINES-1:LINES]);
+
+  // choose the next candidate by whether this one issues
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spread_vec <= '0;
+      spread_mask <= '1;
+    end else if (choose_spread) begin
+      spread_vec <= taken_next;
+      spread_mask <= taken_above;
+    end else begin
+      spread_vec <= kept_next;
     end
   end
 
+  // Select the head fields with one-hot AND-OR rather than an index mux.
+  assign head_vec = first_found ? first_vec : spread_vec;
+
   always_comb begin
+    head_entry = '0;
     head_desc_pick = '0;
     head_link_pick = '0;
     head_opbuf_pick = 1'b0;
@@ -207,6 +237,7 @@ module issue_scheduler
     stream_tail = '0;
     for (int line = 0; line < LINES; line++) begin
       if (head_vec[line]) begin
+        head_entry = head_entry | ENTRY_BITS'(line);
         head_desc_pick = head_desc_pick | head_desc[line];
         head_link_pick = head_link_pick | head_link[line];
         head_opbuf_pick = head_opbuf_pick | head_opbuf[line];
@@ -224,6 +255,7 @@ module issue_scheduler
 
   always_comb begin
     if (from_head) begin
+      entry = head_entry;
       desc = head_desc_pick;
       link = head_link_pick;
       opbuf = head_opbuf_pick;
@@ -232,6 +264,7 @@ module issue_scheduler
       slot = head_slot_pick;
       tail = head_tail_pick;
     end else begin
+      entry = stream_entry;
       desc = cand_desc;
       link = cand_link;
       opbuf = cand_opbuf;
@@ -243,14 +276,6 @@ module issue_scheduler
   end
 
   assign wide = desc.kind == OP_COMPARE && desc.size == 3'd4;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      spread_mask <= '1;
-    end else if (pick && !choose_first && !choose_stream) begin
-      spread_mask <= ~((LINES'(2) << spread_pick) - LINES'(1));
-    end
-  end
 
   // tell the table and the queue
   assign issue_valid = pick;
@@ -270,7 +295,7 @@ module issue_scheduler
   assign stream_start = pick && from_head && stream_idle;
   assign stream_start_link = link;
   assign stream_start_tail = head_tail_pick;
-  assign stream_start_joined = join_vec[head_pick];
+  assign stream_start_joined = (join_vec & head_vec) != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -284,15 +309,14 @@ module issue_scheduler
 
   always_ff @(posedge clk) begin
     if (stream_start) begin
-      stream_entry <= ENTRY_BITS'(head_pick);
+      stream_entry <= head_entry;
       stream_line <= head_vec;
     end
   end
 
-  // read the operand from the banks, with data in the issue cycle, or from the operand buffer
+  // read the operand from the banks, with data in the issue cycle
   assign bank_read = pick && !opbuf ? bank : 2'b00;
   assign bank_read_slot = desc.op_slot;
-  assign opbuf_read_index = index;
 
   // Issue register. Its fields load whenever the stage is free, since
   // iss_valid qualifies them, which keeps the late pick off their enables.
@@ -304,6 +328,9 @@ module issue_scheduler
     end
   end
 
+  // The operand buffer is read in the issue cycle as well, from a registered
+  // index, like the banks. Its entry is freed one cycle after the pick, so
+  // the data stays until the stage either moves on or keeps a copy.
   always_ff @(posedge clk) begin
     if (stage_free) begin
       iss_desc <= desc;
@@ -311,13 +338,17 @@ module issue_scheduler
       iss_last <= link == tail;
       iss_first <= choose_first;
       issue_fresh <= !opbuf;
+      buffer_fresh <= opbuf;
+      buffer_index <= index;
       issue_bank <= bank;
-      issue_raw <= {wide ? opbuf_high : 128'd0, opbuf_low};
-    end else if (issue_fresh) begin
+    end else if (issue_fresh || buffer_fresh) begin
       issue_fresh <= 1'b0;
-      issue_raw <= bank_raw;
+      buffer_fresh <= 1'b0;
+      issue_raw <= raw;
     end
   end
+
+  assign opbuf_read_index = buffer_index;
 
   // operand block from the banks read last cycle
   always_comb begin
@@ -328,9 +359,14 @@ module issue_scheduler
     endcase
   end
 
+  // operand block from the operand buffer, or the copy kept in a stall
+  assign issue_wide = iss_desc.kind == OP_COMPARE && iss_desc.size == 3'd4;
+  assign buffer_raw = {issue_wide ? opbuf_high : 128'd0, opbuf_low};
+  assign held_raw = buffer_fresh ? buffer_raw : issue_raw;
+
   // Split a compare block into compare and swap values. The compare value is
   // the half at the address.
-  assign raw = issue_fresh ? bank_raw : issue_raw;
+  assign raw = issue_fresh ? bank_raw : held_raw;
   always_comb begin
     case (iss_desc.size)
       3'd0: raw_shifted = raw[135:8];
