@@ -86,7 +86,10 @@ module issue_scheduler
   logic [LINES-1:0] stream_mask;
   logic [LINES-1:0] spread_open;
   logic [LINES-1:0] spread_vec;
-  logic [LINES-1:0] spread_mask;
+  logic [LINES-1:0] spread_above;
+  logic [2*LINES-1:0] spread_search;
+  logic [2*LINES-1:0] spread_below;
+  logic [LINES-1:0] spread_next;
   logic spread_hit;
   logic stream_ok;
   logic stage_free;
@@ -98,25 +101,9 @@ module issue_scheduler
   logic from_head;
   logic bank_hold;
 
-  // next spread candidate
-  logic [LINES-1:0] taken_above;
-  logic [2*LINES-1:0] taken_search;
-  logic [2*LINES-1:0] taken_below;
-  logic [LINES-1:0] taken_next;
-  logic [2*LINES-1:0] kept_search;
-  logic [2*LINES-1:0] kept_below;
-  logic [LINES-1:0] kept_next;
-
   // select
   logic [LINES-1:0] head_vec;
   logic [ENTRY_BITS-1:0] head_entry;
-  logic [ENTRY_BITS-1:0] entry;
-  op_desc_t desc;
-  logic [OP_BITS-1:0] link;
-  logic opbuf;
-  logic [3:0] index;
-  logic [1:0] bank;
-  logic wide;
   op_desc_t head_desc_pick;
   logic [OP_BITS-1:0] head_link_pick;
   logic head_opbuf_pick;
@@ -124,12 +111,26 @@ module issue_scheduler
   logic [1:0] head_bank_pick;
   logic [SLOT_BITS-1:0] head_slot_pick;
   logic [OP_BITS-1:0] head_tail_pick;
+  logic head_wide;
+  logic head_last;
   logic [SLOT_BITS-1:0] stream_slot;
   logic [OP_BITS-1:0] stream_tail;
+  logic cand_wide;
+  logic cand_last;
+  logic [ENTRY_BITS-1:0] entry;
+  logic [OP_BITS-1:0] op_slot;
+  logic [OP_BITS-1:0] link;
+  logic opbuf;
+  logic [3:0] index;
+  logic [1:0] bank;
+  logic wide;
   logic [SLOT_BITS-1:0] slot;
-  logic [OP_BITS-1:0] tail;
+  logic last;
 
   // issue stage
+  logic iss_stream;
+  op_desc_t iss_head_desc;
+  op_desc_t iss_cand_desc;
   logic issue_fresh;
   logic buffer_fresh;
   logic [3:0] buffer_index;
@@ -197,27 +198,23 @@ module issue_scheduler
     end
   end
 
-  // Search the open lines above the last spread pick first, then all open
-  // lines. The lower half of the doubled vector holds the lines above.
-  assign taken_above = LINES'(set_below((2*LINES)'(spread_vec)));
-  assign taken_search = {spread_open & ~spread_vec, spread_open & taken_above};
-  assign kept_search = {spread_open, spread_open & spread_mask};
-  assign taken_below = set_below(taken_search);
-  assign kept_below = set_below(kept_search);
+  // Search the open lines above the candidate first, then the open lines
+  // below it. The lower half of the doubled vector holds the lines above.
+  assign spread_above = LINES'(set_below((2*LINES)'(spread_vec)));
+  assign spread_search = {spread_open & ~spread_vec, spread_open & spread_above};
+  assign spread_below = set_below(spread_search);
+  assign spread_next = (spread_search[LINES-1:0] & ~spread_below[LINES-1:0]) | (spread_search[2*LINES-1:LINES] & ~spread_below[2*LINES-1:LINES]);
 
-  assign taken_next = (taken_search[LINES-1:0] & ~taken_below[LINES-1:0]) | (taken_search[2*LINES-1:LINES] & ~taken_below[2*LINES-1:LINES]);
-  assign kept_next = (kept_search[LINES-1:0] & ~kept_below[LINES-1:0]) | (kept_search[2*LINES-1:LINES] & ~kept_below[2*LINES-1:LINES]);
-
-  // choose the next candidate by whether this one issues
+  // Keep the candidate until it issues or closes. A kept candidate is
+  // still open, so masking it with the open lines leaves it as it is and
+  // keeps the late choice off a clock-gate enable.
   always_ff @(posedge clk) begin
     if (reset) begin
       spread_vec <= '0;
-      spread_mask <= '1;
-    end else if (choose_spread) begin
-      spread_vec <= taken_next;
-      spread_mask <= taken_above;
+    end else if (choose_spread || !spread_hit) begin
+      spread_vec <= spread_next;
     end else begin
-      spread_vec <= kept_next;
+      spread_vec <= spread_vec & spread_open;
     end
   end
 
@@ -253,29 +250,22 @@ module issue_scheduler
     end
   end
 
-  always_comb begin
-    if (from_head) begin
-      entry = head_entry;
-      desc = head_desc_pick;
-      link = head_link_pick;
-      opbuf = head_opbuf_pick;
-      index = head_index_pick;
-      bank = head_bank_pick;
-      slot = head_slot_pick;
-      tail = head_tail_pick;
-    end else begin
-      entry = stream_entry;
-      desc = cand_desc;
-      link = cand_link;
-      opbuf = cand_opbuf;
-      index = cand_index;
-      bank = cand_bank;
-      slot = stream_slot;
-      tail = stream_tail;
-    end
-  end
+  // Form each field for both sources, so that the late stream choice only
+  // steers narrow fields. The descriptor goes to the issue register from both.
+  assign head_wide = head_desc_pick.kind == OP_COMPARE && head_desc_pick.size == 3'd4;
+  assign head_last = head_link_pick == head_tail_pick;
+  assign cand_wide = cand_desc.kind == OP_COMPARE && cand_desc.size == 3'd4;
+  assign cand_last = cand_link == stream_tail;
 
-  assign wide = desc.kind == OP_COMPARE && desc.size == 3'd4;
+  assign entry = from_head ? head_entry : stream_entry;
+  assign op_slot = from_head ? head_desc_pick.op_slot : cand_desc.op_slot;
+  assign link = from_head ? head_link_pick : cand_link;
+  assign opbuf = from_head ? head_opbuf_pick : cand_opbuf;
+  assign index = from_head ? head_index_pick : cand_index;
+  assign bank = from_head ? head_bank_pick : cand_bank;
+  assign wide = from_head ? head_wide : cand_wide;
+  assign slot = from_head ? head_slot_pick : stream_slot;
+  assign last = from_head ? head_last : cand_last;
 
   // tell the table and the queue
   assign issue_valid = pick;
@@ -285,7 +275,7 @@ module issue_scheduler
   assign take_stream = pick && choose_stream;
 
   assign issue_free_valid = pick;
-  assign issue_free_slot = desc.op_slot;
+  assign issue_free_slot = op_slot;
   assign issue_free_opbuf = opbuf;
   assign issue_free_index = index;
   assign issue_free_wide = wide;
@@ -293,7 +283,7 @@ module issue_scheduler
   // A line issued from its head while no run is streaming becomes the
   // streaming line, and the walker starts on the rest of its queue.
   assign stream_start = pick && from_head && stream_idle;
-  assign stream_start_link = link;
+  assign stream_start_link = head_link_pick;
   assign stream_start_tail = head_tail_pick;
   assign stream_start_joined = (join_vec & head_vec) != '0;
 
@@ -316,7 +306,7 @@ module issue_scheduler
 
   // read the operand from the banks, with data in the issue cycle
   assign bank_read = pick && !opbuf ? bank : 2'b00;
-  assign bank_read_slot = desc.op_slot;
+  assign bank_read_slot = op_slot;
 
   // Issue register. Its fields load whenever the stage is free, since
   // iss_valid qualifies them, which keeps the late pick off their enables.
@@ -333,9 +323,11 @@ module issue_scheduler
   // the data stays until the stage either moves on or keeps a copy.
   always_ff @(posedge clk) begin
     if (stage_free) begin
-      iss_desc <= desc;
+      iss_stream <= !from_head;
+      iss_head_desc <= head_desc_pick;
+      iss_cand_desc <= cand_desc;
       iss_slot <= slot;
-      iss_last <= link == tail;
+      iss_last <= last;
       iss_first <= choose_first;
       issue_fresh <= !opbuf;
       buffer_fresh <= opbuf;
@@ -348,6 +340,7 @@ module issue_scheduler
     end
   end
 
+  assign iss_desc = iss_stream ? iss_cand_desc : iss_head_desc;
   assign opbuf_read_index = buffer_index;
 
   // operand block from the banks read last cycle
