@@ -87,8 +87,10 @@ module issue_scheduler
   logic [LINES-1:0] spread_open;
   logic [LINES-1:0] spread_vec;
   logic [LINES-1:0] spread_above;
-  logic [2*LINES-1:0] spread_search;
-  logic [2*LINES-1:0] spread_below;
+  logic [LINES-1:0] upper_open;
+  logic [LINES-1:0] upper_below;
+  logic [LINES-1:0] other_open;
+  logic [LINES-1:0] other_below;
   logic [LINES-1:0] spread_next;
   logic spread_hit;
   logic stream_ok;
@@ -116,7 +118,6 @@ module issue_scheduler
   logic [SLOT_BITS-1:0] stream_slot;
   logic [OP_BITS-1:0] stream_tail;
   logic cand_wide;
-  logic cand_last;
   logic [ENTRY_BITS-1:0] entry;
   logic [OP_BITS-1:0] op_slot;
   logic [OP_BITS-1:0] link;
@@ -125,12 +126,14 @@ module issue_scheduler
   logic [1:0] bank;
   logic wide;
   logic [SLOT_BITS-1:0] slot;
-  logic last;
 
   // issue stage
   logic iss_stream;
   op_desc_t iss_head_desc;
   op_desc_t iss_cand_desc;
+  logic iss_head_last;
+  logic [OP_BITS-1:0] iss_cand_link;
+  logic [OP_BITS-1:0] iss_stream_tail;
   logic issue_fresh;
   logic buffer_fresh;
   logic [3:0] buffer_index;
@@ -198,12 +201,13 @@ module issue_scheduler
     end
   end
 
-  // Search the open lines above the candidate first, then the open lines
-  // below it. The lower half of the doubled vector holds the lines above.
+  // search the open lines above the candidate first, then the others
   assign spread_above = LINES'(set_below((2*LINES)'(spread_vec)));
-  assign spread_search = {spread_open & ~spread_vec, spread_open & spread_above};
-  assign spread_below = set_below(spread_search);
-  assign spread_next = (spread_search[LINES-1:0] & ~spread_below[LINES-1:0]) | (spread_search[2*LINES-1:LINES] & ~spread_below[2*LINES-1:LINES]);
+  assign upper_open = spread_open & spread_above;
+  assign other_open = spread_open & ~spread_vec;
+  assign upper_below = LINES'(set_below((2*LINES)'(upper_open)));
+  assign other_below = LINES'(set_below((2*LINES)'(other_open)));
+  assign spread_next = upper_open != '0 ? upper_open & ~upper_below : other_open & ~other_below;
 
   // Keep the candidate until it issues or closes. A kept candidate is
   // still open, so masking it with the open lines leaves it as it is and
@@ -251,11 +255,11 @@ module issue_scheduler
   end
 
   // Form each field for both sources, so that the late stream choice only
-  // steers narrow fields. The descriptor goes to the issue register from both.
+  // steers narrow fields. The descriptor and the last flag go to the issue
+  // register from both.
   assign head_wide = head_desc_pick.kind == OP_COMPARE && head_desc_pick.size == 3'd4;
   assign head_last = head_link_pick == head_tail_pick;
   assign cand_wide = cand_desc.kind == OP_COMPARE && cand_desc.size == 3'd4;
-  assign cand_last = cand_link == stream_tail;
 
   assign entry = from_head ? head_entry : stream_entry;
   assign op_slot = from_head ? head_desc_pick.op_slot : cand_desc.op_slot;
@@ -265,7 +269,6 @@ module issue_scheduler
   assign bank = from_head ? head_bank_pick : cand_bank;
   assign wide = from_head ? head_wide : cand_wide;
   assign slot = from_head ? head_slot_pick : stream_slot;
-  assign last = from_head ? head_last : cand_last;
 
   // tell the table and the queue
   assign issue_valid = pick;
@@ -326,8 +329,10 @@ module issue_scheduler
       iss_stream <= !from_head;
       iss_head_desc <= head_desc_pick;
       iss_cand_desc <= cand_desc;
+      iss_head_last <= head_last;
+      iss_cand_link <= cand_link;
+      iss_stream_tail <= stream_tail;
       iss_slot <= slot;
-      iss_last <= last;
       iss_first <= choose_first;
       issue_fresh <= !opbuf;
       buffer_fresh <= opbuf;
@@ -341,6 +346,7 @@ module issue_scheduler
   end
 
   assign iss_desc = iss_stream ? iss_cand_desc : iss_head_desc;
+  assign iss_last = iss_stream ? iss_cand_link == iss_stream_tail : iss_head_last;
   assign opbuf_read_index = buffer_index;
 
   // operand block from the banks read last cycle
