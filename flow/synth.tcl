@@ -34,9 +34,8 @@ delete t:\$print
 renames -wire
 opt -purge
 
-# Map adders and latches
-extract_fa
-techmap -map $::env(ADDER_MAP_FILE)
+# Map latches. Adders go to ABC as plain logic, since the kit's adder cells
+# (FAx1, HAxp5) are slow under load and HAxp5 is among the barred cells.
 techmap
 opt -fast -purge
 techmap -map $::env(LATCH_MAP_FILE)
