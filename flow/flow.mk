@@ -6,7 +6,8 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/atomic_engine/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/atomic_engine/base
 VIEWS := $(ENGINE_HOME)/build/views
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_HOME)/flow/config.mk
+# The flow's steps run one at a time, even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_HOME)/flow/config.mk
 FLOW_PYTHON ?= /usr/bin/python3
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 

@@ -52,7 +52,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of CI; it runs `make ci` |
+| `bash .ci/run` | the test command of CI; it runs `make -j2 ci`, so that the mutant runs and the flow run side by side |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the placed-design checks, `scripts/check_floorplan.py` and `signoff run --early` on the placed database |
 | `make bench` | lock, design rules and the twelve bench runs |
 | `make synth-report` | synthesis and the worst setup paths with ideal wires |
