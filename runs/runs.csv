@@ -5,3 +5,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-24 re-pipelined placement,6bef886,detailed placement,-441.5,-842628,-,-,-,26085 (placed),116285 cells after synthesis; 5397 failing endpoints
 2026-12-24 re-pipelined clock tree,6bef886 with hooks of b54bfe7,clock tree,-632.7,-1827548,-217.2 (slow); -150.8 (fast),-,-,20857 (standard cells),133036 cells; hold repair bounded to 1% of the cells
 2026-12-24 re-pipelined global route,6bef886 with hooks of b54bfe7,global route,-687.9,-2072083,-211.5 (slow); -138.7 (fast),0,-,20857 (standard cells),no repair at global route; usage 30.1% (M2 41.9%; M3 44.6%)
+2026-12-24 LVT logic placement,d8e68f6 with flow of 73d60ab,detailed placement,-361.0,-659989,-,-,-,26046 (placed),115269 cells after synthesis; logic mapped to RVT and LVT
+2026-12-24 LVT clock tree,d8e68f6 with flow of 73d60ab,clock tree,-486.7,-1133448,-135.4 (slow); -95.7 (fast),-,-,20846 (standard cells),132123 cells; LVT tree; gates split to 64 loads; hold repair bounded to 1% of the cells
+2026-12-24 LVT global route,d8e68f6 with flow of 73d60ab,global route,-528.6,-1441426,-127.2 (slow); -111.3 (fast),0,-,20846 (standard cells),usage 30.9% (M2 44.9%; M3 47.1%); no repair at global route
