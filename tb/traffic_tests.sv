@@ -207,6 +207,51 @@ module traffic_tests
     $display("quarter load drained at cycle %0d after %0d requests", cycle, requests.size());
   endtask
 
+  // Leave some responses owed on RSP or DAT by withholding that channel's credits once the engine has spent the ones
+  // it holds. On RSP the loads take every credit but one, which the DBIDResp of a store then takes, so that its late
+  // Comp is the one response left.
+  task automatic responses_owed(input int channel, input int owed);
+    request_record r;
+    request_record loads[$];
+    int count;
+    int waited;
+    credit_mode[channel] = CREDIT_WITHHELD;
+    atomic_engine_tb.wait_cycles(4);
+    count = atomic_engine_tb.mesh.granted_credits(channel) + ((channel == 2) ? owed : -1);
+    for (int i = 0; i < count; i++) begin
+      r = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      model::issue(r);
+      loads.push_back(r);
+    end
+    if (channel == 1) begin
+      foreach (loads[i]) begin
+        atomic_engine_tb.wait_request(loads[i].index, 1'b0, 2000);
+      end
+      r = traffic::request_now(traffic::new_line(), KIND_STORE, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      r.expect_early = 0;
+      model::issue(r);
+    end
+
+    // wait until the owed response is the only work left
+    waited = 0;
+    while (!(r.operand_sent && operations_done == requests.size() - owed) && waited < 3000) begin
+      atomic_engine_tb.wait_cycles(1);
+      waited++;
+    end
+    atomic_engine_tb.wait_cycles(100);
+    if (operations_done != requests.size() - owed) begin
+      fail($sformatf("%0d responses owed on channel %0d with its credits withheld, expected %0d",
+                     requests.size() - operations_done, channel, owed));
+    end
+    atomic_engine_tb.wait_pclk(4);
+    atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h0, 32'h2);
+    credit_mode[channel] = CREDIT_FREE;
+    atomic_engine_tb.drain(2000);
+    $display("STATUS.IDLE low with %0d responses owed on channel %0d at cycle %0d", owed, channel, cycle);
+  endtask
+
   // activity for idle power (review finding 7)
   task automatic idle();
     request_record pending;
@@ -233,6 +278,12 @@ module traffic_tests
     atomic_engine_tb.wait_cycles(60);
     atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h0, 32'h2);
     atomic_engine_tb.drain(2000);
+
+    // and while a Comp or a CompData waits for its credit
+    responses_owed(1, 1);
+    for (int owed = 1; owed <= 3; owed++) begin
+      responses_owed(2, owed);
+    end
     stream(12, 1, 1'b1, 3);
     atomic_engine_tb.drain(4000);
     atomic_engine_tb.wait_pclk(4);
