@@ -118,6 +118,7 @@ package reference_model_pkg;
     longint sent_cycle;
     longint dbid_cycle;
     longint done_cycle;
+    longint released_cycle;
 
     // snoop round and data arrival of a fresh hand-off
     logic [63:0] snooped;
@@ -167,6 +168,7 @@ package reference_model_pkg;
       sent_cycle = 0;
       dbid_cycle = 0;
       done_cycle = 0;
+      released_cycle = 0;
       snooped = '0;
       last_snooped_core = -1;
       answers = 0;

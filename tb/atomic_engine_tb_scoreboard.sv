@@ -58,6 +58,40 @@ package scoreboard_pkg;
       return fresh.fill_seen || fresh.dirty_halves == 2;
     endfunction
 
+    // Only the first operation of a newly held line may pass results that wait on its channel; any other result joins
+    // the queue behind them. A result is known to have executed before another when it is earlier on the same line, or
+    // when its line was released before the operand of the other was sent.
+    static function void check_result_order(input request_record r);
+      line_record l;
+      request_record q;
+      bit data_result;
+      if (r.fresh) begin
+        return;
+      end
+      l = lines[r.line];
+      data_result = r.kind != KIND_STORE;
+      for (int p = 0; p < r.position; p++) begin
+        q = l.requests[p];
+        if (q.done || q.early || (q.kind != KIND_STORE) != data_result) begin
+          continue;
+        end
+        fail($sformatf("%s of %s passed that of request %0d of its line, which executed before it",
+                       data_result ? "CompData" : "Comp", describe(r), q.index));
+        return;
+      end
+      foreach (by_transaction[key]) begin
+        q = by_transaction[key];
+        if (q == r || q.done || q.early || !q.released || (q.kind != KIND_STORE) != data_result) begin
+          continue;
+        end
+        if (q.released_cycle < r.operand_cycle) begin
+          fail($sformatf("%s of %s passed that of request %0d, whose line was released before the operand was sent",
+                         data_result ? "CompData" : "Comp", describe(r), q.index));
+          return;
+        end
+      end
+    endfunction
+
     // a request has executed: order on its line and the first-response latency
     static function void complete(input request_record r);
       line_record l;
@@ -216,6 +250,7 @@ package scoreboard_pkg;
           if (error != (r.expected_error ? RESPERR_DERR : RESPERR_OK)) begin
             fail($sformatf("Comp RespErr %b for %s", error, describe(r)));
           end
+          check_result_order(r);
           complete(r);
           return null;
         end
@@ -271,6 +306,7 @@ package scoreboard_pkg;
       if (flit[37:36] != (r.expected_error ? RESPERR_DERR : RESPERR_OK)) begin
         fail($sformatf("CompData RespErr %b for %s", flit[37:36], describe(r)));
       end
+      check_result_order(r);
       complete(r);
     endfunction
 
@@ -418,6 +454,7 @@ package scoreboard_pkg;
           fail($sformatf("release of line %h counts request %0d, whose operand is not sent", line, l.requests[p].index));
         end
         l.requests[p].released = 1'b1;
+        l.requests[p].released_cycle = cycle;
       end
       expected = l.requests[covered - 1].line_after;
       if (data != expected) begin

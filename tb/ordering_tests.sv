@@ -123,6 +123,57 @@ module ordering_tests
     $display("line data during a run (case %0d) answered within the limit at cycle %0d", pass, cycle);
   endtask
 
+  // CompData of lines that have retired wait for DAT credits. A load on a held line then executes, and credits come
+  // back a given number of cycles after its operand. The load's CompData must not pass the waiting ones.
+  task automatic result_behind_waiting(input int owed, input int delay);
+    request_record r;
+    request_record store;
+    request_record load;
+    request_record waiting[$];
+    logic [41:0] held_line;
+    int count;
+    bit settled;
+    held_line = traffic::new_line();
+    store = traffic::request_now(held_line, KIND_STORE, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    model::issue(store);
+    load = traffic::request_now(held_line, KIND_LOAD, OPERATION_ADD, 3, 8, COMPARE_RANDOM);
+    load.operand_hold = 1'b1;
+    load.operand_delay = 0;
+    model::issue(load);
+    atomic_engine_tb.wait_request(store.index, 1'b1, 2000);
+    atomic_engine_tb.wait_request(load.index, 1'b0, 2000);
+
+    // spend the DAT credits that the engine holds, then leave some CompData waiting
+    credit_mode[2] = CREDIT_WITHHELD;
+    atomic_engine_tb.wait_cycles(4);
+    count = atomic_engine_tb.mesh.granted_credits(2);
+    for (int i = 0; i < count + owed; i++) begin
+      r = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      model::issue(r);
+      waiting.push_back(r);
+    end
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      settled = operations_done == requests.size() - owed - 1;
+      foreach (waiting[i]) begin
+        settled &= waiting[i].released;
+      end
+    end while (!settled && cycle < r.offer_cycle + 2000);
+    atomic_engine_tb.wait_cycles(10);
+
+    // operand of the held load, then credits one at a time or at random
+    atomic_engine_tb.mesh.release_operands();
+    atomic_engine_tb.wait_cycles(delay);
+    credit_mode[1] = (delay % 2 == 0) ? CREDIT_SINGLE : CREDIT_FREE;
+    credit_mode[2] = (delay % 4 < 2) ? CREDIT_SINGLE : CREDIT_RANDOM;
+    credit_percent = 35;
+    atomic_engine_tb.wait_cycles(30);
+    atomic_engine_tb.nominal_settings();
+    atomic_engine_tb.drain(2000);
+  endtask
+
   task automatic ordering();
     request_record r;
     request_record first;
@@ -194,6 +245,31 @@ module ordering_tests
     end
     atomic_engine_tb.drain(3000);
     $display("operands out of order done at cycle %0d", cycle);
+
+    // runs on one line with operands a few cycles apart while RSP and DAT credits come at random: results leave in the
+    // order of execution
+    for (int pass = 0; pass < 3; pass++) begin
+      line = traffic::new_line();
+      offer = cycle + 2;
+      credit_mode[1] = CREDIT_RANDOM;
+      credit_mode[2] = CREDIT_RANDOM;
+      credit_percent = 25 + 12 * pass;
+      for (int i = 0; i < 40; i++) begin
+        r = model::new_request(line, (i % 5 == 4) ? KIND_STORE : (i % 3 == 0) ? KIND_SWAP : KIND_LOAD, OPERATION_ADD, 3,
+                               8 * random_range(0, 7), COMPARE_RANDOM);
+        offer_at(r, offer, 2);
+        offer += longint'(random_range(2, 4));
+      end
+      atomic_engine_tb.drain(3000);
+      atomic_engine_tb.nominal_settings();
+    end
+    $display("runs with credits at random done at cycle %0d", cycle);
+    for (int owed = 1; owed <= 2; owed++) begin
+      for (int delay = 0; delay < 8; delay++) begin
+        result_behind_waiting(owed, delay);
+      end
+    end
+    $display("results behind a waiting CompData done at cycle %0d", cycle);
 
     held_during_run();
     for (int pass = 0; pass < 6; pass++) begin
