@@ -62,6 +62,16 @@ module directed_tests
     end
   endfunction
 
+  // one error of a class in the given word: 0 a data bit, 1 a check bit, 2 two bits, 3 three bits beyond position 71
+  function automatic void inject_class(input request_record r, input int word, input int error_class);
+    case (error_class)
+      0: r.error_mask[72 * word + random_range(0, 63)] = 1'b1;
+      1: r.error_mask[72 * word + 64 + random_range(0, 7)] = 1'b1;
+      2: inject(r, word, 1'b1);
+      default: inject_beyond(r, word);
+    endcase
+  endfunction
+
   // single and double errors under AtomicStore, AtomicLoad and AtomicCompare (review finding 9)
   task automatic ecc();
     request_record r;
@@ -109,6 +119,30 @@ module directed_tests
     expect_counters(corrected, uncorrected, uncorrected_most);
     atomic_engine_tb.apb.expect_read(REG_OPERATIONS, 32'(requests.size()), '1);
     $display("check-bit errors in the target word: %0d corrected, %0d bad", corrected, uncorrected);
+
+    // Put the same error class in all eight words of a fresh line, so that the decoder of each word sees every class.
+    // The write-back shows each word corrected or left as read.
+    for (int error_class = 0; error_class < 4; error_class++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        r = traffic::request_now(traffic::new_line(), kinds[2 * pass + error_class % 2], random_range(0, 7), 3, 8 * random_range(0, 7),
+                                 COMPARE_RANDOM);
+        model::plan_snoops(r, '0, -1);
+        for (int word = 0; word < 8; word++) begin
+          inject_class(r, word, error_class);
+        end
+        r.expect_early = 0;
+        model::issue(r);
+        atomic_engine_tb.drain(3000);
+        if (error_class < 2) begin
+          corrected += 8;
+        end else begin
+          uncorrected += 8;
+        end
+      end
+    end
+    uncorrected_most = uncorrected;
+    expect_counters(corrected, uncorrected, uncorrected_most);
+    $display("every word with a data, check, double and beyond-range error: %0d corrected, %0d bad", corrected, uncorrected);
 
     // a checked line held open by an operand: CompDBIDResp for a good word, DBIDResp and Comp DERR for a bad one
     since = requests.size();
@@ -296,6 +330,7 @@ module directed_tests
       if (i == 0) begin
         model::plan_snoops(r, sharers, dirty_core);
         r.dirty_upper_first = upper_first;
+        r.latency_limit = 10;
       end
       r.offer_cycle += longint'(i);
       model::issue(r);
@@ -439,6 +474,23 @@ module directed_tests
     $display("slot pressure done at cycle %0d", cycle);
   endtask
 
+  // Requests fill the ingress queue and the REQ flit buffer while the tag pipeline sends no hand-off. The hand-offs then
+  // come one at a time, far enough apart for the engine to fall idle between them, while flits still wait in the buffer.
+  task automatic handoff_trickle();
+    int first;
+    first = requests.size();
+    traffic::choose_lines(0, 6);
+    plan_percent = 40;
+    handoff_percent = 0;
+    void'(traffic::random_stream(90, cycle + 2, 1));
+    atomic_engine_tb.wait_cycles(300);
+    $display("hand-offs held back: %0d of 90 requests taken at cycle %0d", next_request - first, cycle);
+    handoff_percent = 3;
+    atomic_engine_tb.drain(8000);
+    atomic_engine_tb.nominal_settings();
+    $display("hand-offs one at a time done at cycle %0d", cycle);
+  endtask
+
   // link activation and deactivation, withheld and single credits (review findings 4 and 8)
   task automatic credits();
     request_record r;
@@ -492,6 +544,7 @@ module directed_tests
     $display("credits returned channel by channel at cycle %0d", cycle);
 
     slot_pressure();
+    handoff_trickle();
 
     // transmit link down with CTRL.LINK_UP, and up again
     atomic_engine_tb.mesh.receive_link(1'b0);
