@@ -58,25 +58,46 @@ package scoreboard_pkg;
       return fresh.fill_seen || fresh.dirty_halves == 2;
     endfunction
 
+    // An earlier request shares the current allocation of its line while no write-back of the line has been accepted
+    // since it joined. A write-back shows as released, or as accepted and not yet released.
+    static function bit same_allocation(input request_record q, input line_record l);
+      if (q.released) begin
+        return 1'b0;
+      end
+      foreach (write_location[i]) begin
+        if (write_location[i] == l.location) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
     // Only the first operation of a newly held line may pass results that wait on its channel; any other result joins
-    // the queue behind them. A result is known to have executed before another when it is earlier on the same line, or
-    // when its line was released before the operand of the other was sent.
+    // the queue behind them. A result is known to have executed earlier when it belongs to an earlier request of the
+    // same allocation, or when its line was released before the operand was sent. A request is known not to be the
+    // first of its allocation when an earlier request of its line shares it.
     static function void check_result_order(input request_record r);
       line_record l;
       request_record q;
       bit data_result;
-      if (r.fresh) begin
-        return;
-      end
+      bit later;
       l = lines[r.line];
       data_result = r.kind != KIND_STORE;
+      later = 1'b0;
       for (int p = 0; p < r.position; p++) begin
         q = l.requests[p];
+        if (!same_allocation(q, l)) begin
+          continue;
+        end
+        later = 1'b1;
         if (q.done || q.early || (q.kind != KIND_STORE) != data_result) begin
           continue;
         end
         fail($sformatf("%s of %s passed that of request %0d of its line, which executed before it",
                        data_result ? "CompData" : "Comp", describe(r), q.index));
+        return;
+      end
+      if (!later) begin
         return;
       end
       foreach (by_transaction[key]) begin

@@ -246,25 +246,23 @@ module ordering_tests
     atomic_engine_tb.drain(3000);
     $display("operands out of order done at cycle %0d", cycle);
 
-    // one to three lines interleaved while RSP and DAT credits come at random: results of each line leave in the order
-    // of execution
+    // one to three lines interleaved while DAT credits come one at a time or at random: results of each line leave in
+    // the order of execution
     for (int pass = 0; pass < 6; pass++) begin
       traffic::choose_lines(0, 1 + pass % 3);
       offer = cycle + 2;
-      credit_mode[1] = CREDIT_RANDOM;
-      credit_mode[2] = CREDIT_RANDOM;
+      credit_mode[1] = (pass % 2 == 0) ? CREDIT_FREE : CREDIT_RANDOM;
+      credit_mode[2] = (pass % 2 == 0) ? CREDIT_SINGLE : CREDIT_RANDOM;
       credit_percent = 25 + 5 * pass;
       for (int i = 0; i < 60; i++) begin
-        r = model::new_request(spread_lines[random_range(0, spread_lines.size() - 1)],
-                               (i % 5 == 4) ? KIND_STORE : (i % 3 == 0) ? KIND_SWAP : KIND_LOAD, OPERATION_ADD, 3,
-                               8 * random_range(0, 7), COMPARE_RANDOM);
+        r = traffic::random_request(spread_lines[random_range(0, spread_lines.size() - 1)]);
         offer_at(r, offer, random_range(1, 6));
-        offer += longint'(random_range(1, 4));
+        offer += longint'(random_range(1, 6));
       end
       atomic_engine_tb.drain(3000);
       atomic_engine_tb.nominal_settings();
     end
-    $display("lines interleaved under random credits done at cycle %0d", cycle);
+    $display("lines interleaved under scarce DAT credits done at cycle %0d", cycle);
     for (int owed = 1; owed <= 2; owed++) begin
       for (int delay = 0; delay < 8; delay++) begin
         result_behind_waiting(owed, delay);
