@@ -177,6 +177,7 @@ package scoreboard_pkg;
 
     // A store is due CompDBIDResp when its REQ flit left after an earlier operation of its line had executed, and a
     // request that joined the line before that execution still waits for its operand, so the line cannot have retired.
+    // An operation whose allocation has been written back since proves nothing, because its response can come late.
     static function bit early_due(input request_record r);
       line_record l;
       request_record executed;
@@ -187,7 +188,7 @@ package scoreboard_pkg;
       l = lines[r.line];
       for (int q = 0; q < r.position; q++) begin
         executed = l.requests[q];
-        if (!executed.done || executed.early || executed.done_cycle >= r.sent_cycle) begin
+        if (!executed.done || executed.early || executed.done_cycle >= r.sent_cycle || !same_allocation(executed, l)) begin
           continue;
         end
         for (int p = q + 1; p < r.position; p++) begin
