@@ -58,6 +58,61 @@ package scoreboard_pkg;
       return fresh.fill_seen || fresh.dirty_halves == 2;
     endfunction
 
+    // An earlier request shares the current allocation of its line while no write-back of the line has been accepted
+    // since it joined. A write-back shows as released, or as accepted and not yet released.
+    static function bit same_allocation(input request_record q, input line_record l);
+      if (q.released) begin
+        return 1'b0;
+      end
+      foreach (write_location[i]) begin
+        if (write_location[i] == l.location) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Only the first operation of a newly held line may pass results that wait on its channel; any other result joins
+    // the queue behind them. A result is known to have executed earlier when it belongs to an earlier request of the
+    // same allocation, or when its line was released before the operand was sent. A request is known not to be the
+    // first of its allocation when an earlier request of its line shares it.
+    static function void check_result_order(input request_record r);
+      line_record l;
+      request_record q;
+      bit data_result;
+      bit later;
+      l = lines[r.line];
+      data_result = r.kind != KIND_STORE;
+      later = 1'b0;
+      for (int p = 0; p < r.position; p++) begin
+        q = l.requests[p];
+        if (!same_allocation(q, l)) begin
+          continue;
+        end
+        later = 1'b1;
+        if (q.done || q.early || (q.kind != KIND_STORE) != data_result) begin
+          continue;
+        end
+        fail($sformatf("%s of %s passed that of request %0d of its line, which executed before it",
+                       data_result ? "CompData" : "Comp", describe(r), q.index));
+        return;
+      end
+      if (!later) begin
+        return;
+      end
+      foreach (by_transaction[key]) begin
+        q = by_transaction[key];
+        if (q == r || q.done || q.early || !q.released || (q.kind != KIND_STORE) != data_result) begin
+          continue;
+        end
+        if (q.released_cycle < r.operand_cycle) begin
+          fail($sformatf("%s of %s passed that of request %0d, whose line was released before the operand was sent",
+                         data_result ? "CompData" : "Comp", describe(r), q.index));
+          return;
+        end
+      end
+    endfunction
+
     // a request has executed: order on its line and the first-response latency
     static function void complete(input request_record r);
       line_record l;
@@ -122,6 +177,7 @@ package scoreboard_pkg;
 
     // A store is due CompDBIDResp when its REQ flit left after an earlier operation of its line had executed, and a
     // request that joined the line before that execution still waits for its operand, so the line cannot have retired.
+    // An operation whose allocation has been written back since proves nothing, because its response can come late.
     static function bit early_due(input request_record r);
       line_record l;
       request_record executed;
@@ -132,7 +188,7 @@ package scoreboard_pkg;
       l = lines[r.line];
       for (int q = 0; q < r.position; q++) begin
         executed = l.requests[q];
-        if (!executed.done || executed.early || executed.done_cycle >= r.sent_cycle) begin
+        if (!executed.done || executed.early || executed.done_cycle >= r.sent_cycle || !same_allocation(executed, l)) begin
           continue;
         end
         for (int p = q + 1; p < r.position; p++) begin
@@ -216,6 +272,7 @@ package scoreboard_pkg;
           if (error != (r.expected_error ? RESPERR_DERR : RESPERR_OK)) begin
             fail($sformatf("Comp RespErr %b for %s", error, describe(r)));
           end
+          check_result_order(r);
           complete(r);
           return null;
         end
@@ -271,6 +328,7 @@ package scoreboard_pkg;
       if (flit[37:36] != (r.expected_error ? RESPERR_DERR : RESPERR_OK)) begin
         fail($sformatf("CompData RespErr %b for %s", flit[37:36], describe(r)));
       end
+      check_result_order(r);
       complete(r);
     endfunction
 
@@ -418,6 +476,7 @@ package scoreboard_pkg;
           fail($sformatf("release of line %h counts request %0d, whose operand is not sent", line, l.requests[p].index));
         end
         l.requests[p].released = 1'b1;
+        l.requests[p].released_cycle = cycle;
       end
       expected = l.requests[covered - 1].line_after;
       if (data != expected) begin
