@@ -86,6 +86,9 @@ module issue_scheduler
   logic [LINES-1:0] stream_mask;
   logic [LINES-1:0] spread_open;
   logic [LINES-1:0] spread_vec;
+  logic [LINES-1:0] spread_kept;
+  logic [LINES-1:0] spread_after;
+  logic spread_taken;
   logic [LINES-1:0] spread_above;
   logic [LINES-1:0] upper_open;
   logic [LINES-1:0] upper_below;
@@ -178,6 +181,7 @@ module issue_scheduler
   // candidate whose head has left or whose line now streams is passed over.
   assign stream_mask = stream_valid ? stream_line : '0;
   assign spread_open = spread_ready & ~stream_mask;
+  assign spread_vec = spread_taken ? spread_after : spread_kept;
   assign spread_hit = (spread_vec & spread_open) != '0;
 
   // First operation, then the streaming line, then any other held line.
@@ -209,16 +213,18 @@ module issue_scheduler
   assign other_below = LINES'(set_below((2*LINES)'(other_open)));
   assign spread_next = upper_open != '0 ? upper_open & ~upper_below : other_open & ~other_below;
 
-  // Keep the candidate until it issues or closes. A kept candidate is
-  // still open, so masking it with the open lines leaves it as it is and
-  // keeps the late choice off a clock-gate enable.
+  // Keep the candidate until it issues or closes. Whether it issues is
+  // known late, so both the kept candidate and the next one are registered
+  // and a single registered bit chooses between them in the next cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
-      spread_vec <= '0;
-    end else if (choose_spread || !spread_hit) begin
-      spread_vec <= spread_next;
+      spread_kept <= '0;
+      spread_after <= '0;
+      spread_taken <= 1'b0;
     end else begin
-      spread_vec <= spread_vec & spread_open;
+      spread_kept <= spread_hit ? spread_vec : spread_next;
+      spread_after <= spread_next;
+      spread_taken <= choose_spread;
     end
   end
 
