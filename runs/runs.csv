@@ -8,3 +8,7 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-24 LVT logic placement,d8e68f6 with flow of 73d60ab,detailed placement,-361.0,-659989,-,-,-,26046 (placed),115269 cells after synthesis; logic mapped to RVT and LVT
 2026-12-24 LVT clock tree,d8e68f6 with flow of 73d60ab,clock tree,-486.7,-1133448,-135.4 (slow); -95.7 (fast),-,-,20846 (standard cells),132123 cells; LVT tree; gates split to 64 loads; hold repair bounded to 1% of the cells
 2026-12-24 LVT global route,d8e68f6 with flow of 73d60ab,global route,-528.6,-1441426,-127.2 (slow); -111.3 (fast),0,-,20846 (standard cells),usage 30.9% (M2 44.9%; M3 47.1%); no repair at global route
+2026-12-24 integrated synthesis,6f5d658,synthesis (ideal wires),0.0,0,-,-,-,23200 (synthesis),119536 cells; adders mapped by ABC
+2026-12-24 integrated placement,6f5d658,detailed placement,-199.4,-175205,-,-,-,26049 (placed),-
+2026-12-24 integrated clock tree,6f5d658,clock tree,-303.7,-510171,-150.9 (slow); -142.7 (fast),-,-,20859 (standard cells),132334 cells; hold repair bounded to 1% of the cells
+2026-12-24 integrated global route,6f5d658,global route,-428.9,-699102,-140.2 (slow); -123.6 (fast),0,-,20859 (standard cells),usage 31.3%; synthesized netlist fails the sustained run in gate simulation
