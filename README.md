@@ -70,4 +70,4 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 | `make own-checks-cases` | each own check on its bad input in `tests/cases`, which it must fail |
 | `make model` | both Murphi models (outside CI) |
 
-Each flow stage reruns when the content of its inputs changes, so `build/` can be kept between sessions. The thread count (`NUM_CORES`, 8) is one of those inputs, since runs repeat exactly only at a fixed count: giving another count on the command line reruns the flow from synthesis. `scripts/power_by_register.py` splits the standard-cell power of the last `scripts/check_power_ratios.py` run by register group. CI took 3,308 s on the last landing, most of it in the mutant runs, synthesis and global placement, against an aim of 20 minutes; it now runs the mutants beside the flow.
+Each flow stage reruns when the content of its inputs changes, so `build/` can be kept between sessions. The thread count (`NUM_CORES`, 8) is one of those inputs, since runs repeat exactly only at a fixed count: giving another count on the command line reruns the flow from synthesis. `scripts/power_by_register.py` splits the standard-cell power of the last `scripts/check_power_ratios.py` run by register group. CI took 3,308 s on the last landing, against an aim of 20 minutes. It now runs the mutants beside the flow: a run of `.ci/run` on a clean clone of `378bd23` with an empty `HOME` passed in about 53 minutes, most of it in synthesis, global placement and the early sign-off run.
