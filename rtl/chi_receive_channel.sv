@@ -35,6 +35,7 @@ module chi_receive_channel #(
   logic credit_return;
   logic push;
   logic pop;
+  logic pop_both;
   logic capture_side;
   logic head_side;
   logic side_held;
@@ -60,6 +61,10 @@ module chi_receive_channel #(
   logic [COUNT_BITS-1:0] popped_reserved;
   logic [COUNT_BITS-1:0] kept_outstanding;
   logic [COUNT_BITS-1:0] popped_outstanding;
+  logic [COUNT_BITS-1:0] both_after_release;
+  logic both_grant;
+  logic [COUNT_BITS-1:0] both_reserved;
+  logic [COUNT_BITS-1:0] both_outstanding;
   logic [COUNT_BITS-1:0] outstanding;
 
   // capture the port, clocked only when a flit arrives
@@ -158,6 +163,7 @@ module chi_receive_channel #(
   assign main_pop = valid && ready;
   assign fifo_pop = main_pop || side_from_head;
   assign pop = main_pop || side_pop;
+  assign pop_both = main_pop && side_pop;
 
   // Count a credit as reserved space from its grant until its flit leaves the channel or returns it.
   // The capture register is not counted as space, because it must push in the next cycle.
@@ -170,7 +176,13 @@ module chi_receive_channel #(
   assign popped_reserved = popped_after_release + COUNT_BITS'(popped_grant);
   assign kept_outstanding = outstanding + COUNT_BITS'(kept_grant) - COUNT_BITS'(capture_valid);
   assign popped_outstanding = outstanding + COUNT_BITS'(popped_grant) - COUNT_BITS'(capture_valid);
-  assign grant = pop ? popped_grant : kept_grant;
+
+  // The main and side outputs can each release a space in one cycle.
+  assign both_after_release = kept_after_release - COUNT_BITS'(2);
+  assign both_grant = grant_enable && both_after_release != COUNT_BITS'(DEPTH);
+  assign both_reserved = both_after_release + COUNT_BITS'(both_grant);
+  assign both_outstanding = outstanding + COUNT_BITS'(both_grant) - COUNT_BITS'(capture_valid);
+  assign grant = pop_both ? both_grant : pop ? popped_grant : kept_grant;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -178,8 +190,8 @@ module chi_receive_channel #(
       outstanding <= '0;
       mesh_lcrdv <= 1'b0;
     end else begin
-      reserved <= pop ? popped_reserved : kept_reserved;
-      outstanding <= pop ? popped_outstanding : kept_outstanding;
+      reserved <= pop_both ? both_reserved : pop ? popped_reserved : kept_reserved;
+      outstanding <= pop_both ? both_outstanding : pop ? popped_outstanding : kept_outstanding;
       mesh_lcrdv <= grant;
     end
   end
