@@ -119,3 +119,8 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - high
      - The flit buffer is passed as in row 20, and a first response, or any result while nothing of its channel waits, goes to the transmitter in its result cycle. The figure falls to 39 cycles, and the single first operation takes 9. The port share is left, since two port cycles per operation are the spread budget. Meeting 10 cycles for such a group needs a second line-buffer port or halves that are read and written on their own.
      - ``+test=workload`` (``snoop_to_response_cycles``, a listed goal miss at 39), ``+test=ordering``
+   * - 22
+     - The DAT-in receive channel frees one buffer space in a cycle in which both its main output and its snoop-data output take a flit, so each such cycle loses one DAT-in credit for good. With fewer credits the sustained run falls to 184 cycles per 100 spread operations and 244 per 100 run operations. Seed 1 of the bench never pops both outputs in one cycle, so the RTL run passed, while the synthesized netlist, whose bench stimulus differs, failed. Seeds 2 to 7 fail on the RTL too.
+     - high
+     - The channel frees two spaces when both outputs take a flit in one cycle. Seeds 1 to 8 of the sustained run give 100, 100 and 39 on the RTL and 100 and 100 on the synthesized netlist, whose twelve runs all pass. The bench still checks throughput on one seed and never checks that inbound credits come back at the end of a run.
+     - ``+test=workload`` on the synthesized netlist (signoff's gate simulation), seeds 1 to 8 on RTL

@@ -55,4 +55,4 @@ After placement the worst paths end in the line buffer's ``store_pending_data`` 
 
 Hold misses (6,494 endpoints at the fast corner, worst -163 ps) are in the APB registers, the BIST paths of the egress regfiles and the response queue's pointers, on branches the tree clocked later than their neighbours; hold repair again stopped at its bound of 1% of the cells. Global-route parasitics put setup 125 ps below the placement estimate.
 
-The synthesized netlist of this commit fails the sustained run in gate simulation (``signoff run --only gatesim``, synthesized part: spread 184 and run 244 cycles per 100 operations, no data error), while the RTL gives 100 and 100. The other eleven runs pass on the netlist. Netlists of the single branches place the difference in the DAT-in and response-queue changes (their netlist alone gives spread 147 and snoop-to-response 27 against 100 and 39 on the RTL). Until it is explained, the RTL's figures are not the netlist's, and detailed routing was not started.
+The synthesized netlist of this commit fails the sustained run in gate simulation (``signoff run --only gatesim``, synthesized part: spread 184 and run 244 cycles per 100 operations, no data error), while the RTL gives 100 and 100. The other eleven runs pass on the netlist. Netlists of the single branches place the difference in the DAT-in and response-queue changes (their netlist alone gives spread 147 and snoop-to-response 27 against 100 and 39 on the RTL). It was traced afterwards to an RTL fault that the bench's seed 1 does not reach on RTL: the DAT-in receive channel lost a credit whenever its two outputs took a flit in one cycle (design review row 22, fixed in ``28c633f``). Detailed routing was not started, since setup misses by hundreds of ps.

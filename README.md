@@ -4,21 +4,21 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Placed layout](runs/layout_placed.png)
 
-The design is **not signed off**. The RTL of `6f5d658` has reached global routing on the designed floorplan with no overflow, and misses setup by 429 ps there. Its synthesized netlist fails the sustained run in gate simulation, although the RTL passes it. Detailed routing, GDS and the full sign-off run have not been made, and RTL freeze has not been declared.
+The design is **not signed off**. The RTL of `6f5d658` has reached global routing on the designed floorplan with no overflow, and misses setup by 429 ps there. Its synthesized netlist failed the sustained run in gate simulation, which traced to a DAT-in credit leak in the RTL (design review row 22), fixed on the tip. Detailed routing, GDS and the full sign-off run have not been made, and RTL freeze has not been declared.
 
 ## Targets and results
 
-Figures come from runs on this repository's `main`; each names its commit and run. The block is flat, so its timing is the flat timing. The tip of `main` (`378bd23` and later) adds the issue scheduler's last change and the testbench's new checks to `6f5d658`; the bench, coverage and mutant figures below are from the tip.
+Figures come from runs on this repository's `main`; each names its commit and run. The block is flat, so its timing is the flat timing. The tip of `main` (`431e993` and later) adds the issue scheduler's last change, the testbench's new checks and the credit-leak fix to `6f5d658`; the bench, coverage and mutant figures below are from the tip.
 
 | Target | Specification | Measured | Run and commit | Status |
 |---|---|---|---|---|
-| Operations spread over held lines | at most 200 cycles per 100 | 100 on RTL; 184 on the synthesized netlist | `make mutants` on `fe2dbe6`; `signoff run --only gatesim` on `6f5d658` | met on RTL, open on the netlist |
-| Run on one line | at most 100 cycles per 100 | 100 on RTL; 244 on the synthesized netlist | same | met on RTL, open on the netlist |
-| Last snoop response or data to first response | at most 10 cycles | 39 in `+test=workload`; the directed snoop and ordering cases are within 10 | `make mutants` on `fe2dbe6` | open |
+| Operations spread over held lines | at most 200 cycles per 100 | 100 on RTL (seeds 1 to 8 with the fix); 184 on the synthesized netlist of `6f5d658`, 100 on that of the fix | `make mutants` on `431e993`; `signoff run --only gatesim` on `6f5d658`; a Verilator build of the netlist of `28c633f` | met on RTL, not rerun by signoff on the netlist |
+| Run on one line | at most 100 cycles per 100 | 100 on RTL; 244 on the synthesized netlist of `6f5d658`, 100 on that of the fix | same | met on RTL, not rerun by signoff on the netlist |
+| Last snoop response or data to first response | at most 10 cycles | 39 in `+test=workload`; the directed snoop and ordering cases are within 10 | `make mutants` on `431e993` | open |
 | Testbench runs on RTL | all twelve pass | 12 of 12 (16 of 16 items) | same | met |
-| Mutants caught | 85% overall, 70% in control | 93.3% (28 of 30), 90% in control | same | met |
+| Mutants caught | 85% overall, 70% in control | 86.7% (26 of 30), 90% in control (18 of 20) | same | met |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | same | met |
-| Bench on the netlists | passes on the synthesized and final netlists | synthesized netlist of `6f5d658`: 11 of 12 runs pass, `+test=workload` fails its throughput limit; no final netlist | `signoff run --only gatesim` on `6f5d658` | open |
+| Bench on the netlists | passes on the synthesized and final netlists | synthesized netlist of `6f5d658`: 11 of 12 runs pass, `+test=workload` fails its throughput limit (credit leak, row 22); netlist of the fix: 12 of 12 in a Verilator build outside signoff; no final netlist | `signoff run --only gatesim` on `6f5d658` | open |
 | Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 119,536 after synthesis, 132,334 after the clock tree | [integrated run](runs/2026-12-24-integrated-global-route.rst) on `6f5d658` | open |
 | Setup at SS, 900 MHz, `func` | slack at least 0 (about -56 ps at placement) | 0 ps with ideal wires, -199 ps after detailed placement, -304 ps after the clock tree, -429 ps at global route | same | open |
 | Hold at SS and FF | slack at least 0 | -140 ps at SS and -124 ps at FF at global route, with hold repair bounded to 1% of the cells | same | open |
@@ -40,7 +40,8 @@ Closed: the specification (`doc/specification.rst`), the interface specification
 
 Open, each listed in `signoff/pending` or below:
 
-- The synthesized netlist of `6f5d658` fails the sustained run in gate simulation: spread 184 and run 244 cycles per 100 operations with no data error, while the RTL gives 100 and 100. Netlists of the single changes of the day place the difference in the DAT-in snoop-data path and the response queue's direct result path (their netlist alone gives spread 147 and snoop-to-response 27, against 100 and 39 on the RTL). The cause is not yet found. Until it is, the RTL's figures are not the hardware's, and quarter-load power cannot be measured on this netlist.
+- The synthesized netlist of `6f5d658` failed the sustained run in signoff's gate simulation (spread 184 and run 244 cycles per 100 operations, no data error). The cause is an RTL fault, not the netlist: the DAT-in receive channel lost a credit in each cycle in which its main and snoop-data outputs both took a flit, and the bench's seed 1 never made that happen on RTL (design review row 22). The fix is on the tip; its netlist passed all twelve runs in a Verilator build, but signoff's gate simulation has not been rerun. Why the bench's random stimulus differs between the RTL and netlist builds is not yet known.
+- The bench checks throughput on one seed and never checks that inbound credits come back at the end of a run, which is how the credit leak passed on RTL.
 - Setup misses by 199 ps after placement and 429 ps at global route. The worst paths are the enables of clock gates that synthesis inserted for the pending-line table's head descriptors, the operation queue's bank and descriptor macro addresses, the line buffer's macro address and check-bit reads, and the table's P3 slot and head registers ([record](runs/2026-12-24-integrated-global-route.rst)). The clock tree now clocks registers about 675 ps after the `clk` pin, with an LVT tree and gates split to 64 loads ([trials](runs/2026-12-24-clock-tree-trials.rst), [run](runs/2026-12-24-lvt-clock-tree.rst)).
 - After the clock tree, hold misses by up to 163 ps on about 6,500 endpoints at the fast corner (placement parasitics), two thirds of them scan inputs between branches that the tree clocks differently; hold repair is bounded to 1% of the cells so that the stage ends.
 - The first response of a newly held line misses its 10-cycle budget in the sustained run (39 cycles): the 32 lines of the spread group each need a slot read and an eviction write on the single line-buffer port, so their first operations issue one every two cycles.
@@ -49,7 +50,7 @@ Open, each listed in `signoff/pending` or below:
 - Detailed routing, GDS, IR, the final netlist's gate simulation and BIST, and the full sign-off run have not been made; `make signoff` has not been run to the end.
 - RTL freeze is not declared, and the outline that 48% utilization gives stays the 325.08 x 162.54 um die of the first synthesis.
 - With a random start state, assertions inside the RTL fire in the first clock cycle, before the core reset synchronizer has been cleared by a clock edge; the bench passes from the simulator's default start.
-- Four mutants survive on the tip. Two change only the block clock wake (`rx_busy`, `any_holding`), which the interface leaves invisible at the ports. One keeps an egress regfile's read enable on, which only `scripts/check_sram_enables.py` sees at the macro pins, and one never sets the BIST fail status, which no run can reach while the macro models never read a wrong value. None has a test yet.
+- Six mutants survive on the tip. Two change only the block clock wake (`rx_busy`, `any_holding`), which the interface leaves invisible at the ports. One keeps an egress regfile's read enable on, which only `scripts/check_sram_enables.py` sees at the macro pins, and one never sets the BIST fail status, which no run can reach while the macro models never read a wrong value. Two (the operand-buffer entry match in the operation queue and the ingress read count) were caught on `fe2dbe6` only through the throughput loss of the credit leak, and are not caught once it is fixed. None has a better test yet.
 
 ## Building
 
