@@ -71,6 +71,7 @@ export MACRO_ROWS_HALO_Y = 1
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_HOME)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(ENGINE_HOME)/flow/place_repair.tcl
 
 # Clock tree: port budgets follow the built tree, so repair runs in the hook
 export SKIP_CTS_REPAIR_TIMING = 1
