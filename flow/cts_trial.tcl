@@ -18,7 +18,10 @@ clock_tree_synthesis {*}$options
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set text [read [open $::env(ENGINE_HOME)/flow/post_cts.tcl]]
 set first [string first "# Read the SDC again" $text]
-set last [string first "# Repair setup on every" $text]
+set last [string first "# Bound setup repair" $text]
+if {$first < 0 || $last < $first} {
+    error "cts_trial: the section from the SDC to the setup repair was not found in flow/post_cts.tcl"
+}
 eval [string range $text $first [expr {$last - 1}]]
 
 # Time with the built tree
