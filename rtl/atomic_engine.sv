@@ -886,7 +886,28 @@ module atomic_engine
     .op_executed(op_executed)
   );
 
-  // wake the block clock for any unit with work
-  assign block_wake = rx_busy || tx_busy || pipeline_busy || control_busy || bist_busy || mesh_rx_linkactivereq != mesh_rx_linkactiveack;
+  // Wake the block clock for any unit with work. The control units' own
+  // state reaches the wake through one flop each, since their idle terms come
+  // from all over the block. A unit becomes busy only from a wake term of the
+  // cycle before, so the wake also holds each direct term for one more cycle.
+  logic wake_direct;
+  logic wake_direct_held;
+  logic [6:0] unit_busy_held;
+
+  assign wake_direct = rx_busy || tx_busy || pipeline_busy || bist_busy || req_valid || tag_seen || rsp_in_valid || dat_in_valid || snoop_in_valid || mesh_rx_linkactivereq != mesh_rx_linkactiveack;
+
+  always_ff @(posedge clk) begin
+    wake_direct_held <= wake_direct;
+    unit_busy_held <= ~{ingress_empty, table_empty, queue_empty, snoop_empty, scheduler_empty, data_array_empty, response_empty};
+  end
+
+  assign block_wake = wake_direct || wake_direct_held || unit_busy_held != '0;
+
+  // check that the clock runs in every cycle in which the idle terms ask for it
+  always_ff @(posedge clk) begin
+    if (!core_reset && (control_busy || rx_busy || tx_busy || pipeline_busy || bist_busy)) begin
+      assert (block_wake) else $error("atomic_engine: block clock gated while a unit is busy");
+    end
+  end
 
 endmodule
