@@ -100,6 +100,7 @@ export MAX_ROUTING_LAYER = M7
 # Global route reports its overflow instead of stopping, so that the hook can
 # write the congestion map. flow.mk stops the route stage on any overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_HOME)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_HOME)/flow/global_route.tcl
 
 # The flow's own repair at global route (design, setup and hold together) is

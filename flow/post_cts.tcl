@@ -87,17 +87,19 @@ foreach {iterm root} $::macro_clock_pins {
 estimate_parasitics -placement
 
 # Bound setup repair to the worst endpoint and 20 passes, without the last
-# gasp, so that the stage ends while the RTL still misses setup. Repair of
-# every violating endpoint (-repair_tns 100) did not end on bf86a33: neither
-# -max_passes nor -max_iterations bounded it, and after 580 iterations in 50
-# minutes the worst slack had gone from -178 to -220 ps.
+# gasp. After the tree each repair step on a clock-gate enable took about ten
+# seconds (about 3,500 endpoints missed on 0b6c797), so the paths get their
+# margin at placement instead (flow/place_repair.tcl).
 repair_timing_helper -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
 
-# Repair hold with at most 3% of the cells in new buffers, about two for each
-# of the 2,000 functional endpoints that missed with the tree of 6f5d658.
-# -max_iterations does not bound the repair. Reaching the bound is an error
-# (RSZ-0060), which is caught so that the stage goes on.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+# Repair hold with the kit's delay cells (HB1xp67 to HB4xp67) freed, which the
+# platform's list of barred cells holds back from synthesis, and with at most
+# 8% of the cells in new buffers. With plain buffers and a bound of 3% the
+# repair of 0b6c797 stopped at 4,104 buffers with 4,085 endpoints still
+# missing, 2,604 of them functional. Reaching the bound is an error (RSZ-0060),
+# which is caught so that the stage goes on.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
     puts "Clock: hold repair stopped at its buffer bound ($message)"
 }
 
