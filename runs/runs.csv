@@ -17,3 +17,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-24 integrated placement (second),404aacf,detailed placement,-239.0,-129207,-,-,-,26215 (placed),120217 cells after synthesis
 2026-12-24 integrated clock tree (second),404aacf,clock tree,-245.1,-303000,-123.8 (slow); -104.8 (fast),-,-,21838 (standard cells),143254 cells; macro clocks at the registers' median; hold repair bounded to 3% of the cells
 2026-12-24 integrated global route (second),404aacf,global route,-295.9,-464273,-163.1 (slow); -170.0 (fast),0,-,21839 (standard cells),usage 34.9% after 14 extra iterations; worst-endpoint setup repair with global-route parasitics
+2026-12-24 placement with setup repair,690d7a2 (RTL of 0b6c797),detailed placement,-61.7,-143,-1.8 (slow); -6.8 (fast),-,-,19635 (standard cells),123813 cells; repair of every endpoint in 10 passes after the resizer
+2026-12-24 clock tree after placement repair,690d7a2 (RTL of 0b6c797),clock tree,-172.3,-153308,-152.5 (slow); -118.4 (fast),-,-,21229 (standard cells),134800 cells; worst-endpoint setup repair; hold repair stopped at 3% of the cells
+2026-12-24 global route after placement repair,690d7a2 (RTL of 0b6c797),global route,-268.3,-309321,-208.7 (slow); -151.5 (fast),0,-,21230 (standard cells),figures from the database read again; the stage's own session printed -687.9 ps (cause not found); usage 30.1%
