@@ -723,9 +723,6 @@ module atomic_engine
     .operand_blocked(!write_data_ready),
     .bank_read(bank_read),
     .bank_read_slot(bank_read_slot),
-    // bank operands go to the pipeline at R
-    .bank_rdata0(64'd0),
-    .bank_rdata1(64'd0),
     .opbuf_read_index(opbuf_read_index),
     .opbuf_low(opbuf_low),
     .opbuf_high(opbuf_high),
@@ -733,7 +730,6 @@ module atomic_engine
     .issue_free_slot(issue_free_slot),
     .issue_free_opbuf(issue_free_opbuf),
     .issue_free_index(issue_free_index),
-    .issue_free_wide(),
     .iss_valid(iss_valid),
     .iss_ready(iss_ready),
     .iss_desc(iss_desc),

@@ -48,8 +48,6 @@ module issue_scheduler
   input logic operand_blocked,
   output logic [1:0] bank_read,
   output logic [OP_BITS-1:0] bank_read_slot,
-  input logic [63:0] bank_rdata0,
-  input logic [63:0] bank_rdata1,
   output logic [3:0] opbuf_read_index,
   input logic [127:0] opbuf_low,
   input logic [127:0] opbuf_high,
@@ -57,7 +55,6 @@ module issue_scheduler
   output logic [OP_BITS-1:0] issue_free_slot,
   output logic issue_free_opbuf,
   output logic [3:0] issue_free_index,
-  output logic issue_free_wide,
 
   // execution pipeline
   output logic iss_valid,
@@ -117,19 +114,16 @@ module issue_scheduler
   logic [1:0] head_bank_pick;
   logic [SLOT_BITS-1:0] head_slot_pick;
   logic [OP_BITS-1:0] head_tail_pick;
-  logic head_wide;
   logic head_last;
   logic [SLOT_BITS-1:0] stream_slot;
   logic [OP_BITS-1:0] stream_tail;
   logic cand_last;
-  logic cand_wide;
   logic [ENTRY_BITS-1:0] entry;
   logic [OP_BITS-1:0] op_slot;
   logic [OP_BITS-1:0] link;
   logic opbuf;
   logic [3:0] index;
   logic [1:0] bank;
-  logic wide;
   logic [SLOT_BITS-1:0] slot;
 
   // issue stage
@@ -138,14 +132,10 @@ module issue_scheduler
   op_desc_t iss_cand_desc;
   logic iss_head_last;
   logic iss_cand_last;
-  logic issue_fresh;
   logic buffer_fresh;
   logic [3:0] buffer_index;
-  logic [1:0] issue_bank;
   logic [255:0] issue_raw;
-  logic [255:0] bank_raw;
   logic [255:0] buffer_raw;
-  logic [255:0] held_raw;
   logic [255:0] raw;
   logic [127:0] raw_shifted;
   logic issue_wide;
@@ -158,6 +148,7 @@ module issue_scheduler
   logic [3:0] flight_count;
   logic [3:0] flight_more;
   logic [3:0] flight_less;
+  logic [FLIGHT_DEPTH-1:0] flight_valid;
   logic [LINES-1:0] inflight_all;
   logic [LINES-1:0] inflight_after;
 
@@ -262,10 +253,8 @@ module issue_scheduler
   // Form each field for both sources, so that the late stream choice only
   // steers narrow fields. The descriptor and the last flag go to the issue
   // register from both.
-  assign head_wide = head_desc_pick.kind == OP_COMPARE && head_desc_pick.size == 3'd4;
   assign head_last = head_link_pick == head_tail_pick;
   assign cand_last = cand_link == stream_tail;
-  assign cand_wide = cand_desc.kind == OP_COMPARE && cand_desc.size == 3'd4;
 
   assign entry = from_head ? head_entry : stream_entry;
   assign op_slot = from_head ? head_desc_pick.op_slot : cand_desc.op_slot;
@@ -273,7 +262,6 @@ module issue_scheduler
   assign opbuf = from_head ? head_opbuf_pick : cand_opbuf;
   assign index = from_head ? head_index_pick : cand_index;
   assign bank = from_head ? head_bank_pick : cand_bank;
-  assign wide = from_head ? head_wide : cand_wide;
   assign slot = from_head ? head_slot_pick : stream_slot;
 
   // Tell the table and the queue. The table takes the head line one-hot,
@@ -289,7 +277,6 @@ module issue_scheduler
   assign issue_free_slot = op_slot;
   assign issue_free_opbuf = opbuf;
   assign issue_free_index = index;
-  assign issue_free_wide = wide;
 
   // A line issued from its head while no run is streaming becomes the
   // streaming line, and the walker starts on the rest of its queue.
@@ -344,12 +331,9 @@ module issue_scheduler
       iss_cand_last <= cand_last;
       iss_slot <= slot;
       iss_first <= choose_first;
-      issue_fresh <= !opbuf;
       buffer_fresh <= opbuf;
       buffer_index <= index;
-      issue_bank <= bank;
-    end else if (issue_fresh || buffer_fresh) begin
-      issue_fresh <= 1'b0;
+    end else if (buffer_fresh) begin
       buffer_fresh <= 1'b0;
       issue_raw <= raw;
     end
@@ -359,23 +343,15 @@ module issue_scheduler
   assign iss_last = iss_stream ? iss_cand_last : iss_head_last;
   assign opbuf_read_index = buffer_index;
 
-  // operand block from the banks read last cycle
-  always_comb begin
-    case (issue_bank)
-      2'b11: bank_raw = {128'd0, bank_rdata1, bank_rdata0};
-      2'b10: bank_raw = {192'd0, bank_rdata1};
-      default: bank_raw = {192'd0, bank_rdata0};
-    endcase
-  end
-
-  // operand block from the operand buffer, or the copy kept in a stall
+  // Take the operand block from the operand buffer, or from the copy kept in
+  // a stall. A bank operand reaches the pipeline at R on its own path, which
+  // ignores this one.
   assign issue_wide = iss_desc.kind == OP_COMPARE && iss_desc.size == 3'd4;
   assign buffer_raw = {issue_wide ? opbuf_high : 128'd0, opbuf_low};
-  assign held_raw = buffer_fresh ? buffer_raw : issue_raw;
+  assign raw = buffer_fresh ? buffer_raw : issue_raw;
 
   // Split a compare block into compare and swap values. The compare value is
   // the half at the address.
-  assign raw = issue_fresh ? bank_raw : held_raw;
   always_comb begin
     case (iss_desc.size)
       3'd0: raw_shifted = raw[135:8];
@@ -426,16 +402,30 @@ module issue_scheduler
     end
   end
 
+  // Mark each position that holds an operation, so that the lines in flight
+  // need no rotation to the oldest position.
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < FLIGHT_DEPTH; position++) begin
+      if (reset) begin
+        flight_valid[position] <= 1'b0;
+      end else if (pick && flight_write == 3'(position)) begin
+        flight_valid[position] <= 1'b1;
+      end else if (res_valid && flight_read == 3'(position)) begin
+        flight_valid[position] <= 1'b0;
+      end
+    end
+  end
+
   // Lines with an operation in flight after this cycle's result. Both
   // choices are formed from registers, and the result picks one.
   always_comb begin
     inflight_all = '0;
     inflight_after = '0;
     for (int position = 0; position < FLIGHT_DEPTH; position++) begin
-      if (4'(position) < flight_count) begin
-        inflight_all[PICK_BITS'(flight[3'(flight_read + 3'(position))])] = 1'b1;
-        if (position > 0) begin
-          inflight_after[PICK_BITS'(flight[3'(flight_read + 3'(position))])] = 1'b1;
+      if (flight_valid[position]) begin
+        inflight_all[PICK_BITS'(flight[position])] = 1'b1;
+        if (flight_read != 3'(position)) begin
+          inflight_after[PICK_BITS'(flight[position])] = 1'b1;
         end
       end
     end

@@ -163,7 +163,6 @@ module operation_queue
   logic walk_read;
   logic walk_port;
   logic walk_inflight;
-  logic [OP_BITS-1:0] walk_slot;
   logic [OP_BITS-1:0] walk_next;
   logic [OP_BITS-1:0] walk_end;
   logic walk_has;
@@ -173,9 +172,9 @@ module operation_queue
   logic start_has;
   logic start_read;
   logic [OP_BITS-1:0] source_addr;
-  logic walk_upper;
-  logic walk_present;
-  logic [1:0] walk_bank;
+  logic [OP_BITS-1:0] read_slot;
+  logic read_present;
+  logic [1:0] read_bank;
 
   // prefetched operations of the streaming line
   queued_t [PREFETCH_DEPTH-1:0] prefetch;
@@ -225,9 +224,6 @@ module operation_queue
   logic [1:0] choice_queued;
   logic refill_go;
   logic refill_inflight;
-  logic choice_arrival;
-  logic refill_present;
-  logic refill_upper;
 
   // operand buffer
   logic [OPBUF_DEPTH-1:0] opbuf_reserved;
@@ -542,9 +538,8 @@ module operation_queue
 
   // Load the walker's registers under enables formed from flops, since the
   // late stream start would otherwise reach the clock gates. The end loads
-  // in every idle cycle, the next address in every cycle but a pause, and
-  // the slot just read in every cycle, because each is used only in the
-  // state that follows its own load.
+  // in every idle cycle and the next address in every cycle but a pause,
+  // because each is used only in the state that follows its own load.
   always_ff @(posedge clk) begin
     if (!walk_inflight && !walk_has) begin
       walk_end <= stream_start_joined ? stream_start_join_tail : stream_start_tail;
@@ -552,15 +547,17 @@ module operation_queue
     if (walk_inflight || !walk_has) begin
       walk_next <= source_addr;
     end
-    walk_slot <= source_addr;
   end
 
-  // Look up the walked slot with its binary number, kept in a flop, rather
-  // than decoding the late walk address into 256 flops.
-  assign walk_present = present[walk_slot];
-  assign walk_upper = bank_of[walk_slot];
+  // Look up the operand of the word read last cycle from the RAM address,
+  // kept in a flop. The port reads for the walker or for a refill, so one
+  // 256-way lookup of each bit serves both.
+  always_ff @(posedge clk) begin
+    read_slot <= ram_addr;
+  end
 
-  assign walk_bank = wide16(read_word.desc) ? 2'b11 : walk_upper ? 2'b10 : 2'b01;
+  assign read_present = present[read_slot];
+  assign read_bank = wide16(read_word.desc) ? 2'b11 : bank_of[read_slot] ? 2'b10 : 2'b01;
 
   // candidate of the streaming line: prefetched, just read, then the stream buffer
   assign from_prefetch = prefetch_count != 2'd0;
@@ -587,7 +584,7 @@ module operation_queue
   // select. A word just read that uses the operand buffer (a 32-byte compare)
   // is not offered until the next cycle, from the prefetch queue, which keeps
   // the buffer lookup off the path from the RAM.
-  assign bypass_usable = !read_word.opbuf && walk_present;
+  assign bypass_usable = !read_word.opbuf && read_present;
   assign stream_usable = opbuf_valid[stream_head.index];
 
   always_comb begin
@@ -596,7 +593,7 @@ module operation_queue
       cand_bank = prefetch_first_bank;
     end else if (from_bypass) begin
       cand_ready = bypass_usable;
-      cand_bank = read_word.opbuf ? 2'b00 : walk_bank;
+      cand_bank = read_word.opbuf ? 2'b00 : read_bank;
     end else begin
       cand_ready = stream_usable;
       cand_bank = 2'b00;
@@ -612,8 +609,8 @@ module operation_queue
   // the tail, and the late take_stream only moves the pointers and valid bits.
   assign prefetch_pop = take_stream && from_prefetch;
   assign prefetch_push = walk_inflight && !(take_stream && from_bypass);
-  assign push_ready = walk_present || (arrival_valid && arrival_slot == walk_slot);
-  assign push_bank = arrival_valid && arrival_slot == walk_slot ? arrival_bank : walk_bank;
+  assign push_ready = read_present || (arrival_valid && arrival_slot == read_slot);
+  assign push_bank = arrival_valid && arrival_slot == read_slot ? arrival_bank : read_bank;
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < PREFETCH_DEPTH; position++) begin
@@ -773,21 +770,13 @@ module operation_queue
     refill_entry <= ENTRY_BITS'(refill_choice);
   end
 
-  // operand state of the chosen head, looked up in the cycle of its read
-  assign choice_arrival = arrival_valid && arrival_slot == choice_slot;
-
-  always_ff @(posedge clk) begin
-    refill_present <= present[choice_slot] || choice_arrival;
-    refill_upper <= choice_arrival && arrival_narrow ? arrival_bank[1] : bank_of[choice_slot];
-  end
-
   assign refill_valid = refill_inflight;
   assign refill_desc = read_word.desc;
   assign refill_link = read_word.link;
   assign refill_opbuf = read_word.opbuf;
   assign refill_index = read_word.index;
-  assign refill_ready = refill_present;
-  assign refill_bank = wide16(read_word.desc) ? 2'b11 : refill_upper ? 2'b10 : 2'b01;
+  assign refill_ready = read_present;
+  assign refill_bank = read_bank;
 
   // operand buffer: a pair of entries holds a 32-byte compare
   always_comb begin

@@ -211,6 +211,10 @@ module pending_line_table
   logic [LINES-1:0] claim_vec;
   logic [LINES-1:0] load_vec;
   logic [LINES-1:0] head_write_vec;
+  op_desc_t head_write_desc;
+  logic [OP_BITS-1:0] head_write_link;
+  logic head_write_opbuf;
+  logic [3:0] head_write_index;
   logic [LINES-1:0] issue_vec;
   logic [LINES-1:0] refill_vec;
   logic [LINES-1:0] arrival_vec;
@@ -429,13 +433,14 @@ module pending_line_table
   assign to_head = !hit || (!target_stream && target_empty);
 
   // Work out the stall for a join and for a new line apart, and let the hit
-  // choose between them last.
+  // choose between them last. A pair for the head of its line waits while a
+  // refill writes a head, since the head registers take one write a cycle.
   assign pool_hit_ok = p3_wide ? pool_count >= 3'd2 : pool_count >= 3'd1;
   assign pool_miss_ok = p3_wide ? pool_count >= 3'd3 : pool_count >= 3'd2;
   assign stall_common = !dbid_room || (p3_wide && !opbuf_pair_ok);
   assign stall_hit = !pool_hit_ok || target_full
-                   || (target_stream ? (!stream_room || (!p3_wide && !opbuf_single_ok)) : (!target_empty && !write_room));
-  assign stall_miss = !pool_miss_ok || !free_found || !slot_available || !read_room;
+                   || (target_stream ? (!stream_room || (!p3_wide && !opbuf_single_ok)) : (target_empty ? refill_valid : !write_room));
+  assign stall_miss = !pool_miss_ok || !free_found || !slot_available || !read_room || refill_valid;
   assign stall = stall_common || (hit ? stall_hit : stall_miss);
   assign p3_go = p3_valid && !stall;
   assign pair_ready = !p3_valid || p3_go;
@@ -526,7 +531,7 @@ module pending_line_table
       alloc_vec[entry] = alloc_valid && free_vec[entry];
       claim_vec[entry] = p3_valid && !hit && free_found && free_vec[entry];
       load_vec[entry] = p3_go && to_head && (hit ? p3_target[entry] : free_vec[entry]);
-      head_write_vec[entry] = hit ? p3_valid && to_head && p3_target[entry] : claim_vec[entry];
+      head_write_vec[entry] = !refill_valid && (hit ? p3_valid && to_head && p3_target[entry] : claim_vec[entry]);
       issue_vec[entry] = issue_valid && (issue_head ? issue_head_line[entry] : stream_line[entry]);
       refill_vec[entry] = refill_valid && refill_entry == ENTRY_BITS'(entry);
       arrival_vec[entry] = arrival_valid && head_slot[entry] == arrival_slot;
@@ -538,6 +543,13 @@ module pending_line_table
       taken_vec[entry] = writeback_taken && writeback_entry == ENTRY_BITS'(entry);
     end
   end
+
+  // Write a head from one source a cycle, so that each entry's head
+  // registers need no select of their own.
+  assign head_write_desc = refill_valid ? refill_desc : enq_desc;
+  assign head_write_link = refill_valid ? refill_link : new_tail;
+  assign head_write_opbuf = refill_valid ? refill_opbuf : need_opbuf;
+  assign head_write_index = refill_valid ? refill_index : enq_index;
 
   // Add a step of the snoop count to its two low bits, and let the sign and
   // carry of that sum choose among the upper bits and their neighbours,
@@ -745,16 +757,11 @@ module pending_line_table
       end
 
       // head descriptor
-      if (head_write_vec[entry]) begin
-        head_desc[entry] <= enq_desc;
-        head_link[entry] <= new_tail;
-        head_opbuf[entry] <= need_opbuf;
-        head_index[entry] <= enq_index;
-      end else if (refill_vec[entry]) begin
-        head_desc[entry] <= refill_desc;
-        head_link[entry] <= refill_link;
-        head_opbuf[entry] <= refill_opbuf;
-        head_index[entry] <= refill_index;
+      if (head_write_vec[entry] || refill_vec[entry]) begin
+        head_desc[entry] <= head_write_desc;
+        head_link[entry] <= head_write_link;
+        head_opbuf[entry] <= head_write_opbuf;
+        head_index[entry] <= head_write_index;
       end
       head_ready[entry] <= head_ready_next[entry];
       if (arrival_vec[entry]) begin
