@@ -18,6 +18,7 @@ module issue_scheduler
   input logic [LINES-1:0][SLOT_BITS-1:0] entry_slot,
   input logic [LINES-1:0][OP_BITS-1:0] entry_tail,
   input logic [LINES-1:0] join_vec,
+  input logic [OP_BITS-1:0] join_tail,
   input logic retire_valid,
   input logic [ENTRY_BITS-1:0] retire_entry,
   output logic issue_valid,
@@ -232,7 +233,6 @@ module issue_scheduler
     head_bank_pick = '0;
     head_slot_pick = '0;
     head_tail_pick = '0;
-    stream_tail = '0;
     for (int line = 0; line < LINES; line++) begin
       if (head_vec[line]) begin
         head_entry = head_entry | ENTRY_BITS'(line);
@@ -243,9 +243,6 @@ module issue_scheduler
         head_bank_pick = head_bank_pick | head_bank[line];
         head_slot_pick = head_slot_pick | entry_slot[line];
         head_tail_pick = head_tail_pick | entry_tail[line];
-      end
-      if (stream_line[line]) begin
-        stream_tail = stream_tail | entry_tail[line];
       end
     end
   end
@@ -296,12 +293,21 @@ module issue_scheduler
   end
 
   // The streaming line keeps its line-buffer slot while it is valid, so
-  // the slot is taken once at the start.
+  // the slot is taken once at the start. Its tail is followed from the start
+  // through each join, which saves a select of every line's tail.
   always_ff @(posedge clk) begin
     if (stream_start) begin
       stream_entry <= head_entry;
       stream_line <= head_vec;
       stream_slot <= head_slot_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_start) begin
+      stream_tail <= stream_start_joined ? join_tail : head_tail_pick;
+    end else if ((join_vec & stream_line) != '0) begin
+      stream_tail <= join_tail;
     end
   end
 

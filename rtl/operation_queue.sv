@@ -119,8 +119,7 @@ module operation_queue
   logic add_low;
   logic add_high;
   logic high_room;
-  logic [OPS-1:0] free_any;
-  logic [OPS-1:0] free_pair;
+  logic [8:0] free_count;
   logic [POOL_DEPTH+2:0][OP_BITS-1:0] pool_extended;
   logic [2:0] pool_total;
   logic [OPS-1:0] take_onehot;
@@ -240,6 +239,7 @@ module operation_queue
   logic [3:0] single_pick;
   logic pair_found;
   logic [OPBUF_DEPTH-1:0] opbuf_match;
+  logic [127:0] odd_data;
   logic [$clog2(OPBUF_DEPTH/2)-1:0] pair_pick;
 
   // operand intake
@@ -254,9 +254,8 @@ module operation_queue
   logic [1:0] intake_valid;
   logic second_older;
   logic [1:0][OP_BITS-1:0] intake_slot;
-  logic [1:0][255:0] intake_beat;
-  logic [1:0][4:0] intake_start;
-  logic [1:0][127:0] half_data;
+  logic [127:0] half_data;
+  logic [255:0] push_block;
   logic [1:0][255:0] intake_block;
   logic [1:0] intake_wide;
   logic [OPBUF_DEPTH-1:0] push_match;
@@ -310,20 +309,18 @@ module operation_queue
 
   assign add_low = low_found && pool_count < 3'(POOL_DEPTH);
   assign high_room = high_found && pool_count < 3'(POOL_DEPTH - 1);
-  assign add_high = high_room && free_pair[0];
+  assign add_high = high_room && free_count > 9'd1;
 
-  // Find at least two free slots by pairwise reduction beside the encoders,
-  // so that the pool size does not wait for a compare of their results.
-  always_comb begin
-    free_any = slot_free;
-    free_pair = '0;
-    for (int width = OPS / 2; width >= 1; width = width / 2) begin
-      for (int node = 0; node < width; node++) begin
-        free_pair[node] = free_pair[2*node] || free_pair[2*node+1] || (free_any[2*node] && free_any[2*node+1]);
-        free_any[node] = free_any[2*node] || free_any[2*node+1];
-      end
+  // Count the free slots in a register, so that the pool size does not wait
+  // for a compare of the two encoders' results.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_count <= 9'(OPS);
+    end else begin
+      free_count <= free_count - 9'(add_low) - 9'(add_high) + 9'(issue_freed) + 9'(retire_freed) + 9'(second_free_valid);
     end
   end
+
   assign pool_total = pool_count + 3'(add_low) + 3'(add_high);
 
   // pool entries, then the new slots behind them
@@ -700,12 +697,15 @@ module operation_queue
   // check do not wait for a 32-way select.
   assign stream_next_read = stream_read + 6'd1;
 
-  // select the entry behind the head as an AND-OR over a decoded pointer
+  // Select the entry behind the head as an AND-OR over a decoded pointer.
+  // Each operation of the line was queued at the link of the one before,
+  // so the entry's slot is the head's link and is not kept in the buffer.
   always_comb begin
     stream_next = '0;
     for (int position = 0; position < STREAM_DEPTH; position++) begin
       stream_next = stream_next | (stream_next_read[4:0] == 5'(position) ? stream[position] : '0);
     end
+    stream_next.desc.op_slot = stream_head.link;
   end
   assign stream_word = {enq_desc, enq_link, 1'b1, enq_index};
 
@@ -722,6 +722,13 @@ module operation_queue
       if (stream_push && stream_write[4:0] == 5'(position)) begin
         stream[position] <= stream_word;
       end
+    end
+  end
+
+  // the slot of each entry behind the head is the link of the one before
+  always_ff @(posedge clk) begin
+    if (!reset && stream_pop && stream_write != stream_next_read) begin
+      assert (stream[stream_next_read[4:0]].desc.op_slot == stream_head.link) else $error("operation_queue: stream entry off its line's chain");
     end
   end
 
@@ -855,6 +862,10 @@ module operation_queue
     end
   end
 
+  // One operand is written a cycle, so the odd entries share the choice of
+  // the upper half, which only the second entry of a 32-byte compare takes.
+  assign odd_data = (opbuf_match & opbuf_upper) != '0 ? operand_block[255:128] : operand_block[127:0];
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < OPBUF_DEPTH; index++) begin
       if (enq_valid && enq_opbuf && (enq_index == 4'(index) || (enq_wide && (enq_index | 4'd1) == 4'(index)))) begin
@@ -862,7 +873,7 @@ module operation_queue
         opbuf_upper[index] <= enq_wide && index[0];
       end
       if (opbuf_match[index]) begin
-        opbuf_data[index] <= index[0] && opbuf_upper[index] ? operand_block[255:128] : operand_block[127:0];
+        opbuf_data[index] <= index[0] ? odd_data : operand_block[127:0];
       end
     end
     for (int pair = 0; pair < OPBUF_DEPTH / 2; pair++) begin
@@ -889,9 +900,7 @@ module operation_queue
   end
 
   // The operand block starts at the lowest enabled byte of the beat. Blocks
-  // up to 16 bytes lie in one half. The intake keeps the beat as it came
-  // with the start byte, and each entry shifts its block down to byte 0 on
-  // the way out, in parallel with the entry choice.
+  // up to 16 bytes lie in one half, and a 32-byte block fills the beat.
   assign byte_enable = dat_in_flit[88:57];
   assign beat = dat_in_flit[344:89];
 
@@ -906,6 +915,10 @@ module operation_queue
   assign half_enable = start[4] ? byte_enable[31:16] : byte_enable[15:0];
   assign block_enable = half_enable >> start[3:0];
 
+  // shift the block down to byte 0 as it enters
+  assign half_data = start[4] ? beat[255:128] : beat[127:0];
+  assign push_block = {beat[255:128], half_data >> {start[3:0], 3'b000}};
+
   // Two-entry intake. Either entry may be written first, so that an operand
   // for the operand buffer never waits behind one that waits for a bank.
   assign write_data_ready = !(intake_valid[0] && intake_valid[1]);
@@ -916,19 +929,10 @@ module operation_queue
     for (int entry = 0; entry < 2; entry++) begin
       if (intake_push && intake_target == entry[0]) begin
         intake_slot[entry] <= dat_in_flit[25:18];
-        intake_beat[entry] <= beat;
-        intake_start[entry] <= start;
+        intake_block[entry] <= push_block;
         intake_wide[entry] <= block_enable[8];
         intake_match[entry] <= push_match;
       end
-    end
-  end
-
-  // shift each entry's block down to byte 0
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
-      half_data[entry] = intake_start[entry][4] ? intake_beat[entry][255:128] : intake_beat[entry][127:0];
-      intake_block[entry] = {intake_beat[entry][255:128], half_data[entry] >> {intake_start[entry][3:0], 3'b000}};
     end
   end
 
@@ -1114,7 +1118,7 @@ module operation_queue
   // status
   assign empty = intake_valid == 2'b00 && prefetch_count == 2'd0 && !walk_inflight && !walk_has && stream_write == stream_read && !refill_inflight;
 
-  // a slot is never written twice before it issues, write data always has byte enables, a refill never meets a queued write, and an offered entry is free
+  // a slot is never written twice before it issues, write data always has byte enables, a refill never meets a queued write, an offered entry is free and the free count matches the free slots
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(refill_read && table_write && enq_desc.op_slot == ram_addr)) else $error("operation_queue: refill of a slot being written");
@@ -1122,6 +1126,7 @@ module operation_queue
       assert (!(operand_written && present[operand_slot])) else $error("operation_queue: second operand for slot %0d", operand_slot);
       assert (!(intake_push && !start_found)) else $error("operation_queue: write data without byte enables");
       assert (!(enq_valid && enq_opbuf && opbuf_reserved[enq_index])) else $error("operation_queue: operand-buffer entry %0d reserved twice", enq_index);
+      assert (free_count == 9'($countones(slot_free))) else $error("operation_queue: free count %0d is off", free_count);
     end
   end
 

@@ -31,7 +31,6 @@ module pending_line_table
   input logic [SLOTS-1:0] slot_checked,
   input logic [SLOTS-1:0][7:0] slot_bad,
   input logic stream_valid,
-  input logic [ENTRY_BITS-1:0] stream_entry,
   input logic [LINES-1:0] stream_line,
 
   // new operation for the operation queue and its DBIDResp
@@ -197,6 +196,8 @@ module pending_line_table
   logic [OP_BITS-1:0] op_slot;
   logic [OP_BITS-1:0] second_slot;
   logic [OP_BITS-1:0] new_tail;
+  logic [8:0] target_count;
+  logic [8:0] count_next;
 
   logic [LINES-1:0] evict_match;
   logic [LINES-1:0] waiting_vec;
@@ -248,7 +249,13 @@ module pending_line_table
 
   always_comb begin
     for (int entry = 0; entry < LINES; entry++) begin
-      stream_vec[entry] = stream_valid && stream_entry == ENTRY_BITS'(entry);
+      head_slot[entry] = head_desc[entry].op_slot;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < LINES; entry++) begin
+      stream_vec[entry] = stream_valid && stream_line[entry];
       refill_wanted[entry] = active[entry] && !head_valid[entry] && !empty_vec[entry] && !stream_vec[entry];
     end
   end
@@ -366,9 +373,8 @@ module pending_line_table
   always_comb begin
     for (int entry = 0; entry < LINES; entry++) begin
       free_vec[entry] = free_pick == PICK_BITS'(entry);
-      empty_vec[entry] = head_slot[entry] == entry_tail[entry];
-      full_vec[entry] = entry_count[entry] == 9'd256;
-      near_full_vec[entry] = entry_count[entry] == 9'd255;
+      full_vec[entry] = entry_count[entry][8];
+      near_full_vec[entry] = entry_count[entry][7:0] == 8'hff;
     end
   end
 
@@ -416,12 +422,18 @@ module pending_line_table
 
   always_comb begin
     target_tail = '0;
+    target_count = '0;
     for (int entry = 0; entry < LINES; entry++) begin
       if (p3_target[entry]) begin
         target_tail = target_tail | entry_tail[entry];
+        target_count = target_count | entry_count[entry];
       end
     end
   end
+
+  // A new line starts its hand-off count at one, and a join adds one to the
+  // target's count, so every entry loads the same next count.
+  assign count_next = hit ? target_count + 9'd1 : 9'd1;
 
   // AtomicStore completes at once only on a held line whose word is known good
   assign early_comp = p3_desc.store && hit && target_held && slot_checked[p3_slot] && !slot_bad[p3_slot][p3_desc.offset[5:3]];
@@ -740,28 +752,28 @@ module pending_line_table
         end
       end
 
-      // queue pointers and hand-off count
+      // Queue pointers and hand-off count. The queue is empty when the head
+      // slot has reached the tail, which only an issue of the last operation
+      // brings about, so the state is kept in a flop rather than compared.
       first[entry] <= first_next[entry];
-      if (alloc_vec[entry]) begin
-        entry_count[entry] <= 9'd1;
-      end else if (join_vec[entry]) begin
-        entry_count[entry] <= entry_count[entry] + 9'd1;
-      end
-      if (claim_vec[entry]) begin
-        head_slot[entry] <= op_slot;
-      end else if (issue_vec[entry]) begin
-        head_slot[entry] <= issue_link;
-      end
       if (alloc_vec[entry] || join_vec[entry]) begin
+        entry_count[entry] <= count_next;
         entry_tail[entry] <= new_tail;
+        empty_vec[entry] <= 1'b0;
+      end else if (issue_vec[entry]) begin
+        empty_vec[entry] <= issue_last;
       end
 
-      // head descriptor
+      // Head descriptor. Its slot is the head slot of the line, which an
+      // issue moves to the next operation ahead of the refill.
       if (head_write_vec[entry] || refill_vec[entry]) begin
         head_desc[entry] <= head_write_desc;
         head_link[entry] <= head_write_link;
         head_opbuf[entry] <= head_write_opbuf;
         head_index[entry] <= head_write_index;
+      end
+      if (issue_vec[entry]) begin
+        head_desc[entry].op_slot <= issue_link;
       end
       head_ready[entry] <= head_ready_next[entry];
       if (arrival_vec[entry]) begin
@@ -784,13 +796,15 @@ module pending_line_table
 
   assign empty = valid == '0 && !p3_valid;
 
-  // the target's registered terms match the entry, a new line takes a free entry, the split count adds up and the ready flops match the state
+  // the target's registered terms match the entry, a new line takes a free entry, the split count adds up, and the ready, empty and count flops match the state
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < LINES; entry++) begin
       if (!reset) begin
         assert (owed_next[entry] == owed[entry] + owed_step[entry]) else $error("pending_line_table: snoop count of entry %0d adds up wrong", entry);
         assert (first_ready[entry] == (held[entry] && first[entry] && head_valid[entry] && head_ready[entry])) else $error("pending_line_table: first-ready flop of entry %0d is wrong", entry);
         assert (spread_ready[entry] == (held[entry] && !first[entry] && head_valid[entry] && head_ready[entry])) else $error("pending_line_table: spread-ready flop of entry %0d is wrong", entry);
+        assert (!active[entry] || empty_vec[entry] == (head_slot[entry] == entry_tail[entry])) else $error("pending_line_table: empty flop of entry %0d is wrong", entry);
+        assert (!valid[entry] || entry_count[entry] <= 9'd256) else $error("pending_line_table: hand-off count of entry %0d above 256", entry);
       end
     end
     if (!reset && p3_valid && hit) begin
