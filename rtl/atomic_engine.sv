@@ -423,6 +423,7 @@ module atomic_engine
   logic [1:0] bank_read;
   logic [OP_BITS-1:0] bank_read_slot;
   logic [3:0] opbuf_read_index;
+  logic opbuf_release;
   logic [127:0] opbuf_low;
   logic [127:0] opbuf_high;
   logic issue_free_valid;
@@ -629,6 +630,7 @@ module atomic_engine
     .bank_rdata0(bank_rdata0),
     .bank_rdata1(bank_rdata1),
     .opbuf_read_index(opbuf_read_index),
+    .opbuf_release(opbuf_release),
     .opbuf_low(opbuf_low),
     .opbuf_high(opbuf_high),
     .empty(queue_empty),
@@ -724,6 +726,7 @@ module atomic_engine
     .bank_read(bank_read),
     .bank_read_slot(bank_read_slot),
     .opbuf_read_index(opbuf_read_index),
+    .opbuf_release(opbuf_release),
     .opbuf_low(opbuf_low),
     .opbuf_high(opbuf_high),
     .issue_free_valid(issue_free_valid),

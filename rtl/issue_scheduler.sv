@@ -50,6 +50,7 @@ module issue_scheduler
   output logic [1:0] bank_read,
   output logic [OP_BITS-1:0] bank_read_slot,
   output logic [3:0] opbuf_read_index,
+  output logic opbuf_release,
   input logic [127:0] opbuf_low,
   input logic [127:0] opbuf_high,
   output logic issue_free_valid,
@@ -133,10 +134,8 @@ module issue_scheduler
   op_desc_t iss_cand_desc;
   logic iss_head_last;
   logic iss_cand_last;
-  logic buffer_fresh;
+  logic iss_opbuf;
   logic [3:0] buffer_index;
-  logic [255:0] issue_raw;
-  logic [255:0] buffer_raw;
   logic [255:0] raw;
   logic [127:0] raw_shifted;
   logic issue_wide;
@@ -337,11 +336,8 @@ module issue_scheduler
       iss_cand_last <= cand_last;
       iss_slot <= slot;
       iss_first <= choose_first;
-      buffer_fresh <= opbuf;
+      iss_opbuf <= opbuf;
       buffer_index <= index;
-    end else if (buffer_fresh) begin
-      buffer_fresh <= 1'b0;
-      issue_raw <= raw;
     end
   end
 
@@ -349,12 +345,12 @@ module issue_scheduler
   assign iss_last = iss_stream ? iss_cand_last : iss_head_last;
   assign opbuf_read_index = buffer_index;
 
-  // Take the operand block from the operand buffer, or from the copy kept in
-  // a stall. A bank operand reaches the pipeline at R on its own path, which
-  // ignores this one.
+  // Take the operand block from the operand buffer, whose entry is given
+  // back only when the operation leaves I. A bank operand reaches the
+  // pipeline at R on its own path, which ignores this one.
   assign issue_wide = iss_desc.kind == OP_COMPARE && iss_desc.size == 3'd4;
-  assign buffer_raw = {issue_wide ? opbuf_high : 128'd0, opbuf_low};
-  assign raw = buffer_fresh ? buffer_raw : issue_raw;
+  assign raw = {issue_wide ? opbuf_high : 128'd0, opbuf_low};
+  assign opbuf_release = iss_valid && iss_ready && iss_opbuf;
 
   // Split a compare block into compare and swap values. The compare value is
   // the half at the address.

@@ -79,6 +79,7 @@ module operation_queue
   output logic [63:0] bank_rdata0,
   output logic [63:0] bank_rdata1,
   input logic [3:0] opbuf_read_index,
+  input logic opbuf_release,
   output logic [127:0] opbuf_low,
   output logic [127:0] opbuf_high,
 
@@ -135,6 +136,7 @@ module operation_queue
   logic [OP_BITS-1:0] second_free;
   logic second_free_valid;
   logic [OPBUF_DEPTH-1:0] opbuf_freed;
+  logic release_wide;
   logic [OPS-1:0] issue_onehot;
   logic [OPS-1:0] give_onehot;
   logic [OPS-1:0] arrival_onehot;
@@ -370,8 +372,7 @@ module operation_queue
   assign pool_slot = pool_entry[3:0];
 
   // Register the slots given back by issue and retire, and free them a cycle
-  // later. The slot and operand-buffer state they clear is not read for them
-  // in between.
+  // later. The slot state they clear is not read for them in between.
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_freed <= 1'b0;
@@ -785,10 +786,14 @@ module operation_queue
   assign refill_ready = read_present;
   assign refill_bank = read_bank;
 
-  // operand buffer: a pair of entries holds a 32-byte compare
+  // Operand buffer: a pair of entries holds a 32-byte compare. An entry is
+  // given back as its operation leaves the issue stage, which reads it from
+  // the registered index until then.
+  assign release_wide = pair_wide[opbuf_read_index[3:1]];
+
   always_comb begin
     for (int index = 0; index < OPBUF_DEPTH; index++) begin
-      opbuf_freed[index] = issue_freed && issue_freed_opbuf && (issue_freed_index == 4'(index) || (issue_freed_wide && (issue_freed_index | 4'd1) == 4'(index)));
+      opbuf_freed[index] = opbuf_release && (opbuf_read_index == 4'(index) || (release_wide && (opbuf_read_index | 4'd1) == 4'(index)));
     end
   end
 
