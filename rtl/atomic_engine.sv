@@ -392,8 +392,10 @@ module atomic_engine
   logic [LINES-1:0][SLOT_BITS-1:0] entry_slot;
   logic [LINES-1:0][OP_BITS-1:0] entry_tail;
   logic [LINES-1:0][LINE_ADDR_BITS-1:0] entry_line;
-  logic [LINES-1:0][LOCATION_BITS-1:0] entry_location;
-  logic [LINES-1:0][8:0] entry_count;
+  logic [SLOT_BITS-1:0] writeback_slot;
+  logic [LOCATION_BITS-1:0] writeback_location;
+  logic [LINE_ADDR_BITS-1:0] writeback_line;
+  logic [8:0] writeback_count;
   logic table_empty;
   logic table_queued;
   logic queue_empty;
@@ -548,8 +550,6 @@ module atomic_engine
     .entry_slot(entry_slot),
     .entry_tail(entry_tail),
     .entry_line(entry_line),
-    .entry_location(entry_location),
-    .entry_count(entry_count),
     .issue_valid(issue_valid),
     .issue_head_line(issue_head_line),
     .issue_head(issue_head),
@@ -563,6 +563,10 @@ module atomic_engine
     .retire_tail(retire_tail),
     .writeback_taken(writeback_taken),
     .writeback_entry(writeback_entry),
+    .writeback_slot(writeback_slot),
+    .writeback_location(writeback_location),
+    .writeback_line(writeback_line),
+    .writeback_count(writeback_count),
     .queued(table_queued),
     .empty(table_empty)
   );
@@ -760,10 +764,10 @@ module atomic_engine
     .retire_valid(retire_valid),
     .retire_entry(retire_entry),
     .writeback_entry(writeback_entry),
-    .writeback_slot(entry_slot[writeback_entry]),
-    .writeback_location(entry_location[writeback_entry]),
-    .writeback_line(entry_line[writeback_entry]),
-    .writeback_count(entry_count[writeback_entry]),
+    .writeback_slot(writeback_slot),
+    .writeback_location(writeback_location),
+    .writeback_line(writeback_line),
+    .writeback_count(writeback_count),
     .writeback_taken(writeback_taken),
     .snoop_data_valid(snoop_data_valid),
     .snoop_data_slot(snoop_data_slot),

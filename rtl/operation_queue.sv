@@ -175,6 +175,7 @@ module operation_queue
   logic [OP_BITS-1:0] source_addr;
   logic [OP_BITS-1:0] read_slot;
   logic read_present;
+  logic read_upper;
   logic [1:0] read_bank;
 
   // prefetched operations of the streaming line
@@ -218,6 +219,7 @@ module operation_queue
   logic [LINES-1:0] refill_mask;
   logic refill_found;
   logic [$clog2(LINES)-1:0] refill_pick;
+  logic [OP_BITS-1:0] pick_slot;
   logic refill_read;
   logic refill_picked;
   logic [$clog2(LINES)-1:0] refill_choice;
@@ -549,13 +551,22 @@ module operation_queue
 
   // Look up the operand of the word read last cycle from the RAM address,
   // kept in a flop. The port reads for the walker or for a refill, so one
-  // 256-way lookup of each bit serves both.
+  // lookup serves both. Both bits are selected by AND-OR over one decoded
+  // address, which costs far less than two 256-way mux trees.
   always_ff @(posedge clk) begin
     read_slot <= ram_addr;
   end
 
-  assign read_present = present[read_slot];
-  assign read_bank = wide16(read_word.desc) ? 2'b11 : bank_of[read_slot] ? 2'b10 : 2'b01;
+  always_comb begin
+    read_present = 1'b0;
+    read_upper = 1'b0;
+    for (int slot = 0; slot < OPS; slot++) begin
+      read_present = read_present | (read_slot == OP_BITS'(slot) && present[slot]);
+      read_upper = read_upper | (read_slot == OP_BITS'(slot) && bank_of[slot]);
+    end
+  end
+
+  assign read_bank = wide16(read_word.desc) ? 2'b11 : read_upper ? 2'b10 : 2'b01;
 
   // candidate of the streaming line: prefetched, just read, then the stream buffer
   assign from_prefetch = prefetch_count != 2'd0;
@@ -748,6 +759,14 @@ module operation_queue
     .index(refill_pick)
   );
 
+  // select the picked line's head slot by AND-OR over the decoded pick
+  always_comb begin
+    pick_slot = '0;
+    for (int line = 0; line < LINES; line++) begin
+      pick_slot = pick_slot | (refill_pick == $clog2(LINES)'(line) ? head_slot[line] : '0);
+    end
+  end
+
   // A refill reads past queued writes unless one of them holds its head.
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
@@ -773,7 +792,7 @@ module operation_queue
   always_ff @(posedge clk) begin
     if ((refill_go || !refill_picked || !refill_wanted[refill_choice]) && refill_found) begin
       refill_choice <= refill_pick;
-      choice_slot <= head_slot[refill_pick];
+      choice_slot <= pick_slot;
     end
     refill_entry <= ENTRY_BITS'(refill_choice);
   end

@@ -97,8 +97,6 @@ module pending_line_table
   output logic [LINES-1:0][SLOT_BITS-1:0] entry_slot,
   output logic [LINES-1:0][OP_BITS-1:0] entry_tail,
   output logic [LINES-1:0][LINE_ADDR_BITS-1:0] entry_line,
-  output logic [LINES-1:0][LOCATION_BITS-1:0] entry_location,
-  output logic [LINES-1:0][8:0] entry_count,
   input logic issue_valid,
   input logic [LINES-1:0] issue_head_line,
   input logic issue_head,
@@ -114,6 +112,10 @@ module pending_line_table
   output logic [OP_BITS-1:0] retire_tail,
   input logic writeback_taken,
   input logic [ENTRY_BITS-1:0] writeback_entry,
+  output logic [SLOT_BITS-1:0] writeback_slot,
+  output logic [LOCATION_BITS-1:0] writeback_location,
+  output logic [LINE_ADDR_BITS-1:0] writeback_line,
+  output logic [8:0] writeback_count,
 
   // status
   output logic queued,
@@ -123,6 +125,8 @@ module pending_line_table
   localparam int PICK_BITS = $clog2(LINES);
 
   // entries
+  logic [LINES-1:0][LOCATION_BITS-1:0] entry_location;
+  logic [LINES-1:0][8:0] entry_count;
   logic [LINES-1:0] valid;
   logic [LINES-1:0] retiring;
   logic [LINES-1:0] active;
@@ -184,6 +188,8 @@ module pending_line_table
   logic target_held;
   logic [OP_BITS-1:0] target_tail;
   logic early_comp;
+  logic word_checked;
+  logic word_bad;
   logic [1:0] need_slots;
   logic need_opbuf;
   logic to_head;
@@ -435,8 +441,21 @@ module pending_line_table
   // target's count, so every entry loads the same next count.
   assign count_next = hit ? target_count + 9'd1 : 9'd1;
 
-  // AtomicStore completes at once only on a held line whose word is known good
-  assign early_comp = p3_desc.store && hit && target_held && slot_checked[p3_slot] && !slot_bad[p3_slot][p3_desc.offset[5:3]];
+  // AtomicStore completes at once only on a held line whose word is known
+  // good. The slot's state is selected by AND-OR over the decoded slot and
+  // word, which is smaller and shallower than an indexed read.
+  always_comb begin
+    word_checked = 1'b0;
+    word_bad = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      word_checked = word_checked | (p3_slot == SLOT_BITS'(slot) && slot_checked[slot]);
+      for (int word = 0; word < 8; word++) begin
+        word_bad = word_bad | (p3_slot == SLOT_BITS'(slot) && p3_desc.offset[5:3] == 3'(word) && slot_bad[slot][word]);
+      end
+    end
+  end
+
+  assign early_comp = p3_desc.store && hit && target_held && word_checked && !word_bad;
 
   // Count and select the slots with plain muxes, since the adders map to
   // slow half-adder cells.
@@ -780,6 +799,23 @@ module pending_line_table
         head_bank[entry] <= arrival_bank;
       end else if (refill_vec[entry]) begin
         head_bank[entry] <= refill_bank;
+      end
+    end
+  end
+
+  // Select the fields of the line at the head of the write-back queue by
+  // AND-OR over its decoded entry, which is half the size of an indexed read.
+  always_comb begin
+    writeback_slot = '0;
+    writeback_location = '0;
+    writeback_line = '0;
+    writeback_count = '0;
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (writeback_entry == ENTRY_BITS'(entry)) begin
+        writeback_slot = writeback_slot | entry_slot[entry];
+        writeback_location = writeback_location | entry_location[entry];
+        writeback_line = writeback_line | entry_line[entry];
+        writeback_count = writeback_count | entry_count[entry];
       end
     end
   end
