@@ -189,7 +189,7 @@ module pending_line_table
   logic [OP_BITS-1:0] target_tail;
   logic early_comp;
   logic word_checked;
-  logic word_bad;
+  logic [7:0] slot_word_bad;
   logic [1:0] need_slots;
   logic need_opbuf;
   logic to_head;
@@ -442,20 +442,21 @@ module pending_line_table
   assign count_next = hit ? target_count + 9'd1 : 9'd1;
 
   // AtomicStore completes at once only on a held line whose word is known
-  // good. The slot's state is selected by AND-OR over the decoded slot and
-  // word, which is smaller and shallower than an indexed read.
+  // good. The slot's state is selected by AND-OR over the decoded slot, which
+  // is smaller than an indexed read, and the word last, so that the offset
+  // drives one small select rather than every slot's terms.
   always_comb begin
     word_checked = 1'b0;
-    word_bad = 1'b0;
+    slot_word_bad = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      word_checked = word_checked | (p3_slot == SLOT_BITS'(slot) && slot_checked[slot]);
-      for (int word = 0; word < 8; word++) begin
-        word_bad = word_bad | (p3_slot == SLOT_BITS'(slot) && p3_desc.offset[5:3] == 3'(word) && slot_bad[slot][word]);
+      if (p3_slot == SLOT_BITS'(slot)) begin
+        word_checked = word_checked | slot_checked[slot];
+        slot_word_bad = slot_word_bad | slot_bad[slot];
       end
     end
   end
 
-  assign early_comp = p3_desc.store && hit && target_held && word_checked && !word_bad;
+  assign early_comp = p3_desc.store && hit && target_held && word_checked && !slot_word_bad[p3_desc.offset[5:3]];
 
   // Count and select the slots with plain muxes, since the adders map to
   // slow half-adder cells.
@@ -794,6 +795,15 @@ module pending_line_table
       if (issue_vec[entry]) begin
         head_desc[entry].op_slot <= issue_link;
       end
+
+      // The early Comp bit is decided late in P3, so each entry chooses its
+      // source itself instead of waiting for the shared select.
+      if (head_write_vec[entry]) begin
+        head_desc[entry].early_comp <= early_comp;
+      end else if (refill_vec[entry]) begin
+        head_desc[entry].early_comp <= refill_desc.early_comp;
+      end
+
       head_ready[entry] <= head_ready_next[entry];
       if (arrival_vec[entry]) begin
         head_bank[entry] <= arrival_bank;
