@@ -392,8 +392,10 @@ module atomic_engine
   logic [LINES-1:0][SLOT_BITS-1:0] entry_slot;
   logic [LINES-1:0][OP_BITS-1:0] entry_tail;
   logic [LINES-1:0][LINE_ADDR_BITS-1:0] entry_line;
-  logic [LINES-1:0][LOCATION_BITS-1:0] entry_location;
-  logic [LINES-1:0][8:0] entry_count;
+  logic [SLOT_BITS-1:0] writeback_slot;
+  logic [LOCATION_BITS-1:0] writeback_location;
+  logic [LINE_ADDR_BITS-1:0] writeback_line;
+  logic [8:0] writeback_count;
   logic table_empty;
   logic table_queued;
   logic queue_empty;
@@ -423,6 +425,7 @@ module atomic_engine
   logic [1:0] bank_read;
   logic [OP_BITS-1:0] bank_read_slot;
   logic [3:0] opbuf_read_index;
+  logic opbuf_release;
   logic [127:0] opbuf_low;
   logic [127:0] opbuf_high;
   logic issue_free_valid;
@@ -493,7 +496,6 @@ module atomic_engine
     .slot_checked(slot_checked),
     .slot_bad(slot_bad),
     .stream_valid(stream_valid),
-    .stream_entry(stream_entry),
     .stream_line(stream_line),
     .enq_valid(enq_valid),
     .enq_ram(enq_ram),
@@ -548,8 +550,6 @@ module atomic_engine
     .entry_slot(entry_slot),
     .entry_tail(entry_tail),
     .entry_line(entry_line),
-    .entry_location(entry_location),
-    .entry_count(entry_count),
     .issue_valid(issue_valid),
     .issue_head_line(issue_head_line),
     .issue_head(issue_head),
@@ -563,6 +563,10 @@ module atomic_engine
     .retire_tail(retire_tail),
     .writeback_taken(writeback_taken),
     .writeback_entry(writeback_entry),
+    .writeback_slot(writeback_slot),
+    .writeback_location(writeback_location),
+    .writeback_line(writeback_line),
+    .writeback_count(writeback_count),
     .queued(table_queued),
     .empty(table_empty)
   );
@@ -630,6 +634,7 @@ module atomic_engine
     .bank_rdata0(bank_rdata0),
     .bank_rdata1(bank_rdata1),
     .opbuf_read_index(opbuf_read_index),
+    .opbuf_release(opbuf_release),
     .opbuf_low(opbuf_low),
     .opbuf_high(opbuf_high),
     .empty(queue_empty),
@@ -697,6 +702,7 @@ module atomic_engine
     .entry_slot(entry_slot),
     .entry_tail(entry_tail),
     .join_vec(join_vec),
+    .join_tail(join_tail),
     .retire_valid(retire_valid),
     .retire_entry(retire_entry),
     .issue_valid(issue_valid),
@@ -723,17 +729,14 @@ module atomic_engine
     .operand_blocked(!write_data_ready),
     .bank_read(bank_read),
     .bank_read_slot(bank_read_slot),
-    // bank operands go to the pipeline at R
-    .bank_rdata0(64'd0),
-    .bank_rdata1(64'd0),
     .opbuf_read_index(opbuf_read_index),
+    .opbuf_release(opbuf_release),
     .opbuf_low(opbuf_low),
     .opbuf_high(opbuf_high),
     .issue_free_valid(issue_free_valid),
     .issue_free_slot(issue_free_slot),
     .issue_free_opbuf(issue_free_opbuf),
     .issue_free_index(issue_free_index),
-    .issue_free_wide(),
     .iss_valid(iss_valid),
     .iss_ready(iss_ready),
     .iss_desc(iss_desc),
@@ -761,10 +764,10 @@ module atomic_engine
     .retire_valid(retire_valid),
     .retire_entry(retire_entry),
     .writeback_entry(writeback_entry),
-    .writeback_slot(entry_slot[writeback_entry]),
-    .writeback_location(entry_location[writeback_entry]),
-    .writeback_line(entry_line[writeback_entry]),
-    .writeback_count(entry_count[writeback_entry]),
+    .writeback_slot(writeback_slot),
+    .writeback_location(writeback_location),
+    .writeback_line(writeback_line),
+    .writeback_count(writeback_count),
     .writeback_taken(writeback_taken),
     .snoop_data_valid(snoop_data_valid),
     .snoop_data_slot(snoop_data_slot),

@@ -79,6 +79,7 @@ module operation_queue
   output logic [63:0] bank_rdata0,
   output logic [63:0] bank_rdata1,
   input logic [3:0] opbuf_read_index,
+  input logic opbuf_release,
   output logic [127:0] opbuf_low,
   output logic [127:0] opbuf_high,
 
@@ -119,8 +120,7 @@ module operation_queue
   logic add_low;
   logic add_high;
   logic high_room;
-  logic [OPS-1:0] free_any;
-  logic [OPS-1:0] free_pair;
+  logic [8:0] free_count;
   logic [POOL_DEPTH+2:0][OP_BITS-1:0] pool_extended;
   logic [2:0] pool_total;
   logic [OPS-1:0] take_onehot;
@@ -136,6 +136,7 @@ module operation_queue
   logic [OP_BITS-1:0] second_free;
   logic second_free_valid;
   logic [OPBUF_DEPTH-1:0] opbuf_freed;
+  logic release_wide;
   logic [OPS-1:0] issue_onehot;
   logic [OPS-1:0] give_onehot;
   logic [OPS-1:0] arrival_onehot;
@@ -163,7 +164,6 @@ module operation_queue
   logic walk_read;
   logic walk_port;
   logic walk_inflight;
-  logic [OP_BITS-1:0] walk_slot;
   logic [OP_BITS-1:0] walk_next;
   logic [OP_BITS-1:0] walk_end;
   logic walk_has;
@@ -173,9 +173,10 @@ module operation_queue
   logic start_has;
   logic start_read;
   logic [OP_BITS-1:0] source_addr;
-  logic walk_upper;
-  logic walk_present;
-  logic [1:0] walk_bank;
+  logic [OP_BITS-1:0] read_slot;
+  logic read_present;
+  logic read_upper;
+  logic [1:0] read_bank;
 
   // prefetched operations of the streaming line
   queued_t [PREFETCH_DEPTH-1:0] prefetch;
@@ -218,6 +219,7 @@ module operation_queue
   logic [LINES-1:0] refill_mask;
   logic refill_found;
   logic [$clog2(LINES)-1:0] refill_pick;
+  logic [OP_BITS-1:0] pick_slot;
   logic refill_read;
   logic refill_picked;
   logic [$clog2(LINES)-1:0] refill_choice;
@@ -225,9 +227,6 @@ module operation_queue
   logic [1:0] choice_queued;
   logic refill_go;
   logic refill_inflight;
-  logic choice_arrival;
-  logic refill_present;
-  logic refill_upper;
 
   // operand buffer
   logic [OPBUF_DEPTH-1:0] opbuf_reserved;
@@ -244,6 +243,7 @@ module operation_queue
   logic [3:0] single_pick;
   logic pair_found;
   logic [OPBUF_DEPTH-1:0] opbuf_match;
+  logic [127:0] odd_data;
   logic [$clog2(OPBUF_DEPTH/2)-1:0] pair_pick;
 
   // operand intake
@@ -258,9 +258,8 @@ module operation_queue
   logic [1:0] intake_valid;
   logic second_older;
   logic [1:0][OP_BITS-1:0] intake_slot;
-  logic [1:0][255:0] intake_beat;
-  logic [1:0][4:0] intake_start;
-  logic [1:0][127:0] half_data;
+  logic [127:0] half_data;
+  logic [255:0] push_block;
   logic [1:0][255:0] intake_block;
   logic [1:0] intake_wide;
   logic [OPBUF_DEPTH-1:0] push_match;
@@ -314,20 +313,18 @@ module operation_queue
 
   assign add_low = low_found && pool_count < 3'(POOL_DEPTH);
   assign high_room = high_found && pool_count < 3'(POOL_DEPTH - 1);
-  assign add_high = high_room && free_pair[0];
+  assign add_high = high_room && free_count > 9'd1;
 
-  // Find at least two free slots by pairwise reduction beside the encoders,
-  // so that the pool size does not wait for a compare of their results.
-  always_comb begin
-    free_any = slot_free;
-    free_pair = '0;
-    for (int width = OPS / 2; width >= 1; width = width / 2) begin
-      for (int node = 0; node < width; node++) begin
-        free_pair[node] = free_pair[2*node] || free_pair[2*node+1] || (free_any[2*node] && free_any[2*node+1]);
-        free_any[node] = free_any[2*node] || free_any[2*node+1];
-      end
+  // Count the free slots in a register, so that the pool size does not wait
+  // for a compare of the two encoders' results.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_count <= 9'(OPS);
+    end else begin
+      free_count <= free_count - 9'(add_low) - 9'(add_high) + 9'(issue_freed) + 9'(retire_freed) + 9'(second_free_valid);
     end
   end
+
   assign pool_total = pool_count + 3'(add_low) + 3'(add_high);
 
   // pool entries, then the new slots behind them
@@ -377,8 +374,7 @@ module operation_queue
   assign pool_slot = pool_entry[3:0];
 
   // Register the slots given back by issue and retire, and free them a cycle
-  // later. The slot and operand-buffer state they clear is not read for them
-  // in between.
+  // later. The slot state they clear is not read for them in between.
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_freed <= 1'b0;
@@ -542,9 +538,8 @@ module operation_queue
 
   // Load the walker's registers under enables formed from flops, since the
   // late stream start would otherwise reach the clock gates. The end loads
-  // in every idle cycle, the next address in every cycle but a pause, and
-  // the slot just read in every cycle, because each is used only in the
-  // state that follows its own load.
+  // in every idle cycle and the next address in every cycle but a pause,
+  // because each is used only in the state that follows its own load.
   always_ff @(posedge clk) begin
     if (!walk_inflight && !walk_has) begin
       walk_end <= stream_start_joined ? stream_start_join_tail : stream_start_tail;
@@ -552,15 +547,26 @@ module operation_queue
     if (walk_inflight || !walk_has) begin
       walk_next <= source_addr;
     end
-    walk_slot <= source_addr;
   end
 
-  // Look up the walked slot with its binary number, kept in a flop, rather
-  // than decoding the late walk address into 256 flops.
-  assign walk_present = present[walk_slot];
-  assign walk_upper = bank_of[walk_slot];
+  // Look up the operand of the word read last cycle from the RAM address,
+  // kept in a flop. The port reads for the walker or for a refill, so one
+  // lookup serves both. Both bits are selected by AND-OR over one decoded
+  // address, which costs far less than two 256-way mux trees.
+  always_ff @(posedge clk) begin
+    read_slot <= ram_addr;
+  end
 
-  assign walk_bank = wide16(read_word.desc) ? 2'b11 : walk_upper ? 2'b10 : 2'b01;
+  always_comb begin
+    read_present = 1'b0;
+    read_upper = 1'b0;
+    for (int slot = 0; slot < OPS; slot++) begin
+      read_present = read_present | (read_slot == OP_BITS'(slot) && present[slot]);
+      read_upper = read_upper | (read_slot == OP_BITS'(slot) && bank_of[slot]);
+    end
+  end
+
+  assign read_bank = wide16(read_word.desc) ? 2'b11 : read_upper ? 2'b10 : 2'b01;
 
   // candidate of the streaming line: prefetched, just read, then the stream buffer
   assign from_prefetch = prefetch_count != 2'd0;
@@ -587,7 +593,7 @@ module operation_queue
   // select. A word just read that uses the operand buffer (a 32-byte compare)
   // is not offered until the next cycle, from the prefetch queue, which keeps
   // the buffer lookup off the path from the RAM.
-  assign bypass_usable = !read_word.opbuf && walk_present;
+  assign bypass_usable = !read_word.opbuf && read_present;
   assign stream_usable = opbuf_valid[stream_head.index];
 
   always_comb begin
@@ -596,7 +602,7 @@ module operation_queue
       cand_bank = prefetch_first_bank;
     end else if (from_bypass) begin
       cand_ready = bypass_usable;
-      cand_bank = read_word.opbuf ? 2'b00 : walk_bank;
+      cand_bank = read_word.opbuf ? 2'b00 : read_bank;
     end else begin
       cand_ready = stream_usable;
       cand_bank = 2'b00;
@@ -612,8 +618,8 @@ module operation_queue
   // the tail, and the late take_stream only moves the pointers and valid bits.
   assign prefetch_pop = take_stream && from_prefetch;
   assign prefetch_push = walk_inflight && !(take_stream && from_bypass);
-  assign push_ready = walk_present || (arrival_valid && arrival_slot == walk_slot);
-  assign push_bank = arrival_valid && arrival_slot == walk_slot ? arrival_bank : walk_bank;
+  assign push_ready = read_present || (arrival_valid && arrival_slot == read_slot);
+  assign push_bank = arrival_valid && arrival_slot == read_slot ? arrival_bank : read_bank;
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < PREFETCH_DEPTH; position++) begin
@@ -703,12 +709,15 @@ module operation_queue
   // check do not wait for a 32-way select.
   assign stream_next_read = stream_read + 6'd1;
 
-  // select the entry behind the head as an AND-OR over a decoded pointer
+  // Select the entry behind the head as an AND-OR over a decoded pointer.
+  // Each operation of the line was queued at the link of the one before,
+  // so the entry's slot is the head's link and is not kept in the buffer.
   always_comb begin
     stream_next = '0;
     for (int position = 0; position < STREAM_DEPTH; position++) begin
       stream_next = stream_next | (stream_next_read[4:0] == 5'(position) ? stream[position] : '0);
     end
+    stream_next.desc.op_slot = stream_head.link;
   end
   assign stream_word = {enq_desc, enq_link, 1'b1, enq_index};
 
@@ -728,6 +737,13 @@ module operation_queue
     end
   end
 
+  // the slot of each entry behind the head is the link of the one before
+  always_ff @(posedge clk) begin
+    if (!reset && stream_pop && stream_write != stream_next_read) begin
+      assert (stream[stream_next_read[4:0]].desc.op_slot == stream_head.link) else $error("operation_queue: stream entry off its line's chain");
+    end
+  end
+
   // Refill the head of one other line at a time. The line is picked a cycle
   // ahead, so that the read waits only for a free port in its own cycle. The
   // pick also moves on when the walker takes the port from a refill, which
@@ -742,6 +758,14 @@ module operation_queue
     .found(refill_found),
     .index(refill_pick)
   );
+
+  // select the picked line's head slot by AND-OR over the decoded pick
+  always_comb begin
+    pick_slot = '0;
+    for (int line = 0; line < LINES; line++) begin
+      pick_slot = pick_slot | (refill_pick == $clog2(LINES)'(line) ? head_slot[line] : '0);
+    end
+  end
 
   // A refill reads past queued writes unless one of them holds its head.
   always_comb begin
@@ -768,17 +792,9 @@ module operation_queue
   always_ff @(posedge clk) begin
     if ((refill_go || !refill_picked || !refill_wanted[refill_choice]) && refill_found) begin
       refill_choice <= refill_pick;
-      choice_slot <= head_slot[refill_pick];
+      choice_slot <= pick_slot;
     end
     refill_entry <= ENTRY_BITS'(refill_choice);
-  end
-
-  // operand state of the chosen head, looked up in the cycle of its read
-  assign choice_arrival = arrival_valid && arrival_slot == choice_slot;
-
-  always_ff @(posedge clk) begin
-    refill_present <= present[choice_slot] || choice_arrival;
-    refill_upper <= choice_arrival && arrival_narrow ? arrival_bank[1] : bank_of[choice_slot];
   end
 
   assign refill_valid = refill_inflight;
@@ -786,13 +802,17 @@ module operation_queue
   assign refill_link = read_word.link;
   assign refill_opbuf = read_word.opbuf;
   assign refill_index = read_word.index;
-  assign refill_ready = refill_present;
-  assign refill_bank = wide16(read_word.desc) ? 2'b11 : refill_upper ? 2'b10 : 2'b01;
+  assign refill_ready = read_present;
+  assign refill_bank = read_bank;
 
-  // operand buffer: a pair of entries holds a 32-byte compare
+  // Operand buffer: a pair of entries holds a 32-byte compare. An entry is
+  // given back as its operation leaves the issue stage, which reads it from
+  // the registered index until then.
+  assign release_wide = pair_wide[opbuf_read_index[3:1]];
+
   always_comb begin
     for (int index = 0; index < OPBUF_DEPTH; index++) begin
-      opbuf_freed[index] = issue_freed && issue_freed_opbuf && (issue_freed_index == 4'(index) || (issue_freed_wide && (issue_freed_index | 4'd1) == 4'(index)));
+      opbuf_freed[index] = opbuf_release && (opbuf_read_index == 4'(index) || (release_wide && (opbuf_read_index | 4'd1) == 4'(index)));
     end
   end
 
@@ -866,6 +886,10 @@ module operation_queue
     end
   end
 
+  // One operand is written a cycle, so the odd entries share the choice of
+  // the upper half, which only the second entry of a 32-byte compare takes.
+  assign odd_data = (opbuf_match & opbuf_upper) != '0 ? operand_block[255:128] : operand_block[127:0];
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < OPBUF_DEPTH; index++) begin
       if (enq_valid && enq_opbuf && (enq_index == 4'(index) || (enq_wide && (enq_index | 4'd1) == 4'(index)))) begin
@@ -873,7 +897,7 @@ module operation_queue
         opbuf_upper[index] <= enq_wide && index[0];
       end
       if (opbuf_match[index]) begin
-        opbuf_data[index] <= index[0] && opbuf_upper[index] ? operand_block[255:128] : operand_block[127:0];
+        opbuf_data[index] <= index[0] ? odd_data : operand_block[127:0];
       end
     end
     for (int pair = 0; pair < OPBUF_DEPTH / 2; pair++) begin
@@ -900,9 +924,7 @@ module operation_queue
   end
 
   // The operand block starts at the lowest enabled byte of the beat. Blocks
-  // up to 16 bytes lie in one half. The intake keeps the beat as it came
-  // with the start byte, and each entry shifts its block down to byte 0 on
-  // the way out, in parallel with the entry choice.
+  // up to 16 bytes lie in one half, and a 32-byte block fills the beat.
   assign byte_enable = dat_in_flit[88:57];
   assign beat = dat_in_flit[344:89];
 
@@ -917,6 +939,10 @@ module operation_queue
   assign half_enable = start[4] ? byte_enable[31:16] : byte_enable[15:0];
   assign block_enable = half_enable >> start[3:0];
 
+  // shift the block down to byte 0 as it enters
+  assign half_data = start[4] ? beat[255:128] : beat[127:0];
+  assign push_block = {beat[255:128], half_data >> {start[3:0], 3'b000}};
+
   // Two-entry intake. Either entry may be written first, so that an operand
   // for the operand buffer never waits behind one that waits for a bank.
   assign write_data_ready = !(intake_valid[0] && intake_valid[1]);
@@ -927,19 +953,10 @@ module operation_queue
     for (int entry = 0; entry < 2; entry++) begin
       if (intake_push && intake_target == entry[0]) begin
         intake_slot[entry] <= dat_in_flit[25:18];
-        intake_beat[entry] <= beat;
-        intake_start[entry] <= start;
+        intake_block[entry] <= push_block;
         intake_wide[entry] <= block_enable[8];
         intake_match[entry] <= push_match;
       end
-    end
-  end
-
-  // shift each entry's block down to byte 0
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
-      half_data[entry] = intake_start[entry][4] ? intake_beat[entry][255:128] : intake_beat[entry][127:0];
-      intake_block[entry] = {intake_beat[entry][255:128], half_data[entry] >> {intake_start[entry][3:0], 3'b000}};
     end
   end
 
@@ -1125,7 +1142,7 @@ module operation_queue
   // status
   assign empty = intake_valid == 2'b00 && prefetch_count == 2'd0 && !walk_inflight && !walk_has && stream_write == stream_read && !refill_inflight;
 
-  // a slot is never written twice before it issues, write data always has byte enables, a refill never meets a queued write, and an offered entry is free
+  // a slot is never written twice before it issues, write data always has byte enables, a refill never meets a queued write, an offered entry is free and the free count matches the free slots
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(refill_read && table_write && enq_desc.op_slot == ram_addr)) else $error("operation_queue: refill of a slot being written");
@@ -1133,6 +1150,7 @@ module operation_queue
       assert (!(operand_written && present[operand_slot])) else $error("operation_queue: second operand for slot %0d", operand_slot);
       assert (!(intake_push && !start_found)) else $error("operation_queue: write data without byte enables");
       assert (!(enq_valid && enq_opbuf && opbuf_reserved[enq_index])) else $error("operation_queue: operand-buffer entry %0d reserved twice", enq_index);
+      assert (free_count == 9'($countones(slot_free))) else $error("operation_queue: free count %0d is off", free_count);
     end
   end
 

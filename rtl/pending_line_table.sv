@@ -31,7 +31,6 @@ module pending_line_table
   input logic [SLOTS-1:0] slot_checked,
   input logic [SLOTS-1:0][7:0] slot_bad,
   input logic stream_valid,
-  input logic [ENTRY_BITS-1:0] stream_entry,
   input logic [LINES-1:0] stream_line,
 
   // new operation for the operation queue and its DBIDResp
@@ -98,8 +97,6 @@ module pending_line_table
   output logic [LINES-1:0][SLOT_BITS-1:0] entry_slot,
   output logic [LINES-1:0][OP_BITS-1:0] entry_tail,
   output logic [LINES-1:0][LINE_ADDR_BITS-1:0] entry_line,
-  output logic [LINES-1:0][LOCATION_BITS-1:0] entry_location,
-  output logic [LINES-1:0][8:0] entry_count,
   input logic issue_valid,
   input logic [LINES-1:0] issue_head_line,
   input logic issue_head,
@@ -115,6 +112,10 @@ module pending_line_table
   output logic [OP_BITS-1:0] retire_tail,
   input logic writeback_taken,
   input logic [ENTRY_BITS-1:0] writeback_entry,
+  output logic [SLOT_BITS-1:0] writeback_slot,
+  output logic [LOCATION_BITS-1:0] writeback_location,
+  output logic [LINE_ADDR_BITS-1:0] writeback_line,
+  output logic [8:0] writeback_count,
 
   // status
   output logic queued,
@@ -124,6 +125,8 @@ module pending_line_table
   localparam int PICK_BITS = $clog2(LINES);
 
   // entries
+  logic [LINES-1:0][LOCATION_BITS-1:0] entry_location;
+  logic [LINES-1:0][8:0] entry_count;
   logic [LINES-1:0] valid;
   logic [LINES-1:0] retiring;
   logic [LINES-1:0] active;
@@ -185,6 +188,8 @@ module pending_line_table
   logic target_held;
   logic [OP_BITS-1:0] target_tail;
   logic early_comp;
+  logic word_checked;
+  logic [7:0] slot_word_bad;
   logic [1:0] need_slots;
   logic need_opbuf;
   logic to_head;
@@ -197,6 +202,8 @@ module pending_line_table
   logic [OP_BITS-1:0] op_slot;
   logic [OP_BITS-1:0] second_slot;
   logic [OP_BITS-1:0] new_tail;
+  logic [8:0] target_count;
+  logic [8:0] count_next;
 
   logic [LINES-1:0] evict_match;
   logic [LINES-1:0] waiting_vec;
@@ -211,6 +218,10 @@ module pending_line_table
   logic [LINES-1:0] claim_vec;
   logic [LINES-1:0] load_vec;
   logic [LINES-1:0] head_write_vec;
+  op_desc_t head_write_desc;
+  logic [OP_BITS-1:0] head_write_link;
+  logic head_write_opbuf;
+  logic [3:0] head_write_index;
   logic [LINES-1:0] issue_vec;
   logic [LINES-1:0] refill_vec;
   logic [LINES-1:0] arrival_vec;
@@ -244,7 +255,13 @@ module pending_line_table
 
   always_comb begin
     for (int entry = 0; entry < LINES; entry++) begin
-      stream_vec[entry] = stream_valid && stream_entry == ENTRY_BITS'(entry);
+      head_slot[entry] = head_desc[entry].op_slot;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < LINES; entry++) begin
+      stream_vec[entry] = stream_valid && stream_line[entry];
       refill_wanted[entry] = active[entry] && !head_valid[entry] && !empty_vec[entry] && !stream_vec[entry];
     end
   end
@@ -362,9 +379,8 @@ module pending_line_table
   always_comb begin
     for (int entry = 0; entry < LINES; entry++) begin
       free_vec[entry] = free_pick == PICK_BITS'(entry);
-      empty_vec[entry] = head_slot[entry] == entry_tail[entry];
-      full_vec[entry] = entry_count[entry] == 9'd256;
-      near_full_vec[entry] = entry_count[entry] == 9'd255;
+      full_vec[entry] = entry_count[entry][8];
+      near_full_vec[entry] = entry_count[entry][7:0] == 8'hff;
     end
   end
 
@@ -412,15 +428,35 @@ module pending_line_table
 
   always_comb begin
     target_tail = '0;
+    target_count = '0;
     for (int entry = 0; entry < LINES; entry++) begin
       if (p3_target[entry]) begin
         target_tail = target_tail | entry_tail[entry];
+        target_count = target_count | entry_count[entry];
       end
     end
   end
 
-  // AtomicStore completes at once only on a held line whose word is known good
-  assign early_comp = p3_desc.store && hit && target_held && slot_checked[p3_slot] && !slot_bad[p3_slot][p3_desc.offset[5:3]];
+  // A new line starts its hand-off count at one, and a join adds one to the
+  // target's count, so every entry loads the same next count.
+  assign count_next = hit ? target_count + 9'd1 : 9'd1;
+
+  // AtomicStore completes at once only on a held line whose word is known
+  // good. The slot's state is selected by AND-OR over the decoded slot, which
+  // is smaller than an indexed read, and the word last, so that the offset
+  // drives one small select rather than every slot's terms.
+  always_comb begin
+    word_checked = 1'b0;
+    slot_word_bad = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (p3_slot == SLOT_BITS'(slot)) begin
+        word_checked = word_checked | slot_checked[slot];
+        slot_word_bad = slot_word_bad | slot_bad[slot];
+      end
+    end
+  end
+
+  assign early_comp = p3_desc.store && hit && target_held && word_checked && !slot_word_bad[p3_desc.offset[5:3]];
 
   // Count and select the slots with plain muxes, since the adders map to
   // slow half-adder cells.
@@ -429,13 +465,14 @@ module pending_line_table
   assign to_head = !hit || (!target_stream && target_empty);
 
   // Work out the stall for a join and for a new line apart, and let the hit
-  // choose between them last.
+  // choose between them last. A pair for the head of its line waits while a
+  // refill writes a head, since the head registers take one write a cycle.
   assign pool_hit_ok = p3_wide ? pool_count >= 3'd2 : pool_count >= 3'd1;
   assign pool_miss_ok = p3_wide ? pool_count >= 3'd3 : pool_count >= 3'd2;
   assign stall_common = !dbid_room || (p3_wide && !opbuf_pair_ok);
   assign stall_hit = !pool_hit_ok || target_full
-                   || (target_stream ? (!stream_room || (!p3_wide && !opbuf_single_ok)) : (!target_empty && !write_room));
-  assign stall_miss = !pool_miss_ok || !free_found || !slot_available || !read_room;
+                   || (target_stream ? (!stream_room || (!p3_wide && !opbuf_single_ok)) : (target_empty ? refill_valid : !write_room));
+  assign stall_miss = !pool_miss_ok || !free_found || !slot_available || !read_room || refill_valid;
   assign stall = stall_common || (hit ? stall_hit : stall_miss);
   assign p3_go = p3_valid && !stall;
   assign pair_ready = !p3_valid || p3_go;
@@ -526,7 +563,7 @@ module pending_line_table
       alloc_vec[entry] = alloc_valid && free_vec[entry];
       claim_vec[entry] = p3_valid && !hit && free_found && free_vec[entry];
       load_vec[entry] = p3_go && to_head && (hit ? p3_target[entry] : free_vec[entry]);
-      head_write_vec[entry] = hit ? p3_valid && to_head && p3_target[entry] : claim_vec[entry];
+      head_write_vec[entry] = !refill_valid && (hit ? p3_valid && to_head && p3_target[entry] : claim_vec[entry]);
       issue_vec[entry] = issue_valid && (issue_head ? issue_head_line[entry] : stream_line[entry]);
       refill_vec[entry] = refill_valid && refill_entry == ENTRY_BITS'(entry);
       arrival_vec[entry] = arrival_valid && head_slot[entry] == arrival_slot;
@@ -538,6 +575,13 @@ module pending_line_table
       taken_vec[entry] = writeback_taken && writeback_entry == ENTRY_BITS'(entry);
     end
   end
+
+  // Write a head from one source a cycle, so that each entry's head
+  // registers need no select of their own.
+  assign head_write_desc = refill_valid ? refill_desc : enq_desc;
+  assign head_write_link = refill_valid ? refill_link : new_tail;
+  assign head_write_opbuf = refill_valid ? refill_opbuf : need_opbuf;
+  assign head_write_index = refill_valid ? refill_index : enq_index;
 
   // Add a step of the snoop count to its two low bits, and let the sign and
   // carry of that sum choose among the upper bits and their neighbours,
@@ -728,39 +772,60 @@ module pending_line_table
         end
       end
 
-      // queue pointers and hand-off count
+      // Queue pointers and hand-off count. The queue is empty when the head
+      // slot has reached the tail, which only an issue of the last operation
+      // brings about, so the state is kept in a flop rather than compared.
       first[entry] <= first_next[entry];
-      if (alloc_vec[entry]) begin
-        entry_count[entry] <= 9'd1;
-      end else if (join_vec[entry]) begin
-        entry_count[entry] <= entry_count[entry] + 9'd1;
-      end
-      if (claim_vec[entry]) begin
-        head_slot[entry] <= op_slot;
-      end else if (issue_vec[entry]) begin
-        head_slot[entry] <= issue_link;
-      end
       if (alloc_vec[entry] || join_vec[entry]) begin
+        entry_count[entry] <= count_next;
         entry_tail[entry] <= new_tail;
+        empty_vec[entry] <= 1'b0;
+      end else if (issue_vec[entry]) begin
+        empty_vec[entry] <= issue_last;
       end
 
-      // head descriptor
-      if (head_write_vec[entry]) begin
-        head_desc[entry] <= enq_desc;
-        head_link[entry] <= new_tail;
-        head_opbuf[entry] <= need_opbuf;
-        head_index[entry] <= enq_index;
-      end else if (refill_vec[entry]) begin
-        head_desc[entry] <= refill_desc;
-        head_link[entry] <= refill_link;
-        head_opbuf[entry] <= refill_opbuf;
-        head_index[entry] <= refill_index;
+      // Head descriptor. Its slot is the head slot of the line, which an
+      // issue moves to the next operation ahead of the refill.
+      if (head_write_vec[entry] || refill_vec[entry]) begin
+        head_desc[entry] <= head_write_desc;
+        head_link[entry] <= head_write_link;
+        head_opbuf[entry] <= head_write_opbuf;
+        head_index[entry] <= head_write_index;
       end
+      if (issue_vec[entry]) begin
+        head_desc[entry].op_slot <= issue_link;
+      end
+
+      // The early Comp bit is decided late in P3, so each entry chooses its
+      // source itself instead of waiting for the shared select.
+      if (head_write_vec[entry]) begin
+        head_desc[entry].early_comp <= early_comp;
+      end else if (refill_vec[entry]) begin
+        head_desc[entry].early_comp <= refill_desc.early_comp;
+      end
+
       head_ready[entry] <= head_ready_next[entry];
       if (arrival_vec[entry]) begin
         head_bank[entry] <= arrival_bank;
       end else if (refill_vec[entry]) begin
         head_bank[entry] <= refill_bank;
+      end
+    end
+  end
+
+  // Select the fields of the line at the head of the write-back queue by
+  // AND-OR over its decoded entry, which is half the size of an indexed read.
+  always_comb begin
+    writeback_slot = '0;
+    writeback_location = '0;
+    writeback_line = '0;
+    writeback_count = '0;
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (writeback_entry == ENTRY_BITS'(entry)) begin
+        writeback_slot = writeback_slot | entry_slot[entry];
+        writeback_location = writeback_location | entry_location[entry];
+        writeback_line = writeback_line | entry_line[entry];
+        writeback_count = writeback_count | entry_count[entry];
       end
     end
   end
@@ -777,13 +842,15 @@ module pending_line_table
 
   assign empty = valid == '0 && !p3_valid;
 
-  // the target's registered terms match the entry, a new line takes a free entry, the split count adds up and the ready flops match the state
+  // the target's registered terms match the entry, a new line takes a free entry, the split count adds up, and the ready, empty and count flops match the state
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < LINES; entry++) begin
       if (!reset) begin
         assert (owed_next[entry] == owed[entry] + owed_step[entry]) else $error("pending_line_table: snoop count of entry %0d adds up wrong", entry);
         assert (first_ready[entry] == (held[entry] && first[entry] && head_valid[entry] && head_ready[entry])) else $error("pending_line_table: first-ready flop of entry %0d is wrong", entry);
         assert (spread_ready[entry] == (held[entry] && !first[entry] && head_valid[entry] && head_ready[entry])) else $error("pending_line_table: spread-ready flop of entry %0d is wrong", entry);
+        assert (!active[entry] || empty_vec[entry] == (head_slot[entry] == entry_tail[entry])) else $error("pending_line_table: empty flop of entry %0d is wrong", entry);
+        assert (!valid[entry] || entry_count[entry] <= 9'd256) else $error("pending_line_table: hand-off count of entry %0d above 256", entry);
       end
     end
     if (!reset && p3_valid && hit) begin
