@@ -10,6 +10,7 @@ module ordering_tests
 );
 
   localparam int STREAM_GROUP = 3;
+  localparam int ROUND_LINES = 8;
 
   function automatic void offer_at(input request_record r, input longint offer, input int operand_delay);
     r.offer_cycle = offer;
@@ -123,6 +124,145 @@ module ordering_tests
       fail("the line whose data arrived during a run was not measured");
     end
     $display("line data during a run (case %0d) answered within the limit at cycle %0d", pass, cycle);
+  endtask
+
+  // Eight held lines take rounds of spread operations, one operation a line in each round, with the operands of a round
+  // sent one a cycle in the order of the lines' table entries (their SNP TxnID). No line has its next operand during a
+  // round, so none streams. The scheduler takes the held lines in turn from its candidate, which moves to the next open
+  // line above only when it issues, when its head leaves or when its line starts streaming. Each round therefore
+  // answers in rising entry order, taken cyclically from its first line, since CompData leave in issue order. A new
+  // line turns held on its last snoop response during the first round. Its first operation goes ahead of the spread
+  // issues and leaves the turn where it was. Its response must leave within the 10 cycles that the interface
+  // specification gives from the last snoop response (Snoops), because only further lines turning held can stretch
+  // that budget (Throughput and latency). With +dirty_first the new line's last half arrives as dirty snoop data.
+  task automatic first_within_round(input int pass);
+    request_record r;
+    request_record late;
+    request_record heads[$];
+    request_record queued[$];
+    int order[$];
+    int entries[$];
+    longint offer;
+    longint ready;
+    longint earliest;
+    int lead;
+    int latency;
+    int ahead;
+    int chosen;
+    int start;
+    bit settled;
+
+    // held lines, each with three operations queued behind its executed head and their operands withheld
+    snoop_delay_min = 40;
+    snoop_delay_max = 40;
+    offer = cycle + 2;
+    for (int i = 0; i < ROUND_LINES; i++) begin
+      r = model::new_request(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+      model::plan_snoops(r, 64'h1 << (20 + i), -1);
+      offer_at(r, offer + longint'(i), 1);
+      heads.push_back(r);
+    end
+    for (int k = 0; k < 3; k++) begin
+      foreach (heads[i]) begin
+        r = stored_request(heads[i].line, random_range(0, 1));
+        r.operand_hold = 1'b1;
+        offer_at(r, offer + longint'(ROUND_LINES * (k + 1) + i), 0);
+        queued.push_back(r);
+      end
+    end
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      settled = 1'b1;
+      foreach (heads[i]) begin
+        settled &= heads[i].done;
+      end
+      foreach (queued[i]) begin
+        settled &= queued[i].dbid_seen;
+      end
+    end while (!settled && cycle < offer + 2000);
+    if (!settled) begin
+      fail("spread rounds: the held lines did not execute their heads");
+      return;
+    end
+
+    // sort the lines by table entry
+    foreach (heads[i]) begin
+      chosen = 0;
+      while (chosen < order.size() && heads[order[chosen]].snoop_entry < heads[i].snoop_entry) begin
+        chosen++;
+      end
+      order.insert(chosen, i);
+    end
+
+    // the new line, whose operand arrives long before its snoop answer
+    late = traffic::request_now(traffic::new_line(), (pass % 2 == 0) ? KIND_LOAD : KIND_STORE, random_range(0, 7), 3,
+                                8 * random_range(0, 7), COMPARE_RANDOM);
+    model::plan_snoops(late, 64'h1 << (40 + pass), $test$plusargs("dirty_first") ? 40 + pass : -1);
+    late.latency_limit = 10;
+    late.operand_delay = 1;
+    model::issue(late);
+    while (late.snooped == 0 && cycle < offer + 4000) begin
+      atomic_engine_tb.wait_cycles(1);
+    end
+
+    // rounds 40 cycles apart, the first starting a few cycles before the snoop answer
+    lead = 4 + 3 * pass;
+    atomic_engine_tb.wait_cycles(snoop_delay_min - lead);
+    for (int k = 0; k < 3; k++) begin
+      foreach (order[rank]) begin
+        queued[ROUND_LINES * k + order[rank]].operand_delay = 40 * k + rank;
+      end
+    end
+    atomic_engine_tb.mesh.release_operands();
+    atomic_engine_tb.drain(3000);
+    atomic_engine_tb.nominal_settings();
+
+    // each round in rising entry order from its first line
+    for (int k = 0; k < 3; k++) begin
+      entries.delete();
+      earliest = 0;
+      for (int n = 0; n < ROUND_LINES; n++) begin
+        chosen = -1;
+        for (int i = 0; i < ROUND_LINES; i++) begin
+          r = queued[ROUND_LINES * k + i];
+          if (r.done_cycle > earliest && (chosen < 0 || r.done_cycle < queued[ROUND_LINES * k + chosen].done_cycle)) begin
+            chosen = i;
+          end
+        end
+        if (chosen < 0) begin
+          break;
+        end
+        earliest = queued[ROUND_LINES * k + chosen].done_cycle;
+        entries.push_back(int'(heads[chosen].snoop_entry));
+      end
+      start = 0;
+      while (start < ROUND_LINES && entries[0] != int'(heads[order[start]].snoop_entry)) begin
+        start++;
+      end
+      foreach (entries[n]) begin
+        if (entries.size() < ROUND_LINES || start >= ROUND_LINES || entries[n] != int'(heads[order[(start + n) % ROUND_LINES]].snoop_entry)) begin
+          fail($sformatf("spread round %0d (case %0d) answered its lines in entry order %p", k, pass, entries));
+          break;
+        end
+      end
+    end
+
+    // where the first response fell among the first round's
+    ready = (late.dirty_halves == 2) ? late.dirty_cycle : late.fill_cycle;
+    if (late.last_answer_cycle > ready) begin
+      ready = late.last_answer_cycle;
+    end
+    latency = int'(late.done_cycle - ready);
+    ahead = 0;
+    for (int i = 0; i < ROUND_LINES; i++) begin
+      ahead += int'(queued[i].done_cycle > late.done_cycle);
+    end
+    if (!late.latency_measured || late.operand_cycle >= ready) begin
+      fail($sformatf("first within spread rounds (case %0d) not measured: operand at %0d, held at %0d", pass,
+                     late.operand_cycle, ready));
+    end
+    $display("first response within a spread round (case %0d) after %0d cycles, ahead of %0d of its %0d, at cycle %0d",
+             pass, latency, ahead, ROUND_LINES, cycle);
   endtask
 
   // CompData of lines that have retired wait for DAT credits. A load on a held line then executes, and credits come
@@ -526,6 +666,9 @@ module ordering_tests
       data_during_run(pass);
     end
     held_behind_backlog();
+    for (int pass = 0; pass < 4; pass++) begin
+      first_within_round(pass);
+    end
 
     // a request for a line whose write-back has not been accepted yet
     write_ready_percent = 0;
