@@ -145,12 +145,14 @@ module ordering_tests
     longint offer;
     longint ready;
     longint earliest;
+    longint soonest;
     int lead;
     int latency;
     int ahead;
     int chosen;
     int start;
     bit settled;
+    bit in_order;
 
     // held lines, each with three operations queued behind its executed head and their operands withheld
     snoop_delay_min = 40;
@@ -223,27 +225,30 @@ module ordering_tests
       earliest = 0;
       for (int n = 0; n < ROUND_LINES; n++) begin
         chosen = -1;
+        soonest = 0;
         for (int i = 0; i < ROUND_LINES; i++) begin
           r = queued[ROUND_LINES * k + i];
-          if (r.done_cycle > earliest && (chosen < 0 || r.done_cycle < queued[ROUND_LINES * k + chosen].done_cycle)) begin
+          if (r.done_cycle > earliest && (chosen < 0 || r.done_cycle < soonest)) begin
             chosen = i;
+            soonest = r.done_cycle;
           end
         end
         if (chosen < 0) begin
           break;
         end
-        earliest = queued[ROUND_LINES * k + chosen].done_cycle;
+        earliest = soonest;
         entries.push_back(int'(heads[chosen].snoop_entry));
       end
       start = 0;
-      while (start < ROUND_LINES && entries[0] != int'(heads[order[start]].snoop_entry)) begin
+      while (entries.size() > 0 && start < ROUND_LINES && entries[0] != int'(heads[order[start]].snoop_entry)) begin
         start++;
       end
+      in_order = entries.size() == ROUND_LINES && start < ROUND_LINES;
       foreach (entries[n]) begin
-        if (entries.size() < ROUND_LINES || start >= ROUND_LINES || entries[n] != int'(heads[order[(start + n) % ROUND_LINES]].snoop_entry)) begin
-          fail($sformatf("spread round %0d (case %0d) answered its lines in entry order %p", k, pass, entries));
-          break;
-        end
+        in_order &= entries[n] == int'(heads[order[(start + n) % ROUND_LINES]].snoop_entry);
+      end
+      if (!in_order) begin
+        fail($sformatf("spread round %0d (case %0d) answered its lines in entry order %p", k, pass, entries));
       end
     end
 
