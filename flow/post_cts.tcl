@@ -95,9 +95,9 @@ repair_timing_helper -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
 # Repair hold with the kit's delay cells (HB1xp67 to HB4xp67) freed, which the
 # platform's list of barred cells holds back from synthesis, and with at most
 # 8% of the cells in new buffers. With plain buffers and a bound of 3% the
-# repair of 0b6c797 stopped at 4,104 buffers with 4,085 endpoints still
-# missing, 2,604 of them functional. Reaching the bound is an error (RSZ-0060),
-# which is caught so that the stage goes on.
+# repair of 0b6c797 stopped at 4,104 buffers with 2,763 endpoints still
+# missing at the fast corner, 1,542 of them D pins. Reaching the bound is an
+# error (RSZ-0060), which is caught so that the stage goes on.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
     puts "Clock: hold repair stopped at its buffer bound ($message)"
