@@ -124,3 +124,13 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - high
      - The channel frees two spaces when both outputs take a flit in one cycle. Seeds 1 to 8 of the sustained run give 100, 100 and 39 on the RTL and 100 and 100 on the synthesized netlist, whose twelve runs all pass. The bench still checks throughput on one seed and never checks that inbound credits come back at the end of a run.
      - ``+test=workload`` on the synthesized netlist (signoff's gate simulation), seeds 1 to 8 on RTL
+   * - 23
+     - A newly held line whose last half arrives as dirty snoop data while other held lines have spread operations queued is answered 11 cycles after that data. The port order puts evictions ahead of snoop-data writes, and a first operation passes other port users only with its read, so the line's own snoop-data write can wait behind an eviction of the spread issues.
+     - medium
+     - Open. The design follows the specification's port order, and the budget of 10 cycles is missed by one. Giving the snoop-data write of a line whose snoop round is complete priority over evictions would close it.
+     - ``+test=ordering +dirty_first`` (kept outside the twelve runs as a listed miss; 4 of 176 cases of a sweep of line counts and timings)
+   * - 24
+     - The spread-round order check of the ordering run is the first check to see the choice between a newly held line's first operation and a spread issue. With that choice reversed, the spread line whose turn it was loses its turn when a first operation issues, and the mutant survived the twelve runs. The first response itself stayed at 7 to 9 cycles.
+     - low
+     - The ordering run checks that each round of spread responses leaves in rising table-entry order, taken cyclically, while a new line turns held.
+     - ``+test=ordering`` (``first_within_round``, four cases)
