@@ -98,3 +98,24 @@ After the tree
 Before its repair the tree's database missed setup at 4,704 endpoints (-449 ps), most of the worst at the enables of the unit clock gates. The gates' clock pins had a median arrival of 662 ps (5th percentile 615 ps) against a median of 762 ps at the registers (725 to 837 ps from the 5th to the 95th percentile). The repair of every endpoint on this database moved about ten endpoints a minute on gate enables. It was equally slow with the port budgets moved from reference pins to virtual clocks (a trial that was not kept), so reference pins are not the cause.
 
 Hold repair stopped at its bound of 3% (4,104 buffers). At the fast corner 2,763 endpoints still missed: 1,542 D pins, 528 scan inputs, 690 macro inputs (write data, addresses and enables, up to -119 ps) and 3 gate enables. At the slow corner 1,322 missed, all of them among those. The worst, -197 ps at the slow corner, is the path from ``test_scan_in[8]`` to the first flop of its chain, whose clock arrives 216 ps after the reference pin of the port budgets. The flow now frees the kit's HB delay cells for hold repair and allows 8% of the cells.
+
+Run of ``90d602e``
+------------------
+
+``90d602e`` adds the block clock's wake on flops (``c693f74``) and the flow changes above: the placement repair clocks the unit gates 100 ps early and keeps 30 ps of margin, hold repair after the tree may use the HB delay cells and 8% of the cells, and clock nets are routed on M4 to M7. Synthesis gave 120,397 cells. The placement repair took 610 s and ended at -12.6 ps (TNS -0.58 ns) with the gates' early clock and the margin taken off again. After detailed placement, read again in a fresh session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS slow / fast (ps)
+     - Cells
+   * - placement (``3_place.odb``, placement parasitics)
+     - -8.0
+     - -0.29
+     - -2.1 / -7.0
+     - 124,164
+
+Before its repair the tree's database of this run missed setup at 1,519 endpoints (-521 ps, TNS -91.7 ns), against 4,704 on ``690d7a2``. The worst was the enable of a DAT-in flit buffer entry's gate in the receiver. Repair of the worst endpoint left -186.8 ps at 1,028 endpoints (TNS -47.0 ns). Hold repair with the delay cells started from 5,582 endpoints (-221 ps, TNS -126.6 ns) and brought the TNS to -7.1 ns with 3,903 buffers in its first 2,590 steps. From step 600 on its worst endpoint, the write data of the low egress regfile (-67 ps), did not move.
