@@ -118,4 +118,4 @@ Run of ``90d602e``
      - -2.1 / -7.0
      - 124,164
 
-Before its repair the tree's database of this run missed setup at 1,519 endpoints (-521 ps, TNS -91.7 ns), against 4,704 on ``690d7a2``. The worst was the enable of a DAT-in flit buffer entry's gate in the receiver. Repair of the worst endpoint left -186.8 ps at 1,028 endpoints (TNS -47.0 ns). Hold repair with the delay cells started from 5,582 endpoints (-221 ps, TNS -126.6 ns) and brought the TNS to -7.1 ns with 3,903 buffers in its first 2,590 steps. From step 600 on its worst endpoint, the write data of the low egress regfile (-67 ps), did not move.
+Before its repair the tree's database of this run missed setup at 1,519 endpoints (-521 ps, TNS -91.7 ns), against 4,704 on ``690d7a2``. The worst was the enable of a DAT-in flit buffer entry's gate in the receiver. Repair of the worst endpoint left -186.8 ps at 1,028 endpoints (TNS -47.0 ns). Hold repair with the delay cells started from 5,582 endpoints (-221 ps, TNS -126.6 ns) and brought the TNS to -7.1 ns with 3,903 buffers in its first 2,590 steps. From step 600 on its worst endpoint, the write data of the low egress regfile (-67 ps), did not move. From step 3,320 (4,671 buffers) to step 3,610 (4,969 buffers) the TNS stayed at -4.54 ns, so the last few hundred steps added buffers without progress; the stage was still in hold repair when this record was written.
