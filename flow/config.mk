@@ -73,6 +73,11 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_HOME)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(ENGINE_HOME)/flow/place_repair.tcl
 
+# Clock gates below the block gate are split to at most this many loads each
+# before the placement repair, so that no gate is clocked far ahead of its flops.
+export CLOCK_GATE_SPLIT_TCL = $(ENGINE_HOME)/flow/split_gates.tcl
+export CLOCK_GATE_MAX_SINKS = 64
+
 # Clock tree: port budgets follow the built tree, so repair runs in the hook
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ENGINE_HOME)/flow/pre_cts.tcl
@@ -85,9 +90,6 @@ export HOLD_SLACK_MARGIN = 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-root_buf BUFx12_ASAP7_75t_L -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 
-# Clock gates below the block gate are split to at most this many loads each
-# (flow/pre_cts.tcl), so that no gate is clocked far ahead of its flops.
-export CLOCK_GATE_MAX_SINKS = 64
 
 # With the clock tree built, the SDC gives reference pins behind the gates that
 # test_scan_en drives, and the stock metrics report then does not end.

@@ -1,5 +1,9 @@
 # Setup repair at placement
 
+# Split the clock gates and buffer their enable nets again
+source $::env(CLOCK_GATE_SPLIT_TCL)
+repair_design_helper
+
 # Clock each unit gate 100 ps ahead of the registers while repairing, as the
 # tree does: on the tree of 0b6c797 the gates' clock pins had a median arrival
 # of 662 ps against 762 ps at the registers. After the tree a repair step on

@@ -97,9 +97,11 @@ repair_timing_helper -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
 # 8% of the cells in new buffers. With plain buffers and a bound of 3% the
 # repair of 0b6c797 stopped at 4,104 buffers with 2,763 endpoints still
 # missing at the fast corner, 1,542 of them D pins. Reaching the bound is an
-# error (RSZ-0060), which is caught so that the stage goes on.
+# error (RSZ-0060), which is caught so that the stage goes on. The repair of
+# 90d602e brought the hold TNS from -126.6 to -7.1 ns in its first 2,590 steps
+# and then added buffers for an hour without progress, so it stops at 2,500.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
+if {[catch {repair_timing_helper -hold -max_buffer_percent 8 -max_iterations 2500} message]} {
     puts "Clock: hold repair stopped at its buffer bound ($message)"
 }
 

@@ -38,8 +38,9 @@ MOVED = {"SDC_FILE": ["floorplan", "place"] + LATER, "ENGINE_SDC": ["floorplan",
 # so it counts only there, and the placed database stands when it is set.
 MOVED["SKIP_REPORT_METRICS"] = LATER
 
-# The clock gates are split in the hook before the tree.
-MOVED["CLOCK_GATE_MAX_SINKS"] = LATER
+# The clock gates are split in the placement repair hook.
+MOVED["CLOCK_GATE_MAX_SINKS"] = ["place"]
+MOVED["CLOCK_GATE_SPLIT_TCL"] = ["place"]
 
 
 def settings_in_config():
