@@ -15,7 +15,9 @@ estimate_parasitics -placement
 # keeps exactly the gating that the RTL gave it. The nearest leaf can belong to
 # the shallow branch that feeds clock gates, about 300 ps ahead of the
 # registers, so the leaf is chosen by its arrival against the median arrival of
-# the leaves' registers below the old net, and by distance (1 ps for each 10 um).
+# the leaves' registers below the old net, and by distance at 1 ps a micron. At
+# 1 ps for each 10 um the low egress regfile of 4215de7 was hung 158 um from its
+# leaf, and its write clock arrived 150 ps late with a slew of 340 ps.
 proc leaf_arrival {inst} {
     return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] arrival_max_rise]
 }
@@ -71,7 +73,7 @@ foreach {iterm root} $::macro_clock_pins {
             lassign [[$driver getInst] getLocation] x y
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
             set arrival [leaf_arrival [$driver getInst]]
-            set cost [expr {abs($arrival - $target) + $distance / 10.0}]
+            set cost [expr {abs($arrival - $target) + $distance}]
             if {$best eq "" || $cost < $best_cost} {
                 set best $net
                 set best_cost $cost
