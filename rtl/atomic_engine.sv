@@ -694,6 +694,7 @@ module atomic_engine
     .first_ready(first_ready),
     .spread_ready(spread_ready),
     .first_starved(first_starved),
+    .snoop_waiting(snoop_in_valid),
     .head_desc(head_desc),
     .head_link(head_link),
     .head_opbuf(head_opbuf),

@@ -10,6 +10,7 @@ module issue_scheduler
   input logic [LINES-1:0] first_ready,
   input logic [LINES-1:0] spread_ready,
   input logic first_starved,
+  input logic snoop_waiting,
   input op_desc_t [LINES-1:0] head_desc,
   input logic [LINES-1:0][OP_BITS-1:0] head_link,
   input logic [LINES-1:0] head_opbuf,
@@ -105,6 +106,8 @@ module issue_scheduler
   logic choose_spread;
   logic from_head;
   logic bank_hold;
+  logic [1:0] spread_hold;
+  logic spread_go;
 
   // select
   logic [LINES-1:0] head_vec;
@@ -183,7 +186,8 @@ module issue_scheduler
   assign stream_ok = stream_valid && cand_valid && cand_ready;
   assign stage_free = !iss_valid || iss_ready;
   assign room_ok = 5'(flight_count) < result_room;
-  assign pick = stage_free && room_ok && !bank_hold && (first_found || stream_ok || spread_hit);
+  assign spread_go = spread_hit && spread_hold == 2'b00;
+  assign pick = stage_free && room_ok && !bank_hold && (first_found || stream_ok || spread_go);
   assign choose_first = first_found;
   assign choose_stream = !first_found && stream_ok;
   assign choose_spread = pick && !first_found && !stream_ok;
@@ -194,6 +198,17 @@ module issue_scheduler
       bank_hold <= 1'b0;
     end else begin
       bank_hold <= operand_blocked && first_starved;
+    end
+  end
+
+  // Hold spread issues for two cycles after a snoop-data flit waits. Each
+  // spread issue evicts a line two cycles later, and an eviction keeps the
+  // dirty half of a line that is about to be held off the line-buffer port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spread_hold <= 2'b00;
+    end else begin
+      spread_hold <= {spread_hold[0], snoop_waiting};
     end
   end
 
