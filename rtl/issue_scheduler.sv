@@ -82,6 +82,12 @@ module issue_scheduler
 
   // pick
   logic first_found;
+  logic [LINES-1:0] first_batch;
+  logic batch_live;
+  logic [LINES-1:0] first_pool;
+  logic [LINES-1:0] first_taken;
+  logic [LINES-1:0] first_left;
+  logic [LINES-1:0] first_fresh;
   logic [LINES-1:0] first_below;
   logic [LINES-1:0] first_vec;
   logic [LINES-1:0] stream_mask;
@@ -166,10 +172,32 @@ module issue_scheduler
     return below;
   endfunction
 
-  // first operations of newly held lines, lowest entry first
-  assign first_below = LINES'(set_below((2*LINES)'(first_ready)));
-  assign first_vec = first_ready & ~first_below;
+  // First operations of newly held lines go in batches, each lowest entry
+  // first. A line that turns ready while a batch is open waits for the next
+  // one, because a plain lowest-entry search lets lower lines that turn held
+  // later pass it again and again. A ready line stays ready until it issues,
+  // so the open batch is always part of the ready lines.
+  assign first_pool = first_ready & (first_batch | {LINES{!batch_live}});
+  assign first_below = LINES'(set_below((2*LINES)'(first_pool)));
+  assign first_vec = first_pool & ~first_below;
   assign first_found = first_ready != '0;
+
+  // close the batch when its last line issues, and open the next from the ready lines
+  assign first_taken = pick && choose_first ? first_vec : '0;
+  assign first_left = first_batch & ~first_taken;
+  assign first_fresh = first_ready & ~first_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_batch <= '0;
+      batch_live <= 1'b0;
+    end else if (batch_live && first_left != '0) begin
+      first_batch <= first_left;
+    end else begin
+      first_batch <= first_fresh;
+      batch_live <= first_fresh != '0;
+    end
+  end
 
   // The other held lines are taken in turn from a candidate that was chosen
   // in the previous cycle, so that their select starts from a flop. A
@@ -457,6 +485,7 @@ module issue_scheduler
     if (!reset) begin
       assert (!(res_valid && flight_count == '0)) else $error("issue_scheduler: result without an issue");
       assert (!(pick && flight_count == 4'(FLIGHT_DEPTH))) else $error("issue_scheduler: too many operations in flight");
+      assert (!(batch_live && (first_batch & ~first_ready) != '0)) else $error("issue_scheduler: a batched first operation is no longer ready");
     end
   end
 
