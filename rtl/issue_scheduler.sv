@@ -85,9 +85,10 @@ module issue_scheduler
   logic [LINES-1:0] first_batch;
   logic batch_live;
   logic [LINES-1:0] first_pool;
-  logic [LINES-1:0] first_taken;
-  logic [LINES-1:0] first_left;
-  logic [LINES-1:0] first_fresh;
+  logic first_issued;
+  logic batch_rest;
+  logic ready_rest;
+  logic batch_keep;
   logic [LINES-1:0] first_below;
   logic [LINES-1:0] first_vec;
   logic [LINES-1:0] stream_mask;
@@ -182,20 +183,21 @@ module issue_scheduler
   assign first_vec = first_pool & ~first_below;
   assign first_found = first_ready != '0;
 
-  // close the batch when its last line issues, and open the next from the ready lines
-  assign first_taken = pick && choose_first ? first_vec : '0;
-  assign first_left = first_batch & ~first_taken;
-  assign first_fresh = first_ready & ~first_taken;
+  // Close the batch when its last line issues, and open the next from the
+  // ready lines. Whether a line is left is found for both outcomes before
+  // the late pick, which then only selects.
+  assign first_issued = pick && choose_first;
+  assign batch_rest = (first_batch & ~first_vec) != '0;
+  assign ready_rest = (first_ready & ~first_vec) != '0;
+  assign batch_keep = batch_live && (batch_rest || !first_issued);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       first_batch <= '0;
       batch_live <= 1'b0;
-    end else if (batch_live && first_left != '0) begin
-      first_batch <= first_left;
     end else begin
-      first_batch <= first_fresh;
-      batch_live <= first_fresh != '0;
+      first_batch <= (batch_keep ? first_batch : first_ready) & ~(first_issued ? first_vec : '0);
+      batch_live <= batch_keep || (first_issued ? ready_rest : first_found);
     end
   end
 
