@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the plan was read against the requirements by reviewers who had no part in it. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. Every finding in rows 1 to 11 was fixed in the plan. A second review of the plan, made on the same terms, found the cases in rows 12 to 16, and their fixes are part of the specification. A later change to the architecture is reviewed the same way and added here. Rows 17 to 19 come from the review of the re-pipelined control units and pipeline. Rows 17 and 18 are fixed in the RTL, and row 19 is fixed in the specification but not yet in the pipeline model. Rows 20 and 21 come from traces of the first-response misses in the testbench. Row 20 is fixed in the RTL, and row 21 is fixed in part.
+Before design work started, the plan was read against the requirements by reviewers who had no part in it. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. Every finding in rows 1 to 11 was fixed in the plan. A second review of the plan, made on the same terms, found the cases in rows 12 to 16, and their fixes are part of the specification. A later change to the architecture is reviewed the same way and added here. Rows 17 to 19 come from the review of the re-pipelined control units and pipeline. Rows 17 and 18 are fixed in the RTL, and row 19 is fixed in the specification but not yet in the pipeline model. Rows 20 and 21 come from traces of the first-response misses in the testbench. Row 20 is fixed in the RTL, and row 21 is fixed in part. Rows 23 and 25 come from later traces of the same kind and are fixed in the RTL.
 
 In the last column a ``+test=`` name is a run of the testbench, and the message and pipeline models are the two Murphi models.
 
@@ -127,10 +127,15 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
    * - 23
      - A newly held line whose last half arrives as dirty snoop data while other held lines have spread operations queued is answered 11 cycles after that data. The port order puts evictions ahead of snoop-data writes, and a first operation passes other port users only with its read, so the line's own snoop-data write can wait behind an eviction of the spread issues.
      - medium
-     - Open. The design follows the specification's port order, and the budget of 10 cycles is missed by one. Giving the snoop-data write of a line whose snoop round is complete priority over evictions would close it.
-     - ``+test=ordering +dirty_first`` (kept outside the twelve runs as a listed miss; 4 of 176 cases of a sweep of line counts and timings)
+     - An eviction cannot wait, since the next line overwrites the working line as it leaves X, so the scheduler holds spread issues for two cycles after a snoop-data flit waits. Only the evictions of the spread issues that read the port before the first half was captured remain, at most two. The case is answered in 10 cycles (11 before) with seeds 3 to 6, and within 10 with each of seeds 1 to 40 (11 with 11 of them before).
+     - ``+test=ordering +dirty_first`` with ``+seed=1`` to ``+seed=40`` (kept outside the twelve runs)
    * - 24
      - The spread-round order check of the ordering run is the first check to see the choice between a newly held line's first operation and a spread issue. With that choice reversed, the spread line whose turn it was loses its turn when a first operation issues, and the mutant survived the twelve runs. The first response itself stayed at 7 to 9 cycles.
      - low
      - The ordering run checks that each round of spread responses leaves in rising table-entry order, taken cyclically, while a new line turns held.
      - ``+test=ordering`` (``first_within_round``, four cases)
+   * - 25
+     - First operations are chosen lowest entry first. In a row of lines that turn held one after another, a line with a high entry waits for every lower line that turns held after it. In ``+test=workload`` with ``+seed=3`` a line held by its dirty data waited behind seven such lines, and its first response came 44 cycles after the data.
+     - medium
+     - The first-operation search runs over batches. The lines that are ready when a batch opens issue lowest entry first, and a line that turns ready later waits for the next batch. The case falls to 31 cycles, with the port still taken by the fills, evictions and write-back reads of the lines ahead, and the largest first-response figure of seeds 1 to 4 is 39 with each, set by the spread group of row 21.
+     - ``+test=workload`` with ``+seed=1`` to ``+seed=4`` (``snoop_to_response_cycles``)
