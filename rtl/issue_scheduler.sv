@@ -195,7 +195,7 @@ module issue_scheduler
     if (reset) begin
       first_batch <= '0;
       batch_live <= 1'b0;
-    end else begin
+    end else if (first_found) begin
       first_batch <= (batch_keep ? first_batch : first_ready) & ~(first_issued ? first_vec : '0);
       batch_live <= batch_keep || (first_issued ? ready_rest : first_found);
     end
