@@ -10,6 +10,7 @@ module issue_scheduler
   input logic [LINES-1:0] first_ready,
   input logic [LINES-1:0] spread_ready,
   input logic first_starved,
+  input logic snoop_waiting,
   input op_desc_t [LINES-1:0] head_desc,
   input logic [LINES-1:0][OP_BITS-1:0] head_link,
   input logic [LINES-1:0] head_opbuf,
@@ -81,6 +82,13 @@ module issue_scheduler
 
   // pick
   logic first_found;
+  logic [LINES-1:0] first_batch;
+  logic batch_live;
+  logic [LINES-1:0] first_pool;
+  logic first_issued;
+  logic batch_rest;
+  logic ready_rest;
+  logic batch_keep;
   logic [LINES-1:0] first_below;
   logic [LINES-1:0] first_vec;
   logic [LINES-1:0] stream_mask;
@@ -105,6 +113,8 @@ module issue_scheduler
   logic choose_spread;
   logic from_head;
   logic bank_hold;
+  logic [1:0] spread_hold;
+  logic spread_go;
 
   // select
   logic [LINES-1:0] head_vec;
@@ -163,10 +173,33 @@ module issue_scheduler
     return below;
   endfunction
 
-  // first operations of newly held lines, lowest entry first
-  assign first_below = LINES'(set_below((2*LINES)'(first_ready)));
-  assign first_vec = first_ready & ~first_below;
+  // First operations of newly held lines go in batches, each lowest entry
+  // first. A line that turns ready while a batch is open waits for the next
+  // one, because a plain lowest-entry search lets lower lines that turn held
+  // later pass it again and again. A ready line stays ready until it issues,
+  // so the open batch is always part of the ready lines.
+  assign first_pool = first_ready & (first_batch | {LINES{!batch_live}});
+  assign first_below = LINES'(set_below((2*LINES)'(first_pool)));
+  assign first_vec = first_pool & ~first_below;
   assign first_found = first_ready != '0;
+
+  // Close the batch when its last line issues, and open the next from the
+  // ready lines. Whether a line is left is found for both outcomes before
+  // the late pick, which then only selects.
+  assign first_issued = pick && choose_first;
+  assign batch_rest = (first_batch & ~first_vec) != '0;
+  assign ready_rest = (first_ready & ~first_vec) != '0;
+  assign batch_keep = batch_live && (batch_rest || !first_issued);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_batch <= '0;
+      batch_live <= 1'b0;
+    end else if (first_found) begin
+      first_batch <= (batch_keep ? first_batch : first_ready) & ~(first_issued ? first_vec : '0);
+      batch_live <= batch_keep || (first_issued ? ready_rest : first_found);
+    end
+  end
 
   // The other held lines are taken in turn from a candidate that was chosen
   // in the previous cycle, so that their select starts from a flop. A
@@ -183,7 +216,8 @@ module issue_scheduler
   assign stream_ok = stream_valid && cand_valid && cand_ready;
   assign stage_free = !iss_valid || iss_ready;
   assign room_ok = 5'(flight_count) < result_room;
-  assign pick = stage_free && room_ok && !bank_hold && (first_found || stream_ok || spread_hit);
+  assign spread_go = spread_hit && spread_hold == 2'b00;
+  assign pick = stage_free && room_ok && !bank_hold && (first_found || stream_ok || spread_go);
   assign choose_first = first_found;
   assign choose_stream = !first_found && stream_ok;
   assign choose_spread = pick && !first_found && !stream_ok;
@@ -194,6 +228,17 @@ module issue_scheduler
       bank_hold <= 1'b0;
     end else begin
       bank_hold <= operand_blocked && first_starved;
+    end
+  end
+
+  // Hold spread issues for two cycles after a snoop-data flit waits. Each
+  // spread issue evicts a line two cycles later, and an eviction keeps the
+  // dirty half of a line that is about to be held off the line-buffer port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spread_hold <= 2'b00;
+    end else begin
+      spread_hold <= {spread_hold[0], snoop_waiting};
     end
   end
 
@@ -442,6 +487,7 @@ module issue_scheduler
     if (!reset) begin
       assert (!(res_valid && flight_count == '0)) else $error("issue_scheduler: result without an issue");
       assert (!(pick && flight_count == 4'(FLIGHT_DEPTH))) else $error("issue_scheduler: too many operations in flight");
+      assert (!(batch_live && (first_batch & ~first_ready) != '0)) else $error("issue_scheduler: a batched first operation is no longer ready");
     end
   end
 
