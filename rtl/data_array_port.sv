@@ -94,6 +94,17 @@ module data_array_port
   logic [SLOTS-1:0] snoop_onehot;
   logic [SLOTS-1:0] slot_busy_next;
   logic [SLOTS-1:0] read_pending_next;
+  logic [SLOTS-1:0] slot_free;
+  logic [SLOTS-1:0] pick_onehot;
+  logic second_available;
+  logic [SLOT_BITS-1:0] second_pick;
+  logic base_available;
+  logic [SLOT_BITS-1:0] base_pick;
+  logic writeback_frees;
+  logic writeback_lower;
+  logic writeback_chosen;
+  logic consume_frees;
+  logic consume_lower;
   logic next_available;
   logic [SLOT_BITS-1:0] next_pick;
 
@@ -272,12 +283,19 @@ module data_array_port
   assign fill_done_entry = captured_entry;
   assign fill_done_mask = captured_mask;
 
-  // slot state
-  assign alloc_onehot = alloc_valid ? SLOTS'(1) << slot_pick : '0;
-  assign written_back_onehot = writeback_accept ? SLOTS'(1) << wbr_slot : '0;
-  assign consume_onehot = consume ? SLOTS'(1) << captured_slot : '0;
-  assign filled_onehot = fill_done_valid ? SLOTS'(1) << captured_slot : '0;
-  assign snoop_onehot = snoop_data_valid ? SLOTS'(1) << snoop_data_slot : '0;
+  // Decode the slot events by compares. Synthesis shares shifters between
+  // units behind a multiplexer on exclusive valids, which put the late
+  // allocation in front of the operation queue's refill decode.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      pick_onehot[slot] = slot_pick == SLOT_BITS'(slot);
+      alloc_onehot[slot] = alloc_valid && pick_onehot[slot];
+      written_back_onehot[slot] = writeback_accept && wbr_slot == SLOT_BITS'(slot);
+      consume_onehot[slot] = consume && captured_slot == SLOT_BITS'(slot);
+      filled_onehot[slot] = fill_done_valid && captured_slot == SLOT_BITS'(slot);
+      snoop_onehot[slot] = snoop_data_valid && snoop_data_slot == SLOT_BITS'(slot);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -308,15 +326,57 @@ module data_array_port
   assign slot_busy_next = (slot_busy & ~written_back_onehot) | alloc_onehot;
   assign read_pending_next = (read_pending & ~consume_onehot) | alloc_onehot;
 
-  // Pick the free slot for the next new line a cycle ahead, from the next
-  // state, so that the table and the slot decode start from flops.
+  // Pick the free slot for the next new line a cycle ahead, so that the
+  // table and the slot decode start from flops. The registered pick is the
+  // lowest free slot of the state now. The allocation, the write-back accept
+  // and the consume arrive late, so the candidates and their order are worked
+  // out from flops, and those events only choose among them. An allocation
+  // takes the registered pick, so the next free slot behind it stands in. A
+  // write-back or a consume can only add its own slot.
+  assign slot_free = ~slot_busy & ~read_pending;
+
   find_first #(
     .WIDTH(SLOTS)
-  ) u_slot_pick (
-    .vector(~slot_busy_next & ~read_pending_next),
-    .found(next_available),
-    .index(next_pick)
+  ) u_second_pick (
+    .vector(slot_free & ~pick_onehot),
+    .found(second_available),
+    .index(second_pick)
   );
+
+  assign base_available = alloc_valid ? second_available : slot_available;
+  assign base_pick = alloc_valid ? second_pick : slot_pick;
+
+  // slots freed by this cycle's write-back and consume
+  assign writeback_frees = writeback_accept && (!read_pending[wbr_slot] || (consume && captured_slot == wbr_slot));
+  assign consume_frees = consume && (!slot_busy[captured_slot] || (writeback_accept && wbr_slot == captured_slot));
+
+  // compare the freed slots with each candidate ahead of the events
+  always_comb begin
+    if (alloc_valid) begin
+      writeback_lower = !second_available || wbr_slot < second_pick;
+    end else begin
+      writeback_lower = !slot_available || wbr_slot < slot_pick;
+    end
+    writeback_chosen = writeback_frees && writeback_lower;
+    if (writeback_chosen) begin
+      consume_lower = captured_slot < wbr_slot;
+    end else if (alloc_valid) begin
+      consume_lower = !second_available || captured_slot < second_pick;
+    end else begin
+      consume_lower = !slot_available || captured_slot < slot_pick;
+    end
+  end
+
+  always_comb begin
+    next_available = base_available || writeback_frees || consume_frees;
+    if (consume_frees && consume_lower) begin
+      next_pick = captured_slot;
+    end else if (writeback_chosen) begin
+      next_pick = wbr_slot;
+    end else begin
+      next_pick = base_pick;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -450,11 +510,15 @@ module data_array_port
   // status
   assign empty = ring_write == ring_return && !da_rd_valid && !captured && writeback_state == WB_IDLE && retire_empty && release_valid == 2'b00;
 
-  // the data array never returns more reads than were issued
+  // the data array never returns more reads than were issued, and the pick is the lowest free slot
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(capture && ring_return == ring_issue)) else $error("data_array_port: read data without a read");
       assert (!(retire_valid && retire_full)) else $error("data_array_port: write-back queue overflow");
+      assert (slot_available == (slot_free != '0)) else $error("data_array_port: slot-available flop is wrong");
+      assert (!slot_available || (slot_free[slot_pick] && (slot_free & (pick_onehot - SLOTS'(1))) == '0)) else $error("data_array_port: slot %0d is not the lowest free slot", slot_pick);
+      assert (!(writeback_accept && !slot_busy[wbr_slot])) else $error("data_array_port: write-back of a free slot %0d", wbr_slot);
+      assert (!(consume && !read_pending[captured_slot])) else $error("data_array_port: read data for slot %0d without a pending read", captured_slot);
     end
   end
 

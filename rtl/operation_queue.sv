@@ -749,7 +749,14 @@ module operation_queue
   // pick also moves on when the walker takes the port from a refill, which
   // keeps the walker's late read off the pick's enables. The line left
   // behind is picked again later.
-  assign refill_mask = refill_wanted & ~(refill_inflight ? LINES'(1) << refill_entry : '0) & ~(refill_picked ? LINES'(1) << refill_choice : '0);
+  // Decode by compares, since a shifter here was shared with the data-array
+  // port's slot decode, behind a multiplexer on the table's late allocation.
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      refill_mask[line] = refill_wanted[line] && !(refill_inflight && refill_entry == ENTRY_BITS'(line))
+                          && !(refill_picked && refill_choice == $clog2(LINES)'(line));
+    end
+  end
 
   find_first #(
     .WIDTH(LINES)
