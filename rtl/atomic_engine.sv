@@ -97,6 +97,7 @@ module atomic_engine
 
   // block clock gate near the root, enabled one cycle early
   logic block_wake;
+  logic block_wake_held;
   logic block_enable;
   logic clk_core;
 
@@ -450,7 +451,7 @@ module atomic_engine
     .port_clk(clk),
     .reset(core_reset),
     .clock_on(block_enable),
-    .wake(block_wake),
+    .wake_held(block_wake_held),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req_flit(req_flit),
@@ -904,7 +905,8 @@ module atomic_engine
     unit_busy_held <= ~{ingress_empty, table_empty, queue_empty, snoop_empty, scheduler_empty, data_array_empty, response_empty};
   end
 
-  assign block_wake = wake_direct || wake_direct_held || unit_busy_held != '0;
+  assign block_wake_held = wake_direct_held || unit_busy_held != '0;
+  assign block_wake = wake_direct || block_wake_held;
 
   // check that the clock runs in every cycle in which the idle terms ask for it
   always_ff @(posedge clk) begin

@@ -7,7 +7,7 @@ module request_ingress
   input logic port_clk,
   input logic reset,
   input logic clock_on,
-  input logic wake,
+  input logic wake_held,
 
   // requests from the receive link
   input logic req_valid,
@@ -193,6 +193,9 @@ module request_ingress
 
   // Hand-offs. tag_ready is registered and is high only in cycles that the
   // core clock will close, so a hand-off is never taken while the clock is off.
+  // It takes only the wake terms held in flops, because the direct terms come
+  // late from the link ports. A hand-off that arrives in the last cycle before
+  // the clock would stop is therefore taken one cycle later.
   assign handoff_push = tag_valid && tag_ready;
 
   register_queue #(
@@ -217,7 +220,7 @@ module request_ingress
     if (reset) begin
       tag_ready <= 1'b0;
     end else begin
-      tag_ready <= wake && (pop || handoff_count_pushed != ($clog2(HANDOFF_DEPTH)+1)'(HANDOFF_DEPTH));
+      tag_ready <= wake_held && (pop || handoff_count_pushed != ($clog2(HANDOFF_DEPTH)+1)'(HANDOFF_DEPTH));
     end
   end
 
