@@ -169,6 +169,11 @@ module pending_line_table
   logic p3_hit;
   logic next_hit;
   logic hit;
+  logic [SLOT_BITS-1:0] match_slot;
+  logic [SLOT_BITS-1:0] target_slot;
+  logic [LINES-1:0] retire_ready;
+  logic match_retires;
+  logic target_retires;
   logic free_found;
   logic [PICK_BITS-1:0] free_pick;
   logic [LINES-1:0] free_vec;
@@ -282,13 +287,21 @@ module pending_line_table
   assign pair_same = p3_valid && p3_line == pair_line;
 
   always_comb begin
-    next_target = pair_match;
-    next_slot = '0;
+    match_slot = '0;
+    target_slot = '0;
     for (int entry = 0; entry < LINES; entry++) begin
       if (pair_match[entry]) begin
-        next_slot = next_slot | entry_slot[entry];
+        match_slot = match_slot | entry_slot[entry];
+      end
+      if (p3_target[entry]) begin
+        target_slot = target_slot | entry_slot[entry];
       end
     end
+  end
+
+  always_comb begin
+    next_target = pair_match;
+    next_slot = match_slot;
     if (pair_same) begin
       next_target = hit ? p3_target : free_vec;
       next_slot = hit ? p3_slot : lb_pick;
@@ -297,12 +310,17 @@ module pending_line_table
 
   // Carry the hit in a flop. A new pair hits a line that is active and does
   // not retire now, or the line that P3 joins or allocates. A waiting pair
-  // loses its hit when its line retires.
+  // loses its hit when its line retires. The evicted slot comes late from
+  // the pipeline, so it meets only the matched and the target line's slot,
+  // which are selected from the one-hot match and target ahead of it.
+  assign match_retires = evict_valid && match_slot == evict_slot && (pair_match & retire_ready) != '0;
+  assign target_retires = evict_valid && target_slot == evict_slot && (p3_target & retire_ready) != '0;
+
   always_comb begin
     if (pair_valid && pair_ready) begin
-      next_hit = pair_same || (pair_match & ~retire_base) != '0 || ((pair_match & retire_base) != '0 && !evict_valid);
+      next_hit = pair_same || (pair_match != '0 && !match_retires);
     end else begin
-      next_hit = hit && ((p3_target & retire_base) == '0 || !evict_valid);
+      next_hit = hit && !target_retires;
     end
   end
 
@@ -517,7 +535,8 @@ module pending_line_table
     for (int entry = 0; entry < LINES; entry++) begin
       waiting_vec[entry] = p3_valid && p3_target[entry] && !full_vec[entry];
       evict_match[entry] = active[entry] && entry_slot[entry] == evict_slot;
-      retire_base[entry] = evict_match[entry] && empty_vec[entry] && !inflight[entry] && !waiting_vec[entry];
+      retire_ready[entry] = active[entry] && empty_vec[entry] && !inflight[entry] && !waiting_vec[entry];
+      retire_base[entry] = evict_match[entry] && retire_ready[entry];
       retire_vec[entry] = evict_valid && retire_base[entry];
     end
   end
@@ -852,6 +871,10 @@ module pending_line_table
         assert (!active[entry] || empty_vec[entry] == (head_slot[entry] == entry_tail[entry])) else $error("pending_line_table: empty flop of entry %0d is wrong", entry);
         assert (!valid[entry] || entry_count[entry] <= 9'd256) else $error("pending_line_table: hand-off count of entry %0d above 256", entry);
       end
+    end
+    if (!reset) begin
+      assert ($onehot0(pair_match)) else $error("pending_line_table: line in more than one entry");
+      assert (!(hit && p3_target != '0 && !$onehot(p3_target))) else $error("pending_line_table: target of a hit in more than one entry");
     end
     if (!reset && p3_valid && hit) begin
       assert (target_empty == ((p3_target & empty_vec) != '0)) else $error("pending_line_table: registered empty term of the target is wrong");
