@@ -73,6 +73,8 @@ module line_buffer
   logic [1:0][31:0] fill_check;
   logic [7:0][63:0] encoder_data;
   logic [7:0][7:0] encoded;
+  logic [7:0] store_encoded;
+  logic [7:0][7:0] store_other;
   logic [1:0][31:0] store_data;
   logic [1:0][255:0] macro_wdata;
   logic [1:0] macro_enable;
@@ -157,15 +159,13 @@ module line_buffer
   end
 
   // Keep a bad word's stored check bits on eviction, so that it stays bad.
+  // The encoders end late on the snoop data from the receiver, so their
+  // result meets a choice made ahead from the other sources in one gate.
   always_comb begin
     for (int word = 0; word < 8; word++) begin
-      if (evict_select[word]) begin
-        store_data[word / 4][8*(word % 4) +: 8] = evict_bad[word] ? evict_check[8*word +: 8] : encoded[word];
-      end else if (fill_valid) begin
-        store_data[word / 4][8*(word % 4) +: 8] = fill_check[word / 4][8*(word % 4) +: 8];
-      end else begin
-        store_data[word / 4][8*(word % 4) +: 8] = encoded[word];
-      end
+      store_encoded[word] = evict_select[word] ? !evict_bad[word] : !fill_valid;
+      store_other[word] = evict_select[word] ? evict_check[8*word +: 8] : fill_check[word / 4][8*(word % 4) +: 8];
+      store_data[word / 4][8*(word % 4) +: 8] = store_encoded[word] ? encoded[word] : store_other[word];
     end
   end
 
