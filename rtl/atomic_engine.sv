@@ -754,7 +754,7 @@ module atomic_engine
   data_array_port u_data_array_port (
     .clk(clk_core),
     .reset(core_reset),
-    .wake(block_wake),
+    .wake_held(block_wake_held),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .alloc_location(alloc_location),

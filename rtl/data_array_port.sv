@@ -5,7 +5,7 @@ module data_array_port
 (
   input logic clk,
   input logic reset,
-  input logic wake,
+  input logic wake_held,
 
   // allocation of a new line
   input logic alloc_valid,
@@ -96,6 +96,10 @@ module data_array_port
   logic [SLOTS-1:0] read_pending_next;
   logic [SLOTS-1:0] slot_free;
   logic [SLOTS-1:0] pick_onehot;
+  logic [SLOT_BITS:0][SLOTS-1:0] first_found;
+  logic [SLOT_BITS:0][SLOTS-1:0][SLOT_BITS-1:0] first_index;
+  logic [SLOT_BITS:0][SLOTS-1:0] second_found;
+  logic [SLOT_BITS:0][SLOTS-1:0][SLOT_BITS-1:0] second_index;
   logic second_available;
   logic [SLOT_BITS-1:0] second_pick;
   logic base_available;
@@ -224,7 +228,9 @@ module data_array_port
   end
 
   // Capture read data. da_rdata_ready is registered and is high only in
-  // cycles that the core clock will close.
+  // cycles that the core clock will close. It takes the wake terms held in
+  // flops, which cover every cycle with a read outstanding, because the
+  // direct terms come late from the link ports.
   assign capture = da_rdata_valid && da_rdata_ready;
   assign captured_next = capture || (captured && !consume);
 
@@ -234,7 +240,7 @@ module data_array_port
       da_rdata_ready <= 1'b0;
     end else begin
       captured <= captured_next;
-      da_rdata_ready <= wake && !captured_next;
+      da_rdata_ready <= wake_held && !captured_next;
     end
   end
 
@@ -331,17 +337,40 @@ module data_array_port
   // lowest free slot of the state now. The allocation, the write-back accept
   // and the consume arrive late, so the candidates and their order are worked
   // out from flops, and those events only choose among them. An allocation
-  // takes the registered pick, so the next free slot behind it stands in. A
+  // takes the registered pick, so the second free slot stands in. A
   // write-back or a consume can only add its own slot.
   assign slot_free = ~slot_busy & ~read_pending;
 
-  find_first #(
-    .WIDTH(SLOTS)
-  ) u_second_pick (
-    .vector(slot_free & ~pick_onehot),
-    .found(second_available),
-    .index(second_pick)
-  );
+  // Find the next free slot from the state itself, with a tree that carries
+  // the lowest two free slots of each group, since a decode of the
+  // registered pick in front of a search drives some fifty loads.
+  always_comb begin
+    first_found = '0;
+    first_index = '0;
+    second_found = '0;
+    second_index = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      first_found[0][slot] = slot_free[slot];
+      first_index[0][slot] = SLOT_BITS'(slot);
+    end
+    for (int level = 1; level <= SLOT_BITS; level++) begin
+      for (int node = 0; node < (SLOTS >> level); node++) begin
+        first_found[level][node] = first_found[level-1][2*node] || first_found[level-1][2*node+1];
+        if (first_found[level-1][2*node]) begin
+          first_index[level][node] = first_index[level-1][2*node];
+          second_found[level][node] = second_found[level-1][2*node] || first_found[level-1][2*node+1];
+          second_index[level][node] = second_found[level-1][2*node] ? second_index[level-1][2*node] : first_index[level-1][2*node+1];
+        end else begin
+          first_index[level][node] = first_index[level-1][2*node+1];
+          second_found[level][node] = second_found[level-1][2*node+1];
+          second_index[level][node] = second_index[level-1][2*node+1];
+        end
+      end
+    end
+  end
+
+  assign second_available = second_found[SLOT_BITS][0];
+  assign second_pick = second_index[SLOT_BITS][0];
 
   assign base_available = alloc_valid ? second_available : slot_available;
   assign base_pick = alloc_valid ? second_pick : slot_pick;
@@ -519,6 +548,7 @@ module data_array_port
       assert (!slot_available || (slot_free[slot_pick] && (slot_free & (pick_onehot - SLOTS'(1))) == '0)) else $error("data_array_port: slot %0d is not the lowest free slot", slot_pick);
       assert (!(writeback_accept && !slot_busy[wbr_slot])) else $error("data_array_port: write-back of a free slot %0d", wbr_slot);
       assert (!(consume && !read_pending[captured_slot])) else $error("data_array_port: read data for slot %0d without a pending read", captured_slot);
+      assert (!(ring_issue != ring_return && !wake_held)) else $error("data_array_port: read outstanding without the held wake");
     end
   end
 
