@@ -5,7 +5,7 @@ module data_array_port
 (
   input logic clk,
   input logic reset,
-  input logic wake,
+  input logic wake_held,
 
   // allocation of a new line
   input logic alloc_valid,
@@ -94,6 +94,21 @@ module data_array_port
   logic [SLOTS-1:0] snoop_onehot;
   logic [SLOTS-1:0] slot_busy_next;
   logic [SLOTS-1:0] read_pending_next;
+  logic [SLOTS-1:0] slot_free;
+  logic [SLOTS-1:0] pick_onehot;
+  logic [SLOT_BITS:0][SLOTS-1:0] first_found;
+  logic [SLOT_BITS:0][SLOTS-1:0][SLOT_BITS-1:0] first_index;
+  logic [SLOT_BITS:0][SLOTS-1:0] second_found;
+  logic [SLOT_BITS:0][SLOTS-1:0][SLOT_BITS-1:0] second_index;
+  logic second_available;
+  logic [SLOT_BITS-1:0] second_pick;
+  logic base_available;
+  logic [SLOT_BITS-1:0] base_pick;
+  logic writeback_frees;
+  logic writeback_lower;
+  logic writeback_chosen;
+  logic consume_frees;
+  logic consume_lower;
   logic next_available;
   logic [SLOT_BITS-1:0] next_pick;
 
@@ -213,7 +228,9 @@ module data_array_port
   end
 
   // Capture read data. da_rdata_ready is registered and is high only in
-  // cycles that the core clock will close.
+  // cycles that the core clock will close. It takes the wake terms held in
+  // flops, which cover every cycle with a read outstanding, because the
+  // direct terms come late from the link ports.
   assign capture = da_rdata_valid && da_rdata_ready;
   assign captured_next = capture || (captured && !consume);
 
@@ -223,7 +240,7 @@ module data_array_port
       da_rdata_ready <= 1'b0;
     end else begin
       captured <= captured_next;
-      da_rdata_ready <= wake && !captured_next;
+      da_rdata_ready <= wake_held && !captured_next;
     end
   end
 
@@ -272,12 +289,19 @@ module data_array_port
   assign fill_done_entry = captured_entry;
   assign fill_done_mask = captured_mask;
 
-  // slot state
-  assign alloc_onehot = alloc_valid ? SLOTS'(1) << slot_pick : '0;
-  assign written_back_onehot = writeback_accept ? SLOTS'(1) << wbr_slot : '0;
-  assign consume_onehot = consume ? SLOTS'(1) << captured_slot : '0;
-  assign filled_onehot = fill_done_valid ? SLOTS'(1) << captured_slot : '0;
-  assign snoop_onehot = snoop_data_valid ? SLOTS'(1) << snoop_data_slot : '0;
+  // Decode the slot events by compares. Synthesis shares shifters between
+  // units behind a multiplexer on exclusive valids, which put the late
+  // allocation in front of the operation queue's refill decode.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      pick_onehot[slot] = slot_pick == SLOT_BITS'(slot);
+      alloc_onehot[slot] = alloc_valid && pick_onehot[slot];
+      written_back_onehot[slot] = writeback_accept && wbr_slot == SLOT_BITS'(slot);
+      consume_onehot[slot] = consume && captured_slot == SLOT_BITS'(slot);
+      filled_onehot[slot] = fill_done_valid && captured_slot == SLOT_BITS'(slot);
+      snoop_onehot[slot] = snoop_data_valid && snoop_data_slot == SLOT_BITS'(slot);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -308,15 +332,80 @@ module data_array_port
   assign slot_busy_next = (slot_busy & ~written_back_onehot) | alloc_onehot;
   assign read_pending_next = (read_pending & ~consume_onehot) | alloc_onehot;
 
-  // Pick the free slot for the next new line a cycle ahead, from the next
-  // state, so that the table and the slot decode start from flops.
-  find_first #(
-    .WIDTH(SLOTS)
-  ) u_slot_pick (
-    .vector(~slot_busy_next & ~read_pending_next),
-    .found(next_available),
-    .index(next_pick)
-  );
+  // Pick the free slot for the next new line a cycle ahead, so that the
+  // table and the slot decode start from flops. The registered pick is the
+  // lowest free slot of the state now. The allocation, the write-back accept
+  // and the consume arrive late, so the candidates and their order are worked
+  // out from flops, and those events only choose among them. An allocation
+  // takes the registered pick, so the second free slot stands in. A
+  // write-back or a consume can only add its own slot.
+  assign slot_free = ~slot_busy & ~read_pending;
+
+  // Find the next free slot from the state itself, with a tree that carries
+  // the lowest two free slots of each group, since a decode of the
+  // registered pick in front of a search drives some fifty loads.
+  always_comb begin
+    first_found = '0;
+    first_index = '0;
+    second_found = '0;
+    second_index = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      first_found[0][slot] = slot_free[slot];
+      first_index[0][slot] = SLOT_BITS'(slot);
+    end
+    for (int level = 1; level <= SLOT_BITS; level++) begin
+      for (int node = 0; node < (SLOTS >> level); node++) begin
+        first_found[level][node] = first_found[level-1][2*node] || first_found[level-1][2*node+1];
+        if (first_found[level-1][2*node]) begin
+          first_index[level][node] = first_index[level-1][2*node];
+          second_found[level][node] = second_found[level-1][2*node] || first_found[level-1][2*node+1];
+          second_index[level][node] = second_found[level-1][2*node] ? second_index[level-1][2*node] : first_index[level-1][2*node+1];
+        end else begin
+          first_index[level][node] = first_index[level-1][2*node+1];
+          second_found[level][node] = second_found[level-1][2*node+1];
+          second_index[level][node] = second_index[level-1][2*node+1];
+        end
+      end
+    end
+  end
+
+  assign second_available = second_found[SLOT_BITS][0];
+  assign second_pick = second_index[SLOT_BITS][0];
+
+  assign base_available = alloc_valid ? second_available : slot_available;
+  assign base_pick = alloc_valid ? second_pick : slot_pick;
+
+  // slots freed by this cycle's write-back and consume
+  assign writeback_frees = writeback_accept && (!read_pending[wbr_slot] || (consume && captured_slot == wbr_slot));
+  assign consume_frees = consume && (!slot_busy[captured_slot] || (writeback_accept && wbr_slot == captured_slot));
+
+  // compare the freed slots with each candidate ahead of the events
+  always_comb begin
+    if (alloc_valid) begin
+      writeback_lower = !second_available || wbr_slot < second_pick;
+    end else begin
+      writeback_lower = !slot_available || wbr_slot < slot_pick;
+    end
+    writeback_chosen = writeback_frees && writeback_lower;
+    if (writeback_chosen) begin
+      consume_lower = captured_slot < wbr_slot;
+    end else if (alloc_valid) begin
+      consume_lower = !second_available || captured_slot < second_pick;
+    end else begin
+      consume_lower = !slot_available || captured_slot < slot_pick;
+    end
+  end
+
+  always_comb begin
+    next_available = base_available || writeback_frees || consume_frees;
+    if (consume_frees && consume_lower) begin
+      next_pick = captured_slot;
+    end else if (writeback_chosen) begin
+      next_pick = wbr_slot;
+    end else begin
+      next_pick = base_pick;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -450,11 +539,16 @@ module data_array_port
   // status
   assign empty = ring_write == ring_return && !da_rd_valid && !captured && writeback_state == WB_IDLE && retire_empty && release_valid == 2'b00;
 
-  // the data array never returns more reads than were issued
+  // the data array never returns more reads than were issued, and the pick is the lowest free slot
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(capture && ring_return == ring_issue)) else $error("data_array_port: read data without a read");
       assert (!(retire_valid && retire_full)) else $error("data_array_port: write-back queue overflow");
+      assert (slot_available == (slot_free != '0)) else $error("data_array_port: slot-available flop is wrong");
+      assert (!slot_available || (slot_free[slot_pick] && (slot_free & (pick_onehot - SLOTS'(1))) == '0)) else $error("data_array_port: slot %0d is not the lowest free slot", slot_pick);
+      assert (!(writeback_accept && !slot_busy[wbr_slot])) else $error("data_array_port: write-back of a free slot %0d", wbr_slot);
+      assert (!(consume && !read_pending[captured_slot])) else $error("data_array_port: read data for slot %0d without a pending read", captured_slot);
+      assert (!(ring_issue != ring_return && !wake_held)) else $error("data_array_port: read outstanding without the held wake");
     end
   end
 
