@@ -128,7 +128,7 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - A newly held line whose last half arrives as dirty snoop data while other held lines have spread operations queued is answered 11 cycles after that data. The port order puts evictions ahead of snoop-data writes, and a first operation passes other port users only with its read, so the line's own snoop-data write can wait behind an eviction of the spread issues.
      - medium
      - An eviction cannot wait, since the next line overwrites the working line as it leaves X, so the scheduler holds spread issues for two cycles after a snoop-data flit waits. Only the evictions of the spread issues that read the port before the first half was captured remain, at most two. The case is answered in 10 cycles (11 before) with seeds 3 to 6, and within 10 with each of seeds 1 to 40 (11 with 11 of them before).
-     - ``+test=ordering +dirty_first`` with ``+seed=1`` to ``+seed=40`` (kept outside the twelve runs)
+     - ``+test=ordering`` (``first_within_round``, whose odd cases take the last half as dirty snoop data), and ``+test=ordering +dirty_first`` with ``+seed=1`` to ``+seed=40``
    * - 24
      - The spread-round order check of the ordering run is the first check to see the choice between a newly held line's first operation and a spread issue. With that choice reversed, the spread line whose turn it was loses its turn when a first operation issues, and the mutant survived the twelve runs. The first response itself stayed at 7 to 9 cycles.
      - low

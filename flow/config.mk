@@ -82,6 +82,7 @@ export CLOCK_GATE_MAX_SINKS = 64
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ENGINE_HOME)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(ENGINE_HOME)/flow/post_cts.tcl
+export CLOCK_BALANCE_TCL = $(ENGINE_HOME)/flow/balance_clock.tcl
 export HOLD_SLACK_MARGIN = 20
 
 # CTS_ARGS replaces the flow's tree options, so the stock flags are repeated.

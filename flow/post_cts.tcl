@@ -88,6 +88,9 @@ foreach {iterm root} $::macro_clock_pins {
 }
 estimate_parasitics -placement
 
+# Bring the flops of late and early branches towards the median arrival
+source $::env(CLOCK_BALANCE_TCL)
+
 # Bound setup repair to the worst endpoint and 20 passes, without the last
 # gasp. After the tree each repair step on a clock-gate enable took about ten
 # seconds (about 3,500 endpoints missed on 0b6c797), so the paths get their
@@ -101,7 +104,9 @@ repair_timing_helper -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
 # missing at the fast corner, 1,542 of them D pins. Reaching the bound is an
 # error (RSZ-0060), which is caught so that the stage goes on. The repair of
 # 90d602e brought the hold TNS from -126.6 to -7.1 ns in its first 2,590 steps
-# and then added buffers for an hour without progress, so it stops at 2,500.
+# and then added buffers for an hour without progress, so it is bounded at 2,500
+# steps. The bound is checked between passes, so the repair of 4215de7 ended
+# after its first pass over 5,700 endpoints.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing_helper -hold -max_buffer_percent 8 -max_iterations 2500} message]} {
     puts "Clock: hold repair stopped at its buffer bound ($message)"

@@ -42,6 +42,9 @@ MOVED["SKIP_REPORT_METRICS"] = LATER
 MOVED["CLOCK_GATE_MAX_SINKS"] = ["place"]
 MOVED["CLOCK_GATE_SPLIT_TCL"] = ["place"]
 
+# The clock balance runs in the hook after the tree.
+MOVED["CLOCK_BALANCE_TCL"] = ["cts"]
+
 
 def settings_in_config():
     names = []

@@ -134,7 +134,8 @@ module ordering_tests
   // line turns held on its last snoop response during the first round. Its first operation goes ahead of the spread
   // issues and leaves the turn where it was. Its response must leave within the 10 cycles that the interface
   // specification gives from the last snoop response (Snoops), because only further lines turning held can stretch
-  // that budget (Throughput and latency). With +dirty_first the new line's last half arrives as dirty snoop data.
+  // that budget (Throughput and latency). In the odd cases, and in every case with +dirty_first, the new line's last
+  // half arrives as dirty snoop data.
   task automatic first_within_round(input int pass);
     request_record r;
     request_record late;
@@ -199,7 +200,7 @@ module ordering_tests
     // the new line, whose operand arrives long before its snoop answer
     late = traffic::request_now(traffic::new_line(), (pass % 2 == 0) ? KIND_LOAD : KIND_STORE, random_range(0, 7), 3,
                                 8 * random_range(0, 7), COMPARE_RANDOM);
-    model::plan_snoops(late, 64'h1 << (40 + pass), $test$plusargs("dirty_first") ? 40 + pass : -1);
+    model::plan_snoops(late, 64'h1 << (40 + pass), (pass % 2 == 1 || $test$plusargs("dirty_first")) ? 40 + pass : -1);
     late.latency_limit = 10;
     late.operand_delay = 1;
     model::issue(late);
