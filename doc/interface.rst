@@ -423,7 +423,7 @@ Snoops
 
 When a request allocates a new pending line, the engine sends one SnpUnique for each core named in the hand-off's sharer vector, in rising core order at up to one flit a cycle. Each snooped core must answer either with one SnpResp on RSP, or with SnpRespData on DAT: two flits, one for each half of the line (DataID 0b00 and 0b10), in either order, with all BE bits set. The response of a core is counted when its SnpResp arrives or when its second SnpRespData flit arrives. The TxnID of a response must be the snoop's. A half that a core returns is taken as the newest copy of that half, and the data array's copy of it is discarded.
 
-The line is held when every response is counted and both halves are present. The first operation then executes, and its response leaves on RSP or DAT at most 10 ``clk`` cycles after the last snoop response flit or the last half of the line arrives at the engine's ports, whichever is later, provided an outbound credit is held.
+The line is held when every response is counted and both halves are present. The first operation then executes, and its response leaves on RSP or DAT at most 10 ``clk`` cycles after the last snoop response flit, the last half of the line or the operand data of that first operation arrives at the engine's ports, whichever is latest, provided an outbound credit is held.
 
 Tag pipeline
 ------------
