@@ -44,7 +44,11 @@ The flops' clock arrivals at the slow corner lay at 792, 829, 890 and 951 ps (5t
 Global route
 ------------
 
-Global route ended with no overflow in 533 s, after 29 minutes in all with pin access and the worst-endpoint repair. Congestion reached 80 to 100% over most of the placed area, with the east third of the die and parts of the south-west left almost empty. With global-route parasitics the design missed setup at 6,119 endpoints (-416.8 ps) and hold by 258.6 ps at the fast corner. A fresh session on ``5_1_grt.odb`` read the same -416.8 ps, so the difference between the stage's session and a fresh one that the run of ``690d7a2`` recorded is not seen here.
+Global route ended with no overflow in 533 s, after 29 minutes in all with pin access and the worst-endpoint repair. Congestion reached 80 to 100% over most of the placed area, with the east third of the die and parts of the south-west left almost empty:
+
+.. image:: congestion_global_route.png
+   :width: 800
+ With global-route parasitics the design missed setup at 6,119 endpoints (-416.8 ps) and hold by 258.6 ps at the fast corner. A fresh session on ``5_1_grt.odb`` read the same -416.8 ps, so the difference between the stage's session and a fresh one that the run of ``690d7a2`` recorded is not seen here.
 
 The worst path (``u_chi_receiver.u_dat.g_side.side_select[0]`` to ``u_operation_queue.stream_head[29]``) shows the two causes:
 
