@@ -9,6 +9,8 @@ module directed_tests
   input logic clk
 );
 
+  localparam int ROW_LINES = 16;
+
   // ECC_UNCORRECTED counts a bad word at each read of its slot, so that it lies between one count per allocation and one
   // per operation on the line
   task automatic expect_counters(input int corrected, input int uncorrected, input int uncorrected_most);
@@ -339,6 +341,186 @@ module directed_tests
     $display("snoop case %s done at cycle %0d", name, cycle);
   endtask
 
+  // A row of lines is allocated while the data array returns none of their fills. Then some get dirty snoop data, and the
+  // others are held on their fills alone once the fills return. The operations wait for operands that are sent only
+  // after every fill has returned, so every result and write-back shows whether each fill half was taken or discarded
+  // for the right line. A line is dirty when its place in the row has an even number of ones, so that every dirty line
+  // differs from some clean line in each single bit of the place. The engine allocates no further line while 16 fills
+  // are outstanding, so a row holds 16 lines. Lines allocated before the row keep the lower slots busy, either waiting
+  // for their operands or retired while the data array takes no write-back, and in that case the row's fills wait
+  // behind the write-backs. The engine holds at most 33 lines in the line buffer, so the row above 17 retired lines
+  // reaches its highest slot.
+  task automatic dirty_before_late_fill(input int below_count, input bit retire_below);
+    request_record r;
+    request_record below[$];
+    request_record rows[$];
+    request_record dirty[$];
+    logic [41:0] line;
+    int waited;
+    bit settled;
+
+    // lines below the row, each in its slot with its fill returned
+    for (int i = 0; i < below_count; i++) begin
+      r = traffic::request_now(traffic::new_line(), KIND_SWAP, 0, 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      r.operand_hold = 1'b1;
+      r.operand_delay = 1;
+      model::issue(r);
+      below.push_back(r);
+    end
+    waited = 0;
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      waited++;
+      settled = 1'b1;
+      foreach (below[i]) begin
+        settled &= below[i].dbid_seen && below[i].fill_seen;
+      end
+    end while (!settled && waited < 3000);
+    if (!settled) begin
+      fail($sformatf("dirty data before a late fill: %0d lines below the row were not allocated", below_count));
+    end
+
+    // hold back the row's fills, by their own hold or behind write-backs of the retired lines below
+    if (retire_below) begin
+      write_ready_percent = 0;
+      atomic_engine_tb.mesh.release_operands();
+      waited = 0;
+      do begin
+        atomic_engine_tb.wait_cycles(1);
+        waited++;
+        settled = 1'b1;
+        foreach (below[i]) begin
+          settled &= below[i].done;
+        end
+      end while (!settled && waited < 3000);
+      atomic_engine_tb.wait_cycles(20);
+    end else begin
+      read_hold_until = cycle + 1000000;
+    end
+
+    // the row, two operations a line, with operands withheld and snoop answers after every line is allocated
+    snoop_delay_min = 50;
+    snoop_delay_max = 70;
+    for (int i = 0; i < ROW_LINES; i++) begin
+      line = traffic::new_line();
+      for (int k = 0; k < 2; k++) begin
+        case (random_range(0, 2))
+          0: r = model::new_request(line, KIND_LOAD, random_range(0, 7), 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+          1: r = model::new_request(line, KIND_SWAP, 0, random_range(0, 3), 8 * random_range(0, 7), COMPARE_RANDOM);
+          default: r = model::new_request(line, KIND_COMPARE, 0, 4, 16 * random_range(0, 3), COMPARE_RANDOM);
+        endcase
+        if (k == 0 && $countones(i) % 2 == 0) begin
+          model::plan_snoops(r, 64'h1 << (63 - i), 63 - i);
+          dirty.push_back(r);
+        end else if (k == 0) begin
+          model::plan_snoops(r, chance(50) ? 64'h1 << (63 - i) : 64'h0, -1);
+        end
+        if (k == 0) begin
+          rows.push_back(r);
+        end
+        r.operand_hold = 1'b1;
+        r.offer_cycle = cycle + 2 + longint'(2 * i + k);
+        r.handoff_cycle = r.offer_cycle;
+        model::issue(r);
+      end
+    end
+
+    // dirty lines held on their snoop data, with no fill returned
+    waited = 0;
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      waited++;
+      settled = 1'b1;
+      foreach (rows[i]) begin
+        settled &= rows[i].answers == scoreboard::ones(rows[i].handoff_sharers);
+      end
+      foreach (dirty[i]) begin
+        settled &= dirty[i].dirty_halves == 2;
+      end
+    end while (!settled && waited < 3000);
+    atomic_engine_tb.wait_cycles(20);
+    if (!settled) begin
+      fail("dirty data before a late fill: the row did not get its dirty data");
+    end
+    foreach (rows[i]) begin
+      if (rows[i].fill_seen) begin
+        fail($sformatf("dirty data before a late fill: line %h took its fill while fills were held back", rows[i].line));
+        break;
+      end
+    end
+
+    // fills, then operands
+    read_hold_until = 0;
+    write_ready_percent = 100;
+    waited = 0;
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      waited++;
+      settled = 1'b1;
+      foreach (rows[i]) begin
+        settled &= rows[i].fill_seen;
+      end
+    end while (!settled && waited < 3000);
+    if (!settled) begin
+      fail("dirty data before a late fill: a line of the row was never read from the data array");
+    end
+    atomic_engine_tb.wait_cycles(20);
+    atomic_engine_tb.mesh.release_operands();
+    atomic_engine_tb.drain(4000);
+    atomic_engine_tb.nominal_settings();
+    $display("dirty data before a late fill, %0d of %0d lines dirty, row above %0d %s lines, done at cycle %0d",
+             dirty.size(), ROW_LINES, below_count, retire_below ? "retired" : "pending", cycle);
+  endtask
+
+  // Lines get their fills and their dirty snoop data within a few cycles of each other while spread operations on other
+  // held lines keep the line-buffer port busy, so that a fill can wait at the port when its line's dirty halves arrive.
+  // Every fill half that dirty data has replaced must still be discarded.
+  task automatic dirty_beside_fill(input int pass);
+    request_record r;
+    logic [41:0] held[$];
+    longint offer;
+
+    // held lines for the spread operations
+    for (int i = 0; i < 8; i++) begin
+      held.push_back(traffic::new_line());
+      r = traffic::request_now(held[i], KIND_LOAD, OPERATION_ADD, 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      model::issue(r);
+    end
+    atomic_engine_tb.wait_request(r.index, 1'b1, 2000);
+
+    // new lines with dirty data around their fills, between spread operations
+    read_latency_min = 4 + pass;
+    read_latency_max = 10 + pass;
+    snoop_delay_min = 1;
+    snoop_delay_max = 6 + pass;
+    offer = cycle + 2;
+    for (int i = 0; i < 48; i++) begin
+      r = model::new_request(traffic::new_line(), chance(50) ? KIND_LOAD : KIND_SWAP, random_range(0, 7), 3,
+                             8 * random_range(0, 7), COMPARE_RANDOM);
+      model::plan_snoops(r, 64'h1 << i, (i % 4 == 3) ? -1 : i);
+      r.offer_cycle = offer;
+      r.handoff_cycle = offer;
+      r.operand_delay = random_range(1, 3);
+      model::issue(r);
+      offer++;
+      for (int k = 0; k < 2; k++) begin
+        r = traffic::random_request(held[(2 * i + k) % held.size()]);
+        r.offer_cycle = offer;
+        r.handoff_cycle = offer;
+        r.operand_delay = random_range(1, 3);
+        model::issue(r);
+        offer++;
+      end
+    end
+    atomic_engine_tb.drain(6000);
+    atomic_engine_tb.nominal_settings();
+    $display("dirty data beside fills (case %0d) done at cycle %0d", pass, cycle);
+  endtask
+
   // snoop patterns, dirty halves against the fill, and the SNP target node (review findings 2, 13 and 16)
   task automatic snoop();
     logic [63:0] several;
@@ -369,6 +551,12 @@ module directed_tests
     snoop_case("dirty data after the fill", several, 21, 1'b0, 2);
     snoop_case("clean answers after the fill", several, -1, 1'b0, 2);
     atomic_engine_tb.nominal_settings();
+    dirty_before_late_fill(0, 1'b0);
+    dirty_before_late_fill(ROW_LINES, 1'b0);
+    dirty_before_late_fill(ROW_LINES + 1, 1'b1);
+    for (int pass = 0; pass < 6; pass++) begin
+      dirty_beside_fill(pass);
+    end
 
     // a fill that waits behind write-backs while dirty data makes the line held
     write_ready_percent = 0;
