@@ -11,6 +11,8 @@ module ordering_tests
 
   localparam int STREAM_GROUP = 3;
   localparam int ROUND_LINES = 8;
+  localparam int JOIN_LINES = 16;
+  localparam int JOIN_STEPS = 24;
 
   function automatic void offer_at(input request_record r, input longint offer, input int operand_delay);
     r.offer_cycle = offer;
@@ -556,6 +558,89 @@ module ordering_tests
     $display("narrow operands across lines %0d cycles apart done at cycle %0d", spacing, cycle);
   endtask
 
+  // Each line of a row takes one operation at a time. The next request is sent a few cycles after the DBIDResp of the
+  // one before, the gap stepping through 0 to 15 cycles, so that many requests reach their line just after its queue has
+  // drained and become its head while the line is still held. Lines held with their operands withheld take the lower
+  // table entries, so that the row sits in the upper ones.
+  task automatic join_drained_queue(input int blocked);
+    request_record r;
+    request_record last[$];
+    request_record chain[$];
+    logic [41:0] row[$];
+    int sent[$];
+    int gap;
+    int joined;
+    int busy;
+    longint started;
+
+    // held lines in the lower table entries
+    for (int i = 0; i < blocked; i++) begin
+      r = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      r.operand_hold = 1'b1;
+      r.operand_delay = 0;
+      model::issue(r);
+      if (i == blocked - 1) begin
+        atomic_engine_tb.wait_request(r.index, 1'b0, 2000);
+      end
+    end
+
+    // first operation of each line in the row
+    for (int i = 0; i < JOIN_LINES; i++) begin
+      row.push_back(traffic::new_line());
+      r = traffic::request_now(row[i], KIND_LOAD, random_range(0, 7), 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      r.operand_delay = 2;
+      model::issue(r);
+      last.push_back(r);
+      sent.push_back(1);
+      chain.push_back(r);
+    end
+
+    // next request of each line once its gap after the last DBIDResp has passed
+    started = cycle;
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      busy = 0;
+      foreach (row[i]) begin
+        if (sent[i] >= JOIN_STEPS) begin
+          continue;
+        end
+        busy++;
+        gap = (sent[i] + 3 * i) % 16;
+        if (!last[i].dbid_seen || cycle < last[i].dbid_cycle + longint'(gap)) begin
+          continue;
+        end
+        r = traffic::random_request(row[i]);
+        r.offer_cycle = cycle + 1;
+        r.handoff_cycle = r.offer_cycle;
+        r.operand_delay = 2;
+        model::issue(r);
+        last[i] = r;
+        sent[i]++;
+        chain.push_back(r);
+      end
+    end while (busy > 0 && cycle < started + 20000);
+    if (busy > 0) begin
+      fail("drained-queue joins: the row did not take all its requests");
+    end
+    atomic_engine_tb.mesh.release_operands();
+    atomic_engine_tb.drain(4000);
+
+    // a request released together with the one before it on its line joined the line before it retired
+    joined = 0;
+    foreach (chain[n]) begin
+      r = chain[n];
+      if (r.position > 0 && lines[r.line].requests[r.position - 1].released_cycle == r.released_cycle) begin
+        joined++;
+      end
+    end
+    $display("drained-queue joins above %0d held lines: %0d of %0d requests joined a held line, done at cycle %0d", blocked,
+             joined, chain.size(), cycle);
+  endtask
+
   task automatic ordering();
     request_record r;
     request_record first;
@@ -689,6 +774,8 @@ module ordering_tests
     write_ready_percent = 100;
     atomic_engine_tb.drain(3000);
     $display("request during write-back done at cycle %0d", cycle);
+    join_drained_queue(0);
+    join_drained_queue(PENDING_LINES - JOIN_LINES);
 
     // every table entry taken by its own line, then each line allocated again alone, in random order, while its old
     // entry is free
