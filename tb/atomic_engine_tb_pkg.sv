@@ -6,6 +6,7 @@ package atomic_engine_tb_pkg;
 
   // sizes
   localparam int PENDING_LINES = 32;
+  localparam int LINE_SLOTS = 64;
   localparam int CREDIT_LIMIT = 15;
   localparam int RECEIVE_BUFFER = 4;
   localparam int READ_LIMIT = 32;

@@ -641,6 +641,114 @@ module ordering_tests
              joined, chain.size(), cycle);
   endtask
 
+  // A full table of lines retires while the data array takes no write-back, so that their slots stay taken. Further
+  // lines, held on dirty snoop data since their fills wait behind the write-backs, then take slots until the engine
+  // allocates no more, which must be at most the 64 slots of the line buffer. Requests for the retired lines must wait
+  // for their write-backs. Once the write-backs go on, every waiting request completes with the data that the
+  // write-backs left, and no write-back or release is lost. The engine takes only one further line here, so it never
+  // fills the line buffer. With +all_slots the case also requires that further lines take every free slot, which is a
+  // listed miss.
+  task automatic slots_exhausted();
+    request_record r;
+    request_record retired[$];
+    request_record further[$];
+    request_record again[$];
+    logic [41:0] line;
+    longint offer;
+    int taken;
+    int most;
+    int still;
+    bit settled;
+
+    // a full table, each line with its fill returned and its operand withheld
+    for (int i = 0; i < PENDING_LINES; i++) begin
+      r = traffic::request_now(traffic::new_line(), chance(50) ? KIND_LOAD : KIND_SWAP, random_range(0, 7), 3,
+                               8 * random_range(0, 7), COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      r.operand_hold = 1'b1;
+      r.operand_delay = random_range(0, 8);
+      model::issue(r);
+      retired.push_back(r);
+    end
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      settled = 1'b1;
+      foreach (retired[i]) begin
+        settled &= retired[i].dbid_seen && retired[i].fill_seen;
+      end
+    end while (!settled && cycle < r.offer_cycle + 3000);
+
+    // every line retires with its write-back held
+    write_ready_percent = 0;
+    atomic_engine_tb.mesh.release_operands();
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      settled = 1'b1;
+      foreach (retired[i]) begin
+        settled &= retired[i].done;
+      end
+    end while (!settled && cycle < r.offer_cycle + 6000);
+    atomic_engine_tb.wait_cycles(20);
+
+    // further lines, two operations each, then requests for the retired lines
+    snoop_delay_min = 2;
+    snoop_delay_max = 8;
+    offer = cycle + 2;
+    for (int i = 0; i < LINE_SLOTS - PENDING_LINES + 8; i++) begin
+      line = traffic::new_line();
+      r = model::new_request(line, chance(50) ? KIND_LOAD : KIND_SWAP, random_range(0, 7), 3, 8 * random_range(0, 7),
+                             COMPARE_RANDOM);
+      model::plan_snoops(r, 64'h1 << i, i);
+      offer_at(r, offer + longint'(2 * i), 1);
+      further.push_back(r);
+      offer_at(traffic::random_request(line), offer + longint'(2 * i + 1), 2);
+    end
+    offer += longint'(2 * further.size());
+    for (int i = 0; i < 8; i++) begin
+      r = traffic::random_request(retired[4 * i].line);
+      offer_at(r, offer + longint'(i), 2);
+      again.push_back(r);
+    end
+
+    // lines taken until the count stops rising
+    most = 0;
+    still = 0;
+    while (still < 300 && cycle < offer + 8000) begin
+      atomic_engine_tb.wait_cycles(1);
+      taken = 0;
+      foreach (further[i]) begin
+        taken += int'(further[i].dbid_seen);
+      end
+      if (taken > most) begin
+        most = taken;
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+    if (PENDING_LINES + most > LINE_SLOTS) begin
+      fail($sformatf("%0d lines hold slots while no write-back is accepted, against %0d line-buffer slots",
+                     PENDING_LINES + most, LINE_SLOTS));
+    end
+    if ($test$plusargs("all_slots") && PENDING_LINES + most < LINE_SLOTS) begin
+      fail($sformatf("listed miss: %0d lines hold slots while no write-back is accepted, and further lines wait with %0d of %0d %s",
+                     PENDING_LINES + most, LINE_SLOTS - PENDING_LINES - most, LINE_SLOTS, "line-buffer slots free"));
+    end
+    foreach (again[i]) begin
+      if (again[i].dbid_seen) begin
+        fail($sformatf("request %0d for retired line %h answered before the line's write-back was accepted", again[i].index,
+                       again[i].line));
+        break;
+      end
+    end
+    write_ready_percent = 100;
+    atomic_engine_tb.drain(6000);
+    atomic_engine_tb.nominal_settings();
+    $display("line-buffer slots: %0d lines held slots with write-backs held, %0d further lines waited, done at cycle %0d",
+             PENDING_LINES + most, further.size() - most, cycle);
+  endtask
+
   task automatic ordering();
     request_record r;
     request_record first;
@@ -774,6 +882,7 @@ module ordering_tests
     write_ready_percent = 100;
     atomic_engine_tb.drain(3000);
     $display("request during write-back done at cycle %0d", cycle);
+    slots_exhausted();
     join_drained_queue(0);
     join_drained_queue(PENDING_LINES - JOIN_LINES);
 
