@@ -56,3 +56,33 @@ The worst path (``u_chi_receiver.u_dat.g_side.side_select[0]`` to ``u_operation_
 - Long wires. Two nets of this path, at 37.8 and 46 fF, add 174 and 177 ps of wire delay, where placement had estimated far less.
 
 Detailed routing was not started.
+
+Clock balance on the same placement
+-----------------------------------
+
+``flow/balance_clock.tcl`` (``8376f1c``) shortens the tree builder's delay chains whose flops arrive after the median and delays the clock pins of the gates whose flops arrive before it, by whole buffers, in the hook after the tree. On a copy of the repaired tree above it took the flops' arrivals from 792 to 951 ps to 812 to 886 ps (5th to 99th percentile), the setup TNS from -97.5 to -55.6 ns and the WNS from -172.7 to -212.0 ps. The flow of ``8376f1c`` was then run from the placed database of ``4215de7`` (8 threads), with the macro clocks hung at 1 ps a micron (``e513c0c``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - tree
+     - flops at 744 / 781 / 861 / 912 ps (5th, 50th, 95th, 99th percentile); macro clock pins 5 to 77 um from their leaves
+   * - balance
+     - 14 delay buffers removed and 118 added before gates; flops at 765 / 781 / 806 / 834 ps
+   * - before setup repair
+     - 2,261 endpoints, -205.6 ps, TNS -92.8 ns (2,618, -284.9 ps and -148.1 ns without the balance)
+   * - after the worst-endpoint repair
+     - 1,577 endpoints, -158.6 ps, TNS -53.7 ns
+   * - after hold repair (5,120 buffers, one pass over 5,573 endpoints)
+     - setup -159.1 ps, TNS -58.7 ns; hold -48.4 / -47.3 ps (slow / fast), hold TNS -2.4 ns at the fast corner; 124,979 cells
+
+The worst hold endpoint is now a scan input of the receiver's DAT flit buffer, and the low egress regfile's write data no longer appears among the worst.
+
+RTL of b296240
+--------------
+
+``b296240`` adds the data-array port, ingress, table and line-buffer timing changes and the scheduler's first-operation batches. Synthesis gave 107,328 cells. The placement repair ended at -21.2 ps (TNS -0.05 ns) before legalization, and the placed database read -20.0 ps (TNS -0.04 ns, five failing endpoints, 112,695 cells) in a fresh session. The worst endpoints are the table's ``hit`` (-20.0 ps), ``store_pending_data`` (-8.3 ps) and ``first_ready[26]`` (-5.1 ps).
+
+After the tree and the balance (17 delay buffers removed, 136 added; flops at 806 / 822 / 849 / 881 ps) the design missed setup at 1,596 endpoints before repair and at 720 after repair of the worst endpoint (-122.4 ps, TNS -17.5 ns). Hold repair then slowed from about 100 steps a minute to 8 to 10 after step 1,400, against about 140 on the RTL of ``da0446b``, and was stopped by hand at step 1,870 after 40 minutes (TNS -7.6 ns at the fast corner, worst -58.3 ps at a scan input of the APB registers). The cause of the slow steps was not found. A run of the same RTL with the placement density at 0.52 instead of 0.62 (synthesis and floorplan of ``b296240``) slowed the same way in hold repair and was stopped too; after its worst-endpoint setup repair it read -91.0 ps, TNS -34.1 ns at 1,154 endpoints.

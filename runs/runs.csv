@@ -20,3 +20,8 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-24 placement with setup repair,690d7a2 (RTL of 0b6c797),detailed placement,-61.7,-143,-1.8 (slow); -6.8 (fast),-,-,19635 (standard cells),123813 cells; repair of every endpoint in 10 passes after the resizer
 2026-12-24 clock tree after placement repair,690d7a2 (RTL of 0b6c797),clock tree,-172.3,-153308,-152.5 (slow); -118.4 (fast),-,-,21229 (standard cells),134800 cells; worst-endpoint setup repair; hold repair stopped at 3% of the cells
 2026-12-24 global route after placement repair,690d7a2 (RTL of 0b6c797),global route,-268.3,-309321,-208.7 (slow); -151.5 (fast),0,-,21230 (standard cells),figures from the database read again; the stage's own session printed -687.9 ps (cause not found); usage 30.1%
+2026-12-25 gate split before repair: placement,4215de7 (RTL of da0446b),detailed placement,-63.6,-340,-6.6 (slow); -9.5 (fast),-,-,18290 (standard cells),110860 cells; gates split to 64 loads before the placement repair
+2026-12-25 gate split before repair: clock tree,4215de7 (RTL of da0446b),clock tree,-164.3,-92336,-70.7 (slow); -145.5 (fast),-,-,20337 (standard cells),125510 cells; worst-endpoint setup repair; hold repair ended after one pass (2822 buffers)
+2026-12-25 gate split before repair: global route,4215de7 (RTL of da0446b),global route,-416.8,-740295,-264.5 (slow); -258.6 (fast),0,-,20338 (standard cells),a fresh session read the same; 6119 failing endpoints
+2026-12-25 clock balance: clock tree,8376f1c flow on the placement of 4215de7,clock tree,-159.1,-58705,-48.4 (slow); -47.3 (fast),-,-,20297 (standard cells),124979 cells; flops 744-912 ps before balancing and 765-834 ps after (5th to 99th percentile); macro clocks within 77 um of their leaves
+2026-12-25 timing RTL: placement,b296240,detailed placement,-20.0,-39,-8.6 (slow); -10.6 (fast),-,-,18509 (standard cells),107328 cells after synthesis; 112695 placed; 5 failing endpoints
