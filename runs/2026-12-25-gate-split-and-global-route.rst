@@ -78,7 +78,7 @@ Clock balance on the same placement
    * - after hold repair (5,120 buffers, one pass over 5,573 endpoints)
      - setup -159.1 ps, TNS -58.7 ns; hold -48.4 / -47.3 ps (slow / fast), hold TNS -2.4 ns at the fast corner; 124,979 cells
 
-The worst hold endpoint is now a scan input of the receiver's DAT flit buffer, and the low egress regfile's write data no longer appears among the worst.
+The worst hold endpoint is now a scan input of the receiver's DAT flit buffer, and the low egress regfile's write data no longer appears among the worst. Global route then ended with no overflow and read -399.4 ps (TNS -672.9 ns) and hold -238.0 / -229.3 ps (slow / fast), against -416.8 ps, -740.3 ns and -264.5 / -258.6 ps without the balance and the macro clock change. Global route thus loses about 240 ps of setup and 180 ps of hold against the tree's placement estimate; that hold also falls at the fast corner suggests that the clock nets' routed delays differ from the estimate that the tree was built and balanced with, which was not yet measured.
 
 RTL of b296240
 --------------
