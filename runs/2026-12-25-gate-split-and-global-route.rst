@@ -86,3 +86,29 @@ RTL of b296240
 ``b296240`` adds the data-array port, ingress, table and line-buffer timing changes and the scheduler's first-operation batches. Synthesis gave 107,328 cells. The placement repair ended at -21.2 ps (TNS -0.05 ns) before legalization, and the placed database read -20.0 ps (TNS -0.04 ns, five failing endpoints, 112,695 cells) in a fresh session. The worst endpoints are the table's ``hit`` (-20.0 ps), ``store_pending_data`` (-8.3 ps) and ``first_ready[26]`` (-5.1 ps).
 
 After the tree and the balance (17 delay buffers removed, 136 added; flops at 806 / 822 / 849 / 881 ps) the design missed setup at 1,596 endpoints before repair and at 720 after repair of the worst endpoint (-122.4 ps, TNS -17.5 ns). Hold repair then slowed from about 100 steps a minute to 8 to 10 after step 1,400, against about 140 on the RTL of ``da0446b``, and was stopped by hand at step 1,870 after 40 minutes (TNS -7.6 ns at the fast corner, worst -58.3 ps at a scan input of the APB registers). The cause of the slow steps was not found. A run of the same RTL with the placement density at 0.52 instead of 0.62 (synthesis and floorplan of ``b296240``) slowed the same way in hold repair and was stopped too; after its worst-endpoint setup repair it read -91.0 ps, TNS -34.1 ns at 1,154 endpoints.
+
+Global route of b296240 without hold repair
+-------------------------------------------
+
+To read the setup of ``b296240`` at global route in this session, its placed database went through the tree stage with a copy of ``flow/post_cts.tcl`` that leaves out hold repair (not committed), and then through global route. A second run placed the same synthesis and floorplan with the placement density at 0.52 instead of 0.62 (``PLACE_DENSITY`` on the command line), and took the same steps. Hold is unrepaired in both, so their hold figures say nothing, and hold buffers would cost some setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density
+     - Tree: setup WNS (ps) / TNS (ns)
+     - Global route: setup WNS (ps) / TNS (ns)
+     - Overflow
+     - Cells
+   * - 0.62
+     - -124.6 / -17.5
+     - not finished in this session (still in the congestion iterations after the repair, 40 minutes in)
+     - 
+     - 119,489
+   * - 0.52
+     - -92.3 / -34.1
+     - -258.3 / -227.2
+     - 0
+     - 119,830
+
+At 0.52 the router needed no congestion iterations beyond the first 8.9 minutes, and global route read 166 ps below the tree (about 240 ps at 0.62 on ``4215de7``).
