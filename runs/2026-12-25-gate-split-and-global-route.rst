@@ -103,7 +103,7 @@ To read the setup of ``b296240`` at global route in this session, its placed dat
    * - 0.62
      - -124.6 / -17.5
      - not finished in this session (still in the congestion iterations after the repair, 40 minutes in)
-     - 
+     - -
      - 119,489
    * - 0.52
      - -92.3 / -34.1
