@@ -1,5 +1,5 @@
 Clock gates split before the placement repair, and global route of 4215de7
-=========================================================================
+==========================================================================
 
 ``4215de7`` splits the clock gates to at most 64 loads in the placement repair hook (``flow/split_gates.tcl``), before the repair, instead of before the tree, and bounds hold repair after the tree at 2,500 steps. The RTL is that of ``da0446b``. The run started from the global placement of a clean CI run of ``da0446b`` (``3_3_place_gp.odb``, 8 threads), whose inputs this change leaves alone, and ran the resizer, the repair, detailed placement, the tree and global route at 8 threads (``make global-route``).
 
