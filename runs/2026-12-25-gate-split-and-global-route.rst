@@ -102,8 +102,8 @@ To read the setup of ``b296240`` at global route in this session, its placed dat
      - Cells
    * - 0.62
      - -124.6 / -17.5
-     - not finished in this session (still in the congestion iterations after the repair, 40 minutes in)
-     - -
+     - -339.4 / -149.7
+     - 0
      - 119,489
    * - 0.52
      - -92.3 / -34.1
@@ -111,4 +111,4 @@ To read the setup of ``b296240`` at global route in this session, its placed dat
      - 0
      - 119,830
 
-At 0.52 the router needed no congestion iterations beyond the first 8.9 minutes, and global route read 166 ps below the tree (about 240 ps at 0.62 on ``4215de7``).
+At 0.62 the router ran its congestion iterations twice, in the first route and after the repair, and took about 75 minutes; at 0.52 it finished its first route in 8.9 minutes. Global route read 166 ps below the tree at 0.52 and 215 ps below it at 0.62. The lower density gives the better worst slack (-258.3 against -339.4 ps) but the worse total (-227.2 against -149.7 ns), so neither density is chosen from these runs.

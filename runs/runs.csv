@@ -27,3 +27,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-25 timing RTL: placement,b296240,detailed placement,-20.0,-39,-8.6 (slow); -10.6 (fast),-,-,18509 (standard cells),107328 cells after synthesis; 112695 placed; 5 failing endpoints
 2026-12-25 clock balance: global route,8376f1c flow on the placement of 4215de7,global route,-399.4,-672922,-238.0 (slow); -229.3 (fast),0,-,20297 (standard cells),124978 cells; global route 8.6 minutes
 2026-12-25 density 0.52 without hold repair: global route,b296240 (density 0.52; tree stage without hold repair),global route,-258.3,-227183,- (hold not repaired),0,-,19819 (standard cells),119830 cells; a trial of the density
+2026-12-25 density 0.62 without hold repair: global route,b296240 (tree stage without hold repair),global route,-339.4,-149660,- (hold not repaired),0,-,19771 (standard cells),119490 cells; congestion iterations after the first route and after the repair

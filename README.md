@@ -42,7 +42,7 @@ Open, each listed in `signoff/pending` or below:
 
 - The synthesized netlist of `6f5d658` failed the sustained run in gate simulation through a DAT-in credit leak in the RTL (design review row 22). The fix is on `main`, and signoff's gate simulation of the synthesized netlist of `bf86a33` passes all twelve runs (spread 100, run 100). Why the bench's random stimulus differed between the RTL and netlist builds of `6f5d658` was not found.
 - Every run now ends by checking that each inbound channel's four credits come back and that both links go down with every credit returned; with the credit leak of row 22 put back, the quarter, ordering, credits and random runs fail on it. The sustained run holds seeds 2 to 4 to its budgets and the random run covers seeds 1 to 8, but the three figures come from seed 1 alone.
-- Setup: `flow/place_repair.tcl` splits the clock gates to 64 loads and then repairs every violating endpoint after the placement resizer, with the unit gates clocked 100 ps early and 30 ps of margin; `b296240` then reads -20.0 ps after detailed placement. After the tree, `flow/balance_clock.tcl` shortens the tree builder's delay chains where flops arrive late and delays the clock pins of gates whose flops arrive early (5th to 99th percentile of the flops' arrivals from 744-912 ps to 765-834 ps on the placement of `4215de7`), and only the worst endpoint is repaired, since repair steps on gate enables there are slow. Global route loses about 240 ps against the tree's placement estimate (-159.1 to -399.4 ps on the placement of `4215de7`): its worst paths carry long detoured nets at 80 to 100% congestion, and hold at the fast corner falls from -47 to -229 ps, which suggests that the clock nets' routed delays differ from the estimate the tree was built and balanced with (not yet measured) ([record](runs/2026-12-25-gate-split-and-global-route.rst)). A trial of `b296240` at placement density 0.52 instead of 0.62, with the tree stage run without hold repair, read -258.3 ps (TNS -227 ns) at global route with no overflow and no congestion iterations, so spreading the cells is the next step to judge with hold repaired. The gate enables of the execution pipeline's stages join the core reset, whose net drives thousands of synchronous resets through 300 to 600 ps of buffers.
+- Setup: `flow/place_repair.tcl` splits the clock gates to 64 loads and then repairs every violating endpoint after the placement resizer, with the unit gates clocked 100 ps early and 30 ps of margin; `b296240` then reads -20.0 ps after detailed placement. After the tree, `flow/balance_clock.tcl` shortens the tree builder's delay chains where flops arrive late and delays the clock pins of gates whose flops arrive early (5th to 99th percentile of the flops' arrivals from 744-912 ps to 765-834 ps on the placement of `4215de7`), and only the worst endpoint is repaired, since repair steps on gate enables there are slow. Global route loses about 240 ps against the tree's placement estimate (-159.1 to -399.4 ps on the placement of `4215de7`): its worst paths carry long detoured nets at 80 to 100% congestion, and hold at the fast corner falls from -47 to -229 ps, which suggests that the clock nets' routed delays differ from the estimate the tree was built and balanced with (not yet measured) ([record](runs/2026-12-25-gate-split-and-global-route.rst)). Trials of `b296240` with the tree stage run without hold repair read -339.4 ps (TNS -149.7 ns) at global route at the flow's placement density of 0.62 and -258.3 ps (TNS -227.2 ns) at 0.52, both without overflow, so neither density is chosen yet. The gate enables of the execution pipeline's stages join the core reset, whose net drives thousands of synchronous resets through 300 to 600 ps of buffers.
 - Hold: repair after the tree may use the HB delay cells and 8% of the cells and ends after one pass over the failing endpoints. On `b296240` its steps slowed from about 100 a minute to 8 to 10 after step 1,400, against about 140 on the RTL of `da0446b`, and the run was stopped by hand; the cause was not found, so `b296240` has no hold-repaired tree yet. The worst hold endpoints after the tree are scan inputs of the receiver's flit buffer and the APB registers.
 - Global route: the figures of the stage's own session and of a fresh session agree on `4215de7` (-416.8 ps each); the earlier difference on `690d7a2` was not seen again.
 - A run on one line whose operands reach the banks one a cycle, each just in time, took 122 to 130 cycles per 100 operations on RTL, with bubbles before 16- and 32-byte compares (seen by a bench probe on `0b6c797`). The sustained run sends its operands earlier and meets 100. The specification sets no budget for this case and the bench has no check for it.
