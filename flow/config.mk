@@ -103,6 +103,10 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Detailed route and the ECO run at their own fixed thread count. At 8 threads
+# beside other runs the first detailed-route iteration took 3 hours.
+export ROUTE_CORES = 12
+
 # Global route reports its overflow instead of stopping, so that the hook can
 # write the congestion map. flow.mk stops the route stage on any overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
@@ -129,10 +133,11 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 8
 
 # Each setup move on the routed database takes about 15 s, most of it in
-# retiming the whole design, so only the worst tenth of the failing endpoints
-# are repaired, in at most three passes each.
-export ECO_SETUP_TNS_PERCENT = 10
-export ECO_SETUP_PASSES = 3
+# retiming the whole design, so only the worst endpoint is repaired in each
+# pass. Without -skip_last_gasp the repair went on past its passes (151 moves
+# in 40 minutes on the global-route database of 3a2f1e6).
+export ECO_SETUP_TNS_PERCENT = 0
+export ECO_SETUP_PASSES = 10
 
 # Final report and GDS: the kit gives M8 and M9 no resistance, and the
 # fakeregfile has no layout.

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # removed, so that every net that changes keeps a cell that changed.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ECO_SETUP_TNS_PERCENT) \
-    -max_passes $::env(ECO_SETUP_PASSES) -skip_buffer_removal -verbose
+    -max_passes $::env(ECO_SETUP_PASSES) -skip_buffer_removal -skip_last_gasp -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -max_passes 3 -verbose
 

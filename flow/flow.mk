@@ -9,6 +9,12 @@ VIEWS := $(ENGINE_HOME)/build/views
 # The flow's steps run one at a time, even under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_HOME)/flow/config.mk
 FLOW_PYTHON ?= /usr/bin/python3
+
+# Detailed route and the ECO take their thread count from flow/config.mk.
+ROUTE_CORES := $(shell sed -n 's/^export ROUTE_CORES = *//p' $(ENGINE_HOME)/flow/config.mk)
+ifeq ($(ROUTE_CORES),)
+$(error flow/config.mk sets no ROUTE_CORES)
+endif
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 .PHONY: synthesis synth-report floorplan place place-report check-floorplan check-floorplan-placed layout-picture flow-digests
@@ -76,14 +82,14 @@ $(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/route.digest $(FLOW_STAMPS)/cts
 
 # Detailed route. Its database is kept as 5_2_droute.odb, which the ECO reads.
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.digest $(FLOW_STAMPS)/global_route.done
-	$(ORFS) do-5_2_route
+	$(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_droute.odb
 	touch $@
 
 # ECO on the routed database (flow/eco.tcl): setup and hold repair with
 # extracted parasitics, and a new route of the changed nets, into 5_2_route.odb
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.digest $(FLOW_STAMPS)/route.done
-	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco NUM_CORES=$(ROUTE_CORES)
 	touch $@
 
 # Filler cells, final report with extracted parasitics, and the GDS

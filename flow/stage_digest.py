@@ -49,6 +49,9 @@ MOVED["CLOCK_BALANCE_TCL"] = ["cts"]
 # Resistance-aware routing is a global-route option.
 MOVED["ENABLE_RESISTANCE_AWARE"] = ["grt"]
 
+# Detailed route and the ECO have their own thread count.
+MOVED["ROUTE_CORES"] = ["route", "eco"]
+
 # The ECO on the routed database has settings of its own, which the flow does
 # not know. The thread count and the corners count there too.
 for name in ["ECO_TCL", "ECO_SETUP_MARGIN", "ECO_HOLD_MARGIN", "ECO_SETUP_TNS_PERCENT", "ECO_SETUP_PASSES"]:
