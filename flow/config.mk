@@ -106,6 +106,7 @@ export MAX_ROUTING_LAYER = M7
 # Detailed route and the ECO run at their own fixed thread count. At 8 threads
 # beside other runs the first detailed-route iteration took 3 hours.
 export ROUTE_CORES = 12
+export PRE_DETAIL_ROUTE_TCL = $(ENGINE_HOME)/flow/pre_detail_route.tcl
 
 # Global route reports its overflow instead of stopping, so that the hook can
 # write the congestion map. flow.mk stops the route stage on any overflow.

@@ -18,7 +18,7 @@ endif
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 .PHONY: synthesis synth-report floorplan place place-report check-floorplan check-floorplan-placed layout-picture flow-digests
-.PHONY: cts cts-trial endpoint-report global-route route eco final views routed-picture
+.PHONY: cts cts-trial endpoint-report global-route route route-resume eco final views routed-picture
 
 synthesis: $(FLOW_STAMPS)/synthesis.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -85,6 +85,17 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.digest $(FLOW_STAMPS)/global_rou
 	$(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_droute.odb
 	touch $@
+
+# Continue a detailed route that a session ended, from its newest snapshot
+# (flow/resume_route.tcl). The snapshot must be newer than the route's inputs.
+route-resume: $(FLOW_STAMPS)/route.digest $(FLOW_STAMPS)/global_route.done
+	@newest=$$(ls -t $(FLOW_RESULTS)/drt_iter*.odb $(FLOW_RESULTS)/resume/drt_iter*.odb 2>/dev/null | head -1); \
+	if [ -z "$$newest" ] || [ ! "$$newest" -nt $(FLOW_STAMPS)/route.digest ] || [ ! "$$newest" -nt $(FLOW_STAMPS)/global_route.done ]; then \
+		echo "Route: no detailed-route snapshot newer than the route's inputs"; exit 1; fi; \
+	echo "Route: resuming from $$newest"
+	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/resume_route.tcl RUN_LOG_NAME_STEM=5_2_route_resume NUM_CORES=$(ROUTE_CORES)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_droute.odb
+	touch $(FLOW_STAMPS)/route.done
 
 # ECO on the routed database (flow/eco.tcl): setup and hold repair with
 # extracted parasitics, and a new route of the changed nets, into 5_2_route.odb
