@@ -23,9 +23,23 @@ foreach cell $::env(DONT_USE_CELLS) {
 # Keep the clock gates of the RTL
 setattr -set keep 1 t:$::env(CLOCK_GATE_CELL)
 
+# Map the register arrays to flops under their RTL names. As memories they
+# were widened to fewer words and had read registers moved onto their
+# addresses, so that a flop named after one entry held another. Tcl has its
+# own proc, hence the prefix.
+yosys proc
+memory_collect
+memory_map
+
+# Keep each RTL register a flop of its own until mapping. Flops with the same
+# inputs (bist_expected, flit copies, fetch_slot) were merged, which left the
+# other RTL names with no flop to compare against.
+setattr -set keep 1 t:\$*dff*
+
 # Elaborate and optimize. Skip the quick generic ABC pass, which leaves adders
-# and counters as slow ripple chains that the mapping below cannot undo.
-synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# and counters as slow ripple chains that the mapping below cannot undo. The
+# state machines keep their RTL encoding, so that each state bit keeps its name.
+synth -flatten -nofsm -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $::env(DESIGN_NAME) -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
@@ -39,6 +53,11 @@ opt -purge
 techmap
 opt -fast -purge
 techmap -map $::env(LATCH_MAP_FILE)
+
+# Release the registers, then drop the constant and unread ones
+setattr -unset keep t:\$_*DFF*
+opt_dff
+opt_clean -purge
 
 # Gate the clocks of enabled registers
 set rtl_gates [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL)]
