@@ -33,8 +33,9 @@ memory_map
 
 # Keep each RTL register a flop of its own until mapping. Flops with the same
 # inputs (bist_expected, flit copies, fetch_slot) were merged, which left the
-# other RTL names with no flop to compare against.
-setattr -set keep 1 t:\$*dff*
+# other RTL names with no flop to compare against. Flops that the RTL keeps
+# stay kept.
+setattr -set keep 1 -set kept_apart 1 t:\$*dff* a:keep %d
 
 # Elaborate and optimize. Skip the quick generic ABC pass, which leaves adders
 # and counters as slow ripple chains that the mapping below cannot undo. The
@@ -55,7 +56,7 @@ opt -fast -purge
 techmap -map $::env(LATCH_MAP_FILE)
 
 # Release the registers, then drop the constant and unread ones
-setattr -unset keep t:\$_*DFF*
+setattr -unset keep -unset kept_apart a:kept_apart
 opt_dff
 opt_clean -purge
 
