@@ -76,6 +76,14 @@ export PLACE_DENSITY = 0.52
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_HOME)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(ENGINE_HOME)/flow/place_repair.tcl
 
+# One free site on each side of every cell in detailed placement. The first
+# detailed-route iteration of the frozen RTL (global route of ae11518, cells
+# abutting) left 52,888 violations, 24,000 of them on M2 at the cells' pins
+# (end-of-line keep-out 11,424) and 8,200 on M3; half the M2 tracks held back
+# at global route had taken only 15% off them. The padding gives the pins of
+# neighbouring cells room for their M2 access. Global placement is unpadded.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # Clock gates below the block gate are split to at most this many loads each
 # before the placement repair, so that no gate is clocked far ahead of its flops.
 export CLOCK_GATE_SPLIT_TCL = $(ENGINE_HOME)/flow/split_gates.tcl

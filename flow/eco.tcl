@@ -68,6 +68,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "ECO: %d instances new or changed" [llength $changed]]
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $::eco_locked {
     $inst setPlacementStatus PLACED

@@ -40,6 +40,7 @@ proc report_overflow {file_name} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair.rpt]
 estimate_parasitics -global_routing

@@ -49,6 +49,9 @@ MOVED["CLOCK_BALANCE_TCL"] = ["cts"]
 # Resistance-aware routing is a global-route option.
 MOVED["ENABLE_RESISTANCE_AWARE"] = ["grt"]
 
+# The ECO's detailed placement keeps the placement padding.
+MOVED["CELL_PAD_IN_SITES_DETAIL_PLACEMENT"] = ["place", "cts", "grt", "eco"]
+
 # Detailed route and the ECO have their own thread count.
 MOVED["ROUTE_CORES"] = ["route", "eco"]
 
