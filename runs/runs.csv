@@ -38,3 +38,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-25 trial: sign-off before detailed route,cd2247f (moved-macro global-route database to GDS with SKIP_DETAILED_ROUTE),GDS without signal wires,-,-,-,0,-,20388 (standard cells),full signoff run: 12 checks pass; gatesim and BIST pass; routing/lvs open nets; timing power ir need extraction; rtl unmatched points
 2026-12-25 frozen RTL: global route with macros on M4 tracks,cd2247f (flow of 3a2f1e6),global route,-53.6,-12418,0.6 (slow); -26.2 (fast),0,-,20326 (standard cells),124943 cells; tree -88.4 ps (TNS -38.2 ns)
 2026-12-25 trial: M2 and M3 track reserve,cd2247f (tree of 3a2f1e6; reserve of ae11518),global route,-51.3,-13458,0.7 (slow); -25.7 (fast),0,-,20325 (standard cells),124936 cells; half the M2 and 40% of the M3 tracks held in reserve
+2026-12-25 M2 and M3 reserve: detailed route,cd2247f (flow of ae11518; route at 12 threads),detailed route (30% of iteration 2),-,-,-,0,"52,888 after iteration 1; 39,351 at 30% of iteration 2",20325 (standard cells),iteration 1 took 89 minutes at 12 threads on an idle machine; 47.8 GB; stopped by hand; log lost with the machine
