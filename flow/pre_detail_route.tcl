@@ -8,5 +8,9 @@ foreach snapshot [glob -nocomplain [file join $::env(RESULTS_DIR) drt_iter*.odb]
     file delete $snapshot
 }
 file delete -force [file join $::env(RESULTS_DIR) resume]
+
+# Drop the start point of an earlier resume, as resume_route.tcl takes it when
+# it is newer than every snapshot, and it belongs to the route before this one.
+file delete -force [file join $::env(RESULTS_DIR) 5_2_route_resume.odb]
 set_debug_level DRT snapshot 1
 cd $::env(RESULTS_DIR)
