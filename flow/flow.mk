@@ -74,7 +74,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.digest $(FLOW_STAMPS)/place.done
 
 # Global route, which fails on any overflow, so that detailed route starts
 # only without it
-$(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/route.digest $(FLOW_STAMPS)/cts.done
+$(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.digest $(FLOW_STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
 	@overflow=$$(cat $(FLOW_REPORTS)/5_1_grt_overflow.txt) && echo "Route: global route overflow $$overflow" && \
 		if [ "$$overflow" != 0 ]; then echo "Route: stopped before detailed route, see $(FLOW_REPORTS)/congestion.png"; exit 1; fi

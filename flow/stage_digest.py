@@ -1,6 +1,6 @@
 """Digest of the inputs of one flow stage
 
-    python3 flow/stage_digest.py synthesis|floorplan|place|cts|route|eco|final|views
+    python3 flow/stage_digest.py synthesis|floorplan|place|cts|global_route|route|eco|final|views
 
 Prints one line per setting of flow/config.mk that the stage reads, as the flow
 expands it, and one per project file named in those settings with its SHA-256.
@@ -24,7 +24,8 @@ STAGES = {
     "floorplan": ["floorplan"],
     "place": ["place"],
     "cts": ["cts"],
-    "route": ["grt", "route"],
+    "global_route": ["grt"],
+    "route": ["route"],
     "eco": ["eco"],
     "final": ["final"],
     "views": ["generate_abstract"],
