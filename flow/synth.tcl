@@ -37,27 +37,52 @@ memory_map
 # stay kept.
 setattr -set keep 1 -set kept_apart 1 t:\$*dff* a:keep %d
 
-# Elaborate and optimize. Skip the quick generic ABC pass, which leaves adders
-# and counters as slow ripple chains that the mapping below cannot undo. The
-# state machines keep their RTL encoding, so that each state bit keeps its name.
-synth -flatten -nofsm -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $::env(DESIGN_NAME) -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Elaborate and optimize, as the stock synth script does but with the
+# undefined start value of a register kept as it is. Without that, opt_dff
+# tied off registers that are only ever loaded with a constant (the stream
+# buffer's valid bit, flit bits), and their RTL names found no partner in the
+# rtl check. Skip the quick generic ABC pass, which leaves adders and counters
+# as slow ripple chains that the mapping below cannot undo. The state machines
+# keep their RTL encoding, so that each state bit keeps its name.
+hierarchy -check -top $::env(DESIGN_NAME)
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+check
 chformal -remove
 delete t:\$print
 
 # Name registers after the wires they drive
 renames -wire
-opt -purge
+opt -purge -keepdc
 
 # Map latches. Adders go to ABC as plain logic, since the kit's adder cells
 # (FAx1, HAxp5) are slow under load and HAxp5 is among the barred cells.
 techmap
-opt -fast -purge
+opt -fast -purge -keepdc
 techmap -map $::env(LATCH_MAP_FILE)
 
-# Release the registers, then drop the constant and unread ones
+# Release the registers, then drop the unread ones
 setattr -unset keep -unset kept_apart a:kept_apart
-opt_dff
+opt_dff -keepdc
 opt_clean -purge
 
 # Gate the clocks of enabled registers
