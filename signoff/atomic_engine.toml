@@ -121,24 +121,9 @@ names = ["mesh_dat_in_flit[0]", "mesh_dat_in_flit[10]", "mesh_dat_in_flit[11]", 
 reason = "bits of DAT in fields that the interface specification marks as ignored on input, QoS, TgtID and SrcID among them"
 
 [[allow]]
-what = "constant_output"
-names = ["mesh_dat_out_flit[0]", "mesh_dat_out_flit[1]", "mesh_dat_out_flit[2]", "mesh_dat_out_flit[33]", "mesh_dat_out_flit[34]", "mesh_dat_out_flit[354]", "mesh_dat_out_flit[355]", "mesh_dat_out_flit[356]", "mesh_dat_out_flit[357]", "mesh_dat_out_flit[358]", "mesh_dat_out_flit[359]", "mesh_dat_out_flit[36]", "mesh_dat_out_flit[38]", "mesh_dat_out_flit[39]", "mesh_dat_out_flit[3]", "mesh_dat_out_flit[40]", "mesh_dat_out_flit[41]", "mesh_dat_out_flit[42]", "mesh_dat_out_flit[43]", "mesh_dat_out_flit[54]", "mesh_dat_out_flit[56]"]
-reason = "bits of DAT out fields that the interface specification drives as 0 or as a fixed value, QoS among them; a tie cell drives each"
-
-[[allow]]
 what = "unread_input"
 names = ["mesh_rsp_in_flit[0]", "mesh_rsp_in_flit[10]", "mesh_rsp_in_flit[11]", "mesh_rsp_in_flit[12]", "mesh_rsp_in_flit[13]", "mesh_rsp_in_flit[14]", "mesh_rsp_in_flit[15]", "mesh_rsp_in_flit[16]", "mesh_rsp_in_flit[17]", "mesh_rsp_in_flit[1]", "mesh_rsp_in_flit[24]", "mesh_rsp_in_flit[25]", "mesh_rsp_in_flit[2]", "mesh_rsp_in_flit[30]", "mesh_rsp_in_flit[31]", "mesh_rsp_in_flit[32]", "mesh_rsp_in_flit[33]", "mesh_rsp_in_flit[34]", "mesh_rsp_in_flit[35]", "mesh_rsp_in_flit[36]", "mesh_rsp_in_flit[37]", "mesh_rsp_in_flit[38]", "mesh_rsp_in_flit[39]", "mesh_rsp_in_flit[3]", "mesh_rsp_in_flit[40]", "mesh_rsp_in_flit[41]", "mesh_rsp_in_flit[42]", "mesh_rsp_in_flit[43]", "mesh_rsp_in_flit[44]", "mesh_rsp_in_flit[45]", "mesh_rsp_in_flit[46]", "mesh_rsp_in_flit[47]", "mesh_rsp_in_flit[48]", "mesh_rsp_in_flit[49]", "mesh_rsp_in_flit[4]", "mesh_rsp_in_flit[50]", "mesh_rsp_in_flit[51]", "mesh_rsp_in_flit[52]", "mesh_rsp_in_flit[53]", "mesh_rsp_in_flit[54]", "mesh_rsp_in_flit[55]", "mesh_rsp_in_flit[56]", "mesh_rsp_in_flit[57]", "mesh_rsp_in_flit[58]", "mesh_rsp_in_flit[59]", "mesh_rsp_in_flit[5]", "mesh_rsp_in_flit[60]", "mesh_rsp_in_flit[61]", "mesh_rsp_in_flit[62]", "mesh_rsp_in_flit[63]", "mesh_rsp_in_flit[6]", "mesh_rsp_in_flit[7]", "mesh_rsp_in_flit[8]", "mesh_rsp_in_flit[9]"]
 reason = "bits of RSP in fields that the interface specification marks as ignored on input, QoS, TgtID and SrcID among them"
-
-[[allow]]
-what = "constant_output"
-names = ["mesh_rsp_out_flit[0]", "mesh_rsp_out_flit[1]", "mesh_rsp_out_flit[29]", "mesh_rsp_out_flit[2]", "mesh_rsp_out_flit[30]", "mesh_rsp_out_flit[32]", "mesh_rsp_out_flit[33]", "mesh_rsp_out_flit[34]", "mesh_rsp_out_flit[35]", "mesh_rsp_out_flit[36]", "mesh_rsp_out_flit[37]", "mesh_rsp_out_flit[3]", "mesh_rsp_out_flit[46]", "mesh_rsp_out_flit[47]", "mesh_rsp_out_flit[48]", "mesh_rsp_out_flit[49]", "mesh_rsp_out_flit[50]", "mesh_rsp_out_flit[51]", "mesh_rsp_out_flit[52]", "mesh_rsp_out_flit[53]", "mesh_rsp_out_flit[54]", "mesh_rsp_out_flit[55]", "mesh_rsp_out_flit[56]", "mesh_rsp_out_flit[57]", "mesh_rsp_out_flit[58]", "mesh_rsp_out_flit[59]", "mesh_rsp_out_flit[60]", "mesh_rsp_out_flit[61]", "mesh_rsp_out_flit[62]", "mesh_rsp_out_flit[63]"]
-reason = "bits of RSP out fields that the interface specification drives as 0 or as a fixed value, QoS among them; a tie cell drives each"
-
-[[allow]]
-what = "constant_output"
-names = ["mesh_snp_out_flit[0]", "mesh_snp_out_flit[16]", "mesh_snp_out_flit[17]", "mesh_snp_out_flit[18]", "mesh_snp_out_flit[19]", "mesh_snp_out_flit[1]", "mesh_snp_out_flit[20]", "mesh_snp_out_flit[21]", "mesh_snp_out_flit[22]", "mesh_snp_out_flit[23]", "mesh_snp_out_flit[24]", "mesh_snp_out_flit[25]", "mesh_snp_out_flit[26]", "mesh_snp_out_flit[27]", "mesh_snp_out_flit[28]", "mesh_snp_out_flit[29]", "mesh_snp_out_flit[2]", "mesh_snp_out_flit[30]", "mesh_snp_out_flit[31]", "mesh_snp_out_flit[32]", "mesh_snp_out_flit[33]", "mesh_snp_out_flit[37]", "mesh_snp_out_flit[38]", "mesh_snp_out_flit[39]", "mesh_snp_out_flit[3]", "mesh_snp_out_flit[40]", "mesh_snp_out_flit[41]", "mesh_snp_out_flit[84]", "mesh_snp_out_flit[86]", "mesh_snp_out_flit[87]", "mesh_snp_out_flit[95]"]
-reason = "bits of SNP out fields that the interface specification drives as 0 or as a fixed value, QoS among them; a tie cell drives each"
 
 [[allow]]
 what = "unread_input"
