@@ -22,7 +22,8 @@ Figures come from runs on this repository's `main`; each names its commit and ru
 | Testbench runs on RTL | all twelve pass | 12 of 12 (16 of 16 items), about 17.5 s of simulation together | `signoff run --only lock,design,bench,coverage,mutants` on `33dde72` | met |
 | Mutants caught | 85% overall, 70% in control | 93.3% (28 of 30), 90% in control (18 of 20) | same | met |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | same | met |
-| Bench on the netlists | passes on the synthesized and final netlists | all runs pass on the synthesized netlist and on the netlist of the moved-macro global-route database of `cd2247f`, from three random starts and from all ones (24 of 25 items; the 25th was the pending row that this removes) | full `signoff run` of 2026-12-25 ([record](runs/2026-12-25-detailed-route-trial.rst)) | met before detailed routing |
+| Bench on the netlists | passes on the synthesized and final netlists | 24 of 24 items on the synthesized netlist of `d4147f3` and on its netlist after global placement with the scan chains stitched, from three random starts and from all ones | `signoff run --only gatesim,crossings` on the global-placement database of `d4147f3` | met before the tree |
+| Netlist matches the RTL (`rtl`) | every point | passes on the floorplan netlist of `d4147f3` in 500 s, 564 of 85,391 points on 20,000 random cycles and the rest proved; `equiv` passes on its global-placement netlist | `signoff run --only rtl` and `--only structure,equiv` on those databases | met before the tree |
 | Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 106,603 after synthesis and 111,596 after placement on `cd2247f`; 124,943 after the tree, hold repair and global route with the flow of `3a2f1e6` | [tree and global route record](runs/2026-12-25-tree-and-global-route.rst) | open |
 | Setup at SS, 900 MHz, `func` | slack at least 0 (about -56 ps at placement) | RTL of `b296240` with the flow of `8e9590e`: -92.3 ps after the tree (TNS -35.9 ns) and -77.2 ps at global route (TNS -17.3 ns); `cd2247f` with the flow of `c590bde`: -5.6 ps at the end of the placement repair, -100.9 ps after the tree (TNS -31.8 ns) and -61.7 ps at global route (TNS -7.3 ns); with the flow of `3a2f1e6`: -88.4 ps after the tree (TNS -38.2 ns) and -53.6 ps at global route (TNS -12.4 ns), and -51.3 ps (TNS -13.5 ns) with the M2 and M3 reserve of `ae11518` | same, and the [detailed-route record](runs/2026-12-25-detailed-route-trial.rst) | open after the tree |
 | Hold at SS and FF | slack at least 0 | RTL of `b296240` with the flow of `8e9590e`: -0.2 ps at SS and -39.6 ps at FF after the tree, -0.6 ps and -16.8 ps at global route (TNS -0.58 ns at FF); `cd2247f`: 3.1 ps and -23.0 ps after the tree, -14.5 ps and -25.7 ps at global route (TNS -0.28 ns at FF); with the flow of `3a2f1e6`: 6.6 ps and -45.9 ps after the tree, 0.6 ps and -26.2 ps at global route (TNS -0.90 ns at FF) | same | open |
@@ -36,7 +37,7 @@ Figures come from runs on this repository's `main`; each names its commit and ru
 | Scan shift | every bit through 16 `clk` chains and one `pclk` chain | 17 of 17 chains shift without loss, 26,254 flops | `scripts/check_scan_chains.py` on the netlist of the moved-macro global-route database, taken to GDS without detailed routing | met before detailed routing |
 | No control output unknown after reset | none | 0 of 15 on the RTL and on the synthesized netlist of `cd2247f` | `scripts/check_reset_unknowns.py` on `4741356` | met before routing |
 | Static IR drop | at most 2.4% per rail at full load | not measured: sign-off's power and IR need an extracted routed database | full `signoff run` of 2026-12-25 | open |
-| Structure of the final netlist | nothing but what is listed | 82 tied outputs and 180 unread inputs, now listed under `[[allow]]` field by field; `structure` passes | `signoff run --only structure` on the same netlist | met before detailed routing |
+| Structure of the final netlist | nothing but what is listed | no tied output, and 180 unread inputs listed under `[[allow]]` field by field; `structure` passes | `signoff run --only structure` on the global-placement database of `d4147f3` | met before the tree |
 | BIST on the final netlist | all ten macros pass | 10 of 10 in all four starts of `+test=bist` on the netlist of the moved-macro global-route database | `scripts/check_bist_netlist.py` on the full `signoff run` of 2026-12-25 | met before detailed routing |
 
 ## What is closed and what is open
@@ -49,7 +50,6 @@ Open, each listed in `signoff/pending` or below:
 
 - Detailed routing. On the frozen RTL's global-route database it stopped in its first iteration with DRT-0255 at the pins of the low line macro and the second operand bank: the row grid had left every macro 0.006 to 0.024 um off the M4 tracks that its pins lie on. `3a2f1e6` puts the macros on the tracks. With the macros of that database moved onto them (`flow/align_macros.tcl`), the first iteration ran without DRT-0255 but took 3 hours at 8 threads beside other runs, peaked at 43.2 GB and left 61,938 violations, more than half on M2 and a fifth on M3; it was stopped at the start of the second iteration. Global route now reserves half the M2 tracks and 40% of the M3 tracks (`ae11518`), which cost nothing at global route; its effect on detailed routing is not measured. A detailed route takes a session of its own, at 8 threads on an otherwise idle machine.
 - The full sign-off run has only been made on a database taken to GDS without detailed routing. Routing and LVS fail there on open nets, and every timing, power and IR check stops because extraction finds no routed net. `runs/signoff.csv` has no row. `make signoff` has not been run to the end.
-- The `rtl` check fails on that netlist: 11 outputs, 4,782 register next states and 42 macro inputs are not matched to the RTL, and 1,395 RTL registers and 326 netlist registers found no partner. That points at registers that synthesis merged or renamed, but the cause has not been traced. The final netlist equals the synthesized one (`equiv`) and passes the bench.
 - The ECO stage (`make eco`, `flow/eco.tcl`) has not run on a routed database. In a test on a global-route database its setup repair did not stop after the passes its settings give (151 moves in about 40 minutes, -53.6 to -38.6 ps), so it is not yet bounded in time, and its placement, rerouting and hold repair have not been exercised.
 - The hand-off's line address is compared with the request's only by an assertion in simulation, so the netlist leaves `tag_handoff[41:0]` unread. The specification lists that check as a job of `request_ingress`; a check in hardware would change the frozen RTL and is not made.
 - Setup after the tree and at global route. On the RTL of `b296240` the worst endpoints are the working line's `wl_data` bits, from `x_segment_read` through the X stage's merge (-77.2 ps at global route); the line buffer's `store_pending_data` follows. The placement repair (`flow/place_repair.tcl`) splits the clock gates to 64 loads and repairs every violating endpoint with the unit gates clocked 100 ps early; after the tree, `flow/balance_clock.tcl` brings the flops' arrivals to 774-820 ps (5th to 99th percentile) and only the worst endpoint is repaired. Global route used to lose about 240 ps against the tree: long nets ran on M2 and M3 (46 and 36 ohm/um) and detoured, and one 37 fF net of the worst path took 213 ps. Resistance-aware layer assignment with the worst tenth of the nets routed first (`8e9590e`) took the same tree from -314.5 to -82.6 ps before repair, for 2.5 times the routing time ([record](runs/2026-12-25-resistance-aware-global-route.rst)). The core reset is off every clock-gate enable since `9c7cb67`. On the frozen RTL the worst endpoints at global route are enables of clock gates that synthesis inserted (-61.7 ps) and `wl_data` (-58.3 ps).
@@ -88,4 +88,4 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 | `make own-checks-cases` | each own check on its bad input in `tests/cases`, which it must fail |
 | `make model` | both Murphi models (outside CI) |
 
-Each flow stage reruns when the content of its inputs changes, so `build/` can be kept between sessions. The thread count (`NUM_CORES`, 8) is one of those inputs, since runs repeat exactly only at a fixed count: giving another count on the command line reruns the flow from synthesis. `scripts/power_by_register.py` splits the standard-cell power of the last `scripts/check_power_ratios.py` run by register group. CI aims at 20 minutes and takes about 26: a clean clone of `6a7fbab` passed `.ci/run` with an empty `HOME` in 1,561 s on a machine with no other flow run. The earlier measurement follows. A clean clone of `5f6c0b1` passed `.ci/run` with an empty `HOME` and `CORES=4` for the sign-off runs in 2,401 s, beside other flow runs that held the load at 15 to 20. Synthesis took 9.2 minutes, the floorplan 3.2, global placement 21.1 (20.4 of them in `3_3_place_gp`) and the checks on its database 6.4, of which the early sign-off run took 5.8. The mutant run took 11.2 minutes beside synthesis. 
+Each flow stage reruns when the content of its inputs changes, so `build/` can be kept between sessions. The thread count (`NUM_CORES`, 8) is one of those inputs, since runs repeat exactly only at a fixed count: giving another count on the command line reruns the flow from synthesis. `scripts/power_by_register.py` splits the standard-cell power of the last `scripts/check_power_ratios.py` run by register group. CI aims at 20 minutes. A clean clone of `7b3599b` passed `.ci/run` with an empty `HOME` in 1,148 s, beside a clock-tree run and a gate simulation (load 4 to 7 on 15 cores). Earlier measurements follow: a clean clone of `6a7fbab` took 1,561 s on a machine with no other flow run. A clean clone of `5f6c0b1` passed `.ci/run` with an empty `HOME` and `CORES=4` for the sign-off runs in 2,401 s, beside other flow runs that held the load at 15 to 20. Synthesis took 9.2 minutes, the floorplan 3.2, global placement 21.1 (20.4 of them in `3_3_place_gp`) and the checks on its database 6.4, of which the early sign-off run took 5.8. The mutant run took 11.2 minutes beside synthesis. 
