@@ -79,6 +79,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 | `make synth-report` | synthesis and the worst setup paths with ideal wires |
 | `make place` | synthesis, floorplan and placement with setup repair after the resizer (`flow/place_repair.tcl`) under `build/flow` |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make views` | clock tree, global routing (failing on any overflow), detailed routing, the ECO on the routed database (`flow/eco.tcl`), fill and GDS, and the hand-off views |
+| `make route-resume` | continues a detailed route that was cut off, from the newest database that the router wrote after an iteration (`drt_iterN.odb` in the results folder); the router keeps the routed nets in its first three iterations and repairs from the fourth, and pin access is redone (`flow/resume_route.tcl`, tested on the kit's small example design only) |
 | `signoff run signoff/atomic_engine.toml -D results=FOLDER --out OUT` | sign-off of a flow run whose results lie in another folder |
 | `make endpoint-report` | every violating endpoint after the tree and after global route; `scripts/endpoint_groups.py` groups them by register |
 | `make cts-trial TRIAL=name TRIAL_CTS_ARGS=...` | a clock tree on the placed database without repair, with the spread of clock arrivals (`scripts/clock_arrivals.py`) |
