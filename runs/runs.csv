@@ -39,3 +39,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-25 frozen RTL: global route with macros on M4 tracks,cd2247f (flow of 3a2f1e6),global route,-53.6,-12418,0.6 (slow); -26.2 (fast),0,-,20326 (standard cells),124943 cells; tree -88.4 ps (TNS -38.2 ns)
 2026-12-25 trial: M2 and M3 track reserve,cd2247f (tree of 3a2f1e6; reserve of ae11518),global route,-51.3,-13458,0.7 (slow); -25.7 (fast),0,-,20325 (standard cells),124936 cells; half the M2 and 40% of the M3 tracks held in reserve
 2026-12-25 M2 and M3 reserve: detailed route,cd2247f (flow of ae11518; route at 12 threads),detailed route (30% of iteration 2),-,-,-,0,"52,888 after iteration 1; 39,351 at 30% of iteration 2",20325 (standard cells),iteration 1 took 89 minutes at 12 threads on an idle machine; 47.8 GB; stopped by hand; log lost with the machine
+2026-12-26 names kept and padded placement: clock tree,d4147f3,clock tree,-83.6,-16672,-9.7 (slow); -46.5 (fast),-,-,21140 (standard cells),128815 cells; 108632 after synthesis and 114533 after placement; tree stage 50.6 minutes
+2026-12-26 names kept and padded placement: global route,d4147f3,global route,-35.0,-4146,-0.4 (slow); -39.2 (fast),0,-,21140 (standard cells),128819 cells; global route stage 19.3 minutes at 8 threads
+2026-12-26 names kept and padded placement: detailed route,d4147f3 (route at 12 threads),detailed route (20% of iteration 2),-,-,-,0,"51,214 after iteration 1",21140 (standard cells),pin access 1 minute; iteration 1 took 59 minutes; 47.8 GB; stopped by hand to free the memory for sign-off of its first snapshot
