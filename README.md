@@ -2,13 +2,13 @@
 
 The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap, AtomicCompare) for one home-node slice of a server CPU's last-level cache. It collects each target line from the data array and from the cores that hold it, runs the queued operations on the line in arrival order through one pipeline with SEC-DED correction, answers each requester and writes the line back. It is one flat block, `atomic_engine`, in ASAP7 at 900 MHz with ten SRAM macros.
 
-![Placed layout of cd2247f with the flow of 3a2f1e6](runs/layout_placed.png)
+![Routed layout of d4147f3 after the first detailed-route iteration](runs/layout_routed_first_iteration.png)
 
-The design is **not signed off**. There is still no detailed route without violations, so no GDS with its wires and no full sign-off verdict on one. On the flow of `3a2f1e6`, which places the macros on the M4 tracks, the frozen RTL (`cd2247f`) reaches global route with no overflow at -53.6 ps of setup (TNS -12.4 ns) and -26.2 ps of hold at the fast corner. Detailed routing of a global-route database with the macros moved the same way ran its first iteration in 3 hours and left 61,938 violations, mostly on M2 and M3, and was stopped. A full `signoff run` on that database, taken to GDS without detailed routing, passes every check that does not wait for the wires except `rtl`, `record` (no row yet) and the open snoop-to-response goal, and gate simulation of its netlist passes every bench run with BIST passing for all ten macros ([record](runs/2026-12-25-detailed-route-trial.rst)).
+The design is **not signed off**. There is still no detailed route without violations. The frozen RTL, synthesized with every register under its RTL name (`d4147f3`), reaches global route with no overflow at -35.0 ps of setup (TNS -4.1 ns) and -39.2 ps of hold at the fast corner. The first detailed-route iteration took 59 minutes at 12 threads and left 51,214 violations, mostly on M2 and M3; the route was then stopped. Taken to fill and GDS without further iterations or the ECO, that database gave the first sign-off figures on real wires: setup -96.1 ps, hold -44.9 ps, static IR drop 3.1% on VDD and 5.5% on VSS, and 2,009 shorts in LVS, while `rtl`, `equiv`, `structure`, `crossings`, `gatesim`, `power`, `parasitics`, `corners`, `placement`, `macros` and `grid` pass ([record](runs/2026-12-26-first-iteration-sign-off.rst)).
 
 ## RTL freeze
 
-The RTL is frozen at `cd2247f`. Each later change to it names the report, review row or failing test that calls for it. Its synthesis (106,603 cells) gives the outline for 48% utilization that the flow now uses: a die of 322.38 x 161.19 um (51,964 um2) and a core of 320.22 x 159.03 um (50,925 um2) inside a 1.08 um margin, which 17,787 um2 of cells after scan and 6,389 um2 of macros fill to 47.5% (`scripts/check_utilization.py` on the floorplan of `c590bde`).
+The RTL is frozen at `cd2247f`. Each later change to it names the report, review row or failing test that calls for it. Its synthesis at the time of the freeze (106,603 cells) gives the outline for 48% utilization that the flow now uses: a die of 322.38 x 161.19 um (51,964 um2) and a core of 320.22 x 159.03 um (50,925 um2) inside a 1.08 um margin, which 17,787 um2 of cells after scan and 6,389 um2 of macros fill to 47.5% (`scripts/check_utilization.py` on the floorplan of `c590bde`). The synthesis that keeps every register (`d4147f3`, 108,632 cells) fills it to 48.7%, within the target's one point (`scripts/check_floorplan.py` in CI on `7b3599b`).
 
 ## Targets and results
 
@@ -24,32 +24,32 @@ Figures come from runs on this repository's `main`; each names its commit and ru
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | same | met |
 | Bench on the netlists | passes on the synthesized and final netlists | 24 of 24 items on the synthesized netlist of `d4147f3` and on its netlist after global placement with the scan chains stitched, from three random starts and from all ones | `signoff run --only gatesim,crossings` on the global-placement database of `d4147f3` | met before the tree |
 | Netlist matches the RTL (`rtl`) | every point | passes on the floorplan netlist of `d4147f3` in 500 s, 564 of 85,391 points on 20,000 random cycles and the rest proved; `equiv` passes on its global-placement netlist | `signoff run --only rtl` and `--only structure,equiv` on those databases | met before the tree |
-| Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 106,603 after synthesis and 111,596 after placement on `cd2247f`; 124,943 after the tree, hold repair and global route with the flow of `3a2f1e6` | [tree and global route record](runs/2026-12-25-tree-and-global-route.rst) | open |
-| Setup at SS, 900 MHz, `func` | slack at least 0 (about -56 ps at placement) | RTL of `b296240` with the flow of `8e9590e`: -92.3 ps after the tree (TNS -35.9 ns) and -77.2 ps at global route (TNS -17.3 ns); `cd2247f` with the flow of `c590bde`: -5.6 ps at the end of the placement repair, -100.9 ps after the tree (TNS -31.8 ns) and -61.7 ps at global route (TNS -7.3 ns); with the flow of `3a2f1e6`: -88.4 ps after the tree (TNS -38.2 ns) and -53.6 ps at global route (TNS -12.4 ns), and -51.3 ps (TNS -13.5 ns) with the M2 and M3 reserve of `ae11518` | same, and the [detailed-route record](runs/2026-12-25-detailed-route-trial.rst) | open after the tree |
-| Hold at SS and FF | slack at least 0 | RTL of `b296240` with the flow of `8e9590e`: -0.2 ps at SS and -39.6 ps at FF after the tree, -0.6 ps and -16.8 ps at global route (TNS -0.58 ns at FF); `cd2247f`: 3.1 ps and -23.0 ps after the tree, -14.5 ps and -25.7 ps at global route (TNS -0.28 ns at FF); with the flow of `3a2f1e6`: 6.6 ps and -45.9 ps after the tree, 0.6 ps and -26.2 ps at global route (TNS -0.90 ns at FF) | same | open |
-| Global-route overflow | none before detailed routing | 0 on the RTL of `b296240` with the flow of `8e9590e`, and on `cd2247f` with the flows of `c590bde`, `3a2f1e6` and `ae11518` | same | met |
-| Starting utilization | 48% | 47.5% on the 322.38 x 161.19 um die sized from the frozen RTL | `scripts/check_utilization.py` on the floorplan of `c590bde` | met |
+| Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 108,632 after synthesis of `d4147f3`, 114,533 after placement and 128,819 after the tree, hold repair and global route | `make route` on `d4147f3` ([record](runs/2026-12-26-padded-placement-and-detailed-route.rst)) | open |
+| Setup at SS, 900 MHz, `func` | slack at least 0 | `d4147f3`: -83.6 ps after the tree (TNS -16.7 ns), -35.0 ps at global route (TNS -4.1 ns), and -96.1 ps with extracted wires on the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO (395 endpoints, TNS -10.3 ns, `x_line` to `wl_data`); in `shift`, -641.7 ps on 2,234 endpoints from `rst_n` | same, and `signoff run --only timing,...` on that database ([record](runs/2026-12-26-first-iteration-sign-off.rst)) | open |
+| Hold at SS and FF | slack at least 0 | `d4147f3`: -9.7 ps at SS and -46.5 ps at FF after the tree, -0.4 ps and -39.2 ps at global route (TNS -0.15 ns at FF), and -12.4 ps and -44.9 ps with extracted wires on the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO (22 endpoints at FF, from `test_scan_in[8]`) | same | open |
+| Global-route overflow | none before detailed routing | 0 on `d4147f3` with the padded placement, as on `cd2247f` with the flows of `c590bde`, `3a2f1e6` and `ae11518` | `make route` on `d4147f3` | met |
+| Starting utilization | 48% | 48.7% on the 322.38 x 161.19 um die sized from the frozen RTL, with the synthesis of `d4147f3` (47.5% with that of `cd2247f`) | `scripts/check_floorplan.py` in CI on `7b3599b` | met |
 | SLVT share | at most 28% of cells | 0% of 111,596 cells (RVT and LVT only) | `scripts/check_slvt_share.py` on the placement of `c590bde` | met at placement |
 | Flops behind clock gates | at least 90% | 98.6% of 26,270 flops | `scripts/check_clock_gating.py` on the placement of `c590bde` | met at placement |
-| Idle power | at most 15% of full load | 7.3% (synthesized netlist of `cd2247f`, typical corner, no parasitics) | `scripts/check_power_ratios.py` on `cd2247f` | met as estimate |
-| Quarter-load power | at most 40% of full load | 46.3% (same estimate: 4.676 of 10.089 mW) | same | open |
+| Idle power | at most 15% of full load | 7.2% (synthesized netlist of `d4147f3`, typical corner, no parasitics) | `scripts/check_power_ratios.py` on `d4147f3` | met as estimate |
+| Quarter-load power | at most 40% of full load | 46.4% (same estimate: 4.733 of 10.200 mW) | same | open |
 | No SRAM enabled unless read for used data or written | none | 0 of 43,372 enabled cycles (21,700 writes, 21,672 used reads) over ten macros in `+test=workload` | `scripts/check_sram_enables.py` on `8447a9f` (frozen RTL) | met on RTL |
 | Scan shift | every bit through 16 `clk` chains and one `pclk` chain | 17 of 17 chains shift without loss, 26,254 flops | `scripts/check_scan_chains.py` on the netlist of the moved-macro global-route database, taken to GDS without detailed routing | met before detailed routing |
-| No control output unknown after reset | none | 0 of 15 on the RTL and on the synthesized netlist of `cd2247f` | `scripts/check_reset_unknowns.py` on `4741356` | met before routing |
-| Static IR drop | at most 2.4% per rail at full load | not measured: sign-off's power and IR need an extracted routed database | full `signoff run` of 2026-12-25 | open |
+| No control output unknown after reset | none | 0 of 15 on the RTL and on the synthesized netlist of `d4147f3` | `scripts/check_reset_unknowns.py` on `d4147f3` | met before routing |
+| Static IR drop | at most 2.4% per rail at full load | 3.07% on VDD and 5.52% on VSS, both at regfiles on the core's bottom edge, on the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO (macro power as Liberty states it, so an estimate) | `signoff run --only timing,power,ir,...` on that database | open |
 | Structure of the final netlist | nothing but what is listed | no tied output, and 180 unread inputs listed under `[[allow]]` field by field; `structure` passes | `signoff run --only structure` on the global-placement database of `d4147f3` | met before the tree |
 | BIST on the final netlist | all ten macros pass | 10 of 10 in all four starts of `+test=bist` on the netlist of the moved-macro global-route database | `scripts/check_bist_netlist.py` on the full `signoff run` of 2026-12-25 | met before detailed routing |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`), the interface specification (`doc/interface.rst`), the design review table (`doc/design_review.rst`, rows 1 to 26, of which 26 is open), both Murphi models (`make model`), the whole RTL with all ten macros behind wrappers, frozen at `cd2247f`, the top-level testbench with its reference model, mutants and coverage in CI, constraints for `func` and `shift`, the flow through global routing on the floorplan sized from the frozen RTL, the ports that the netlist ties or leaves unread (`[[allow]]` in `signoff/atomic_engine.toml`), and the project's own check scripts (`make own-checks`, each shown to fail on its bad input by `make own-checks-cases`).
+Closed: the specification (`doc/specification.rst`), the interface specification (`doc/interface.rst`), the design review table (`doc/design_review.rst`, rows 1 to 26, of which 26 is open), both Murphi models (`make model`), the whole RTL with all ten macros behind wrappers, frozen at `cd2247f`, the top-level testbench with its reference model, mutants and coverage in CI, constraints for `func` and `shift`, the flow through global routing on the floorplan sized from the frozen RTL, synthesis that keeps every RTL register under its own name and its undefined start value (`flow/synth.tcl`), so that `rtl` passes on the final netlist, the inputs that the netlist leaves unread (`[[allow]]` in `signoff/atomic_engine.toml`), and the project's own check scripts (`make own-checks`, each shown to fail on its bad input by `make own-checks-cases`).
 
-Written but not yet run to its end: the flow stages after global routing (`make route`, `eco`, `final`, `views`) and `make signoff`.
+Written but not yet run to its end: detailed routing (`make route`, run through its first iteration), the ECO, `final` and `views` stages, and `make signoff`.
 
 Open, each listed in `signoff/pending` or below:
 
-- Detailed routing. On the frozen RTL's global-route database it stopped in its first iteration with DRT-0255 at the pins of the low line macro and the second operand bank: the row grid had left every macro 0.006 to 0.024 um off the M4 tracks that its pins lie on. `3a2f1e6` puts the macros on the tracks. With the macros of that database moved onto them (`flow/align_macros.tcl`), the first iteration ran without DRT-0255 but took 3 hours at 8 threads beside other runs, peaked at 43.2 GB and left 61,938 violations, more than half on M2 and a fifth on M3; it was stopped at the start of the second iteration. Global route now reserves half the M2 tracks and 40% of the M3 tracks (`ae11518`), which cost nothing at global route; its effect on detailed routing is not measured. A detailed route takes a session of its own, at 8 threads on an otherwise idle machine.
-- The full sign-off run has only been made on a database taken to GDS without detailed routing. Routing and LVS fail there on open nets, and every timing, power and IR check stops because extraction finds no routed net. `runs/signoff.csv` has no row. `make signoff` has not been run to the end.
+- Detailed routing does not yet end. On `d4147f3`, with the macros on the M4 tracks, half the M2 and 40% of the M3 tracks held back at global route and one free site beside every cell, the first iteration took 59 minutes at 12 threads and left 51,214 violations, against 52,888 without the padding and 61,938 without the reserve. About 24,000 are on M2 (end-of-line keep-out 10,965, recheck 8,696) and 8,000 on M3. The padding cut pin access from 14 minutes to one but left the M2 violations as they were, so their cause is not the pins of neighbouring cells and is still unknown. The second iteration cleared violations slowly in the previous session's run (39,351 left at 30%), and each iteration takes about an hour, so a full route needs more than the six hours of a working session. The router now writes its database after each iteration (`drt_iter0.odb` of `d4147f3` is kept in the build folder) and `make route-resume` continues from it, but the session's build folder may not survive the machine; from an empty one the flow takes two hours to global route.
+- The full sign-off verdict on a clean route is still missing. The sign-off checks were run in three groups (layout and timing, decks, logic and gate simulation) on the first-iteration database, taken to fill and GDS without the ECO; see the [record](runs/2026-12-26-first-iteration-sign-off.rst) and `signoff/pending`. `runs/signoff.csv` has no row, since it is recorded from one full run. `make signoff` has not been run to the end.
 - The ECO stage (`make eco`, `flow/eco.tcl`) has not run on a routed database. In a test on a global-route database its setup repair did not stop after the passes its settings give (151 moves in about 40 minutes, -53.6 to -38.6 ps), so it is not yet bounded in time, and its placement, rerouting and hold repair have not been exercised.
 - The hand-off's line address is compared with the request's only by an assertion in simulation, so the netlist leaves `tag_handoff[41:0]` unread. The specification lists that check as a job of `request_ingress`; a check in hardware would change the frozen RTL and is not made.
 - Setup after the tree and at global route. On the RTL of `b296240` the worst endpoints are the working line's `wl_data` bits, from `x_segment_read` through the X stage's merge (-77.2 ps at global route); the line buffer's `store_pending_data` follows. The placement repair (`flow/place_repair.tcl`) splits the clock gates to 64 loads and repairs every violating endpoint with the unit gates clocked 100 ps early; after the tree, `flow/balance_clock.tcl` brings the flops' arrivals to 774-820 ps (5th to 99th percentile) and only the worst endpoint is repaired. Global route used to lose about 240 ps against the tree: long nets ran on M2 and M3 (46 and 36 ohm/um) and detoured, and one 37 fF net of the worst path took 213 ps. Resistance-aware layer assignment with the worst tenth of the nets routed first (`8e9590e`) took the same tree from -314.5 to -82.6 ps before repair, for 2.5 times the routing time ([record](runs/2026-12-25-resistance-aware-global-route.rst)). The core reset is off every clock-gate enable since `9c7cb67`. On the frozen RTL the worst endpoints at global route are enables of clock gates that synthesis inserted (-61.7 ps) and `wl_data` (-58.3 ps).
