@@ -17,7 +17,7 @@ This took 14 minutes. The sign-off command then ran in three groups on that resu
   signoff run signoff/atomic_engine.toml --only drc,lvs
   signoff run signoff/atomic_engine.toml --only logic,gatesim
 
-This is not the full run that ``runs/signoff.csv`` is recorded from, and the lock, bench, coverage, mutant and goal checks were left to CI's run on the same commit.
+This is not the full run that ``runs/signoff.csv`` is recorded from, and the lock, bench, coverage, mutant and goal checks were left to CI's run on the same commit. In the first group, ``routing``, ``antenna``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not reported after an hour (two timing audits at one thread each, with the extracted parasitics), and the session landed without them.
 
 Results
 -------

@@ -34,8 +34,8 @@ Figures come from runs on this repository's `main`; each names its commit and ru
 | Idle power | at most 15% of full load | 7.2% (synthesized netlist of `d4147f3`, typical corner, no parasitics) | `scripts/check_power_ratios.py` on `d4147f3` | met as estimate |
 | Quarter-load power | at most 40% of full load | 46.4% (same estimate: 4.733 of 10.200 mW) | same | open |
 | No SRAM enabled unless read for used data or written | none | 0 of 43,372 enabled cycles (21,700 writes, 21,672 used reads) over ten macros in `+test=workload` | `scripts/check_sram_enables.py` on `8447a9f` (frozen RTL) | met on RTL |
-| Scan shift | every bit through 16 `clk` chains and one `pclk` chain | 17 of 17 chains shift without loss, 26,254 flops | `scripts/check_scan_chains.py` on the netlist of the moved-macro global-route database, taken to GDS without detailed routing | met before detailed routing |
-| No control output unknown after reset | none | 0 of 15 on the RTL and on the synthesized netlist of `d4147f3` | `scripts/check_reset_unknowns.py` on `d4147f3` | met before routing |
+| Scan shift | every bit through 16 `clk` chains and one `pclk` chain | 17 of 17 chains shift without loss, 27,547 flops, on the netlist of the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO | `scripts/check_scan_chains.py` (`make own-checks` on that results folder) | met before the ECO |
+| No control output unknown after reset | none | 0 of 15 on the RTL and on the netlist of the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO | `scripts/check_reset_unknowns.py` (same run) | met before the ECO |
 | Static IR drop | at most 2.4% per rail at full load | 3.07% on VDD and 5.52% on VSS, both at regfiles on the core's bottom edge, on the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO (macro power as Liberty states it, so an estimate) | `signoff run --only timing,power,ir,...` on that database | open |
 | Structure of the final netlist | nothing but what is listed | no tied output, and 180 unread inputs listed under `[[allow]]` field by field; `structure` passes | `signoff run --only structure` on the global-placement database of `d4147f3` | met before the tree |
 | BIST on the final netlist | all ten macros pass | 10 of 10 in all four starts of `+test=bist` on the netlist of the moved-macro global-route database | `scripts/check_bist_netlist.py` on the full `signoff run` of 2026-12-25 | met before detailed routing |
@@ -89,4 +89,4 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 | `make own-checks-cases` | each own check on its bad input in `tests/cases`, which it must fail |
 | `make model` | both Murphi models (outside CI) |
 
-Each flow stage reruns when the content of its inputs changes, so `build/` can be kept between sessions. The thread count (`NUM_CORES`, 8) is one of those inputs, since runs repeat exactly only at a fixed count: giving another count on the command line reruns the flow from synthesis. `scripts/power_by_register.py` splits the standard-cell power of the last `scripts/check_power_ratios.py` run by register group. CI aims at 20 minutes. A clean clone of `7b3599b` passed `.ci/run` with an empty `HOME` in 1,148 s, beside a clock-tree run and a gate simulation (load 4 to 7 on 15 cores). Earlier measurements follow: a clean clone of `6a7fbab` took 1,561 s on a machine with no other flow run. A clean clone of `5f6c0b1` passed `.ci/run` with an empty `HOME` and `CORES=4` for the sign-off runs in 2,401 s, beside other flow runs that held the load at 15 to 20. Synthesis took 9.2 minutes, the floorplan 3.2, global placement 21.1 (20.4 of them in `3_3_place_gp`) and the checks on its database 6.4, of which the early sign-off run took 5.8. The mutant run took 11.2 minutes beside synthesis. 
+Each flow stage reruns when the content of its inputs changes, so `build/` can be kept between sessions. The thread count (`NUM_CORES`, 8) is one of those inputs, since runs repeat exactly only at a fixed count: giving another count on the command line reruns the flow from synthesis. `scripts/power_by_register.py` splits the standard-cell power of the last `scripts/check_power_ratios.py` run by register group. CI aims at 20 minutes. A clean clone of `2b7bba1` passed `.ci/run` with an empty `HOME` in 1,230 s, beside a sign-off run and the own checks, and one of `7b3599b` in 1,148 s beside a clock-tree run and a gate simulation (load 4 to 7 on 15 cores). Earlier measurements follow: a clean clone of `6a7fbab` took 1,561 s on a machine with no other flow run. A clean clone of `5f6c0b1` passed `.ci/run` with an empty `HOME` and `CORES=4` for the sign-off runs in 2,401 s, beside other flow runs that held the load at 15 to 20. Synthesis took 9.2 minutes, the floorplan 3.2, global placement 21.1 (20.4 of them in `3_3_place_gp`) and the checks on its database 6.4, of which the early sign-off run took 5.8. The mutant run took 11.2 minutes beside synthesis. 
