@@ -29,16 +29,16 @@ Figures come from runs on this repository's `main`; each names its commit and ru
 | Hold at SS and FF | slack at least 0 | `d4147f3`: -9.7 ps at SS and -46.5 ps at FF after the tree, -0.4 ps and -39.2 ps at global route (TNS -0.15 ns at FF), and -12.4 ps and -44.9 ps with extracted wires on the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO (22 endpoints at FF, from `test_scan_in[8]`) | same | open |
 | Global-route overflow | none before detailed routing | 0 on `d4147f3` with the padded placement, as on `cd2247f` with the flows of `c590bde`, `3a2f1e6` and `ae11518` | `make route` on `d4147f3` | met |
 | Starting utilization | 48% | 48.7% on the 322.38 x 161.19 um die sized from the frozen RTL, with the synthesis of `d4147f3` (47.5% with that of `cd2247f`) | `scripts/check_floorplan.py` in CI on `7b3599b` | met |
-| SLVT share | at most 28% of cells | 0% of 111,596 cells (RVT and LVT only) | `scripts/check_slvt_share.py` on the placement of `c590bde` | met at placement |
-| Flops behind clock gates | at least 90% | 98.6% of 26,270 flops | `scripts/check_clock_gating.py` on the placement of `c590bde` | met at placement |
-| Idle power | at most 15% of full load | 7.2% (synthesized netlist of `d4147f3`, typical corner, no parasitics) | `scripts/check_power_ratios.py` on `d4147f3` | met as estimate |
-| Quarter-load power | at most 40% of full load | 46.4% (same estimate: 4.733 of 10.200 mW) | same | open |
-| No SRAM enabled unless read for used data or written | none | 0 of 43,372 enabled cycles (21,700 writes, 21,672 used reads) over ten macros in `+test=workload` | `scripts/check_sram_enables.py` on `8447a9f` (frozen RTL) | met on RTL |
+| SLVT share | at most 28% of cells | 0% of 128,819 cells (RVT and LVT only) on the netlist of the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO | `scripts/check_slvt_share.py` (same run) | met |
+| Flops behind clock gates | at least 90% | 98.7% of 27,563 flops on the same netlist | `scripts/check_clock_gating.py` (same run) | met |
+| Idle power | at most 15% of full load | 12.6% (3.690 of 29.259 mW standard cells, typical corner, extracted parasitics) on the netlist of the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO; 7.2% on its synthesized netlist without wires or tree | `scripts/check_power_ratios.py` (`make own-checks` on that results folder, and on `d4147f3`) | met |
+| Quarter-load power | at most 40% of full load | 69.5% (20.332 of 29.259 mW) on the same netlist; 46.4% on the synthesized netlist | same | open |
+| No SRAM enabled unless read for used data or written | none | 0 of 43,372 enabled cycles (21,700 writes, 21,672 used reads) over ten macros in `+test=workload` | `scripts/check_sram_enables.py` (same run) | met on RTL |
 | Scan shift | every bit through 16 `clk` chains and one `pclk` chain | 17 of 17 chains shift without loss, 27,547 flops, on the netlist of the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO | `scripts/check_scan_chains.py` (`make own-checks` on that results folder) | met before the ECO |
 | No control output unknown after reset | none | 0 of 15 on the RTL and on the netlist of the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO | `scripts/check_reset_unknowns.py` (same run) | met before the ECO |
 | Static IR drop | at most 2.4% per rail at full load | 3.07% on VDD and 5.52% on VSS, both at regfiles on the core's bottom edge, on the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO (macro power as Liberty states it, so an estimate) | `signoff run --only timing,power,ir,...` on that database | open |
 | Structure of the final netlist | nothing but what is listed | no tied output, and 180 unread inputs listed under `[[allow]]` field by field; `structure` passes | `signoff run --only structure` on the global-placement database of `d4147f3` | met before the tree |
-| BIST on the final netlist | all ten macros pass | 10 of 10 in all four starts of `+test=bist` on the netlist of the moved-macro global-route database | `scripts/check_bist_netlist.py` on the full `signoff run` of 2026-12-25 | met before detailed routing |
+| BIST on the final netlist | all ten macros pass | 10 of 10 in all four starts of `+test=bist` on the netlist of the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO | `scripts/check_bist_netlist.py` on that database's gate simulation (same run) | met before the ECO |
 
 ## What is closed and what is open
 
@@ -57,7 +57,7 @@ Open, each listed in `signoff/pending` or below:
 - Placement density: 0.52 since `c590bde`. At 0.62 the placer left the east fifth of the core empty; a resistance-aware global route of the 0.62 placement of `b296240` had not ended its 30 congestion iterations after 66 minutes at 4 threads and was stopped.
 - Cells: 106,603 after synthesis of `cd2247f`, 111,596 after its placement, and 124,943 after the tree, repairs and global route with the flow of `3a2f1e6`, over the ceiling of 100,000. The largest groups of flops are the line buffer's check-bit store (4,096), the operand buffer (2,048), the operation queue's streams and the pending-line table's line and head fields.
 - The first response of a newly held line misses its 10-cycle budget in the sustained run (39 cycles): the 32 lines of the spread group each need a slot read and an eviction write on the single line-buffer port, so their first operations issue one every two cycles. Meeting 10 cycles needs a second line-buffer port or halves read and written on their own. The dirty-first case of design review row 23 is fixed (10 cycles at most on seeds 1 to 40) and runs in the ordering run.
-- Quarter-load power is 46.3% of full load on the synthesized netlist of `cd2247f` (61.0% on `0a354bf`). The table's P3 fields, the ingress head and the issue register now load only with work (the table's line compares fell from 0.345 to 0.013 mW at quarter load). Most of what remains, the working line, the line buffer's store, the DAT flit register, the R-stage operand and the operand buffer, runs at 45 to 70% of its full-load power, which points at the full-load rate of 0.64 to 0.72 requests a cycle ([record](runs/2026-12-24-sustained-rate.rst)) rather than at idle switching.
+- Quarter-load power is 69.5% of full load on the netlist of the first detailed-route iteration of `d4147f3` with extracted parasitics (20.332 of 29.259 mW), against 46.4% on its synthesized netlist, which has no clock tree or wires. Full-load power triples once the tree and the wires are in, and the share that runs at every load grows with it; `scripts/power_by_register.py` has not yet been run on the routed figures. On the synthesized netlist the working line, the line buffer's store, the DAT flit register, the R-stage operand and the operand buffer ran at 45 to 70% of their full-load power, which points at the full-load rate of 0.64 to 0.72 requests a cycle ([record](runs/2026-12-24-sustained-rate.rst)) rather than at idle switching.
 - With the core reset off the transmitter's flit gates, the outbound flit data bits are unknown after a power-up reset until the first flit, while their valids are low. The interface specification says nothing of flit bits while the valid is low; the four-state reset check counts only control outputs.
 - The RTL half of `scripts/check_reset_unknowns.py` did not run on `main` from the time the pending-line table gained its one-hot assertions until `baec9cd`: Yosys stopped on `$onehot` inside them. The script now reads the RTL without immediate assertions, as synthesis does.
 - The synthesized netlist of `6f5d658` failed the sustained run in gate simulation through a DAT-in credit leak in the RTL (design review row 22). The fix is on `main`, and signoff's gate simulation of the synthesized netlist of `bf86a33` passes all twelve runs. Why the bench's random stimulus differed between the RTL and netlist builds of `6f5d658` was not found.
