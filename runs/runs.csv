@@ -42,3 +42,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-26 names kept and padded placement: clock tree,d4147f3,clock tree,-83.6,-16672,-9.7 (slow); -46.5 (fast),-,-,21140 (standard cells),128815 cells; 108632 after synthesis and 114533 after placement; tree stage 50.6 minutes
 2026-12-26 names kept and padded placement: global route,d4147f3,global route,-35.0,-4146,-0.4 (slow); -39.2 (fast),0,-,21140 (standard cells),128819 cells; global route stage 19.3 minutes at 8 threads
 2026-12-26 names kept and padded placement: detailed route,d4147f3 (route at 12 threads),detailed route (20% of iteration 2),-,-,-,0,"51,214 after iteration 1",21140 (standard cells),pin access 1 minute; iteration 1 took 59 minutes; 47.8 GB; stopped by hand to free the memory for sign-off of its first snapshot
+2026-12-26 sign-off of the first detailed-route iteration,d4147f3 (drt_iter0.odb to fill and GDS without the ECO),GDS with the first iteration's wires,-96.1,-10330,-12.4 (slow); -44.9 (fast),0,"978 judged DRC markers (113 of 561 windows); 2,009 LVS shorts; 51,214 router violations",21140 (standard cells),signoff in three groups: rtl equiv structure crossings gatesim power parasitics corners placement macros grid pass; IR 3.07% VDD and 5.52% VSS; shift setup -641.7 ps; quarter power 69.5% with parasitics
