@@ -4,7 +4,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Routed layout of d4147f3 after the first detailed-route iteration](runs/layout_routed_first_iteration.png)
 
-The design is **not signed off**. There is still no detailed route without violations. The frozen RTL, synthesized with every register under its RTL name (`d4147f3`), reaches global route with no overflow at -35.0 ps of setup (TNS -4.1 ns) and -39.2 ps of hold at the fast corner. The first detailed-route iteration took 59 minutes at 12 threads and left 51,214 violations, mostly on M2 and M3; the route was then stopped. Taken to fill and GDS without further iterations or the ECO, that database gave the first sign-off figures on real wires: setup -96.1 ps, hold -44.9 ps, static IR drop 3.1% on VDD and 5.5% on VSS, and 2,009 shorts in LVS, while `rtl`, `equiv`, `structure`, `crossings`, `gatesim`, `power`, `parasitics`, `corners`, `placement`, `macros` and `grid` pass ([record](runs/2026-12-26-first-iteration-sign-off.rst)).
+The design is **not signed off**. There is still no detailed route without violations. The frozen RTL, synthesized with every register under its RTL name (`d4147f3`), reaches global route with no overflow at -35.0 ps of setup (TNS -4.1 ns) and -39.2 ps of hold at the fast corner. The first detailed-route iteration took 59 minutes at 12 threads and left 51,214 violations, mostly on M2 and M3; the route was then stopped. Taken to fill and GDS without further iterations or the ECO, that database gave the first sign-off figures on real wires: setup -96.1 ps, hold -44.9 ps, static IR drop 3.1% on VDD and 5.5% on VSS, 2,009 shorts in LVS and quarter-load power at 69.5% of full load, while `rtl`, `equiv`, `structure`, `crossings`, `gatesim`, `power`, `parasitics`, `corners`, `placement`, `macros` and `grid` pass ([record](runs/2026-12-26-first-iteration-sign-off.rst)). The `routing`, `antenna`, `clocks`, `sdc`, `constrained` and `exceptions` checks of that run had not reported when the session landed.
 
 ## RTL freeze
 
