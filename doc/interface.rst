@@ -612,7 +612,7 @@ The slave follows APB4 on ``pclk``. Registers in the ``pclk`` domain (below 0x02
      - 0
      - writing 1 to bit 0 clears the three counters
 
-NODE_ID and CORE_BASE are read by the core without synchronizing each bit, so they must be written only while both links are in STOP, or in the first 100 ns after the core reset ends before traffic starts. STATUS.CORE_RESET is 1 from within three ``pclk`` cycles of ``rst_n`` falling until three ``pclk`` cycles after the core reset ends. IDLE is 1 when no line is pending or retiring, the ingress queue and the response queues are empty and no hand-off is waiting. RX_STOP and TX_STOP show each link in STOP. The status bits other than the BIST bits pass through two-stage synchronizers and lag the core by up to three ``pclk`` cycles.
+NODE_ID and CORE_BASE are read by the core without synchronizing each bit, so they must be written only while both links are in STOP, or in the first 100 ns after the core reset ends before traffic starts. STATUS.CORE_RESET is 1 from within three ``pclk`` cycles of ``rst_n`` falling until three ``pclk`` cycles after the core reset ends. IDLE is 1 when no line is pending or retiring, the ingress queue and the response queues are empty and no hand-off is waiting. RX_STOP is 1 when the receive link is in STOP and no flit is left in the capture registers and flit buffers of REQ, RSP and DAT in, so that a BIST start cannot overtake a flit that is still queued. TX_STOP is 1 when the transmit link is in STOP. The status bits other than the BIST bits pass through two-stage synchronizers and lag the core by up to three ``pclk`` cycles.
 
 Memory BIST
 ~~~~~~~~~~~
