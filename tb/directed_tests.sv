@@ -781,6 +781,98 @@ module directed_tests
     $display("hand-offs one at a time done at cycle %0d", cycle);
   endtask
 
+  // STATUS.RX_STOP of the receive link in STOP
+  task automatic expect_rx_stop(input bit expected, input string situation);
+    logic [31:0] status;
+    logic error;
+    atomic_engine_tb.apb.read(REG_STATUS, status, error);
+    if (error) begin
+      fail("APB read of STATUS answered with PSLVERR");
+    end else if (status[STATUS_RX_STOP] != expected) begin
+      fail($sformatf("STATUS.RX_STOP reads %0b with the receive link in STOP %s", status[STATUS_RX_STOP], situation));
+    end
+  endtask
+
+  // The receive link goes to STOP while REQ flits wait behind a full ingress queue. RX_STOP must read 0 while they
+  // are held, and 1 once every request taken has its DBID, since a request gets its DBID only after it and every
+  // flit ahead of it have left the REQ buffer.
+  task automatic stop_with_flits_held();
+    request_record r;
+    int kind;
+    int size;
+    int first;
+    int sent;
+    int starved;
+    int waited;
+    bit answered;
+    longint start;
+    first = requests.size();
+    start = cycle;
+    traffic::choose_lines(0, 16);
+    plan_percent = 40;
+    handoff_percent = 0;
+
+    // Leave out 32-byte AtomicCompare. Each one holds two operand-buffer entries until its operand arrives, which
+    // cannot happen in STOP, so a ninth one would hold back the DBIDs of the requests behind it.
+    for (int i = 0; i < 90; i++) begin
+      kind = traffic::random_kind();
+      size = (kind == KIND_COMPARE) ? random_range(1, 4) : random_range(0, 3);
+      r = model::new_request(spread_lines[random_range(0, spread_lines.size() - 1)], kind, random_range(0, 7), size,
+                             traffic::aligned_offset(kind, size), COMPARE_RANDOM);
+      traffic::place(r, start + 2 + longint'(i), 12);
+    end
+
+    // Wait until the mesh stop has held no REQ credit for 100 cycles with requests still to send. The engine then
+    // holds a flit for each of its credits.
+    starved = 0;
+    while (starved < 100) begin
+      atomic_engine_tb.wait_cycles(1);
+      if (atomic_engine_tb.mesh.held_credits(0) == 0 && next_request < requests.size()) begin
+        starved++;
+      end else begin
+        starved = 0;
+      end
+      if (cycle > start + 2000) begin
+        fail($sformatf("bench error: the engine still grants REQ credits with hand-offs held, %0d requests taken",
+                       next_request - first));
+        break;
+      end
+    end
+    sent = next_request;
+    $display("receive link to STOP with %0d requests taken and %0d REQ flits held at cycle %0d", sent - first,
+             RECEIVE_BUFFER, cycle);
+    atomic_engine_tb.mesh.receive_link(1'b0);
+
+    // read STATUS past the synchronizer lag while the flits are held
+    for (int i = 0; i < 3; i++) begin
+      atomic_engine_tb.wait_pclk(4);
+      expect_rx_stop(1'b0, $sformatf("and %0d REQ flits held", RECEIVE_BUFFER));
+    end
+
+    // let the hand-offs go and wait for the DBID of every request that was taken
+    handoff_percent = 100;
+    waited = 0;
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      waited++;
+      answered = 1'b1;
+      for (int i = first; i < sent; i++) begin
+        answered &= requests[i].dbid_seen;
+      end
+    end while (!answered && waited < 4000);
+    if (!answered) begin
+      fail($sformatf("requests taken before the receive link went to STOP have no DBID after %0d cycles", waited));
+    end
+    $display("every request taken has its DBID at cycle %0d", cycle);
+    atomic_engine_tb.wait_pclk(4);
+    expect_rx_stop(1'b1, "and every REQ flit taken");
+
+    atomic_engine_tb.mesh.receive_link(1'b1);
+    atomic_engine_tb.drain(8000);
+    atomic_engine_tb.nominal_settings();
+    $display("receive link stopped with flits held: done at cycle %0d", cycle);
+  endtask
+
   // link activation and deactivation, withheld and single credits (review findings 4 and 8)
   task automatic credits();
     request_record r;
@@ -835,6 +927,7 @@ module directed_tests
 
     slot_pressure();
     handoff_trickle();
+    stop_with_flits_held();
 
     // transmit link down with CTRL.LINK_UP, and up again
     atomic_engine_tb.mesh.receive_link(1'b0);
