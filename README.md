@@ -65,7 +65,7 @@ Open, each listed in `signoff/pending` or below:
 - Every run ends by checking that each inbound channel's four credits come back and that both links go down with every credit returned. The sustained run holds seeds 2 to 4 to its budgets and the random run covers seeds 1 to 8, but the three figures come from seed 1 alone.
 - A run on one line whose operands reach the banks one a cycle, each just in time, took 122 to 130 cycles per 100 operations on RTL, with bubbles before 16- and 32-byte compares (seen by a bench probe on `0b6c797`). The specification sets no budget for this case and the bench has no check for it.
 - With a random start state, assertions inside the RTL fire in the first clock cycle, before the core reset synchronizer has been cleared by a clock edge; the bench passes from the simulator's default start.
-- Two mutants of 30 survive on `33dde72`, and two of 20 in the control draw. An egress regfile's read enable held on is seen only by `scripts/check_sram_enables.py` at the macro pins, since mutant runs drop the wrappers' assertions. The BIST fail status never set cannot be reached while the macro models never read a wrong value, and signoff forbids the bench to reach inside the design to force one. The REQ and RSP terms of the receive buffer's `any_holding` differ only while a flit waits in those buffers, when the wake of those units keeps the block clock running anyway; their other use, RX_STOP, would then read 0 with the link already in STOP, which the interface specification, defining RX_STOP by the link state alone, does not let a test check. The data-array port's free-slot flag held at 1 differs only when all 64 line-buffer slots are taken, which the engine never does (design review row 26, `+test=ordering +all_slots`, a listed miss outside the twelve runs). The snoop-data slot compare and the table's head write for joins to drained lines are now caught by new cases of the snoop and ordering runs. The late-operand check's limit of 8 cycles for a 32-byte AtomicCompare is derived from the stages the specification gives, not stated there.
+- Two mutants of 30 survive on `33dde72`, and two of 20 in the control draw. An egress regfile's read enable held on is seen only by `scripts/check_sram_enables.py` at the macro pins, since mutant runs drop the wrappers' assertions. The BIST fail status never set cannot be reached while the macro models never read a wrong value, and signoff forbids the bench to reach inside the design to force one. The REQ term of the receive buffers' `any_holding` is now caught: the interface specification says that RX_STOP rises only once the inbound capture registers and flit buffers are empty (`82885d9`, the receiver's behaviour since the freeze), and the credits run (`48a00b1`) takes the receive link to STOP with four REQ flits held and reads STATUS. With that term held at 0 the bench failed (`BENCH FAIL cycle 5739: STATUS.RX_STOP reads 1 with the receive link in STOP and 4 REQ flits held`, `signoff run --only lock,design,bench` with the mutation applied by hand), and it passes on the RTL. The RSP term stays uncaught: an RSP flit leaves its capture register within a cycle or two, long before the link reaches STOP, so no port sequence holds one there. Binding a monitor to the macro models, as a way to see the egress read enable at the bench, fails signoff's design check (`bench/inside`) like a hierarchical reference. The data-array port's free-slot flag held at 1 differs only when all 64 line-buffer slots are taken, which the engine never does (design review row 26, `+test=ordering +all_slots`, a listed miss outside the twelve runs). The snoop-data slot compare and the table's head write for joins to drained lines are now caught by new cases of the snoop and ordering runs. The late-operand check's limit of 8 cycles for a 32-byte AtomicCompare is derived from the stages the specification gives, not stated there.
 - The ordering run's one-at-a-time join case gives each table entry only one to three joins to a just-drained queue; most of its joined requests join behind an operation still queued or through the stream buffer.
 
 ## Building
