@@ -35,9 +35,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(ENGINE_HOME)/flow/layer_rc.tcl
 
 # Flops map to RVT. Logic maps to RVT and LVT, which took the ideal-wire worst
-# slack from -243 to -74 ps. SLVT stays out until a path needs it, because it
-# leaks about 40 times RVT.
-export ASAP7_USE_VT = RVT LVT
+# slack from -243 to -74 ps. SLVT leaks about 40 times RVT, so synthesis leaves
+# it out (flow/synth.tcl) and only the repairs swap cells to it. On the tree of
+# d4147f3 with the grid of c6cc4b3, global route read -65.2 ps (x_line to
+# wl_data, 150 ps of skew against it) after 1,161 swaps to LVT, with most cells
+# of the worst paths LVT already.
+export ASAP7_USE_VT = RVT LVT SLVT
 
 # DFFHQx4 has no scan twin. The platform sets this list with '=', so override it.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -95,6 +98,11 @@ export PRE_CTS_TCL = $(ENGINE_HOME)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(ENGINE_HOME)/flow/post_cts.tcl
 export CLOCK_BALANCE_TCL = $(ENGINE_HOME)/flow/balance_clock.tcl
 export HOLD_SLACK_MARGIN = 20
+
+# Setup repair before routing aims 20 ps past zero. The second detailed-route
+# iteration of d4147f3 read -98.7 ps with its extraction against -35.0 at
+# global route.
+export SETUP_SLACK_MARGIN = 20
 
 # CTS_ARGS replaces the flow's tree options, so the stock flags are repeated.
 # BUFx12 drives the trunk, as its M5 wires are long. LVT buffers take about
