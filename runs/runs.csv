@@ -49,3 +49,8 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-26 top straps rebuilt on the first iteration,c6cc4b3 grid rebuilt on the first-iteration database,power and IR only,-,-,-,-,-,-,IR 1.69% on VDD and 2.26% on VSS (2.53% and 3.48% with the old straps and the same feed points)
 2026-12-26 sign-off of the second detailed-route iteration,8f87318 on drt_iter1.odb of d4147f3 (to fill and GDS without the ECO),GDS with the second iteration's wires,-98.7,-10040,-16.1 (slow); -48.2 (fast),0,"343 LVS shorts; 8,513 router violations; DRC not run",21140 (standard cells),slack electrical and lvs only; shift setup met; slew on 703 pins and capacitance on 4
 2026-12-26 ECO trial on the second iteration,d4147f3 (eco.tcl of 79e07e0 without jemalloc),ECO before its detailed route,-81.1,-7076,+1.3 (fast),-,-,-,figures of the ECO's own repair with extracted wires; 125 slew and 2 capacitance misses repaired; 552 Vt swaps; 64 hold buffers; stopped in its detailed route of 2780 nets
+2026-12-26 global route with the new grid,7984968,global route,-65.2,-7901,-11.2 (slow); -47.0 (fast),0,-,21173,"128,967 cells; -79.8 ps after the tree; 150 ps of clock skew on the worst path; route not started on it"
+2026-12-26 drc of the new grid,7984968 (global-route database to fill and GDS without signal wires),GDS without signal wires,-,-,-,-,no judged marker in 113 of 561 windows,-,ir could not run: the extraction found no routed net
+2026-12-26 synthesis with ABC's area script,7984968 (scratch copy of flow/synth.tcl),synthesis,-,-,-,-,-,23084,"119,230 cells against 108,632"
+2026-12-26 synthesis without ABC's buffering and sizing,7984968 (scratch copy of flow/synth.tcl and abc_speed.script),synthesis,-,-,-,-,-,22023,"100,522 cells against 108,632"
+2026-12-26 global route with SLVT and the leaf moves,bec6c8b,global route,-33.5,-1316,-65.6 (slow); -62.8 (fast),0,-,21022,"127,578 cells, 4,822 SLVT (3.8%); -58.0 ps after the tree (TNS -6.0 ns); 19 leaves moved"
