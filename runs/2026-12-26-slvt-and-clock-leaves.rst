@@ -45,7 +45,7 @@ Changes
 
 ``6a72bac`` lets the repairs swap cells to SLVT (``ASAP7_USE_VT = RVT LVT SLVT``), while synthesis still maps without it: its netlist is byte-identical to that of ``d4147f3``, so the gate-level checks of that netlist stand. It also gives every setup repair before routing a 20 ps margin (``SETUP_SLACK_MARGIN``).
 
-``bec6c8b`` moves each leaf buffer of the clock tree to the middle of its registers before the repairs. The clock slew at the typical corner, 107.6 ps on ``read_check[49]`` of the line buffer on the second detailed-route iteration of ``d4147f3`` (30 clock pins over 60 ps, read from the ``clocks`` check's timing run on that database), comes from the tree builder's leaf placement: the leaf ``clkbuf_3_7__f__101779_`` stood at (210.9, 96.7) um and its ten ``read_check`` flops at x 258 to 285 um, y 125 to 153 um, 108 um from the middle of them, so its net ran about 150 um on M6 and M7. On that flow's tree 90 clock nets had a sink over 40 um from its driver. In a trial on its tree database, 27 leaves moved, the slow-corner slew of ``read_check[49]/CLK`` fell from 201 to 33 ps with placement parasitics, and the clock pins over 60 ps at the slow corner fell from 156 to 124.
+``bec6c8b`` moves each leaf buffer of the clock tree to the middle of its registers before the repairs. The clock slew at the typical corner, 107.6 ps on ``read_check[49]`` of the line buffer on the second detailed-route iteration of ``d4147f3`` (29 clock pins over 60 ps in ``signoff run --only clocks`` on that database, 3.8 hours at two jobs, most of it in the timing audits), comes from the tree builder's leaf placement: the leaf ``clkbuf_3_7__f__101779_`` stood at (210.9, 96.7) um and its ten ``read_check`` flops at x 258 to 285 um, y 125 to 153 um, 108 um from the middle of them, so its net ran about 150 um on M6 and M7. On that flow's tree 90 clock nets had a sink over 40 um from its driver. In a trial on its tree database, 27 leaves moved, the slow-corner slew of ``read_check[49]/CLK`` fell from 201 to 33 ps with placement parasitics, and the clock pins over 60 ps at the slow corner fell from 156 to 124.
 
 The new grid
 ------------
