@@ -93,7 +93,11 @@ The tree stage moved 19 leaves. Its setup repair started from -109.1 ps (the blo
 
 The worst hold misses are the scan inputs into the first flop of their chains (``test_scan_in[8]`` to ``operation_count[27]``, -65.6 ps at SS). The input delay counts from the mean clock arrival (669.8 ps), and that flop's clock arrives at 842.5 ps; the tree stage's single hold pass gave the endpoint one delay cell (113.1 ps) and moved on. The ECO's hold repair brought the same kind of miss from -51.0 to +1.3 ps on ``d4147f3``.
 
-Detailed route started on this database at the end of the session (``make route``, 12 threads, jemalloc); ROUTE
+Detailed route (``make route``, 12 threads, jemalloc) ran its first iteration on this database in 60 minutes on an otherwise quiet machine, with a peak of 46.3 GB, and left 53,035 violations, against 51,214 on ``d4147f3``. The mix is the same: M2 end-of-line keep-out 11,289, M2 recheck 8,876, M3 recheck 5,491, M3 spacing 2,781, M2 shorts 2,064. The route was stopped at the start of its second iteration, which could not have ended before the session's end, and the first-iteration snapshot was taken to GDS without the ECO for the drop and the clock slew below.
+
+On that GDS, ``signoff run --only power,ir,clocks`` was started. Its timing run at the typical corner (``timing/func/TT/sta.tsv``, read before the check's audits ended, so not the check's own verdict) puts 11 of 27,573 clock pins over 60 ps, against 29 on the second iteration of ``d4147f3``. The ``read_check`` flops are no longer among them. The worst are ``r_slot[1]`` and ``r_slot[2]`` of the pipeline (94.8 and 94.5 ps), the low egress regfile's ``bist_check`` (93.7 ps) and its macro read clock (69.0 ps, hung 68.1 um from its leaf by the tree stage), and the rest lie between 60 and 66 ps.
+
+IR
 
 Not run or not checked
 ----------------------

@@ -4,7 +4,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Routed layout of d4147f3 after the second detailed-route iteration](runs/layout_routed_second_iteration.png)
 
-The design is **not signed off**. There is still no detailed route without violations. The one full sign-off run, recorded in `runs/signoff.csv`, judged the first detailed-route iteration of `d4147f3` (51,214 router violations) taken to GDS without the ECO, with the configuration of `0ca53a9`: SIGNOFF FAIL, with 17 checks passed (`rtl`, `equiv`, `gatesim`, `bench`, `coverage`, `mutants`, `power` and the layout checks among them) and routing, DRC, LVS, slack, clock slew, electrical, IR and the snoop-to-response goal open ([record](runs/2026-12-26-second-route-and-full-sign-off.rst)). Its second iteration (8,513 violations) gave setup -98.7 ps, about 60 ps worse than at global route, and hold -48.2 ps at the fast corner on scan inputs. The flow on `main` now builds the grid with 2 um top straps every 6 um (`c6cc4b3`), lets the repairs swap to SLVT with a 20 ps setup margin before routing (`6a72bac`), and moves each clock leaf to its registers, which the clock slew at the typical corner called for (`bec6c8b`). With these, global route reads -33.5 ps of setup (TNS -1.3 ns) with no overflow, against -65.2 ps without the last two, and the straps show no judged DRC marker in the windows checked ([record](runs/2026-12-26-slvt-and-clock-leaves.rst)). A detailed route of that database started at the end of this session; an iteration takes one to two hours at 12 threads, so a route to zero violations, the ECO and a full sign-off on it do not fit one session.
+The design is **not signed off**. There is still no detailed route without violations. The one full sign-off run, recorded in `runs/signoff.csv`, judged the first detailed-route iteration of `d4147f3` (51,214 router violations) taken to GDS without the ECO, with the configuration of `0ca53a9`: SIGNOFF FAIL, with 17 checks passed (`rtl`, `equiv`, `gatesim`, `bench`, `coverage`, `mutants`, `power` and the layout checks among them) and routing, DRC, LVS, slack, clock slew, electrical, IR and the snoop-to-response goal open ([record](runs/2026-12-26-second-route-and-full-sign-off.rst)). Its second iteration (8,513 violations) gave setup -98.7 ps, about 60 ps worse than at global route, and hold -48.2 ps at the fast corner on scan inputs. The flow on `main` now builds the grid with 2 um top straps every 6 um (`c6cc4b3`), lets the repairs swap to SLVT with a 20 ps setup margin before routing (`6a72bac`), and moves each clock leaf to its registers, which the clock slew at the typical corner called for (`bec6c8b`). With these, global route reads -33.5 ps of setup (TNS -1.3 ns) with no overflow, against -65.2 ps without the last two, and the straps show no judged DRC marker in the windows checked ([record](runs/2026-12-26-slvt-and-clock-leaves.rst)). Detailed route of that database left 53,035 violations after its first iteration (60 minutes at 12 threads) and was stopped in its second; on that iteration taken to GDS, 11 clock pins read over 60 ps at the typical corner, against 29 before the leaf moves. An iteration takes one to two hours, so a route to zero violations, the ECO and a full sign-off on it do not fit one session.
 
 ## RTL freeze
 
@@ -50,7 +50,7 @@ Open, each listed in `signoff/pending` or below:
 
 - Detailed routing does not yet end. On `d4147f3`, with the macros on the M4 tracks, half the M2 and 40% of the M3 tracks held back at global route and one free site beside every cell, the first iteration left 51,214 violations and the second 8,513, at 59 to 106 minutes an iteration at 12 threads (the longer ones beside sign-off runs). The M2 end-of-line keep-out is still the largest group (10,788 markers on the first iteration, in about 3,600 places spread over the die, none of them on a supply net); its cause is not known. How many iterations the rest needs is not known either, and with two hours to global route a full route does not fit in one working session. `make route-resume` does not help at this size: the router's first three iterations on a loaded snapshot route only unrouted nets, yet each costs as long as a real iteration (5 minutes for every tenth of the die).
 - The full sign-off verdict on a clean route is still missing. The one full run, recorded in `runs/signoff.csv`, judged the first-iteration database taken to GDS without the ECO, with the configuration of `0ca53a9`; its misses stand in `signoff/pending` with their figures. `make signoff` has not been run to the end.
-- The flow on `main` ran to global route twice this session ([record](runs/2026-12-26-slvt-and-clock-leaves.rst)). With the grid of `c6cc4b3`, the tree repair of `3d63a0c` and the constraints of `8f87318` it read -65.2 ps at global route, so the route was not started. SLVT in the repairs and a 20 ps setup margin before routing (`6a72bac`) and the clock leaves moved to their registers (`bec6c8b`) brought it to -33.5 ps (TNS -1.3 ns) with no overflow, and `make route` started on that database at the end of the session. The worst paths at global route now lose about 140 ps to skew between branches of the tree (launch late, capture early). The clock slew at the typical corner (107.6 ps on 29 pins of the second iteration of `d4147f3`, `signoff run --only clocks`) came from leaf buffers that the tree builder left up to 108 um from their registers; the move has no figure on real wires yet. The new straps show no judged DRC marker in 113 of 561 windows of the global-route database taken to GDS.
+- The flow on `main` ran to global route twice this session ([record](runs/2026-12-26-slvt-and-clock-leaves.rst)). With the grid of `c6cc4b3`, the tree repair of `3d63a0c` and the constraints of `8f87318` it read -65.2 ps at global route, so the route was not started. SLVT in the repairs and a 20 ps setup margin before routing (`6a72bac`) and the clock leaves moved to their registers (`bec6c8b`) brought it to -33.5 ps (TNS -1.3 ns) with no overflow, and `make route` on that database left 53,035 violations after its first iteration, when it was stopped. The worst paths at global route now lose about 140 ps to skew between branches of the tree (launch late, capture early). The clock slew at the typical corner (107.6 ps on 29 pins of the second iteration of `d4147f3`, `signoff run --only clocks`) came from leaf buffers that the tree builder left up to 108 um from their registers; with the move, the first route iteration of `bec6c8b` taken to GDS has 11 clock pins over 60 ps at the typical corner (worst `r_slot[1]`, 94.8 ps), read from the `clocks` check's timing run before its audits ended. The new straps show no judged DRC marker in 113 of 561 windows of the global-route database taken to GDS.
 - The ECO stage (`make eco`, `flow/eco.tcl`) ran once on the second-iteration database, outside `make` and without `final`, as a trial. With the extraction it read the same worst setup slack as sign-off (-98.7 ps). It repaired 125 slew and 2 capacitance misses with 91 buffers and 50 resized cells, brought setup to -81.1 ps (448 endpoints) with 552 Vt swaps in its ten passes, and hold at the fast corner from -51.0 to +1.3 ps with 64 buffers, in about 15 minutes. Its detailed route then started on the 2,780 changed nets of a database that still had 8,513 violations, and was stopped at the end of the session, so its rerouting is still not exercised on a clean route. Setup on the routed database is about 60 ps worse than at global route, more than the ECO's ten passes recover, so the margin has to come before routing. Under jemalloc its extraction crashed (signal 11 in `odb::orderWires`), so only detailed route runs on jemalloc.
 - The hand-off's line address is compared with the request's only by an assertion in simulation, so the netlist leaves `tag_handoff[41:0]` unread. The specification lists that check as a job of `request_ingress`; a check in hardware would change the frozen RTL and is not made.
 - Setup after the tree and at global route. On the RTL of `b296240` the worst endpoints are the working line's `wl_data` bits, from `x_segment_read` through the X stage's merge (-77.2 ps at global route); the line buffer's `store_pending_data` follows. The placement repair (`flow/place_repair.tcl`) splits the clock gates to 64 loads and repairs every violating endpoint with the unit gates clocked 100 ps early; after the tree, `flow/balance_clock.tcl` brings the flops' arrivals to 774-820 ps (5th to 99th percentile) and only the worst endpoint is repaired. Global route used to lose about 240 ps against the tree: long nets ran on M2 and M3 (46 and 36 ohm/um) and detoured, and one 37 fF net of the worst path took 213 ps. Resistance-aware layer assignment with the worst tenth of the nets routed first (`8e9590e`) took the same tree from -314.5 to -82.6 ps before repair, for 2.5 times the routing time ([record](runs/2026-12-25-resistance-aware-global-route.rst)). The core reset is off every clock-gate enable since `9c7cb67`. On the frozen RTL the worst endpoints at global route are enables of clock gates that synthesis inserted (-61.7 ps) and `wl_data` (-58.3 ps).
