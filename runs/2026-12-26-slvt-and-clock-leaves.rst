@@ -50,7 +50,7 @@ Changes
 The new grid
 ------------
 
-The global-route database of ``7984968`` was taken through fill and GDS in a folder of its own (no signal wires) and judged by ``signoff run --only drc,ir``. No judged rule fails in the 113 of 561 windows that the deck ran on, so the 2 um straps and their vias pass in those windows (the check's only failure is the pending row that no longer has a miss under it). The drop could not be computed on it: the sign-off's extraction found no routed net. The figures of the grid stay those of the trial on the first detailed-route iteration of ``d4147f3`` (1.69% on VDD and 2.26% on VSS).
+The global-route database of ``7984968`` was taken through fill and GDS in a folder of its own (no signal wires) and judged by ``signoff run --only drc,ir``. No judged rule fails in the 113 of 561 windows that the deck ran on, so the 2 um straps and their vias pass in those windows (the check's only failure is the pending row that no longer has a miss under it). The drop could not be computed on it: the sign-off's extraction found no routed net. The drop was measured later on the first detailed-route iteration of ``bec6c8b`` (below).
 
 Other runs
 ----------
@@ -97,11 +97,11 @@ Detailed route (``make route``, 12 threads, jemalloc) ran its first iteration on
 
 On that GDS, ``signoff run --only power,ir,clocks`` was started. Its timing run at the typical corner (``timing/func/TT/sta.tsv``, read before the check's audits ended, so not the check's own verdict) puts 11 of 27,573 clock pins over 60 ps, against 29 on the second iteration of ``d4147f3``. The ``read_check`` flops are no longer among them. The worst are ``r_slot[1]`` and ``r_slot[2]`` of the pipeline (94.8 and 94.5 ps), the low egress regfile's ``bist_check`` (93.7 ps) and its macro read clock (69.0 ps, hung 68.1 um from its leaf by the tree stage), and the rest lie between 60 and 66 ps.
 
-IR
+The drop on the same database passes: 1.69% on VDD (11.8 mV) and 2.26% on VSS (15.8 mV) against 2.4%, fed at the 330 VDD and 300 VSS points of ``power.sources``, the same figures as the grid rebuilt in place on ``d4147f3``. The ``ir`` check's only failure was the pending row, which is removed.
 
 Not run or not checked
 ----------------------
 
-- No detailed route ran to its end, so the leaf moves have no figure at the typical corner on real wires yet, and the drop of the new grid has no figure from a flow database.
+- No detailed route ran to its end. The clock slew figures above come from a first iteration with 53,035 violations, and the ``clocks`` check itself was stopped before its audits ended.
 - The drc run on the new grid covered 113 of the die's 561 windows.
 - The median clock arrival at the flops before balancing rose from 763 to 816 ps between the two tree stages. Whether the leaf moves or the placement with SLVT account for it has not been read.

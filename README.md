@@ -4,7 +4,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Routed layout of d4147f3 after the second detailed-route iteration](runs/layout_routed_second_iteration.png)
 
-The design is **not signed off**. There is still no detailed route without violations. The one full sign-off run, recorded in `runs/signoff.csv`, judged the first detailed-route iteration of `d4147f3` (51,214 router violations) taken to GDS without the ECO, with the configuration of `0ca53a9`: SIGNOFF FAIL, with 17 checks passed (`rtl`, `equiv`, `gatesim`, `bench`, `coverage`, `mutants`, `power` and the layout checks among them) and routing, DRC, LVS, slack, clock slew, electrical, IR and the snoop-to-response goal open ([record](runs/2026-12-26-second-route-and-full-sign-off.rst)). Its second iteration (8,513 violations) gave setup -98.7 ps, about 60 ps worse than at global route, and hold -48.2 ps at the fast corner on scan inputs. The flow on `main` now builds the grid with 2 um top straps every 6 um (`c6cc4b3`), lets the repairs swap to SLVT with a 20 ps setup margin before routing (`6a72bac`), and moves each clock leaf to its registers, which the clock slew at the typical corner called for (`bec6c8b`). With these, global route reads -33.5 ps of setup (TNS -1.3 ns) with no overflow, against -65.2 ps without the last two, and the straps show no judged DRC marker in the windows checked ([record](runs/2026-12-26-slvt-and-clock-leaves.rst)). Detailed route of that database left 53,035 violations after its first iteration (60 minutes at 12 threads) and was stopped in its second; on that iteration taken to GDS, 11 clock pins read over 60 ps at the typical corner, against 29 before the leaf moves. An iteration takes one to two hours, so a route to zero violations, the ECO and a full sign-off on it do not fit one session.
+The design is **not signed off**. There is still no detailed route without violations. The one full sign-off run, recorded in `runs/signoff.csv`, judged the first detailed-route iteration of `d4147f3` (51,214 router violations) taken to GDS without the ECO, with the configuration of `0ca53a9`: SIGNOFF FAIL, with 17 checks passed (`rtl`, `equiv`, `gatesim`, `bench`, `coverage`, `mutants`, `power` and the layout checks among them) and routing, DRC, LVS, slack, clock slew, electrical, IR and the snoop-to-response goal open (IR now passes on a flow database with the new grid) ([record](runs/2026-12-26-second-route-and-full-sign-off.rst)). Its second iteration (8,513 violations) gave setup -98.7 ps, about 60 ps worse than at global route, and hold -48.2 ps at the fast corner on scan inputs. The flow on `main` now builds the grid with 2 um top straps every 6 um (`c6cc4b3`), lets the repairs swap to SLVT with a 20 ps setup margin before routing (`6a72bac`), and moves each clock leaf to its registers, which the clock slew at the typical corner called for (`bec6c8b`). With these, global route reads -33.5 ps of setup (TNS -1.3 ns) with no overflow, against -65.2 ps without the last two, and the straps show no judged DRC marker in the windows checked ([record](runs/2026-12-26-slvt-and-clock-leaves.rst)). Detailed route of that database left 53,035 violations after its first iteration (60 minutes at 12 threads) and was stopped in its second; on that iteration taken to GDS, 11 clock pins read over 60 ps at the typical corner, against 29 before the leaf moves. An iteration takes one to two hours, so a route to zero violations, the ECO and a full sign-off on it do not fit one session.
 
 ## RTL freeze
 
@@ -36,7 +36,7 @@ Figures come from runs on this repository's `main`; each names its commit and ru
 | No SRAM enabled unless read for used data or written | none | 0 of 43,372 enabled cycles (21,700 writes, 21,672 used reads) over ten macros in `+test=workload` | `scripts/check_sram_enables.py` (same run) | met on RTL |
 | Scan shift | every bit through 16 `clk` chains and one `pclk` chain | 17 of 17 chains shift without loss, 27,547 flops, on the netlist of the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO | `scripts/check_scan_chains.py` (`make own-checks` on that results folder) | met before the ECO |
 | No control output unknown after reset | none | 0 of 15 on the RTL and on the netlist of the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO | `scripts/check_reset_unknowns.py` (same run) | met before the ECO |
-| Static IR drop | at most 2.4% per rail at full load | 2.53% on VDD and 3.48% on VSS on the first detailed-route iteration of `d4147f3` with the feed points along the M9 straps under each landing (3.07% and 5.52% with one point a strap); 1.69% and 2.26% with the grid of `c6cc4b3` rebuilt in place on the same database. The flow builds that grid since then; its global-route database of `7984968`, taken to GDS without signal wires, shows no judged DRC marker in 113 of 561 windows, but has no drop figure, since the sign-off's extraction needs routed nets. Macro power is as Liberty states it, so these are estimates | full `signoff run` at `0ca53a9`, and `signoff run --only power,ir` on the rebuilt grid ([record](runs/2026-12-26-feed-points-and-top-straps.rst)) | open |
+| Static IR drop | at most 2.4% per rail at full load | 1.69% on VDD (11.8 mV) and 2.26% on VSS (15.8 mV) on the first detailed-route iteration of `bec6c8b`, the first flow database with the grid of `c6cc4b3` (2 um top straps every 6 um), taken to GDS without the ECO; 2.53% and 3.48% with the old straps on `d4147f3`. Macro power is as Liberty states it, so these are estimates | `signoff run --only power,ir,clocks` on that database ([record](runs/2026-12-26-slvt-and-clock-leaves.rst)) | met on that database |
 | Structure of the final netlist | nothing but what is listed | no tied output, and 180 unread inputs listed under `[[allow]]` field by field; `structure` passes | `signoff run --only structure` on the global-placement database of `d4147f3` | met before the tree |
 | BIST on the final netlist | all ten macros pass | 10 of 10 in all four starts of `+test=bist` on the netlist of the first detailed-route iteration of `d4147f3`, taken to GDS without the ECO | `scripts/check_bist_netlist.py` on that database's gate simulation (same run) | met before the ECO |
 
