@@ -474,7 +474,19 @@ Hand-off layout:
    * - 127:124
      - reserved, 0
 
-The tag pipeline sends exactly one hand-off for each atomic request, in the order in which the requests arrive on REQ in. The engine pairs the k-th REQ flit with the k-th hand-off and checks that their line addresses agree. The directory state is recorded and not otherwise used. Either the request or the hand-off may come first.
+The tag pipeline sends exactly one hand-off for each atomic request, in the order in which the requests arrive on REQ in. The engine pairs the k-th REQ flit with the k-th hand-off and compares the hand-off's line address with Addr[47:6] of the request. Either the request or the hand-off may come first. The directory state is recorded and not otherwise used.
+
+Mis-paired hand-off
+~~~~~~~~~~~~~~~~~~~
+
+A pair whose line addresses differ means that a request or a hand-off was lost or duplicated on its way to the engine, so every later pair is wrong as well. The engine stops taking requests at that pair, because executing it would read, snoop and write back the line at the wrong data-array location or with the wrong sharers:
+
+- The mis-paired request is not executed and gets no response. It takes no operation slot, and no DBIDResp, snoop, data-array read or release is issued for it. Every later request and hand-off waits behind it in the same way, so REQ credits stop once the ingress queue is full, and ``tag_ready`` stays low once four later hand-offs wait.
+- Every request accepted before the mis-paired one completes as usual, with its responses, its line's write-back and its release.
+- ``STATUS.PAIR_ERROR`` becomes 1 and keeps that value until software clears it (see APB). A core reset does not clear it, so you can read it after the reset that ends the error.
+- ``STATUS.IDLE`` and ``STATUS.RX_STOP`` stay 0, so a BIST start is refused. Responses are still owed, so the transmit link stays in RUN even when ``CTRL.LINK_UP`` is cleared.
+
+Only a core reset ends this state. It is the slice reset, so the tag pipeline and the mesh stop start pairing again from their first request. When no earlier request is waiting in the engine, ``STATUS.PAIR_ERROR`` reads 1 at most 12 ``clk`` cycles and 4 ``pclk`` cycles after the later of the REQ flit and the hand-off has been accepted at the ports.
 
 What the slice guarantees
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,9 +590,9 @@ The slave follows APB4 on ``pclk``. Registers in the ``pclk`` domain (below 0x02
      - bit 0 LINK_UP; bits 14:8 NODE_ID; bits 22:16 CORE_BASE
    * - 0x008
      - STATUS
-     - RO
+     - RO, bit 4 W1C
      - see fields
-     - bit 0 CORE_RESET; bit 1 IDLE; bit 2 RX_STOP; bit 3 TX_STOP; bit 8 BIST_BUSY; bit 9 BIST_DONE; bit 10 BIST_REFUSED
+     - bit 0 CORE_RESET; bit 1 IDLE; bit 2 RX_STOP; bit 3 TX_STOP; bit 4 PAIR_ERROR (write 1 to clear); bit 8 BIST_BUSY; bit 9 BIST_DONE; bit 10 BIST_REFUSED
    * - 0x00C
      - BIST_CTRL
      - WO
@@ -612,7 +624,7 @@ The slave follows APB4 on ``pclk``. Registers in the ``pclk`` domain (below 0x02
      - 0
      - writing 1 to bit 0 clears the three counters
 
-NODE_ID and CORE_BASE are read by the core without synchronizing each bit, so they must be written only while both links are in STOP, or in the first 100 ns after the core reset ends before traffic starts. STATUS.CORE_RESET is 1 from within three ``pclk`` cycles of ``rst_n`` falling until three ``pclk`` cycles after the core reset ends. IDLE is 1 when no line is pending or retiring, the ingress queue and the response queues are empty and no hand-off is waiting. RX_STOP is 1 when the receive link is in STOP and no flit is left in the capture registers and flit buffers of REQ, RSP and DAT in, so that a BIST start cannot overtake a flit that is still queued. TX_STOP is 1 when the transmit link is in STOP. The status bits other than the BIST bits pass through two-stage synchronizers and lag the core by up to three ``pclk`` cycles.
+NODE_ID and CORE_BASE are read by the core without synchronizing each bit, so they must be written only while both links are in STOP, or in the first 100 ns after the core reset ends before traffic starts. STATUS.CORE_RESET is 1 from within three ``pclk`` cycles of ``rst_n`` falling until three ``pclk`` cycles after the core reset ends. IDLE is 1 when no line is pending or retiring, the ingress queue and the response queues are empty and no hand-off is waiting. RX_STOP is 1 when the receive link is in STOP and no flit is left in the capture registers and flit buffers of REQ, RSP and DAT in, so that a BIST start cannot overtake a flit that is still queued. TX_STOP is 1 when the transmit link is in STOP. PAIR_ERROR is 1 once the engine has found a mis-paired hand-off (see Tag pipeline). It is held in the ``pclk`` domain and cleared only by ``presetn`` or by a write to STATUS with ``apb_pwdata[4]`` and ``apb_pstrb[0]`` set, and such a write has no effect while the engine still holds the mis-paired request. The status bits other than the BIST bits pass through two-stage synchronizers and lag the core by up to three ``pclk`` cycles, and PAIR_ERROR by up to four.
 
 Memory BIST
 ~~~~~~~~~~~

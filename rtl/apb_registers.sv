@@ -19,6 +19,7 @@ module apb_registers (
   output logic [6:0] core_base,
   output logic bist_start,
   input logic engine_idle,
+  input logic pair_error,
   input logic rx_stop,
   input logic tx_stop,
   input logic bist_busy,
@@ -69,6 +70,9 @@ module apb_registers (
   logic bist_done_seen;
   logic bist_done_previous;
   logic bist_refused_seen;
+  logic pair_error_seen;
+  logic pair_error_status;
+  logic pair_error_clear;
   logic core_request;
   logic [1:0] core_select;
   logic core_clear;
@@ -86,7 +90,7 @@ module apb_registers (
   logic bist_ack_previous;
 
   // clk domain
-  logic [5:0] status_core;
+  logic [6:0] status_core;
   logic core_request_seen;
   logic core_request_previous;
   logic core_capture;
@@ -123,7 +127,7 @@ module apb_registers (
     case (word_address[2:0])
       3'd0: read_value = ID_VALUE;
       3'd1: read_value = {9'd0, ctrl_core_base, 1'b0, ctrl_node_id, 7'd0, ctrl_link_up};
-      3'd2: read_value = {21'd0, bist_refused_seen && !bist_pending, bist_done_seen && bist_done_previous && !bist_pending, bist_busy_status, 4'd0, tx_stop_seen, rx_stop_seen, idle_seen, core_reset_seen};
+      3'd2: read_value = {21'd0, bist_refused_seen && !bist_pending, bist_done_seen && bist_done_previous && !bist_pending, bist_busy_status, 3'd0, pair_error_status, tx_stop_seen, rx_stop_seen, idle_seen, core_reset_seen};
       3'd4: read_value = bist_pending ? '0 : {22'd0, fail_status};
       default: read_value = '0;
     endcase
@@ -202,6 +206,27 @@ module apb_registers (
     .data_in(status_core[5]),
     .data_out(bist_refused_seen)
   );
+
+  bit_synchronizer u_pair_error_sync (
+    .clk(pclk),
+    .reset(1'b0),
+    .data_in(status_core[6]),
+    .data_out(pair_error_seen)
+  );
+
+  // Keep a mis-paired hand-off in STATUS through the core reset that ends it.
+  // A write of 1 clears the bit, but the error itself wins while it lasts.
+  assign pair_error_clear = complete && apb_pwrite && aligned && word_address == ADDRESS_STATUS && apb_pstrb[0] && apb_pwdata[4];
+
+  always_ff @(posedge pclk) begin
+    if (apb_reset) begin
+      pair_error_status <= 1'b0;
+    end else if (pair_error_seen) begin
+      pair_error_status <= 1'b1;
+    end else if (pair_error_clear) begin
+      pair_error_status <= 1'b0;
+    end
+  end
 
   // Take the fail bits on the rising edge of the synchronized done. They are stable from
   // before done rises until the next start.
@@ -334,7 +359,7 @@ module apb_registers (
 
   // register core status for the synchronizers
   always_ff @(posedge clk) begin
-    status_core <= {bist_refused, bist_done, bist_busy, tx_stop, rx_stop, engine_idle};
+    status_core <= {pair_error, bist_refused, bist_done, bist_busy, tx_stop, rx_stop, engine_idle};
   end
 
   bit_synchronizer u_link_up_sync (

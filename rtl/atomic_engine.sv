@@ -317,6 +317,8 @@ module atomic_engine
   logic pair_wide;
   logic [LOCATION_BITS-1:0] pair_location;
   logic [CORES-1:0] pair_sharers;
+  logic pair_mismatch;
+  logic pair_error;
 
   // resources for allocation
   logic [2:0] pool_count;
@@ -465,6 +467,7 @@ module atomic_engine
     .pair_wide(pair_wide),
     .pair_location(pair_location),
     .pair_sharers(pair_sharers),
+    .pair_mismatch(pair_mismatch),
     .tag_seen(tag_seen),
     .busy(ingress_busy),
     .empty(ingress_empty),
@@ -482,6 +485,7 @@ module atomic_engine
     .pair_wide(pair_wide),
     .pair_location(pair_location),
     .pair_sharers(pair_sharers),
+    .pair_mismatch(pair_mismatch),
     .pool_count(pool_count),
     .pool_slot(pool_slot),
     .opbuf_single_ok(opbuf_single_ok),
@@ -569,6 +573,7 @@ module atomic_engine
     .writeback_line(writeback_line),
     .writeback_count(writeback_count),
     .queued(table_queued),
+    .pair_error(pair_error),
     .empty(table_empty)
   );
 
@@ -880,6 +885,7 @@ module atomic_engine
     .core_base(core_base),
     .bist_start(bist_start),
     .engine_idle(engine_idle),
+    .pair_error(pair_error),
     .rx_stop(rx_stop),
     .tx_stop(tx_stop),
     .bist_busy(bist_busy),

@@ -14,6 +14,7 @@ module pending_line_table
   input logic pair_wide,
   input logic [LOCATION_BITS-1:0] pair_location,
   input logic [CORES-1:0] pair_sharers,
+  input logic pair_mismatch,
 
   // resources offered by the other units
   input logic [2:0] pool_count,
@@ -119,6 +120,7 @@ module pending_line_table
 
   // status
   output logic queued,
+  output logic pair_error,
   output logic empty
 );
 
@@ -146,6 +148,7 @@ module pending_line_table
   logic p3_wide;
   logic [LOCATION_BITS-1:0] p3_location;
   logic [CORES-1:0] p3_sharers;
+  logic p3_mismatch;
   logic [LINES-1:0] p3_target;
   logic [SLOT_BITS-1:0] p3_slot;
   logic [LINES-1:0] pair_match;
@@ -349,6 +352,7 @@ module pending_line_table
       p3_wide <= pair_wide;
       p3_location <= pair_location;
       p3_sharers <= pair_sharers;
+      p3_mismatch <= pair_mismatch;
       p3_target <= next_target;
       p3_slot <= next_slot;
     end
@@ -491,7 +495,9 @@ module pending_line_table
   // refill writes a head, since the head registers take one write a cycle.
   assign pool_hit_ok = p3_wide ? pool_count >= 3'd2 : pool_count >= 3'd1;
   assign pool_miss_ok = p3_wide ? pool_count >= 3'd3 : pool_count >= 3'd2;
-  assign stall_common = !dbid_room || (p3_wide && !opbuf_pair_ok);
+  // A pair whose request and hand-off name different lines stays in P3
+  // until the core reset, because every later pair is off by the same count.
+  assign stall_common = !dbid_room || (p3_wide && !opbuf_pair_ok) || p3_mismatch;
   assign stall_hit = !pool_hit_ok || target_full
                    || (target_stream ? (!stream_room || (!p3_wide && !opbuf_single_ok)) : (target_empty ? refill_valid : !write_room));
   assign stall_miss = !pool_miss_ok || !free_found || !slot_available || !read_room || refill_valid;
@@ -531,13 +537,14 @@ module pending_line_table
   // A line retires at an eviction that finds its queue empty and none of its
   // operations between issue and result. A request for the line waiting in P3
   // keeps it held, because that request will join it, unless the line has
-  // counted 256 hand-offs and must be released first. Pending lines hold
+  // counted 256 hand-offs and must be released first, or the request is
+  // mis-paired and will never join. Pending lines hold
   // different slots, so at most one line retires. The eviction's valid
   // arrives late, so the line is found from its slot alone and the valid
   // only gates the result.
   always_comb begin
     for (int entry = 0; entry < LINES; entry++) begin
-      waiting_vec[entry] = p3_valid && p3_target[entry] && !full_vec[entry];
+      waiting_vec[entry] = p3_valid && !p3_mismatch && p3_target[entry] && !full_vec[entry];
       evict_match[entry] = active[entry] && entry_slot[entry] == evict_slot;
       retire_ready[entry] = active[entry] && empty_vec[entry] && !inflight[entry] && !waiting_vec[entry];
       retire_base[entry] = evict_match[entry] && retire_ready[entry];
@@ -864,6 +871,7 @@ module pending_line_table
   end
 
   assign empty = valid == '0 && !p3_valid;
+  assign pair_error = p3_valid && p3_mismatch;
 
   // the target's registered terms match the entry, a new line takes a free entry, the split count adds up, and the ready, empty and count flops match the state
   always_ff @(posedge clk) begin

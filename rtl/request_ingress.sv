@@ -27,6 +27,7 @@ module request_ingress
   output logic pair_wide,
   output logic [LOCATION_BITS-1:0] pair_location,
   output logic [CORES-1:0] pair_sharers,
+  output logic pair_mismatch,
 
   // status
   output logic tag_seen,
@@ -246,10 +247,11 @@ module request_ingress
   assign pair_location = handoff_head[LINE_ADDR_BITS +: LOCATION_BITS];
   assign pair_sharers = handoff_head[LINE_ADDR_BITS+LOCATION_BITS +: CORES];
 
+  // Compare the lines of the pair from flops. The table takes the result
+  // into a flop of P3, so the compare stays off the pair's valid.
+  assign pair_mismatch = pair_line != pair_line_check;
+
   always_ff @(posedge clk) begin
-    if (!reset && pair_valid) begin
-      assert (pair_line == pair_line_check) else $error("request_ingress: request line %h and hand-off line %h differ", pair_line, pair_line_check);
-    end
     if (!reset) begin
       assert (!(read_pending && !pop && 32'(decoded_count) == DECODED_DEPTH)) else $error("request_ingress: push into a full decoded queue");
     end

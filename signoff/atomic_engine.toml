@@ -112,7 +112,7 @@ reason = "no register has a writable field in byte 3, so its strobe selects noth
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[15]", "apb_pwdata[1]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[2]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]"]
+names = ["apb_pwdata[15]", "apb_pwdata[1]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[2]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pwdata[3]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]"]
 reason = "bits that no register holds as a writable field, so a write to them has no effect"
 
 [[allow]]
@@ -127,5 +127,5 @@ reason = "bits of RSP in fields that the interface specification marks as ignore
 
 [[allow]]
 what = "unread_input"
-names = ["tag_handoff[0]", "tag_handoff[10]", "tag_handoff[11]", "tag_handoff[122]", "tag_handoff[123]", "tag_handoff[124]", "tag_handoff[125]", "tag_handoff[126]", "tag_handoff[127]", "tag_handoff[12]", "tag_handoff[13]", "tag_handoff[14]", "tag_handoff[15]", "tag_handoff[16]", "tag_handoff[17]", "tag_handoff[18]", "tag_handoff[19]", "tag_handoff[1]", "tag_handoff[20]", "tag_handoff[21]", "tag_handoff[22]", "tag_handoff[23]", "tag_handoff[24]", "tag_handoff[25]", "tag_handoff[26]", "tag_handoff[27]", "tag_handoff[28]", "tag_handoff[29]", "tag_handoff[2]", "tag_handoff[30]", "tag_handoff[31]", "tag_handoff[32]", "tag_handoff[33]", "tag_handoff[34]", "tag_handoff[35]", "tag_handoff[36]", "tag_handoff[37]", "tag_handoff[38]", "tag_handoff[39]", "tag_handoff[3]", "tag_handoff[40]", "tag_handoff[41]", "tag_handoff[4]", "tag_handoff[5]", "tag_handoff[6]", "tag_handoff[7]", "tag_handoff[8]", "tag_handoff[9]"]
-reason = "the hand-off's line address (bits 41:0) is compared with the request's only by an assertion in simulation, and the directory state (123:122) is recorded and not used, so synthesis removes both; bits 127:124 are reserved"
+names = ["tag_handoff[122]", "tag_handoff[123]", "tag_handoff[124]", "tag_handoff[125]", "tag_handoff[126]", "tag_handoff[127]"]
+reason = "the directory state (123:122) is recorded and not used, so synthesis removes it; bits 127:124 are reserved"
