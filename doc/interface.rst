@@ -3,6 +3,8 @@ Far atomic engine interface
 
 The engine is one flat block, ``atomic_engine``. This document gives what is seen at its ports and in its registers, so that you can drive and check the block without its RTL. Every output is driven from a flip-flop, and every input is captured in a flip-flop before it is used, so no path runs from an input to an output within one cycle.
 
+An outbound data bus (``mesh_snp_out_flit``, ``mesh_rsp_out_flit``, ``mesh_dat_out_flit``, ``da_rd_addr``, ``da_wr_addr``, ``da_wdata``, ``tag_release_addr`` and ``tag_release_count``) carries a transfer only in a cycle in which its valid is high, and you must not use its value in any other cycle. It is never unknown after a core reset of at least the minimum length, though. It reads 0 at the end of that reset and keeps 0 until the engine first loads it, and afterwards it changes only when the engine loads it for a transfer. A flit bus is loaded only in the cycles in which its ``flitv`` is high, so between flits it holds the last flit sent, which after a link shutdown is an LCrdReturn flit of all zeros. ``da_rd_addr`` and ``da_wdata`` also change only as their valid rises or stays high, while ``da_wr_addr`` and the release fields can be loaded while their valid is low.
+
 Clocks and resets
 -----------------
 

@@ -23,6 +23,7 @@ module chi_transmit_channel #(
   logic credit_return;
   logic used;
   logic flit_clk;
+  logic flit_clear;
 
   // count credits from the registered port
   always_ff @(posedge clk) begin
@@ -47,11 +48,16 @@ module chi_transmit_channel #(
     end
   end
 
-  // Load the flit register only for a flit, with zeros for an LCrdReturn flit.
-  // A reset leaves its contents as they were, since the flit valid qualifies them.
+  // Load the flit register only for a flit, with zeros for an LCrdReturn flit
+  // and during a core reset, when link_run is low. The reset reaches the gate
+  // through a flop of its own, because the reset net is kept off gate enables.
+  always_ff @(posedge clk) begin
+    flit_clear <= reset;
+  end
+
   clock_gate u_flit_gate (
     .clk(clk),
-    .enable(used),
+    .enable(used || flit_clear),
     .test_enable(test_enable),
     .gated_clk(flit_clk)
   );

@@ -158,6 +158,17 @@ module data_array_port
   logic [8:0] release_count [2];
   logic release_pop;
   logic [1:0] release_next;
+  logic release_head_load;
+  logic [LINE_ADDR_BITS-1:0] release_head_line;
+  logic [8:0] release_head_count;
+  logic outputs_clear;
+
+  // Clear the data of the outbound ports at a core reset. The reset reaches
+  // their gate enables through this flop, because the reset net is kept off
+  // gate enables.
+  always_ff @(posedge clk) begin
+    outputs_clear <= reset;
+  end
 
   // queue a read for each new line
   // Register the read room and whether any slot is free, from the next
@@ -222,8 +233,8 @@ module data_array_port
   end
 
   always_ff @(posedge clk) begin
-    if (issue_load) begin
-      da_rd_addr <= ring_location[ring_issue[3:0]];
+    if (issue_load || outputs_clear) begin
+      da_rd_addr <= outputs_clear ? '0 : ring_location[ring_issue[3:0]];
     end
   end
 
@@ -492,15 +503,20 @@ module data_array_port
   always_ff @(posedge clk) begin
     if (writeback_start) begin
       wbr_slot <= writeback_slot;
-      da_wr_addr <= writeback_location;
       writeback_line_q <= writeback_line;
       writeback_count_q <= writeback_count;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (writeback_state == WB_DATA && wbr_data_valid) begin
-      da_wdata <= wbr_data;
+    if (writeback_start || outputs_clear) begin
+      da_wr_addr <= outputs_clear ? '0 : writeback_location;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((writeback_state == WB_DATA && wbr_data_valid) || outputs_clear) begin
+      da_wdata <= outputs_clear ? '0 : wbr_data;
     end
   end
 
@@ -517,18 +533,18 @@ module data_array_port
     end
   end
 
+  assign release_head_load = release_pop || (writeback_accept && !release_valid[0]);
+  assign release_head_line = release_pop && release_valid[1] ? release_line[1] : writeback_line_q;
+  assign release_head_count = release_pop && release_valid[1] ? release_count[1] : writeback_count_q;
+
   always_ff @(posedge clk) begin
-    if (release_pop) begin
-      release_line[0] <= release_valid[1] ? release_line[1] : writeback_line_q;
-      release_count[0] <= release_valid[1] ? release_count[1] : writeback_count_q;
+    if (release_head_load || outputs_clear) begin
+      release_line[0] <= outputs_clear ? '0 : release_head_line;
+      release_count[0] <= outputs_clear ? '0 : release_head_count;
+    end
+    if (release_pop || (writeback_accept && release_valid[0])) begin
       release_line[1] <= writeback_line_q;
       release_count[1] <= writeback_count_q;
-    end else if (writeback_accept && release_valid[0]) begin
-      release_line[1] <= writeback_line_q;
-      release_count[1] <= writeback_count_q;
-    end else if (writeback_accept) begin
-      release_line[0] <= writeback_line_q;
-      release_count[0] <= writeback_count_q;
     end
   end
 
