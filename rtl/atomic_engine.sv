@@ -331,7 +331,6 @@ module atomic_engine
   logic write_room;
   logic dbid_room;
   logic read_room;
-  logic slot_available;
   logic [SLOT_BITS-1:0] slot_pick;
 
   // new operations and lines
@@ -496,7 +495,6 @@ module atomic_engine
     .write_room(write_room),
     .dbid_room(dbid_room),
     .read_room(read_room),
-    .slot_available(slot_available),
     .slot_pick(slot_pick),
     .slot_checked(slot_checked),
     .slot_bad(slot_bad),
@@ -766,7 +764,6 @@ module atomic_engine
     .alloc_location(alloc_location),
     .alloc_entry(alloc_entry),
     .read_room(read_room),
-    .slot_available(slot_available),
     .slot_pick(slot_pick),
     .retire_valid(retire_valid),
     .retire_entry(retire_entry),

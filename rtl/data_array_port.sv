@@ -13,7 +13,6 @@ module data_array_port
   input logic [LOCATION_BITS-1:0] alloc_location,
   input logic [ENTRY_BITS-1:0] alloc_entry,
   output logic read_room,
-  output logic slot_available,
   output logic [SLOT_BITS-1:0] slot_pick,
 
   // retired lines and the table entry at the head of the write-back queue
@@ -102,14 +101,12 @@ module data_array_port
   logic [SLOT_BITS:0][SLOTS-1:0][SLOT_BITS-1:0] second_index;
   logic second_available;
   logic [SLOT_BITS-1:0] second_pick;
-  logic base_available;
   logic [SLOT_BITS-1:0] base_pick;
   logic writeback_frees;
   logic writeback_lower;
   logic writeback_chosen;
   logic consume_frees;
   logic consume_lower;
-  logic next_available;
   logic [SLOT_BITS-1:0] next_pick;
 
   // read ring: waiting, issued and returned entries in request order
@@ -171,8 +168,8 @@ module data_array_port
   end
 
   // queue a read for each new line
-  // Register the read room and whether any slot is free, from the next
-  // state, since the table stalls on them late in its cycle.
+  // Register the read room from the next state, since the table stalls on
+  // it late in its cycle.
   assign ring_used = ring_write - ring_return;
   assign ring_full_next = (ring_used == 5'(READ_DEPTH) && alloc_valid == capture)
                         || (ring_used == 5'(READ_DEPTH - 1) && alloc_valid && !capture);
@@ -349,7 +346,9 @@ module data_array_port
   // and the consume arrive late, so the candidates and their order are worked
   // out from flops, and those events only choose among them. An allocation
   // takes the registered pick, so the second free slot stands in. A
-  // write-back or a consume can only add its own slot.
+  // write-back or a consume can only add its own slot. A free slot needs no
+  // flag: the table's lines, one write-back and the reads of the read ring
+  // hold at most LINES + READ_DEPTH + 1 of the 64 slots.
   assign slot_free = ~slot_busy & ~read_pending;
 
   // Find the next free slot from the state itself, with a tree that carries
@@ -383,7 +382,6 @@ module data_array_port
   assign second_available = second_found[SLOT_BITS][0];
   assign second_pick = second_index[SLOT_BITS][0];
 
-  assign base_available = alloc_valid ? second_available : slot_available;
   assign base_pick = alloc_valid ? second_pick : slot_pick;
 
   // slots freed by this cycle's write-back and consume
@@ -393,22 +391,21 @@ module data_array_port
   // compare the freed slots with each candidate ahead of the events
   always_comb begin
     if (alloc_valid) begin
-      writeback_lower = !second_available || wbr_slot < second_pick;
+      writeback_lower = wbr_slot < second_pick;
     end else begin
-      writeback_lower = !slot_available || wbr_slot < slot_pick;
+      writeback_lower = wbr_slot < slot_pick;
     end
     writeback_chosen = writeback_frees && writeback_lower;
     if (writeback_chosen) begin
       consume_lower = captured_slot < wbr_slot;
     end else if (alloc_valid) begin
-      consume_lower = !second_available || captured_slot < second_pick;
+      consume_lower = captured_slot < second_pick;
     end else begin
-      consume_lower = !slot_available || captured_slot < slot_pick;
+      consume_lower = captured_slot < slot_pick;
     end
   end
 
   always_comb begin
-    next_available = base_available || writeback_frees || consume_frees;
     if (consume_frees && consume_lower) begin
       next_pick = captured_slot;
     end else if (writeback_chosen) begin
@@ -420,10 +417,8 @@ module data_array_port
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_available <= 1'b1;
       slot_pick <= '0;
     end else begin
-      slot_available <= next_available;
       slot_pick <= next_pick;
     end
   end
@@ -560,8 +555,9 @@ module data_array_port
     if (!reset) begin
       assert (!(capture && ring_return == ring_issue)) else $error("data_array_port: read data without a read");
       assert (!(retire_valid && retire_full)) else $error("data_array_port: write-back queue overflow");
-      assert (slot_available == (slot_free != '0)) else $error("data_array_port: slot-available flop is wrong");
-      assert (!slot_available || (slot_free[slot_pick] && (slot_free & (pick_onehot - SLOTS'(1))) == '0)) else $error("data_array_port: slot %0d is not the lowest free slot", slot_pick);
+      assert (LINES + READ_DEPTH + 1 <= SLOTS) else $error("data_array_port: %0d lines and %0d reads can take more than %0d slots", LINES, READ_DEPTH, SLOTS);
+      assert (!alloc_valid || second_available) else $error("data_array_port: a new line takes the last free slot");
+      assert (slot_free[slot_pick] && (slot_free & (pick_onehot - SLOTS'(1))) == '0) else $error("data_array_port: slot %0d is not the lowest free slot", slot_pick);
       assert (!(writeback_accept && !slot_busy[wbr_slot])) else $error("data_array_port: write-back of a free slot %0d", wbr_slot);
       assert (!(consume && !read_pending[captured_slot])) else $error("data_array_port: read data for slot %0d without a pending read", captured_slot);
       assert (!(ring_issue != ring_return && !wake_held)) else $error("data_array_port: read outstanding without the held wake");

@@ -27,7 +27,6 @@ module pending_line_table
   input logic write_room,
   input logic dbid_room,
   input logic read_room,
-  input logic slot_available,
   input logic [SLOT_BITS-1:0] slot_pick,
   input logic [SLOTS-1:0] slot_checked,
   input logic [SLOTS-1:0][7:0] slot_bad,
@@ -500,7 +499,7 @@ module pending_line_table
   assign stall_common = !dbid_room || (p3_wide && !opbuf_pair_ok) || p3_mismatch;
   assign stall_hit = !pool_hit_ok || target_full
                    || (target_stream ? (!stream_room || (!p3_wide && !opbuf_single_ok)) : (target_empty ? refill_valid : !write_room));
-  assign stall_miss = !pool_miss_ok || !free_found || !slot_available || !read_room || refill_valid;
+  assign stall_miss = !pool_miss_ok || !free_found || !read_room || refill_valid;
   assign stall = stall_common || (hit ? stall_hit : stall_miss);
   assign p3_go = p3_valid && !stall;
   assign pair_ready = !p3_valid || p3_go;
