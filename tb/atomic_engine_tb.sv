@@ -154,6 +154,7 @@ module atomic_engine_tb;
   // cycle count and the state of the core reset
   always @(posedge clk) begin
     cycle = cycle + 1;
+    scoreboard::tick();
     if (!rst_n) begin
       edges_since_release = 0;
       if (edges_in_reset < 1000) begin
@@ -382,6 +383,13 @@ module atomic_engine_tb;
     endcase
     check_credits_returned();
     wait_cycles(4);
+
+    // the first-response bound holds on every line of every run (review findings 12 and 13)
+    $display("first responses: %0d lines judged, %0d without an outbound credit, largest %0d cycles (raw %0d)",
+             latency_checked, latency_exempt, snoop_latency_max, snoop_latency_raw_max);
+    if (latency_misses > 0) begin
+      fail($sformatf("%0d first responses later than %0d cycles", latency_misses, FIRST_RESPONSE_LIMIT));
+    end
     if (failures == 0) begin
       $display("test %s done at cycle %0d", test_name, cycle);
       $display("BENCH PASS");

@@ -30,6 +30,7 @@ package reference_model_pkg;
   int operand_delay_max = 4;
   int snoop_delay_min = 2;
   int snoop_delay_max = 12;
+  int far_percent = 0;
 
   // outbound credit modes
   localparam int CREDIT_FREE = 0;
@@ -133,6 +134,20 @@ package reference_model_pkg;
     longint fill_cycle;
     bit latency_measured;
 
+    // start of the first-response interval
+    longint handoff_offer_cycle;
+    longint trigger_cycle;
+    bit trigger_seen;
+    longint dbid_deadline;
+    bit read_offered;
+    longint read_offer_cycle;
+    bit fill_offered;
+    longint fill_offer_cycle;
+    longint operand_wait_cycle;
+    longint dirty_start;
+    int first_response;
+    int first_response_raw;
+
     // every field set here, since gate-level runs start the bench from random values
     function new();
       index = 0;
@@ -180,6 +195,18 @@ package reference_model_pkg;
       fill_seen = 1'b0;
       fill_cycle = 0;
       latency_measured = 1'b0;
+      handoff_offer_cycle = 0;
+      trigger_cycle = 0;
+      trigger_seen = 1'b0;
+      dbid_deadline = 0;
+      read_offered = 1'b0;
+      read_offer_cycle = 0;
+      fill_offered = 1'b0;
+      fill_offer_cycle = 0;
+      operand_wait_cycle = -1;
+      dirty_start = 0;
+      first_response = -1;
+      first_response_raw = -1;
     endfunction
   endclass
 
@@ -190,11 +217,13 @@ package reference_model_pkg;
     request_record requests[$];
     int accepted;
     int released;
+    int open;
     request_record current_fresh;
 
     function new();
       accepted = 0;
       released = 0;
+      open = 0;
       current_fresh = null;
     endfunction
   endclass
@@ -216,7 +245,26 @@ package reference_model_pkg;
   longint group_last[int];
   int group_count[int];
   int snoop_latency_max = 0;
+  int snoop_latency_raw_max = 0;
+  int latency_checked = 0;
+  int latency_exempt = 0;
+  int latency_misses = 0;
   int operations_done = 0;
+  int operations_taken = 0;
+
+  // engine state as seen from the ports, kept for the first-response start
+  int active_lines = 0;
+  int slots_in_use = 0;
+  int next_dbid = 0;
+  longint held_total = 0;
+  longint refusal_total = 0;
+  longint held_history[$];
+  longint refusal_history[$];
+  longint zero_credit_cycle [3] = '{-1, -1, -1};
+  request_record first_done[$];
+  request_record first_waiting[$];
+  longint write_accept_cycle[$];
+  longint write_retire_cycle[$];
   int early_count = 0;
   int late_count = 0;
 
@@ -279,7 +327,7 @@ package reference_model_pkg;
       choose_transaction(r);
       r.offer_cycle = cycle;
       r.handoff_cycle = cycle;
-      r.operand_delay = random_range(operand_delay_min, operand_delay_max);
+      r.operand_delay = chance(far_percent) ? operand_delay_max : random_range(operand_delay_min, operand_delay_max);
       outbound = 1 << size;
       base = (kind == KIND_COMPARE) ? (offset & ~(outbound - 1)) & 31 : offset & 31;
       r.beat = '0;
@@ -472,6 +520,14 @@ package reference_model_pkg;
       next_request = 0;
       next_handoff = 0;
       operations_done = 0;
+      operations_taken = 0;
+      active_lines = 0;
+      slots_in_use = 0;
+      next_dbid = 0;
+      first_done.delete();
+      first_waiting.delete();
+      write_accept_cycle.delete();
+      write_retire_cycle.delete();
     endfunction
 
   endclass

@@ -5,7 +5,7 @@
 package atomic_engine_tb_pkg;
 
   // sizes
-  localparam int PENDING_LINES = 32;
+  localparam int PENDING_LINES = 24;
   localparam int LINE_SLOTS = 64;
   localparam int CREDIT_LIMIT = 15;
   localparam int RECEIVE_BUFFER = 4;
@@ -13,6 +13,23 @@ package atomic_engine_tb_pkg;
   localparam int OPERATION_SLOTS = 256;
   localparam int CORES = 64;
   localparam int RESET_NS = 40;
+  localparam int LINE_QUEUE_LIMIT = 48;
+
+  // operand delay from DBIDResp to the operand at the port, near and far requesters
+  localparam int OPERAND_DELAY_MIN = 6;
+  localparam int OPERAND_DELAY_MAX = 38;
+
+  // first-response bound and the latencies that set its start
+  localparam int FIRST_RESPONSE_LIMIT = 10;
+  localparam int DBID_AFTER_TAKE = 3;
+  localparam int ISSUE_TO_RESPONSE = 4;
+
+  // The specification states no latency from the REQ flit and hand-off at the ports to P3, nor from P3 or a
+  // write-back accept to the data-array read, so these come from the stages of the RTL (capture, flit buffer,
+  // ingress queue, match, P3) and are the latencies of a quiet engine.
+  localparam int TAKE_AFTER_PAIR = 5;
+  localparam int READ_AFTER_TAKE = 2;
+  localparam int READ_AFTER_WRITE = 2;
 
   // APB registers
   localparam logic [11:0] REG_ID = 12'h000;

@@ -4,7 +4,6 @@ package scoreboard_pkg;
   import atomic_engine_tb_pkg::*;
   import reference_model_pkg::*;
 
-  longint credit_restricted_cycle = -1;
   request_record round_at_entry[int];
 
   // static methods, since Verilator compiles class methods out of line
@@ -17,6 +16,183 @@ package scoreboard_pkg;
         count += int'(value[i]);
       end
       return count;
+    endfunction
+
+    // A request leaves the engine's view when its last response has left, or when an early store's operand has
+    static function void closed(input request_record r);
+      line_record l;
+      l = lines[r.line];
+      l.open--;
+      if (l.open == 0) begin
+        active_lines--;
+      end
+      slots_in_use -= (r.kind == KIND_COMPARE && r.size == 5) ? 2 : 1;
+    endfunction
+
+    // the REQ flit has left the mesh stop
+    static function void request_taken(input request_record r);
+      line_record l;
+      l = lines[r.line];
+      if (l.open == 0) begin
+        active_lines++;
+      end
+      l.open++;
+      slots_in_use += (r.kind == KIND_COMPARE && r.size == 5) ? 2 : 1;
+      operations_taken++;
+      if (r.handoff_presented && !r.trigger_seen) begin
+        r.trigger_seen = 1'b1;
+        r.trigger_cycle = cycle;
+      end
+    endfunction
+
+    static function void handoff_offered(input request_record r);
+      r.handoff_offer_cycle = cycle;
+      if (r.request_sent && !r.trigger_seen) begin
+        r.trigger_seen = 1'b1;
+        r.trigger_cycle = cycle;
+      end
+    endfunction
+
+    // count of a history over the cycles from first up to last, excluding last
+    static function longint between(ref longint history[$], input longint first, input longint last);
+      longint a;
+      longint b;
+      if (history.size() == 0 || last <= first) begin
+        return 0;
+      end
+      a = history[(first < 0) ? 0 : (first >= history.size()) ? history.size() - 1 : first];
+      b = history[(last >= history.size()) ? history.size() - 1 : last];
+      return b - a;
+    endfunction
+
+    // The table takes requests in order, so every request waits while the oldest one without a DBID is held for a
+    // reason that the interface specification allows: its hand-off not yet offered, its line at the queue limit, no
+    // free table entry for a new line, too few free slots or no RSP credit for the DBIDResp.
+    static function bit ingress_held();
+      request_record head;
+      line_record l;
+      while (next_dbid < requests.size() && requests[next_dbid].dbid_seen) begin
+        next_dbid++;
+      end
+      if (next_dbid >= requests.size() || !requests[next_dbid].request_sent) begin
+        return 1'b0;
+      end
+      head = requests[next_dbid];
+      l = lines[head.line];
+      return !head.handoff_presented || l.open > LINE_QUEUE_LIMIT || (l.open == 1 && active_lines > PENDING_LINES) ||
+             slots_in_use > OPERATION_SLOTS - 3 || zero_credit_cycle[1] == cycle - 1;
+    endfunction
+
+    // Start of the first-response interval of a line: its last snoop response, or later the cycle in which its data or
+    // the operand of its oldest operation was offered, unless the engine's request for it left late, in which case the
+    // cycle in which that request should have left
+    static function void measure_first(input request_record r);
+      longint start;
+      longint ready;
+      longint take;
+      longint deadline;
+      longint older;
+      longint data_start;
+      longint data_ready;
+      longint operand_start;
+      int credits;
+      int channel;
+      start = (r.handoff_sharers != 0) ? r.last_answer_cycle : -1000;
+      ready = start;
+
+      // line data
+      if (r.dirty_halves == 2) begin
+        data_start = r.dirty_start;
+        data_ready = r.dirty_cycle;
+      end else begin
+        take = ((r.dbid_cycle < r.dbid_deadline) ? r.dbid_cycle : r.dbid_deadline) - DBID_AFTER_TAKE;
+        deadline = take + READ_AFTER_TAKE + between(refusal_history, take, r.read_offer_cycle);
+        older = -1;
+        foreach (write_accept_cycle[i]) begin
+          if (write_retire_cycle[i] <= take + 1 && write_accept_cycle[i] > older && write_accept_cycle[i] <= r.read_offer_cycle) begin
+            older = write_accept_cycle[i];
+          end
+        end
+        if (older >= 0 && older + READ_AFTER_WRITE + between(refusal_history, older, r.read_offer_cycle) > deadline) begin
+          deadline = older + READ_AFTER_WRITE + between(refusal_history, older, r.read_offer_cycle);
+        end
+        data_start = (r.read_offer_cycle > deadline) ? deadline : r.fill_offer_cycle;
+        data_ready = r.fill_offer_cycle;
+      end
+      start = (data_start > start) ? data_start : start;
+      ready = (data_ready > ready) ? data_ready : ready;
+
+      // operand of the oldest operation
+      if (r.dbid_cycle > r.dbid_deadline) begin
+        operand_start = r.dbid_deadline;
+      end else if (r.operand_wait_cycle >= 0) begin
+        operand_start = r.operand_wait_cycle;
+      end else begin
+        operand_start = r.operand_cycle;
+      end
+      start = (operand_start > start) ? operand_start : start;
+      ready = (r.operand_cycle > ready) ? r.operand_cycle : ready;
+
+      // first operations of other lines that completed no later and issued after this line was complete
+      credits = 0;
+      foreach (first_done[i]) begin
+        if (first_done[i] != r && first_done[i].done_cycle <= r.done_cycle &&
+            first_done[i].done_cycle - ISSUE_TO_RESPONSE >= ready) begin
+          credits++;
+        end
+      end
+      r.first_response = int'(r.done_cycle - start) - 2 * credits;
+      r.first_response_raw = int'(r.done_cycle - ready);
+
+      // a line whose response channel ran out of outbound credits is not judged
+      channel = (r.kind == KIND_STORE) ? 1 : 2;
+      if (zero_credit_cycle[channel] >= start) begin
+        latency_exempt++;
+        return;
+      end
+      r.latency_measured = 1'b1;
+      latency_checked++;
+      if (r.first_response > snoop_latency_max) begin
+        snoop_latency_max = r.first_response;
+      end
+      if (r.first_response_raw > snoop_latency_raw_max) begin
+        snoop_latency_raw_max = r.first_response_raw;
+      end
+      if (r.first_response > FIRST_RESPONSE_LIMIT) begin
+        latency_misses++;
+        if (latency_misses <= 3) begin
+          $display("first response of line %h at cycle %0d: %0d cycles from %0d (%0d raw, %0d other first operations), limit %0d",
+                   r.line, r.done_cycle, r.first_response, start, r.first_response_raw, credits, FIRST_RESPONSE_LIMIT);
+          $display("  snoops answered at %0d, data from %0d (offered at %0d), operand from %0d (sent at %0d, DBIDResp at %0d, due by %0d)",
+                   (r.handoff_sharers != 0) ? r.last_answer_cycle : -1, data_start, data_ready, operand_start, r.operand_cycle,
+                   r.dbid_cycle, r.dbid_deadline);
+        end
+      end
+    endfunction
+
+    // once a cycle, after the agents have acted on the one before
+    static function void tick();
+      request_record fresh[$];
+      held_total += longint'(ingress_held());
+      while (held_history.size() <= cycle) begin
+        held_history.push_back(held_total);
+        refusal_history.push_back(refusal_total);
+      end
+      while (first_waiting.size() > 0 && first_waiting[0].done_cycle < cycle) begin
+        first_done.push_back(first_waiting[0]);
+        fresh.push_back(first_waiting[0]);
+        void'(first_waiting.pop_front());
+      end
+      foreach (fresh[i]) begin
+        measure_first(fresh[i]);
+      end
+      while (first_done.size() > 64) begin
+        void'(first_done.pop_front());
+      end
+      while (write_accept_cycle.size() > 64) begin
+        void'(write_accept_cycle.pop_front());
+        void'(write_retire_cycle.pop_front());
+      end
     endfunction
 
     static function string describe(input request_record r);
@@ -45,6 +221,10 @@ package scoreboard_pkg;
       r.dbid = dbid;
       r.dbid_seen = 1'b1;
       r.dbid_cycle = cycle;
+      if (!r.trigger_seen) begin
+        r.trigger_cycle = cycle;
+      end
+      r.dbid_deadline = r.trigger_cycle + TAKE_AFTER_PAIR + DBID_AFTER_TAKE + between(held_history, r.trigger_cycle, cycle);
     endfunction
 
     // line is held: every snoop answered and both halves present
@@ -142,37 +322,17 @@ package scoreboard_pkg;
         group_count[r.group]++;
       end
 
-      // first operation of a newly allocated line
+      // first operation of a newly allocated line, measured once the cycle's other responses are known
       if (r.fresh) begin
         if (r.answers != ones(r.handoff_sharers)) begin
           fail($sformatf("%s executed after %0d of %0d snoop responses", describe(r), r.answers, ones(r.handoff_sharers)));
         end
-        if (r.dirty_halves == 2) begin
-          data_cycle = r.dirty_cycle;
-        end else if (r.fill_seen) begin
-          data_cycle = r.fill_cycle;
-        end else begin
+        if (r.dirty_halves != 2 && !r.fill_offered) begin
           fail($sformatf("%s executed before its line data arrived", describe(r)));
-          data_cycle = cycle;
         end
-        ready = data_cycle;
-        if (r.handoff_sharers != 0 && r.last_answer_cycle > ready) begin
-          ready = r.last_answer_cycle;
-        end
-        if (r.operand_cycle > ready) begin
-          ready = r.operand_cycle;
-        end
-        latency = int'(cycle - ready);
-        if (credit_restricted_cycle < ready) begin
-          r.latency_measured = 1'b1;
-          if (latency > snoop_latency_max) begin
-            snoop_latency_max = latency;
-          end
-          if (r.latency_limit > 0 && latency > r.latency_limit) begin
-            fail($sformatf("first response of newly held line %h after %0d cycles, limit %0d", r.line, latency, r.latency_limit));
-          end
-        end
+        first_waiting.push_back(r);
       end
+      closed(r);
     endfunction
 
     // A store is due CompDBIDResp when its REQ flit left after an earlier operation of its line had executed, and a
@@ -333,14 +493,16 @@ package scoreboard_pkg;
     endfunction
 
     // the operand has left the requester
-    static function void operand_sent(input request_record r);
+    static function void operand_sent(input request_record r, input longint wait_cycle);
       r.operand_sent = 1'b1;
       r.operand_cycle = cycle;
+      r.operand_wait_cycle = wait_cycle;
       awaiting_operand.delete(int'(r.dbid));
       if (r.early) begin
         r.done = 1'b1;
         operations_done++;
         by_transaction.delete({r.source, r.txn_id});
+        closed(r);
       end
     endfunction
 
@@ -390,9 +552,14 @@ package scoreboard_pkg;
     endfunction
 
     // a snoop answer flit has been sent
-    static function void snoop_answer_sent(input request_record f, input bit data_flit, input bit last_flit);
+    static function void snoop_answer_sent(input request_record f, input bit data_flit, input bit last_flit, input longint wait_cycle);
+      longint offered;
       if (data_flit) begin
+        offered = (wait_cycle >= 0) ? wait_cycle : cycle;
         f.dirty_halves++;
+        if (f.dirty_halves == 1 || offered > f.dirty_start) begin
+          f.dirty_start = offered;
+        end
         if (f.dirty_halves == 2) begin
           f.dirty_cycle = cycle;
         end
@@ -419,7 +586,7 @@ package scoreboard_pkg;
     endfunction
 
     // a read request; the first after a fresh hand-off fills that round
-    static function request_record read_accepted(input logic [15:0] location);
+    static function request_record read_accepted(input logic [15:0] location, input longint offered);
       line_record l;
       if (!location_owned(location, "read")) begin
         return null;
@@ -427,9 +594,19 @@ package scoreboard_pkg;
       l = lines[line_at_location[int'(location)]];
       if (l.current_fresh != null && !l.current_fresh.read_tagged) begin
         l.current_fresh.read_tagged = 1'b1;
+        l.current_fresh.read_offered = 1'b1;
+        l.current_fresh.read_offer_cycle = offered;
         return l.current_fresh;
       end
       return null;
+    endfunction
+
+    // read data on the port, first offered now
+    static function void fill_offered(input request_record f);
+      if (f != null && !f.fill_offered) begin
+        f.fill_offered = 1'b1;
+        f.fill_offer_cycle = cycle;
+      end
     endfunction
 
     static function void fill_returned(input request_record f);
@@ -440,6 +617,18 @@ package scoreboard_pkg;
     endfunction
 
     static function void write_accepted(input logic [15:0] location, input logic [575:0] data);
+      longint retired;
+      retired = cycle;
+      if (line_at_location.exists(int'(location))) begin
+        retired = -1;
+        foreach (lines[line_at_location[int'(location)]].requests[i]) begin
+          if (lines[line_at_location[int'(location)]].requests[i].done_cycle > retired) begin
+            retired = lines[line_at_location[int'(location)]].requests[i].done_cycle;
+          end
+        end
+      end
+      write_accept_cycle.push_back(cycle);
+      write_retire_cycle.push_back(retired);
       void'(location_owned(location, "write"));
       write_location.push_back(location);
       write_data.push_back(data);

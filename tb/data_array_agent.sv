@@ -41,6 +41,7 @@ module data_array_agent
   logic [591:0] write_held = '0;
   int read_count = 0;
   int write_count = 0;
+  longint read_offer = 0;
 
   initial begin
     da_rd_ready = 1'b0;
@@ -72,6 +73,9 @@ module data_array_agent
     if (read_waiting && (!da_rd_valid || da_rd_addr != read_held)) begin
       fail("data-array read request changed or dropped before da_rd_ready");
     end
+    if (da_rd_valid && !read_waiting) begin
+      read_offer = cycle;
+    end
     read_waiting = 1'b0;
     if (da_rd_valid) begin
       if (ready) begin
@@ -80,7 +84,7 @@ module data_array_agent
         end
         item = new();
         item.location = da_rd_addr;
-        item.fresh = scoreboard::read_accepted(da_rd_addr);
+        item.fresh = scoreboard::read_accepted(da_rd_addr, read_offer);
         item.data = memory.exists(int'(da_rd_addr)) ? memory[int'(da_rd_addr)] : '0;
         item.due = cycle + longint'(random_range(read_latency_min, read_latency_max));
         reads.push_back(item);
@@ -97,6 +101,7 @@ module data_array_agent
     if (!data_valid && reads.size() > 0 && reads[0].due <= cycle && cycle >= read_hold_until && chance(rdata_percent)) begin
       data_valid = 1'b1;
       da_rdata <= reads[0].data;
+      scoreboard::fill_offered(reads[0].fresh);
     end
     da_rdata_valid <= data_valid;
   endfunction
@@ -120,6 +125,9 @@ module data_array_agent
       da_wr_ready <= write_ready;
       drive_read_data();
       if (core_active) begin
+        if ((da_rd_valid && !read_ready) || (da_wr_valid && !write_ready) || reads.size() >= READ_LIMIT) begin
+          refusal_total++;
+        end
         observe_write(write_ready);
         if (data_valid && da_rdata_ready) begin
           scoreboard::fill_returned(reads[0].fresh);

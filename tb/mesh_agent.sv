@@ -46,10 +46,12 @@ module mesh_agent
     request_record round;
     bit data_flit;
     bit last_flit;
+    longint wait_cycle;
 
     function new();
       flit = '0;
       due = 0;
+      wait_cycle = -1;
       operand_of = null;
       round = null;
       data_flit = 1'b0;
@@ -282,11 +284,22 @@ module mesh_agent
     tx_req_seen = tx_linkactivereq;
   endfunction
 
+  // flits that are due but wait because the engine has granted no credit
+  function automatic void mark_credit_wait(ref queued_flit queue[$]);
+    foreach (queue[i]) begin
+      if (queue[i].due <= cycle && queue[i].wait_cycle < 0) begin
+        queue[i].wait_cycle = cycle;
+      end
+    end
+  endfunction
+
   // credits and acknowledge on the transmit link
   function automatic void drive_transmit();
     logic [2:0] grants;
-    if (credit_mode[RSP] != CREDIT_FREE || credit_mode[DAT] != CREDIT_FREE) begin
-      credit_restricted_cycle = cycle;
+    for (int ch = 0; ch < 3; ch++) begin
+      if (tx_linkactivereq && tx_linkactiveack && tx_outstanding[ch] == 0) begin
+        zero_credit_cycle[ch] = cycle;
+      end
     end
     grants = '0;
     for (int ch = 0; ch < 3; ch++) begin
@@ -358,11 +371,15 @@ module mesh_agent
       req_in_flitv <= 1'b1;
       r.request_sent = 1'b1;
       r.sent_cycle = cycle;
+      scoreboard::request_taken(r);
       next_request++;
       rx_credits[REQ]--;
     end
 
     // RSP in
+    if (run && rx_credits[RSP] == 0) begin
+      mark_credit_wait(rsp_queue);
+    end
     if (returning && rx_credits[RSP] > 0 && cycle >= rx_fall_cycle + longint'(return_delay[RSP])) begin
       rsp_in_flit <= '0;
       rsp_in_flitv <= 1'b1;
@@ -373,11 +390,14 @@ module mesh_agent
         rsp_in_flit <= item.flit[63:0];
         rsp_in_flitv <= 1'b1;
         rx_credits[RSP]--;
-        scoreboard::snoop_answer_sent(item.round, 1'b0, 1'b1);
+        scoreboard::snoop_answer_sent(item.round, 1'b0, 1'b1, item.wait_cycle);
       end
     end
 
     // DAT in
+    if (run && rx_credits[DAT] == 0) begin
+      mark_credit_wait(dat_queue);
+    end
     if (returning && rx_credits[DAT] > 0 && cycle >= rx_fall_cycle + longint'(return_delay[DAT])) begin
       dat_in_flit <= '0;
       dat_in_flitv <= 1'b1;
@@ -389,9 +409,9 @@ module mesh_agent
         dat_in_flitv <= 1'b1;
         rx_credits[DAT]--;
         if (item.operand_of != null) begin
-          scoreboard::operand_sent(item.operand_of);
+          scoreboard::operand_sent(item.operand_of, item.wait_cycle);
         end else begin
-          scoreboard::snoop_answer_sent(item.round, 1'b1, item.last_flit);
+          scoreboard::snoop_answer_sent(item.round, 1'b1, item.last_flit, item.wait_cycle);
         end
       end
     end

@@ -752,7 +752,7 @@ module ordering_tests
     end
     offer += longint'(2 * further.size());
     for (int i = 0; i < 8; i++) begin
-      r = traffic::random_request(retired[4 * i].line);
+      r = traffic::random_request(retired[3 * i].line);
       offer_at(r, offer + longint'(i), 2);
       again.push_back(r);
     end

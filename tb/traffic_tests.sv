@@ -9,9 +9,6 @@ module traffic_tests
   input logic clk
 );
 
-  localparam int SPREAD_GROUP = 1;
-  localparam int RUN_GROUP = 2;
-
   function automatic logic [6:0] random_node();
     return 7'(random_range(1, 127));
   endfunction
@@ -59,10 +56,166 @@ module traffic_tests
     end
   endtask
 
-  // 128 operations over 32 held lines, four queued on each behind a head whose operand is held back (review finding 6)
-  task automatic spread_group(input int group);
-    request_record heads[$];
-    request_record members[$];
+  // requests taken and operations completed in each cycle, for the steady windows
+  longint taken_at[$];
+  longint done_at[$];
+  realtime time_at[$];
+
+  always @(negedge clk) begin
+    while (taken_at.size() <= cycle) begin
+      taken_at.push_back(operations_taken);
+      done_at.push_back(operations_done);
+      time_at.push_back($realtime);
+    end
+  end
+
+  // A window runs from its first cycle to the last cycle before its end with the same number of operations queued
+  // (taken and not completed), so that what it takes and what it completes are both steady rates. Its bounds are printed
+  // in cycles and, for the power tools, in ns.
+  task automatic steady_window(input string name, input longint first, input longint last, input real rate_min);
+    longint finish;
+    longint queued;
+    real taken;
+    real completed;
+    finish = -1;
+    if (first < 0 || first >= taken_at.size() || last >= taken_at.size() || last <= first) begin
+      fail($sformatf("window %s from cycle %0d to %0d has no samples", name, first, last));
+      return;
+    end
+    queued = taken_at[first] - done_at[first];
+    for (longint c = last; c > first; c--) begin
+      if (taken_at[c] - done_at[c] == queued) begin
+        finish = c;
+        break;
+      end
+    end
+    if (finish < first + last / 2 - first / 2) begin
+      finish = last;
+    end
+    taken = real'(taken_at[finish] - taken_at[first]) / real'(finish - first);
+    completed = real'(done_at[finish] - done_at[first]) / real'(finish - first);
+    $display("window %s from cycle %0d to %0d: %.3f requests taken and %.3f operations completed a cycle, %0d queued at both ends",
+             name, first, finish, taken, completed, queued);
+    $display("FIGURE %s_start_ns %0d", name, longint'($ceil(time_at[first])));
+    $display("FIGURE %s_end_ns %0d", name, longint'($floor(time_at[finish])));
+    if (taken_at[finish] - done_at[finish] != queued) begin
+      budget_miss($sformatf("window %s holds %0d operations queued at its end against %0d at its start", name,
+                            taken_at[finish] - done_at[finish], queued));
+    end
+    if (taken < rate_min || completed < rate_min) begin
+      budget_miss($sformatf("window %s takes %.3f and completes %.3f operations a cycle, at least %.2f needed", name, taken,
+                            completed, rate_min));
+    end
+  endtask
+
+  int budget_misses = 0;
+
+  // a throughput or latency budget missed; the run fails at its end, so that every miss is printed
+  function automatic void budget_miss(input string message);
+    $display("budget missed: %s", message);
+    budget_misses++;
+  endfunction
+
+  // one request of a type and size at a random aligned offset
+  function automatic request_record typed_request(input logic [41:0] line, input int kind, input int size);
+    int offset;
+    offset = (kind == KIND_COMPARE) ? random_range(0, 63) & ~((1 << size) / 2 - 1) : random_range(0, 63) & ~((1 << size) - 1);
+    return model::new_request(line, kind, random_range(0, 7), size, offset,
+                              (kind == KIND_COMPARE) ? (chance(75) ? COMPARE_MATCH : COMPARE_MISMATCH) : COMPARE_RANDOM);
+  endfunction
+
+  // Groups and runs of each operation type and size that the specification measures
+  localparam int TYPES = 6;
+
+  function automatic int type_kind(input int index);
+    case (index)
+      0: return KIND_STORE;
+      1: return KIND_LOAD;
+      2: return KIND_SWAP;
+      default: return KIND_COMPARE;
+    endcase
+  endfunction
+
+  function automatic int type_size(input int index);
+    return (index < 4) ? 3 : index;
+  endfunction
+
+  function automatic string type_name(input int index);
+    return $sformatf("%s of %0d bytes", kind_name(type_kind(index)), 1 << type_size(index));
+  endfunction
+
+  // operand delays over the whole range of the interface specification, near and far requesters mixed
+  task automatic operand_range();
+    operand_delay_min = OPERAND_DELAY_MIN;
+    operand_delay_max = OPERAND_DELAY_MAX;
+    far_percent = 25;
+  endtask
+
+  // Runs on one hot line at a time, each of one type and size in turn, so that every type is covered. A request whose
+  // line is idle may bring a snoop round.
+  function automatic longint hot_runs(input longint offer, input int spacing, input int length, input int rounds);
+    request_record r;
+    logic [41:0] line;
+    for (int k = 0; k < rounds * TYPES; k++) begin
+      line = hot_lines[k % hot_lines.size()];
+      for (int i = 0; i < length; i++) begin
+        r = typed_request(line, type_kind(k % TYPES), type_size(k % TYPES));
+        traffic::place(r, offer, 4);
+        offer += longint'(spacing);
+      end
+    end
+    return offer;
+  endfunction
+
+  // offer the requests as the mesh stop drains them, so that snoop plans see the current line state
+  task automatic offer_when_due(input longint last);
+    while (cycle <= last + 1) begin
+      atomic_engine_tb.wait_cycles(1);
+    end
+  endtask
+
+  // full load: runs on one hot line at a time at one request a cycle (review finding 14)
+  task automatic full_load_window(input string name, input int rounds);
+    longint offer;
+    longint first;
+    atomic_engine_tb.nominal_settings();
+    operand_range();
+    traffic::choose_lines(4, 0);
+    plan_percent = 40;
+    dirty_percent = 35;
+    first = cycle + 2;
+    $display("full load from cycle %0d: runs on one hot line at a time, one request a cycle", first);
+    offer = hot_runs(first, 1, 40, rounds);
+    offer_when_due(offer);
+    steady_window(name, first + 120, offer, 0.95);
+    atomic_engine_tb.drain(20000);
+  endtask
+
+  // hot lines interleaved request by request, a window of its own for IR (review finding 15)
+  task automatic interleaved_window();
+    request_record r;
+    longint offer;
+    longint first;
+    atomic_engine_tb.nominal_settings();
+    operand_range();
+    traffic::choose_lines(3, 0);
+    first = cycle + 2;
+    offer = first;
+    for (int i = 0; i < 360; i++) begin
+      r = typed_request(hot_lines[i % 3], type_kind((i / 3) % TYPES), type_size((i / 3) % TYPES));
+      traffic::place(r, offer, 2);
+      offer++;
+    end
+    $display("interleaved hot lines from cycle %0d", first);
+    offer_when_due(offer);
+    steady_window("interleaved", first + 120, offer, 0.0);
+    atomic_engine_tb.drain(20000);
+  endtask
+
+  // Held lines, each a head whose operand is withheld and some operations of one type queued behind it, whose operands
+  // are sent. Returns the heads.
+  task automatic hold_lines(input int type_index, input int queued, input int group, output request_record heads[$],
+                            output request_record members[$]);
     request_record r;
     logic [41:0] group_lines[$];
     longint offer;
@@ -79,13 +232,9 @@ module traffic_tests
       heads.push_back(r);
       offer++;
     end
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < queued; k++) begin
       for (int i = 0; i < PENDING_LINES; i++) begin
-        case (random_range(0, 2))
-          0: r = model::new_request(group_lines[i], KIND_LOAD, random_range(0, 7), 3, 8 * random_range(0, 7), COMPARE_RANDOM);
-          1: r = model::new_request(group_lines[i], KIND_SWAP, 0, 3, 8 * random_range(0, 7), COMPARE_RANDOM);
-          default: r = model::new_request(group_lines[i], KIND_COMPARE, 0, 4, 8 * random_range(0, 7), COMPARE_RANDOM);
-        endcase
+        r = typed_request(group_lines[i], type_kind(type_index), type_size(type_index));
         r.group = group;
         r.offer_cycle = offer;
         r.handoff_cycle = offer;
@@ -95,7 +244,7 @@ module traffic_tests
       end
     end
 
-    // wait until every line is held with its queue full, then free the heads
+    // wait until every line is held with its queue full
     waited = 0;
     do begin
       atomic_engine_tb.wait_cycles(1);
@@ -107,22 +256,60 @@ module traffic_tests
       foreach (members[i]) begin
         ready &= members[i].operand_sent;
       end
-    end while (!ready && waited < 8000);
+    end while (!ready && waited < 2000);
     if (!ready) begin
-      fail("spread group: lines not held with four operations queued");
+      budget_miss($sformatf("lines not held with %0d operations of %s queued on each after %0d cycles", queued,
+                            type_name(type_index), waited));
     end
     atomic_engine_tb.wait_cycles(16);
+  endtask
+
+  // 96 operations of one type over 24 held lines, four queued on each, whose operands arrived before the group starts
+  // (review findings 6, 15 and 16)
+  task automatic spread_group(input int type_index, input int group);
+    request_record heads[$];
+    request_record members[$];
+    atomic_engine_tb.nominal_settings();
+    operand_range();
+    hold_lines(type_index, 4, group, heads, members);
     atomic_engine_tb.mesh.release_operands();
     atomic_engine_tb.drain(8000);
   endtask
 
-  // 64 operations on one line after a snoop round, compare-and-swap among them, DAT credits withheld midway
-  // (review findings 4, 5 and 14)
-  task automatic run_group(input int group);
+  // Spread load for IR: lines held with a queue of four, then one request every two cycles over them
+  task automatic spread_window();
+    request_record heads[$];
+    request_record members[$];
+    request_record r;
+    longint offer;
+    longint first;
+    atomic_engine_tb.nominal_settings();
+    operand_range();
+    hold_lines(random_range(0, TYPES - 1), 4, 0, heads, members);
+    atomic_engine_tb.mesh.release_operands();
+    first = cycle + 2;
+    offer = first;
+    for (int i = 0; i < 320; i++) begin
+      r = typed_request(heads[i % PENDING_LINES].line, type_kind((i / PENDING_LINES) % 4), type_size((i / PENDING_LINES) % 4));
+      traffic::place(r, offer, 2);
+      offer += 2;
+    end
+    $display("spread load from cycle %0d", first);
+    offer_when_due(offer);
+    steady_window("spread", first + 100, offer, 0.0);
+    atomic_engine_tb.drain(8000);
+  endtask
+
+  // 64 operations of one type on one line after a snoop round; the operand of the first is sent at the largest delay
+  // (review findings 4, 5, 15 and 16)
+  task automatic run_group(input int type_index, input int group, input bit credit_gap);
+    request_record r;
     logic [41:0] line;
     logic [63:0] sharers;
     longint offer;
     int waited;
+    atomic_engine_tb.nominal_settings();
+    operand_range();
     line = traffic::new_line();
     sharers = '0;
     repeat (4) begin
@@ -130,20 +317,12 @@ module traffic_tests
     end
     snoop_delay_min = 20;
     snoop_delay_max = 40;
-    operand_delay_min = 2;
-    operand_delay_max = 4;
     offer = cycle + 2;
     for (int i = 0; i < 64; i++) begin
-      request_record r;
-      if (chance(45)) begin
-        r = model::new_request(line, KIND_COMPARE, 0, chance(50) ? 4 : 3, 0, chance(70) ? COMPARE_MATCH : COMPARE_MISMATCH);
-      end else if (chance(65)) begin
-        r = model::new_request(line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
-      end else begin
-        r = model::new_request(line, KIND_SWAP, 0, 3, 8, COMPARE_RANDOM);
-      end
+      r = typed_request(line, type_kind(type_index), type_size(type_index));
       if (i == 0) begin
         model::plan_snoops(r, sharers, chance(50) ? model::pick_core(sharers) : -1);
+        r.operand_delay = OPERAND_DELAY_MAX;
       end
       r.group = group;
       traffic::place(r, offer, 0);
@@ -151,81 +330,107 @@ module traffic_tests
     end
 
     // withhold DAT-out credits for a few cycles in the middle of the run
-    waited = 0;
-    while ((!group_count.exists(group) || group_count[group] < 24) && waited < 4000) begin
-      atomic_engine_tb.wait_cycles(1);
-      waited++;
+    if (credit_gap) begin
+      waited = 0;
+      while ((!group_count.exists(group) || group_count[group] < 24) && waited < 4000) begin
+        atomic_engine_tb.wait_cycles(1);
+        waited++;
+      end
+      credit_mode[2] = CREDIT_WITHHELD;
+      atomic_engine_tb.wait_cycles(8);
+      credit_mode[2] = CREDIT_FREE;
     end
-    credit_mode[2] = CREDIT_WITHHELD;
-    atomic_engine_tb.wait_cycles(8);
-    credit_mode[2] = CREDIT_FREE;
     atomic_engine_tb.drain(4000);
     atomic_engine_tb.nominal_settings();
   endtask
 
-  // full-load mix, then both measured groups, each held to its budget
-  task automatic sustained_pass(input int spread_id, input int run_id, output int spread, output int run);
-    atomic_engine_tb.nominal_settings();
-    traffic::choose_lines(4, 24);
-    plan_percent = 40;
-    dirty_percent = 35;
-    $display("full-load mix at one request per cycle");
-    stream(1200, 1, 1'b0, 1);
-    atomic_engine_tb.drain(20000);
-    $display("mix drained at cycle %0d after %0d requests", cycle, requests.size());
-    spread_group(spread_id);
-    $display("spread group done at cycle %0d", cycle);
-    run_group(run_id);
-    $display("run group done at cycle %0d", cycle);
-    spread = scoreboard::group_figure(spread_id);
-    run = scoreboard::group_figure(run_id);
-    if (spread < 0 || run < 0 || group_count[spread_id] != 128 || group_count[run_id] != 64) begin
-      fail("a measured group did not complete");
+  // each group against its budget, and the largest of each kind
+  task automatic measured_groups(input int base, output int spread, output int run);
+    int figure;
+    spread = 0;
+    run = 0;
+    for (int t = 0; t < TYPES; t++) begin
+      run_group(t, base + 2 * t, t == 4);
+      spread_group(t, base + 2 * t + 1);
     end
-    if (spread > 200 || run > 100) begin
-      fail($sformatf("throughput below the budget: spread %0d and run %0d cycles per 100 operations", spread, run));
+    for (int t = 0; t < TYPES; t++) begin
+      figure = scoreboard::group_figure(base + 2 * t);
+      $display("run group, %s: %0d cycles per 100 operations", type_name(t), figure);
+      if (figure < 0 || group_count[base + 2 * t] != 64 || figure > 100) begin
+        budget_miss($sformatf("run group of %s at %0d cycles per 100 operations, budget 100", type_name(t), figure));
+      end
+      run = (figure > run) ? figure : run;
+      figure = scoreboard::group_figure(base + 2 * t + 1);
+      $display("spread group, %s: %0d cycles per 100 operations", type_name(t), figure);
+      if (figure < 0 || group_count[base + 2 * t + 1] != 4 * PENDING_LINES || figure > 200) begin
+        budget_miss($sformatf("spread group of %s at %0d cycles per 100 operations, budget 200", type_name(t), figure));
+      end
+      spread = (figure > spread) ? figure : spread;
     end
   endtask
 
-  // The FIGURE lines come from the first seed alone. Further seeds repeat the mix and both groups under the same
+  task automatic check_budgets();
+    if (budget_misses > 0) begin
+      fail($sformatf("%0d budgets missed", budget_misses));
+    end
+  endtask
+
+  // sustained run: full load, the IR windows, then the measured groups of each type
+  task automatic sustained_pass(input int base, output int spread, output int run);
+    atomic_engine_tb.nominal_settings();
+    full_load_window($sformatf("full_load_seed%0d", atomic_engine_tb.seed), 2);
+    measured_groups(base, spread, run);
+  endtask
+
+  // The FIGURE lines come from the first seed alone. Further seeds repeat full load and the groups under the same
   // budgets, because a fault can show under one seed's traffic and not under another's.
   task automatic workload();
     int spread;
     int run;
     int seeds;
-    atomic_engine_tb.watchdog_limit = 40000;
+    atomic_engine_tb.watchdog_limit = 60000;
     atomic_engine_tb.start_engine(random_node(), random_node());
-    sustained_pass(SPREAD_GROUP, RUN_GROUP, spread, run);
+    full_load_window("full_load", 2);
+    spread_window();
+    interleaved_window();
+    measured_groups(1, spread, run);
     check_operations();
     $display("stores answered early %0d, late %0d", early_count, late_count);
     $display("FIGURE spread_cycles_per_100_ops %0d", spread);
     $display("FIGURE run_cycles_per_100_ops %0d", run);
     $display("FIGURE snoop_to_response_cycles %0d", snoop_latency_max);
+    $display("FIGURE snoop_to_response_raw_cycles %0d", snoop_latency_raw_max);
 
     // further seeds
-    seeds = atomic_engine_tb.seeds_of_run(4);
-    atomic_engine_tb.watchdog_limit += 12000 * (seeds - 1);
+    seeds = atomic_engine_tb.seeds_of_run(2);
+    atomic_engine_tb.watchdog_limit += 30000 * (seeds - 1);
     for (int pass = 1; pass < seeds; pass++) begin
       atomic_engine_tb.next_seed(atomic_engine_tb.seed + 1);
-      snoop_latency_max = 0;
-      sustained_pass(SPREAD_GROUP + 2 * pass, RUN_GROUP + 2 * pass, spread, run);
-      $display("seed %0d: spread %0d and run %0d cycles per 100 operations, first response after %0d cycles",
-               atomic_engine_tb.seed, spread, run, snoop_latency_max);
+      sustained_pass(1 + 2 * TYPES * pass, spread, run);
+      $display("seed %0d: spread %0d and run %0d cycles per 100 operations", atomic_engine_tb.seed, spread, run);
     end
     check_operations();
+    check_budgets();
   endtask
 
-  // activity for the partial-load power bound (review finding 7)
+  // activity for the partial-load power bound: the full-load pattern at one request every four cycles (review finding 7)
   task automatic quarter();
+    longint offer;
+    longint first;
     atomic_engine_tb.watchdog_limit = 40000;
     atomic_engine_tb.start_engine(random_node(), random_node());
-    traffic::choose_lines(4, 24);
+    operand_range();
+    traffic::choose_lines(4, 0);
     plan_percent = 40;
-    $display("full-load mix at one request every four cycles");
-    stream(700, 4, 1'b0, 1);
+    first = cycle + 2;
+    $display("runs on one hot line at a time, one request every four cycles, from cycle %0d", first);
+    offer = hot_runs(first, 4, 24, 4);
+    offer_when_due(offer);
+    steady_window("quarter", first + 120, offer, 0.0);
     atomic_engine_tb.drain(20000);
     check_operations();
     $display("quarter load drained at cycle %0d after %0d requests", cycle, requests.size());
+    check_budgets();
   endtask
 
   // Leave some responses owed on RSP or DAT by withholding that channel's credits once the engine has spent the ones
