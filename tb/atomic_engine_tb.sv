@@ -207,6 +207,42 @@ module atomic_engine_tb;
     end
   end
 
+  // Outbound data buses read 0 after a core reset and change only when loaded for a transfer. A flit bus and
+  // da_rd_addr or da_wdata may take a new value only together with their valid; da_wr_addr and the release fields may
+  // be loaded with their valid low.
+  logic [95:0] last_snp_flit;
+  logic [63:0] last_rsp_flit;
+  logic [359:0] last_dat_flit;
+  logic [15:0] last_rd_addr;
+  logic [575:0] last_wdata;
+
+  always @(negedge clk) begin
+    if (rst_n && reset_done && edges_since_release == 1) begin
+      if ({mesh_snp_out_flit, mesh_rsp_out_flit, mesh_dat_out_flit, da_rd_addr, da_wr_addr, da_wdata, tag_release_addr,
+           tag_release_count} !== '0) begin
+        fail("an outbound data bus is not 0 at the end of the core reset");
+      end
+    end else if (core_active) begin
+      if ($isunknown({mesh_snp_out_flit, mesh_rsp_out_flit, mesh_dat_out_flit, da_rd_addr, da_wr_addr, da_wdata,
+                      tag_release_addr, tag_release_count})) begin
+        fail("an outbound data bus is unknown after the core reset");
+      end
+      if ((!mesh_snp_out_flitv && mesh_snp_out_flit !== last_snp_flit) ||
+          (!mesh_rsp_out_flitv && mesh_rsp_out_flit !== last_rsp_flit) ||
+          (!mesh_dat_out_flitv && mesh_dat_out_flit !== last_dat_flit)) begin
+        fail("an outbound flit bus changed while its flitv is low");
+      end
+      if ((!da_rd_valid && da_rd_addr !== last_rd_addr) || (!da_wr_valid && da_wdata !== last_wdata)) begin
+        fail("da_rd_addr or da_wdata changed while its valid is low");
+      end
+    end
+    last_snp_flit = mesh_snp_out_flit;
+    last_rsp_flit = mesh_rsp_out_flit;
+    last_dat_flit = mesh_dat_out_flit;
+    last_rd_addr = da_rd_addr;
+    last_wdata = da_wdata;
+  end
+
   always @(negedge pclk) begin
     if (presetn && reset_done && $isunknown({apb_pready, apb_pslverr})) begin
       fail("apb_pready or apb_pslverr is unknown after reset");

@@ -86,6 +86,7 @@ package reference_model_pkg;
     bit operand_hold;
     int group;
     int latency_limit;
+    bit mispaired;
     int expect_early;
 
     // plan for a hand-off of an idle line
@@ -157,6 +158,7 @@ package reference_model_pkg;
       operand_hold = 1'b0;
       group = 0;
       latency_limit = 0;
+      mispaired = 1'b0;
       expect_early = -1;
       has_plan = 1'b0;
       sharers = '0;
@@ -264,7 +266,6 @@ package reference_model_pkg;
   request_record first_done[$];
   request_record first_waiting[$];
   longint write_accept_cycle[$];
-  longint write_retire_cycle[$];
   int early_count = 0;
   int late_count = 0;
 
@@ -527,7 +528,6 @@ package reference_model_pkg;
       first_done.delete();
       first_waiting.delete();
       write_accept_cycle.delete();
-      write_retire_cycle.delete();
     endfunction
 
   endclass

@@ -48,6 +48,7 @@ package atomic_engine_tb_pkg;
   localparam int STATUS_IDLE = 1;
   localparam int STATUS_RX_STOP = 2;
   localparam int STATUS_TX_STOP = 3;
+  localparam int STATUS_PAIR_ERROR = 4;
   localparam int STATUS_BIST_BUSY = 8;
   localparam int STATUS_BIST_DONE = 9;
   localparam int STATUS_BIST_REFUSED = 10;

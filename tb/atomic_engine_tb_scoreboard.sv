@@ -107,9 +107,11 @@ package scoreboard_pkg;
       end else begin
         take = ((r.dbid_cycle < r.dbid_deadline) ? r.dbid_cycle : r.dbid_deadline) - DBID_AFTER_TAKE;
         deadline = take + READ_AFTER_TAKE + between(refusal_history, take, r.read_offer_cycle);
+        // Which write-backs are older than the allocation does not show at the ports, so every write-back accepted
+        // before the read may hold it.
         older = -1;
         foreach (write_accept_cycle[i]) begin
-          if (write_retire_cycle[i] <= take + 1 && write_accept_cycle[i] > older && write_accept_cycle[i] <= r.read_offer_cycle) begin
+          if (write_accept_cycle[i] > older && write_accept_cycle[i] < r.read_offer_cycle) begin
             older = write_accept_cycle[i];
           end
         end
@@ -191,7 +193,6 @@ package scoreboard_pkg;
       end
       while (write_accept_cycle.size() > 64) begin
         void'(write_accept_cycle.pop_front());
-        void'(write_retire_cycle.pop_front());
       end
     endfunction
 
@@ -617,18 +618,7 @@ package scoreboard_pkg;
     endfunction
 
     static function void write_accepted(input logic [15:0] location, input logic [575:0] data);
-      longint retired;
-      retired = cycle;
-      if (line_at_location.exists(int'(location))) begin
-        retired = -1;
-        foreach (lines[line_at_location[int'(location)]].requests[i]) begin
-          if (lines[line_at_location[int'(location)]].requests[i].done_cycle > retired) begin
-            retired = lines[line_at_location[int'(location)]].requests[i].done_cycle;
-          end
-        end
-      end
       write_accept_cycle.push_back(cycle);
-      write_retire_cycle.push_back(retired);
       void'(location_owned(location, "write"));
       write_location.push_back(location);
       write_data.push_back(data);

@@ -10,7 +10,7 @@ module directed_tests
 );
 
   localparam int ROW_LINES = 16;
-  localparam int LATE_FILL_BELOW = 28;
+  localparam int LATE_FILL_BELOW = 20;
   localparam int LATE_FILL_RETIRED = 6;
   localparam int LATE_FILL_RETIRED_ABOVE = 7;
 
@@ -653,8 +653,8 @@ module directed_tests
     snoop_case("clean answers after the fill", several, -1, 1'b0, 2);
     atomic_engine_tb.nominal_settings();
     dirty_before_late_fill(0, 1'b0);
-    dirty_before_late_fill(ROW_LINES, 1'b0);
-    dirty_before_late_fill(ROW_LINES + 1, 1'b1);
+    dirty_before_late_fill(PENDING_LINES - ROW_LINES, 1'b0);
+    dirty_before_late_fill(PENDING_LINES - ROW_LINES, 1'b1);
     late_fills_high_slots();
     for (int pass = 0; pass < 6; pass++) begin
       dirty_beside_fill(pass);

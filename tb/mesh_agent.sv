@@ -476,6 +476,16 @@ module mesh_agent
     return tx_outstanding[channel];
   endfunction
 
+  // cycle at which the snoop answer of a round is due, or -1
+  function automatic longint snoop_due(input request_record f);
+    foreach (rsp_queue[i]) begin
+      if (rsp_queue[i].round == f) begin
+        return rsp_queue[i].due;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic bit quiet();
     return rsp_queue.size() == 0 && dat_queue.size() == 0 && held_operands.size() == 0;
   endfunction

@@ -795,6 +795,145 @@ module ordering_tests
              PENDING_LINES + most, further.size() - most, cycle);
   endtask
 
+  // A line's fill is offered while twelve other lines issue their first operations one after another, one operand a
+  // cycle (review finding 12)
+  task automatic fill_during_first_burst();
+    request_record r;
+    request_record burst[$];
+    request_record late;
+    bit settled;
+    for (int i = 0; i < 12; i++) begin
+      r = traffic::request_now(traffic::new_line(), KIND_LOAD, random_range(0, 7), 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      r.operand_hold = 1'b1;
+      r.operand_delay = i;
+      model::issue(r);
+      burst.push_back(r);
+    end
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      settled = 1'b1;
+      foreach (burst[i]) begin
+        settled &= burst[i].fill_seen && burst[i].dbid_seen;
+      end
+    end while (!settled && cycle < burst[0].offer_cycle + 2000);
+    read_hold_until = cycle + 30;
+    late = traffic::request_now(traffic::new_line(), KIND_SWAP, 0, 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+    late.operand_delay = 1;
+    model::issue(late);
+    atomic_engine_tb.wait_cycles(24);
+    atomic_engine_tb.mesh.release_operands();
+    atomic_engine_tb.drain(3000);
+    $display("fill offered during a burst of first operations: %0d cycles (raw %0d), burst lines up to %0d, done at cycle %0d",
+             late.first_response, late.first_response_raw, burst[11].first_response, cycle);
+  endtask
+
+  // A line is allocated while the data array holds back the write-backs of 20 retired lines, so that its read waits
+  // behind them (review finding 12)
+  task automatic read_behind_write_backs();
+    request_record r;
+    request_record retiring[$];
+    request_record late;
+    bit settled;
+    for (int i = 0; i < 20; i++) begin
+      r = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      r.operand_hold = 1'b1;
+      r.operand_delay = 0;
+      model::issue(r);
+      retiring.push_back(r);
+    end
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      settled = 1'b1;
+      foreach (retiring[i]) begin
+        settled &= retiring[i].fill_seen && retiring[i].dbid_seen;
+      end
+    end while (!settled && cycle < r.offer_cycle + 2000);
+
+    // the lines retire together while the data array holds their write-backs
+    write_ready_percent = 0;
+    atomic_engine_tb.mesh.release_operands();
+    atomic_engine_tb.wait_request(r.index, 1'b1, 2000);
+    late = traffic::request_now(traffic::new_line(), KIND_STORE, OPERATION_ADD, 3, 8, COMPARE_RANDOM);
+    model::issue(late);
+    atomic_engine_tb.wait_cycles(40);
+    write_ready_percent = 100;
+    atomic_engine_tb.drain(3000);
+    $display("read behind 20 write-backs: %0d cycles (raw %0d), done at cycle %0d", late.first_response,
+             late.first_response_raw, cycle);
+  endtask
+
+  // A hot line that has completed takes a new AtomicStore while another line runs; its DBIDResp does not end the
+  // interval, its Comp does (review finding 13)
+  task automatic hot_line_again();
+    request_record r;
+    request_record again;
+    logic [41:0] hot;
+    logic [41:0] run_line;
+    longint offer;
+    hot = traffic::new_line();
+    r = traffic::request_now(hot, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    model::issue(r);
+    atomic_engine_tb.drain(2000);
+    run_line = traffic::new_line();
+    offer = cycle + 2;
+    for (int i = 0; i < 48; i++) begin
+      offer_at(model::new_request(run_line, KIND_LOAD, OPERATION_ADD, 3, 16, COMPARE_RANDOM), offer + longint'(i), 6 + i % 8);
+      if (i == 24) begin
+        again = model::new_request(hot, KIND_STORE, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+        offer_at(again, offer + longint'(i), 6);
+      end
+    end
+    atomic_engine_tb.drain(3000);
+    if (!again.latency_measured || again.early) begin
+      fail("the hot line taken again during a run was not measured from its Comp");
+    end
+    $display("hot line taken again during a run: %0d cycles (raw %0d), done at cycle %0d", again.first_response,
+             again.first_response_raw, cycle);
+  endtask
+
+  // Three lines become complete in one cycle: one by its snoop response, one by its fill and one by its operand
+  // (review finding 13)
+  task automatic three_complete_together();
+    request_record by_operand;
+    request_record by_snoop;
+    request_record by_fill;
+    longint due;
+    by_operand = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    by_operand.operand_hold = 1'b1;
+    model::issue(by_operand);
+    snoop_delay_min = 80;
+    snoop_delay_max = 80;
+    by_snoop = traffic::request_now(traffic::new_line(), KIND_SWAP, 0, 3, 8, COMPARE_RANDOM);
+    model::plan_snoops(by_snoop, 64'h1 << 17, -1);
+    by_snoop.offer_cycle++;
+    by_snoop.handoff_cycle++;
+    model::issue(by_snoop);
+    while (!(by_operand.fill_seen && by_snoop.fill_seen && by_snoop.snooped != 0) && cycle < by_operand.offer_cycle + 500) begin
+      atomic_engine_tb.wait_cycles(1);
+    end
+    due = atomic_engine_tb.mesh.snoop_due(by_snoop);
+    read_hold_until = due;
+    by_fill = traffic::request_now(traffic::new_line(), KIND_STORE, OPERATION_ADD, 3, 16, COMPARE_RANDOM);
+    model::issue(by_fill);
+    while (cycle < due - 1) begin
+      atomic_engine_tb.wait_cycles(1);
+    end
+    by_operand.operand_delay = 1;
+    atomic_engine_tb.mesh.release_operands();
+    atomic_engine_tb.drain(3000);
+    atomic_engine_tb.nominal_settings();
+    if (by_operand.operand_cycle != due || by_snoop.last_answer_cycle != due || by_fill.fill_offer_cycle != due) begin
+      fail($sformatf("three lines were to become complete at cycle %0d: operand at %0d, snoop response at %0d, fill at %0d",
+                     due, by_operand.operand_cycle, by_snoop.last_answer_cycle, by_fill.fill_offer_cycle));
+    end
+    $display("three lines complete in one cycle: %0d, %0d and %0d cycles, done at cycle %0d", by_operand.first_response,
+             by_snoop.first_response, by_fill.first_response, cycle);
+  endtask
+
   task automatic ordering();
     request_record r;
     request_record first;
@@ -907,6 +1046,10 @@ module ordering_tests
     $display("results behind a waiting CompData done at cycle %0d", cycle);
 
     held_during_run();
+    fill_during_first_burst();
+    read_behind_write_backs();
+    hot_line_again();
+    three_complete_together();
     for (int pass = 0; pass < 6; pass++) begin
       data_during_run(pass);
     end

@@ -220,6 +220,55 @@ module reset_tests
     atomic_engine_tb.apb.expect_read(REG_OPERATIONS, 32'h0, '1);
   endtask
 
+  // A hand-off whose line differs from its request's stops the engine at that pair: earlier requests complete, the
+  // pair and every later one get no response, and STATUS.PAIR_ERROR shows it until software clears it, through the
+  // core reset that ends the state
+  task automatic mispaired_handoff();
+    request_record r;
+    request_record held[$];
+    int earlier;
+    burst(40, 2);
+    atomic_engine_tb.drain(8000);
+    earlier = requests.size();
+    for (int i = 0; i < 6; i++) begin
+      r = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      r.offer_cycle += longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      r.mispaired = i == 0;
+      model::issue(r);
+      held.push_back(r);
+    end
+    while (!(held[0].request_sent && held[0].handoff_accepted) && cycle < held[0].offer_cycle + 200) begin
+      atomic_engine_tb.wait_cycles(1);
+    end
+    atomic_engine_tb.wait_cycles(12);
+    atomic_engine_tb.wait_pclk(4);
+    atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h10, 32'h16);
+    atomic_engine_tb.wait_cycles(200);
+    foreach (held[i]) begin
+      if (held[i].dbid_seen || held[i].done) begin
+        fail($sformatf("request %0d at or after a mis-paired hand-off was answered", held[i].index));
+        break;
+      end
+    end
+    if (operations_done != earlier) begin
+      fail($sformatf("%0d of the %0d requests before a mis-paired hand-off completed", operations_done, earlier));
+    end
+    $display("mis-paired hand-off held at cycle %0d, STATUS.PAIR_ERROR set", cycle);
+
+    // only a core reset ends the state, and PAIR_ERROR stays until it is cleared
+    atomic_engine_tb.core_reset_pulse(RESET_NS);
+    atomic_engine_tb.mesh.receive_link(1'b1);
+    atomic_engine_tb.mesh.transmit_link(1'b1);
+    atomic_engine_tb.wait_pclk(4);
+    atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h10, 32'h11);
+    atomic_engine_tb.apb.expect_write(REG_STATUS, 32'h10);
+    atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h0, 32'h10);
+    burst(40, 2);
+    atomic_engine_tb.drain(8000);
+    $display("traffic after a mis-paired hand-off and core reset done at cycle %0d", cycle);
+  endtask
+
   task automatic reset_core();
     atomic_engine_tb.watchdog_limit = 40000;
     atomic_engine_tb.start_engine(random_node(), random_node());
@@ -231,6 +280,7 @@ module reset_tests
     burst(60, 2);
     atomic_engine_tb.drain(8000);
     $display("traffic after core resets in register accesses done at cycle %0d", cycle);
+    mispaired_handoff();
   endtask
 
   // unmapped addresses, writes to read-only registers and byte-lane writes, with both links in STOP

@@ -63,7 +63,7 @@ module tag_agent
     r.handoff_presented = 1'b1;
     scoreboard::handoff_offered(r);
     presented = r;
-    tag_handoff <= handoff_word(r.line, l.location, sharers, state);
+    tag_handoff <= handoff_word(r.mispaired ? ~r.line : r.line, l.location, sharers, state);
     tag_valid <= 1'b1;
   endfunction
 
