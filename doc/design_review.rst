@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the plan was read against the requirements by reviewers who had no part in it. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. Every finding in rows 1 to 11 was fixed in the plan. A second review of the plan, made on the same terms, found the cases in rows 12 to 16, and their fixes are part of the specification. A later change to the architecture is reviewed the same way and added here. Rows 17 to 19 come from the review of the re-pipelined control units and pipeline. Rows 17 and 18 are fixed in the RTL, and row 19 is fixed in the specification but not yet in the pipeline model. Rows 20 and 21 come from traces of the first-response misses in the testbench. Row 20 is fixed in the RTL, and row 21 is fixed in part. Rows 23 and 25 come from later traces of the same kind and are fixed in the RTL.
+Before design work started, the plan was read against the requirements by reviewers who had no part in it. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. Every finding in rows 1 to 11 was fixed in the plan. A second review of the plan, made on the same terms, found the cases in rows 12 to 16, and their fixes are part of the specification. A later change to the architecture is reviewed the same way and added here. Rows 17 to 19 come from the review of the re-pipelined control units and pipeline. Rows 17 and 18 are fixed in the RTL, and row 19 is fixed in the specification but not yet in the pipeline model. Rows 20 and 21 come from traces of the first-response misses in the testbench. Row 20 is fixed in the RTL, and row 21 is fixed in part. Rows 23 and 25 come from later traces of the same kind and are fixed in the RTL. Rows 27 to 31 come from the review of the corrections made after the first full pass, and name the testbench cases that cover them.
 
 In the last column a ``+test=`` name is a run of the testbench, and the message and pipeline models are the two Murphi models.
 
@@ -144,3 +144,28 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - medium
      - Open. Either the allocation rule of the specification or the design is to change; neither is done.
      - ``+test=ordering +all_slots`` (a listed miss, outside the twelve runs)
+   * - 27
+     - The first-response interval started at the latest of the last snoop response, the line data and the first operand, each of which the engine can delay itself. A fill taken five cycles late behind other first operations, or a data-array read held behind 40 older write-backs, showed 9 cycles where the requester saw 17 to 24.
+     - high
+     - The interval starts at the last snoop response, and later only at the cycle in which the data array or the mesh stop offered the data or the operand, where the engine's read, DBIDResp or DAT credit left in time. A late request starts the interval when it should have left.
+     - ``+test=ordering`` (fill offered during a burst of first operations, read behind 20 held write-backs), bound checked on every line of every run
+   * - 28
+     - The interval ended at the first response of the line, which a DBIDResp satisfies, so a hot line whose first operation was starved showed 3 cycles. Lines that became complete in the same cycle got no allowance, so a correct engine failed at 11 and 13 cycles.
+     - high
+     - The interval ends at the response that carries the old value of the oldest operation (CompData, or Comp for an AtomicStore). Each first operation of another line that completed no later and issued after this line was complete takes two cycles off.
+     - ``+test=ordering`` (hot line taken again by an AtomicStore during another line's run, three lines complete in one cycle by snoop response, fill and operand)
+   * - 29
+     - IR was judged at 1.25 times the power of the one-request-a-cycle mix only, while the spread traffic, with its decode, re-encode, fills and write-backs, may draw more, and a window could show 0.95 requests a cycle from a drained start while completing 0.68.
+     - high
+     - The sustained run prints a full-load window (runs on one hot line at a time, every type), a spread window and an interleaved window, each with its requests taken and operations completed a cycle and the same queue at both ends. The quarter-load run prints its own.
+     - ``+test=workload`` and ``+test=quarter`` (window lines and their FIGURE bounds in ns)
+   * - 30
+     - A spread of 32-byte AtomicCompare needs two bank writes and two bank reads on both single-port banks, and the mixed spread group hid it. Three interleaved hot lines use the descriptor RAM for every request.
+     - high
+     - Run and spread figures are the largest over groups of one type and size (AtomicStore, AtomicLoad and AtomicSwap of 8 bytes, AtomicCompare of 8, 16 and 32 bytes). Interleaved hot lines have a window of their own.
+     - ``+test=workload`` (twelve groups, each against its budget)
+   * - 31
+     - An operand buffer reserved at DBIDResp gives a run its entries divided by the round trip. A far requester on the 64-slice mesh is about 38 cycles away, so a buffer sized for the bench's 1 to 4 cycles gives about 0.4 operations a cycle.
+     - high
+     - The interface specification states operand delays of 6 to 38 cycles. The bench draws them over that range, near and far mixed, in the full-load window and in every group, and sends the first operand of a run group at the largest delay.
+     - ``+test=workload`` (run and spread groups, full-load window)

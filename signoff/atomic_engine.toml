@@ -103,6 +103,8 @@ sources.VDD = [["M9", 5.000, 3.500], ["M9", 5.000, 5.500], ["M9", 5.000, 7.500],
 sources.VSS = [["M9", 8.000, 53.500], ["M9", 8.000, 55.500], ["M9", 8.000, 57.500], ["M9", 8.000, 59.500], ["M9", 8.000, 61.500], ["M9", 8.000, 63.500], ["M9", 8.000, 65.500], ["M9", 8.000, 67.500], ["M9", 8.000, 69.500], ["M9", 8.000, 71.500], ["M9", 14.000, 53.500], ["M9", 14.000, 55.500], ["M9", 14.000, 57.500], ["M9", 14.000, 59.500], ["M9", 14.000, 61.500], ["M9", 14.000, 63.500], ["M9", 14.000, 65.500], ["M9", 14.000, 67.500], ["M9", 14.000, 69.500], ["M9", 14.000, 71.500], ["M9", 20.000, 53.500], ["M9", 20.000, 55.500], ["M9", 20.000, 57.500], ["M9", 20.000, 59.500], ["M9", 20.000, 61.500], ["M9", 20.000, 63.500], ["M9", 20.000, 65.500], ["M9", 20.000, 67.500], ["M9", 20.000, 69.500], ["M9", 20.000, 71.500], ["M9", 56.000, 3.500], ["M9", 56.000, 5.500], ["M9", 56.000, 7.500], ["M9", 56.000, 9.500], ["M9", 56.000, 11.500], ["M9", 56.000, 13.500], ["M9", 56.000, 15.500], ["M9", 56.000, 17.500], ["M9", 56.000, 19.500], ["M9", 56.000, 21.500], ["M9", 62.000, 3.500], ["M9", 62.000, 5.500], ["M9", 62.000, 7.500], ["M9", 62.000, 9.500], ["M9", 62.000, 11.500], ["M9", 62.000, 13.500], ["M9", 62.000, 15.500], ["M9", 62.000, 17.500], ["M9", 62.000, 19.500], ["M9", 62.000, 21.500], ["M9", 68.000, 3.500], ["M9", 68.000, 5.500], ["M9", 68.000, 7.500], ["M9", 68.000, 9.500], ["M9", 68.000, 11.500], ["M9", 68.000, 13.500], ["M9", 68.000, 15.500], ["M9", 68.000, 17.500], ["M9", 68.000, 19.500], ["M9", 68.000, 21.500], ["M9", 56.000, 103.500], ["M9", 56.000, 105.500], ["M9", 56.000, 107.500], ["M9", 56.000, 109.500], ["M9", 56.000, 111.500], ["M9", 56.000, 113.500], ["M9", 56.000, 115.500], ["M9", 56.000, 117.500], ["M9", 56.000, 119.500], ["M9", 56.000, 121.500], ["M9", 62.000, 103.500], ["M9", 62.000, 105.500], ["M9", 62.000, 107.500], ["M9", 62.000, 109.500], ["M9", 62.000, 111.500], ["M9", 62.000, 113.500], ["M9", 62.000, 115.500], ["M9", 62.000, 117.500], ["M9", 62.000, 119.500], ["M9", 62.000, 121.500], ["M9", 68.000, 103.500], ["M9", 68.000, 105.500], ["M9", 68.000, 107.500], ["M9", 68.000, 109.500], ["M9", 68.000, 111.500], ["M9", 68.000, 113.500], ["M9", 68.000, 115.500], ["M9", 68.000, 117.500], ["M9", 68.000, 119.500], ["M9", 68.000, 121.500], ["M9", 104.000, 53.500], ["M9", 104.000, 55.500], ["M9", 104.000, 57.500], ["M9", 104.000, 59.500], ["M9", 104.000, 61.500], ["M9", 104.000, 63.500], ["M9", 104.000, 65.500], ["M9", 104.000, 67.500], ["M9", 104.000, 69.500], ["M9", 104.000, 71.500], ["M9", 110.000, 53.500], ["M9", 110.000, 55.500], ["M9", 110.000, 57.500], ["M9", 110.000, 59.500], ["M9", 110.000, 61.500], ["M9", 110.000, 63.500], ["M9", 110.000, 65.500], ["M9", 110.000, 67.500], ["M9", 110.000, 69.500], ["M9", 110.000, 71.500], ["M9", 116.000, 53.500], ["M9", 116.000, 55.500], ["M9", 116.000, 57.500], ["M9", 116.000, 59.500], ["M9", 116.000, 61.500], ["M9", 116.000, 63.500], ["M9", 116.000, 65.500], ["M9", 116.000, 67.500], ["M9", 116.000, 69.500], ["M9", 116.000, 71.500], ["M9", 158.000, 3.500], ["M9", 158.000, 5.500], ["M9", 158.000, 7.500], ["M9", 158.000, 9.500], ["M9", 158.000, 11.500], ["M9", 158.000, 13.500], ["M9", 158.000, 15.500], ["M9", 158.000, 17.500], ["M9", 158.000, 19.500], ["M9", 158.000, 21.500], ["M9", 164.000, 3.500], ["M9", 164.000, 5.500], ["M9", 164.000, 7.500], ["M9", 164.000, 9.500], ["M9", 164.000, 11.500], ["M9", 164.000, 13.500], ["M9", 164.000, 15.500], ["M9", 164.000, 17.500], ["M9", 164.000, 19.500], ["M9", 164.000, 21.500], ["M9", 170.000, 3.500], ["M9", 170.000, 5.500], ["M9", 170.000, 7.500], ["M9", 170.000, 9.500], ["M9", 170.000, 11.500], ["M9", 170.000, 13.500], ["M9", 170.000, 15.500], ["M9", 170.000, 17.500], ["M9", 170.000, 19.500], ["M9", 170.000, 21.500], ["M9", 158.000, 103.500], ["M9", 158.000, 105.500], ["M9", 158.000, 107.500], ["M9", 158.000, 109.500], ["M9", 158.000, 111.500], ["M9", 158.000, 113.500], ["M9", 158.000, 115.500], ["M9", 158.000, 117.500], ["M9", 158.000, 119.500], ["M9", 158.000, 121.500], ["M9", 164.000, 103.500], ["M9", 164.000, 105.500], ["M9", 164.000, 107.500], ["M9", 164.000, 109.500], ["M9", 164.000, 111.500], ["M9", 164.000, 113.500], ["M9", 164.000, 115.500], ["M9", 164.000, 117.500], ["M9", 164.000, 119.500], ["M9", 164.000, 121.500], ["M9", 170.000, 103.500], ["M9", 170.000, 105.500], ["M9", 170.000, 107.500], ["M9", 170.000, 109.500], ["M9", 170.000, 111.500], ["M9", 170.000, 113.500], ["M9", 170.000, 115.500], ["M9", 170.000, 117.500], ["M9", 170.000, 119.500], ["M9", 170.000, 121.500], ["M9", 206.000, 53.500], ["M9", 206.000, 55.500], ["M9", 206.000, 57.500], ["M9", 206.000, 59.500], ["M9", 206.000, 61.500], ["M9", 206.000, 63.500], ["M9", 206.000, 65.500], ["M9", 206.000, 67.500], ["M9", 206.000, 69.500], ["M9", 206.000, 71.500], ["M9", 212.000, 53.500], ["M9", 212.000, 55.500], ["M9", 212.000, 57.500], ["M9", 212.000, 59.500], ["M9", 212.000, 61.500], ["M9", 212.000, 63.500], ["M9", 212.000, 65.500], ["M9", 212.000, 67.500], ["M9", 212.000, 69.500], ["M9", 212.000, 71.500], ["M9", 218.000, 53.500], ["M9", 218.000, 55.500], ["M9", 218.000, 57.500], ["M9", 218.000, 59.500], ["M9", 218.000, 61.500], ["M9", 218.000, 63.500], ["M9", 218.000, 65.500], ["M9", 218.000, 67.500], ["M9", 218.000, 69.500], ["M9", 218.000, 71.500], ["M9", 254.000, 3.500], ["M9", 254.000, 5.500], ["M9", 254.000, 7.500], ["M9", 254.000, 9.500], ["M9", 254.000, 11.500], ["M9", 254.000, 13.500], ["M9", 254.000, 15.500], ["M9", 254.000, 17.500], ["M9", 254.000, 19.500], ["M9", 254.000, 21.500], ["M9", 260.000, 3.500], ["M9", 260.000, 5.500], ["M9", 260.000, 7.500], ["M9", 260.000, 9.500], ["M9", 260.000, 11.500], ["M9", 260.000, 13.500], ["M9", 260.000, 15.500], ["M9", 260.000, 17.500], ["M9", 260.000, 19.500], ["M9", 260.000, 21.500], ["M9", 266.000, 3.500], ["M9", 266.000, 5.500], ["M9", 266.000, 7.500], ["M9", 266.000, 9.500], ["M9", 266.000, 11.500], ["M9", 266.000, 13.500], ["M9", 266.000, 15.500], ["M9", 266.000, 17.500], ["M9", 266.000, 19.500], ["M9", 266.000, 21.500], ["M9", 254.000, 103.500], ["M9", 254.000, 105.500], ["M9", 254.000, 107.500], ["M9", 254.000, 109.500], ["M9", 254.000, 111.500], ["M9", 254.000, 113.500], ["M9", 254.000, 115.500], ["M9", 254.000, 117.500], ["M9", 254.000, 119.500], ["M9", 254.000, 121.500], ["M9", 260.000, 103.500], ["M9", 260.000, 105.500], ["M9", 260.000, 107.500], ["M9", 260.000, 109.500], ["M9", 260.000, 111.500], ["M9", 260.000, 113.500], ["M9", 260.000, 115.500], ["M9", 260.000, 117.500], ["M9", 260.000, 119.500], ["M9", 260.000, 121.500], ["M9", 266.000, 103.500], ["M9", 266.000, 105.500], ["M9", 266.000, 107.500], ["M9", 266.000, 109.500], ["M9", 266.000, 111.500], ["M9", 266.000, 113.500], ["M9", 266.000, 115.500], ["M9", 266.000, 117.500], ["M9", 266.000, 119.500], ["M9", 266.000, 121.500], ["M9", 308.000, 53.500], ["M9", 308.000, 55.500], ["M9", 308.000, 57.500], ["M9", 308.000, 59.500], ["M9", 308.000, 61.500], ["M9", 308.000, 63.500], ["M9", 308.000, 65.500], ["M9", 308.000, 67.500], ["M9", 308.000, 69.500], ["M9", 308.000, 71.500], ["M9", 314.000, 53.500], ["M9", 314.000, 55.500], ["M9", 314.000, 57.500], ["M9", 314.000, 59.500], ["M9", 314.000, 61.500], ["M9", 314.000, 63.500], ["M9", 314.000, 65.500], ["M9", 314.000, 67.500], ["M9", 314.000, 69.500], ["M9", 314.000, 71.500], ["M9", 320.000, 53.500], ["M9", 320.000, 55.500], ["M9", 320.000, 57.500], ["M9", 320.000, 59.500], ["M9", 320.000, 61.500], ["M9", 320.000, 63.500], ["M9", 320.000, 65.500], ["M9", 320.000, 67.500], ["M9", 320.000, 69.500], ["M9", 320.000, 71.500]]
 mode = "func"
 workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
 
 # ports that the final netlist ties or leaves unread, field by field as the interface specification gives them
 [[allow]]
