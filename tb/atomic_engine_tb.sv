@@ -154,6 +154,7 @@ module atomic_engine_tb;
   // cycle count and the state of the core reset
   always @(posedge clk) begin
     cycle = cycle + 1;
+    scoreboard::tick();
     if (!rst_n) begin
       edges_since_release = 0;
       if (edges_in_reset < 1000) begin
@@ -204,6 +205,42 @@ module atomic_engine_tb;
         fail("an output is unknown while its valid is high");
       end
     end
+  end
+
+  // Outbound data buses read 0 after a core reset and change only when loaded for a transfer. A flit bus and
+  // da_rd_addr or da_wdata may take a new value only together with their valid; da_wr_addr and the release fields may
+  // be loaded with their valid low.
+  logic [95:0] last_snp_flit;
+  logic [63:0] last_rsp_flit;
+  logic [359:0] last_dat_flit;
+  logic [15:0] last_rd_addr;
+  logic [575:0] last_wdata;
+
+  always @(negedge clk) begin
+    if (rst_n && reset_done && edges_since_release == 1) begin
+      if ({mesh_snp_out_flit, mesh_rsp_out_flit, mesh_dat_out_flit, da_rd_addr, da_wr_addr, da_wdata, tag_release_addr,
+           tag_release_count} !== '0) begin
+        fail("an outbound data bus is not 0 at the end of the core reset");
+      end
+    end else if (core_active) begin
+      if ($isunknown({mesh_snp_out_flit, mesh_rsp_out_flit, mesh_dat_out_flit, da_rd_addr, da_wr_addr, da_wdata,
+                      tag_release_addr, tag_release_count})) begin
+        fail("an outbound data bus is unknown after the core reset");
+      end
+      if ((!mesh_snp_out_flitv && mesh_snp_out_flit !== last_snp_flit) ||
+          (!mesh_rsp_out_flitv && mesh_rsp_out_flit !== last_rsp_flit) ||
+          (!mesh_dat_out_flitv && mesh_dat_out_flit !== last_dat_flit)) begin
+        fail("an outbound flit bus changed while its flitv is low");
+      end
+      if ((!da_rd_valid && da_rd_addr !== last_rd_addr) || (!da_wr_valid && da_wdata !== last_wdata)) begin
+        fail("da_rd_addr or da_wdata changed while its valid is low");
+      end
+    end
+    last_snp_flit = mesh_snp_out_flit;
+    last_rsp_flit = mesh_rsp_out_flit;
+    last_dat_flit = mesh_dat_out_flit;
+    last_rd_addr = da_rd_addr;
+    last_wdata = da_wdata;
   end
 
   always @(negedge pclk) begin
@@ -382,6 +419,13 @@ module atomic_engine_tb;
     endcase
     check_credits_returned();
     wait_cycles(4);
+
+    // the first-response bound holds on every line of every run (review findings 12 and 13)
+    $display("first responses: %0d lines judged, %0d without an outbound credit, largest %0d cycles (raw %0d)",
+             latency_checked, latency_exempt, snoop_latency_max, snoop_latency_raw_max);
+    if (latency_misses > 0) begin
+      fail($sformatf("%0d first responses later than %0d cycles", latency_misses, FIRST_RESPONSE_LIMIT));
+    end
     if (failures == 0) begin
       $display("test %s done at cycle %0d", test_name, cycle);
       $display("BENCH PASS");

@@ -61,8 +61,9 @@ module tag_agent
     end
     r.handoff_sharers = sharers;
     r.handoff_presented = 1'b1;
+    scoreboard::handoff_offered(r);
     presented = r;
-    tag_handoff <= handoff_word(r.line, l.location, sharers, state);
+    tag_handoff <= handoff_word(r.mispaired ? ~r.line : r.line, l.location, sharers, state);
     tag_valid <= 1'b1;
   endfunction
 
