@@ -169,3 +169,8 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - high
      - The interface specification states operand delays of 6 to 38 cycles. The bench draws them over that range, near and far mixed, in the full-load window and in every group, and sends the first operand of a run group at the largest delay.
      - ``+test=workload`` (run and spread groups, full-load window)
+   * - 32
+     - A line whose two halves both arrive as dirty snoop data is held without its fill. It can run, retire and be written back while its own data-array read still waits in the read queue behind older write-backs, and the read then reaches the data array after the release, at a location that the slice may have handed on. The ordering run's slot-exhaustion case of the bench with 32 pending lines, on the RTL with 24, read location 5974 at cycle 17071 after its write-back was accepted at 17066 and released at 17067, and location 5999 one cycle later. The hazard does not depend on N. Waiting for the read to return before the write-back instead held the late-fill case of ``+test=snoop`` at N = 32, since that case holds the fills until the lines have retired.
+     - high
+     - A write-back starts only once the data array has accepted the read of its own line. ``data_array_port`` keeps a bit per table entry, set at allocation and cleared when the read is accepted, and an assertion checks that no write-back read is taken while its bit is set. The wait ends without any later write-back, because a read waits only for write-backs ahead of its own.
+     - ``+test=ordering`` (slot-exhaustion case) of the bench as it stood with 32 pending lines, which reads after the release without the fix and not with it. The bench with 24 pending lines does not reach the race with ``+seed=1`` to ``+seed=4``, so only the assertion watches it there. ``+test=snoop`` (late-fill cases)

@@ -74,6 +74,7 @@ module data_array_port
 
   localparam int READ_DEPTH = 16;
   localparam int RETIRE_DEPTH = 1 << $clog2(LINES);
+  localparam int LINE_INDEX_BITS = $clog2(LINES);
 
   typedef enum logic [1:0] {
     WB_IDLE,
@@ -124,6 +125,10 @@ module data_array_port
   logic [4:0] ring_used;
   logic ring_full_next;
   logic issue_load;
+  logic read_accept;
+  logic [ENTRY_BITS-1:0] read_entry;
+  logic [LINES-1:0] read_waiting;
+  logic head_read_waiting;
 
   // read data
   logic capture;
@@ -234,6 +239,29 @@ module data_array_port
       da_rd_addr <= outputs_clear ? '0 : ring_location[ring_issue[3:0]];
     end
   end
+
+  // track the reads that the data array has not taken, by table entry
+  assign read_accept = da_rd_valid && da_rd_ready;
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      read_entry <= ring_entry[ring_issue[3:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (reset) begin
+        read_waiting[entry] <= 1'b0;
+      end else if (alloc_valid && alloc_entry == ENTRY_BITS'(entry)) begin
+        read_waiting[entry] <= 1'b1;
+      end else if (read_accept && read_entry == ENTRY_BITS'(entry)) begin
+        read_waiting[entry] <= 1'b0;
+      end
+    end
+  end
+
+  assign head_read_waiting = read_waiting[retire_head[LINE_INDEX_BITS-1:0]];
 
   // Capture read data. da_rdata_ready is registered and is high only in
   // cycles that the core clock will close. It takes the wake terms held in
@@ -442,8 +470,11 @@ module data_array_port
   assign writeback_entry = retire_head;
 
   // Start a write-back only when its release will find room, because the
-  // release can't be refused once the data array has taken the write.
-  assign writeback_start = writeback_state == WB_IDLE && !retire_empty && !release_valid[1];
+  // release can't be refused once the data array has taken the write. Hold
+  // it also until the data array has taken the line's own read. A line made
+  // whole by snoop data can retire while that read still waits behind older
+  // write-backs, and the read would then reach a released location.
+  assign writeback_start = writeback_state == WB_IDLE && !retire_empty && !release_valid[1] && !head_read_waiting;
   assign writeback_taken = wbr_valid && wbr_ready;
   assign writeback_accept = da_wr_valid && da_wr_ready;
 
@@ -561,6 +592,9 @@ module data_array_port
       assert (!(writeback_accept && !slot_busy[wbr_slot])) else $error("data_array_port: write-back of a free slot %0d", wbr_slot);
       assert (!(consume && !read_pending[captured_slot])) else $error("data_array_port: read data for slot %0d without a pending read", captured_slot);
       assert (!(ring_issue != ring_return && !wake_held)) else $error("data_array_port: read outstanding without the held wake");
+      assert (!(alloc_valid && read_waiting[alloc_entry[LINE_INDEX_BITS-1:0]])) else $error("data_array_port: entry %0d allocated while its read waits", alloc_entry);
+      assert (!(read_accept && !read_waiting[read_entry[LINE_INDEX_BITS-1:0]])) else $error("data_array_port: read of entry %0d taken twice", read_entry);
+      assert (!(writeback_taken && head_read_waiting)) else $error("data_array_port: write-back of entry %0d before its read", retire_head);
     end
   end
 
