@@ -146,6 +146,7 @@ package reference_model_pkg;
     longint fill_offer_cycle;
     longint operand_wait_cycle;
     longint dirty_start;
+    longint previous_read_accept;
     int first_response;
     int first_response_raw;
 
@@ -207,6 +208,7 @@ package reference_model_pkg;
       fill_offer_cycle = 0;
       operand_wait_cycle = -1;
       dirty_start = 0;
+      previous_read_accept = -1;
       first_response = -1;
       first_response_raw = -1;
     endfunction
@@ -221,11 +223,13 @@ package reference_model_pkg;
     int released;
     int open;
     request_record current_fresh;
+    int retiring;
 
     function new();
       accepted = 0;
       released = 0;
       open = 0;
+      retiring = 0;
       current_fresh = null;
     endfunction
   endclass
@@ -256,12 +260,17 @@ package reference_model_pkg;
 
   // engine state as seen from the ports, kept for the first-response start
   int active_lines = 0;
+  int retiring_lines = 0;
+  int reads_in_flight = 0;
+  longint last_read_accept = -1;
   int slots_in_use = 0;
   int next_dbid = 0;
   longint held_total = 0;
   longint refusal_total = 0;
   longint held_history[$];
   longint refusal_history[$];
+  longint dat_in_total = 0;
+  longint dat_in_history[$];
   longint zero_credit_cycle [3] = '{-1, -1, -1};
   request_record first_done[$];
   request_record first_waiting[$];
@@ -523,6 +532,9 @@ package reference_model_pkg;
       operations_done = 0;
       operations_taken = 0;
       active_lines = 0;
+      retiring_lines = 0;
+      reads_in_flight = 0;
+      last_read_accept = -1;
       slots_in_use = 0;
       next_dbid = 0;
       first_done.delete();

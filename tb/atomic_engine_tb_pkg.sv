@@ -14,6 +14,7 @@ package atomic_engine_tb_pkg;
   localparam int CORES = 64;
   localparam int RESET_NS = 40;
   localparam int LINE_QUEUE_LIMIT = 48;
+  localparam int READ_QUEUE = 16;
 
   // operand delay from DBIDResp to the operand at the port, near and far requesters
   localparam int OPERAND_DELAY_MIN = 6;

@@ -25,6 +25,8 @@ package scoreboard_pkg;
       l.open--;
       if (l.open == 0) begin
         active_lines--;
+        retiring_lines++;
+        l.retiring++;
       end
       slots_in_use -= (r.kind == KIND_COMPARE && r.size == 5) ? 2 : 1;
     endfunction
@@ -66,11 +68,12 @@ package scoreboard_pkg;
     endfunction
 
     // The table takes requests in order, so every request waits while the oldest one without a DBID is held for a
-    // reason that the interface specification allows: its hand-off not yet offered, its line at the queue limit, no
-    // free table entry for a new line, too few free slots or no RSP credit for the DBIDResp.
+    // reason that the specification allows: its hand-off not yet offered, its line at the queue limit, no free table
+    // entry or no room in the read queue for a new line, too few free slots or no RSP credit for the DBIDResp.
     static function bit ingress_held();
       request_record head;
       line_record l;
+      bit new_line;
       while (next_dbid < requests.size() && requests[next_dbid].dbid_seen) begin
         next_dbid++;
       end
@@ -79,7 +82,17 @@ package scoreboard_pkg;
       end
       head = requests[next_dbid];
       l = lines[head.line];
-      return !head.handoff_presented || l.open > LINE_QUEUE_LIMIT || (l.open == 1 && active_lines > PENDING_LINES) ||
+
+      // A retiring line keeps its table entry until its write-back, and a read-queue entry lasts from allocation to the
+      // return of the read data, so only the reads at the port are counted.
+      new_line = 1'b1;
+      for (int p = 0; p < head.position; p++) begin
+        if (l.requests[p].request_sent && !l.requests[p].done) begin
+          new_line = 1'b0;
+        end
+      end
+      return !head.handoff_presented || l.open > LINE_QUEUE_LIMIT ||
+             (new_line && (active_lines + retiring_lines > PENDING_LINES || reads_in_flight >= READ_QUEUE)) ||
              slots_in_use > OPERATION_SLOTS - 3 || zero_credit_cycle[1] == cycle - 1;
     endfunction
 
@@ -107,6 +120,12 @@ package scoreboard_pkg;
       end else begin
         take = ((r.dbid_cycle < r.dbid_deadline) ? r.dbid_cycle : r.dbid_deadline) - DBID_AFTER_TAKE;
         deadline = take + READ_AFTER_TAKE + between(refusal_history, take, r.read_offer_cycle);
+
+        // Reads leave in allocation order, one a cycle, so a read can be offered no earlier than the cycle after the
+        // read ahead of it was accepted.
+        if (r.previous_read_accept + 1 > deadline) begin
+          deadline = r.previous_read_accept + 1;
+        end
         // Which write-backs are older than the allocation does not show at the ports, so every write-back accepted
         // before the read may hold it.
         older = -1;
@@ -128,7 +147,7 @@ package scoreboard_pkg;
       if (r.dbid_cycle > r.dbid_deadline) begin
         operand_start = r.dbid_deadline;
       end else if (r.operand_wait_cycle >= 0) begin
-        operand_start = r.operand_wait_cycle;
+        operand_start = r.operand_wait_cycle + between(dat_in_history, r.operand_wait_cycle, r.operand_cycle);
       end else begin
         operand_start = r.operand_cycle;
       end
@@ -179,6 +198,7 @@ package scoreboard_pkg;
       while (held_history.size() <= cycle) begin
         held_history.push_back(held_total);
         refusal_history.push_back(refusal_total);
+        dat_in_history.push_back(dat_in_total);
       end
       while (first_waiting.size() > 0 && first_waiting[0].done_cycle < cycle) begin
         first_done.push_back(first_waiting[0]);
@@ -556,7 +576,7 @@ package scoreboard_pkg;
     static function void snoop_answer_sent(input request_record f, input bit data_flit, input bit last_flit, input longint wait_cycle);
       longint offered;
       if (data_flit) begin
-        offered = (wait_cycle >= 0) ? wait_cycle : cycle;
+        offered = (wait_cycle >= 0) ? wait_cycle + between(dat_in_history, wait_cycle, cycle) : cycle;
         f.dirty_halves++;
         if (f.dirty_halves == 1 || offered > f.dirty_start) begin
           f.dirty_start = offered;
@@ -589,14 +609,18 @@ package scoreboard_pkg;
     // a read request; the first after a fresh hand-off fills that round
     static function request_record read_accepted(input logic [15:0] location, input longint offered);
       line_record l;
+      longint previous;
       if (!location_owned(location, "read")) begin
         return null;
       end
       l = lines[line_at_location[int'(location)]];
+      previous = last_read_accept;
+      last_read_accept = cycle;
       if (l.current_fresh != null && !l.current_fresh.read_tagged) begin
         l.current_fresh.read_tagged = 1'b1;
         l.current_fresh.read_offered = 1'b1;
         l.current_fresh.read_offer_cycle = offered;
+        l.current_fresh.previous_read_accept = previous;
         return l.current_fresh;
       end
       return null;
@@ -614,6 +638,20 @@ package scoreboard_pkg;
       if (f != null && !f.fill_seen) begin
         f.fill_seen = 1'b1;
         f.fill_cycle = cycle;
+      end
+    endfunction
+
+    // A retiring line gives up its table entry when its write-back is read from the line buffer, which shows at the port
+    // only as the write-back offered a few cycles later.
+    static function void write_offered(input logic [15:0] location);
+      line_record l;
+      if (!line_at_location.exists(int'(location))) begin
+        return;
+      end
+      l = lines[line_at_location[int'(location)]];
+      if (l.retiring > 0) begin
+        l.retiring--;
+        retiring_lines--;
       end
     endfunction
 

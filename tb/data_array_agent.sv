@@ -55,6 +55,9 @@ module data_array_agent
     if (write_waiting && (!da_wr_valid || {da_wr_addr, da_wdata} != write_held)) begin
       fail("data-array write changed or dropped before da_wr_ready");
     end
+    if (da_wr_valid && !write_waiting) begin
+      scoreboard::write_offered(da_wr_addr);
+    end
     write_waiting = 1'b0;
     if (da_wr_valid) begin
       if (ready) begin
@@ -112,6 +115,7 @@ module data_array_agent
     bit write_ready;
     if (!rst_n) begin
       reads.delete();
+      reads_in_flight = 0;
       read_waiting = 1'b0;
       write_waiting = 1'b0;
       data_valid = 1'b0;
@@ -135,6 +139,7 @@ module data_array_agent
           data_valid = 1'b0;
         end
         observe_read(read_ready);
+        reads_in_flight = reads.size() + int'(read_waiting);
       end
     end
   end

@@ -408,6 +408,7 @@ module mesh_agent
         dat_in_flit <= item.flit;
         dat_in_flitv <= 1'b1;
         rx_credits[DAT]--;
+        dat_in_total++;
         if (item.operand_of != null) begin
           scoreboard::operand_sent(item.operand_of, item.wait_cycle);
         end else begin
