@@ -148,7 +148,7 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - The first-response interval started at the latest of the last snoop response, the line data and the first operand, each of which the engine can delay itself. A fill taken five cycles late behind other first operations, or a data-array read held behind 40 older write-backs, showed 9 cycles where the requester saw 17 to 24.
      - high
      - The interval starts at the last snoop response, and later only at the cycle in which the data array or the mesh stop offered the data or the operand, where the engine's read, DBIDResp or DAT credit left in time. A late request starts the interval when it should have left.
-     - ``+test=ordering`` (fill offered during a burst of first operations, read behind 20 held write-backs), bound checked on every line of every run
+     - ``+test=ordering`` (fill offered during a burst of first operations, read behind 20 held write-backs), bound checked on every line of every run. The bench takes a read as due no earlier than the cycle after the read ahead of it was accepted, holds a new line while retiring lines fill the table or 16 reads are outstanding at the port, and lets an operand or dirty half that waited for a DAT credit start later by the cycles in which DAT in carried older flits.
    * - 28
      - The interval ended at the first response of the line, which a DBIDResp satisfies, so a hot line whose first operation was starved showed 3 cycles. Lines that became complete in the same cycle got no allowance, so a correct engine failed at 11 and 13 cycles.
      - high
