@@ -150,7 +150,26 @@ The first three columns are the whole runs that the check uses. The last three a
      - 22.070
      - 64.8%
 
-Of the 29.4 mW at full load, 11.2 mW is switching power (the wire and pin load of each driver) and 0.13 mW is leakage. The buffers of the trees that run in every cycle split as follows (whole runs):
+The script's table for the whole runs gives the internal, switching and leakage parts of each level. Switching power is the wire and pin load of each driver, 11.2 mW of the 29.4 mW at full load:
+
+.. code-block:: text
+
+   level                                           full mW  quarter  share    idle       full int/sw/leak    quarter int/sw/leak
+   clk trunk, ungated                                1.438    1.438   100%   1.438      0.951/0.486/0.001      0.951/0.486/0.001
+   port gates and their trees                        1.079    0.448    42%   0.034      0.653/0.423/0.004      0.274/0.169/0.004
+   block gate and its tree                           6.917    6.949   100%   1.050      4.037/2.876/0.003      4.056/2.890/0.003
+   unit gates and their trees                        1.302    0.539    41%   0.034      0.776/0.518/0.007      0.332/0.199/0.008
+   enable gates and their trees                      1.308    0.689    53%   0.080      0.792/0.496/0.021      0.442/0.226/0.021
+   pclk tree                                         0.011    0.011   100%   0.011      0.006/0.005/0.000      0.006/0.005/0.000
+   clock pins of ungated flops                       0.296    0.297   101%   0.301      0.296/0.000/0.000      0.297/0.000/0.000
+   clock pins behind port gates                      0.724    0.288    40%   0.009      0.724/0.000/0.000      0.288/0.000/0.000
+   clock pins behind the block gate alone            2.995    3.067   102%   0.466      2.995/0.000/0.000      3.067/0.000/0.000
+   clock pins behind unit gates                      0.878    0.338    39%   0.013      0.878/0.000/0.000      0.338/0.000/0.000
+   clock pins behind enable gates                    0.842    0.374    44%   0.027      0.842/0.000/0.000      0.374/0.000/0.000
+   clock pins on pclk                                0.011    0.011   102%   0.011      0.011/0.000/0.000      0.011/0.000/0.000
+   data: logic, flop data and all flop leakage      11.614    6.018    52%   0.398      5.105/6.420/0.089      2.566/3.359/0.093
+
+The buffers of the trees that run in every cycle split as follows (whole runs):
 
 .. code-block:: text
 
