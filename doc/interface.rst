@@ -418,12 +418,21 @@ Credits and back-pressure
 
 The engine never drops an inbound flit that was sent with a credit. It holds outbound flits while it has no credit, and stops granting REQ credits when its ingress queue or its operation slots are full. Each request takes one operation slot, or two for a 32-byte AtomicCompare. There are 256 slots.
 
+Operand delay
+~~~~~~~~~~~~~
+
+The operand delay is the number of ``clk`` cycles from the cycle in which DBIDResp or CompDBIDResp is valid on ``mesh_rsp_out`` to the cycle in which the requester's operand flit is valid on ``mesh_dat_in``. The engine is built for delays from 6 to 38 cycles, mixed in any order between requesters. Within that range a run on one line keeps one operation a cycle and a spread keeps one every two cycles, for every operation type and size. Longer delays and wider spreads execute correctly at a lower rate.
+
+The range comes from the mesh of 64 slices, eight by eight, with one requesting core at each mesh stop. Routing is dimension-ordered at one cycle a hop on the ``clk`` clock, and the farthest core of a corner slice is 7 + 7 = 14 hops away. Each transfer spends one cycle from the engine to its mesh stop, one from the requester's mesh stop to the requester and the same on the way back, and the requester takes two cycles to answer. A requester on the engine's own mesh stop therefore answers in 4 + 2 = 6 cycles. The farthest answers in 6 + 2 x 14 = 34 cycles, and 4 cycles are allowed for queueing on the far path, so 38.
+
 Snoops
 ------
 
 When a request allocates a new pending line, the engine sends one SnpUnique for each core named in the hand-off's sharer vector, in rising core order at up to one flit a cycle. Each snooped core must answer either with one SnpResp on RSP, or with SnpRespData on DAT: two flits, one for each half of the line (DataID 0b00 and 0b10), in either order, with all BE bits set. The response of a core is counted when its SnpResp arrives or when its second SnpRespData flit arrives. The TxnID of a response must be the snoop's. A half that a core returns is taken as the newest copy of that half, and the data array's copy of it is discarded.
 
-The line is held when every response is counted and both halves are present. The first operation then executes, and its response leaves on RSP or DAT at most 10 ``clk`` cycles after the last snoop response flit, the last half of the line or the operand data of that first operation arrives at the engine's ports, whichever is latest, provided an outbound credit is held.
+The line is held when every response is counted and both halves are present. Its oldest operation then executes. The response that carries its old value (CompData, or Comp for an AtomicStore) leaves on RSP or DAT at most 10 ``clk`` cycles after the last snoop response flit of the line, provided an outbound credit is held. A DBIDResp or CompDBIDResp never ends this interval.
+
+The interval starts later only where the line's data or its first operand is offered later: at the cycle in which ``da_rdata_valid`` first carries the line's data, or in which ``mesh_dat_in_flitv`` first carries that operand, whether or not the engine takes it in that cycle. This applies only when the engine's own request left in time: the data-array read as soon as the read port takes it after every older write-back has been accepted, and the DBIDResp 3 cycles after the table takes the request. A request that the engine held longer starts the interval at the cycle in which it should have left, plus the delay of the answer. When several lines become held together, each first operation of another line that completed earlier or in the same cycle and issued between this line's completion and its own first operation adds two cycles to the bound.
 
 Tag pipeline
 ------------
