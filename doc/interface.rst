@@ -432,7 +432,7 @@ When a request allocates a new pending line, the engine sends one SnpUnique for 
 
 The line is held when every response is counted and both halves are present. Its oldest operation then executes. The response that carries its old value (CompData, or Comp for an AtomicStore) leaves on RSP or DAT at most 10 ``clk`` cycles after the last snoop response flit of the line, provided an outbound credit is held. A DBIDResp or CompDBIDResp never ends this interval.
 
-The interval starts later only where the line's data or its first operand is offered later: at the cycle in which ``da_rdata_valid`` first carries the line's data, or in which ``mesh_dat_in_flitv`` first carries that operand, whether or not the engine takes it in that cycle. This applies only when the engine's own request left in time: the data-array read as soon as the read port takes it after every older write-back has been accepted, and the DBIDResp 3 cycles after the table takes the request. A request that the engine held longer starts the interval at the cycle in which it should have left, plus the delay of the answer. When several lines become held together, each first operation of another line that completed earlier or in the same cycle and issued between this line's completion and its own first operation adds two cycles to the bound.
+The interval starts later only where the line's data or its first operand is offered later: at the cycle in which ``da_rdata_valid`` first carries the line's data, or in which ``mesh_dat_in_flitv`` first carries that operand, whether or not the engine takes it in that cycle. This applies only when the engine's own request left in time: the data-array read as soon as the read port takes it after every older write-back has been accepted, and the DBIDResp 3 cycles after the table takes the request. A request that the engine held longer starts the interval at the cycle in which that request should have left. When several lines become held together, each first operation of another line that completed earlier or in the same cycle and issued between this line's completion and its own first operation adds two cycles to the bound.
 
 Tag pipeline
 ------------
