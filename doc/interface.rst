@@ -421,9 +421,21 @@ The engine never drops an inbound flit that was sent with a credit. It holds out
 Operand delay
 ~~~~~~~~~~~~~
 
-The operand delay is the number of ``clk`` cycles from the cycle in which DBIDResp or CompDBIDResp is valid on ``mesh_rsp_out`` to the cycle in which the requester's operand flit is valid on ``mesh_dat_in``. The engine is built for delays from 6 to 38 cycles, mixed in any order between requesters. Within that range a run on one line keeps one operation a cycle and a spread keeps one every two cycles, for every operation type and size. Longer delays and wider spreads execute correctly at a lower rate.
+The operand delay is the number of ``clk`` cycles from the cycle in which DBIDResp or CompDBIDResp is valid on ``mesh_rsp_out`` to the cycle in which the requester's operand flit is valid on ``mesh_dat_in``, less the cycles in which the mesh stop held the flit for want of a DAT-in credit from the engine. The engine is built for delays from D\ :sub:`min` = 6 to D\ :sub:`max` = 38 cycles, mixed in any order between requesters.
 
-The range comes from the mesh of 64 slices, eight by eight, with one requesting core at each mesh stop. Routing is dimension-ordered at one cycle a hop on the ``clk`` clock, and the farthest core of a corner slice is 7 + 7 = 14 hops away. Each transfer spends one cycle from the engine to its mesh stop, one from the requester's mesh stop to the requester and the same on the way back, and the requester takes two cycles to answer. A requester on the engine's own mesh stop therefore answers in 4 + 2 = 6 cycles. The farthest answers in 6 + 2 x 14 = 34 cycles, and 4 cycles are allowed for queueing on the far path, so 38.
+The range is an assumption of this block, and the top-level owner must confirm it for the slice. It takes the mesh of 64 slices as eight by eight, with one requesting core at each mesh stop and dimension-ordered routing at one cycle a hop on the ``clk`` clock, so that the farthest core of a corner slice is 7 + 7 = 14 hops away. Each transfer spends one cycle from the engine to its mesh stop and one from the requester's mesh stop to the requester, and the same on the way back, and the requester takes two cycles to answer. A requester on the engine's own mesh stop therefore answers in 4 + 2 = 6 cycles, and the farthest in 6 + 2 x 14 = 34 cycles, with 4 cycles allowed for queueing on the far path, so 38. Another layout gives another D\ :sub:`max` (a mesh of four by sixteen gives about 46). The engine's per-line limit is L = D\ :sub:`max` + 10 operations, and its operand storage and stream buffer are sized from L, so a longer range needs a larger engine. Delays outside the range execute correctly, at a lower rate.
+
+A line takes at most L = 48 operations that have had their DBIDResp but not yet their response. A further request for that line waits in the ingress queue without DBIDResp, and the requests behind it wait with it, until one of the line's operations executes.
+
+Throughput
+~~~~~~~~~~
+
+Throughput is counted in responses: CompData, or for an AtomicStore Comp or CompDBIDResp, whichever completes the operation. A DBIDResp is never counted. With operand delays within the range and outbound credits held, the engine answers:
+
+- A run of operations on one line at one a cycle, for every type and size, once its first operation has been answered, provided that no other line has an operation outstanding other than its first (DBIDResp sent, response not yet sent), that no operand arrives later after its DBIDResp than the first operand of the run did, and, for AtomicStore, that no DBIDResp or CompDBIDResp of a new request shares RSP with the run's Comp responses. An operand that arrives later than that pauses the run once by the difference. While other lines have such operations outstanding, a run of operations up to 8 bytes keeps the rate, a run of 16-byte AtomicCompare can fall to one every two cycles, and one of 32-byte AtomicCompare to one every four.
+- Operations spread over N held lines, each with a head operation and at least four more queued, at one every two cycles for every type and size, when their operands arrived before the first of them executes. A spread of 32-byte AtomicCompare whose operands arrive while it runs can fall to one every four cycles once more than 49 such operations are outstanding.
+
+Each SnpRespData flit takes a DAT-in cycle from the operands, so a run receiving snoop data for other lines loses one cycle for each flit.
 
 Snoops
 ------
@@ -432,7 +444,7 @@ When a request allocates a new pending line, the engine sends one SnpUnique for 
 
 The line is held when every response is counted and both halves are present. Its oldest operation then executes. The response that carries its old value (CompData, or Comp for an AtomicStore) leaves on RSP or DAT at most 10 ``clk`` cycles after the last snoop response flit of the line, provided an outbound credit is held. A DBIDResp or CompDBIDResp never ends this interval.
 
-The interval starts later only where the line's data or its first operand is offered later: at the cycle in which ``da_rdata_valid`` first carries the line's data, or in which ``mesh_dat_in_flitv`` first carries that operand, whether or not the engine takes it in that cycle. This applies only when the engine's own request left in time: the data-array read as soon as the read port takes it after every older write-back has been accepted, and the DBIDResp 3 cycles after the table takes the request. A request that the engine held longer starts the interval at the cycle in which that request should have left. When several lines become held together, each first operation of another line that completed earlier or in the same cycle and issued between this line's completion and its own first operation adds two cycles to the bound.
+The interval starts later only where the line's data or its first operand is offered later: at the cycle in which ``da_rdata_valid`` first carries the line's data, or in which ``mesh_dat_in_flitv`` first carries that operand, whether or not the engine takes it in that cycle. This applies only when the engine's own request left in time: the data-array read as soon as the read port takes it after every older write-back has been accepted, and the DBIDResp no later after the REQ flit and its tag hand-off (whichever came later) than it leaves when the engine is idle. A request that the engine held longer starts the interval at the cycle in which that request should have left. When several lines become held together, each first operation of another line that completed earlier or in the same cycle and issued between this line's completion and its own first operation adds two cycles to the bound.
 
 Tag pipeline
 ------------
