@@ -3,7 +3,7 @@
 package atomic_engine_pkg;
 
   // sizes
-  localparam int LINES = 32;
+  localparam int LINES = 24;
   localparam int ENTRY_BITS = 6;
   localparam int SLOTS = 64;
   localparam int SLOT_BITS = 6;
