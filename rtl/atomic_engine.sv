@@ -213,6 +213,8 @@ module atomic_engine
   logic iss_last;
   logic iss_first;
   logic [1:0] bank_fetch;
+  logic bank_fetch_low;
+  logic iss_bank_pair;
   logic [63:0] bank_rdata0;
   logic [63:0] bank_rdata1;
   logic res_valid;
@@ -261,6 +263,8 @@ module atomic_engine
     .iss_last(iss_last),
     .iss_first(iss_first),
     .bank_fetch(bank_fetch),
+    .bank_fetch_low(bank_fetch_low),
+    .iss_bank_pair(iss_bank_pair),
     .bank_rdata0(bank_rdata0),
     .bank_rdata1(bank_rdata1),
     .res_valid(res_valid),
@@ -321,10 +325,9 @@ module atomic_engine
   // resources for allocation
   logic [2:0] pool_count;
   logic [3:0][OP_BITS-1:0] pool_slot;
-  logic opbuf_single_ok;
-  logic [3:0] opbuf_single_index;
-  logic opbuf_pair_ok;
-  logic [3:0] opbuf_pair_index;
+  logic pair_ok;
+  logic [INDEX_BITS-1:0] pair_index;
+  logic record_ok;
   logic stream_room;
   logic write_room;
   logic dbid_room;
@@ -337,11 +340,13 @@ module atomic_engine
   logic enq_ram;
   logic enq_stream;
   logic enq_opbuf;
-  logic enq_wide;
+  logic enq_record;
+  logic offer_pair_taken;
+  logic offer_record_taken;
   op_desc_t enq_desc;
   logic [OP_BITS-1:0] enq_link;
   logic [OP_BITS-1:0] enq_second;
-  logic [3:0] enq_index;
+  logic [INDEX_BITS-1:0] enq_index;
   logic [1:0] enq_slots;
   logic [LINES-1:0] join_vec;
   logic [OP_BITS-1:0] join_tail;
@@ -376,7 +381,7 @@ module atomic_engine
   op_desc_t refill_desc;
   logic [OP_BITS-1:0] refill_link;
   logic refill_opbuf;
-  logic [3:0] refill_index;
+  logic [INDEX_BITS-1:0] refill_index;
   logic refill_ready;
   logic [1:0] refill_bank;
   logic arrival_valid;
@@ -388,7 +393,7 @@ module atomic_engine
   op_desc_t [LINES-1:0] head_desc;
   logic [LINES-1:0][OP_BITS-1:0] head_link;
   logic [LINES-1:0] head_opbuf;
-  logic [LINES-1:0][3:0] head_index;
+  logic [LINES-1:0][INDEX_BITS-1:0] head_index;
   logic [LINES-1:0][1:0] head_bank;
   logic [LINES-1:0][SLOT_BITS-1:0] entry_slot;
   logic [LINES-1:0][OP_BITS-1:0] entry_tail;
@@ -420,19 +425,20 @@ module atomic_engine
   op_desc_t cand_desc;
   logic [OP_BITS-1:0] cand_link;
   logic cand_opbuf;
-  logic [3:0] cand_index;
+  logic [INDEX_BITS-1:0] cand_index;
   logic [1:0] cand_bank;
   logic take_stream;
   logic [1:0] bank_read;
   logic [OP_BITS-1:0] bank_read_slot;
-  logic [3:0] opbuf_read_index;
+  logic [INDEX_BITS-1:0] opbuf_read_index;
+  logic second_release;
+  logic second_release_pair;
+  logic bank_starved;
   logic opbuf_release;
   logic [127:0] opbuf_low;
   logic [127:0] opbuf_high;
   logic issue_free_valid;
   logic [OP_BITS-1:0] issue_free_slot;
-  logic issue_free_opbuf;
-  logic [3:0] issue_free_index;
   logic [4:0] result_room;
   logic [LINES-1:0] inflight;
   logic scheduler_empty;
@@ -484,10 +490,9 @@ module atomic_engine
     .pair_sharers(pair_sharers),
     .pool_count(pool_count),
     .pool_slot(pool_slot),
-    .opbuf_single_ok(opbuf_single_ok),
-    .opbuf_single_index(opbuf_single_index),
-    .opbuf_pair_ok(opbuf_pair_ok),
-    .opbuf_pair_index(opbuf_pair_index),
+    .pair_ok(pair_ok),
+    .pair_index(pair_index),
+    .record_ok(record_ok),
     .stream_room(stream_room),
     .write_room(write_room),
     .dbid_room(dbid_room),
@@ -502,7 +507,9 @@ module atomic_engine
     .enq_ram(enq_ram),
     .enq_stream(enq_stream),
     .enq_opbuf(enq_opbuf),
-    .enq_wide(enq_wide),
+    .enq_record(enq_record),
+    .offer_pair_taken(offer_pair_taken),
+    .offer_record_taken(offer_record_taken),
     .enq_desc(enq_desc),
     .enq_link(enq_link),
     .enq_second(enq_second),
@@ -577,17 +584,18 @@ module atomic_engine
     .reset(core_reset),
     .pool_count(pool_count),
     .pool_slot(pool_slot),
-    .opbuf_single_ok(opbuf_single_ok),
-    .opbuf_single_index(opbuf_single_index),
-    .opbuf_pair_ok(opbuf_pair_ok),
-    .opbuf_pair_index(opbuf_pair_index),
+    .pair_ok(pair_ok),
+    .pair_index(pair_index),
+    .record_ok(record_ok),
     .stream_room(stream_room),
     .write_room(write_room),
     .enq_valid(enq_valid),
     .enq_ram(enq_ram),
     .enq_stream(enq_stream),
     .enq_opbuf(enq_opbuf),
-    .enq_wide(enq_wide),
+    .enq_record(enq_record),
+    .offer_pair_taken(offer_pair_taken),
+    .offer_record_taken(offer_record_taken),
     .enq_desc(enq_desc),
     .enq_link(enq_link),
     .enq_second(enq_second),
@@ -597,8 +605,8 @@ module atomic_engine
     .retire_free_slot(retire_tail),
     .issue_free_valid(issue_free_valid),
     .issue_free_slot(issue_free_slot),
-    .issue_free_opbuf(issue_free_opbuf),
-    .issue_free_index(issue_free_index),
+    .second_release(second_release),
+    .second_release_pair(second_release_pair),
     .refill_wanted(refill_wanted),
     .head_slot(head_slot),
     .refill_valid(refill_valid),
@@ -634,6 +642,7 @@ module atomic_engine
     .bank_fetch(bank_fetch),
     .bank_rdata0(bank_rdata0),
     .bank_rdata1(bank_rdata1),
+    .bank_starved(bank_starved),
     .opbuf_read_index(opbuf_read_index),
     .opbuf_release(opbuf_release),
     .opbuf_low(opbuf_low),
@@ -731,19 +740,22 @@ module atomic_engine
     .operand_blocked(!write_data_ready),
     .bank_read(bank_read),
     .bank_read_slot(bank_read_slot),
+    .bank_starved(bank_starved),
+    .bank_fetch_low(bank_fetch_low),
     .opbuf_read_index(opbuf_read_index),
     .opbuf_release(opbuf_release),
     .opbuf_low(opbuf_low),
     .opbuf_high(opbuf_high),
     .issue_free_valid(issue_free_valid),
     .issue_free_slot(issue_free_slot),
-    .issue_free_opbuf(issue_free_opbuf),
-    .issue_free_index(issue_free_index),
+    .second_release(second_release),
+    .second_release_pair(second_release_pair),
     .iss_valid(iss_valid),
     .iss_ready(iss_ready),
     .iss_desc(iss_desc),
     .iss_slot(iss_slot),
     .iss_operand(iss_operand),
+    .iss_bank_pair(iss_bank_pair),
     .iss_last(iss_last),
     .iss_first(iss_first),
     .res_valid(res_valid),

@@ -13,6 +13,13 @@ package atomic_engine_pkg;
   localparam int LINE_ADDR_BITS = 42;
   localparam int CORES = 64;
 
+  // operand storage, from the operand delay range of 6 to 38 cycles
+  localparam int QUEUE_LIMIT = 48;
+  localparam int POOL_PAIRS = QUEUE_LIMIT + 1;
+  localparam int PAIRS = POOL_PAIRS + LINES;
+  localparam int RECORDS = 48;
+  localparam int INDEX_BITS = 8;
+
   // flit widths
   localparam int REQ_W = 128;
   localparam int SNP_W = 96;

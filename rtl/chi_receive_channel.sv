@@ -41,9 +41,9 @@ module chi_receive_channel #(
   logic side_held;
   logic [WIDTH-1:0] side_held_flit;
   logic side_pop;
-  logic side_from_capture;
   logic side_from_head;
   logic side_overflow;
+  logic side_back_held;
   logic main_pop;
   logic fifo_push;
   logic fifo_pop;
@@ -92,15 +92,24 @@ module chi_receive_channel #(
   assign push = capture_valid && !credit_return;
 
   // Flits of the side opcode leave on an output of their own, from the
-  // capture register or from a register of their own, so that they never wait
-  // behind flits that the unit behind holds back. A side flit that finds the
-  // register taken joins the buffer, and moves to the register when it reaches
-  // the head and the register is free.
+  // capture register or from two registers of their own, oldest first, so
+  // that they never wait behind flits that the unit behind holds back. A side
+  // flit that finds both registers taken joins the buffer, and moves to a
+  // register when it reaches the head and one is free.
   if (SIDE_PATH) begin : g_side
     localparam int COPIES = (WIDTH + 63) / 64;
 
     logic side_clk;
+    logic back_clk;
     logic side_next;
+    logic back_held;
+    logic back_next;
+    logic [WIDTH-1:0] back_flit;
+    logic front_from_back;
+    logic front_from_capture;
+    logic front_from_head;
+    logic back_from_capture;
+    logic back_from_head;
     logic [COPIES-1:0] side_select;
 
     assign capture_side = push && capture_flit[OPCODE_LSB +: OPCODE_BITS] == OPCODE_BITS'(SIDE_OPCODE);
@@ -115,28 +124,48 @@ module chi_receive_channel #(
       end
     end
     assign side_pop = side_valid && side_ready;
-    assign side_from_capture = capture_side && (side_held ? side_pop : !side_pop);
-    assign side_from_head = head_side && !side_held && !capture_side;
-    assign side_overflow = capture_side && side_held && !side_pop;
+
+    // move the flits up: the back register, then the capture register, then the buffer head
+    assign front_from_back = side_held && side_pop && back_held;
+    assign front_from_capture = capture_side && (side_held ? side_pop && !back_held : !side_pop);
+    assign front_from_head = head_side && !capture_side && (side_held ? side_pop && !back_held : 1'b1);
+    assign back_from_capture = capture_side && side_held && (side_pop ? back_held : !back_held);
+    assign back_from_head = head_side && !capture_side && side_held && !side_pop && !back_held;
+    assign side_from_head = front_from_head || back_from_head;
+    assign side_overflow = capture_side && side_held && back_held && !side_pop;
 
     clock_gate u_side_gate (
       .clk(clk),
-      .enable(side_from_capture || side_from_head),
+      .enable(front_from_back || front_from_capture || front_from_head),
       .test_enable(test_enable),
       .gated_clk(side_clk)
     );
 
     always_ff @(posedge side_clk) begin
-      side_held_flit <= (side_from_head ? fifo_head : capture_flit) & SIDE_FIELDS;
+      side_held_flit <= front_from_back ? back_flit : ((front_from_head ? fifo_head : capture_flit) & SIDE_FIELDS);
     end
 
-    assign side_next = side_from_capture || side_from_head || (side_held && !side_pop);
+    clock_gate u_back_gate (
+      .clk(clk),
+      .enable(back_from_capture || back_from_head),
+      .test_enable(test_enable),
+      .gated_clk(back_clk)
+    );
+
+    always_ff @(posedge back_clk) begin
+      back_flit <= (back_from_head ? fifo_head : capture_flit) & SIDE_FIELDS;
+    end
+
+    assign side_next = front_from_back || front_from_capture || front_from_head || (side_held && !side_pop);
+    assign back_next = back_from_capture || back_from_head || (back_held && !front_from_back);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         side_held <= 1'b0;
+        back_held <= 1'b0;
       end else begin
         side_held <= side_next;
+        back_held <= back_next;
       end
     end
 
@@ -150,17 +179,26 @@ module chi_receive_channel #(
         end
       end
     end
+
+    assign side_back_held = back_held;
+
+    // the back register is taken only behind the front one
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (!(back_held && !side_held)) else $error("chi_receive_channel: back side register taken while the front is empty");
+      end
+    end
   end else begin : g_no_side
     assign capture_side = 1'b0;
     assign head_side = 1'b0;
     assign side_valid = 1'b0;
     assign side_flit = '0;
     assign side_pop = 1'b0;
-    assign side_from_capture = 1'b0;
     assign side_from_head = 1'b0;
     assign side_overflow = 1'b0;
     assign side_held = 1'b0;
     assign side_held_flit = '0;
+    assign side_back_held = 1'b0;
   end
 
   // buffer the other flits
@@ -221,7 +259,7 @@ module chi_receive_channel #(
   end
 
   assign credits_returned = outstanding == '0;
-  assign holding = capture_valid || side_held || fifo_stored;
+  assign holding = capture_valid || side_held || side_back_held || fifo_stored;
 
   // flag a flit sent without a credit
   always_ff @(posedge clk) begin

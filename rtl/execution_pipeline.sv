@@ -18,6 +18,8 @@ module execution_pipeline
 
   // operand banks, read in the first cycle at I
   input logic [1:0] bank_fetch,
+  input logic bank_fetch_low,
+  input logic iss_bank_pair,
   input logic [63:0] bank_rdata0,
   input logic [63:0] bank_rdata1,
 
@@ -80,6 +82,7 @@ module execution_pipeline
   logic r_first;
   logic r_bank_live;
   logic r_bank_kept;
+  logic r_bank_pair;
   logic [1:0] r_bank_code;
   logic r_clk;
 
@@ -145,6 +148,8 @@ module execution_pipeline
   logic bank_capture;
   logic [1:0] bank_code;
   logic [127:0] bank_kept;
+  logic low_capture;
+  logic [127:0] bank_low;
 
   // read and correct
   logic [511:0] read_data;
@@ -331,6 +336,7 @@ module execution_pipeline
     r_first <= iss_first;
     r_bank_live <= bank_fetch != 2'b00;
     r_bank_kept <= bank_waiting;
+    r_bank_pair <= iss_bank_pair;
     r_bank_code <= bank_fetch != 2'b00 ? bank_fetch : bank_code;
   end
 
@@ -341,13 +347,23 @@ module execution_pipeline
     if (reset) begin
       bank_waiting <= 1'b0;
       bank_capture <= 1'b0;
+      low_capture <= 1'b0;
     end else begin
-      bank_capture <= bank_fetch != 2'b00 && !issue_accept;
+      bank_capture <= bank_fetch != 2'b00 && !bank_fetch_low && !issue_accept;
+      low_capture <= bank_fetch_low;
       if (issue_accept) begin
         bank_waiting <= 1'b0;
-      end else if (bank_fetch != 2'b00) begin
+      end else if (bank_fetch != 2'b00 && !bank_fetch_low) begin
         bank_waiting <= 1'b1;
       end
+    end
+  end
+
+  // The first slot of a 32-byte operand in the banks is read one cycle ahead
+  // of the second, and its half is kept here until the operation reaches R.
+  always_ff @(posedge clk) begin
+    if (low_capture) begin
+      bank_low <= {bank_rdata1, bank_rdata0};
     end
   end
 
@@ -368,7 +384,7 @@ module execution_pipeline
 
   always_comb begin
     case (r_bank_code)
-      2'b11: bank_raw = {128'd0, bank_data};
+      2'b11: bank_raw = r_bank_pair ? {bank_data, bank_low} : {128'd0, bank_data};
       2'b10: bank_raw = {192'd0, bank_data[127:64]};
       default: bank_raw = {192'd0, bank_data[63:0]};
     endcase

@@ -14,7 +14,7 @@ module issue_scheduler
   input op_desc_t [LINES-1:0] head_desc,
   input logic [LINES-1:0][OP_BITS-1:0] head_link,
   input logic [LINES-1:0] head_opbuf,
-  input logic [LINES-1:0][3:0] head_index,
+  input logic [LINES-1:0][INDEX_BITS-1:0] head_index,
   input logic [LINES-1:0][1:0] head_bank,
   input logic [LINES-1:0][SLOT_BITS-1:0] entry_slot,
   input logic [LINES-1:0][OP_BITS-1:0] entry_tail,
@@ -42,22 +42,24 @@ module issue_scheduler
   input op_desc_t cand_desc,
   input logic [OP_BITS-1:0] cand_link,
   input logic cand_opbuf,
-  input logic [3:0] cand_index,
+  input logic [INDEX_BITS-1:0] cand_index,
   input logic [1:0] cand_bank,
   output logic take_stream,
 
   // operands and slots
   input logic operand_blocked,
+  input logic bank_starved,
   output logic [1:0] bank_read,
   output logic [OP_BITS-1:0] bank_read_slot,
-  output logic [3:0] opbuf_read_index,
+  output logic bank_fetch_low,
+  output logic [INDEX_BITS-1:0] opbuf_read_index,
   output logic opbuf_release,
+  output logic second_release,
+  output logic second_release_pair,
   input logic [127:0] opbuf_low,
   input logic [127:0] opbuf_high,
   output logic issue_free_valid,
   output logic [OP_BITS-1:0] issue_free_slot,
-  output logic issue_free_opbuf,
-  output logic [3:0] issue_free_index,
 
   // execution pipeline
   output logic iss_valid,
@@ -65,6 +67,7 @@ module issue_scheduler
   output op_desc_t iss_desc,
   output logic [SLOT_BITS-1:0] iss_slot,
   output logic [255:0] iss_operand,
+  output logic iss_bank_pair,
   output logic iss_last,
   output logic iss_first,
   input logic res_valid,
@@ -122,7 +125,7 @@ module issue_scheduler
   op_desc_t head_desc_pick;
   logic [OP_BITS-1:0] head_link_pick;
   logic head_opbuf_pick;
-  logic [3:0] head_index_pick;
+  logic [INDEX_BITS-1:0] head_index_pick;
   logic [1:0] head_bank_pick;
   logic [SLOT_BITS-1:0] head_slot_pick;
   logic [OP_BITS-1:0] head_tail_pick;
@@ -134,7 +137,7 @@ module issue_scheduler
   logic [OP_BITS-1:0] op_slot;
   logic [OP_BITS-1:0] link;
   logic opbuf;
-  logic [3:0] index;
+  logic [INDEX_BITS-1:0] index;
   logic [1:0] bank;
   logic [SLOT_BITS-1:0] slot;
 
@@ -150,7 +153,11 @@ module issue_scheduler
   logic iss_head_last;
   logic iss_cand_last;
   logic iss_opbuf;
-  logic [3:0] buffer_index;
+  logic [INDEX_BITS-1:0] buffer_index;
+  logic iss_held;
+  logic iss_two;
+  logic second_read;
+  logic second_done;
   logic [255:0] raw;
   logic [127:0] raw_shifted;
   logic issue_wide;
@@ -219,7 +226,7 @@ module issue_scheduler
   // read a bank while the intake was full and a newly held line waited for
   // its first operand, or a run draining the banks would keep that operand out.
   assign stream_ok = stream_valid && cand_valid && cand_ready;
-  assign stage_free = !iss_valid || iss_ready;
+  assign stage_free = !iss_held || (iss_ready && !second_read);
   assign room_ok = 5'(flight_count) < result_room;
   assign spread_go = spread_hit && spread_hold == 2'b00;
   assign pick = stage_free && room_ok && !bank_hold && (first_found || stream_ok || spread_go);
@@ -232,7 +239,7 @@ module issue_scheduler
     if (reset) begin
       bank_hold <= 1'b0;
     end else begin
-      bank_hold <= operand_blocked && first_starved;
+      bank_hold <= (operand_blocked && first_starved) || bank_starved;
     end
   end
 
@@ -321,8 +328,6 @@ module issue_scheduler
 
   assign issue_free_valid = pick;
   assign issue_free_slot = op_slot;
-  assign issue_free_opbuf = opbuf;
-  assign issue_free_index = index;
 
   // A line issued from its head while no run is streaming becomes the
   // streaming line, and the walker starts on the rest of its queue.
@@ -360,18 +365,31 @@ module issue_scheduler
     end
   end
 
-  // read the operand from the banks, with data in the issue cycle
-  assign bank_read = pick && !opbuf ? bank : 2'b00;
-  assign bank_read_slot = op_slot;
+  // Read the operand from the banks, with data in the issue cycle. A
+  // 32-byte operand in the banks reads its second slot in its first cycle at
+  // I, and the operation is shown to the pipeline only in its second cycle,
+  // so that it reads the line buffer then like any other operation.
+  assign bank_read = pick && !opbuf ? bank : second_read ? 2'b11 : 2'b00;
+  assign bank_read_slot = second_read ? buffer_index : op_slot;
 
   // issue register
   always_ff @(posedge clk) begin
     if (reset) begin
-      iss_valid <= 1'b0;
-    end else if (stage_free) begin
-      iss_valid <= pick;
+      iss_held <= 1'b0;
+      second_done <= 1'b0;
+    end else begin
+      if (stage_free) begin
+        iss_held <= pick;
+      end
+      second_done <= !stage_free && (second_done || second_read);
     end
   end
+
+  assign iss_two = iss_held && !iss_opbuf && issue_wide;
+  assign second_read = iss_two && !second_done;
+  assign iss_valid = iss_held && !second_read;
+  assign iss_bank_pair = iss_two;
+  assign bank_fetch_low = second_read;
 
   // Load the fields only while a candidate is on offer, so that they keep
   // still between operations. A pick always has one. The terms come from
@@ -420,6 +438,8 @@ module issue_scheduler
   assign issue_wide = iss_desc.kind == OP_COMPARE && iss_desc.size == 3'd4;
   assign raw = {issue_wide ? opbuf_high : 128'd0, opbuf_low};
   assign opbuf_release = iss_valid && iss_ready && iss_opbuf;
+  assign second_release = iss_valid && iss_ready && issue_wide;
+  assign second_release_pair = iss_opbuf;
 
   // Split a compare block into compare and swap values. The compare value is
   // the half at the address.
@@ -504,7 +524,7 @@ module issue_scheduler
 
   assign inflight = res_valid ? inflight_after : inflight_all;
 
-  assign empty = !iss_valid && flight_count == '0;
+  assign empty = !iss_held && flight_count == '0;
 
   // results come only for issued operations
   always_ff @(posedge clk) begin

@@ -6,13 +6,12 @@ module operation_queue
   input logic clk,
   input logic reset,
 
-  // free slots and operand-buffer entries offered to the table
+  // free slots, operand pairs and bank records offered to the table
   output logic [2:0] pool_count,
   output logic [3:0][OP_BITS-1:0] pool_slot,
-  output logic opbuf_single_ok,
-  output logic [3:0] opbuf_single_index,
-  output logic opbuf_pair_ok,
-  output logic [3:0] opbuf_pair_index,
+  output logic pair_ok,
+  output logic [INDEX_BITS-1:0] pair_index,
+  output logic record_ok,
   output logic stream_room,
   output logic write_room,
 
@@ -21,11 +20,13 @@ module operation_queue
   input logic enq_ram,
   input logic enq_stream,
   input logic enq_opbuf,
-  input logic enq_wide,
+  input logic enq_record,
+  input logic offer_pair_taken,
+  input logic offer_record_taken,
   input op_desc_t enq_desc,
   input logic [OP_BITS-1:0] enq_link,
   input logic [OP_BITS-1:0] enq_second,
-  input logic [3:0] enq_index,
+  input logic [INDEX_BITS-1:0] enq_index,
   input logic [1:0] enq_slots,
 
   // slots given back
@@ -33,8 +34,8 @@ module operation_queue
   input logic [OP_BITS-1:0] retire_free_slot,
   input logic issue_free_valid,
   input logic [OP_BITS-1:0] issue_free_slot,
-  input logic issue_free_opbuf,
-  input logic [3:0] issue_free_index,
+  input logic second_release,
+  input logic second_release_pair,
 
   // head refill for the table
   input logic [LINES-1:0] refill_wanted,
@@ -44,7 +45,7 @@ module operation_queue
   output op_desc_t refill_desc,
   output logic [OP_BITS-1:0] refill_link,
   output logic refill_opbuf,
-  output logic [3:0] refill_index,
+  output logic [INDEX_BITS-1:0] refill_index,
   output logic refill_ready,
   output logic [1:0] refill_bank,
 
@@ -60,7 +61,7 @@ module operation_queue
   output op_desc_t cand_desc,
   output logic [OP_BITS-1:0] cand_link,
   output logic cand_opbuf,
-  output logic [3:0] cand_index,
+  output logic [INDEX_BITS-1:0] cand_index,
   output logic [1:0] cand_bank,
   input logic take_stream,
 
@@ -78,7 +79,8 @@ module operation_queue
   output logic [1:0] bank_fetch,
   output logic [63:0] bank_rdata0,
   output logic [63:0] bank_rdata1,
-  input logic [3:0] opbuf_read_index,
+  output logic bank_starved,
+  input logic [INDEX_BITS-1:0] opbuf_read_index,
   input logic opbuf_release,
   output logic [127:0] opbuf_low,
   output logic [127:0] opbuf_high,
@@ -91,19 +93,21 @@ module operation_queue
   output logic [2:0] mbist_fail
 );
 
-  localparam int STREAM_DEPTH = 32;
-  localparam int OPBUF_DEPTH = 16;
+  localparam int STREAM_DEPTH = QUEUE_LIMIT;
   localparam int PREFETCH_DEPTH = 3;
   localparam int POOL_DEPTH = 6;
   localparam int DESC_W = $bits(op_desc_t);
-  localparam int QUEUED_W = DESC_W + OP_BITS + 1 + 4;
+  localparam int QUEUED_W = DESC_W + OP_BITS + 1 + INDEX_BITS;
+  localparam int RECORD_BITS = $clog2(RECORDS);
 
-  // a queued operation: descriptor, queue link and operand-buffer entry
+  // A queued operation: descriptor, queue link and operand place. The index
+  // is the pair of an operand in a pair, and the second slot of a 32-byte
+  // operand in the banks.
   typedef struct packed {
     op_desc_t desc;
     logic [OP_BITS-1:0] link;
     logic opbuf;
-    logic [3:0] index;
+    logic [INDEX_BITS-1:0] index;
   } queued_t;
 
   // per-slot state
@@ -128,15 +132,12 @@ module operation_queue
   // slots given back, applied a cycle late
   logic issue_freed;
   logic [OP_BITS-1:0] issue_freed_slot;
-  logic issue_freed_opbuf;
-  logic [3:0] issue_freed_index;
-  logic issue_freed_wide;
   logic retire_freed;
   logic [OP_BITS-1:0] retire_freed_slot;
   logic [OP_BITS-1:0] second_free;
   logic second_free_valid;
-  logic [OPBUF_DEPTH-1:0] opbuf_freed;
-  logic release_wide;
+  logic [OP_BITS-1:0] release_second;
+  logic [PAIRS-1:0] pair_freed;
   logic [OPS-1:0] issue_onehot;
   logic [OPS-1:0] give_onehot;
   logic [OPS-1:0] arrival_onehot;
@@ -195,16 +196,21 @@ module operation_queue
   logic push_ready;
   logic [1:0] push_bank;
 
-  // stream buffer
+  // stream buffer, with a wrap bit above each index
   queued_t stream [STREAM_DEPTH];
-  logic [5:0] stream_write;
-  logic [5:0] stream_read;
-  logic [5:0] stream_next_read;
+  logic [6:0] stream_write;
+  logic [6:0] stream_read;
+  logic [6:0] stream_next_read;
   queued_t stream_next;
   queued_t stream_word;
   logic stream_push;
   logic stream_pop;
   queued_t stream_head;
+  logic stream_head_ready;
+  logic [1:0] stream_head_bank;
+  logic next_present;
+  logic next_upper;
+  logic next_arrived;
 
   // candidate choice
   logic from_prefetch;
@@ -228,23 +234,33 @@ module operation_queue
   logic refill_go;
   logic refill_inflight;
 
-  // operand buffer
-  logic [OPBUF_DEPTH-1:0] opbuf_reserved;
-  logic [OPBUF_DEPTH-1:0] opbuf_valid;
-  logic [OPBUF_DEPTH-1:0] opbuf_upper;
-  logic [OPBUF_DEPTH-1:0][OP_BITS-1:0] opbuf_tag;
-  logic [127:0] opbuf_data [OPBUF_DEPTH];
-  logic [OPBUF_DEPTH/2-1:0][OP_BITS-1:0] opbuf_second;
-  logic [OPBUF_DEPTH/2-1:0] pair_wide;
-  logic [OPBUF_DEPTH-1:0] offer_taken;
-  logic [OPBUF_DEPTH-1:0] offer_free;
-  logic [OPBUF_DEPTH/2-1:0] pair_free;
-  logic single_found;
-  logic [3:0] single_pick;
-  logic pair_found;
-  logic [OPBUF_DEPTH-1:0] opbuf_match;
-  logic [127:0] odd_data;
-  logic [$clog2(OPBUF_DEPTH/2)-1:0] pair_pick;
+  // operand pairs: the pool, then one head pair per table entry
+  logic [PAIRS-1:0] pair_reserved;
+  logic [PAIRS-1:0] pair_valid;
+  logic [PAIRS-1:0][OP_BITS-1:0] pair_tag;
+  logic [PAIRS-1:0][OP_BITS-1:0] pair_second;
+  logic [127:0] pair_low [PAIRS];
+  logic [127:0] pair_high [PAIRS];
+  logic [PAIRS-1:0] pair_enq;
+  logic [PAIRS-1:0] pair_write;
+  logic [POOL_PAIRS-1:0] pool_taken;
+  logic [POOL_PAIRS-1:0] pool_free;
+  logic pool_found;
+  logic [$clog2(POOL_PAIRS)-1:0] pool_pick;
+  logic [PAIRS-1:0] read_onehot;
+  logic [PAIRS-1:0] stream_pair_onehot;
+  logic [PREFETCH_DEPTH-1:0][PAIRS-1:0] prefetch_pair_onehot;
+
+  // bank records: the second slot of a 32-byte operand bound for the banks
+  logic [RECORDS-1:0] record_reserved;
+  logic [RECORDS-1:0][OP_BITS-1:0] record_tag;
+  logic [RECORDS-1:0][OP_BITS-1:0] record_second;
+  logic [RECORD_BITS-1:0] record_index;
+  logic [RECORDS-1:0] record_taken;
+  logic [RECORDS-1:0] record_free;
+  logic [RECORDS-1:0] record_freed;
+  logic record_found;
+  logic [RECORD_BITS-1:0] record_pick;
 
   // operand intake
   logic [31:0] byte_enable;
@@ -262,15 +278,28 @@ module operation_queue
   logic [255:0] push_block;
   logic [1:0][255:0] intake_block;
   logic [1:0] intake_wide;
-  logic [OPBUF_DEPTH-1:0] push_match;
-  logic [1:0][OPBUF_DEPTH-1:0] intake_match;
-  logic [1:0][OPBUF_DEPTH-1:0] entry_match;
+  logic [PAIRS-1:0] push_pair_match;
+  logic [RECORDS-1:0] push_record_match;
+  logic push_pair_hit;
+  logic [INDEX_BITS-1:0] push_pair_index;
+  logic push_record_hit;
+  logic [RECORD_BITS-1:0] push_record_index;
+  logic [OP_BITS-1:0] push_second;
+  logic [1:0] intake_pair_hit;
+  logic [1:0][INDEX_BITS-1:0] intake_pair_index;
+  logic [1:0] intake_record_hit;
+  logic [1:0][RECORD_BITS-1:0] intake_record_index;
+  logic [1:0][OP_BITS-1:0] intake_second;
+  logic [1:0] intake_double;
   logic operand_entry;
   logic [OP_BITS-1:0] operand_slot;
+  logic [OP_BITS-1:0] operand_second;
   logic [255:0] operand_block;
   logic operand_wide;
+  logic operand_double;
   logic operand_pending;
   logic to_opbuf;
+  logic [INDEX_BITS-1:0] operand_pair;
   logic bank_go;
   logic claim_bank0;
   logic claim_bank1;
@@ -281,12 +310,21 @@ module operation_queue
   logic operand_written;
   logic [OP_BITS-1:0] fetch_slot;
   logic [1:0] bank_used;
-  logic [1:0][1:0] entry_written;
-  logic [1:0] half_written;
+  logic [1:0][3:0] entry_written;
+  logic [3:0] half_written;
   logic prefer_bank1;
+  logic [OP_BITS-1:0] write_addr0;
+  logic [OP_BITS-1:0] write_addr1;
+  logic [63:0] write_data0;
+  logic [63:0] write_data1;
+  logic [1:0] bank_wait;
 
   function automatic logic wide16(input op_desc_t desc);
     return desc.kind == OP_COMPARE && desc.size == 3'd3;
+  endfunction
+
+  function automatic logic wide32(input op_desc_t desc);
+    return desc.kind == OP_COMPARE && desc.size == 3'd4;
   endfunction
 
   // Keep up to six free slots in the pool and offer the first four. Two
@@ -379,25 +417,31 @@ module operation_queue
     if (reset) begin
       issue_freed <= 1'b0;
       retire_freed <= 1'b0;
+      second_free_valid <= 1'b0;
     end else begin
       issue_freed <= issue_free_valid;
       retire_freed <= retire_free_valid;
+      second_free_valid <= second_release;
     end
   end
 
   always_ff @(posedge clk) begin
     issue_freed_slot <= issue_free_slot;
-    issue_freed_opbuf <= issue_free_opbuf;
-    issue_freed_index <= issue_free_index;
     retire_freed_slot <= retire_free_slot;
+    second_free <= release_second;
   end
 
-  // The second slot of a 32-byte compare is freed with the first. Whether the
-  // entry pair holds such a compare is kept at its reservation, so that the
-  // scheduler's late size compare does not reach a flop here.
-  assign issue_freed_wide = pair_wide[issue_freed_index[3:1]];
-  assign second_free_valid = issue_freed && issue_freed_opbuf && issue_freed_wide;
-  assign second_free = opbuf_second[issue_freed_index[3:1]];
+  // The second slot of a 32-byte compare is freed as the compare leaves I.
+  // A pair keeps that slot from its reservation, and an operand in the banks
+  // carries it as its index.
+  always_comb begin
+    release_second = second_release_pair ? '0 : opbuf_read_index;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (second_release_pair && read_onehot[pair]) begin
+        release_second = release_second | pair_second[pair];
+      end
+    end
+  end
 
   // One-hot slot events. A single free slot is both the lowest and the
   // highest, so the take clears it once without waiting for the compare.
@@ -408,7 +452,7 @@ module operation_queue
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_free <= '1;
-    end else if (add_low || issue_freed || retire_freed) begin
+    end else if (add_low || issue_freed || retire_freed || second_free_valid) begin
       slot_free <= (slot_free & ~take_onehot) | give_onehot;
     end
   end
@@ -566,7 +610,7 @@ module operation_queue
     end
   end
 
-  assign read_bank = wide16(read_word.desc) ? 2'b11 : read_upper ? 2'b10 : 2'b01;
+  assign read_bank = wide16(read_word.desc) || wide32(read_word.desc) ? 2'b11 : read_upper ? 2'b10 : 2'b01;
 
   // candidate of the streaming line: prefetched, just read, then the stream buffer
   assign from_prefetch = prefetch_count != 2'd0;
@@ -590,11 +634,10 @@ module operation_queue
   assign cand_index = cand.index;
 
   // Judge each source before the choice, so that the RAM word meets one
-  // select. A word just read that uses the operand buffer (a 32-byte compare)
-  // is not offered until the next cycle, from the prefetch queue, which keeps
-  // the buffer lookup off the path from the RAM.
-  assign bypass_usable = !read_word.opbuf && read_present;
-  assign stream_usable = opbuf_valid[stream_head.index];
+  // select. A word just read is judged by the present bit of its slot, which
+  // an operand in a pair sets as well, so no pair lookup follows the RAM.
+  assign bypass_usable = read_present;
+  assign stream_usable = stream_head.opbuf ? (stream_pair_onehot & pair_valid) != '0 : stream_head_ready;
 
   always_comb begin
     if (from_prefetch) begin
@@ -605,7 +648,7 @@ module operation_queue
       cand_bank = read_word.opbuf ? 2'b00 : read_bank;
     end else begin
       cand_ready = stream_usable;
-      cand_bank = 2'b00;
+      cand_bank = stream_head.opbuf ? 2'b00 : stream_head_bank;
     end
   end
 
@@ -667,7 +710,7 @@ module operation_queue
   // selected word's operand-buffer lookup.
   always_comb begin
     for (int position = 0; position < PREFETCH_DEPTH; position++) begin
-      prefetch_each_usable[position] = prefetch[position].opbuf ? opbuf_valid[prefetch[position].index] : prefetch_ready[position];
+      prefetch_each_usable[position] = prefetch[position].opbuf ? (prefetch_pair_onehot[position] & pair_valid) != '0 : prefetch_ready[position];
       prefetch_each_bank[position] = prefetch[position].opbuf ? 2'b00 : prefetch_bank[position];
     end
   end
@@ -688,7 +731,14 @@ module operation_queue
   // a pointer.
   assign stream_push = enq_valid && enq_stream;
   assign stream_pop = take_stream && from_stream;
-  assign stream_room = {!stream_write[5], stream_write[4:0]} != stream_read;
+  assign stream_room = {!stream_write[6], stream_write[5:0]} != stream_read;
+
+  function automatic logic [6:0] stream_step(input logic [6:0] pointer);
+    if (pointer[5:0] == 6'(STREAM_DEPTH - 1)) begin
+      return {!pointer[6], 6'd0};
+    end
+    return {pointer[6], pointer[5:0] + 6'd1};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -696,10 +746,10 @@ module operation_queue
       stream_read <= '0;
     end else begin
       if (stream_push) begin
-        stream_write <= stream_write + 6'd1;
+        stream_write <= stream_step(stream_write);
       end
       if (stream_pop) begin
-        stream_read <= stream_read + 6'd1;
+        stream_read <= stream_step(stream_read);
       end
     end
   end
@@ -707,7 +757,7 @@ module operation_queue
   // Keep the head of the buffer in its own register, loaded from the entry
   // behind it or from the table's word, so that the candidate and its ready
   // check do not wait for a 32-way select.
-  assign stream_next_read = stream_read + 6'd1;
+  assign stream_next_read = stream_step(stream_read);
 
   // Select the entry behind the head as an AND-OR over a decoded pointer.
   // Each operation of the line was queued at the link of the one before,
@@ -715,11 +765,11 @@ module operation_queue
   always_comb begin
     stream_next = '0;
     for (int position = 0; position < STREAM_DEPTH; position++) begin
-      stream_next = stream_next | (stream_next_read[4:0] == 5'(position) ? stream[position] : '0);
+      stream_next = stream_next | (stream_next_read[5:0] == 6'(position) ? stream[position] : '0);
     end
     stream_next.desc.op_slot = stream_head.link;
   end
-  assign stream_word = {enq_desc, enq_link, 1'b1, enq_index};
+  assign stream_word = {enq_desc, enq_link, enq_opbuf, enq_index};
 
   always_ff @(posedge clk) begin
     if (stream_pop) begin
@@ -729,9 +779,48 @@ module operation_queue
     end
   end
 
+  // Follow the operand of a head that sits in the banks. The entry behind
+  // the head has the head's link as its slot, so its present and bank bits
+  // are looked up from registers before it moves up, and an operation just
+  // queued by the table has no operand yet.
+  always_comb begin
+    next_present = 1'b0;
+    next_upper = 1'b0;
+    for (int slot = 0; slot < OPS; slot++) begin
+      next_present = next_present | (stream_head.link == OP_BITS'(slot) && present[slot]);
+      next_upper = next_upper | (stream_head.link == OP_BITS'(slot) && bank_of[slot]);
+    end
+  end
+
+  assign next_arrived = arrival_valid && arrival_slot == stream_head.link;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_head_ready <= 1'b0;
+    end else if (stream_pop) begin
+      stream_head_ready <= stream_write != stream_next_read && (next_present || next_arrived);
+    end else if (stream_write == stream_read) begin
+      stream_head_ready <= 1'b0;
+    end else if (arrival_valid && arrival_slot == stream_head.desc.op_slot) begin
+      stream_head_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_pop) begin
+      if (next_arrived) begin
+        stream_head_bank <= arrival_bank;
+      end else begin
+        stream_head_bank <= wide16(stream_next.desc) || wide32(stream_next.desc) ? 2'b11 : next_upper ? 2'b10 : 2'b01;
+      end
+    end else if (arrival_valid && arrival_slot == stream_head.desc.op_slot) begin
+      stream_head_bank <= arrival_bank;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int position = 0; position < STREAM_DEPTH; position++) begin
-      if (stream_push && stream_write[4:0] == 5'(position)) begin
+      if (stream_push && stream_write[5:0] == 6'(position)) begin
         stream[position] <= stream_word;
       end
     end
@@ -740,7 +829,7 @@ module operation_queue
   // the slot of each entry behind the head is the link of the one before
   always_ff @(posedge clk) begin
     if (!reset && stream_pop && stream_write != stream_next_read) begin
-      assert (stream[stream_next_read[4:0]].desc.op_slot == stream_head.link) else $error("operation_queue: stream entry off its line's chain");
+      assert (stream[stream_next_read[5:0]].desc.op_slot == stream_head.link) else $error("operation_queue: stream entry off its line's chain");
     end
   end
 
@@ -812,120 +901,140 @@ module operation_queue
   assign refill_ready = read_present;
   assign refill_bank = read_bank;
 
-  // Operand buffer: a pair of entries holds a 32-byte compare. An entry is
-  // given back as its operation leaves the issue stage, which reads it from
-  // the registered index until then.
-  assign release_wide = pair_wide[opbuf_read_index[3:1]];
-
+  // Operand pairs. A pair is given back as its operation leaves the issue
+  // stage, which reads it from the registered index until then.
   always_comb begin
-    for (int index = 0; index < OPBUF_DEPTH; index++) begin
-      opbuf_freed[index] = opbuf_release && (opbuf_read_index == 4'(index) || (release_wide && (opbuf_read_index | 4'd1) == 4'(index)));
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      read_onehot[pair] = opbuf_read_index == INDEX_BITS'(pair);
+      stream_pair_onehot[pair] = stream_head.index == INDEX_BITS'(pair);
+      for (int position = 0; position < PREFETCH_DEPTH; position++) begin
+        prefetch_pair_onehot[position][pair] = prefetch[position].index == INDEX_BITS'(pair);
+      end
+      pair_freed[pair] = opbuf_release && read_onehot[pair];
+      pair_enq[pair] = enq_valid && enq_opbuf && enq_index == INDEX_BITS'(pair);
     end
   end
 
-  // Offer the next cycle's entries from flops, so that the table's stall
-  // does not wait for the encoders. The entries on offer to a pair in P3 that
-  // needs the buffer are left out, whether or not it moves on, and the
-  // entries freed in this cycle are counted in, so that every offer is free
-  // in the cycle it is taken.
+  // Offer the next cycle's pool pair from a flop, so that the table's stall
+  // does not wait for the encoder. The pair on offer to P3 is left out,
+  // whether or not P3 moves on, and the pairs freed in this cycle are counted
+  // in, so that a pair is never offered twice and every offer is free.
   always_comb begin
-    for (int index = 0; index < OPBUF_DEPTH; index++) begin
-      offer_taken[index] = enq_opbuf && (enq_wide ? opbuf_pair_index[3:1] == 3'(index / 2) : opbuf_single_index == 4'(index));
-    end
-  end
-
-  assign offer_free = ~((opbuf_reserved & ~opbuf_freed) | offer_taken);
-
-  always_comb begin
-    for (int pair = 0; pair < OPBUF_DEPTH / 2; pair++) begin
-      pair_free[pair] = offer_free[2*pair] && offer_free[2*pair+1];
+    for (int pair = 0; pair < POOL_PAIRS; pair++) begin
+      pool_taken[pair] = offer_pair_taken && pair_index == INDEX_BITS'(pair);
+      pool_free[pair] = !(pair_reserved[pair] && !pair_freed[pair]) && !pool_taken[pair];
     end
   end
 
   find_first #(
-    .WIDTH(OPBUF_DEPTH)
-  ) u_single_pick (
-    .vector(offer_free),
-    .found(single_found),
-    .index(single_pick)
-  );
-
-  find_first #(
-    .WIDTH(OPBUF_DEPTH / 2)
-  ) u_pair_pick (
-    .vector(pair_free),
-    .found(pair_found),
-    .index(pair_pick)
+    .WIDTH(POOL_PAIRS)
+  ) u_pool_pick (
+    .vector(pool_free),
+    .found(pool_found),
+    .index(pool_pick)
   );
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      opbuf_single_ok <= 1'b1;
-      opbuf_single_index <= '0;
-      opbuf_pair_ok <= 1'b1;
-      opbuf_pair_index <= '0;
+      pair_ok <= 1'b1;
+      pair_index <= '0;
     end else begin
-      opbuf_single_ok <= single_found;
-      opbuf_single_index <= single_pick;
-      opbuf_pair_ok <= pair_found;
-      opbuf_pair_index <= {pair_pick, 1'b0};
+      pair_ok <= pool_found;
+      pair_index <= INDEX_BITS'(pool_pick);
     end
   end
 
-
   always_ff @(posedge clk) begin
-    for (int index = 0; index < OPBUF_DEPTH; index++) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
       if (reset) begin
-        opbuf_reserved[index] <= 1'b0;
-        opbuf_valid[index] <= 1'b0;
+        pair_reserved[pair] <= 1'b0;
+        pair_valid[pair] <= 1'b0;
       end else begin
-        if (enq_valid && enq_opbuf && (enq_index == 4'(index) || (enq_wide && (enq_index | 4'd1) == 4'(index)))) begin
-          opbuf_reserved[index] <= 1'b1;
-        end else if (opbuf_freed[index]) begin
-          opbuf_reserved[index] <= 1'b0;
+        if (pair_enq[pair]) begin
+          pair_reserved[pair] <= 1'b1;
+        end else if (pair_freed[pair]) begin
+          pair_reserved[pair] <= 1'b0;
         end
-        if (opbuf_match[index]) begin
-          opbuf_valid[index] <= 1'b1;
-        end else if (opbuf_freed[index]) begin
-          opbuf_valid[index] <= 1'b0;
+        if (pair_write[pair]) begin
+          pair_valid[pair] <= 1'b1;
+        end else if (pair_freed[pair]) begin
+          pair_valid[pair] <= 1'b0;
         end
       end
     end
   end
-
-  // One operand is written a cycle, so the odd entries share the choice of
-  // the upper half, which only the second entry of a 32-byte compare takes.
-  assign odd_data = (opbuf_match & opbuf_upper) != '0 ? operand_block[255:128] : operand_block[127:0];
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < OPBUF_DEPTH; index++) begin
-      if (enq_valid && enq_opbuf && (enq_index == 4'(index) || (enq_wide && (enq_index | 4'd1) == 4'(index)))) begin
-        opbuf_tag[index] <= enq_desc.op_slot;
-        opbuf_upper[index] <= enq_wide && index[0];
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (pair_enq[pair]) begin
+        pair_tag[pair] <= enq_desc.op_slot;
+        pair_second[pair] <= enq_second;
       end
-      if (opbuf_match[index]) begin
-        opbuf_data[index] <= index[0] ? odd_data : operand_block[127:0];
+      if (pair_write[pair]) begin
+        pair_low[pair] <= operand_block[127:0];
       end
-    end
-    for (int pair = 0; pair < OPBUF_DEPTH / 2; pair++) begin
-      if (enq_valid && enq_opbuf && enq_wide && enq_index[3:1] == 3'(pair)) begin
-        opbuf_second[pair] <= enq_second;
-      end
-      if (enq_valid && enq_opbuf && enq_index[3:1] == 3'(pair)) begin
-        pair_wide[pair] <= enq_wide;
+      if (pair_write[pair] && operand_wide) begin
+        pair_high[pair] <= operand_block[255:128];
       end
     end
   end
 
-  // Read the entry and its odd partner as AND-OR selects over the decoded
-  // index. An indexed read of the array becomes a shifter over all entries.
+  // Read the pair as an AND-OR select over the decoded index. An indexed
+  // read of the array becomes a shifter over all pairs.
   always_comb begin
     opbuf_low = '0;
     opbuf_high = '0;
-    for (int index = 0; index < OPBUF_DEPTH; index++) begin
-      opbuf_low = opbuf_low | (opbuf_read_index == 4'(index) ? opbuf_data[index] : '0);
-      if (index % 2 == 1) begin
-        opbuf_high = opbuf_high | (opbuf_read_index[3:1] == 3'(index / 2) ? opbuf_data[index] : '0);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      opbuf_low = opbuf_low | (read_onehot[pair] ? pair_low[pair] : '0);
+      opbuf_high = opbuf_high | (read_onehot[pair] ? pair_high[pair] : '0);
+    end
+  end
+
+  // Bank records, offered like the pool pairs. A record is taken in P3 by a
+  // 32-byte operand that finds no pair and is given back once both of its
+  // slots are written, so only the intake reads it.
+  always_comb begin
+    for (int record = 0; record < RECORDS; record++) begin
+      record_taken[record] = offer_record_taken && record_index == RECORD_BITS'(record);
+      record_free[record] = !(record_reserved[record] && !record_freed[record]) && !record_taken[record];
+    end
+  end
+
+  find_first #(
+    .WIDTH(RECORDS)
+  ) u_record_pick (
+    .vector(record_free),
+    .found(record_found),
+    .index(record_pick)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_ok <= 1'b1;
+      record_index <= '0;
+    end else begin
+      record_ok <= record_found;
+      record_index <= record_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int record = 0; record < RECORDS; record++) begin
+      if (reset) begin
+        record_reserved[record] <= 1'b0;
+      end else if (enq_valid && enq_record && record_index == RECORD_BITS'(record)) begin
+        record_reserved[record] <= 1'b1;
+      end else if (record_freed[record]) begin
+        record_reserved[record] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int record = 0; record < RECORDS; record++) begin
+      if (enq_valid && enq_record && record_index == RECORD_BITS'(record)) begin
+        record_tag[record] <= enq_desc.op_slot;
+        record_second[record] <= enq_second;
       end
     end
   end
@@ -951,10 +1060,42 @@ module operation_queue
   assign push_block = {beat[255:128], half_data >> {start[3:0], 3'b000}};
 
   // Two-entry intake. Either entry may be written first, so that an operand
-  // for the operand buffer never waits behind one that waits for a bank.
+  // for a pair never waits behind one that waits for a bank.
   assign write_data_ready = !(intake_valid[0] && intake_valid[1]);
   assign intake_push = write_data_valid && write_data_ready;
   assign intake_target = intake_valid[0] ? 1'b1 : 1'b0;
+
+  // Match the operand against the reserved pairs and records as it enters.
+  // A pair or record is reserved before DBIDResp goes out and stays so until
+  // this operand is written, so the match holds while the operand waits.
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      push_pair_match[pair] = pair_reserved[pair] && !pair_valid[pair] && pair_tag[pair] == dat_in_flit[25:18];
+    end
+    for (int record = 0; record < RECORDS; record++) begin
+      push_record_match[record] = record_reserved[record] && record_tag[record] == dat_in_flit[25:18];
+    end
+  end
+
+  always_comb begin
+    push_pair_index = '0;
+    push_record_index = '0;
+    push_second = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (push_pair_match[pair]) begin
+        push_pair_index = push_pair_index | INDEX_BITS'(pair);
+      end
+    end
+    for (int record = 0; record < RECORDS; record++) begin
+      if (push_record_match[record]) begin
+        push_record_index = push_record_index | RECORD_BITS'(record);
+        push_second = push_second | record_second[record];
+      end
+    end
+  end
+
+  assign push_pair_hit = push_pair_match != '0;
+  assign push_record_hit = push_record_match != '0;
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
@@ -962,33 +1103,36 @@ module operation_queue
         intake_slot[entry] <= dat_in_flit[25:18];
         intake_block[entry] <= push_block;
         intake_wide[entry] <= block_enable[8];
-        intake_match[entry] <= push_match;
+        intake_double[entry] <= byte_enable == '1;
+        intake_pair_hit[entry] <= push_pair_hit;
+        intake_pair_index[entry] <= push_pair_index;
+        intake_record_hit[entry] <= push_record_hit;
+        intake_record_index[entry] <= push_record_index;
+        intake_second[entry] <= push_second;
       end
     end
   end
 
-  // Match the operand against the operand-buffer entries as it enters. The
-  // entry was reserved before DBIDResp went out and stays waiting until this
-  // operand fills it, so the match holds while the operand waits.
-  always_comb begin
-    for (int index = 0; index < OPBUF_DEPTH; index++) begin
-      push_match[index] = opbuf_reserved[index] && !opbuf_valid[index] && opbuf_tag[index] == dat_in_flit[25:18];
-    end
-  end
-
-  // choose the entry to write: one bound for the operand buffer, else the older
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
-      entry_match[entry] = intake_valid[entry] ? intake_match[entry] : '0;
-    end
-  end
-
-  assign operand_entry = entry_match[0] == '0 && (entry_match[1] != '0 || (intake_valid[1] && second_older) || !intake_valid[0]);
+  // choose the entry to write: one bound for a pair, else the older
+  assign operand_entry = !(intake_valid[0] && intake_pair_hit[0])
+                         && ((intake_valid[1] && intake_pair_hit[1]) || (intake_valid[1] && second_older) || !intake_valid[0]);
   assign operand_pending = intake_valid[operand_entry];
   assign operand_slot = intake_slot[operand_entry];
   assign operand_block = intake_block[operand_entry];
   assign operand_wide = intake_wide[operand_entry];
-  assign opbuf_match = entry_match[operand_entry];
+  assign operand_double = intake_double[operand_entry] && intake_record_hit[operand_entry];
+  assign operand_second = intake_second[operand_entry];
+  assign operand_pair = intake_pair_index[operand_entry];
+  assign to_opbuf = intake_pair_hit[operand_entry];
+
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_write[pair] = operand_pending && to_opbuf && operand_pair == INDEX_BITS'(pair);
+    end
+    for (int record = 0; record < RECORDS; record++) begin
+      record_freed[record] = operand_written && operand_double && intake_record_index[operand_entry] == RECORD_BITS'(record);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
@@ -1004,11 +1148,6 @@ module operation_queue
       second_older <= !intake_target;
     end
   end
-
-  // Write an operand to its reserved buffer entry, else to a bank that issue
-  // does not read in this cycle. The two halves of a 16-byte operand may go
-  // in different cycles, so that a run reading the banks does not stall it.
-  assign to_opbuf = opbuf_match != '0;
 
   // Read the banks in the cycle after the pick, from the registered request,
   // so that each macro's address, enable and write enable start from flops.
@@ -1028,21 +1167,31 @@ module operation_queue
   end
 
   // Prepare each bank's claim from the intake. A narrow operand spills to the
-  // other bank when issue reads its preferred one. The macro address takes
-  // the read as its select, since a read and a write never meet on one bank.
+  // other bank when issue reads its preferred one. A 32-byte operand writes
+  // each bank at its first slot and then at its second. The macro address
+  // takes the read as its select, since a read and a write never meet on one
+  // bank. The written bits are, from the bottom, bank 0 and bank 1 at the
+  // first slot, then bank 0 and bank 1 at the second.
   assign bank_go = operand_pending && !to_opbuf;
-  assign claim_bank0 = bank_go && (operand_wide ? !half_written[0] : !prefer_bank1);
-  assign claim_bank1 = bank_go && (operand_wide ? !half_written[1] : prefer_bank1);
+  assign claim_bank0 = bank_go && (operand_wide ? !(half_written[0] && (!operand_double || half_written[2])) : !prefer_bank1);
+  assign claim_bank1 = bank_go && (operand_wide ? !(half_written[1] && (!operand_double || half_written[3])) : prefer_bank1);
   assign spill_bank0 = bank_go && !operand_wide && prefer_bank1;
   assign spill_bank1 = bank_go && !operand_wide && !prefer_bank1;
   assign write_bank0 = !bank_fetch[0] && (claim_bank0 || (spill_bank0 && bank_fetch[1]));
   assign write_bank1 = !bank_fetch[1] && (claim_bank1 || (spill_bank1 && bank_fetch[0]));
+
+  assign write_addr0 = operand_double && half_written[0] ? operand_second : operand_slot;
+  assign write_addr1 = operand_double && half_written[1] ? operand_second : operand_slot;
+  assign write_data0 = operand_double && half_written[0] ? operand_block[191:128] : operand_block[63:0];
+  assign write_data1 = operand_double && half_written[1] ? operand_block[255:192] : operand_wide ? operand_block[127:64] : operand_block[63:0];
 
   always_comb begin
     if (!operand_pending) begin
       operand_written = 1'b0;
     end else if (to_opbuf) begin
       operand_written = 1'b1;
+    end else if (operand_double) begin
+      operand_written = half_written[0] && half_written[1] && (half_written[2] || write_bank0) && (half_written[3] || write_bank1);
     end else if (operand_wide) begin
       operand_written = (half_written[0] || write_bank0) && (half_written[1] || write_bank1);
     end else begin
@@ -1064,12 +1213,25 @@ module operation_queue
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
       if (reset || (intake_push && intake_target == entry[0])) begin
-        entry_written[entry] <= 2'b00;
+        entry_written[entry] <= 4'b0000;
       end else if (operand_entry == entry[0]) begin
-        entry_written[entry] <= entry_written[entry] | {write_bank1, write_bank0};
+        entry_written[entry] <= entry_written[entry]
+                                | {write_bank1 && half_written[1], write_bank0 && half_written[0], write_bank1, write_bank0};
       end
     end
   end
+
+  // Count the cycles that an operand for the banks has waited, so that issue
+  // can leave the banks to it once it has waited two.
+  always_ff @(posedge clk) begin
+    if (reset || !bank_go || operand_written) begin
+      bank_wait <= 2'd0;
+    end else if (bank_wait != 2'd3) begin
+      bank_wait <= bank_wait + 2'd1;
+    end
+  end
+
+  assign bank_starved = bank_wait[1];
 
   sram_256x64 #(
     .MACRO_ID(4'd2)
@@ -1078,8 +1240,8 @@ module operation_queue
     .reset(reset),
     .enable(bank_fetch[0] || write_bank0),
     .write(write_bank0),
-    .addr(bank_fetch[0] ? fetch_slot : operand_slot),
-    .wdata(operand_block[63:0]),
+    .addr(bank_fetch[0] ? fetch_slot : write_addr0),
+    .wdata(write_data0),
     .rdata(bank_rdata0),
     .rdata_used(bank_used[0]),
     .mbist(mbist),
@@ -1093,8 +1255,8 @@ module operation_queue
     .reset(reset),
     .enable(bank_fetch[1] || write_bank1),
     .write(write_bank1),
-    .addr(bank_fetch[1] ? fetch_slot : operand_slot),
-    .wdata(operand_wide ? operand_block[127:64] : operand_block[63:0]),
+    .addr(bank_fetch[1] ? fetch_slot : write_addr1),
+    .wdata(write_data1),
     .rdata(bank_rdata1),
     .rdata_used(bank_used[1]),
     .mbist(mbist),
@@ -1156,7 +1318,10 @@ module operation_queue
       assert (!(refill_read && choice_slot != head_slot[refill_choice])) else $error("operation_queue: refill of a moved head");
       assert (!(operand_written && present[operand_slot])) else $error("operation_queue: second operand for slot %0d", operand_slot);
       assert (!(intake_push && !start_found)) else $error("operation_queue: write data without byte enables");
-      assert (!(enq_valid && enq_opbuf && opbuf_reserved[enq_index])) else $error("operation_queue: operand-buffer entry %0d reserved twice", enq_index);
+      assert ((pair_enq & pair_reserved) == '0) else $error("operation_queue: operand pair %0d reserved twice", enq_index);
+      assert (!(enq_valid && enq_opbuf && enq_index >= INDEX_BITS'(PAIRS))) else $error("operation_queue: operand pair %0d out of range", enq_index);
+      assert (!(enq_valid && enq_record && record_reserved[record_index])) else $error("operation_queue: bank record %0d reserved twice", record_index);
+      assert (!(intake_push && push_pair_hit && push_record_hit)) else $error("operation_queue: operand for slot %0d matches a pair and a record", dat_in_flit[25:18]);
       assert (free_count == 9'($countones(slot_free))) else $error("operation_queue: free count %0d is off", free_count);
     end
   end

@@ -18,10 +18,9 @@ module pending_line_table
   // resources offered by the other units
   input logic [2:0] pool_count,
   input logic [3:0][OP_BITS-1:0] pool_slot,
-  input logic opbuf_single_ok,
-  input logic [3:0] opbuf_single_index,
-  input logic opbuf_pair_ok,
-  input logic [3:0] opbuf_pair_index,
+  input logic pair_ok,
+  input logic [INDEX_BITS-1:0] pair_index,
+  input logic record_ok,
   input logic stream_room,
   input logic write_room,
   input logic dbid_room,
@@ -38,11 +37,13 @@ module pending_line_table
   output logic enq_ram,
   output logic enq_stream,
   output logic enq_opbuf,
-  output logic enq_wide,
+  output logic enq_record,
+  output logic offer_pair_taken,
+  output logic offer_record_taken,
   output op_desc_t enq_desc,
   output logic [OP_BITS-1:0] enq_link,
   output logic [OP_BITS-1:0] enq_second,
-  output logic [3:0] enq_index,
+  output logic [INDEX_BITS-1:0] enq_index,
   output logic [1:0] enq_slots,
   output logic [LINES-1:0] join_vec,
   output logic [OP_BITS-1:0] join_tail,
@@ -76,7 +77,7 @@ module pending_line_table
   input op_desc_t refill_desc,
   input logic [OP_BITS-1:0] refill_link,
   input logic refill_opbuf,
-  input logic [3:0] refill_index,
+  input logic [INDEX_BITS-1:0] refill_index,
   input logic refill_ready,
   input logic [1:0] refill_bank,
 
@@ -92,7 +93,7 @@ module pending_line_table
   output op_desc_t [LINES-1:0] head_desc,
   output logic [LINES-1:0][OP_BITS-1:0] head_link,
   output logic [LINES-1:0] head_opbuf,
-  output logic [LINES-1:0][3:0] head_index,
+  output logic [LINES-1:0][INDEX_BITS-1:0] head_index,
   output logic [LINES-1:0][1:0] head_bank,
   output logic [LINES-1:0][SLOT_BITS-1:0] entry_slot,
   output logic [LINES-1:0][OP_BITS-1:0] entry_tail,
@@ -166,6 +167,13 @@ module pending_line_table
   logic target_stream_line;
   logic next_empty;
   logic next_full;
+  logic [LINES-1:0][5:0] queue_count;
+  logic [LINES-1:0] limit_vec;
+  logic [LINES-1:0] near_limit_vec;
+  logic match_limit;
+  logic next_limit;
+  logic target_limit;
+  logic target_issued;
 
   logic p3_hit;
   logic next_hit;
@@ -197,7 +205,8 @@ module pending_line_table
   logic word_checked;
   logic [7:0] slot_word_bad;
   logic [1:0] need_slots;
-  logic need_opbuf;
+  logic use_pair;
+  logic use_record;
   logic to_head;
   logic pool_hit_ok;
   logic pool_miss_ok;
@@ -227,7 +236,7 @@ module pending_line_table
   op_desc_t head_write_desc;
   logic [OP_BITS-1:0] head_write_link;
   logic head_write_opbuf;
-  logic [3:0] head_write_index;
+  logic [INDEX_BITS-1:0] head_write_index;
   logic [LINES-1:0] issue_vec;
   logic [LINES-1:0] refill_vec;
   logic [LINES-1:0] arrival_vec;
@@ -403,6 +412,8 @@ module pending_line_table
       free_vec[entry] = free_pick == PICK_BITS'(entry);
       full_vec[entry] = entry_count[entry][8];
       near_full_vec[entry] = entry_count[entry][7:0] == 8'hff;
+      limit_vec[entry] = queue_count[entry] >= 6'(QUEUE_LIMIT);
+      near_limit_vec[entry] = queue_count[entry] == 6'(QUEUE_LIMIT - 1);
     end
   end
 
@@ -418,29 +429,38 @@ module pending_line_table
   assign match_stream = (pair_match & stream_line) != '0;
   assign target_head = (p3_target & issue_head_line) != '0;
   assign target_stream_line = (p3_target & stream_line) != '0;
+  assign match_limit = (pair_match & limit_vec) != '0;
+  assign target_issued = issue_valid && (issue_head ? target_head : target_stream_line);
 
+  // The queue limit follows the same rules. An issue of the line in the same
+  // cycle takes one operation off the count, and P3's own join adds one.
   always_comb begin
     if (pair_enter) begin
       if (pair_same) begin
         next_empty = 1'b0;
         next_full = hit && (p3_target & near_full_vec) != '0;
+        next_limit = hit && (p3_target & near_limit_vec) != '0 && !target_issued;
       end else begin
         if (issue_valid && (issue_head ? match_head : match_stream)) begin
           next_empty = issue_last;
+          next_limit = 1'b0;
         end else begin
           next_empty = match_empty;
+          next_limit = match_limit;
         end
         next_full = (pair_match & full_vec) != '0;
       end
     end else begin
-      next_empty = target_empty || (issue_valid && (issue_head ? target_head : target_stream_line) && issue_last);
+      next_empty = target_empty || (target_issued && issue_last);
       next_full = target_full;
+      next_limit = target_limit && !target_issued;
     end
   end
 
   always_ff @(posedge clk) begin
     target_empty <= next_empty;
     target_full <= next_full;
+    target_limit <= next_limit;
   end
 
   // select the target's terms with the one-hot target
@@ -483,7 +503,8 @@ module pending_line_table
   // Count and select the slots with plain muxes, since the adders map to
   // slow half-adder cells.
   assign need_slots = hit ? (p3_wide ? 2'd2 : 2'd1) : (p3_wide ? 2'd3 : 2'd2);
-  assign need_opbuf = p3_wide || (hit && target_stream);
+  assign use_pair = !hit || pair_ok;
+  assign use_record = hit && p3_wide && !pair_ok;
   assign to_head = !hit || (!target_stream && target_empty);
 
   // Work out the stall for a join and for a new line apart, and let the hit
@@ -491,9 +512,9 @@ module pending_line_table
   // refill writes a head, since the head registers take one write a cycle.
   assign pool_hit_ok = p3_wide ? pool_count >= 3'd2 : pool_count >= 3'd1;
   assign pool_miss_ok = p3_wide ? pool_count >= 3'd3 : pool_count >= 3'd2;
-  assign stall_common = !dbid_room || (p3_wide && !opbuf_pair_ok);
-  assign stall_hit = !pool_hit_ok || target_full
-                   || (target_stream ? (!stream_room || (!p3_wide && !opbuf_single_ok)) : (target_empty ? refill_valid : !write_room));
+  assign stall_common = !dbid_room;
+  assign stall_hit = !pool_hit_ok || target_full || target_limit || (p3_wide && !pair_ok && !record_ok)
+                   || (target_stream ? !stream_room : (target_empty ? refill_valid : !write_room));
   assign stall_miss = !pool_miss_ok || !free_found || !slot_available || !read_room || refill_valid;
   assign stall = stall_common || (hit ? stall_hit : stall_miss);
   assign p3_go = p3_valid && !stall;
@@ -513,11 +534,13 @@ module pending_line_table
   assign enq_valid = p3_go;
   assign enq_ram = hit && !target_stream && !target_empty;
   assign enq_stream = p3_valid && hit && target_stream;
-  assign enq_opbuf = p3_valid && need_opbuf;
-  assign enq_wide = p3_wide;
+  assign enq_opbuf = p3_valid && use_pair;
+  assign enq_record = p3_valid && use_record;
+  assign offer_pair_taken = p3_valid && hit;
+  assign offer_record_taken = p3_valid && hit && p3_wide && !pair_ok;
   assign enq_link = new_tail;
   assign enq_second = second_slot;
-  assign enq_index = p3_wide ? opbuf_pair_index : opbuf_single_index;
+  assign enq_index = !hit ? INDEX_BITS'(POOL_PAIRS) + INDEX_BITS'(free_pick) : pair_ok ? pair_index : second_slot;
   assign enq_slots = need_slots;
   assign join_vec = p3_go && hit ? p3_target : '0;
   assign join_tail = new_tail;
@@ -603,7 +626,7 @@ module pending_line_table
   // registers need no select of their own.
   assign head_write_desc = refill_valid ? refill_desc : enq_desc;
   assign head_write_link = refill_valid ? refill_link : new_tail;
-  assign head_write_opbuf = refill_valid ? refill_opbuf : need_opbuf;
+  assign head_write_opbuf = refill_valid ? refill_opbuf : use_pair;
   assign head_write_index = refill_valid ? refill_index : enq_index;
 
   // Add a step of the snoop count to its two low bits, and let the sign and
@@ -799,6 +822,13 @@ module pending_line_table
       // slot has reached the tail, which only an issue of the last operation
       // brings about, so the state is kept in a flop rather than compared.
       first[entry] <= first_next[entry];
+      if (alloc_vec[entry]) begin
+        queue_count[entry] <= 6'd1;
+      end else if (join_vec[entry] && !issue_vec[entry]) begin
+        queue_count[entry] <= queue_count[entry] + 6'd1;
+      end else if (issue_vec[entry] && !join_vec[entry]) begin
+        queue_count[entry] <= queue_count[entry] - 6'd1;
+      end
       if (alloc_vec[entry] || join_vec[entry]) begin
         entry_count[entry] <= count_next;
         entry_tail[entry] <= new_tail;
@@ -874,6 +904,8 @@ module pending_line_table
         assert (spread_ready[entry] == (held[entry] && !first[entry] && head_valid[entry] && head_ready[entry])) else $error("pending_line_table: spread-ready flop of entry %0d is wrong", entry);
         assert (!active[entry] || empty_vec[entry] == (head_slot[entry] == entry_tail[entry])) else $error("pending_line_table: empty flop of entry %0d is wrong", entry);
         assert (!valid[entry] || entry_count[entry] <= 9'd256) else $error("pending_line_table: hand-off count of entry %0d above 256", entry);
+        assert (!active[entry] || queue_count[entry] <= 6'(QUEUE_LIMIT)) else $error("pending_line_table: queue count of entry %0d above the limit", entry);
+        assert (!active[entry] || (queue_count[entry] == '0) == empty_vec[entry]) else $error("pending_line_table: queue count of entry %0d disagrees with its empty flop", entry);
       end
     end
     if (!reset) begin
@@ -883,6 +915,7 @@ module pending_line_table
     if (!reset && p3_valid && hit) begin
       assert (target_empty == ((p3_target & empty_vec) != '0)) else $error("pending_line_table: registered empty term of the target is wrong");
       assert (target_full == ((p3_target & full_vec) != '0)) else $error("pending_line_table: registered full term of the target is wrong");
+      assert (target_limit == ((p3_target & limit_vec) != '0)) else $error("pending_line_table: registered limit term of the target is wrong");
     end
     if (!reset && alloc_valid) begin
       assert (!valid[free_pick]) else $error("pending_line_table: new line in a valid entry %0d", free_pick);
