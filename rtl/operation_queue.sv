@@ -248,8 +248,6 @@ module operation_queue
   logic pool_found;
   logic [$clog2(POOL_PAIRS)-1:0] pool_pick;
   logic [PAIRS-1:0] read_onehot;
-  logic [PAIRS-1:0] stream_pair_onehot;
-  logic [PREFETCH_DEPTH-1:0][PAIRS-1:0] prefetch_pair_onehot;
 
   // bank records: the second slot of a 32-byte operand bound for the banks
   logic [RECORDS-1:0] record_reserved;
@@ -637,7 +635,7 @@ module operation_queue
   // select. A word just read is judged by the present bit of its slot, which
   // an operand in a pair sets as well, so no pair lookup follows the RAM.
   assign bypass_usable = read_present;
-  assign stream_usable = stream_head.opbuf ? (stream_pair_onehot & pair_valid) != '0 : stream_head_ready;
+  assign stream_usable = stream_head_ready;
 
   always_comb begin
     if (from_prefetch) begin
@@ -710,7 +708,7 @@ module operation_queue
   // selected word's operand-buffer lookup.
   always_comb begin
     for (int position = 0; position < PREFETCH_DEPTH; position++) begin
-      prefetch_each_usable[position] = prefetch[position].opbuf ? (prefetch_pair_onehot[position] & pair_valid) != '0 : prefetch_ready[position];
+      prefetch_each_usable[position] = prefetch_ready[position];
       prefetch_each_bank[position] = prefetch[position].opbuf ? 2'b00 : prefetch_bank[position];
     end
   end
@@ -779,10 +777,11 @@ module operation_queue
     end
   end
 
-  // Follow the operand of a head that sits in the banks. The entry behind
-  // the head has the head's link as its slot, so its present and bank bits
-  // are looked up from registers before it moves up, and an operation just
-  // queued by the table has no operand yet.
+  // Follow the operand of the head in a flop, so that its ready term reaches
+  // issue from a register. An operand in a pair sets the present bit like
+  // one in the banks. The entry behind the head has the head's link as its
+  // slot, so its present and bank bits are looked up from registers before
+  // it moves up, and an operation just queued by the table has no operand yet.
   always_comb begin
     next_present = 1'b0;
     next_upper = 1'b0;
@@ -906,10 +905,6 @@ module operation_queue
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
       read_onehot[pair] = opbuf_read_index == INDEX_BITS'(pair);
-      stream_pair_onehot[pair] = stream_head.index == INDEX_BITS'(pair);
-      for (int position = 0; position < PREFETCH_DEPTH; position++) begin
-        prefetch_pair_onehot[position][pair] = prefetch[position].index == INDEX_BITS'(pair);
-      end
       pair_freed[pair] = opbuf_release && read_onehot[pair];
       pair_enq[pair] = enq_valid && enq_opbuf && enq_index == INDEX_BITS'(pair);
     end
