@@ -148,74 +148,74 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - A run of 64 32-byte AtomicCompare on a new line, offered one a cycle, with the first operand at 38 cycles and the others at 6. The first version of the operand store took an operand only for slots marked as streaming, and the line streams only once its first operation issues, so operations 21 to 36 went to the banks at two cycles each at I, about 125 cycles per 100.
      - high
      - Storage is chosen per line in P3. The first operation takes the head pair of its table entry, and every other operation a pair of a shared pool of 49 (the per-line queue limit of 48 and one operation at I), so the whole backlog of one line fits. No per-slot stream bit is kept.
-     - none yet
+     - ``+test=workload`` (run group of 32-byte AtomicCompare, 100 cycles per 100 operations, 508 with the RTL before the change)
    * - 28
      - The store kept 40 entries free for the streaming line, its mean need, and head operands ignored the limit. Twenty lines with 32-byte heads at 38 cycles filled the store, and a 32-byte run then went at one operation every four cycles.
      - high
      - The threshold is removed. Heads have pairs of their own. The run budget is claimed only while no other line has an operation outstanding other than its first, and the rates outside that condition are stated in the interface specification.
-     - none yet
+     - none yet (no case fills the pool from other lines during a run)
    * - 29
      - A first operation whose 32-byte operand found the store full went to the banks, spent two cycles at I behind two bank writes, and was answered 11 or more cycles after its operand.
      - high
      - The first operation of a line always takes the head pair of its table entry, which is free whenever the entry is, so it never reads the banks.
-     - none yet
+     - none yet (no case fills the pool before a first operand arrives)
    * - 30
      - The store size assumed a run that never pauses, but first operations of other lines go ahead of it and a two-cycle bank operation holds I, so the single pair of margin overflowed. The margin of 48 + 2 was a count, not a time.
      - high
      - The pool is sized from the queue limit (L + 1 pairs), a count of operations, so a paused run still fits.
-     - none yet
+     - none yet (the run groups do not pause)
    * - 31
      - The dirty second half of a line waited in the DAT-in flit buffer behind operands bound for the banks while the single snoop-data register was taken. The line was held about 6 cycles late and answered after about 12.
      - medium-high
      - Two snoop-data registers, so both halves of a line wait in registers. Only a third snoop-data flit joins the flit buffer.
-     - none yet
+     - none yet (the dirty-data case of ``+test=ordering`` predates it)
    * - 32
      - A sustained spread of 32-byte AtomicCompare with 96 queued holds store entries for about 165 cycles, and the store and banks together serve 0.49 operations a cycle. The 144-of-190 figure held only when the operands arrived before the group.
      - medium
      - The spread budget is stated for the spread group, whose operands arrive before it starts (94 of 190 bank cycles). A spread whose 32-byte operands arrive while it runs is stated to fall toward one every four cycles for the operations in the banks.
-     - none yet
+     - ``+test=workload`` (spread group of 32-byte AtomicCompare, 149 cycles per 100 operations, 534 before)
    * - 33
      - Heads took store entries, so the same-line throughput depended on N, against the requirements.
      - medium
      - Head pairs are one per table entry. The pool, the queue limit, the stream buffer and the records do not depend on N.
-     - none yet
+     - none yet (built and run at N = 24 only)
    * - 34
      - The specification still described the reserved operand buffer beside the new store, and the ordering run expected 16 DBIDs for loads and 8 for 32-byte AtomicCompare on a withheld streaming line.
      - medium
      - The operand buffer is removed from the specification. The ordering run is specified to stop at 48 queued operations for every type.
-     - ``+test=ordering`` (still checks the old counts, so a listed miss until the bench follows)
+     - ``+test=ordering`` (a listed miss: the run still expects 16 DBIDs and stops there, so its later cases do not run)
    * - 35
      - Store entries were offered a cycle ahead without leaving out the entry just taken, so one entry could be given twice, and 16-byte operands in odd entries left no free pair.
      - medium
      - Every operand takes a whole pair. The offer is chosen a cycle ahead, leaves out the pair on offer to P3 whether or not P3 moves on, and counts in the pairs freed in that cycle. An assertion checks that a reserved pair is never reserved again.
-     - RTL assertion in every run
+     - RTL assertions, which fire only in a build with assertions on. Such a build of eight runs raised none
    * - 36
      - The first-response bound and the operand delay were defined partly by internal events (P3, issue), and a delay measured at ``mesh_dat_in`` included the waits for DAT-in credits that the engine itself caused.
      - medium
      - The DBIDResp reference is the engine's idle latency from the REQ flit and its hand-off. The operand delay leaves out the cycles in which the mesh stop held the flit for want of a credit.
-     - none yet
+     - Every run checks the first response of each line by these rules. Ten of the twelve runs miss the bound, as eleven did with the RTL before the change, mostly through requests that the engine held in P3
    * - 37
      - The operand delay range of 6 to 38 cycles was asserted from an assumed 8 x 8 layout, one cycle a hop and 4 cycles of queueing, and SnpRespData flits take DAT-in cycles from the operands.
      - medium
      - The range is marked as an assumption for the top-level owner. The queue limit is L = D\ :sub:`max` + 10 and the storage is given as formulas of it. The cost of snoop data on DAT in is stated.
-     - none yet
+     - none (an assumption for the top-level owner)
    * - 38
      - The run claim held only once the lag was set: a first operand at 6 cycles and a second at 38 gives about 150 cycles per 100 over 64 operations, and the bench favoured the claim by sending the first operand at the largest delay.
      - low-medium
      - The run budget is stated from the first response of the run, for operands no later after their DBIDResp than the first one, with the pause of a later operand stated. The figure is defined to include the start of the run.
-     - none yet
+     - ``+test=workload`` run groups, which send the first operand at the largest delay. None sends a later operand second
    * - 39
      - A run of AtomicStore on a new line answers about 46 operations with DBIDResp and Comp, about 110 RSP flits for 64 operations, and the figure did not say which response it counted.
      - low-medium
      - The response counted is defined for each type, and the RSP condition for AtomicStore runs is stated.
-     - none yet
+     - ``+test=workload`` (run group of AtomicStore, 133 cycles per 100 operations, a listed budget miss)
    * - 40
      - Unstated: whether 32-byte bank writes keep the three-cycle intake bound, in which cycle a two-cycle operation at I reads the line buffer, and what becomes of stream-buffer entries and stream bits when the streaming line changes.
      - low
-     - A 32-byte bank operand waits at most five cycles. A two-cycle operation is shown to the pipeline in its second cycle at I and reads the line buffer then. The stream moves to another line only when the stream buffer is empty, and no stream bits are kept.
+     - An operand bound for the banks waits at most five cycles, or six for a 32-byte one, since issue holds its picks once the operand has waited two. A two-cycle operation is shown to the pipeline in its second cycle at I and reads the line buffer then. The stream moves to another line only when the stream buffer is empty, and no stream bits are kept.
      - none yet
    * - 41
      - Stale totals (62,000 cells, and 84,000 with the store), a utilization of 56.5% on the frozen die, bump counts of 8 and 7 against 11 and 10, and low flop counts in the estimate.
      - low
-     - The totals start from the synthesis (107,000 cells at N = 32, about 105,000 at 24) plus about 41,000 for the operand path. The die is estimated again at 48% (about 371 x 186 um core), and the bump and flop counts are corrected.
-     - Synthesis of the final RTL, none yet
+     - The totals start from the synthesis (107,000 cells at N = 32, 102,977 at 24) plus about 41,000 estimated for the operand path, 39,973 synthesized (142,950 in all). The die is estimated again at 48% (about 371 x 186 um core), and the bump and flop counts are corrected.
+     - Flat synthesis at N = 24 before and after the change

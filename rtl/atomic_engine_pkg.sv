@@ -17,7 +17,7 @@ package atomic_engine_pkg;
   localparam int QUEUE_LIMIT = 48;
   localparam int POOL_PAIRS = QUEUE_LIMIT + 1;
   localparam int PAIRS = POOL_PAIRS + LINES;
-  localparam int RECORDS = 48;
+  localparam int RECORDS = 51;
   localparam int INDEX_BITS = 8;
 
   // flit widths
