@@ -236,6 +236,7 @@ module operation_queue
 
   // operand pairs: the pool, then one head pair per table entry
   logic [PAIRS-1:0] pair_reserved;
+  logic [PAIRS-1:0] pair_tagged;
   logic [PAIRS-1:0] pair_valid;
   logic [PAIRS-1:0][OP_BITS-1:0] pair_tag;
   logic [PAIRS-1:0][OP_BITS-1:0] pair_second;
@@ -251,6 +252,7 @@ module operation_queue
 
   // bank records: the second slot of a 32-byte operand bound for the banks
   logic [RECORDS-1:0] record_reserved;
+  logic [RECORDS-1:0] record_tagged;
   logic [RECORDS-1:0][OP_BITS-1:0] record_tag;
   logic [RECORDS-1:0][OP_BITS-1:0] record_second;
   logic [RECORD_BITS-1:0] record_index;
@@ -259,6 +261,14 @@ module operation_queue
   logic [RECORDS-1:0] record_freed;
   logic record_found;
   logic [RECORD_BITS-1:0] record_pick;
+
+  // tags of the reservations, written a cycle after P3
+  logic tag_pair_write;
+  logic tag_record_write;
+  logic [INDEX_BITS-1:0] tag_pair;
+  logic [RECORD_BITS-1:0] tag_record;
+  logic [OP_BITS-1:0] tag_slot;
+  logic [OP_BITS-1:0] tag_second;
 
   // operand intake
   logic [31:0] byte_enable;
@@ -959,11 +969,49 @@ module operation_queue
     end
   end
 
+  // Write the tags of a reservation one cycle after P3, from registers,
+  // because the slots that P3 selects late would otherwise load every tag.
+  // Its operand cannot arrive before its DBIDResp, so only the tagged bit
+  // has to keep a stale tag from matching in that cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_pair_write <= 1'b0;
+      tag_record_write <= 1'b0;
+    end else begin
+      tag_pair_write <= enq_valid && enq_opbuf;
+      tag_record_write <= enq_valid && enq_record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_pair <= enq_index;
+    tag_record <= record_index;
+    tag_slot <= enq_desc.op_slot;
+    tag_second <= enq_second;
+  end
+
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      if (pair_enq[pair]) begin
-        pair_tag[pair] <= enq_desc.op_slot;
-        pair_second[pair] <= enq_second;
+      if (reset || pair_enq[pair]) begin
+        pair_tagged[pair] <= 1'b0;
+      end else if (tag_pair_write && tag_pair == INDEX_BITS'(pair)) begin
+        pair_tagged[pair] <= 1'b1;
+      end
+    end
+    for (int record = 0; record < RECORDS; record++) begin
+      if (reset || (enq_valid && enq_record && record_index == RECORD_BITS'(record))) begin
+        record_tagged[record] <= 1'b0;
+      end else if (tag_record_write && tag_record == RECORD_BITS'(record)) begin
+        record_tagged[record] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (tag_pair_write && tag_pair == INDEX_BITS'(pair)) begin
+        pair_tag[pair] <= tag_slot;
+        pair_second[pair] <= tag_second;
       end
       if (pair_write[pair]) begin
         pair_low[pair] <= operand_block[127:0];
@@ -1027,9 +1075,9 @@ module operation_queue
 
   always_ff @(posedge clk) begin
     for (int record = 0; record < RECORDS; record++) begin
-      if (enq_valid && enq_record && record_index == RECORD_BITS'(record)) begin
-        record_tag[record] <= enq_desc.op_slot;
-        record_second[record] <= enq_second;
+      if (tag_record_write && tag_record == RECORD_BITS'(record)) begin
+        record_tag[record] <= tag_slot;
+        record_second[record] <= tag_second;
       end
     end
   end
@@ -1065,10 +1113,10 @@ module operation_queue
   // this operand is written, so the match holds while the operand waits.
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      push_pair_match[pair] = pair_reserved[pair] && !pair_valid[pair] && pair_tag[pair] == dat_in_flit[25:18];
+      push_pair_match[pair] = pair_reserved[pair] && pair_tagged[pair] && !pair_valid[pair] && pair_tag[pair] == dat_in_flit[25:18];
     end
     for (int record = 0; record < RECORDS; record++) begin
-      push_record_match[record] = record_reserved[record] && record_tag[record] == dat_in_flit[25:18];
+      push_record_match[record] = record_reserved[record] && record_tagged[record] && record_tag[record] == dat_in_flit[25:18];
     end
   end
 
