@@ -307,6 +307,7 @@ module operation_queue
   logic operand_double;
   logic operand_pending;
   logic to_opbuf;
+  logic pair_arrival;
   logic [INDEX_BITS-1:0] operand_pair;
   logic bank_go;
   logic claim_bank0;
@@ -669,7 +670,7 @@ module operation_queue
   // the tail, and the late take_stream only moves the pointers and valid bits.
   assign prefetch_pop = take_stream && from_prefetch;
   assign prefetch_push = walk_inflight && !(take_stream && from_bypass);
-  assign push_ready = read_present || (arrival_valid && arrival_slot == read_slot);
+  assign push_ready = read_present || (arrival_valid && arrival_slot == read_slot) || (pair_arrival && operand_slot == read_slot);
   assign push_bank = arrival_valid && arrival_slot == read_slot ? arrival_bank : read_bank;
 
   always_ff @(posedge clk) begin
@@ -706,6 +707,8 @@ module operation_queue
         prefetch[position] <= read_word;
         prefetch_ready[position] <= push_ready;
         prefetch_bank[position] <= push_bank;
+      end else if (pair_arrival && operand_slot == prefetch[position].desc.op_slot) begin
+        prefetch_ready[position] <= 1'b1;
       end else if (arrival_valid && arrival_slot == prefetch[position].desc.op_slot) begin
         prefetch_ready[position] <= 1'b1;
         prefetch_bank[position] <= arrival_bank;
@@ -801,7 +804,7 @@ module operation_queue
     end
   end
 
-  assign next_arrived = arrival_valid && arrival_slot == stream_head.link;
+  assign next_arrived = (arrival_valid && arrival_slot == stream_head.link) || (pair_arrival && operand_slot == stream_head.link);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -810,7 +813,7 @@ module operation_queue
       stream_head_ready <= stream_write != stream_next_read && (next_present || next_arrived);
     end else if (stream_write == stream_read) begin
       stream_head_ready <= 1'b0;
-    end else if (arrival_valid && arrival_slot == stream_head.desc.op_slot) begin
+    end else if ((arrival_valid && arrival_slot == stream_head.desc.op_slot) || (pair_arrival && operand_slot == stream_head.desc.op_slot)) begin
       stream_head_ready <= 1'b1;
     end
   end
@@ -1167,6 +1170,10 @@ module operation_queue
   assign operand_second = intake_second[operand_entry];
   assign operand_pair = intake_pair_index[operand_entry];
   assign to_opbuf = intake_pair_hit[operand_entry];
+
+  // An operand for a pair is written in its intake cycle, from flops alone,
+  // so the streaming line's candidates see it a cycle ahead of the arrival.
+  assign pair_arrival = operand_pending && to_opbuf;
 
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
