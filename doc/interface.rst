@@ -427,7 +427,7 @@ The operand delay is the number of ``clk`` cycles from the cycle in which DBIDRe
 
 The range is an assumption of this block, and the top-level owner must confirm it for the slice. It takes the mesh of 64 slices as eight by eight, with one requesting core at each mesh stop and dimension-ordered routing at one cycle a hop on the ``clk`` clock, so that the farthest core of a corner slice is 7 + 7 = 14 hops away. Each transfer spends one cycle from the engine to its mesh stop and one from the requester's mesh stop to the requester, and the same on the way back, and the requester takes two cycles to answer. A requester on the engine's own mesh stop therefore answers in 4 + 2 = 6 cycles, and the farthest in 6 + 2 x 14 = 34 cycles, with 4 cycles allowed for queueing on the far path, so 38. Another layout gives another D\ :sub:`max` (a mesh of four by sixteen gives about 46). The engine's per-line limit is L = D\ :sub:`max` + 10 operations, and its operand storage and stream buffer are sized from L, so a longer range needs a larger engine. Delays outside the range execute correctly, at a lower rate.
 
-A line takes at most L = 48 operations that have had their DBIDResp but not yet their response. A further request for that line waits in the ingress queue without DBIDResp, and the requests behind it wait with it, until one of the line's operations executes.
+A line holds at most L = 48 operations that have had their DBIDResp and have not yet executed, so while its operands are withheld, at most 48 of its operations have a DBIDResp without a response. A further request for that line waits in the ingress queue without DBIDResp, and the requests behind it wait with it, until one of the line's operations executes.
 
 Throughput
 ~~~~~~~~~~
