@@ -168,7 +168,7 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - The dirty second half of a line waited in the DAT-in flit buffer behind operands bound for the banks while the single snoop-data register was taken. The line was held about 6 cycles late and answered after about 12.
      - medium-high
      - Two snoop-data registers, so both halves of a line wait in registers. Only a third snoop-data flit joins the flit buffer.
-     - none yet (the dirty-data case of ``+test=ordering`` predates it)
+     - ``+test=random`` takes flits through the second register (450 cycles with seed 1, counted with a temporary probe), checked against the reference model. No case measures the wait of the second half itself
    * - 32
      - A sustained spread of 32-byte AtomicCompare with 96 queued holds store entries for about 165 cycles, and the store and banks together serve 0.49 operations a cycle. The 144-of-190 figure held only when the operands arrived before the group.
      - medium
