@@ -301,7 +301,6 @@ module operation_queue
   logic [1:0] intake_double;
   logic operand_entry;
   logic [OP_BITS-1:0] operand_slot;
-  logic [OP_BITS-1:0] operand_second;
   logic [255:0] operand_block;
   logic operand_wide;
   logic operand_double;
@@ -322,6 +321,12 @@ module operation_queue
   logic [1:0][3:0] entry_written;
   logic [3:0] half_written;
   logic prefer_bank1;
+  logic [1:0] entry_second0;
+  logic [1:0] entry_second1;
+  logic [1:0][OP_BITS-1:0] entry_addr0;
+  logic [1:0][OP_BITS-1:0] entry_addr1;
+  logic [1:0][63:0] entry_data0;
+  logic [1:0][63:0] entry_data1;
   logic [OP_BITS-1:0] write_addr0;
   logic [OP_BITS-1:0] write_addr1;
   logic [63:0] write_data0;
@@ -1167,7 +1172,6 @@ module operation_queue
   assign operand_block = intake_block[operand_entry];
   assign operand_wide = intake_wide[operand_entry];
   assign operand_double = intake_double[operand_entry] && intake_record_hit[operand_entry];
-  assign operand_second = intake_second[operand_entry];
   assign operand_pair = intake_pair_index[operand_entry];
   assign to_opbuf = intake_pair_hit[operand_entry];
 
@@ -1230,10 +1234,29 @@ module operation_queue
   assign write_bank0 = !bank_fetch[0] && (claim_bank0 || (spill_bank0 && bank_fetch[1]));
   assign write_bank1 = !bank_fetch[1] && (claim_bank1 || (spill_bank1 && bank_fetch[0]));
 
-  assign write_addr0 = operand_double && half_written[0] ? operand_second : operand_slot;
-  assign write_addr1 = operand_double && half_written[1] ? operand_second : operand_slot;
-  assign write_data0 = operand_double && half_written[0] ? operand_block[191:128] : operand_block[63:0];
-  assign write_data1 = operand_double && half_written[1] ? operand_block[255:192] : operand_wide ? operand_block[127:64] : operand_block[63:0];
+  // Form each intake entry's bank words from its own flops first, so that
+  // the late choice of the entry is the last select before the macros.
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      entry_second0[entry] = intake_double[entry] && intake_record_hit[entry] && entry_written[entry][0];
+      entry_second1[entry] = intake_double[entry] && intake_record_hit[entry] && entry_written[entry][1];
+      entry_addr0[entry] = entry_second0[entry] ? intake_second[entry] : intake_slot[entry];
+      entry_addr1[entry] = entry_second1[entry] ? intake_second[entry] : intake_slot[entry];
+      entry_data0[entry] = entry_second0[entry] ? intake_block[entry][191:128] : intake_block[entry][63:0];
+      if (entry_second1[entry]) begin
+        entry_data1[entry] = intake_block[entry][255:192];
+      end else if (intake_wide[entry]) begin
+        entry_data1[entry] = intake_block[entry][127:64];
+      end else begin
+        entry_data1[entry] = intake_block[entry][63:0];
+      end
+    end
+  end
+
+  assign write_addr0 = entry_addr0[operand_entry];
+  assign write_addr1 = entry_addr1[operand_entry];
+  assign write_data0 = entry_data0[operand_entry];
+  assign write_data1 = entry_data1[operand_entry];
 
   always_comb begin
     if (!operand_pending) begin
