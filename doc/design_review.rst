@@ -217,5 +217,5 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
    * - 41
      - Stale totals (62,000 cells, and 84,000 with the store), a utilization of 56.5% on the frozen die, bump counts of 8 and 7 against 11 and 10, and low flop counts in the estimate.
      - low
-     - The totals start from the synthesis (106,603 cells at N = 32, 102,977 at 24) plus about 41,000 estimated for the operand path, 41,718 synthesized (144,695 in all). The die is estimated again at 48% (about 371 x 186 um core), and the bump and flop counts are corrected.
+     - The totals start from the synthesis (106,603 cells at N = 32, 102,977 at 24) plus about 41,000 estimated for the operand path, 41,819 synthesized (144,796 in all). The die is estimated again at 48% (about 371 x 186 um core), and the bump and flop counts are corrected.
      - Flat synthesis at N = 24 before and after the change
