@@ -10,6 +10,7 @@ module ordering_tests
 );
 
   localparam int STREAM_GROUP = 3;
+  localparam int QUEUE_LIMIT = 48;
   localparam int ROUND_LINES = 8;
   localparam int JOIN_LINES = 16;
   localparam int JOIN_STEPS = 24;
@@ -353,46 +354,49 @@ module ordering_tests
     end
   endtask
 
-  // A streaming line whose operands are withheld gets a DBID for each operand-buffer entry and for no more request: 16
-  // loads, or 8 AtomicCompare of 32 bytes, which hold two entries each
-  task automatic operand_buffer_entries(input bit wide);
+  // Stop a streaming line at the queue limit: with its operands withheld, exactly QUEUE_LIMIT of its operations get a
+  // DBID, whatever their type and size, and the requests behind them wait without one
+  task automatic queue_limit(input int kind, input int size);
     request_record r;
     request_record held[$];
     logic [41:0] line;
     longint offer;
     int given;
-    int expected;
+    int offset;
     line = traffic::new_line();
     offer = cycle + 2;
     for (int i = 0; i < 24; i++) begin
       r = model::new_request(line, KIND_LOAD, OPERATION_ADD, 3, 8 * random_range(0, 7), COMPARE_RANDOM);
       offer_at(r, offer + longint'(i), 2);
     end
-    for (int i = 0; i < 24; i++) begin
-      if (wide) begin
-        r = model::new_request(line, KIND_COMPARE, 0, 5, 16 * random_range(0, 3), COMPARE_MATCH);
+    for (int i = 0; i < QUEUE_LIMIT + 16; i++) begin
+      if (kind == KIND_COMPARE) begin
+        offset = random_range(0, 63) & ~((1 << size) / 2 - 1);
+        r = model::new_request(line, kind, 0, size, offset, chance(70) ? COMPARE_MATCH : COMPARE_MISMATCH);
       end else begin
-        r = model::new_request(line, KIND_LOAD, random_range(0, 7), 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+        offset = random_range(0, 63) & ~((1 << size) - 1);
+        r = model::new_request(line, kind, random_range(0, 7), size, offset, COMPARE_RANDOM);
       end
       r.operand_hold = 1'b1;
       offer_at(r, offer + longint'(24 + i), 0);
       held.push_back(r);
     end
 
-    // count the DBIDs once every earlier operation has freed its entry
-    atomic_engine_tb.wait_cycles(150);
+    // count the DBIDs once the operations ahead have executed
+    atomic_engine_tb.wait_cycles(200);
     given = 0;
     foreach (held[i]) begin
       given += int'(held[i].dbid_seen);
       held[i].operand_hold = 1'b0;
     end
-    expected = wide ? 8 : 16;
-    if (given != expected) begin
-      fail($sformatf("streaming line with its operands withheld got %0d DBIDs, expected %0d", given, expected));
+    if (given != QUEUE_LIMIT) begin
+      fail($sformatf("streaming line with its %s operands of %0d bytes withheld got %0d DBIDs, expected %0d",
+                     kind_name(kind), 1 << size, given, QUEUE_LIMIT));
     end
     atomic_engine_tb.mesh.release_operands();
     atomic_engine_tb.drain(3000);
-    $display("streaming line held %0d operands outstanding at cycle %0d", given, cycle);
+    $display("streaming line stopped at %0d queued %s of %0d bytes, done at cycle %0d", given, kind_name(kind), 1 << size,
+             cycle);
   endtask
 
   // an operation whose operand takes one bank (0), both banks (1) or an operand-buffer pair (2)
@@ -1006,8 +1010,12 @@ module ordering_tests
     atomic_engine_tb.drain(3000);
     $display("operands out of order done at cycle %0d", cycle);
     streaming_run();
-    operand_buffer_entries(1'b0);
-    operand_buffer_entries(1'b1);
+    queue_limit(KIND_STORE, 3);
+    queue_limit(KIND_LOAD, 3);
+    queue_limit(KIND_SWAP, 3);
+    queue_limit(KIND_COMPARE, 3);
+    queue_limit(KIND_COMPARE, 4);
+    queue_limit(KIND_COMPARE, 5);
     for (int pass = 0; pass < 4; pass++) begin
       mixed_storage(pass);
     end
