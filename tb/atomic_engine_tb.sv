@@ -423,6 +423,12 @@ module atomic_engine_tb;
     // the first-response bound holds on every line of every run (review findings 12 and 13)
     $display("first responses: %0d lines judged, %0d without an outbound credit, largest %0d cycles (raw %0d)",
              latency_checked, latency_exempt, snoop_latency_max, snoop_latency_raw_max);
+    $display("first responses late: %0d after a late DBIDResp, %0d after a late data-array read, %0d after data and operand in time",
+             late_dbid_misses, late_read_misses, latency_misses - late_dbid_misses - late_read_misses);
+    $display("DBIDResp at least %0d cycles after the cycle in which an idle engine sends it", dbid_slack_min);
+    if (dbid_slack_min < 0) begin
+      fail("bench error: a DBIDResp left before the idle engine's latency that the first-response start assumes");
+    end
     if (latency_misses > 0) begin
       fail($sformatf("%0d first responses later than %0d cycles", latency_misses, FIRST_RESPONSE_LIMIT));
     end

@@ -147,6 +147,10 @@ package reference_model_pkg;
     longint operand_wait_cycle;
     longint dirty_start;
     longint previous_read_accept;
+    longint interval_start;
+    longint complete_cycle;
+    longint data_start;
+    longint operand_start;
     int first_response;
     int first_response_raw;
 
@@ -209,6 +213,10 @@ package reference_model_pkg;
       operand_wait_cycle = -1;
       dirty_start = 0;
       previous_read_accept = -1;
+      interval_start = 0;
+      complete_cycle = 0;
+      data_start = 0;
+      operand_start = 0;
       first_response = -1;
       first_response_raw = -1;
     endfunction
@@ -275,6 +283,11 @@ package reference_model_pkg;
   request_record first_done[$];
   request_record first_waiting[$];
   longint write_accept_cycle[$];
+  longint write_retire_min[$];
+  longint dbid_slack_min = 1000000;
+  int late_dbid_misses = 0;
+  int late_read_misses = 0;
+  int largest_miss = 0;
   int early_count = 0;
   int late_count = 0;
 
@@ -540,6 +553,7 @@ package reference_model_pkg;
       first_done.delete();
       first_waiting.delete();
       write_accept_cycle.delete();
+      write_retire_min.delete();
     endfunction
 
   endclass

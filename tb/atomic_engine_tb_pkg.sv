@@ -27,10 +27,16 @@ package atomic_engine_tb_pkg;
 
   // The specification states no latency from the REQ flit and hand-off at the ports to P3, nor from P3 or a
   // write-back accept to the data-array read, so these come from the stages of the RTL (capture, flit buffer,
-  // ingress queue, match, P3) and are the latencies of a quiet engine.
-  localparam int TAKE_AFTER_PAIR = 5;
+  // ingress queue, match, P3) and are the latencies of a quiet engine. A hand-off that comes last meets its request
+  // already at the head of the ingress queue.
+  localparam int TAKE_AFTER_REQUEST = 5;
+  localparam int TAKE_AFTER_HANDOFF = 2;
   localparam int READ_AFTER_TAKE = 2;
   localparam int READ_AFTER_WRITE = 2;
+
+  // Operand at the port to its operation at I, and I to the eviction leaving W, with nothing else waiting
+  localparam int OPERAND_TO_ISSUE = 5;
+  localparam int ISSUE_TO_EVICTION = 3;
 
   // APB registers
   localparam logic [11:0] REG_ID = 12'h000;

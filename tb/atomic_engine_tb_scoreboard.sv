@@ -67,39 +67,22 @@ package scoreboard_pkg;
       return b - a;
     endfunction
 
-    // The table takes requests in order, so every request waits while the oldest one without a DBID is held for a
-    // reason that the specification allows: its hand-off not yet offered, its line at the queue limit, no free table
-    // entry or no room in the read queue for a new line, too few free slots or no RSP credit for the DBIDResp.
+    // A DBIDResp also waits while RSP has no credit, which the mesh stop withholds. The table takes requests in order,
+    // so every request waits with the oldest one without a DBID.
     static function bit ingress_held();
-      request_record head;
-      line_record l;
-      bit new_line;
       while (next_dbid < requests.size() && requests[next_dbid].dbid_seen) begin
         next_dbid++;
       end
       if (next_dbid >= requests.size() || !requests[next_dbid].request_sent) begin
         return 1'b0;
       end
-      head = requests[next_dbid];
-      l = lines[head.line];
-
-      // A retiring line keeps its table entry until its write-back, and a read-queue entry lasts from allocation to the
-      // return of the read data, so only the reads at the port are counted.
-      new_line = 1'b1;
-      for (int p = 0; p < head.position; p++) begin
-        if (l.requests[p].request_sent && !l.requests[p].done) begin
-          new_line = 1'b0;
-        end
-      end
-      return !head.handoff_presented || l.open > LINE_QUEUE_LIMIT ||
-             (new_line && (active_lines + retiring_lines > PENDING_LINES || reads_in_flight >= READ_QUEUE)) ||
-             slots_in_use > OPERATION_SLOTS - 3 || zero_credit_cycle[1] == cycle - 1;
+      return zero_credit_cycle[1] == cycle - 1;
     endfunction
 
     // Start of the first-response interval of a line: its last snoop response, or later the cycle in which its data or
     // the operand of its oldest operation was offered, unless the engine's request for it left late, in which case the
     // cycle in which that request should have left
-    static function void measure_first(input request_record r);
+    static function void interval_of(input request_record r);
       longint start;
       longint ready;
       longint take;
@@ -108,8 +91,6 @@ package scoreboard_pkg;
       longint data_start;
       longint data_ready;
       longint operand_start;
-      int credits;
-      int channel;
       start = (r.handoff_sharers != 0) ? r.last_answer_cycle : -1000;
       ready = start;
 
@@ -126,11 +107,11 @@ package scoreboard_pkg;
         if (r.previous_read_accept + 1 > deadline) begin
           deadline = r.previous_read_accept + 1;
         end
-        // Which write-backs are older than the allocation does not show at the ports, so every write-back accepted
-        // before the read may hold it.
+        // A write-back holds the read only when its line retired before this line was allocated. The retire shows at
+        // no port, so a write-back is taken as older unless its line's last operand came too late for that.
         older = -1;
         foreach (write_accept_cycle[i]) begin
-          if (write_accept_cycle[i] > older && write_accept_cycle[i] < r.read_offer_cycle) begin
+          if (write_accept_cycle[i] > older && write_accept_cycle[i] < r.read_offer_cycle && write_retire_min[i] <= take) begin
             older = write_accept_cycle[i];
           end
         end
@@ -153,17 +134,28 @@ package scoreboard_pkg;
       end
       start = (operand_start > start) ? operand_start : start;
       ready = (r.operand_cycle > ready) ? r.operand_cycle : ready;
+      r.interval_start = start;
+      r.complete_cycle = ready;
+      r.data_start = data_start;
+      r.operand_start = operand_start;
+    endfunction
 
-      // first operations of other lines that completed no later and issued after this line was complete
+    // Judge the first response of a line. Each first operation of another line that was complete no later than this
+    // one and issued after this line was complete, before its own first operation, takes two cycles off.
+    static function void measure_first(input request_record r);
+      longint start;
+      int credits;
+      int channel;
+      start = r.interval_start;
       credits = 0;
       foreach (first_done[i]) begin
-        if (first_done[i] != r && first_done[i].done_cycle <= r.done_cycle &&
-            first_done[i].done_cycle - ISSUE_TO_RESPONSE >= ready) begin
+        if (first_done[i] != r && first_done[i].done_cycle <= r.done_cycle && first_done[i].complete_cycle <= r.complete_cycle &&
+            first_done[i].done_cycle - ISSUE_TO_RESPONSE >= r.complete_cycle) begin
           credits++;
         end
       end
       r.first_response = int'(r.done_cycle - start) - 2 * credits;
-      r.first_response_raw = int'(r.done_cycle - ready);
+      r.first_response_raw = int'(r.done_cycle - r.complete_cycle);
 
       // a line whose response channel ran out of outbound credits is not judged
       channel = (r.kind == KIND_STORE) ? 1 : 2;
@@ -181,12 +173,21 @@ package scoreboard_pkg;
       end
       if (r.first_response > FIRST_RESPONSE_LIMIT) begin
         latency_misses++;
-        if (latency_misses <= 3) begin
+        if (start == r.operand_start && r.dbid_cycle > r.dbid_deadline) begin
+          late_dbid_misses++;
+        end else if (start == r.data_start && r.dirty_halves != 2 && r.data_start < r.fill_offer_cycle) begin
+          late_read_misses++;
+        end
+        if (latency_misses <= 3 || r.first_response > largest_miss) begin
           $display("first response of line %h at cycle %0d: %0d cycles from %0d (%0d raw, %0d other first operations), limit %0d",
                    r.line, r.done_cycle, r.first_response, start, r.first_response_raw, credits, FIRST_RESPONSE_LIMIT);
           $display("  snoops answered at %0d, data from %0d (offered at %0d), operand from %0d (sent at %0d, DBIDResp at %0d, due by %0d)",
-                   (r.handoff_sharers != 0) ? r.last_answer_cycle : -1, data_start, data_ready, operand_start, r.operand_cycle,
-                   r.dbid_cycle, r.dbid_deadline);
+                   (r.handoff_sharers != 0) ? r.last_answer_cycle : -1, r.data_start,
+                   (r.dirty_halves == 2) ? r.dirty_cycle : r.fill_offer_cycle, r.operand_start, r.operand_cycle, r.dbid_cycle,
+                   r.dbid_deadline);
+        end
+        if (r.first_response > largest_miss) begin
+          largest_miss = r.first_response;
         end
       end
     endfunction
@@ -206,6 +207,9 @@ package scoreboard_pkg;
         void'(first_waiting.pop_front());
       end
       foreach (fresh[i]) begin
+        interval_of(fresh[i]);
+      end
+      foreach (fresh[i]) begin
         measure_first(fresh[i]);
       end
       while (first_done.size() > 64) begin
@@ -213,6 +217,7 @@ package scoreboard_pkg;
       end
       while (write_accept_cycle.size() > 64) begin
         void'(write_accept_cycle.pop_front());
+        void'(write_retire_min.pop_front());
       end
     endfunction
 
@@ -234,6 +239,7 @@ package scoreboard_pkg;
     // take an operation slot as DBID; a slot can be reused once its operation has executed, which the ports
     // show only as the operand having been sent
     static function void take_dbid(input request_record r, input logic [7:0] dbid);
+      longint reference;
       if (awaiting_operand.exists(int'(dbid))) begin
         fail($sformatf("DBID %h given to %s still waits for the operand of request %0d", dbid, describe(r),
                        awaiting_operand[int'(dbid)].index));
@@ -244,8 +250,20 @@ package scoreboard_pkg;
       r.dbid_cycle = cycle;
       if (!r.trigger_seen) begin
         r.trigger_cycle = cycle;
+        r.dbid_deadline = cycle;
+        return;
       end
-      r.dbid_deadline = r.trigger_cycle + TAKE_AFTER_PAIR + DBID_AFTER_TAKE + between(held_history, r.trigger_cycle, cycle);
+
+      // Take the cycle in which an idle engine sends the DBIDResp, after the REQ flit or after the hand-off, whichever
+      // sets the later cycle. Only the cycles in which RSP had no credit are added to it.
+      reference = r.sent_cycle + TAKE_AFTER_REQUEST + DBID_AFTER_TAKE;
+      if (r.handoff_offer_cycle + TAKE_AFTER_HANDOFF + DBID_AFTER_TAKE > reference) begin
+        reference = r.handoff_offer_cycle + TAKE_AFTER_HANDOFF + DBID_AFTER_TAKE;
+      end
+      if (cycle - reference < dbid_slack_min) begin
+        dbid_slack_min = cycle - reference;
+      end
+      r.dbid_deadline = reference + between(held_history, r.trigger_cycle, cycle);
     endfunction
 
     // line is held: every snoop answered and both halves present
@@ -655,8 +673,21 @@ package scoreboard_pkg;
       end
     endfunction
 
+    // The line retired no earlier than its last operation left W, which its last operand bounds from below.
     static function void write_accepted(input logic [15:0] location, input logic [575:0] data);
+      longint retire;
+      retire = -1000;
+      if (line_at_location.exists(int'(location))) begin
+        foreach (lines[line_at_location[int'(location)]].requests[p]) begin
+          request_record q;
+          q = lines[line_at_location[int'(location)]].requests[p];
+          if (q.done && q.operand_sent && q.operand_cycle + OPERAND_TO_ISSUE + ISSUE_TO_EVICTION > retire) begin
+            retire = q.operand_cycle + OPERAND_TO_ISSUE + ISSUE_TO_EVICTION;
+          end
+        end
+      end
       write_accept_cycle.push_back(cycle);
+      write_retire_min.push_back(retire);
       void'(location_owned(location, "write"));
       write_location.push_back(location);
       write_data.push_back(data);
