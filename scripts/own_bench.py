@@ -96,13 +96,17 @@ def build(name, dut_files, folder, extra=(), control=None, trace=False):
     return program
 
 
-def simulate(program, plusargs, log, timeout=3600):
-    """Runs one bench run from the project's root and requires BENCH PASS as its last word."""
+def simulate(program, plusargs, log, timeout=3600, any_verdict=False):
+    """Runs one bench run from the project's root and requires BENCH PASS as its last word.
+
+    With any_verdict, a run that ends in BENCH FAIL is returned as well, but one without a verdict is not."""
     say(f"Running {' '.join(plusargs)}")
     run([program, *plusargs, "+period_ns=1.111"], log, timeout=timeout)
     with open(log) as file:
         lines = [line.strip() for line in file if line.strip()]
     verdicts = [line for line in lines if line.startswith("BENCH ")]
+    if any_verdict and verdicts:
+        return lines
     if not verdicts or verdicts[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in verdicts):
         failure = next((line for line in verdicts if line.startswith("BENCH FAIL")), "no BENCH PASS")
         raise CheckError(f"run {' '.join(plusargs)} failed: {failure}, see {log}")

@@ -518,7 +518,9 @@ module traffic_tests
     flits = atomic_engine_tb.mesh.flits_out;
     accesses = atomic_engine_tb.data_array.read_count + atomic_engine_tb.data_array.write_count;
     $display("idle from cycle %0d", cycle);
+    $display("FIGURE idle_start_ns %0d", longint'($ceil($realtime)));
     atomic_engine_tb.wait_cycles(8000);
+    $display("FIGURE idle_end_ns %0d", longint'($floor($realtime)));
     if (atomic_engine_tb.mesh.flits_out != flits ||
         atomic_engine_tb.data_array.read_count + atomic_engine_tb.data_array.write_count != accesses) begin
       fail("the engine moved data while idle");

@@ -30,6 +30,7 @@ expect_failure() {
 expect_failure scan_closed_gate scripts/check_scan_chains.py tests/cases/scan_closed_gate.v
 expect_failure reset_held_state scripts/check_reset_unknowns.py --netlist tests/cases/reset_held_state.v
 expect_failure power_idle_high scripts/check_power_ratios.py --reports tests/cases/power_idle_high
+expect_failure power_window_mismatch scripts/check_power_ratios.py tests/cases/clock_gating_low.v --traces tests/cases/power_window_mismatch
 expect_failure clock_gating_low scripts/check_clock_gating.py tests/cases/clock_gating_low.v
 expect_failure slvt_heavy scripts/check_slvt_share.py tests/cases/slvt_heavy.v
 expect_failure utilization_sparse scripts/check_utilization.py tests/cases/utilization_sparse.def
