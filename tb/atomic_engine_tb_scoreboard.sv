@@ -157,9 +157,10 @@ package scoreboard_pkg;
       r.first_response = int'(r.done_cycle - start) - 2 * credits;
       r.first_response_raw = int'(r.done_cycle - r.complete_cycle);
 
-      // a line whose response channel ran out of outbound credits is not judged
+      // A line is not judged when its response channel ran out of outbound credits, or RSP while its DBIDResp was due,
+      // since the bound holds only while an outbound credit is held.
       channel = (r.kind == KIND_STORE) ? 1 : 2;
-      if (zero_credit_cycle[channel] >= start) begin
+      if (zero_credit_cycle[channel] >= start || between(held_history, r.trigger_cycle, r.dbid_cycle) > 0) begin
         latency_exempt++;
         return;
       end
