@@ -333,6 +333,19 @@ package scoreboard_pkg;
       end
     endfunction
 
+    // A measured group counts the response that completes each operation: CompData, Comp, or for an early store its
+    // CompDBIDResp.
+    static function void group_response(input request_record r);
+      if (r.group > 0) begin
+        if (!group_count.exists(r.group)) begin
+          group_first[r.group] = cycle;
+          group_count[r.group] = 0;
+        end
+        group_last[r.group] = cycle;
+        group_count[r.group]++;
+      end
+    endfunction
+
     // a request has executed: order on its line and the first-response latency
     static function void complete(input request_record r);
       line_record l;
@@ -353,14 +366,7 @@ package scoreboard_pkg;
       r.done_cycle = cycle;
       operations_done++;
       by_transaction.delete({r.source, r.txn_id});
-      if (r.group > 0) begin
-        if (!group_count.exists(r.group)) begin
-          group_first[r.group] = cycle;
-          group_count[r.group] = 0;
-        end
-        group_last[r.group] = cycle;
-        group_count[r.group]++;
-      end
+      group_response(r);
 
       // first operation of a newly allocated line, measured once the cycle's other responses are known
       if (r.fresh) begin
@@ -459,6 +465,7 @@ package scoreboard_pkg;
           take_dbid(r, flit[45:38]);
           r.early = 1'b1;
           early_count++;
+          group_response(r);
           return r;
         end
         default: begin
