@@ -132,6 +132,7 @@ module atomic_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("seeds=%d", seed_count));
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("misses_shown=%d", misses_shown));
     void'($urandom(seed));
     low_ps = longint'(period_ns * 500.0);
     high_ps = longint'(period_ns * 1000.0) - low_ps;

@@ -288,6 +288,7 @@ package reference_model_pkg;
   int late_dbid_misses = 0;
   int late_read_misses = 0;
   int largest_miss = 0;
+  int misses_shown = 3;
   int early_count = 0;
   int late_count = 0;
 

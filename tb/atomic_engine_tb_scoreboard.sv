@@ -179,7 +179,7 @@ package scoreboard_pkg;
         end else if (start == r.data_start && r.dirty_halves != 2 && r.data_start < r.fill_offer_cycle) begin
           late_read_misses++;
         end
-        if (latency_misses <= 3 || r.first_response > largest_miss) begin
+        if (latency_misses <= misses_shown || r.first_response > largest_miss) begin
           $display("first response of line %h at cycle %0d: %0d cycles from %0d (%0d raw, %0d other first operations), limit %0d",
                    r.line, r.done_cycle, r.first_response, start, r.first_response_raw, credits, FIRST_RESPONSE_LIMIT);
           $display("  snoops answered at %0d, data from %0d (offered at %0d), operand from %0d (sent at %0d, DBIDResp at %0d, due by %0d)",
