@@ -94,6 +94,32 @@ The misses are the engine's, by these causes as far as traces of the RTL show th
 - Late data-array read. The read is issued at allocation, so the same P3 stalls delay it.
 - Data and operand in time. The single line-buffer port serves evictions first, and a fill waits behind them, so the data array's next line waits with ``da_rdata_ready`` low. In ``+test=bist`` the data of line 2602f5ba6cd, offered at cycle 177, was taken about two cycles later, because the fill ahead of it waited in the fill register behind two evictions. Its response came 11 cycles after the offer. Rows of first operations and dirty snoop data in ``+test=snoop`` wait for the port in the same way.
 
+The full-load window misses its rate in P3 as well. A trace of the RTL over that window (282 to 681 ns of ``+test=workload``), sorted by the stall terms of ``pending_line_table``, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Cycles
+     - P3 moves on
+     - Join waits for the descriptor write ring
+     - Join waits at the queue limit
+     - DBID queue full
+   * - ``full_load``
+     - 360
+     - 239
+     - 119
+     - 0
+     - 2
+   * - ``interleaved``
+     - 240
+     - 150
+     - 7
+     - 84
+     - 0
+
+Each hot line of the full-load mix takes 40 requests, and most of them join before the line streams, which starts only with its first operation. Those joins write the descriptor RAM through the two-entry ring, which drains only in cycles in which neither the walker nor a head refill reads the RAM, so the ring is full in a third of the window's cycles.
+
 Power windows
 -------------
 
