@@ -424,8 +424,8 @@ module atomic_engine_tb;
     // the first-response bound holds on every line of every run (review findings 12 and 13)
     $display("first responses: %0d lines judged, %0d without an outbound credit, largest %0d cycles (raw %0d)",
              latency_checked, latency_exempt, snoop_latency_max, snoop_latency_raw_max);
-    $display("first responses late: %0d after a late DBIDResp, %0d after a late data-array read, %0d after data and operand in time",
-             late_dbid_misses, late_read_misses, latency_misses - late_dbid_misses - late_read_misses);
+    $display("first responses late: %0d from the last input, %0d after a late DBIDResp, %0d after a late read, %0d after a credit wait",
+             slow_misses, late_dbid_misses, late_read_misses, latency_misses - slow_misses - late_dbid_misses - late_read_misses);
     $display("DBIDResp at least %0d cycles after the cycle in which an idle engine sends it", dbid_slack_min);
     if (dbid_slack_min < 0) begin
       fail("bench error: a DBIDResp left before the idle engine's latency that the first-response start assumes");

@@ -287,6 +287,7 @@ package reference_model_pkg;
   longint dbid_slack_min = 1000000;
   int late_dbid_misses = 0;
   int late_read_misses = 0;
+  int slow_misses = 0;
   int largest_miss = 0;
   int misses_shown = 3;
   int early_count = 0;

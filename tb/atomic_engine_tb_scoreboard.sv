@@ -146,6 +146,7 @@ package scoreboard_pkg;
       longint start;
       int credits;
       int channel;
+      string cause;
       start = r.interval_start;
       credits = 0;
       foreach (first_done[i]) begin
@@ -174,14 +175,23 @@ package scoreboard_pkg;
       end
       if (r.first_response > FIRST_RESPONSE_LIMIT) begin
         latency_misses++;
-        if (start == r.operand_start && r.dbid_cycle > r.dbid_deadline) begin
+        // Sort the miss: over the bound from the last input alone, or else by the late request that kept the start
+        // before the operand or the data was offered, or else by a DAT-in credit wait.
+        if (r.first_response_raw - 2 * credits > FIRST_RESPONSE_LIMIT) begin
+          slow_misses++;
+          cause = "from the last input";
+        end else if (r.dbid_cycle > r.dbid_deadline && r.operand_cycle > start) begin
           late_dbid_misses++;
-        end else if (start == r.data_start && r.dirty_halves != 2 && r.data_start < r.fill_offer_cycle) begin
+          cause = "after a late DBIDResp";
+        end else if (r.dirty_halves != 2 && r.data_start < r.fill_offer_cycle && r.fill_offer_cycle > start) begin
           late_read_misses++;
+          cause = "after a late read";
+        end else begin
+          cause = "after a credit wait";
         end
         if (latency_misses <= misses_shown || r.first_response > largest_miss) begin
-          $display("first response of line %h at cycle %0d: %0d cycles from %0d (%0d raw, %0d other first operations), limit %0d",
-                   r.line, r.done_cycle, r.first_response, start, r.first_response_raw, credits, FIRST_RESPONSE_LIMIT);
+          $display("first response of line %h at cycle %0d: %0d cycles from %0d (%0d raw, %0d other first operations), limit %0d, %s",
+                   r.line, r.done_cycle, r.first_response, start, r.first_response_raw, credits, FIRST_RESPONSE_LIMIT, cause);
           $display("  snoops answered at %0d, data from %0d (offered at %0d), operand from %0d (sent at %0d, DBIDResp at %0d, due by %0d)",
                    (r.handoff_sharers != 0) ? r.last_answer_cycle : -1, r.data_start,
                    (r.dirty_halves == 2) ? r.dirty_cycle : r.fill_offer_cycle, r.operand_start, r.operand_cycle, r.dbid_cycle,

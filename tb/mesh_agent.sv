@@ -394,9 +394,12 @@ module mesh_agent
       end
     end
 
-    // DAT in
+    // DAT in. A flit that waited for a credit starts its first-response interval later only by the cycles in which the
+    // engine held a credit back, so every other cycle is counted: older flits sent, the link down, or no flit sent.
     if (run && rx_credits[DAT] == 0) begin
       mark_credit_wait(dat_queue);
+    end else begin
+      dat_in_total++;
     end
     if (returning && rx_credits[DAT] > 0 && cycle >= rx_fall_cycle + longint'(return_delay[DAT])) begin
       dat_in_flit <= '0;
@@ -408,7 +411,6 @@ module mesh_agent
         dat_in_flit <= item.flit;
         dat_in_flitv <= 1'b1;
         rx_credits[DAT]--;
-        dat_in_total++;
         if (item.operand_of != null) begin
           scoreboard::operand_sent(item.operand_of, item.wait_cycle);
         end else begin
