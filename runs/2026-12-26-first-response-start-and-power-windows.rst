@@ -1,7 +1,7 @@
 First-response start and power windows
 ======================================
 
-This record covers three corrections to how the testbench measures the engine and a new way for the power-ratio check to take its activity. The RTL is that of ``3374973`` throughout, and no RTL file was changed. Bench figures come from ``signoff run signoff/atomic_engine.toml --only lock,design,bench`` at ``26e0f49``, against the same command at ``3374973``.
+This record covers three corrections to how the testbench measures the engine and a new way for the power-ratio check to take its activity. The RTL is that of ``3374973`` throughout, and no RTL file was changed. Bench figures come from ``signoff run signoff/atomic_engine.toml --only lock,design,bench`` at ``a1403a9``, against the same command at ``3374973``.
 
 First-response start
 --------------------
@@ -10,7 +10,9 @@ The interface specification starts the first-response interval at the last snoop
 
 An idle engine sends the DBIDResp 8 cycles after the REQ flit, or 5 cycles after a hand-off that comes at least 3 cycles later. The bench takes the later of the two, and every run prints the earliest DBIDResp against it, which is 0 cycles in all twelve runs, so the reference is never later than the engine. A first operation of another line now takes two cycles off only if that line was complete no later than the line that is measured. A write-back counts as older than a data-array read only if its line could have retired before the read's line was allocated, which the line's last operand bounds from below.
 
-Every run now sorts its misses by cause. A miss after a late DBIDResp starts at the cycle in which the DBIDResp was due, and so takes in the whole operand delay, including operands that the bench withholds on purpose.
+A flit that waited for a DAT-in credit starts later by every cycle in which the engine held no credit back. Before, only the cycles in which older flits were sent counted, so cycles with the link down or the mesh stop idle by its own choice fell on the engine.
+
+Every run now sorts its misses by cause: over the bound counted from the last input alone, or else after a late DBIDResp, a late data-array read or a DAT-in credit that the engine held back. A miss after a late DBIDResp starts at the cycle in which the DBIDResp was due, and so takes in the whole operand delay, including operands that the bench withholds on purpose. ``+misses_shown=N`` prints the first N misses of a run.
 
 Response of an early AtomicStore
 --------------------------------
@@ -30,61 +32,61 @@ Misses of the 10-cycle first-response bound, with the largest value of each run:
      - Largest before
      - Misses after
      - Largest after
-     - Late DBIDResp, late read, in time
+     - From the last input, late DBIDResp, late read, credit wait
    * - ``workload``
      - 18
      - 52
      - 67
      - 195
-     - 30, 4, 33
+     - 11, 56, 0, 0
    * - ``bist``
      - 4
      - 13
      - 4
      - 14
-     - 0, 0, 4
+     - 4, 0, 0, 0
    * - ``reset_core``
      - 13
      - 19
      - 21
      - 24
-     - 8, 2, 11
+     - 11, 10, 0, 0
    * - ``reset_apb``
      - 3
      - 19
      - 6
      - 22
-     - 4, 1, 1
+     - 2, 4, 0, 0
    * - ``reset_both``
      - 17
      - 16
      - 26
      - 21
-     - 10, 0, 16
+     - 17, 9, 0, 0
    * - ``snoop``
      - 201
      - 35
      - 212
      - 43
-     - 0, 16, 196
+     - 193, 9, 10, 0
    * - ``ordering``
      - 80
      - 21
      - 91
      - 203
-     - 7, 6, 78
+     - 80, 9, 2, 0
    * - ``credits``
      - 16
      - 1016
      - 28
      - 1016
-     - 5, 14, 9
+     - 10, 17, 0, 1
    * - ``random``
      - 492
      - 50
      - 391
      - 58
-     - 20, 41, 330
+     - 333, 27, 31, 0
 
 ``idle``, ``quarter`` and ``ecc`` pass before and after (largest 9 cycles). ``+test=workload`` prints ``FIGURE spread_cycles_per_100_ops 149``, ``FIGURE run_cycles_per_100_ops 103`` (130 before) and ``FIGURE snoop_to_response_cycles 185`` (52 before, 31 raw in both). It also misses its full-load window (0.728 requests taken and 0.639 completed a cycle against 0.95, with the queue growing from 75 to 107) and the steadiness of its interleaved window.
 
@@ -92,7 +94,8 @@ The misses are the engine's, by these causes as far as traces of the RTL show th
 
 - Late DBIDResp. P3 stalls on requests ahead of a new line, chiefly for a head refill (``refill_valid``) and for the conditions of a join (``stall_hit``), hold the new line's request 1 to 3 cycles past the idle latency, because requests leave the ingress queue in order. A trace of ``+test=reset_apb`` shows such stalls every few cycles between cycles 270 and 310, while a request arrives every cycle.
 - Late data-array read. The read is issued at allocation, so the same P3 stalls delay it.
-- Data and operand in time. The single line-buffer port serves evictions first, and a fill waits behind them, so the data array's next line waits with ``da_rdata_ready`` low. In ``+test=bist`` the data of line 2602f5ba6cd, offered at cycle 177, was taken about two cycles later, because the fill ahead of it waited in the fill register behind two evictions. Its response came 11 cycles after the offer. Rows of first operations and dirty snoop data in ``+test=snoop`` wait for the port in the same way.
+- Credit wait. In ``+test=credits`` the engine held back DAT-in credits for two cycles while the operand of line 1aa49517990 was due, and the response came 11 cycles after the cycle in which the operand would have been offered.
+- Over the bound from the last input. The single line-buffer port serves evictions first, and a fill waits behind them, so the data array's next line waits with ``da_rdata_ready`` low. In ``+test=bist`` the data of line 2602f5ba6cd, offered at cycle 177, was taken about two cycles later, because the fill ahead of it waited in the fill register behind two evictions. Its response came 11 cycles after the offer. Rows of first operations and dirty snoop data in ``+test=snoop`` wait for the port in the same way.
 
 The full-load window misses its rate in P3 as well. A trace of the RTL over that window (282 to 681 ns of ``+test=workload``), sorted by the stall terms of ``pending_line_table``, gives:
 
