@@ -424,6 +424,8 @@ module atomic_engine_tb;
     // the first-response bound holds on every line of every run (review findings 12 and 13)
     $display("first responses: %0d lines judged, %0d without an outbound credit, largest %0d cycles (raw %0d)",
              latency_checked, latency_exempt, snoop_latency_max, snoop_latency_raw_max);
+    $display("first responses: largest %0d cycles if a late DBIDResp moved the operand back by its lateness alone",
+             snoop_latency_shifted_max);
     $display("first responses late: %0d from the last input, %0d after a late DBIDResp, %0d after a late read, %0d after a credit wait",
              slow_misses, late_dbid_misses, late_read_misses, latency_misses - slow_misses - late_dbid_misses - late_read_misses);
     $display("DBIDResp at least %0d cycles after the cycle in which an idle engine sends it", dbid_slack_min);

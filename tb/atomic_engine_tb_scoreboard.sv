@@ -91,6 +91,7 @@ package scoreboard_pkg;
       longint data_start;
       longint data_ready;
       longint operand_start;
+      longint shifted;
       start = (r.handoff_sharers != 0) ? r.last_answer_cycle : -1000;
       ready = start;
 
@@ -132,6 +133,14 @@ package scoreboard_pkg;
       end else begin
         operand_start = r.operand_cycle;
       end
+      // Keep a start for information in which a late DBIDResp moves the operand back by its lateness alone.
+      shifted = (r.operand_wait_cycle >= 0) ? r.operand_wait_cycle + between(dat_in_history, r.operand_wait_cycle, r.operand_cycle) :
+                                              r.operand_cycle;
+      if (r.dbid_cycle > r.dbid_deadline) begin
+        shifted -= r.dbid_cycle - r.dbid_deadline;
+      end
+      r.shifted_start = (shifted > start) ? shifted : start;
+
       start = (operand_start > start) ? operand_start : start;
       ready = (r.operand_cycle > ready) ? r.operand_cycle : ready;
       r.interval_start = start;
@@ -172,6 +181,9 @@ package scoreboard_pkg;
       end
       if (r.first_response_raw > snoop_latency_raw_max) begin
         snoop_latency_raw_max = r.first_response_raw;
+      end
+      if (int'(r.done_cycle - r.shifted_start) - 2 * credits > snoop_latency_shifted_max) begin
+        snoop_latency_shifted_max = int'(r.done_cycle - r.shifted_start) - 2 * credits;
       end
       if (r.first_response > FIRST_RESPONSE_LIMIT) begin
         latency_misses++;
