@@ -12,7 +12,7 @@ An idle engine sends the DBIDResp 8 cycles after the REQ flit, or 5 cycles after
 
 A flit that waited for a DAT-in credit starts later by every cycle in which the engine held no credit back. Before, only the cycles in which older flits were sent counted, so cycles with the link down or the mesh stop idle by its own choice fell on the engine.
 
-Every run now sorts its misses by cause: over the bound counted from the last input alone, or else after a late DBIDResp, a late data-array read or a DAT-in credit that the engine held back. A miss after a late DBIDResp starts at the cycle in which the DBIDResp was due, and so takes in the whole operand delay, including operands that the bench withholds on purpose. ``+misses_shown=N`` prints the first N misses of a run.
+Every run now sorts its misses by cause: over the bound counted from the last input alone, or else after a late DBIDResp, a late data-array read or a DAT-in credit that the engine held back. A miss after a late DBIDResp starts at the cycle in which the DBIDResp was due, and so takes in the whole operand delay, including operands that the bench withholds on purpose. For information, each run also prints its largest value with a start in which a late DBIDResp moves the operand's offer back by its lateness alone: 24 cycles in ``+test=workload`` against the judged 195, 106 against 203 in ``+test=ordering`` and 27 against 1,016 in ``+test=credits``. ``+misses_shown=N`` prints the first N misses of a run.
 
 Response of an early AtomicStore
 --------------------------------
