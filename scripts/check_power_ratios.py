@@ -285,6 +285,8 @@ def check():
     corner += ", activity of the full-load, quarter and idle windows"
     if arguments.failing_runs:
         corner += ", windows taken from runs that may have failed"
+    if arguments.traces:
+        corner += f", traces saved in {arguments.traces}"
     if arguments.reports:
         corner = f"reports in {arguments.reports}"
     passed = True
