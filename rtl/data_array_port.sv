@@ -94,6 +94,9 @@ module data_array_port
   logic [SLOTS-1:0] snoop_onehot;
   logic [SLOTS-1:0] slot_busy_next;
   logic [SLOTS-1:0] read_pending_next;
+  logic [SLOTS/16-1:0] busy_group_write;
+  logic [SLOTS/16-1:0] pending_group_write;
+  logic [SLOTS/16-1:0] wanted_group_write;
   logic [SLOTS-1:0] slot_free;
   logic [SLOTS-1:0] pick_onehot;
   logic [SLOT_BITS:0][SLOTS-1:0] first_found;
@@ -165,9 +168,9 @@ module data_array_port
   logic [8:0] release_head_count;
   logic outputs_clear;
 
-  // Clear the data of the outbound ports at a core reset. The reset reaches
-  // their gate enables through this flop, because the reset net is kept off
-  // gate enables.
+  // Clear the data of the outbound ports and the slot state at a core reset.
+  // The reset reaches their gate enables through this flop, because the reset
+  // net is kept off gate enables.
   always_ff @(posedge clk) begin
     outputs_clear <= reset;
   end
@@ -339,28 +342,36 @@ module data_array_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      slot_busy <= '0;
-      read_pending <= '0;
-    end else begin
-      if (alloc_valid || writeback_accept) begin
-        slot_busy <= slot_busy_next;
-      end
-      if (alloc_valid || consume) begin
-        read_pending <= read_pending_next;
-      end
+  // Open a group of 16 slots when one of its slots has an event, and every
+  // group at a core reset through the delayed reset flop. Each slot keeps
+  // its value through its next state rather than a select, so that
+  // synthesis gates the group on one enable.
+  always_comb begin
+    for (int group = 0; group < SLOTS / 16; group++) begin
+      busy_group_write[group] = outputs_clear
+                              || (alloc_valid && slot_pick[SLOT_BITS-1:4] == (SLOT_BITS-4)'(group))
+                              || (writeback_accept && wbr_slot[SLOT_BITS-1:4] == (SLOT_BITS-4)'(group));
+      pending_group_write[group] = outputs_clear
+                                 || (alloc_valid && slot_pick[SLOT_BITS-1:4] == (SLOT_BITS-4)'(group))
+                                 || (consume && captured_slot[SLOT_BITS-1:4] == (SLOT_BITS-4)'(group));
+      wanted_group_write[group] = outputs_clear
+                                || (alloc_valid && slot_pick[SLOT_BITS-1:4] == (SLOT_BITS-4)'(group))
+                                || (fill_done_valid && captured_slot[SLOT_BITS-1:4] == (SLOT_BITS-4)'(group))
+                                || (snoop_data_valid && snoop_data_slot[SLOT_BITS-1:4] == (SLOT_BITS-4)'(group));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (reset || alloc_onehot[slot]) begin
-        wanted_halves[slot] <= {2{alloc_onehot[slot]}};
-      end else if (filled_onehot[slot]) begin
-        wanted_halves[slot] <= 2'b00;
-      end else if (snoop_onehot[slot]) begin
-        wanted_halves[slot][snoop_data_half] <= 1'b0;
+      if (busy_group_write[slot / 16]) begin
+        slot_busy[slot] <= !reset && slot_busy_next[slot];
+      end
+      if (pending_group_write[slot / 16]) begin
+        read_pending[slot] <= !reset && read_pending_next[slot];
+      end
+      if (wanted_group_write[slot / 16]) begin
+        wanted_halves[slot] <= {2{!reset}} & ({2{alloc_onehot[slot]}}
+                               | (wanted_halves[slot] & ~{2{filled_onehot[slot]}} & ~(snoop_onehot[slot] ? snoop_half_mask : 2'b00)));
       end
     end
   end

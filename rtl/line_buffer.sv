@@ -96,6 +96,8 @@ module line_buffer
   logic [SLOTS-1:0] checked_hit;
   logic [SLOTS-1:0] checked_flag;
   logic [SLOTS-1:0][7:0] bad_flags;
+  logic flags_reset;
+  logic [SLOTS/16-1:0] flag_group_write;
 
   // arbitrate the single port: eviction, fill, snoop data, write-back read, issue read
   assign fill_ready = !evict_valid;
@@ -334,25 +336,41 @@ module line_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (reset) begin
-        checked_flag[slot] <= 1'b0;
-        bad_flags[slot] <= 8'd0;
-      end else if (checked_hit[slot]) begin
-        checked_flag[slot] <= 1'b1;
-        bad_flags[slot] <= checked_bad;
-      end else if (clear_hit[slot]) begin
-        checked_flag[slot] <= 1'b0;
-        bad_flags[slot] <= bad_flags[slot] & ~{{4{clear_halves[1]}}, {4{clear_halves[0]}}};
-      end
-    end
-  end
-
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_checked[slot] = checked_flag[slot] && !clear_hit[slot];
-      slot_bad[slot] = clear_hit[slot] ? bad_flags[slot] & ~{{4{clear_halves[1]}}, {4{clear_halves[0]}}} : bad_flags[slot];
+      slot_bad[slot] = bad_flags[slot] & ~({8{clear_hit[slot]}} & {{4{clear_halves[1]}}, {4{clear_halves[0]}}});
+    end
+  end
+
+  // The flag groups open in the cycle after a core reset is seen, since the
+  // reset net is kept off gate enables. They clear one cycle into the reset.
+  always_ff @(posedge clk) begin
+    flags_reset <= reset;
+  end
+
+  // open a group of 16 slots when one of them is checked or cleared
+  always_comb begin
+    for (int group = 0; group < SLOTS / 16; group++) begin
+      flag_group_write[group] = flags_reset
+                              || (checked_valid && checked_slot[SLOT_BITS-1:4] == (SLOT_BITS-4)'(group))
+                              || (clear_valid && clear_slot[SLOT_BITS-1:4] == (SLOT_BITS-4)'(group));
+    end
+  end
+
+  // Load each group whole from its next state. A slot's hold is an AND term
+  // rather than a select, so that synthesis gates the group on one enable.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (flag_group_write[slot / 16]) begin
+        if (reset) begin
+          checked_flag[slot] <= 1'b0;
+          bad_flags[slot] <= 8'd0;
+        end else begin
+          checked_flag[slot] <= checked_hit[slot] || slot_checked[slot];
+          bad_flags[slot] <= checked_hit[slot] ? checked_bad : slot_bad[slot];
+        end
+      end
     end
   end
 

@@ -114,6 +114,10 @@ module operation_queue
   logic [OPS-1:0] slot_free;
   logic [OPS-1:0] present;
   logic [OPS-1:0] bank_of;
+  logic slot_reset;
+  logic [OPS/16-1:0] free_group_write;
+  logic [OPS/16-1:0] present_group_write;
+  logic [OPS/16-1:0] bank_group_write;
 
   // slot pool
   logic [POOL_DEPTH-1:0][OP_BITS-1:0] pool_entry;
@@ -463,11 +467,34 @@ module operation_queue
   assign issue_onehot = issue_freed ? OPS'(1) << issue_freed_slot : '0;
   assign give_onehot = issue_onehot | (retire_freed ? OPS'(1) << retire_freed_slot : '0) | (second_free_valid ? OPS'(1) << second_free : '0);
 
+  // The slot state groups open in the cycle after a core reset is seen,
+  // since the reset net is kept off gate enables. They clear one cycle into
+  // the reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      slot_free <= '1;
-    end else if (add_low || issue_freed || retire_freed || second_free_valid) begin
-      slot_free <= (slot_free & ~take_onehot) | give_onehot;
+    slot_reset <= reset;
+  end
+
+  // open a group of 16 slots when one of them is taken or given back
+  always_comb begin
+    for (int group = 0; group < OPS / 16; group++) begin
+      free_group_write[group] = slot_reset
+                              || (add_low && low_slot[OP_BITS-1:4] == (OP_BITS-4)'(group))
+                              || (high_room && high_slot[OP_BITS-1:4] == (OP_BITS-4)'(group))
+                              || (issue_freed && issue_freed_slot[OP_BITS-1:4] == (OP_BITS-4)'(group))
+                              || (retire_freed && retire_freed_slot[OP_BITS-1:4] == (OP_BITS-4)'(group))
+                              || (second_free_valid && second_free[OP_BITS-1:4] == (OP_BITS-4)'(group));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < OPS; slot++) begin
+      if (free_group_write[slot / 16]) begin
+        if (reset) begin
+          slot_free[slot] <= 1'b1;
+        end else begin
+          slot_free[slot] <= (slot_free[slot] && !take_onehot[slot]) || give_onehot[slot];
+        end
+      end
     end
   end
 
@@ -1365,18 +1392,34 @@ module operation_queue
   assign arrival_onehot = arrival_valid ? OPS'(1) << arrival_slot : '0;
   assign arrival_narrow = arrival_bank == 2'b01 || arrival_bank == 2'b10;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      present <= '0;
-    end else if (issue_freed || arrival_valid) begin
-      present <= (present & ~issue_onehot) | arrival_onehot;
+  // Open a group of 16 slots from the registered arrival and issue. A
+  // slot's hold is an AND term rather than a select, so that synthesis gates
+  // the group on one enable instead of each slot on its own.
+  always_comb begin
+    for (int group = 0; group < OPS / 16; group++) begin
+      present_group_write[group] = slot_reset
+                                 || (issue_freed && issue_freed_slot[OP_BITS-1:4] == (OP_BITS-4)'(group))
+                                 || (arrival_valid && arrival_slot[OP_BITS-1:4] == (OP_BITS-4)'(group));
+      bank_group_write[group] = arrival_valid && arrival_narrow && arrival_slot[OP_BITS-1:4] == (OP_BITS-4)'(group);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < OPS; slot++) begin
-      if (arrival_onehot[slot] && arrival_narrow) begin
-        bank_of[slot] <= arrival_bank[1];
+      if (present_group_write[slot / 16]) begin
+        if (reset) begin
+          present[slot] <= 1'b0;
+        end else begin
+          present[slot] <= (present[slot] && !issue_onehot[slot]) || arrival_onehot[slot];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < OPS; slot++) begin
+      if (bank_group_write[slot / 16]) begin
+        bank_of[slot] <= (arrival_onehot[slot] && arrival_bank[1]) || (!arrival_onehot[slot] && bank_of[slot]);
       end
     end
   end

@@ -807,33 +807,21 @@ module pending_line_table
         entry_slot[entry] <= lb_pick;
       end
 
-      // snoop round and halves present
-      if (alloc_vec[entry]) begin
-        owed[entry] <= 8'd0;
-        round_done[entry] <= p3_sharers == '0;
-        halves[entry] <= 2'b00;
-      end else begin
-        if (sent_vec[entry] || response_vec[entry] || counted_vec[entry]) begin
-          owed[entry] <= owed_next[entry];
-        end
-        if (sent_vec[entry] && round_done_valid) begin
-          round_done[entry] <= 1'b1;
-        end
-        if (counted_vec[entry] || fill_vec[entry]) begin
-          halves[entry] <= halves_next[entry];
-        end
+      // Snoop round and halves present. They load together on any event of
+      // the entry and each keeps its value through its next state, so that
+      // synthesis gates them on one enable.
+      if (alloc_vec[entry] || sent_vec[entry] || response_vec[entry] || counted_vec[entry] || fill_vec[entry]) begin
+        owed[entry] <= alloc_vec[entry] ? 8'd0 : owed_next[entry];
+        round_done[entry] <= alloc_vec[entry] ? p3_sharers == '0 : round_done[entry] || (sent_vec[entry] && round_done_valid);
+        halves[entry] <= alloc_vec[entry] ? 2'b00 : halves_next[entry];
       end
 
       // Queue pointers and hand-off count. The queue is empty when the head
       // slot has reached the tail, which only an issue of the last operation
       // brings about, so the state is kept in a flop rather than compared.
       first[entry] <= first_next[entry];
-      if (alloc_vec[entry]) begin
-        queue_count[entry] <= 6'd1;
-      end else if (join_vec[entry] && !issue_vec[entry]) begin
-        queue_count[entry] <= queue_count[entry] + 6'd1;
-      end else if (issue_vec[entry] && !join_vec[entry]) begin
-        queue_count[entry] <= queue_count[entry] - 6'd1;
+      if (alloc_vec[entry] || join_vec[entry] != issue_vec[entry]) begin
+        queue_count[entry] <= alloc_vec[entry] ? 6'd1 : join_vec[entry] ? queue_count[entry] + 6'd1 : queue_count[entry] - 6'd1;
       end
       if (alloc_vec[entry] || join_vec[entry]) begin
         entry_count[entry] <= count_next;
