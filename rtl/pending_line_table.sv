@@ -820,8 +820,12 @@ module pending_line_table
       // slot has reached the tail, which only an issue of the last operation
       // brings about, so the state is kept in a flop rather than compared.
       first[entry] <= first_next[entry];
-      if (alloc_vec[entry] || join_vec[entry] != issue_vec[entry]) begin
-        queue_count[entry] <= alloc_vec[entry] ? 6'd1 : join_vec[entry] ? queue_count[entry] + 6'd1 : queue_count[entry] - 6'd1;
+      if (alloc_vec[entry]) begin
+        queue_count[entry] <= 6'd1;
+      end else if (join_vec[entry] && !issue_vec[entry]) begin
+        queue_count[entry] <= queue_count[entry] + 6'd1;
+      end else if (issue_vec[entry] && !join_vec[entry]) begin
+        queue_count[entry] <= queue_count[entry] - 6'd1;
       end
       if (alloc_vec[entry] || join_vec[entry]) begin
         entry_count[entry] <= count_next;
