@@ -242,6 +242,7 @@ module operation_queue
   logic [PAIRS-1:0] pair_reserved;
   logic [PAIRS-1:0] pair_tagged;
   logic [PAIRS-1:0] pair_valid;
+  logic [(PAIRS+15)/16-1:0] pair_group_write;
   logic [PAIRS-1:0][OP_BITS-1:0] pair_tag;
   logic [PAIRS-1:0][OP_BITS-1:0] pair_second;
   logic [127:0] pair_low [PAIRS];
@@ -257,6 +258,7 @@ module operation_queue
   // bank records: the second slot of a 32-byte operand bound for the banks
   logic [RECORDS-1:0] record_reserved;
   logic [RECORDS-1:0] record_tagged;
+  logic [(RECORDS+15)/16-1:0] record_group_write;
   logic [RECORDS-1:0][OP_BITS-1:0] record_tag;
   logic [RECORDS-1:0][OP_BITS-1:0] record_second;
   logic [RECORD_BITS-1:0] record_index;
@@ -984,21 +986,28 @@ module operation_queue
     end
   end
 
+  // Open a group of 16 pairs on a reservation that P3 offers, a tag, an
+  // operand or a release. The offer counts whether or not P3 moves on, so
+  // that the late stall stays off the enables.
+  always_comb begin
+    for (int group = 0; group < (PAIRS + 15) / 16; group++) begin
+      pair_group_write[group] = slot_reset
+                              || (enq_opbuf && enq_index[INDEX_BITS-1:4] == (INDEX_BITS-4)'(group))
+                              || (tag_pair_write && tag_pair[INDEX_BITS-1:4] == (INDEX_BITS-4)'(group))
+                              || (pair_arrival && operand_pair[INDEX_BITS-1:4] == (INDEX_BITS-4)'(group))
+                              || (opbuf_release && opbuf_read_index[INDEX_BITS-1:4] == (INDEX_BITS-4)'(group));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      if (reset) begin
-        pair_reserved[pair] <= 1'b0;
-        pair_valid[pair] <= 1'b0;
-      end else begin
-        if (pair_enq[pair]) begin
-          pair_reserved[pair] <= 1'b1;
-        end else if (pair_freed[pair]) begin
+      if (pair_group_write[pair / 16]) begin
+        if (reset) begin
           pair_reserved[pair] <= 1'b0;
-        end
-        if (pair_write[pair]) begin
-          pair_valid[pair] <= 1'b1;
-        end else if (pair_freed[pair]) begin
           pair_valid[pair] <= 1'b0;
+        end else begin
+          pair_reserved[pair] <= pair_enq[pair] || (pair_reserved[pair] && !pair_freed[pair]);
+          pair_valid[pair] <= pair_write[pair] || (pair_valid[pair] && !pair_freed[pair]);
         end
       end
     end
@@ -1027,17 +1036,14 @@ module operation_queue
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      if (reset || pair_enq[pair]) begin
-        pair_tagged[pair] <= 1'b0;
-      end else if (tag_pair_write && tag_pair == INDEX_BITS'(pair)) begin
-        pair_tagged[pair] <= 1'b1;
+      if (pair_group_write[pair / 16]) begin
+        pair_tagged[pair] <= !reset && !pair_enq[pair] && ((tag_pair_write && tag_pair == INDEX_BITS'(pair)) || pair_tagged[pair]);
       end
     end
     for (int record = 0; record < RECORDS; record++) begin
-      if (reset || (enq_valid && enq_record && record_index == RECORD_BITS'(record))) begin
-        record_tagged[record] <= 1'b0;
-      end else if (tag_record_write && tag_record == RECORD_BITS'(record)) begin
-        record_tagged[record] <= 1'b1;
+      if (record_group_write[record / 16]) begin
+        record_tagged[record] <= !reset && !(enq_valid && enq_record && record_index == RECORD_BITS'(record))
+                                 && ((tag_record_write && tag_record == RECORD_BITS'(record)) || record_tagged[record]);
       end
     end
   end
@@ -1096,14 +1102,26 @@ module operation_queue
     end
   end
 
+  // open a group of 16 records as for the pairs
+  always_comb begin
+    for (int group = 0; group < (RECORDS + 15) / 16; group++) begin
+      record_group_write[group] = slot_reset
+                                || (enq_record && record_index[RECORD_BITS-1:4] == (RECORD_BITS-4)'(group))
+                                || (tag_record_write && tag_record[RECORD_BITS-1:4] == (RECORD_BITS-4)'(group))
+                                || (operand_pending && operand_double
+                                    && intake_record_index[operand_entry][RECORD_BITS-1:4] == (RECORD_BITS-4)'(group));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int record = 0; record < RECORDS; record++) begin
-      if (reset) begin
-        record_reserved[record] <= 1'b0;
-      end else if (enq_valid && enq_record && record_index == RECORD_BITS'(record)) begin
-        record_reserved[record] <= 1'b1;
-      end else if (record_freed[record]) begin
-        record_reserved[record] <= 1'b0;
+      if (record_group_write[record / 16]) begin
+        if (reset) begin
+          record_reserved[record] <= 1'b0;
+        end else begin
+          record_reserved[record] <= (enq_valid && enq_record && record_index == RECORD_BITS'(record))
+                                     || (record_reserved[record] && !record_freed[record]);
+        end
       end
     end
   end
