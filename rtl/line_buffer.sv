@@ -344,7 +344,8 @@ module line_buffer
   end
 
   // The flag groups open in the cycle after a core reset is seen, since the
-  // reset net is kept off gate enables. They clear one cycle into the reset.
+  // reset net is kept off gate enables. They clear in the second cycle of the
+  // reset.
   always_ff @(posedge clk) begin
     flags_reset <= reset;
   end

@@ -470,8 +470,8 @@ module operation_queue
   assign give_onehot = issue_onehot | (retire_freed ? OPS'(1) << retire_freed_slot : '0) | (second_free_valid ? OPS'(1) << second_free : '0);
 
   // The slot state groups open in the cycle after a core reset is seen,
-  // since the reset net is kept off gate enables. They clear one cycle into
-  // the reset.
+  // since the reset net is kept off gate enables. They clear in the second
+  // cycle of the reset.
   always_ff @(posedge clk) begin
     slot_reset <= reset;
   end

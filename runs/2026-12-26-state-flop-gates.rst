@@ -48,7 +48,7 @@ The ``slot_free`` enables are the slowest of the new groups because they follow 
 Bench
 -----
 
-``signoff run signoff/atomic_engine.toml --only lock,design,bench`` gave the same result on each commit as on 4ab3068 (design 14 of 14, bench 7 of 16 items). The log of each of the twelve runs is the same line for line, apart from the simulator's speed. To see that the bench notices a missing write, one event term was removed in turn from six of the new enables in a scratch copy. All six were caught, by an assertion of the operation queue, by wrong data or responses, or by a drain that never ended.
+``signoff run signoff/atomic_engine.toml --only lock,design,bench`` gave the same result on each commit as on 4ab3068 (design 14 of 14, bench 7 of 16 items). The log of each of the twelve runs is the same line for line, apart from the simulator's speed. ``signoff run --only gatesim -D results=FOLDER`` on the synthesized netlist of 20dfff7 failed the same nine runs with the same messages as the RTL, from three random starts and from all ones, and passed the other three (ecc, idle, quarter). Its part on the final netlist could not run, since no layout exists. To see that the bench notices a missing write, one event term was removed in turn from six of the new enables in a scratch copy. All six were caught, by an assertion of the operation queue, by wrong data or responses, or by a drain that never ended.
 
 Power
 -----
@@ -68,5 +68,5 @@ Not checked
 -----------
 
 - No placement, clock tree or route was run on the new RTL. The enables were timed with ideal clocks only. A gate copy clocked ahead of its flops loses that time from its enable.
-- The coverage and mutant checks of the sign-off command were not run.
+- The coverage and mutant checks of the sign-off command stopped on 20dfff7, because the workload run fails with no mutant on. Its log is the same as on 4ab3068, where they were not run.
 - The bound of 40% is still not met. The block gate's tree above the gates, the trunk and the full-load rate remain, as the power split record describes.
