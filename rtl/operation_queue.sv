@@ -114,6 +114,10 @@ module operation_queue
   logic [OPS-1:0] slot_free;
   logic [OPS-1:0] present;
   logic [OPS-1:0] bank_of;
+  logic slot_reset;
+  logic [OPS/16-1:0] free_group_write;
+  logic [OPS/16-1:0] present_group_write;
+  logic [OPS/16-1:0] bank_group_write;
 
   // slot pool
   logic [POOL_DEPTH-1:0][OP_BITS-1:0] pool_entry;
@@ -238,6 +242,7 @@ module operation_queue
   logic [PAIRS-1:0] pair_reserved;
   logic [PAIRS-1:0] pair_tagged;
   logic [PAIRS-1:0] pair_valid;
+  logic [(PAIRS+15)/16-1:0] pair_group_write;
   logic [PAIRS-1:0][OP_BITS-1:0] pair_tag;
   logic [PAIRS-1:0][OP_BITS-1:0] pair_second;
   logic [127:0] pair_low [PAIRS];
@@ -253,6 +258,7 @@ module operation_queue
   // bank records: the second slot of a 32-byte operand bound for the banks
   logic [RECORDS-1:0] record_reserved;
   logic [RECORDS-1:0] record_tagged;
+  logic [(RECORDS+15)/16-1:0] record_group_write;
   logic [RECORDS-1:0][OP_BITS-1:0] record_tag;
   logic [RECORDS-1:0][OP_BITS-1:0] record_second;
   logic [RECORD_BITS-1:0] record_index;
@@ -463,11 +469,34 @@ module operation_queue
   assign issue_onehot = issue_freed ? OPS'(1) << issue_freed_slot : '0;
   assign give_onehot = issue_onehot | (retire_freed ? OPS'(1) << retire_freed_slot : '0) | (second_free_valid ? OPS'(1) << second_free : '0);
 
+  // The slot state groups open in the cycle after a core reset is seen,
+  // since the reset net is kept off gate enables. They clear in the second
+  // cycle of the reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      slot_free <= '1;
-    end else if (add_low || issue_freed || retire_freed || second_free_valid) begin
-      slot_free <= (slot_free & ~take_onehot) | give_onehot;
+    slot_reset <= reset;
+  end
+
+  // open a group of 16 slots when one of them is taken or given back
+  always_comb begin
+    for (int group = 0; group < OPS / 16; group++) begin
+      free_group_write[group] = slot_reset
+                              || (add_low && low_slot[OP_BITS-1:4] == (OP_BITS-4)'(group))
+                              || (high_room && high_slot[OP_BITS-1:4] == (OP_BITS-4)'(group))
+                              || (issue_freed && issue_freed_slot[OP_BITS-1:4] == (OP_BITS-4)'(group))
+                              || (retire_freed && retire_freed_slot[OP_BITS-1:4] == (OP_BITS-4)'(group))
+                              || (second_free_valid && second_free[OP_BITS-1:4] == (OP_BITS-4)'(group));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < OPS; slot++) begin
+      if (free_group_write[slot / 16]) begin
+        if (reset) begin
+          slot_free[slot] <= 1'b1;
+        end else begin
+          slot_free[slot] <= (slot_free[slot] && !take_onehot[slot]) || give_onehot[slot];
+        end
+      end
     end
   end
 
@@ -957,21 +986,28 @@ module operation_queue
     end
   end
 
+  // Open a group of 16 pairs on a reservation that P3 offers, a tag, an
+  // operand or a release. The offer counts whether or not P3 moves on, so
+  // that the late stall stays off the enables.
+  always_comb begin
+    for (int group = 0; group < (PAIRS + 15) / 16; group++) begin
+      pair_group_write[group] = slot_reset
+                              || (enq_opbuf && enq_index[INDEX_BITS-1:4] == (INDEX_BITS-4)'(group))
+                              || (tag_pair_write && tag_pair[INDEX_BITS-1:4] == (INDEX_BITS-4)'(group))
+                              || (pair_arrival && operand_pair[INDEX_BITS-1:4] == (INDEX_BITS-4)'(group))
+                              || (opbuf_release && opbuf_read_index[INDEX_BITS-1:4] == (INDEX_BITS-4)'(group));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      if (reset) begin
-        pair_reserved[pair] <= 1'b0;
-        pair_valid[pair] <= 1'b0;
-      end else begin
-        if (pair_enq[pair]) begin
-          pair_reserved[pair] <= 1'b1;
-        end else if (pair_freed[pair]) begin
+      if (pair_group_write[pair / 16]) begin
+        if (reset) begin
           pair_reserved[pair] <= 1'b0;
-        end
-        if (pair_write[pair]) begin
-          pair_valid[pair] <= 1'b1;
-        end else if (pair_freed[pair]) begin
           pair_valid[pair] <= 1'b0;
+        end else begin
+          pair_reserved[pair] <= pair_enq[pair] || (pair_reserved[pair] && !pair_freed[pair]);
+          pair_valid[pair] <= pair_write[pair] || (pair_valid[pair] && !pair_freed[pair]);
         end
       end
     end
@@ -1000,17 +1036,14 @@ module operation_queue
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      if (reset || pair_enq[pair]) begin
-        pair_tagged[pair] <= 1'b0;
-      end else if (tag_pair_write && tag_pair == INDEX_BITS'(pair)) begin
-        pair_tagged[pair] <= 1'b1;
+      if (pair_group_write[pair / 16]) begin
+        pair_tagged[pair] <= !reset && !pair_enq[pair] && ((tag_pair_write && tag_pair == INDEX_BITS'(pair)) || pair_tagged[pair]);
       end
     end
     for (int record = 0; record < RECORDS; record++) begin
-      if (reset || (enq_valid && enq_record && record_index == RECORD_BITS'(record))) begin
-        record_tagged[record] <= 1'b0;
-      end else if (tag_record_write && tag_record == RECORD_BITS'(record)) begin
-        record_tagged[record] <= 1'b1;
+      if (record_group_write[record / 16]) begin
+        record_tagged[record] <= !reset && !(enq_valid && enq_record && record_index == RECORD_BITS'(record))
+                                 && ((tag_record_write && tag_record == RECORD_BITS'(record)) || record_tagged[record]);
       end
     end
   end
@@ -1069,14 +1102,26 @@ module operation_queue
     end
   end
 
+  // open a group of 16 records as for the pairs
+  always_comb begin
+    for (int group = 0; group < (RECORDS + 15) / 16; group++) begin
+      record_group_write[group] = slot_reset
+                                || (enq_record && record_index[RECORD_BITS-1:4] == (RECORD_BITS-4)'(group))
+                                || (tag_record_write && tag_record[RECORD_BITS-1:4] == (RECORD_BITS-4)'(group))
+                                || (operand_pending && operand_double
+                                    && intake_record_index[operand_entry][RECORD_BITS-1:4] == (RECORD_BITS-4)'(group));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int record = 0; record < RECORDS; record++) begin
-      if (reset) begin
-        record_reserved[record] <= 1'b0;
-      end else if (enq_valid && enq_record && record_index == RECORD_BITS'(record)) begin
-        record_reserved[record] <= 1'b1;
-      end else if (record_freed[record]) begin
-        record_reserved[record] <= 1'b0;
+      if (record_group_write[record / 16]) begin
+        if (reset) begin
+          record_reserved[record] <= 1'b0;
+        end else begin
+          record_reserved[record] <= (enq_valid && enq_record && record_index == RECORD_BITS'(record))
+                                     || (record_reserved[record] && !record_freed[record]);
+        end
       end
     end
   end
@@ -1365,18 +1410,34 @@ module operation_queue
   assign arrival_onehot = arrival_valid ? OPS'(1) << arrival_slot : '0;
   assign arrival_narrow = arrival_bank == 2'b01 || arrival_bank == 2'b10;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      present <= '0;
-    end else if (issue_freed || arrival_valid) begin
-      present <= (present & ~issue_onehot) | arrival_onehot;
+  // Open a group of 16 slots from the registered arrival and issue. A
+  // slot's hold is an AND term rather than a select, so that synthesis gates
+  // the group on one enable instead of each slot on its own.
+  always_comb begin
+    for (int group = 0; group < OPS / 16; group++) begin
+      present_group_write[group] = slot_reset
+                                 || (issue_freed && issue_freed_slot[OP_BITS-1:4] == (OP_BITS-4)'(group))
+                                 || (arrival_valid && arrival_slot[OP_BITS-1:4] == (OP_BITS-4)'(group));
+      bank_group_write[group] = arrival_valid && arrival_narrow && arrival_slot[OP_BITS-1:4] == (OP_BITS-4)'(group);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < OPS; slot++) begin
-      if (arrival_onehot[slot] && arrival_narrow) begin
-        bank_of[slot] <= arrival_bank[1];
+      if (present_group_write[slot / 16]) begin
+        if (reset) begin
+          present[slot] <= 1'b0;
+        end else begin
+          present[slot] <= (present[slot] && !issue_onehot[slot]) || arrival_onehot[slot];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < OPS; slot++) begin
+      if (bank_group_write[slot / 16]) begin
+        bank_of[slot] <= (arrival_onehot[slot] && arrival_bank[1]) || (!arrival_onehot[slot] && bank_of[slot]);
       end
     end
   end
