@@ -244,6 +244,9 @@ module atomic_engine
   logic [LINE_W-1:0] wbr_data;
   logic [SLOTS-1:0] slot_checked;
   logic [SLOTS-1:0][7:0] slot_bad;
+  logic check_valid;
+  logic [SLOT_BITS-1:0] check_slot;
+  logic [7:0] check_bad;
   logic [3:0] ecc_corrected;
   logic [3:0] ecc_uncorrected;
   logic op_executed;
@@ -292,6 +295,9 @@ module atomic_engine
     .wbr_data(wbr_data),
     .slot_checked(slot_checked),
     .slot_bad(slot_bad),
+    .check_valid(check_valid),
+    .check_slot(check_slot),
+    .check_bad(check_bad),
     .ecc_corrected(ecc_corrected),
     .ecc_uncorrected(ecc_uncorrected),
     .op_executed(op_executed),
@@ -350,6 +356,10 @@ module atomic_engine
   logic [INDEX_BITS-1:0] enq_index;
   logic [1:0] enq_slots;
   logic [LINES-1:0] join_vec;
+  logic enq_late_comp;
+  logic [ENTRY_BITS-1:0] enq_entry;
+  logic [SLOT_BITS-1:0] enq_line_slot;
+  logic [LINES-1:0] line_held;
   logic [OP_BITS-1:0] join_tail;
   logic alloc_valid;
   logic [ENTRY_BITS-1:0] alloc_entry;
@@ -518,6 +528,10 @@ module atomic_engine
     .enq_index(enq_index),
     .enq_slots(enq_slots),
     .join_vec(join_vec),
+    .enq_late_comp(enq_late_comp),
+    .enq_entry(enq_entry),
+    .enq_line_slot(enq_line_slot),
+    .line_held(line_held),
     .join_tail(join_tail),
     .alloc_valid(alloc_valid),
     .alloc_entry(alloc_entry),
@@ -827,7 +841,16 @@ module atomic_engine
     .node_id(node_id),
     .dbid_valid(enq_valid),
     .dbid_desc(enq_desc),
+    .dbid_late_comp(enq_late_comp),
+    .dbid_entry(enq_entry),
+    .dbid_line_slot(enq_line_slot),
     .dbid_room(dbid_room),
+    .line_held(line_held),
+    .slot_checked(slot_checked),
+    .slot_bad(slot_bad),
+    .check_valid(check_valid),
+    .check_slot(check_slot),
+    .check_bad(check_bad),
     .res_valid(res_valid),
     .res_desc(res_desc),
     .res_old(res_old),

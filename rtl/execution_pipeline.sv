@@ -59,6 +59,9 @@ module execution_pipeline
   // line state
   output logic [SLOTS-1:0] slot_checked,
   output logic [SLOTS-1:0][7:0] slot_bad,
+  output logic check_valid,
+  output logic [SLOT_BITS-1:0] check_slot,
+  output logic [7:0] check_bad,
 
   // counters and clock wake
   output logic [3:0] ecc_corrected,
@@ -265,6 +268,11 @@ module execution_pipeline
 
   assign evict_valid = evict;
   assign evict_slot = wl_slot;
+
+  // the check of a line read, one cycle ahead of its flags
+  assign check_valid = x_read;
+  assign check_slot = x_slot;
+  assign check_bad = x_bad;
 
   line_buffer u_line_buffer (
     .clk(clk),

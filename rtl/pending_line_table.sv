@@ -46,6 +46,10 @@ module pending_line_table
   output logic [INDEX_BITS-1:0] enq_index,
   output logic [1:0] enq_slots,
   output logic [LINES-1:0] join_vec,
+  output logic enq_late_comp,
+  output logic [ENTRY_BITS-1:0] enq_entry,
+  output logic [SLOT_BITS-1:0] enq_line_slot,
+  output logic [LINES-1:0] line_held,
   output logic [OP_BITS-1:0] join_tail,
 
   // new line
@@ -548,6 +552,19 @@ module pending_line_table
   assign enq_index = !hit ? INDEX_BITS'(POOL_PAIRS) + INDEX_BITS'(free_pick) : pair_ok ? pair_index : second_slot;
   assign enq_slots = need_slots;
   assign join_vec = p3_go && hit ? p3_target : '0;
+
+  // A store that joins a line before it is checked may still get
+  // CompDBIDResp, decided when its response leaves the queue.
+  assign enq_late_comp = p3_desc.store && hit && !early_comp;
+  assign enq_line_slot = p3_slot;
+  assign line_held = held;
+
+  always_comb begin
+    enq_entry = '0;
+    for (int entry = 0; entry < LINES; entry++) begin
+      enq_entry = enq_entry | (p3_target[entry] ? ENTRY_BITS'(entry) : '0);
+    end
+  end
   assign join_tail = new_tail;
 
   assign alloc_valid = p3_go && !hit;

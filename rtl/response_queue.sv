@@ -10,7 +10,18 @@ module response_queue
   // DBIDResp and CompDBIDResp at allocation
   input logic dbid_valid,
   input op_desc_t dbid_desc,
+  input logic dbid_late_comp,
+  input logic [ENTRY_BITS-1:0] dbid_entry,
+  input logic [SLOT_BITS-1:0] dbid_line_slot,
   output logic dbid_room,
+
+  // line state for a store answered as its DBIDResp leaves
+  input logic [LINES-1:0] line_held,
+  input logic [SLOTS-1:0] slot_checked,
+  input logic [SLOTS-1:0][7:0] slot_bad,
+  input logic check_valid,
+  input logic [SLOT_BITS-1:0] check_slot,
+  input logic [7:0] check_bad,
 
   // results of the pipeline, without back-pressure
   input logic res_valid,
@@ -41,9 +52,22 @@ module response_queue
   localparam int EGRESS_DEPTH = 16;
   localparam int RSP_HEADER_W = 7 + 8 + 8 + 1;
   localparam int DAT_HEADER_W = RSP_HEADER_W + 3 + 6;
+  localparam int DBID_W = RSP_HEADER_W + 1 + ENTRY_BITS + SLOT_BITS + 3;
 
   // a dataless response: target, transaction, DBID and one of two opcodes or an error bit
+  logic [DBID_W-1:0] dbid_entry_head;
   logic [RSP_HEADER_W-1:0] dbid_head;
+  logic dbid_head_late;
+  logic [ENTRY_BITS-1:0] dbid_head_entry;
+  logic [SLOT_BITS-1:0] dbid_head_slot;
+  logic [2:0] dbid_head_word;
+  logic head_held;
+  logic head_checked;
+  logic [7:0] head_bad;
+  logic late_comp;
+  logic dbid_comp;
+  logic [OPS-1:0] answered;
+  logic result_answered;
   logic [$clog2(DBID_DEPTH):0] dbid_count;
   logic dbid_empty;
   logic dbid_pop;
@@ -176,21 +200,68 @@ module response_queue
     return flit;
   endfunction
 
-  // DBIDResp queue: the low bit selects CompDBIDResp
+  // DBIDResp queue: the low header bit selects CompDBIDResp
   register_queue #(
-    .WIDTH(RSP_HEADER_W),
+    .WIDTH(DBID_W),
     .DEPTH(DBID_DEPTH)
   ) u_dbid (
     .clk(clk),
     .reset(reset),
     .push(dbid_valid),
-    .push_data({dbid_desc.src_id, dbid_desc.txn_id, dbid_desc.op_slot, dbid_desc.early_comp}),
+    .push_data({dbid_desc.src_id, dbid_desc.txn_id, dbid_desc.op_slot, dbid_desc.early_comp, dbid_late_comp, dbid_entry,
+                dbid_line_slot, dbid_desc.offset[5:3]}),
     .pop(dbid_pop),
-    .head(dbid_head),
+    .head(dbid_entry_head),
     .count(dbid_count),
     .empty(dbid_empty),
     .full()
   );
+
+  assign {dbid_head, dbid_head_late, dbid_head_entry, dbid_head_slot, dbid_head_word} = dbid_entry_head;
+
+  // A store that joined its line before the line was checked gets
+  // CompDBIDResp if the line has been checked, with its word good, by the
+  // time its DBIDResp leaves. Only responses then share RSP with the Comp
+  // responses of a run, and its own Comp is dropped at its result. The
+  // check of a read in X counts in its own cycle, one ahead of the slot
+  // flags, because the first Comp of the line passes the output register
+  // in the next cycle.
+  always_comb begin
+    head_held = 1'b0;
+    for (int entry = 0; entry < LINES; entry++) begin
+      head_held = head_held | (dbid_head_entry == ENTRY_BITS'(entry) && line_held[entry]);
+    end
+    head_checked = 1'b0;
+    head_bad = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (dbid_head_slot == SLOT_BITS'(slot)) begin
+        head_checked = head_checked | slot_checked[slot];
+        head_bad = head_bad | slot_bad[slot];
+      end
+    end
+    if (check_valid && check_slot == dbid_head_slot) begin
+      head_checked = 1'b1;
+      head_bad = check_bad;
+    end
+  end
+
+  assign late_comp = dbid_head_late && head_held && head_checked && !head_bad[dbid_head_word];
+  assign dbid_comp = dbid_head[0] || late_comp;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < OPS; slot++) begin
+      if (dbid_pop && dbid_head[8:1] == OP_BITS'(slot)) begin
+        answered[slot] <= late_comp;
+      end
+    end
+  end
+
+  always_comb begin
+    result_answered = 1'b0;
+    for (int slot = 0; slot < OPS; slot++) begin
+      result_answered = result_answered | (res_desc.op_slot == OP_BITS'(slot) && answered[slot]);
+    end
+  end
 
   // Register the room for the next cycle, so that the table's stall starts
   // from a flop. A pop always leaves room, because the table never pushes
@@ -206,7 +277,7 @@ module response_queue
   end
 
   // sort the results
-  assign result_comp = res_valid && res_desc.store && !res_desc.early_comp;
+  assign result_comp = res_valid && res_desc.store && !res_desc.early_comp && !result_answered;
   assign result_data = res_valid && !res_desc.store;
   assign comp_header = {res_desc.src_id, res_desc.txn_id, res_desc.op_slot, res_error};
   assign data_header = {res_desc.src_id, res_desc.txn_id, res_desc.op_slot, res_error, res_desc.size, res_desc.offset};
@@ -270,7 +341,7 @@ module response_queue
       end else if (!dbid_empty) begin
         rsp_load = 1'b1;
         dbid_pop = 1'b1;
-        rsp_next = rsp_flit({dbid_head[RSP_HEADER_W-1:1], 1'b0}, dbid_head[0] ? RSP_COMPDBIDRESP : RSP_DBIDRESP, node_id);
+        rsp_next = rsp_flit({dbid_head[RSP_HEADER_W-1:1], 1'b0}, dbid_comp ? RSP_COMPDBIDRESP : RSP_DBIDRESP, node_id);
       end
     end
   end
