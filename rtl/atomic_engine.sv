@@ -223,7 +223,6 @@ module atomic_engine
   logic res_error;
   logic res_first;
   logic first_waiting;
-  logic first_reading;
   logic evict_valid;
   logic [SLOT_BITS-1:0] evict_slot;
   logic fill_valid;
@@ -306,9 +305,8 @@ module atomic_engine
     .mbist_fail(mbist_fail[1:0])
   );
 
-  // the first operation of a newly held line reads the line-buffer port ahead of each waiting write or read once
+  // the first operation of a newly held line reads the line-buffer port ahead of any waiting fill, snoop data or write-back read
   assign first_waiting = iss_valid && iss_first;
-  assign first_reading = first_waiting && iss_ready;
 
   // control units
   logic engine_idle;
@@ -701,7 +699,6 @@ module atomic_engine
     .write_data_valid(write_data_valid),
     .write_data_ready(write_data_ready),
     .first_waiting(first_waiting),
-    .first_reading(first_reading),
     .sdat_valid(sdat_valid),
     .sdat_ready(sdat_ready),
     .sdat_slot(sdat_slot),
@@ -806,7 +803,6 @@ module atomic_engine
     .fill_done_entry(fill_done_entry),
     .fill_done_mask(fill_done_mask),
     .first_waiting(first_waiting),
-    .first_reading(first_reading),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
     .fill_slot(fill_slot),

@@ -37,7 +37,6 @@ module data_array_port
 
   // line buffer, yielded to the first operation of a newly held line
   input logic first_waiting,
-  input logic first_reading,
   output logic fill_valid,
   input logic fill_ready,
   output logic [SLOT_BITS-1:0] fill_slot,
@@ -141,12 +140,10 @@ module data_array_port
   logic [1:0] returned_halves;
   logic [1:0] snoop_half_mask;
   logic consume;
-  logic fill_passed;
   logic fill_yield;
 
   // write-back
   writeback_state_e writeback_state;
-  logic writeback_passed;
   logic writeback_yield;
   logic [ENTRY_BITS-1:0] retire_head;
   logic retire_empty;
@@ -303,23 +300,13 @@ module data_array_port
   end
 
   // Fill only the halves still wanted. Data for a slot whose line has
-  // already been made whole by snoop data is dropped. A fill waits for the
-  // first operation of a newly held line only until one first operation has
-  // read the line-buffer port ahead of it, so that a row of first operations
-  // cannot hold it back.
-  assign fill_yield = first_waiting && !fill_passed;
+  // already been made whole by snoop data is dropped. A fill waits while the
+  // first operation of a newly held line waits for the port.
+  assign fill_yield = first_waiting;
   assign fill_valid = captured && captured_mask != 2'b00 && !fill_yield;
   assign fill_slot = captured_slot;
   assign fill_mask = captured_mask;
   assign consume = captured && (captured_mask == 2'b00 || (fill_ready && !fill_yield));
-
-  always_ff @(posedge clk) begin
-    if (reset || consume) begin
-      fill_passed <= 1'b0;
-    end else if (captured && first_reading) begin
-      fill_passed <= 1'b1;
-    end
-  end
 
   assign fill_done_valid = fill_valid && fill_ready;
   assign fill_done_entry = captured_entry;
@@ -478,17 +465,9 @@ module data_array_port
   assign writeback_taken = wbr_valid && wbr_ready;
   assign writeback_accept = da_wr_valid && da_wr_ready;
 
-  // the write-back read lets one first operation read ahead, as a fill does
-  assign writeback_yield = first_waiting && !writeback_passed;
+  // the write-back read waits for a first operation, as a fill does
+  assign writeback_yield = first_waiting;
   assign wbr_valid = writeback_state == WB_READ && !writeback_yield;
-
-  always_ff @(posedge clk) begin
-    if (reset || writeback_taken) begin
-      writeback_passed <= 1'b0;
-    end else if (writeback_state == WB_READ && first_reading) begin
-      writeback_passed <= 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

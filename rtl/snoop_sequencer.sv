@@ -44,7 +44,6 @@ module snoop_sequencer
 
   // dirty halves to the line buffer, yielded to the first operation of a newly held line
   input logic first_waiting,
-  input logic first_reading,
   output logic sdat_valid,
   input logic sdat_ready,
   output logic [SLOT_BITS-1:0] sdat_slot,
@@ -80,7 +79,6 @@ module snoop_sequencer
   logic send;
   logic [SNP_W-1:0] snoop_flit;
   logic [ENTRY_BITS-1:0] data_entry;
-  logic snoop_passed;
   logic snoop_yield;
 
   // write the sharer vector of each new line that has sharers
@@ -208,17 +206,10 @@ module snoop_sequencer
   assign write_data_valid = dat_in_valid && clock_on;
   assign dat_in_ready = clock_on && write_data_ready;
 
-  // Let one first operation of a newly held line read the line-buffer port
-  // ahead of each snoop data flit, then keep the place ahead of issue.
-  assign snoop_yield = first_waiting && !snoop_passed;
-
-  always_ff @(posedge clk) begin
-    if (reset || snoop_data_valid) begin
-      snoop_passed <= 1'b0;
-    end else if (snoop_in_valid && first_reading) begin
-      snoop_passed <= 1'b1;
-    end
-  end
+  // Let every first operation of a newly held line read the line-buffer
+  // port ahead of a snoop data flit. Each one that passes is one of the first
+  // operations that the latency bound allows for.
+  assign snoop_yield = first_waiting;
 
   assign snoop_data_valid = sdat_valid && sdat_ready;
   assign snoop_data_entry = data_entry;
