@@ -239,6 +239,7 @@ module atomic_engine
   logic wbr_ready;
   logic [SLOT_BITS-1:0] wbr_slot;
   logic [SLOT_BITS-1:0] wbr_slot_next;
+  logic wbr_behind;
   logic wbr_data_valid;
   logic [LINE_W-1:0] wbr_data;
   logic [SLOTS-1:0] slot_checked;
@@ -290,6 +291,7 @@ module atomic_engine
     .wbr_ready(wbr_ready),
     .wbr_slot(wbr_slot),
     .wbr_slot_next(wbr_slot_next),
+    .wbr_behind(wbr_behind),
     .wbr_data_valid(wbr_data_valid),
     .wbr_data(wbr_data),
     .slot_checked(slot_checked),
@@ -711,6 +713,9 @@ module atomic_engine
     .mbist(mbist),
     .mbist_fail(mbist_fail[5])
   );
+
+  // issue reads go ahead of a write-back read while a newly held line waits behind them
+  assign wbr_behind = first_ready != '0;
 
   issue_scheduler u_issue_scheduler (
     .clk(clk_core),

@@ -53,6 +53,7 @@ module execution_pipeline
   output logic wbr_ready,
   input logic [SLOT_BITS-1:0] wbr_slot,
   input logic [SLOT_BITS-1:0] wbr_slot_next,
+  input logic wbr_behind,
   output logic wbr_data_valid,
   output logic [LINE_W-1:0] wbr_data,
 
@@ -296,6 +297,7 @@ module execution_pipeline
     .sdat_data(sdat_data),
     .wbr_valid(wbr_valid),
     .wbr_blocked(wbr_blocked),
+    .wbr_behind(wbr_behind),
     .wbr_ready(wbr_ready),
     .wbr_slot(wbr_slot),
     .wbr_data_valid(wbr_data_valid),

@@ -32,6 +32,7 @@ module line_buffer
   // write-back read
   input logic wbr_valid,
   input logic wbr_blocked,
+  input logic wbr_behind,
   output logic wbr_ready,
   input logic [SLOT_BITS-1:0] wbr_slot,
   output logic wbr_data_valid,
@@ -64,6 +65,7 @@ module line_buffer
   logic fill_write;
   logic sdat_write;
   logic wbr_read;
+  logic wbr_take;
   logic issue_read;
   logic port_read;
   logic [1:0] half_write;
@@ -100,8 +102,9 @@ module line_buffer
   // arbitrate the single port: eviction, fill, snoop data, write-back read, issue read
   assign fill_ready = !evict_valid;
   assign sdat_ready = !evict_valid && !fill_valid;
-  assign wbr_ready = !evict_valid && !fill_valid && !sdat_valid && !wbr_blocked;
-  assign read_ready = !evict_valid && !fill_valid && !sdat_valid && !(wbr_valid && !wbr_blocked);
+  assign wbr_take = wbr_valid && !wbr_blocked && !(wbr_behind && read_valid);
+  assign wbr_ready = !evict_valid && !fill_valid && !sdat_valid && !wbr_blocked && !(wbr_behind && read_valid);
+  assign read_ready = !evict_valid && !fill_valid && !sdat_valid && !wbr_take;
 
   assign fill_write = fill_valid && fill_ready && fill_mask != 2'b00;
   assign sdat_write = sdat_valid && sdat_ready;
@@ -116,7 +119,7 @@ module line_buffer
       other_slot = evict_slot;
     end else if (fill_valid) begin
       other_slot = fill_slot;
-    end else if (wbr_valid && !wbr_blocked) begin
+    end else if (wbr_take) begin
       other_slot = wbr_slot;
     end else begin
       other_slot = read_slot;
@@ -262,7 +265,7 @@ module line_buffer
 
   // Read the check bits in the cycle of the macro read and register them, so
   // that at R they arrive from flops and only the macro data is late.
-  assign store_read_slot = wbr_valid && !wbr_blocked ? wbr_slot : read_slot;
+  assign store_read_slot = wbr_take ? wbr_slot : read_slot;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
