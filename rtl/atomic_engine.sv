@@ -360,6 +360,11 @@ module atomic_engine
   logic [ENTRY_BITS-1:0] enq_entry;
   logic [SLOT_BITS-1:0] enq_line_slot;
   logic [LINES-1:0] line_held;
+  logic [LINES-1:0] line_head;
+  logic enq_next;
+  logic next_valid;
+  logic [LINES-1:0] next_line;
+  logic front_empty;
   logic [OP_BITS-1:0] join_tail;
   logic alloc_valid;
   logic [ENTRY_BITS-1:0] alloc_entry;
@@ -515,9 +520,12 @@ module atomic_engine
     .slot_bad(slot_bad),
     .stream_valid(stream_valid),
     .stream_line(stream_line),
+    .next_valid(next_valid),
+    .next_line(next_line),
     .enq_valid(enq_valid),
     .enq_ram(enq_ram),
     .enq_stream(enq_stream),
+    .enq_next(enq_next),
     .enq_opbuf(enq_opbuf),
     .enq_record(enq_record),
     .offer_pair_taken(offer_pair_taken),
@@ -532,6 +540,7 @@ module atomic_engine
     .enq_entry(enq_entry),
     .enq_line_slot(enq_line_slot),
     .line_held(line_held),
+    .line_head(line_head),
     .join_tail(join_tail),
     .alloc_valid(alloc_valid),
     .alloc_entry(alloc_entry),
@@ -609,6 +618,9 @@ module atomic_engine
     .enq_valid(enq_valid),
     .enq_ram(enq_ram),
     .enq_stream(enq_stream),
+    .enq_next(enq_next),
+    .next_valid(next_valid),
+    .front_empty(front_empty),
     .enq_opbuf(enq_opbuf),
     .enq_record(enq_record),
     .offer_pair_taken(offer_pair_taken),
@@ -748,6 +760,13 @@ module atomic_engine
     .stream_start_tail(stream_start_tail),
     .stream_start_joined(stream_start_joined),
     .stream_idle(stream_idle),
+    .next_valid(next_valid),
+    .next_line(next_line),
+    .enq_next(enq_next),
+    .enq_valid(enq_valid),
+    .enq_entry(enq_entry),
+    .line_head(line_head),
+    .front_empty(front_empty),
     .cand_valid(cand_valid),
     .cand_ready(cand_ready),
     .cand_desc(cand_desc),

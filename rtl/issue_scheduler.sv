@@ -37,6 +37,13 @@ module issue_scheduler
   output logic [OP_BITS-1:0] stream_start_tail,
   output logic stream_start_joined,
   input logic stream_idle,
+  output logic next_valid,
+  output logic [LINES-1:0] next_line,
+  input logic enq_next,
+  input logic enq_valid,
+  input logic [ENTRY_BITS-1:0] enq_entry,
+  input logic [LINES-1:0] line_head,
+  input logic front_empty,
   input logic cand_valid,
   input logic cand_ready,
   input op_desc_t cand_desc,
@@ -131,6 +138,11 @@ module issue_scheduler
   logic [OP_BITS-1:0] head_tail_pick;
   logic head_last;
   logic [SLOT_BITS-1:0] stream_slot;
+  logic [ENTRY_BITS-1:0] next_entry;
+  logic [OP_BITS-1:0] next_tail;
+  logic [SLOT_BITS-1:0] next_slot;
+  logic next_switch;
+  logic next_headless;
   logic [OP_BITS-1:0] stream_tail;
   logic cand_last;
   logic [ENTRY_BITS-1:0] entry;
@@ -330,8 +342,45 @@ module issue_scheduler
   assign issue_free_slot = op_slot;
 
   // A line issued from its head while no run is streaming becomes the
-  // streaming line, and the walker starts on the rest of its queue.
-  assign stream_start = pick && from_head && stream_idle;
+  // streaming line, and the walker starts on the rest of its queue. A next
+  // line whose head has issued or issues now takes the stream instead.
+  assign next_headless = (next_line & line_head) == '0 || (pick && from_head && head_vec == next_line);
+  assign stream_start = pick && from_head && stream_idle && !(next_valid && next_headless);
+
+  // The next line takes over the stream once the entries ahead of its own
+  // have gone and its head issues or has issued. Its entries are all in the
+  // buffer, so the walker stays idle.
+  assign next_switch = next_valid && front_empty && next_headless;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_valid <= 1'b0;
+    end else if (enq_valid && enq_next) begin
+      next_valid <= 1'b1;
+    end else if (next_switch) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enq_valid && enq_next) begin
+      next_entry <= enq_entry;
+      next_line <= join_vec;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((join_vec & next_line) != '0 || (enq_valid && enq_next)) begin
+      next_tail <= join_tail;
+    end
+  end
+
+  always_comb begin
+    next_slot = '0;
+    for (int line = 0; line < LINES; line++) begin
+      next_slot = next_slot | (next_line[line] ? entry_slot[line] : '0);
+    end
+  end
   assign stream_start_link = head_link_pick;
   assign stream_start_tail = head_tail_pick;
   assign stream_start_joined = (join_vec & head_vec) != '0;
@@ -339,7 +388,7 @@ module issue_scheduler
   always_ff @(posedge clk) begin
     if (reset) begin
       stream_valid <= 1'b0;
-    end else if (stream_start) begin
+    end else if (stream_start || next_switch) begin
       stream_valid <= 1'b1;
     end else if (retire_valid && retire_entry == stream_entry) begin
       stream_valid <= 1'b0;
@@ -354,12 +403,18 @@ module issue_scheduler
       stream_entry <= head_entry;
       stream_line <= head_vec;
       stream_slot <= head_slot_pick;
+    end else if (next_switch) begin
+      stream_entry <= next_entry;
+      stream_line <= next_line;
+      stream_slot <= next_slot;
     end
   end
 
   always_ff @(posedge clk) begin
     if (stream_start) begin
       stream_tail <= stream_start_joined ? join_tail : head_tail_pick;
+    end else if (next_switch) begin
+      stream_tail <= (join_vec & next_line) != '0 ? join_tail : next_tail;
     end else if ((join_vec & stream_line) != '0) begin
       stream_tail <= join_tail;
     end

@@ -19,6 +19,9 @@ module operation_queue
   input logic enq_valid,
   input logic enq_ram,
   input logic enq_stream,
+  input logic enq_next,
+  input logic next_valid,
+  output logic front_empty,
   input logic enq_opbuf,
   input logic enq_record,
   input logic offer_pair_taken,
@@ -205,6 +208,11 @@ module operation_queue
   queued_t stream_word;
   logic stream_push;
   logic stream_pop;
+  logic [6:0] next_start;
+  logic [OP_BITS-1:0] next_first_slot;
+  logic at_next;
+  logic front_has;
+  logic [OP_BITS-1:0] behind_slot;
   queued_t stream_head;
   logic stream_head_ready;
   logic [1:0] stream_head_bank;
@@ -629,7 +637,7 @@ module operation_queue
   // candidate of the streaming line: prefetched, just read, then the stream buffer
   assign from_prefetch = prefetch_count != 2'd0;
   assign from_bypass = !from_prefetch && walk_inflight;
-  assign from_stream = !from_prefetch && !walk_inflight && !walk_has && stream_write != stream_read;
+  assign from_stream = !from_prefetch && !walk_inflight && !walk_has && front_has;
 
   always_comb begin
     if (from_prefetch) begin
@@ -669,7 +677,7 @@ module operation_queue
   // A pair waiting in P3 for the streaming line may push into the stream
   // buffer in this cycle, so the stream does not move to another line then.
   // The check leaves out the table's late stall.
-  assign stream_idle = prefetch_count == 2'd0 && !walk_inflight && !walk_has && stream_write == stream_read && !enq_stream;
+  assign stream_idle = front_empty && !(enq_stream && !next_valid && !enq_next);
 
   // Prefetch ring. The word in flight is always written to the free entry at
   // the tail, and the late take_stream only moves the pointers and valid bits.
@@ -742,12 +750,24 @@ module operation_queue
     end
   end
 
-  // Stream buffer: new operations of the streaming line, in arrival order.
-  // The pointers carry a wrap bit, so that the late push and pop only enable
-  // a pointer.
+  // Stream buffer: new operations of the streaming line, in arrival order,
+  // then those of the next line. The pointers carry a wrap bit, so that the
+  // late push and pop only enable a pointer.
   assign stream_push = enq_valid && enq_stream;
   assign stream_pop = take_stream && from_stream;
   assign stream_room = {!stream_write[6], stream_write[5:0]} != stream_read;
+
+  // Mark where the next line's entries begin. The streaming line's entries
+  // end there, and the walker and prefetch queue hold only its operations.
+  always_ff @(posedge clk) begin
+    if (enq_valid && enq_next) begin
+      next_start <= stream_write;
+      next_first_slot <= enq_desc.op_slot;
+    end
+  end
+
+  assign front_has = next_valid ? stream_read != next_start : stream_write != stream_read;
+  assign front_empty = prefetch_count == 2'd0 && !walk_inflight && !walk_has && !front_has;
 
   function automatic logic [6:0] stream_step(input logic [6:0] pointer);
     if (pointer[5:0] == 6'(STREAM_DEPTH - 1)) begin
@@ -778,12 +798,17 @@ module operation_queue
   // Select the entry behind the head as an AND-OR over a decoded pointer.
   // Each operation of the line was queued at the link of the one before,
   // so the entry's slot is the head's link and is not kept in the buffer.
+  // The first entry of the next line is the exception, and its slot is kept
+  // in a register.
+  assign at_next = next_valid && stream_next_read == next_start;
+  assign behind_slot = at_next ? next_first_slot : stream_head.link;
+
   always_comb begin
     stream_next = '0;
     for (int position = 0; position < STREAM_DEPTH; position++) begin
       stream_next = stream_next | (stream_next_read[5:0] == 6'(position) ? stream[position] : '0);
     end
-    stream_next.desc.op_slot = stream_head.link;
+    stream_next.desc.op_slot = behind_slot;
   end
   assign stream_word = {enq_desc, enq_link, enq_opbuf, enq_index};
 
@@ -804,12 +829,12 @@ module operation_queue
     next_present = 1'b0;
     next_upper = 1'b0;
     for (int slot = 0; slot < OPS; slot++) begin
-      next_present = next_present | (stream_head.link == OP_BITS'(slot) && present[slot]);
-      next_upper = next_upper | (stream_head.link == OP_BITS'(slot) && bank_of[slot]);
+      next_present = next_present | (behind_slot == OP_BITS'(slot) && present[slot]);
+      next_upper = next_upper | (behind_slot == OP_BITS'(slot) && bank_of[slot]);
     end
   end
 
-  assign next_arrived = (arrival_valid && arrival_slot == stream_head.link) || (pair_arrival && operand_slot == stream_head.link);
+  assign next_arrived = (arrival_valid && arrival_slot == behind_slot) || (pair_arrival && operand_slot == behind_slot);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -846,7 +871,7 @@ module operation_queue
   // the slot of each entry behind the head is the link of the one before
   always_ff @(posedge clk) begin
     if (!reset && stream_pop && stream_write != stream_next_read) begin
-      assert (stream[stream_next_read[5:0]].desc.op_slot == stream_head.link) else $error("operation_queue: stream entry off its line's chain");
+      assert (at_next || stream[stream_next_read[5:0]].desc.op_slot == stream_head.link) else $error("operation_queue: stream entry off its line's chain");
     end
   end
 

@@ -31,11 +31,14 @@ module pending_line_table
   input logic [SLOTS-1:0][7:0] slot_bad,
   input logic stream_valid,
   input logic [LINES-1:0] stream_line,
+  input logic next_valid,
+  input logic [LINES-1:0] next_line,
 
   // new operation for the operation queue and its DBIDResp
   output logic enq_valid,
   output logic enq_ram,
   output logic enq_stream,
+  output logic enq_next,
   output logic enq_opbuf,
   output logic enq_record,
   output logic offer_pair_taken,
@@ -50,6 +53,7 @@ module pending_line_table
   output logic [ENTRY_BITS-1:0] enq_entry,
   output logic [SLOT_BITS-1:0] enq_line_slot,
   output logic [LINES-1:0] line_held,
+  output logic [LINES-1:0] line_head,
   output logic [OP_BITS-1:0] join_tail,
 
   // new line
@@ -144,6 +148,8 @@ module pending_line_table
   logic [LINES-1:0] head_valid;
   logic [LINES-1:0] head_ready;
   logic [LINES-1:0] stream_vec;
+  logic [LINES-1:0] next_vec;
+  logic [LINES-1:0] single_vec;
 
   // stage P3
   logic p3_valid;
@@ -203,6 +209,9 @@ module pending_line_table
   logic [PICK_BITS-1:0] moved_pick;
   logic [SLOT_BITS-1:0] lb_pick;
   logic target_stream;
+  logic target_front;
+  logic target_next;
+  logic target_new_next;
   logic target_empty;
   logic target_full;
   logic target_held;
@@ -283,7 +292,9 @@ module pending_line_table
   always_comb begin
     for (int entry = 0; entry < LINES; entry++) begin
       stream_vec[entry] = stream_valid && stream_line[entry];
-      refill_wanted[entry] = active[entry] && !head_valid[entry] && !empty_vec[entry] && !stream_vec[entry];
+      next_vec[entry] = next_valid && next_line[entry];
+      single_vec[entry] = head_valid[entry] && queue_count[entry] == 6'd1;
+      refill_wanted[entry] = active[entry] && !head_valid[entry] && !empty_vec[entry] && !stream_vec[entry] && !next_vec[entry];
     end
   end
 
@@ -472,7 +483,17 @@ module pending_line_table
 
   // select the target's terms with the one-hot target
   assign hit = p3_hit;
-  assign target_stream = stream_valid && (p3_target & stream_line) != '0;
+  // The stream buffer takes the streaming line's operations and, behind
+  // them, those of one next line whose queue held only its head when the
+  // buffer took its first. A new operation of the streaming line goes to the
+  // descriptor RAM once the next line has entries, since it cannot join
+  // behind them. The target's head must not issue in the cycle in which its
+  // line becomes the next line, or it would start a stream of its own.
+  assign target_front = stream_valid && (p3_target & stream_line) != '0 && !next_valid;
+  assign target_next = next_valid && (p3_target & next_line) != '0;
+  assign target_new_next = !next_valid && !(stream_valid && target_stream_line) && (p3_target & single_vec) != '0
+                           && !(issue_valid && issue_head && target_head);
+  assign target_stream = target_front || target_next || target_new_next;
   assign target_held = (p3_target & held) != '0;
 
   always_comb begin
@@ -543,6 +564,8 @@ module pending_line_table
   assign enq_valid = p3_go;
   assign enq_ram = hit && !target_stream && !target_empty;
   assign enq_stream = p3_valid && hit && target_stream;
+  assign enq_next = p3_valid && hit && target_new_next;
+  assign line_head = head_valid;
   assign enq_opbuf = p3_valid && use_pair;
   assign enq_record = p3_valid && use_record;
   assign offer_pair_taken = p3_valid && hit;
