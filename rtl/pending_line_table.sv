@@ -533,7 +533,10 @@ module pending_line_table
   assign need_slots = hit ? (p3_wide ? 2'd2 : 2'd1) : (p3_wide ? 2'd3 : 2'd2);
   assign use_pair = !hit || pair_ok;
   assign use_record = hit && p3_wide && !pair_ok;
-  assign to_head = !hit || (!target_stream && target_empty);
+
+  // A line that becomes the next line holds its head, so its queue is never
+  // empty, and the late issue terms stay off the head writes.
+  assign to_head = !hit || (!target_front && !target_next && target_empty);
 
   // Work out the stall for a join and for a new line apart, and let the hit
   // choose between them last. A pair for the head of its line waits while a
@@ -578,7 +581,7 @@ module pending_line_table
 
   // A store that joins a line before it is checked may still get
   // CompDBIDResp, decided when its response leaves the queue.
-  assign enq_late_comp = p3_desc.store && hit && !early_comp;
+  assign enq_late_comp = p3_desc.store && hit;
   assign enq_line_slot = p3_slot;
   assign line_held = held;
 
