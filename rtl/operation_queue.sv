@@ -98,7 +98,6 @@ module operation_queue
 
   localparam int STREAM_DEPTH = QUEUE_LIMIT;
   localparam int PREFETCH_DEPTH = 3;
-  localparam int WRITE_DEPTH = 4;
   localparam int POOL_DEPTH = 6;
   localparam int DESC_W = $bits(op_desc_t);
   localparam int QUEUED_W = DESC_W + OP_BITS + 1 + INDEX_BITS;
@@ -158,12 +157,12 @@ module operation_queue
   logic table_write;
   queued_t table_word;
   logic write_drain;
-  logic [WRITE_DEPTH-1:0] write_valid;
-  logic [1:0] write_head;
-  logic [1:0] write_tail;
-  queued_t [WRITE_DEPTH-1:0] write_word;
-  logic [WRITE_DEPTH-1:0] forward_match;
-  logic [WRITE_DEPTH-1:0] forward;
+  logic [1:0] write_valid;
+  logic write_head;
+  logic write_tail;
+  queued_t [1:0] write_word;
+  logic [1:0] forward_match;
+  logic [1:0] forward;
 
   // walker over the streaming line's queue in the RAM
   logic walk_read;
@@ -239,7 +238,7 @@ module operation_queue
   logic refill_picked;
   logic [$clog2(LINES)-1:0] refill_choice;
   logic [OP_BITS-1:0] choice_slot;
-  logic [WRITE_DEPTH-1:0] choice_queued;
+  logic [1:0] choice_queued;
   logic refill_go;
   logic refill_inflight;
 
@@ -482,33 +481,33 @@ module operation_queue
 
   // Descriptor RAM. The streaming line's walker reads first, then head
   // refills of other lines while the write queue has room, then queued
-  // writes from the table. Table writes always pass through a four-entry
+  // writes from the table. Table writes always pass through a two-entry
   // queue, so that they never wait on issue in their own cycle, and a read of
   // a queued slot takes the queued word. The queue is a ring, so that an
   // entry keeps its word until it drains.
   assign table_write = enq_valid && enq_ram;
   assign table_word = {enq_desc, enq_link, enq_opbuf, enq_index};
-  assign write_drain = write_valid != '0 && !walk_port && !refill_go;
-  assign write_room = write_valid != '1;
+  assign write_drain = write_valid != 2'b00 && !walk_port && !refill_go;
+  assign write_room = write_valid != 2'b11;
 
   // The late stream start meets the address at its last select. A start
   // takes the port even when its line has nothing more to walk, so that the
   // compare of its link and tail stays off the address and write enable. The
   // refill or drain that it keeps off the port waits one cycle.
   assign walk_port = stream_start || continue_read;
-  assign local_enable = continue_read || refill_go || write_valid != '0;
+  assign local_enable = continue_read || refill_go || write_valid != 2'b00;
   assign ram_enable = stream_start ? start_has : local_enable;
   assign local_addr = continue_read ? continue_addr : refill_go ? choice_slot : write_word[write_head].desc.op_slot;
   assign ram_addr = stream_start ? stream_start_link : local_addr;
   assign ram_wdata = 64'(write_word[write_head]);
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
+    for (int entry = 0; entry < 2; entry++) begin
       if (reset) begin
         write_valid[entry] <= 1'b0;
-      end else if (table_write && write_tail == 2'(entry)) begin
+      end else if (table_write && write_tail == entry[0]) begin
         write_valid[entry] <= 1'b1;
-      end else if (write_drain && write_head == 2'(entry)) begin
+      end else if (write_drain && write_head == entry[0]) begin
         write_valid[entry] <= 1'b0;
       end
     end
@@ -516,21 +515,21 @@ module operation_queue
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_head <= 2'd0;
-      write_tail <= 2'd0;
+      write_head <= 1'b0;
+      write_tail <= 1'b0;
     end else begin
       if (write_drain) begin
-        write_head <= write_head + 2'd1;
+        write_head <= !write_head;
       end
       if (table_write) begin
-        write_tail <= write_tail + 2'd1;
+        write_tail <= !write_tail;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
-      if (table_write && write_tail == 2'(entry)) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (table_write && write_tail == entry[0]) begin
         write_word[entry] <= table_word;
       end
     end
@@ -541,17 +540,17 @@ module operation_queue
   // so the entry itself is read in the next cycle. A refill reads a head
   // that was written long before, so it never needs this.
   always_comb begin
-    for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
+    for (int entry = 0; entry < 2; entry++) begin
       forward_match[entry] = (write_valid[entry] && write_word[entry].desc.op_slot == source_addr)
-                             || (table_write && write_tail == 2'(entry) && enq_desc.op_slot == source_addr);
+                             || (table_write && write_tail == entry[0] && enq_desc.op_slot == source_addr);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      forward <= '0;
+      forward <= 2'b00;
     end else begin
-      forward <= walk_read ? forward_match : '0;
+      forward <= walk_read ? forward_match : 2'b00;
     end
   end
 
@@ -571,9 +570,12 @@ module operation_queue
   );
 
   always_comb begin
-    read_word = forward == '0 ? queued_t'(ram_rdata[QUEUED_W-1:0]) : '0;
-    for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
-      read_word = read_word | (forward[entry] ? write_word[entry] : '0);
+    if (forward[0]) begin
+      read_word = write_word[0];
+    end else if (forward[1]) begin
+      read_word = write_word[1];
+    end else begin
+      read_word = queued_t'(ram_rdata[QUEUED_W-1:0]);
     end
   end
 
@@ -905,12 +907,12 @@ module operation_queue
 
   // A refill reads past queued writes unless one of them holds its head.
   always_comb begin
-    for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
+    for (int entry = 0; entry < 2; entry++) begin
       choice_queued[entry] = write_valid[entry] && write_word[entry].desc.op_slot == choice_slot;
     end
   end
 
-  assign refill_go = refill_picked && refill_wanted[refill_choice] && choice_queued == '0 && write_room;
+  assign refill_go = refill_picked && refill_wanted[refill_choice] && choice_queued == 2'b00 && write_room;
   assign refill_read = refill_go && !walk_port;
 
   always_ff @(posedge clk) begin
