@@ -99,7 +99,9 @@ module line_buffer
   logic [SLOTS-1:0] checked_flag;
   logic [SLOTS-1:0][7:0] bad_flags;
 
-  // arbitrate the single port: eviction, fill, snoop data, write-back read, issue read
+  // Arbitrate the single port: eviction, fill, snoop data, write-back read,
+  // issue read. The issue read goes ahead of the write-back read while a
+  // newly held line waits behind it.
   assign fill_ready = !evict_valid;
   assign sdat_ready = !evict_valid && !fill_valid;
   assign wbr_take = wbr_valid && !wbr_blocked && !(wbr_behind && read_valid);
