@@ -223,7 +223,6 @@ module atomic_engine
   logic res_error;
   logic res_first;
   logic first_waiting;
-  logic first_reading;
   logic evict_valid;
   logic [SLOT_BITS-1:0] evict_slot;
   logic fill_valid;
@@ -240,10 +239,14 @@ module atomic_engine
   logic wbr_ready;
   logic [SLOT_BITS-1:0] wbr_slot;
   logic [SLOT_BITS-1:0] wbr_slot_next;
+  logic wbr_behind;
   logic wbr_data_valid;
   logic [LINE_W-1:0] wbr_data;
   logic [SLOTS-1:0] slot_checked;
   logic [SLOTS-1:0][7:0] slot_bad;
+  logic check_valid;
+  logic [SLOT_BITS-1:0] check_slot;
+  logic [7:0] check_bad;
   logic [3:0] ecc_corrected;
   logic [3:0] ecc_uncorrected;
   logic op_executed;
@@ -288,10 +291,14 @@ module atomic_engine
     .wbr_ready(wbr_ready),
     .wbr_slot(wbr_slot),
     .wbr_slot_next(wbr_slot_next),
+    .wbr_behind(wbr_behind),
     .wbr_data_valid(wbr_data_valid),
     .wbr_data(wbr_data),
     .slot_checked(slot_checked),
     .slot_bad(slot_bad),
+    .check_valid(check_valid),
+    .check_slot(check_slot),
+    .check_bad(check_bad),
     .ecc_corrected(ecc_corrected),
     .ecc_uncorrected(ecc_uncorrected),
     .op_executed(op_executed),
@@ -300,9 +307,8 @@ module atomic_engine
     .mbist_fail(mbist_fail[1:0])
   );
 
-  // the first operation of a newly held line reads the line-buffer port ahead of each waiting write or read once
+  // the first operation of a newly held line reads the line-buffer port ahead of any waiting fill, snoop data or write-back read
   assign first_waiting = iss_valid && iss_first;
-  assign first_reading = first_waiting && iss_ready;
 
   // control units
   logic engine_idle;
@@ -350,6 +356,15 @@ module atomic_engine
   logic [INDEX_BITS-1:0] enq_index;
   logic [1:0] enq_slots;
   logic [LINES-1:0] join_vec;
+  logic enq_late_comp;
+  logic [ENTRY_BITS-1:0] enq_entry;
+  logic [SLOT_BITS-1:0] enq_line_slot;
+  logic [LINES-1:0] line_held;
+  logic [LINES-1:0] line_head;
+  logic enq_next;
+  logic next_valid;
+  logic [LINES-1:0] next_line;
+  logic front_empty;
   logic [OP_BITS-1:0] join_tail;
   logic alloc_valid;
   logic [ENTRY_BITS-1:0] alloc_entry;
@@ -505,9 +520,12 @@ module atomic_engine
     .slot_bad(slot_bad),
     .stream_valid(stream_valid),
     .stream_line(stream_line),
+    .next_valid(next_valid),
+    .next_line(next_line),
     .enq_valid(enq_valid),
     .enq_ram(enq_ram),
     .enq_stream(enq_stream),
+    .enq_next(enq_next),
     .enq_opbuf(enq_opbuf),
     .enq_record(enq_record),
     .offer_pair_taken(offer_pair_taken),
@@ -518,6 +536,11 @@ module atomic_engine
     .enq_index(enq_index),
     .enq_slots(enq_slots),
     .join_vec(join_vec),
+    .enq_late_comp(enq_late_comp),
+    .enq_entry(enq_entry),
+    .enq_line_slot(enq_line_slot),
+    .line_held(line_held),
+    .line_head(line_head),
     .join_tail(join_tail),
     .alloc_valid(alloc_valid),
     .alloc_entry(alloc_entry),
@@ -595,6 +618,9 @@ module atomic_engine
     .enq_valid(enq_valid),
     .enq_ram(enq_ram),
     .enq_stream(enq_stream),
+    .enq_next(enq_next),
+    .next_valid(next_valid),
+    .front_empty(front_empty),
     .enq_opbuf(enq_opbuf),
     .enq_record(enq_record),
     .offer_pair_taken(offer_pair_taken),
@@ -687,7 +713,6 @@ module atomic_engine
     .write_data_valid(write_data_valid),
     .write_data_ready(write_data_ready),
     .first_waiting(first_waiting),
-    .first_reading(first_reading),
     .sdat_valid(sdat_valid),
     .sdat_ready(sdat_ready),
     .sdat_slot(sdat_slot),
@@ -700,6 +725,9 @@ module atomic_engine
     .mbist(mbist),
     .mbist_fail(mbist_fail[5])
   );
+
+  // issue reads go ahead of a write-back read while a newly held line waits behind them
+  assign wbr_behind = first_ready != '0;
 
   issue_scheduler u_issue_scheduler (
     .clk(clk_core),
@@ -732,6 +760,13 @@ module atomic_engine
     .stream_start_tail(stream_start_tail),
     .stream_start_joined(stream_start_joined),
     .stream_idle(stream_idle),
+    .next_valid(next_valid),
+    .next_line(next_line),
+    .enq_next(enq_next),
+    .enq_valid(enq_valid),
+    .enq_entry(enq_entry),
+    .line_head(line_head),
+    .front_empty(front_empty),
     .cand_valid(cand_valid),
     .cand_ready(cand_ready),
     .cand_desc(cand_desc),
@@ -792,7 +827,6 @@ module atomic_engine
     .fill_done_entry(fill_done_entry),
     .fill_done_mask(fill_done_mask),
     .first_waiting(first_waiting),
-    .first_reading(first_reading),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
     .fill_slot(fill_slot),
@@ -827,7 +861,16 @@ module atomic_engine
     .node_id(node_id),
     .dbid_valid(enq_valid),
     .dbid_desc(enq_desc),
+    .dbid_late_comp(enq_late_comp),
+    .dbid_entry(enq_entry),
+    .dbid_line_slot(enq_line_slot),
     .dbid_room(dbid_room),
+    .line_held(line_held),
+    .slot_checked(slot_checked),
+    .slot_bad(slot_bad),
+    .check_valid(check_valid),
+    .check_slot(check_slot),
+    .check_bad(check_bad),
     .res_valid(res_valid),
     .res_desc(res_desc),
     .res_old(res_old),

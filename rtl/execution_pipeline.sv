@@ -53,12 +53,16 @@ module execution_pipeline
   output logic wbr_ready,
   input logic [SLOT_BITS-1:0] wbr_slot,
   input logic [SLOT_BITS-1:0] wbr_slot_next,
+  input logic wbr_behind,
   output logic wbr_data_valid,
   output logic [LINE_W-1:0] wbr_data,
 
   // line state
   output logic [SLOTS-1:0] slot_checked,
   output logic [SLOTS-1:0][7:0] slot_bad,
+  output logic check_valid,
+  output logic [SLOT_BITS-1:0] check_slot,
+  output logic [7:0] check_bad,
 
   // counters and clock wake
   output logic [3:0] ecc_corrected,
@@ -266,6 +270,11 @@ module execution_pipeline
   assign evict_valid = evict;
   assign evict_slot = wl_slot;
 
+  // the check of a line read, one cycle ahead of its flags
+  assign check_valid = x_read;
+  assign check_slot = x_slot;
+  assign check_bad = x_bad;
+
   line_buffer u_line_buffer (
     .clk(clk),
     .reset(reset),
@@ -288,6 +297,7 @@ module execution_pipeline
     .sdat_data(sdat_data),
     .wbr_valid(wbr_valid),
     .wbr_blocked(wbr_blocked),
+    .wbr_behind(wbr_behind),
     .wbr_ready(wbr_ready),
     .wbr_slot(wbr_slot),
     .wbr_data_valid(wbr_data_valid),
