@@ -69,38 +69,50 @@ module traffic_tests
     end
   end
 
-  // A window runs from its first cycle to the last cycle before its end with the same number of operations queued
-  // (taken and not completed), so that what it takes and what it completes are both steady rates. Its bounds are printed
-  // in cycles and, for the power tools, in ns.
+  // A window is the steady part of its traffic. It runs between two cycles with the same number of operations queued
+  // (taken and not completed), so that what it takes and what it completes are both steady rates, and it covers at least
+  // half of the cycles from first to last. It starts at the earliest cycle that allows this, because a queue that still
+  // fills toward the engine's back-pressure, or drains a backlog that the traffic began with, is not yet steady. Its
+  // bounds are printed in cycles and, for the power tools, in ns.
   task automatic steady_window(input string name, input longint first, input longint last, input real rate_min);
+    longint start;
     longint finish;
     longint queued;
+    longint span;
     real taken;
     real completed;
-    finish = -1;
     if (first < 0 || first >= taken_at.size() || last >= taken_at.size() || last <= first) begin
       fail($sformatf("window %s from cycle %0d to %0d has no samples", name, first, last));
       return;
     end
-    queued = taken_at[first] - done_at[first];
-    for (longint c = last; c > first; c--) begin
-      if (taken_at[c] - done_at[c] == queued) begin
-        finish = c;
-        break;
+
+    // find the earliest steady stretch
+    span = (last - first + 1) / 2;
+    start = first;
+    finish = -1;
+    for (longint s = first; s + span <= last && finish < 0; s++) begin
+      for (longint c = last; c >= s + span; c--) begin
+        if (taken_at[c] - done_at[c] == taken_at[s] - done_at[s]) begin
+          start = s;
+          finish = c;
+          break;
+        end
       end
     end
-    if (finish < first + last / 2 - first / 2) begin
+    if (finish < 0) begin
       finish = last;
     end
-    taken = real'(taken_at[finish] - taken_at[first]) / real'(finish - first);
-    completed = real'(done_at[finish] - done_at[first]) / real'(finish - first);
+    queued = taken_at[start] - done_at[start];
+
+    taken = real'(taken_at[finish] - taken_at[start]) / real'(finish - start);
+    completed = real'(done_at[finish] - done_at[start]) / real'(finish - start);
     $display("window %s from cycle %0d to %0d: %.3f requests taken and %.3f operations completed a cycle, %0d queued at both ends",
-             name, first, finish, taken, completed, queued);
-    $display("FIGURE %s_start_ns %0d", name, longint'($ceil(time_at[first])));
+             name, start, finish, taken, completed, queued);
+    $display("FIGURE %s_start_ns %0d", name, longint'($ceil(time_at[start])));
     $display("FIGURE %s_end_ns %0d", name, longint'($floor(time_at[finish])));
     if (taken_at[finish] - done_at[finish] != queued) begin
-      budget_miss($sformatf("window %s holds %0d operations queued at its end against %0d at its start", name,
-                            taken_at[finish] - done_at[finish], queued));
+      budget_miss($sformatf("window %s from cycle %0d to %0d holds %0d operations queued at its end against %0d at its start, and no later start up to cycle %0d gives a steady stretch",
+                            name, start, finish, taken_at[finish] - done_at[finish], queued, last - span));
     end
     if (taken < rate_min || completed < rate_min) begin
       budget_miss($sformatf("window %s takes %.3f and completes %.3f operations a cycle, at least %.2f needed", name, taken,
@@ -191,7 +203,9 @@ module traffic_tests
     atomic_engine_tb.drain(20000);
   endtask
 
-  // hot lines interleaved request by request, a window of its own for IR (review finding 15)
+  // Hot lines interleaved request by request, a window of its own for IR (review finding 15). The engine completes
+  // fewer than one of these requests a cycle, so its queue grows until the per-line limit and the ingress queue hold
+  // the mesh stop back, and the traffic lasts long enough for the window to start after that.
   task automatic interleaved_window();
     request_record r;
     longint offer;
@@ -201,7 +215,7 @@ module traffic_tests
     traffic::choose_lines(3, 0);
     first = cycle + 2;
     offer = first;
-    for (int i = 0; i < 360; i++) begin
+    for (int i = 0; i < 1440; i++) begin
       r = typed_request(hot_lines[i % 3], type_kind((i / 3) % TYPES), type_size((i / 3) % TYPES));
       traffic::place(r, offer, 2);
       offer++;
