@@ -148,7 +148,7 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - The first-response interval started at the latest of the last snoop response, the line data and the first operand, each of which the engine can delay itself. A fill taken five cycles late behind other first operations, or a data-array read held behind 40 older write-backs, showed 9 cycles where the requester saw 17 to 24.
      - high
      - The interval starts at the last snoop response, and later only at the cycle in which the data array or the mesh stop offered the data or the operand, where the engine's read, DBIDResp or DAT credit left in time. A late request starts the interval when it should have left.
-     - ``+test=ordering`` (fill offered during a burst of first operations, read behind 20 held write-backs), bound checked on every line of every run. The bench takes a read as due no earlier than the cycle after the read ahead of it was accepted, holds a new line while retiring lines fill the table or 16 reads are outstanding at the port, and lets an operand or dirty half that waited for a DAT credit start later by the cycles in which DAT in carried older flits.
+     - ``+test=ordering`` (fill offered during a burst of first operations, read behind 20 held write-backs), bound checked on every line of every run. The bench takes a DBIDResp as due in the cycle in which an idle engine sends it, 8 cycles after the REQ flit or 5 after a hand-off that comes later, and moves that cycle only by the cycles in which RSP had no credit, so a hold in P3 for the queue limit, a table entry, the read queue, slots or operand storage makes it late. A line whose DBIDResp waited for an RSP credit is not judged. A read is due 2 cycles after P3 took its request, or should have, later by the cycles in which the data array refused an access, and no earlier than the cycle after the read ahead of it was accepted. It also waits 2 cycles after an older write-back is accepted, where a write-back counts as older only if its line could have retired before the read's line was allocated. An operand or dirty half that waited for a DAT credit starts later by every cycle in which the engine held no credit back. Each run prints its misses by cause.
    * - 28
      - The interval ended at the first response of the line, which a DBIDResp satisfies, so a hot line whose first operation was starved showed 3 cycles. Lines that became complete in the same cycle got no allowance, so a correct engine failed at 11 and 13 cycles.
      - high
@@ -158,7 +158,7 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - IR was judged at 1.25 times the power of the one-request-a-cycle mix only, while the spread traffic, with its decode, re-encode, fills and write-backs, may draw more, and a window could show 0.95 requests a cycle from a drained start while completing 0.68.
      - high
      - The sustained run prints a full-load window (runs on one hot line at a time, every type), a spread window and an interleaved window, each with its requests taken and operations completed a cycle and the same queue at both ends. The quarter-load run prints its own.
-     - ``+test=workload`` and ``+test=quarter`` (window lines and their FIGURE bounds in ns)
+     - ``+test=workload`` and ``+test=quarter`` (window lines and their FIGURE bounds in ns). A window starts at the earliest cycle from which the queue is the same at both ends over at least half of its traffic. The interleaved window offers 1,440 requests, so that it starts once the per-line limit and the ingress queue hold the mesh stop back
    * - 30
      - A spread of 32-byte AtomicCompare needs two bank writes and two bank reads on both single-port banks, and the mixed spread group hid it. Three interleaved hot lines use the descriptor RAM for every request.
      - high
