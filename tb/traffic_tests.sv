@@ -106,13 +106,13 @@ module traffic_tests
 
     taken = real'(taken_at[finish] - taken_at[start]) / real'(finish - start);
     completed = real'(done_at[finish] - done_at[start]) / real'(finish - start);
-    $display("window %s from cycle %0d to %0d: %.3f requests taken and %.3f operations completed a cycle, %0d queued at both ends",
-             name, start, finish, taken, completed, queued);
+    $display("window %s from cycle %0d to %0d: %.3f requests taken and %.3f operations completed a cycle, %0d queued at its start and %0d at its end",
+             name, start, finish, taken, completed, queued, taken_at[finish] - done_at[finish]);
     $display("FIGURE %s_start_ns %0d", name, longint'($ceil(time_at[start])));
     $display("FIGURE %s_end_ns %0d", name, longint'($floor(time_at[finish])));
     if (taken_at[finish] - done_at[finish] != queued) begin
-      budget_miss($sformatf("window %s from cycle %0d to %0d holds %0d operations queued at its end against %0d at its start, and no later start up to cycle %0d gives a steady stretch",
-                            name, start, finish, taken_at[finish] - done_at[finish], queued, last - span));
+      budget_miss($sformatf("window %s has no steady part: no start from cycle %0d to %0d has the same queue %0d or more cycles later",
+                            name, first, last - span, span));
     end
     if (taken < rate_min || completed < rate_min) begin
       budget_miss($sformatf("window %s takes %.3f and completes %.3f operations a cycle, at least %.2f needed", name, taken,
