@@ -258,9 +258,10 @@ Open questions for the specification
 - The specification (Operation) says of the line-buffer port that "Each first operation that passes a write is one for which the latency bound allows two cycles". The allowance counts only first operations of lines that completed no later, and a line whose data came first and whose operand came last completes later but can pass the waiting fill of a line that completed before it, as line 10d5bed8c67 did in ``+test=bist``.
 - The interface specification states no latency from the REQ flit to P3, nor from P3 or an accepted write-back to the data-array read. The bench takes them from the stages of a quiet engine (5, 2 and 2 cycles).
 - A new line waits for a free table entry while retiring lines hold the table because the data array refuses write-backs. The read has an exception for older write-backs, but the DBIDResp has none, so that wait counts as a late DBIDResp.
+- The specification (Back-pressure) lists the P3 holds as "while its line has L operations queued, while fewer free slots are offered than it needs, while the DBID queue is full, or while it needs a bank record and none is free". It leaves out the holds that other sections give or imply, for a free table entry and read-queue room (Retiring and write-back), for a head refill (Operation) and for the descriptor RAM's write ring, which the probe above sees in every failing run.
 - No rate is stated for hot lines interleaved request by request. The bench measures the interleaved window with the engine back-pressured and judges only that it is steady.
 
 Not run
 -------
 
-Coverage and mutants were not run, since both stop on the first failing bench run. The power-ratio and IR checks were not run on the new windows.
+Coverage and mutants were not run, since both stop on the first failing bench run. The power-ratio and IR checks were not run on the new windows. The DAT-out credits that ``+test=workload`` withholds for eight cycles in the run group of 16-byte AtomicCompare never empty the engine's stock of up to 15, so that group reads 100 and the case does not show a run that waits for a credit. The probe and the traces above were run on the RTL of ``97f67aa`` with the bench of ``0102053`` and are not committed.
