@@ -144,7 +144,7 @@ Only ``workload`` changed, from 59 misses (6, 53, 0, 0) and 5 budgets, because i
 Failures left to the RTL
 ------------------------
 
-The causes below come from a probe that is not committed, bound into the bench on ``97f67aa``, which counts the cycles in which P3 holds a request by the first stall term of ``pending_line_table`` that holds it, and prints the line-buffer port's requests and grants over a range of cycles.
+The causes below come from a probe that is not committed, bound into the bench on ``97f67aa``, which counts the cycles in which P3 holds a request by the first stall term of ``pending_line_table`` that holds it, and prints the line-buffer port's requests and grants over a range of cycles. The probe counts cycles at the clock edge and may read one cycle off the bench's count.
 
 .. list-table::
    :header-rows: 1
@@ -240,13 +240,13 @@ The causes below come from a probe that is not committed, bound into the bench o
      - 6,879
      - 0
 
-Late DBIDResp in ``bist`` and the reset runs. Almost every P3 hold there is a join that waits for the descriptor RAM's write ring while the walker or a head refill reads it, and a new line behind the join leaves P3 one to three cycles late, because requests leave the ingress queue in order. In ``+test=reset_core`` P3 held a join at cycles 210 and 211 with ``write_room`` low, and the new line 2a6de0997e7 was taken at 215 instead of 212. Its DBIDResp left at 217 against 215, its read was late with it, and the response came 18 cycles after the start.
+Late DBIDResp in ``bist`` and the reset runs. Almost every P3 hold there is a join that waits for the descriptor RAM's write ring while the walker or a head refill reads it, and a new line behind the join leaves P3 one to three cycles late, because requests leave the ingress queue in order. In ``+test=reset_core`` P3 held a join for two cycles with ``write_room`` low just ahead of the new line 2a6de0997e7, whose DBIDResp then left at cycle 217 against 215. Its read was late with it, and the response came 18 cycles after the start.
 
 Spread-group heads in ``workload``. The heads are new lines offered one a cycle. P3 takes the first 20 of a group at one a cycle and then holds every other one with ``read_room`` low (cycles 7515 to 7521 of ``+test=workload``). Their DBIDResps leave two cycles late, so the start is the cycle in which each was due and the bound takes in the withheld operand (up to 214 cycles).
 
 Dirty data beside fills in ``snoop``. Every P3 hold of the run falls in these cases, with new lines waiting for a table entry or read-queue room while the port falls behind. From cycle 3064 to 3085 the port writes a fill every other cycle and dirty snoop data only in the cycles between, an issue read waits from 3075 to 3086, and a write-back read waits throughout. Line 242cefee872, made whole by its dirty halves at 3063, was answered at 3093, after lines whose fills arrived from 3072 on.
 
-Over the bound from the last input in ``bist``. Line 12e505f1fcf was complete when its data was offered at cycle 28474. Its fill waited at the port behind evictions and first operations, among them that of line 10d5bed8c67, whose data came earlier and whose operand came last at 28475. That first operation passed the fill and earns no allowance, since its line completed one cycle later, and the response came 14 cycles after the data.
+Over the bound from the last input in ``bist``. Line 12e505f1fcf was complete when its data was offered at cycle 28474. Its fill waited at the port behind evictions and first operations, among them that of line 10d5bed8c67, which completed at 28475 and was answered at 28482. That first operation passed the fill but earns no allowance, since its line completed one cycle later, and the response of 12e505f1fcf came 14 cycles after its data.
 
 Full-load window. The window of seed 1 completes 0.838 operations a cycle over its steady part and that of seed 2 has none. The specification (Back-pressure) gives the rest of the gap as "the wait for snoop rounds of the next hot line and RSP", which was not traced again here.
 
@@ -255,7 +255,7 @@ Open questions for the specification
 
 - The interface specification (Snoops) starts the interval of a line whose DBIDResp was held at the cycle in which it should have left, so a hold of one cycle charges the requester's whole operand delay to the engine. On the spread-group heads, whose operands the bench withholds on purpose, that is about 200 cycles for a DBIDResp that waited two cycles for the read queue. It is not stated whether the start should move back by the lateness alone, which the bench prints for information.
 - The specification (Throughput and latency) charges fills, dirty writes and write-back reads of other lines against the bound of every line and states no offered load under which the bound must hold. Its port order puts a fill ahead of dirty snoop data, so a line whose dirty halves wait can be passed by the fills of lines that complete after it, which earn no allowance.
-- The specification (Operation) says of the line-buffer port that "Each first operation that passes a write is one for which the latency bound allows two cycles". The allowance counts only first operations of lines that completed no later, and a line whose data came first and whose operand came last completes later but can pass the waiting fill of a line that completed before it, as line 10d5bed8c67 did in ``+test=bist``.
+- The specification (Operation) says of the line-buffer port that "Each first operation that passes a write is one for which the latency bound allows two cycles". The allowance counts only first operations of lines that completed no later, and a first operation of a line that completed later can pass the waiting fill of a line that completed before it, as that of line 10d5bed8c67 did in ``+test=bist``.
 - The interface specification states no latency from the REQ flit to P3, nor from P3 or an accepted write-back to the data-array read. The bench takes them from the stages of a quiet engine (5, 2 and 2 cycles).
 - A new line waits for a free table entry while retiring lines hold the table because the data array refuses write-backs. The read has an exception for older write-backs, but the DBIDResp has none, so that wait counts as a late DBIDResp.
 - The specification (Back-pressure) lists the P3 holds as "while its line has L operations queued, while fewer free slots are offered than it needs, while the DBID queue is full, or while it needs a bank record and none is free". It leaves out the holds that other sections give or imply, for a free table entry and read-queue room (Retiring and write-back), for a head refill (Operation) and for the descriptor RAM's write ring, which the probe above sees in every failing run.
