@@ -434,7 +434,7 @@ Throughput
 
 Throughput is counted in responses: CompData, or for an AtomicStore Comp or CompDBIDResp, whichever completes the operation. A DBIDResp is never counted. With operand delays within the range and outbound credits held, the engine answers:
 
-- A run of operations on one line at one a cycle, for every type and size, once its first operation has been answered, provided that no other line has an operation outstanding other than its first (DBIDResp sent, response not yet sent), that no operand arrives later after its DBIDResp than the first operand of the run did, and, for AtomicStore, that no DBIDResp of another request shares RSP with the run. A run of AtomicStore answers with Comp the operations whose DBIDResp left before the line was checked and with CompDBIDResp all others, and both count. An operand that arrives later than that pauses the run once by the difference. While other lines have such operations outstanding, a run of operations up to 8 bytes keeps the rate, a run of 16-byte AtomicCompare can fall to one every two cycles, and one of 32-byte AtomicCompare to one every four.
+- A run of operations on one line at one a cycle, for every type and size, once its first operation has been answered, provided that no other line has an operation outstanding other than its first (DBIDResp sent, response not yet sent), that no operand arrives later after its DBIDResp than the first operand of the run did, and, for AtomicStore, that no DBIDResp or CompDBIDResp of another request shares RSP with the run. A run of AtomicStore answers with Comp the operations whose DBIDResp left before the line was checked and with CompDBIDResp the others whose target word has no uncorrectable error, and both count. A store to a word with an uncorrectable error gets DBIDResp and later Comp with RespErr DERR, and its DBIDResp can cost the run one cycle. An operand that arrives later than that pauses the run once by the difference. While other lines have such operations outstanding, a run of operations up to 8 bytes keeps the rate, a run of 16-byte AtomicCompare can fall to one every two cycles, and one of 32-byte AtomicCompare to one every four.
 - Operations spread over N held lines, each with a head operation and at least four more queued, at one every two cycles for every type and size, when their operands arrived before the first of them executes. A spread of 32-byte AtomicCompare whose operands arrive while it runs can fall to one every four cycles once more than 49 such operations are outstanding.
 
 Each SnpRespData flit takes a DAT-in cycle from the operands, so a run receiving snoop data for other lines loses one cycle for each flit.

@@ -208,6 +208,8 @@ module atomic_engine
   logic iss_valid;
   logic iss_ready;
   op_desc_t iss_desc;
+  op_desc_t pipeline_desc;
+  logic issue_answered;
   logic [SLOT_BITS-1:0] iss_slot;
   logic [255:0] iss_operand;
   logic iss_last;
@@ -254,13 +256,19 @@ module atomic_engine
   mbist_req_t mbist;
   logic [9:0] mbist_fail;
 
+  // carry the answer bit of a store to its result
+  always_comb begin
+    pipeline_desc = iss_desc;
+    pipeline_desc.early_comp = iss_desc.early_comp || issue_answered;
+  end
+
   execution_pipeline u_execution_pipeline (
     .clk(clk_core),
     .reset(core_reset),
     .test_enable(test_scan_en),
     .iss_valid(iss_valid),
     .iss_ready(iss_ready),
-    .iss_desc(iss_desc),
+    .iss_desc(pipeline_desc),
     .iss_slot(iss_slot),
     .iss_operand(iss_operand),
     .iss_last(iss_last),
@@ -871,6 +879,9 @@ module atomic_engine
     .check_valid(check_valid),
     .check_slot(check_slot),
     .check_bad(check_bad),
+    .issue_picked(issue_valid),
+    .issue_slot(iss_desc.op_slot),
+    .issue_answered(issue_answered),
     .res_valid(res_valid),
     .res_desc(res_desc),
     .res_old(res_old),

@@ -12,7 +12,9 @@ module register_queue #(
   output logic [WIDTH-1:0] head,
   output logic [$clog2(DEPTH):0] count,
   output logic empty,
-  output logic full
+  output logic full,
+  output logic [DEPTH-1:0][WIDTH-1:0] entries,
+  output logic [DEPTH-1:0] occupied
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -50,6 +52,15 @@ module register_queue #(
   assign head = entry[read_pointer[INDEX_BITS-1:0]];
   assign empty = write_pointer == read_pointer;
   assign full = count == (INDEX_BITS+1)'(DEPTH);
+
+  // show the queued entries to the callers' checks
+  assign entries = entry;
+
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      occupied[slot] = (INDEX_BITS+1)'(INDEX_BITS'(slot) - read_pointer[INDEX_BITS-1:0]) < count;
+    end
+  end
 
   // check the callers
   always_ff @(posedge clk) begin

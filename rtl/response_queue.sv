@@ -23,6 +23,11 @@ module response_queue
   input logic [SLOT_BITS-1:0] check_slot,
   input logic [7:0] check_bad,
 
+  // answer bit of the operation at I
+  input logic issue_picked,
+  input logic [OP_BITS-1:0] issue_slot,
+  output logic issue_answered,
+
   // results of the pipeline, without back-pressure
   input logic res_valid,
   input op_desc_t res_desc,
@@ -67,7 +72,12 @@ module response_queue
   logic late_comp;
   logic dbid_comp;
   logic [OPS-1:0] answered;
-  logic result_answered;
+  logic picked;
+  logic slot_answered;
+  logic answered_kept;
+  logic [DBID_DEPTH-1:0][DBID_W-1:0] dbid_entries;
+  logic [DBID_DEPTH-1:0] dbid_occupied;
+  logic issue_slot_waiting;
   logic [$clog2(DBID_DEPTH):0] dbid_count;
   logic dbid_empty;
   logic dbid_pop;
@@ -214,7 +224,9 @@ module response_queue
     .head(dbid_entry_head),
     .count(dbid_count),
     .empty(dbid_empty),
-    .full()
+    .full(),
+    .entries(dbid_entries),
+    .occupied(dbid_occupied)
   );
 
   assign {dbid_head, dbid_head_late, dbid_head_entry, dbid_head_slot, dbid_head_word} = dbid_entry_head;
@@ -256,12 +268,32 @@ module response_queue
     end
   end
 
-  always_comb begin
-    result_answered = 1'b0;
-    for (int slot = 0; slot < OPS; slot++) begin
-      result_answered = result_answered | (res_desc.op_slot == OP_BITS'(slot) && answered[slot]);
+  // Read the bit in the operation's first cycle at I and keep it there. The
+  // slot goes back to the pool at the pick, and a new request's DBIDResp can
+  // rewrite the bit while the operation still waits at I or in the pipeline,
+  // so the bit travels to the result in the descriptor instead.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      picked <= 1'b0;
+    end else begin
+      picked <= issue_picked;
     end
   end
+
+  always_comb begin
+    slot_answered = 1'b0;
+    for (int slot = 0; slot < OPS; slot++) begin
+      slot_answered = slot_answered | (issue_slot == OP_BITS'(slot) && answered[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (picked) begin
+      answered_kept <= slot_answered;
+    end
+  end
+
+  assign issue_answered = picked ? slot_answered : answered_kept;
 
   // Register the room for the next cycle, so that the table's stall starts
   // from a flop. A pop always leaves room, because the table never pushes
@@ -277,7 +309,7 @@ module response_queue
   end
 
   // sort the results
-  assign result_comp = res_valid && res_desc.store && !res_desc.early_comp && !result_answered;
+  assign result_comp = res_valid && res_desc.store && !res_desc.early_comp;
   assign result_data = res_valid && !res_desc.store;
   assign comp_header = {res_desc.src_id, res_desc.txn_id, res_desc.op_slot, res_error};
   assign data_header = {res_desc.src_id, res_desc.txn_id, res_desc.op_slot, res_error, res_desc.size, res_desc.offset};
@@ -538,11 +570,22 @@ module response_queue
   // status
   assign empty = dbid_empty && comp_empty && egress_count == '0 && !egress_fetched && stage_count == '0 && !rsp_held_valid && !dat_held_valid;
 
-  // the result queues never overflow, because issue waits for room
+  // find a DBIDResp still queued for the operation at I
+  always_comb begin
+    issue_slot_waiting = 1'b0;
+    for (int entry = 0; entry < DBID_DEPTH; entry++) begin
+      issue_slot_waiting = issue_slot_waiting | (dbid_occupied[entry] && dbid_entries[entry][DBID_W-16 -: OP_BITS] == issue_slot);
+    end
+  end
+
+  // The result queues never overflow, because issue waits for room. The
+  // answer bit is final when it is read, because an operand arrives only
+  // after its DBIDResp has left.
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(comp_push && comp_full)) else $error("response_queue: Comp queue overflow");
       assert (!(egress_push && egress_count == 5'(EGRESS_DEPTH))) else $error("response_queue: egress queue overflow");
+      assert (!(picked && issue_slot_waiting)) else $error("response_queue: operation slot %0d issued before its DBIDResp left", issue_slot);
     end
   end
 
