@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the plan was read against the requirements by reviewers who had no part in it. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. Every finding in rows 1 to 11 was fixed in the plan. A second review of the plan, made on the same terms, found the cases in rows 12 to 16, and their fixes are part of the specification. A later change to the architecture is reviewed the same way and added here. Rows 17 to 19 come from the review of the re-pipelined control units and pipeline. Rows 17 and 18 are fixed in the RTL, and row 19 is fixed in the specification but not yet in the pipeline model. Rows 20 and 21 come from traces of the first-response misses in the testbench. Row 20 is fixed in the RTL, and row 21 is fixed in part. Rows 23 and 25 come from later traces of the same kind and are fixed in the RTL. Rows 27 to 31 come from the review of the corrections made after the first full pass, and name the testbench cases that cover them. Rows 32 to 46 come from the review of the first version of the redesigned operand path, made on the same terms, and their fixes are in the specification and the interface specification.
+Before design work started, the plan was read against the requirements by reviewers who had no part in it. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. Every finding in rows 1 to 11 was fixed in the plan. A second review of the plan, made on the same terms, found the cases in rows 12 to 16, and their fixes are part of the specification. A later change to the architecture is reviewed the same way and added here. Rows 17 to 19 come from the review of the re-pipelined control units and pipeline. Rows 17 and 18 are fixed in the RTL, and row 19 is fixed in the specification but not yet in the pipeline model. Rows 20 and 21 come from traces of the first-response misses in the testbench. Row 20 is fixed in the RTL, and row 21 is fixed in part. Rows 23 and 25 come from later traces of the same kind and are fixed in the RTL. Rows 27 to 31 come from the review of the corrections made after the first full pass, and name the testbench cases that cover them. Rows 32 to 46 come from the review of the first version of the redesigned operand path, made on the same terms, and their fixes are in the specification and the interface specification. Row 47 comes from a failing case of the testbench. Rows 48 to 50 come from a review, made on the same terms, of three changes after the operand path: the stream buffer's next line, the early AtomicStore response decided as the DBIDResp flit leaves, and the order at the line-buffer port.
 
 In the last column a ``+test=`` name is a run of the testbench, and the message and pipeline models are the two Murphi models.
 
@@ -249,3 +249,18 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - high
      - A write-back starts only once the data array has accepted the read of its own line. ``data_array_port`` keeps a bit per table entry, set at allocation and cleared when the read is accepted, and an assertion checks that no write-back read is taken while its bit is set. The wait ends without any later write-back, because a read waits only for write-backs ahead of its own.
      - ``+test=ordering`` (slot-exhaustion case) of the bench as it stood with 32 pending lines, which reads after the release without the fix and not with it. The bench with 24 pending lines does not reach the race with ``+seed=1`` to ``+seed=4``, so only the assertion watches it there. ``+test=snoop`` (late-fill cases)
+   * - 48
+     - The answer bit of an operation slot was written each time a DBIDResp left and read by slot number when the result reached W. The slot is given back at the pick, while the operation can still wait at I for the line-buffer port, so a new request can take the slot and rewrite the bit first. A store answered with CompDBIDResp then also got a Comp, and a plain store whose slot went to a store of a checked line lost its Comp and never completed. A unit bench of ``response_queue`` showed both sequences, and a probe in the testbench saw a slot reused between pick and result one or two times a run, so far only with harmless types.
+     - high
+     - The bit is read in the operation's first cycle at I, before the slot can be given back, and travels to W in the descriptor as ``early_comp``. An assertion fails if a slot issues while its own DBIDResp is still queued.
+     - Assertion in ``response_queue``; unit bench of the review (not committed). @BENCH5@
+   * - 49
+     - The throughput condition of an AtomicStore run said only that no DBIDResp of another request shares RSP with the run. A run answered with Comp while stores to another checked line get CompDBIDResp drops to one response every two cycles, and a store to a bad word still gets DBIDResp and a Comp with DERR.
+     - low
+     - The interface specification (Throughput) and the specification (Rates) name DBIDResp and CompDBIDResp of other requests, and the stores to a bad word.
+     - Document only
+   * - 50
+     - A request that joins the next line waits in P3 while the stream buffer is full, which the Back-pressure list did not name. With 46 entries of the streaming line waiting for operands, the next line's third request waits with no DBIDResp, and every request behind it waits too.
+     - low
+     - The Back-pressure list names the wait and when it ends (an operation of the streaming line issues).
+     - Document only
