@@ -223,6 +223,8 @@ module atomic_engine
   logic res_error;
   logic res_first;
   logic first_waiting;
+  logic first_coming;
+  logic evict_coming;
   logic evict_valid;
   logic [SLOT_BITS-1:0] evict_slot;
   logic fill_valid;
@@ -276,6 +278,7 @@ module atomic_engine
     .res_error(res_error),
     .res_first(res_first),
     .evict_valid(evict_valid),
+    .evict_coming(evict_coming),
     .evict_slot(evict_slot),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
@@ -728,6 +731,7 @@ module atomic_engine
 
   // issue reads go ahead of a write-back read while a newly held line waits behind them
   assign wbr_behind = first_ready != '0;
+  assign first_coming = first_ready != '0 || iss_first;
 
   issue_scheduler u_issue_scheduler (
     .clk(clk_core),
@@ -827,6 +831,8 @@ module atomic_engine
     .fill_done_entry(fill_done_entry),
     .fill_done_mask(fill_done_mask),
     .first_waiting(first_waiting),
+    .first_coming(first_coming),
+    .evict_coming(evict_coming),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
     .fill_slot(fill_slot),

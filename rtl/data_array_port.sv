@@ -37,6 +37,8 @@ module data_array_port
 
   // line buffer, yielded to the first operation of a newly held line
   input logic first_waiting,
+  input logic first_coming,
+  input logic evict_coming,
   output logic fill_valid,
   input logic fill_ready,
   output logic [SLOT_BITS-1:0] fill_slot,
@@ -144,6 +146,7 @@ module data_array_port
   logic [1:0] snoop_half_mask;
   logic consume;
   logic fill_yield;
+  logic fill_sure;
 
   // write-back
   writeback_state_e writeback_state;
@@ -268,6 +271,12 @@ module data_array_port
   // flops, which cover every cycle with a read outstanding, because the
   // direct terms come late from the link ports.
   assign capture = da_rdata_valid && da_rdata_ready;
+
+  // Take the next line in the cycle in which the captured one is written.
+  // Only an eviction or a waiting first operation keeps a fill off the port,
+  // and both are known a cycle ahead, the first operation from the first-ready
+  // flops and the issue register as a superset.
+  assign fill_sure = !evict_coming && !first_coming;
   assign captured_next = capture || (captured && !consume);
 
   always_ff @(posedge clk) begin
@@ -276,7 +285,7 @@ module data_array_port
       da_rdata_ready <= 1'b0;
     end else begin
       captured <= captured_next;
-      da_rdata_ready <= wake_held && !captured_next;
+      da_rdata_ready <= wake_held && (!captured_next || fill_sure);
     end
   end
 
@@ -575,6 +584,7 @@ module data_array_port
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(capture && ring_return == ring_issue)) else $error("data_array_port: read data without a read");
+      assert (!(capture && captured && !consume)) else $error("data_array_port: read data taken over a line not yet written");
       assert (!(retire_valid && retire_full)) else $error("data_array_port: write-back queue overflow");
       assert (LINES + READ_DEPTH + 1 <= SLOTS) else $error("data_array_port: %0d lines and %0d reads can take more than %0d slots", LINES, READ_DEPTH, SLOTS);
       assert (!alloc_valid || second_available) else $error("data_array_port: a new line takes the last free slot");

@@ -33,6 +33,7 @@ module execution_pipeline
   // eviction done
   output logic evict_valid,
   output logic [SLOT_BITS-1:0] evict_slot,
+  output logic evict_coming,
 
   // fill from the data array
   input logic fill_valid,
@@ -268,6 +269,7 @@ module execution_pipeline
   end
 
   assign evict_valid = evict;
+  assign evict_coming = evict_next;
   assign evict_slot = wl_slot;
 
   // the check of a line read, one cycle ahead of its flags
