@@ -66,6 +66,8 @@ module line_buffer
   logic sdat_write;
   logic wbr_read;
   logic wbr_take;
+  logic behind_held;
+  logic read_first;
   logic issue_read;
   logic port_read;
   logic [1:0] half_write;
@@ -103,12 +105,19 @@ module line_buffer
 
   // Arbitrate the single port: eviction, fill, snoop data, write-back read,
   // issue read. The issue read goes ahead of the write-back read while a
-  // newly held line waits behind it.
-  assign fill_ready = !evict_valid;
-  assign sdat_ready = !evict_valid && !fill_valid;
-  assign wbr_take = wbr_valid && !wbr_blocked && !(wbr_behind && read_valid);
-  assign wbr_ready = !evict_valid && !fill_valid && !sdat_valid && !wbr_blocked && !(wbr_behind && read_valid);
-  assign read_ready = !evict_valid && !fill_valid && !sdat_valid && !wbr_take;
+  // newly held line waits behind it. It also goes ahead of a fill and of
+  // snoop data while such a line waited in the cycle before, so that the
+  // fill's turn is known a cycle ahead, which the data-array port needs.
+  always_ff @(posedge clk) begin
+    behind_held <= wbr_behind;
+  end
+
+  assign read_first = read_valid && behind_held;
+  assign fill_ready = !evict_valid && !read_first;
+  assign sdat_ready = !evict_valid && !fill_valid && !read_first;
+  assign wbr_take = wbr_valid && !wbr_blocked && !(wbr_behind && read_valid) && !read_first;
+  assign wbr_ready = !evict_valid && !fill_valid && !sdat_valid && !wbr_blocked && !(wbr_behind && read_valid) && !read_first;
+  assign read_ready = !evict_valid && (read_first || (!fill_valid && !sdat_valid && !wbr_take));
 
   assign fill_write = fill_valid && fill_ready && fill_mask != 2'b00;
   assign sdat_write = sdat_valid && sdat_ready;
@@ -121,7 +130,7 @@ module line_buffer
   always_comb begin
     if (evict_valid) begin
       other_slot = evict_slot;
-    end else if (fill_valid) begin
+    end else if (fill_valid && !read_first) begin
       other_slot = fill_slot;
     end else if (wbr_take) begin
       other_slot = wbr_slot;
