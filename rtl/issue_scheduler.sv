@@ -338,8 +338,12 @@ module issue_scheduler
   assign issue_last = from_head ? head_last : cand_last;
   assign take_stream = pick && choose_stream;
 
-  assign issue_free_valid = pick;
-  assign issue_free_slot = op_slot;
+  // Give the slot back as the operation leaves I, not at the pick. The
+  // response queue keeps a store's early answer by slot until its result,
+  // and a slot given back at the pick could be taken and answered again by
+  // a new request while the operation still waits at I.
+  assign issue_free_valid = iss_valid && iss_ready;
+  assign issue_free_slot = iss_desc.op_slot;
 
   // A line issued from its head while no run is streaming becomes the
   // streaming line, and the walker starts on the rest of its queue. A next
