@@ -224,6 +224,7 @@ module atomic_engine
   logic res_first;
   logic first_waiting;
   logic first_coming;
+  logic iss_first_held;
   logic evict_coming;
   logic evict_valid;
   logic [SLOT_BITS-1:0] evict_slot;
@@ -731,7 +732,7 @@ module atomic_engine
 
   // issue reads go ahead of a write-back read while a newly held line waits behind them
   assign wbr_behind = first_ready != '0;
-  assign first_coming = first_ready != '0 || iss_first;
+  assign first_coming = first_ready != '0 || iss_first_held;
 
   issue_scheduler u_issue_scheduler (
     .clk(clk_core),
@@ -800,6 +801,7 @@ module atomic_engine
     .iss_bank_pair(iss_bank_pair),
     .iss_last(iss_last),
     .iss_first(iss_first),
+    .iss_first_held(iss_first_held),
     .res_valid(res_valid),
     .result_room(result_room),
     .inflight(inflight),

@@ -273,9 +273,10 @@ module data_array_port
   assign capture = da_rdata_valid && da_rdata_ready;
 
   // Take the next line in the cycle in which the captured one is written.
-  // Only an eviction or a waiting first operation keeps a fill off the port,
-  // and both are known a cycle ahead, the first operation from the first-ready
-  // flops and the issue register as a superset.
+  // Only an eviction, a waiting first operation or an issue read while a
+  // line was ready keeps a fill off the port, and each is known a cycle
+  // ahead, the last two from the first-ready flops and the held issue
+  // register as a superset.
   assign fill_sure = !evict_coming && !first_coming;
   assign captured_next = capture || (captured && !consume);
 

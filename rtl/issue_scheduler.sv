@@ -77,6 +77,7 @@ module issue_scheduler
   output logic iss_bank_pair,
   output logic iss_last,
   output logic iss_first,
+  output logic iss_first_held,
   input logic res_valid,
 
   // response room and operations in flight
@@ -488,6 +489,7 @@ module issue_scheduler
   end
 
   assign iss_desc = iss_stream ? iss_cand_desc : iss_head_desc;
+  assign iss_first_held = iss_held && iss_first;
   assign iss_last = iss_stream ? iss_cand_last : iss_head_last;
   assign opbuf_read_index = buffer_index;
 
