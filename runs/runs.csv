@@ -58,3 +58,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-26 state bits behind group gates,20dfff7 (see record),synthesis,-,-,-,-,-,30323,"144,672 cells against 144,759 on 4ab3068; 1,081 flops behind the block gate alone against 3,264"
 2026-12-26 synthesis after the bench corrections,ecf238f,synthesis,-,-,-,-,-,30740 (with macros),"148,220 cells, 47,233 flops; worst slack 125.6 ps with ideal wires"
 2026-12-26 synthesis with a four-entry write ring,cb8dec3,synthesis,-,-,-,-,-,30898 (with macros),"149,412 cells; worst slack 88.9 ps with ideal wires; the ring was reverted in 422e842"
+2026-12-26 synthesis after the fill capture and slot return,cc36986 (see record),synthesis,-,-,-,-,-,30772 (with macros),"148,042 cells; worst slack 105.0 ps with ideal wires; 147,892 on 269d753 and 148,267 on 830d538"
