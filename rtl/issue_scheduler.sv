@@ -77,6 +77,7 @@ module issue_scheduler
   output logic iss_bank_pair,
   output logic iss_last,
   output logic iss_first,
+  output logic iss_first_held,
   input logic res_valid,
 
   // response room and operations in flight
@@ -338,8 +339,12 @@ module issue_scheduler
   assign issue_last = from_head ? head_last : cand_last;
   assign take_stream = pick && choose_stream;
 
-  assign issue_free_valid = pick;
-  assign issue_free_slot = op_slot;
+  // Give the slot back as the operation leaves I, not at the pick. The
+  // response queue keeps a store's early answer by slot until its result,
+  // and a slot given back at the pick could be taken and answered again by
+  // a new request while the operation still waits at I.
+  assign issue_free_valid = iss_valid && iss_ready;
+  assign issue_free_slot = iss_desc.op_slot;
 
   // A line issued from its head while no run is streaming becomes the
   // streaming line, and the walker starts on the rest of its queue. A next
@@ -484,6 +489,7 @@ module issue_scheduler
   end
 
   assign iss_desc = iss_stream ? iss_cand_desc : iss_head_desc;
+  assign iss_first_held = iss_held && iss_first;
   assign iss_last = iss_stream ? iss_cand_last : iss_head_last;
   assign opbuf_read_index = buffer_index;
 
