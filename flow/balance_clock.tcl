@@ -1,40 +1,28 @@
 # Clock balance
 
-# The tree builder balances each branch against the slowest one with chains of
-# delay buffers, and balances a clock gate's pin rather than the flops below
-# it. On the tree of 4215de7 the flops that the ungated clock reaches arrived
-# about 150 ps after the median (25 delay buffers at its root), and the flops
-# below some gates about 150 ps before it. Shorten the delay chains whose flops
-# are late, then delay the clock pins of the gates whose flops are early, each
-# by whole buffers, towards the median arrival of all flops.
+# The tree is built without the tree builder's latency balancing, so no delay
+# chains are added and each branch keeps its natural depth. The ungated branch
+# from clock_free_root is shallower than the block gate's, so it is delayed as
+# a whole at its root. Then every unit (a clock gate next to its flops, or a
+# group buffer that stands in for one) whose flops arrive early is delayed by
+# whole buffers at its clock pin, towards the median arrival of all flops.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set balance_cell BUFx12_ASAP7_75t_L
-set balance_step 20.0
-set balance_limit 12
-
-# Find a pin by its database name, whose brackets are already escaped
-proc pin_of {name} {
-    return [get_pins $name]
-}
+set ::clock_balance_cell BUFx12_ASAP7_75t_L
+set ::clock_balance_added 0
+set balance_step 22.0
+set balance_limit 8
 
 proc percentile {values fraction} {
     set sorted [lsort -real $values]
     return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
-proc is_flop {master} {
-    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+proc is_gate {master} {
+    return [string match ICG* [$master getName]]
 }
 
-proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
+proc is_flop {master} {
+    return [expr {[$master isSequential] && ![$master isBlock] && ![is_gate $master]}]
 }
 
 proc output_net {inst} {
@@ -46,23 +34,25 @@ proc output_net {inst} {
     return NULL
 }
 
-# Return the clock pins of the flops below a net, through buffers and, when
-# through_gates is set, through clock gates. Without it, return nothing when a
-# gate hangs below.
+# Return the clock pins of the flops below a net. Buffers are followed, and
+# gates only when through_gates is set. Without it, return nothing when a gate
+# hangs below, since the net is then not a unit's own.
 proc flops_below {net through_gates} {
     set sinks {}
     set nets [list $net]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
-        foreach load [loads_of $net] {
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
             set inst [$load getInst]
             set master [$inst getMaster]
-            set name [$master getName]
-            if {[string match ICG* $name] && !$through_gates} {
+            if {[is_gate $master] && !$through_gates} {
                 return {}
             }
-            if {[string match ICG* $name] || [string match BUFx* $name]} {
+            if {[is_gate $master] || [string match BUFx* [$master getName]]} {
                 set next [output_net $inst]
                 if {$next ne "NULL"} {
                     lappend nets $next
@@ -78,129 +68,129 @@ proc flops_below {net through_gates} {
 proc mean_arrival {pins} {
     set sum 0.0
     foreach name $pins {
-        set sum [expr {$sum + [get_property [pin_of $name] arrival_max_rise]}]
+        set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
     }
     return [expr {$sum / [llength $pins]}]
 }
 
-proc flop_arrivals {} {
-    set arrivals {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_flop [$inst getMaster]]} {
-            continue
-        }
-        set clock [$inst findITerm CLK]
-        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-            continue
-        }
-        lappend arrivals [get_property [pin_of "[$inst getName]/CLK"] arrival_max_rise]
-    }
-    return $arrivals
-}
-
 proc report_spread {label} {
-    set arrivals [flop_arrivals]
-    puts [format "Clock: flops at %.0f / %.0f / %.0f / %.0f ps (5th, 50th, 95th, 99th percentile) %s" \
-        [percentile $arrivals 0.05] [percentile $arrivals 0.5] [percentile $arrivals 0.95] \
-        [percentile $arrivals 0.99] $label]
+    set arrivals {}
+    foreach pin [flops_below [[ord::get_db_block] findNet clk] 1] {
+        lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+    }
+    puts [format "Clock: flops at %.0f / %.0f / %.0f / %.0f / %.0f ps (1st, 5th, 50th, 95th, 99th percentile) %s" \
+        [percentile $arrivals 0.01] [percentile $arrivals 0.05] [percentile $arrivals 0.5] \
+        [percentile $arrivals 0.95] [percentile $arrivals 0.99] $label]
     return [percentile $arrivals 0.5]
 }
 
-set target [report_spread "before balancing"]
-
-# Collect the tree builder's delay chains, each from its first buffer
-set chains {}
-foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} {
-        continue
+# Delay a clock pin by count buffers placed at its cell
+proc delay_pin {pin count} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[$block findInst [lindex [split $pin /] 0]] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set name clock_balance_[incr ::clock_balance_added]
+        insert_buffer -buffer_cell $::clock_balance_cell -load_pins [get_pins $pin] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $name -net_name ${name}_net
     }
-    set driver ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver ne "" && [string match delaybuf_* [$driver getName]] \
-            && [llength [loads_of [output_net $driver]]] == 1} {
-        continue
-    }
-    set chain [list $inst]
-    while {1} {
-        set loads [loads_of [output_net [lindex $chain end]]]
-        if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
-            break
-        }
-        lappend chain [[lindex $loads 0] getInst]
-    }
-    lappend chains $chain
 }
-puts "Clock: [llength $chains] delay chains"
 
-# Shorten the chains whose flops are late, the earliest chains first
-set ordered {}
-foreach chain $chains {
-    set first [lindex $chain 0]
-    lappend ordered [list [get_property [pin_of "[$first getName]/A"] arrival_max_rise] $chain]
+# Take out the tree buffers that the tree builder put below the clk pin and
+# below each gate that drives other gates. Each such net has only a few loads
+# (the block gate and clock_free_root, or an inner gate and a group buffer),
+# and the two levels of buffers that it was given put the inner gates' flops
+# about 100 ps after the rest.
+proc tree_buffers_below {net} {
+    set buffers {}
+    set others 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set inst [$load getInst]
+            if {[string match clkbuf_* [$inst getName]]} {
+                lappend buffers [$inst getName]
+                lappend nets [output_net $inst]
+            } else {
+                incr others
+            }
+        }
+    }
+    return [list $buffers $others]
+}
+
+set roots [list [$block findNet clk]]
+foreach inst [$block getInsts] {
+    if {![is_gate [$inst getMaster]] || [string match u_block_gate.* [$inst getName]]} {
+        continue
+    }
+    set output [output_net $inst]
+    if {[llength [flops_below $output 0]] == 0 && [llength [flops_below $output 1]] > 0} {
+        lappend roots $output
+    }
 }
 set removed 0
-foreach entry [lsort -real -index 0 $ordered] {
-    set chain [lindex $entry 1]
-    set last [lindex $chain end]
-    set sinks [flops_below [output_net $last] 1]
-    if {![llength $sinks]} {
-        continue
+foreach net $roots {
+    lassign [tree_buffers_below $net] buffers others
+    if {[llength $buffers] && $others <= 4} {
+        remove_buffers {*}$buffers
+        incr removed [llength $buffers]
     }
-    set start [get_property [pin_of "[[lindex $chain 0] getName]/A"] arrival_max_rise]
-    set end [get_property [pin_of "[$last getName]/Y"] arrival_max_rise]
-    set step [expr {($end - $start) / [llength $chain]}]
-    set count [expr {min([llength $chain], int(([mean_arrival $sinks] - $target) / $step))}]
-    if {$count < 1} {
-        continue
-    }
-    set names {}
-    foreach inst [lrange $chain end-[expr {$count - 1}] end] {
-        lappend names [$inst getName]
-    }
-    # Name each buffer, since remove_buffers without a match removes them all
-    foreach name $names {
-        if {[$block findInst $name] eq "NULL"} {
-            utl::error FLW 933 "Delay buffer $name not found for removal."
-        }
-    }
-    remove_buffers {*}$names
-    incr removed $count
 }
 estimate_parasitics -placement
-report_spread "after removing $removed delay buffers"
+puts "Clock: $removed tree buffers removed below the clk pin and the gates that drive gates"
 
-# Delay the gates whose flops are early, in two rounds
-set gates {}
+set target [report_spread "before balancing"]
+
+# Delay the ungated branch at its root
+set free_root [$block findInst clock_free_root]
+if {$free_root ne "NULL"} {
+    set free_sinks [flops_below [output_net $free_root] 1]
+    set free_arrivals [lmap pin $free_sinks {get_property [get_pins $pin] arrival_max_rise}]
+    set count [expr {int(($target - [percentile $free_arrivals 0.5]) / $balance_step + 0.5)}]
+    if {$count > 0} {
+        delay_pin clock_free_root/A $count
+        estimate_parasitics -placement
+    }
+    report_spread "after $count buffers ahead of the ungated branch"
+}
+
+# Collect the units: gates without a gate below, and group buffers
+set units {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_block_gate.* [$inst getName]]} {
+    set master [$inst getMaster]
+    if {[is_gate $master] && ![string match u_block_gate.* [$inst getName]]} {
+        set pin "[$inst getName]/CLK"
+    } elseif {[string match clock_*group_* [$inst getName]]} {
+        set pin "[$inst getName]/A"
+    } else {
         continue
     }
-    set sinks [flops_below [[$inst findITerm GCLK] getNet] 0]
+    set sinks [flops_below [output_net $inst] 0]
     if {[llength $sinks]} {
-        lappend gates [list $inst $sinks]
+        lappend units [list $pin $sinks]
     }
 }
-set added 0
+puts "Clock: [llength $units] units"
+
+# Delay the early units, in two rounds
 foreach round {1 2} {
-    foreach entry $gates {
-        lassign $entry gate sinks
-        set count [expr {min($balance_limit, int(($target - [mean_arrival $sinks]) / $balance_step))}]
+    set delayed 0
+    foreach entry $units {
+        lassign $entry pin sinks
+        set count [expr {min($balance_limit, int(($target - [mean_arrival $sinks]) / $balance_step + 0.5))}]
         if {$count < 1} {
             continue
         }
-        set name [$gate getName]
-        lassign [$gate getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            incr added
-            insert_buffer -buffer_cell $balance_cell -load_pins [pin_of "$name/CLK"] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name clock_balance_$added -net_name clock_balance_net_$added
-        }
+        delay_pin $pin $count
+        incr delayed
     }
     estimate_parasitics -placement
-    report_spread "after delaying gates in round $round, $added buffers in all"
+    report_spread "after delaying $delayed units in round $round, $::clock_balance_added buffers in all"
 }

@@ -72,6 +72,8 @@ proc leaf_arrival {inst} {
     return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] arrival_max_rise]
 }
 
+set macro_limit 15.0
+set own_leaves {}
 foreach {iterm root} $::macro_clock_pins {
     set leaves {}
     set sinks {}
@@ -91,7 +93,7 @@ foreach {iterm root} $::macro_clock_pins {
                         lappend nets [$output getNet]
                     }
                 }
-            } elseif {[$master isSequential]} {
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
                 incr registers
             }
         }
@@ -129,12 +131,38 @@ foreach {iterm root} $::macro_clock_pins {
                 set best_cost $cost
                 set best_distance $distance
                 set best_arrival $arrival
+                set best_driver [$driver getInst]
             }
         }
     }
-    $iterm connect $best
-    puts [format "Clock: %s/%s on %s, %.1f um from its driver, leaf at %.0f ps against registers at %.0f ps" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance $best_arrival $target]
+
+    # Give a macro that lies far from its leaf a leaf of its own, a copy of
+    # the leaf buffer beside the pin on the net above. On bec6c8b the low
+    # egress regfile's read clock hung 68 um from its leaf and read 69.0 ps of
+    # slew at the typical corner.
+    if {$best_distance > $macro_limit} {
+        set upper [[$best_driver findITerm A] getNet]
+        $iterm connect $upper
+        lappend own_leaves $iterm [[$best_driver getMaster] getName] $pin_x $pin_y
+        puts [format "Clock: %s/%s gets a leaf of its own below %s, as its leaf stood %.1f um away at %.0f ps against registers at %.0f ps" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$upper getName] $best_distance $best_arrival $target]
+    } else {
+        $iterm connect $best
+        puts [format "Clock: %s/%s on %s, %.1f um from its driver, leaf at %.0f ps against registers at %.0f ps" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance $best_arrival $target]
+    }
+}
+estimate_parasitics -placement
+
+# Insert the macros' own leaves once the pins are connected, since the
+# buffering commands stop on connections that the parasitics have not seen
+# (EST-0104)
+set index 0
+foreach {iterm master pin_x pin_y} $own_leaves {
+    incr index
+    insert_buffer -buffer_cell $master -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name clock_macro_$index -net_name clock_macro_net_$index
 }
 estimate_parasitics -placement
 

@@ -11,28 +11,32 @@ set block [ord::get_db_block]
 # a load at each copy, are buffered and repaired at their final length. When
 # the split ran before the tree instead, the worst endpoint after the tree of
 # 90d602e (-521 ps) was the enable of such a copy.
-proc split_loads {loads limit} {
+proc split_loads {loads limit span} {
     set count [llength $loads]
-    if {$count <= $limit} {
+    if {$count == 0} {
+        return {}
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$count <= $limit && ($span <= 0 || $count < 2 || $width + $height <= $span)} {
         return [list $loads]
     }
-    set xs {}
-    set ys {}
-    foreach load $loads {
-        lappend xs [lindex $load 1]
-        lappend ys [lindex $load 2]
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+    set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $loads]
-    set groups [expr {($count + $limit - 1) / $limit}]
+    set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
     set first [expr {($count * ($groups / 2)) / $groups}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-        [split_loads [lrange $sorted $first end] $limit]]
+    return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+        [split_loads [lrange $sorted $first end] $limit $span]]
 }
 
 set gate_limit [expr {[info exists ::env(CLOCK_GATE_MAX_SINKS)] ? $::env(CLOCK_GATE_MAX_SINKS) : 64}]
+
+# The tree stage also splits by extent, given in um as the half-perimeter of
+# a gate's loads, and names those copies apart from the placement's.
+set gate_span [expr {[info exists ::clock_gate_max_span] ? int($::clock_gate_max_span * [$block getDbUnitsPerMicron]) : 0}]
+set copy_suffix [expr {[info exists ::clock_gate_copy_suffix] ? $::clock_gate_copy_suffix : "_split"}]
 set leaf_gates {}
 set upper_gates {}
 foreach inst [$block getInsts] {
@@ -64,7 +68,7 @@ foreach gate [concat $leaf_gates $upper_gates] {
             lappend loads [list $load $x $y]
         }
     }
-    set groups [split_loads $loads $gate_limit]
+    set groups [split_loads $loads $gate_limit $gate_span]
     if {[llength $groups] < 2} {
         continue
     }
@@ -72,8 +76,8 @@ foreach gate [concat $leaf_gates $upper_gates] {
     set index 0
     foreach group [lrange $groups 1 end] {
         incr index
-        set copy [odb::dbInst_create $block $master "[$gate getName]_split$index"]
-        set net [odb::dbNet_create $block "[$output getName]_split$index"]
+        set copy [odb::dbInst_create $block $master "[$gate getName]${copy_suffix}$index"]
+        set net [odb::dbNet_create $block "[$output getName]${copy_suffix}$index"]
         foreach pin {CLK ENA SE} {
             [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
