@@ -149,13 +149,19 @@ puts "Clock: $removed tree buffers removed below the clk pin and the gates that 
 set target [report_spread "before balancing"]
 
 # Delay the ungated branch at its root
-set free_root [$block findInst clock_free_root]
+# Find the ungated branch's root buffer, whose name insert_buffer extended
+set free_root NULL
+foreach inst [$block getInsts] {
+    if {[string match clock_free_root* [$inst getName]]} {
+        set free_root $inst
+    }
+}
 if {$free_root ne "NULL"} {
     set free_sinks [flops_below [output_net $free_root] 1]
     set free_arrivals [lmap pin $free_sinks {get_property [get_pins $pin] arrival_max_rise}]
     set count [expr {int(($target - [percentile $free_arrivals 0.5]) / $balance_step + 0.5)}]
     if {$count > 0} {
-        delay_pin clock_free_root/A $count
+        delay_pin "[$free_root getName]/A" $count
         estimate_parasitics -placement
     }
     report_spread "after $count buffers ahead of the ungated branch"
