@@ -54,6 +54,53 @@ foreach net [$block getNets] {
 }
 puts "Clock: $moved leaf buffers moved to the middle of their registers"
 
+# Move each trunk buffer whose loads lie far from it to halfway between its
+# driver and their middle. Near the line macros the tree builder put a fifth
+# level tap 100 um from the middle of its nine leaves (135 um to the farthest),
+# which clocked the x_line and wl_data gates about 130 ps after the others.
+set trunk_limit 40.0
+set shifted 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set driver ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lassign [$load getAvgXY] found x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach source [[$iterm getNet] getITerms] {
+                if {[$source isOutputSignal]} {
+                    set driver $source
+                }
+            }
+        }
+    }
+    if {!$count || $driver eq ""} {
+        continue
+    }
+    set box [$inst getBBox]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set offset [expr {(abs($centre_x - ([$box xMin] + [$box xMax]) / 2) + abs($centre_y - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+    if {$offset > $trunk_limit} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        $inst setLocation [expr {int(($driver_x + $centre_x) / 2 - [$box getDX] / 2)}] [expr {int(($driver_y + $centre_y) / 2 - [$box getDY] / 2)}]
+        incr shifted
+    }
+}
+puts "Clock: $shifted trunk buffers moved towards their loads"
+
 # Read the SDC again with the tree built, so that port budgets count from the
 # mean clock arrival at the registers
 set ::clock_tree_built 1
