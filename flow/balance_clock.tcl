@@ -98,13 +98,15 @@ proc delay_pin {pin count} {
 }
 
 # Take out the tree buffers that the tree builder put below the clk pin and
-# below each gate that drives other gates. Each such net has only a few loads
-# (the block gate and clock_free_root, or an inner gate and a group buffer),
-# and the two levels of buffers that it was given put the inner gates' flops
-# about 100 ps after the rest.
+# below each gate that drives other gates, and the group buffers below those
+# gates. Each such net has only a few loads (the block gate and
+# clock_free_root, or an inner gate and a group), and the two levels of
+# buffers and the group buffer put the outer gate's flops about 120 ps and the
+# inner gate's about 150 ps after the rest. The outer gate, an ICGx1 with a
+# clock slew of 168 ps on its flattened output, is sized up to drive it.
 proc tree_buffers_below {net} {
     set buffers {}
-    set others 0
+    set others {}
     set nets [list $net]
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -118,33 +120,44 @@ proc tree_buffers_below {net} {
                 lappend buffers [$inst getName]
                 lappend nets [output_net $inst]
             } else {
-                incr others
+                lappend others $inst
             }
         }
     }
     return [list $buffers $others]
 }
 
-set roots [list [$block findNet clk]]
+set outer_gate_cell ICGx4_ASAP7_75t_R
+set removed 0
+set resized 0
+lassign [tree_buffers_below [$block findNet clk]] buffers others
+if {[llength $buffers] && [llength $others] <= 4} {
+    remove_buffers {*}$buffers
+    incr removed [llength $buffers]
+}
 foreach inst [$block getInsts] {
     if {![is_gate [$inst getMaster]] || [string match u_block_gate.* [$inst getName]]} {
         continue
     }
     set output [output_net $inst]
-    if {[llength [flops_below $output 0]] == 0 && [llength [flops_below $output 1]] > 0} {
-        lappend roots $output
+    if {[llength [flops_below $output 0]] || ![llength [flops_below $output 1]]} {
+        continue
     }
-}
-set removed 0
-foreach net $roots {
-    lassign [tree_buffers_below $net] buffers others
-    if {[llength $buffers] && $others <= 4} {
+    lassign [tree_buffers_below $output] buffers others
+    foreach other $others {
+        if {[string match clock_outer* [$other getName]]} {
+            lappend buffers [$other getName]
+        }
+    }
+    if {[llength $buffers] && [llength $others] <= 4} {
         remove_buffers {*}$buffers
         incr removed [llength $buffers]
+        replace_cell [get_cells [$inst getName]] $outer_gate_cell
+        incr resized
     }
 }
 estimate_parasitics -placement
-puts "Clock: $removed tree buffers removed below the clk pin and the gates that drive gates"
+puts "Clock: $removed buffers removed below the clk pin and the gates that drive gates, $resized of those gates resized to $outer_gate_cell"
 
 set target [report_spread "before balancing"]
 
