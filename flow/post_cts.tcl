@@ -54,6 +54,53 @@ foreach net [$block getNets] {
 }
 puts "Clock: $moved leaf buffers moved to the middle of their registers"
 
+# Move each trunk buffer whose loads lie far from it to halfway between its
+# driver and their middle. Near the line macros the tree builder put a fifth
+# level tap 100 um from the middle of its nine leaves (135 um to the farthest),
+# which clocked the x_line and wl_data gates about 130 ps after the others.
+set trunk_limit 40.0
+set shifted 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set driver ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lassign [$load getAvgXY] found x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach source [[$iterm getNet] getITerms] {
+                if {[$source isOutputSignal]} {
+                    set driver $source
+                }
+            }
+        }
+    }
+    if {!$count || $driver eq ""} {
+        continue
+    }
+    set box [$inst getBBox]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set offset [expr {(abs($centre_x - ([$box xMin] + [$box xMax]) / 2) + abs($centre_y - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+    if {$offset > $trunk_limit} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        $inst setLocation [expr {int(($driver_x + $centre_x) / 2 - [$box getDX] / 2)}] [expr {int(($driver_y + $centre_y) / 2 - [$box getDY] / 2)}]
+        incr shifted
+    }
+}
+puts "Clock: $shifted trunk buffers moved towards their loads"
+
 # Read the SDC again with the tree built, so that port budgets count from the
 # mean clock arrival at the registers
 set ::clock_tree_built 1
@@ -72,6 +119,8 @@ proc leaf_arrival {inst} {
     return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] arrival_max_rise]
 }
 
+set macro_limit 15.0
+set own_leaves {}
 foreach {iterm root} $::macro_clock_pins {
     set leaves {}
     set sinks {}
@@ -91,7 +140,7 @@ foreach {iterm root} $::macro_clock_pins {
                         lappend nets [$output getNet]
                     }
                 }
-            } elseif {[$master isSequential]} {
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
                 incr registers
             }
         }
@@ -129,12 +178,38 @@ foreach {iterm root} $::macro_clock_pins {
                 set best_cost $cost
                 set best_distance $distance
                 set best_arrival $arrival
+                set best_driver [$driver getInst]
             }
         }
     }
-    $iterm connect $best
-    puts [format "Clock: %s/%s on %s, %.1f um from its driver, leaf at %.0f ps against registers at %.0f ps" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance $best_arrival $target]
+
+    # Give a macro that lies far from its leaf a leaf of its own, a copy of
+    # the leaf buffer beside the pin on the net above. On bec6c8b the low
+    # egress regfile's read clock hung 68 um from its leaf and read 69.0 ps of
+    # slew at the typical corner.
+    if {$best_distance > $macro_limit} {
+        set upper [[$best_driver findITerm A] getNet]
+        $iterm connect $upper
+        lappend own_leaves $iterm [[$best_driver getMaster] getName] $pin_x $pin_y
+        puts [format "Clock: %s/%s gets a leaf of its own below %s, as its leaf stood %.1f um away at %.0f ps against registers at %.0f ps" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$upper getName] $best_distance $best_arrival $target]
+    } else {
+        $iterm connect $best
+        puts [format "Clock: %s/%s on %s, %.1f um from its driver, leaf at %.0f ps against registers at %.0f ps" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance $best_arrival $target]
+    }
+}
+estimate_parasitics -placement
+
+# Insert the macros' own leaves once the pins are connected, since the
+# buffering commands stop on connections that the parasitics have not seen
+# (EST-0104)
+set index 0
+foreach {iterm master pin_x pin_y} $own_leaves {
+    incr index
+    insert_buffer -buffer_cell $master -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name clock_macro_$index -net_name clock_macro_net_$index
 }
 estimate_parasitics -placement
 
