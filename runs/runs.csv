@@ -55,3 +55,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-26 synthesis without ABC's buffering and sizing,7984968 (scratch copy of flow/synth.tcl and abc_speed.script),synthesis,-,-,-,-,-,22023,"100,522 cells against 108,632"
 2026-12-26 global route with SLVT and the leaf moves,bec6c8b,global route,-33.5,-1316,-65.6 (slow); -62.8 (fast),0,-,21022,"127,578 cells, 4,822 SLVT (3.8%); -58.0 ps after the tree (TNS -6.0 ns); 19 leaves moved"
 2026-12-26 first detailed-route iteration of bec6c8b,bec6c8b (drt_iter0.odb to fill and GDS without the ECO),first detailed-route iteration,-,-,-,0,"53,035 router violations",-,"60 minutes at 12 threads, 46.3 GB peak; 11 clock pins over 60 ps at the typical corner (29 on d4147f3)"
+2026-12-26 router checker and single-step router on the first iteration of bec6c8b,bec6c8b (drt_iter0.odb),first detailed-route iteration,-,-,-,-,"39,716 checker markers in 31,225 places",-,"26.6 minutes and 11.5 GB at 4 threads; M2 end-of-line keep-out 5,915 places, 95% at two pins of one cell; on a 40 x 36 um clip a repair step took 614 s and 9.6 GB against 210 s and 3.2 GB for a first iteration"
