@@ -174,7 +174,28 @@ The session itself holds 1.9 GB, so the checker needs about 55 MB a region, and 
 Flow change: sparse rail vias
 -----------------------------
 
-``flow/pdn.tcl`` now joins the M1 and M2 rails with ``-cut_pitch {0.54 0.036}``, one cut every 0.54 um. pdngen on the tapcell database of ``bec6c8b`` then writes 293,267 V1 cuts in place of 4,391,960, and ``check_power_grid`` reports the same 300 unconnected instances on both grids, so the sparse cuts leave nothing unconnected that the dense ones joined. The cells take their supply from the M1 rail, so the current of a cell runs at most 0.27 um along M1 to a cut. With 81.6 mW at 0.7 V spread over about 297 rails of each supply, that is about 0.7 uA a cut, tens of microvolts at most against the 17 mV limit. This is an estimate, as sign-off's ``ir``, ``grid`` and ``drc`` checks have not run on the new grid. The expected peak of a full iteration is about 30 GB (46 GB less 36% of the checker's part), which has not been measured either.
+``flow/pdn.tcl`` now joins the M1 and M2 rails with ``-cut_pitch {0.54 0.036}``, one cut every 0.54 um. pdngen on the tapcell database of ``bec6c8b`` then writes 293,267 V1 cuts in place of 4,391,960, and ``check_power_grid`` reports the same 300 unconnected instances on both grids, so the sparse cuts leave nothing unconnected that the dense ones joined. The cells take their supply from the M1 rail, so the current of a cell runs at most 0.27 um along M1 to a cut. With 81.6 mW at 0.7 V spread over about 297 rails of each supply, that is about 0.7 uA a cut, tens of microvolts at most against the 17 mV limit. This is an estimate, as sign-off's ``ir``, ``grid`` and ``drc`` checks have not run on the new grid. The router's own use was measured on the clip of the global-route database used below, with the grid built again by ``flow/pdn.tcl`` both ways and cut back to the clip's band:
+
+.. list-table:: First iteration on the clip, 4 threads
+   :header-rows: 1
+
+   * - Rail vias
+     - V1 cuts in the band
+     - Time
+     - Peak memory
+     - Violations
+   * - every 0.036 um
+     - 1,145,647
+     - 191 s
+     - 3.27 GB
+     - 1,369
+   * - every 0.54 um
+     - 76,381
+     - 190 s
+     - 2.52 GB
+     - 1,369
+
+The sparse cuts took 28% off what the iteration adds to its 0.6 GB set-up and changed no violation. Applied to the 42 GB that the full first iteration added to its 4.6 GB set-up, that gives a peak of about 35 GB. The time of an iteration did not change, and a full iteration with the new grid has not run.
 
 The single-step router on a snapshot
 ------------------------------------
