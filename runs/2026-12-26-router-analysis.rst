@@ -67,7 +67,7 @@ Markers of the first iteration
      - 4%
      - 72%
 
-No marker on M1, V1 or M2 has a supply net among its sources. Supply nets appear on M3 to M7 only, mostly at the M3 and M4 landing pads of the rail-to-M5 via stacks and at the M6 and M7 straps.
+Of the die's 153 squares of 20 um, 128 hold marker places, with a median of 237, so a repair iteration after the first can skip few regions. No marker on M1, V1 or M2 has a supply net among its sources. Supply nets appear on M3 to M7 only, mostly at the M3 and M4 landing pads of the rail-to-M5 via stacks and at the M6 and M7 straps.
 
 The M2 end-of-line group
 ------------------------
@@ -169,7 +169,7 @@ The checker's share was measured with ``drt::check_drc`` on the snapshot over th
      - 34.3 s
      - 1,459
 
-The session itself holds 1.9 GB, so the checker needs about 55 MB a region, and 830 regions of that are the 46 GB of the log. The rail vias are 36% of it and the top grid 9%, and neither changes a marker. The router's region query lists 4.8 million V1 shapes against 3.1 million on M1 and 227,000 on M2. pdngen had filled the whole overlap of each M1 and M2 rail with cuts at 0.036 um (4,391,960 cuts). The top grid of ``c6cc4b3`` quadrupled the V8 cuts (200,704 to 843,336) and doubled V7, and the peak rose from 42.8 GB on ``d4147f3`` to 46.3 GB, in line with its share.
+The session itself holds 1.9 GB, so the checker needs about 55 MB a region, and 830 regions of that are the 46 GB of the log. The rail vias are 36% of it and the top grid 9%, and neither changes a marker. The router's region query lists 4.8 million V1 shapes against 3.1 million on M1 and 227,000 on M2. The V4 to V6 arrays of the grid hold 128,000 cuts together and were not measured. Pin access took 7 s of the hour (55 s of processor time), so the access points are no part of the cost. pdngen had filled the whole overlap of each M1 and M2 rail with cuts at 0.036 um (4,391,960 cuts). The top grid of ``c6cc4b3`` quadrupled the V8 cuts (200,704 to 843,336) and doubled V7, and the peak rose from 42.8 GB on ``d4147f3`` to 46.3 GB, in line with its share.
 
 Flow change: sparse rail vias
 -----------------------------
