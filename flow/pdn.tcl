@@ -51,10 +51,10 @@ add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pit
     -offset $y_offset -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch \
     -offset $x_offset -starts_with POWER -extend_to_boundary
-# Join the M1 and M2 rails every 0.54 um, not at every 0.036 um cut site.
-# The dense arrays put 4.4 million V1 cuts in the grid, which the detailed
-# router's checker loads into every region it works on: they held 36% of its
-# memory on the first-iteration snapshot of bec6c8b, and no marker touched them.
+# Join the M1 and M2 rails every 0.54 um rather than at every cut site. The
+# detailed router holds each of the 4.4 million dense V1 cuts in every region
+# it works on, and a first iteration on a clip of bec6c8b peaked 28% lower
+# without them, with the same violations.
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.036}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
