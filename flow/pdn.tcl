@@ -53,8 +53,8 @@ add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pit
     -offset $x_offset -starts_with POWER -extend_to_boundary
 # Join the M1 and M2 rails every 0.54 um rather than at every cut site. The
 # detailed router holds each of the 4.4 million dense V1 cuts in every region
-# it works on, and a first iteration on a clip of bec6c8b peaked 28% lower
-# without them, with the same violations.
+# it works on, and a first iteration on a clip of bec6c8b needed 28% less
+# working memory without them, with the same violations.
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.036}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
