@@ -5,7 +5,7 @@ FLOW_BUILD := $(ENGINE_HOME)/build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/atomic_engine/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/atomic_engine/base
-VIEWS := $(ENGINE_HOME)/build/views
+VIEWS ?= $(ENGINE_HOME)/build/views
 # The flow's steps run one at a time, even under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_HOME)/flow/config.mk
 FLOW_PYTHON ?= /usr/bin/python3
@@ -30,7 +30,7 @@ global-route: $(FLOW_STAMPS)/global_route.done
 route: $(FLOW_STAMPS)/route.done
 eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
-views: $(FLOW_STAMPS)/views.done
+views: $(VIEWS)/views.done
 
 # Each stage reruns when the digest of its inputs changes or an earlier stage
 # reran. Rewrite a digest only when it changes, so that its time marks a change.
@@ -115,15 +115,68 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.digest $(FLOW_STAMPS)/eco.done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	touch $@
 
-# Hand-off views. Each Liberty model is written in a session with only its own
-# corner loaded, or the fast model takes the slow clock-to-output times.
-$(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/views.digest $(FLOW_STAMPS)/final.done
-	@mkdir -p $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEWS=$(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast VIEWS=$(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/atomic_engine.gds
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/atomic_engine.sdc
+# Hand-off views of the final database, or of another results folder given
+# as VIEWS_RESULTS, which is then read as it stands. Each Liberty model is
+# written in a session with only its own corner loaded, or the fast model takes
+# the slow clock-to-output times. The sessions of the models can run side by
+# side under make -j, at about 3 GB each.
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEW_THREADS ?= 1
+ifeq ($(abspath $(VIEWS_RESULTS)),$(FLOW_RESULTS))
+VIEWS_SOURCE := $(VIEWS)/source $(FLOW_STAMPS)/views.digest $(FLOW_STAMPS)/final.done
+else
+VIEWS_SOURCE := $(VIEWS)/source $(VIEWS_RESULTS)/6_final.odb
+endif
+VIEW_SCRIPTS := $(addprefix $(ENGINE_HOME)/flow/,views.tcl views_layout.tcl views_check.tcl views_gds.py abstract_lef.py) \
+	$(ENGINE_HOME)/scripts/pin_order.py $(ENGINE_HOME)/constraints/atomic_engine.sdc
+VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(VIEWS)/atomic_engine_$(mode)_$(corner).lib))
+VIEW_RUN = $(ORFS) run RESULTS_DIR=$(abspath $(VIEWS_RESULTS)) LOG_DIR=$(VIEWS)/logs VIEWS=$(VIEWS) NUM_CORES=$(VIEW_THREADS) \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+# Name the results folder of the views, so that another one rebuilds them
+$(VIEWS)/source: flow-digests
+	@mkdir -p $(@D)
+	@echo $(abspath $(VIEWS_RESULTS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Views: from $(abspath $(VIEWS_RESULTS))"; fi
+
+# Models of func and shift at each corner, and the constraints of each mode
+$(VIEWS)/atomic_engine_%.lib: $(VIEWS_SOURCE) $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)/reports
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* \
+		VIEW_MODE=$(firstword $(subst _, ,$*)) CORNERS=$(lastword $(subst _, ,$*))
+
+# Abstract, netlists, GDS, SPEF, pin order and scan chains. The GDS is the one that sign-off reads,
+# with its fill. ASAP7 has one set of extraction rules, so one SPEF serves
+# every corner.
+$(VIEWS)/layout.done: $(VIEWS_SOURCE) $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)/reports
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_layout.tcl RUN_LOG_NAME_STEM=7_views_layout CORNERS=slow
+	$(FLOW_PYTHON) $(ENGINE_HOME)/flow/abstract_lef.py $(VIEWS)/abstract.lef $(VIEWS)/abstract_shapes.txt \
+		$(VIEWS_RESULTS)/power_sources.toml $(VIEWS)/atomic_engine.lef
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/atomic_engine.gds
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/atomic_engine.spef
+	cp $(VIEWS_RESULTS)/scan_chains.csv $(VIEWS)/atomic_engine_scan_chains.csv
+	$(FLOW_PYTHON) $(ENGINE_HOME)/scripts/pin_order.py $(VIEWS_RESULTS) --source "$(abspath $(VIEWS_RESULTS))" \
+		--output $(VIEWS)/atomic_engine_pins.csv
+	klayout -b -r $(ENGINE_HOME)/flow/views_gds.py -rd gds=$(VIEWS)/atomic_engine.gds \
+		-rd keepout="$$(sed -n 's/^keepout //p' $(VIEWS)/abstract_shapes.txt)"
 	touch $@
+
+# Read every view back: the abstract and the three models into a fresh
+# database, and the netlist with the constraints and parasitics of the views
+$(VIEWS)/views.done: $(VIEW_MODELS) $(VIEWS)/layout.done
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_check.tcl RUN_LOG_NAME_STEM=7_views_check_abstract VIEW_CHECK=abstract
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_check.tcl RUN_LOG_NAME_STEM=7_views_check_netlist VIEW_CHECK=netlist CORNERS=slow
+	@echo "Views: written and read back in $(VIEWS) from $(abspath $(VIEWS_RESULTS))"
+	touch $@
+
+# The committed pin order (doc/pin_order.csv), from the final database of the
+# views' results folder, for example
+# make pin-order PIN_ORDER_SOURCE="the final route of COMMIT"
+.PHONY: pin-order
+pin-order:
+	@test -n "$(PIN_ORDER_SOURCE)" || { echo "Pin order: give the run and commit as PIN_ORDER_SOURCE"; exit 1; }
+	cd $(ENGINE_HOME) && $(FLOW_PYTHON) scripts/pin_order.py $(VIEWS_RESULTS) --source "$(PIN_ORDER_SOURCE)"
 
 # Clock-tree trial on the placed database, without repair, with the options of
 # the settings or others, for example

@@ -1,65 +1,77 @@
-# Hand-off views of one corner
+# Timing views of one mode and corner
 
-source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
+set mode $::env(VIEW_MODE)
 set views $::env(VIEWS)
+set results $::env(RESULTS_DIR)
+set name atomic_engine_${mode}_$corner
+
+log_cmd read_db $results/6_final.odb
+log_cmd read_spef $results/6_final.spef
+
+# Read the constraints as sign-off reads them. The flow leaves the scan enable
+# free, so its setting is dropped here and the mode holds the enable again.
+unset -nocomplain ::env(SCAN_ENABLE_FREE)
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
 
 # Drop the port drivers while the constraints are read. write_timing_model
-# counts the clock port's driving cell into every arc, which makes hold at
-# the top look better than flat timing.
+# counts the clock port's driving cell into every arc, which makes hold at the
+# top look better than flat timing.
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
+log_cmd read_sdc $::env(ENGINE_HOME)/constraints/atomic_engine.sdc
 
-load_design 6_final.odb 6_final.sdc
-read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-set_propagated_clock [all_clocks]
+# Read the parasitics again, because a load set after them is timed wrongly
+# until they are read once more.
+log_cmd read_spef $results/6_final.spef
 
-# Write the timing model without source latency, which the top gives
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name atomic_engine_$corner $views/atomic_engine_$corner.lib
-puts "Views: atomic_engine_$corner.lib"
-
-# The other views do not depend on the corner, so the slow session writes them
-if {$corner ne "slow"} {
-    exit
+# Record the mean clock arrival and the worst path at each interface, in ps
+file mkdir $views/reports
+set report [open $views/reports/$name.txt w]
+puts $report "# $mode $corner from $results/6_final.odb and 6_final.spef"
+foreach clock {clk pclk} {
+    puts $report [format "mean_arrival %s %.1f" $clock [mean_clock_arrival $clock]]
 }
-
-write_abstract_lef -bloat_occupied_layers $views/atomic_engine.lef
-write_verilog -remove_cells [find_physical_only_masters] $views/atomic_engine.v
-file copy -force $::env(RESULTS_DIR)/6_final.spef $views/atomic_engine.spef
-puts "Views: atomic_engine.lef, atomic_engine.v, atomic_engine.spef"
-
-# Write the pin order: edge, then position along it, west and east from the
-# south, south and north from the west
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set pins {}
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set distances [list \
-                [list west [expr {$x - [$die xMin]}] $y] \
-                [list east [expr {[$die xMax] - $x}] $y] \
-                [list south [expr {$y - [$die yMin]}] $x] \
-                [list north [expr {[$die yMax] - $y}] $x]]
-            lassign [lindex [lsort -integer -index 1 $distances] 0] edge distance position
-            lappend pins [list $edge $position [$bterm getName] [$bterm getIoType] [[$box getTechLayer] getName] $x $y]
+set interfaces {
+    data_array da_*
+    mesh_stop mesh_*
+    tag_pipeline tag_*
+    apb apb_*
+    test test_*
+}
+foreach {interface pattern} $interfaces {
+    foreach direction {input output} {
+        set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+        if {[llength $ports] == 0} {
+            continue
+        }
+        set option [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach check {max min} {
+            set path [lindex [find_timing_paths $option $ports -path_delay $check -sort_by_slack] 0]
+            if {$path eq ""} {
+                puts $report [format "%s %s %s unconstrained" $interface $direction $check]
+                continue
+            }
+            puts $report [format "%s %s %s %.1f %s" $interface $direction $check \
+                [get_property $path slack] [get_full_name [get_property $path endpoint]]]
         }
     }
 }
-set handle [open $views/atomic_engine_pins.csv w]
-puts $handle "edge,order,pin,direction,layer,x_um,y_um"
-foreach edge {south east north west} {
-    set order 0
-    foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
-        lassign $pin edge position name direction layer x y
-        puts $handle [format "%s,%d,%s,%s,%s,%.3f,%.3f" $edge $order $name $direction $layer \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        incr order
-    }
+close $report
+puts "Views: reports/$name.txt"
+
+# Write the constraints of the mode once, with the budgets resolved
+if {$corner eq "slow"} {
+    log_cmd write_sdc -no_timestamp $views/atomic_engine_$mode.sdc
+    puts "Views: atomic_engine_$mode.sdc"
 }
-close $handle
-puts "Views: atomic_engine_pins.csv, [llength $pins] pins"
+
+# Write the model last, without source latency, which the top gives. The
+# model's characterization leaves the session's output timing changed (8.6 ps
+# on mesh_dat_out_flit[85] at SS), so nothing is reported after it.
+set_clock_latency -source 0 [all_clocks]
+log_cmd write_timing_model -library_name $name -cell_name atomic_engine $views/$name.lib
+puts "Views: $name.lib"
