@@ -118,8 +118,8 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.digest $(FLOW_STAMPS)/eco.done
 # Hand-off views of the final database, or of another results folder given
 # as VIEWS_RESULTS, which is then read as it stands. Each Liberty model is
 # written in a session with only its own corner loaded, or the fast model takes
-# the slow clock-to-output times. The sessions of the models can run side by
-# side under make -j, at about 3 GB each.
+# the slow clock-to-output times. The timing sessions can run side by side
+# under make -j, at about 3 GB each.
 VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEW_THREADS ?= 1
 ifeq ($(abspath $(VIEWS_RESULTS)),$(FLOW_RESULTS))
@@ -127,9 +127,10 @@ VIEWS_SOURCE := $(VIEWS)/source $(FLOW_STAMPS)/views.digest $(FLOW_STAMPS)/final
 else
 VIEWS_SOURCE := $(VIEWS)/source $(VIEWS_RESULTS)/6_final.odb
 endif
-VIEW_SCRIPTS := $(addprefix $(ENGINE_HOME)/flow/,views.tcl views_layout.tcl views_check.tcl views_gds.py abstract_lef.py) \
-	$(ENGINE_HOME)/scripts/pin_order.py $(ENGINE_HOME)/constraints/atomic_engine.sdc
-VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(VIEWS)/atomic_engine_$(mode)_$(corner).lib))
+VIEW_TIMING_SCRIPTS := $(ENGINE_HOME)/flow/views.tcl $(ENGINE_HOME)/constraints/atomic_engine.sdc
+VIEW_LAYOUT_SCRIPTS := $(addprefix $(ENGINE_HOME)/flow/,views_layout.tcl abstract_lef.py views_gds.py) \
+	$(ENGINE_HOME)/scripts/pin_order.py
+VIEW_MODELS := $(foreach corner,slow typical fast,$(VIEWS)/atomic_engine_func_$(corner).lib)
 VIEW_RUN = $(ORFS) run RESULTS_DIR=$(abspath $(VIEWS_RESULTS)) LOG_DIR=$(VIEWS)/logs VIEWS=$(VIEWS) NUM_CORES=$(VIEW_THREADS) \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
@@ -139,16 +140,20 @@ $(VIEWS)/source: flow-digests
 	@echo $(abspath $(VIEWS_RESULTS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Views: from $(abspath $(VIEWS_RESULTS))"; fi
 
-# Models of func and shift at each corner, and the constraints of each mode
-$(VIEWS)/atomic_engine_%.lib: $(VIEWS_SOURCE) $(VIEW_SCRIPTS)
+# Models of func at each corner, with the constraints of func from the slow
+# session. The shift session writes its constraints and no model.
+$(VIEWS)/atomic_engine_func_%.lib: $(VIEWS_SOURCE) $(VIEW_TIMING_SCRIPTS)
 	@mkdir -p $(VIEWS)/reports
-	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* \
-		VIEW_MODE=$(firstword $(subst _, ,$*)) CORNERS=$(lastword $(subst _, ,$*))
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_func_$* VIEW_MODE=func CORNERS=$*
 
-# Abstract, netlists, GDS, SPEF, pin order and scan chains. The GDS is the one that sign-off reads,
-# with its fill. ASAP7 has one set of extraction rules, so one SPEF serves
-# every corner.
-$(VIEWS)/layout.done: $(VIEWS_SOURCE) $(VIEW_SCRIPTS)
+$(VIEWS)/atomic_engine_shift.sdc: $(VIEWS_SOURCE) $(VIEW_TIMING_SCRIPTS)
+	@mkdir -p $(VIEWS)/reports
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift_slow VIEW_MODE=shift CORNERS=slow
+
+# Abstract, netlists, GDS, SPEF, pin order and scan chains. The GDS is the
+# one that sign-off reads, with its fill. ASAP7 has one set of extraction
+# rules, so one SPEF serves every corner.
+$(VIEWS)/layout.done: $(VIEWS_SOURCE) $(VIEW_LAYOUT_SCRIPTS)
 	@mkdir -p $(VIEWS)/reports
 	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_layout.tcl RUN_LOG_NAME_STEM=7_views_layout CORNERS=slow
 	$(FLOW_PYTHON) $(ENGINE_HOME)/flow/abstract_lef.py $(VIEWS)/abstract.lef $(VIEWS)/abstract_shapes.txt \
@@ -162,11 +167,15 @@ $(VIEWS)/layout.done: $(VIEWS_SOURCE) $(VIEW_SCRIPTS)
 		-rd keepout="$$(sed -n 's/^keepout //p' $(VIEWS)/abstract_shapes.txt)"
 	touch $@
 
-# Read every view back: the abstract and the three models into a fresh
-# database, and the netlist with the constraints and parasitics of the views
-$(VIEWS)/views.done: $(VIEW_MODELS) $(VIEWS)/layout.done
-	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_check.tcl RUN_LOG_NAME_STEM=7_views_check_abstract VIEW_CHECK=abstract
+# Read every view back: the netlist with the constraints and parasitics of the
+# views, the abstract and the three models into a fresh database, where the slow
+# model must give the netlist's clock-to-output times, and the netlist with
+# supply pins with the constraints of shift
+$(VIEWS)/views.done: $(VIEW_MODELS) $(VIEWS)/atomic_engine_shift.sdc $(VIEWS)/layout.done $(ENGINE_HOME)/flow/views_check.tcl
 	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_check.tcl RUN_LOG_NAME_STEM=7_views_check_netlist VIEW_CHECK=netlist CORNERS=slow
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_check.tcl RUN_LOG_NAME_STEM=7_views_check_abstract VIEW_CHECK=abstract
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_check.tcl RUN_LOG_NAME_STEM=7_views_check_power_netlist \
+		VIEW_CHECK=power_netlist CORNERS=slow
 	@echo "Views: written and read back in $(VIEWS) from $(abspath $(VIEWS_RESULTS))"
 	touch $@
 

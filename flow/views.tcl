@@ -69,9 +69,22 @@ if {$corner eq "slow"} {
     puts "Views: atomic_engine_$mode.sdc"
 }
 
-# Write the model last, without source latency, which the top gives. The
-# model's characterization leaves the session's output timing changed (8.6 ps
-# on mesh_dat_out_flit[85] at SS), so nothing is reported after it.
+# Write no model of shift. OpenSTA passes no rising edge through a clock gate
+# whose test enable is held at 1, so in shift the registers behind the gates
+# are untimed, and the model of the first detailed-route iteration of bec6c8b
+# held 138 timing groups against 3,563 in func.
+if {$mode eq "shift"} {
+    exit
+}
+
+# Write the model last, without source latency, which the top gives, and
+# without the port loads of the constraints, which the model would otherwise
+# count into every output arc (13 ps on da_wdata[138] at SS). The parasitics
+# are read once more after the loads change. The model's characterization
+# leaves the session's output timing changed (8.6 ps on mesh_dat_out_flit[85]
+# at SS), so nothing is reported after it.
 set_clock_latency -source 0 [all_clocks]
+set_load 0 [all_outputs]
+log_cmd read_spef $results/6_final.spef
 log_cmd write_timing_model -library_name $name -cell_name atomic_engine $views/$name.lib
 puts "Views: $name.lib"

@@ -154,7 +154,8 @@ if {$check eq "abstract"} {
     set_output_delay 0 -clock pclk [get_ports -filter "direction == output" {apb_* test_scan_out[16]}]
 
     # Report the worst port paths of each model. A faster corner must leave
-    # more setup slack at the outputs, or its model holds another corner's times.
+    # more setup slack at the outputs, or its model holds another corner's
+    # times.
     set output_slack {}
     foreach corner $corners {
         puts "Views: model $corner"
@@ -164,13 +165,31 @@ if {$check eq "abstract"} {
         set path [lindex [find_timing_paths -corner $corner -path_delay max -to $core_outputs -sort_by_slack] 0]
         if {$path eq ""} {
             fail "the $corner model has no path to an output"
+            dict set output_slack $corner 0
             continue
         }
         dict set output_slack $corner [get_property $path slack]
         puts [format "Views: %s model, worst output setup slack %.1f ps at %s" $corner \
             [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
-    if {[dict size $output_slack] == 3 && !([dict get $output_slack slow] < [dict get $output_slack typical] \
+    # Compare the slow model's clock-to-output times with flat timing
+    set handle [open $views/reports/flat_outputs.txt]
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign $line port flat_arrival
+        set path [lindex [find_timing_paths -corner slow -to [get_ports $port] -path_delay max] 0]
+        if {$path eq ""} {
+            fail "the slow model has no path to $port"
+            continue
+        }
+        set arrival [sta::format_time [$path data_arrival_time] 3]
+        puts [format "Views: clock to %s, %.1f ps in the slow model and %.1f ps flat" $port $arrival $flat_arrival]
+        if {abs($arrival - $flat_arrival) > 2.0} {
+            fail [format "the slow model gives %.1f ps to %s, flat timing %.1f ps" $arrival $port $flat_arrival]
+        }
+    }
+    close $handle
+
+    if {!([dict get $output_slack slow] < [dict get $output_slack typical] \
         && [dict get $output_slack typical] < [dict get $output_slack fast])} {
         fail "the models' output times do not fall from slow to typical to fast"
     }
@@ -217,6 +236,82 @@ if {$check eq "netlist"} {
             }
         }
     }
+
+    # Record the clock-to-output time of the worst output of each interface
+    # as the slow model should give it: no derate, no load, and the parasitics
+    # read again after the loads change
+    unset_timing_derate
+    set_load 0 [all_outputs]
+    log_cmd read_spef $views/atomic_engine.spef
+    set flat [open $views/reports/flat_outputs.txt w]
+    foreach {interface pattern} $interfaces {
+        set ports [get_ports -quiet -filter "direction == output" $pattern]
+        set path [lindex [find_timing_paths -to $ports -path_delay max -sort_by_slack] 0]
+        if {$path eq ""} {
+            continue
+        }
+        set port [get_full_name [get_property $path endpoint]]
+        set arrival [sta::format_time [$path data_arrival_time] 3]
+        puts $flat "$port $arrival"
+        puts "Views: flat clock to $port $arrival ps without derate or load"
+    }
+    close $flat
+}
+
+if {$check eq "power_netlist"} {
+    # Link the netlist with supply pins and count its cells and ports
+    log_cmd read_lef $::env(TECH_LEF)
+    log_cmd read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        log_cmd read_lef $lef
+    }
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    log_cmd read_verilog $views/atomic_engine_power.v
+    log_cmd link_design atomic_engine
+    set block [ord::get_db_block]
+    set counts {}
+    set handle [open $views/reports/layout.txt]
+    foreach line [split [string trim [read $handle]] \n] {
+        dict set counts [lindex $line 0] [lindex $line 1]
+    }
+    close $handle
+    set instances [llength [$block getInsts]]
+    set ports [llength [$block getBTerms]]
+    puts "Views: netlist with supply pins, $instances cells and $ports ports"
+    if {$instances != [dict get $counts instances] || $ports != [dict get $counts ports]} {
+        fail "the database has [dict get $counts instances] cells and [dict get $counts ports] ports"
+    }
+
+    # Check every supply connection. The macros' Liberty has no supply pins,
+    # so the link leaves theirs open, and those are counted in the text.
+    set open_macro_pins 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] ne "NULL"} {
+                continue
+            }
+            if {[[$inst getMaster] isBlock]} {
+                incr open_macro_pins
+            } else {
+                fail "[$inst getName] [[$iterm getMTerm] getName] is not connected"
+            }
+        }
+    }
+    set handle [open $views/atomic_engine_power.v]
+    set text [read $handle]
+    close $handle
+    foreach rail {VDD VSS} {
+        set connections [regexp -all "\\.$rail\\($rail\\)" $text]
+        puts "Views: $rail connects $connections cells in the text"
+        if {$connections != $instances} {
+            fail "$rail connects $connections of $instances cells"
+        }
+    }
+    puts "Views: $open_macro_pins macro supply pins left open by the link, connected in the text"
+
+    # Read the constraints of shift, which no other session reads back
+    log_cmd read_sdc $views/atomic_engine_shift.sdc
+    puts "Views: shift constraints read, [llength [all_clocks]] clocks"
 }
 
 if {$failures > 0} {

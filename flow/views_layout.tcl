@@ -17,6 +17,13 @@ log_cmd write_verilog -remove_cells [find_physical_only_masters] $views/atomic_e
 log_cmd write_verilog -include_pwr_gnd $views/atomic_engine_power.v
 puts "Views: atomic_engine.v, atomic_engine_power.v"
 
+# Count what the netlist with supply pins must hold
+file mkdir $views/reports
+set counts [open $views/reports/layout.txt w]
+puts $counts "instances [llength [$block getInsts]]"
+puts $counts "ports [llength [$block getBTerms]]"
+close $counts
+
 # List the keep-out, the blockage in the north-east corner, and the M9 supply
 # straps for the abstract
 set dbu [$block getDbUnitsPerMicron]
