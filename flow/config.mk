@@ -97,6 +97,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ENGINE_HOME)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(ENGINE_HOME)/flow/post_cts.tcl
 export CLOCK_BALANCE_TCL = $(ENGINE_HOME)/flow/balance_clock.tcl
+export SCAN_REPAIR_TCL = $(ENGINE_HOME)/flow/scan_repair.tcl
 export HOLD_SLACK_MARGIN = 20
 
 # Setup repair before routing aims 20 ps past zero. The second detailed-route

@@ -215,7 +215,10 @@ estimate_parasitics -placement
 
 # Bring the flops of late and early branches towards the median arrival
 source $::env(CLOCK_BALANCE_TCL)
-source $::env(ENGINE_HOME)/flow/scan_repair.tcl
+
+# Rebuild the scan enable tree and delay the scan inputs once the clock gates
+# have their final places and arrivals
+source $::env(SCAN_REPAIR_TCL)
 
 # Repair slew and capacitance again now that the tree has moved the clock
 # gates. No later stage does, and on d4147f3 an INVx1 was left driving eleven

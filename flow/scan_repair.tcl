@@ -3,6 +3,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Keep the command corner, which the slew reports below switch
+set scan_scene [sta::cmd_scene]
+
 proc scan_slew {pin corner} {
     sta::set_cmd_scene [sta::find_scene $corner]
     return [get_property $pin slew_max]
@@ -297,3 +300,4 @@ foreach name $names {
         [scan_input_slack $port max -corner slow] [llength [dict get $cells_of $name]]]
 }
 puts "Scan: $hold_added delay cells on the scan inputs"
+sta::set_cmd_scene $scan_scene

@@ -44,8 +44,9 @@ MOVED["SKIP_REPORT_METRICS"] = LATER
 MOVED["CLOCK_GATE_MAX_SINKS"] = ["place"]
 MOVED["CLOCK_GATE_SPLIT_TCL"] = ["place"]
 
-# The clock balance runs in the hook after the tree.
+# The clock balance and the scan repair run in the hook after the tree.
 MOVED["CLOCK_BALANCE_TCL"] = ["cts"]
+MOVED["SCAN_REPAIR_TCL"] = ["cts"]
 
 # Resistance-aware routing is a global-route option.
 MOVED["ENABLE_RESISTANCE_AWARE"] = ["grt"]
