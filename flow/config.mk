@@ -58,9 +58,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan: the 2:1 die that flow/floorplan.tcl derives for 48% utilization
-# after scan, from the synthesis of the frozen RTL (46.6% on the earlier die)
-export DIE_AREA ?= 0 0 322.38 161.19
-export CORE_AREA ?= 1.08 1.08 321.30 160.11
+# after scan, from the synthesis of the operand path v2 (144,759 cells, 27,463
+# um2 of cells after scan and 6,389 um2 of macros, 47.9%)
+export DIE_AREA ?= 0 0 379.08 189.54
+export CORE_AREA ?= 1.08 1.08 378.00 188.46
 export FOOTPRINT_TCL = $(ENGINE_HOME)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(ENGINE_HOME)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(ENGINE_HOME)/flow/pins.tcl

@@ -42,7 +42,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target 0.48
 set needed [expr {($cell_area + $macro_area) / $target}]
 set row_height 0.27
-set rows [expr {int(ceil((6 * $margin + sqrt(4 * $margin * $margin + 8 * $needed)) / 4 - 2 * $margin) / $row_height + 0.5)}]
+set rows [expr {int(round(((6 * $margin + sqrt(4 * $margin * $margin + 8 * $needed)) / 4 - 2 * $margin) / $row_height))}]
 set fit_height [expr {$rows * $row_height + 2 * $margin}]
 puts [format "Floorplan: die %.2f x %.2f um, core %.0f um2" $die_width $die_height $core_area]
 puts [format "Floorplan: cells %.0f um2 after scan (%d flops swapped), macros %.0f um2" $cell_area $swapped $macro_area]

@@ -10,7 +10,7 @@ from own_checks import CheckError, FLOW_HOME, MACROS, main, need_file, result, s
 TARGET_PCT = 48.0
 
 # The die is sized at 2:1 in whole rows of 0.27 um. One row more or less moves
-# the core by about 174 um2 on the current 322.92 x 160.38 um core, or 0.16
+# the core by about 203 um2 on the current 376.38 x 187.11 um core, or 0.14
 # points, so a die sized for 48% lands within 0.1 point. The tolerance of one
 # point leaves room for about 520 um2 of cell growth between die sizings.
 TOLERANCE_PCT = 1.0
