@@ -202,6 +202,18 @@ endpoint-report: global-route
 	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_endpoints.tcl REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_endpoints
 	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_endpoints.tcl REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_endpoints
 
+# Figures of a stage's database in each mode, for the run records, for example
+# make mode-report REPORT_STAGE=4_cts REPORT_THREADS=2 beside a running stage
+REPORT_STAGE ?= 5_1_grt
+REPORT_THREADS ?= 8
+.PHONY: mode-report
+mode-report:
+	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_modes.tcl REPORT_STAGE=$(REPORT_STAGE) SIGNOFF_MODE=func \
+		NUM_CORES=$(REPORT_THREADS) RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_func
+	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_modes.tcl REPORT_STAGE=$(REPORT_STAGE) SIGNOFF_MODE=shift \
+		NUM_CORES=$(REPORT_THREADS) RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_shift
+	cd $(ENGINE_HOME) && $(FLOW_PYTHON) scripts/clock_arrivals.py $(FLOW_REPORTS)/$(REPORT_STAGE)_arrivals.txt
+
 # Timing after global placement (with scan) and after detailed placement
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_place.tcl REPORT_STAGE=3_3_place_gp

@@ -2,8 +2,8 @@
 
     python3 scripts/clock_arrivals.py build/flow/trials/NAME/arrivals.txt ...
 
-Prints, for flops and for clock gates, the count and the minimum, 10th
-percentile, median, 90th percentile and maximum arrival in ps.
+Prints, for flops and for clock gates, the count and the minimum, 1st,
+10th, 50th, 90th and 99th percentile and maximum arrival in ps.
 """
 
 import sys
@@ -25,7 +25,8 @@ def main():
                 raise SystemExit(f"{path}: no {group}")
             arrivals.sort()
             count = len(arrivals)
-            figures = [arrivals[0], arrivals[count // 10], arrivals[count // 2], arrivals[9 * count // 10], arrivals[-1]]
+            figures = [arrivals[0], arrivals[count // 100], arrivals[count // 10], arrivals[count // 2],
+                       arrivals[9 * count // 10], arrivals[99 * count // 100], arrivals[-1]]
             print(f"  {group:5} {count:6}  " + " ".join(f"{figure:6.0f}" for figure in figures))
 
 
