@@ -13,14 +13,15 @@ if {$options eq ""} {
 }
 clock_tree_synthesis {*}$options
 
-# Read the SDC and hang the macro clock pins on the register tree, as after
-# the real tree
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# Move the tree's buffers, read the SDC, hang the macro clock pins on the
+# register tree, balance it and repair the scan enable, as after the real tree
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set text [read [open $::env(ENGINE_HOME)/flow/post_cts.tcl]]
-set first [string first "# Read the SDC again" $text]
+set first [string first "# Move each leaf buffer" $text]
 set last [string first "# Bound setup repair" $text]
 if {$first < 0 || $last < $first} {
-    error "cts_trial: the section from the SDC to the setup repair was not found in flow/post_cts.tcl"
+    error "cts_trial: the section from the leaf moves to the setup repair was not found in flow/post_cts.tcl"
 }
 eval [string range $text $first [expr {$last - 1}]]
 

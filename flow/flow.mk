@@ -190,11 +190,14 @@ pin-order:
 # Clock-tree trial on the placed database, without repair, with the options of
 # the settings or others, for example
 # make cts-trial TRIAL=lvt TRIAL_CTS_ARGS='-sink_clustering_enable -root_buf BUFx12_ASAP7_75t_L'
+# Give a trial beside a running stage fewer threads by TRIAL_THREADS. NUM_CORES
+# on make's own command line would change every stage's digest.
 TRIAL ?= trial
 TRIAL_CTS_ARGS ?=
+TRIAL_THREADS ?= 8
 cts-trial: place
 	TRIAL_OUT=$(FLOW_BUILD)/trials/$(TRIAL) TRIAL_CTS_ARGS='$(TRIAL_CTS_ARGS)' \
-		$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/cts_trial.tcl RUN_LOG_NAME_STEM=4_trial_$(TRIAL)
+		$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/cts_trial.tcl RUN_LOG_NAME_STEM=4_trial_$(TRIAL) NUM_CORES=$(TRIAL_THREADS)
 	cd $(ENGINE_HOME) && $(FLOW_PYTHON) scripts/clock_arrivals.py $(FLOW_BUILD)/trials/$(TRIAL)/arrivals.txt
 
 # Every violating endpoint after the clock tree and after global route
