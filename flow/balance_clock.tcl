@@ -161,7 +161,12 @@ puts "Clock: $removed buffers removed below the clk pin and the gates that drive
 
 set target [report_spread "before balancing"]
 
-# Delay the ungated branch at its root
+# Delay the ungated branch at its root by no more than brings its latest
+# flops to the median, and leave its early units to the rounds below. Delayed
+# by its own median on the operand path v2 (four buffers), it took the link
+# layer's gated flops past all others, the 99th percentile of every flop from
+# 536 to 571 ps, and the worst setup path after the tree (-120.1 ps) started
+# at one of them, clocked at 547 ps.
 # Find the ungated branch's root buffer, whose name insert_buffer extended
 set free_root NULL
 foreach inst [$block getInsts] {
@@ -172,7 +177,7 @@ foreach inst [$block getInsts] {
 if {$free_root ne "NULL"} {
     set free_sinks [flops_below [output_net $free_root] 1]
     set free_arrivals [lmap pin $free_sinks {get_property [get_pins $pin] arrival_max_rise}]
-    set count [expr {int(($target - [percentile $free_arrivals 0.5]) / $balance_step + 0.5)}]
+    set count [expr {int(($target - [percentile $free_arrivals 0.99]) / $balance_step)}]
     if {$count > 0} {
         delay_pin "[$free_root getName]/A" $count
         estimate_parasitics -placement
