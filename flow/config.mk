@@ -58,9 +58,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan: the 2:1 die that flow/floorplan.tcl derives for 48% utilization
-# after scan, from the synthesis of the frozen RTL (46.6% on the earlier die)
-export DIE_AREA ?= 0 0 322.38 161.19
-export CORE_AREA ?= 1.08 1.08 321.30 160.11
+# after scan, from the synthesis of the operand path v2 (144,759 cells, 27,463
+# um2 of cells after scan and 6,389 um2 of macros, 47.9%)
+export DIE_AREA ?= 0 0 379.08 189.54
+export CORE_AREA ?= 1.08 1.08 378.00 188.46
 export FOOTPRINT_TCL = $(ENGINE_HOME)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(ENGINE_HOME)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(ENGINE_HOME)/flow/pins.tcl
@@ -97,6 +98,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ENGINE_HOME)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(ENGINE_HOME)/flow/post_cts.tcl
 export CLOCK_BALANCE_TCL = $(ENGINE_HOME)/flow/balance_clock.tcl
+export SCAN_REPAIR_TCL = $(ENGINE_HOME)/flow/scan_repair.tcl
 export HOLD_SLACK_MARGIN = 20
 
 # Setup repair before routing aims 20 ps past zero. The second detailed-route
@@ -107,7 +109,7 @@ export SETUP_SLACK_MARGIN = 20
 # CTS_ARGS replaces the flow's tree options, so the stock flags are repeated.
 # BUFx12 drives the trunk, as its M5 wires are long. LVT buffers take about
 # 100 ps off the insertion delay of 26,000 flops.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets \
 	-root_buf BUFx12_ASAP7_75t_L -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 
 

@@ -5,7 +5,7 @@ FLOW_BUILD := $(ENGINE_HOME)/build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/atomic_engine/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/atomic_engine/base
-VIEWS := $(ENGINE_HOME)/build/views
+VIEWS ?= $(ENGINE_HOME)/build/views
 # The flow's steps run one at a time, even under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_HOME)/flow/config.mk
 FLOW_PYTHON ?= /usr/bin/python3
@@ -30,7 +30,7 @@ global-route: $(FLOW_STAMPS)/global_route.done
 route: $(FLOW_STAMPS)/route.done
 eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
-views: $(FLOW_STAMPS)/views.done
+views: $(VIEWS)/views.done
 
 # Each stage reruns when the digest of its inputs changes or an earlier stage
 # reran. Rewrite a digest only when it changes, so that its time marks a change.
@@ -115,30 +115,107 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.digest $(FLOW_STAMPS)/eco.done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	touch $@
 
-# Hand-off views. Each Liberty model is written in a session with only its own
-# corner loaded, or the fast model takes the slow clock-to-output times.
-$(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/views.digest $(FLOW_STAMPS)/final.done
-	@mkdir -p $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEWS=$(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast VIEWS=$(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/atomic_engine.gds
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/atomic_engine.sdc
+# Hand-off views of the final database, or of another results folder given
+# as VIEWS_RESULTS, which is then read as it stands. Each Liberty model is
+# written in a session with only its own corner loaded, or the fast model takes
+# the slow clock-to-output times. The timing sessions can run side by side
+# under make -j, at about 3 GB each.
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEW_THREADS ?= 1
+ifeq ($(abspath $(VIEWS_RESULTS)),$(FLOW_RESULTS))
+VIEWS_SOURCE := $(VIEWS)/source $(FLOW_STAMPS)/views.digest $(FLOW_STAMPS)/final.done
+else
+VIEWS_SOURCE := $(VIEWS)/source $(VIEWS_RESULTS)/6_final.odb
+endif
+VIEW_TIMING_SCRIPTS := $(ENGINE_HOME)/flow/views.tcl $(ENGINE_HOME)/constraints/atomic_engine.sdc
+VIEW_LAYOUT_SCRIPTS := $(addprefix $(ENGINE_HOME)/flow/,views_layout.tcl abstract_lef.py views_gds.py) \
+	$(ENGINE_HOME)/scripts/pin_order.py
+VIEW_MODELS := $(foreach corner,slow typical fast,$(VIEWS)/atomic_engine_func_$(corner).lib)
+VIEW_RUN = $(ORFS) run RESULTS_DIR=$(abspath $(VIEWS_RESULTS)) LOG_DIR=$(VIEWS)/logs VIEWS=$(VIEWS) NUM_CORES=$(VIEW_THREADS) \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+# Name the results folder of the views, so that another one rebuilds them
+$(VIEWS)/source: flow-digests
+	@mkdir -p $(@D)
+	@echo $(abspath $(VIEWS_RESULTS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Views: from $(abspath $(VIEWS_RESULTS))"; fi
+
+# Models of func at each corner, with the constraints of func from the slow
+# session. The shift session writes its constraints and no model.
+$(VIEWS)/atomic_engine_func_%.lib: $(VIEWS_SOURCE) $(VIEW_TIMING_SCRIPTS)
+	@mkdir -p $(VIEWS)/reports
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_func_$* VIEW_MODE=func CORNERS=$*
+
+$(VIEWS)/atomic_engine_shift.sdc: $(VIEWS_SOURCE) $(VIEW_TIMING_SCRIPTS)
+	@mkdir -p $(VIEWS)/reports
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift_slow VIEW_MODE=shift CORNERS=slow
+
+# Abstract, netlists, GDS, SPEF, pin order and scan chains. The GDS is the
+# one that sign-off reads, with its fill. ASAP7 has one set of extraction
+# rules, so one SPEF serves every corner.
+$(VIEWS)/layout.done: $(VIEWS_SOURCE) $(VIEW_LAYOUT_SCRIPTS)
+	@mkdir -p $(VIEWS)/reports
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_layout.tcl RUN_LOG_NAME_STEM=7_views_layout CORNERS=slow
+	$(FLOW_PYTHON) $(ENGINE_HOME)/flow/abstract_lef.py $(VIEWS)/abstract.lef $(VIEWS)/abstract_shapes.txt \
+		$(VIEWS_RESULTS)/power_sources.toml $(VIEWS)/atomic_engine.lef
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/atomic_engine.gds
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/atomic_engine.spef
+	cp $(VIEWS_RESULTS)/scan_chains.csv $(VIEWS)/atomic_engine_scan_chains.csv
+	$(FLOW_PYTHON) $(ENGINE_HOME)/scripts/pin_order.py $(VIEWS_RESULTS) --source "$(abspath $(VIEWS_RESULTS))" \
+		--output $(VIEWS)/atomic_engine_pins.csv
+	klayout -b -r $(ENGINE_HOME)/flow/views_gds.py -rd gds=$(VIEWS)/atomic_engine.gds \
+		-rd keepout="$$(sed -n 's/^keepout //p' $(VIEWS)/abstract_shapes.txt)"
 	touch $@
+
+# Read every view back: the netlist with the constraints and parasitics of the
+# views, the abstract and the three models into a fresh database, where the slow
+# model must give the netlist's clock-to-output times, and the netlist with
+# supply pins with the constraints of shift
+$(VIEWS)/views.done: $(VIEW_MODELS) $(VIEWS)/atomic_engine_shift.sdc $(VIEWS)/layout.done $(ENGINE_HOME)/flow/views_check.tcl
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_check.tcl RUN_LOG_NAME_STEM=7_views_check_netlist VIEW_CHECK=netlist CORNERS=slow
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_check.tcl RUN_LOG_NAME_STEM=7_views_check_abstract VIEW_CHECK=abstract
+	$(VIEW_RUN) RUN_SCRIPT=$(ENGINE_HOME)/flow/views_check.tcl RUN_LOG_NAME_STEM=7_views_check_power_netlist \
+		VIEW_CHECK=power_netlist CORNERS=slow
+	@echo "Views: written and read back in $(VIEWS) from $(abspath $(VIEWS_RESULTS))"
+	touch $@
+
+# The committed pin order (doc/pin_order.csv), from the final database of the
+# views' results folder, for example
+# make pin-order PIN_ORDER_SOURCE="the final route of COMMIT"
+.PHONY: pin-order
+pin-order:
+	@test -n "$(PIN_ORDER_SOURCE)" || { echo "Pin order: give the run and commit as PIN_ORDER_SOURCE"; exit 1; }
+	cd $(ENGINE_HOME) && $(FLOW_PYTHON) scripts/pin_order.py $(VIEWS_RESULTS) --source "$(PIN_ORDER_SOURCE)"
 
 # Clock-tree trial on the placed database, without repair, with the options of
 # the settings or others, for example
 # make cts-trial TRIAL=lvt TRIAL_CTS_ARGS='-sink_clustering_enable -root_buf BUFx12_ASAP7_75t_L'
+# Give a trial beside a running stage fewer threads by TRIAL_THREADS. NUM_CORES
+# on make's own command line would change every stage's digest.
 TRIAL ?= trial
 TRIAL_CTS_ARGS ?=
+TRIAL_THREADS ?= 8
 cts-trial: place
 	TRIAL_OUT=$(FLOW_BUILD)/trials/$(TRIAL) TRIAL_CTS_ARGS='$(TRIAL_CTS_ARGS)' \
-		$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/cts_trial.tcl RUN_LOG_NAME_STEM=4_trial_$(TRIAL)
+		$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/cts_trial.tcl RUN_LOG_NAME_STEM=4_trial_$(TRIAL) NUM_CORES=$(TRIAL_THREADS)
 	cd $(ENGINE_HOME) && $(FLOW_PYTHON) scripts/clock_arrivals.py $(FLOW_BUILD)/trials/$(TRIAL)/arrivals.txt
 
 # Every violating endpoint after the clock tree and after global route
 endpoint-report: global-route
 	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_endpoints.tcl REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_endpoints
 	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_endpoints.tcl REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_endpoints
+
+# Figures of a stage's database in each mode, for the run records, for example
+# make mode-report REPORT_STAGE=4_cts REPORT_THREADS=2 beside a running stage
+REPORT_STAGE ?= 5_1_grt
+REPORT_THREADS ?= 8
+.PHONY: mode-report
+mode-report:
+	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_modes.tcl REPORT_STAGE=$(REPORT_STAGE) SIGNOFF_MODE=func \
+		NUM_CORES=$(REPORT_THREADS) RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_func
+	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_modes.tcl REPORT_STAGE=$(REPORT_STAGE) SIGNOFF_MODE=shift \
+		NUM_CORES=$(REPORT_THREADS) RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_shift
+	cd $(ENGINE_HOME) && $(FLOW_PYTHON) scripts/clock_arrivals.py $(FLOW_REPORTS)/$(REPORT_STAGE)_arrivals.txt
 
 # Timing after global placement (with scan) and after detailed placement
 place-report: place

@@ -59,3 +59,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-26 synthesis after the bench corrections,ecf238f,synthesis,-,-,-,-,-,30740 (with macros),"148,220 cells, 47,233 flops; worst slack 125.6 ps with ideal wires"
 2026-12-26 synthesis with a four-entry write ring,cb8dec3,synthesis,-,-,-,-,-,30898 (with macros),"149,412 cells; worst slack 88.9 ps with ideal wires; the ring was reverted in 422e842"
 2026-12-26 synthesis after the fill capture and slot return,cc36986 (see record),synthesis,-,-,-,-,-,30772 (with macros),"148,042 cells; worst slack 105.0 ps with ideal wires; 147,892 on 269d753 and 148,267 on 830d538"
+2026-12-26 router checker and single-step router on the first iteration of bec6c8b,bec6c8b (drt_iter0.odb),first detailed-route iteration,-,-,-,-,"39,716 checker markers in 31,225 places",-,"26.6 minutes and 11.5 GB at 4 threads; M2 end-of-line keep-out 5,915 places, 95% at two pins of one cell; on a 40 x 36 um clip a repair step took 614 s and 9.6 GB against 210 s and 3.2 GB for a first iteration"
