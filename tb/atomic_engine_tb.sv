@@ -304,6 +304,29 @@ module atomic_engine_tb;
     $display("engine up at cycle %0d, node %h, core base %h", cycle, node_id, core_base);
   endtask
 
+  // name the first requests that still wait for their completion
+  function automatic void show_open(input int count);
+    foreach (requests[i]) begin
+      if (count == 0) begin
+        break;
+      end
+      if (!requests[i].done) begin
+        string dbid;
+        string operand;
+        dbid = "no DBID";
+        operand = "operand not sent";
+        if (requests[i].dbid_seen) begin
+          dbid = $sformatf("DBID %h", requests[i].dbid);
+        end
+        if (requests[i].operand_sent) begin
+          operand = "operand sent";
+        end
+        $display("  open: %s, %s, %s", scoreboard::describe(requests[i]), dbid, operand);
+        count--;
+      end
+    end
+  endfunction
+
   // wait until every request is answered, executed and released
   task automatic drain(input int limit);
     int waited;
@@ -314,6 +337,7 @@ module atomic_engine_tb;
       if (waited > limit) begin
         fail($sformatf("not drained after %0d cycles: %0d of %0d requests sent, %0d hand-offs, %0d open, %0d write-backs unreleased",
                        limit, next_request, requests.size(), next_handoff, model::outstanding(), writes_pending));
+        show_open(4);
         return;
       end
     end

@@ -38,6 +38,7 @@ module mesh_agent
   localparam int REQ = 0;
   localparam int RSP = 1;
   localparam int DAT = 2;
+  localparam longint HELD_DUE = 64'd1000000000000;
 
   class queued_flit;
     logic [359:0] flit;
@@ -62,6 +63,8 @@ module mesh_agent
   queued_flit rsp_queue[$];
   queued_flit dat_queue[$];
   request_record held_operands[$];
+  bit snoop_answers_held = 1'b0;
+  queued_flit held_answers[$];
 
   bit rx_wanted = 1'b0;
   int rx_credits [3] = '{0, 0, 0};
@@ -94,6 +97,8 @@ module mesh_agent
     rsp_queue.delete();
     dat_queue.delete();
     held_operands.delete();
+    held_answers.delete();
+    snoop_answers_held = 1'b0;
     for (int ch = 0; ch < 3; ch++) begin
       rx_credits[ch] = 0;
       tx_outstanding[ch] = 0;
@@ -132,6 +137,18 @@ module mesh_agent
     held_operands.delete();
   endfunction
 
+  // send the withheld operand of one request
+  function automatic void release_operand(input request_record r);
+    foreach (held_operands[i]) begin
+      if (held_operands[i] == r) begin
+        schedule_operand(r, r.operand_delay);
+        held_operands.delete(i);
+        return;
+      end
+    end
+    fail($sformatf("bench error: request %0d has no withheld operand", r.index));
+  endfunction
+
   // answer a snoop, clean or with both dirty halves
   function automatic void answer_snoop(input request_record f, input int core);
     queued_flit first;
@@ -166,6 +183,28 @@ module mesh_agent
     second.last_flit = 1'b1;
     dat_queue.push_back(first);
     dat_queue.push_back(second);
+    if (snoop_answers_held) begin
+      first.due -= cycle;
+      second.due -= cycle;
+      held_answers.push_back(first);
+      held_answers.push_back(second);
+      first.due += HELD_DUE;
+      second.due += HELD_DUE;
+    end
+  endfunction
+
+  // Hold the dirty snoop data of later snoops until release_snoop_answers, so that the data of several lines arrives
+  // in one burst.
+  function automatic void hold_snoop_answers();
+    snoop_answers_held = 1'b1;
+  endfunction
+
+  function automatic void release_snoop_answers();
+    foreach (held_answers[i]) begin
+      held_answers[i].due += cycle - HELD_DUE;
+    end
+    held_answers.delete();
+    snoop_answers_held = 1'b0;
   endfunction
 
   // first flit of a queue that is due

@@ -17,6 +17,9 @@ module ordering_tests
   localparam int JOIN_SPREAD = 6;
   localparam int JOIN_RANDOM = 200;
   localparam int JOIN_RANDOM_GAP = 6;
+  localparam int OPERATION_SLOTS = 256;
+  localparam int REUSE_QUEUE_LINES = 6;
+  localparam int REUSE_DIRTY_LINES = 14;
 
   function automatic void offer_at(input request_record r, input longint offer, input int operand_delay);
     r.offer_cycle = offer;
@@ -938,6 +941,188 @@ module ordering_tests
              by_snoop.first_response, by_fill.first_response, cycle);
   endtask
 
+  // An AtomicStore answered with DBIDResp is picked while every operation slot is taken, and waits at I while the dirty
+  // snoop data of new lines takes the line-buffer port. A load on a line of its own issues just before it, so that the
+  // store reads the port rather than the working line, and that line retires while the store waits. The slot freed by
+  // the retirement lets a waiting store on a held, checked line allocate with the older store's slot, and it gets
+  // CompDBIDResp before the older store's result. The older store must still get exactly one Comp. The dirty data is
+  // released the given number of cycles after the store's operand; on 0867321 gaps 3 and 4 lose the Comp.
+  task automatic answer_after_slot_reuse(input int gap);
+    request_record r;
+    request_record keeper;
+    request_record head;
+    request_record store;
+    request_record single;
+    request_record reused;
+    request_record heads[$];
+    request_record dirty[$];
+    request_record queued[$];
+    request_record reusing[$];
+    logic [41:0] held_line;
+    logic [41:0] store_line;
+    longint offer;
+    int taken;
+    bit settled;
+    bit exhausted;
+
+    // lines that take the operation slots, each with its head withheld; the first join makes the first of them the
+    // next line of the stream buffer, so that the store below is refilled to its line's head like any spread operation
+    offer = cycle + 2;
+    for (int i = 0; i < REUSE_QUEUE_LINES; i++) begin
+      r = model::new_request(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      r.operand_hold = 1'b1;
+      offer_at(r, offer + longint'(i), 0);
+      heads.push_back(r);
+    end
+    r = model::new_request(heads[0].line, KIND_LOAD, OPERATION_ADD, 3, 8, COMPARE_RANDOM);
+    r.operand_hold = 1'b1;
+    offer_at(r, offer + longint'(REUSE_QUEUE_LINES), 0);
+    queued.push_back(r);
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      settled = 1'b1;
+      foreach (heads[i]) begin
+        settled &= heads[i].fill_seen && heads[i].dbid_seen;
+      end
+    end while (!settled && cycle < offer + 2000);
+
+    // a held line not yet checked, whose store joins behind a withheld head and gets DBIDResp
+    store_line = traffic::new_line();
+    head = traffic::request_now(store_line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    head.operand_hold = 1'b1;
+    head.operand_delay = 0;
+    model::issue(head);
+    store = traffic::request_now(store_line, KIND_STORE, OPERATION_ADD, 3, 16, COMPARE_RANDOM);
+    store.offer_cycle++;
+    store.handoff_cycle++;
+    store.operand_hold = 1'b1;
+    store.operand_delay = 0;
+    model::issue(store);
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+    end while (!(head.fill_seen && store.dbid_seen) && cycle < store.offer_cycle + 2000);
+
+    // a held line, checked by an executed load and kept by a load whose operand is withheld
+    held_line = traffic::new_line();
+    r = traffic::request_now(held_line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    r.operand_delay = 20;
+    model::issue(r);
+    keeper = traffic::request_now(held_line, KIND_LOAD, OPERATION_ADD, 3, 8, COMPARE_RANDOM);
+    keeper.offer_cycle++;
+    keeper.handoff_cycle++;
+    keeper.operand_hold = 1'b1;
+    keeper.operand_delay = 0;
+    model::issue(keeper);
+    atomic_engine_tb.wait_request(r.index, 1'b1, 2000);
+    atomic_engine_tb.wait_request(keeper.index, 1'b0, 2000);
+    if (store.early) begin
+      fail("bench error: the store on a line not yet checked got CompDBIDResp, so its Comp is not tested");
+    end
+
+    // new lines, each with one dirty sharer whose data the mesh stop holds back, and with its head withheld
+    atomic_engine_tb.mesh.hold_snoop_answers();
+    snoop_delay_min = 1;
+    snoop_delay_max = 1;
+    offer = cycle + 2;
+    for (int i = 0; i < REUSE_DIRTY_LINES; i++) begin
+      r = model::new_request(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      model::plan_snoops(r, 64'h1 << (10 + i), 10 + i);
+      r.operand_hold = 1'b1;
+      offer_at(r, offer + longint'(i), 0);
+      dirty.push_back(r);
+    end
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      settled = 1'b1;
+      foreach (dirty[i]) begin
+        settled &= dirty[i].dbid_seen && dirty[i].snooped != 0;
+      end
+    end while (!settled && cycle < offer + 2000);
+
+    // a line with a single load, withheld, which retires while the store waits at I and so frees a slot
+    single = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+    single.operand_hold = 1'b1;
+    single.operand_delay = 0;
+    model::issue(single);
+    atomic_engine_tb.wait_request(single.index, 1'b0, 2000);
+    while (!single.fill_seen && cycle < single.offer_cycle + 2000) begin
+      atomic_engine_tb.wait_cycles(1);
+    end
+
+    // queued operations with withheld operands, then one at a time until a request finds no free slot
+    taken = 5 + REUSE_QUEUE_LINES + REUSE_DIRTY_LINES;
+    offer = cycle + 2;
+    for (int i = 0; taken < OPERATION_SLOTS - 48; i++) begin
+      r = model::new_request(heads[i % REUSE_QUEUE_LINES].line, KIND_LOAD, OPERATION_ADD, 3, 8 * random_range(0, 7),
+                             COMPARE_RANDOM);
+      r.operand_hold = 1'b1;
+      offer_at(r, offer + longint'(i), 0);
+      queued.push_back(r);
+      taken++;
+    end
+    atomic_engine_tb.wait_request(r.index, 1'b0, 2000);
+    exhausted = 1'b0;
+    for (int i = 0; i < 64 && !exhausted; i++) begin
+      r = traffic::request_now(heads[(taken + i) % REUSE_QUEUE_LINES].line, KIND_LOAD, OPERATION_ADD, 3, 0,
+                               COMPARE_RANDOM);
+      r.operand_hold = 1'b1;
+      r.operand_delay = 0;
+      model::issue(r);
+      queued.push_back(r);
+      atomic_engine_tb.wait_cycles(40);
+      exhausted = !r.dbid_seen;
+    end
+    if (!exhausted) begin
+      fail("bench error: every request got a slot, so the slots were not exhausted");
+    end
+    $display("answer after slot reuse (gap %0d): %0d requests hold DBIDs, one waits for a slot", gap,
+             5 + REUSE_QUEUE_LINES + REUSE_DIRTY_LINES + queued.size() - 1);
+
+    // stores to the held line wait for the slots that the store line frees
+    offer = cycle + 2;
+    for (int i = 0; i < 4; i++) begin
+      r = model::new_request(held_line, KIND_STORE, OPERATION_ADD, 3, 8 * (1 + i % 7), COMPARE_RANDOM);
+      offer_at(r, offer + longint'(i), 1);
+      reusing.push_back(r);
+    end
+    atomic_engine_tb.wait_cycles(30);
+
+    // The head of the store line, then the head of another line, which takes the working line, so that the store
+    // reads its line from the port. Then the store, and the dirty data that holds it at I.
+    atomic_engine_tb.mesh.release_operand(head);
+    atomic_engine_tb.wait_cycles(4);
+    atomic_engine_tb.mesh.release_operand(single);
+    atomic_engine_tb.wait_cycles(4);
+    atomic_engine_tb.mesh.release_operand(store);
+    atomic_engine_tb.wait_cycles(gap);
+    atomic_engine_tb.mesh.release_snoop_answers();
+    atomic_engine_tb.wait_cycles(200);
+    reused = null;
+    foreach (reusing[i]) begin
+      if (reusing[i].dbid_seen && reusing[i].dbid == store.dbid && reusing[i].dbid_cycle > store.operand_cycle) begin
+        reused = reusing[i];
+      end
+    end
+    if (reused != null) begin
+      $display("answer after slot reuse (gap %0d): DBID %h of the store given to request %0d with %s at cycle %0d, %s",
+               gap, store.dbid, reused.index, reused.early ? "CompDBIDResp" : "DBIDResp", reused.dbid_cycle,
+               store.done ? $sformatf("store completed at cycle %0d", store.done_cycle) : "store not completed");
+    end else begin
+      $display("answer after slot reuse (gap %0d): DBID %h of the store not given again within 200 cycles", gap, store.dbid);
+    end
+    if (!store.done) begin
+      fail($sformatf("no Comp for %s within 200 cycles of its operand%s", scoreboard::describe(store),
+                     (reused != null) ? $sformatf(", its DBID %h given to request %0d", store.dbid, reused.index) : ""));
+    end
+    foreach (requests[i]) begin
+      requests[i].operand_hold = 1'b0;
+    end
+    atomic_engine_tb.mesh.release_operands();
+    atomic_engine_tb.drain(4000);
+    atomic_engine_tb.nominal_settings();
+    $display("answer after slot reuse (gap %0d) done at cycle %0d", gap, cycle);
+  endtask
+
   task automatic ordering();
     request_record r;
     request_record first;
@@ -1159,6 +1344,9 @@ module ordering_tests
     offer_at(model::new_request(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM), offer + 200, 1);
     atomic_engine_tb.drain(4000);
     $display("late fill against slot reuse done at cycle %0d", cycle);
+    for (int gap = 2; gap <= 5; gap++) begin
+      answer_after_slot_reuse(gap);
+    end
   endtask
 
 endmodule
