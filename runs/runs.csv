@@ -56,3 +56,7 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-26 global route with SLVT and the leaf moves,bec6c8b,global route,-33.5,-1316,-65.6 (slow); -62.8 (fast),0,-,21022,"127,578 cells, 4,822 SLVT (3.8%); -58.0 ps after the tree (TNS -6.0 ns); 19 leaves moved"
 2026-12-26 first detailed-route iteration of bec6c8b,bec6c8b (drt_iter0.odb to fill and GDS without the ECO),first detailed-route iteration,-,-,-,0,"53,035 router violations",-,"60 minutes at 12 threads, 46.3 GB peak; 11 clock pins over 60 ps at the typical corner (29 on d4147f3)"
 2026-12-26 router checker and single-step router on the first iteration of bec6c8b,bec6c8b (drt_iter0.odb),first detailed-route iteration,-,-,-,-,"39,716 checker markers in 31,225 places",-,"26.6 minutes and 11.5 GB at 4 threads; M2 end-of-line keep-out 5,915 places, 95% at two pins of one cell; on a 40 x 36 um clip a repair step took 614 s and 9.6 GB against 210 s and 3.2 GB for a first iteration"
+2026-12-27 merged flow to the tree,9bc14de,clock tree,-120.1,-43385,+33.0 (slow); -23.9 (fast),-,-,32289,"175,929 cells, 54.8% on the die of 379.08 x 189.54 um; flops at 499 / 515 / 572 ps (1st / 50th / 99th percentile); worst clock gate SE slew 134.9 ps"
+2026-12-27 merged flow global route stage,9bc14de,global route (stopped),-,-,-,"71,569 after two rounds of 30 iterations",-,-,"stopped after 89 minutes in its third round; the stage writes no database with overflow (GRT-0116)"
+2026-12-27 global route probe,1950587 (tree database of 9bc14de),global route without repair,-176.7,-102784,-9.0 (slow); -20.3 (fast),5278,-,32289,"clock nets' non-default rules cleared, 5 iterations; worst path x_line to wl_data on two halves of the tree; congestion_merged_flow.png"
+2026-12-27 tree trial with the balance change,ad6773e (placed database of 9bc14de),clock tree without repair,-193.7,-,-86.3 (slow); -60.6 (fast),-,-,-,"flops at 495 / 509 / 537 ps against 499 / 515 / 572 ps; the stage's repair started at -220.4 ps"
