@@ -10,9 +10,13 @@ set mode $::env(SIGNOFF_MODE)
 load_design $stage.odb $stage.sdc
 set ::clock_tree_built [regexp {^[4-6]_} $stage]
 source $::env(ENGINE_SDC)
+# Estimate clock wires on M5 after the tree, as the tree stage did
 if {[string match 5_* $stage]} {
     estimate_parasitics -global_routing
 } else {
+    if {$::clock_tree_built} {
+        set_wire_rc -clock -layer M5
+    }
     estimate_parasitics -placement
 }
 sta::find_delays

@@ -14,7 +14,7 @@ Synthesis gave 144,759 cells. After the scan swap the cells take 27,463 um2 and 
    Floorplan: starting utilization 47.9%
    Floorplan: 48% needs DIE_AREA 0 0 379.08 189.54, CORE_AREA 1.08 1.08 378.00 188.46
 
-The derivation had rounded the core height up to a whole micron before counting rows, which asked for three rows more (47.7%). It now rounds to the nearest row. The earlier probe's 378.54 x 189.27 um lies one row below and gives 48.1%. ``scripts/check_utilization.py`` reads 48.0% on the floorplan, and ``scripts/check_floorplan.py`` passes every item on the global placement. The pins, macros, keep-out and grid follow the die. Note that this die (71,852 um2) exceeds the outline that the locked limits of the main branch now freeze (``die_area_um2`` at most 51,965 um2, the 322.38 x 161.19 um die). On that die the same cells would start at about 66%.
+The derivation had rounded the core height up to a whole micron before counting rows, which asked for 380.16 x 190.08 um (47.7%). It now rounds to the nearest row. The earlier probe's 378.54 x 189.27 um lies one row below and gives 48.1%. ``scripts/check_utilization.py`` reads 48.0% on the floorplan, and ``scripts/check_floorplan.py`` passes every item on the global placement. The pins, macros, keep-out and grid follow the die. Note that this die (71,851 um2) exceeds the outline that the locked limits of the main branch now freeze (``die_area_um2`` at most 51,965 um2, the 322.38 x 161.19 um die). On that die the same cells would start at about 66%.
 
 Stages
 ------
@@ -133,7 +133,7 @@ Figures
      - 127,578
      - 175,929
 
-The figures come from ``make mode-report`` (``flow/report_modes.tcl``) on the tree and global-route databases, with the scan enable free as in the flow. Shift at SS reads +118.3 ps of setup after the tree, and its hold equals func's, since the scan paths are timed in both.
+The figures come from ``make mode-report`` (``flow/report_modes.tcl``) on the tree and global-route databases, with the scan enable free as in the flow. Shift at SS reads +118.3 ps of setup after the tree and +182.5 ps at global route, and its hold equals func's, since the scan paths are timed in both. The worst hold at global route is a scan input pin, ``u_response_queue.u_egress_low.bist_write`` (-9.0 ps at SS). With global-route parasitics the flops are clocked at 496 / 540 / 582 ps, 25 ps later at the median than the tree stage's estimate of clock wires on M5.
 
 Not run or not checked
 ----------------------
