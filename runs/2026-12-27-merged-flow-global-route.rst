@@ -1,5 +1,5 @@
 The merged flow to global route on the operand path v2
-=====================================================
+======================================================
 
 This run takes the RTL of the operand path v2 through the flow with the tree stage of ``tree`` (no latency balancing, the block gate at the root, trunk buffer moves, ICGx4 gates that drive gates), the layer parasitics and scan repair of ``corr``, the sparse rail vias of ``router`` and the views of ``handoff``, merged at ``76fdbc8``. The scan repair is sourced after the clock balance, once the gates have their final places and arrivals, and before the slew, setup and hold repairs of the tree stage. Since ``7922951`` it is named by ``SCAN_REPAIR_TCL``, so that the tree stage's digest covers it. Every stage ran at 8 threads on ``9bc14de``. Global route did not finish in the flow and was probed as described below.
 
@@ -133,7 +133,7 @@ Figures
      - 127,578
      - 175,929
 
-The figures come from ``make mode-report`` (``flow/report_modes.tcl``) on the tree and global-route databases, with the scan enable free as in the flow. Shift at SS reads +118.3 ps of setup after the tree and +182.5 ps at global route, and its hold equals func's, since the scan paths are timed in both. The worst hold at global route is a scan input pin, ``u_response_queue.u_egress_low.bist_write`` (-9.0 ps at SS). With global-route parasitics the flops are clocked at 496 / 540 / 582 ps, 25 ps later at the median than the tree stage's estimate of clock wires on M5.
+The figures come from ``make mode-report`` (``flow/report_modes.tcl``) on the tree and global-route databases, with the scan enable free as in the flow. Shift at SS reads +118.3 ps of setup after the tree and +182.5 ps at global route, and its hold equals func's, since the scan paths are timed in both. The worst hold at global route is at the SI pin of ``u_response_queue.u_egress_low.bist_write`` (-9.0 ps at SS). With global-route parasitics the flops are clocked at 496 / 540 / 582 ps, 25 ps later at the median than the tree stage's estimate of clock wires on M5.
 
 Not run or not checked
 ----------------------
