@@ -60,3 +60,7 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-26 synthesis with a four-entry write ring,cb8dec3,synthesis,-,-,-,-,-,30898 (with macros),"149,412 cells; worst slack 88.9 ps with ideal wires; the ring was reverted in 422e842"
 2026-12-26 synthesis after the fill capture and slot return,cc36986 (see record),synthesis,-,-,-,-,-,30772 (with macros),"148,042 cells; worst slack 105.0 ps with ideal wires; 147,892 on 269d753 and 148,267 on 830d538"
 2026-12-26 router checker and single-step router on the first iteration of bec6c8b,bec6c8b (drt_iter0.odb),first detailed-route iteration,-,-,-,-,"39,716 checker markers in 31,225 places",-,"26.6 minutes and 11.5 GB at 4 threads; M2 end-of-line keep-out 5,915 places, 95% at two pins of one cell; on a 40 x 36 um clip a repair step took 614 s and 9.6 GB against 210 s and 3.2 GB for a first iteration"
+2026-12-27 merged flow to the tree,9bc14de,clock tree,-120.1,-43385,+33.0 (slow); -23.9 (fast),-,-,32289,"175,929 cells, 54.8% on the die of 379.08 x 189.54 um; flops at 499 / 515 / 572 ps (1st / 50th / 99th percentile); worst clock gate SE slew 134.9 ps"
+2026-12-27 merged flow global route stage,9bc14de,global route (stopped),-,-,-,"71,569 after two rounds of 30 iterations",-,-,"stopped after 89 minutes in its third round; the stage writes no database with overflow (GRT-0116)"
+2026-12-27 global route probe,1950587 (tree database of 9bc14de),global route without repair,-176.7,-102784,-9.0 (slow); -20.3 (fast),5278,-,32289,"clock nets' non-default rules cleared, 5 iterations; worst path x_line to wl_data on two halves of the tree; congestion_merged_flow.png"
+2026-12-27 tree trial with the balance change,ad6773e (placed database of 9bc14de),clock tree without repair,-193.7,-,-86.3 (slow); -60.6 (fast),-,-,-,"flops at 495 / 509 / 537 ps against 499 / 515 / 572 ps; the stage's repair started at -220.4 ps"
