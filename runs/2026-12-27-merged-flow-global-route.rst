@@ -68,7 +68,14 @@ Setup repair after the tree took 127 s and ended at -120.1 ps (TNS -43.4 ns). Th
    Clock: flops at 404 / 444 / 510 / 528 / 536 ps (1st, 5th, 50th, 95th, 99th percentile) before balancing
    Clock: flops at 481 / 489 / 509 / 531 / 571 ps (1st, 5th, 50th, 95th, 99th percentile) after 4 buffers ahead of the ungated branch
 
-``ad6773e`` delays the branch only until its latest flops reach the median and leaves its early units to the unit rounds. A tree trial with it (``make cts-trial TRIAL=balance``, no repair) gives flops at 495 / 509 / 537 ps, 68 after 560 ps, and -193.7 ps before repair against -220.4 ps at the start of the stage's repair. The tree stage has not been rerun with it.
+``ad6773e`` delays the branch only until its latest flops reach the median and leaves its early units to the unit rounds. A tree trial with it (``make cts-trial TRIAL=balance``, no repair) gives flops at 495 / 509 / 537 ps, 68 after 560 ps, and -193.7 ps before repair against -220.4 ps at the start of the stage's repair. The tree stage was then run again on ``ad6773e`` from the same placement (32 minutes):
+
+.. code-block:: text
+
+   Clock: flops at 404 / 444 / 510 / 528 / 536 ps (1st, 5th, 50th, 95th, 99th percentile) after 0 buffers ahead of the ungated branch
+   Clock: flops at 499 / 501 / 515 / 529 / 536 ps (1st, 5th, 50th, 95th, 99th percentile) after delaying 15 units in round 2, 676 buffers in all
+
+Its setup repair started at -192.8 ps and the stage ended at -101.8 ps (TNS -43.5 ns) against -120.1 ps, with hold at +19.7 ps at SS and +2.8 ps at FF against -23.9 ps, and 176,309 cells. Global route was not run again on it in this session.
 
 The other paths near the worst are long data paths with little skew, such as ``opbuf_read_index[1]`` to ``r_operand[144]`` (-100.6 ps, clocked at 503.1 and 453.0 ps, 37.0 ps of reconvergence credit, 1,136 ps of data through buffers placed across the die).
 
@@ -139,7 +146,7 @@ Not run or not checked
 ----------------------
 
 - Global route through the flow's own stage did not finish, and the probe does not repair setup at global route. No detailed route was started.
-- The tree stage has not been rerun with the balance change of ``ad6773e``. Its effect is known from a trial without repair only.
+- The tree stage of ``ad6773e`` was not taken to global route, and its figures are the stage's own, with the clock wires estimated on M5.
 - ``doc/pin_order.csv`` was written from the layout of ``bec6c8b`` and no longer matches the pins of this die. It can only be written again from a final database.
 - No views, sign-off run or own checks other than the utilization and floorplan checks ran on this run's databases.
 - Shift figures come from OpenSTA with the scan enable free. With it held at 1, as sign-off holds it, OpenSTA passes no edge through the clock gates.
@@ -150,4 +157,4 @@ Next run
 - Relieve the east half before the tree: the line buffer's store and the egress regfiles' corner. A lower placement density or a partial blockage there, and fewer, larger store clock gates, are the candidates, to be judged by the probe's overflow.
 - Put the x_line and wl gates under one branch of the core tree, for example behind one buffer before the tree is built, and judge it with ``make cts-trial``.
 - Build the tree without non-default rules on the leaf nets (``-apply_ndr``), since the router drops them anyway and takes rounds of iterations to do so.
-- Rerun the tree stage with ``ad6773e``.
+- Take the tree database of ``ad6773e`` to global route once the congestion is relieved.
