@@ -75,7 +75,7 @@ Setup repair after the tree took 127 s and ended at -120.1 ps (TNS -43.4 ns). Th
    Clock: flops at 404 / 444 / 510 / 528 / 536 ps (1st, 5th, 50th, 95th, 99th percentile) after 0 buffers ahead of the ungated branch
    Clock: flops at 499 / 501 / 515 / 529 / 536 ps (1st, 5th, 50th, 95th, 99th percentile) after delaying 15 units in round 2, 676 buffers in all
 
-Its setup repair started at -192.8 ps and the stage ended at -101.8 ps (TNS -43.5 ns) against -120.1 ps, with hold at +19.7 ps at SS and +2.8 ps at FF against -23.9 ps, and 176,309 cells. Global route was not run again on it in this session.
+Its setup repair started at -192.8 ps and the stage ended at -101.8 ps (TNS -43.5 ns) against -120.1 ps, with hold at +19.7 ps at SS and +2.8 ps at FF against -23.9 ps, and 176,309 cells. The probe on this tree database read 5,287 of overflow and -265.9 ps (TNS -151.7 ns) at SS, again on the x_line to wl_data loop (``wl_data[379]``), with hold at +8.8 ps at SS and -14.6 ps at FF. The cause of the loss against -176.7 ps was not read before the session ended. Its database is the ``5_1_grt.odb`` of the build folder, and that of ``9bc14de`` was kept beside it (``build/run_9bc14de``).
 
 The other paths near the worst are long data paths with little skew, such as ``opbuf_read_index[1]`` to ``r_operand[144]`` (-100.6 ps, clocked at 503.1 and 453.0 ps, 37.0 ps of reconvergence credit, 1,136 ps of data through buffers placed across the die).
 
@@ -146,7 +146,7 @@ Not run or not checked
 ----------------------
 
 - Global route through the flow's own stage did not finish, and the probe does not repair setup at global route. No detailed route was started.
-- The tree stage of ``ad6773e`` was not taken to global route, and its figures are the stage's own, with the clock wires estimated on M5.
+- The tree stage of ``ad6773e`` reached only the probe, whose loss on the loop was not analysed, and its tree figures are the stage's own, with the clock wires estimated on M5.
 - ``doc/pin_order.csv`` was written from the layout of ``bec6c8b`` and no longer matches the pins of this die. It can only be written again from a final database.
 - No views, sign-off run or own checks other than the utilization and floorplan checks ran on this run's databases.
 - Shift figures come from OpenSTA with the scan enable free. With it held at 1, as sign-off holds it, OpenSTA passes no edge through the clock gates.
@@ -157,4 +157,4 @@ Next run
 - Relieve the east half before the tree: the line buffer's store and the egress regfiles' corner. A lower placement density or a partial blockage there, and fewer, larger store clock gates, are the candidates, to be judged by the probe's overflow.
 - Put the x_line and wl gates under one branch of the core tree, for example behind one buffer before the tree is built, and judge it with ``make cts-trial``.
 - Build the tree without non-default rules on the leaf nets (``-apply_ndr``), since the router drops them anyway and takes rounds of iterations to do so.
-- Take the tree database of ``ad6773e`` to global route once the congestion is relieved.
+- Read why the loop lost 89 ps at the probe on the tree of ``ad6773e`` before taking it further.
