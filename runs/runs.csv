@@ -64,7 +64,7 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 merged flow global route stage,9bc14de,global route (stopped),-,-,-,"71,569 after two rounds of 30 iterations",-,-,"stopped after 89 minutes in its third round; the stage writes no database with overflow (GRT-0116)"
 2026-12-27 global route probe,1950587 (tree database of 9bc14de),global route without repair,-176.7,-102784,-9.0 (slow); -20.3 (fast),5278,-,32289,"clock nets' non-default rules cleared, 5 iterations; worst path x_line to wl_data on two halves of the tree; congestion_merged_flow.png"
 2026-12-27 tree trial with the balance change,ad6773e (placed database of 9bc14de),clock tree without repair,-193.7,-,-86.3 (slow); -60.6 (fast),-,-,-,"flops at 495 / 509 / 537 ps against 499 / 515 / 572 ps; the stage's repair started at -220.4 ps"
-2026-12-27 bench of the RTL at the second freeze,16a29de (signoff run --only lock,design,bench),bench,-,-,-,-,-,-,"3 of 12 runs pass; spread 149 and run 100 cycles per 100 operations, first response 55 cycles (raw 31), full-load window 0.838 operations a cycle"
+2026-12-27 bench of the RTL at the second freeze,"16a29de (signoff run --only lock,design,bench)",bench,-,-,-,-,-,-,"3 of 12 runs pass; spread 149 and run 100 cycles per 100 operations, first response 55 cycles (raw 31), full-load window 0.838 operations a cycle"
 2026-12-27 CI on a clean clone of the second freeze,2592e4f (bash .ci/run with an empty HOME),global placement,-,-,-,-,-,30756 (synthesis with macros),"147,857 cells after synthesis; starting utilization 48.6% on the floorplan and 48.7% on the global placement; early sign-off passes; 1,788 s"
 2026-12-27 tree stage with the balance change,ad6773e (placed database of 9bc14de),clock tree,-101.8,-43508,+19.7 (slow); +2.8 (fast),-,-,32344,"176,309 cells; flops at 499 / 515 / 536 ps (1st / 50th / 99th percentile) against 499 / 515 / 572 ps; repair started at -192.8 ps against -220.4 ps"
 2026-12-27 global route probe on the tree with the balance change,1950587 (tree database of ad6773e),global route without repair,-265.9,-151671,+8.8 (slow); -14.6 (fast),5287,-,32344,"worst path x_line to wl_data again; the loss against -176.7 ps not analysed"
