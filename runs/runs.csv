@@ -69,3 +69,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 tree stage with the balance change,ad6773e (placed database of 9bc14de),clock tree,-101.8,-43508,+19.7 (slow); +2.8 (fast),-,-,32344,"176,309 cells; flops at 499 / 515 / 536 ps (1st / 50th / 99th percentile) against 499 / 515 / 572 ps; repair started at -192.8 ps against -220.4 ps"
 2026-12-27 global route probe on the tree with the balance change,1950587 (tree database of ad6773e),global route without repair,-265.9,-151671,+8.8 (slow); -14.6 (fast),5287,-,32344,"worst path x_line to wl_data again; the loss against -176.7 ps not analysed"
 2026-12-27 placement of the frozen RTL,cb2b6c9 (RTL of 35fb86f),placement,-216.5,-259958,-10.4 (fast),-,-,-,"157,809 cells, 50.4% utilization; worst endpoints read_check of the line buffer through read_valid and fill_ready (830d538)"
+2026-12-27 tree of the frozen RTL (stopped in hold repair),cb2b6c9 (RTL of 35fb86f),clock tree (setup repair),-166.6,-106677,-,-,-,-,"flops at 499 / 514 / 542 ps (1st / 50th / 99th); -304.2 ps before setup repair; gate SE 148.0 ps and ENA 253.1 ps; stopped with 6,367 hold endpoints to repair"
