@@ -27,7 +27,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 147,857 after synthesis of the frozen RTL; 175,929 after the tree of `4ab3068` | CI on a clean clone of `2592e4f`; merged flow on `9bc14de` ([record](runs/2026-12-27-merged-flow-global-route.rst)) | open |
 | Die area (goal) | at most 51,965 um2 | 71,851 um2 (379.08 x 189.54 um) | `flow/config.mk` on `9bc14de` | open |
 | Starting utilization | 48% | 48.6% on the floorplan and 48.7% on the global placement, with the synthesis of the frozen RTL | `flow/floorplan.tcl` and `scripts/check_floorplan.py` in CI on `2592e4f` | met |
-| Setup at SS, `func` | slack at least 0 | -216.5 ps after placement of the frozen RTL (TNS -260.0 ns, [record](runs/2026-12-27-frozen-rtl-placement.rst)); -120.1 ps after the tree (TNS -43.4 ns) and -176.7 ps at a global-route probe without repair, on the RTL of `4ab3068`; with the balance change of `ad6773e`, -101.8 ps after the tree and -265.9 ps at the probe, a loss not yet read; the worst path at global route is the `x_line` to `wl_data` loop, whose two gates hang below different halves of the core tree | merged flow on `9bc14de` ([record](runs/2026-12-27-merged-flow-global-route.rst)) | open |
+| Setup at SS, `func` | slack at least 0 | -216.5 ps after placement of the frozen RTL (TNS -260.0 ns) and -166.6 ps after its tree's setup repair (TNS -106.7 ns, the run stopped in hold repair, [record](runs/2026-12-27-frozen-rtl-placement.rst)); -120.1 ps after the tree (TNS -43.4 ns) and -176.7 ps at a global-route probe without repair, on the RTL of `4ab3068`; with the balance change of `ad6773e`, -101.8 ps after the tree and -265.9 ps at the probe, a loss not yet read; the worst path at global route is the `x_line` to `wl_data` loop, whose two gates hang below different halves of the core tree | merged flow on `9bc14de` ([record](runs/2026-12-27-merged-flow-global-route.rst)) | open |
 | Hold at SS and FF | slack at least 0 | +33.0 ps at SS and -23.9 ps at FF after the tree (TNS -0.31 ns), +2.8 ps at FF with `ad6773e`; scan inputs +123.5 ps at SS and +46.0 ps at FF at global route | merged flow on `9bc14de` ([record](runs/2026-12-27-merged-flow-global-route.rst)) | open |
 | Global-route overflow | none before detailed routing | the global-route stage did not converge in 89 minutes (71,569 after its second round of iterations) and was stopped; a probe with 5 iterations leaves 5,278, on M4, M6 and the east half (line buffer store, egress regfiles) | merged flow on `9bc14de` ([record](runs/2026-12-27-merged-flow-global-route.rst)) | open |
 | Flops behind clock gates | at least 90% | 99.2% of 46,804 flops on the synthesized netlist | `scripts/check_clock_gating.py` on `20dfff7` ([record](runs/2026-12-26-state-flop-gates.rst)) | met on the synthesized netlist |
