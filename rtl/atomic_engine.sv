@@ -206,6 +206,7 @@ module atomic_engine
 
   // execution pipeline and line buffer
   logic iss_valid;
+  logic iss_held;
   logic iss_ready;
   op_desc_t iss_desc;
   op_desc_t pipeline_desc;
@@ -270,6 +271,7 @@ module atomic_engine
     .reset(core_reset),
     .test_enable(test_scan_en),
     .iss_valid(iss_valid),
+    .iss_held(iss_held),
     .iss_ready(iss_ready),
     .iss_desc(pipeline_desc),
     .iss_slot(iss_slot),
@@ -802,6 +804,7 @@ module atomic_engine
     .second_release(second_release),
     .second_release_pair(second_release_pair),
     .iss_valid(iss_valid),
+    .iss_held(iss_held),
     .iss_ready(iss_ready),
     .iss_desc(iss_desc),
     .iss_slot(iss_slot),

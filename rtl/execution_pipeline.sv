@@ -9,6 +9,7 @@ module execution_pipeline
 
   // issue
   input logic iss_valid,
+  input logic iss_held,
   output logic iss_ready,
   input op_desc_t iss_desc,
   input logic [SLOT_BITS-1:0] iss_slot,
@@ -305,6 +306,7 @@ module execution_pipeline
     .wbr_data_valid(wbr_data_valid),
     .wbr_data(wbr_data),
     .read_valid(read_valid),
+    .read_held(iss_held),
     .read_ready(read_ready),
     .read_slot(iss_slot),
     .read_used(r_read),

@@ -70,6 +70,7 @@ module issue_scheduler
 
   // execution pipeline
   output logic iss_valid,
+  output logic iss_held,
   input logic iss_ready,
   output op_desc_t iss_desc,
   output logic [SLOT_BITS-1:0] iss_slot,
@@ -167,7 +168,6 @@ module issue_scheduler
   logic iss_cand_last;
   logic iss_opbuf;
   logic [INDEX_BITS-1:0] buffer_index;
-  logic iss_held;
   logic iss_two;
   logic second_read;
   logic second_done;

@@ -40,6 +40,7 @@ module line_buffer
 
   // issue read, data in the next cycle
   input logic read_valid,
+  input logic read_held,
   output logic read_ready,
   input logic [SLOT_BITS-1:0] read_slot,
   input logic read_used,
@@ -106,13 +107,16 @@ module line_buffer
   // Arbitrate the single port: eviction, fill, snoop data, write-back read,
   // issue read. The issue read goes ahead of the write-back read while a
   // newly held line waits behind it. It also goes ahead of a fill and of
-  // snoop data while such a line waited in the cycle before, so that the
-  // fill's turn is known a cycle ahead, which the data-array port needs.
+  // snoop data while such a line waited in the cycle before and the issue
+  // stage holds an operation, so that the fill's turn is known a cycle ahead,
+  // which the data-array port needs. Both terms are flops to keep the issue
+  // read's valid off the slot write, and an operation that takes no port
+  // cycle then costs the fill one cycle.
   always_ff @(posedge clk) begin
     behind_held <= wbr_behind;
   end
 
-  assign read_first = read_valid && behind_held;
+  assign read_first = read_held && behind_held;
   assign fill_ready = !evict_valid && !read_first;
   assign sdat_ready = !evict_valid && !fill_valid && !read_first;
   assign wbr_take = wbr_valid && !wbr_blocked && !(wbr_behind && read_valid) && !read_first;
