@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the plan was read against the requirements by reviewers who had no part in it. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. Every finding in rows 1 to 11 was fixed in the plan. A second review of the plan, made on the same terms, found the cases in rows 12 to 16, and their fixes are part of the specification. A later change to the architecture is reviewed the same way and added here. Rows 17 to 19 come from the review of the re-pipelined control units and pipeline. Rows 17 and 18 are fixed in the RTL, and row 19 is fixed in the specification but not yet in the pipeline model. Rows 20 and 21 come from traces of the first-response misses in the testbench. Row 20 is fixed in the RTL, and row 21 is fixed in part. Rows 23 and 25 come from later traces of the same kind and are fixed in the RTL. Rows 27 to 31 come from the review of the corrections made after the first full pass, and name the testbench cases that cover them. Rows 32 to 46 come from the review of the first version of the redesigned operand path, made on the same terms, and their fixes are in the specification and the interface specification. Row 47 comes from a failing case of the testbench. Rows 48 to 50 come from a review, made on the same terms, of three changes after the operand path: the stream buffer's next line, the early AtomicStore response decided as the DBIDResp flit leaves, and the order at the line-buffer port.
+Before design work started, the plan was read against the requirements by reviewers who had no part in it. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. Every finding in rows 1 to 11 was fixed in the plan. A second review of the plan, made on the same terms, found the cases in rows 12 to 16, and their fixes are part of the specification. A later change to the architecture is reviewed the same way and added here. Rows 17 to 19 come from the review of the re-pipelined control units and pipeline. Rows 17 and 18 are fixed in the RTL, and row 19 is fixed in the specification but not yet in the pipeline model. Rows 20 and 21 come from traces of the first-response misses in the testbench. Row 20 is fixed in the RTL, and row 21 is fixed in part. Rows 23 and 25 come from later traces of the same kind and are fixed in the RTL. Rows 27 to 31 come from the review of the corrections made after the first full pass, and name the testbench cases that cover them. Rows 32 to 46 come from the review of the first version of the redesigned operand path, made on the same terms, and their fixes are in the specification and the interface specification. Row 47 comes from a failing case of the testbench. Rows 48 to 50 come from a review, made on the same terms, of three changes after the operand path: the stream buffer's next line, the early AtomicStore response decided as the DBIDResp flit leaves, and the order at the line-buffer port. Rows 51 to 54 come from a review, made on the same terms, of the next three changes (``269d753`` to ``cc36986``): the data-array read captured one a cycle, the issue read ahead of fills and snoop data after a ready cycle, and the operation slot given back as the operation leaves I. They were reviewed as they stand on ``b57ad33``, whose RTL is that of ``35fb86f``, with the answer bit of row 48 beside them. All four rows are open.
 
 In the last column a ``+test=`` name is a run of the testbench, and the message and pipeline models are the two Murphi models.
 
@@ -264,3 +264,25 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - low
      - The Back-pressure list names the wait and when it ends (an operation of the streaming line issues).
      - Document only
+   * - 51
+     - A line L has its data and the operand of its first operation and waits only for its snoop answer, which brings both halves as dirty data. Sixteen other lines, whose snoops answer later, have their data-array reads outstanding, and the data array returns them one a cycle from a few cycles before L's last SnpRespData flit. Since ``269d753`` the capture register takes the next line in each cycle in which the captured one is written, and a fill goes ahead of snoop data at the line-buffer port, so L's halves wait for the whole burst. A directed case in a scratch copy of the testbench answered L 20 to 23 cycles after its last snoop response at 8 of 11 offsets between the burst and the answer, and in 7 cycles at the others. On ``97f67aa``, before the change, the same case took 7 to 9 cycles at every offset, because the register took one line every two cycles and snoop data had the cycles between.
+     - high
+     - Open. ``fill_sure`` in ``data_array_port`` takes no account of waiting snoop data. A trial in a scratch build also kept the register from taking a line while a snoop-data flit waits (``snoop_in_valid``). The case then took 7 to 10 cycles, but the first responses later than 10 cycles in the nine failing runs of the same private build rose from 427 to 457 (``snoop`` 84 to 92, ``ordering`` 30 to 42, ``random`` 214 to 224), since the fills that it delays are the last input of other lines. The balance between the two kinds of line is not settled.
+     - None in the testbench, which times no data-array burst against a dirty answer. The scratch case (not committed) holds 16 reads at the data array and returns them one a cycle, starting from 4 cycles before to 6 cycles after the first dirty flit of L is due, with L's first operand at the shortest operand delay
+   * - 52
+     - Since ``830d538`` the issue read goes ahead of a fill and of snoop data in a cycle after a line was ready, and that term takes ``read_valid``, which comes from the compares of the issue slot with R, X and the working line. It gates ``fill_ready`` and ``sdat_ready``, and through them the line-buffer address, the check bits written to the store, the fill and snoop-data grants that the table counts and the consume of the data-array port. The placement of the frozen RTL (record "Placement of the frozen RTL") reads -216.5 ps of setup (TNS -260.0 ns) against -106.3 ps for the RTL of ``4ab3068``, worst at the line buffer's ``read_check`` from ``iss_stream`` through 29 cells.
+     - high
+     - Open. The fill and snoop-data turns must come from flops. One way is to let the issue read go first on the registered ready bit and the held issue register alone, without ``read_valid``. The port then stays idle for a cycle when the operation at I forwards or waits for an eviction, and the capture rule of ``269d753`` still holds, because it already takes no line after a cycle with a ready line. Not tried.
+     - The placement run of that record. No run after a change
+   * - 53
+     - The port order in the specification says that each first operation that passes a fill, snoop data or write-back read is one for which the latency bound allows two cycles. Since ``830d538`` a spread operation that waited at I passes them as well in a cycle after a line was ready, and the bound allows nothing for it. Spread operation X waits at I in cycle 0 while the first dirty half of line L is written, and line F becomes ready in that cycle. X reads ahead of L's last half in cycle 1 and F's first operation in cycle 2, so the half is written at least two cycles later than before the change, and X's cycle has no allowance. F's cycle has none either when F's last snoop response came after L's, since the bound allows only for lines that were complete no later than L. A probe in a scratch build counted 298 to 338 cycles a run in which a read other than a first operation passed a fill or snoop data in ``+test=random`` (seeds 1 to 15), 47 in ``+test=snoop`` and 29 in ``+test=ordering``.
+     - low
+     - Open. The port order in the specification should name both costs, which count against the 10 cycles like the evictions of spread issues.
+     - Document only. No case measures the cycles that L loses
+   * - 54
+     - Since ``c70470f`` the operation slot goes back as the operation leaves I. The table of operation-queue events in the specification still has the slot of an issued operation back in the free vector two cycles after its issue and offered again three cycles after it at the earliest, and the comment above the answer bit in ``response_queue`` says that the slot goes back at the pick. An operation can wait at I for many cycles, and a probe counted 395 to 428 operations a run of ``+test=random`` that waited four cycles or more.
+     - low
+     - Open. The table and the comment should name the cycle in which the operation leaves I.
+     - Document only
+
+The review of rows 51 to 54 read in full the RTL changes of ``269d753``, ``830d538``, ``c70470f`` and ``cc36986`` and of ``514f89e``, which reached main in the same merge, together with ``line_buffer``, ``data_array_port`` and ``issue_scheduler`` as they stand on ``b57ad33``. It read the parts of ``execution_pipeline``, ``response_queue``, ``snoop_sequencer``, ``operation_queue`` and ``atomic_engine`` that these changes meet, and did not read ``pending_line_table``, the receiver or the rest of ``operation_queue``. These cases were worked through and showed no fault. A line is never taken over one not yet written, because each term that keeps a fill off the port (an eviction, a waiting first operation, an issue read after a ready cycle) is known from flops a cycle ahead and is part of ``fill_sure``. An issue read that passes a fill or snoop data never reads the slot being written, because a line becomes held only after its own writes. No fill, snoop data or write-back read waits for good, because issue reads pass them only after a ready cycle and every pick while a line is ready is a first operation. An operation slot is neither given back nor answered again while its operation waits at I, and its answer bit is also read in the first cycle at I. A build of the testbench with assertions on ran the twelve runs, and ``+test=random`` from seeds 2 to 15, on ``b57ad33`` with no scoreboard or assertion error. They failed only on the first-response bound and the full-load budgets, with the same first-response misses, run for run, as the record "Fill capture, port order and slot return" gives for ``cc36986``. The assertion that no line is taken over one not yet written fired in ``+test=snoop``, ``+test=ordering`` and ``+test=random`` when either term of ``fill_sure`` was removed, and when the line buffer took the ready cycle unregistered. The pipeline model was not rerun for the new port order (row 19).
