@@ -268,11 +268,11 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - A line L has its data and the operand of its first operation and waits only for its snoop answer, which brings both halves as dirty data. Sixteen other lines, whose snoops answer later, have their data-array reads outstanding, and the data array returns them one a cycle from a few cycles before L's last SnpRespData flit. Since ``269d753`` the capture register takes the next line in each cycle in which the captured one is written, and a fill goes ahead of snoop data at the line-buffer port, so L's halves wait for the whole burst. A directed case in a scratch copy of the testbench answered L 20 to 23 cycles after its last snoop response at 8 of 11 offsets between the burst and the answer, and in 7 cycles at the others. On ``97f67aa``, before the change, the same case took 7 to 9 cycles at every offset, because the register took one line every two cycles and snoop data had the cycles between.
      - high
      - Open. ``fill_sure`` in ``data_array_port`` takes no account of waiting snoop data. A trial in a scratch build also kept the register from taking a line while a snoop-data flit waits (``snoop_in_valid``). The case then took 7 to 10 cycles, but the first responses later than 10 cycles in the nine failing runs of the same private build rose from 427 to 457 (``snoop`` 84 to 92, ``ordering`` 30 to 42, ``random`` 214 to 224), since the fills that it delays are the last input of other lines. The balance between the two kinds of line is not settled.
-     - None in the testbench, which times no data-array burst against a dirty answer. The scratch case (not committed) holds 16 reads at the data array and returns them one a cycle, starting from 4 cycles before to 6 cycles after the first dirty flit of L is due, with L's first operand at the shortest operand delay
+     - None in the testbench, which times no data-array burst against a dirty answer, although its runs meet the wait. A probe in a scratch build found a snoop-data flit behind 16 fills in a row in ``+test=ordering``, 7 in ``+test=snoop`` and 4 in ``+test=random``, and 5, 12 and 4 flits behind three fills or more. The scratch case (not committed) holds 16 reads at the data array and returns them one a cycle, starting from 4 cycles before to 6 cycles after the first dirty flit of L is due, with L's first operand at the shortest operand delay
    * - 52
      - Since ``830d538`` the issue read goes ahead of a fill and of snoop data in a cycle after a line was ready, and that term takes ``read_valid``, which comes from the compares of the issue slot with R, X and the working line. It gates ``fill_ready`` and ``sdat_ready``, and through them the line-buffer address, the check bits written to the store, the fill and snoop-data grants that the table counts and the consume of the data-array port. The placement of the frozen RTL (record "Placement of the frozen RTL") reads -216.5 ps of setup (TNS -260.0 ns) against -106.3 ps for the RTL of ``4ab3068``, worst at the line buffer's ``read_check`` from ``iss_stream`` through 29 cells.
      - high
-     - Open. The fill and snoop-data turns must come from flops. One way is to let the issue read go first on the registered ready bit and the held issue register alone, without ``read_valid``. The port then stays idle for a cycle when the operation at I forwards or waits for an eviction, and the capture rule of ``269d753`` still holds, because it already takes no line after a cycle with a ready line. Not tried.
+     - Open. The fill and snoop-data turns must come from flops. One way is to let the issue read go first on the registered ready bit and the held issue register alone, without ``read_valid``. The port then stays idle for a cycle when the operation at I forwards or waits for an eviction, and the capture rule of ``269d753`` still holds, because it already takes no line after a cycle with a ready line. A scratch build that takes the term from the issue register's ``iss_valid`` in place of ``read_valid`` ran the twelve runs with the same misses and end cycles as ``b57ad33`` and no assertion. Its timing was not measured.
      - The placement run of that record. No run after a change
    * - 53
      - The port order in the specification says that each first operation that passes a fill, snoop data or write-back read is one for which the latency bound allows two cycles. Since ``830d538`` a spread operation that waited at I passes them as well in a cycle after a line was ready, and the bound allows nothing for it. Spread operation X waits at I in cycle 0 while the first dirty half of line L is written, and line F becomes ready in that cycle. X reads ahead of L's last half in cycle 1 and F's first operation in cycle 2, so the half is written at least two cycles later than before the change, and X's cycle has no allowance. F's cycle has none either when F's last snoop response came after L's, since the bound allows only for lines that were complete no later than L. A probe in a scratch build counted 298 to 338 cycles a run in which a read other than a first operation passed a fill or snoop data in ``+test=random`` (seeds 1 to 15), 47 in ``+test=snoop`` and 29 in ``+test=ordering``.
