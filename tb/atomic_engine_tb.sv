@@ -133,6 +133,7 @@ module atomic_engine_tb;
     void'($value$plusargs("seeds=%d", seed_count));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("misses_shown=%d", misses_shown));
+    void'($value$plusargs("failure_limit=%d", failure_limit));
     void'($urandom(seed));
     low_ps = longint'(period_ns * 500.0);
     high_ps = longint'(period_ns * 1000.0) - low_ps;

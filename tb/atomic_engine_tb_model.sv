@@ -9,6 +9,7 @@ package reference_model_pkg;
   // run state; outputs are judged only while the core is active
   longint cycle = 0;
   int failures = 0;
+  int failure_limit = 4;
   bit core_active = 1'b0;
   longint active_cycle = 0;
 
@@ -41,7 +42,7 @@ package reference_model_pkg;
   function automatic void fail(input string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
     failures++;
-    if (failures >= 4) begin
+    if (failures >= failure_limit) begin
       $display("BENCH FAIL after %0d errors", failures);
       $finish;
     end

@@ -65,6 +65,7 @@ module mesh_agent
   request_record held_operands[$];
   bit snoop_answers_held = 1'b0;
   queued_flit held_answers[$];
+  int completions[logic [14:0]];
 
   bit rx_wanted = 1'b0;
   int rx_credits [3] = '{0, 0, 0};
@@ -99,6 +100,7 @@ module mesh_agent
     held_operands.delete();
     held_answers.delete();
     snoop_answers_held = 1'b0;
+    completions.delete();
     for (int ch = 0; ch < 3; ch++) begin
       rx_credits[ch] = 0;
       tx_outstanding[ch] = 0;
@@ -193,6 +195,28 @@ module mesh_agent
     end
   endfunction
 
+  // Count every Comp and CompDBIDResp on RSP out by target and TxnID, for the requests that a test watches. The count
+  // sees a completion that matches no open request, which the scoreboard can only reject.
+  function automatic void watch_completions(input request_record r);
+    completions[{r.source, r.txn_id}] = 0;
+  endfunction
+
+  function automatic int completions_of(input request_record r);
+    return completions.exists({r.source, r.txn_id}) ? completions[{r.source, r.txn_id}] : -1;
+  endfunction
+
+  function automatic void unwatch_completions();
+    completions.delete();
+  endfunction
+
+  function automatic void count_completion(input logic [63:0] flit);
+    logic [14:0] key;
+    key = {flit[10:4], flit[25:18]};
+    if ((flit[29:26] == RSP_COMP || flit[29:26] == RSP_COMPDBIDRESP) && completions.exists(key)) begin
+      completions[key]++;
+    end
+  endfunction
+
   // Hold the dirty snoop data of later snoops until release_snoop_answers, so that the data of several lines arrives
   // in one burst.
   function automatic void hold_snoop_answers();
@@ -247,6 +271,7 @@ module mesh_agent
         end
       end
       RSP: begin
+        count_completion(flit[63:0]);
         r = scoreboard::check_rsp_out(flit[63:0]);
         if (r != null) begin
           if (r.operand_hold) begin

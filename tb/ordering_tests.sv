@@ -941,13 +941,28 @@ module ordering_tests
              by_snoop.first_response, by_fill.first_response, cycle);
   endtask
 
-  // An AtomicStore answered with DBIDResp is picked while every operation slot is taken, and waits at I while the dirty
-  // snoop data of new lines takes the line-buffer port. A load on a line of its own issues just before it, so that the
-  // store reads the port rather than the working line, and that line retires while the store waits. The slot freed by
-  // the retirement lets a waiting store on a held, checked line allocate with the older store's slot, and it gets
-  // CompDBIDResp before the older store's result. The older store must still get exactly one Comp. The dirty data is
-  // released the given number of cycles after the store's operand; on 0867321 gaps 3 and 4 lose the Comp.
-  task automatic answer_after_slot_reuse(input int gap);
+  function automatic string answer_name(input request_record r);
+    string name;
+    name = "DBIDResp";
+    if (r.early) begin
+      name = "CompDBIDResp";
+    end
+    return name;
+  endfunction
+
+  // An AtomicStore is picked while every operation slot is taken, and waits at I while the dirty snoop data of new
+  // lines takes the line-buffer port. A load on a line of its own issues just before it, so that the store reads the
+  // port rather than the working line, and that line retires while the store waits. The slot freed by the retirement
+  // lets a waiting store allocate with the older store's slot before the older store's result. Each store must get
+  // exactly one completion. The dirty data is released the given number of cycles after the store's operand.
+  //
+  // Without early_store the older store gets DBIDResp and the waiting stores, on a held, checked line, get
+  // CompDBIDResp. On 0867321 gaps 3 and 4 lose the older store's Comp. With early_store the older store joins its line
+  // before the line is checked, and its DBIDResp waits in the queue for an RSP credit until the line's head has
+  // executed, so that it leaves as CompDBIDResp, decided as the flit leaves. The waiting stores join a line whose head
+  // is withheld and get DBIDResp, and the answer bit that it writes for the reused slot must not send the older store
+  // a Comp as well. On 0867321 gaps 2 and 3 send that Comp.
+  task automatic answer_after_slot_reuse(input int gap, input bit early_store);
     request_record r;
     request_record keeper;
     request_record head;
@@ -961,9 +976,17 @@ module ordering_tests
     logic [41:0] held_line;
     logic [41:0] store_line;
     longint offer;
+    string name;
     int taken;
+    int credits;
+    int count;
     bit settled;
     bit exhausted;
+    name = $sformatf("answer after slot reuse (gap %0d)", gap);
+    if (early_store) begin
+      name = {"early ", name};
+    end
+    atomic_engine_tb.mesh.unwatch_completions();
 
     // lines that take the operation slots, each with its head withheld; the first join makes the first of them the
     // next line of the stream buffer, so that the store below is refilled to its line's head like any spread operation
@@ -986,37 +1009,79 @@ module ordering_tests
       end
     end while (!settled && cycle < offer + 2000);
 
-    // a held line not yet checked, whose store joins behind a withheld head and gets DBIDResp
+    // a held line not yet checked, whose store joins behind a withheld head
     store_line = traffic::new_line();
     head = traffic::request_now(store_line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
     head.operand_hold = 1'b1;
     head.operand_delay = 0;
     model::issue(head);
-    store = traffic::request_now(store_line, KIND_STORE, OPERATION_ADD, 3, 16, COMPARE_RANDOM);
-    store.offer_cycle++;
-    store.handoff_cycle++;
-    store.operand_hold = 1'b1;
-    store.operand_delay = 0;
-    model::issue(store);
-    do begin
-      atomic_engine_tb.wait_cycles(1);
-    end while (!(head.fill_seen && store.dbid_seen) && cycle < store.offer_cycle + 2000);
+    if (!early_store) begin
+      store = traffic::request_now(store_line, KIND_STORE, OPERATION_ADD, 3, 16, COMPARE_RANDOM);
+      store.offer_cycle++;
+      store.handoff_cycle++;
+      store.operand_hold = 1'b1;
+      store.operand_delay = 0;
+      model::issue(store);
+      do begin
+        atomic_engine_tb.wait_cycles(1);
+      end while (!(head.fill_seen && store.dbid_seen) && cycle < store.offer_cycle + 2000);
+      atomic_engine_tb.mesh.watch_completions(store);
+    end else begin
+      do begin
+        atomic_engine_tb.wait_cycles(1);
+      end while (!(head.fill_seen && head.dbid_seen) && cycle < head.offer_cycle + 2000);
+
+      // Spend every RSP credit on the DBIDResps of further queued loads. One more load's DBIDResp then holds the
+      // output register, so that the store's DBIDResp waits in the queue while the head executes.
+      credit_mode[1] = CREDIT_WITHHELD;
+      atomic_engine_tb.wait_cycles(4);
+      credits = atomic_engine_tb.mesh.granted_credits(1);
+      offer = cycle + 2;
+      for (int i = 0; i <= credits; i++) begin
+        r = model::new_request(heads[i % REUSE_QUEUE_LINES].line, KIND_LOAD, OPERATION_ADD, 3, 8 * random_range(0, 7),
+                               COMPARE_RANDOM);
+        r.operand_hold = 1'b1;
+        offer_at(r, offer + longint'(i), 0);
+        queued.push_back(r);
+      end
+
+      // the store joins while its line is not yet checked
+      store = model::new_request(store_line, KIND_STORE, OPERATION_ADD, 3, 16, COMPARE_RANDOM);
+      store.operand_hold = 1'b1;
+      store.expect_early = 1;
+      offer_at(store, offer + longint'(credits + 1), 0);
+      atomic_engine_tb.mesh.watch_completions(store);
+      atomic_engine_tb.wait_cycles(credits + 40);
+      if (!store.request_sent || store.dbid_seen || r.dbid_seen || (credits > 0 && !queued[queued.size() - 2].dbid_seen)) begin
+        fail($sformatf("bench error: the RSP credits (%0d held) did not hold the store's DBIDResp back", credits));
+      end
+      atomic_engine_tb.mesh.release_operand(head);
+      atomic_engine_tb.wait_request(head.index, 1'b1, 2000);
+      atomic_engine_tb.wait_cycles(2);
+      credit_mode[1] = CREDIT_FREE;
+      atomic_engine_tb.wait_request(store.index, 1'b0, 2000);
+      if (!store.early) begin
+        fail("bench error: the store that joined before its line was checked got DBIDResp, so no second completion is tested");
+      end
+    end
 
     // a held line, checked by an executed load and kept by a load whose operand is withheld
-    held_line = traffic::new_line();
-    r = traffic::request_now(held_line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
-    r.operand_delay = 20;
-    model::issue(r);
-    keeper = traffic::request_now(held_line, KIND_LOAD, OPERATION_ADD, 3, 8, COMPARE_RANDOM);
-    keeper.offer_cycle++;
-    keeper.handoff_cycle++;
-    keeper.operand_hold = 1'b1;
-    keeper.operand_delay = 0;
-    model::issue(keeper);
-    atomic_engine_tb.wait_request(r.index, 1'b1, 2000);
-    atomic_engine_tb.wait_request(keeper.index, 1'b0, 2000);
-    if (store.early) begin
-      fail("bench error: the store on a line not yet checked got CompDBIDResp, so its Comp is not tested");
+    if (!early_store) begin
+      held_line = traffic::new_line();
+      r = traffic::request_now(held_line, KIND_LOAD, OPERATION_ADD, 3, 0, COMPARE_RANDOM);
+      r.operand_delay = 20;
+      model::issue(r);
+      keeper = traffic::request_now(held_line, KIND_LOAD, OPERATION_ADD, 3, 8, COMPARE_RANDOM);
+      keeper.offer_cycle++;
+      keeper.handoff_cycle++;
+      keeper.operand_hold = 1'b1;
+      keeper.operand_delay = 0;
+      model::issue(keeper);
+      atomic_engine_tb.wait_request(r.index, 1'b1, 2000);
+      atomic_engine_tb.wait_request(keeper.index, 1'b0, 2000);
+      if (store.early) begin
+        fail("bench error: the store on a line not yet checked got CompDBIDResp, so its Comp is not tested");
+      end
     end
 
     // new lines, each with one dirty sharer whose data the mesh stop holds back, and with its head withheld
@@ -1050,7 +1115,7 @@ module ordering_tests
     end
 
     // queued operations with withheld operands, then one at a time until a request finds no free slot
-    taken = 5 + REUSE_QUEUE_LINES + REUSE_DIRTY_LINES;
+    taken = (early_store ? 3 : 5) + REUSE_QUEUE_LINES + REUSE_DIRTY_LINES + queued.size() - 1;
     offer = cycle + 2;
     for (int i = 0; taken < OPERATION_SLOTS - 48; i++) begin
       r = model::new_request(heads[i % REUSE_QUEUE_LINES].line, KIND_LOAD, OPERATION_ADD, 3, 8 * random_range(0, 7),
@@ -1075,22 +1140,29 @@ module ordering_tests
     if (!exhausted) begin
       fail("bench error: every request got a slot, so the slots were not exhausted");
     end
-    $display("answer after slot reuse (gap %0d): %0d requests hold DBIDs, one waits for a slot", gap,
-             5 + REUSE_QUEUE_LINES + REUSE_DIRTY_LINES + queued.size() - 1);
+    $display("%s: %0d requests hold DBIDs, one waits for a slot", name,
+             (early_store ? 2 : 4) + REUSE_QUEUE_LINES + REUSE_DIRTY_LINES + queued.size() - 1);
 
-    // stores to the held line wait for the slots that the store line frees
+    // Stores on one line wait for the slots that the store line frees, on the held, checked line or on a line not yet
+    // checked. A join takes its line's reserved tail slot and reserves a freed one, so the second store on the line
+    // can take the older store's slot.
     offer = cycle + 2;
     for (int i = 0; i < 4; i++) begin
-      r = model::new_request(held_line, KIND_STORE, OPERATION_ADD, 3, 8 * (1 + i % 7), COMPARE_RANDOM);
+      r = model::new_request(early_store ? heads[1].line : held_line, KIND_STORE, OPERATION_ADD, 3, 8 * (1 + i % 7),
+                             COMPARE_RANDOM);
       offer_at(r, offer + longint'(i), 1);
+      atomic_engine_tb.mesh.watch_completions(r);
       reusing.push_back(r);
     end
     atomic_engine_tb.wait_cycles(30);
 
     // The head of the store line, then the head of another line, which takes the working line, so that the store
-    // reads its line from the port. Then the store, and the dirty data that holds it at I.
-    atomic_engine_tb.mesh.release_operand(head);
-    atomic_engine_tb.wait_cycles(4);
+    // reads its line from the port. Then the store, and the dirty data that holds it at I. With early_store the head
+    // has executed already.
+    if (!early_store) begin
+      atomic_engine_tb.mesh.release_operand(head);
+      atomic_engine_tb.wait_cycles(4);
+    end
     atomic_engine_tb.mesh.release_operand(single);
     atomic_engine_tb.wait_cycles(4);
     atomic_engine_tb.mesh.release_operand(store);
@@ -1103,12 +1175,15 @@ module ordering_tests
         reused = reusing[i];
       end
     end
-    if (reused != null) begin
-      $display("answer after slot reuse (gap %0d): DBID %h of the store given to request %0d with %s at cycle %0d, %s",
-               gap, store.dbid, reused.index, reused.early ? "CompDBIDResp" : "DBIDResp", reused.dbid_cycle,
+    if (reused != null && early_store) begin
+      $display("%s: DBID %h of the store given to request %0d with %s at cycle %0d, the store's operand sent at cycle %0d",
+               name, store.dbid, reused.index, answer_name(reused), reused.dbid_cycle, store.operand_cycle);
+    end else if (reused != null) begin
+      $display("%s: DBID %h of the store given to request %0d with %s at cycle %0d, %s", name, store.dbid, reused.index,
+               answer_name(reused), reused.dbid_cycle,
                store.done ? $sformatf("store completed at cycle %0d", store.done_cycle) : "store not completed");
     end else begin
-      $display("answer after slot reuse (gap %0d): DBID %h of the store not given again within 200 cycles", gap, store.dbid);
+      $display("%s: DBID %h of the store not given again within 200 cycles", name, store.dbid);
     end
     if (!store.done) begin
       fail($sformatf("no Comp for %s within 200 cycles of its operand%s", scoreboard::describe(store),
@@ -1119,8 +1194,21 @@ module ordering_tests
     end
     atomic_engine_tb.mesh.release_operands();
     atomic_engine_tb.drain(4000);
+    atomic_engine_tb.wait_cycles(20);
+
+    // exactly one completion for each store: Comp after DBIDResp, or CompDBIDResp alone
+    reusing.push_front(store);
+    foreach (reusing[i]) begin
+      count = atomic_engine_tb.mesh.completions_of(reusing[i]);
+      if (count != 1) begin
+        fail($sformatf("%0d completions for %s, answered with %s%s", count, scoreboard::describe(reusing[i]),
+                       answer_name(reusing[i]),
+                       (reused != null && i == 0) ? $sformatf(", its DBID %h given to request %0d", store.dbid, reused.index) : ""));
+      end
+    end
+    atomic_engine_tb.mesh.unwatch_completions();
     atomic_engine_tb.nominal_settings();
-    $display("answer after slot reuse (gap %0d) done at cycle %0d", gap, cycle);
+    $display("%s done at cycle %0d", name, cycle);
   endtask
 
   task automatic ordering();
@@ -1345,7 +1433,10 @@ module ordering_tests
     atomic_engine_tb.drain(4000);
     $display("late fill against slot reuse done at cycle %0d", cycle);
     for (int gap = 2; gap <= 5; gap++) begin
-      answer_after_slot_reuse(gap);
+      answer_after_slot_reuse(gap, 1'b1);
+    end
+    for (int gap = 2; gap <= 5; gap++) begin
+      answer_after_slot_reuse(gap, 1'b0);
     end
   endtask
 
