@@ -253,7 +253,7 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - The answer bit of an operation slot was written each time a DBIDResp left and read by slot number when the result reached W. The slot is given back at the pick, while the operation can still wait at I for the line-buffer port, so a new request can take the slot and rewrite the bit first. A store answered with CompDBIDResp then also got a Comp, and a plain store whose slot went to a store of a checked line lost its Comp and never completed. A unit bench of ``response_queue`` showed both sequences, and a probe in the testbench saw a slot reused between pick and result one or two times a run, so far only with harmless types.
      - high
      - The bit is read in the operation's first cycle at I and travels to W in the descriptor as ``early_comp``, and the slot is given back only as the operation leaves I. An assertion fails if a slot issues while its own DBIDResp is still queued. The same race failed random seeds 6 to 8 of a private build of the testbench with a Comp that matched no open request.
-     - ``+test=ordering`` (an AtomicStore held at I by a burst of dirty snoop data while all operation slots are taken, its slot reused by a store to a held, checked line, at gaps 2 to 5), which leaves the store without its Comp on ``0867321`` at gaps 3 and 4 and passes with the fix. The sequence with two completions is not driven. Assertion in ``response_queue``
+     - ``+test=ordering`` (an AtomicStore held at I by a burst of dirty snoop data while all operation slots are taken, its slot reused by a store to a held, checked line, at gaps 2 to 5), which leaves the store without its Comp on ``0867321`` at gaps 3 and 4 and passes with the fix. Since ``7c71539`` the run also drives the sequence with two completions (a store answered with CompDBIDResp as its DBIDResp leaves a held queue, its slot then reused by a plain store before its result, at gaps 2 to 5), and each watched store must get exactly one completion. On ``0867321`` it fails at gaps 2 and 3 with a second completion and a Comp that matches no open request, and it passes on ``b57ad33``. Assertion in ``response_queue``
    * - 49
      - The throughput condition of an AtomicStore run said only that no DBIDResp of another request shares RSP with the run. A run answered with Comp while stores to another checked line get CompDBIDResp drops to one response every two cycles, and a store to a bad word still gets DBIDResp and a Comp with DERR.
      - low
