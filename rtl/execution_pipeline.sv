@@ -162,8 +162,9 @@ module execution_pipeline
   logic [63:0] read_check;
   logic [127:0] bank_data;
   logic [255:0] bank_raw;
-  logic [127:0] bank_shifted;
-  logic [255:0] bank_operand;
+  logic r_wide;
+  logic [255:0] operand_raw;
+  logic [127:0] operand_shifted;
   logic [255:0] operand;
   logic [511:0] corrected_line;
   logic [7:0] word_corrected;
@@ -393,7 +394,7 @@ module execution_pipeline
     end
   end
 
-  // operand block from the banks
+  // operand block from the banks or the pair
   assign bank_data = r_bank_kept ? bank_kept : {bank_rdata1, bank_rdata0};
 
   always_comb begin
@@ -404,29 +405,30 @@ module execution_pipeline
     endcase
   end
 
+  assign r_wide = r_desc.kind == OP_COMPARE && r_desc.size == 3'd4;
+  assign operand_raw = r_bank_live || r_bank_kept ? bank_raw : {r_wide ? r_operand[255:128] : 128'd0, r_operand[127:0]};
+
   // Split a compare block into compare and swap values. The compare value is
   // the half at the address.
   always_comb begin
     case (r_desc.size)
-      3'd0: bank_shifted = bank_raw[135:8];
-      3'd1: bank_shifted = bank_raw[143:16];
-      3'd2: bank_shifted = bank_raw[159:32];
-      3'd3: bank_shifted = bank_raw[191:64];
-      default: bank_shifted = bank_raw[255:128];
+      3'd0: operand_shifted = operand_raw[135:8];
+      3'd1: operand_shifted = operand_raw[143:16];
+      3'd2: operand_shifted = operand_raw[159:32];
+      3'd3: operand_shifted = operand_raw[191:64];
+      default: operand_shifted = operand_raw[255:128];
     endcase
   end
 
   always_comb begin
     if (r_desc.kind != OP_COMPARE) begin
-      bank_operand = {128'd0, bank_raw[127:0]};
+      operand = {128'd0, operand_raw[127:0]};
     end else if (r_desc.offset[r_desc.size]) begin
-      bank_operand = {bank_raw[127:0], bank_shifted};
+      operand = {operand_raw[127:0], operand_shifted};
     end else begin
-      bank_operand = {bank_shifted, bank_raw[127:0]};
+      operand = {operand_shifted, operand_raw[127:0]};
     end
   end
-
-  assign operand = r_bank_live || r_bank_kept ? bank_operand : r_operand;
 
   // correct each word of the line read from the slot
   for (genvar word = 0; word < 8; word++) begin : g_decoder

@@ -171,10 +171,7 @@ module issue_scheduler
   logic iss_two;
   logic second_read;
   logic second_done;
-  logic [255:0] raw;
-  logic [127:0] raw_shifted;
   logic issue_wide;
-  logic compare_high;
 
   // operations between pick and result
   logic [ENTRY_BITS-1:0] flight [FLIGHT_DEPTH];
@@ -494,35 +491,13 @@ module issue_scheduler
   assign opbuf_read_index = buffer_index;
 
   // Take the operand block from the operand buffer, whose entry is given
-  // back only when the operation leaves I. A bank operand reaches the
-  // pipeline at R on its own path, which ignores this one.
+  // back only when the operation leaves I. The pipeline places it at R, as
+  // it does a bank operand, so that only the pair select lies in this cycle.
   assign issue_wide = iss_desc.kind == OP_COMPARE && iss_desc.size == 3'd4;
-  assign raw = {issue_wide ? opbuf_high : 128'd0, opbuf_low};
+  assign iss_operand = {opbuf_high, opbuf_low};
   assign opbuf_release = iss_valid && iss_ready && iss_opbuf;
   assign second_release = iss_valid && iss_ready && issue_wide;
   assign second_release_pair = iss_opbuf;
-
-  // Split a compare block into compare and swap values. The compare value is
-  // the half at the address.
-  always_comb begin
-    case (iss_desc.size)
-      3'd0: raw_shifted = raw[135:8];
-      3'd1: raw_shifted = raw[143:16];
-      3'd2: raw_shifted = raw[159:32];
-      3'd3: raw_shifted = raw[191:64];
-      default: raw_shifted = raw[255:128];
-    endcase
-  end
-
-  assign compare_high = iss_desc.offset[iss_desc.size];
-
-  always_comb begin
-    if (iss_desc.kind == OP_COMPARE) begin
-      iss_operand = compare_high ? {raw[127:0], raw_shifted} : {raw_shifted, raw[127:0]};
-    end else begin
-      iss_operand = {128'd0, raw[127:0]};
-    end
-  end
 
   // operations between pick and result, in order
   assign flight_more = flight_count + 4'd1;
