@@ -269,8 +269,8 @@ module response_queue
   end
 
   // Read the bit in the operation's first cycle at I and keep it there. The
-  // slot goes back to the pool at the pick, and a new request's DBIDResp can
-  // rewrite the bit while the operation still waits at I or in the pipeline,
+  // slot goes back to the pool as the operation leaves I, and a new request's
+  // DBIDResp can then rewrite the bit while the operation is in the pipeline,
   // so the bit travels to the result in the descriptor instead.
   always_ff @(posedge clk) begin
     if (reset) begin
