@@ -335,9 +335,12 @@ module execution_pipeline
     end
   end
 
+  // Load R whenever I holds an operation, so that the gate's enable is a
+  // flop. R moves on every cycle, and its fields are read only with r_valid
+  // or into X, whose gate opens on r_valid.
   clock_gate u_r_gate (
     .clk(clk),
-    .enable(issue_accept),
+    .enable(iss_held),
     .test_enable(test_enable),
     .gated_clk(r_clk)
   );
