@@ -72,6 +72,9 @@ module response_queue
   logic late_comp;
   logic dbid_comp;
   logic [OPS-1:0] answered;
+  logic answer_valid;
+  logic [OP_BITS-1:0] answer_slot;
+  logic answer_comp;
   logic picked;
   logic slot_answered;
   logic answered_kept;
@@ -260,10 +263,26 @@ module response_queue
   assign late_comp = dbid_head_late && head_held && head_checked && !head_bad[dbid_head_word];
   assign dbid_comp = dbid_head[0] || late_comp;
 
+  // Register each answer and write its slot's bit in the next cycle, so that
+  // the late pop and check reach a few flops instead of 256. A read in that
+  // cycle takes the registered answer.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= dbid_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_slot <= dbid_head[8:1];
+    answer_comp <= late_comp;
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < OPS; slot++) begin
-      if (dbid_pop && dbid_head[8:1] == OP_BITS'(slot)) begin
-        answered[slot] <= late_comp;
+      if (answer_valid && answer_slot == OP_BITS'(slot)) begin
+        answered[slot] <= answer_comp;
       end
     end
   end
@@ -284,6 +303,9 @@ module response_queue
     slot_answered = 1'b0;
     for (int slot = 0; slot < OPS; slot++) begin
       slot_answered = slot_answered | (issue_slot == OP_BITS'(slot) && answered[slot]);
+    end
+    if (answer_valid && answer_slot == issue_slot) begin
+      slot_answered = answer_comp;
     end
   end
 
