@@ -182,9 +182,19 @@ module chi_receive_channel #(
 
     assign side_back_held = back_held;
 
+    // Check the side registers only once the core reset has acted, because
+    // they hold any value from power-up until its first edge.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // the back register is taken only behind the front one
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!reset && reset_seen) begin
         assert (!(back_held && !side_held)) else $error("chi_receive_channel: back side register taken while the front is empty");
       end
     end
