@@ -407,6 +407,7 @@ module atomic_engine
   logic [LINES-1:0] refill_wanted;
   logic [LINES-1:0][OP_BITS-1:0] head_slot;
   logic refill_valid;
+  logic head_busy;
   logic [ENTRY_BITS-1:0] refill_entry;
   op_desc_t refill_desc;
   logic [OP_BITS-1:0] refill_link;
@@ -583,6 +584,7 @@ module atomic_engine
     .refill_index(refill_index),
     .refill_ready(refill_ready),
     .refill_bank(refill_bank),
+    .head_busy(head_busy),
     .arrival_valid(arrival_valid),
     .arrival_slot(arrival_slot),
     .arrival_bank(arrival_bank),
@@ -660,6 +662,7 @@ module atomic_engine
     .refill_index(refill_index),
     .refill_ready(refill_ready),
     .refill_bank(refill_bank),
+    .head_busy(head_busy),
     .stream_start(stream_start),
     .stream_start_link(stream_start_link),
     .stream_start_tail(stream_start_tail),

@@ -51,6 +51,7 @@ module operation_queue
   output logic [INDEX_BITS-1:0] refill_index,
   output logic refill_ready,
   output logic [1:0] refill_bank,
+  input logic head_busy,
 
   // streaming line
   input logic stream_start,
@@ -935,13 +936,16 @@ module operation_queue
   end
 
   // A refill reads past queued writes unless one of them holds its head.
+  // It does not follow a refill that P3 may hold back in the table, so that
+  // the two never need the head registers in one cycle.
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
       choice_queued[entry] = write_valid[entry] && write_word[entry].desc.op_slot == choice_slot;
     end
   end
 
-  assign refill_go = refill_picked && refill_wanted[refill_choice] && choice_queued == 2'b00 && write_room;
+  assign refill_go = refill_picked && refill_wanted[refill_choice] && choice_queued == 2'b00 && write_room
+                     && !(refill_inflight && head_busy);
   assign refill_read = refill_go && !walk_port;
 
   always_ff @(posedge clk) begin

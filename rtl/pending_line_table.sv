@@ -88,6 +88,7 @@ module pending_line_table
   input logic [INDEX_BITS-1:0] refill_index,
   input logic refill_ready,
   input logic [1:0] refill_bank,
+  output logic head_busy,
 
   // operand written
   input logic arrival_valid,
@@ -254,6 +255,24 @@ module pending_line_table
   logic [INDEX_BITS-1:0] head_write_index;
   logic [LINES-1:0] issue_vec;
   logic [LINES-1:0] refill_vec;
+  logic head_want;
+  logic refill_now;
+  logic [ENTRY_BITS-1:0] refill_now_entry;
+  op_desc_t refill_now_desc;
+  logic [OP_BITS-1:0] refill_now_link;
+  logic refill_now_opbuf;
+  logic [INDEX_BITS-1:0] refill_now_index;
+  logic refill_now_ready;
+  logic [1:0] refill_now_bank;
+  logic hold_valid;
+  logic [ENTRY_BITS-1:0] hold_entry;
+  op_desc_t hold_desc;
+  logic [OP_BITS-1:0] hold_link;
+  logic hold_opbuf;
+  logic [INDEX_BITS-1:0] hold_index;
+  logic hold_ready;
+  logic [1:0] hold_bank;
+  logic hold_arrival;
   logic [LINES-1:0] arrival_vec;
   logic [LINES-1:0] sent_vec;
   logic [LINES-1:0] response_vec;
@@ -294,7 +313,8 @@ module pending_line_table
       stream_vec[entry] = stream_valid && stream_line[entry];
       next_vec[entry] = next_valid && next_line[entry];
       single_vec[entry] = head_valid[entry] && queue_count[entry] == 6'd1;
-      refill_wanted[entry] = active[entry] && !head_valid[entry] && !empty_vec[entry] && !stream_vec[entry] && !next_vec[entry];
+      refill_wanted[entry] = active[entry] && !head_valid[entry] && !empty_vec[entry] && !stream_vec[entry] && !next_vec[entry]
+                             && !(hold_valid && hold_entry == ENTRY_BITS'(entry));
     end
   end
 
@@ -540,15 +560,16 @@ module pending_line_table
 
   // Work out the stall for a join and for a new line apart, and let the hit
   // choose between them last. A pair for the head of its line waits while a
-  // refill writes a head, since the head registers take one write a cycle.
+  // held refill writes a head, since the head registers take one write a
+  // cycle.
   assign pool_hit_ok = p3_wide ? pool_count >= 3'd2 : pool_count >= 3'd1;
   assign pool_miss_ok = p3_wide ? pool_count >= 3'd3 : pool_count >= 3'd2;
   // A pair whose request and hand-off name different lines stays in P3
   // until the core reset, because every later pair is off by the same count.
   assign stall_common = !dbid_room || p3_mismatch;
   assign stall_hit = !pool_hit_ok || target_full || target_limit || (p3_wide && !pair_ok && !record_ok)
-                   || (target_stream ? !stream_room : (target_empty ? refill_valid : !write_room));
-  assign stall_miss = !pool_miss_ok || !free_found || !read_room || refill_valid;
+                   || (target_stream ? !stream_room : (target_empty ? hold_valid : !write_room));
+  assign stall_miss = !pool_miss_ok || !free_found || !read_room || hold_valid;
   assign stall = stall_common || (hit ? stall_hit : stall_miss);
   assign p3_go = p3_valid && !stall;
   assign pair_ready = !p3_valid || p3_go;
@@ -658,9 +679,9 @@ module pending_line_table
       alloc_vec[entry] = alloc_valid && free_vec[entry];
       claim_vec[entry] = p3_valid && !hit && free_found && free_vec[entry];
       load_vec[entry] = p3_go && to_head && (hit ? p3_target[entry] : free_vec[entry]);
-      head_write_vec[entry] = !refill_valid && (hit ? p3_valid && to_head && p3_target[entry] : claim_vec[entry]);
+      head_write_vec[entry] = !hold_valid && (hit ? p3_valid && to_head && p3_target[entry] : claim_vec[entry]);
       issue_vec[entry] = issue_valid && (issue_head ? issue_head_line[entry] : stream_line[entry]);
-      refill_vec[entry] = refill_valid && refill_entry == ENTRY_BITS'(entry);
+      refill_vec[entry] = refill_now && refill_now_entry == ENTRY_BITS'(entry);
       arrival_vec[entry] = arrival_valid && head_slot[entry] == arrival_slot;
       sent_vec[entry] = snoop_sent_valid && snoop_sent_entry == ENTRY_BITS'(entry);
       response_vec[entry] = snoop_response_valid && snoop_response_entry == ENTRY_BITS'(entry);
@@ -672,11 +693,50 @@ module pending_line_table
   end
 
   // Write a head from one source a cycle, so that each entry's head
-  // registers need no select of their own.
-  assign head_write_desc = refill_valid ? refill_desc : enq_desc;
-  assign head_write_link = refill_valid ? refill_link : new_tail;
-  assign head_write_opbuf = refill_valid ? refill_opbuf : use_pair;
-  assign head_write_index = refill_valid ? refill_index : enq_index;
+  // registers need no select of their own. A pair in P3 that loads a head
+  // takes the source ahead of a refill that the RAM returns in the same
+  // cycle, and the refill is held and written in the next cycle, so that a
+  // new line's DBIDResp does not wait for a refill of another line. The
+  // operation queue reads no refill that could land beside a held one.
+  assign head_want = p3_valid && (hit ? to_head : free_found);
+  assign head_busy = p3_valid && (!hit || target_empty);
+  assign refill_now = hold_valid || (refill_valid && !head_want);
+  assign refill_now_entry = hold_valid ? hold_entry : refill_entry;
+  assign refill_now_desc = hold_valid ? hold_desc : refill_desc;
+  assign refill_now_link = hold_valid ? hold_link : refill_link;
+  assign refill_now_opbuf = hold_valid ? hold_opbuf : refill_opbuf;
+  assign refill_now_index = hold_valid ? hold_index : refill_index;
+  assign refill_now_ready = hold_valid ? hold_ready : refill_ready;
+  assign refill_now_bank = hold_valid ? hold_bank : refill_bank;
+
+  // Keep an operand that arrives while the refill is held, since the head
+  // registers take it only once the refill is written.
+  assign hold_arrival = arrival_valid && arrival_slot == refill_desc.op_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= refill_valid && head_want && !hold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_valid && !hold_valid) begin
+      hold_entry <= refill_entry;
+      hold_desc <= refill_desc;
+      hold_link <= refill_link;
+      hold_opbuf <= refill_opbuf;
+      hold_index <= refill_index;
+      hold_ready <= refill_ready || hold_arrival;
+      hold_bank <= hold_arrival ? arrival_bank : refill_bank;
+    end
+  end
+
+  assign head_write_desc = refill_now ? refill_now_desc : enq_desc;
+  assign head_write_link = refill_now ? refill_now_link : new_tail;
+  assign head_write_opbuf = refill_now ? refill_now_opbuf : use_pair;
+  assign head_write_index = refill_now ? refill_now_index : enq_index;
 
   // Add a step of the snoop count to its two low bits, and let the sign and
   // carry of that sum choose among the upper bits and their neighbours,
@@ -797,7 +857,7 @@ module pending_line_table
       end else if (arrival_vec[entry]) begin
         head_ready_next[entry] = 1'b1;
       end else if (refill_vec[entry]) begin
-        head_ready_next[entry] = refill_ready;
+        head_ready_next[entry] = refill_now_ready;
       end else begin
         head_ready_next[entry] = head_ready[entry];
       end
@@ -806,7 +866,7 @@ module pending_line_table
       // issues, so the late issue meets the ready flops in one gate.
       first_keep[entry] = alloc_vec[entry] || first[entry];
       ready_keep[entry] = held_next[entry] && (load_vec[entry] || refill_vec[entry] || head_valid[entry])
-                          && !load_vec[entry] && (arrival_vec[entry] || (refill_vec[entry] ? refill_ready : head_ready[entry]));
+                          && !load_vec[entry] && (arrival_vec[entry] || (refill_vec[entry] ? refill_now_ready : head_ready[entry]));
     end
   end
 
@@ -895,14 +955,14 @@ module pending_line_table
       if (head_write_vec[entry]) begin
         head_desc[entry].early_comp <= early_comp;
       end else if (refill_vec[entry]) begin
-        head_desc[entry].early_comp <= refill_desc.early_comp;
+        head_desc[entry].early_comp <= refill_now_desc.early_comp;
       end
 
       head_ready[entry] <= head_ready_next[entry];
       if (arrival_vec[entry]) begin
         head_bank[entry] <= arrival_bank;
       end else if (refill_vec[entry]) begin
-        head_bank[entry] <= refill_bank;
+        head_bank[entry] <= refill_now_bank;
       end
     end
   end
@@ -953,6 +1013,7 @@ module pending_line_table
     if (!reset) begin
       assert ($onehot0(pair_match)) else $error("pending_line_table: line in more than one entry");
       assert (!(hit && p3_target != '0 && !$onehot(p3_target))) else $error("pending_line_table: target of a hit in more than one entry");
+      assert (!(hold_valid && refill_valid)) else $error("pending_line_table: refill returned beside a held refill");
     end
     if (!reset && p3_valid && hit) begin
       assert (target_empty == ((p3_target & empty_vec) != '0)) else $error("pending_line_table: registered empty term of the target is wrong");
