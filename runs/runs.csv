@@ -70,3 +70,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 global route probe on the tree with the balance change,1950587 (tree database of ad6773e),global route without repair,-265.9,-151671,+8.8 (slow); -14.6 (fast),5287,-,32344,"worst path x_line to wl_data again; the loss against -176.7 ps not analysed"
 2026-12-27 placement of the frozen RTL,cb2b6c9 (RTL of 35fb86f),placement,-216.5,-259958,-10.4 (fast),-,-,-,"157,809 cells, 50.4% utilization; worst endpoints read_check of the line buffer through read_valid and fill_ready (830d538)"
 2026-12-27 tree of the frozen RTL (stopped in hold repair),cb2b6c9 (RTL of 35fb86f),clock tree (setup repair),-166.6,-106677,-,-,-,-,"flops at 499 / 514 / 542 ps (1st / 50th / 99th); -304.2 ps before setup repair; gate SE 148.0 ps and ENA 253.1 ps; stopped with 6,367 hold endpoints to repair"
+2026-12-27 synthesis after the refill hold,eae08b4,synthesis,-,-,-,-,-,30819 (with macros),"148,351 cells; worst slack 167.5 ps with ideal wires, against 148,458 cells and 111.8 ps on fc57342"
+2026-12-27 bench after the refill hold,"eae08b4 (signoff run --only lock,design,bench)",bench,-,-,-,-,-,-,"3 of 12 runs pass; 416 first responses later than 10 cycles in the nine failing runs against 427 on fc57342; first response 55 cycles (raw 31), full-load window 0.838 operations a cycle"

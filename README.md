@@ -24,7 +24,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Mutants caught | 85% overall, 70% in control | cannot run while `+test=workload` fails; 93.3% and 90% on `33dde72`, before the operand path | `make mutants` on `16a29de` | open |
 | Coverage | 90% of lines and branches | cannot run while a bench run fails | same | open |
 | No control output unknown after reset | none | 0 of 15 on the RTL | `scripts/check_reset_unknowns.py --rtl` on `3cddffe` | met on RTL |
-| Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 147,857 after synthesis of the frozen RTL; 175,929 after the tree of `4ab3068` | CI on a clean clone of `2592e4f`; merged flow on `9bc14de` ([record](runs/2026-12-27-merged-flow-global-route.rst)) | open |
+| Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 147,857 after synthesis of the frozen RTL; 148,351 after synthesis of `eae08b4` (148,458 on `fc57342`); 175,929 after the tree of `4ab3068` | CI on a clean clone of `2592e4f`; `make synth-report` ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)); merged flow on `9bc14de` ([record](runs/2026-12-27-merged-flow-global-route.rst)) | open |
 | Die area (goal) | at most 51,965 um2 | 71,851 um2 (379.08 x 189.54 um) | `flow/config.mk` on `9bc14de` | open |
 | Starting utilization | 48% | 48.6% on the floorplan and 48.7% on the global placement, with the synthesis of the frozen RTL | `flow/floorplan.tcl` and `scripts/check_floorplan.py` in CI on `2592e4f` | met |
 | Setup at SS, `func` | slack at least 0 | -216.5 ps after placement of the frozen RTL (TNS -260.0 ns) and -166.6 ps after its tree's setup repair (TNS -106.7 ns, the run stopped in hold repair, [record](runs/2026-12-27-frozen-rtl-placement.rst)); -120.1 ps after the tree (TNS -43.4 ns) and -176.7 ps at a global-route probe without repair, on the RTL of `4ab3068`; with the balance change of `ad6773e`, -101.8 ps after the tree and -265.9 ps at the probe, a loss not yet read; the worst path at global route is the `x_line` to `wl_data` loop, whose two gates hang below different halves of the core tree | merged flow on `9bc14de` ([record](runs/2026-12-27-merged-flow-global-route.rst)) | open |
@@ -41,13 +41,13 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 
 ## Open
 
-- The full-load window and the first-response bound (rows of `signoff/pending`). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, so 0.95 needs about 389 flits in 359 cycles, and a third overlapping hot line passes through the single-port descriptor RAM ([record](runs/2026-12-26-fill-capture-and-slot-return.rst)). A DBIDResp held one cycle by a P3 stall starts the interval at its due cycle, so the requester's whole operand delay counts, and the single line-buffer port falls behind in the cases of dirty snoop data beside fills. The bench author's open questions on these rules are in [the record](runs/2026-12-26-steady-windows-and-first-response-questions.rst). Coverage, mutants and the SRAM-enable check wait for these runs to pass.
+- The full-load window and the first-response bound (rows of `signoff/pending`). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, so 0.95 needs about 389 flits in 359 cycles, and a third overlapping hot line passes through the single-port descriptor RAM ([record](runs/2026-12-26-fill-capture-and-slot-return.rst)). A trial that answered every AtomicStore of a held line with CompDBIDResp still completed 0.800 a cycle in the window of seed 1, where issue waits for result-queue room, for the next hot line and behind a held issue register, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). A DBIDResp held one cycle by a P3 stall starts the interval at its due cycle, so the requester's whole operand delay counts, and at one request a cycle every stall leaves a backlog in the ingress queue that makes each later new line late. New lines no longer wait for a head refill (`eae08b4`, 427 to 416 late first responses in the nine runs, 5,188 to 4,969 over the bench's seeds 1 to 12). The write ring, the DBID queue and the single line-buffer port, which falls behind in the cases of dirty snoop data beside fills, remain. The bench author's open questions on these rules are in [the record](runs/2026-12-26-steady-windows-and-first-response-questions.rst). Coverage, mutants and the SRAM-enable check wait for these runs to pass.
 - Cells. The operand path v2 took synthesis from 102,977 to about 148,000 cells, within the synthesis limit of 150,000 but over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal.
 - Physical closure of the current RTL. The merged flow (the tree without latency balancing at 499 / 515 / 572 ps at the flops, against about 800 ps before, the scan-enable tree, the scan-input hold at the port and the layer parasitics fitted to sign-off's extraction) ran to global route on the RTL of `4ab3068`. Global route does not converge: the east half (the line buffer's store and the egress regfiles) overflows on M4 and M6. Setup reads -120.1 ps after the tree and -176.7 ps at the global-route probe, on the `x_line` to `wl_data` loop, whose gates hang below different halves of the core tree. The next run relieves the east half before the tree, puts both loop gates under one branch and builds the tree without non-default rules on the leaf nets ([record](runs/2026-12-27-merged-flow-global-route.rst)).
 - The frozen RTL loses 110 ps of setup at placement against `4ab3068` (-216.5 against -106.3 ps), on the line buffer's `read_check` through `read_valid`, which gates the fill and snoop-data turns since `830d538`. The fill's turn has to come from a registered condition before the next closure run ([record](runs/2026-12-27-frozen-rtl-placement.rst)).
 - No detailed route of the current RTL exists. The routing, DRC, LVS, setup, hold, clock-slew and electrical misses in `signoff/pending` are those of the routed databases of `d4147f3` and `bec6c8b`, before the operand path, and `make signoff` has not run on the current RTL.
 - The last review found three faults in the changes after the operand path (design review rows 48 to 50), all fixed. The fill-capture rule, the port order and the slot return of `269d753` to `cc36986` were made after that review and have not been reviewed.
-- Weaknesses seen and not yet covered: the sequence in which a store answered with CompDBIDResp would also get a Comp is not driven by the bench; with a random start state, an assertion of the receive channel fires before the core reset has acted; in the synthesized netlist the idle run missed one first response that the RTL meets, not traced.
+- Weaknesses seen and not yet covered: the sequence in which a store answered with CompDBIDResp would also get a Comp is not driven by the bench; with a random start state (`+verilator+rand+reset+2`), assertions of `data_array_port` and a regfile wrapper fire at the first clock edge, before the core reset has acted, and one of the table fires at 109 ns on seed 4, not traced (the receive channel's waits for the reset since `a776de9`); in the synthesized netlist the idle run missed one first response that the RTL meets, not traced.
 
 ## Building
 
