@@ -992,9 +992,19 @@ module atomic_engine
   assign block_wake_held = wake_direct_held || unit_busy_held != '0;
   assign block_wake = wake_direct || block_wake_held;
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that the clock runs in every cycle in which the idle terms ask for it
   always_ff @(posedge clk) begin
-    if (!core_reset && (control_busy || rx_busy || tx_busy || pipeline_busy || bist_busy)) begin
+    if (reset_seen && !core_reset && (control_busy || rx_busy || tx_busy || pipeline_busy || bist_busy)) begin
       assert (block_wake) else $error("atomic_engine: block clock gated while a unit is busy");
     end
   end

@@ -87,6 +87,16 @@ module chi_receive_channel #(
     end
   end
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // drop LCrdReturn flits
   assign credit_return = capture_valid && capture_flit[OPCODE_LSB +: OPCODE_BITS] == '0;
   assign push = capture_valid && !credit_return;
@@ -182,19 +192,9 @@ module chi_receive_channel #(
 
     assign side_back_held = back_held;
 
-    // Check the side registers only once the core reset has acted, because
-    // they hold any value from power-up until its first edge.
-    logic reset_seen = 1'b0;
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        reset_seen <= 1'b1;
-      end
-    end
-
     // the back register is taken only behind the front one
     always_ff @(posedge clk) begin
-      if (!reset && reset_seen) begin
+      if (reset_seen && !reset) begin
         assert (!(back_held && !side_held)) else $error("chi_receive_channel: back side register taken while the front is empty");
       end
     end
@@ -273,7 +273,7 @@ module chi_receive_channel #(
 
   // flag a flit sent without a credit
   always_ff @(posedge clk) begin
-    if (!reset && capture_valid) begin
+    if (reset_seen && !reset && capture_valid) begin
       assert (outstanding != '0) else $error("chi_receive_channel: flit without a credit");
     end
   end

@@ -78,9 +78,19 @@ module chi_transmit_channel #(
     end
   end
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the mesh stop never holds more than 15 credits for us
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(credit_seen && !used && credits == 4'd15)) else $error("chi_transmit_channel: credit count overflow");
     end
   end

@@ -581,9 +581,19 @@ module data_array_port
   // status
   assign empty = ring_write == ring_return && !da_rd_valid && !captured && writeback_state == WB_IDLE && retire_empty && release_valid == 2'b00;
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the data array never returns more reads than were issued, and the pick is the lowest free slot
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(capture && ring_return == ring_issue)) else $error("data_array_port: read data without a read");
       assert (!(capture && captured && !consume)) else $error("data_array_port: read data taken over a line not yet written");
       assert (!(retire_valid && retire_full)) else $error("data_array_port: write-back queue overflow");

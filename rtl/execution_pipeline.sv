@@ -689,9 +689,19 @@ module execution_pipeline
   // edges that W and an eviction after the last operation need.
   assign busy = r_valid || x_valid;
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that no fill or snoop write meets a copy of its slot in the pipeline
   always_ff @(posedge clk) begin
-    if (!reset && line_write_valid) begin
+    if (reset_seen && !reset && line_write_valid) begin
       assert (!(wl_dirty && wl_slot == line_write_slot) && !(r_valid && r_slot == line_write_slot) && !(x_valid && x_slot == line_write_slot))
         else $error("execution_pipeline: slot %0d written while its line is in the pipeline", line_write_slot);
     end

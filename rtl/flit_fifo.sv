@@ -75,9 +75,19 @@ module flit_fifo #(
   assign not_empty = count != '0;
   assign full = count == (INDEX_BITS + 1)'(DEPTH);
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the credit accounting upstream
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(push && full && !pop)) else $error("flit_fifo: push into a full FIFO");
       assert (!(pop && !not_empty && !push)) else $error("flit_fifo: pop from an empty FIFO");
     end

@@ -587,9 +587,19 @@ module issue_scheduler
 
   assign empty = !iss_held && flight_count == '0;
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // results come only for issued operations
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(res_valid && flight_count == '0)) else $error("issue_scheduler: result without an issue");
       assert (!(pick && flight_count == 4'(FLIGHT_DEPTH))) else $error("issue_scheduler: too many operations in flight");
       assert (!(batch_live && (first_batch & ~first_ready) != '0)) else $error("issue_scheduler: a batched first operation is no longer ready");

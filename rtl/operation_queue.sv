@@ -898,9 +898,19 @@ module operation_queue
     end
   end
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the slot of each entry behind the head is the link of the one before
   always_ff @(posedge clk) begin
-    if (!reset && stream_pop && stream_write != stream_next_read) begin
+    if (reset_seen && !reset && stream_pop && stream_write != stream_next_read) begin
       assert (at_next || stream[stream_next_read[5:0]].desc.op_slot == stream_head.link) else $error("operation_queue: stream entry off its line's chain");
     end
   end
@@ -1476,7 +1486,7 @@ module operation_queue
 
   // a slot is never written twice before it issues, write data always has byte enables, a refill never meets a queued write, an offered entry is free and the free count matches the free slots
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(refill_read && table_write && enq_desc.op_slot == ram_addr)) else $error("operation_queue: refill of a slot being written");
       assert (!(refill_read && choice_slot != head_slot[refill_choice])) else $error("operation_queue: refill of a moved head");
       assert (!(operand_written && present[operand_slot])) else $error("operation_queue: second operand for slot %0d", operand_slot);

@@ -997,10 +997,20 @@ module pending_line_table
   assign empty = valid == '0 && !p3_valid;
   assign pair_error = p3_valid && p3_mismatch;
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the target's registered terms match the entry, a new line takes a free entry, the split count adds up, and the ready, empty and count flops match the state
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < LINES; entry++) begin
-      if (!reset) begin
+      if (reset_seen && !reset) begin
         assert (owed_next[entry] == owed[entry] + owed_step[entry]) else $error("pending_line_table: snoop count of entry %0d adds up wrong", entry);
         assert (first_ready[entry] == (held[entry] && first[entry] && head_valid[entry] && head_ready[entry])) else $error("pending_line_table: first-ready flop of entry %0d is wrong", entry);
         assert (spread_ready[entry] == (held[entry] && !first[entry] && head_valid[entry] && head_ready[entry])) else $error("pending_line_table: spread-ready flop of entry %0d is wrong", entry);
@@ -1010,20 +1020,20 @@ module pending_line_table
         assert (!active[entry] || (queue_count[entry] == '0) == empty_vec[entry]) else $error("pending_line_table: queue count of entry %0d disagrees with its empty flop", entry);
       end
     end
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert ($onehot0(pair_match)) else $error("pending_line_table: line in more than one entry");
-      assert (!(hit && p3_target != '0 && !$onehot(p3_target))) else $error("pending_line_table: target of a hit in more than one entry");
+      assert (!(p3_valid && hit && p3_target != '0 && !$onehot(p3_target))) else $error("pending_line_table: target of a hit in more than one entry");
       assert (!(hold_valid && refill_valid)) else $error("pending_line_table: refill returned beside a held refill");
     end
-    if (!reset && p3_valid && hit) begin
+    if (reset_seen && !reset && p3_valid && hit) begin
       assert (target_empty == ((p3_target & empty_vec) != '0)) else $error("pending_line_table: registered empty term of the target is wrong");
       assert (target_full == ((p3_target & full_vec) != '0)) else $error("pending_line_table: registered full term of the target is wrong");
       assert (target_limit == ((p3_target & limit_vec) != '0)) else $error("pending_line_table: registered limit term of the target is wrong");
     end
-    if (!reset && alloc_valid) begin
+    if (reset_seen && !reset && alloc_valid) begin
       assert (!valid[free_pick]) else $error("pending_line_table: new line in a valid entry %0d", free_pick);
     end
-    if (!reset && writeback_taken) begin
+    if (reset_seen && !reset && writeback_taken) begin
       assert (valid[writeback_entry] && retiring[writeback_entry]) else $error("pending_line_table: write-back of entry %0d, which does not retire", writeback_entry);
     end
   end

@@ -62,9 +62,19 @@ module register_queue #(
     end
   end
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the callers
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(push && full && !pop)) else $error("register_queue: push into a full queue");
       assert (!(pop && empty)) else $error("register_queue: pop from an empty queue");
     end

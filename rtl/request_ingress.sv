@@ -251,8 +251,18 @@ module request_ingress
   // into a flop of P3, so the compare stays off the pair's valid.
   assign pair_mismatch = pair_line != pair_line_check;
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(read_pending && !pop && 32'(decoded_count) == DECODED_DEPTH)) else $error("request_ingress: push into a full decoded queue");
     end
   end

@@ -578,11 +578,21 @@ module response_queue
     end
   end
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The result queues never overflow, because issue waits for room. The
   // answer bit is final when it is read, because an operand arrives only
   // after its DBIDResp has left.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(comp_push && comp_full)) else $error("response_queue: Comp queue overflow");
       assert (!(egress_push && egress_count == 5'(EGRESS_DEPTH))) else $error("response_queue: egress queue overflow");
       assert (!(picked && issue_slot_waiting)) else $error("response_queue: operation slot %0d issued before its DBIDResp left", issue_slot);

@@ -219,9 +219,19 @@ module snoop_sequencer
   // status
   assign empty = job_pending == '0 && !reading && !active && !snp_out_valid;
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // an active round always has a core left to snoop
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(active && !core_found)) else $error("snoop_sequencer: active round without sharers");
     end
   end

@@ -110,8 +110,18 @@ module sram_64x256 #(
     end
   end
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && read_pending) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && read_pending) begin
       assert (rdata_used) else $error("sram_64x256: read data not used");
     end
   end
