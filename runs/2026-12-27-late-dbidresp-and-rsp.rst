@@ -146,7 +146,7 @@ The random run judges a different number of lines on each commit, because a line
 
 ``make synth-report`` (ideal wires) gives 148,458 cells on ``fc57342`` and 148,351 on ``eae08b4``, with a worst setup slack of 111.8 and 167.5 ps and 205.7 and 253.7 ps at the descriptor RAM's address. The two runs differ by the synthesis's own choices as well as by the change.
 
-The assertion of the receive channel that fired with a random start state now waits for the first core reset (``a776de9``). Started with ``+verilator+rand+reset+2``, ``+test=idle`` passes on seeds 2 and 5 to 10 and stops at 1 ns on seeds 1 and 3, on the slot-pick assertion of ``data_array_port`` and the read-data assertion of a regfile wrapper, which have the same cause and were left as they are. Seed 4 stops at 109 ns on the table's one-hot target assertion, which was not traced.
+Started with ``+verilator+rand+reset+2``, ``+test=idle`` stopped at the first clock edge on four of sixteen seeds of ``eae08b4``, on assertions that read flops before the core reset had acted (the receive channel's side registers, the slot pick of ``data_array_port``, the read-data check of the regfile wrappers and the table's first-ready flops). Every module with assertions now sets a flag at the core reset and checks only once it is set (``a776de9`` for the receive channel, ``9e18cc4`` for the rest), and synthesis keeps none of the flags. On seed 4 the table's one-hot target check fired at 109 ns, after the reset, because P3's hit flop and target have no reset, and it now holds only while P3 has a pair. From a random start ``idle``, ``ecc``, ``quarter``, ``bist``, ``reset_core`` and ``reset_both`` on seeds 1 to 16 then end as from the default start, with no assertion error. In a scratch copy in which the receive channel's front side register clears whenever the back one loads, ``+test=snoop`` still fails on its assertion.
 
 Not checked
 -----------

@@ -47,7 +47,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 - The frozen RTL loses 110 ps of setup at placement against `4ab3068` (-216.5 against -106.3 ps), on the line buffer's `read_check` through `read_valid`, which gates the fill and snoop-data turns since `830d538`. The fill's turn has to come from a registered condition before the next closure run ([record](runs/2026-12-27-frozen-rtl-placement.rst)).
 - No detailed route of the current RTL exists. The routing, DRC, LVS, setup, hold, clock-slew and electrical misses in `signoff/pending` are those of the routed databases of `d4147f3` and `bec6c8b`, before the operand path, and `make signoff` has not run on the current RTL.
 - The last review found three faults in the changes after the operand path (design review rows 48 to 50), all fixed. The fill-capture rule, the port order and the slot return of `269d753` to `cc36986` were made after that review and have not been reviewed.
-- Weaknesses seen and not yet covered: the sequence in which a store answered with CompDBIDResp would also get a Comp is not driven by the bench; with a random start state (`+verilator+rand+reset+2`), assertions of `data_array_port` and a regfile wrapper fire at the first clock edge, before the core reset has acted, and one of the table fires at 109 ns on seed 4, not traced (the receive channel's waits for the reset since `a776de9`); in the synthesized netlist the idle run missed one first response that the RTL meets, not traced.
+- Weaknesses seen and not yet covered: the sequence in which a store answered with CompDBIDResp would also get a Comp is not driven by the bench; the RTL's assertions wait for the first core reset since `9e18cc4`, and from a random start state six runs on 16 seeds each end as from the default start, but the other six runs have not been started that way; in the synthesized netlist the idle run missed one first response that the RTL meets, not traced.
 
 ## Building
 
