@@ -1,12 +1,12 @@
 Late DBIDResps, RSP and the line-buffer port
 ============================================
 
-This record follows the bench of ``fc57342`` (the frozen RTL with the registered fill turn of the line buffer), whose nine failing runs give 427 first responses later than 10 cycles. It gives the causes of the late DBIDResps found with probes, the change made for the largest cause that could be removed without a new resource, four trials that were measured and dropped, and what the specification and the interface specification allow for CompDBIDResp. Bench figures come from ``signoff run signoff/atomic_engine.toml --only lock,design,bench`` on the commit named. Figures marked "seeds 1 to 12" come from a Verilator build of the same sources, made with signoff's own command line, that ran the nine failing runs with the bench's ``+seed`` from 1 to 12. Seed 1 of that build gives the same logs as signoff. The probes bound into that build were not committed.
+This record follows the bench of ``fc57342`` (the frozen RTL with the registered fill turn of the line buffer), whose nine failing runs give 427 first responses later than 10 cycles. It gives the causes of the late DBIDResps found with probes, the change made for the largest cause that could be removed without a new resource, six trials that were measured and dropped, and what the specification and the interface specification allow for CompDBIDResp. Bench figures come from ``signoff run signoff/atomic_engine.toml --only lock,design,bench`` on the commit named. Figures marked "seeds 1 to 12" come from a Verilator build of the same sources, made with signoff's own command line, that ran the nine failing runs with the bench's ``+seed`` from 1 to 12. Seed 1 of that build gives the same logs as signoff. The probes bound into that build were not committed.
 
 Late DBIDResps
 --------------
 
-The bench takes a DBIDResp as due in the cycle in which an idle engine sends it, and it fails a DBIDResp that leaves earlier, so the engine has no slack on it. A cycle that P3 holds any request therefore makes every new line behind it late, and at one request a cycle the ingress queue keeps that backlog until the traffic pauses. The full-load parts of ``+test=workload`` show it: each new line of a hot run reaches P3 two cycles late, after joins ahead of it waited for the DBID queue, the write ring or the stream buffer.
+The bench takes a DBIDResp as due in the cycle in which an idle engine sends it, and it fails a DBIDResp that leaves earlier, so the engine has no slack on it. A cycle that P3 holds any request therefore makes every new line behind it late, and at one request a cycle the ingress queue keeps that backlog until the traffic pauses. The full-load parts of ``+test=workload`` show it: each new line of a hot run reaches P3 two cycles late, after joins ahead of it waited for the DBID queue, the write ring or the stream buffer. In the AtomicStore runs RSP takes a Comp and a DBIDResp in turn, so P3 moves one request every two cycles for as long as the run's stores are answered late (cycles 215 to 268 and 518 to 560 of seed 1).
 
 A probe that follows every new line through P3 sorted the 90 late-DBIDResp misses of ``fc57342`` by the first stall term that held the line or the request ahead of it:
 
@@ -61,6 +61,14 @@ Trials measured and dropped
      - 416 to 419, reset_apb 8 to 2, snoop 86 to 104, window 0.817
      - 2,383 to 2,521
      - The reset runs gained and snoop, credits and random lost
+   * - DBIDResps ahead of the Comp queue on RSP instead of the two in turn, on top of ``eae08b4``
+     - 416 to 426, figure 55 to 101, full-load window 0.671
+     - 2,383 to 2,307
+     - Comps wait, issue waits for result-queue room and the full-load rate falls
+   * - The same, with Comps first while their queue is half full
+     - 416 to 461, figure 55 to 97, full-load window 0.883 taken and 0.581 completed
+     - 2,383 to 2,930
+     - As above
    * - A fill or snoop-data flit that waited at the port before a first operation reached I keeps its turn ahead of it
      - 427 to 518
      - 2,639 to 2,980
