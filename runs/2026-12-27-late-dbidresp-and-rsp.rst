@@ -150,9 +150,9 @@ First responses later than 10 cycles (bench on the commit named, and the sums of
      - 5,188 (1,038)
      - 4,969 (830)
 
-The random run judges a different number of lines on each commit, because a line whose response channel ran out of credits is not judged, so its share is the better measure (18.0% and 17.0% over seeds 1 to 12). On both commits ``FIGURE snoop_to_response_cycles`` is 55 (raw 31), ``FIGURE run_cycles_per_100_ops`` 100 and ``FIGURE spread_cycles_per_100_ops`` 149, and the full-load window of seed 1 takes and completes 0.838 operations a cycle while seed 2's has no steady part. ``ecc``, ``idle`` and ``quarter`` pass, and no run has a scoreboard or assertion error.
+The random run judges a different number of lines on each commit, because a line whose response channel ran out of credits is not judged, so its share is the better measure (18.0% and 17.0% over seeds 1 to 12). On both commits ``FIGURE snoop_to_response_cycles`` is 55 (raw 31), ``FIGURE run_cycles_per_100_ops`` 100 and ``FIGURE spread_cycles_per_100_ops`` 149, and the full-load window of seed 1 takes and completes 0.838 operations a cycle while seed 2's has no steady part. ``ecc``, ``idle`` and ``quarter`` pass, and no run has a scoreboard or assertion error. On ``9e18cc4``, ``random``, ``ordering``, ``snoop`` and ``credits`` on the bench's seeds 13 to 36 (96 runs) fail on the first-response bound alone.
 
-``make synth-report`` (ideal wires) gives 148,458 cells on ``fc57342`` and 148,351 on ``eae08b4``, with a worst setup slack of 111.8 and 167.5 ps and 205.7 and 253.7 ps at the descriptor RAM's address. The two runs differ by the synthesis's own choices as well as by the change.
+``make synth-report`` (ideal wires) gives 148,458 cells (47,238 flops) on ``fc57342``, 148,351 on ``eae08b4`` and 148,711 (47,303 flops) on ``9e18cc4``, with a worst setup slack of 111.8, 167.5 and 134.4 ps and 205.7, 253.7 and 234.2 ps at the descriptor RAM's address. ``9e18cc4`` adds no logic to ``eae08b4`` that synthesis keeps (its netlist has no ``reset_seen``), so the 360 cells between them are the synthesis's own variation, and the change costs the 65 flops of the holding register and its select.
 
 Started with ``+verilator+rand+reset+2``, ``+test=idle`` stopped at the first clock edge on four of sixteen seeds of ``eae08b4``, on assertions that read flops before the core reset had acted (the receive channel's side registers, the slot pick of ``data_array_port``, the read-data check of the regfile wrappers and the table's first-ready flops). Every module with assertions now sets a flag at the core reset and checks only once it is set (``a776de9`` for the receive channel, ``9e18cc4`` for the rest), and synthesis keeps none of the flags. On seed 4 the table's one-hot target check fired at 109 ns, after the reset, because P3's hit flop and target have no reset, and it now holds only while P3 has a pair. From a random start ``idle``, ``ecc``, ``quarter``, ``bist``, ``reset_core`` and ``reset_both`` on seeds 1 to 16 then end as from the default start, with no assertion error. In a scratch copy in which the receive channel's front side register clears whenever the back one loads, ``+test=snoop`` still fails on its assertion.
 

@@ -72,3 +72,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 tree of the frozen RTL (stopped in hold repair),cb2b6c9 (RTL of 35fb86f),clock tree (setup repair),-166.6,-106677,-,-,-,-,"flops at 499 / 514 / 542 ps (1st / 50th / 99th); -304.2 ps before setup repair; gate SE 148.0 ps and ENA 253.1 ps; stopped with 6,367 hold endpoints to repair"
 2026-12-27 synthesis after the refill hold,eae08b4,synthesis,-,-,-,-,-,30819 (with macros),"148,351 cells; worst slack 167.5 ps with ideal wires, against 148,458 cells and 111.8 ps on fc57342"
 2026-12-27 bench after the refill hold,"eae08b4 (signoff run --only lock,design,bench)",bench,-,-,-,-,-,-,"3 of 12 runs pass; 416 first responses later than 10 cycles in the nine failing runs against 427 on fc57342; first response 55 cycles (raw 31), full-load window 0.838 operations a cycle"
+2026-12-27 synthesis with the assertions waiting for reset,9e18cc4,synthesis,-,-,-,-,-,30835 (with macros),"148,711 cells, 47,303 flops (47,238 on fc57342); worst slack 134.4 ps with ideal wires; no reset_seen flag in the netlist"

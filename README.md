@@ -24,7 +24,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Mutants caught | 85% overall, 70% in control | cannot run while `+test=workload` fails; 93.3% and 90% on `33dde72`, before the operand path | `make mutants` on `16a29de` | open |
 | Coverage | 90% of lines and branches | cannot run while a bench run fails | same | open |
 | No control output unknown after reset | none | 0 of 15 on the RTL | `scripts/check_reset_unknowns.py --rtl` on `3cddffe` | met on RTL |
-| Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 147,857 after synthesis of the frozen RTL; 148,351 after synthesis of `eae08b4` (148,458 on `fc57342`); 175,929 after the tree of `4ab3068` | CI on a clean clone of `2592e4f`; `make synth-report` ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)); merged flow on `9bc14de` ([record](runs/2026-12-27-merged-flow-global-route.rst)) | open |
+| Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 147,857 after synthesis of the frozen RTL; 148,711 after synthesis of `9e18cc4` (148,351 on `eae08b4`, 148,458 on `fc57342`); 175,929 after the tree of `4ab3068` | CI on a clean clone of `2592e4f`; `make synth-report` ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)); merged flow on `9bc14de` ([record](runs/2026-12-27-merged-flow-global-route.rst)) | open |
 | Die area (goal) | at most 51,965 um2 | 71,851 um2 (379.08 x 189.54 um) | `flow/config.mk` on `9bc14de` | open |
 | Starting utilization | 48% | 48.6% on the floorplan and 48.7% on the global placement, with the synthesis of the frozen RTL | `flow/floorplan.tcl` and `scripts/check_floorplan.py` in CI on `2592e4f` | met |
 | Setup at SS, `func` | slack at least 0 | -216.5 ps after placement of the frozen RTL (TNS -260.0 ns) and -166.6 ps after its tree's setup repair (TNS -106.7 ns, the run stopped in hold repair, [record](runs/2026-12-27-frozen-rtl-placement.rst)); -120.1 ps after the tree (TNS -43.4 ns) and -176.7 ps at a global-route probe without repair, on the RTL of `4ab3068`; with the balance change of `ad6773e`, -101.8 ps after the tree and -265.9 ps at the probe, a loss not yet read; the worst path at global route is the `x_line` to `wl_data` loop, whose two gates hang below different halves of the core tree | merged flow on `9bc14de` ([record](runs/2026-12-27-merged-flow-global-route.rst)) | open |
