@@ -1,7 +1,7 @@
 Late DBIDResps, RSP and the line-buffer port
 ============================================
 
-This record follows the bench of ``fc57342`` (the frozen RTL with the registered fill turn of the line buffer), whose nine failing runs give 427 first responses later than 10 cycles. It gives the causes of the late DBIDResps found with probes, the change made for the largest cause that could be removed without a new resource, six trials that were measured and dropped, and what the specification and the interface specification allow for CompDBIDResp. Bench figures come from ``signoff run signoff/atomic_engine.toml --only lock,design,bench`` on the commit named. Figures marked "seeds 1 to 12" come from a Verilator build of the same sources, made with signoff's own command line, that ran the nine failing runs with the bench's ``+seed`` from 1 to 12. Seed 1 of that build gives the same logs as signoff. The probes bound into that build were not committed.
+This record follows the bench of ``fc57342`` (the frozen RTL with the registered fill turn of the line buffer), whose nine failing runs give 427 first responses later than 10 cycles. It gives the causes of the late DBIDResps found with probes, the change made for the largest cause that could be removed without a new resource, six trials that were measured and dropped, and what the specification and the interface specification allow for CompDBIDResp. Bench figures come from ``signoff run signoff/atomic_engine.toml --only lock,design,bench`` on the commit named. Figures given for a range of seeds come from a Verilator build of the same sources, made with signoff's own command line, that ran the nine failing runs with the bench's ``+seed`` over that range. Seed 1 of that build gives the same logs as signoff. The probes bound into that build were not committed.
 
 Late DBIDResps
 --------------
@@ -37,7 +37,7 @@ Fix
 
 The table's head descriptors share one write source. A refill that the RAM returned took it in its cycle, and a new line or a join to an empty line in P3 waited a cycle. A pair in P3 that loads a head now takes the source, and the refill is kept in a holding register and written in the next cycle, together with an operand that arrives for it meanwhile (``eae08b4``). The operation queue does not read a refill in the cycle after a refill while P3 holds a pair that loads a head, taken from flops through two gates, so a held refill never meets a returning one. An assertion in the table checks this. It fires in three runs when that term is removed, and dropping the held operand makes three runs stop on drain time-outs.
 
-With the change, no new line waits for a refill as it returns. A probe counted 476 held refills in the twelve runs, 11 of them with an operand arriving while held. The write ring and the DBID queue are the P3 terms left in front of new lines.
+With the change, no new line waits for a refill in the cycle in which the RAM returns it. A pair that loads a head still waits in the cycle in which a held refill is written, which held 4 of the late new lines of ``eae08b4`` (workload 2, random 2). A probe counted 476 held refills in the twelve runs, 11 of them with an operand arriving while held. The write ring and the DBID queue are the P3 terms left in front of new lines.
 
 Trials measured and dropped
 ---------------------------
