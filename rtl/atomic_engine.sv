@@ -407,6 +407,7 @@ module atomic_engine
   logic [LINES-1:0] refill_wanted;
   logic [LINES-1:0][OP_BITS-1:0] head_slot;
   logic refill_valid;
+  logic head_busy;
   logic [ENTRY_BITS-1:0] refill_entry;
   op_desc_t refill_desc;
   logic [OP_BITS-1:0] refill_link;
@@ -583,6 +584,7 @@ module atomic_engine
     .refill_index(refill_index),
     .refill_ready(refill_ready),
     .refill_bank(refill_bank),
+    .head_busy(head_busy),
     .arrival_valid(arrival_valid),
     .arrival_slot(arrival_slot),
     .arrival_bank(arrival_bank),
@@ -660,6 +662,7 @@ module atomic_engine
     .refill_index(refill_index),
     .refill_ready(refill_ready),
     .refill_bank(refill_bank),
+    .head_busy(head_busy),
     .stream_start(stream_start),
     .stream_start_link(stream_start_link),
     .stream_start_tail(stream_start_tail),
@@ -989,9 +992,19 @@ module atomic_engine
   assign block_wake_held = wake_direct_held || unit_busy_held != '0;
   assign block_wake = wake_direct || block_wake_held;
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that the clock runs in every cycle in which the idle terms ask for it
   always_ff @(posedge clk) begin
-    if (!core_reset && (control_busy || rx_busy || tx_busy || pipeline_busy || bist_busy)) begin
+    if (reset_seen && !core_reset && (control_busy || rx_busy || tx_busy || pipeline_busy || bist_busy)) begin
       assert (block_wake) else $error("atomic_engine: block clock gated while a unit is busy");
     end
   end

@@ -51,6 +51,7 @@ module operation_queue
   output logic [INDEX_BITS-1:0] refill_index,
   output logic refill_ready,
   output logic [1:0] refill_bank,
+  input logic head_busy,
 
   // streaming line
   input logic stream_start,
@@ -897,9 +898,19 @@ module operation_queue
     end
   end
 
+  // Check only once the core reset has acted, because the flops hold any
+  // value from power-up until its first edge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the slot of each entry behind the head is the link of the one before
   always_ff @(posedge clk) begin
-    if (!reset && stream_pop && stream_write != stream_next_read) begin
+    if (reset_seen && !reset && stream_pop && stream_write != stream_next_read) begin
       assert (at_next || stream[stream_next_read[5:0]].desc.op_slot == stream_head.link) else $error("operation_queue: stream entry off its line's chain");
     end
   end
@@ -935,13 +946,16 @@ module operation_queue
   end
 
   // A refill reads past queued writes unless one of them holds its head.
+  // It does not follow a refill that P3 may hold back in the table, so that
+  // the two never need the head registers in one cycle.
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
       choice_queued[entry] = write_valid[entry] && write_word[entry].desc.op_slot == choice_slot;
     end
   end
 
-  assign refill_go = refill_picked && refill_wanted[refill_choice] && choice_queued == 2'b00 && write_room;
+  assign refill_go = refill_picked && refill_wanted[refill_choice] && choice_queued == 2'b00 && write_room
+                     && !(refill_inflight && head_busy);
   assign refill_read = refill_go && !walk_port;
 
   always_ff @(posedge clk) begin
@@ -1472,7 +1486,7 @@ module operation_queue
 
   // a slot is never written twice before it issues, write data always has byte enables, a refill never meets a queued write, an offered entry is free and the free count matches the free slots
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(refill_read && table_write && enq_desc.op_slot == ram_addr)) else $error("operation_queue: refill of a slot being written");
       assert (!(refill_read && choice_slot != head_slot[refill_choice])) else $error("operation_queue: refill of a moved head");
       assert (!(operand_written && present[operand_slot])) else $error("operation_queue: second operand for slot %0d", operand_slot);
