@@ -39,6 +39,13 @@ proc report_overflow {file_name} {
 # endpoint is repaired, in at most 20 passes, as after the tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Repair slew and capacitance with the routed wires first. At the probe of
+# ad6773e the x_line to wl_data loop read -265.9 ps against -65.0 ps after the
+# tree: the flop x_line[351] (SDFHx1) drove 37.6 fF of routed wire against the
+# 18.7 fF estimated at placement, at a slew of 586.7 ps (320 allowed), which
+# cost 168 ps in its own delay and that of the next gate.
+repair_design_helper
 repair_timing_helper -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
