@@ -109,7 +109,7 @@ export SETUP_SLACK_MARGIN = 20
 # CTS_ARGS replaces the flow's tree options, so the stock flags are repeated.
 # BUFx12 drives the trunk, as its M5 wires are long. LVT buffers take about
 # 100 ps off the insertion delay of 26,000 flops.
-export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-root_buf BUFx12_ASAP7_75t_L -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 
 
