@@ -161,6 +161,63 @@ puts "Clock: $removed buffers removed below the clk pin and the gates that drive
 
 set target [report_spread "before balancing"]
 
+# Lift the loop buffer of the x_line and wl gates (flow/pre_cts.tcl) up the
+# tree, to the highest net that still leaves their flops at or after the
+# median. The tree builder hangs it at a leaf like any gate, so the buffer and
+# the tree below it put these flops about 100 ps after the rest, and each
+# level lifted also lengthens the path that both ends of the loop share.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+set loop_root NULL
+foreach inst [$block getInsts] {
+    if {[string match clock_loop_root* [$inst getName]]} {
+        set loop_root $inst
+    }
+}
+if {$loop_root ne "NULL"} {
+    set loop_input [$loop_root findITerm A]
+    set loop_sinks [flops_below [output_net $loop_root] 1]
+    set loop_mean [mean_arrival $loop_sinks]
+    set input_arrival [pin_arrival $loop_input]
+    set net [$loop_input getNet]
+    set chosen $net
+    set levels 0
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        set upper [driver_of $net]
+        if {$upper eq "NULL"} {
+            break
+        }
+        if {$loop_mean - ($input_arrival - [pin_arrival $upper]) < $target} {
+            break
+        }
+        set chosen $net
+        incr levels
+    }
+    if {$levels} {
+        $loop_input disconnect
+        $loop_input connect $chosen
+        estimate_parasitics -placement
+    }
+    puts [format "Clock: loop flops at %.0f ps against a median of %.0f ps before the lift, clock_loop_root lifted %d levels to %s, flops now at %.0f ps" \
+        $loop_mean $target $levels [$chosen getName] [mean_arrival $loop_sinks]]
+}
+
 # Delay the ungated branch at its root by no more than brings its latest
 # flops to the median, and leave its early units to the rounds below. Delayed
 # by its own median on the operand path v2 (four buffers), it took the link

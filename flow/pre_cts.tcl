@@ -100,6 +100,34 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Hang the x_line and wl gates on one buffer, so that both ends of the x_line
+# to wl_data loop share the tree down to it. On the tree of 9bc14de they hung
+# below different halves of the first split, and the loop got 18.6 ps of
+# reconvergence credit at global route. The clock balance lifts the buffer to
+# a higher net of the tree once it is built (flow/balance_clock.tcl).
+set loop_pins {}
+set loop_x 0.0
+set loop_y 0.0
+foreach iterm [$core_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$inst getMaster] getName]] \
+            || ![regexp {^u_execution_pipeline\.u_(x_line|wl)_gate\.} [$inst getName]]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set loop_x [expr {$loop_x + $x}]
+    set loop_y [expr {$loop_y + $y}]
+    lappend loop_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+}
+if {[llength $loop_pins] < 2} {
+    utl::error FLW 933 "Found [llength $loop_pins] x_line and wl gates on the core clock, expected at least 2."
+}
+set loop_x [expr {$loop_x / [llength $loop_pins] / $dbu}]
+set loop_y [expr {$loop_y / [llength $loop_pins] / $dbu}]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $loop_pins -location [list $loop_x $loop_y] \
+    -buffer_name clock_loop_root -net_name clock_loop
+puts [format "Clock: %d x_line and wl gates behind clock_loop_root at %.1f %.1f um" [llength $loop_pins] $loop_x $loop_y]
+
 # Hang everything but the block gate on a buffer at the clk pin, so that the
 # block gate sits at the root of the tree, as the unit gates' peer. Only the
 # pin's short stub then runs ahead of the gate.
