@@ -19,7 +19,7 @@ endif
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 .PHONY: synthesis synth-report floorplan place place-report check-floorplan check-floorplan-placed layout-picture flow-digests
-.PHONY: cts cts-trial endpoint-report global-route route route-resume eco final views routed-picture
+.PHONY: cts cts-trial endpoint-report place-endpoints global-route route route-resume eco final views routed-picture
 
 synthesis: $(FLOW_STAMPS)/synthesis.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -199,6 +199,11 @@ cts-trial: place
 	TRIAL_OUT=$(FLOW_BUILD)/trials/$(TRIAL) TRIAL_CTS_ARGS='$(TRIAL_CTS_ARGS)' \
 		$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/cts_trial.tcl RUN_LOG_NAME_STEM=4_trial_$(TRIAL) NUM_CORES=$(TRIAL_THREADS)
 	cd $(ENGINE_HOME) && $(FLOW_PYTHON) scripts/clock_arrivals.py $(FLOW_BUILD)/trials/$(TRIAL)/arrivals.txt
+
+# Every violating endpoint of the legal placement, with ideal clocks
+place-endpoints: place
+	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/report_place_endpoints.tcl RUN_LOG_NAME_STEM=3_endpoints NUM_CORES=$(REPORT_THREADS)
+	cd $(ENGINE_HOME) && $(FLOW_PYTHON) scripts/endpoint_groups.py $(FLOW_REPORTS)/3_place_endpoints.rpt
 
 # Every violating endpoint after the clock tree and after global route
 endpoint-report: global-route
