@@ -70,3 +70,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 global route probe on the tree with the balance change,1950587 (tree database of ad6773e),global route without repair,-265.9,-151671,+8.8 (slow); -14.6 (fast),5287,-,32344,"worst path x_line to wl_data again; the loss against -176.7 ps not analysed"
 2026-12-27 placement of the frozen RTL,cb2b6c9 (RTL of 35fb86f),placement,-216.5,-259958,-10.4 (fast),-,-,-,"157,809 cells, 50.4% utilization; worst endpoints read_check of the line buffer through read_valid and fill_ready (830d538)"
 2026-12-27 tree of the frozen RTL (stopped in hold repair),cb2b6c9 (RTL of 35fb86f),clock tree (setup repair),-166.6,-106677,-,-,-,-,"flops at 499 / 514 / 542 ps (1st / 50th / 99th); -304.2 ps before setup repair; gate SE 148.0 ps and ENA 253.1 ps; stopped with 6,367 hold endpoints to repair"
+2026-12-27 tree of the fixed RTL with the loop buffer and no clock rules,145b3c2 (RTL of fc57342),clock tree,-250.8,-353011,+32.3 (slow); -5.2 (fast),-,-,32984,"180,814 cells; flops at 502 / 515 / 563 ps (1st / 50th / 99th); loop -69.6 ps; worst the DBID queue's gate enables from evict_slot, then r_operand"
+2026-12-27 global route probe of the fixed RTL,145b3c2 (tree database of this branch),global route without repair,-241.6,-264472,+6.7 (slow); -7.4 (fast),452,-,32984,"M4 to M7 reserve 15%, 5 iterations; loop -110.9 ps with 41.8 ps of reconvergence credit"
+2026-12-27 global route of the fixed RTL,5fdff7b (RTL of fc57342),global route,-157.7,-140377,+7.7 (slow); -3.7 (fast),0,-,33102,"181,694 cells, 55.9%; M4 to M7 reserve 10%, overflow gone after 12 iterations (22.8 min), stage 47 min; loop -66.6 ps"
