@@ -127,4 +127,4 @@ Not run or not checked
 - The block gate's enable slack fell from +86.2 to +13.8 ps after the tree (+42.4 ps at global route), not traced.
 - Hold at FF is left at -3.7 ps (TNS -8.1 ps) after global route, since hold is repaired only after the tree.
 - The track reserve of 10% on M4 to M7 has not been tried in detailed routing, which was not started.
-- CI was not run on this branch. The changes leave the settings and scripts of placement as they were.
+- ``make ci`` was not run on this branch. The place stage's digest (``flow/stage_digest.py place``) equals that of the main checkout's build on ``b57ad33`` apart from the checkout's path, so the placement stage is unchanged, and ``make check-placed check-floorplan`` passed every item (39) on this run's global placement, with the starting utilization at 48.7%.
