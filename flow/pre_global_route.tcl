@@ -13,10 +13,11 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 
 # Reserve 10% of the M4 to M7 tracks, against the platform's 25%. At the probe
-# of ad6773e a band 60 um wide east of the middle (x 240 to 300 um), which
-# every wire between the operand pool and the west half crosses, was 93 to 100%
-# full on M2, M4 and M6 over its whole height, and its overflow lay where the
-# high line macro and the egress regfiles take M2 to M4 out of it. With 15%
+# of ad6773e every wire between the operand pool and the west half crossed a
+# band 60 um wide east of the middle (x 240 to 300 um), whose 20 um bins at x
+# 240 to 260 um read 83 to 100% on M4, 86 to 99% on M6 and 89 to 100% on M2
+# from the bottom of the core to the top. Its overflow lay where the high line
+# macro and the egress regfiles take M2 to M4 out of it. With 15%
 # the route of the fixed RTL left 616, 103 and 10 of overflow after 5, 10 and
 # 15 congestion iterations, beside those macros, and then took over 17 minutes
 # an iteration.
