@@ -6,7 +6,7 @@ This run takes the RTL of the second freeze with the line buffer's fix (``fc5734
 Causes and changes
 ------------------
 
-The overflow of the earlier probes lies in one band. At the probe of ``ad6773e`` 5,070 of the 5,276 counted in its routing cells lay between x 240 and 300 um (196 more at x 220 to 240 um), and the 20 um bins at x 240 to 260 um read 83 to 100% on M4, 86 to 99% on M6 and 89 to 100% on M2 from the bottom of the core to the top, while the vertical layers M3, M5 and M7 were 56, 33 and 25% used over the whole core. East of the band sit the operand pool's registers (``pair_high`` and ``pair_low``, 18,688 flops, all east of x 240 um), and every wire between the pool and the west half crosses it. The overflow itself lay where the high line macro (x 234 to 268 um) and the egress regfiles (x 276 to 293 um, y 1 to 29 um) take M2 to M4 out of the band. The placement gives no room to spread the band. In this run's global placement the target density (0.548 after the timing-driven repair) equals the cells' share of the free area (33,246 of 60,660 um2), and the routability passes inflated at most 12 um2 of cells. The fix is therefore in the router's track reserve: ``flow/pre_global_route.tcl`` now reserves 10% of the M4 to M7 tracks against the platform's 25%, and leaves the M2 and M3 reserves for pin access as they were.
+The overflow of the earlier probes lies in one band. At the probe of ``ad6773e`` 5,070 of the 5,276 counted in its routing cells lay between x 240 and 300 um (196 more at x 220 to 240 um), and the 20 um bins at x 240 to 260 um read 83 to 100% on M4, 86 to 99% on M6 and 89 to 100% on M2 from the bottom of the core to the top, while the vertical layers M3, M5 and M7 were 56, 33 and 25% used over the whole core. East of the band sit the operand pool's registers (``pair_high`` and ``pair_low``, 18,688 flops, all east of x 240 um in the frozen RTL's placement and 18,269 in this run's), and every wire between the pool and the west half crosses it. The overflow itself lay where the high line macro (x 234 to 268 um) and the egress regfiles (x 276 to 293 um, y 1 to 29 um) take M2 to M4 out of the band. The placement gives no room to spread the band. In this run's global placement the target density (0.548 after the timing-driven repair) equals the cells' share of the free area (33,246 of 60,660 um2), and the routability passes inflated at most 12 um2 of cells. The fix is therefore in the router's track reserve: ``flow/pre_global_route.tcl`` now reserves 10% of the M4 to M7 tracks against the platform's 25%, and leaves the M2 and M3 reserves for pin access as they were.
 
 The tree is built without non-default rules (``-apply_ndr none``). The global-route stage of ``9bc14de`` spent 89 minutes in rounds of congestion iterations while the router gave up the rules of 3,360 clock nets a few at a time, and the probe, which clears them first, routed in 6.5 minutes.
 
