@@ -73,3 +73,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 synthesis after the refill hold,eae08b4,synthesis,-,-,-,-,-,30819 (with macros),"148,351 cells; worst slack 167.5 ps with ideal wires, against 148,458 cells and 111.8 ps on fc57342"
 2026-12-27 bench after the refill hold,"eae08b4 (signoff run --only lock,design,bench)",bench,-,-,-,-,-,-,"3 of 12 runs pass; 416 first responses later than 10 cycles in the nine failing runs against 427 on fc57342; first response 55 cycles (raw 31), full-load window 0.838 operations a cycle"
 2026-12-27 synthesis with the assertions waiting for reset,9e18cc4,synthesis,-,-,-,-,-,30835 (with macros),"148,711 cells, 47,303 flops (47,238 on fc57342); worst slack 134.4 ps with ideal wires; no reset_seen flag in the netlist"
+2026-12-27 tree of the fixed RTL with the loop buffer and no clock rules,145b3c2 (RTL of fc57342),clock tree,-250.8,-353011,+32.3 (slow); -5.2 (fast),-,-,32984,"180,814 cells; flops at 502 / 515 / 563 ps (1st / 50th / 99th); loop -69.6 ps; worst the DBID queue's gate enables from evict_slot, then r_operand"
+2026-12-27 global route probe of the fixed RTL,145b3c2 (tree database of this branch),global route without repair,-241.6,-264472,+6.7 (slow); -7.4 (fast),452,-,32984,"M4 to M7 reserve 15%, 5 iterations; loop -110.9 ps with 41.8 ps of reconvergence credit"
+2026-12-27 global route of the fixed RTL,5fdff7b (RTL of fc57342),global route,-157.7,-140377,+7.7 (slow); -3.7 (fast),0,-,33102,"181,694 cells, 55.9%; M4 to M7 reserve 10%, overflow gone after 12 iterations (22.8 min), stage 47 min; loop -66.6 ps"
