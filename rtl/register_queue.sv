@@ -2,7 +2,8 @@
 
 module register_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input logic clk,
   input logic reset,
@@ -49,7 +50,28 @@ module register_queue #(
   end
 
   assign count = write_pointer - read_pointer;
-  assign head = entry[read_pointer[INDEX_BITS-1:0]];
+
+  // Keep the head in a register of its own where the caller decides late on
+  // the head's fields, so that the read select ends at these flops. Its value
+  // is defined only while the queue holds an entry.
+  if (HEAD_REGISTER) begin : g_head_register
+    logic [INDEX_BITS-1:0] next_index;
+    logic [WIDTH-1:0] head_held;
+
+    assign next_index = read_pointer[INDEX_BITS-1:0] + 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (pop ? count == (INDEX_BITS+1)'(1) : empty) begin
+        head_held <= push_data;
+      end else if (pop) begin
+        head_held <= entry[next_index];
+      end
+    end
+
+    assign head = head_held;
+  end else begin : g_head_select
+    assign head = entry[read_pointer[INDEX_BITS-1:0]];
+  end
   assign empty = write_pointer == read_pointer;
   assign full = count == (INDEX_BITS+1)'(DEPTH);
 

@@ -216,7 +216,8 @@ module response_queue
   // DBIDResp queue: the low header bit selects CompDBIDResp
   register_queue #(
     .WIDTH(DBID_W),
-    .DEPTH(DBID_DEPTH)
+    .DEPTH(DBID_DEPTH),
+    .HEAD_REGISTER(1'b1)
   ) u_dbid (
     .clk(clk),
     .reset(reset),
