@@ -164,6 +164,8 @@ module issue_scheduler
   logic iss_stream;
   op_desc_t iss_head_desc;
   op_desc_t iss_cand_desc;
+  logic iss_head_wide;
+  logic iss_cand_wide;
   logic iss_head_last;
   logic iss_cand_last;
   logic iss_opbuf;
@@ -464,6 +466,7 @@ module issue_scheduler
   always_ff @(posedge clk) begin
     if (head_load) begin
       iss_head_desc <= head_desc_pick;
+      iss_head_wide <= head_desc_pick.kind == OP_COMPARE && head_desc_pick.size == 3'd4;
       iss_head_last <= head_last;
     end
   end
@@ -471,6 +474,7 @@ module issue_scheduler
   always_ff @(posedge clk) begin
     if (stream_load) begin
       iss_cand_desc <= cand_desc;
+      iss_cand_wide <= cand_desc.kind == OP_COMPARE && cand_desc.size == 3'd4;
       iss_cand_last <= cand_last;
     end
   end
@@ -486,6 +490,11 @@ module issue_scheduler
   end
 
   assign iss_desc = iss_stream ? iss_cand_desc : iss_head_desc;
+
+  // Decode a 32-byte compare as each descriptor loads, so that the second
+  // cycle's terms leave the issue register through one multiplexer.
+  assign issue_wide = iss_stream ? iss_cand_wide : iss_head_wide;
+
   assign iss_first_held = iss_held && iss_first;
   assign iss_last = iss_stream ? iss_cand_last : iss_head_last;
   assign opbuf_read_index = buffer_index;
@@ -493,7 +502,6 @@ module issue_scheduler
   // Take the operand block from the operand buffer, whose entry is given
   // back only when the operation leaves I. The pipeline places it at R, as
   // it does a bank operand, so that only the pair select lies in this cycle.
-  assign issue_wide = iss_desc.kind == OP_COMPARE && iss_desc.size == 3'd4;
   assign iss_operand = {opbuf_high, opbuf_low};
   assign opbuf_release = iss_valid && iss_ready && iss_opbuf;
   assign second_release = iss_valid && iss_ready && issue_wide;
