@@ -262,6 +262,8 @@ module operation_queue
   logic [POOL_PAIRS-1:0] pool_free;
   logic pool_found;
   logic [$clog2(POOL_PAIRS)-1:0] pool_pick;
+  logic release_pool;
+  logic release_first;
   logic [PAIRS-1:0] read_onehot;
 
   // bank records: the second slot of a 32-byte operand bound for the banks
@@ -998,12 +1000,14 @@ module operation_queue
 
   // Offer the next cycle's pool pair from a flop, so that the table's stall
   // does not wait for the encoder. The pair on offer to P3 is left out,
-  // whether or not P3 moves on, and the pairs freed in this cycle are counted
-  // in, so that a pair is never offered twice and every offer is free.
+  // whether or not P3 moves on, and the pair freed in this cycle is counted
+  // in, so that a pair is never offered twice and every offer is free. The
+  // freed pair is known early from the registered read index, and only the
+  // late release chooses between it and the encoder's pick.
   always_comb begin
     for (int pair = 0; pair < POOL_PAIRS; pair++) begin
       pool_taken[pair] = offer_pair_taken && pair_index == INDEX_BITS'(pair);
-      pool_free[pair] = !(pair_reserved[pair] && !pair_freed[pair]) && !pool_taken[pair];
+      pool_free[pair] = !pair_reserved[pair] && !pool_taken[pair];
     end
   end
 
@@ -1015,13 +1019,16 @@ module operation_queue
     .index(pool_pick)
   );
 
+  assign release_pool = opbuf_read_index < INDEX_BITS'(POOL_PAIRS) && !(offer_pair_taken && pair_index == opbuf_read_index);
+  assign release_first = release_pool && (!pool_found || opbuf_read_index < INDEX_BITS'(pool_pick));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pair_ok <= 1'b1;
       pair_index <= '0;
     end else begin
-      pair_ok <= pool_found;
-      pair_index <= INDEX_BITS'(pool_pick);
+      pair_ok <= pool_found || (opbuf_release && release_pool);
+      pair_index <= opbuf_release && release_first ? opbuf_read_index : INDEX_BITS'(pool_pick);
     end
   end
 
