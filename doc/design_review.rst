@@ -272,17 +272,17 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
    * - 52
      - Since ``830d538`` the issue read goes ahead of a fill and of snoop data in a cycle after a line was ready, and that term takes ``read_valid``, which comes from the compares of the issue slot with R, X and the working line. It gates ``fill_ready`` and ``sdat_ready``, and through them the line-buffer address, the check bits written to the store, the fill and snoop-data grants that the table counts and the consume of the data-array port. The placement of the frozen RTL (record "Placement of the frozen RTL") reads -216.5 ps of setup (TNS -260.0 ns) against -106.3 ps for the RTL of ``4ab3068``, worst at the line buffer's ``read_check`` from ``iss_stream`` through 29 cells.
      - high
-     - Open. The fill and snoop-data turns must come from flops. One way is to let the issue read go first on the registered ready bit and the held issue register alone, without ``read_valid``. The port then stays idle for a cycle when the operation at I forwards or waits for an eviction, and the capture rule of ``269d753`` still holds, because it already takes no line after a cycle with a ready line. A scratch build that takes the term from the issue register's ``iss_valid`` in place of ``read_valid`` ran the twelve runs with the same misses and end cycles as ``b57ad33`` and no assertion. Its timing was not measured.
+     - Fixed in ``fc57342``: the issue read goes first on the registered ready bit and the issue register's own valid flop (``iss_held``), without ``read_valid``. The twelve bench runs give the same logs as before, cycle for cycle, and the placement of that commit no longer has ``read_check`` or the line-buffer address among its worst paths (record "RTL timing at placement after the freeze"). Before the fix, this review suggested letting the issue read go first on the registered ready bit and the held issue register alone, without ``read_valid``. The port then stays idle for a cycle when the operation at I forwards or waits for an eviction, and the capture rule of ``269d753`` still holds, because it already takes no line after a cycle with a ready line. A scratch build that takes the term from the issue register's ``iss_valid`` in place of ``read_valid`` ran the twelve runs with the same misses and end cycles as ``b57ad33`` and no assertion. Its timing was not measured.
      - The placement run of that record. No run after a change
    * - 53
      - The port order in the specification says that each first operation that passes a fill, snoop data or write-back read is one for which the latency bound allows two cycles. Since ``830d538`` a spread operation that waited at I passes them as well in a cycle after a line was ready, and the bound allows nothing for it. Spread operation X waits at I in cycle 0 while the first dirty half of line L is written, and line F becomes ready in that cycle. X reads ahead of L's last half in cycle 1, and F's first operation reads ahead of it in cycle 2, so the half is written at least two cycles later than before the change, and X's cycle has no allowance. F's cycle has none either when F's last snoop response came after L's, since the bound allows only for lines that were complete no later than L. A probe in a scratch build counted 298 to 338 cycles a run in which a read other than a first operation passed a fill or snoop data in ``+test=random`` (seeds 1 to 15), 47 in ``+test=snoop`` and 29 in ``+test=ordering``.
      - low
-     - Open. The port order in the specification should name both costs, which count against the 10 cycles like the evictions of spread issues.
+     - Fixed in ``92d2534``: the port order in the specification names both costs, which count against the 10 cycles like the evictions of spread issues.
      - Document only. No case measures the cycles that L loses
    * - 54
      - Since ``c70470f`` the operation slot goes back as the operation leaves I. The table of operation-queue events in the specification still has the slot of an issued operation back in the free vector two cycles after its issue and offered again three cycles after it at the earliest, and the comment above the answer bit in ``response_queue`` says that the slot goes back at the pick. An operation can wait at I for many cycles, and a probe counted 395 to 428 operations a run of ``+test=random`` that waited four cycles or more.
      - low
-     - Open. The table and the comment should name the cycle in which the operation leaves I.
+     - Fixed in ``92d2534``: the table and the comment name the cycle in which the operation leaves I.
      - Document only
 
 The review of rows 51 to 54 read in full the RTL changes of ``269d753``, ``830d538``, ``c70470f`` and ``cc36986`` and of ``514f89e``, which reached main in the same merge, together with ``line_buffer``, ``data_array_port`` and ``issue_scheduler`` as they stand on ``b57ad33``. It read the parts of ``execution_pipeline``, ``response_queue``, ``snoop_sequencer``, ``operation_queue`` and ``atomic_engine`` that these changes meet, and of ``pending_line_table`` only its fill and snoop-data events. It did not read the receiver or the rest of ``pending_line_table`` and ``operation_queue``. These cases were worked through and showed no fault. A line is never taken over one not yet written, because each term that keeps a fill off the port (an eviction, a waiting first operation, an issue read after a ready cycle) is known from flops a cycle ahead and is part of ``fill_sure``. An issue read that passes a fill or snoop data never reads the slot being written, because a line becomes held only after its own writes. No fill, snoop data or write-back read waits for good, because issue reads pass them only after a ready cycle and every pick while a line is ready is a first operation. An operation slot is neither given back nor answered again while its operation waits at I, and its answer bit is also read in the first cycle at I. A build of the testbench with assertions on ran the twelve runs, and ``+test=random`` from seeds 2 to 15, on ``b57ad33`` with no scoreboard or assertion error. They failed only on the first-response bound and the full-load budgets, with the same first-response misses, run for run, as the record "Fill capture, port order and slot return" gives for ``cc36986``. The assertion that no line is taken over one not yet written fired in ``+test=snoop``, ``+test=ordering`` and ``+test=random`` when either term of ``fill_sure`` was removed, and when the line buffer took the ready cycle unregistered. The pipeline model was not rerun for the new port order (row 19).

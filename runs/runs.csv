@@ -76,3 +76,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 tree of the fixed RTL with the loop buffer and no clock rules,145b3c2 (RTL of fc57342),clock tree,-250.8,-353011,+32.3 (slow); -5.2 (fast),-,-,32984,"180,814 cells; flops at 502 / 515 / 563 ps (1st / 50th / 99th); loop -69.6 ps; worst the DBID queue's gate enables from evict_slot, then r_operand"
 2026-12-27 global route probe of the fixed RTL,145b3c2 (tree database of this branch),global route without repair,-241.6,-264472,+6.7 (slow); -7.4 (fast),452,-,32984,"M4 to M7 reserve 15%, 5 iterations; loop -110.9 ps with 41.8 ps of reconvergence credit"
 2026-12-27 global route of the fixed RTL,5fdff7b (RTL of fc57342),global route,-157.7,-140377,+7.7 (slow); -3.7 (fast),0,-,33102,"181,694 cells, 55.9%; M4 to M7 reserve 10%, overflow gone after 12 iterations (22.8 min), stage 47 min; loop -66.6 ps"
+2026-12-27 placement with the pair operand placed at R,6151a1c (make place; make place-endpoints),placement,-182.4,-38682,-,-,-,-,"523 violating endpoints with ideal clocks against 3,053 on fc57342 (-224.3 ps); 147,160 cells after synthesis; worst the R gate's enables and the answer bits"
+2026-12-27 placement of the merged RTL,8e208e0 (make place; make place-endpoints),placement,-248.4,-18009,-,-,-,-,"859 violating endpoints with ideal clocks; 147,472 cells after synthesis, 48.6% starting utilization; worst rsp_held_flit through the DBID queue's head select"
+2026-12-27 placement with the DBID head register and the wide flags,d3a74e5 (make place; make place-endpoints),placement,-143.1,-1952,-,-,-,-,"103 violating endpoints with ideal clocks; 146,576 cells after synthesis; worst pair_ok and pair_index of the operand pool"
