@@ -79,3 +79,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 placement with the pair operand placed at R,6151a1c (make place; make place-endpoints),placement,-182.4,-38682,-,-,-,-,"523 violating endpoints with ideal clocks against 3,053 on fc57342 (-224.3 ps); 147,160 cells after synthesis; worst the R gate's enables and the answer bits"
 2026-12-27 placement of the merged RTL,8e208e0 (make place; make place-endpoints),placement,-248.4,-18009,-,-,-,-,"859 violating endpoints with ideal clocks; 147,472 cells after synthesis, 48.6% starting utilization; worst rsp_held_flit through the DBID queue's head select"
 2026-12-27 placement with the DBID head register and the wide flags,d3a74e5 (make place; make place-endpoints),placement,-143.1,-1952,-,-,-,-,"103 violating endpoints with ideal clocks; 146,576 cells after synthesis; worst pair_ok and pair_index of the operand pool"
+2026-12-27 tree of the merged RTL,8e208e0 (flow of 73d4304),clock tree,-355.3,-104294,-135.0 (slow),-,-,32843,"180,217 cells; the loop buffer lifted one level, loop flops at 716 ps against a median of 514 ps; hold left at wl_bad[7]/SI"
+2026-12-27 global route of the merged RTL,8e208e0 (flow of 73d4304),global route,-288.2,-318688,-135.2 (slow); -119.9 (fast),0,-,32978,"181,277 cells; route 1,343 s with 10% of M4 to M7 reserved; worst the enables of the ingress queue's and stream buffer's gates from evict_slot"

@@ -29,7 +29,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 146,576 after synthesis of `d3a74e5` (147,472 on `8e208e0`); 181,694 at global route of `fc57342` | `make place` on those commits ([record](runs/2026-12-27-rtl-timing-at-placement.rst)); flow branch at `5fdff7b` ([record](runs/2026-12-27-global-route-convergence.rst)) | open |
 | Die area (goal) | at most 51,965 um2 | 71,851 um2 (379.08 x 189.54 um) | `flow/config.mk` on `9bc14de` | open |
 | Starting utilization | 48% | 48.6% on the floorplan and 48.7% on the global placement, with the synthesis of the frozen RTL | `flow/floorplan.tcl` and `scripts/check_floorplan.py` in CI on `2592e4f` | met |
-| Setup at SS, `func` | slack at least 0 | -143.1 ps after placement of `d3a74e5` with ideal clocks (TNS -2.0 ns, 103 endpoints; -248.4 ps on `8e208e0`); -157.7 ps (TNS -140.4 ns) after the global-route stage of `fc57342`, worst the enables of the DBID queue's entry gates from `evict_slot`, then the pair read into `r_operand` (-134.9 ps), which `6151a1c` moved | `make place-endpoints` ([record](runs/2026-12-27-rtl-timing-at-placement.rst)); flow branch at `5fdff7b` ([record](runs/2026-12-27-global-route-convergence.rst)) | open |
+| Setup at SS, `func` | slack at least 0 | -143.1 ps after placement of `d3a74e5` with ideal clocks (TNS -2.0 ns, 103 endpoints; -248.4 ps on `8e208e0`); -157.7 ps (TNS -140.4 ns) after the global-route stage of `fc57342`, worst the enables of the DBID queue's entry gates from `evict_slot`, then the pair read into `r_operand` (-134.9 ps), which `6151a1c` moved; -288.2 ps (TNS -318.7 ns) at global route of `8e208e0`, whose loop flops stayed 200 ps late after the tree ([record](runs/2026-12-27-merged-rtl-tree-and-global-route.rst)) | `make place-endpoints` ([record](runs/2026-12-27-rtl-timing-at-placement.rst)); flow branch at `5fdff7b` ([record](runs/2026-12-27-global-route-convergence.rst)) | open |
 | Hold at SS and FF | slack at least 0 | +7.7 ps at SS and -3.7 ps at FF (TNS -8.1 ps) after the global-route stage of `fc57342`; scan inputs +129.3 ps at SS and +55.1 ps at FF | flow branch at `5fdff7b` ([record](runs/2026-12-27-global-route-convergence.rst)) | open |
 | Global-route overflow | none before detailed routing | 0 after 12 congestion iterations (route 22.8 minutes) with 10% of the M4 to M7 tracks reserved and the tree without non-default rules, on `fc57342` | flow branch at `5fdff7b` ([record](runs/2026-12-27-global-route-convergence.rst)) | met at global route |
 | Flops behind clock gates | at least 90% | 99.2% of 46,804 flops on the synthesized netlist | `scripts/check_clock_gating.py` on `20dfff7` ([record](runs/2026-12-26-state-flop-gates.rst)) | met on the synthesized netlist |
@@ -45,7 +45,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 
 - The full-load window and the first-response bound (rows of `signoff/pending`). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, so 0.95 needs about 389 flits in 359 cycles, and a third overlapping hot line passes through the single-port descriptor RAM ([record](runs/2026-12-26-fill-capture-and-slot-return.rst)). A trial that answered every AtomicStore of a held line with CompDBIDResp still completed 0.800 a cycle in the window of seed 1, where issue waits for result-queue room, for the next hot line and behind a held issue register, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). A DBIDResp held one cycle by a P3 stall starts the interval at its due cycle, so the requester's whole operand delay counts, and at one request a cycle every stall leaves a backlog in the ingress queue that makes each later new line late. New lines no longer wait for a head refill (`eae08b4`, 427 to 416 late first responses in the nine runs, 5,188 to 4,969 over the bench's seeds 1 to 12). The write ring, the DBID queue and the single line-buffer port, which falls behind in the cases of dirty snoop data beside fills, remain. The bench author's open questions on these rules are in [the record](runs/2026-12-26-steady-windows-and-first-response-questions.rst). Coverage, mutants and the SRAM-enable check wait for these runs to pass.
 - Cells. The operand path v2 took synthesis from 102,977 to about 148,000 cells, within the synthesis limit of 150,000 but over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal.
-- Physical closure. With the tree built without non-default rules, the x_line and wl gates behind one buffer that is lifted up the tree, a slew repair with the routed wires and 10% of the M4 to M7 tracks reserved, the RTL of `fc57342` routed globally with no overflow in 22.8 minutes ([record](runs/2026-12-27-global-route-convergence.rst)). The overflow of earlier runs lay in one band at x 240 to 300 um, which every wire between the operand pool and the west half crosses, beside the high line macro and the egress regfiles. Setup there is -157.7 ps, on RTL paths that the flow's repairs do not close. Seven RTL changes from placement reports take the worst groups off their long paths and leave the bench unchanged cycle for cycle: the legal placement of `d3a74e5` reads -143.1 ps (TNS -2.0 ns, 103 endpoints) against -224.3 ps (TNS -205.3 ns, 3,053 endpoints) on `fc57342` ([record](runs/2026-12-27-rtl-timing-at-placement.rst)). Its worst path, the operand pool's offer, is changed by `955166a`, which has not been placed. The block gate's enable from `mesh_dat_in_flitv` reads -10.7 to -87.5 ps at placement and is left as it is.
+- Physical closure. With the tree built without non-default rules, the x_line and wl gates behind one buffer that is lifted up the tree, a slew repair with the routed wires and 10% of the M4 to M7 tracks reserved, the RTL of `fc57342` routed globally with no overflow in 22.8 minutes ([record](runs/2026-12-27-global-route-convergence.rst)). The overflow of earlier runs lay in one band at x 240 to 300 um, which every wire between the operand pool and the west half crosses, beside the high line macro and the egress regfiles. Setup there is -157.7 ps, on RTL paths that the flow's repairs do not close. Seven RTL changes from placement reports take the worst groups off their long paths and leave the bench unchanged cycle for cycle: the legal placement of `d3a74e5` reads -143.1 ps (TNS -2.0 ns, 103 endpoints) against -224.3 ps (TNS -205.3 ns, 3,053 endpoints) on `fc57342` ([record](runs/2026-12-27-rtl-timing-at-placement.rst)). Its worst path, the operand pool's offer, is changed by `955166a`, which has not been placed. The tree and global route of `8e208e0` also routed without overflow, but there the lift of the loop buffer stopped after one level, the loop flops stayed about 200 ps after the median and left -135.2 ps of hold on a loop flop's scan input, and setup read -288.2 ps at the enables of the ingress queue's and stream buffer's gates, which the late P3 decision reaches ([record](runs/2026-12-27-merged-rtl-tree-and-global-route.rst)). The block gate's enable from `mesh_dat_in_flitv` reads -10.7 to -87.5 ps at placement and is left as it is.
 - No detailed route of the current RTL exists. The routing, DRC, LVS, setup, hold, clock-slew and electrical misses in `signoff/pending` are those of the routed databases of `d4147f3` and `bec6c8b`, before the operand path, and `make signoff` has not run on the current RTL. The 10% track reserve has not been tried in detailed routing.
 - Design review rows 51 to 54, from a fresh review of the fill-capture rule, the port order and the slot return (`269d753` to `cc36986`): row 51 (high, open) has a burst of fills hold a line's dirty snoop data for the whole burst, 20 to 23 cycles in a directed case, and a trial fix raised the bench's late lines from 427 to 457; row 52 (high) is fixed by `fc57342`; rows 53 and 54 were corrections of the specification and a comment, made in `92d2534`.
 - Weaknesses seen and not yet covered: the RTL's assertions wait for the first core reset since `9e18cc4`, and from a random start state six runs on 16 seeds each end as from the default start, but the other six runs have not been started that way. The idle run's miss on the synthesized netlist, which the RTL meets, comes from the testbench: its data-array, tag and mesh agents draw from one random generator in their own blocks, and the simulator runs those blocks in a different order in the RTL and netlist builds, so the two get different stimulus from cycle 142 on (the RTL misses at the same place with seeds 2 and 6). The two-completion sequence of review row 48 is driven by `+test=ordering` since `7c71539`, fails on `0867321` and passes now, and adds four late lines of 11 cycles to that run.
