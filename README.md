@@ -18,11 +18,11 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 
 | Target | Specification | Measured | Run and commit | Status |
 |---|---|---|---|---|
-| Operations spread over held lines | at most 200 cycles per 100, every type and size | 149, the largest over six groups covering each type and size | `signoff run --only lock,design,bench` on `16a29de` | met on RTL |
+| Operations spread over held lines | at most 200 cycles per 100, every type and size | 149, the largest over six groups covering each type and size | `signoff run --only lock,design,bench` on `fcb5a4f` | met on RTL |
 | Run on one line | at most 100 cycles per 100, every type and size | 100 in all six groups, AtomicStore included | same | met on RTL |
 | Full load | at least 0.95 operations a cycle taken and completed, queue equal at both ends | 0.838 taken and completed (seed 1); 0.972 taken and 0.831 completed with no steady part (seed 2) | same | open |
-| Last snoop response to first response | at most 10 cycles on every line | 55 in `+test=workload` (31 counted from the last input alone); nine of twelve runs have 420 late lines (bist 4, credits 34, ordering 32, random 214, reset_apb 8, reset_both 7, reset_core 11, snoop 86, workload 24) | `signoff run --only lock,design,bench` on `fcb5a4f` | open |
-| Testbench runs on RTL | all twelve pass | 3 of 12 (`ecc`, `idle`, `quarter`); no scoreboard or assertion error in any run | `signoff run --only lock,design,bench` on `fcb5a4f` | open |
+| Last snoop response to first response | at most 10 cycles on every line | 55 in `+test=workload` (31 counted from the last input alone); nine of twelve runs have 420 late lines (bist 4, credits 34, ordering 32, random 214, reset_apb 8, reset_both 7, reset_core 11, snoop 86, workload 24) | same | open |
+| Testbench runs on RTL | all twelve pass | 3 of 12 (`ecc`, `idle`, `quarter`); no scoreboard or assertion error in any run | same | open |
 | Mutants caught | 85% overall, 70% in control | cannot run while `+test=workload` fails; 93.3% and 90% on `33dde72`, before the operand path | `make mutants` on `16a29de` | open |
 | Coverage | 90% of lines and branches | cannot run while a bench run fails | same | open |
 | No control output unknown after reset | none | 0 of 15 on the RTL | `scripts/check_reset_unknowns.py --rtl` on `3cddffe` | met on RTL |
