@@ -48,7 +48,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 - Physical closure. With the tree built without non-default rules, the x_line and wl gates behind one buffer that is lifted up the tree, a slew repair with the routed wires and 10% of the M4 to M7 tracks reserved, the RTL of `fc57342` routed globally with no overflow in 22.8 minutes ([record](runs/2026-12-27-global-route-convergence.rst)). The overflow of earlier runs lay in one band at x 240 to 300 um, which every wire between the operand pool and the west half crosses, beside the high line macro and the egress regfiles. Setup there is -157.7 ps, on RTL paths that the flow's repairs do not close. Seven RTL changes from placement reports take the worst groups off their long paths and leave the bench unchanged cycle for cycle: the legal placement of `d3a74e5` reads -143.1 ps (TNS -2.0 ns, 103 endpoints) against -224.3 ps (TNS -205.3 ns, 3,053 endpoints) on `fc57342` ([record](runs/2026-12-27-rtl-timing-at-placement.rst)). Its worst path, the operand pool's offer, is changed by `955166a`, which has not been placed. The tree and global route of `8e208e0` also routed without overflow, but there the lift of the loop buffer stopped after one level, the loop flops stayed about 200 ps after the median and left -135.2 ps of hold on a loop flop's scan input, and setup read -288.2 ps at the enables of the ingress queue's and stream buffer's gates, which the late P3 decision reaches ([record](runs/2026-12-27-merged-rtl-tree-and-global-route.rst)). The block gate's enable from `mesh_dat_in_flitv` reads -10.7 to -87.5 ps at placement and is left as it is.
 - No detailed route of the current RTL exists. The routing, DRC, LVS, setup, hold, clock-slew and electrical misses in `signoff/pending` are those of the routed databases of `d4147f3` and `bec6c8b`, before the operand path, and `make signoff` has not run on the current RTL. The 10% track reserve has not been tried in detailed routing.
 - Design review rows 51 to 54, from a fresh review of the fill-capture rule, the port order and the slot return (`269d753` to `cc36986`): row 51 (high, open) has a burst of fills hold a line's dirty snoop data for the whole burst, 20 to 23 cycles in a directed case, and a trial fix raised the bench's late lines from 427 to 457; row 52 (high) is fixed by `fc57342`; rows 53 and 54 were corrections of the specification and a comment, made in `92d2534`.
-- Weaknesses seen and not yet covered: the RTL's assertions wait for the first core reset since `9e18cc4`, and from a random start state six runs on 16 seeds each end as from the default start, but the other six runs have not been started that way. The idle run's miss on the synthesized netlist, which the RTL meets, comes from the testbench: its data-array, tag and mesh agents draw from one random generator in their own blocks, and the simulator runs those blocks in a different order in the RTL and netlist builds, so the two get different stimulus from cycle 142 on (the RTL misses at the same place with seeds 2 and 6). The two-completion sequence of review row 48 is driven by `+test=ordering` since `7c71539`, fails on `0867321` and passes now, and adds four late lines of 11 cycles to that run.
+- Weaknesses seen and not yet covered: the RTL's assertions wait for the first core reset since `9e18cc4`, and from a random start state six runs on 16 seeds each end as from the default start, but the other six runs have not been started that way. The idle run's miss on the synthesized netlist, which the RTL meets, comes from the testbench: its data-array, tag and mesh agents draw from one random generator in their own blocks, and the simulator runs those blocks in a different order in the RTL and netlist builds, so the two get different stimulus from cycle 142 on (the RTL misses at the same place with seeds 2 and 6). The two-completion sequence of review row 48 is driven by `+test=ordering` since `7c71539`, fails on `0867321` and passes now, and adds four late lines of 11 cycles to that run. In the flow, the lift of the loop buffer estimates each level's gain without the wire from the higher tree buffer, which may be why it stopped short on both runs (60 ps after the median on `fc57342`, 200 ps on `8e208e0`), and the block gate's enable fell from +86.2 to +13.8 ps across the tree of `fc57342`, not traced.
 
 ## Building
 
