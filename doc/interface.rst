@@ -32,7 +32,7 @@ Each reset must be held low for at least 40 ns. That is 36 ``clk`` cycles and 4 
 Core reset
 ~~~~~~~~~~
 
-The core reset is the slice's reset. While ``rst_n`` is low, and for two ``clk`` cycles after its release, the engine:
+The core reset is the slice reset, so the link layer of the mesh stop, the tag pipeline and the data array are reset with it, and the data array drops the reads that it owes. While ``rst_n`` is low, and until the third rising edge of ``clk`` after ``rst_n`` rises, the engine:
 
 - drives ``mesh_rx_linkactiveack`` and ``mesh_tx_linkactivereq`` low, so both CHI links are in STOP,
 - asserts no ``*_lcrdv`` output and no ``*_flitv`` output,
@@ -41,7 +41,7 @@ The core reset is the slice's reset. While ``rst_n`` is low, and for two ``clk``
 
 An APB access to a core register (address 0x020 and above) while the core is in reset completes in its access phase with ``apb_pslverr`` high and ``apb_prdata`` zero, and a write has no effect. ``STATUS.CORE_RESET`` reads 1. APB control registers in the ``pclk`` domain keep their values through a core reset.
 
-After the core reset, the engine raises ``mesh_tx_linkactivereq`` on the third ``clk`` cycle if ``CTRL.LINK_UP`` is 1, and acknowledges ``mesh_rx_linkactivereq`` as described under link activation. Credits are granted afresh.
+After the core reset, the engine raises ``mesh_tx_linkactivereq`` at the third rising edge of ``clk`` after ``rst_n`` rises if ``CTRL.LINK_UP`` is 1, and acknowledges ``mesh_rx_linkactivereq`` as described under link activation. Credits are granted afresh.
 
 APB reset
 ~~~~~~~~~
@@ -418,7 +418,7 @@ Responses of one request come in the order given above. Responses of different r
 Credits and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine never drops an inbound flit that was sent with a credit. It holds outbound flits while it has no credit, and stops granting REQ credits when its ingress queue or its operation slots are full. Each request takes one operation slot, or two for a 32-byte AtomicCompare. There are 256 slots.
+The engine never drops an inbound flit that was sent with a credit. It holds outbound flits while it has no credit, and stops granting REQ credits when its ingress queue or its operation slots are full. Each request takes one operation slot, or two for a 32-byte AtomicCompare, and each pending line keeps one more for the link to its next operation, so requests can hold 256 slots less one for each pending line.
 
 Operand delay
 ~~~~~~~~~~~~~
@@ -435,16 +435,16 @@ Throughput
 Throughput is counted in responses: CompData, or for an AtomicStore Comp or CompDBIDResp, whichever completes the operation. A DBIDResp is never counted. With operand delays within the range and outbound credits held, the engine answers:
 
 - A run of operations on one line at one a cycle, for every type and size, once its first operation has been answered, provided that no other line has an operation outstanding other than its first (DBIDResp sent, response not yet sent), that no operand arrives later after its DBIDResp than the first operand of the run did, and, for AtomicStore, that no DBIDResp or CompDBIDResp of another request shares RSP with the run. A run of AtomicStore answers with Comp the operations whose DBIDResp left before the line was checked and with CompDBIDResp the others whose target word has no uncorrectable error, and both count. A store to a word with an uncorrectable error gets DBIDResp and later Comp with RespErr DERR, and its DBIDResp can cost the run one cycle. An operand that arrives later than that pauses the run once by the difference. While other lines have such operations outstanding, a run of operations up to 8 bytes keeps the rate, a run of 16-byte AtomicCompare can fall to one every two cycles, and one of 32-byte AtomicCompare to one every four.
-- Operations spread over N held lines, each with a head operation and at least four more queued, at one every two cycles for every type and size, when their operands arrived before the first of them executes. A spread of 32-byte AtomicCompare whose operands arrive while it runs can fall to one every four cycles once more than 49 such operations are outstanding.
+- Operations spread over held lines, each with a head operation of up to 16 bytes and at least four more queued, over N lines for operations of up to 16 bytes and over 24 lines for 32-byte AtomicCompare, at one every two cycles for every type and size, when their operands arrived before the first of them executes. A spread of 32-byte AtomicCompare whose operands arrive while it runs can fall to one every four cycles once more than 49 such operations are outstanding.
 
-Each SnpRespData flit takes a DAT-in cycle from the operands, so a run receiving snoop data for other lines loses one cycle for each flit.
+Each SnpRespData flit takes a DAT-in cycle from the operands, so a run receiving snoop data for other lines loses one cycle for each flit. An operation of another line that issues during a run evicts the run's line, which is read again after that eviction, the eviction of the other line and any fill, snoop data or write-back read that waits for the line-buffer port, so the run loses four cycles and one more for each such port cycle.
 
 Snoops
 ------
 
 When a request allocates a new pending line, the engine sends one SnpUnique for each core named in the hand-off's sharer vector, in rising core order at up to one flit a cycle. Each snooped core must answer either with one SnpResp on RSP, or with SnpRespData on DAT: two flits, one for each half of the line (DataID 0b00 and 0b10), in either order, with all BE bits set. The response of a core is counted when its SnpResp arrives or when its second SnpRespData flit arrives. The TxnID of a response must be the snoop's. A half that a core returns is taken as the newest copy of that half, and the data array's copy of it is discarded.
 
-The line is held when every response is counted and both halves are present. Its oldest operation then executes. The response that carries its old value (CompData, or Comp for an AtomicStore) leaves on RSP or DAT at most 10 ``clk`` cycles after the last snoop response flit of the line, provided an outbound credit is held. A DBIDResp or CompDBIDResp never ends this interval.
+The line is held when every response is counted and both halves are present. Its oldest operation then executes. The response that carries its old value (CompData, or Comp for an AtomicStore) leaves on RSP or DAT at most 10 ``clk`` cycles after the last snoop response flit of the line, provided an outbound credit is held. For a line with no sharers the interval starts at the later of its data and its first operand. A DBIDResp or CompDBIDResp never ends this interval.
 
 The interval starts later only where the line's data or its first operand is offered later: at the cycle in which ``da_rdata_valid`` first carries the line's data, or in which ``mesh_dat_in_flitv`` first carries that operand, whether or not the engine takes it in that cycle. This applies only when the engine's own request left in time: the data-array read as soon as the read port takes it after every older write-back has been accepted, and the DBIDResp no later after the REQ flit and its tag hand-off (whichever came later) than it leaves when the engine is idle. A request that the engine held longer starts the interval at the cycle in which that request should have left. When several lines become held together, each first operation of another line that completed earlier or in the same cycle and issued between this line's completion and its own first operation adds two cycles to the bound.
 
@@ -479,6 +479,8 @@ Tag pipeline
      - 1, 1
      - transfer in a cycle in which both are high
 
+Once raised, a valid stays high with its data unchanged until the cycle in which its ready is high.
+
 Hand-off layout:
 
 .. list-table::
@@ -507,7 +509,7 @@ A pair whose line addresses differ means that a request or a hand-off was lost o
 - The mis-paired request is not executed and gets no response. It takes no operation slot, and no DBIDResp, snoop, data-array read or release is issued for it. Every later request and hand-off waits behind it in the same way, so REQ credits stop once the ingress queue is full, and ``tag_ready`` stays low once four later hand-offs wait.
 - Every request accepted before the mis-paired one completes as usual, with its responses, its line's write-back and its release.
 - ``STATUS.PAIR_ERROR`` becomes 1 and keeps that value until software clears it (see APB). A core reset does not clear it, so you can read it after the reset that ends the error.
-- ``STATUS.IDLE`` and ``STATUS.RX_STOP`` stay 0, so a BIST start is refused. Responses are still owed, so the transmit link stays in RUN even when ``CTRL.LINK_UP`` is cleared.
+- ``STATUS.IDLE`` stays 0, so a BIST start is refused. Responses are still owed, so the transmit link stays in RUN even when ``CTRL.LINK_UP`` is cleared.
 
 Only a core reset ends this state. It is the slice reset, so the tag pipeline and the mesh stop start pairing again from their first request. When no earlier request is waiting in the engine, ``STATUS.PAIR_ERROR`` reads 1 at most 12 ``clk`` cycles and 4 ``pclk`` cycles after the later of the REQ flit and the hand-off has been accepted at the ports.
 
@@ -537,7 +539,7 @@ Data array
      - out, out, out, in
      - 16, 576, 1, 1
 
-Each is a valid/ready transfer. The location is the hand-off's. Read data returns in the order of the read requests, any number of cycles later, and at most 32 reads are outstanding. A line of 576 bits is eight codewords of 72 bits. Codeword w occupies bits 72w + 71 : 72w, with data bytes 8w to 8w + 7 of the line in bits 72w + 63 : 72w (little-endian) and check bits in 72w + 71 : 72w + 64.
+Each is a valid/ready transfer. Once raised, a valid stays high with its data unchanged until the cycle in which its ready is high. The location is the hand-off's. Read data returns in the order of the read requests, any number of cycles later. The engine has at most 16 reads outstanding. A line of 576 bits is eight codewords of 72 bits. Codeword w occupies bits 72w + 71 : 72w, with data bytes 8w to 8w + 7 of the line in bits 72w + 63 : 72w (little-endian) and check bits in 72w + 71 : 72w + 64.
 
 The data array must complete a write before any later read of the same location, counting from the cycles in which each was accepted. The engine issues a read only after every older write-back has been accepted.
 
@@ -591,7 +593,7 @@ APB
      - out
      - 1 each
 
-The slave follows APB4 on ``pclk``. Registers in the ``pclk`` domain (below 0x020) answer in the first access-phase cycle. Core registers (0x020 and above) are read or written through a handshake with the ``clk`` domain and answer within 12 ``pclk`` cycles. An unmapped address answers with ``apb_pslverr``. Writes to read-only registers are ignored without an error. ``apb_pstrb`` selects the bytes written.
+The slave follows APB4 on ``pclk``. Registers in the ``pclk`` domain (below 0x020) answer in the first access-phase cycle. Core registers (0x020 and above) are read or written through a handshake with the ``clk`` domain and answer within 12 ``pclk`` cycles. An unmapped address answers with ``apb_pslverr``. An address that is not a multiple of 4 is unmapped. Writes to read-only registers are ignored without an error. ``apb_pstrb`` selects the bytes written.
 
 .. list-table::
    :header-rows: 1
@@ -647,12 +649,14 @@ The slave follows APB4 on ``pclk``. Registers in the ``pclk`` domain (below 0x02
      - 0
      - writing 1 to bit 0 clears the three counters
 
-NODE_ID and CORE_BASE are read by the core without synchronizing each bit, so they must be written only while both links are in STOP, or in the first 100 ns after the core reset ends before traffic starts. STATUS.CORE_RESET is 1 from within three ``pclk`` cycles of ``rst_n`` falling until three ``pclk`` cycles after the core reset ends. IDLE is 1 when no line is pending or retiring, the ingress queue and the response queues are empty and no hand-off is waiting. RX_STOP is 1 when the receive link is in STOP and no flit is left in the capture registers and flit buffers of REQ, RSP and DAT in, so that a BIST start cannot overtake a flit that is still queued. TX_STOP is 1 when the transmit link is in STOP. PAIR_ERROR is 1 once the engine has found a mis-paired hand-off (see Tag pipeline). It is held in the ``pclk`` domain and cleared only by ``presetn`` or by a write to STATUS with ``apb_pwdata[4]`` and ``apb_pstrb[0]`` set, and such a write has no effect while the engine still holds the mis-paired request. The status bits other than the BIST bits pass through two-stage synchronizers and lag the core by up to three ``pclk`` cycles, and PAIR_ERROR by up to four.
+NODE_ID and CORE_BASE are read by the core without synchronizing each bit, so they must be written only while both links are in STOP, or in the first 100 ns after the core reset ends before traffic starts. STATUS.CORE_RESET is 1 from within three ``pclk`` cycles of ``rst_n`` falling until three ``pclk`` cycles after the core reset ends. IDLE is 1 when no line is pending or retiring, the ingress queue and the response queues are empty, no hand-off is waiting and no data-array read is outstanding. RX_STOP is 1 when the receive link is in STOP and no flit is left in the capture registers and flit buffers of REQ, RSP and DAT in, so that a BIST start cannot overtake a flit that is still queued. TX_STOP is 1 when the transmit link is in STOP. PAIR_ERROR is 1 once the engine has found a mis-paired hand-off (see Tag pipeline). It is held in the ``pclk`` domain and cleared only by ``presetn`` or by a write to STATUS with ``apb_pwdata[4]`` and ``apb_pstrb[0]`` set, and such a write has no effect while the engine still holds the mis-paired request. The status bits other than the BIST bits pass through two-stage synchronizers and lag the core by up to three ``pclk`` cycles, and PAIR_ERROR by up to four.
 
 Memory BIST
 ~~~~~~~~~~~
 
 A write of 1 to BIST_CTRL.START starts the BIST only when RX_STOP, TX_STOP and IDLE are all 1 and no BIST is running. Otherwise the start is refused: BIST_REFUSED is set and BIST_DONE is not. A start that is taken clears BIST_DONE, BIST_REFUSED and BIST_FAIL and sets BIST_BUSY. From the write of START until the core has taken or refused the start, which takes at most 12 ``pclk`` cycles, STATUS reads BIST_BUSY 1 and BIST_DONE and BIST_REFUSED 0, so software polls STATUS until BIST_BUSY is 0 or BIST_DONE is 1. The BIST runs a March C- test on each macro in turn, with a solid and then a checkerboard background, through muxes at the macro inputs. When it ends, BIST_BUSY falls, BIST_DONE rises and BIST_FAIL holds a 1 for each macro that read a wrong value. A full run takes under 40,000 ``clk`` cycles. The contents of every macro are lost, and the engine starts empty afterwards. A core reset stops a running BIST with BIST_DONE low.
+
+BIST_DONE rises up to two ``pclk`` cycles before BIST_BUSY falls, and BIST_FAIL is final once BIST_DONE reads 1. A refused start clears BIST_DONE.
 
 .. list-table::
    :header-rows: 1
