@@ -89,7 +89,7 @@ Link activation
 
 Both links follow the CHI link handshake, with the states STOP (req 0, ack 0), ACTIVATE (1, 0), RUN (1, 1) and DEACTIVATE (0, 1).
 
-Receive link: when ``mesh_rx_linkactivereq`` rises, the engine raises ``mesh_rx_linkactiveack`` one to three cycles later and then grants credits on REQ in, RSP in and DAT in up to the space of its receive buffer, which holds four flits on each channel. When ``mesh_rx_linkactivereq`` falls, the engine grants no more credits and continues to accept flits. The mesh stop returns every credit that it still holds, with flits whose opcode is the channel's LCrdReturn (REQ opcode 0x00, RSP 0x0, DAT 0x0). Once every granted credit has been used or returned, the engine lowers ``mesh_rx_linkactiveack``. A flit that arrives without a credit is an error of the sender, and its effect is undefined.
+Receive link: when ``mesh_rx_linkactivereq`` rises, the engine raises ``mesh_rx_linkactiveack`` one to three cycles later and then grants credits on REQ in, RSP in and DAT in up to the space of its receive buffer, which holds four flits on each channel. While a memory BIST runs, the engine holds the link in ACTIVATE and raises ``mesh_rx_linkactiveack`` one to three cycles after the BIST has ended. When ``mesh_rx_linkactivereq`` falls, the engine grants no more credits and continues to accept flits. The mesh stop returns every credit that it still holds, with flits whose opcode is the channel's LCrdReturn (REQ opcode 0x00, RSP 0x0, DAT 0x0). Once every granted credit has been used or returned, the engine lowers ``mesh_rx_linkactiveack``. A flit that arrives without a credit is an error of the sender, and its effect is undefined.
 
 Transmit link: the engine raises ``mesh_tx_linkactivereq`` when ``CTRL.LINK_UP`` is 1 and it is out of reset. It counts credits on ``mesh_*_out_lcrdv`` from then on, and sends flits only while ``mesh_tx_linkactiveack`` is high and ``mesh_tx_linkactivereq`` is high. When software clears ``CTRL.LINK_UP``, the engine finishes every response that it owes, then lowers ``mesh_tx_linkactivereq`` and sends one LCrdReturn flit for each credit that it still holds (SNP opcode 0x00, RSP 0x0, DAT 0x0), one per channel per cycle. The mesh stop then lowers ``mesh_tx_linkactiveack``. Software must only clear ``CTRL.LINK_UP`` after the receive link is in STOP.
 
@@ -652,7 +652,7 @@ NODE_ID and CORE_BASE are read by the core without synchronizing each bit, so th
 Memory BIST
 ~~~~~~~~~~~
 
-A write of 1 to BIST_CTRL.START starts the BIST only when RX_STOP, TX_STOP and IDLE are all 1 and no BIST is running. Otherwise the start is refused: BIST_REFUSED is set and BIST_DONE is not. A start that is taken clears BIST_DONE, BIST_REFUSED and BIST_FAIL and sets BIST_BUSY. From the write of START until the core has taken or refused the start, which takes at most 12 ``pclk`` cycles, STATUS reads BIST_BUSY 1 and BIST_DONE and BIST_REFUSED 0, so software polls STATUS until BIST_BUSY is 0 or BIST_DONE is 1. The BIST runs a March C- test on each macro in turn, with a solid and then a checkerboard background, through muxes at the macro inputs. When it ends, BIST_BUSY falls, BIST_DONE rises and BIST_FAIL holds a 1 for each macro that read a wrong value. A full run takes under 40,000 ``clk`` cycles. The contents of every macro are lost, and the engine starts empty afterwards. A core reset stops a running BIST with BIST_DONE low.
+A write of 1 to BIST_CTRL.START starts the BIST only when RX_STOP, TX_STOP and IDLE are all 1 and no BIST is running. Otherwise the start is refused: BIST_REFUSED is set and BIST_DONE is not. A start that is taken clears BIST_DONE, BIST_REFUSED and BIST_FAIL and sets BIST_BUSY. From the write of START until the core has taken or refused the start, which takes at most 12 ``pclk`` cycles, STATUS reads BIST_BUSY 1 and BIST_DONE and BIST_REFUSED 0, so software polls STATUS until BIST_BUSY is 0 or BIST_DONE is 1. The BIST runs a March C- test on each macro in turn, with a solid and then a checkerboard background, through muxes at the macro inputs. When it ends, BIST_BUSY falls, BIST_DONE rises and BIST_FAIL holds a 1 for each macro that read a wrong value. A full run takes under 40,000 ``clk`` cycles. The contents of every macro are lost, which loses no work because the engine is idle when the BIST starts. From the taken start until the BIST ends, the receive link is held in ACTIVATE (see Link activation), so no flit arrives on REQ in, RSP in or DAT in and no credit is granted. Hand-offs are still accepted into registers outside the macros, and each pairs with its request once the link is in RUN. A core reset stops a running BIST with BIST_DONE low.
 
 .. list-table::
    :header-rows: 1

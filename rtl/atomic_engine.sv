@@ -127,6 +127,7 @@ module atomic_engine
   logic [DAT_W-1:0] snoop_in_flit;
   logic rx_stop;
   logic rx_busy;
+  logic activation_hold;
 
   chi_receiver u_chi_receiver (
     .clk(clk),
@@ -143,6 +144,7 @@ module atomic_engine
     .mesh_dat_in_lcrdv(mesh_dat_in_lcrdv),
     .mesh_rx_linkactivereq(mesh_rx_linkactivereq),
     .mesh_rx_linkactiveack(mesh_rx_linkactiveack),
+    .activation_hold(activation_hold),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req_flit(req_flit),
@@ -940,6 +942,11 @@ module atomic_engine
     .refused(bist_refused),
     .fail(bist_fail)
   );
+
+  // Hold the receive link in ACTIVATE until the BIST ends, because a flit taken during it would
+  // be written into a macro under test. The hold starts with the start pulse, since a start can
+  // be taken in the cycle in which the receiver first sees mesh_rx_linkactivereq.
+  assign activation_hold = bist_start || bist_busy;
 
   // registers and crossings
 

@@ -17,6 +17,7 @@ module chi_receiver
   output logic mesh_dat_in_lcrdv,
   input logic mesh_rx_linkactivereq,
   output logic mesh_rx_linkactiveack,
+  input logic activation_hold,
   output logic req_valid,
   input logic req_ready,
   output logic [REQ_W-1:0] req_flit,
@@ -61,10 +62,11 @@ module chi_receiver
 
   assign all_returned = req_returned && rsp_returned && dat_returned;
 
+  // stay in ACTIVATE while held, with no credit granted
   always_ff @(posedge clk) begin
     if (reset) begin
       mesh_rx_linkactiveack <= 1'b0;
-    end else if (!mesh_rx_linkactiveack && request_seen) begin
+    end else if (!mesh_rx_linkactiveack && request_seen && !activation_hold) begin
       mesh_rx_linkactiveack <= 1'b1;
     end else if (mesh_rx_linkactiveack && !request_seen && all_returned) begin
       mesh_rx_linkactiveack <= 1'b0;
