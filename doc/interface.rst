@@ -46,7 +46,7 @@ After the core reset, the engine raises ``mesh_tx_linkactivereq`` on the third `
 APB reset
 ~~~~~~~~~
 
-``presetn`` resets the APB registers to their reset values and abandons a core register access in flight. It does not disturb the core: traffic continues, counters keep counting and a running BIST continues. ``CTRL`` returns to its reset value: ``LINK_UP`` becomes 1, so a link that software had taken down comes up again, and ``NODE_ID`` and ``CORE_BASE`` become 0, which the core uses from then on. Software that uses other values must write them again before traffic resumes. While ``presetn`` is low ``apb_pready`` is low.
+``presetn`` resets the APB registers to their reset values and abandons a core register access in flight. It does not disturb the core: traffic continues, counters keep counting and a running BIST continues. ``CTRL`` returns to its reset value: ``LINK_UP`` becomes 1, so a link that software had taken down comes up again, and ``NODE_ID`` and ``CORE_BASE`` read 0. The core keeps the identifiers that its traffic uses and takes the new values only once the receive link is in STOP again (see Registers). Software that uses other values must write them again before the receive link next comes up. While ``presetn`` is low ``apb_pready`` is low.
 
 Mesh stop (CHI)
 ---------------
@@ -647,7 +647,7 @@ The slave follows APB4 on ``pclk``. Registers in the ``pclk`` domain (below 0x02
      - 0
      - writing 1 to bit 0 clears the three counters
 
-NODE_ID and CORE_BASE are read by the core without synchronizing each bit, so they must be written only while both links are in STOP, or in the first 100 ns after the core reset ends before traffic starts. STATUS.CORE_RESET is 1 from within three ``pclk`` cycles of ``rst_n`` falling until three ``pclk`` cycles after the core reset ends. IDLE is 1 when no line is pending or retiring, the ingress queue and the response queues are empty and no hand-off is waiting. RX_STOP is 1 when the receive link is in STOP and no flit is left in the capture registers and flit buffers of REQ, RSP and DAT in, so that a BIST start cannot overtake a flit that is still queued. TX_STOP is 1 when the transmit link is in STOP. PAIR_ERROR is 1 once the engine has found a mis-paired hand-off (see Tag pipeline). It is held in the ``pclk`` domain and cleared only by ``presetn`` or by a write to STATUS with ``apb_pwdata[4]`` and ``apb_pstrb[0]`` set, and such a write has no effect while the engine still holds the mis-paired request. The status bits other than the BIST bits pass through two-stage synchronizers and lag the core by up to three ``pclk`` cycles, and PAIR_ERROR by up to four.
+The core uses its own copy of NODE_ID and CORE_BASE, so that they never change while traffic runs. It loads the copy from CTRL in every ``clk`` cycle in which the receive link is in STOP and either the transmit link is in STOP or the engine is idle, except while a CTRL write or an APB reset is under way, and holds it at all other times. A completed write reaches the copy within four ``clk`` cycles while these conditions hold. Write NODE_ID and CORE_BASE during the core reset, or at least two ``clk`` cycles before ``mesh_rx_linkactivereq`` rises while both links are in STOP or, after a core reset, while the receive link is still in STOP and the engine idle. A write at any other time changes CTRL at once, and the copy only when the conditions next hold. STATUS.CORE_RESET is 1 from within three ``pclk`` cycles of ``rst_n`` falling until three ``pclk`` cycles after the core reset ends. IDLE is 1 when no line is pending or retiring, the ingress queue and the response queues are empty and no hand-off is waiting. RX_STOP is 1 when the receive link is in STOP and no flit is left in the capture registers and flit buffers of REQ, RSP and DAT in, so that a BIST start cannot overtake a flit that is still queued. TX_STOP is 1 when the transmit link is in STOP. PAIR_ERROR is 1 once the engine has found a mis-paired hand-off (see Tag pipeline). It is held in the ``pclk`` domain and cleared only by ``presetn`` or by a write to STATUS with ``apb_pwdata[4]`` and ``apb_pstrb[0]`` set, and such a write has no effect while the engine still holds the mis-paired request. The status bits other than the BIST bits pass through two-stage synchronizers and lag the core by up to three ``pclk`` cycles, and PAIR_ERROR by up to four.
 
 Memory BIST
 ~~~~~~~~~~~

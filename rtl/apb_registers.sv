@@ -56,9 +56,11 @@ module apb_registers (
   logic pclk_hit;
   logic core_hit;
   logic [31:0] read_value;
+  logic ctrl_write;
   logic ctrl_link_up;
   logic [6:0] ctrl_node_id;
   logic [6:0] ctrl_core_base;
+  logic ids_moving;
   logic [9:0] fail_status;
   logic core_reset_seen;
   logic idle_seen;
@@ -91,6 +93,8 @@ module apb_registers (
 
   // clk domain
   logic [6:0] status_core;
+  logic ids_moving_seen;
+  logic ids_load;
   logic core_request_seen;
   logic core_request_previous;
   logic core_capture;
@@ -134,15 +138,28 @@ module apb_registers (
   end
 
   // control register
+  assign ctrl_write = complete && apb_pwrite && aligned && word_address == ADDRESS_CTRL;
+
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       ctrl_link_up <= 1'b1;
+    end else if (ctrl_write && apb_pstrb[0]) begin
+      ctrl_link_up <= apb_pwdata[0];
+    end
+  end
+
+  // Mark each pclk cycle at whose end NODE_ID or CORE_BASE may change: the access phase of a
+  // CTRL write, and an APB reset, which clears them only from its second edge on. The core
+  // copies them only while the synchronized mark is low, so it never takes a moving value.
+  always_ff @(posedge pclk) begin
+    ids_moving <= apb_reset || access_start && apb_pwrite && aligned && word_address == ADDRESS_CTRL;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_reset && ids_moving) begin
       ctrl_node_id <= '0;
       ctrl_core_base <= '0;
-    end else if (complete && apb_pwrite && aligned && word_address == ADDRESS_CTRL) begin
-      if (apb_pstrb[0]) begin
-        ctrl_link_up <= apb_pwdata[0];
-      end
+    end else if (ctrl_write && !apb_reset) begin
       if (apb_pstrb[1]) begin
         ctrl_node_id <= apb_pwdata[14:8];
       end
@@ -151,11 +168,6 @@ module apb_registers (
       end
     end
   end
-
-  // Pass the node identifiers without synchronizers. Software changes them only while both
-  // links are in STOP, so the core never samples them while they move.
-  assign node_id = ctrl_node_id;
-  assign core_base = ctrl_core_base;
 
   // synchronize core status into pclk
   bit_synchronizer u_core_reset_sync (
@@ -368,6 +380,30 @@ module apb_registers (
     .data_in(ctrl_link_up),
     .data_out(link_up)
   );
+
+  // Copy the node identifiers into clk only while the receive link is in STOP and either the
+  // transmit link is in STOP too or the engine is idle, as the status register shows them. No
+  // request can arrive then and none is left to answer, so traffic keeps the identifiers it
+  // started with, through an APB reset alone as well. The copy clears in a core reset, because
+  // the outbound flits carry it.
+  bit_synchronizer u_ids_moving_sync (
+    .clk(clk),
+    .reset(1'b0),
+    .data_in(ids_moving),
+    .data_out(ids_moving_seen)
+  );
+
+  assign ids_load = status_core[1] && (status_core[2] || status_core[0]) && !ids_moving_seen;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      node_id <= '0;
+      core_base <= '0;
+    end else if (ids_load) begin
+      node_id <= ctrl_node_id;
+      core_base <= ctrl_core_base;
+    end
+  end
 
   // Run the core side of both handshakes without the core reset, so that a request that meets
   // a core reset is still acknowledged and neither side is left waiting.

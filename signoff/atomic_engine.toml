@@ -69,8 +69,8 @@ reason = "the synchronized core reset is shown in STATUS through u_core_reset_sy
 # level handshakes and status bits between pclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_registers.bist_ack", "u_apb_registers.bist_request", "u_apb_registers.core_ack", "u_apb_registers.core_request", "u_apb_registers.ctrl_link_up", "u_apb_registers.status_core"]
-reason = "four-phase request and acknowledge of the core register access and the BIST start, CTRL.LINK_UP and the registered status bits, each through a bit_synchronizer"
+from = ["u_apb_registers.bist_ack", "u_apb_registers.bist_request", "u_apb_registers.core_ack", "u_apb_registers.core_request", "u_apb_registers.ctrl_link_up", "u_apb_registers.ids_moving", "u_apb_registers.status_core"]
+reason = "four-phase request and acknowledge of the core register access and the BIST start, CTRL.LINK_UP, the mark of a change to NODE_ID or CORE_BASE and the registered status bits, each through a bit_synchronizer"
 
 # held data, taken on an edge of a synchronized handshake
 [[crossing]]
@@ -91,11 +91,12 @@ from = ["u_memory_bist.fail"]
 to = ["u_apb_registers.fail_status"]
 reason = "stable from before BIST done rises until the next start, and taken in pclk on the rising edge of the synchronized done"
 
-# node identifiers
+# node identifiers, copied into clk
 [[crossing]]
-scheme = "static"
-from = ["u_apb_registers.node_id", "u_apb_registers.core_base"]
-reason = "CTRL.NODE_ID and CTRL.CORE_BASE are written only while both links are in STOP, so the core never samples them while they change"
+scheme = "qualified"
+from = ["u_apb_registers.ctrl_node_id", "u_apb_registers.ctrl_core_base"]
+to = ["u_apb_registers.node_id", "u_apb_registers.core_base"]
+reason = "CTRL.NODE_ID and CTRL.CORE_BASE change only at the end of a pclk cycle in which ids_moving is high, raised a cycle before by the setup of a CTRL write or by an APB reset, and clk loads its copy only while the synchronized ids_moving is low and the receive link is in STOP with the transmit link in STOP or the engine idle"
 
 # bump landings of the current die, as flow/pdn.tcl writes them to power_sources.toml
 [power]
