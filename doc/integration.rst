@@ -131,10 +131,10 @@ Both resets are active low, asserted asynchronously and released through a two-s
      - What it does alone
    * - ``rst_n``
      - 40 ns (36 ``clk`` and 4 ``pclk`` cycles)
-     - Clears every ``clk`` register that has a reset. While it is low and for two ``clk`` cycles after its release, both CHI links are in STOP, no credit or flit is sent, and every ``ready`` and ``valid`` output of the data-array and tag ports is low. Every pending line, queued operation, credit and unsent response is forgotten, and a running BIST stops with BIST_DONE low. STATUS.CORE_RESET reads 1, and an APB access to a core register answers at once with ``apb_pslverr``. The ``pclk`` registers keep their values, STATUS.PAIR_ERROR included. The transmit link requests activation on the third ``clk`` cycle after the release if CTRL.LINK_UP is 1, and credits are granted afresh. It is the slice reset, so your mesh stop link layer and tag pipeline must be reset with it.
+     - Clears every ``clk`` register that has a reset. While it is low and for two ``clk`` cycles after its release, both CHI links are in STOP, no credit or flit is sent, and every ``ready`` and ``valid`` output of the data-array and tag ports is low. Every pending line, queued operation, credit and unsent response is forgotten, and a running BIST stops with BIST_DONE low. STATUS.CORE_RESET reads 1, and an APB access to a core register answers at once with ``apb_pslverr``. The ``pclk`` registers keep their values, STATUS.PAIR_ERROR included. The transmit link requests activation at the third rising edge of ``clk`` after ``rst_n`` rises if CTRL.LINK_UP is 1, and credits are granted afresh. It is the slice reset, so your mesh stop link layer, tag pipeline and data array must be reset with it, and the data array must drop the reads that it owes.
    * - ``presetn``
      - 40 ns (4 ``pclk`` cycles)
-     - Returns the APB registers to their reset values and abandons a core register access in flight. ``apb_pready`` is low while it is asserted. The core carries on with its traffic, counters and any running BIST. CTRL returns to LINK_UP 1 and NODE_ID and CORE_BASE 0, so software must write them again, with both links in STOP, before traffic resumes.
+     - Returns the APB registers to their reset values and abandons a core register access in flight. ``apb_pready`` is low while it is asserted. The core carries on with its traffic, counters and any running BIST. CTRL reads LINK_UP 1 and NODE_ID and CORE_BASE 0, but the core keeps its own copy of the identifiers, so traffic carries on with the programmed ones. Write them again before the links next stop, since the core takes CTRL's values whenever both links are in STOP (interface specification, APB).
 
 The minimum length lets a reset pass the synchronizer on each side of every crossing and one more ``pclk`` cycle of handshake (specification, section Resets). The block resets correctly with either reset alone, with both together and with overlapping resets. The testbench runs ``reset_core``, ``reset_apb`` and ``reset_both`` check this and passed on the frozen RTL (``33dde72``), and on the RTL of ``4ab3068`` they stop only on the first-response bound (see What is open).
 
@@ -252,13 +252,13 @@ Memory BIST
 The BIST controller runs March C- with a solid and then a checkerboard background on each of the ten macros in turn. You run it over APB:
 
 1. Take both links to STOP. Bring the receive link down from the mesh stop, then clear CTRL.LINK_UP.
-2. Read STATUS until RX_STOP, TX_STOP and IDLE are all 1.
+2. Read STATUS until RX_STOP, TX_STOP and IDLE are all 1. IDLE also waits for every data-array read that the engine still owes.
 3. Write 1 to BIST_CTRL.START.
 4. Read STATUS until BIST_BUSY is 0 or BIST_DONE is 1. BIST_DONE 1 means that the run ended, and BIST_REFUSED 1 means that the start was refused, because a link was not in STOP or the engine was not idle.
 5. Read BIST_FAIL. Bit k is 1 when macro k read a wrong value.
 6. Set CTRL.LINK_UP again. Every macro's contents are lost and the engine starts empty.
 
-A full run is 24,320 accesses and takes under 40,000 ``clk`` cycles by the specification. In the ``bist`` run of ``make bench`` on the RTL of ``4ab3068``, STATUS read BIST_DONE 24,717 ``clk`` cycles after the start, polled every 50 ``pclk`` cycles, with BIST_FAIL 0. On the netlist of the first detailed-route iteration of ``d4147f3``, ``scripts/check_bist_netlist.py`` found all ten macros passing from all four start states (same run). A core reset stops a running BIST with BIST_DONE low.
+A full run is 24,320 accesses and takes under 40,000 ``clk`` cycles by the specification. In the ``bist`` run of ``make bench`` on the RTL of ``4ab3068``, STATUS read BIST_DONE 24,717 ``clk`` cycles after the start, polled every 50 ``pclk`` cycles, with BIST_FAIL 0. On the netlist of the first detailed-route iteration of ``d4147f3``, ``scripts/check_bist_netlist.py`` found all ten macros passing from all four start states (same run). A core reset stops a running BIST with BIST_DONE low. While the BIST runs, the engine holds the receive link in ACTIVATE, so your mesh stop can raise ``mesh_rx_linkactivereq`` at any time and gets the acknowledge and credits once the BIST has ended.
 
 .. list-table::
    :header-rows: 1

@@ -46,7 +46,7 @@ After the core reset, the engine raises ``mesh_tx_linkactivereq`` at the third r
 APB reset
 ~~~~~~~~~
 
-``presetn`` resets the APB registers to their reset values and abandons a core register access in flight. It does not disturb the core: traffic continues, counters keep counting and a running BIST continues. ``CTRL`` returns to its reset value: ``LINK_UP`` becomes 1, so a link that software had taken down comes up again, and ``NODE_ID`` and ``CORE_BASE`` become 0, which the core uses from then on. Software that uses other values must write them again before traffic resumes. While ``presetn`` is low ``apb_pready`` is low.
+``presetn`` resets the APB registers to their reset values and abandons a core register access in flight. It does not disturb the core: traffic continues, counters keep counting and a running BIST continues. ``CTRL`` returns to its reset value: ``LINK_UP`` becomes 1, so a link that software had taken down comes up again, and ``NODE_ID`` and ``CORE_BASE`` read 0. The core keeps the identifiers that its traffic uses and takes the new values only once the receive link is in STOP again (see Registers). Software that uses other values must write them again before the receive link next comes up. While ``presetn`` is low ``apb_pready`` is low.
 
 Mesh stop (CHI)
 ---------------
@@ -89,7 +89,7 @@ Link activation
 
 Both links follow the CHI link handshake, with the states STOP (req 0, ack 0), ACTIVATE (1, 0), RUN (1, 1) and DEACTIVATE (0, 1).
 
-Receive link: when ``mesh_rx_linkactivereq`` rises, the engine raises ``mesh_rx_linkactiveack`` one to three cycles later and then grants credits on REQ in, RSP in and DAT in up to the space of its receive buffer, which holds four flits on each channel. When ``mesh_rx_linkactivereq`` falls, the engine grants no more credits and continues to accept flits. The mesh stop returns every credit that it still holds, with flits whose opcode is the channel's LCrdReturn (REQ opcode 0x00, RSP 0x0, DAT 0x0). Once every granted credit has been used or returned, the engine lowers ``mesh_rx_linkactiveack``. A flit that arrives without a credit is an error of the sender, and its effect is undefined.
+Receive link: when ``mesh_rx_linkactivereq`` rises, the engine raises ``mesh_rx_linkactiveack`` one to three cycles later and then grants credits on REQ in, RSP in and DAT in up to the space of its receive buffer, which holds four flits on each channel. While a memory BIST runs, the engine holds the link in ACTIVATE and raises ``mesh_rx_linkactiveack`` one to three cycles after the BIST has ended. When ``mesh_rx_linkactivereq`` falls, the engine grants no more credits and continues to accept flits. The mesh stop returns every credit that it still holds, with flits whose opcode is the channel's LCrdReturn (REQ opcode 0x00, RSP 0x0, DAT 0x0). Once every granted credit has been used or returned, the engine lowers ``mesh_rx_linkactiveack``. A flit that arrives without a credit is an error of the sender, and its effect is undefined.
 
 Transmit link: the engine raises ``mesh_tx_linkactivereq`` when ``CTRL.LINK_UP`` is 1 and it is out of reset. It counts credits on ``mesh_*_out_lcrdv`` from then on, and sends flits only while ``mesh_tx_linkactiveack`` is high and ``mesh_tx_linkactivereq`` is high. When software clears ``CTRL.LINK_UP``, the engine finishes every response that it owes, then lowers ``mesh_tx_linkactivereq`` and sends one LCrdReturn flit for each credit that it still holds (SNP opcode 0x00, RSP 0x0, DAT 0x0), one per channel per cycle. The mesh stop then lowers ``mesh_tx_linkactiveack``. Software must only clear ``CTRL.LINK_UP`` after the receive link is in STOP.
 
@@ -649,12 +649,12 @@ The slave follows APB4 on ``pclk``. Registers in the ``pclk`` domain (below 0x02
      - 0
      - writing 1 to bit 0 clears the three counters
 
-NODE_ID and CORE_BASE are read by the core without synchronizing each bit, so they must be written only while both links are in STOP, or in the first 100 ns after the core reset ends before traffic starts. STATUS.CORE_RESET is 1 from within three ``pclk`` cycles of ``rst_n`` falling until three ``pclk`` cycles after the core reset ends. IDLE is 1 when no line is pending or retiring, the ingress queue and the response queues are empty, no hand-off is waiting and no data-array read is outstanding. RX_STOP is 1 when the receive link is in STOP and no flit is left in the capture registers and flit buffers of REQ, RSP and DAT in, so that a BIST start cannot overtake a flit that is still queued. TX_STOP is 1 when the transmit link is in STOP. PAIR_ERROR is 1 once the engine has found a mis-paired hand-off (see Tag pipeline). It is held in the ``pclk`` domain and cleared only by ``presetn`` or by a write to STATUS with ``apb_pwdata[4]`` and ``apb_pstrb[0]`` set, and such a write has no effect while the engine still holds the mis-paired request. The status bits other than the BIST bits pass through two-stage synchronizers and lag the core by up to three ``pclk`` cycles, and PAIR_ERROR by up to four.
+The core uses its own copy of NODE_ID and CORE_BASE, so that they never change while traffic runs. It loads the copy from CTRL in every ``clk`` cycle in which the receive link is in STOP and either the transmit link is in STOP or the engine is idle, except while a CTRL write or an APB reset is under way, and holds it at all other times. A completed write reaches the copy within four ``clk`` cycles while these conditions hold. Write NODE_ID and CORE_BASE during the core reset, or at least two ``clk`` cycles before ``mesh_rx_linkactivereq`` rises while both links are in STOP or, after a core reset, while the receive link is still in STOP and the engine idle. A write at any other time changes CTRL at once, and the copy only when the conditions next hold. STATUS.CORE_RESET is 1 from within three ``pclk`` cycles of ``rst_n`` falling until three ``pclk`` cycles after the core reset ends. IDLE is 1 when no line is pending or retiring, the ingress queue and the response queues are empty, no hand-off is waiting and no data-array read is outstanding. RX_STOP is 1 when the receive link is in STOP and no flit is left in the capture registers and flit buffers of REQ, RSP and DAT in, so that a BIST start cannot overtake a flit that is still queued. TX_STOP is 1 when the transmit link is in STOP. PAIR_ERROR is 1 once the engine has found a mis-paired hand-off (see Tag pipeline). It is held in the ``pclk`` domain and cleared only by ``presetn`` or by a write to STATUS with ``apb_pwdata[4]`` and ``apb_pstrb[0]`` set, and such a write has no effect while the engine still holds the mis-paired request. The status bits other than the BIST bits pass through two-stage synchronizers and lag the core by up to three ``pclk`` cycles, and PAIR_ERROR by up to four.
 
 Memory BIST
 ~~~~~~~~~~~
 
-A write of 1 to BIST_CTRL.START starts the BIST only when RX_STOP, TX_STOP and IDLE are all 1 and no BIST is running. Otherwise the start is refused: BIST_REFUSED is set and BIST_DONE is not. A start that is taken clears BIST_DONE, BIST_REFUSED and BIST_FAIL and sets BIST_BUSY. From the write of START until the core has taken or refused the start, which takes at most 12 ``pclk`` cycles, STATUS reads BIST_BUSY 1 and BIST_DONE and BIST_REFUSED 0, so software polls STATUS until BIST_BUSY is 0 or BIST_DONE is 1. The BIST runs a March C- test on each macro in turn, with a solid and then a checkerboard background, through muxes at the macro inputs. When it ends, BIST_BUSY falls, BIST_DONE rises and BIST_FAIL holds a 1 for each macro that read a wrong value. A full run takes under 40,000 ``clk`` cycles. The contents of every macro are lost, and the engine starts empty afterwards. A core reset stops a running BIST with BIST_DONE low.
+A write of 1 to BIST_CTRL.START starts the BIST only when RX_STOP, TX_STOP and IDLE are all 1 and no BIST is running. Otherwise the start is refused: BIST_REFUSED is set and BIST_DONE is not. A start that is taken clears BIST_DONE, BIST_REFUSED and BIST_FAIL and sets BIST_BUSY. From the write of START until the core has taken or refused the start, which takes at most 12 ``pclk`` cycles, STATUS reads BIST_BUSY 1 and BIST_DONE and BIST_REFUSED 0, so software polls STATUS until BIST_BUSY is 0 or BIST_DONE is 1. The BIST runs a March C- test on each macro in turn, with a solid and then a checkerboard background, through muxes at the macro inputs. When it ends, BIST_BUSY falls, BIST_DONE rises and BIST_FAIL holds a 1 for each macro that read a wrong value. A full run takes under 40,000 ``clk`` cycles. The contents of every macro are lost, which loses no work because the engine is idle when the BIST starts. From the taken start until the BIST ends, the receive link is held in ACTIVATE (see Link activation), so no flit arrives on REQ in, RSP in or DAT in and no credit is granted. Hand-offs are still accepted into registers outside the macros, and each pairs with its request once the link is in RUN. A core reset stops a running BIST with BIST_DONE low.
 
 BIST_DONE rises up to two ``pclk`` cycles before BIST_BUSY falls, and BIST_FAIL is final once BIST_DONE reads 1. A refused start clears BIST_DONE.
 
