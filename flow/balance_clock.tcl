@@ -162,10 +162,11 @@ puts "Clock: $removed buffers removed below the clk pin and the gates that drive
 set target [report_spread "before balancing"]
 
 # Lift the loop buffer of the x_line and wl gates (flow/pre_cts.tcl) up the
-# tree, to the highest net that still leaves their flops at or after the
-# median. The tree builder hangs it at a leaf like any gate, so the buffer and
-# the tree below it put these flops about 100 ps after the rest, and each
-# level lifted also lengthens the path that both ends of the loop share.
+# tree, to the first net that takes their flops to the median or before it,
+# and then delay it back to the median. The tree builder hangs it at a leaf
+# like any gate, so the buffer and the tree below it put these flops about
+# 100 ps after the rest, and each level lifted also lengthens the path that
+# both ends of the loop share.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -193,6 +194,7 @@ if {$loop_root ne "NULL"} {
     set net [$loop_input getNet]
     set chosen $net
     set levels 0
+    set overshoot 0
     while {1} {
         set driver [driver_of $net]
         if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
@@ -203,19 +205,33 @@ if {$loop_root ne "NULL"} {
         if {$upper eq "NULL"} {
             break
         }
-        if {$loop_mean - ($input_arrival - [pin_arrival $upper]) < $target} {
-            break
-        }
         set chosen $net
         incr levels
+        if {$loop_mean - ($input_arrival - [pin_arrival $upper]) < $target} {
+            set overshoot 1
+            break
+        }
     }
     if {$levels} {
         $loop_input disconnect
         $loop_input connect $chosen
         estimate_parasitics -placement
     }
-    puts [format "Clock: loop flops at %.0f ps against a median of %.0f ps before the lift, clock_loop_root lifted %d levels to %s, flops now at %.0f ps" \
-        $loop_mean $target $levels [$chosen getName] [mean_arrival $loop_sinks]]
+
+    # Take the last level even where it lands before the median, and delay the
+    # loop buffer back to the median by whole buffers. The level steps are
+    # 100 ps and more near the root, so stopping a level short left the loop
+    # flops 200 ps after the median on 8e208e0.
+    set lifted_mean [mean_arrival $loop_sinks]
+    set count [expr {int(($target - $lifted_mean) / $balance_step + 0.5)}]
+    if {$count > 0} {
+        delay_pin "[$loop_root getName]/A" $count
+        estimate_parasitics -placement
+    } else {
+        set count 0
+    }
+    puts [format "Clock: loop flops at %.0f ps against a median of %.0f ps before the lift, clock_loop_root lifted %d levels to %s%s (flops at %.0f ps), %d buffers ahead of it, flops now at %.0f ps" \
+        $loop_mean $target $levels [$chosen getName] [expr {$overshoot ? ", one past the median" : ""}] $lifted_mean $count [mean_arrival $loop_sinks]]
 }
 
 # Delay the ungated branch at its root by no more than brings its latest
