@@ -378,6 +378,27 @@ module atomic_engine_tb;
     $display("every inbound and outbound credit returned at cycle %0d", cycle);
   endtask
 
+  // Write CTRL again with the IDs of this run and both links up. NODE_ID and CORE_BASE are written only while both
+  // links are in STOP, so a transmit link that an APB reset brought up is first taken down with the IDs that CTRL
+  // reads, which the core may still be using.
+  task automatic program_ctrl();
+    logic [31:0] value;
+    logic error;
+    mesh.receive_link(1'b0);
+    apb.read(REG_CTRL, value, error);
+    if (error) begin
+      fail("APB read of CTRL answered with PSLVERR");
+    end
+    if (value[0]) begin
+      apb.expect_write(REG_CTRL, value & ~32'h1);
+    end
+    mesh.transmit_link(1'b0);
+    apb.expect_write(REG_CTRL, ctrl_value(1'b1));
+    mesh.transmit_link(1'b1);
+    mesh.receive_link(1'b1);
+    $display("CTRL written with node %h, core base %h, links up at cycle %0d", node_id, core_base, cycle);
+  endtask
+
   // start the next seed of a run with the credit check, new node IDs and both links up again
   task automatic next_seed(input int value);
     check_credits_returned();
@@ -459,6 +480,10 @@ module atomic_engine_tb;
     end
     if (latency_misses > 0) begin
       fail($sformatf("%0d first responses later than %0d cycles", latency_misses, FIRST_RESPONSE_LIMIT));
+    end
+    if (id_misses[0] + id_misses[1] + id_misses[2] > 0) begin
+      $display("flits with IDs other than the programmed ones: %0d on SNP, %0d on RSP, %0d on DAT", id_misses[0],
+               id_misses[1], id_misses[2]);
     end
     if (failures == 0) begin
       $display("test %s done at cycle %0d", test_name, cycle);

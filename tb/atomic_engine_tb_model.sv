@@ -296,6 +296,7 @@ package reference_model_pkg;
   int misses_shown = 3;
   int early_count = 0;
   int late_count = 0;
+  int id_misses [3] = '{0, 0, 0};
 
   // static methods, since Verilator compiles class methods out of line
   class model;

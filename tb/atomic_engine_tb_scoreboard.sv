@@ -31,6 +31,15 @@ package scoreboard_pkg;
       slots_in_use -= (r.kind == KIND_COMPARE && r.size == 5) ? 2 : 1;
     endfunction
 
+    // An outbound flit whose IDs are not the programmed NODE_ID and CORE_BASE. The first on each channel is reported and
+    // the others are counted, so that one run shows the miss on SNP, RSP and DAT.
+    static function void wrong_ids(input int channel, input string message);
+      if (id_misses[channel] == 0) begin
+        fail(message);
+      end
+      id_misses[channel]++;
+    endfunction
+
     // the REQ flit has left the mesh stop
     static function void request_taken(input request_record r);
       line_record l;
@@ -437,8 +446,12 @@ package scoreboard_pkg;
       logic [1:0] error;
       opcode = flit[29:26];
       error = flit[31:30];
-      if (flit[3:0] != 0 || flit[17:11] != node_id || flit[37:32] != 0 || flit[63:46] != 0) begin
-        fail($sformatf("RSP out flit %h has a wrong QoS, SrcID, Resp, FwdState or upper field", flit));
+      if (flit[17:11] != node_id) begin
+        wrong_ids(1, $sformatf("RSP out opcode %h to node %h TxnID %h has SrcID %h, but NODE_ID is programmed to %h",
+                               opcode, flit[10:4], flit[25:18], flit[17:11], node_id));
+      end
+      if (flit[3:0] != 0 || flit[37:32] != 0 || flit[63:46] != 0) begin
+        fail($sformatf("RSP out flit %h has a wrong QoS, Resp, FwdState or upper field", flit));
       end
       if (opcode != RSP_DBIDRESP && opcode != RSP_COMPDBIDRESP && opcode != RSP_COMP) begin
         fail($sformatf("RSP out opcode %h", opcode));
@@ -518,9 +531,12 @@ package scoreboard_pkg;
       if (!dat_parity_good(flit)) begin
         fail($sformatf("DAT out parity wrong in flit %h", flit));
       end
-      if (flit[3:0] != 0 || flit[17:11] != node_id || flit[32:26] != node_id || flit[43:38] != 0 || flit[56] != 0 ||
-          flit[359:354] != 0) begin
-        fail($sformatf("DAT out flit %h has a wrong QoS, SrcID, HomeNID, Resp, FwdState, TraceTag or Poison", flit));
+      if (flit[17:11] != node_id || flit[32:26] != node_id) begin
+        wrong_ids(2, $sformatf("DAT out opcode %h to node %h TxnID %h has SrcID %h and HomeNID %h, but NODE_ID is programmed to %h",
+                               flit[35:33], flit[10:4], flit[25:18], flit[17:11], flit[32:26], node_id));
+      end
+      if (flit[3:0] != 0 || flit[43:38] != 0 || flit[56] != 0 || flit[359:354] != 0) begin
+        fail($sformatf("DAT out flit %h has a wrong QoS, Resp, FwdState, TraceTag or Poison", flit));
       end
       if (flit[35:33] != DAT_COMPDATA) begin
         fail($sformatf("DAT out opcode %h", flit[35:33]));
@@ -585,16 +601,23 @@ package scoreboard_pkg;
       line = flit[83:42];
       target = flit[94:88];
       entry = int'(flit[18:11]);
-      if (flit[3:0] != 0 || flit[10:4] != node_id || flit[38:34] != SNP_UNIQUE || flit[33:19] != 0 || flit[41:39] != 0 ||
-          flit[84] != 0 || flit[85] != 1'b1 || flit[87:86] != 0 || flit[95] != 0) begin
+      if (flit[3:0] != 0 || flit[38:34] != SNP_UNIQUE || flit[33:19] != 0 || flit[41:39] != 0 || flit[84] != 0 ||
+          flit[85] != 1'b1 || flit[87:86] != 0 || flit[95] != 0) begin
         fail($sformatf("SNP flit %h has a wrong field", flit));
       end
       if (entry >= PENDING_LINES) begin
         fail($sformatf("SNP TxnID %h is not a pending-line entry", flit[18:11]));
       end
-      core = int'(7'(target - core_base));
-      if (core >= CORES || !lines.exists(line) || lines[line].current_fresh == null) begin
+      if (!lines.exists(line) || lines[line].current_fresh == null) begin
         fail($sformatf("SNP to node %h for line %h, which has no snoop round", target, line));
+        return null;
+      end
+      core = int'(7'(target - core_base));
+      if (flit[10:4] != node_id || core >= CORES) begin
+        wrong_ids(0, $sformatf("SnpUnique for line %h has SrcID %h and TgtID %h, but NODE_ID is programmed to %h and CORE_BASE to %h (sharers %h)",
+                               line, flit[10:4], target, node_id, core_base, lines[line].current_fresh.handoff_sharers));
+      end
+      if (core >= CORES) begin
         return null;
       end
       f = lines[line].current_fresh;

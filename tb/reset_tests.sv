@@ -16,6 +16,23 @@ module reset_tests
     return 7'(random_range(1, 127));
   endfunction
 
+  // new lines with one to three sharers, one of them dirty in every third line, offered one a cycle from now on
+  function automatic void snooped_lines(input int count);
+    request_record r;
+    logic [63:0] sharers;
+    for (int i = 0; i < count; i++) begin
+      r = traffic::request_now(traffic::new_line(), KIND_LOAD, OPERATION_ADD, 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+      sharers = '0;
+      repeat (random_range(1, 3)) begin
+        sharers[random_range(0, 63)] = 1'b1;
+      end
+      model::plan_snoops(r, sharers, (i % 3 == 0) ? model::pick_core(sharers) : -1);
+      r.offer_cycle += longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      model::issue(r);
+    end
+  endfunction
+
   // requests on a few lines, offered from now on
   function automatic void burst(input int count, input int gap_max);
     void'(traffic::random_stream(count, cycle + 2, gap_max));
@@ -41,9 +58,13 @@ module reset_tests
     end
   endtask
 
+  // take both links down, keeping the IDs that CTRL reads while the transmit link is still in RUN
   task automatic links_down();
+    logic [31:0] value;
+    logic error;
     atomic_engine_tb.mesh.receive_link(1'b0);
-    atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b0));
+    atomic_engine_tb.apb.read(REG_CTRL, value, error);
+    atomic_engine_tb.apb.expect_write(REG_CTRL, value & ~32'h1);
     atomic_engine_tb.mesh.transmit_link(1'b0);
   endtask
 
@@ -108,8 +129,6 @@ module reset_tests
     atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h500, 32'h700);
     atomic_engine_tb.wait_cycles(random_range(500, 2000));
     atomic_engine_tb.apb_reset_pulse(RESET_NS);
-    node_id = 7'd0;
-    core_base = 7'd0;
     atomic_engine_tb.wait_pclk(4);
     atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h100, 32'h300);
     do begin
@@ -122,8 +141,8 @@ module reset_tests
     end
     atomic_engine_tb.apb.expect_read(REG_BIST_FAIL, 32'h0, 32'h3FF);
 
-    // the engine starts empty and works
-    links_up();
+    // the engine starts empty and works, with the IDs of the run written again after the APB reset
+    atomic_engine_tb.program_ctrl();
     traffic::choose_lines(3, 8);
     burst(120, 2);
     atomic_engine_tb.drain(8000);
@@ -286,6 +305,7 @@ module reset_tests
   // unmapped addresses, writes to read-only registers and byte-lane writes, with both links in STOP
   task automatic register_access();
     logic [31:0] data;
+    logic [31:0] previous;
     logic error;
     bit abandoned;
     logic [11:0] unmapped [6] = '{REG_UNMAPPED, 12'h014, 12'h01C, 12'h030, 12'h0FC, 12'hFFC};
@@ -308,24 +328,38 @@ module reset_tests
     atomic_engine_tb.apb.expect_read(REG_ECC_CORRECTED, 32'h0, '1);
 
     // byte lanes: NODE_ID alone, then LINK_UP and CORE_BASE without NODE_ID
+    atomic_engine_tb.apb.read(REG_CTRL, previous, error);
     atomic_engine_tb.apb.access(1'b1, REG_CTRL, 32'h00AB_CD01, 4'b0010, data, error, abandoned);
     if (error) begin
       fail("APB byte-lane write of CTRL answered with PSLVERR");
     end
-    atomic_engine_tb.apb.expect_read(REG_CTRL, 32'h0000_4D00, 32'h007F_7F01);
+    atomic_engine_tb.apb.expect_read(REG_CTRL, (previous & 32'h007F_0001) | 32'h0000_4D00, 32'h007F_7F01);
     atomic_engine_tb.apb.access(1'b1, REG_CTRL, 32'h0012_3400, 4'b0101, data, error, abandoned);
     atomic_engine_tb.apb.expect_read(REG_CTRL, 32'h0012_4D00, '1);
   endtask
 
-  // APB reset alone in mid-traffic; traffic carries on
+  // After an APB reset CTRL reads LINK_UP 1, and NODE_ID and CORE_BASE either at 0 or at the values they held before
+  task automatic expect_ctrl_after_apb_reset(input logic [31:0] previous);
+    logic [31:0] value;
+    logic error;
+    atomic_engine_tb.apb.read(REG_CTRL, value, error);
+    if (error || value[0] != 1'b1 || (value & ~32'h007F_7F01) != 0 ||
+        ((value & 32'h007F_7F00) != 0 && (value & 32'h007F_7F00) != (previous & 32'h007F_7F00))) begin
+      fail($sformatf("CTRL reads %h after an APB reset (PSLVERR %b), expected LINK_UP 1 with the IDs at 0 or as before in %h",
+                     value, error, previous));
+    end
+  endtask
+
+  // APB reset alone in mid-traffic with non-zero IDs; traffic carries on, and every flit keeps the IDs
   task automatic reset_apb();
     logic [31:0] count_before;
     logic [31:0] count_after;
     logic [31:0] data;
+    logic [31:0] ctrl_before;
     logic error;
     bit abandoned;
     atomic_engine_tb.watchdog_limit = 40000;
-    atomic_engine_tb.start_engine(7'h00, 7'h00);
+    atomic_engine_tb.start_engine(7'h2A, 7'h40);
     traffic::choose_lines(3, 8);
     burst(300, 1);
     atomic_engine_tb.wait_cycles(200);
@@ -338,12 +372,14 @@ module reset_tests
         atomic_engine_tb.apb_reset_pulse(RESET_NS);
       end
     join
+    $display("APB reset at cycle %0d with %0d of %0d requests completed", cycle, operations_done, requests.size());
+    snooped_lines(8);
     atomic_engine_tb.apb.read(REG_OPERATIONS, count_after, error);
     if (error || count_after < count_before) begin
       fail($sformatf("OPERATIONS reads %0d (PSLVERR %b) after the APB reset, %0d before", count_after, error, count_before));
     end
     atomic_engine_tb.apb.expect_read(REG_ID, ID_VALUE, '1);
-    atomic_engine_tb.apb.expect_read(REG_CTRL, CTRL_RESET, '1);
+    expect_ctrl_after_apb_reset(atomic_engine_tb.ctrl_value(1'b1));
     atomic_engine_tb.drain(8000);
     $display("traffic through an APB reset done at cycle %0d", cycle);
 
@@ -351,12 +387,13 @@ module reset_tests
     links_down();
     expect_status(32'h00E, 32'h00F);
     register_access();
+    atomic_engine_tb.apb.read(REG_CTRL, ctrl_before, error);
     atomic_engine_tb.apb_reset_pulse(RESET_NS);
     atomic_engine_tb.apb.expect_read(REG_OPERATIONS, 32'(requests.size()), '1);
-    atomic_engine_tb.apb.expect_read(REG_CTRL, CTRL_RESET, '1);
+    expect_ctrl_after_apb_reset(ctrl_before);
     atomic_engine_tb.apb.expect_read(REG_BIST_FAIL, 32'h0, '1);
     atomic_engine_tb.mesh.transmit_link(1'b1);
-    atomic_engine_tb.mesh.receive_link(1'b1);
+    atomic_engine_tb.program_ctrl();
     expect_status(32'h0, 32'h00D);
     burst(100, 1);
     atomic_engine_tb.drain(8000);
@@ -395,24 +432,19 @@ module reset_tests
       end
     join
 
-    // CTRL rewritten within 100 ns of the reset, with the receive link still in STOP. The IDs
-    // stay at their reset values, so that flits leaving between an APB reset and a later
-    // core reset carry the same IDs before and after it.
-    node_id = 7'd0;
-    core_base = 7'd0;
-    atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b1));
+    // Flits that left between an APB reset and a later core reset carried the IDs of the run. CTRL is written again
+    // with them, with both links in STOP.
     atomic_engine_tb.apb.expect_read(REG_ID, ID_VALUE, '1);
     atomic_engine_tb.apb.expect_read(REG_OPERATIONS, 32'h0, '1);
     atomic_engine_tb.apb.expect_read(REG_ECC_UNCORRECTED, 32'h0, '1);
-    atomic_engine_tb.mesh.transmit_link(1'b1);
-    atomic_engine_tb.mesh.receive_link(1'b1);
+    atomic_engine_tb.program_ctrl();
     expect_status(32'h0, 32'h70D);
   endtask
 
   task automatic reset_both();
     atomic_engine_tb.watchdog_limit = 60000;
     atomic_engine_tb.apb.core_wait_limit = 16;
-    atomic_engine_tb.start_engine(7'd0, 7'd0);
+    atomic_engine_tb.start_engine(7'h2A, 7'h40);
     for (int landing = 0; landing < 12; landing++) begin
       traffic::choose_lines(2, 6);
       for (int ch = 0; ch < 3; ch++) begin
