@@ -458,7 +458,14 @@ module atomic_engine_tb;
       "snoop": directed.snoop();
       "ordering": ordering.ordering();
       "credits": directed.credits();
-      "bist": resets.bist();
+      "bist": begin
+        resets.bist();
+        resets.bist_traffic();
+      end
+      "bist_traffic": begin
+        start_engine(7'h2A, 7'h40);
+        resets.bist_traffic();
+      end
       "reset_core": resets.reset_core();
       "reset_apb": resets.reset_apb();
       "reset_both": resets.reset_both();

@@ -33,6 +33,10 @@ package reference_model_pkg;
   int snoop_delay_max = 12;
   int far_percent = 0;
 
+  // A BIST may be running from the START write until STATUS shows it done, so the receive link may wait in ACTIVATE
+  bit bist_window = 1'b0;
+  longint bist_window_end = 0;
+
   // outbound credit modes
   localparam int CREDIT_FREE = 0;
   localparam int CREDIT_RANDOM = 1;

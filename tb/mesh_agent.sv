@@ -307,13 +307,17 @@ module mesh_agent
     end
   endfunction
 
-  // handshake of the engine's receive link
+  // Handshake of the engine's receive link. While a BIST may run, the engine may hold the link in ACTIVATE, and the
+  // acknowledge is then due three cycles after the BIST was seen to end.
   function automatic void observe_receive_link();
+    longint since;
     if (rx_linkactiveack && !rx_ack_seen) begin
       if (!rx_linkactivereq) begin
         fail("mesh_rx_linkactiveack rose without mesh_rx_linkactivereq");
       end
-      if (cycle - (rx_raise_cycle > active_cycle ? rx_raise_cycle : active_cycle) > 4) begin
+      since = (rx_raise_cycle > active_cycle) ? rx_raise_cycle : active_cycle;
+      since = (bist_window_end > since) ? bist_window_end : since;
+      if (!bist_window && cycle - since > 4) begin
         fail("mesh_rx_linkactiveack rose more than three cycles after mesh_rx_linkactivereq");
       end
     end
@@ -357,11 +361,11 @@ module mesh_agent
     end
   endfunction
 
-  // credits and acknowledge on the transmit link
+  // Credits and acknowledge on the transmit link. A channel holds no credit while the link is out of RUN.
   function automatic void drive_transmit();
     logic [2:0] grants;
     for (int ch = 0; ch < 3; ch++) begin
-      if (tx_linkactivereq && tx_linkactiveack && tx_outstanding[ch] == 0) begin
+      if (!(tx_linkactivereq && tx_linkactiveack) || tx_outstanding[ch] == 0) begin
         zero_credit_cycle[ch] = cycle;
       end
     end

@@ -150,6 +150,154 @@ module reset_tests
     $display("traffic after BIST done at cycle %0d", cycle);
   endtask
 
+  // Requests while a BIST runs. One hand-off comes with the receive link in STOP. The mesh stop then raises
+  // mesh_rx_linkactivereq, as the BIST start rule does not forbid, and offers four hand-offs and their requests for new
+  // lines, and a request whose hand-off follows the BIST. The engine may hold the receive link in ACTIVATE or grant no
+  // REQ credit until the BIST ends, but every request that it takes must complete once the link is up, with no
+  // PAIR_ERROR, and the BIST must still pass.
+  localparam int BIST_HANDOFF_CYCLE = 1000;
+  localparam int BIST_LINK_CYCLE = 2800;
+  localparam int BIST_PAIR_CYCLE = 2990;
+
+  task automatic bist_traffic();
+    request_record r;
+    request_record late;
+    request_record taken[$];
+    logic [31:0] status;
+    logic error;
+    longint started;
+    longint ended;
+    longint last_flit;
+    longint first_flit;
+    int waited;
+    int during;
+    int open;
+    bit pair_error;
+    string when;
+    string missing;
+    if (atomic_engine_tb.watchdog_limit < cycle + 60000) begin
+      atomic_engine_tb.watchdog_limit = cycle + 60000;
+    end
+    atomic_engine_tb.drain(4000);
+    links_down();
+    expect_status(32'h00E, 32'h01F);
+
+    // start the BIST with the engine idle and both links in STOP
+    bist_window = 1'b1;
+    atomic_engine_tb.apb.expect_write(REG_BIST_CTRL, 32'h1);
+    started = cycle;
+    atomic_engine_tb.wait_pclk(12);
+    atomic_engine_tb.apb.expect_read(REG_STATUS, 32'h10E, 32'h71F);
+    $display("BIST with requests started at cycle %0d", started);
+
+    // the requests, in REQ order: a hand-off with the link in STOP, four pairs, a request whose hand-off waits
+    r = model::new_request(traffic::new_line(), KIND_LOAD, random_range(0, 7), 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+    model::plan_snoops(r, '0, -1);
+    r.handoff_cycle = started + BIST_HANDOFF_CYCLE;
+    r.offer_cycle = r.handoff_cycle;
+    model::issue(r);
+    taken.push_back(r);
+    for (int i = 0; i < 4; i++) begin
+      r = model::new_request(traffic::new_line(), (i % 2 == 0) ? KIND_STORE : KIND_LOAD, random_range(0, 7), 3,
+                             8 * random_range(0, 7), COMPARE_RANDOM);
+      model::plan_snoops(r, '0, -1);
+      r.handoff_cycle = started + BIST_PAIR_CYCLE + longint'(i);
+      r.offer_cycle = r.handoff_cycle + 4;
+      model::issue(r);
+      taken.push_back(r);
+    end
+    late = model::new_request(traffic::new_line(), KIND_SWAP, 0, 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+    model::plan_snoops(late, '0, -1);
+    late.offer_cycle = started + BIST_PAIR_CYCLE + 8;
+    late.handoff_cycle = started + 1000000;
+    model::issue(late);
+    taken.push_back(late);
+
+    // raise the receive link part-way into the BIST, then watch STATUS until the BIST ends
+    atomic_engine_tb.wait_cycles(int'(started + BIST_LINK_CYCLE - cycle));
+    atomic_engine_tb.mesh.rx_wanted = 1'b1;
+    $display("mesh_rx_linkactivereq raised at cycle %0d, %0d cycles into the BIST", cycle, cycle - started);
+    pair_error = 1'b0;
+    do begin
+      atomic_engine_tb.wait_pclk(20);
+      atomic_engine_tb.apb.read(REG_STATUS, status, error);
+      if (status[STATUS_PAIR_ERROR] && !pair_error) begin
+        pair_error = 1'b1;
+        during = 0;
+        last_flit = 0;
+        foreach (taken[i]) begin
+          during += int'(taken[i].request_sent);
+          if (taken[i].request_sent && taken[i].sent_cycle > last_flit) begin
+            last_flit = taken[i].sent_cycle;
+          end
+        end
+        fail($sformatf("STATUS reads %h during the BIST at cycle %0d: PAIR_ERROR after %0d REQ flits taken in it, the last at cycle %0d",
+                       status, cycle, during, last_flit));
+      end
+    end while (!status[STATUS_BIST_DONE] && cycle - started < 45000);
+    ended = cycle;
+    bist_window = 1'b0;
+    bist_window_end = cycle;
+    during = 0;
+    first_flit = -1;
+    foreach (taken[i]) begin
+      during += int'(taken[i].request_sent);
+      if (taken[i].request_sent && (first_flit < 0 || taken[i].sent_cycle < first_flit)) begin
+        first_flit = taken[i].sent_cycle;
+      end
+    end
+    $display("BIST seen done after %0d cycles, STATUS %h, %0d of %0d REQ flits sent by then, the first at cycle %0d",
+             ended - started, status, during, taken.size(), first_flit);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_BUSY]) begin
+      fail($sformatf("BIST with requests waiting not done: STATUS %h after %0d cycles", status, ended - started));
+    end
+    atomic_engine_tb.apb.expect_read(REG_BIST_FAIL, 32'h0, 32'h3FF);
+
+    // the last hand-off, then the transmit link up for the responses
+    late.handoff_cycle = cycle;
+    atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b1));
+    atomic_engine_tb.mesh.transmit_link(1'b1);
+    atomic_engine_tb.mesh.receive_link(1'b1);
+    waited = 0;
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      waited++;
+      open = 0;
+      foreach (taken[i]) begin
+        open += int'(!taken[i].done);
+      end
+    end while (open > 0 && waited < 3000);
+    foreach (taken[i]) begin
+      if (!taken[i].done) begin
+        when = (taken[i].request_sent && taken[i].sent_cycle < ended) ? "during" : "after";
+        missing = taken[i].dbid_seen ? "no completion" : "no DBIDResp";
+        fail($sformatf("request %0d, %s, with its REQ flit taken at cycle %0d %s the BIST, got %s %0d cycles after the BIST ended (%0d of %0d requests open)",
+                       taken[i].index, kind_name(taken[i].kind), taken[i].sent_cycle, when, missing, cycle - ended, open,
+                       taken.size()));
+        break;
+      end
+    end
+    atomic_engine_tb.wait_pclk(4);
+    atomic_engine_tb.apb.read(REG_STATUS, status, error);
+    if (status[STATUS_PAIR_ERROR] && !pair_error) begin
+      pair_error = 1'b1;
+      fail($sformatf("STATUS reads %h after the BIST: PAIR_ERROR for requests taken while it ran", status));
+    end
+
+    // a core reset ends a mis-paired state, so that the run goes on
+    if (open > 0 || pair_error) begin
+      atomic_engine_tb.core_reset_pulse(RESET_NS);
+      atomic_engine_tb.mesh.receive_link(1'b1);
+      atomic_engine_tb.mesh.transmit_link(1'b1);
+      atomic_engine_tb.wait_pclk(4);
+      atomic_engine_tb.apb.expect_write(REG_STATUS, 32'h10);
+      $display("engine reset after %0d requests stayed open", open);
+    end
+    atomic_engine_tb.drain(4000);
+    expect_status(32'h002, 32'h11F);
+    $display("requests during a BIST done at cycle %0d", cycle);
+  endtask
+
   // core reset alone in mid-traffic, at the minimum length (review finding 8)
   task automatic core_reset_in_traffic(input bit register_first);
     logic [31:0] data;
