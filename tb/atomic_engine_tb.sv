@@ -123,6 +123,8 @@ module atomic_engine_tb;
 
   reset_tests resets (.clk(clk), .pclk(pclk));
 
+  held_line_tests held (.clk(clk));
+
   // clocks: clk at the period given, pclk at 10 ns with a random phase
   initial begin
     longint low_ps;
@@ -456,7 +458,14 @@ module atomic_engine_tb;
       "random": traffic.random_traffic();
       "ecc": directed.ecc();
       "snoop": directed.snoop();
-      "ordering": ordering.ordering();
+      "ordering": begin
+        ordering.ordering();
+        held.stream();
+      end
+      "stream": begin
+        start_engine(7'h2A, 7'h40);
+        held.stream();
+      end
       "credits": directed.credits();
       "bist": begin
         resets.bist();

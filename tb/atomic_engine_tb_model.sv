@@ -104,6 +104,10 @@ package reference_model_pkg;
     logic [511:0] slice_data;
     logic [575:0] error_mask;
 
+    // answer delays of a fresh hand-off's snoops and read, when not negative
+    int snoop_delay;
+    int fill_delay;
+
     // prediction
     logic [127:0] expected_old;
     bit expected_error;
@@ -171,6 +175,8 @@ package reference_model_pkg;
       latency_limit = 0;
       mispaired = 1'b0;
       expect_early = -1;
+      snoop_delay = -1;
+      fill_delay = -1;
       has_plan = 1'b0;
       sharers = '0;
       dirty_core = -1;

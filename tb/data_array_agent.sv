@@ -90,6 +90,9 @@ module data_array_agent
         item.fresh = scoreboard::read_accepted(da_rd_addr, read_offer);
         item.data = memory.exists(int'(da_rd_addr)) ? memory[int'(da_rd_addr)] : '0;
         item.due = cycle + longint'(random_range(read_latency_min, read_latency_max));
+        if (item.fresh != null && item.fresh.fill_delay >= 0) begin
+          item.due = cycle + longint'(item.fresh.fill_delay);
+        end
         reads.push_back(item);
         read_count++;
       end else begin

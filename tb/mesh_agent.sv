@@ -159,6 +159,9 @@ module mesh_agent
     longint due;
     source = 7'(core) + core_base;
     due = cycle + longint'(random_range(snoop_delay_min, snoop_delay_max));
+    if (f.snoop_delay >= 0) begin
+      due = cycle + longint'(f.snoop_delay);
+    end
     if (core != f.dirty_core) begin
       first = new();
       first.flit = 360'(rsp_snoop_response(node_id, source, f.snoop_entry));

@@ -1,0 +1,241 @@
+// Stream runs
+
+module held_line_tests
+  import atomic_engine_tb_pkg::*;
+  import reference_model_pkg::*;
+  import scoreboard_pkg::*;
+  import traffic_pkg::*;
+(
+  input logic clk
+);
+
+  localparam int SLOW_ANSWER = 1000;
+  localparam int HELD_RUN = 30;
+  localparam int HELD_RUN_GAP = 150;
+  localparam int SLOT_RUN = 64;
+  localparam int SLOT_RUN_START = 20;
+  localparam int OTHER_OPERATION_CYCLES = 5;
+  localparam int OPERAND_TO_RESPONSE = 9;
+  localparam int STREAM_GROUP = 900;
+
+  // Shapes of these cases come from a generator of their own, so that they do not move with the agents' draws
+  longint unsigned stimulus = 64'd1;
+
+  function automatic void seed_stimulus(input int value);
+    stimulus = 64'h9E37_79B9_7F4A_7C15 ^ (64'(value) * 64'hBF58_476D_1CE4_E5B9);
+  endfunction
+
+  function automatic int draw(input int low, input int high);
+    stimulus ^= stimulus << 13;
+    stimulus ^= stimulus >> 7;
+    stimulus ^= stimulus << 17;
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(stimulus % 64'(high - low + 1));
+  endfunction
+
+  function automatic void offer_at(input request_record r, input longint offer, input int operand_delay);
+    r.offer_cycle = offer;
+    r.handoff_cycle = offer;
+    r.operand_delay = operand_delay;
+    model::issue(r);
+  endfunction
+
+  // an 8-byte request of a random type at an aligned offset
+  function automatic request_record narrow_request(input logic [41:0] line);
+    int kind;
+    kind = draw(KIND_STORE, KIND_COMPARE);
+    if (kind == KIND_COMPARE) begin
+      return model::new_request(line, kind, 0, 3, 4 * draw(0, 15), (draw(0, 3) > 0) ? COMPARE_MATCH : COMPARE_MISMATCH);
+    end
+    return model::new_request(line, kind, draw(0, 7), 3, 8 * draw(0, 7), COMPARE_RANDOM);
+  endfunction
+
+  // the response that completes an operation: CompDBIDResp for an early store, else Comp or CompData
+  function automatic longint answered_at(input request_record r);
+    return r.early ? r.dbid_cycle : r.done_cycle;
+  endfunction
+
+  // Line H takes two loads and waits for a slow core's SnpResp, or for a fill that the data array answers late, so it
+  // is the next line of the stream buffer. Line R then takes 30 requests of 8 bytes, one a cycle, and streams. Its first
+  // operand comes at the shortest delay, so that its last requests join after its first operation has issued. By the
+  // Throughput section a run of up to 8 bytes keeps one operation a cycle while other lines have operations
+  // outstanding, and a late operand pauses it only by its lateness. So once R's first response has left and every
+  // operand has arrived, with 9 cycles from an operand to its response, the responses still owed leave one a cycle.
+  // A late fill of H holds every later read back, so R takes both halves as dirty snoop data.
+  task automatic stream_past_waiting_line(input bit slow_fill);
+    request_record head;
+    request_record r;
+    request_record run[$];
+    logic [41:0] waiting_line;
+    logic [41:0] run_line;
+    longint offer;
+    longint first;
+    longint ready;
+    longint last;
+    int core;
+    int after;
+    int answered;
+    string cause;
+    waiting_line = traffic::new_line();
+    run_line = traffic::new_line();
+    offer = cycle + 2;
+    core = draw(0, 63);
+    head = model::new_request(waiting_line, KIND_LOAD, OPERATION_ADD, 3, 8 * draw(0, 7), COMPARE_RANDOM);
+    if (slow_fill) begin
+      model::plan_snoops(head, '0, -1);
+      head.fill_delay = SLOW_ANSWER;
+    end else begin
+      model::plan_snoops(head, 64'h1 << core, -1);
+      head.snoop_delay = SLOW_ANSWER;
+    end
+    offer_at(head, offer, draw(OPERAND_DELAY_MIN, OPERAND_DELAY_MAX));
+    offer_at(model::new_request(waiting_line, KIND_LOAD, OPERATION_ADD, 3, 8 * draw(0, 7), COMPARE_RANDOM), offer + 1,
+             draw(OPERAND_DELAY_MIN, OPERAND_DELAY_MAX));
+
+    // the run on R
+    offer += HELD_RUN_GAP;
+    for (int i = 0; i < HELD_RUN; i++) begin
+      r = narrow_request(run_line);
+      if (i == 0) begin
+        core = (core + draw(1, 63)) % 64;
+        model::plan_snoops(r, slow_fill ? 64'h1 << core : '0, slow_fill ? core : -1);
+        r.snoop_delay = draw(3, 16);
+      end
+      offer_at(r, offer + longint'(i), (i == 0) ? OPERAND_DELAY_MIN : draw(OPERAND_DELAY_MIN, OPERAND_DELAY_MAX));
+      run.push_back(r);
+    end
+    cause = slow_fill ? "its fill, which the data array answers" : "the SnpResp of a core, which answers";
+    $display("stream case: line H %h waits for %s %0d cycles late, line R %h takes %0d requests from cycle %0d",
+             waiting_line, cause, SLOW_ANSWER, run_line, HELD_RUN, offer);
+
+    // wait for R alone, then for the rest
+    while (cycle < offer + HELD_RUN + SLOW_ANSWER + 500) begin
+      answered = 0;
+      foreach (run[i]) begin
+        answered += int'(run[i].done || run[i].early);
+      end
+      if (answered == HELD_RUN) begin
+        break;
+      end
+      atomic_engine_tb.wait_cycles(1);
+    end
+
+    // R's owed responses against one a cycle from the cycle in which its first has left and its operands are in
+    first = answered_at(run[0]);
+    ready = first;
+    foreach (run[i]) begin
+      if (run[i].operand_sent && run[i].operand_cycle + OPERAND_TO_RESPONSE > ready) begin
+        ready = run[i].operand_cycle + OPERAND_TO_RESPONSE;
+      end
+    end
+    last = first;
+    after = 0;
+    answered = 0;
+    foreach (run[i]) begin
+      if (run[i].done || run[i].early) begin
+        answered++;
+        last = (answered_at(run[i]) > last) ? answered_at(run[i]) : last;
+        after += int'(answered_at(run[i]) > ready);
+      end
+    end
+    $display("stream case: R answered %0d of %0d, first at cycle %0d, ready from cycle %0d, last at cycle %0d, %0d owed then",
+             answered, HELD_RUN, first, ready, last, after);
+    if (answered < HELD_RUN || last > ready + longint'(after)) begin
+      fail($sformatf("line R stopped streaming while line H, the next line, waited for %s late: R's first response had left and every operand had arrived by cycle %0d, and its %0d responses still owed then left by cycle %0d, not one a cycle by cycle %0d (%0d of %0d answered)",
+                     cause, ready, after + HELD_RUN - answered, last, ready + longint'(after), answered, HELD_RUN));
+    end
+    atomic_engine_tb.drain(SLOW_ANSWER + 3000);
+    $display("stream case with a %s done at cycle %0d", slow_fill ? "slow fill" : "slow core", cycle);
+  endtask
+
+  // Lines o1 and o2 each take a head and a second load with the largest operand delay. Twenty cycles later line R takes
+  // 64 request slots, one a cycle, every eighth of them a load for o2. R's first operand comes at the largest delay, so
+  // no later operand holds the run back, and by the Throughput section its run of up to 8 bytes keeps one operation a
+  // cycle while other lines have operations outstanding. An operation of o1 or o2 that issues inside the run also
+  // takes its DAT-in cycle and the eviction and new read of R's line, for which the bound allows five cycles.
+  task automatic run_beside_other_lines(input int kind, input int group, output string miss);
+    request_record r;
+    request_record others[$];
+    request_record run[$];
+    logic [41:0] first_other;
+    logic [41:0] second_other;
+    logic [41:0] run_line;
+    longint offer;
+    longint first;
+    longint last;
+    longint allowed;
+    int interleaved;
+    first_other = traffic::new_line();
+    second_other = traffic::new_line();
+    run_line = traffic::new_line();
+    offer = cycle + 2;
+    for (int i = 0; i < 4; i++) begin
+      r = model::new_request((i < 2) ? first_other : second_other, KIND_LOAD, draw(0, 7), 3, 8 * draw(0, 7), COMPARE_RANDOM);
+      offer_at(r, offer + longint'(i), OPERAND_DELAY_MAX);
+      others.push_back(r);
+    end
+    offer += SLOT_RUN_START;
+    for (int i = 0; i < SLOT_RUN; i++) begin
+      if (i % 8 == 7) begin
+        r = model::new_request(second_other, KIND_LOAD, draw(0, 7), 3, 8 * draw(0, 7), COMPARE_RANDOM);
+        offer_at(r, offer + longint'(i), draw(OPERAND_DELAY_MIN, OPERAND_DELAY_MAX));
+        others.push_back(r);
+      end else begin
+        if (kind == KIND_COMPARE) begin
+          r = model::new_request(run_line, kind, 0, 3, 4 * draw(0, 15), (draw(0, 3) > 0) ? COMPARE_MATCH : COMPARE_MISMATCH);
+        end else begin
+          r = model::new_request(run_line, kind, draw(0, 7), 3, 8 * draw(0, 7), COMPARE_RANDOM);
+        end
+        r.group = group;
+        offer_at(r, offer + longint'(i), (run.size() == 0) ? OPERAND_DELAY_MAX : draw(OPERAND_DELAY_MIN, OPERAND_DELAY_MAX));
+        run.push_back(r);
+      end
+    end
+    atomic_engine_tb.drain(3000);
+
+    // operations of o1 and o2 answered between R's first and last response
+    first = group_first.exists(group) ? group_first[group] : 0;
+    last = group_last.exists(group) ? group_last[group] : 0;
+    interleaved = 0;
+    foreach (others[i]) begin
+      interleaved += int'(others[i].done && others[i].done_cycle > first && others[i].done_cycle < last);
+    end
+    allowed = longint'(run.size() - 1 + OTHER_OPERATION_CYCLES * interleaved);
+    $display("slot run of %s: %0d operations in %0d cycles, %0d cycles per 100, %0d operations of o1 and o2 between, bound %0d cycles",
+             kind_name(kind), run.size(), last - first, scoreboard::group_figure(group), interleaved, allowed);
+    miss = "";
+    if (!group_count.exists(group) || group_count[group] != run.size() || last - first > allowed) begin
+      miss = $sformatf("%s %0d cycles against %0d", kind_name(kind), last - first, allowed);
+    end
+  endtask
+
+  // a held line that can issue beside a streaming or next line that cannot
+  task automatic stream();
+    int kinds [3];
+    string miss;
+    string misses;
+    seed_stimulus(atomic_engine_tb.seed);
+    if (atomic_engine_tb.watchdog_limit < cycle + 20000) begin
+      atomic_engine_tb.watchdog_limit = cycle + 20000;
+    end
+    atomic_engine_tb.nominal_settings();
+    stream_past_waiting_line(1'b0);
+    stream_past_waiting_line(1'b1);
+    kinds = '{KIND_LOAD, KIND_SWAP, KIND_COMPARE};
+    misses = "";
+    foreach (kinds[k]) begin
+      run_beside_other_lines(kinds[k], STREAM_GROUP + k, miss);
+      if (miss != "") begin
+        misses = (misses == "") ? miss : {misses, ", ", miss};
+      end
+    end
+    if (misses != "") begin
+      fail($sformatf("runs of 56 operations of 8 bytes on line R waited while line o2 held the stream without its next operand: %s",
+                     misses));
+    end
+    $display("stream cases done at cycle %0d", cycle);
+  endtask
+
+endmodule
