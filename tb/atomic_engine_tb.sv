@@ -457,7 +457,14 @@ module atomic_engine_tb;
       "quarter": traffic.quarter();
       "random": traffic.random_traffic();
       "ecc": directed.ecc();
-      "snoop": directed.snoop();
+      "snoop": begin
+        directed.snoop();
+        held.first_response();
+      end
+      "first_response": begin
+        start_engine(7'h2A, 7'h40);
+        held.first_response();
+      end
       "ordering": begin
         ordering.ordering();
         held.stream();

@@ -1,4 +1,4 @@
-// Stream runs
+// Stream and first-response runs
 
 module held_line_tests
   import atomic_engine_tb_pkg::*;
@@ -16,6 +16,9 @@ module held_line_tests
   localparam int SLOT_RUN_START = 20;
   localparam int OTHER_OPERATION_CYCLES = 5;
   localparam int OPERAND_TO_RESPONSE = 9;
+  localparam int TOGETHER_LINES = 39;
+  localparam int RANDOM_LINES = 90;
+  localparam int RANDOM_REQUESTS = 800;
   localparam int STREAM_GROUP = 900;
 
   // Shapes of these cases come from a generator of their own, so that they do not move with the agents' draws
@@ -236,6 +239,153 @@ module held_line_tests
                      misses));
     end
     $display("stream cases done at cycle %0d", cycle);
+  endtask
+
+  // first responses of the lines issued from a request index on, against the bound of the interface specification
+  function automatic void judge_first_responses(input string name, input int since, input int slow, input int late_dbid,
+                                              input int late_read);
+    int judged;
+    int late;
+    int largest;
+    judged = 0;
+    late = 0;
+    largest = 0;
+    for (int i = since; i < requests.size(); i++) begin
+      if (requests[i].latency_measured) begin
+        judged++;
+        late += int'(requests[i].first_response > FIRST_RESPONSE_LIMIT);
+        largest = (requests[i].first_response > largest) ? requests[i].first_response : largest;
+      end
+    end
+    $display("first responses of %s: %0d lines judged, %0d later than %0d cycles, largest %0d", name, judged, late,
+             FIRST_RESPONSE_LIMIT, largest);
+    $display("  late from the last input %0d, after a late DBIDResp %0d, after a late read %0d, after a credit wait %0d",
+             slow_misses - slow, late_dbid_misses - late_dbid, late_read_misses - late_read,
+             late - (slow_misses - slow) - (late_dbid_misses - late_dbid) - (late_read_misses - late_read));
+    if (late > 0) begin
+      fail($sformatf("%s: %0d of %0d new lines answered later than %0d cycles after the later of their last snoop response, fill and first operand, allowance included, largest %0d",
+                     name, late, judged, FIRST_RESPONSE_LIMIT, largest));
+    end
+  endfunction
+
+  // New lines, each with one sharer, a third of them dirty, and one 8-byte request. Their snoop answers are held until
+  // the table is full and then released within 4 to 60 cycles.
+  task automatic lines_held_together();
+    request_record r;
+    request_record round[$];
+    int since;
+    int core;
+    int snooped;
+    int still;
+    int slow;
+    int late_dbid;
+    int late_read;
+    since = requests.size();
+    slow = slow_misses;
+    late_dbid = late_dbid_misses;
+    late_read = late_read_misses;
+    atomic_engine_tb.mesh.park_snoop_answers(1'b1);
+    for (int i = 0; i < TOGETHER_LINES; i++) begin
+      r = narrow_request(traffic::new_line());
+      core = draw(0, 63);
+      model::plan_snoops(r, 64'h1 << core, (i % 3 == 0) ? core : -1);
+      r.snoop_delay = draw(4, 60);
+      offer_at(r, cycle + 2 + longint'(i), draw(OPERAND_DELAY_MIN, OPERAND_DELAY_MAX));
+      round.push_back(r);
+    end
+
+    // release once the snoops stop
+    snooped = 0;
+    still = 0;
+    while (still < 40 && cycle < round[0].offer_cycle + 2000) begin
+      atomic_engine_tb.wait_cycles(1);
+      still = (snooped == count_snooped(round)) ? still + 1 : 0;
+      snooped = count_snooped(round);
+    end
+    atomic_engine_tb.mesh.park_snoop_answers(1'b0);
+    foreach (round[i]) begin
+      if (round[i].snooped != 0) begin
+        atomic_engine_tb.mesh.release_parked(round[i], cycle + longint'(draw(4, 60)));
+      end
+    end
+    $display("first-response case: snoop answers of %0d of %0d lines released from cycle %0d", snooped, TOGETHER_LINES, cycle);
+    atomic_engine_tb.drain(4000);
+    judge_first_responses("lines held together", since, slow, late_dbid, late_read);
+  endtask
+
+  function automatic int count_snooped(ref request_record round[$]);
+    int count;
+    count = 0;
+    foreach (round[i]) begin
+      count += int'(round[i].snooped != 0);
+    end
+    return count;
+  endfunction
+
+  // Random requests at 0.85 a cycle over 90 lines, 30% of them 32-byte AtomicCompare, with 60% of new lines snooped and
+  // 40% of those dirty, and no port stalled
+  task automatic random_at_high_rate();
+    request_record r;
+    logic [41:0] pool[$];
+    logic [63:0] sharers;
+    int since;
+    int kind;
+    int size;
+    int align;
+    int core;
+    int slow;
+    int late_dbid;
+    int late_read;
+    since = requests.size();
+    slow = slow_misses;
+    late_dbid = late_dbid_misses;
+    late_read = late_read_misses;
+    for (int i = 0; i < RANDOM_LINES; i++) begin
+      pool.push_back(traffic::new_line());
+    end
+    $display("first-response case: %0d requests over %0d lines from cycle %0d", RANDOM_REQUESTS, RANDOM_LINES, cycle);
+    for (int i = 0; i < RANDOM_REQUESTS; ) begin
+      if (requests.size() - next_request < 8 && draw(0, 99) < 85) begin
+        if (draw(0, 99) < 30) begin
+          kind = KIND_COMPARE;
+          size = 5;
+        end else begin
+          kind = draw(KIND_STORE, KIND_COMPARE);
+          size = (kind == KIND_COMPARE) ? draw(1, 4) : draw(0, 3);
+        end
+        align = (kind == KIND_COMPARE) ? (1 << size) / 2 : 1 << size;
+        r = model::new_request(pool[draw(0, RANDOM_LINES - 1)], kind, draw(0, 7), size, draw(0, 63) & ~(align - 1),
+                               COMPARE_RANDOM);
+        if (model::line_idle(r.line) && draw(0, 99) < 60) begin
+          sharers = '0;
+          core = -1;
+          repeat (draw(1, 4)) begin
+            core = draw(0, 63);
+            sharers[core] = 1'b1;
+          end
+          model::plan_snoops(r, sharers, (draw(0, 99) < 40) ? core : -1);
+          r.snoop_delay = draw(3, 16);
+        end
+        offer_at(r, cycle + 1, draw(OPERAND_DELAY_MIN, OPERAND_DELAY_MAX));
+        i++;
+      end
+      atomic_engine_tb.wait_cycles(1);
+    end
+    atomic_engine_tb.drain(8000);
+    judge_first_responses("random traffic at 0.85 a cycle", since, slow, late_dbid, late_read);
+  endtask
+
+  // first responses of many lines that turn held close together
+  task automatic first_response();
+    seed_stimulus(atomic_engine_tb.seed + 100);
+    if (atomic_engine_tb.watchdog_limit < cycle + 30000) begin
+      atomic_engine_tb.watchdog_limit = cycle + 30000;
+    end
+    atomic_engine_tb.nominal_settings();
+    lines_held_together();
+    random_at_high_rate();
+    atomic_engine_tb.nominal_settings();
+    $display("first-response cases done at cycle %0d", cycle);
   endtask
 
 endmodule

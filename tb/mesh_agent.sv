@@ -65,6 +65,8 @@ module mesh_agent
   request_record held_operands[$];
   bit snoop_answers_held = 1'b0;
   queued_flit held_answers[$];
+  bit answers_parked = 1'b0;
+  queued_flit parked_answers[$];
   int completions[logic [14:0]];
 
   bit rx_wanted = 1'b0;
@@ -100,6 +102,8 @@ module mesh_agent
     held_operands.delete();
     held_answers.delete();
     snoop_answers_held = 1'b0;
+    parked_answers.delete();
+    answers_parked = 1'b0;
     completions.delete();
     for (int ch = 0; ch < 3; ch++) begin
       rx_credits[ch] = 0;
@@ -169,6 +173,9 @@ module mesh_agent
       first.round = f;
       first.last_flit = 1'b1;
       rsp_queue.push_back(first);
+      if (answers_parked) begin
+        park(first, due);
+      end
       return;
     end
     first = new();
@@ -188,13 +195,36 @@ module mesh_agent
     second.last_flit = 1'b1;
     dat_queue.push_back(first);
     dat_queue.push_back(second);
-    if (snoop_answers_held) begin
+    if (answers_parked) begin
+      park(first, due);
+      park(second, due);
+    end else if (snoop_answers_held) begin
       first.due -= cycle;
       second.due -= cycle;
       held_answers.push_back(first);
       held_answers.push_back(second);
       first.due += HELD_DUE;
       second.due += HELD_DUE;
+    end
+  endfunction
+
+  // Park every snoop answer, clean or dirty, until the test gives each round its own release cycle
+  function automatic void park(input queued_flit item, input longint base);
+    item.due += HELD_DUE - base;
+    parked_answers.push_back(item);
+  endfunction
+
+  function automatic void park_snoop_answers(input bit on);
+    answers_parked = on;
+  endfunction
+
+  // send the parked answers of one round from the given cycle on
+  function automatic void release_parked(input request_record f, input longint due);
+    for (int i = parked_answers.size() - 1; i >= 0; i--) begin
+      if (parked_answers[i].round == f) begin
+        parked_answers[i].due += due - HELD_DUE;
+        parked_answers.delete(i);
+      end
     end
   endfunction
 
