@@ -33,6 +33,10 @@ package reference_model_pkg;
   int snoop_delay_max = 12;
   int far_percent = 0;
 
+  // A BIST may be running from the START write until STATUS shows it done, so the receive link may wait in ACTIVATE
+  bit bist_window = 1'b0;
+  longint bist_window_end = 0;
+
   // outbound credit modes
   localparam int CREDIT_FREE = 0;
   localparam int CREDIT_RANDOM = 1;
@@ -99,6 +103,10 @@ package reference_model_pkg;
     bit slice_write;
     logic [511:0] slice_data;
     logic [575:0] error_mask;
+
+    // answer delays of a fresh hand-off's snoops and read, when not negative
+    int snoop_delay;
+    int fill_delay;
 
     // prediction
     logic [127:0] expected_old;
@@ -167,6 +175,8 @@ package reference_model_pkg;
       latency_limit = 0;
       mispaired = 1'b0;
       expect_early = -1;
+      snoop_delay = -1;
+      fill_delay = -1;
       has_plan = 1'b0;
       sharers = '0;
       dirty_core = -1;
@@ -296,6 +306,7 @@ package reference_model_pkg;
   int misses_shown = 3;
   int early_count = 0;
   int late_count = 0;
+  int id_misses [3] = '{0, 0, 0};
 
   // static methods, since Verilator compiles class methods out of line
   class model;
