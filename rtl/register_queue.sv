@@ -3,7 +3,8 @@
 module register_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  parameter bit HEAD_REGISTER = 1'b0
+  parameter bit HEAD_REGISTER = 1'b0,
+  parameter bit EARLY_WRITE = 1'b0
 ) (
   input logic clk,
   input logic reset,
@@ -24,10 +25,22 @@ module register_queue #(
   logic [INDEX_BITS:0] read_pointer;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
 
+  // Write the free slot at the tail in every cycle where the caller decides
+  // late on the push, so that the entries' clock gates are enabled from the
+  // pointers alone. The slot counts as queued only once the push moves the
+  // pointer, and the caller must then never push into a full queue.
+  logic [DEPTH-1:0] slot_write;
+
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      slot_write[slot] = write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(slot) && (EARLY_WRITE ? !full : push);
+    end
+  end
+
   // entries
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (push && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(slot)) begin
+      if (slot_write[slot]) begin
         entry[slot] <= push_data;
       end
     end
@@ -97,7 +110,7 @@ module register_queue #(
   // check the callers
   always_ff @(posedge clk) begin
     if (reset_seen && !reset) begin
-      assert (!(push && full && !pop)) else $error("register_queue: push into a full queue");
+      assert (!(push && full && (EARLY_WRITE || !pop))) else $error("register_queue: push into a full queue");
       assert (!(pop && empty)) else $error("register_queue: pop from an empty queue");
     end
   end

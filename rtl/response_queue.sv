@@ -217,7 +217,8 @@ module response_queue
   register_queue #(
     .WIDTH(DBID_W),
     .DEPTH(DBID_DEPTH),
-    .HEAD_REGISTER(1'b1)
+    .HEAD_REGISTER(1'b1),
+    .EARLY_WRITE(1'b1)
   ) u_dbid (
     .clk(clk),
     .reset(reset),
