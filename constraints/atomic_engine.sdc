@@ -10,7 +10,7 @@ if {$mode ni {func shift}} {
     error "atomic_engine.sdc: unknown mode $mode"
 }
 
-# The flow sets SCAN_ENABLE_FREE, so that test_scan_en is timed instead of held
+# The flow sets SCAN_ENABLE_FREE, so that test_scan_en is left free in func too
 # and the shift paths get hold repair.
 set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
@@ -50,15 +50,12 @@ if {$mode eq "func"} {
 # and in shift the reset pins drive them directly.
 set_case_analysis $test_value [get_ports test_mode]
 
-# Hold the scan enable in its mode. It also opens every clock gate in shift.
-if {!$scan_enable_free} {
-    set_case_analysis $test_value [get_ports test_scan_en]
-}
-
-# Every mode that signoff times holds the scan enable, so the flow, which
-# leaves it free, keeps only its slew, load and fanout limits.
-if {$scan_enable_free} {
-    set_false_path -from [get_ports test_scan_en]
+# Hold the scan enable at 0 in func. In shift it is left free and timed with
+# the scan ports, because OpenSTA passes no clock edge through a clock gate
+# whose test enable is held at 1.
+set scan_enable_held [expr {$mode eq "func" && !$scan_enable_free}]
+if {$scan_enable_held} {
+    set_case_analysis 0 [get_ports test_scan_en]
 }
 
 # Port drivers and loads (fF)
@@ -125,6 +122,27 @@ set_input_delay {*}$apb -max 5000 $inputs
 set_input_delay {*}$apb -min 0 $inputs
 set_output_delay {*}$apb -max 5000 $outputs
 set_output_delay {*}$apb -min 0 $outputs
+
+# scan enable
+if {!$scan_enable_held} {
+    set enable [get_ports test_scan_en]
+    set_input_delay {*}$core -max $scan_budget $enable
+    set_input_delay {*}$core -min 0 $enable
+}
+
+# The scan enable is timed against clk, which clocks every clock gate and every
+# chain but 16. A second clock on the port would leave its paths to the other
+# clock's registers as crossings without a bound, so in shift the SE pins of
+# the pclk chain are held at 1 instead.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_pins -of_objects [all_registers -clock pclk] -filter "name == SE"]
+}
+
+# In func the flow times the enable for hold alone, which does not depend on
+# the period. Its setup is timed in shift, at 10 ns.
+if {$mode eq "func" && $scan_enable_free} {
+    set_false_path -setup -from [get_ports test_scan_en]
+}
 
 # Asynchronous resets. Their input delays count from the clock edge itself,
 # not from the mean arrival at the registers, because the bound below ignores

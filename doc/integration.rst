@@ -21,7 +21,7 @@ Views
    * - ``atomic_engine.lef``
      - Abstract. Every layer that the block uses is an obstruction over the whole die, except that the keep-out is open on M1 to M7 and the via layers up to V7. M8 and M9 stay blocked over the keep-out, because the block's grid passes over it. ``VDD`` and ``VSS`` are pins on M9 only, made of the pieces of each rail's M9 straps that lie across its bump landings. Signal pins sit on the die edge, on M5 north and south and on M4 east and west.
    * - ``atomic_engine_func_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Timing models of ``func`` at SS, TT and FF. They are written with propagated clocks, without source latency and without port loads, so the block's insertion delay is inside every arc and your own latency and loads apply. There is no model of ``shift``, because OpenSTA passes no clock edge through a clock gate held open by the test enable and a shift model held only 138 timing groups against 3,563 in ``func`` (``e2d28da``).
+     - Timing models of ``func`` at SS, TT and FF. They are written with propagated clocks, without source latency and without port loads, so the block's insertion delay is inside every arc and your own latency and loads apply. There is no model of ``shift``, which is handed off as its constraints alone.
    * - ``atomic_engine.v``
      - Netlist for timing, without physical-only cells.
    * - ``atomic_engine_power.v``
@@ -106,6 +106,12 @@ Every port is registered inside the block, and no path runs from an input to an 
      - 5 ns
      - 5 ns
      - 4.965 ns
+   * - Scan enable
+     - ``test_scan_en``
+     - ``clk``
+     - held at 0
+     - 5 ns
+     - not applicable
    * - Resets
      - ``rst_n``, ``presetn``
      - none
@@ -113,7 +119,7 @@ Every port is registered inside the block, and no path runs from an input to an 
      - the same
      - not applicable
 
-The last column is the period less the budget and the setup uncertainty (specification, section Clocks and modes). ``test_mode`` and ``test_scan_en`` are held by case analysis in each mode and have no budget, so you hold them at 0 in function.
+The last column is the period less the budget and the setup uncertainty (specification, section Clocks and modes). ``test_mode`` is held by case analysis in each mode and has no budget, and ``test_scan_en`` is held at 0 in ``func``, so you hold both at 0 in function. In ``shift``, ``test_scan_en`` is timed against ``clk``, which clocks every clock gate and chains 0 to 15. The SE pins of chain 16 are held at 1 in ``shift`` instead, so the enable is not timed at that chain's flops.
 
 One hold miss concerns you directly. The first flop of scan chain 8 is clocked later than the mean arrival that its input's budget counts from (173 ps later at global route of ``bec6c8b``), so the path from ``test_scan_in[8]`` missed hold by 65.6 ps at SS there, and by 48.2 ps at FF on the second detailed-route iteration of ``d4147f3``. The ECO's hold repair took that kind of miss to +1.3 ps in its trial on ``d4147f3``, but has not run on a finished route.
 
@@ -244,7 +250,7 @@ The block uses full scan with 17 chains. Chains 0 to 15 are clocked by ``clk`` a
      - timed, not used
      - chain data, 0 to 15 on ``clk`` and 16 on ``pclk``, both at 10 ns
 
-Shift is timed at 10 ns on both clocks. Only ``func`` and ``shift`` are constrained, so the block has no constraints of its own for a capture cycle. On the first detailed-route iteration of ``d4147f3``, ``scripts/check_scan_chains.py`` shifted all 17 chains without loss through 27,547 flops (``make own-checks`` on that results folder, ``6a7cd4e``). The RTL with the operand path has 46,768 flops before scan (specification, section Size, at ``4d1d89c``), so the chains will be about 70% longer.
+Shift is timed at 10 ns on both clocks, with every clock gate passing its clock, so the scan paths into every SI pin and the paths from ``test_scan_en`` to every clock gate and to every flop of chains 0 to 15 are checked for setup and hold. Only ``func`` and ``shift`` are constrained, so the block has no constraints of its own for a capture cycle. On the first detailed-route iteration of ``d4147f3``, ``scripts/check_scan_chains.py`` shifted all 17 chains without loss through 27,547 flops (``make own-checks`` on that results folder, ``6a7cd4e``). The RTL with the operand path has 46,768 flops before scan (specification, section Size, at ``4d1d89c``), so the chains will be about 70% longer.
 
 Memory BIST
 -----------

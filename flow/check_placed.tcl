@@ -87,6 +87,35 @@ foreach net {VDD VSS} {
     }
 }
 
+# Fail on a test pin that shift leaves untimed: every clock gate's SE, every
+# scan flop's SI and the SE of every scan flop on clk (the pclk chain's are
+# held). OpenSTA passes no clock through a gate whose test pin is held at 1.
+puts "Checking shift timing"
+unset_path_exceptions -from [get_ports test_scan_en]
+unset -nocomplain ::env(SCAN_ENABLE_FREE)
+set ::env(SIGNOFF_MODE) shift
+source $::env(ENGINE_SDC)
+sta::find_delays
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set core_flops [get_cells -filter "ref_name =~ SDF*" [all_registers -clock clk]]
+set groups [list \
+    "clock gate SE" [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"] \
+    "scan flop SI" [get_pins -of_objects $scan_flops -filter "name == SI"] \
+    "clk scan flop SE" [get_pins -of_objects $core_flops -filter "name == SE"]]
+foreach {label pins} $groups {
+    set untimed {}
+    foreach pin $pins {
+        if {[get_property $pin slack_max] > 1e20 || [get_property $pin slack_min] > 1e20} {
+            lappend untimed [get_full_name $pin]
+        }
+    }
+    puts "Shift: [expr {[llength $pins] - [llength $untimed]}] of [llength $pins] $label pins timed for setup and hold"
+    if {![llength $pins] || [llength $untimed]} {
+        puts "FAIL: shift leaves [llength $untimed] $label pins untimed, such as [lrange $untimed 0 2]"
+        incr failures
+    }
+}
+
 if {$failures > 0} {
     puts "Global placement checks: $failures failed"
     exit 1

@@ -9,6 +9,9 @@ set stage $::env(REPORT_STAGE)
 set mode $::env(SIGNOFF_MODE)
 load_design $stage.odb $stage.sdc
 set ::clock_tree_built [regexp {^[4-6]_} $stage]
+
+# Drop the stage's exception on the scan enable, which only func has in the flow
+unset_path_exceptions -from [get_ports test_scan_en]
 source $::env(ENGINE_SDC)
 # Estimate clock wires on M5 after the tree, as the tree stage did
 if {[string match 5_* $stage]} {

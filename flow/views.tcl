@@ -11,8 +11,8 @@ set name atomic_engine_${mode}_$corner
 log_cmd read_db $results/6_final.odb
 log_cmd read_spef $results/6_final.spef
 
-# Read the constraints as sign-off reads them. The flow leaves the scan enable
-# free, so its setting is dropped here and the mode holds the enable again.
+# Read the constraints as sign-off reads them, without the flow's setting that
+# leaves the scan enable free in func
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
@@ -69,10 +69,7 @@ if {$corner eq "slow"} {
     puts "Views: atomic_engine_$mode.sdc"
 }
 
-# Write no model of shift. OpenSTA passes no rising edge through a clock gate
-# whose test enable is held at 1, so in shift the registers behind the gates
-# are untimed, and the model of the first detailed-route iteration of bec6c8b
-# held 138 timing groups against 3,563 in func.
+# Shift is handed off as constraints alone
 if {$mode eq "shift"} {
     exit
 }

@@ -57,7 +57,7 @@ Tools the project needs: the `signoff` command (the project's sign-off; only its
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make -j2 ci` |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, and on its database the macro and supply checks of `flow/check_placed.tcl`, `scripts/check_floorplan.py` and `signoff run --early` |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, and on its database the macro, supply and shift test-pin checks of `flow/check_placed.tcl`, `scripts/check_floorplan.py` and `signoff run --early` |
 | `make bench` | lock, design rules and the twelve testbench runs |
 | `make synth-report` | synthesis and the worst setup paths with ideal wires |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow stage by stage under `build/flow`: placement with setup repair, clock tree with scan-enable repair, global route (failing on any overflow), detailed route, the ECO on the routed database (`flow/eco.tcl`), fill and GDS |
