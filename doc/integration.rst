@@ -222,7 +222,7 @@ The requirement sets the static drop at 3% per rail at 1.25 times full-load powe
      - 2.83%
      - 0.17%
 
-The first column was measured by ``signoff run --only power,ir,clocks`` on the first detailed-route iteration of ``bec6c8b`` (record "The new grid in the flow, SLVT in the repairs and the clock leaves"), and the other two are derived from it here. The block was held to the whole 3% at its own level, so it leaves the slice almost nothing on VSS. Your drop from the bump to the landings must fit into the last column, or the split between the levels must be agreed and the block's limit tightened to match. The figures rest on macro power taken from typical-only models and from the assumptions below, so they are estimates, and they will move with the larger RTL and die.
+The first column was measured by ``signoff run --only power,ir,clocks`` on the first detailed-route iteration of ``bec6c8b`` (record "The new grid in the flow, SLVT in the repairs and the clock leaves"), and the other two are derived from it here. That die was 322.38 x 161.19 um, with 11 VDD and 10 VSS landings as the sources. Sign-off now takes the 16 and 16 landings of the current die, and no drop has been measured with them yet. The block was held to the whole 3% at its own level, so it leaves the slice almost nothing on VSS. Your drop from the bump to the landings must fit into the last column, or the split between the levels must be agreed and the block's limit tightened to match. The figures rest on macro power taken from typical-only models and from the assumptions below, so they are estimates, and they will move with the larger RTL and die.
 
 Keep-out
 --------

@@ -9,6 +9,7 @@ The script runs itself again inside OpenROAD's Python, which has odb.
 """
 
 import csv
+import json
 import os
 import re
 import subprocess
@@ -311,6 +312,26 @@ def check_chains(block):
     report("chain list file agrees", len(rows) == len(seen), f"{len(rows)} rows in {os.path.relpath(listed, ROOT)}")
 
 
+def read_sources(path):
+    sources = {}
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"sources\.(\w+) = (\[.*\])$", line.strip())
+            if match:
+                sources[match.group(1)] = json.loads(match.group(2))
+    return sources
+
+
+# Sign-off's IR sources must be the landings that the grid script gave this die
+def check_power_sources():
+    flow = read_sources(os.path.join(RESULTS, "power_sources.toml"))
+    signoff = read_sources(os.path.join(ROOT, "signoff", "atomic_engine.toml"))
+    for rail in ("VDD", "VSS"):
+        points = signoff.get(rail, [])
+        report(f"sign-off {rail} sources are the floorplan's landings", bool(points) and points == flow.get(rail),
+               f"{len(points)} points against {len(flow.get(rail, []))}")
+
+
 def check_layers(block):
     minimum = flow_setting("MIN_ROUTING_LAYER")
     maximum = flow_setting("MAX_ROUTING_LAYER")
@@ -353,6 +374,7 @@ def main():
     print(f"Checking {os.path.relpath(os.path.join(RESULTS, DATABASE), ROOT)}", flush=True)
     try:
         check_utilization(odb)
+        check_power_sources()
         block = load(odb, os.path.join(RESULTS, DATABASE))
         check_keepout(block)
         check_pins(block)

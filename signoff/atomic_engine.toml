@@ -97,10 +97,16 @@ scheme = "static"
 from = ["u_apb_registers.node_id", "u_apb_registers.core_base"]
 reason = "CTRL.NODE_ID and CTRL.CORE_BASE are written only while both links are in STOP, so the core never samples them while they change"
 
-# bump landings of the current die, as flow/pdn.tcl writes them to power_sources.toml
+# Bump landings of the die of 379.08 x 189.54 um, each given by the M9 straps
+# under it. flow/pdn.tcl generates this block as power_sources.toml in the
+# results folder, and it is copied here from the floorplan of 4ddf93c.
+# scripts/check_floorplan.py fails when the two differ, so copy it again
+# whenever the die changes.
+# VDD landings, 20 um squares centred at (12.5, 12.5), (12.5, 112.5), (62.5, 62.5), (62.5, 162.5), (112.5, 12.5), (112.5, 112.5), (162.5, 62.5), (162.5, 162.5), (212.5, 12.5), (212.5, 112.5), (262.5, 62.5), (262.5, 162.5), (312.5, 12.5), (312.5, 112.5), (362.5, 62.5), (362.5, 162.5)
+# VSS landings, 20 um squares centred at (12.5, 62.5), (12.5, 162.5), (62.5, 12.5), (62.5, 112.5), (112.5, 62.5), (112.5, 162.5), (162.5, 12.5), (162.5, 112.5), (212.5, 62.5), (212.5, 162.5), (262.5, 12.5), (262.5, 112.5), (312.5, 62.5), (312.5, 162.5), (362.5, 12.5), (362.5, 112.5)
 [power]
-sources.VDD = [["M9", 5.000, 3.500], ["M9", 5.000, 5.500], ["M9", 5.000, 7.500], ["M9", 5.000, 9.500], ["M9", 5.000, 11.500], ["M9", 5.000, 13.500], ["M9", 5.000, 15.500], ["M9", 5.000, 17.500], ["M9", 5.000, 19.500], ["M9", 5.000, 21.500], ["M9", 11.000, 3.500], ["M9", 11.000, 5.500], ["M9", 11.000, 7.500], ["M9", 11.000, 9.500], ["M9", 11.000, 11.500], ["M9", 11.000, 13.500], ["M9", 11.000, 15.500], ["M9", 11.000, 17.500], ["M9", 11.000, 19.500], ["M9", 11.000, 21.500], ["M9", 17.000, 3.500], ["M9", 17.000, 5.500], ["M9", 17.000, 7.500], ["M9", 17.000, 9.500], ["M9", 17.000, 11.500], ["M9", 17.000, 13.500], ["M9", 17.000, 15.500], ["M9", 17.000, 17.500], ["M9", 17.000, 19.500], ["M9", 17.000, 21.500], ["M9", 5.000, 103.500], ["M9", 5.000, 105.500], ["M9", 5.000, 107.500], ["M9", 5.000, 109.500], ["M9", 5.000, 111.500], ["M9", 5.000, 113.500], ["M9", 5.000, 115.500], ["M9", 5.000, 117.500], ["M9", 5.000, 119.500], ["M9", 5.000, 121.500], ["M9", 11.000, 103.500], ["M9", 11.000, 105.500], ["M9", 11.000, 107.500], ["M9", 11.000, 109.500], ["M9", 11.000, 111.500], ["M9", 11.000, 113.500], ["M9", 11.000, 115.500], ["M9", 11.000, 117.500], ["M9", 11.000, 119.500], ["M9", 11.000, 121.500], ["M9", 17.000, 103.500], ["M9", 17.000, 105.500], ["M9", 17.000, 107.500], ["M9", 17.000, 109.500], ["M9", 17.000, 111.500], ["M9", 17.000, 113.500], ["M9", 17.000, 115.500], ["M9", 17.000, 117.500], ["M9", 17.000, 119.500], ["M9", 17.000, 121.500], ["M9", 59.000, 53.500], ["M9", 59.000, 55.500], ["M9", 59.000, 57.500], ["M9", 59.000, 59.500], ["M9", 59.000, 61.500], ["M9", 59.000, 63.500], ["M9", 59.000, 65.500], ["M9", 59.000, 67.500], ["M9", 59.000, 69.500], ["M9", 59.000, 71.500], ["M9", 65.000, 53.500], ["M9", 65.000, 55.500], ["M9", 65.000, 57.500], ["M9", 65.000, 59.500], ["M9", 65.000, 61.500], ["M9", 65.000, 63.500], ["M9", 65.000, 65.500], ["M9", 65.000, 67.500], ["M9", 65.000, 69.500], ["M9", 65.000, 71.500], ["M9", 71.000, 53.500], ["M9", 71.000, 55.500], ["M9", 71.000, 57.500], ["M9", 71.000, 59.500], ["M9", 71.000, 61.500], ["M9", 71.000, 63.500], ["M9", 71.000, 65.500], ["M9", 71.000, 67.500], ["M9", 71.000, 69.500], ["M9", 71.000, 71.500], ["M9", 107.000, 3.500], ["M9", 107.000, 5.500], ["M9", 107.000, 7.500], ["M9", 107.000, 9.500], ["M9", 107.000, 11.500], ["M9", 107.000, 13.500], ["M9", 107.000, 15.500], ["M9", 107.000, 17.500], ["M9", 107.000, 19.500], ["M9", 107.000, 21.500], ["M9", 113.000, 3.500], ["M9", 113.000, 5.500], ["M9", 113.000, 7.500], ["M9", 113.000, 9.500], ["M9", 113.000, 11.500], ["M9", 113.000, 13.500], ["M9", 113.000, 15.500], ["M9", 113.000, 17.500], ["M9", 113.000, 19.500], ["M9", 113.000, 21.500], ["M9", 119.000, 3.500], ["M9", 119.000, 5.500], ["M9", 119.000, 7.500], ["M9", 119.000, 9.500], ["M9", 119.000, 11.500], ["M9", 119.000, 13.500], ["M9", 119.000, 15.500], ["M9", 119.000, 17.500], ["M9", 119.000, 19.500], ["M9", 119.000, 21.500], ["M9", 107.000, 103.500], ["M9", 107.000, 105.500], ["M9", 107.000, 107.500], ["M9", 107.000, 109.500], ["M9", 107.000, 111.500], ["M9", 107.000, 113.500], ["M9", 107.000, 115.500], ["M9", 107.000, 117.500], ["M9", 107.000, 119.500], ["M9", 107.000, 121.500], ["M9", 113.000, 103.500], ["M9", 113.000, 105.500], ["M9", 113.000, 107.500], ["M9", 113.000, 109.500], ["M9", 113.000, 111.500], ["M9", 113.000, 113.500], ["M9", 113.000, 115.500], ["M9", 113.000, 117.500], ["M9", 113.000, 119.500], ["M9", 113.000, 121.500], ["M9", 119.000, 103.500], ["M9", 119.000, 105.500], ["M9", 119.000, 107.500], ["M9", 119.000, 109.500], ["M9", 119.000, 111.500], ["M9", 119.000, 113.500], ["M9", 119.000, 115.500], ["M9", 119.000, 117.500], ["M9", 119.000, 119.500], ["M9", 119.000, 121.500], ["M9", 155.000, 53.500], ["M9", 155.000, 55.500], ["M9", 155.000, 57.500], ["M9", 155.000, 59.500], ["M9", 155.000, 61.500], ["M9", 155.000, 63.500], ["M9", 155.000, 65.500], ["M9", 155.000, 67.500], ["M9", 155.000, 69.500], ["M9", 155.000, 71.500], ["M9", 161.000, 53.500], ["M9", 161.000, 55.500], ["M9", 161.000, 57.500], ["M9", 161.000, 59.500], ["M9", 161.000, 61.500], ["M9", 161.000, 63.500], ["M9", 161.000, 65.500], ["M9", 161.000, 67.500], ["M9", 161.000, 69.500], ["M9", 161.000, 71.500], ["M9", 167.000, 53.500], ["M9", 167.000, 55.500], ["M9", 167.000, 57.500], ["M9", 167.000, 59.500], ["M9", 167.000, 61.500], ["M9", 167.000, 63.500], ["M9", 167.000, 65.500], ["M9", 167.000, 67.500], ["M9", 167.000, 69.500], ["M9", 167.000, 71.500], ["M9", 209.000, 3.500], ["M9", 209.000, 5.500], ["M9", 209.000, 7.500], ["M9", 209.000, 9.500], ["M9", 209.000, 11.500], ["M9", 209.000, 13.500], ["M9", 209.000, 15.500], ["M9", 209.000, 17.500], ["M9", 209.000, 19.500], ["M9", 209.000, 21.500], ["M9", 215.000, 3.500], ["M9", 215.000, 5.500], ["M9", 215.000, 7.500], ["M9", 215.000, 9.500], ["M9", 215.000, 11.500], ["M9", 215.000, 13.500], ["M9", 215.000, 15.500], ["M9", 215.000, 17.500], ["M9", 215.000, 19.500], ["M9", 215.000, 21.500], ["M9", 221.000, 3.500], ["M9", 221.000, 5.500], ["M9", 221.000, 7.500], ["M9", 221.000, 9.500], ["M9", 221.000, 11.500], ["M9", 221.000, 13.500], ["M9", 221.000, 15.500], ["M9", 221.000, 17.500], ["M9", 221.000, 19.500], ["M9", 221.000, 21.500], ["M9", 209.000, 103.500], ["M9", 209.000, 105.500], ["M9", 209.000, 107.500], ["M9", 209.000, 109.500], ["M9", 209.000, 111.500], ["M9", 209.000, 113.500], ["M9", 209.000, 115.500], ["M9", 209.000, 117.500], ["M9", 209.000, 119.500], ["M9", 209.000, 121.500], ["M9", 215.000, 103.500], ["M9", 215.000, 105.500], ["M9", 215.000, 107.500], ["M9", 215.000, 109.500], ["M9", 215.000, 111.500], ["M9", 215.000, 113.500], ["M9", 215.000, 115.500], ["M9", 215.000, 117.500], ["M9", 215.000, 119.500], ["M9", 215.000, 121.500], ["M9", 221.000, 103.500], ["M9", 221.000, 105.500], ["M9", 221.000, 107.500], ["M9", 221.000, 109.500], ["M9", 221.000, 111.500], ["M9", 221.000, 113.500], ["M9", 221.000, 115.500], ["M9", 221.000, 117.500], ["M9", 221.000, 119.500], ["M9", 221.000, 121.500], ["M9", 257.000, 53.500], ["M9", 257.000, 55.500], ["M9", 257.000, 57.500], ["M9", 257.000, 59.500], ["M9", 257.000, 61.500], ["M9", 257.000, 63.500], ["M9", 257.000, 65.500], ["M9", 257.000, 67.500], ["M9", 257.000, 69.500], ["M9", 257.000, 71.500], ["M9", 263.000, 53.500], ["M9", 263.000, 55.500], ["M9", 263.000, 57.500], ["M9", 263.000, 59.500], ["M9", 263.000, 61.500], ["M9", 263.000, 63.500], ["M9", 263.000, 65.500], ["M9", 263.000, 67.500], ["M9", 263.000, 69.500], ["M9", 263.000, 71.500], ["M9", 269.000, 53.500], ["M9", 269.000, 55.500], ["M9", 269.000, 57.500], ["M9", 269.000, 59.500], ["M9", 269.000, 61.500], ["M9", 269.000, 63.500], ["M9", 269.000, 65.500], ["M9", 269.000, 67.500], ["M9", 269.000, 69.500], ["M9", 269.000, 71.500], ["M9", 305.000, 3.500], ["M9", 305.000, 5.500], ["M9", 305.000, 7.500], ["M9", 305.000, 9.500], ["M9", 305.000, 11.500], ["M9", 305.000, 13.500], ["M9", 305.000, 15.500], ["M9", 305.000, 17.500], ["M9", 305.000, 19.500], ["M9", 305.000, 21.500], ["M9", 311.000, 3.500], ["M9", 311.000, 5.500], ["M9", 311.000, 7.500], ["M9", 311.000, 9.500], ["M9", 311.000, 11.500], ["M9", 311.000, 13.500], ["M9", 311.000, 15.500], ["M9", 311.000, 17.500], ["M9", 311.000, 19.500], ["M9", 311.000, 21.500], ["M9", 317.000, 3.500], ["M9", 317.000, 5.500], ["M9", 317.000, 7.500], ["M9", 317.000, 9.500], ["M9", 317.000, 11.500], ["M9", 317.000, 13.500], ["M9", 317.000, 15.500], ["M9", 317.000, 17.500], ["M9", 317.000, 19.500], ["M9", 317.000, 21.500], ["M9", 305.000, 103.500], ["M9", 305.000, 105.500], ["M9", 305.000, 107.500], ["M9", 305.000, 109.500], ["M9", 305.000, 111.500], ["M9", 305.000, 113.500], ["M9", 305.000, 115.500], ["M9", 305.000, 117.500], ["M9", 305.000, 119.500], ["M9", 305.000, 121.500], ["M9", 311.000, 103.500], ["M9", 311.000, 105.500], ["M9", 311.000, 107.500], ["M9", 311.000, 109.500], ["M9", 311.000, 111.500], ["M9", 311.000, 113.500], ["M9", 311.000, 115.500], ["M9", 311.000, 117.500], ["M9", 311.000, 119.500], ["M9", 311.000, 121.500], ["M9", 317.000, 103.500], ["M9", 317.000, 105.500], ["M9", 317.000, 107.500], ["M9", 317.000, 109.500], ["M9", 317.000, 111.500], ["M9", 317.000, 113.500], ["M9", 317.000, 115.500], ["M9", 317.000, 117.500], ["M9", 317.000, 119.500], ["M9", 317.000, 121.500]]
-sources.VSS = [["M9", 8.000, 53.500], ["M9", 8.000, 55.500], ["M9", 8.000, 57.500], ["M9", 8.000, 59.500], ["M9", 8.000, 61.500], ["M9", 8.000, 63.500], ["M9", 8.000, 65.500], ["M9", 8.000, 67.500], ["M9", 8.000, 69.500], ["M9", 8.000, 71.500], ["M9", 14.000, 53.500], ["M9", 14.000, 55.500], ["M9", 14.000, 57.500], ["M9", 14.000, 59.500], ["M9", 14.000, 61.500], ["M9", 14.000, 63.500], ["M9", 14.000, 65.500], ["M9", 14.000, 67.500], ["M9", 14.000, 69.500], ["M9", 14.000, 71.500], ["M9", 20.000, 53.500], ["M9", 20.000, 55.500], ["M9", 20.000, 57.500], ["M9", 20.000, 59.500], ["M9", 20.000, 61.500], ["M9", 20.000, 63.500], ["M9", 20.000, 65.500], ["M9", 20.000, 67.500], ["M9", 20.000, 69.500], ["M9", 20.000, 71.500], ["M9", 56.000, 3.500], ["M9", 56.000, 5.500], ["M9", 56.000, 7.500], ["M9", 56.000, 9.500], ["M9", 56.000, 11.500], ["M9", 56.000, 13.500], ["M9", 56.000, 15.500], ["M9", 56.000, 17.500], ["M9", 56.000, 19.500], ["M9", 56.000, 21.500], ["M9", 62.000, 3.500], ["M9", 62.000, 5.500], ["M9", 62.000, 7.500], ["M9", 62.000, 9.500], ["M9", 62.000, 11.500], ["M9", 62.000, 13.500], ["M9", 62.000, 15.500], ["M9", 62.000, 17.500], ["M9", 62.000, 19.500], ["M9", 62.000, 21.500], ["M9", 68.000, 3.500], ["M9", 68.000, 5.500], ["M9", 68.000, 7.500], ["M9", 68.000, 9.500], ["M9", 68.000, 11.500], ["M9", 68.000, 13.500], ["M9", 68.000, 15.500], ["M9", 68.000, 17.500], ["M9", 68.000, 19.500], ["M9", 68.000, 21.500], ["M9", 56.000, 103.500], ["M9", 56.000, 105.500], ["M9", 56.000, 107.500], ["M9", 56.000, 109.500], ["M9", 56.000, 111.500], ["M9", 56.000, 113.500], ["M9", 56.000, 115.500], ["M9", 56.000, 117.500], ["M9", 56.000, 119.500], ["M9", 56.000, 121.500], ["M9", 62.000, 103.500], ["M9", 62.000, 105.500], ["M9", 62.000, 107.500], ["M9", 62.000, 109.500], ["M9", 62.000, 111.500], ["M9", 62.000, 113.500], ["M9", 62.000, 115.500], ["M9", 62.000, 117.500], ["M9", 62.000, 119.500], ["M9", 62.000, 121.500], ["M9", 68.000, 103.500], ["M9", 68.000, 105.500], ["M9", 68.000, 107.500], ["M9", 68.000, 109.500], ["M9", 68.000, 111.500], ["M9", 68.000, 113.500], ["M9", 68.000, 115.500], ["M9", 68.000, 117.500], ["M9", 68.000, 119.500], ["M9", 68.000, 121.500], ["M9", 104.000, 53.500], ["M9", 104.000, 55.500], ["M9", 104.000, 57.500], ["M9", 104.000, 59.500], ["M9", 104.000, 61.500], ["M9", 104.000, 63.500], ["M9", 104.000, 65.500], ["M9", 104.000, 67.500], ["M9", 104.000, 69.500], ["M9", 104.000, 71.500], ["M9", 110.000, 53.500], ["M9", 110.000, 55.500], ["M9", 110.000, 57.500], ["M9", 110.000, 59.500], ["M9", 110.000, 61.500], ["M9", 110.000, 63.500], ["M9", 110.000, 65.500], ["M9", 110.000, 67.500], ["M9", 110.000, 69.500], ["M9", 110.000, 71.500], ["M9", 116.000, 53.500], ["M9", 116.000, 55.500], ["M9", 116.000, 57.500], ["M9", 116.000, 59.500], ["M9", 116.000, 61.500], ["M9", 116.000, 63.500], ["M9", 116.000, 65.500], ["M9", 116.000, 67.500], ["M9", 116.000, 69.500], ["M9", 116.000, 71.500], ["M9", 158.000, 3.500], ["M9", 158.000, 5.500], ["M9", 158.000, 7.500], ["M9", 158.000, 9.500], ["M9", 158.000, 11.500], ["M9", 158.000, 13.500], ["M9", 158.000, 15.500], ["M9", 158.000, 17.500], ["M9", 158.000, 19.500], ["M9", 158.000, 21.500], ["M9", 164.000, 3.500], ["M9", 164.000, 5.500], ["M9", 164.000, 7.500], ["M9", 164.000, 9.500], ["M9", 164.000, 11.500], ["M9", 164.000, 13.500], ["M9", 164.000, 15.500], ["M9", 164.000, 17.500], ["M9", 164.000, 19.500], ["M9", 164.000, 21.500], ["M9", 170.000, 3.500], ["M9", 170.000, 5.500], ["M9", 170.000, 7.500], ["M9", 170.000, 9.500], ["M9", 170.000, 11.500], ["M9", 170.000, 13.500], ["M9", 170.000, 15.500], ["M9", 170.000, 17.500], ["M9", 170.000, 19.500], ["M9", 170.000, 21.500], ["M9", 158.000, 103.500], ["M9", 158.000, 105.500], ["M9", 158.000, 107.500], ["M9", 158.000, 109.500], ["M9", 158.000, 111.500], ["M9", 158.000, 113.500], ["M9", 158.000, 115.500], ["M9", 158.000, 117.500], ["M9", 158.000, 119.500], ["M9", 158.000, 121.500], ["M9", 164.000, 103.500], ["M9", 164.000, 105.500], ["M9", 164.000, 107.500], ["M9", 164.000, 109.500], ["M9", 164.000, 111.500], ["M9", 164.000, 113.500], ["M9", 164.000, 115.500], ["M9", 164.000, 117.500], ["M9", 164.000, 119.500], ["M9", 164.000, 121.500], ["M9", 170.000, 103.500], ["M9", 170.000, 105.500], ["M9", 170.000, 107.500], ["M9", 170.000, 109.500], ["M9", 170.000, 111.500], ["M9", 170.000, 113.500], ["M9", 170.000, 115.500], ["M9", 170.000, 117.500], ["M9", 170.000, 119.500], ["M9", 170.000, 121.500], ["M9", 206.000, 53.500], ["M9", 206.000, 55.500], ["M9", 206.000, 57.500], ["M9", 206.000, 59.500], ["M9", 206.000, 61.500], ["M9", 206.000, 63.500], ["M9", 206.000, 65.500], ["M9", 206.000, 67.500], ["M9", 206.000, 69.500], ["M9", 206.000, 71.500], ["M9", 212.000, 53.500], ["M9", 212.000, 55.500], ["M9", 212.000, 57.500], ["M9", 212.000, 59.500], ["M9", 212.000, 61.500], ["M9", 212.000, 63.500], ["M9", 212.000, 65.500], ["M9", 212.000, 67.500], ["M9", 212.000, 69.500], ["M9", 212.000, 71.500], ["M9", 218.000, 53.500], ["M9", 218.000, 55.500], ["M9", 218.000, 57.500], ["M9", 218.000, 59.500], ["M9", 218.000, 61.500], ["M9", 218.000, 63.500], ["M9", 218.000, 65.500], ["M9", 218.000, 67.500], ["M9", 218.000, 69.500], ["M9", 218.000, 71.500], ["M9", 254.000, 3.500], ["M9", 254.000, 5.500], ["M9", 254.000, 7.500], ["M9", 254.000, 9.500], ["M9", 254.000, 11.500], ["M9", 254.000, 13.500], ["M9", 254.000, 15.500], ["M9", 254.000, 17.500], ["M9", 254.000, 19.500], ["M9", 254.000, 21.500], ["M9", 260.000, 3.500], ["M9", 260.000, 5.500], ["M9", 260.000, 7.500], ["M9", 260.000, 9.500], ["M9", 260.000, 11.500], ["M9", 260.000, 13.500], ["M9", 260.000, 15.500], ["M9", 260.000, 17.500], ["M9", 260.000, 19.500], ["M9", 260.000, 21.500], ["M9", 266.000, 3.500], ["M9", 266.000, 5.500], ["M9", 266.000, 7.500], ["M9", 266.000, 9.500], ["M9", 266.000, 11.500], ["M9", 266.000, 13.500], ["M9", 266.000, 15.500], ["M9", 266.000, 17.500], ["M9", 266.000, 19.500], ["M9", 266.000, 21.500], ["M9", 254.000, 103.500], ["M9", 254.000, 105.500], ["M9", 254.000, 107.500], ["M9", 254.000, 109.500], ["M9", 254.000, 111.500], ["M9", 254.000, 113.500], ["M9", 254.000, 115.500], ["M9", 254.000, 117.500], ["M9", 254.000, 119.500], ["M9", 254.000, 121.500], ["M9", 260.000, 103.500], ["M9", 260.000, 105.500], ["M9", 260.000, 107.500], ["M9", 260.000, 109.500], ["M9", 260.000, 111.500], ["M9", 260.000, 113.500], ["M9", 260.000, 115.500], ["M9", 260.000, 117.500], ["M9", 260.000, 119.500], ["M9", 260.000, 121.500], ["M9", 266.000, 103.500], ["M9", 266.000, 105.500], ["M9", 266.000, 107.500], ["M9", 266.000, 109.500], ["M9", 266.000, 111.500], ["M9", 266.000, 113.500], ["M9", 266.000, 115.500], ["M9", 266.000, 117.500], ["M9", 266.000, 119.500], ["M9", 266.000, 121.500], ["M9", 308.000, 53.500], ["M9", 308.000, 55.500], ["M9", 308.000, 57.500], ["M9", 308.000, 59.500], ["M9", 308.000, 61.500], ["M9", 308.000, 63.500], ["M9", 308.000, 65.500], ["M9", 308.000, 67.500], ["M9", 308.000, 69.500], ["M9", 308.000, 71.500], ["M9", 314.000, 53.500], ["M9", 314.000, 55.500], ["M9", 314.000, 57.500], ["M9", 314.000, 59.500], ["M9", 314.000, 61.500], ["M9", 314.000, 63.500], ["M9", 314.000, 65.500], ["M9", 314.000, 67.500], ["M9", 314.000, 69.500], ["M9", 314.000, 71.500], ["M9", 320.000, 53.500], ["M9", 320.000, 55.500], ["M9", 320.000, 57.500], ["M9", 320.000, 59.500], ["M9", 320.000, 61.500], ["M9", 320.000, 63.500], ["M9", 320.000, 65.500], ["M9", 320.000, 67.500], ["M9", 320.000, 69.500], ["M9", 320.000, 71.500]]
+sources.VDD = [["M9", 5.000, 3.500], ["M9", 5.000, 5.500], ["M9", 5.000, 7.500], ["M9", 5.000, 9.500], ["M9", 5.000, 11.500], ["M9", 5.000, 13.500], ["M9", 5.000, 15.500], ["M9", 5.000, 17.500], ["M9", 5.000, 19.500], ["M9", 5.000, 21.500], ["M9", 11.000, 3.500], ["M9", 11.000, 5.500], ["M9", 11.000, 7.500], ["M9", 11.000, 9.500], ["M9", 11.000, 11.500], ["M9", 11.000, 13.500], ["M9", 11.000, 15.500], ["M9", 11.000, 17.500], ["M9", 11.000, 19.500], ["M9", 11.000, 21.500], ["M9", 17.000, 3.500], ["M9", 17.000, 5.500], ["M9", 17.000, 7.500], ["M9", 17.000, 9.500], ["M9", 17.000, 11.500], ["M9", 17.000, 13.500], ["M9", 17.000, 15.500], ["M9", 17.000, 17.500], ["M9", 17.000, 19.500], ["M9", 17.000, 21.500], ["M9", 5.000, 103.500], ["M9", 5.000, 105.500], ["M9", 5.000, 107.500], ["M9", 5.000, 109.500], ["M9", 5.000, 111.500], ["M9", 5.000, 113.500], ["M9", 5.000, 115.500], ["M9", 5.000, 117.500], ["M9", 5.000, 119.500], ["M9", 5.000, 121.500], ["M9", 11.000, 103.500], ["M9", 11.000, 105.500], ["M9", 11.000, 107.500], ["M9", 11.000, 109.500], ["M9", 11.000, 111.500], ["M9", 11.000, 113.500], ["M9", 11.000, 115.500], ["M9", 11.000, 117.500], ["M9", 11.000, 119.500], ["M9", 11.000, 121.500], ["M9", 17.000, 103.500], ["M9", 17.000, 105.500], ["M9", 17.000, 107.500], ["M9", 17.000, 109.500], ["M9", 17.000, 111.500], ["M9", 17.000, 113.500], ["M9", 17.000, 115.500], ["M9", 17.000, 117.500], ["M9", 17.000, 119.500], ["M9", 17.000, 121.500], ["M9", 59.000, 53.500], ["M9", 59.000, 55.500], ["M9", 59.000, 57.500], ["M9", 59.000, 59.500], ["M9", 59.000, 61.500], ["M9", 59.000, 63.500], ["M9", 59.000, 65.500], ["M9", 59.000, 67.500], ["M9", 59.000, 69.500], ["M9", 59.000, 71.500], ["M9", 65.000, 53.500], ["M9", 65.000, 55.500], ["M9", 65.000, 57.500], ["M9", 65.000, 59.500], ["M9", 65.000, 61.500], ["M9", 65.000, 63.500], ["M9", 65.000, 65.500], ["M9", 65.000, 67.500], ["M9", 65.000, 69.500], ["M9", 65.000, 71.500], ["M9", 71.000, 53.500], ["M9", 71.000, 55.500], ["M9", 71.000, 57.500], ["M9", 71.000, 59.500], ["M9", 71.000, 61.500], ["M9", 71.000, 63.500], ["M9", 71.000, 65.500], ["M9", 71.000, 67.500], ["M9", 71.000, 69.500], ["M9", 71.000, 71.500], ["M9", 59.000, 153.500], ["M9", 59.000, 155.500], ["M9", 59.000, 157.500], ["M9", 59.000, 159.500], ["M9", 59.000, 161.500], ["M9", 59.000, 163.500], ["M9", 59.000, 165.500], ["M9", 59.000, 167.500], ["M9", 59.000, 169.500], ["M9", 59.000, 171.500], ["M9", 65.000, 153.500], ["M9", 65.000, 155.500], ["M9", 65.000, 157.500], ["M9", 65.000, 159.500], ["M9", 65.000, 161.500], ["M9", 65.000, 163.500], ["M9", 65.000, 165.500], ["M9", 65.000, 167.500], ["M9", 65.000, 169.500], ["M9", 65.000, 171.500], ["M9", 71.000, 153.500], ["M9", 71.000, 155.500], ["M9", 71.000, 157.500], ["M9", 71.000, 159.500], ["M9", 71.000, 161.500], ["M9", 71.000, 163.500], ["M9", 71.000, 165.500], ["M9", 71.000, 167.500], ["M9", 71.000, 169.500], ["M9", 71.000, 171.500], ["M9", 107.000, 3.500], ["M9", 107.000, 5.500], ["M9", 107.000, 7.500], ["M9", 107.000, 9.500], ["M9", 107.000, 11.500], ["M9", 107.000, 13.500], ["M9", 107.000, 15.500], ["M9", 107.000, 17.500], ["M9", 107.000, 19.500], ["M9", 107.000, 21.500], ["M9", 113.000, 3.500], ["M9", 113.000, 5.500], ["M9", 113.000, 7.500], ["M9", 113.000, 9.500], ["M9", 113.000, 11.500], ["M9", 113.000, 13.500], ["M9", 113.000, 15.500], ["M9", 113.000, 17.500], ["M9", 113.000, 19.500], ["M9", 113.000, 21.500], ["M9", 119.000, 3.500], ["M9", 119.000, 5.500], ["M9", 119.000, 7.500], ["M9", 119.000, 9.500], ["M9", 119.000, 11.500], ["M9", 119.000, 13.500], ["M9", 119.000, 15.500], ["M9", 119.000, 17.500], ["M9", 119.000, 19.500], ["M9", 119.000, 21.500], ["M9", 107.000, 103.500], ["M9", 107.000, 105.500], ["M9", 107.000, 107.500], ["M9", 107.000, 109.500], ["M9", 107.000, 111.500], ["M9", 107.000, 113.500], ["M9", 107.000, 115.500], ["M9", 107.000, 117.500], ["M9", 107.000, 119.500], ["M9", 107.000, 121.500], ["M9", 113.000, 103.500], ["M9", 113.000, 105.500], ["M9", 113.000, 107.500], ["M9", 113.000, 109.500], ["M9", 113.000, 111.500], ["M9", 113.000, 113.500], ["M9", 113.000, 115.500], ["M9", 113.000, 117.500], ["M9", 113.000, 119.500], ["M9", 113.000, 121.500], ["M9", 119.000, 103.500], ["M9", 119.000, 105.500], ["M9", 119.000, 107.500], ["M9", 119.000, 109.500], ["M9", 119.000, 111.500], ["M9", 119.000, 113.500], ["M9", 119.000, 115.500], ["M9", 119.000, 117.500], ["M9", 119.000, 119.500], ["M9", 119.000, 121.500], ["M9", 155.000, 53.500], ["M9", 155.000, 55.500], ["M9", 155.000, 57.500], ["M9", 155.000, 59.500], ["M9", 155.000, 61.500], ["M9", 155.000, 63.500], ["M9", 155.000, 65.500], ["M9", 155.000, 67.500], ["M9", 155.000, 69.500], ["M9", 155.000, 71.500], ["M9", 161.000, 53.500], ["M9", 161.000, 55.500], ["M9", 161.000, 57.500], ["M9", 161.000, 59.500], ["M9", 161.000, 61.500], ["M9", 161.000, 63.500], ["M9", 161.000, 65.500], ["M9", 161.000, 67.500], ["M9", 161.000, 69.500], ["M9", 161.000, 71.500], ["M9", 167.000, 53.500], ["M9", 167.000, 55.500], ["M9", 167.000, 57.500], ["M9", 167.000, 59.500], ["M9", 167.000, 61.500], ["M9", 167.000, 63.500], ["M9", 167.000, 65.500], ["M9", 167.000, 67.500], ["M9", 167.000, 69.500], ["M9", 167.000, 71.500], ["M9", 155.000, 153.500], ["M9", 155.000, 155.500], ["M9", 155.000, 157.500], ["M9", 155.000, 159.500], ["M9", 155.000, 161.500], ["M9", 155.000, 163.500], ["M9", 155.000, 165.500], ["M9", 155.000, 167.500], ["M9", 155.000, 169.500], ["M9", 155.000, 171.500], ["M9", 161.000, 153.500], ["M9", 161.000, 155.500], ["M9", 161.000, 157.500], ["M9", 161.000, 159.500], ["M9", 161.000, 161.500], ["M9", 161.000, 163.500], ["M9", 161.000, 165.500], ["M9", 161.000, 167.500], ["M9", 161.000, 169.500], ["M9", 161.000, 171.500], ["M9", 167.000, 153.500], ["M9", 167.000, 155.500], ["M9", 167.000, 157.500], ["M9", 167.000, 159.500], ["M9", 167.000, 161.500], ["M9", 167.000, 163.500], ["M9", 167.000, 165.500], ["M9", 167.000, 167.500], ["M9", 167.000, 169.500], ["M9", 167.000, 171.500], ["M9", 209.000, 3.500], ["M9", 209.000, 5.500], ["M9", 209.000, 7.500], ["M9", 209.000, 9.500], ["M9", 209.000, 11.500], ["M9", 209.000, 13.500], ["M9", 209.000, 15.500], ["M9", 209.000, 17.500], ["M9", 209.000, 19.500], ["M9", 209.000, 21.500], ["M9", 215.000, 3.500], ["M9", 215.000, 5.500], ["M9", 215.000, 7.500], ["M9", 215.000, 9.500], ["M9", 215.000, 11.500], ["M9", 215.000, 13.500], ["M9", 215.000, 15.500], ["M9", 215.000, 17.500], ["M9", 215.000, 19.500], ["M9", 215.000, 21.500], ["M9", 221.000, 3.500], ["M9", 221.000, 5.500], ["M9", 221.000, 7.500], ["M9", 221.000, 9.500], ["M9", 221.000, 11.500], ["M9", 221.000, 13.500], ["M9", 221.000, 15.500], ["M9", 221.000, 17.500], ["M9", 221.000, 19.500], ["M9", 221.000, 21.500], ["M9", 209.000, 103.500], ["M9", 209.000, 105.500], ["M9", 209.000, 107.500], ["M9", 209.000, 109.500], ["M9", 209.000, 111.500], ["M9", 209.000, 113.500], ["M9", 209.000, 115.500], ["M9", 209.000, 117.500], ["M9", 209.000, 119.500], ["M9", 209.000, 121.500], ["M9", 215.000, 103.500], ["M9", 215.000, 105.500], ["M9", 215.000, 107.500], ["M9", 215.000, 109.500], ["M9", 215.000, 111.500], ["M9", 215.000, 113.500], ["M9", 215.000, 115.500], ["M9", 215.000, 117.500], ["M9", 215.000, 119.500], ["M9", 215.000, 121.500], ["M9", 221.000, 103.500], ["M9", 221.000, 105.500], ["M9", 221.000, 107.500], ["M9", 221.000, 109.500], ["M9", 221.000, 111.500], ["M9", 221.000, 113.500], ["M9", 221.000, 115.500], ["M9", 221.000, 117.500], ["M9", 221.000, 119.500], ["M9", 221.000, 121.500], ["M9", 257.000, 53.500], ["M9", 257.000, 55.500], ["M9", 257.000, 57.500], ["M9", 257.000, 59.500], ["M9", 257.000, 61.500], ["M9", 257.000, 63.500], ["M9", 257.000, 65.500], ["M9", 257.000, 67.500], ["M9", 257.000, 69.500], ["M9", 257.000, 71.500], ["M9", 263.000, 53.500], ["M9", 263.000, 55.500], ["M9", 263.000, 57.500], ["M9", 263.000, 59.500], ["M9", 263.000, 61.500], ["M9", 263.000, 63.500], ["M9", 263.000, 65.500], ["M9", 263.000, 67.500], ["M9", 263.000, 69.500], ["M9", 263.000, 71.500], ["M9", 269.000, 53.500], ["M9", 269.000, 55.500], ["M9", 269.000, 57.500], ["M9", 269.000, 59.500], ["M9", 269.000, 61.500], ["M9", 269.000, 63.500], ["M9", 269.000, 65.500], ["M9", 269.000, 67.500], ["M9", 269.000, 69.500], ["M9", 269.000, 71.500], ["M9", 257.000, 153.500], ["M9", 257.000, 155.500], ["M9", 257.000, 157.500], ["M9", 257.000, 159.500], ["M9", 257.000, 161.500], ["M9", 257.000, 163.500], ["M9", 257.000, 165.500], ["M9", 257.000, 167.500], ["M9", 257.000, 169.500], ["M9", 257.000, 171.500], ["M9", 263.000, 153.500], ["M9", 263.000, 155.500], ["M9", 263.000, 157.500], ["M9", 263.000, 159.500], ["M9", 263.000, 161.500], ["M9", 263.000, 163.500], ["M9", 263.000, 165.500], ["M9", 263.000, 167.500], ["M9", 263.000, 169.500], ["M9", 263.000, 171.500], ["M9", 269.000, 153.500], ["M9", 269.000, 155.500], ["M9", 269.000, 157.500], ["M9", 269.000, 159.500], ["M9", 269.000, 161.500], ["M9", 269.000, 163.500], ["M9", 269.000, 165.500], ["M9", 269.000, 167.500], ["M9", 269.000, 169.500], ["M9", 269.000, 171.500], ["M9", 305.000, 3.500], ["M9", 305.000, 5.500], ["M9", 305.000, 7.500], ["M9", 305.000, 9.500], ["M9", 305.000, 11.500], ["M9", 305.000, 13.500], ["M9", 305.000, 15.500], ["M9", 305.000, 17.500], ["M9", 305.000, 19.500], ["M9", 305.000, 21.500], ["M9", 311.000, 3.500], ["M9", 311.000, 5.500], ["M9", 311.000, 7.500], ["M9", 311.000, 9.500], ["M9", 311.000, 11.500], ["M9", 311.000, 13.500], ["M9", 311.000, 15.500], ["M9", 311.000, 17.500], ["M9", 311.000, 19.500], ["M9", 311.000, 21.500], ["M9", 317.000, 3.500], ["M9", 317.000, 5.500], ["M9", 317.000, 7.500], ["M9", 317.000, 9.500], ["M9", 317.000, 11.500], ["M9", 317.000, 13.500], ["M9", 317.000, 15.500], ["M9", 317.000, 17.500], ["M9", 317.000, 19.500], ["M9", 317.000, 21.500], ["M9", 305.000, 103.500], ["M9", 305.000, 105.500], ["M9", 305.000, 107.500], ["M9", 305.000, 109.500], ["M9", 305.000, 111.500], ["M9", 305.000, 113.500], ["M9", 305.000, 115.500], ["M9", 305.000, 117.500], ["M9", 305.000, 119.500], ["M9", 305.000, 121.500], ["M9", 311.000, 103.500], ["M9", 311.000, 105.500], ["M9", 311.000, 107.500], ["M9", 311.000, 109.500], ["M9", 311.000, 111.500], ["M9", 311.000, 113.500], ["M9", 311.000, 115.500], ["M9", 311.000, 117.500], ["M9", 311.000, 119.500], ["M9", 311.000, 121.500], ["M9", 317.000, 103.500], ["M9", 317.000, 105.500], ["M9", 317.000, 107.500], ["M9", 317.000, 109.500], ["M9", 317.000, 111.500], ["M9", 317.000, 113.500], ["M9", 317.000, 115.500], ["M9", 317.000, 117.500], ["M9", 317.000, 119.500], ["M9", 317.000, 121.500], ["M9", 359.000, 53.500], ["M9", 359.000, 55.500], ["M9", 359.000, 57.500], ["M9", 359.000, 59.500], ["M9", 359.000, 61.500], ["M9", 359.000, 63.500], ["M9", 359.000, 65.500], ["M9", 359.000, 67.500], ["M9", 359.000, 69.500], ["M9", 359.000, 71.500], ["M9", 365.000, 53.500], ["M9", 365.000, 55.500], ["M9", 365.000, 57.500], ["M9", 365.000, 59.500], ["M9", 365.000, 61.500], ["M9", 365.000, 63.500], ["M9", 365.000, 65.500], ["M9", 365.000, 67.500], ["M9", 365.000, 69.500], ["M9", 365.000, 71.500], ["M9", 371.000, 53.500], ["M9", 371.000, 55.500], ["M9", 371.000, 57.500], ["M9", 371.000, 59.500], ["M9", 371.000, 61.500], ["M9", 371.000, 63.500], ["M9", 371.000, 65.500], ["M9", 371.000, 67.500], ["M9", 371.000, 69.500], ["M9", 371.000, 71.500], ["M9", 359.000, 153.500], ["M9", 359.000, 155.500], ["M9", 359.000, 157.500], ["M9", 359.000, 159.500], ["M9", 359.000, 161.500], ["M9", 359.000, 163.500], ["M9", 359.000, 165.500], ["M9", 359.000, 167.500], ["M9", 359.000, 169.500], ["M9", 359.000, 171.500], ["M9", 365.000, 153.500], ["M9", 365.000, 155.500], ["M9", 365.000, 157.500], ["M9", 365.000, 159.500], ["M9", 365.000, 161.500], ["M9", 365.000, 163.500], ["M9", 365.000, 165.500], ["M9", 365.000, 167.500], ["M9", 365.000, 169.500], ["M9", 365.000, 171.500], ["M9", 371.000, 153.500], ["M9", 371.000, 155.500], ["M9", 371.000, 157.500], ["M9", 371.000, 159.500], ["M9", 371.000, 161.500], ["M9", 371.000, 163.500], ["M9", 371.000, 165.500], ["M9", 371.000, 167.500], ["M9", 371.000, 169.500], ["M9", 371.000, 171.500]]
+sources.VSS = [["M9", 8.000, 53.500], ["M9", 8.000, 55.500], ["M9", 8.000, 57.500], ["M9", 8.000, 59.500], ["M9", 8.000, 61.500], ["M9", 8.000, 63.500], ["M9", 8.000, 65.500], ["M9", 8.000, 67.500], ["M9", 8.000, 69.500], ["M9", 8.000, 71.500], ["M9", 14.000, 53.500], ["M9", 14.000, 55.500], ["M9", 14.000, 57.500], ["M9", 14.000, 59.500], ["M9", 14.000, 61.500], ["M9", 14.000, 63.500], ["M9", 14.000, 65.500], ["M9", 14.000, 67.500], ["M9", 14.000, 69.500], ["M9", 14.000, 71.500], ["M9", 20.000, 53.500], ["M9", 20.000, 55.500], ["M9", 20.000, 57.500], ["M9", 20.000, 59.500], ["M9", 20.000, 61.500], ["M9", 20.000, 63.500], ["M9", 20.000, 65.500], ["M9", 20.000, 67.500], ["M9", 20.000, 69.500], ["M9", 20.000, 71.500], ["M9", 8.000, 153.500], ["M9", 8.000, 155.500], ["M9", 8.000, 157.500], ["M9", 8.000, 159.500], ["M9", 8.000, 161.500], ["M9", 8.000, 163.500], ["M9", 8.000, 165.500], ["M9", 8.000, 167.500], ["M9", 8.000, 169.500], ["M9", 8.000, 171.500], ["M9", 14.000, 153.500], ["M9", 14.000, 155.500], ["M9", 14.000, 157.500], ["M9", 14.000, 159.500], ["M9", 14.000, 161.500], ["M9", 14.000, 163.500], ["M9", 14.000, 165.500], ["M9", 14.000, 167.500], ["M9", 14.000, 169.500], ["M9", 14.000, 171.500], ["M9", 20.000, 153.500], ["M9", 20.000, 155.500], ["M9", 20.000, 157.500], ["M9", 20.000, 159.500], ["M9", 20.000, 161.500], ["M9", 20.000, 163.500], ["M9", 20.000, 165.500], ["M9", 20.000, 167.500], ["M9", 20.000, 169.500], ["M9", 20.000, 171.500], ["M9", 56.000, 3.500], ["M9", 56.000, 5.500], ["M9", 56.000, 7.500], ["M9", 56.000, 9.500], ["M9", 56.000, 11.500], ["M9", 56.000, 13.500], ["M9", 56.000, 15.500], ["M9", 56.000, 17.500], ["M9", 56.000, 19.500], ["M9", 56.000, 21.500], ["M9", 62.000, 3.500], ["M9", 62.000, 5.500], ["M9", 62.000, 7.500], ["M9", 62.000, 9.500], ["M9", 62.000, 11.500], ["M9", 62.000, 13.500], ["M9", 62.000, 15.500], ["M9", 62.000, 17.500], ["M9", 62.000, 19.500], ["M9", 62.000, 21.500], ["M9", 68.000, 3.500], ["M9", 68.000, 5.500], ["M9", 68.000, 7.500], ["M9", 68.000, 9.500], ["M9", 68.000, 11.500], ["M9", 68.000, 13.500], ["M9", 68.000, 15.500], ["M9", 68.000, 17.500], ["M9", 68.000, 19.500], ["M9", 68.000, 21.500], ["M9", 56.000, 103.500], ["M9", 56.000, 105.500], ["M9", 56.000, 107.500], ["M9", 56.000, 109.500], ["M9", 56.000, 111.500], ["M9", 56.000, 113.500], ["M9", 56.000, 115.500], ["M9", 56.000, 117.500], ["M9", 56.000, 119.500], ["M9", 56.000, 121.500], ["M9", 62.000, 103.500], ["M9", 62.000, 105.500], ["M9", 62.000, 107.500], ["M9", 62.000, 109.500], ["M9", 62.000, 111.500], ["M9", 62.000, 113.500], ["M9", 62.000, 115.500], ["M9", 62.000, 117.500], ["M9", 62.000, 119.500], ["M9", 62.000, 121.500], ["M9", 68.000, 103.500], ["M9", 68.000, 105.500], ["M9", 68.000, 107.500], ["M9", 68.000, 109.500], ["M9", 68.000, 111.500], ["M9", 68.000, 113.500], ["M9", 68.000, 115.500], ["M9", 68.000, 117.500], ["M9", 68.000, 119.500], ["M9", 68.000, 121.500], ["M9", 104.000, 53.500], ["M9", 104.000, 55.500], ["M9", 104.000, 57.500], ["M9", 104.000, 59.500], ["M9", 104.000, 61.500], ["M9", 104.000, 63.500], ["M9", 104.000, 65.500], ["M9", 104.000, 67.500], ["M9", 104.000, 69.500], ["M9", 104.000, 71.500], ["M9", 110.000, 53.500], ["M9", 110.000, 55.500], ["M9", 110.000, 57.500], ["M9", 110.000, 59.500], ["M9", 110.000, 61.500], ["M9", 110.000, 63.500], ["M9", 110.000, 65.500], ["M9", 110.000, 67.500], ["M9", 110.000, 69.500], ["M9", 110.000, 71.500], ["M9", 116.000, 53.500], ["M9", 116.000, 55.500], ["M9", 116.000, 57.500], ["M9", 116.000, 59.500], ["M9", 116.000, 61.500], ["M9", 116.000, 63.500], ["M9", 116.000, 65.500], ["M9", 116.000, 67.500], ["M9", 116.000, 69.500], ["M9", 116.000, 71.500], ["M9", 104.000, 153.500], ["M9", 104.000, 155.500], ["M9", 104.000, 157.500], ["M9", 104.000, 159.500], ["M9", 104.000, 161.500], ["M9", 104.000, 163.500], ["M9", 104.000, 165.500], ["M9", 104.000, 167.500], ["M9", 104.000, 169.500], ["M9", 104.000, 171.500], ["M9", 110.000, 153.500], ["M9", 110.000, 155.500], ["M9", 110.000, 157.500], ["M9", 110.000, 159.500], ["M9", 110.000, 161.500], ["M9", 110.000, 163.500], ["M9", 110.000, 165.500], ["M9", 110.000, 167.500], ["M9", 110.000, 169.500], ["M9", 110.000, 171.500], ["M9", 116.000, 153.500], ["M9", 116.000, 155.500], ["M9", 116.000, 157.500], ["M9", 116.000, 159.500], ["M9", 116.000, 161.500], ["M9", 116.000, 163.500], ["M9", 116.000, 165.500], ["M9", 116.000, 167.500], ["M9", 116.000, 169.500], ["M9", 116.000, 171.500], ["M9", 158.000, 3.500], ["M9", 158.000, 5.500], ["M9", 158.000, 7.500], ["M9", 158.000, 9.500], ["M9", 158.000, 11.500], ["M9", 158.000, 13.500], ["M9", 158.000, 15.500], ["M9", 158.000, 17.500], ["M9", 158.000, 19.500], ["M9", 158.000, 21.500], ["M9", 164.000, 3.500], ["M9", 164.000, 5.500], ["M9", 164.000, 7.500], ["M9", 164.000, 9.500], ["M9", 164.000, 11.500], ["M9", 164.000, 13.500], ["M9", 164.000, 15.500], ["M9", 164.000, 17.500], ["M9", 164.000, 19.500], ["M9", 164.000, 21.500], ["M9", 170.000, 3.500], ["M9", 170.000, 5.500], ["M9", 170.000, 7.500], ["M9", 170.000, 9.500], ["M9", 170.000, 11.500], ["M9", 170.000, 13.500], ["M9", 170.000, 15.500], ["M9", 170.000, 17.500], ["M9", 170.000, 19.500], ["M9", 170.000, 21.500], ["M9", 158.000, 103.500], ["M9", 158.000, 105.500], ["M9", 158.000, 107.500], ["M9", 158.000, 109.500], ["M9", 158.000, 111.500], ["M9", 158.000, 113.500], ["M9", 158.000, 115.500], ["M9", 158.000, 117.500], ["M9", 158.000, 119.500], ["M9", 158.000, 121.500], ["M9", 164.000, 103.500], ["M9", 164.000, 105.500], ["M9", 164.000, 107.500], ["M9", 164.000, 109.500], ["M9", 164.000, 111.500], ["M9", 164.000, 113.500], ["M9", 164.000, 115.500], ["M9", 164.000, 117.500], ["M9", 164.000, 119.500], ["M9", 164.000, 121.500], ["M9", 170.000, 103.500], ["M9", 170.000, 105.500], ["M9", 170.000, 107.500], ["M9", 170.000, 109.500], ["M9", 170.000, 111.500], ["M9", 170.000, 113.500], ["M9", 170.000, 115.500], ["M9", 170.000, 117.500], ["M9", 170.000, 119.500], ["M9", 170.000, 121.500], ["M9", 206.000, 53.500], ["M9", 206.000, 55.500], ["M9", 206.000, 57.500], ["M9", 206.000, 59.500], ["M9", 206.000, 61.500], ["M9", 206.000, 63.500], ["M9", 206.000, 65.500], ["M9", 206.000, 67.500], ["M9", 206.000, 69.500], ["M9", 206.000, 71.500], ["M9", 212.000, 53.500], ["M9", 212.000, 55.500], ["M9", 212.000, 57.500], ["M9", 212.000, 59.500], ["M9", 212.000, 61.500], ["M9", 212.000, 63.500], ["M9", 212.000, 65.500], ["M9", 212.000, 67.500], ["M9", 212.000, 69.500], ["M9", 212.000, 71.500], ["M9", 218.000, 53.500], ["M9", 218.000, 55.500], ["M9", 218.000, 57.500], ["M9", 218.000, 59.500], ["M9", 218.000, 61.500], ["M9", 218.000, 63.500], ["M9", 218.000, 65.500], ["M9", 218.000, 67.500], ["M9", 218.000, 69.500], ["M9", 218.000, 71.500], ["M9", 206.000, 153.500], ["M9", 206.000, 155.500], ["M9", 206.000, 157.500], ["M9", 206.000, 159.500], ["M9", 206.000, 161.500], ["M9", 206.000, 163.500], ["M9", 206.000, 165.500], ["M9", 206.000, 167.500], ["M9", 206.000, 169.500], ["M9", 206.000, 171.500], ["M9", 212.000, 153.500], ["M9", 212.000, 155.500], ["M9", 212.000, 157.500], ["M9", 212.000, 159.500], ["M9", 212.000, 161.500], ["M9", 212.000, 163.500], ["M9", 212.000, 165.500], ["M9", 212.000, 167.500], ["M9", 212.000, 169.500], ["M9", 212.000, 171.500], ["M9", 218.000, 153.500], ["M9", 218.000, 155.500], ["M9", 218.000, 157.500], ["M9", 218.000, 159.500], ["M9", 218.000, 161.500], ["M9", 218.000, 163.500], ["M9", 218.000, 165.500], ["M9", 218.000, 167.500], ["M9", 218.000, 169.500], ["M9", 218.000, 171.500], ["M9", 254.000, 3.500], ["M9", 254.000, 5.500], ["M9", 254.000, 7.500], ["M9", 254.000, 9.500], ["M9", 254.000, 11.500], ["M9", 254.000, 13.500], ["M9", 254.000, 15.500], ["M9", 254.000, 17.500], ["M9", 254.000, 19.500], ["M9", 254.000, 21.500], ["M9", 260.000, 3.500], ["M9", 260.000, 5.500], ["M9", 260.000, 7.500], ["M9", 260.000, 9.500], ["M9", 260.000, 11.500], ["M9", 260.000, 13.500], ["M9", 260.000, 15.500], ["M9", 260.000, 17.500], ["M9", 260.000, 19.500], ["M9", 260.000, 21.500], ["M9", 266.000, 3.500], ["M9", 266.000, 5.500], ["M9", 266.000, 7.500], ["M9", 266.000, 9.500], ["M9", 266.000, 11.500], ["M9", 266.000, 13.500], ["M9", 266.000, 15.500], ["M9", 266.000, 17.500], ["M9", 266.000, 19.500], ["M9", 266.000, 21.500], ["M9", 254.000, 103.500], ["M9", 254.000, 105.500], ["M9", 254.000, 107.500], ["M9", 254.000, 109.500], ["M9", 254.000, 111.500], ["M9", 254.000, 113.500], ["M9", 254.000, 115.500], ["M9", 254.000, 117.500], ["M9", 254.000, 119.500], ["M9", 254.000, 121.500], ["M9", 260.000, 103.500], ["M9", 260.000, 105.500], ["M9", 260.000, 107.500], ["M9", 260.000, 109.500], ["M9", 260.000, 111.500], ["M9", 260.000, 113.500], ["M9", 260.000, 115.500], ["M9", 260.000, 117.500], ["M9", 260.000, 119.500], ["M9", 260.000, 121.500], ["M9", 266.000, 103.500], ["M9", 266.000, 105.500], ["M9", 266.000, 107.500], ["M9", 266.000, 109.500], ["M9", 266.000, 111.500], ["M9", 266.000, 113.500], ["M9", 266.000, 115.500], ["M9", 266.000, 117.500], ["M9", 266.000, 119.500], ["M9", 266.000, 121.500], ["M9", 308.000, 53.500], ["M9", 308.000, 55.500], ["M9", 308.000, 57.500], ["M9", 308.000, 59.500], ["M9", 308.000, 61.500], ["M9", 308.000, 63.500], ["M9", 308.000, 65.500], ["M9", 308.000, 67.500], ["M9", 308.000, 69.500], ["M9", 308.000, 71.500], ["M9", 314.000, 53.500], ["M9", 314.000, 55.500], ["M9", 314.000, 57.500], ["M9", 314.000, 59.500], ["M9", 314.000, 61.500], ["M9", 314.000, 63.500], ["M9", 314.000, 65.500], ["M9", 314.000, 67.500], ["M9", 314.000, 69.500], ["M9", 314.000, 71.500], ["M9", 320.000, 53.500], ["M9", 320.000, 55.500], ["M9", 320.000, 57.500], ["M9", 320.000, 59.500], ["M9", 320.000, 61.500], ["M9", 320.000, 63.500], ["M9", 320.000, 65.500], ["M9", 320.000, 67.500], ["M9", 320.000, 69.500], ["M9", 320.000, 71.500], ["M9", 308.000, 153.500], ["M9", 308.000, 155.500], ["M9", 308.000, 157.500], ["M9", 308.000, 159.500], ["M9", 308.000, 161.500], ["M9", 308.000, 163.500], ["M9", 308.000, 165.500], ["M9", 308.000, 167.500], ["M9", 308.000, 169.500], ["M9", 308.000, 171.500], ["M9", 314.000, 153.500], ["M9", 314.000, 155.500], ["M9", 314.000, 157.500], ["M9", 314.000, 159.500], ["M9", 314.000, 161.500], ["M9", 314.000, 163.500], ["M9", 314.000, 165.500], ["M9", 314.000, 167.500], ["M9", 314.000, 169.500], ["M9", 314.000, 171.500], ["M9", 320.000, 153.500], ["M9", 320.000, 155.500], ["M9", 320.000, 157.500], ["M9", 320.000, 159.500], ["M9", 320.000, 161.500], ["M9", 320.000, 163.500], ["M9", 320.000, 165.500], ["M9", 320.000, 167.500], ["M9", 320.000, 169.500], ["M9", 320.000, 171.500], ["M9", 356.000, 3.500], ["M9", 356.000, 5.500], ["M9", 356.000, 7.500], ["M9", 356.000, 9.500], ["M9", 356.000, 11.500], ["M9", 356.000, 13.500], ["M9", 356.000, 15.500], ["M9", 356.000, 17.500], ["M9", 356.000, 19.500], ["M9", 356.000, 21.500], ["M9", 362.000, 3.500], ["M9", 362.000, 5.500], ["M9", 362.000, 7.500], ["M9", 362.000, 9.500], ["M9", 362.000, 11.500], ["M9", 362.000, 13.500], ["M9", 362.000, 15.500], ["M9", 362.000, 17.500], ["M9", 362.000, 19.500], ["M9", 362.000, 21.500], ["M9", 368.000, 3.500], ["M9", 368.000, 5.500], ["M9", 368.000, 7.500], ["M9", 368.000, 9.500], ["M9", 368.000, 11.500], ["M9", 368.000, 13.500], ["M9", 368.000, 15.500], ["M9", 368.000, 17.500], ["M9", 368.000, 19.500], ["M9", 368.000, 21.500], ["M9", 356.000, 103.500], ["M9", 356.000, 105.500], ["M9", 356.000, 107.500], ["M9", 356.000, 109.500], ["M9", 356.000, 111.500], ["M9", 356.000, 113.500], ["M9", 356.000, 115.500], ["M9", 356.000, 117.500], ["M9", 356.000, 119.500], ["M9", 356.000, 121.500], ["M9", 362.000, 103.500], ["M9", 362.000, 105.500], ["M9", 362.000, 107.500], ["M9", 362.000, 109.500], ["M9", 362.000, 111.500], ["M9", 362.000, 113.500], ["M9", 362.000, 115.500], ["M9", 362.000, 117.500], ["M9", 362.000, 119.500], ["M9", 362.000, 121.500], ["M9", 368.000, 103.500], ["M9", 368.000, 105.500], ["M9", 368.000, 107.500], ["M9", 368.000, 109.500], ["M9", 368.000, 111.500], ["M9", 368.000, 113.500], ["M9", 368.000, 115.500], ["M9", 368.000, 117.500], ["M9", 368.000, 119.500], ["M9", 368.000, 121.500]]
 mode = "func"
 workload = "test=workload"
 from_ns = "full_load_start_ns"
