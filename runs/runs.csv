@@ -81,3 +81,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 placement with the DBID head register and the wide flags,d3a74e5 (make place; make place-endpoints),placement,-143.1,-1952,-,-,-,-,"103 violating endpoints with ideal clocks; 146,576 cells after synthesis; worst pair_ok and pair_index of the operand pool"
 2026-12-27 tree of the merged RTL,8e208e0 (flow of 73d4304),clock tree,-355.3,-104294,-135.0 (slow),-,-,32843,"180,217 cells; the loop buffer lifted one level, loop flops at 716 ps against a median of 514 ps; hold left at wl_bad[7]/SI"
 2026-12-27 global route of the merged RTL,8e208e0 (flow of 73d4304),global route,-288.2,-318688,-135.2 (slow); -119.9 (fast),0,-,32978,"181,277 cells; route 1,343 s with 10% of M4 to M7 reserved; worst the enables of the ingress queue's and stream buffer's gates from evict_slot"
+2026-12-27 placement of the pool offer,4ddf93c (make place; make place-endpoints),placement,-50.2,-2757,-,-,-,-,"297 violating endpoints with ideal clocks; 146,793 cells after synthesis; worst u_operation_queue.second_free"
+2026-12-27 tree with the loop lift past the median,4ddf93c (flow of dec9657),clock tree,-158.0,-45038,+35.7 (slow); -5.6 (fast),-,-,-,"180,778 cells; loop flops at 545 ps against a median of 511 ps; worst the DBID queue's entry gate enables"
+2026-12-27 global route with the loop lift past the median,4ddf93c (flow of dec9657),global route,-42.1,-2264,+18.8 (slow); -11.5 (fast),0,-,33244,"181,882 cells; route 1,265 s; worst the DBID queue's entry gate enables, changed by 5ea4bb6"
