@@ -94,14 +94,11 @@ module issue_scheduler
 
   // pick
   logic first_found;
-  logic [LINES-1:0] first_batch;
-  logic batch_live;
-  logic [LINES-1:0] first_pool;
-  logic first_issued;
-  logic batch_rest;
-  logic ready_rest;
-  logic batch_keep;
-  logic [LINES-1:0] first_below;
+  logic [LINES-1:0] ready_before;
+  logic [LINES-1:0] ready_new;
+  logic [LINES-1:0][LINES-1:0] ready_order;
+  logic [LINES-1:0][LINES-1:0] order_next;
+  logic [LINES-1:0][LINES-1:0] first_older;
   logic [LINES-1:0] first_vec;
   logic [LINES-1:0] stream_mask;
   logic [LINES-1:0] spread_open;
@@ -197,33 +194,51 @@ module issue_scheduler
     return below;
   endfunction
 
-  // First operations of newly held lines go in batches, each lowest entry
-  // first. A line that turns ready while a batch is open waits for the next
-  // one, because a plain lowest-entry search lets lower lines that turn held
-  // later pass it again and again. A ready line stays ready until it issues,
-  // so the open batch is always part of the ready lines.
-  assign first_pool = first_ready & (first_batch | {LINES{!batch_live}});
-  assign first_below = LINES'(set_below((2*LINES)'(first_pool)));
-  assign first_vec = first_pool & ~first_below;
-  assign first_found = first_ready != '0;
+  // First operations of newly held lines go oldest first, by the cycle in
+  // which each line became ready, and lines that became ready in the same
+  // cycle lowest entry first. Each pair of lines keeps one order bit, which
+  // the later of the two rewrites as it becomes ready. Its next value is
+  // formed from flops and serves the search in the cycle of the change as
+  // well, so the search needs no registered copy of a newer line.
+  assign ready_new = first_ready & ~ready_before;
 
-  // Close the batch when its last line issues, and open the next from the
-  // ready lines. Whether a line is left is found for both outcomes before
-  // the late pick, which then only selects.
-  assign first_issued = pick && choose_first;
-  assign batch_rest = (first_batch & ~first_vec) != '0;
-  assign ready_rest = (first_ready & ~first_vec) != '0;
-  assign batch_keep = batch_live && (batch_rest || !first_issued);
+  always_comb begin
+    order_next = '0;
+    first_older = '0;
+    for (int low = 0; low < LINES; low++) begin
+      for (int high = low + 1; high < LINES; high++) begin
+        order_next[low][high] = ready_new[high] || (!ready_new[low] && ready_order[low][high]);
+        first_older[high][low] = order_next[low][high];
+        first_older[low][high] = !order_next[low][high];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      first_batch <= '0;
-      batch_live <= 1'b0;
-    end else if (first_found) begin
-      first_batch <= (batch_keep ? first_batch : first_ready) & ~(first_issued ? first_vec : '0);
-      batch_live <= batch_keep || (first_issued ? ready_rest : first_found);
+      ready_before <= '0;
+    end else begin
+      ready_before <= first_ready;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (ready_new != '0) begin
+      for (int low = 0; low < LINES; low++) begin
+        for (int high = low + 1; high < LINES; high++) begin
+          ready_order[low][high] <= order_next[low][high];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      first_vec[line] = first_ready[line] && (first_ready & first_older[line]) == '0;
+    end
+  end
+
+  assign first_found = first_ready != '0;
 
   // The other held lines are taken in turn from a candidate that was chosen
   // in the previous cycle, so that their select starts from a flop. A
@@ -585,7 +600,6 @@ module issue_scheduler
     if (reset_seen && !reset) begin
       assert (!(res_valid && flight_count == '0)) else $error("issue_scheduler: result without an issue");
       assert (!(pick && flight_count == 4'(FLIGHT_DEPTH))) else $error("issue_scheduler: too many operations in flight");
-      assert (!(batch_live && (first_batch & ~first_ready) != '0)) else $error("issue_scheduler: a batched first operation is no longer ready");
     end
   end
 
