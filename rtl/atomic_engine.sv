@@ -229,6 +229,7 @@ module atomic_engine
   logic first_coming;
   logic iss_first_held;
   logic evict_coming;
+  logic fill_waiting;
   logic evict_valid;
   logic [SLOT_BITS-1:0] evict_slot;
   logic fill_valid;
@@ -754,6 +755,9 @@ module atomic_engine
     .spread_ready(spread_ready),
     .first_starved(first_starved),
     .snoop_waiting(snoop_in_valid),
+    .snoop_taken(snoop_data_valid),
+    .fill_waiting(fill_waiting),
+    .fill_taken(fill_done_valid),
     .head_desc(head_desc),
     .head_link(head_link),
     .head_opbuf(head_opbuf),
@@ -849,6 +853,7 @@ module atomic_engine
     .first_waiting(first_waiting),
     .first_coming(first_coming),
     .evict_coming(evict_coming),
+    .fill_waiting(fill_waiting),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
     .fill_slot(fill_slot),

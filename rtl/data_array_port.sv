@@ -39,6 +39,7 @@ module data_array_port
   input logic first_waiting,
   input logic first_coming,
   input logic evict_coming,
+  output logic fill_waiting,
   output logic fill_valid,
   input logic fill_ready,
   output logic [SLOT_BITS-1:0] fill_slot,
@@ -316,7 +317,8 @@ module data_array_port
   // already been made whole by snoop data is dropped. A fill waits while the
   // first operation of a newly held line waits for the port.
   assign fill_yield = first_waiting;
-  assign fill_valid = captured && captured_mask != 2'b00 && !fill_yield;
+  assign fill_waiting = captured && captured_mask != 2'b00;
+  assign fill_valid = fill_waiting && !fill_yield;
   assign fill_slot = captured_slot;
   assign fill_mask = captured_mask;
   assign consume = captured && (captured_mask == 2'b00 || (fill_ready && !fill_yield));

@@ -11,6 +11,9 @@ module issue_scheduler
   input logic [LINES-1:0] spread_ready,
   input logic first_starved,
   input logic snoop_waiting,
+  input logic snoop_taken,
+  input logic fill_waiting,
+  input logic fill_taken,
   input op_desc_t [LINES-1:0] head_desc,
   input logic [LINES-1:0][OP_BITS-1:0] head_link,
   input logic [LINES-1:0] head_opbuf,
@@ -94,8 +97,16 @@ module issue_scheduler
 
   // pick
   logic first_found;
+  logic first_any;
   logic [LINES-1:0] ready_before;
   logic [LINES-1:0] ready_new;
+  logic write_stuck;
+  logic write_held;
+  logic write_late;
+  logic write_passed;
+  logic write_block;
+  logic [LINES-1:0] write_behind;
+  logic [LINES-1:0] first_pool;
   logic [LINES-1:0][LINES-1:0] ready_order;
   logic [LINES-1:0][LINES-1:0] order_next;
   logic [LINES-1:0][LINES-1:0] first_older;
@@ -232,13 +243,40 @@ module issue_scheduler
     end
   end
 
-  always_comb begin
-    for (int line = 0; line < LINES; line++) begin
-      first_vec[line] = first_ready[line] && (first_ready & first_older[line]) == '0;
+  // A fill, or a snoop-data flit that no fill holds back, that has waited
+  // for the line-buffer port for two cycles is older than the lines that
+  // become ready from then on, because a line turns ready three cycles after
+  // its last input and a write reaches the port one cycle after its own.
+  // Those lines wait until a cycle after the write has gone, so that a write
+  // queued behind it goes first as well. Every other line may pass the
+  // write. The terms are all flops, to keep them off the late pick.
+  assign write_stuck = (fill_waiting && !fill_taken) || (snoop_waiting && !snoop_taken && !fill_taken);
+  assign write_block = write_late || write_passed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_held <= 1'b0;
+      write_late <= 1'b0;
+      write_passed <= 1'b0;
+      write_behind <= '0;
+    end else begin
+      write_held <= write_stuck;
+      write_late <= write_held && write_stuck;
+      write_passed <= fill_taken || snoop_taken;
+      write_behind <= write_block ? (write_behind | (write_late ? ready_new : '0)) & first_ready : '0;
     end
   end
 
-  assign first_found = first_ready != '0;
+  assign first_pool = first_ready & ~(write_block ? write_behind | (write_late ? ready_new : '0) : '0);
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      first_vec[line] = first_pool[line] && (first_pool & first_older[line]) == '0;
+    end
+  end
+
+  assign first_found = first_pool != '0;
+  assign first_any = first_ready != '0;
 
   // The other held lines are taken in turn from a candidate that was chosen
   // in the previous cycle, so that their select starts from a flop. A
@@ -249,6 +287,8 @@ module issue_scheduler
   assign spread_hit = (spread_vec & spread_open) != '0;
 
   // First operation, then the streaming line, then any other held line.
+  // Nothing issues while the ready lines all wait behind a fill or snoop
+  // data, because an operation at I then passes the write on the port.
   // Issue leaves one cycle to the operand intake after a cycle in which it
   // read a bank while the intake was full and a newly held line waited for
   // its first operand, or a run draining the banks would keep that operand out.
@@ -256,10 +296,10 @@ module issue_scheduler
   assign stage_free = !iss_held || (iss_ready && !second_read);
   assign room_ok = 5'(flight_count) < result_room;
   assign spread_go = spread_hit && spread_hold == 2'b00;
-  assign pick = stage_free && room_ok && !bank_hold && (first_found || stream_ok || spread_go);
+  assign pick = stage_free && room_ok && !bank_hold && (first_found || (!first_any && (stream_ok || spread_go)));
   assign choose_first = first_found;
-  assign choose_stream = !first_found && stream_ok;
-  assign choose_spread = pick && !first_found && !stream_ok;
+  assign choose_stream = !first_any && stream_ok;
+  assign choose_spread = pick && !first_any && !stream_ok;
   assign from_head = !choose_stream;
 
   always_ff @(posedge clk) begin
@@ -270,14 +310,15 @@ module issue_scheduler
     end
   end
 
-  // Hold spread issues for two cycles after a snoop-data flit waits. Each
-  // spread issue evicts a line two cycles later, and an eviction keeps the
-  // dirty half of a line that is about to be held off the line-buffer port.
+  // Hold spread issues for two cycles after a snoop-data flit or a fill
+  // waits. Each spread issue evicts a line two cycles later, and an eviction
+  // keeps the data of a line that is about to be held off the line-buffer
+  // port.
   always_ff @(posedge clk) begin
     if (reset) begin
       spread_hold <= 2'b00;
     end else begin
-      spread_hold <= {spread_hold[0], snoop_waiting};
+      spread_hold <= {spread_hold[0], snoop_waiting || fill_waiting};
     end
   end
 
