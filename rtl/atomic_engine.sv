@@ -376,9 +376,16 @@ module atomic_engine
   logic [LINES-1:0] line_held;
   logic [LINES-1:0] line_head;
   logic enq_next;
+  logic enq_front;
+  logic enq_behind;
   logic next_valid;
   logic [LINES-1:0] next_line;
+  logic next_blocked;
+  logic stream_waiting;
+  logic stream_chained;
   logic front_empty;
+  logic [LINES-1:0] line_more;
+  logic stream_queued;
   logic [OP_BITS-1:0] join_tail;
   logic alloc_valid;
   logic [ENTRY_BITS-1:0] alloc_entry;
@@ -451,6 +458,8 @@ module atomic_engine
   logic [OP_BITS-1:0] stream_start_tail;
   logic stream_start_joined;
   logic stream_idle;
+  logic stream_loose;
+  logic stream_drop;
   logic cand_valid;
   logic cand_ready;
   op_desc_t cand_desc;
@@ -537,10 +546,14 @@ module atomic_engine
     .stream_line(stream_line),
     .next_valid(next_valid),
     .next_line(next_line),
+    .stream_waiting(stream_waiting),
+    .stream_chained(stream_chained),
     .enq_valid(enq_valid),
     .enq_ram(enq_ram),
     .enq_stream(enq_stream),
     .enq_next(enq_next),
+    .enq_front(enq_front),
+    .enq_behind(enq_behind),
     .enq_opbuf(enq_opbuf),
     .enq_record(enq_record),
     .offer_pair_taken(offer_pair_taken),
@@ -556,6 +569,8 @@ module atomic_engine
     .enq_line_slot(enq_line_slot),
     .line_held(line_held),
     .line_head(line_head),
+    .line_more(line_more),
+    .stream_queued(stream_queued),
     .join_tail(join_tail),
     .alloc_valid(alloc_valid),
     .alloc_entry(alloc_entry),
@@ -635,7 +650,10 @@ module atomic_engine
     .enq_ram(enq_ram),
     .enq_stream(enq_stream),
     .enq_next(enq_next),
+    .enq_front(enq_front),
+    .enq_behind(enq_behind),
     .next_valid(next_valid),
+    .next_blocked(next_blocked),
     .front_empty(front_empty),
     .enq_opbuf(enq_opbuf),
     .enq_record(enq_record),
@@ -669,6 +687,9 @@ module atomic_engine
     .stream_start_joined(stream_start_joined),
     .stream_start_join_tail(join_tail),
     .stream_idle(stream_idle),
+    .stream_loose(stream_loose),
+    .stream_chained(stream_chained),
+    .stream_flush(stream_drop),
     .cand_valid(cand_valid),
     .cand_ready(cand_ready),
     .cand_desc(cand_desc),
@@ -785,6 +806,12 @@ module atomic_engine
     .enq_entry(enq_entry),
     .line_head(line_head),
     .front_empty(front_empty),
+    .stream_loose(stream_loose),
+    .stream_queued(stream_queued),
+    .line_more(line_more),
+    .stream_drop(stream_drop),
+    .next_blocked(next_blocked),
+    .stream_waiting(stream_waiting),
     .cand_valid(cand_valid),
     .cand_ready(cand_ready),
     .cand_desc(cand_desc),

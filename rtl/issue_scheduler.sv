@@ -44,6 +44,12 @@ module issue_scheduler
   input logic [ENTRY_BITS-1:0] enq_entry,
   input logic [LINES-1:0] line_head,
   input logic front_empty,
+  input logic stream_loose,
+  input logic stream_queued,
+  input logic [LINES-1:0] line_more,
+  output logic stream_drop,
+  output logic next_blocked,
+  output logic stream_waiting,
   input logic cand_valid,
   input logic cand_ready,
   input op_desc_t cand_desc,
@@ -91,6 +97,7 @@ module issue_scheduler
 
   localparam int PICK_BITS = $clog2(LINES);
   localparam int FLIGHT_DEPTH = 8;
+  localparam int STALL_CYCLES = 7;
 
   // pick
   logic first_found;
@@ -145,6 +152,9 @@ module issue_scheduler
   logic [SLOT_BITS-1:0] next_slot;
   logic next_switch;
   logic next_headless;
+  logic stream_wanted;
+  logic [2:0] stall_count;
+  logic stream_stalled;
   logic [OP_BITS-1:0] stream_tail;
   logic cand_last;
   logic [ENTRY_BITS-1:0] entry;
@@ -345,16 +355,48 @@ module issue_scheduler
   assign issue_free_valid = iss_valid && iss_ready;
   assign issue_free_slot = iss_desc.op_slot;
 
+  // Give the stream up when the streaming line has no entry in the buffer
+  // and cannot issue: the rest of its queue lies in the descriptor RAM while
+  // the walker is idle, or its candidate waits for an operand while another
+  // line could stream. Its walker and prefetch queue hold only copies of
+  // the RAM, so they are dropped, and the line goes on from its head. The
+  // terms come from flops, so the drop meets the late pick only where it
+  // lets a head issue take the stream.
+  assign stream_wanted = ((first_ready | spread_ready) & line_more & ~stream_line) != '0
+                         || (next_valid && (next_line & line_head) == '0);
+  assign stream_drop = stream_valid && stream_loose && (front_empty ? stream_queued : stream_stalled && stream_wanted);
+
+  // The walker follows the streaming line's joins in the RAM only while the
+  // next line's head waits for its operand or its snoops.
+  assign next_blocked = next_valid && (next_line & line_head & ~(first_ready | spread_ready)) != '0;
+
+  // Count the cycles in which the streaming line waits for an operand. P3
+  // learns of the wait a cycle later, so that the line's joins go to the
+  // RAM behind the walker and the line stays loose, and the stream is given
+  // up only after a wait longer than the short operand delays.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stall_count <= '0;
+    end else if (!(stream_valid && cand_valid && !cand_ready)) begin
+      stall_count <= '0;
+    end else if (!stream_stalled) begin
+      stall_count <= stall_count + 3'd1;
+    end
+  end
+
+  assign stream_waiting = stall_count != '0;
+  assign stream_stalled = stall_count == 3'(STALL_CYCLES);
+
   // A line issued from its head while no run is streaming becomes the
   // streaming line, and the walker starts on the rest of its queue. A next
   // line whose head has issued or issues now takes the stream instead.
   assign next_headless = (next_line & line_head) == '0 || (pick && from_head && head_vec == next_line);
-  assign stream_start = pick && from_head && stream_idle && !(next_valid && next_headless);
+  assign stream_start = pick && from_head && (stream_idle || stream_drop) && !(next_valid && next_headless);
 
   // The next line takes over the stream once the entries ahead of its own
-  // have gone and its head issues or has issued. Its entries are all in the
-  // buffer, so the walker stays idle.
-  assign next_switch = next_valid && front_empty && next_headless;
+  // have gone or are dropped and its head issues or has issued. Its entries
+  // are all in the buffer, so the walker stays idle.
+  assign next_switch = next_valid && (front_empty || stream_drop) && next_headless;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -394,7 +436,7 @@ module issue_scheduler
       stream_valid <= 1'b0;
     end else if (stream_start || next_switch) begin
       stream_valid <= 1'b1;
-    end else if (retire_valid && retire_entry == stream_entry) begin
+    end else if (stream_drop || (retire_valid && retire_entry == stream_entry)) begin
       stream_valid <= 1'b0;
     end
   end

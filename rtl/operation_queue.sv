@@ -20,7 +20,10 @@ module operation_queue
   input logic enq_ram,
   input logic enq_stream,
   input logic enq_next,
+  input logic enq_front,
+  input logic enq_behind,
   input logic next_valid,
+  input logic next_blocked,
   output logic front_empty,
   input logic enq_opbuf,
   input logic enq_record,
@@ -60,6 +63,9 @@ module operation_queue
   input logic stream_start_joined,
   input logic [OP_BITS-1:0] stream_start_join_tail,
   output logic stream_idle,
+  output logic stream_loose,
+  output logic stream_chained,
+  input logic stream_flush,
   output logic cand_valid,
   output logic cand_ready,
   output op_desc_t cand_desc,
@@ -98,6 +104,7 @@ module operation_queue
 );
 
   localparam int STREAM_DEPTH = QUEUE_LIMIT;
+  localparam int YIELD_AFTER = 10;
   localparam int PREFETCH_DEPTH = 3;
   localparam int POOL_DEPTH = 6;
   localparam int DESC_W = $bits(op_desc_t);
@@ -182,6 +189,16 @@ module operation_queue
   logic start_has;
   logic start_read;
   logic [OP_BITS-1:0] source_addr;
+  logic walk_follow;
+  logic walk_drop;
+  logic [3:0] write_wait;
+  logic walk_yield;
+  logic walk_live;
+  logic follow_ok;
+  logic follow_offer;
+  logic follow_join;
+  logic follow_pending;
+  logic [OP_BITS-1:0] follow_tail;
   logic [OP_BITS-1:0] read_slot;
   logic read_present;
   logic read_upper;
@@ -513,7 +530,9 @@ module operation_queue
 
   // Descriptor RAM. The streaming line's walker reads first, then head
   // refills of other lines while the write queue has room, then queued
-  // writes from the table. Table writes always pass through a two-entry
+  // writes from the table. The walker leaves the port to a full write queue,
+  // or a long walk would hold every request in P3 behind a join to the RAM.
+  // Table writes always pass through a two-entry
   // queue, so that they never wait on issue in their own cycle, and a read of
   // a queued slot takes the queued word. The queue is a ring, so that an
   // entry keeps its word until it drains.
@@ -618,19 +637,37 @@ module operation_queue
   // walker idle, so the late stream_start only selects the start address.
   assign continue_addr = walk_inflight ? read_word.link : walk_next;
   assign continue_has = walk_inflight ? read_word.link != walk_end : walk_has;
-  assign continue_read = continue_has && 32'(prefetch_count) + 32'(walk_inflight) < PREFETCH_DEPTH;
+  assign continue_read = continue_has && !walk_drop && !walk_yield && 32'(prefetch_count) + 32'(walk_inflight) < PREFETCH_DEPTH;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_wait <= '0;
+    end else if (write_room || walk_yield) begin
+      write_wait <= '0;
+    end else begin
+      write_wait <= write_wait + 4'd1;
+    end
+  end
+  assign walk_yield = write_wait == 4'(YIELD_AFTER);
   assign start_has = stream_start_link != stream_start_tail;
   assign source_addr = stream_start ? stream_start_link : continue_addr;
   assign start_read = stream_start && start_has;
   assign walk_read = start_read || continue_read;
 
+  // A dropped stream leaves its walk. The walker's read in that cycle is
+  // not taken back, since the drop comes too late for the RAM enable, so its
+  // word is thrown away in the next cycle. A start in the same cycle takes
+  // the port, and the word is then the new line's.
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_inflight <= 1'b0;
       walk_has <= 1'b0;
+      walk_drop <= 1'b0;
     end else begin
-      walk_inflight <= walk_read;
-      walk_has <= (continue_has && !continue_read) || (stream_start && stream_start_joined && !start_has);
+      walk_inflight <= stream_start ? start_read : continue_read;
+      walk_has <= ((continue_has && !continue_read) || follow_pending) && !stream_flush && !walk_drop
+                  || (stream_start && stream_start_joined && !start_has);
+      walk_drop <= stream_flush && !stream_start;
     end
   end
 
@@ -639,11 +676,45 @@ module operation_queue
   // in every idle cycle and the next address in every cycle but a pause,
   // because each is used only in the state that follows its own load.
   always_ff @(posedge clk) begin
-    if (!walk_inflight && !walk_has) begin
+    if (follow_pending && !stream_flush) begin
+      walk_end <= follow_tail;
+    end else if ((!walk_live && !walk_has) || stream_flush) begin
       walk_end <= stream_start_joined ? stream_start_join_tail : stream_start_tail;
     end
-    if (walk_inflight || !walk_has) begin
+    if (walk_inflight || !walk_has || stream_flush) begin
       walk_next <= source_addr;
+    end
+  end
+
+  // Follow the streaming line's joins in the RAM while its whole queue lies
+  // on the walker's chain, so that a next line that cannot issue does not
+  // stop the run. The chain holds from a start until a join of the line goes
+  // to the stream buffer or to its head, the stream is dropped or the next
+  // line can issue. An idle walker has stopped at the line's tail, where the
+  // join is written. The join's stall is late, so the end moves in the next
+  // cycle, and the front counts as busy until then.
+  assign follow_ok = walk_follow && (next_blocked || !next_valid);
+  assign follow_offer = enq_behind && enq_ram && follow_ok;
+  assign follow_join = enq_valid && follow_offer && !stream_flush;
+  assign stream_chained = walk_follow;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_follow <= 1'b0;
+      follow_pending <= 1'b0;
+    end else begin
+      if (stream_start) begin
+        walk_follow <= 1'b1;
+      end else if (stream_flush || (enq_valid && (enq_front || (enq_behind && !enq_ram))) || (next_valid && !next_blocked)) begin
+        walk_follow <= 1'b0;
+      end
+      follow_pending <= follow_join;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enq_behind) begin
+      follow_tail <= enq_link;
     end
   end
 
@@ -668,8 +739,9 @@ module operation_queue
 
   // candidate of the streaming line: prefetched, just read, then the stream buffer
   assign from_prefetch = prefetch_count != 2'd0;
-  assign from_bypass = !from_prefetch && walk_inflight;
-  assign from_stream = !from_prefetch && !walk_inflight && !walk_has && front_has;
+  assign walk_live = walk_inflight && !walk_drop;
+  assign from_bypass = !from_prefetch && walk_live;
+  assign from_stream = !from_prefetch && !walk_live && !walk_has && front_has;
 
   always_comb begin
     if (from_prefetch) begin
@@ -707,20 +779,23 @@ module operation_queue
   end
 
   // A pair waiting in P3 for the streaming line may push into the stream
-  // buffer in this cycle, so the stream does not move to another line then.
-  // The check leaves out the table's late stall.
-  assign stream_idle = front_empty && !(enq_stream && !next_valid && !enq_next);
+  // buffer or extend the walk in this cycle, so the stream does not move to
+  // another line then. The check leaves out the table's late stall. The
+  // streaming line is loose while none of its entries is in the buffer, so
+  // that what the walker and prefetch queue hold of it may be dropped.
+  assign stream_loose = !front_has && !enq_front;
+  assign stream_idle = front_empty && !enq_front && !follow_offer;
 
   // Prefetch ring. The word in flight is always written to the free entry at
   // the tail, and the late take_stream only moves the pointers and valid bits.
   assign prefetch_pop = take_stream && from_prefetch;
-  assign prefetch_push = walk_inflight && !(take_stream && from_bypass);
+  assign prefetch_push = walk_inflight && !(take_stream && from_bypass) && !stream_flush && !walk_drop;
   assign push_ready = read_present || (arrival_valid && arrival_slot == read_slot) || (pair_arrival && operand_slot == read_slot);
   assign push_bank = arrival_valid && arrival_slot == read_slot ? arrival_bank : read_bank;
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < PREFETCH_DEPTH; position++) begin
-      if (reset) begin
+      if (reset || stream_flush) begin
         prefetch_valid[position] <= 1'b0;
       end else if (prefetch_push && prefetch_tail[position]) begin
         prefetch_valid[position] <= 1'b1;
@@ -737,7 +812,9 @@ module operation_queue
       prefetch_head <= PREFETCH_DEPTH'(1);
       prefetch_tail <= PREFETCH_DEPTH'(1);
     end else begin
-      if (prefetch_pop) begin
+      if (stream_flush) begin
+        prefetch_head <= prefetch_tail;
+      end else if (prefetch_pop) begin
         prefetch_head <= {prefetch_head[PREFETCH_DEPTH-2:0], prefetch_head[PREFETCH_DEPTH-1]};
       end
       if (prefetch_push) begin
@@ -799,7 +876,7 @@ module operation_queue
   end
 
   assign front_has = next_valid ? stream_read != next_start : stream_write != stream_read;
-  assign front_empty = prefetch_count == 2'd0 && !walk_inflight && !walk_has && !front_has;
+  assign front_empty = prefetch_count == 2'd0 && !walk_live && !walk_has && !front_has && !follow_pending;
 
   function automatic logic [6:0] stream_step(input logic [6:0] pointer);
     if (pointer[5:0] == 6'(STREAM_DEPTH - 1)) begin
@@ -910,10 +987,13 @@ module operation_queue
     end
   end
 
-  // the slot of each entry behind the head is the link of the one before
+  // the slot of each entry behind the head is the link of the one before, and a dropped stream leaves nothing in the buffer
   always_ff @(posedge clk) begin
     if (reset_seen && !reset && stream_pop && stream_write != stream_next_read) begin
       assert (at_next || stream[stream_next_read[5:0]].desc.op_slot == stream_head.link) else $error("operation_queue: stream entry off its line's chain");
+    end
+    if (reset_seen && !reset) begin
+      assert (!(stream_flush && (front_has || (enq_valid && enq_front)))) else $error("operation_queue: stream dropped with entries in the buffer");
     end
   end
 
@@ -1489,7 +1569,8 @@ module operation_queue
   end
 
   // status
-  assign empty = intake_valid == 2'b00 && prefetch_count == 2'd0 && !walk_inflight && !walk_has && stream_write == stream_read && !refill_inflight;
+  assign empty = intake_valid == 2'b00 && prefetch_count == 2'd0 && !walk_inflight && !walk_has && !follow_pending
+                 && stream_write == stream_read && !refill_inflight;
 
   // a slot is never written twice before it issues, write data always has byte enables, a refill never meets a queued write, an offered entry is free and the free count matches the free slots
   always_ff @(posedge clk) begin

@@ -33,12 +33,16 @@ module pending_line_table
   input logic [LINES-1:0] stream_line,
   input logic next_valid,
   input logic [LINES-1:0] next_line,
+  input logic stream_waiting,
+  input logic stream_chained,
 
   // new operation for the operation queue and its DBIDResp
   output logic enq_valid,
   output logic enq_ram,
   output logic enq_stream,
   output logic enq_next,
+  output logic enq_front,
+  output logic enq_behind,
   output logic enq_opbuf,
   output logic enq_record,
   output logic offer_pair_taken,
@@ -54,6 +58,8 @@ module pending_line_table
   output logic [SLOT_BITS-1:0] enq_line_slot,
   output logic [LINES-1:0] line_held,
   output logic [LINES-1:0] line_head,
+  output logic [LINES-1:0] line_more,
+  output logic stream_queued,
   output logic [OP_BITS-1:0] join_tail,
 
   // new line
@@ -313,10 +319,14 @@ module pending_line_table
       stream_vec[entry] = stream_valid && stream_line[entry];
       next_vec[entry] = next_valid && next_line[entry];
       single_vec[entry] = head_valid[entry] && queue_count[entry] == 6'd1;
+      line_more[entry] = queue_count[entry] > 6'd1;
       refill_wanted[entry] = active[entry] && !head_valid[entry] && !empty_vec[entry] && !stream_vec[entry] && !next_vec[entry]
                              && !(hold_valid && hold_entry == ENTRY_BITS'(entry));
     end
   end
+
+  // the streaming line has operations left to issue
+  assign stream_queued = (stream_vec & active & ~empty_vec) != '0;
 
   // a pending line still waits for the operand of its first operation
   assign first_starved = (active & first & head_valid & ~head_ready) != '0;
@@ -507,9 +517,12 @@ module pending_line_table
   // them, those of one next line whose queue held only its head when the
   // buffer took its first. A new operation of the streaming line goes to the
   // descriptor RAM once the next line has entries, since it cannot join
-  // behind them. The target's head must not issue in the cycle in which its
-  // line becomes the next line, or it would start a stream of its own.
-  assign target_front = stream_valid && (p3_target & stream_line) != '0 && !next_valid;
+  // behind them, and the walker may follow it there. It goes there as well
+  // while the line waits for an operand and its queue lies on the walker's
+  // chain, so that the stream can move on to a line that can issue. The
+  // target's head must not issue in the cycle in which its line becomes the
+  // next line, or it would start a stream of its own.
+  assign target_front = stream_valid && (p3_target & stream_line) != '0 && !next_valid && !(stream_waiting && stream_chained);
   assign target_next = next_valid && (p3_target & next_line) != '0;
   assign target_new_next = !next_valid && !(stream_valid && target_stream_line) && (p3_target & single_vec) != '0
                            && !(issue_valid && issue_head && target_head);
@@ -589,6 +602,8 @@ module pending_line_table
   assign enq_ram = hit && !target_stream && !target_empty;
   assign enq_stream = p3_valid && hit && target_stream;
   assign enq_next = p3_valid && hit && target_new_next;
+  assign enq_front = p3_valid && hit && target_front;
+  assign enq_behind = p3_valid && hit && stream_valid && target_stream_line && !target_front;
   assign line_head = head_valid;
   assign enq_opbuf = p3_valid && use_pair;
   assign enq_record = p3_valid && use_record;
