@@ -634,11 +634,13 @@ module operation_queue
   // address comes straight from the word just read. At the start the walk
   // ends at the line's tail as it stands. An operation that joins the line in
   // the same cycle extends the end by the next cycle. A start finds the
-  // walker idle, so the late stream_start only selects the start address.
+  // walker idle or on a stream that is dropped in that cycle, so the late
+  // stream_start only selects the start address.
   assign continue_addr = walk_inflight ? read_word.link : walk_next;
   assign continue_has = walk_inflight ? read_word.link != walk_end : walk_has;
   assign continue_read = continue_has && !walk_drop && !walk_yield && 32'(prefetch_count) + 32'(walk_inflight) < PREFETCH_DEPTH;
 
+  // count the cycles with the write ring full
   always_ff @(posedge clk) begin
     if (reset) begin
       write_wait <= '0;
@@ -649,6 +651,7 @@ module operation_queue
     end
   end
   assign walk_yield = write_wait == 4'(YIELD_AFTER);
+
   assign start_has = stream_start_link != stream_start_tail;
   assign source_addr = stream_start ? stream_start_link : continue_addr;
   assign start_read = stream_start && start_has;
