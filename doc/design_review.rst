@@ -137,7 +137,7 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
    * - 25
      - First operations are chosen lowest entry first. In a row of lines that turn held one after another, a line with a high entry waits for every lower line that turns held after it. In ``+test=workload`` with ``+seed=3`` a line held by its dirty data waited behind seven such lines, and its first response came 44 cycles after the data.
      - medium
-     - The first-operation search runs over batches. The lines that are ready when a batch opens issue lowest entry first, and a line that turns ready later waits for the next batch. The case falls to 31 cycles, with the port still taken by the fills, evictions and write-back reads of the lines ahead, and the largest first-response figure of seeds 1 to 4 is 39 with each, set by the spread group of row 21.
+     - First operations issue oldest first, in the order in which their lines became ready, from an order bit for each pair of table entries (``564de48``, in place of the earlier batches). Lines that turn ready behind a fill or snoop data that has waited two cycles at the line-buffer port let it go first (``55320ce``). The port is still taken by the fills, evictions and write-back reads of the lines ahead, so the bound is not met in every case (``signoff/pending``).
      - ``+test=workload`` with ``+seed=1`` to ``+seed=4`` (``snoop_to_response_cycles``)
    * - 26
      - The engine never takes all 64 line-buffer slots, although the specification has a new line wait only for a free slot among 64. No new line is allocated while 16 fills are outstanding or wait behind write-backs, so the table's 32 lines, one write-back and 16 fills take at most 49 slots (counted from the RTL, not measured). The ordering run's slot-exhaustion case reaches 33 and the snoop run's late-fill case 43. Seen by bench probes of the slot-exhaustion case, which takes one further line above 16 pending and 16 retired lines.
