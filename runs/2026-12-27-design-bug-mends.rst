@@ -57,9 +57,9 @@ First responses of lines held together
    * - random case at 0.85 a cycle (``+test=snoop``)
      - 163 of 572 (largest 47)
      - 147 of 565 (largest 58)
-   * - the nine failing runs, old cases only (``4ddf93c``, and the helper's own run of ``55320ce``)
+   * - the nine failing runs without the new cases
      - 420
-     - 371
+     - 371 on ``55320ce`` alone, before the stream mend (not measured on ``10f1088``)
 
 On ``10f1088`` the runs give bist 2, credits 23, ordering 36, random 137, reset_apb 4, reset_both 5, reset_core 18, snoop 252 and workload 23, with the new cases included. The bound is still missed. In the case of 39 lines, 58 of 63 late lines (helper's scratch runs, seeds 1 to 6) were dirty and waited behind older lines' first operations and evictions and behind other lines' snoop data, which the bound allows nothing for; the port is offered about two cycles of work a cycle in such bursts, so no order alone meets 10 cycles. At N = 40 more lines were late (7.1% to 11.8%) with a shorter longest wait (60 to 46 cycles).
 
