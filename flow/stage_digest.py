@@ -19,6 +19,7 @@ import yaml
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 CONFIG = os.path.join(ROOT, "flow", "config.mk")
+ROOT_NAME = "$ENGINE_HOME"
 STAGES = {
     "synthesis": ["synth"],
     "floorplan": ["floorplan"],
@@ -91,7 +92,11 @@ def main():
         name, _, value = line.partition(": ")
         if name not in names:
             continue
-        print(f"{name}={value}")
+        # Name the checkout's own paths from its root, so that a build folder
+        # serves a checkout laid anew at another path.
+        shown = [ROOT_NAME + word[len(ROOT):] if word == ROOT or word.startswith(ROOT + os.sep) else word
+                 for word in value.split()]
+        print(f"{name}={' '.join(shown)}")
         for word in value.split():
             if word.startswith(ROOT + os.sep) and os.path.isfile(word):
                 with open(word, "rb") as handle:
