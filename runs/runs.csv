@@ -84,3 +84,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 placement of the pool offer,4ddf93c (make place; make place-endpoints),placement,-50.2,-2757,-,-,-,-,"297 violating endpoints with ideal clocks; 146,793 cells after synthesis; worst u_operation_queue.second_free"
 2026-12-27 tree with the loop lift past the median,4ddf93c (flow of dec9657),clock tree,-158.0,-45038,+35.7 (slow); -5.6 (fast),-,-,-,"180,778 cells; loop flops at 545 ps against a median of 511 ps; worst the DBID queue's entry gate enables"
 2026-12-27 global route with the loop lift past the median,4ddf93c (flow of dec9657),global route,-42.1,-2264,+18.8 (slow); -11.5 (fast),0,-,33244,"181,882 cells; route 1,265 s; worst the DBID queue's entry gate enables, changed by 5ea4bb6"
+2026-12-27 placement of the mended RTL,10f1088 (flow of dec9657),placement,-112.2,-43874,-,-,-,-,"984 violating endpoints with ideal clocks; 149,372 cells after synthesis; starting utilization 48.9%; worst r_operand"
+2026-12-27 tree of the mended RTL,10f1088 (flow of dec9657),clock tree,-121.7,-37357,+17.7 (slow); -21.6 (fast),-,-,33221,"183,158 cells; loop flops at 576 ps against a median of 516 ps; worst the table's alloc_location gate enables"
+2026-12-27 global route of the mended RTL,10f1088 (flow of dec9657),global route,-69.3,-13247,-2.5 (slow); -1.7 (fast),0,-,33300,"183,764 cells; route 872 s; worst intake_second, capture clocked 109 ps before launch"
