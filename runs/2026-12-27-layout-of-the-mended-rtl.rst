@@ -36,7 +36,7 @@ At placement the mends cost about 60 ps against the placement of ``2865852`` (-3
 
 After the tree the worst endpoints were the enables of the table's ``alloc_location`` and ``alloc_sharers`` gates (-121.7 ps), which the late P3 decision reaches as it did the DBID queue's before ``5ea4bb6``.
 
-At global route the worst path runs from the DAT-in buffer's ``read_select`` into ``u_operation_queue.intake_second`` (-69.3 ps), and most of it is skew: the launch flop is clocked at 533 ps and the capture flop at 424 ps. The intake flops sit about 90 ps before the median, which the balance of ``flow/balance_clock.tcl`` delays only by whole units. Hold misses are all under 3 ps (``capture_flit`` of DAT in, ``wl_check``).
+At global route the worst path runs from the DAT-in buffer's ``read_select`` into ``u_operation_queue.intake_second`` (-69.3 ps), and most of it is the clock: the launch flop's late arrival is 533 ps and the capture flop's early arrival 424 ps, with no reconvergence credit, so the two branches share nothing below the clock pin. Timed with placement parasitics after the route, the intake flops' clock arrives at 523 to 527 ps, near the median of 516 ps, so the 109 ps come from the 5% derates on two long, separate branches and the routed clock wires, not from a unit left early by the balance. That was read and not yet acted on. Hold misses are all under 3 ps (``capture_flit`` of DAT in, ``wl_check``).
 
 .. code-block:: text
 
