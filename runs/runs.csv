@@ -61,13 +61,13 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-26 synthesis after the fill capture and slot return,cc36986 (see record),synthesis,-,-,-,-,-,30772 (with macros),"148,042 cells; worst slack 105.0 ps with ideal wires; 147,892 on 269d753 and 148,267 on 830d538"
 2026-12-26 router checker and single-step router on the first iteration of bec6c8b,bec6c8b (drt_iter0.odb),first detailed-route iteration,-,-,-,-,"39,716 checker markers in 31,225 places",-,"26.6 minutes and 11.5 GB at 4 threads; M2 end-of-line keep-out 5,915 places, 95% at two pins of one cell; on a 40 x 36 um clip a repair step took 614 s and 9.6 GB against 210 s and 3.2 GB for a first iteration"
 2026-12-27 merged flow to the tree,9bc14de,clock tree,-120.1,-43385,+33.0 (slow); -23.9 (fast),-,-,32289,"175,929 cells, 54.8% on the die of 379.08 x 189.54 um; flops at 499 / 515 / 572 ps (1st / 50th / 99th percentile); worst clock gate SE slew 134.9 ps"
-2026-12-27 merged flow global route stage,9bc14de,global route (stopped),-,-,-,"71,569 after two rounds of 30 iterations",-,-,stopped after 89 minutes in its third round; the stage writes no database with overflow (GRT-0116)
+2026-12-27 merged flow global route stage,9bc14de,global route (stopped),-,-,-,"71,569 after two rounds of 30 iterations",-,-,"stopped after 89 minutes in its third round; the stage writes no database with overflow (GRT-0116)"
 2026-12-27 global route probe,1950587 (tree database of 9bc14de),global route without repair,-176.7,-102784,-9.0 (slow); -20.3 (fast),5278,-,32289,"clock nets' non-default rules cleared, 5 iterations; worst path x_line to wl_data on two halves of the tree; congestion_merged_flow.png"
-2026-12-27 tree trial with the balance change,ad6773e (placed database of 9bc14de),clock tree without repair,-193.7,-,-86.3 (slow); -60.6 (fast),-,-,-,flops at 495 / 509 / 537 ps against 499 / 515 / 572 ps; the stage's repair started at -220.4 ps
+2026-12-27 tree trial with the balance change,ad6773e (placed database of 9bc14de),clock tree without repair,-193.7,-,-86.3 (slow); -60.6 (fast),-,-,-,"flops at 495 / 509 / 537 ps against 499 / 515 / 572 ps; the stage's repair started at -220.4 ps"
 2026-12-27 bench of the RTL at the second freeze,"16a29de (signoff run --only lock,design,bench)",bench,-,-,-,-,-,-,"3 of 12 runs pass; spread 149 and run 100 cycles per 100 operations, first response 55 cycles (raw 31), full-load window 0.838 operations a cycle"
 2026-12-27 CI on a clean clone of the second freeze,2592e4f (bash .ci/run with an empty HOME),global placement,-,-,-,-,-,30756 (synthesis with macros),"147,857 cells after synthesis; starting utilization 48.6% on the floorplan and 48.7% on the global placement; early sign-off passes; 1,788 s"
 2026-12-27 tree stage with the balance change,ad6773e (placed database of 9bc14de),clock tree,-101.8,-43508,+19.7 (slow); +2.8 (fast),-,-,32344,"176,309 cells; flops at 499 / 515 / 536 ps (1st / 50th / 99th percentile) against 499 / 515 / 572 ps; repair started at -192.8 ps against -220.4 ps"
-2026-12-27 global route probe on the tree with the balance change,1950587 (tree database of ad6773e),global route without repair,-265.9,-151671,+8.8 (slow); -14.6 (fast),5287,-,32344,worst path x_line to wl_data again; the loss against -176.7 ps not analysed
+2026-12-27 global route probe on the tree with the balance change,1950587 (tree database of ad6773e),global route without repair,-265.9,-151671,+8.8 (slow); -14.6 (fast),5287,-,32344,"worst path x_line to wl_data again; the loss against -176.7 ps not analysed"
 2026-12-27 placement of the frozen RTL,cb2b6c9 (RTL of 35fb86f),placement,-216.5,-259958,-10.4 (fast),-,-,-,"157,809 cells, 50.4% utilization; worst endpoints read_check of the line buffer through read_valid and fill_ready (830d538)"
 2026-12-27 tree of the frozen RTL (stopped in hold repair),cb2b6c9 (RTL of 35fb86f),clock tree (setup repair),-166.6,-106677,-,-,-,-,"flops at 499 / 514 / 542 ps (1st / 50th / 99th); -304.2 ps before setup repair; gate SE 148.0 ps and ENA 253.1 ps; stopped with 6,367 hold endpoints to repair"
 2026-12-27 synthesis after the refill hold,eae08b4,synthesis,-,-,-,-,-,30819 (with macros),"148,351 cells; worst slack 167.5 ps with ideal wires, against 148,458 cells and 111.8 ps on fc57342"
