@@ -47,10 +47,10 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 - The full-load window and the first-response bound (rows of `signoff/pending`). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, and a trial that answered every AtomicStore of a held line with CompDBIDResp still completed only 0.800 a cycle, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). First operations now issue oldest first and let a waiting fill or snoop data go first (`564de48`, `55320ce`), but in bursts of dirty lines the single line-buffer port is offered about two cycles of work a cycle, and the bound allows nothing for other lines' snoop data, so no order alone meets 10 cycles ([record](runs/2026-12-27-design-bug-mends.rst)). Late DBIDResps behind P3 stalls and late data-array reads make the rest. Coverage, mutants and the SRAM-enable check wait for these runs to pass.
 - The slow-run stream case: runs of 56 operations beside two lines that hold the stream without their next operand take 72 to 77 cycles against 70, because a long walk of the run's queue shares the single-port descriptor RAM with the other lines' joins and the run's second operation waits for a refill. The drop (7 cycles) and the walker's yield (10 cycles) were chosen by trial.
 - Cells. The operand path v2 took synthesis from 102,977 to about 147,000 cells, within the synthesis limit of 150,000 but over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal.
-- Physical closure. With the loop buffer lifted past the median (`dec9657`), the tree of `4ddf93c` put the x_line and wl flops at 545 ps against a median of 511, and its global route ended with no overflow, -42.1 ps of setup and -11.5 ps of hold at FF ([record](runs/2026-12-27-loop-lift-and-global-route-of-4ddf93c.rst)). The worst setup endpoints are clock-gate enables that the late P3 decision reaches: the DBID queue's (changed by `5ea4bb6`), then the table's `enq_line_slot`, `entry_count`, `entry_tail`, `head_desc` and `p3_line` and the ingress queue's `decoded_entry` and `decoded_head`, which are left as they are. The layout of `10f1088` reads -69.3 ps at global route, where the worst path is mostly the clock (the DAT-in buffer and the operand intake sit on separate branches from the clock pin, and the derates of the two put the capture 109 ps before the launch), and -121.7 ps after the tree at the table's `alloc_location` gate enables ([record](runs/2026-12-27-layout-of-the-mended-rtl.rst)). The mends of the stream and the first-operation order cost about 60 ps at placement.
+- Physical closure. With the loop buffer lifted past the median (`dec9657`), the tree of `4ddf93c` put the x_line and wl flops at 545 ps against a median of 511, and its global route ended with no overflow, -42.1 ps of setup and -11.5 ps of hold at FF ([record](runs/2026-12-27-loop-lift-and-global-route-of-4ddf93c.rst)). The worst setup endpoints are clock-gate enables that the late P3 decision reaches: the DBID queue's (changed by `5ea4bb6`), then the table's `enq_line_slot`, `entry_count`, `entry_tail`, `head_desc` and `p3_line` and the ingress queue's `decoded_entry` and `decoded_head`, which are left as they are. The layout of `10f1088` reads -69.3 ps at global route, where the worst path is mostly the clock (the DAT-in buffer and the operand intake sit on separate branches from the clock pin, and the derates of the two put the capture 109 ps before the launch), and -121.7 ps after the tree at the table's `alloc_location` gate enables ([record](runs/2026-12-27-layout-of-the-mended-rtl.rst)). The mends of the stream and the first-operation order cost about 70 ps at placement (-38.1 ps on `2865852`, the same flow without them).
 - No detailed route of the current RTL exists. The routing, DRC, LVS, setup, hold, clock-slew and electrical misses in `signoff/pending` are those of the routed databases of `d4147f3` and `bec6c8b`, before the operand path, and `make signoff` has not run on the current RTL. The 10% track reserve has not been tried in detailed routing.
 - Design review row 51 (high, open): a burst of fills holds a line's dirty snoop data for the whole burst, 20 to 23 cycles in a directed case; letting an older flit go ahead of the fill was tried again with the age order and was no better.
-- Weaknesses seen and not yet covered. `da_rdata_ready` stays high during a BIST, so read data that the data array sends without a request would be taken. The identifier copy has two corners: with CTRL.LINK_UP left at 0 while the mesh stop raises the receive link, both links can later be in STOP with responses owed and a copy taken then would reach them, and a CTRL write made after a core reset while a hand-off waits is taken only at the next STOP. `+test=reset_both` catches the identifier bug with seed 1 only; seeds 2 to 6 send no flit inside its short window. The first-response mends were measured at N = 40 only in scratch copies of the bench, where more lines were late (7.1% to 11.8% in the case of lines held together) with a shorter longest wait. Nothing in the RTL checks that a line held back behind a waiting write is released within a set number of cycles. The stream case's allowance of about five cycles for each interrupting operation is taken from the issue, not derived in the specification. The RTL's assertions wait for the first core reset, and six runs have not been started from a random state. The bench's agents share one random generator, so RTL and netlist builds get different stimulus. Each flow stage's digest names the checkout's own path, so a checkout at another path reruns every stage. The 82 scan-enable pins of the `pclk` chain are held at 1 in shift and so are not timed.
+- Weaknesses seen and not yet covered. `da_rdata_ready` stays high during a BIST, so read data that the data array sends without a request would be taken. The identifier copy has two corners: with CTRL.LINK_UP left at 0 while the mesh stop raises the receive link, both links can later be in STOP with responses owed and a copy taken then would reach them, and a CTRL write made after a core reset while a hand-off waits is taken only at the next STOP. `+test=reset_both` catches the identifier bug with seed 1 only; seeds 2 to 6 send no flit inside its short window. The first-response mends were measured at N = 40 only in scratch copies of the bench, where more lines were late (7.1% to 11.8% in the case of lines held together) with a shorter longest wait. Nothing in the RTL checks that a line held back behind a waiting write is released within a set number of cycles. The stream case's allowance of about five cycles for each interrupting operation is not derived in the specification. The RTL's assertions wait for the first core reset, and six runs have not been started from a random state. The bench's agents share one random generator, so RTL and netlist builds get different stimulus. The 82 scan-enable pins of the `pclk` chain are held at 1 in shift and so are not timed.
 
 ## Building
 
