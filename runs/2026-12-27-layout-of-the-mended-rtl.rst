@@ -32,7 +32,7 @@ Global route ended with no overflow in 872 s (M2 56.5%, M4 48.0%, M6 38.7% of th
 Worst paths
 -----------
 
-At placement the mends cost about 70 ps against the placement of ``2865852`` (-38.1 ps, the same flow without the stream and first-operation mends). The worst groups were ``r_operand`` (-112.2 ps, from ``opbuf_read_index`` through a buffered net of 20 loads), ``wl_data`` (-91.5 ps), the line buffer's ``read_check`` (-84.2 ps), ``link_run`` (-77.6 ps) and the BIST's ``fail`` (-67.5 ps, from the hand-off queue's write pointer through IDLE into the start).
+At placement the mends cost about 70 ps against the placement of ``2865852`` (-38.1 ps with 276 endpoints, the same flow without the stream and first-operation mends; its tree read -116.6 ps and +19.1 / -18.8 ps of hold before the run moved on to the mended RTL). The worst groups were ``r_operand`` (-112.2 ps, from ``opbuf_read_index`` through a buffered net of 20 loads), ``wl_data`` (-91.5 ps), the line buffer's ``read_check`` (-84.2 ps), ``link_run`` (-77.6 ps) and the BIST's ``fail`` (-67.5 ps, from the hand-off queue's write pointer through IDLE into the start).
 
 After the tree the worst endpoints were the enables of the table's ``alloc_location`` and ``alloc_sharers`` gates (-121.7 ps), which the late P3 decision reaches as it did the DBID queue's before ``5ea4bb6``.
 

@@ -87,3 +87,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 placement of the mended RTL,10f1088 (flow of dec9657),placement,-112.2,-43874,-,-,-,-,"984 violating endpoints with ideal clocks; 149,372 cells after synthesis; starting utilization 48.9%; worst r_operand"
 2026-12-27 tree of the mended RTL,10f1088 (flow of dec9657),clock tree,-121.7,-37357,+17.7 (slow); -21.6 (fast),-,-,33221,"183,158 cells; loop flops at 576 ps against a median of 516 ps; worst the table's alloc_location gate enables"
 2026-12-27 global route of the mended RTL,10f1088 (flow of dec9657),global route,-69.3,-13247,-2.5 (slow); -1.7 (fast),0,-,33300,"183,764 cells; route 872 s; worst intake_second, launch and capture on separate branches with the capture 109 ps early under the derates"
+2026-12-27 placement before the stream and first-operation mends,2865852 (make place; make place-endpoints),placement,-38.1,-,-,-,-,-,"276 violating endpoints with ideal clocks (TNS not kept); worst store_pending_data; shift check of flow/check_placed.tcl passed"
+2026-12-27 tree before the stream and first-operation mends,2865852 (flow of dec9657),clock tree,-116.6,-19929,+19.1 (slow); -18.8 (fast),-,-,-,"179,500 cells; stopped there, since the mended RTL replaced it"
