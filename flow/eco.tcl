@@ -2,7 +2,7 @@
 #
 # Reads the detailed route (5_2_droute.odb), extracts it, repairs the slew,
 # setup and hold misses that remain with the extracted parasitics, places only the new
-# and resized cells, routes again only the nets whose pins changed, and writes
+# and resized cells, routes every signal net again, and writes
 # 5_2_route.odb for the filler stage. Figures before and after are kept as
 # 5_2_droute_figures.txt and 5_2_eco_figures.txt.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -77,44 +77,23 @@ foreach inst $::eco_locked {
 }
 check_placement -verbose
 
-# Route again every net of a new, resized, moved or reconnected cell, and the
-# nets of removed cells that remain
-set nets [dict create]
-foreach name $changed {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-            dict set nets [$net getName] 1
-        }
-    }
-    if {[dict exists $before $name]} {
-        foreach {pin net_name} [lindex [dict get $before $name] 3] {
-            dict set nets $net_name 1
-        }
-    }
-}
-dict for {name state} $before {
-    if {[$block findInst $name] eq "NULL"} {
-        foreach {pin net_name} [lindex $state 3] {
-            dict set nets $net_name 1
-        }
-    }
-}
+# Route every signal net again from the updated guides. Routing only the
+# nets of changed cells stopped the router with connectivity breaks and a
+# crash on the detailed route of 10f1088 (5,494 nets), while a full detailed
+# route of that database ended clean in 48 minutes.
+global_route -end_incremental -resistance_aware
 set rerouted 0
-foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr rerouted
     }
-    incr rerouted
 }
 puts [format "ECO: %d nets to route again" $rerouted]
-global_route -end_incremental -resistance_aware
 
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_2_eco_drc.rpt] \
     -droute_end_iter 64 -verbose 1]
