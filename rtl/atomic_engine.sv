@@ -462,6 +462,8 @@ module atomic_engine
   logic stream_start_joined;
   logic stream_idle;
   logic stream_loose;
+  logic stream_switch;
+  logic [OP_BITS-1:0] next_link;
   logic stream_drop;
   logic cand_valid;
   logic cand_ready;
@@ -551,6 +553,7 @@ module atomic_engine
     .next_line(next_line),
     .stream_waiting(stream_waiting),
     .stream_chained(stream_chained),
+    .stream_loose(stream_loose),
     .enq_valid(enq_valid),
     .enq_ram(enq_ram),
     .enq_stream(enq_stream),
@@ -685,6 +688,8 @@ module atomic_engine
     .refill_bank(refill_bank),
     .head_busy(head_busy),
     .stream_start(stream_start),
+    .stream_switch(stream_switch),
+    .next_link(next_link),
     .stream_start_link(stream_start_link),
     .stream_start_tail(stream_start_tail),
     .stream_start_joined(stream_start_joined),
@@ -801,6 +806,8 @@ module atomic_engine
     .stream_entry(stream_entry),
     .stream_line(stream_line),
     .stream_start(stream_start),
+    .stream_switch(stream_switch),
+    .next_link(next_link),
     .stream_start_link(stream_start_link),
     .stream_start_tail(stream_start_tail),
     .stream_start_joined(stream_start_joined),

@@ -36,6 +36,8 @@ module issue_scheduler
   output logic [ENTRY_BITS-1:0] stream_entry,
   output logic [LINES-1:0] stream_line,
   output logic stream_start,
+  output logic stream_switch,
+  output logic [OP_BITS-1:0] next_link,
   output logic [OP_BITS-1:0] stream_start_link,
   output logic [OP_BITS-1:0] stream_start_tail,
   output logic stream_start_joined,
@@ -100,7 +102,6 @@ module issue_scheduler
 
   localparam int PICK_BITS = $clog2(LINES);
   localparam int FLIGHT_DEPTH = 8;
-  localparam int STALL_CYCLES = 7;
 
   // pick
   logic first_found;
@@ -161,7 +162,6 @@ module issue_scheduler
   logic next_switch;
   logic next_headless;
   logic stream_wanted;
-  logic [2:0] stall_count;
   logic stream_stalled;
   logic [OP_BITS-1:0] stream_tail;
   logic cand_last;
@@ -426,22 +426,19 @@ module issue_scheduler
   // next line's head waits for its operand or its snoops.
   assign next_blocked = next_valid && (next_line & line_head & ~(first_ready | spread_ready)) != '0;
 
-  // Count the cycles in which the streaming line waits for an operand. P3
+  // Note a cycle in which the streaming line waits for an operand. P3
   // learns of the wait a cycle later, so that the line's joins go to the
-  // RAM behind the walker and the line stays loose, and the stream is given
-  // up only after a wait longer than the short operand delays.
+  // RAM behind the walker and the line stays loose, and the stream can be
+  // given up from the next cycle on.
   always_ff @(posedge clk) begin
     if (reset) begin
-      stall_count <= '0;
-    end else if (!(stream_valid && cand_valid && !cand_ready)) begin
-      stall_count <= '0;
-    end else if (!stream_stalled) begin
-      stall_count <= stall_count + 3'd1;
+      stream_stalled <= 1'b0;
+    end else begin
+      stream_stalled <= stream_valid && cand_valid && !cand_ready && !stream_drop;
     end
   end
 
-  assign stream_waiting = stall_count != '0;
-  assign stream_stalled = stall_count == 3'(STALL_CYCLES);
+  assign stream_waiting = stream_stalled;
 
   // A line issued from its head while no run is streaming becomes the
   // streaming line, and the walker starts on the rest of its queue. A next
@@ -477,13 +474,23 @@ module issue_scheduler
     end
   end
 
+  // The next line's head keeps its link after it issues, since the table
+  // refills no head of the next line, so the link marks the start of the
+  // line's queue in the RAM for the switch.
   always_comb begin
     next_slot = '0;
+    next_link = '0;
     for (int line = 0; line < LINES; line++) begin
       next_slot = next_slot | (next_line[line] ? entry_slot[line] : '0);
+      next_link = next_link | (next_line[line] ? head_link[line] : '0);
     end
   end
-  assign stream_start_link = head_link_pick;
+
+  // A start finds the next line's head waiting, so the picked head is its
+  // own or the next line's. Once the next line's head has gone, only the
+  // switch starts a walk.
+  assign stream_switch = next_switch;
+  assign stream_start_link = next_valid && (next_line & line_head) == '0 ? next_link : head_link_pick;
   assign stream_start_tail = head_tail_pick;
   assign stream_start_joined = (join_vec & head_vec) != '0;
 

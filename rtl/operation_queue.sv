@@ -58,6 +58,8 @@ module operation_queue
 
   // streaming line
   input logic stream_start,
+  input logic stream_switch,
+  input logic [OP_BITS-1:0] next_link,
   input logic [OP_BITS-1:0] stream_start_link,
   input logic [OP_BITS-1:0] stream_start_tail,
   input logic stream_start_joined,
@@ -188,6 +190,9 @@ module operation_queue
   logic continue_read;
   logic start_has;
   logic start_read;
+  logic walk_start;
+  logic switch_has;
+  logic switch_read;
   logic [OP_BITS-1:0] source_addr;
   logic walk_follow;
   logic walk_drop;
@@ -545,11 +550,12 @@ module operation_queue
   // takes the port even when its line has nothing more to walk, so that the
   // compare of its link and tail stays off the address and write enable. The
   // refill or drain that it keeps off the port waits one cycle.
-  assign walk_port = stream_start || continue_read;
+  assign walk_start = stream_start || switch_read;
+  assign walk_port = walk_start || continue_read;
   assign local_enable = continue_read || refill_go || write_valid != 2'b00;
-  assign ram_enable = stream_start ? start_has : local_enable;
+  assign ram_enable = stream_start ? start_has : switch_read || local_enable;
   assign local_addr = continue_read ? continue_addr : refill_go ? choice_slot : write_word[write_head].desc.op_slot;
-  assign ram_addr = stream_start ? stream_start_link : local_addr;
+  assign ram_addr = walk_start ? stream_start_link : local_addr;
   assign ram_wdata = 64'(write_word[write_head]);
 
   always_ff @(posedge clk) begin
@@ -653,9 +659,11 @@ module operation_queue
   assign walk_yield = write_wait == 4'(YIELD_AFTER);
 
   assign start_has = stream_start_link != stream_start_tail;
-  assign source_addr = stream_start ? stream_start_link : continue_addr;
+  assign source_addr = walk_start ? stream_start_link : continue_addr;
   assign start_read = stream_start && start_has;
-  assign walk_read = start_read || continue_read;
+  assign switch_has = next_link != next_first_slot;
+  assign switch_read = stream_switch && switch_has;
+  assign walk_read = start_read || switch_read || continue_read;
 
   // A dropped stream leaves its walk. The walker's read in that cycle is
   // not taken back, since the drop comes too late for the RAM enable, so its
@@ -667,10 +675,10 @@ module operation_queue
       walk_has <= 1'b0;
       walk_drop <= 1'b0;
     end else begin
-      walk_inflight <= stream_start ? start_read : continue_read;
+      walk_inflight <= stream_start ? start_read : switch_read || continue_read;
       walk_has <= ((continue_has && !continue_read) || follow_pending) && !stream_flush && !walk_drop
                   || (stream_start && stream_start_joined && !start_has);
-      walk_drop <= stream_flush && !stream_start;
+      walk_drop <= stream_flush && !walk_start;
     end
   end
 
@@ -682,7 +690,7 @@ module operation_queue
     if (follow_pending && !stream_flush) begin
       walk_end <= follow_tail;
     end else if ((!walk_live && !walk_has) || stream_flush) begin
-      walk_end <= stream_start_joined ? stream_start_join_tail : stream_start_tail;
+      walk_end <= stream_switch ? next_first_slot : stream_start_joined ? stream_start_join_tail : stream_start_tail;
     end
     if (walk_inflight || !walk_has || stream_flush) begin
       walk_next <= source_addr;

@@ -35,6 +35,7 @@ module pending_line_table
   input logic [LINES-1:0] next_line,
   input logic stream_waiting,
   input logic stream_chained,
+  input logic stream_loose,
 
   // new operation for the operation queue and its DBIDResp
   output logic enq_valid,
@@ -157,6 +158,7 @@ module pending_line_table
   logic [LINES-1:0] stream_vec;
   logic [LINES-1:0] next_vec;
   logic [LINES-1:0] single_vec;
+  logic [LINES-1:0] nextable_vec;
 
   // stage P3
   logic p3_valid;
@@ -319,6 +321,7 @@ module pending_line_table
       stream_vec[entry] = stream_valid && stream_line[entry];
       next_vec[entry] = next_valid && next_line[entry];
       single_vec[entry] = head_valid[entry] && queue_count[entry] == 6'd1;
+      nextable_vec[entry] = head_valid[entry] && (queue_count[entry] == 6'd1 || !stream_valid || stream_loose);
       line_more[entry] = queue_count[entry] > 6'd1;
       refill_wanted[entry] = active[entry] && !head_valid[entry] && !empty_vec[entry] && !stream_vec[entry] && !next_vec[entry]
                              && !(hold_valid && hold_entry == ENTRY_BITS'(entry));
@@ -524,7 +527,7 @@ module pending_line_table
   // next line, or it would start a stream of its own.
   assign target_front = stream_valid && (p3_target & stream_line) != '0 && !next_valid && !(stream_waiting && stream_chained);
   assign target_next = next_valid && (p3_target & next_line) != '0;
-  assign target_new_next = !next_valid && !(stream_valid && target_stream_line) && (p3_target & single_vec) != '0
+  assign target_new_next = !next_valid && !(stream_valid && target_stream_line) && (p3_target & nextable_vec) != '0
                            && !(issue_valid && issue_head && target_head);
   assign target_stream = target_front || target_next || target_new_next;
   assign target_held = (p3_target & held) != '0;
