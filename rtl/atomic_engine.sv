@@ -462,6 +462,7 @@ module atomic_engine
   logic stream_start_joined;
   logic stream_idle;
   logic stream_loose;
+  logic stream_front;
   logic stream_switch;
   logic [OP_BITS-1:0] next_link;
   logic stream_drop;
@@ -553,7 +554,7 @@ module atomic_engine
     .next_line(next_line),
     .stream_waiting(stream_waiting),
     .stream_chained(stream_chained),
-    .stream_loose(stream_loose),
+    .stream_front(stream_front),
     .enq_valid(enq_valid),
     .enq_ram(enq_ram),
     .enq_stream(enq_stream),
@@ -696,6 +697,7 @@ module atomic_engine
     .stream_start_join_tail(join_tail),
     .stream_idle(stream_idle),
     .stream_loose(stream_loose),
+    .stream_front(stream_front),
     .stream_chained(stream_chained),
     .stream_flush(stream_drop),
     .cand_valid(cand_valid),

@@ -66,6 +66,7 @@ module operation_queue
   input logic [OP_BITS-1:0] stream_start_join_tail,
   output logic stream_idle,
   output logic stream_loose,
+  output logic stream_front,
   output logic stream_chained,
   input logic stream_flush,
   output logic cand_valid,
@@ -795,6 +796,7 @@ module operation_queue
   // streaming line is loose while none of its entries is in the buffer, so
   // that what the walker and prefetch queue hold of it may be dropped.
   assign stream_loose = !front_has && !enq_front;
+  assign stream_front = front_has;
   assign stream_idle = front_empty && !enq_front && !follow_offer;
 
   // Prefetch ring. The word in flight is always written to the free entry at

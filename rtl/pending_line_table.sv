@@ -35,7 +35,7 @@ module pending_line_table
   input logic [LINES-1:0] next_line,
   input logic stream_waiting,
   input logic stream_chained,
-  input logic stream_loose,
+  input logic stream_front,
 
   // new operation for the operation queue and its DBIDResp
   output logic enq_valid,
@@ -321,7 +321,7 @@ module pending_line_table
       stream_vec[entry] = stream_valid && stream_line[entry];
       next_vec[entry] = next_valid && next_line[entry];
       single_vec[entry] = head_valid[entry] && queue_count[entry] == 6'd1;
-      nextable_vec[entry] = head_valid[entry] && (queue_count[entry] == 6'd1 || !stream_valid || stream_loose);
+      nextable_vec[entry] = head_valid[entry] && (queue_count[entry] == 6'd1 || !stream_valid || !stream_front);
       line_more[entry] = queue_count[entry] > 6'd1;
       refill_wanted[entry] = active[entry] && !head_valid[entry] && !empty_vec[entry] && !stream_vec[entry] && !next_vec[entry]
                              && !(hold_valid && hold_entry == ENTRY_BITS'(entry));
@@ -517,8 +517,10 @@ module pending_line_table
   // select the target's terms with the one-hot target
   assign hit = p3_hit;
   // The stream buffer takes the streaming line's operations and, behind
-  // them, those of one next line whose queue held only its head when the
-  // buffer took its first. A new operation of the streaming line goes to the
+  // them, those of one next line whose head is in the table. That line held
+  // only its head when the buffer took its first, or no streaming line had
+  // an entry in the buffer, and the rest of its queue then lies in the RAM
+  // up to its first buffer entry. A new operation of the streaming line goes to the
   // descriptor RAM once the next line has entries, since it cannot join
   // behind them, and the walker may follow it there. It goes there as well
   // while the line waits for an operand and its queue lies on the walker's
