@@ -228,6 +228,7 @@ module atomic_engine
   logic res_error;
   logic res_first;
   logic first_waiting;
+  logic first_reading;
   logic first_coming;
   logic iss_first_held;
   logic evict_coming;
@@ -235,7 +236,7 @@ module atomic_engine
   logic evict_valid;
   logic [SLOT_BITS-1:0] evict_slot;
   logic fill_valid;
-  logic fill_ready;
+  logic [1:0] fill_written;
   logic [SLOT_BITS-1:0] fill_slot;
   logic [LINE_W-1:0] fill_line;
   logic [1:0] fill_mask;
@@ -295,7 +296,7 @@ module atomic_engine
     .evict_coming(evict_coming),
     .evict_slot(evict_slot),
     .fill_valid(fill_valid),
-    .fill_ready(fill_ready),
+    .fill_written(fill_written),
     .fill_slot(fill_slot),
     .fill_line(fill_line),
     .fill_mask(fill_mask),
@@ -324,8 +325,11 @@ module atomic_engine
     .mbist_fail(mbist_fail[1:0])
   );
 
-  // the first operation of a newly held line reads the line-buffer port ahead of any waiting fill, snoop data or write-back read
+  // The first operation of a newly held line reads the line-buffer port
+  // ahead of any waiting fill, snoop data or write-back read. Beside an
+  // eviction it cannot read, so snoop data may take the free half then.
   assign first_waiting = iss_valid && iss_first;
+  assign first_reading = first_waiting && !evict_valid;
 
   // control units
   logic engine_idle;
@@ -753,7 +757,7 @@ module atomic_engine
     .snoop_in_flit(snoop_in_flit),
     .write_data_valid(write_data_valid),
     .write_data_ready(write_data_ready),
-    .first_waiting(first_waiting),
+    .first_waiting(first_reading),
     .sdat_valid(sdat_valid),
     .sdat_ready(sdat_ready),
     .sdat_slot(sdat_slot),
@@ -881,10 +885,11 @@ module atomic_engine
     .fill_done_mask(fill_done_mask),
     .first_waiting(first_waiting),
     .first_coming(first_coming),
+    .evict_valid(evict_valid),
     .evict_coming(evict_coming),
     .fill_waiting(fill_waiting),
     .fill_valid(fill_valid),
-    .fill_ready(fill_ready),
+    .fill_written(fill_written),
     .fill_slot(fill_slot),
     .fill_line(fill_line),
     .fill_mask(fill_mask),

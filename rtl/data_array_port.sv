@@ -38,10 +38,11 @@ module data_array_port
   // line buffer, yielded to the first operation of a newly held line
   input logic first_waiting,
   input logic first_coming,
+  input logic evict_valid,
   input logic evict_coming,
   output logic fill_waiting,
   output logic fill_valid,
-  input logic fill_ready,
+  input logic [1:0] fill_written,
   output logic [SLOT_BITS-1:0] fill_slot,
   output logic [LINE_W-1:0] fill_line,
   output logic [1:0] fill_mask,
@@ -308,24 +309,26 @@ module data_array_port
   always_ff @(posedge clk) begin
     if (capture) begin
       captured_mask <= returned_halves & ~(snoop_data_valid && snoop_data_slot == returned_slot ? snoop_half_mask : 2'b00);
-    end else if (snoop_data_valid && snoop_data_slot == captured_slot) begin
-      captured_mask <= captured_mask & ~snoop_half_mask;
+    end else begin
+      captured_mask <= captured_mask & ~fill_written & ~(snoop_data_valid && snoop_data_slot == captured_slot ? snoop_half_mask : 2'b00);
     end
   end
 
   // Fill only the halves still wanted. Data for a slot whose line has
   // already been made whole by snoop data is dropped. A fill waits while the
-  // first operation of a newly held line waits for the port.
-  assign fill_yield = first_waiting;
+  // first operation of a newly held line waits for the port, except beside
+  // an eviction, which that operation cannot pass. The line buffer may
+  // write one half and keep the other for a later cycle.
+  assign fill_yield = first_waiting && !evict_valid;
   assign fill_waiting = captured && captured_mask != 2'b00;
   assign fill_valid = fill_waiting && !fill_yield;
   assign fill_slot = captured_slot;
   assign fill_mask = captured_mask;
-  assign consume = captured && (captured_mask == 2'b00 || (fill_ready && !fill_yield));
+  assign consume = captured && (captured_mask & ~fill_written) == 2'b00;
 
-  assign fill_done_valid = fill_valid && fill_ready;
+  assign fill_done_valid = fill_written != 2'b00;
   assign fill_done_entry = captured_entry;
-  assign fill_done_mask = captured_mask;
+  assign fill_done_mask = fill_written;
 
   // Decode the slot events by compares. Synthesis shares shifters between
   // units behind a multiplexer on exclusive valids, which put the late

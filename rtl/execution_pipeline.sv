@@ -38,7 +38,7 @@ module execution_pipeline
 
   // fill from the data array
   input logic fill_valid,
-  output logic fill_ready,
+  output logic [1:0] fill_written,
   input logic [SLOT_BITS-1:0] fill_slot,
   input logic [LINE_W-1:0] fill_line,
   input logic [1:0] fill_mask,
@@ -135,6 +135,7 @@ module execution_pipeline
   logic [511:0] wl_data;
   logic [63:0] wl_check;
   logic [7:0] wl_bad;
+  logic [1:0] wl_halves;
   logic wl_clk;
 
   // stage W
@@ -198,6 +199,9 @@ module execution_pipeline
   logic evict;
   logic evict_next;
   logic [7:0] evict_select;
+  logic [7:0] x_changed;
+  logic [1:0] x_halves;
+  logic [1:0] wl_halves_next;
   logic wl_dirty_next;
   logic [SLOT_BITS-1:0] wl_slot_next;
   logic wl_last_next;
@@ -256,6 +260,22 @@ module execution_pipeline
     end
   end
 
+  // Track the halves of the working line that differ from its slot: those
+  // that its operations touched and those in which the read corrected a
+  // word. An eviction writes only these, so that the other half of the
+  // line buffer stays free for a fill or snoop data.
+  assign x_changed = x_touched_working | x_touched_read | (x_read ? x_corrected : 8'd0);
+  assign x_halves = {|x_changed[7:4], |x_changed[3:0]};
+  assign wl_halves_next = x_valid ? x_halves | (x_forward && wl_dirty && !evict ? wl_halves : 2'b00) : wl_halves;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wl_halves <= 2'b00;
+    end else begin
+      wl_halves <= wl_halves_next;
+    end
+  end
+
   // Register a copy of the eviction flag for each 64-bit word of the line
   // buffer's data and encoder selects, which load it about 1,100 times. The
   // copies are kept, because synthesis would otherwise merge them into one.
@@ -265,7 +285,7 @@ module execution_pipeline
       if (reset) begin
         evict_select[word] <= 1'b0;
       end else begin
-        evict_select[word] <= evict_next;
+        evict_select[word] <= evict_next && wl_halves_next[word / 4];
       end
     end
   end
@@ -284,13 +304,14 @@ module execution_pipeline
     .reset(reset),
     .test_enable(test_enable),
     .evict_valid(evict),
+    .evict_halves(wl_halves),
     .evict_select(evict_select),
     .evict_slot(wl_slot),
     .evict_data(wl_data),
     .evict_bad(wl_bad),
     .evict_check(wl_check),
     .fill_valid(fill_valid),
-    .fill_ready(fill_ready),
+    .fill_written(fill_written),
     .fill_slot(fill_slot),
     .fill_line(fill_line),
     .fill_mask(fill_mask),

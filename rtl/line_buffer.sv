@@ -7,8 +7,9 @@ module line_buffer
   input logic reset,
   input logic test_enable,
 
-  // eviction write from W
+  // eviction write from W, of the halves that changed
   input logic evict_valid,
+  input logic [1:0] evict_halves,
   input logic [7:0] evict_select,
   input logic [SLOT_BITS-1:0] evict_slot,
   input logic [511:0] evict_data,
@@ -17,7 +18,7 @@ module line_buffer
 
   // fill from the data array
   input logic fill_valid,
-  output logic fill_ready,
+  output logic [1:0] fill_written,
   input logic [SLOT_BITS-1:0] fill_slot,
   input logic [LINE_W-1:0] fill_line,
   input logic [1:0] fill_mask,
@@ -64,6 +65,9 @@ module line_buffer
 );
 
   logic fill_write;
+  logic [1:0] fill_grant;
+  logic [1:0] evict_busy;
+  logic sdat_free;
   logic sdat_write;
   logic wbr_read;
   logic wbr_take;
@@ -73,7 +77,7 @@ module line_buffer
   logic port_read;
   logic [1:0] half_write;
   logic [SLOT_BITS-1:0] other_slot;
-  logic [SLOT_BITS-1:0] port_slot;
+  logic [1:0][SLOT_BITS-1:0] half_slot;
   logic [1:0][255:0] fill_data;
   logic [1:0][31:0] fill_check;
   logic [7:0][63:0] encoder_data;
@@ -90,13 +94,14 @@ module line_buffer
   logic [SLOTS-1:0] store_select;
   logic [63:0] store_read;
   logic [1:0] store_pending;
-  logic [SLOT_BITS-1:0] store_pending_slot;
+  logic [1:0][SLOT_BITS-1:0] store_pending_slot;
   logic [1:0][31:0] store_pending_data;
   logic [1:0] store_bypass;
   logic [1:0][31:0] check_read;
   logic clear_valid;
   logic [SLOT_BITS-1:0] clear_slot;
   logic [1:0] clear_halves;
+  logic [1:0] write_halves;
   logic [SLOTS-1:0] clear_hit;
   logic [SLOTS-1:0] checked_hit;
   logic [SLOTS-1:0] checked_flag;
@@ -104,11 +109,16 @@ module line_buffer
   logic flags_reset;
   logic [SLOTS/16-1:0] flag_group_write;
 
-  // Arbitrate the single port: eviction, fill, snoop data, write-back read,
-  // issue read. The issue read goes ahead of the write-back read while a
-  // newly held line waits behind it. It also goes ahead of a fill and of
-  // snoop data while such a line waited in the cycle before and the issue
-  // stage holds an operation, so that the fill's turn is known a cycle ahead,
+  // Arbitrate the port of each half: eviction, fill, snoop data, write-back
+  // read, issue read. Reads take both halves. An eviction writes only the
+  // halves that its line changed, and a fill or snoop-data flit may take the
+  // other half, which no read can use then. A fill writes whichever of its
+  // halves are free and keeps the rest. Snoop data waits while a fill is
+  // offered, so that at most one line write reaches the slot flags in a
+  // cycle. The issue read goes ahead of the write-back read while a newly
+  // held line waits behind it. It also goes ahead of a fill and of snoop
+  // data while such a line waited in the cycle before and the issue stage
+  // holds an operation, so that the fill's turn is known a cycle ahead,
   // which the data-array port needs. Both terms are flops to keep the issue
   // read's valid off the slot write, and an operation that takes no port
   // cycle then costs the fill one cycle.
@@ -117,24 +127,25 @@ module line_buffer
   end
 
   assign read_first = read_held && behind_held;
-  assign fill_ready = !evict_valid && !read_first;
-  assign sdat_ready = !evict_valid && !fill_valid && !read_first;
+  assign evict_busy = evict_valid ? evict_halves : 2'b00;
+  assign fill_grant = evict_valid ? fill_mask & ~evict_halves : read_first ? 2'b00 : fill_mask;
+  assign sdat_free = evict_valid ? !evict_halves[sdat_half] : !read_first;
+  assign fill_written = fill_valid ? fill_grant : 2'b00;
+  assign sdat_ready = !fill_valid && sdat_free;
   assign wbr_take = wbr_valid && !wbr_blocked && !(wbr_behind && read_valid) && !read_first;
   assign wbr_ready = !evict_valid && !fill_valid && !sdat_valid && !wbr_blocked && !(wbr_behind && read_valid) && !read_first;
   assign read_ready = !evict_valid && (read_first || (!fill_valid && !sdat_valid && !wbr_take));
 
-  assign fill_write = fill_valid && fill_ready && fill_mask != 2'b00;
+  assign fill_write = fill_valid && fill_grant != 2'b00;
   assign sdat_write = sdat_valid && sdat_ready;
   assign wbr_read = wbr_valid && wbr_ready;
   assign issue_read = read_valid && read_ready;
   assign port_read = wbr_read || issue_read;
 
   // Select the late snoop-data slot last, so that it passes one multiplexer
-  // on its way to the macro address.
+  // on its way to each macro address.
   always_comb begin
-    if (evict_valid) begin
-      other_slot = evict_slot;
-    end else if (fill_valid && !read_first) begin
+    if (fill_write) begin
       other_slot = fill_slot;
     end else if (wbr_take) begin
       other_slot = wbr_slot;
@@ -143,17 +154,28 @@ module line_buffer
     end
   end
 
-  assign port_slot = sdat_write ? sdat_slot : other_slot;
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      if (sdat_write && sdat_half == half[0]) begin
+        half_slot[half] = sdat_slot;
+      end else if (evict_busy[half]) begin
+        half_slot[half] = evict_slot;
+      end else begin
+        half_slot[half] = other_slot;
+      end
+    end
+  end
 
   // write only the halves that change
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      half_write[half] = evict_valid || (fill_write && fill_mask[half]) || (sdat_write && sdat_half == half[0]);
+      half_write[half] = evict_busy[half] || (fill_valid && fill_grant[half]) || (sdat_write && sdat_half == half[0]);
     end
   end
 
   assign line_write_valid = fill_write || sdat_write;
   assign line_write_slot = fill_valid ? fill_slot : sdat_slot;
+  assign write_halves = fill_valid ? fill_grant : {sdat_half, !sdat_half};
 
   // split the fill codewords into data and check bits
   always_comb begin
@@ -164,7 +186,7 @@ module line_buffer
   end
 
   // Share the encoders between eviction and snoop data, which never meet on
-  // the port. Snoop data feeds both halves and only its own half is written.
+  // one half. Snoop data feeds both halves and only its own half is written.
   always_comb begin
     for (int word = 0; word < 8; word++) begin
       encoder_data[word] = evict_select[word] ? evict_data[64*word +: 64] : sdat_data[64*(word % 4) +: 64];
@@ -217,7 +239,7 @@ module line_buffer
     .reset(reset),
     .enable(macro_enable[0]),
     .write(half_write[0]),
-    .addr(port_slot),
+    .addr(half_slot[0]),
     .wdata(macro_wdata[0]),
     .rdata(macro_rdata[0]),
     .rdata_used(macro_rdata_used),
@@ -232,7 +254,7 @@ module line_buffer
     .reset(reset),
     .enable(macro_enable[1]),
     .write(half_write[1]),
-    .addr(port_slot),
+    .addr(half_slot[1]),
     .wdata(macro_wdata[1]),
     .rdata(macro_rdata[1]),
     .rdata_used(macro_rdata_used),
@@ -252,7 +274,7 @@ module line_buffer
   end
 
   always_ff @(posedge clk) begin
-    store_pending_slot <= port_slot;
+    store_pending_slot <= half_slot;
     store_pending_data <= store_data;
   end
 
@@ -263,7 +285,7 @@ module line_buffer
       logic store_clk;
       logic [31:0] stored;
 
-      assign store_enable = store_pending[half] && store_pending_slot == SLOT_BITS'(slot);
+      assign store_enable = store_pending[half] && store_pending_slot[half] == SLOT_BITS'(slot);
 
       clock_gate u_gate (
         .clk(clk),
@@ -302,7 +324,7 @@ module line_buffer
   // A read in the cycle after a write of its slot takes the pending check bits.
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      store_bypass[half] = store_pending[half] && store_pending_slot == store_read_slot;
+      store_bypass[half] = store_pending[half] && store_pending_slot[half] == store_read_slot;
       check_read[half] = store_bypass[half] ? store_pending_data[half] : store_read[32*half +: 32];
     end
   end
@@ -342,7 +364,7 @@ module line_buffer
 
   always_ff @(posedge clk) begin
     clear_slot <= line_write_slot;
-    clear_halves <= fill_valid ? fill_mask : {sdat_half, !sdat_half};
+    clear_halves <= write_halves;
   end
 
   // A read's flags that reach X while a clear is pending come after its
