@@ -156,7 +156,6 @@ module data_array_port
   logic [ENTRY_BITS-1:0] retire_head;
   logic retire_empty;
   logic retire_full;
-  logic writeback_ready;
   logic writeback_start;
   logic writeback_accept;
   logic [LINE_ADDR_BITS-1:0] writeback_line_q;
@@ -487,12 +486,8 @@ module data_array_port
   // release can't be refused once the data array has taken the write. Hold
   // it also until the data array has taken the line's own read. A line made
   // whole by snoop data can retire while that read still waits behind older
-  // write-backs, and the read would then reach a released location. The
-  // next write-back starts in the cycle in which the data array takes the
-  // one before, with the release queue as it stands after that cycle.
-  assign writeback_ready = !retire_empty && !head_read_waiting;
-  assign writeback_start = writeback_ready && (writeback_state == WB_IDLE ? !release_valid[1]
-                                               : writeback_state == WB_WRITE && da_wr_ready && release_next != 2'd2);
+  // write-backs, and the read would then reach a released location.
+  assign writeback_start = writeback_state == WB_IDLE && !retire_empty && !release_valid[1] && !head_read_waiting;
   assign writeback_taken = wbr_valid && wbr_ready;
   assign writeback_accept = da_wr_valid && da_wr_ready;
 
@@ -524,7 +519,7 @@ module data_array_port
         end
         default: begin
           if (da_wr_ready) begin
-            writeback_state <= writeback_start ? WB_READ : WB_IDLE;
+            writeback_state <= WB_IDLE;
             da_wr_valid <= 1'b0;
           end
         end
