@@ -51,6 +51,13 @@ export SYNTH_SCRIPT = $(ENGINE_HOME)/flow/synth.tcl
 export SYNTH_HIERARCHICAL = 0
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 
+# ABC's delay script without its last buffering step. ABC buffered fanout
+# without wires: 10,700 buffers of the 150,112 cells of the stream and
+# line-buffer port mends, over the synthesis limit of 150,000. Without them
+# synthesis gives 139,399 cells, and the placement repair buffers from the
+# placed wires (worst setup at placement -30.5 ps with ideal clocks).
+export SYNTH_ABC_SCRIPT = $(ENGINE_HOME)/flow/abc_speed.script
+
 # The SDC sets its period through a variable, which the flow cannot read.
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 

@@ -106,7 +106,7 @@ puts "Clock gates: [llength $rtl_gates] from the RTL, $inserted inserted"
 dfflibmap {*}$map_lib_args {*}$dont_use_args
 opt
 setundef -zero
-abc -script $::env(SCRIPTS_DIR)/abc_speed.script {*}$map_lib_args {*}$dont_use_args \
+abc -script $::env(SYNTH_ABC_SCRIPT) {*}$map_lib_args {*}$dont_use_args \
     -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
 splitnets
 opt_clean -purge
