@@ -228,6 +228,7 @@ module atomic_engine
   logic res_error;
   logic res_first;
   logic first_waiting;
+  logic first_reading;
   logic first_coming;
   logic iss_first_held;
   logic evict_coming;
@@ -235,7 +236,7 @@ module atomic_engine
   logic evict_valid;
   logic [SLOT_BITS-1:0] evict_slot;
   logic fill_valid;
-  logic fill_ready;
+  logic [1:0] fill_written;
   logic [SLOT_BITS-1:0] fill_slot;
   logic [LINE_W-1:0] fill_line;
   logic [1:0] fill_mask;
@@ -295,7 +296,7 @@ module atomic_engine
     .evict_coming(evict_coming),
     .evict_slot(evict_slot),
     .fill_valid(fill_valid),
-    .fill_ready(fill_ready),
+    .fill_written(fill_written),
     .fill_slot(fill_slot),
     .fill_line(fill_line),
     .fill_mask(fill_mask),
@@ -324,8 +325,11 @@ module atomic_engine
     .mbist_fail(mbist_fail[1:0])
   );
 
-  // the first operation of a newly held line reads the line-buffer port ahead of any waiting fill, snoop data or write-back read
+  // The first operation of a newly held line reads the line-buffer port
+  // ahead of any waiting fill, snoop data or write-back read. Beside an
+  // eviction it cannot read, so snoop data may take the free half then.
   assign first_waiting = iss_valid && iss_first;
+  assign first_reading = first_waiting && !evict_valid;
 
   // control units
   logic engine_idle;
@@ -462,6 +466,9 @@ module atomic_engine
   logic stream_start_joined;
   logic stream_idle;
   logic stream_loose;
+  logic stream_front;
+  logic stream_switch;
+  logic [OP_BITS-1:0] next_link;
   logic stream_drop;
   logic cand_valid;
   logic cand_ready;
@@ -551,6 +558,7 @@ module atomic_engine
     .next_line(next_line),
     .stream_waiting(stream_waiting),
     .stream_chained(stream_chained),
+    .stream_front(stream_front),
     .enq_valid(enq_valid),
     .enq_ram(enq_ram),
     .enq_stream(enq_stream),
@@ -685,12 +693,15 @@ module atomic_engine
     .refill_bank(refill_bank),
     .head_busy(head_busy),
     .stream_start(stream_start),
+    .stream_switch(stream_switch),
+    .next_link(next_link),
     .stream_start_link(stream_start_link),
     .stream_start_tail(stream_start_tail),
     .stream_start_joined(stream_start_joined),
     .stream_start_join_tail(join_tail),
     .stream_idle(stream_idle),
     .stream_loose(stream_loose),
+    .stream_front(stream_front),
     .stream_chained(stream_chained),
     .stream_flush(stream_drop),
     .cand_valid(cand_valid),
@@ -753,7 +764,7 @@ module atomic_engine
     .snoop_in_flit(snoop_in_flit),
     .write_data_valid(write_data_valid),
     .write_data_ready(write_data_ready),
-    .first_waiting(first_waiting),
+    .first_waiting(first_reading),
     .sdat_valid(sdat_valid),
     .sdat_ready(sdat_ready),
     .sdat_slot(sdat_slot),
@@ -801,6 +812,8 @@ module atomic_engine
     .stream_entry(stream_entry),
     .stream_line(stream_line),
     .stream_start(stream_start),
+    .stream_switch(stream_switch),
+    .next_link(next_link),
     .stream_start_link(stream_start_link),
     .stream_start_tail(stream_start_tail),
     .stream_start_joined(stream_start_joined),
@@ -881,10 +894,11 @@ module atomic_engine
     .fill_done_mask(fill_done_mask),
     .first_waiting(first_waiting),
     .first_coming(first_coming),
+    .evict_valid(evict_valid),
     .evict_coming(evict_coming),
     .fill_waiting(fill_waiting),
     .fill_valid(fill_valid),
-    .fill_ready(fill_ready),
+    .fill_written(fill_written),
     .fill_slot(fill_slot),
     .fill_line(fill_line),
     .fill_mask(fill_mask),
