@@ -109,6 +109,9 @@ if {![design_is_routed]} {
     utl::error FLW 940 "ECO: the design has unrouted nets."
 }
 
+# Write the database before the extraction, which orders the wires and drops
+# the router's patches (461,014 RECT shapes in the route of 10f1088), so that
+# V1 enclosure and M2 and M3 corner spacing then fail in the GDS
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 annotate_extracted 5_2_eco
 report_stage_figures 5_2_eco
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
