@@ -89,3 +89,7 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-27 global route of the mended RTL,10f1088 (flow of dec9657),global route,-69.3,-13247,-2.5 (slow); -1.7 (fast),0,-,33300,"183,764 cells; route 872 s; worst intake_second, launch and capture on separate branches with the capture 109 ps early under the derates"
 2026-12-27 placement before the stream and first-operation mends,2865852 (make place; make place-endpoints),placement,-38.1,-,-,-,-,-,"276 violating endpoints with ideal clocks (TNS not kept); worst store_pending_data; shift check of flow/check_placed.tcl passed"
 2026-12-27 tree before the stream and first-operation mends,2865852 (flow of dec9657),clock tree,-116.6,-19929,+19.1 (slow); -18.8 (fast),-,-,-,"179,500 cells; stopped there, since the mended RTL replaced it"
+2026-12-28 detailed route of the mended RTL,10f1088 (flow of 065e76c),detailed route,-113.7,-9107,+6.2 (slow); -7.7 (fast),0,-,33300,"0 router violations after 8 iterations in 48.5 minutes at 12 threads, peak 26.8 GB; figures of the ECO stage's extraction of the route"
+2026-12-28 ECO with every net routed again,10f1088 (flow of e5dd088),ECO,-95.3,-4103,+11.3 (slow); +3.9 (fast),0,-,33320,"184,041 cells; 1,479 Vt swaps and 42 hold buffers; the database was written after an extraction that dropped the router's patches, so its GDS failed drc and lvs (mended by fc6ad80)"
+2026-12-28 sign-off of the route without the ECO,10f1088 (configuration of 065e76c),GDS,-113.7,-9107,-0.6 (typical); -7.7 (fast),0,0 judged on 145 of 722 windows,33300,"lvs, placement, grid, corners and parasitics pass; slew over the limit on 679 pins at SS; power and ir cannot run while the workload fails"
+2026-12-28 placement of the merged mends without ABC's buffers,d04a92d (make place-endpoints),placement,-30.5,-373,-,-,-,-,"139,399 cells after synthesis; 37 violating endpoints with ideal clocks (read_check and da_rdata_ready)"
