@@ -286,3 +286,5 @@ In the last column a ``+test=`` name is a run of the testbench, and the message 
      - Document only
 
 The review of rows 51 to 54 read in full the RTL changes of ``269d753``, ``830d538``, ``c70470f`` and ``cc36986`` and of ``514f89e``, which reached main in the same merge, together with ``line_buffer``, ``data_array_port`` and ``issue_scheduler`` as they stand on ``b57ad33``. It read the parts of ``execution_pipeline``, ``response_queue``, ``snoop_sequencer``, ``operation_queue`` and ``atomic_engine`` that these changes meet, and of ``pending_line_table`` only its fill and snoop-data events. It did not read the receiver or the rest of ``pending_line_table`` and ``operation_queue``. These cases were worked through and showed no fault. A line is never taken over one not yet written, because each term that keeps a fill off the port (an eviction, a waiting first operation, an issue read after a ready cycle) is known from flops a cycle ahead and is part of ``fill_sure``. An issue read that passes a fill or snoop data never reads the slot being written, because a line becomes held only after its own writes. No fill, snoop data or write-back read waits for good, because issue reads pass them only after a ready cycle and every pick while a line is ready is a first operation. An operation slot is neither given back nor answered again while its operation waits at I, and its answer bit is also read in the first cycle at I. A build of the testbench with assertions on ran the twelve runs, and ``+test=random`` from seeds 2 to 15, on ``b57ad33`` with no scoreboard or assertion error. They failed only on the first-response bound and the full-load budgets, with the same first-response misses, run for run, as the record "Fill capture, port order and slot return" gives for ``cc36986``. The assertion that no line is taken over one not yet written fired in ``+test=snoop``, ``+test=ordering`` and ``+test=random`` when either term of ``fill_sure`` was removed, and when the line buffer took the ready cycle unregistered. The pipeline model was not rerun for the new port order (row 19).
+
+The stream switch (``15d3d6a``, ``f8f8b8a``) and the arbitration of each line-buffer half (``b5d3542``) were reviewed on the same terms as they stand on ``e363151``, and no fault was found, so they add no row. The review read both changes in full with the parts of ``issue_scheduler``, ``operation_queue``, ``pending_line_table``, ``line_buffer``, ``execution_pipeline`` and ``data_array_port`` that they meet. It did not read ``snoop_sequencer``, ``response_queue``, ``request_ingress``, the rest of the table's P3 stage or the write-back and release parts of ``data_array_port``. A scratch monitor bound into the testbench kept a copy of every half-line macro write and its check bits, compared each half read and each pending bypass with it, and checked at every eviction that each word of a half left unwritten already held the working line's data and check bits, so that a SEC-DED correction reaches the macro. Ten runs under the monitor (``ecc``, ``stream``, ``random`` seeds 1 and 2, ``snoop``, ``workload``, ``ordering``, ``reset_core``, ``bist``, ``reset_both``) compared 69,272 half reads and 83,334 unwritten words with no error, and reached 764 stream switches (67 of them walking the RAM, 48 with joins during the walk), 796 drops (208 lines taken again), 1,114 fills split over two cycles and 7,017 evictions of one half. No run reached a reset during a split fill, which was worked through by reading only. Two weaknesses showed no failing case: a partial fill clears both of a slot's wanted bits in the data-array port, which are read only at capture, and the scheduler counts a fill of one half as taken, so the two-cycle wait starts again for the other half.
