@@ -91,6 +91,22 @@ Sign-off of both databases
      - cannot run: the workload (``+test=workload``) fails its full-load window and first-response bound on the final netlist as on the RTL
      - the same
 
+Own checks
+----------
+
+``scripts/run_own_checks.sh`` ran on the results of the route without the ECO, from the checkout of ``10f1088``:
+
+.. code-block:: text
+
+   RESULT scan_shift PASS 17 of 17 chains shift without loss, 47678 flops, clk chains 2974 to 2975 long, pclk chain 83
+   RESULT reset_unknowns PASS 0 of 15 control outputs unknown after reset on the RTL; 0 of 15 control outputs unknown after reset on the netlist 6_final.v
+   RESULT power_ratio FAIL cannot run: run +test=workload failed: BENCH FAIL cycle 11292: 3 budgets missed
+   RESULT clock_gate_share PASS 99.2% of 47696 flops behind clock gates (limit at least 90%)
+   RESULT slvt_share PASS 3.9% of 183764 cells SLVT (limit at most 28%)
+   RESULT starting_utilization PASS 48.9% (cells 28151 + macros 6389 of 70627 um2), target 48 +- 1%
+   RESULT sram_enables FAIL cannot run: run +test=workload failed: BENCH FAIL cycle 11832: 3 budgets missed
+   RESULT bist_netlist FAIL cannot run: .../signoff/noeco has no gatesim run of +test=bist on the final netlist
+
 Open
 ----
 

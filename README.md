@@ -25,7 +25,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Testbench runs on RTL | all twelve pass | 3 of 12 (`ecc`, `idle`, `quarter`); the cases of the BIST link, the identifiers and both stream cases pass, the first-response cases do not | same | open |
 | Mutants caught | 85% overall, 70% in control | cannot run while `+test=workload` fails; 93.3% and 90% on `33dde72`, before the operand path | `make mutants` on `16a29de` | open |
 | Coverage | 90% of lines and branches | cannot run while a bench run fails | same | open |
-| No control output unknown after reset | none | 0 of 15 on the RTL | `scripts/check_reset_unknowns.py --rtl` on `3cddffe` | met on RTL |
+| No control output unknown after reset | none | 0 of 15 on the RTL and on the routed netlist of `10f1088` | `make own-checks` on the route of `10f1088` without the ECO ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | met |
 | Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 139,399 after synthesis of `80d88f9` (ABC's buffers left to the placement repair); 149,372 after synthesis of `10f1088` and 184,041 after its ECO | `make synth-report` on `80d88f9`, and the layout of `10f1088` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
 | Die area (goal) | at most 51,965 um2 | 71,851 um2 (379.08 x 189.54 um) | `flow/config.mk` on `9bc14de` | open |
 | Starting utilization | 48% | 48.9% on the floorplan of `10f1088` with its synthesis | `flow/floorplan.tcl` on `10f1088` ([record](runs/2026-12-27-layout-of-the-mended-rtl.rst)) | met |
@@ -33,13 +33,13 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Hold at SS and FF | slack at least 0 | -0.6 ps at TT and -7.7 ps at FF (16 endpoints, `wl_data` into the high line macro) on the detailed route of `10f1088` without the ECO; +11.3 ps at SS and +3.9 ps at FF after the ECO by the flow's extraction | same | open |
 | Setup and hold in `shift` | slack at least 0, every scan and clock-gate test pin timed | setup met in `shift` on the detailed route of `10f1088` without the ECO, with `test_scan_en` free (147,509 hold endpoints against 98,150 in `func`); hold the same as in `func` (-7.7 ps at FF) | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | setup met, hold open |
 | Global-route overflow | none before detailed routing | 0 after the congestion iterations (route 872 s) with 10% of the M4 to M7 tracks reserved, on `10f1088`; its detailed route ended with 0 violations after 8 iterations | `make global-route` and `make route` on `10f1088` | met |
-| Flops behind clock gates | at least 90% | 99.2% of 46,804 flops on the synthesized netlist | `scripts/check_clock_gating.py` on `20dfff7` ([record](runs/2026-12-26-state-flop-gates.rst)) | met on the synthesized netlist |
+| Flops behind clock gates | at least 90% | 99.2% of 47,696 flops on the routed netlist of `10f1088` | same | met |
 | Idle power | at most 15% of full load | 2.9% on the synthesized netlist without tree or wires; 13.2% on the routed netlist of `bec6c8b` | `scripts/check_power_ratios.py` on `3374973` ([record](runs/2026-12-26-first-response-start-and-power-windows.rst)) and on `bec6c8b` ([record](runs/2026-12-26-power-split.rst)) | met on those netlists |
 | Quarter-load power | at most 40% of full load | 57.9% on the synthesized netlist of `20dfff7`; 69.6% on the routed netlist of `bec6c8b` | same, and the record of the state-flop gates | open |
-| SLVT share | at most 28% of cells | 3.8% at global route of `bec6c8b`, counted by an odb query | the run of that record ([record](runs/2026-12-26-slvt-and-clock-leaves.rst)) | not measured on the current RTL |
+| SLVT share | at most 28% of cells | 3.9% of 183,764 cells on the routed netlist of `10f1088` | same | met |
 | Static IR drop | at most 2.4% per rail at full load | cannot run on the route of `10f1088`: sign-off takes its activity from `+test=workload` on the final netlist, which fails as on the RTL; 1.69% on VDD and 2.26% on VSS on the first route iteration of `bec6c8b` with the old landings (macro power from Liberty, so estimates) | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
 | SRAM enables | none unused | cannot run while `+test=workload` fails | `scripts/check_sram_enables.py` on `3cddffe` | open |
-| Scan shift, BIST on the final netlist | every chain, all ten macros | 17 of 17 chains and 10 of 10 macros on the first route iteration of `d4147f3` | `make own-checks` on that database | not measured on the current RTL |
+| Scan shift, BIST on the final netlist | every chain, all ten macros | 17 of 17 chains (47,678 flops) shift without loss on the routed netlist of `10f1088`; BIST on that netlist not run, since sign-off's gate simulation was left out of that run; 10 of 10 macros on the first route iteration of `d4147f3` | same | chains met, BIST open |
 | Routing, DRC, LVS, clock slew, electrical | none | on the detailed route of `10f1088` without the ECO: LVS and DRC pass (DRC on 145 of the die's 722 windows), slew over the limit on 679 pins at SS; the ECO's database of the same route fails DRC and LVS at the patches that its extraction dropped | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
 
 ## Open
