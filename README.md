@@ -4,7 +4,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Detailed route of 10f1088 on the 379.08 x 189.54 um die, drawn by flow/routed_picture.tcl from the database of the run in runs/2026-12-28-first-clean-detailed-route.rst](runs/layout_routed_10f1088.png)
 
-The design is **not signed off**. The RTL of this commit passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases, but misses the full-load rate and the 10-cycle first-response bound, so signoff's coverage and mutant checks cannot run either. The layout of `10f1088` (the RTL before the last two mends below) has been routed with no violation for the first time, in 48.5 minutes ([record](runs/2026-12-28-first-clean-detailed-route.rst)). Taken to GDS without the ECO, it passes sign-off's placement, grid, corners, parasitics, LVS and DRC checks, and misses setup by 113.7 ps at SS in `func`, hold by 7.7 ps at FF and the slew limit on 679 pins; power and IR cannot run while the workload fails. The ECO's first database of that route failed DRC and LVS because the ECO wrote it after an extraction that drops the router's patches; with the write order of `fc6ad80` the ECO's database passes LVS. The RTL and synthesis of this commit (`80d88f9`) have not been laid out past placement.
+The design is **not signed off**. The RTL of this commit passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases, but misses the full-load rate and the 10-cycle first-response bound, so signoff's coverage and mutant checks cannot run either. The layout of `10f1088` (the RTL before the last two mends below) has been routed with no violation for the first time, in 48.5 minutes ([record](runs/2026-12-28-first-clean-detailed-route.rst)). Taken to GDS without the ECO, it passes sign-off's placement, grid, corners, parasitics, LVS and DRC checks, and misses setup by 113.7 ps at SS in `func`, hold by 7.7 ps at FF and the slew limit on 679 pins; power and IR cannot run while the workload fails. The ECO's first database of that route failed DRC and LVS because the ECO wrote it after an extraction that drops the router's patches; with the write order of `fc6ad80` the ECO's database passes LVS. The RTL and synthesis of this commit, those of `80d88f9`, have not been laid out past placement.
 
 ## RTL freeze
 
