@@ -111,5 +111,5 @@ Open
 ----
 
 - Setup in ``func`` and the slew misses. The worst paths are the operand select (``opbuf_read_index`` to ``r_operand``) and the split clock gates' enables that the late P3 decision reaches. The ECO's ten single-endpoint passes cannot close 100 ps.
-- The ECO ran again with the database written before its extraction (``fc6ad80``, 64 minutes, the same figures). Its DEF keeps 464,867 patches, KLayout joined no path, and sign-off's lvs passes on it (``signoff run --only decks,timing``, 1,082 s).
+- The ECO ran again with the database written before its extraction (``fc6ad80``, 64 minutes, the same figures). Its DEF keeps 464,867 patches, KLayout joined no path, and sign-off's lvs and drc pass on it (``signoff run --only decks,timing``, 1,082 s and 1,702 s, DRC on the same 145 windows).
 - IR drop with the current die's landings and the power ratios on the routed netlist wait for the workload to pass.
