@@ -77,16 +77,16 @@ Sign-off of both databases
      - pass
    * - lvs
      - pass (the pending row of the earlier routes' shorts no longer applies)
-     - fails only ``gds/wires``: 50 wires, vias or pins of the database are missing from the GDS, on M2 at the rows near the south edge (118.554, 4.275 um and others), at the joined paths above
+     - the first ECO failed only ``gds/wires``: 50 wires, vias or pins of the database missing from the GDS, on M2 near the south edge (118.554, 4.275 um and others), at the joined paths above; the ECO of ``fc6ad80`` passes
    * - drc
      - pass on 145 of the die's 722 windows (217,822 markers in 17 rules that stock blocks break too are not judged)
-     - DRC_ECO
+     - the first ECO (``e5dd088``) failed V1.M2.EN.2 on 44,101 vias, M3.S.6 on 3,672 corners, M2.S.6 on 502, V1.S.3 on 40, M4.S.2 on 8, M5.S.2 on 4 and M2.S.2 on 2; the ECO of ``fc6ad80`` passes on the same 145 windows
    * - slack
      - setup -113.7 ps at SS in ``func`` (559 of 98,166 endpoints, TNS -9.1 ns, ``opbuf_read_index[7]`` to ``r_operand[188]``); setup in ``shift`` met; hold -0.6 ps at TT and -7.7 ps at FF (16 endpoints, ``wl_data[510]`` into the high line macro), the same in both modes
-     - SLACK_ECO
+     - not read: the timing run on the ECO's database had not ended when this record was written
    * - electrical
      - slew over the limit on 679 pins at SS, 66 at TT and 82 at FF in both modes (worst the SI pin of ``pair_low[44][89]``, 0.417 ns against 0.32); capacitance and fanout pass
-     - ELECTRICAL_ECO
+     - the same
    * - power, ir
      - cannot run: the workload (``+test=workload``) fails its full-load window and first-response bound on the final netlist as on the RTL
      - the same
