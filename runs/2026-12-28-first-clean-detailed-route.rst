@@ -86,7 +86,7 @@ Sign-off of both databases
      - not read: the timing run on the ECO's database had not ended when this record was written
    * - electrical
      - slew over the limit on 679 pins at SS, 66 at TT and 82 at FF in both modes (worst the SI pin of ``pair_low[44][89]``, 0.417 ns against 0.32); capacitance and fanout pass
-     - the same
+     - not read, as for slack
    * - power, ir
      - cannot run: the workload (``+test=workload``) fails its full-load window and first-response bound on the final netlist as on the RTL
      - the same
