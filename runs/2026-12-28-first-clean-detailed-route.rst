@@ -83,10 +83,10 @@ Sign-off of both databases
      - the first ECO (``e5dd088``) failed V1.M2.EN.2 on 44,101 vias, M3.S.6 on 3,672 corners, M2.S.6 on 502, V1.S.3 on 40, M4.S.2 on 8, M5.S.2 on 4 and M2.S.2 on 2; the ECO of ``fc6ad80`` passes on the same 145 windows
    * - slack
      - setup -113.7 ps at SS in ``func`` (559 of 98,166 endpoints, TNS -9.1 ns, ``opbuf_read_index[7]`` to ``r_operand[188]``); setup in ``shift`` met; hold -0.6 ps at TT and -7.7 ps at FF (16 endpoints, ``wl_data[510]`` into the high line macro), the same in both modes
-     - not read: the timing run on the ECO's database had not ended when this record was written
+     - setup -95.3 ps at SS in ``func`` (206 endpoints, TNS -4.1 ns, ``opbuf_read_index[0]`` to ``r_operand[163]``), the ECO's own figure; setup in ``shift`` and hold everywhere met
    * - electrical
      - slew over the limit on 679 pins at SS, 66 at TT and 82 at FF in both modes (worst the SI pin of ``pair_low[44][89]``, 0.417 ns against 0.32); capacitance and fanout pass
-     - not read, as for slack
+     - slew over the limit on 250 pins at SS, 33 at TT and 32 at FF (worst ``_186249_/A1``, 0.562 ns); capacitance over on 2 to 3 pins (``wire62315/Y``, 25.0 fF against 23.04)
    * - power, ir
      - cannot run: the workload (``+test=workload``) fails its full-load window and first-response bound on the final netlist as on the RTL
      - the same

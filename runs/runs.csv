@@ -93,3 +93,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-28 ECO with every net routed again,10f1088 (flow of e5dd088),ECO,-95.3,-4103,+11.3 (slow); +3.9 (fast),0,-,33320,"184,041 cells; 1,479 Vt swaps and 42 hold buffers; the database was written after an extraction that dropped the router's patches, so its GDS failed drc and lvs (mended by fc6ad80)"
 2026-12-28 sign-off of the route without the ECO,10f1088 (configuration of 065e76c),GDS,-113.7,-9107,-0.6 (typical); -7.7 (fast),0,0 judged on 145 of 722 windows,33300,"lvs, placement, grid, corners and parasitics pass; slew over the limit on 679 pins at SS; power and ir cannot run while the workload fails"
 2026-12-28 placement of the merged mends without ABC's buffers,d04a92d (make place-endpoints),placement,-30.5,-373,-,-,-,-,"139,399 cells after synthesis; 37 violating endpoints with ideal clocks (read_check and da_rdata_ready)"
+2026-12-28 sign-off of the ECO with the write order mended,10f1088 (flow of fc6ad80),GDS,-95.3,-4103,met at every corner,0,0 judged on 145 of 722 windows,33320,"lvs and drc pass; slew over the limit on 250 pins at SS and capacitance on 3 at FF; the ECO took 64 minutes"

@@ -4,7 +4,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Detailed route of 10f1088 on the 379.08 x 189.54 um die, drawn by flow/routed_picture.tcl from the database of the run in runs/2026-12-28-first-clean-detailed-route.rst](runs/layout_routed_10f1088.png)
 
-The design is **not signed off**. The RTL of this commit passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases, but misses the full-load rate and the 10-cycle first-response bound, so signoff's coverage and mutant checks cannot run either. The layout of `10f1088` (the RTL before the last two mends below) has been routed with no violation for the first time, in 48.5 minutes ([record](runs/2026-12-28-first-clean-detailed-route.rst)). Taken to GDS without the ECO, it passes sign-off's placement, grid, corners, parasitics, LVS and DRC checks, and misses setup by 113.7 ps at SS in `func`, hold by 7.7 ps at FF and the slew limit on 679 pins; power and IR cannot run while the workload fails. The ECO's first database of that route failed DRC and LVS because the ECO wrote it after an extraction that drops the router's patches; with the write order of `fc6ad80` the ECO's database passes LVS and DRC. The RTL and synthesis of this commit, those of `80d88f9`, have not been laid out past placement.
+The design is **not signed off**. The RTL of this commit passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases, but misses the full-load rate and the 10-cycle first-response bound, so signoff's coverage and mutant checks cannot run either. The layout of `10f1088` (the RTL before the last two mends below) has been routed with no violation for the first time, in 48.5 minutes ([record](runs/2026-12-28-first-clean-detailed-route.rst)). Taken to GDS without the ECO, it passes sign-off's placement, grid, corners, parasitics, LVS and DRC checks, and misses setup by 113.7 ps at SS in `func`, hold by 7.7 ps at FF and the slew limit on 679 pins; power and IR cannot run while the workload fails. After the ECO, hold is met, setup misses by 95.3 ps and slew on 250 pins. The ECO's first database of that route failed DRC and LVS because the ECO wrote it after an extraction that drops the router's patches; with the write order of `fc6ad80` the ECO's database passes LVS and DRC. The RTL and synthesis of this commit, those of `80d88f9`, have not been laid out past placement.
 
 ## RTL freeze
 
@@ -29,8 +29,8 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 139,399 after synthesis of `80d88f9` (ABC's buffers left to the placement repair); 149,372 after synthesis of `10f1088` and 184,041 after its ECO | `make synth-report` on `80d88f9`, and the layout of `10f1088` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
 | Die area (goal) | at most 51,965 um2 | 71,851 um2 (379.08 x 189.54 um) | `flow/config.mk` on `9bc14de` | open |
 | Starting utilization | 48% | 48.9% on the floorplan of `10f1088` with its synthesis | `flow/floorplan.tcl` on `10f1088` ([record](runs/2026-12-27-layout-of-the-mended-rtl.rst)) | met |
-| Setup at SS, `func` | slack at least 0 | -113.7 ps (559 of 98,166 endpoints, TNS -9.1 ns, `opbuf_read_index` to `r_operand`) on the detailed route of `10f1088` without the ECO; -95.3 ps after the ECO by the flow's extraction; -69.3 ps at its global route; -30.5 ps (37 endpoints) at the placement of `80d88f9` with ideal clocks | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)); `make place-endpoints` on `d04a92d` | open |
-| Hold at SS and FF | slack at least 0 | -0.6 ps at TT and -7.7 ps at FF (16 endpoints, `wl_data` into the high line macro) on the detailed route of `10f1088` without the ECO; +11.3 ps at SS and +3.9 ps at FF after the ECO by the flow's extraction | same | open |
+| Setup at SS, `func` | slack at least 0 | -95.3 ps (206 of 98,166 endpoints, TNS -4.1 ns, `opbuf_read_index` to `r_operand`) after the ECO of the detailed route of `10f1088`, -113.7 ps without it; -69.3 ps at its global route; -30.5 ps (37 endpoints) at the placement of `80d88f9` with ideal clocks | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)); `make place-endpoints` on `d04a92d` | open |
+| Hold at SS and FF | slack at least 0 | met in both modes at every corner after the ECO of the detailed route of `10f1088`; -0.6 ps at TT and -7.7 ps at FF without it | same | met on the routed layout of `10f1088` |
 | Setup and hold in `shift` | slack at least 0, every scan and clock-gate test pin timed | setup met in `shift` on the detailed route of `10f1088` without the ECO, with `test_scan_en` free (147,509 hold endpoints against 98,150 in `func`); hold the same as in `func` (-7.7 ps at FF) | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | setup met, hold open |
 | Global-route overflow | none before detailed routing | 0 after the congestion iterations (route 872 s) with 10% of the M4 to M7 tracks reserved, on `10f1088`; its detailed route ended with 0 violations after 8 iterations | `make global-route` and `make route` on `10f1088` | met |
 | Flops behind clock gates | at least 90% | 99.2% of 47,696 flops on the routed netlist of `10f1088` | same | met |
@@ -40,14 +40,14 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Static IR drop | at most 2.4% per rail at full load | cannot run on the route of `10f1088`: sign-off takes its activity from `+test=workload` on the final netlist, which fails as on the RTL; 1.69% on VDD and 2.26% on VSS on the first route iteration of `bec6c8b` with the old landings (macro power from Liberty, so estimates) | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
 | SRAM enables | none unused | cannot run while `+test=workload` fails | `scripts/check_sram_enables.py` on `3cddffe` | open |
 | Scan shift, BIST on the final netlist | every chain, all ten macros | 17 of 17 chains (47,678 flops) shift without loss on the routed netlist of `10f1088`; BIST on that netlist not run, since sign-off's gate simulation was left out of that run; 10 of 10 macros on the first route iteration of `d4147f3` | same | chains met, BIST open |
-| Routing, DRC, LVS, clock slew, electrical | none | on the detailed route of `10f1088` without the ECO: LVS and DRC pass (DRC on 145 of the die's 722 windows), slew over the limit on 679 pins at SS; after the ECO of `fc6ad80`, LVS and DRC pass | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
+| Routing, DRC, LVS, clock slew, electrical | none | on the detailed route of `10f1088` without the ECO: LVS and DRC pass (DRC on 145 of the die's 722 windows), slew over the limit on 679 pins at SS; after the ECO of `fc6ad80`, LVS and DRC pass, slew is over the limit on 250 pins at SS and capacitance on 3 pins at FF | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
 
 ## Open
 
 - The full-load window and the first-response bound (rows of `signoff/pending`). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, and a trial that answered every AtomicStore of a held line with CompDBIDResp still completed only 0.800 a cycle, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). Three mends of the first-response bound have landed: first operations oldest first (`564de48`), waiting fills and snoop data let through first (`55320ce`, [record](runs/2026-12-27-design-bug-mends.rst)), and each line-buffer macro arbitrated on its own with evictions of one half (`b5d3542`). The bound is still missed. A new line costs about 3.5 half-macro cycles (its fill, first read, eviction and write-back read), so the issue's random case at 0.85 requests a cycle with 70% new lines asks for about 4.2 half-macro cycles a cycle against the two macros' 2, and the bound allows nothing for other lines' fills or snoop data. Late data-array reads (a read waits for a free table line while about ten of the 24 wait for their write-back read) and late DBIDResps behind P3 stalls make the rest. Closing it needs more line-buffer port cycles than the macro list gives, a write-back fed from the eviction (a table change), or a decision on the bound. Coverage, mutants and the SRAM-enable check wait for these runs to pass.
 - The slow-run stream case passes with no margin on its AtomicLoad run (60 of 60 cycles). The walker's yield to a full write ring (10 cycles) was chosen by trial; yielding at once halved the full-load completion rate (0.636). The stream's new next-line rule has no directed case of its own.
 - Cells. The operand path v2 took synthesis from 102,977 to about 147,000 cells, over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal. Synthesis without ABC's buffers gives 139,399 cells on `80d88f9`; the buffers return in the placement repair.
-- Physical closure. The routed layout of `10f1088` misses setup by 113.7 ps (`opbuf_read_index` to `r_operand`, and the split clock gates' enables that the late P3 decision reaches: the table's `alloc_location`, `enq_line_slot`, `entry_count`, `entry_tail`, `head_desc` and `p3_line` and the ingress queue's `decoded_entry` and `decoded_head`, which are left as they are). The ECO's ten single-endpoint passes took it to -95.3 ps by the flow's extraction, so it cannot close this. Hold at FF (-7.7 ps) and the slew limit on 679 pins remain. The placement of `80d88f9` without ABC's buffers reads -30.5 ps with ideal clocks, against -112.2 ps for `10f1088`; its tree and route have not run ([record](runs/2026-12-28-first-clean-detailed-route.rst)).
+- Physical closure. The routed layout of `10f1088` misses setup by 113.7 ps (`opbuf_read_index` to `r_operand`, and the split clock gates' enables that the late P3 decision reaches: the table's `alloc_location`, `enq_line_slot`, `entry_count`, `entry_tail`, `head_desc` and `p3_line` and the ingress queue's `decoded_entry` and `decoded_head`, which are left as they are). The ECO's ten single-endpoint passes took it to -95.3 ps (sign-off read the same), so it cannot close this. The ECO met hold, and slew on 250 pins and capacitance on 3 remain. The placement of `80d88f9` without ABC's buffers reads -30.5 ps with ideal clocks, against -112.2 ps for `10f1088`; its tree and route have not run ([record](runs/2026-12-28-first-clean-detailed-route.rst)).
 - The ECO's write order is mended in `fc6ad80`: its database of the route of `10f1088` keeps the router's 464,867 patches and passes LVS and DRC. `make signoff` has not run on the current RTL, and neither IR drop with the current die's landings nor the power ratios could run, since sign-off takes its activity from `+test=workload`, which fails.
 - Design review row 51 (high, open): a burst of fills holds a line's dirty snoop data for the whole burst, 20 to 23 cycles in a directed case; letting an older flit go ahead of the fill was tried again with the age order and was no better.
 - Weaknesses seen and not yet covered. `da_rdata_ready` stays high during a BIST, so read data that the data array sends without a request would be taken. The identifier copy has two corners: with CTRL.LINK_UP left at 0 while the mesh stop raises the receive link, both links can later be in STOP with responses owed and a copy taken then would reach them, and a CTRL write made after a core reset while a hand-off waits is taken only at the next STOP. `+test=reset_both` catches the identifier bug with seed 1 only; seeds 2 to 6 send no flit inside its short window. The first-response mends were measured at N = 40 only in scratch copies of the bench, where more lines were late (7.1% to 11.8% in the case of lines held together) with a shorter longest wait. Nothing in the RTL checks that a line held back behind a waiting write is released within a set number of cycles. The stream case's allowance of about five cycles for each interrupting operation is not derived in the specification. The line-buffer arbitration by half is not covered by the Murphi pipeline model. The RTL's assertions wait for the first core reset, and six runs have not been started from a random state. The bench's agents share one random generator, so RTL and netlist builds get different stimulus. The 82 scan-enable pins of the `pclk` chain are held at 1 in shift and so are not timed.
