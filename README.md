@@ -31,7 +31,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Starting utilization | 48% | 48.9% on the floorplan of `10f1088` with its synthesis | `flow/floorplan.tcl` on `10f1088` ([record](runs/2026-12-27-layout-of-the-mended-rtl.rst)) | met |
 | Setup at SS, `func` | slack at least 0 | -95.3 ps (206 of 98,166 endpoints, TNS -4.1 ns, `opbuf_read_index` to `r_operand`) after the ECO of the detailed route of `10f1088`, -113.7 ps without it; -69.3 ps at its global route; -30.5 ps (37 endpoints) at the placement of `80d88f9` with ideal clocks | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)); `make place-endpoints` on `d04a92d` | open |
 | Hold at SS and FF | slack at least 0 | met in both modes at every corner after the ECO of the detailed route of `10f1088`; -0.6 ps at TT and -7.7 ps at FF without it | same | met on the routed layout of `10f1088` |
-| Setup and hold in `shift` | slack at least 0, every scan and clock-gate test pin timed | setup and hold met in `shift` after the ECO of the detailed route of `10f1088`, with `test_scan_en` free (147,509 hold endpoints against 98,150 in `func`); without the ECO, hold missed by 7.7 ps at FF as in `func` | `signoff run --only decks,timing` on the ECO of `fc6ad80` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | met on the routed layout of `10f1088` |
+| Setup and hold in `shift` | slack at least 0, every scan and clock-gate test pin timed | setup and hold met in `shift` after the ECO of the detailed route of `10f1088`, with `test_scan_en` free (147,509 hold endpoints against 98,150 in `func`); without the ECO, hold missed by 7.7 ps at FF as in `func`; the timed test pins were counted at placement (`flow/check_placed.tcl`) | `signoff run --only decks,timing` on the ECO of `fc6ad80` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | slack met on the routed layout of `10f1088` |
 | Global-route overflow | none before detailed routing | 0 after the congestion iterations (route 872 s) with 10% of the M4 to M7 tracks reserved, on `10f1088`; its detailed route ended with 0 violations after 8 iterations | `make global-route` and `make route` on `10f1088` | met |
 | Flops behind clock gates | at least 90% | 99.2% of 47,696 flops on the routed netlist of `10f1088` | same | met |
 | Idle power | at most 15% of full load | 2.9% on the synthesized netlist without tree or wires; 13.2% on the routed netlist of `bec6c8b` | `scripts/check_power_ratios.py` on `3374973` ([record](runs/2026-12-26-first-response-start-and-power-windows.rst)) and on `bec6c8b` ([record](runs/2026-12-26-power-split.rst)) | met on those netlists |
