@@ -87,6 +87,9 @@ Sign-off of both databases
    * - electrical
      - slew over the limit on 679 pins at SS, 66 at TT and 82 at FF in both modes (worst the SI pin of ``pair_low[44][89]``, 0.417 ns against 0.32); capacitance and fanout pass
      - slew over the limit on 250 pins at SS, 33 at TT and 32 at FF (worst ``_186249_/A1``, 0.562 ns); capacitance over on 2 to 3 pins (``wire62315/Y``, 25.0 fF against 23.04)
+   * - routing, macros, clocks, sdc, constrained, exceptions
+     - pass (the full run took 198 minutes at three jobs, most of it in the two timing audits)
+     - not run on the ECO's database in this session (clocks, sdc, constrained and exceptions were still running)
    * - power, ir
      - cannot run: the workload (``+test=workload``) fails its full-load window and first-response bound on the final netlist as on the RTL
      - the same

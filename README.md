@@ -4,7 +4,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Detailed route of 10f1088 on the 379.08 x 189.54 um die, drawn by flow/routed_picture.tcl from the database of the run in runs/2026-12-28-first-clean-detailed-route.rst](runs/layout_routed_10f1088.png)
 
-The design is **not signed off**. The RTL of this commit passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases, but misses the full-load rate and the 10-cycle first-response bound, so signoff's coverage and mutant checks cannot run either. The layout of `10f1088` (the RTL before the last two mends below) has been routed with no violation for the first time, in 48.5 minutes ([record](runs/2026-12-28-first-clean-detailed-route.rst)). Taken to GDS without the ECO, it passes sign-off's placement, grid, corners, parasitics, LVS and DRC checks, and misses setup by 113.7 ps at SS in `func`, hold by 7.7 ps at FF and the slew limit on 679 pins; power and IR cannot run while the workload fails. After the ECO, hold is met, setup misses by 95.3 ps and slew on 250 pins. The ECO's first database of that route failed DRC and LVS because the ECO wrote it after an extraction that drops the router's patches; with the write order of `fc6ad80` the ECO's database passes LVS and DRC. The RTL and synthesis of this commit, those of `80d88f9`, have not been laid out past placement.
+The design is **not signed off**. The RTL of this commit passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases, but misses the full-load rate and the 10-cycle first-response bound, so signoff's coverage and mutant checks cannot run either. The layout of `10f1088` (the RTL before the last two mends below) has been routed with no violation for the first time, in 48.5 minutes ([record](runs/2026-12-28-first-clean-detailed-route.rst)). Taken to GDS without the ECO, it passes sign-off's placement, macros, grid, routing, corners, parasitics, clocks, sdc, constrained, exceptions, LVS and DRC checks, and misses setup by 113.7 ps at SS in `func`, hold by 7.7 ps at FF and the slew limit on 679 pins; power and IR cannot run while the workload fails. After the ECO, hold is met, setup misses by 95.3 ps and slew on 250 pins. The ECO's first database of that route failed DRC and LVS because the ECO wrote it after an extraction that drops the router's patches; with the write order of `fc6ad80` the ECO's database passes LVS and DRC. The RTL and synthesis of this commit, those of `80d88f9`, have not been laid out past placement.
 
 ## RTL freeze
 
@@ -40,7 +40,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Static IR drop | at most 2.4% per rail at full load | cannot run on the route of `10f1088`: sign-off takes its activity from `+test=workload` on the final netlist, which fails as on the RTL; 1.69% on VDD and 2.26% on VSS on the first route iteration of `bec6c8b` with the old landings (macro power from Liberty, so estimates) | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
 | SRAM enables | none unused | cannot run while `+test=workload` fails | `scripts/check_sram_enables.py` on `3cddffe` | open |
 | Scan shift, BIST on the final netlist | every chain, all ten macros | 17 of 17 chains (47,678 flops) shift without loss on the routed netlist of `10f1088`; BIST on that netlist not run, since sign-off's gate simulation was left out of that run; 10 of 10 macros on the first route iteration of `d4147f3` | same | chains met, BIST open |
-| Routing, DRC, LVS, clock slew, electrical | none | on the detailed route of `10f1088` without the ECO: LVS and DRC pass (DRC on 145 of the die's 722 windows), slew over the limit on 679 pins at SS; after the ECO of `fc6ad80`, LVS and DRC pass, slew is over the limit on 250 pins at SS and capacitance on 3 pins at FF | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
+| Routing, DRC, LVS, clock slew, electrical | none | on the detailed route of `10f1088` without the ECO: routing, clocks, LVS and DRC pass (DRC on 145 of the die's 722 windows), slew over the limit on 679 pins at SS; after the ECO of `fc6ad80`, LVS and DRC pass, slew is over the limit on 250 pins at SS and capacitance on 3 pins at FF | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
 
 ## Open
 
