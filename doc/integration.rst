@@ -334,12 +334,12 @@ The interface specification (Far atomic engine interface) states three things th
 What is open
 ------------
 
-The design is not signed off. The only full sign-off run, on the first detailed-route iteration of ``d4147f3`` taken to GDS without the ECO (configuration of ``0ca53a9``), ended SIGNOFF FAIL with 17 checks passed. The misses that stand in ``signoff/pending`` and the README are these:
+The design is not signed off, and no full sign-off run has covered the current RTL. The last layout, of ``10f1088``, was routed with no violation and taken through the ECO of ``fc6ad80`` (run record "First clean detailed route, the ECO and sign-off of the layout of 10f1088"). Its sign-off runs of the layout, deck and timing checks leave these misses, which stand in ``signoff/pending`` and the README:
 
-- No detailed route has ended. The first iteration of ``bec6c8b`` left 53,035 violations, and the best route so far, the second iteration of ``d4147f3``, left 8,513. DRC (978 markers) and LVS (343 shorts on the second iteration) follow from them.
-- Setup at SS was -98.7 ps (TNS -10.0 ns) and hold at FF -48.2 ps on the second detailed-route iteration of ``d4147f3``. At global route of ``bec6c8b`` setup was -33.5 ps and hold -65.6 ps at SS, the hold misses on scan inputs in both. The ECO has not yet run on a finished route.
-- Clock slew at the typical corner was over its 60 ps on 11 clock pins of the first detailed-route iteration of ``bec6c8b``, read from the ``clocks`` check's timing run before its audits ended. Slew and capacitance were over their limits on 703 and 4 pins of the second iteration of ``d4147f3``.
-- Quarter-load power is 69.6% of full load against 40% (see Power).
-- The first response after the last snoop response took 39 cycles against 10 in the sustained run of the full sign-off run.
-- The cell count is 127,578 at global route of ``bec6c8b`` against the ceiling of 100,000, and the RTL with the operand path synthesizes to 144,796 cells.
-- The RTL of ``4ab3068``, which holds the operand path, passes 7 of the testbench's 16 items (``make bench``). Every run except ``ecc``, ``idle`` and ``quarter`` exceeds the first-response bound of 10 cycles (52 cycles in the sustained run). In the sustained run a run of 8-byte AtomicStore takes 130 cycles per 100 operations against 100, and the full-load window completes 0.639 operations a cycle against the 0.95 that the testbench asks. The ordering run expects fewer withheld DBIDs (16 and 8) than the engine gives (24). Neither the flow nor the views nor the own checks have run on this RTL.
+- Setup at SS in ``func`` is -95.3 ps (206 endpoints, TNS -4.1 ns) after the ECO. Hold and setup in ``shift`` are met at every corner.
+- Slew is over its limit on 250 pins at SS, and capacitance on 3 pins.
+- Power and IR drop cannot be measured, since sign-off takes its activity from the sustained run, which misses its budgets on the final netlist as on the RTL.
+- Quarter-load power was 69.6% of full load against 40% on the routed netlist of ``bec6c8b`` (see Power), and it has not been measured since.
+- The RTL passes 3 of the testbench's 12 runs. The sustained run completes 0.838 operations a cycle against 0.95 in its full-load window, and nine runs exceed the first-response bound of 10 cycles (55 cycles in the sustained run).
+- The cell count is 184,041 after the ECO of ``10f1088`` against the ceiling of 100,000, and the current RTL synthesizes to 139,399 cells.
+- The RTL after ``10f1088`` (the stream switch, the line-buffer halves and synthesis without ABC's buffers) has been placed but not routed.
