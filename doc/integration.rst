@@ -140,7 +140,7 @@ Both resets are active low, asserted asynchronously and released through a two-s
      - Clears every ``clk`` register that has a reset. While it is low and for two ``clk`` cycles after its release, both CHI links are in STOP, no credit or flit is sent, and every ``ready`` and ``valid`` output of the data-array and tag ports is low. Every pending line, queued operation, credit and unsent response is forgotten, and a running BIST stops with BIST_DONE low. STATUS.CORE_RESET reads 1, and an APB access to a core register answers at once with ``apb_pslverr``. The ``pclk`` registers keep their values, STATUS.PAIR_ERROR included. The transmit link requests activation at the third rising edge of ``clk`` after ``rst_n`` rises if CTRL.LINK_UP is 1, and credits are granted afresh. It is the slice reset, so your mesh stop link layer, tag pipeline and data array must be reset with it, and the data array must drop the reads that it owes.
    * - ``presetn``
      - 40 ns (4 ``pclk`` cycles)
-     - Returns the APB registers to their reset values and abandons a core register access in flight. ``apb_pready`` is low while it is asserted. The core carries on with its traffic, counters and any running BIST. CTRL reads LINK_UP 1 and NODE_ID and CORE_BASE 0, but the core keeps its own copy of the identifiers, so traffic carries on with the programmed ones. Write them again before the links next stop, since the core takes CTRL's values whenever both links are in STOP (interface specification, APB).
+     - Returns the APB registers to their reset values and abandons a core register access in flight. ``apb_pready`` is low while it is asserted. The core carries on with its traffic, counters and any running BIST. CTRL reads LINK_UP 1 and NODE_ID and CORE_BASE 0, but the core keeps its own copy of the identifiers, so traffic carries on with the programmed ones. Write them again before the links next stop, since the core takes CTRL's values whenever the receive link is in STOP and either the transmit link is in STOP or the engine is idle (interface specification, APB).
 
 The minimum length lets a reset pass the synchronizer on each side of every crossing and one more ``pclk`` cycle of handshake (specification, section Resets). The block resets correctly with either reset alone, with both together and with overlapping resets. The testbench runs ``reset_core``, ``reset_apb`` and ``reset_both`` check this and passed on the frozen RTL (``33dde72``), and on the RTL of ``4ab3068`` they stop only on the first-response bound (see What is open).
 
