@@ -77,7 +77,8 @@
       "+test=snoop",
       "+test=ordering",
       "+test=credits",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=full_load"
     ]
   },
   "spec": "doc/specification.rst",

@@ -455,6 +455,7 @@ module atomic_engine_tb;
       "workload": traffic.workload();
       "idle": traffic.idle();
       "quarter": traffic.quarter();
+      "full_load": traffic.full_load();
       "random": traffic.random_traffic();
       "ecc": directed.ecc();
       "snoop": begin

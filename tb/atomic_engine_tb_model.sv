@@ -32,6 +32,8 @@ package reference_model_pkg;
   int snoop_delay_min = 2;
   int snoop_delay_max = 12;
   int far_percent = 0;
+  int handoff_plan_percent = 0;
+  int handoff_dirty_percent = 0;
 
   // A BIST may be running from the START write until STATUS shows it done, so the receive link may wait in ACTIVATE
   bit bist_window = 1'b0;
@@ -112,6 +114,7 @@ package reference_model_pkg;
     logic [127:0] expected_old;
     bit expected_error;
     logic [575:0] line_after;
+    logic [575:0] line_before;
 
     // progress
     bit request_sent;
@@ -185,6 +188,7 @@ package reference_model_pkg;
       slice_write = 1'b0;
       slice_data = '0;
       error_mask = '0;
+      line_before = '0;
       expected_old = '0;
       expected_error = 1'b0;
       request_sent = 1'b0;
@@ -453,6 +457,7 @@ package reference_model_pkg;
       int other;
 
       // apply the plan of a fresh hand-off
+      r.line_before = l.stored;
       if (r.has_plan) begin
         l.stored = normalize_line(l.stored);
         if (r.slice_write) begin
@@ -511,6 +516,25 @@ package reference_model_pkg;
         end
       end
       r.line_after = normalize_line(l.stored);
+    endfunction
+
+    // Give a fresh hand-off one to four sharers as it is presented, so that the chance applies to new lines alone.
+    // The request and the later ones of its line are evaluated again, which is safe since none has been handed off.
+    static function void plan_fresh(input request_record r);
+      line_record l;
+      logic [63:0] sharers;
+      int count;
+      l = lines[r.line];
+      sharers = '0;
+      count = random_range(1, 4);
+      while ($countones(sharers) < count) begin
+        sharers[random_range(0, 63)] = 1'b1;
+      end
+      plan_snoops(r, sharers, chance(handoff_dirty_percent) ? pick_core(sharers) : -1);
+      l.stored = r.line_before;
+      for (int p = r.position; p < l.requests.size(); p++) begin
+        evaluate(l.requests[p], l);
+      end
     endfunction
 
     // hand a request to the mesh and tag agents

@@ -335,7 +335,9 @@ package scoreboard_pkg;
       l = lines[r.line];
       data_result = r.kind != KIND_STORE;
       later = 1'b0;
-      for (int p = 0; p < r.position; p++) begin
+
+      // start at the first unreleased request, since every earlier one is released and so of an older allocation
+      for (int p = l.released; p < r.position; p++) begin
         q = l.requests[p];
         if (!same_allocation(q, l)) begin
           continue;

@@ -44,6 +44,9 @@ module tag_agent
     l = lines[r.line];
     location = int'(l.location);
     r.fresh = l.accepted == l.released;
+    if (r.fresh && !r.has_plan && handoff_plan_percent > 0 && chance(handoff_plan_percent)) begin
+      model::plan_fresh(r);
+    end
     sharers = '0;
     state = 2'd0;
     if (r.has_plan && !r.fresh) begin

@@ -427,6 +427,126 @@ module traffic_tests
     check_budgets();
   endtask
 
+  // Full load of the Back-pressure section, drawn again from each seed after a core reset
+  localparam int DRAW_REQUESTS = 9000;
+  localparam int DRAW_WINDOW_FIRST = 3000;
+  localparam int DRAW_WINDOW_LAST = 9000;
+  localparam int DRAW_RUN = 40;
+  localparam int DRAW_AHEAD = 4;
+  localparam real DRAW_RATE_MIN = 0.84;
+
+  task automatic draw_settings();
+    atomic_engine_tb.nominal_settings();
+    operand_delay_min = OPERAND_DELAY_MIN;
+    operand_delay_max = OPERAND_DELAY_MAX;
+    far_percent = 0;
+    snoop_delay_min = 2;
+    snoop_delay_max = 24;
+    read_latency_min = 2;
+    read_latency_max = 12;
+    handoff_plan_percent = 22;
+    handoff_dirty_percent = 35;
+  endtask
+
+  // clear the engine and the model, then bring the links up with the IDs of the next seed
+  task automatic restart_draw(input int value);
+    atomic_engine_tb.check_credits_returned();
+    atomic_engine_tb.core_reset_pulse(RESET_NS);
+    atomic_engine_tb.wait_pclk(4);
+    atomic_engine_tb.seed = value;
+    void'($urandom(value));
+    node_id = random_node();
+    core_base = random_node();
+    atomic_engine_tb.apb.expect_write(REG_CTRL, atomic_engine_tb.ctrl_value(1'b1));
+    atomic_engine_tb.mesh.transmit_link(1'b1);
+    atomic_engine_tb.mesh.receive_link(1'b1);
+    $display("core reset, seed %0d from cycle %0d, node %h, core base %h", value, cycle, node_id, core_base);
+  endtask
+
+  // One request a cycle in runs of 40, run k on hot line k mod 4 with type and size k mod 6. Returns the rates over
+  // the window.
+  task automatic full_load_draw(output real taken, output real completed);
+    request_record r;
+    longint first;
+    int made;
+    int run;
+    int lead;
+    int fresh;
+    int shared;
+    int dirty;
+    draw_settings();
+    traffic::choose_lines(4, 0);
+    first = cycle + 2;
+    made = 0;
+
+    // issue each request a few ahead of the mesh stop and the tag pipeline
+    while (made < DRAW_REQUESTS) begin
+      lead = (next_request > next_handoff) ? next_request : next_handoff;
+      while (made < DRAW_REQUESTS && requests.size() < lead + DRAW_AHEAD && first + longint'(made) <= cycle + 2) begin
+        run = made / DRAW_RUN;
+        r = typed_request(hot_lines[run % hot_lines.size()], type_kind(run % TYPES), type_size(run % TYPES));
+        r.offer_cycle = first + longint'(made);
+        r.handoff_cycle = r.offer_cycle;
+        model::issue(r);
+        made++;
+      end
+      atomic_engine_tb.wait_cycles(1);
+    end
+    while (cycle <= first + DRAW_WINDOW_LAST) begin
+      atomic_engine_tb.wait_cycles(1);
+    end
+
+    // rates over the window, from the cycle of the first request
+    taken = real'(taken_at[first + DRAW_WINDOW_LAST] - taken_at[first + DRAW_WINDOW_FIRST]) /
+            real'(DRAW_WINDOW_LAST - DRAW_WINDOW_FIRST);
+    completed = real'(done_at[first + DRAW_WINDOW_LAST] - done_at[first + DRAW_WINDOW_FIRST]) /
+                real'(DRAW_WINDOW_LAST - DRAW_WINDOW_FIRST);
+    atomic_engine_tb.drain(8000);
+    check_operations();
+
+    // count the new lines and their snoop rounds
+    fresh = 0;
+    shared = 0;
+    dirty = 0;
+    foreach (requests[i]) begin
+      if (requests[i].fresh) begin
+        fresh++;
+        shared += int'(requests[i].handoff_sharers != 0);
+        dirty += int'(requests[i].handoff_sharers != 0 && requests[i].dirty_core >= 0);
+      end
+    end
+    $display("  %0d new lines, %0d with sharers, %0d of those with a dirty answer, drained at cycle %0d", fresh, shared, dirty,
+             cycle);
+  endtask
+
+  // full load over several seeds; any draw below the rate fails the run
+  task automatic full_load();
+    int draws;
+    real taken;
+    real completed;
+    real lowest;
+    draws = atomic_engine_tb.seeds_of_run(8);
+    atomic_engine_tb.watchdog_limit = 16000 * draws + 4000;
+    atomic_engine_tb.start_engine(random_node(), random_node());
+    lowest = 1.0;
+    for (int draw = 0; draw < draws; draw++) begin
+      if (draw > 0) begin
+        restart_draw(atomic_engine_tb.seed + 1);
+      end
+      full_load_draw(taken, completed);
+      $display("full load draw %0d of %0d, seed %0d: %.4f requests taken and %.4f operations completed a cycle over cycles %0d to %0d",
+               draw + 1, draws, atomic_engine_tb.seed, taken, completed, DRAW_WINDOW_FIRST, DRAW_WINDOW_LAST);
+      if (completed < DRAW_RATE_MIN) begin
+        budget_miss($sformatf("full load draw %0d (seed %0d) completes %.4f operations a cycle, at least %.2f needed", draw + 1,
+                              atomic_engine_tb.seed, completed, DRAW_RATE_MIN));
+      end
+      lowest = (completed < lowest) ? completed : lowest;
+    end
+    $display("full load: lowest %.4f operations completed a cycle in %0d draws", lowest, draws);
+    handoff_plan_percent = 0;
+    check_budgets();
+  endtask
+
   // activity for the partial-load power bound: the full-load pattern at one request every four cycles (review finding 7)
   task automatic quarter();
     longint offer;
