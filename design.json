@@ -77,8 +77,7 @@
       "+test=snoop",
       "+test=ordering",
       "+test=credits",
-      "+test=random +seed=1",
-      "+test=full_load"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -456,7 +456,10 @@ module atomic_engine_tb;
       "idle": traffic.idle();
       "quarter": traffic.quarter();
       "full_load": traffic.full_load();
-      "random": traffic.random_traffic();
+      "random": begin
+        traffic.random_traffic();
+        traffic.full_load();
+      end
       "ecc": directed.ecc();
       "snoop": begin
         directed.snoop();
