@@ -102,6 +102,7 @@ module issue_scheduler
 
   localparam int PICK_BITS = $clog2(LINES);
   localparam int FLIGHT_DEPTH = 8;
+  localparam int STALL_CYCLES = 7;
 
   // pick
   logic first_found;
@@ -162,6 +163,7 @@ module issue_scheduler
   logic next_switch;
   logic next_headless;
   logic stream_wanted;
+  logic [2:0] stall_count;
   logic stream_stalled;
   logic [OP_BITS-1:0] stream_tail;
   logic cand_last;
@@ -426,19 +428,24 @@ module issue_scheduler
   // next line's head waits for its operand or its snoops.
   assign next_blocked = next_valid && (next_line & line_head & ~(first_ready | spread_ready)) != '0;
 
-  // Note a cycle in which the streaming line waits for an operand. P3
+  // Count the cycles in which the streaming line waits for an operand. P3
   // learns of the wait a cycle later, so that the line's joins go to the
-  // RAM behind the walker and the line stays loose, and the stream can be
-  // given up from the next cycle on.
+  // RAM behind the walker and the line stays loose, and the stream is given
+  // up only after a wait longer than the short operand delays. A shorter
+  // count gives the stream up in nearly every run at full load, and the
+  // line that takes it is often one that has just become the next line.
   always_ff @(posedge clk) begin
     if (reset) begin
-      stream_stalled <= 1'b0;
-    end else begin
-      stream_stalled <= stream_valid && cand_valid && !cand_ready && !stream_drop;
+      stall_count <= '0;
+    end else if (!(stream_valid && cand_valid && !cand_ready) || stream_drop) begin
+      stall_count <= '0;
+    end else if (!stream_stalled) begin
+      stall_count <= stall_count + 3'd1;
     end
   end
 
-  assign stream_waiting = stream_stalled;
+  assign stream_waiting = stall_count != '0;
+  assign stream_stalled = stall_count == 3'(STALL_CYCLES);
 
   // A line issued from its head while no run is streaming becomes the
   // streaming line, and the walker starts on the rest of its queue. A next
