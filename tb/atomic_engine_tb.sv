@@ -458,7 +458,7 @@ module atomic_engine_tb;
       "full_load": traffic.full_load();
       "random": begin
         traffic.random_traffic();
-        traffic.full_load();
+        traffic.full_load(1'b1);
       end
       "ecc": directed.ecc();
       "snoop": begin

@@ -519,15 +519,20 @@ module traffic_tests
              cycle);
   endtask
 
-  // full load over several seeds; any draw below the rate fails the run
-  task automatic full_load();
+  // Full load over several seeds; any draw below the rate fails the run. After other traffic in the same run, the
+  // first draw starts from a core reset with seed 1, so that the draws are those of a run of their own.
+  task automatic full_load(input bit after_other = 1'b0);
     int draws;
     real taken;
     real completed;
     real lowest;
     draws = atomic_engine_tb.seeds_of_run(8);
-    atomic_engine_tb.watchdog_limit = 16000 * draws + 4000;
-    atomic_engine_tb.start_engine(random_node(), random_node());
+    atomic_engine_tb.watchdog_limit = cycle + 16000 * draws + 4000;
+    if (after_other) begin
+      restart_draw(1);
+    end else begin
+      atomic_engine_tb.start_engine(random_node(), random_node());
+    end
     lowest = 1.0;
     for (int draw = 0; draw < draws; draw++) begin
       if (draw > 0) begin
