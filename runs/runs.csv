@@ -95,3 +95,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-28 placement of the merged mends without ABC's buffers,d04a92d (make place-endpoints),placement,-30.5,-373,-,-,-,-,"139,399 cells after synthesis; 37 violating endpoints with ideal clocks (read_check and da_rdata_ready)"
 2026-12-28 sign-off of the ECO with the write order mended,10f1088 (flow of fc6ad80),GDS,-95.3,-4103,met at every corner,0,0 judged on 145 of 722 windows,33320,"lvs and drc pass; slew over the limit on 250 pins at SS and capacitance on 3 at FF; the ECO took 64 minutes"
 2026-12-28 full-load draws with the stream count restored,089274f (bench of 0d0b20a),RTL,-,-,-,-,-,-,"eight draws of the issue's full-load traffic complete 0.8395 to 0.8567 a cycle (0.6977 to 0.8567 on 80d88f9); slow-run stream case 61 of 60 cycles"
+2026-12-28 trial of a write-back from the eviction (not merged),rtl31b with runs/2026-12-28-write-back-from-eviction.patch,RTL,-,-,-,-,-,-,"case B's 800 requests taken in 1,956 cycles against 3,864, but 428 of 568 lines late (P3 waits for a free table entry in 58% of the cycles); case A 6 of 39 late"
