@@ -57,7 +57,7 @@ A second candidate let a held line with a ready head and more operations take th
 
 These are the figures of ``+test=full_load`` alone. In ``+test=random`` the first draw reads 0.6900 on ``80d88f9`` and 0.8472 on ``089274f``, and the rest are the same. At N = 40 (``LINES`` and the bench's ``PENDING_LINES`` set to 40 in a scratch copy) every draw gave the same figure on both RTL versions. The RTL of ``10f1088`` gave the figures of ``089274f`` draw for draw.
 
-Two draws stay under 0.84 by 0.0005 and 0.0002, so the new test still fails, and that is listed. A count of every cycle of the eight draws, drains included, in a scratch copy of the scheduler (not committed) found an issue in about 83% of them. Issue waited for result-queue room in about 8%, behind the held issue register (the second cycle of a 32-byte AtomicCompare) in about 4.5%, for an operand of the streaming line in 1 to 2% and at a walker gap in about 1.4%. RSP carries a DBIDResp for every request and a Comp for every AtomicStore that is answered late, and the draws differ mostly in the wait for result-queue room.
+Two draws stay under 0.84 by 0.0005 and 0.0002, so the new test still fails, and that is listed. A count of every cycle of the eight draws, drains included, in a scratch copy of the scheduler (not committed) found an issue in about 83% of them. Issue waited for result-queue room in about 8%, behind the held issue register (the second cycle of a 32-byte AtomicCompare) in about 4.5%, for an operand of the streaming line in 1 to 2% and at a walker gap in about 1.4%. RSP carries a DBIDResp for every request and a Comp for every AtomicStore that is answered late, and a count of RSP flits in the same kind of scratch copy found RSP busy in 96.1% to 97.1% of the cycles of each draw's window. At 0.8398 operations a cycle and 96.1% busy, RSP carries about 1.14 flits an operation, so about 86% of the AtomicStores are answered late, because a run's first operation executes only after its operand has come, and the DBIDResps of the stores that arrived before then have already left. The draws differ mostly in that share.
 
 Slow-run stream case
 --------------------
