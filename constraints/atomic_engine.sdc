@@ -130,16 +130,13 @@ if {!$scan_enable_held} {
     set_input_delay {*}$core -min 0 $enable
 }
 
-# In shift the scan enable also reaches the SE pins of chain 16, which pclk
-# shifts, so time it against pclk as well. Each clock's copy of the enable
-# then reaches the other clock's registers, where the crossing bounds above
-# would apply, so cut those paths and leave each copy to its own clock.
+# The scan enable is timed against clk, which clocks every clock gate and every
+# chain but 16. Timed against pclk as well, its paths to the other clock's
+# registers would be crossings, and a crossing's bound of one core period
+# cannot cover the port budget of half the shift period. So in shift the SE
+# pins of the pclk chain are held at 1 instead, and they are not timed.
 if {$mode eq "shift"} {
-    set enable [get_ports test_scan_en]
-    set_input_delay {*}$apb -max $scan_budget -add_delay $enable
-    set_input_delay {*}$apb -min 0 -add_delay $enable
-    set_false_path -from [get_clocks pclk] -through $enable -to [get_clocks clk]
-    set_false_path -from [get_clocks clk] -through $enable -to [get_clocks pclk]
+    set_case_analysis 1 [get_pins -of_objects [all_registers -clock pclk] -filter "name == SE"]
 }
 
 # In func the flow times the enable for hold alone, which does not depend on

@@ -119,7 +119,7 @@ Every port is registered inside the block, and no path runs from an input to an 
      - the same
      - not applicable
 
-The last column is the period less the budget and the setup uncertainty (specification, section Clocks and modes). ``test_mode`` is held by case analysis in each mode and has no budget, and ``test_scan_en`` is held at 0 in ``func``, so you hold both at 0 in function. In ``shift``, ``test_scan_en`` is timed against ``clk``, which clocks every clock gate and chains 0 to 15, and against ``pclk``, which clocks chain 16, with the budget of the scan ports. Each of the two is timed only to its own clock's registers.
+The last column is the period less the budget and the setup uncertainty (specification, section Clocks and modes). ``test_mode`` is held by case analysis in each mode and has no budget, and ``test_scan_en`` is held at 0 in ``func``, so you hold both at 0 in function. In ``shift``, ``test_scan_en`` is timed against ``clk``, which clocks every clock gate and chains 0 to 15. The SE pins of chain 16 are held at 1 in ``shift`` instead, so the enable is not timed at that chain's flops.
 
 One hold miss concerns you directly. The first flop of scan chain 8 is clocked later than the mean arrival that its input's budget counts from (173 ps later at global route of ``bec6c8b``), so the path from ``test_scan_in[8]`` missed hold by 65.6 ps at SS there, and by 48.2 ps at FF on the second detailed-route iteration of ``d4147f3``. The ECO's hold repair took that kind of miss to +1.3 ps in its trial on ``d4147f3``, but has not run on a finished route.
 

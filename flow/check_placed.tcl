@@ -87,9 +87,9 @@ foreach net {VDD VSS} {
     }
 }
 
-# Fail on a test pin that shift leaves untimed: every clock gate's SE and every
-# scan flop's SI and SE. OpenSTA passes no clock through a gate whose test pin
-# is held at 1.
+# Fail on a test pin that shift leaves untimed: every clock gate's SE, every
+# scan flop's SI and the SE of every scan flop on clk (the pclk chain's are
+# held). OpenSTA passes no clock through a gate whose test pin is held at 1.
 puts "Checking shift timing"
 unset_path_exceptions -from [get_ports test_scan_en]
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
@@ -97,10 +97,11 @@ set ::env(SIGNOFF_MODE) shift
 source $::env(ENGINE_SDC)
 sta::find_delays
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set core_flops [get_cells -filter "ref_name =~ SDF*" [all_registers -clock clk]]
 set groups [list \
     "clock gate SE" [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"] \
     "scan flop SI" [get_pins -of_objects $scan_flops -filter "name == SI"] \
-    "scan flop SE" [get_pins -of_objects $scan_flops -filter "name == SE"]]
+    "clk scan flop SE" [get_pins -of_objects $core_flops -filter "name == SE"]]
 foreach {label pins} $groups {
     set untimed {}
     foreach pin $pins {
