@@ -67,7 +67,21 @@ With the count restored, the slow-run case of ``+test=ordering`` takes 61 cycles
 Scan enables of chain 16
 ------------------------
 
-The shift mode held the SE pins of the ``pclk`` registers at 1, so nothing timed ``test_scan_en`` to chain 16. ``89f6ab2`` gives the port a ``pclk`` input delay beside its ``clk`` one in ``shift`` and cuts each clock's copy from the other clock's registers, where the crossing bounds would apply. OpenROAD on the ECO's database of the route of ``10f1088``, with this SDC in ``shift``, timed the 83 SE pins of the ``pclk`` registers: 4,042.9 ps of setup slack at the slow corner and 415.4 ps of hold slack at the fast corner. ``flow/check_placed.tcl`` now asks for every scan flop's SE to be timed (``dc10031``). On a global placement of the current netlist it counts 47,686 of 47,686, and with the constraints of ``b925807`` it fails on 83 untimed pins. Sign-off has not yet timed these pins on a layout.
+The shift mode holds the SE pins of the ``pclk`` registers at 1, so nothing times ``test_scan_en`` to chain 16. ``89f6ab2`` gave the port a ``pclk`` input delay beside its ``clk`` one in ``shift`` and cut each clock's copy from the other clock's registers with false paths. OpenROAD on the ECO's database of the route of ``10f1088``, with that SDC in ``shift``, timed the 83 SE pins of the ``pclk`` registers at 4,042.9 ps of setup slack at the slow corner and 415.4 ps of hold slack at the fast corner. The CI trial of ``f674a4d`` then failed in ``signoff run --early`` on its global placement:
+
+.. code-block:: text
+
+   FAIL  constrained  18 of 19 items passed, 219 s
+           fail crossings/shift: clk to pclk: no bound on the paths to u_apb_registers.apb_prdata[0]$_SDFFE_PP0P_/SE, ... and 81 more; pclk to clk: no bound on the paths to _222486_/SE, _222487_/SE and 48432 mo
+
+Bounding the same paths with ``set_max_delay -ignore_clock_latency`` by the shift period (10 ns, which the enable meets against its own clock, 3,939.8 ps of slack in OpenROAD) passed ``constrained`` but failed ``sdc``:
+
+.. code-block:: text
+
+   FAIL  sdc          22 of 23 items passed, 376 s
+           fail limits/shift: set_max_delay: 10 (at most 1.111)
+
+The limits cap every ``set_max_delay`` at 1.111 ns, the functional core period, and ask for an input budget of at least 5 ns on every port in shift, so a copy of the enable on the other clock can be neither cut nor bounded. ``b6a2936`` holds the 83 pins at 1 again, and they are listed as untimed in ``signoff/pending``. The limit's comment calls the bound one core period, which is 10 ns in shift.
 
 What was not checked
 --------------------

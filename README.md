@@ -10,7 +10,7 @@ The design is **not signed off**. The RTL of this commit passes 3 of the testben
 
 The RTL is frozen again at `35fb86f`, after the operand path was redesigned (head pairs, a pool of 49 pairs and bank records, so that the run and spread budgets hold for every operation type and size) and after the last batch of changes of the first full pass: 24 pending lines, the hand-off check with `STATUS.PAIR_ERROR`, outbound data held at 0 between transfers, a write-back that waits for its own line's read, state flops gated by groups, the early AtomicStore answer, the next line in the stream buffer and the order at the line-buffer port. Each later change to the RTL names the report, review row or failing test that calls for it. The outline is sized from the synthesis of the operand path for 48% utilization after scan: a die of 379.08 x 189.54 um (71,851 um2) and a core of 376.92 x 187.38 um (70,627 um2) inside a 1.08 um margin. The synthesis of the frozen RTL (147,857 cells, and 27,953 um2 of cells after 47,225 flops are swapped for scan) fills it to 48.6% with the 6,389 um2 of macros, within the target's one point (`scripts/check_floorplan.py` reads 48.7% on the global placement of CI on `2592e4f`). The die is larger than the goal of 51,965 um2, which was set with the outline of 32 lines before the operand path was redesigned, so that goal stands in `signoff/pending`.
 
-Changes after the freeze, each named by its report: seven timing changes from placement reports (`fc57342`, `6151a1c`, `f1be792`, `4666047`, `1206384`, `ff7f4f0`, `955166a`), each of which leaves all twelve bench runs the same cycle for cycle ([record](runs/2026-12-27-rtl-timing-at-placement.rst)), and an eighth from the tree of `4ddf93c` (`5ea4bb6`, the DBID queue's entry gates, the same cycle for cycle); the refill hold of the table for late DBIDResps (`eae08b4`) and the RTL assertions waiting for the first core reset (`9e18cc4`) ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)); and the mends of four design bugs found on the layout, each with its case in the testbench that fails on `4ddf93c` ([record](runs/2026-12-27-design-bug-mends.rst)): the receive link held in ACTIVATE during a BIST (`af63cf0`), the core's own copy of NODE_ID and CORE_BASE (`5439dd5`), the stream given up by a line that cannot issue (`16c048d`), and first operations oldest first with fills and snoop data let through first (`564de48`, `55320ce`). The shift mode's constraints now time every clock gate and scan pin (`a12e59b`), and sign-off's IR sources are the current die's landings (`3dbbf1d`). After the layout of `10f1088`, the stream's next line may hold part of its queue in the descriptor RAM, which the switch walks, and the stream is given up after one cycle of waiting (`15d3d6a`, `f8f8b8a`), which mends the slow-run stream case; each half-line macro of the line buffer is arbitrated on its own and an eviction writes only the halves that changed (`b5d3542`); and ABC maps without its last buffering step (`d04a92d`), since the merged mends synthesized to 150,112 cells. The stream is again given up only after seven cycles of waiting (`089274f`), since the one-cycle rule collapsed full load in seven of eight draws of the issue's traffic, and the shift mode times `test_scan_en` against `pclk` too, so that the scan enables of chain 16 are timed (`89f6ab2`) ([record](runs/2026-12-28-stream-count-and-full-load-draws.rst)). The outline is unchanged, and synthesis of `089274f` gives 139,240 cells.
+Changes after the freeze, each named by its report: seven timing changes from placement reports (`fc57342`, `6151a1c`, `f1be792`, `4666047`, `1206384`, `ff7f4f0`, `955166a`), each of which leaves all twelve bench runs the same cycle for cycle ([record](runs/2026-12-27-rtl-timing-at-placement.rst)), and an eighth from the tree of `4ddf93c` (`5ea4bb6`, the DBID queue's entry gates, the same cycle for cycle); the refill hold of the table for late DBIDResps (`eae08b4`) and the RTL assertions waiting for the first core reset (`9e18cc4`) ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)); and the mends of four design bugs found on the layout, each with its case in the testbench that fails on `4ddf93c` ([record](runs/2026-12-27-design-bug-mends.rst)): the receive link held in ACTIVATE during a BIST (`af63cf0`), the core's own copy of NODE_ID and CORE_BASE (`5439dd5`), the stream given up by a line that cannot issue (`16c048d`), and first operations oldest first with fills and snoop data let through first (`564de48`, `55320ce`). The shift mode's constraints now time every clock gate and scan pin (`a12e59b`), and sign-off's IR sources are the current die's landings (`3dbbf1d`). After the layout of `10f1088`, the stream's next line may hold part of its queue in the descriptor RAM, which the switch walks, and the stream is given up after one cycle of waiting (`15d3d6a`, `f8f8b8a`), which mends the slow-run stream case; each half-line macro of the line buffer is arbitrated on its own and an eviction writes only the halves that changed (`b5d3542`); and ABC maps without its last buffering step (`d04a92d`), since the merged mends synthesized to 150,112 cells. The stream is again given up only after seven cycles of waiting (`089274f`), since the one-cycle rule collapsed full load in seven of eight draws of the issue's traffic, and a trial of timing `test_scan_en` against `pclk` too in shift (`89f6ab2`) was taken back (`b6a2936`), since signoff's limits leave no constraint that both times it and passes ([record](runs/2026-12-28-stream-count-and-full-load-draws.rst)). The outline is unchanged, and synthesis of `089274f` gives 139,240 cells.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Starting utilization | 48% | 48.9% on the floorplan of `10f1088` with its synthesis | `flow/floorplan.tcl` on `10f1088` ([record](runs/2026-12-27-layout-of-the-mended-rtl.rst)) | met |
 | Setup at SS, `func` | slack at least 0 | -95.3 ps (206 of 98,166 endpoints, TNS -4.1 ns, `opbuf_read_index` to `r_operand`) after the ECO of the detailed route of `10f1088`, -113.7 ps without it; -69.3 ps at its global route; -30.5 ps (37 endpoints) at the placement of `80d88f9` with ideal clocks | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)); `make place-endpoints` on `d04a92d` | open |
 | Hold at SS and FF | slack at least 0 | met in both modes at every corner after the ECO of the detailed route of `10f1088`; -0.6 ps at TT and -7.7 ps at FF without it | same | met on the routed layout of `10f1088` |
-| Setup and hold in `shift` | slack at least 0, every scan and clock-gate test pin timed | setup and hold met in `shift` after the ECO of the detailed route of `10f1088`, with `test_scan_en` free (147,509 hold endpoints against 98,150 in `func`), but with the 83 scan enables of the `pclk` chain held at 1 and so untimed; without the ECO, hold missed by 7.7 ps at FF as in `func`. The constraints of `89f6ab2` time those 83 pins too: OpenROAD on the same database read 4,042.9 ps of setup and 415.4 ps of hold slack on them; sign-off has not timed them yet | `signoff run --only decks,timing` on the ECO of `fc6ad80` ([record](runs/2026-12-28-first-clean-detailed-route.rst)); OpenROAD on its database | open until sign-off times the `pclk` chain's enables |
+| Setup and hold in `shift` | slack at least 0, every scan and clock-gate test pin timed | setup and hold met in `shift` after the ECO of the detailed route of `10f1088`, with `test_scan_en` free (147,509 hold endpoints against 98,150 in `func`), but with the 83 scan enables of the `pclk` chain held at 1 and so untimed; without the ECO, hold missed by 7.7 ps at FF as in `func`. Timing them with a `pclk` copy of the enable (`89f6ab2`) read 4,042.9 ps of setup and 415.4 ps of hold slack in OpenROAD on the same database, but signoff cannot accept the copy's paths to the other clock: as false paths they fail its constrained check, and bounded by the shift period they exceed the limits' 1.111 ns cap on `set_max_delay`, so `b6a2936` holds the pins at 1 again and the 83 stay untimed (`signoff/pending`) | `signoff run --only decks,timing` on the ECO of `fc6ad80` ([record](runs/2026-12-28-first-clean-detailed-route.rst)); OpenROAD on its database; `signoff run --early` on the CI trial's placement | open (83 scan enables untimed) |
 | Global-route overflow | none before detailed routing | 0 after the congestion iterations (route 872 s) with 10% of the M4 to M7 tracks reserved, on `10f1088`; its detailed route ended with 0 violations after 8 iterations | `make global-route` and `make route` on `10f1088` | met |
 | Flops behind clock gates | at least 90% | 99.2% of 47,696 flops on the routed netlist of `10f1088` | same | met |
 | Idle power | at most 15% of full load | 2.9% on the synthesized netlist without tree or wires; 13.2% on the routed netlist of `bec6c8b` | `scripts/check_power_ratios.py` on `3374973` ([record](runs/2026-12-26-first-response-start-and-power-windows.rst)) and on `bec6c8b` ([record](runs/2026-12-26-power-split.rst)) | met on those netlists |
