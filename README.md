@@ -69,4 +69,4 @@ Tools the project needs: the `signoff` command (the project's sign-off; only its
 | `make own-checks-cases` | each own check on its bad input in `tests/cases`, which it must fail |
 | `make model` | both Murphi models (outside CI) |
 
-Each flow stage reruns when the content of its inputs changes, so `build/` can be kept between sessions. The thread count (`NUM_CORES`, 8) is one of those inputs, since runs repeat exactly only at a fixed count. CI aims at 20 minutes; a clean clone of `26113b2` passed `.ci/run` with an empty `HOME` in 1,258 s with no other run on the machine, and one of `80d88f9` in 1,488 s beside a 12-thread ECO run. Synthesis of this RTL takes about 10 minutes and placement about 20.
+Each flow stage reruns when the content of its inputs changes, so `build/` can be kept between sessions. The thread count (`NUM_CORES`, 8) is one of those inputs, since runs repeat exactly only at a fixed count. CI aims at 20 minutes; a clean clone of `26113b2` passed `.ci/run` with an empty `HOME` in 1,258 s with no other run on the machine, one of `80d88f9` in 1,488 s beside a 12-thread ECO run, and one of `d7433b2` in 1,359 s beside the placement and clock tree of the layout of `089274f`. Synthesis of this RTL takes about 10 minutes and placement about 20.
