@@ -34,9 +34,16 @@ Stages
      - -11.7 / -34
      - -27.4 / -7.9
      - 178,179
+   * - Detailed route (extracted in the ECO stage)
+     - 44.2 min
+     - -4.8 / -5
+     - -2.4 / -4.5
+     - 178,179
 
 Global route ended with no overflow after ten of its congestion iterations (11 min of routing), at 37.8% of the derated resources (M2 56.5%, M3 55.2%, M4 48.9%). The east half is the most used, as the congestion map shows.
 
 .. image:: congestion_global_route_089274f.png
 
 At global route the worst setup paths end at a split clock gate's enable (``_223128_/ENA``, -11.7 ps) and at the operation queue's ``intake_second`` register (-8.6 ps), against -69.3 ps at the global route of ``10f1088``.
+
+Detailed route ended with no violation after seven iterations (90,223, 15,815, 12,491, 411, 27, 10, 4, 0) in 44.2 minutes at 12 threads, with a peak of 26.9 GB. With the extraction of the ECO stage, setup misses by 4.8 ps (TNS -5 ps) and hold by 2.4 ps at the slow corner and 4.5 ps at the fast corner, against -113.7 ps of setup at the detailed route of ``10f1088``.

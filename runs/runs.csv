@@ -98,3 +98,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-28 trial of a write-back from the eviction (not merged),rtl31b with runs/2026-12-28-write-back-from-eviction.patch,RTL,-,-,-,-,-,-,"case B's 800 requests taken in 1,956 cycles against 3,864, but 428 of 568 lines late (P3 waits for a free table entry in 58% of the cycles); case A 6 of 39 late"
 2026-12-28 table sizes and write-back copies (not merged),45a2765 with N = 24 and 40 and the write-back patch at N = 32 and 40,RTL and synthesis,-,-,-,-,-,-,"no version meets the first-response bound; the patch at N = 40 synthesizes to 167,602 cells; case B at 0.85 asks for more than the engine takes (0.45 a cycle at best)"
 2026-12-28 global route of 089274f,089274f (flow of b6a2936),global route,-11.7,-34,-27.4 (slow); -7.9 (fast),0,-,32693,"178,179 cells; first layout of the synthesis without ABC's buffers (139,240 cells); clock tree -53.8 ps"
+2026-12-28 detailed route of 089274f,089274f (flow of b6a2936),detailed route,-4.8,-5,-2.4 (slow); -4.5 (fast),0,0 (router),32693,"0 violations after 7 iterations in 44.2 min at 12 threads, 26.9 GB; figures from the ECO stage's extraction"
