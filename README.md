@@ -44,7 +44,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 
 ## Open
 
-- The full-load window and the first-response bound (rows of `signoff/pending`). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, and a trial that answered every AtomicStore of a held line with CompDBIDResp still completed only 0.800 a cycle, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). Three mends of the first-response bound have landed: first operations oldest first (`564de48`), waiting fills and snoop data let through first (`55320ce`, [record](runs/2026-12-27-design-bug-mends.rst)), and each line-buffer macro arbitrated on its own with evictions of one half (`b5d3542`). The bound is still missed. A new line costs about 3.5 half-macro cycles (its fill, first read, eviction and write-back read), so the issue's random case at 0.85 requests a cycle with 70% new lines asks for about 4.2 half-macro cycles a cycle against the two macros' 2, and the bound allows nothing for other lines' fills or snoop data. Late data-array reads (a read waits for a free table line while about ten of the 24 wait for their write-back read) and late DBIDResps behind P3 stalls make the rest. A trial that writes a retiring line back from a copy of its eviction and skips that eviction's macro write takes the random case twice as fast, but its new lines then wait for a free table entry, and more of them are late ([record](runs/2026-12-28-write-back-from-eviction.rst), not merged). Larger tables with and without the trial do not close it either, and the trial at N = 40 synthesizes to 167,602 cells ([record](runs/2026-12-28-table-size-and-write-back-copies.rst)). In the random case the engine takes at most about 0.45 of the 0.85 requests a cycle offered, and a request held inside the engine past its DBIDResp cycle charges the operand delay to the bound, so the case cannot pass while the engine takes less than is offered. Closing it needs REQ credits granted only against a free table entry (so that the wait stays outside the interval, untried), a case restated at a rate the engine sustains, or a decision on the bound. Coverage, mutants and the SRAM-enable check wait for these runs to pass.
+- The full-load window and the first-response bound (rows of `signoff/pending`). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, and a trial that answered every AtomicStore of a held line with CompDBIDResp still completed only 0.800 a cycle, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). Three mends of the first-response bound have landed: first operations oldest first (`564de48`), waiting fills and snoop data let through first (`55320ce`, [record](runs/2026-12-27-design-bug-mends.rst)), and each line-buffer macro arbitrated on its own with evictions of one half (`b5d3542`). The bound is still missed. A new line costs about 3.5 half-macro cycles (its fill, first read, eviction and write-back read), so the issue's random case at 0.85 requests a cycle with 70% new lines asks for about 4.2 half-macro cycles a cycle against the two macros' 2, and the bound allows nothing for other lines' fills or snoop data. Late data-array reads (a read waits for a free table line while about ten of the 24 wait for their write-back read) and late DBIDResps behind P3 stalls make the rest. A trial that writes a retiring line back from a copy of its eviction and skips that eviction's macro write takes the random case twice as fast, but its new lines then wait for a free table entry, and more of them are late ([record](runs/2026-12-28-write-back-from-eviction.rst), not merged). Larger tables with and without the trial do not close it either, and the trial at N = 40 synthesizes to 167,602 cells ([record](runs/2026-12-28-table-size-and-write-back-copies.rst)). In the random case the engine takes at most about 0.45 of the 0.85 requests a cycle offered, and a request held inside the engine past its DBIDResp cycle charges the operand delay to the bound, so the case cannot pass while the engine takes less than is offered. A trial that grants REQ credits only against the room for new lines (free table entries and read-queue places) keeps the wait at the requester, outside the interval: the random case falls from 163 of 566 lines late to 29 of 586 and the held-together case from 3 of 39 to 0, but the spread window falls from 0.502 to 0.221 requests a cycle and a case of `+test=credits` fails ([record](runs/2026-12-28-req-credits-against-table-room.rst), kept as a patch, not merged). The line-buffer port and DBIDResps one or two cycles late behind first-response Comps make the rest. Coverage, mutants and the SRAM-enable check wait for these runs to pass.
 - The slow-run stream case misses by one cycle on its AtomicLoad run (61 of 60), since the stream is again given up only after seven cycles; a trial that let a held line with a ready run take it after one cycle passed this case but left two full-load draws at 0.70. In a cycle trace of `+test=stream` (a scratch copy of the scheduler), the run's line takes the stream in the cycle after its own head is ready, and the cycles it loses are one walker gap and three around the operation of o2 between. The walker's yield to a full write ring (10 cycles) was chosen by trial; yielding at once halved the full-load completion rate (0.636). The stream's new next-line rule has no directed case of its own.
 - Cells. The operand path v2 took synthesis from 102,977 to about 147,000 cells, over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal. Synthesis without ABC's buffers gives 139,399 cells on `80d88f9`; the buffers return in the placement repair.
 - Physical closure. The routed layout of `10f1088` misses setup by 113.7 ps (`opbuf_read_index` to `r_operand`, and the split clock gates' enables that the late P3 decision reaches: the table's `alloc_location`, `enq_line_slot`, `entry_count`, `entry_tail`, `head_desc` and `p3_line` and the ingress queue's `decoded_entry` and `decoded_head`, which are left as they are). The ECO's ten single-endpoint passes took it to -95.3 ps (sign-off read the same), so it cannot close this. The ECO met hold, and slew on 250 pins and capacitance on 3 remain. The placement of `80d88f9` without ABC's buffers reads -30.5 ps with ideal clocks, against -112.2 ps for `10f1088`; its tree and route have not run ([record](runs/2026-12-28-first-clean-detailed-route.rst)).
