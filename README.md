@@ -2,9 +2,9 @@
 
 The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap, AtomicCompare) for one home-node slice of a server CPU's last-level cache. It collects each target line from the data array and from the cores that hold it, runs the queued operations on the line in arrival order through one pipeline with SEC-DED correction, answers each requester and writes the line back. It is one flat block, `atomic_engine`, in ASAP7 at 900 MHz with ten SRAM macros. The specification (`doc/specification.rst`), the interface specification (`doc/interface.rst`), the design review (`doc/design_review.rst`) and the integration guide for the top-level owner (`doc/integration.rst`) describe it. `runs/runs.csv` lists the runs that decided something, each with a short record beside it.
 
-![Detailed route of 10f1088 on the 379.08 x 189.54 um die, drawn by flow/routed_picture.tcl from the database of the run in runs/2026-12-28-first-clean-detailed-route.rst](runs/layout_routed_10f1088.png)
+![Final layout of 089274f on the 379.08 x 189.54 um die, drawn by flow/routed_picture.tcl from the database of the run in runs/2026-12-28-layout-of-089274f.rst](runs/layout_routed_089274f.png)
 
-The design is **not signed off**. The RTL of this commit passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), but misses the full-load rate and the 10-cycle first-response bound, so signoff's coverage and mutant checks cannot run either. The layout of `10f1088` (the RTL before the last two mends below) has been routed with no violation for the first time, in 48.5 minutes ([record](runs/2026-12-28-first-clean-detailed-route.rst)). Taken to GDS without the ECO, it passes sign-off's placement, macros, grid, routing, corners, parasitics, clocks, sdc, constrained, exceptions, LVS and DRC checks, and misses setup by 113.7 ps at SS in `func`, hold by 7.7 ps at FF and the slew limit on 679 pins; power and IR cannot run while the workload fails. After the ECO, hold is met, setup misses by 95.3 ps and slew on 250 pins. The ECO's first database of that route failed DRC and LVS because the ECO wrote it after an extraction that drops the router's patches; with the write order of `fc6ad80` the ECO's database passes LVS and DRC. The RTL of this commit is that of `089274f`, whose synthesis gives 139,240 cells; its layout has been routed with no violation, and setup misses by 4.8 ps and hold by 4.5 ps there by the flow's extraction ([record](runs/2026-12-28-layout-of-089274f.rst)); it has not been signed off.
+The design is **not signed off**. The RTL of this commit passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), but misses the full-load rate and the 10-cycle first-response bound, so signoff's coverage and mutant checks cannot run either. The layout of `10f1088` (the RTL before the last two mends below) has been routed with no violation for the first time, in 48.5 minutes ([record](runs/2026-12-28-first-clean-detailed-route.rst)). Taken to GDS without the ECO, it passes sign-off's placement, macros, grid, routing, corners, parasitics, clocks, sdc, constrained, exceptions, LVS and DRC checks, and misses setup by 113.7 ps at SS in `func`, hold by 7.7 ps at FF and the slew limit on 679 pins; power and IR cannot run while the workload fails. After the ECO, hold is met, setup misses by 95.3 ps and slew on 250 pins. The ECO's first database of that route failed DRC and LVS because the ECO wrote it after an extraction that drops the router's patches; with the write order of `fc6ad80` the ECO's database passes LVS and DRC. The RTL of this commit is that of `089274f`, whose synthesis gives 139,240 cells; its layout has been taken through the ECO to GDS ([record](runs/2026-12-28-layout-of-089274f.rst)). On that final database sign-off passes grid, placement, macros, routing, LVS, DRC (145 of 722 windows), corners, parasitics and every hold item, and misses setup by 33.3 ps at SS in `func` (15 endpoints) and the slew limit on 334 pins; power and IR cannot run, and its clocks, sdc, constrained and exceptions checks had not ended at this commit. The detailed route before the ECO read -4.8 ps by the flow's extraction.
 
 ## RTL freeze
 
@@ -29,8 +29,8 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 139,240 after synthesis of `089274f` (ABC's buffers left to the placement repair); 149,372 after synthesis of `10f1088` and 184,041 after its ECO | `make synthesis` on `089274f`, and the layout of `10f1088` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
 | Die area (goal) | at most 51,965 um2 | 71,851 um2 (379.08 x 189.54 um) | `flow/config.mk` on `9bc14de` | open |
 | Starting utilization | 48% | 48.9% on the floorplan of `10f1088` with its synthesis | `flow/floorplan.tcl` on `10f1088` ([record](runs/2026-12-27-layout-of-the-mended-rtl.rst)) | met |
-| Setup at SS, `func` | slack at least 0 | -95.3 ps (206 of 98,166 endpoints, TNS -4.1 ns, `opbuf_read_index` to `r_operand`) after the ECO of the detailed route of `10f1088`, -113.7 ps without it; -69.3 ps at its global route; on the layout of `089274f`, -53.8 ps after the clock tree, -11.7 ps (TNS -34 ps) at global route and -4.8 ps (TNS -5 ps) after detailed route, by the flow's own timing | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)); `make final` on `089274f` ([record](runs/2026-12-28-layout-of-089274f.rst)) | open |
-| Hold at SS and FF | slack at least 0 | met in both modes at every corner after the ECO of the detailed route of `10f1088`; -0.6 ps at TT and -7.7 ps at FF without it | same | met on the routed layout of `10f1088` |
+| Setup at SS, `func` | slack at least 0 | -33.3 ps (15 of 98,028 endpoints, TNS -215 ps, `opbuf_read_index` to `r_operand`) on the final layout of `089274f` after its ECO (sign-off); -95.3 ps after the ECO of the detailed route of `10f1088`, -113.7 ps without it; -69.3 ps at its global route; on the layout of `089274f`, -53.8 ps after the clock tree, -11.7 ps (TNS -34 ps) at global route and -4.8 ps (TNS -5 ps) after detailed route, by the flow's own timing | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)); `make final` on `089274f` ([record](runs/2026-12-28-layout-of-089274f.rst)) | open |
+| Hold at SS and FF | slack at least 0 | met in both modes at every corner on the final layout of `089274f` (sign-off) and after the ECO of the detailed route of `10f1088`; -0.6 ps at TT and -7.7 ps at FF without it | same | met on the routed layout of `10f1088` |
 | Setup and hold in `shift` | slack at least 0, every scan and clock-gate test pin timed | setup and hold met in `shift` after the ECO of the detailed route of `10f1088`, with `test_scan_en` free (147,509 hold endpoints against 98,150 in `func`), but with the 83 scan enables of the `pclk` chain held at 1 and so untimed; without the ECO, hold missed by 7.7 ps at FF as in `func`. Timing them with a `pclk` copy of the enable (`89f6ab2`) read 4,042.9 ps of setup and 415.4 ps of hold slack in OpenROAD on the same database, but signoff cannot accept the copy's paths to the other clock: as false paths they fail its constrained check, and bounded by the shift period they exceed the limits' 1.111 ns cap on `set_max_delay`, so `b6a2936` holds the pins at 1 again and the 83 stay untimed (`signoff/pending`) | `signoff run --only decks,timing` on the ECO of `fc6ad80` ([record](runs/2026-12-28-first-clean-detailed-route.rst)); OpenROAD on its database; `signoff run --early` on the CI trial's placement | open (83 scan enables untimed) |
 | Global-route overflow | none before detailed routing | 0 after the congestion iterations (route 872 s) with 10% of the M4 to M7 tracks reserved, on `10f1088`; its detailed route ended with 0 violations after 8 iterations | `make global-route` and `make route` on `10f1088` | met |
 | Flops behind clock gates | at least 90% | 99.2% of 47,696 flops on the routed netlist of `10f1088` | same | met |
