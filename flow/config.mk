@@ -155,7 +155,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # extracted parasitics to these margins, in ps, which leave room for the
 # difference between the flow's extraction and sign-off's.
 export ECO_TCL = $(ENGINE_HOME)/flow/eco.tcl
-export ECO_SETUP_MARGIN = 5
+export ECO_ROUTE_TCL = $(ENGINE_HOME)/flow/eco_route.tcl
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 8
 
 # Each setup move on the routed database takes about 15 s, most of it in

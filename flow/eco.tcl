@@ -1,10 +1,9 @@
 # ECO on the routed database
 #
 # Reads the detailed route (5_2_droute.odb), extracts it, repairs the slew,
-# setup and hold misses that remain with the extracted parasitics, places only the new
-# and resized cells, routes every signal net again, and writes
-# 5_2_route.odb for the filler stage. Figures before and after are kept as
-# 5_2_droute_figures.txt and 5_2_eco_figures.txt.
+# setup and hold misses that remain with the extracted parasitics, places only
+# the new and resized cells, frees the wires of their nets and writes
+# 5_2_eco_placed.odb for flow/eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ENGINE_HOME)/flow/stage_figures.tcl
 load_design 5_2_droute.odb 5_1_grt.sdc
@@ -77,41 +76,40 @@ foreach inst $::eco_locked {
 }
 check_placement -verbose
 
-# Route every signal net again from the updated guides. Routing only the
-# nets of changed cells stopped the router with connectivity breaks and a
-# crash on the detailed route of 10f1088 (5,494 nets), while a full detailed
-# route of that database ended clean in 48 minutes.
-global_route -end_incremental -resistance_aware
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+# Take the wires off every net that a new, resized or moved cell touched,
+# before or after the repair, and route those nets globally again. The other
+# nets keep their detailed wires, since a new route of every net lost 45 ps of
+# setup on the layout of 089274f.
+set rerouted [dict create]
+foreach name $changed {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set rerouted [$net getName] 1
+        }
+    }
+    if {[dict exists $before $name]} {
+        foreach {pin net_name} [lindex [dict get $before $name] 3] {
+            dict set rerouted $net_name 1
+        }
+    }
+}
+set destroyed 0
+foreach net_name [dict keys $rerouted] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr rerouted
+        incr destroyed
     }
 }
-puts [format "ECO: %d nets to route again" $rerouted]
+puts [format "ECO: %d nets to route again" $destroyed]
+global_route -end_incremental -resistance_aware
 
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_2_eco_drc.rpt] \
-    -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr antenna_rounds
-}
-check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_eco_antennas.log]
-if {![design_is_routed]} {
-    utl::error FLW 940 "ECO: the design has unrouted nets."
-}
-
-# Write the database before the extraction, which orders the wires and drops
-# the router's patches (461,014 RECT shapes in the route of 10f1088), so that
-# V1 enclosure and M2 and M3 corner spacing then fail in the GDS
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-annotate_extracted 5_2_eco
-report_stage_figures 5_2_eco
+# The detailed route runs in flow/eco_route.tcl, so that it can be started
+# again with more nets freed when the router finds a pin without access
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
