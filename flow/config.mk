@@ -156,6 +156,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # difference between the flow's extraction and sign-off's.
 export ECO_TCL = $(ENGINE_HOME)/flow/eco.tcl
 export ECO_ROUTE_TCL = $(ENGINE_HOME)/flow/eco_route.tcl
+export ECO_EXTRACT_TCL = $(ENGINE_HOME)/flow/eco_extract.tcl
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 8
 

@@ -1,9 +1,4 @@
 # ECO on the routed database
-#
-# Reads the detailed route (5_2_droute.odb), extracts it, repairs the slew,
-# setup and hold misses that remain with the extracted parasitics, places only
-# the new and resized cells, frees the wires of their nets and writes
-# 5_2_eco_placed.odb for flow/eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ENGINE_HOME)/flow/stage_figures.tcl
 load_design 5_2_droute.odb 5_1_grt.sdc
@@ -14,19 +9,10 @@ set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Extract the routed wires with the kit's rules, and annotate each corner on
-# its own, as the final report does
-proc annotate_extracted {name} {
-    set spef [file join $::env(RESULTS_DIR) $name.spef]
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
+# Annotate each corner with the extraction of flow/eco_extract.tcl
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_2_droute.spef]
 }
-define_process_corner -ext_model_index 0 X
-annotate_extracted 5_2_droute
-report_stage_figures 5_2_droute
 
 # Each instance's master, place and nets, to find what the repair changed
 proc instance_state {inst} {
