@@ -108,17 +108,18 @@ route-resume: $(FLOW_STAMPS)/route.digest $(FLOW_STAMPS)/global_route.done
 # parasitics of flow/eco_extract.tcl, and a new route of the changed nets (flow/eco_route.tcl)
 # into 5_2_route.odb. A round of the route that stops on a pin without access
 # point (DRT-1231) is started again with that pin's nets freed as well, up to
-# ECO_ROUTE_ROUNDS rounds.
+# ECO_ROUTE_ROUNDS rounds. The route runs on the C library's allocator, since
+# with jemalloc it stopped with signal 11 at the start of pin access on
+# 5_2_eco_placed.odb of 089274f, and ran without it.
 ECO_ROUTE_ROUNDS := 4
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.digest $(FLOW_STAMPS)/route.done
-	@test -f $(ROUTE_MALLOC) || { echo "ECO: $(ROUTE_MALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
 	rm -f $(FLOW_RESULTS)/5_2_droute.spef $(FLOW_RESULTS)/5_2_eco_placed.odb $(FLOW_RESULTS)/5_2_eco_retry.txt $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract NUM_CORES=$(ROUTE_CORES)
 	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco NUM_CORES=$(ROUTE_CORES)
 	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
 		log=$(FLOW_BUILD)/logs/asap7/atomic_engine/base/5_2_eco_route_$$round.log; \
 		echo "ECO: route round $$round"; \
-		if LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco_route.tcl \
+		if $(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco_route.tcl \
 			RUN_LOG_NAME_STEM=5_2_eco_route_$$round NUM_CORES=$(ROUTE_CORES); then \
 			test -f $(FLOW_RESULTS)/5_2_route.odb && exit 0; \
 			echo "ECO: round $$round wrote no 5_2_route.odb"; exit 1; \
