@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 
 # Free the nets of pins that stopped an earlier round with DRT-1231. The file
 # holds that round's error lines, and every word in them that names a pin
-# or an instance frees its nets.
+# or an instance frees its nets. The router prints names with their brackets
+# escaped, so each word is looked up as printed and unescaped.
 set retry [file join $::env(RESULTS_DIR) 5_2_eco_retry.txt]
 set freed 0
 if {[file exists $retry]} {
@@ -16,7 +17,11 @@ if {[file exists $retry]} {
     set text [read $handle]
     close $handle
     set nets [dict create]
+    set words {}
     foreach word [regexp -all -inline {[^\s,;()']+} $text] {
+        lappend words $word [string map {\\ {}} $word]
+    }
+    foreach word [lsort -unique $words] {
         set iterm [$block findITerm $word]
         if {$iterm ne "NULL"} {
             set net [$iterm getNet]
