@@ -37,7 +37,17 @@ The same round started by hand on the same database without jemalloc preloaded p
     [ERROR DRT-1231] Pin u_operation_queue.pair_low\[47\]\[46\]$_DFFE_PP_/D does not have access point
     [ERROR DRT-1231] Pin u_operation_queue.pair_low\[22\]\[53\]$_DFFE_PP_/D does not have access point
 
-The retry round found no net in these lines, since the router escapes the brackets. ``4bd6fda`` looks each word up unescaped as well, and a second round started by hand freed the two nets and began its route.
+The retry round found no net in these lines, since the router escapes the brackets. ``4bd6fda`` looks each word up unescaped as well. A second round, started by hand as the recipe would, freed the two nets and ended with no violation after its route of 17 min 46 s (29.9 GB peak). Its extraction reads:
+
+::
+
+    Figures: stage 5_2_eco
+    Figures: setup_wns_slow_ps -43.3
+    Figures: setup_tns_slow_ps -349
+    Figures: hold_wns_slow_ps 13.0
+    Figures: hold_wns_fast_ps 3.8
+
+The worst endpoints are the same ``r_operand`` registers as before (``r_operand[160]`` -43.3 ps, ``r_operand[154]`` -39.8 ps). Keeping the other wires made setup 10 ps worse than the full new route, so the loss does not come from routing the untouched nets again. The repair had timed its new nets with wire-load models (``EST-0027``) and believed setup met by 11.6 ps.
 
 .. list-table:: First iterations of the detailed route
    :header-rows: 1
@@ -53,11 +63,17 @@ The retry round found no net in these lines, since the router escapes the bracke
      - 1,478
    * - Last
      - 0 after 7 iterations (44.2 min)
-     - stopped at the start of iteration 2
+     - 0 after 7 iterations in the second round (17.8 min)
+   * - Setup at SS, after the route
+     - -33.2 ps (TNS -215 ps)
+     - -43.3 ps (TNS -349 ps)
+   * - Hold, slow and fast
+     - 7.4 and 2.8 ps
+     - 13.0 and 3.8 ps
 
 Not done
 --------
 
-The second round had not ended when this record was written, so ``make eco`` has not run through on this script, and neither the fill, the GDS nor sign-off has run on its result. The final database of the layout of ``089274f`` is still that of the full new route (setup -33.25 ps at SS in ``func`` by sign-off).
+The rounds were started by hand on the database of ``make eco`` at ``33dd56d``, so ``make eco`` itself has not run through on these scripts, and neither the fill, the GDS nor sign-off has run on the result. The final database of the layout of ``089274f`` is still that of the full new route (setup -33.25 ps at SS in ``func`` by sign-off).
 
-The repair times the new nets with wire-load models (``EST-0027``), since no parasitics are estimated for them after the extracted ones are read. Estimating them from the incremental global route is the next change to this script. Sign-off has not run on a database of this ECO.
+The repair times the new nets with wire-load models (``EST-0027``), since no parasitics are estimated for them after the extracted ones are read. Estimating them from the incremental global route, so that the repair sees their wires, is the next change to this script. Sign-off has not run on a database of this ECO.

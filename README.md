@@ -47,7 +47,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 - The full-load window and the first-response bound (rows of `signoff/pending`). A cycle trace of the full-load draws found every idle RSP cycle in or just after a P3 wait for the full descriptor write ring, which fills because about every second run is written to the descriptor RAM whole, and two scheduling trials that moved or yielded that traffic both lowered the rate ([record](runs/2026-12-28-write-ring-stalls-at-full-load.rst)). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, and a trial that answered every AtomicStore of a held line with CompDBIDResp still completed only 0.800 a cycle, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). Three mends of the first-response bound have landed: first operations oldest first (`564de48`), waiting fills and snoop data let through first (`55320ce`, [record](runs/2026-12-27-design-bug-mends.rst)), and each line-buffer macro arbitrated on its own with evictions of one half (`b5d3542`). The bound is still missed. A new line costs about 3.5 half-macro cycles (its fill, first read, eviction and write-back read), so the issue's random case at 0.85 requests a cycle with 70% new lines asks for about 4.2 half-macro cycles a cycle against the two macros' 2, and the bound allows nothing for other lines' fills or snoop data. Late data-array reads (a read waits for a free table line while about ten of the 24 wait for their write-back read) and late DBIDResps behind P3 stalls make the rest. A trial that writes a retiring line back from a copy of its eviction and skips that eviction's macro write takes the random case twice as fast, but its new lines then wait for a free table entry, and more of them are late ([record](runs/2026-12-28-write-back-from-eviction.rst), not merged). Larger tables with and without the trial do not close it either, and the trial at N = 40 synthesizes to 167,602 cells ([record](runs/2026-12-28-table-size-and-write-back-copies.rst)). In the random case the engine takes at most about 0.45 of the 0.85 requests a cycle offered, and a request held inside the engine past its DBIDResp cycle charges the operand delay to the bound, so the case cannot pass while the engine takes less than is offered. A trial that grants REQ credits only against the room for new lines (free table entries and read-queue places) keeps the wait at the requester, outside the interval: the random case falls from 163 of 566 lines late to 29 of 586 and the held-together case from 3 of 39 to 0, but the spread window falls from 0.502 to 0.221 requests a cycle and a case of `+test=credits` fails ([record](runs/2026-12-28-req-credits-against-table-room.rst), kept as a patch, not merged). The line-buffer port and DBIDResps one or two cycles late behind first-response Comps make the rest. Coverage, mutants and the SRAM-enable check wait for these runs to pass.
 - The slow-run stream case misses by one cycle on its AtomicLoad run (61 of 60), since the stream is again given up only after seven cycles; a trial that let a held line with a ready run take it after one cycle passed this case but left two full-load draws at 0.70. In a cycle trace of `+test=stream` (a scratch copy of the scheduler), the run's line takes the stream in the cycle after its own head is ready, and the cycles it loses are one walker gap and three around the operation of o2 between. The walker's yield to a full write ring (10 cycles) was chosen by trial; yielding at once halved the full-load completion rate (0.636). The stream's new next-line rule has no directed case of its own.
 - Cells. The operand path v2 took synthesis from 102,977 to about 147,000 cells, over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal. Synthesis without ABC's buffers gives 139,399 cells on `80d88f9`; the buffers return in the placement repair.
-- Physical closure. The final layout of `089274f` misses setup by 33.3 ps on the `opbuf_read_index` to `r_operand` paths after its ECO, which met hold but routed every signal net again and lost the -4.8 ps of the detailed route. The ECO now keeps the wires of untouched nets and routes only the 1,870 nets of the cells that its repair changed (`aef64c2` to `4bd6fda`, [record](runs/2026-12-28-eco-keeping-wires.rst)). Its first run on that layout stopped with millions of router violations, since the extraction had dropped the kept wires' patches, and its second stopped with signal 11 under jemalloc. Without jemalloc the route of the changed nets went from 22,013 violations to 1,478 in two iterations and then stopped on three pins without access point (`DRT-1231`). The round that frees those pins' nets as well had not ended at this commit, so `make eco` has not yet run through, and the final database and its sign-off are still those of the full new route. The routed layout of `10f1088` missed setup by 113.7 ps (`opbuf_read_index` to `r_operand`, and the split clock gates' enables that the late P3 decision reaches: the table's `alloc_location`, `enq_line_slot`, `entry_count`, `entry_tail`, `head_desc` and `p3_line` and the ingress queue's `decoded_entry` and `decoded_head`, which are left as they are). The ECO's ten single-endpoint passes took it to -95.3 ps (sign-off read the same), so it cannot close this. The ECO met hold, and slew on 250 pins and capacitance on 3 remain. The placement of `80d88f9` without ABC's buffers reads -30.5 ps with ideal clocks, against -112.2 ps for `10f1088`; its tree and route have not run ([record](runs/2026-12-28-first-clean-detailed-route.rst)).
+- Physical closure. The final layout of `089274f` misses setup by 33.3 ps on the `opbuf_read_index` to `r_operand` paths after its ECO, which met hold but routed every signal net again and lost the -4.8 ps of the detailed route. The ECO now keeps the wires of untouched nets and routes only the 1,870 nets of the cells that its repair changed (`aef64c2` to `4bd6fda`, [record](runs/2026-12-28-eco-keeping-wires.rst)). Its first run on that layout stopped with millions of router violations, since the extraction had dropped the kept wires' patches, and its second stopped with signal 11 under jemalloc. Without jemalloc the route of the changed nets stopped on two pins without access point (`DRT-1231`), and a second round that freed their nets as well routed clean in 17.8 minutes. Its setup is -43.3 ps (TNS -349 ps) on the same `r_operand` endpoints, 10 ps worse than the full new route, with hold met (13.0 and 3.8 ps), so keeping the wires does not recover the loss. The repair had timed its new nets with wire-load models (`EST-0027`) and read setup met; estimating them from the incremental global route is next. The rounds were started by hand, so `make eco` has not run through on these scripts, and the final database and its sign-off are still those of the full new route. The routed layout of `10f1088` missed setup by 113.7 ps (`opbuf_read_index` to `r_operand`, and the split clock gates' enables that the late P3 decision reaches: the table's `alloc_location`, `enq_line_slot`, `entry_count`, `entry_tail`, `head_desc` and `p3_line` and the ingress queue's `decoded_entry` and `decoded_head`, which are left as they are). The ECO's ten single-endpoint passes took it to -95.3 ps (sign-off read the same), so it cannot close this. The ECO met hold, and slew on 250 pins and capacitance on 3 remain. The placement of `80d88f9` without ABC's buffers reads -30.5 ps with ideal clocks, against -112.2 ps for `10f1088`; its tree and route have not run ([record](runs/2026-12-28-first-clean-detailed-route.rst)).
 - The ECO's write order is mended in `fc6ad80`: its database of the route of `10f1088` keeps the router's 464,867 patches and passes LVS and DRC. `make signoff` has not run on the current RTL, and neither IR drop with the current die's landings nor the power ratios could run, since sign-off takes its activity from `+test=workload`, which fails.
 - Design review row 51 (high, open): a burst of fills holds a line's dirty snoop data for the whole burst, 20 to 23 cycles in a directed case; letting an older flit go ahead of the fill was tried again with the age order and was no better.
 - Weaknesses seen and not yet covered. `da_rdata_ready` stays high during a BIST, so read data that the data array sends without a request would be taken. The identifier copy has two corners: with CTRL.LINK_UP left at 0 while the mesh stop raises the receive link, both links can later be in STOP with responses owed and a copy taken then would reach them, and a CTRL write made after a core reset while a hand-off waits is taken only at the next STOP. `+test=reset_both` catches the identifier bug with seed 1 only; seeds 2 to 6 send no flit inside its short window. The first-response mends were measured at N = 40 only in scratch copies of the bench, where more lines were late (7.1% to 11.8% in the case of lines held together) with a shorter longest wait. Nothing in the RTL checks that a line held back behind a waiting write is released within a set number of cycles. The stream case's allowance of about five cycles for each interrupting operation is not derived in the specification. The line-buffer arbitration by half is not covered by the Murphi pipeline model. The RTL's assertions wait for the first core reset, and six runs have not been started from a random state. The bench's agents share one random generator, so RTL and netlist builds get different stimulus.
