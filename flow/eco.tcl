@@ -9,10 +9,16 @@ set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Annotate each corner with the extraction of flow/eco_extract.tcl
+# Estimate every net from the global route first, so that the nets that the
+# repair changes are timed from their incremental global route and not from
+# wire-load models (EST-0027), then annotate each corner with the extraction
+# of flow/eco_extract.tcl, which the untouched nets keep
+global_route -start_incremental
+estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_2_droute.spef]
 }
+report_stage_figures 5_2_eco_start
 
 # Each instance's master, place and nets, to find what the repair changed
 proc instance_state {inst} {
@@ -34,18 +40,40 @@ foreach inst [$block getInsts] {
 # Repair slew and capacitance on the extracted wires first, then setup, then
 # hold, which may not create setup misses. Buffers are not removed, so that
 # every net that changes keeps a cell that changed.
-global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ECO_SETUP_TNS_PERCENT) \
     -max_passes $::env(ECO_SETUP_PASSES) -skip_buffer_removal -skip_last_gasp -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -max_passes 3 -verbose
 
-# Hold every cell that the repair left alone in place, and legalise the rest
+report_stage_figures 5_2_eco_repaired
+
+# Hold every cell that the repair left alone or only swapped to another
+# threshold voltage in place, and legalise the rest. The three threshold
+# voltages' cells have the same pins, so a swapped cell keeps its wires.
+proc same_but_threshold {was now} {
+    set pattern {_ASAP7_75t_(R|L|SL)$}
+    if {[lrange $was 1 end] ne [lrange $now 1 end]} {
+        return 0
+    }
+    return [expr {[regsub $pattern [lindex $was 0] {}] eq [regsub $pattern [lindex $now 0] {}]}]
+}
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} {
+    set kept 0
+    if {[dict exists $before $name]} {
+        set was [dict get $before $name]
+        set now [instance_state $inst]
+        if {$was eq $now} {
+            set kept 1
+        } elseif {[same_but_threshold $was $now]} {
+            set kept 1
+            incr swapped
+        }
+    }
+    if {$kept} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend ::eco_locked $inst
@@ -54,7 +82,7 @@ foreach inst [$block getInsts] {
         lappend changed $name
     }
 }
-puts [format "ECO: %d instances new or changed" [llength $changed]]
+puts [format "ECO: %d instances new or changed, %d swapped in threshold voltage only" [llength $changed] $swapped]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $::eco_locked {
