@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/atomic_engine.toml
 CORES ?= 8
 
-.PHONY: all ci bench mutants early model own-checks own-checks-cases clean signoff signoff-scripts
+.PHONY: all ci bench mutants early model full-load-draws own-checks own-checks-cases clean signoff signoff-scripts
 
 all: ci
 
@@ -18,6 +18,10 @@ mutants:
 # Murphi models, outside CI
 model:
 	bash model/run.sh
+
+# 100 full-load draws with the table at 24 and at 40 lines, outside CI (8 minutes)
+full-load-draws:
+	bash tests/full_load_draws.sh
 
 -include flow/flow.mk
 
