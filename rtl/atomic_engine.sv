@@ -393,6 +393,7 @@ module atomic_engine
   logic front_empty;
   logic [LINES-1:0] line_more;
   logic stream_queued;
+  logic stream_short;
   logic [OP_BITS-1:0] join_tail;
   logic alloc_valid;
   logic [ENTRY_BITS-1:0] alloc_entry;
@@ -582,6 +583,7 @@ module atomic_engine
     .line_head(line_head),
     .line_more(line_more),
     .stream_queued(stream_queued),
+    .stream_short(stream_short),
     .join_tail(join_tail),
     .alloc_valid(alloc_valid),
     .alloc_entry(alloc_entry),
@@ -827,6 +829,7 @@ module atomic_engine
     .front_empty(front_empty),
     .stream_loose(stream_loose),
     .stream_queued(stream_queued),
+    .stream_short(stream_short),
     .line_more(line_more),
     .stream_drop(stream_drop),
     .next_blocked(next_blocked),

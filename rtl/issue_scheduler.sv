@@ -51,6 +51,7 @@ module issue_scheduler
   input logic front_empty,
   input logic stream_loose,
   input logic stream_queued,
+  input logic stream_short,
   input logic [LINES-1:0] line_more,
   output logic stream_drop,
   output logic next_blocked,
@@ -420,8 +421,13 @@ module issue_scheduler
   // the RAM, so they are dropped, and the line goes on from its head. The
   // terms come from flops, so the drop meets the late pick only where it
   // lets a head issue take the stream.
+  //
+  // The next line takes the stream only from a line with fewer than eight
+  // operations left. The rest of a dropped line issues only from its head
+  // while other lines stream, so at full load a longer rest is still queued
+  // when the line's next run joins it, and the engine stays a run behind.
   assign stream_wanted = ((first_ready | spread_ready) & line_more & ~stream_line) != '0
-                         || (next_valid && (next_line & line_head) == '0);
+                         || (next_valid && (next_line & line_head) == '0 && stream_short);
   assign stream_drop = stream_valid && stream_loose && (front_empty ? stream_queued : stream_stalled && stream_wanted);
 
   // The walker follows the streaming line's joins in the RAM only while the

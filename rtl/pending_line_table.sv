@@ -61,6 +61,7 @@ module pending_line_table
   output logic [LINES-1:0] line_head,
   output logic [LINES-1:0] line_more,
   output logic stream_queued,
+  output logic stream_short,
   output logic [OP_BITS-1:0] join_tail,
 
   // new line
@@ -141,6 +142,7 @@ module pending_line_table
 );
 
   localparam int PICK_BITS = $clog2(LINES);
+  localparam int SHORT_REST = 8;
 
   // entries
   logic [LINES-1:0][LOCATION_BITS-1:0] entry_location;
@@ -159,6 +161,7 @@ module pending_line_table
   logic [LINES-1:0] next_vec;
   logic [LINES-1:0] single_vec;
   logic [LINES-1:0] nextable_vec;
+  logic [LINES-1:0] short_vec;
 
   // stage P3
   logic p3_valid;
@@ -323,6 +326,7 @@ module pending_line_table
       single_vec[entry] = head_valid[entry] && queue_count[entry] == 6'd1;
       nextable_vec[entry] = head_valid[entry] && (queue_count[entry] == 6'd1 || !stream_valid || !stream_front);
       line_more[entry] = queue_count[entry] > 6'd1;
+      short_vec[entry] = queue_count[entry] < 6'(SHORT_REST);
       refill_wanted[entry] = active[entry] && !head_valid[entry] && !empty_vec[entry] && !stream_vec[entry] && !next_vec[entry]
                              && !(hold_valid && hold_entry == ENTRY_BITS'(entry));
     end
@@ -330,6 +334,15 @@ module pending_line_table
 
   // the streaming line has operations left to issue
   assign stream_queued = (stream_vec & active & ~empty_vec) != '0;
+
+  // the streaming line has only a short rest, from a flop
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_short <= 1'b0;
+    end else begin
+      stream_short <= (stream_vec & short_vec) != '0;
+    end
+  end
 
   // a pending line still waits for the operand of its first operation
   assign first_starved = (active & first & head_valid & ~head_ready) != '0;
