@@ -160,6 +160,11 @@ export ECO_EXTRACT_TCL = $(ENGINE_HOME)/flow/eco_extract.tcl
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 8
 
+# Slew and capacitance are repaired to 10% inside their limits, since sign-off's
+# extraction put four scan inputs up to 3.4 ps over the 320 ps limit at SS on
+# the ECO of 3f7dbd7, which the flow's extraction read as met.
+export ECO_SLEW_MARGIN = 10
+
 # Each setup move on the routed database takes about 15 s, most of it in
 # retiming the whole design, so only the worst endpoint is repaired in each
 # pass. Without -skip_last_gasp the repair went on past its passes (151 moves

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 # Repair slew and capacitance on the extracted wires first, then setup, then
 # hold, which may not create setup misses. Buffers are not removed, so that
 # every net that changes keeps a cell that changed.
-repair_design -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ECO_SETUP_TNS_PERCENT) \
     -max_passes $::env(ECO_SETUP_PASSES) -skip_buffer_removal -skip_last_gasp -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
