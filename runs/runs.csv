@@ -102,3 +102,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-28 trial of REQ credits against the room for new lines (not merged),45ea212 (and with runs/2026-12-28-write-back-from-eviction.patch),RTL,-,-,-,-,-,-,"case B 163 of 566 late to 29 of 586 (100 of 595 with the patch, against 385 of 570), taken about 6% slower; full-load windows and draws unchanged; the spread window of +test=workload 0.502 to 0.221 a cycle; +test=credits misses its case of REQ flits held at STOP"
 2026-12-28 sign-off of the layout of 089274f after its ECO,089274f (flow of b6a2936),GDS,-33.3,-215,met at every corner,0,0 judged on 145 of 722 windows,32716,"grid, placement, macros, routing, lvs, drc, corners, parasitics pass; slew over the limit on 334 pins at SS; power and ir cannot run while the workload fails; clocks, sdc, constrained, exceptions not finished"
 2026-12-28 ECO keeping the wires of untouched nets,089274f (flow of 4bd6fda; rounds started by hand),ECO detailed route,-43.3,-349,13.0 (slow); 3.8 (fast),0,0 (router),32716,"repair as before (296 slew buffers, 114 threshold swaps, 29 hold buffers, new nets timed with wire-load models); 1,870 nets routed again; earlier runs broke the kept wires (extraction in the same session, 8.8 million violations), stopped with signal 11 under jemalloc and on DRT-1231 at two pins; the second round freeing them routed clean in 17.8 min"
+2026-12-28 ECO timed from the global route with threshold swaps kept,089274f (flow of 3f7dbd7),GDS,11.6,0,2.9 (slow); 3.2 (fast),0,0 judged on 145 of 722 windows,32745,"make eco through in 37 min (835 nets routed again, one round); sign-off: placement, macros, grid, routing, lvs, drc, corners, parasitics and slack pass; slew over the limit on 4 scan inputs at SS (up to 3.4 ps); power and ir cannot run while the workload fails"
+2026-12-28 stream rule for issue 35 (helper trial),db4b0b7,RTL,-,-,-,-,-,-,"100 full-load draws at N = 24 and 40: lowest 0.8392, none under 0.838 (before: 0.6940, four under); other bench runs unchanged but random, which drains earlier"
