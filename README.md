@@ -50,7 +50,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 - Physical closure. The layout of `089274f` meets setup and hold after the ECO of `3f7dbd7`, which times the nets that its repair changes from their incremental global route and keeps the wires of untouched nets and of cells swapped only in threshold voltage (835 nets routed again in one route round of 18 minutes, and `make eco` through in 37 minutes). Four scan inputs stay over the slew limit by up to 3.4 ps, which the flow's extraction read as met, and `1574e53` repairs slew 10% inside the limit in the next ECO. The earlier ECOs, which routed every net again (-33.3 ps) or timed their new nets with wire-load models (-43.3 ps), are in their records. `make signoff`, the views, gate simulation and the project's own checks have not run on this layout. The RTL of this commit differs from that layout by the stream rule of `db4b0b7`.
 - Power, IR drop and the power ratios cannot run on the final layout, since sign-off and `scripts/check_power_ratios.py` take their activity from `+test=workload`, which misses its full-load window and first-response bound.
 - Design review row 51 (high, open): a burst of fills holds a line's dirty snoop data for the whole burst, 20 to 23 cycles in a directed case; letting an older flit go ahead of the fill was tried again with the age order and was no better.
-- Weaknesses seen and not yet covered. The stream rule of `db4b0b7` allows a next line to take the stream only from a line with fewer than eight operations left, a bound chosen from a trace of seeds 1 to 100; beyond them, at N = 24 only, seeds 101 to 200 left one draw at 0.8370, under 0.838 though not in the slow state, against six under 0.838 (four of them 0.70 to 0.76) before the rule (helper trial, [record](runs/2026-12-28-issue35-trace.rst)). `da_rdata_ready` stays high during a BIST, so read data that the data array sends without a request would be taken. The identifier copy has two corners: with CTRL.LINK_UP left at 0 while the mesh stop raises the receive link, both links can later be in STOP with responses owed and a copy taken then would reach them, and a CTRL write made after a core reset while a hand-off waits is taken only at the next STOP. `+test=reset_both` catches the identifier bug with seed 1 only; seeds 2 to 6 send no flit inside its short window. The first-response mends were measured at N = 40 only in scratch copies of the bench, where more lines were late (7.1% to 11.8% in the case of lines held together) with a shorter longest wait. Nothing in the RTL checks that a line held back behind a waiting write is released within a set number of cycles. The stream case's allowance of about five cycles for each interrupting operation is not derived in the specification. The line-buffer arbitration by half is not covered by the Murphi pipeline model. The RTL's assertions wait for the first core reset, and six runs have not been started from a random state. The bench's agents share one random generator, so RTL and netlist builds get different stimulus.
+- Weaknesses seen and not yet covered. The stream rule of `db4b0b7` allows a next line to take the stream only from a line with fewer than eight operations left, a bound chosen from a trace of seeds 1 to 100; beyond them, at N = 24 only, seeds 101 to 200 left one draw at 0.8370, under 0.838 though not in the slow state, against six under 0.838 (four of them 0.70 to 0.76) before the rule (helper trial, [record](runs/2026-12-28-issue35-trace.rst)). A trial that makes a join to a long queue wait in P3 for a pool pair cleared those draws as well, but lowered the interleaved window from 0.488 to 0.474 and added late first responses in `+test=credits` ([record](runs/2026-12-28-issue35-pool.rst), not merged). `da_rdata_ready` stays high during a BIST, so read data that the data array sends without a request would be taken. The identifier copy has two corners: with CTRL.LINK_UP left at 0 while the mesh stop raises the receive link, both links can later be in STOP with responses owed and a copy taken then would reach them, and a CTRL write made after a core reset while a hand-off waits is taken only at the next STOP. `+test=reset_both` catches the identifier bug with seed 1 only; seeds 2 to 6 send no flit inside its short window. The first-response mends were measured at N = 40 only in scratch copies of the bench, where more lines were late (7.1% to 11.8% in the case of lines held together) with a shorter longest wait. Nothing in the RTL checks that a line held back behind a waiting write is released within a set number of cycles. The stream case's allowance of about five cycles for each interrupting operation is not derived in the specification. The line-buffer arbitration by half is not covered by the Murphi pipeline model. The RTL's assertions wait for the first core reset, and six runs have not been started from a random state. The bench's agents share one random generator, so RTL and netlist builds get different stimulus.
 
 ## Building
 
