@@ -105,3 +105,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-28 ECO timed from the global route with threshold swaps kept,089274f (flow of 3f7dbd7),GDS,11.6,0,2.9 (slow); 3.2 (fast),0,0 judged on 145 of 722 windows,32745,"make eco through in 37 min (835 nets routed again, one round); sign-off: placement, macros, grid, routing, lvs, drc, corners, parasitics and slack pass; slew over the limit on 4 scan inputs at SS (up to 3.4 ps); power and ir cannot run while the workload fails"
 2026-12-28 stream rule for issue 35 (helper trial),db4b0b7,RTL,-,-,-,-,-,-,"100 full-load draws at N = 24 and 40: lowest 0.8392, none under 0.838 (before: 0.6940, four under); other bench runs unchanged but random, which drains earlier"
 2026-12-28 pool wait for joins to long queues (issue 35 trial; not merged),88659db with runs/2026-12-28-issue35-pool.patch,RTL,-,-,-,-,-,-,"100 draws at N = 24 and 40 and seeds 101 to 200 at N = 24: none under 0.838 (lowest 0.8412); workload interleaved window 0.488 to 0.474, credits 21 to 25 late first responses"
+2026-12-28 walker bypass word ready in its arrival cycle (slow-run stream case trial; not merged),1574e53 with runs/2026-12-28-slow-run-stream-case.patch,RTL,-,-,-,-,-,-,"slow-run case 60/60, 59/60, 62/65 with seed 1 (61/60 before); ordering late first responses 15 to 20; 100 full-load draws lowest 0.8403; early-stream trials brought full-load draws down to 0.698"

@@ -45,7 +45,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 ## Open
 
 - The full-load window and the first-response bound (rows of `signoff/pending`). A cycle trace of the full-load draws found every idle RSP cycle in or just after a P3 wait for the full descriptor write ring, which fills because about every second run is written to the descriptor RAM whole, and two scheduling trials that moved or yielded that traffic both lowered the rate ([record](runs/2026-12-28-write-ring-stalls-at-full-load.rst)). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, and a trial that answered every AtomicStore of a held line with CompDBIDResp still completed only 0.800 a cycle, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). Three mends of the first-response bound have landed: first operations oldest first (`564de48`), waiting fills and snoop data let through first (`55320ce`, [record](runs/2026-12-27-design-bug-mends.rst)), and each line-buffer macro arbitrated on its own with evictions of one half (`b5d3542`). The bound is still missed. A new line costs about 3.5 half-macro cycles (its fill, first read, eviction and write-back read), so the issue's random case at 0.85 requests a cycle with 70% new lines asks for about 4.2 half-macro cycles a cycle against the two macros' 2, and the bound allows nothing for other lines' fills or snoop data. Late data-array reads (a read waits for a free table line while about ten of the 24 wait for their write-back read) and late DBIDResps behind P3 stalls make the rest. A trial that writes a retiring line back from a copy of its eviction and skips that eviction's macro write takes the random case twice as fast, but its new lines then wait for a free table entry, and more of them are late ([record](runs/2026-12-28-write-back-from-eviction.rst), not merged). Larger tables with and without the trial do not close it either, and the trial at N = 40 synthesizes to 167,602 cells ([record](runs/2026-12-28-table-size-and-write-back-copies.rst)). In the random case the engine takes at most about 0.45 of the 0.85 requests a cycle offered, and a request held inside the engine past its DBIDResp cycle charges the operand delay to the bound, so the case cannot pass while the engine takes less than is offered. A trial that grants REQ credits only against the room for new lines (free table entries and read-queue places) keeps the wait at the requester, outside the interval: the random case falls from 163 of 566 lines late to 29 of 586 and the held-together case from 3 of 39 to 0, but the spread window falls from 0.502 to 0.221 requests a cycle and a case of `+test=credits` fails ([record](runs/2026-12-28-req-credits-against-table-room.rst), kept as a patch, not merged). The line-buffer port and DBIDResps one or two cycles late behind first-response Comps make the rest. Coverage, mutants and the SRAM-enable check wait for these runs to pass.
-- The slow-run stream case misses by one cycle on its AtomicLoad run (61 of 60), since the stream is again given up only after seven cycles; a trial that let a held line with a ready run take it after one cycle passed this case but left two full-load draws at 0.70. In a cycle trace of `+test=stream` (a scratch copy of the scheduler), the run's line takes the stream in the cycle after its own head is ready, and the cycles it loses are one walker gap and three around the operation of o2 between. The walker's yield to a full write ring (10 cycles) was chosen by trial; yielding at once halved the full-load completion rate (0.636). The stream's new next-line rule has no directed case of its own.
+- The slow-run stream case misses by one cycle on its AtomicLoad run (61 of 60) with seed 1, and with seeds 3 and 4 as well (AtomicLoad 58 of 55 and 62 of 60, AtomicCompare 63 of 55). A trial that lets a word just read by the walker count as ready in its operand's arrival cycle passed the seed-1 case but added late first responses in `+test=ordering` (15 to 20), and trials that let a line take the stream after one cycle of waiting when the streaming line's rest is short brought the slow full-load state back ([record](runs/2026-12-28-slow-run-stream-case.rst), not merged). The stream is again given up only after seven cycles; a trial that let a held line with a ready run take it after one cycle passed this case but left two full-load draws at 0.70. In a cycle trace of `+test=stream` (a scratch copy of the scheduler), the run's line takes the stream in the cycle after its own head is ready, and the cycles it loses are one walker gap and three around the operation of o2 between. The walker's yield to a full write ring (10 cycles) was chosen by trial; yielding at once halved the full-load completion rate (0.636). The stream's new next-line rule has no directed case of its own.
 - Cells. The operand path v2 took synthesis from 102,977 to about 147,000 cells, over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal. Synthesis without ABC's buffers gives 139,399 cells on `80d88f9`; the buffers return in the placement repair.
 - Physical closure. The layout of `089274f` meets setup and hold after the ECO of `3f7dbd7`, which times the nets that its repair changes from their incremental global route and keeps the wires of untouched nets and of cells swapped only in threshold voltage (835 nets routed again in one route round of 18 minutes, and `make eco` through in 37 minutes). Four scan inputs stay over the slew limit by up to 3.4 ps, which the flow's extraction read as met, and `1574e53` repairs slew 10% inside the limit in the next ECO. The earlier ECOs, which routed every net again (-33.3 ps) or timed their new nets with wire-load models (-43.3 ps), are in their records. `make signoff`, the views, gate simulation and the project's own checks have not run on this layout. The RTL of this commit differs from that layout by the stream rule of `db4b0b7`.
 - Power, IR drop and the power ratios cannot run on the final layout, since sign-off and `scripts/check_power_ratios.py` take their activity from `+test=workload`, which misses its full-load window and first-response bound.
