@@ -75,6 +75,10 @@ Sign-off
     PASS  lvs          7 of 7 items passed
     PASS  drc          3 of 3 items passed
     PASS  corners      11 of 11 items passed
+    PASS  exceptions   3 of 3 items passed, 10994 s
+    PASS  constrained  19 of 19 items passed, 10995 s
+    PASS  clocks       16 of 16 items passed, 10996 s
+    PASS  sdc          23 of 23 items passed, 10997 s
     PASS  parasitics   3 of 3 items passed
     OPEN  electrical   11 of 13 items passed
             fail slew/func/SS: 4 pins over; worst u_operation_queue.pair_low[56][67]$_DFFE_PP_/SI 0.3234 ns (at most 0.32)
@@ -86,4 +90,4 @@ Every slack item passes: setup +11.6 ps at SS in ``func`` (``_223029_/ENA``), an
 Not checked here
 ----------------
 
-Antenna is not applicable. The clocks, sdc, constrained and exceptions checks had not ended when this record was written. The views, ``make signoff``, gate simulation and the project's own checks did not run on this database.
+Antenna is not applicable. The clocks, sdc, constrained and exceptions checks ran on the slow corner's audit of each mode, about 70 minutes each, and the timing group took 3 hours in all. The views, ``make signoff``, gate simulation and the project's own checks did not run on this database.

@@ -4,7 +4,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Final layout of 089274f after the ECO of 3f7dbd7 on the 379.08 x 189.54 um die, drawn by flow/routed_picture.tcl from the database of the run in runs/2026-12-28-eco-timed-from-global-route.rst](runs/layout_routed_089274f_eco.png)
 
-The design is **not signed off**. The RTL of this commit is that of `db4b0b7`. It passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), and misses the 10-cycle first-response bound and the 0.95 full-load target, so signoff's coverage and mutant checks cannot run either. Every one of 100 full-load draws completes at least 0.839 operations a cycle at N = 24 and at N = 40 (`make full-load-draws`). The last layout is that of `089274f`, the RTL before `db4b0b7` ([record](runs/2026-12-28-layout-of-089274f.rst)). After the ECO of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)), sign-off of its final database passes placement, macros, grid, routing, LVS, DRC (145 of 722 windows), corners, parasitics and slack: setup is met by 11.6 ps at SS in `func`, and hold by 2.9 ps. Four scan inputs are 0.8 to 3.4 ps over the 320 ps slew limit at SS, power and IR cannot run while the workload fails, antenna is not applicable, and its clocks, sdc, constrained and exceptions checks had not ended at this commit. A layout of `db4b0b7` with the flow of `1574e53` had reached global placement at this commit.
+The design is **not signed off**. The RTL of this commit is that of `db4b0b7`. It passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), and misses the 10-cycle first-response bound and the 0.95 full-load target, so signoff's coverage and mutant checks cannot run either. Every one of 100 full-load draws completes at least 0.839 operations a cycle at N = 24 and at N = 40 (`make full-load-draws`). The last layout is that of `089274f`, the RTL before `db4b0b7` ([record](runs/2026-12-28-layout-of-089274f.rst)). After the ECO of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)), sign-off of its final database passes placement, macros, grid, routing, LVS, DRC (145 of 722 windows), corners, parasitics and slack: setup is met by 11.6 ps at SS in `func`, and hold by 2.9 ps. Four scan inputs are 0.8 to 3.4 ps over the 320 ps slew limit at SS, power and IR cannot run while the workload fails, antenna is not applicable, and its clocks, sdc, constrained and exceptions checks pass, for the first time on a routed layout (the timing group took 3 hours). A layout of `db4b0b7` with the flow of `1574e53` had reached global placement at this commit.
 
 ## RTL freeze
 
