@@ -4,7 +4,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Final layout of 089274f after the ECO of 3f7dbd7 on the 379.08 x 189.54 um die, drawn by flow/routed_picture.tcl from the database of the run in runs/2026-12-28-eco-timed-from-global-route.rst](runs/layout_routed_089274f_eco.png)
 
-The design is **not signed off**. The RTL of this commit is that of `db4b0b7`. It passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), and misses the 10-cycle first-response bound and the 0.95 full-load target, so signoff's coverage and mutant checks cannot run either. Every one of 100 full-load draws completes at least 0.839 operations a cycle at N = 24 and at N = 40 (`make full-load-draws`). The last layout is that of `089274f`, the RTL before `db4b0b7` ([record](runs/2026-12-28-layout-of-089274f.rst)). After the ECO of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)), sign-off of its final database passes placement, macros, grid, routing, LVS, DRC (145 of 722 windows), corners, parasitics and slack: setup is met by 11.6 ps at SS in `func`, and hold by 2.9 ps. Four scan inputs are 0.8 to 3.4 ps over the 320 ps slew limit at SS, power and IR cannot run while the workload fails, antenna is not applicable, and its clocks, sdc, constrained and exceptions checks pass, for the first time on a routed layout (the timing group took 3 hours). A layout of `db4b0b7` with the flow of `1574e53` had reached global placement at this commit.
+The design is **not signed off**. The RTL of this commit is that of `db4b0b7`. It passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), and misses the 10-cycle first-response bound and the 0.95 full-load target, so signoff's coverage and mutant checks cannot run either. Every one of 100 full-load draws completes at least 0.839 operations a cycle at N = 24 and at N = 40 (`make full-load-draws`). The last layout is that of `089274f`, the RTL before `db4b0b7` ([record](runs/2026-12-28-layout-of-089274f.rst)). After the ECO of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)), sign-off of its final database passes placement, macros, grid, routing, LVS, DRC (145 of 722 windows), corners, parasitics and slack: setup is met by 11.6 ps at SS in `func`, and hold by 2.9 ps. Four scan inputs are 0.8 to 3.4 ps over the 320 ps slew limit at SS, power and IR cannot run while the workload fails, antenna is not applicable, and its clocks, sdc, constrained and exceptions checks pass, for the first time on a routed layout (the timing group took 3 hours). A layout of `db4b0b7` with the flow of `1574e53` ran in this session ([record](runs/2026-12-28-layout-of-db4b0b7.rst)): by the flow's timing setup reads -118.1 ps after the clock tree (clock-gate enables), -35.8 ps at global route with no overflow, and -69.5 ps after a clean detailed route (`opbuf_read_index` to `r_operand`), and after its ECO (three route rounds, two freeing a pin without access point) -22.5 ps (TNS -29 ps, one `r_operand` endpoint and three clock-gate enables) with hold met (8.0 and 7.3 ps), against the -4.2 ps that the repair estimated. It was taken to GDS and passes sign-off's LVS; the other sign-off checks have not run on it, so the layout and sign-off figures above remain those of `089274f`.
 
 ## RTL freeze
 
@@ -47,7 +47,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 - The full-load window and the first-response bound (rows of `signoff/pending`). A cycle trace of the full-load draws found every idle RSP cycle in or just after a P3 wait for the full descriptor write ring, which fills because about every second run is written to the descriptor RAM whole, and two scheduling trials that moved or yielded that traffic both lowered the rate ([record](runs/2026-12-28-write-ring-stalls-at-full-load.rst)). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, and a trial that answered every AtomicStore of a held line with CompDBIDResp still completed only 0.800 a cycle, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). Three mends of the first-response bound have landed: first operations oldest first (`564de48`), waiting fills and snoop data let through first (`55320ce`, [record](runs/2026-12-27-design-bug-mends.rst)), and each line-buffer macro arbitrated on its own with evictions of one half (`b5d3542`). The bound is still missed. A new line costs about 3.5 half-macro cycles (its fill, first read, eviction and write-back read), so the issue's random case at 0.85 requests a cycle with 70% new lines asks for about 4.2 half-macro cycles a cycle against the two macros' 2, and the bound allows nothing for other lines' fills or snoop data. Late data-array reads (a read waits for a free table line while about ten of the 24 wait for their write-back read) and late DBIDResps behind P3 stalls make the rest. A trial that writes a retiring line back from a copy of its eviction and skips that eviction's macro write takes the random case twice as fast, but its new lines then wait for a free table entry, and more of them are late ([record](runs/2026-12-28-write-back-from-eviction.rst), not merged). Larger tables with and without the trial do not close it either, and the trial at N = 40 synthesizes to 167,602 cells ([record](runs/2026-12-28-table-size-and-write-back-copies.rst)). In the random case the engine takes at most about 0.45 of the 0.85 requests a cycle offered, and a request held inside the engine past its DBIDResp cycle charges the operand delay to the bound, so the case cannot pass while the engine takes less than is offered. A trial that grants REQ credits only against the room for new lines (free table entries and read-queue places) keeps the wait at the requester, outside the interval: the random case falls from 163 of 566 lines late to 29 of 586 and the held-together case from 3 of 39 to 0, but the spread window falls from 0.502 to 0.221 requests a cycle and a case of `+test=credits` fails ([record](runs/2026-12-28-req-credits-against-table-room.rst), kept as a patch, not merged). The line-buffer port and DBIDResps one or two cycles late behind first-response Comps make the rest. Coverage, mutants and the SRAM-enable check wait for these runs to pass.
 - The slow-run stream case misses by one cycle on its AtomicLoad run (61 of 60) with seed 1, and with seeds 3 and 4 as well (AtomicLoad 58 of 55 and 62 of 60, AtomicCompare 63 of 55). A trial that lets a word just read by the walker count as ready in its operand's arrival cycle passed the seed-1 case but added late first responses in `+test=ordering` (15 to 20), and trials that let a line take the stream after one cycle of waiting when the streaming line's rest is short brought the slow full-load state back ([record](runs/2026-12-28-slow-run-stream-case.rst), not merged). The stream is again given up only after seven cycles; a trial that let a held line with a ready run take it after one cycle passed this case but left two full-load draws at 0.70. In a cycle trace of `+test=stream` (a scratch copy of the scheduler), the run's line takes the stream in the cycle after its own head is ready, and the cycles it loses are one walker gap and three around the operation of o2 between. The walker's yield to a full write ring (10 cycles) was chosen by trial; yielding at once halved the full-load completion rate (0.636). The stream's new next-line rule has no directed case of its own.
 - Cells. The operand path v2 took synthesis from 102,977 to about 147,000 cells, over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal. Synthesis without ABC's buffers gives 139,399 cells on `80d88f9`; the buffers return in the placement repair.
-- Physical closure. The layout of `089274f` meets setup and hold after the ECO of `3f7dbd7`, which times the nets that its repair changes from their incremental global route and keeps the wires of untouched nets and of cells swapped only in threshold voltage (835 nets routed again in one route round of 18 minutes, and `make eco` through in 37 minutes). Four scan inputs stay over the slew limit by up to 3.4 ps, which the flow's extraction read as met, and `1574e53` repairs slew 10% inside the limit in the next ECO. The earlier ECOs, which routed every net again (-33.3 ps) or timed their new nets with wire-load models (-43.3 ps), are in their records. `make signoff`, the views, gate simulation and the project's own checks have not run on this layout. The RTL of this commit differs from that layout by the stream rule of `db4b0b7`.
+- Physical closure. The layout of `089274f` meets setup and hold after the ECO of `3f7dbd7`, which times the nets that its repair changes from their incremental global route and keeps the wires of untouched nets and of cells swapped only in threshold voltage (835 nets routed again in one route round of 18 minutes, and `make eco` through in 37 minutes). Four scan inputs stay over the slew limit by up to 3.4 ps, which the flow's extraction read as met, and `1574e53` repairs slew 10% inside the limit in the next ECO. The earlier ECOs, which routed every net again (-33.3 ps) or timed their new nets with wire-load models (-43.3 ps), are in their records. `make signoff`, the views, gate simulation and the project's own checks have not run on this layout. The RTL of this commit differs from that layout by the stream rule of `db4b0b7`, whose own layout is described at the top.
 - Power, IR drop and the power ratios cannot run on the final layout, since sign-off and `scripts/check_power_ratios.py` take their activity from `+test=workload`, which misses its full-load window and first-response bound.
 - Design review row 51 (high, open): a burst of fills holds a line's dirty snoop data for the whole burst, 20 to 23 cycles in a directed case; letting an older flit go ahead of the fill was tried again with the age order and was no better.
 - Weaknesses seen and not yet covered. The stream rule of `db4b0b7` allows a next line to take the stream only from a line with fewer than eight operations left, a bound chosen from a trace of seeds 1 to 100; beyond them, at N = 24 only, seeds 101 to 200 left one draw at 0.8370, under 0.838 though not in the slow state, against six under 0.838 (four of them 0.70 to 0.76) before the rule (helper trial, [record](runs/2026-12-28-issue35-trace.rst)). A trial that makes a join to a long queue wait in P3 for a pool pair cleared those draws as well, but lowered the interleaved window from 0.488 to 0.474 and added late first responses in `+test=credits` ([record](runs/2026-12-28-issue35-pool.rst), not merged). `da_rdata_ready` stays high during a BIST, so read data that the data array sends without a request would be taken. The identifier copy has two corners: with CTRL.LINK_UP left at 0 while the mesh stop raises the receive link, both links can later be in STOP with responses owed and a copy taken then would reach them, and a CTRL write made after a core reset while a hand-off waits is taken only at the next STOP. `+test=reset_both` catches the identifier bug with seed 1 only; seeds 2 to 6 send no flit inside its short window. The first-response mends were measured at N = 40 only in scratch copies of the bench, where more lines were late (7.1% to 11.8% in the case of lines held together) with a shorter longest wait. Nothing in the RTL checks that a line held back behind a waiting write is released within a set number of cycles. The stream case's allowance of about five cycles for each interrupting operation is not derived in the specification. The line-buffer arbitration by half is not covered by the Murphi pipeline model. The RTL's assertions wait for the first core reset, and six runs have not been started from a random state. The bench's agents share one random generator, so RTL and netlist builds get different stimulus.
