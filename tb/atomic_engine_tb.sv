@@ -460,7 +460,10 @@ module atomic_engine_tb;
         traffic.random_traffic();
         traffic.full_load(1'b1);
       end
-      "ecc": directed.ecc();
+      "ecc": begin
+        directed.ecc();
+        directed.wide_compares_in_banks();
+      end
       "snoop": begin
         directed.snoop();
         held.first_response();

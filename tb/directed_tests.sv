@@ -318,10 +318,196 @@ module directed_tests
     expect_counters(corrected, uncorrected, uncorrected_most);
     $display("bad word read again in a spread done at cycle %0d", cycle);
 
+    // dirty snoop data over a fill whose words are all bad moves neither counter
+    dirty_data_over_bad_fill();
+    expect_counters(corrected, uncorrected, uncorrected_most);
+
     atomic_engine_tb.apb.expect_write(REG_COUNTER_CLEAR, 32'h1);
     expect_counters(0, 0, 0);
     atomic_engine_tb.apb.expect_read(REG_OPERATIONS, 32'h0, '1);
     $display("check-bit cases done at cycle %0d", cycle);
+  endtask
+
+  // one fresh line whose fill carries an error of one class in every word, and whose dirty sharer sends the whole line
+  function automatic request_record dirty_over_bad_fill_line(input int error_class, input bit upper_first);
+    request_record r;
+    int core;
+    core = random_range(0, 63);
+    r = traffic::request_now(traffic::new_line(), chance(50) ? KIND_LOAD : KIND_SWAP, random_range(0, 7), 3,
+                             8 * random_range(0, 7), COMPARE_RANDOM);
+    model::plan_snoops(r, (64'h1 << core) | (chance(50) ? model::random_sharers() : 64'h0), core);
+    r.dirty_upper_first = upper_first;
+    for (int word = 0; word < 8; word++) begin
+      inject_class(r, word, error_class);
+    end
+    return r;
+  endfunction
+
+  // Dirty snoop data takes the place of a fill whose words all carry errors. Dirty data gets new check bits on the
+  // snoop path and the fill halves that it replaces are discarded, so no operation gets DERR and neither ECC counter
+  // moves (specification, Operation and Responses and errors). The halves arrive in either order, long before and long
+  // after the fill, into an idle engine, and then for groups of three lines at once, so that snoop data also meets the
+  // other lines' fills and dirty halves at the line-buffer port and waits in the receiver's snoop-data registers.
+  task automatic dirty_data_over_bad_fill();
+    request_record r;
+    longint offer;
+
+    // an idle engine: dirty data before the fill, then after it
+    for (int order = 0; order < 4; order++) begin
+      if (order < 2) begin
+        read_latency_min = 60;
+        read_latency_max = 80;
+        snoop_delay_min = 1;
+        snoop_delay_max = 3;
+      end else begin
+        read_latency_min = 1;
+        read_latency_max = 2;
+        snoop_delay_min = 50;
+        snoop_delay_max = 70;
+      end
+      r = dirty_over_bad_fill_line(order % 4, order % 2 == 1);
+      model::issue(r);
+      for (int i = 1; i < 3; i++) begin
+        r = traffic::request_now(r.line, (i == 1) ? KIND_STORE : KIND_LOAD, random_range(0, 7), 3, 8 * random_range(0, 7),
+                                 COMPARE_RANDOM);
+        r.offer_cycle += longint'(i);
+        model::issue(r);
+      end
+      atomic_engine_tb.drain(4000);
+    end
+    atomic_engine_tb.nominal_settings();
+
+    // Lines offered in consecutive cycles get their fills and dirty data within a few cycles of each other, so that
+    // snoop data waits in the snoop-data registers while the line-buffer port writes the other lines' halves. Their
+    // operands come 30 cycles after the DBIDResp, when the port is free again.
+    read_latency_min = 1;
+    read_latency_max = 4;
+    snoop_delay_min = 1;
+    snoop_delay_max = 4;
+    for (int group = 0; group < 6; group++) begin
+      offer = cycle + 2;
+      for (int i = 0; i < 3; i++) begin
+        r = dirty_over_bad_fill_line((group + i) % 4, chance(50));
+        r.offer_cycle = offer;
+        r.handoff_cycle = offer;
+        r.operand_delay = 30;
+        model::issue(r);
+        offer++;
+      end
+      atomic_engine_tb.drain(4000);
+    end
+    atomic_engine_tb.nominal_settings();
+    $display("dirty data over bad fills done at cycle %0d", cycle);
+  endtask
+
+  // A line held by its withheld head operand, with operations queued behind it; returns the head. Queued AtomicCompare
+  // all target one place and match, so that each one's CompData shows the swap value that the one before wrote.
+  function automatic request_record held_line_with(input int kind, input int size, input int queued, inout longint offer);
+    request_record head;
+    request_record r;
+    logic [41:0] line;
+    int offset;
+    line = traffic::new_line();
+    offset = random_range(0, 63) & ~((1 << size) / 2 - 1);
+    head = model::new_request(line, KIND_LOAD, OPERATION_ADD, 3, 8 * random_range(0, 7), COMPARE_RANDOM);
+    head.operand_hold = 1'b1;
+    head.operand_delay = 0;
+    model::plan_snoops(head, '0, -1);
+    head.offer_cycle = offer;
+    head.handoff_cycle = offer;
+    model::issue(head);
+    offer++;
+    for (int k = 0; k < queued; k++) begin
+      if (kind == KIND_COMPARE) begin
+        r = model::new_request(line, kind, 0, size, offset, COMPARE_MATCH);
+      end else begin
+        r = atomic_engine_tb.traffic.typed_request(line, kind, size);
+      end
+      r.offer_cycle = offer;
+      r.handoff_cycle = offer;
+      r.operand_delay = random_range(1, 4);
+      model::issue(r);
+      offer++;
+    end
+    return head;
+  endfunction
+
+  // 16-byte and 32-byte AtomicCompare whose operands wait in the operand banks issue from their line's head while
+  // another line streams. Thirteen held lines with four operations of 8 bytes queued on each take the 49 pool pairs, so
+  // the compares queued behind eight further held lines go to the bank words of their slots (specification, Operand
+  // path). A run of 120 operations on one more line then takes the stream, and the eight lines' heads get their operands
+  // while it runs, so that some of their compares are refilled into the heads from the descriptor RAM and issue from
+  // there, a 32-byte one in two cycles at I, while the others stream once the run is done.
+  task automatic wide_compares_from_heads();
+    request_record r;
+    request_record pool_heads[$];
+    request_record wide_heads[$];
+    request_record run[$];
+    logic [41:0] run_line;
+    longint offer;
+    int waited;
+    bit ready;
+    offer = cycle + 2;
+    for (int i = 0; i < 13; i++) begin
+      pool_heads.push_back(held_line_with(i % 3 == 0 ? KIND_STORE : (i % 3 == 1 ? KIND_LOAD : KIND_SWAP), 3, 4, offer));
+    end
+    for (int i = 0; i < 8; i++) begin
+      wide_heads.push_back(held_line_with(KIND_COMPARE, 4 + i % 2, 4, offer));
+    end
+    waited = 0;
+    do begin
+      atomic_engine_tb.wait_cycles(1);
+      waited++;
+      ready = cycle > offer + 60;
+      foreach (wide_heads[i]) begin
+        ready &= wide_heads[i].handoff_accepted && scoreboard::allocation_held(wide_heads[i]);
+      end
+    end while (!ready && waited < 2000);
+    if (!ready) begin
+      fail("wide compares from heads: the lines were not held");
+    end
+
+    // the run, and the wide lines' head operands once it streams
+    run_line = traffic::new_line();
+    offer = cycle + 2;
+    for (int i = 0; i < 120; i++) begin
+      r = atomic_engine_tb.traffic.typed_request(run_line, i % 2 == 0 ? KIND_LOAD : KIND_STORE, 3);
+      r.offer_cycle = offer + longint'(i);
+      r.handoff_cycle = r.offer_cycle;
+      r.operand_delay = 1;
+      model::issue(r);
+      run.push_back(r);
+    end
+    atomic_engine_tb.wait_request(run[2].index, 1'b1, 2000);
+    foreach (wide_heads[i]) begin
+      atomic_engine_tb.mesh.release_operand(wide_heads[i]);
+      atomic_engine_tb.wait_cycles(2);
+    end
+    atomic_engine_tb.wait_request(run[run.size() - 1].index, 1'b1, 2000);
+    atomic_engine_tb.mesh.release_operands();
+    atomic_engine_tb.drain(4000);
+    atomic_engine_tb.nominal_settings();
+    $display("wide compares from heads beside a run done at cycle %0d", cycle);
+  endtask
+
+  // 16-byte and 32-byte AtomicCompare whose operands wait in the operand banks. Twenty-four held lines, each with four
+  // compares of one size queued behind a head whose operand is withheld, take the 49 pool pairs, so the other operands
+  // go to the bank words of their slots (specification, Operand path). Once the heads' operands are sent, the lines
+  // issue their heads and stream their queues, whose descriptors are read from the descriptor RAM, so each result and
+  // write-back shows whether both halves of every banked operand were read. Then the same from heads beside a run.
+  task automatic wide_compares_in_banks();
+    int misses;
+    misses = atomic_engine_tb.traffic.budget_misses;
+    for (int type_index = 4; type_index < 6; type_index++) begin
+      atomic_engine_tb.traffic.spread_group(type_index, 0);
+      $display("operands of %s in the banks done at cycle %0d", atomic_engine_tb.traffic.type_name(type_index), cycle);
+    end
+    if (atomic_engine_tb.traffic.budget_misses != misses) begin
+      fail("wide compares in the banks: the lines were not held with their queues full");
+    end
+    wide_compares_from_heads();
+    atomic_engine_tb.nominal_settings();
+    expect_counters(0, 0, 0);
   endtask
 
   // one fresh line with a sharer pattern, some operations on it
