@@ -22,8 +22,8 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Run on one line | at most 100 cycles per 100, every type and size | 100 in all six groups, AtomicStore included; runs of 56 beside two lines that hold operations without their next operand take 61, 59 and 62 cycles against the 60, 60 and 65 that the test allows for the operations of the other lines between | same | open (the AtomicLoad run beside the other lines) |
 | Full load | at least 0.95 operations a cycle taken and completed, queue equal at both ends | 0.838 taken and completed (seed 1); 0.972 taken and 0.831 completed with no steady part (seed 2); the issue's full-load traffic in 100 draws (`make full-load-draws`) completes 0.8392 to 0.8622 at N = 24 and at N = 40 alike, where the RTL of `089274f` fell to 0.6940 to 0.8238 in 4 of them | `signoff run --only lock,design,bench` and `make full-load-draws` on `db4b0b7` | open (0.95) |
 | Last snoop response to first response | at most 10 cycles on every line | 55 in `+test=workload` (31 counted from the last input alone); nine of twelve runs have late lines (bist 2, credits 21, ordering 15, random 1,827 of which all but 147 in its full-load draws at one request a cycle, reset_apb 11, reset_both 5, reset_core 12, snoop 232 with its two cases, workload 29) | same | open |
-| Testbench runs on RTL | all twelve pass | 3 of 12 (`ecc`, `idle`, `quarter`); the cases of the BIST link, the identifiers and the stream stall pass, and the full-load draws meet 0.838; the slow-run stream case and the first-response cases do not | `signoff run --only lock,design,bench` on `db4b0b7` | open |
-| Mutants caught | 85% overall, 70% in control | cannot run while `+test=workload` fails; 93.3% and 90% on `33dde72`, before the operand path | `make mutants` on `16a29de` | open |
+| Testbench runs on RTL | all twelve pass | 3 of 12 (`ecc`, `idle`, `quarter`); the cases of the BIST link, the identifiers and the stream stall pass, and the full-load draws meet 0.838; the slow-run stream case and the first-response cases do not. Since `9df8587`, `ecc` also runs dirty snoop data over bad fills and 16-byte and 32-byte AtomicCompare with operands in the banks, and still passes; the other eleven runs print the same lines | `signoff run --only lock,design,bench` on `db4b0b7`, and on `9df8587` ([record](runs/2026-12-29-one-line-faults-in-the-ecc-run.rst)) | open |
+| Mutants caught | 85% overall, 70% in control | cannot run while `+test=workload` fails; 93.3% and 90% on `33dde72`, before the operand path. Three one-line faults of `e071507` (the 32-byte compare decode of a head issue, the back snoop-data register's load, the bank select of a wide operand read from the descriptor RAM) passed every CI run, because they show only in runs that fail anyway; each fails `+test=ecc` since `9df8587` | `make mutants` on `16a29de`; the bench of `9df8587` on each fault ([record](runs/2026-12-29-one-line-faults-in-the-ecc-run.rst)) | open |
 | Coverage | 90% of lines and branches | cannot run while a bench run fails | same | open |
 | No control output unknown after reset | none | 0 of 15 on the RTL and on the routed netlist of `10f1088` | `make own-checks` on the route of `10f1088` without the ECO ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | met |
 | Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 139,240 after synthesis of `089274f` (ABC's buffers left to the placement repair); 149,372 after synthesis of `10f1088` and 184,041 after its ECO | `make synthesis` on `089274f`, and the layout of `10f1088` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
@@ -50,7 +50,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 - Physical closure. The layout of `089274f` meets setup and hold after the ECO of `3f7dbd7`, which times the nets that its repair changes from their incremental global route and keeps the wires of untouched nets and of cells swapped only in threshold voltage (835 nets routed again in one route round of 18 minutes, and `make eco` through in 37 minutes). Four scan inputs stay over the slew limit by up to 3.4 ps, which the flow's extraction read as met, and `1574e53` repairs slew 10% inside the limit in the next ECO. The earlier ECOs, which routed every net again (-33.3 ps) or timed their new nets with wire-load models (-43.3 ps), are in their records. `make signoff`, the views, gate simulation and the project's own checks have not run on this layout. The RTL of this commit differs from that layout by the stream rule of `db4b0b7`, whose own layout is described at the top.
 - Power, IR drop and the power ratios cannot run on the final layout, since sign-off and `scripts/check_power_ratios.py` take their activity from `+test=workload`, which misses its full-load window and first-response bound.
 - Design review row 51 (high, open): a burst of fills holds a line's dirty snoop data for the whole burst, 20 to 23 cycles in a directed case; letting an older flit go ahead of the fill was tried again with the age order and was no better.
-- Weaknesses seen and not yet covered. The stream rule of `db4b0b7` allows a next line to take the stream only from a line with fewer than eight operations left, a bound chosen from a trace of seeds 1 to 100; beyond them, at N = 24 only, seeds 101 to 200 left one draw at 0.8370, under 0.838 though not in the slow state, against six under 0.838 (four of them 0.70 to 0.76) before the rule (helper trial, [record](runs/2026-12-28-issue35-trace.rst)). A trial that makes a join to a long queue wait in P3 for a pool pair cleared those draws as well, but lowered the interleaved window from 0.488 to 0.474 and added late first responses in `+test=credits` ([record](runs/2026-12-28-issue35-pool.rst), not merged). `da_rdata_ready` stays high during a BIST, so read data that the data array sends without a request would be taken. The identifier copy has two corners: with CTRL.LINK_UP left at 0 while the mesh stop raises the receive link, both links can later be in STOP with responses owed and a copy taken then would reach them, and a CTRL write made after a core reset while a hand-off waits is taken only at the next STOP. `+test=reset_both` catches the identifier bug with seed 1 only; seeds 2 to 6 send no flit inside its short window. The first-response mends were measured at N = 40 only in scratch copies of the bench, where more lines were late (7.1% to 11.8% in the case of lines held together) with a shorter longest wait. Nothing in the RTL checks that a line held back behind a waiting write is released within a set number of cycles. The stream case's allowance of about five cycles for each interrupting operation is not derived in the specification. The line-buffer arbitration by half is not covered by the Murphi pipeline model. The RTL's assertions wait for the first core reset, and six runs have not been started from a random state. The bench's agents share one random generator, so RTL and netlist builds get different stimulus.
+- Weaknesses seen and not yet covered. The stream rule of `db4b0b7` allows a next line to take the stream only from a line with fewer than eight operations left, a bound chosen from a trace of seeds 1 to 100; beyond them, at N = 24 only, seeds 101 to 200 left one draw at 0.8370, under 0.838 though not in the slow state, against six under 0.838 (four of them 0.70 to 0.76) before the rule (helper trial, [record](runs/2026-12-28-issue35-trace.rst)). A trial that makes a join to a long queue wait in P3 for a pool pair cleared those draws as well, but lowered the interleaved window from 0.488 to 0.474 and added late first responses in `+test=credits` ([record](runs/2026-12-28-issue35-pool.rst), not merged). `da_rdata_ready` stays high during a BIST, so read data that the data array sends without a request would be taken. The identifier copy has two corners: with CTRL.LINK_UP left at 0 while the mesh stop raises the receive link, both links can later be in STOP with responses owed and a copy taken then would reach them, and a CTRL write made after a core reset while a hand-off waits is taken only at the next STOP. `+test=reset_both` catches the identifier bug with seed 1 only; seeds 2 to 6 send no flit inside its short window. The first-response mends were measured at N = 40 only in scratch copies of the bench, where more lines were late (7.1% to 11.8% in the case of lines held together) with a shorter longest wait. Nothing in the RTL checks that a line held back behind a waiting write is released within a set number of cycles. The stream case's allowance of about five cycles for each interrupting operation is not derived in the specification. The line-buffer arbitration by half is not covered by the Murphi pipeline model. The RTL's assertions wait for the first core reset, and six runs have not been started from a random state. Nine of the twelve runs fail on the first-response bound, the full-load window or the slow-run stream case, so a fault whose effect shows only in them passes CI, as three did until `9df8587` ([record](runs/2026-12-29-one-line-faults-in-the-ecc-run.rst)); no passing run writes the back snoop-data register, and dirty data between spread operations, which made 3 to 14 first responses late when tried in `+test=ecc`, runs only in `+test=snoop`. The bench's agents share one random generator, so RTL and netlist builds get different stimulus.
 
 ## Building
 
