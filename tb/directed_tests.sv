@@ -347,7 +347,7 @@ module directed_tests
   // snoop path and the fill halves that it replaces are discarded, so no operation gets DERR and neither ECC counter
   // moves (specification, Operation and Responses and errors). The halves arrive in either order, long before and long
   // after the fill, into an idle engine, and then for groups of three lines at once, so that snoop data also meets the
-  // other lines' fills and dirty halves at the line-buffer port and waits in the receiver's snoop-data registers.
+  // other lines' fills and dirty halves at the line-buffer port and waits in a snoop-data register of the receiver.
   task automatic dirty_data_over_bad_fill();
     request_record r;
     longint offer;
@@ -378,7 +378,7 @@ module directed_tests
     atomic_engine_tb.nominal_settings();
 
     // Lines offered in consecutive cycles get their fills and dirty data within a few cycles of each other, so that
-    // snoop data waits in the snoop-data registers while the line-buffer port writes the other lines' halves. Their
+    // snoop data waits in a snoop-data register while the line-buffer port writes the other lines' halves. Their
     // operands come 30 cycles after the DBIDResp, when the port is free again.
     read_latency_min = 1;
     read_latency_max = 4;
