@@ -1,16 +1,21 @@
 #!/usr/bin/env bash
 # Full-load draws at N = 24 and N = 40
 #
-# Runs +test=full_load over 100 draws (seeds 1 to 100 in one run, since the
-# agents' random state carries from one draw into the next) with the table at
-# 24 and at 40 lines, and fails when a draw completes less than the stated
-# full-load rate, when a run prints fewer draws than asked, or when it fails
-# for any reason other than the rate and first-response budgets.
+# Runs +test=full_load over DRAWS draws (100 unless set) from seed FIRST_SEED
+# (1 unless set) with the table at 24 and at 40 lines, and fails when a draw
+# completes less than the stated full-load rate, when a run prints fewer draws
+# than asked, or when it fails for any reason other than the rate and
+# first-response budgets. JOBS (1 unless set) splits the draws of each size
+# into that many runs of consecutive seeds side by side; each run starts its
+# first seed from a fresh engine, so a split can give other figures than one
+# run over the same seeds.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${DRAWS_BUILD:-$root/build/full_load_draws}
 draws=${DRAWS:-100}
+first_seed=${FIRST_SEED:-1}
+jobs=${JOBS:-1}
 rate_min=0.838
 mkdir -p "$out"
 
@@ -49,29 +54,34 @@ build() {
 
 # Judge one run's log
 judge() {
-  local lines=$1 log=$out/lines$1/run.log
-  python3 - "$log" "$lines" "$draws" "$rate_min" <<'EOF'
+  local lines=$1
+  python3 - "$lines" "$draws" "$rate_min" $out/lines$1/run*.log <<'EOF'
 import re
 import sys
 
-log, lines, draws, rate_min = sys.argv[1], sys.argv[2], int(sys.argv[3]), float(sys.argv[4])
-text = open(log).read().splitlines()
+lines, draws, rate_min, logs = sys.argv[1], int(sys.argv[2]), float(sys.argv[3]), sys.argv[4:]
 figures = []
-for line in text:
-    match = re.match(r"full load draw (\d+) of (\d+), seed (\d+): ([0-9.]+) requests taken and ([0-9.]+) operations completed", line)
-    if match:
-        figures.append((int(match.group(3)), float(match.group(5))))
-other = [line for line in text if line.startswith("BENCH FAIL cycle")
-         and not re.search(r": \d+ budgets missed$|: \d+ first responses later than 10 cycles$", line)]
-ended = any(line.startswith(("BENCH PASS", "BENCH FAIL with")) for line in text)
+other = []
+ended = 0
+for log in logs:
+    text = open(log).read().splitlines()
+    other += [line for line in text if line.startswith("BENCH FAIL cycle")
+              and not re.search(r": \d+ budgets missed$|: \d+ first responses later than 10 cycles$", line)]
+    ended += any(line.startswith(("BENCH PASS", "BENCH FAIL with")) for line in text)
+    for line in text:
+        match = re.match(r"full load draw (\d+) of (\d+), seed (\d+): ([0-9.]+) requests taken and ([0-9.]+) operations completed", line)
+        if match:
+            figures.append((int(match.group(3)), float(match.group(5))))
 slow = sorted((rate, seed) for seed, rate in figures if rate < rate_min)
 print(f"N = {lines}: {len(figures)} draws, lowest {min(rate for _, rate in figures) if figures else float('nan'):.4f}, "
       f"{len(slow)} under {rate_min}")
-for rate, seed in slow:
+for rate, seed in slow[:12]:
     print(f"  seed {seed}: {rate:.4f}")
+if len(slow) > 12:
+    print(f"  and {len(slow) - 12} more")
 for line in other:
     print(f"  {line}")
-if len(figures) != draws or not ended:
+if len(figures) != draws or ended != len(logs):
     print(f"N = {lines}: the run ended after {len(figures)} of {draws} draws")
     sys.exit(1)
 sys.exit(1 if slow or other else 0)
@@ -86,11 +96,17 @@ for lines in 24 40; do
   wait -n || { echo "full_load_draws: a build failed, see $out/lines*/build.log"; exit 1; }
 done
 
-# Run both sizes side by side
+# Run both sizes side by side, each in JOBS runs of consecutive seeds
 for lines in 24 40; do
-  echo "full_load_draws: running $draws draws with $lines lines"
-  (cd "$root" && prlimit --stack=1000000000 "$out/lines$lines/obj/bench" +verilator+seed+1 +test=full_load +seed=1 \
-    +seeds=$draws +period_ns=1.111 > "$out/lines$lines/run.log" 2>&1) &
+  rm -f "$out/lines$lines"/run*.log
+  echo "full_load_draws: running $draws draws from seed $first_seed with $lines lines in $jobs runs"
+  for ((job = 0; job < jobs; job++)); do
+    start=$((first_seed + job * draws / jobs))
+    count=$((first_seed + (job + 1) * draws / jobs - start))
+    [ $count -gt 0 ] || continue
+    (cd "$root" && prlimit --stack=1000000000 "$out/lines$lines/obj/bench" +verilator+seed+1 +test=full_load +seed=$start \
+      +seeds=$count +period_ns=1.111 > "$out/lines$lines/run$job.log" 2>&1) &
+  done
 done
 wait
 
