@@ -108,3 +108,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-28 walker bypass word ready in its arrival cycle (slow-run stream case trial; not merged),1574e53 with runs/2026-12-28-slow-run-stream-case.patch,RTL,-,-,-,-,-,-,"slow-run case 60/60, 59/60, 62/65 with seed 1 (61/60 before); ordering late first responses 15 to 20; 100 full-load draws lowest 0.8403; early-stream trials brought full-load draws down to 0.698"
 2026-12-28 layout of db4b0b7,db4b0b7 (flow of 1574e53),GDS (ECO figures),-22.5,-29,8.0 (slow); 7.3 (fast),0,0 (router),-,"CTS -118.1 (clock-gate enables), GRT -35.8, droute -69.5, ECO repair estimate -4.2; three ECO route rounds (two DRT-1231); sign-off: lvs passes, the rest not run"
 2026-12-29 one-line faults against +test=ecc,9df8587 (RTL of db4b0b7),RTL,-,-,-,-,-,-,"F1, F2 and F3 of e071507 each fail +test=ecc (RTL assertions off; F1 CompData at 5,444, F2 DAT-in credits 5 of 4 at 3,993, F3 write-back at 4,666); ecc passes on the RTL, largest first response 9 cycles; other runs unchanged"
+2026-12-29 full-load draws beyond the chosen seeds,RTL of db4b0b7,RTL,-,-,-,-,-,-,"make full-load-draws-wide (seeds 1,001 to 2,000): lowest 0.627, 15 of 1,000 draws slow (0.627 to 0.816), 24 under 0.838, N = 24 and 40 alike; trial of the next-line place for queued runs removed the slow state but lowered the others (not merged)"

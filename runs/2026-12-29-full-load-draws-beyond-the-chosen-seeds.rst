@@ -1,0 +1,84 @@
+Full-load draws beyond the chosen seeds
+=======================================
+
+The stream rule's bound of eight operations was chosen from the full-load draws of seeds 1 to 100, which ``make full-load-draws`` runs, so those draws cannot show whether the slow state is gone. ``make full-load-draws-wide`` runs the 1,000 draws of seeds 1,001 to 2,000 with the same traffic and the same 0.838 floor, in five runs of 200 seeds for each table size. On the RTL of ``db4b0b7`` it fails at N = 24 and at N = 40 alike.
+
+.. code-block:: text
+
+   N = 24: 1000 draws, lowest 0.6270, 24 under 0.838
+     seed 1883: 0.6270
+     seed 1753: 0.6360
+     seed 1845: 0.6890
+     seed 1205: 0.6918
+     ...
+   N = 40: 1000 draws, lowest 0.6270, 24 under 0.838
+   full_load_draws: FAIL
+
+.. list-table:: Full-load draws of seeds 1,001 to 2,000, operations completed a cycle (identical at N = 24 and N = 40)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Lowest
+     - 0.6270 (seed 1883)
+   * - Draws in the slow state
+     - 15 (1.5%), 0.6270 to 0.8163
+   * - Other draws under 0.838
+     - 9, 0.8320 to 0.8378
+   * - Median
+     - 0.8472
+   * - Highest
+     - 0.8680
+
+No run printed a failure other than the rate and first-response budgets.
+
+Cause
+-----
+
+Two ways into the slow state remain, both in the choice of the line that streams next. The next-line place goes only to the line of a request that P3 handles while the place is free (``target_new_next`` in ``pending_line_table``), so a line whose whole run joined while the place was taken gets no further request and cannot take it, and runs that join later take it first. The drop for another held line with a ready head and a queue (``stream_wanted`` in ``issue_scheduler``) gives the stream up whatever the streaming line has left, since only the next-line term is bounded by ``stream_short``. In both cases the line's rest issues only from its head while other lines stream, is still queued when the line's next run joins, and the engine stays a run behind.
+
+Trials
+------
+
+Both trials ran on the RTL of ``db4b0b7`` over the 400 draws of seeds 1,001 to 1,400 for each size, in five runs of 80 seeds for ``db4b0b7`` and trial 1 and in six runs for trial 2, and trial 1 also on the twelve bench runs (``signoff run --only design,bench``). They are not merged.
+
+Trial 1 (``2026-12-29-next-line-place-for-queued-runs.patch``) offers a free next-line place to the lowest held line with a queued run (head in the table, more than one operation, neither streaming nor next) while a request for another line than the streaming one is in P3, ahead of that request. The line's whole rest lies in the descriptor RAM up to its tail, which the switch walks. A cycle print in a scratch copy, over the ten draws of seeds 1,001 to 1,010 at N = 24, showed 718 cycles with an offer, 716 of them to a line holding 39 or 40 operations, a whole run that had joined while the place was taken. The slow state went, but every other draw lost about 0.015, because a run that arrives while a queued line holds the place is now written to the RAM whole and is offered the place only after it has joined.
+
+Trial 2 offered the place only to a line that stayed queued while the place freed twice. No offer was made in any draw, and every draw gave the figure of ``db4b0b7``.
+
+.. list-table:: Trials against the RTL of ``db4b0b7``
+   :header-rows: 1
+
+   * - Figure
+     - ``db4b0b7``
+     - Trial 1
+     - Trial 2
+   * - Lowest of 400 draws (1,001 to 1,400)
+     - 0.6918
+     - 0.8127
+     - 0.6918
+   * - Draws under 0.838
+     - 6
+     - 374
+     - 6
+   * - ``+test=workload`` full-load window
+     - 0.838
+     - 0.764
+     - not run
+   * - ``+test=workload`` interleaved window
+     - 0.488
+     - 0.471
+     - not run
+   * - Lowest of the eight draws of ``+test=random``
+     - 0.8395
+     - 0.8223
+     - not run
+   * - Late first responses in ``+test=credits``
+     - 21
+     - 34
+     - not run
+
+Result
+------
+
+The slow state could not be removed here without a loss elsewhere, so the README, the specification (Back-pressure) and ``signoff/pending`` give the figure that every draw meets, 0.627, and the share of slow draws, 1.5%, as a miss. Neither trial was laid out.

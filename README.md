@@ -4,7 +4,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Final layout of 089274f after the ECO of 3f7dbd7 on the 379.08 x 189.54 um die, drawn by flow/routed_picture.tcl from the database of the run in runs/2026-12-28-eco-timed-from-global-route.rst](runs/layout_routed_089274f_eco.png)
 
-The design is **not signed off**. The RTL of this commit is that of `db4b0b7`. It passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), and misses the 10-cycle first-response bound and the 0.95 full-load target, so signoff's coverage and mutant checks cannot run either. Every one of 100 full-load draws completes at least 0.839 operations a cycle at N = 24 and at N = 40 (`make full-load-draws`). The last layout is that of `089274f`, the RTL before `db4b0b7` ([record](runs/2026-12-28-layout-of-089274f.rst)). After the ECO of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)), sign-off of its final database passes placement, macros, grid, routing, LVS, DRC (145 of 722 windows), corners, parasitics and slack: setup is met by 11.6 ps at SS in `func`, and hold by 2.9 ps. Four scan inputs are 0.8 to 3.4 ps over the 320 ps slew limit at SS, power and IR cannot run while the workload fails, antenna is not applicable, and its clocks, sdc, constrained and exceptions checks pass, for the first time on a routed layout (the timing group took 3 hours). A layout of `db4b0b7` with the flow of `1574e53` ran in this session ([record](runs/2026-12-28-layout-of-db4b0b7.rst)): by the flow's timing setup reads -118.1 ps after the clock tree (clock-gate enables), -35.8 ps at global route with no overflow, and -69.5 ps after a clean detailed route (`opbuf_read_index` to `r_operand`), and after its ECO (three route rounds, two freeing a pin without access point) -22.5 ps (TNS -29 ps, one `r_operand` endpoint and three clock-gate enables) with hold met (8.0 and 7.3 ps), against the -4.2 ps that the repair estimated. It was taken to GDS and passes sign-off's LVS; the other sign-off checks have not run on it, so the layout and sign-off figures above remain those of `089274f`.
+The design is **not signed off**. The RTL of this commit is that of `db4b0b7`. It passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), and misses the 10-cycle first-response bound and the 0.95 full-load target, so signoff's coverage and mutant checks cannot run either. Every one of the 100 full-load draws of seeds 1 to 100 completes at least 0.839 operations a cycle at N = 24 and at N = 40 (`make full-load-draws`), but of 1,000 further draws (`make full-load-draws-wide`, seeds 1,001 to 2,000) 15 fall into the slow state and complete 0.627 to 0.816, and 9 more complete 0.832 to 0.838, so the figure that every draw meets is 0.627, listed as a miss. The last layout is that of `089274f`, the RTL before `db4b0b7` ([record](runs/2026-12-28-layout-of-089274f.rst)). After the ECO of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)), sign-off of its final database passes placement, macros, grid, routing, LVS, DRC (145 of 722 windows), corners, parasitics and slack: setup is met by 11.6 ps at SS in `func`, and hold by 2.9 ps. Four scan inputs are 0.8 to 3.4 ps over the 320 ps slew limit at SS, power and IR cannot run while the workload fails, antenna is not applicable, and its clocks, sdc, constrained and exceptions checks pass, for the first time on a routed layout (the timing group took 3 hours). A layout of `db4b0b7` with the flow of `1574e53` ran in this session ([record](runs/2026-12-28-layout-of-db4b0b7.rst)): by the flow's timing setup reads -118.1 ps after the clock tree (clock-gate enables), -35.8 ps at global route with no overflow, and -69.5 ps after a clean detailed route (`opbuf_read_index` to `r_operand`), and after its ECO (three route rounds, two freeing a pin without access point) -22.5 ps (TNS -29 ps, one `r_operand` endpoint and three clock-gate enables) with hold met (8.0 and 7.3 ps), against the -4.2 ps that the repair estimated. It was taken to GDS and passes sign-off's LVS; the other sign-off checks have not run on it, so the layout and sign-off figures above remain those of `089274f`.
 
 ## RTL freeze
 
@@ -20,7 +20,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 |---|---|---|---|---|
 | Operations spread over held lines | at most 200 cycles per 100, every type and size | 149, the largest over six groups covering each type and size | `signoff run --only lock,design,bench` on `0d0b20a` (the RTL of `089274f`) | met on RTL |
 | Run on one line | at most 100 cycles per 100, every type and size | 100 in all six groups, AtomicStore included; runs of 56 beside two lines that hold operations without their next operand take 61, 59 and 62 cycles against the 60, 60 and 65 that the test allows for the operations of the other lines between | same | open (the AtomicLoad run beside the other lines) |
-| Full load | at least 0.95 operations a cycle taken and completed, queue equal at both ends | 0.838 taken and completed (seed 1); 0.972 taken and 0.831 completed with no steady part (seed 2); the issue's full-load traffic in 100 draws (`make full-load-draws`) completes 0.8392 to 0.8622 at N = 24 and at N = 40 alike, where the RTL of `089274f` fell to 0.6940 to 0.8238 in 4 of them | `signoff run --only lock,design,bench` and `make full-load-draws` on `db4b0b7` | open (0.95) |
+| Full load | at least 0.95 operations a cycle taken and completed, queue equal at both ends | 0.838 taken and completed (seed 1); 0.972 taken and 0.831 completed with no steady part (seed 2). The full-load traffic of the specification (Back-pressure) completes 0.8392 to 0.8622 in the 100 draws of seeds 1 to 100 (`make full-load-draws`), from which the stream rule's bound was chosen, and where the RTL of `089274f` fell to 0.6940 to 0.8238 in 4 of them. In the 1,000 draws of seeds 1,001 to 2,000 (`make full-load-draws-wide`) every draw completes at least 0.627: 15 (1.5%) fall into the slow state (0.627 to 0.816), 9 more complete 0.832 to 0.838, and the median is 0.847. Both sizes give the same figure in every draw | `signoff run --only lock,design,bench` and `make full-load-draws` on `db4b0b7`; `make full-load-draws-wide` on the same RTL ([record](runs/2026-12-29-full-load-draws-beyond-the-chosen-seeds.rst)) | open (0.95, and 0.838 in 24 of 1,000 draws) |
 | Last snoop response to first response | at most 10 cycles on every line | 55 in `+test=workload` (31 counted from the last input alone); nine of twelve runs have late lines (bist 2, credits 21, ordering 15, random 1,827 of which all but 147 in its full-load draws at one request a cycle, reset_apb 11, reset_both 5, reset_core 12, snoop 232 with its two cases, workload 29) | same | open |
 | Testbench runs on RTL | all twelve pass | 3 of 12 (`ecc`, `idle`, `quarter`); the cases of the BIST link, the identifiers and the stream stall pass, and the full-load draws meet 0.838; the slow-run stream case and the first-response cases do not. Since `9df8587`, `ecc` also runs dirty snoop data over bad fills and 16-byte and 32-byte AtomicCompare with operands in the banks, and still passes; the other eleven runs print the same lines | `signoff run --only lock,design,bench` on `db4b0b7`, and on `9df8587` ([record](runs/2026-12-29-one-line-faults-in-the-ecc-run.rst)) | open |
 | Mutants caught | 85% overall, 70% in control | cannot run while `+test=workload` fails; 93.3% and 90% on `33dde72`, before the operand path. Three one-line faults of `e071507` (the 32-byte compare decode of a head issue, the back snoop-data register's load, the bank select of a wide operand read from the descriptor RAM) passed every CI run, because they show only in runs that fail anyway; each fails `+test=ecc` since `9df8587` | `make mutants` on `16a29de`; the bench of `9df8587` on each fault ([record](runs/2026-12-29-one-line-faults-in-the-ecc-run.rst)) | open |
@@ -46,6 +46,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 
 - The full-load window and the first-response bound (rows of `signoff/pending`). A cycle trace of the full-load draws found every idle RSP cycle in or just after a P3 wait for the full descriptor write ring, which fills because about every second run is written to the descriptor RAM whole, and two scheduling trials that moved or yielded that traffic both lowered the rate ([record](runs/2026-12-28-write-ring-stalls-at-full-load.rst)). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, and a trial that answered every AtomicStore of a held line with CompDBIDResp still completed only 0.800 a cycle, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). Three mends of the first-response bound have landed: first operations oldest first (`564de48`), waiting fills and snoop data let through first (`55320ce`, [record](runs/2026-12-27-design-bug-mends.rst)), and each line-buffer macro arbitrated on its own with evictions of one half (`b5d3542`). The bound is still missed. A new line costs about 3.5 half-macro cycles (its fill, first read, eviction and write-back read), so the issue's random case at 0.85 requests a cycle with 70% new lines asks for about 4.2 half-macro cycles a cycle against the two macros' 2, and the bound allows nothing for other lines' fills or snoop data. Late data-array reads (a read waits for a free table line while about ten of the 24 wait for their write-back read) and late DBIDResps behind P3 stalls make the rest. A trial that writes a retiring line back from a copy of its eviction and skips that eviction's macro write takes the random case twice as fast, but its new lines then wait for a free table entry, and more of them are late ([record](runs/2026-12-28-write-back-from-eviction.rst), not merged). Larger tables with and without the trial do not close it either, and the trial at N = 40 synthesizes to 167,602 cells ([record](runs/2026-12-28-table-size-and-write-back-copies.rst)). In the random case the engine takes at most about 0.45 of the 0.85 requests a cycle offered, and a request held inside the engine past its DBIDResp cycle charges the operand delay to the bound, so the case cannot pass while the engine takes less than is offered. A trial that grants REQ credits only against the room for new lines (free table entries and read-queue places) keeps the wait at the requester, outside the interval: the random case falls from 163 of 566 lines late to 29 of 586 and the held-together case from 3 of 39 to 0, but the spread window falls from 0.502 to 0.221 requests a cycle and a case of `+test=credits` fails ([record](runs/2026-12-28-req-credits-against-table-room.rst), kept as a patch, not merged). The line-buffer port and DBIDResps one or two cycles late behind first-response Comps make the rest. Coverage, mutants and the SRAM-enable check wait for these runs to pass.
 - The slow-run stream case misses by one cycle on its AtomicLoad run (61 of 60) with seed 1, and with seeds 3 and 4 as well (AtomicLoad 58 of 55 and 62 of 60, AtomicCompare 63 of 55). A trial that lets a word just read by the walker count as ready in its operand's arrival cycle passed the seed-1 case but added late first responses in `+test=ordering` (15 to 20), and trials that let a line take the stream after one cycle of waiting when the streaming line's rest is short brought the slow full-load state back ([record](runs/2026-12-28-slow-run-stream-case.rst), not merged). The stream is again given up only after seven cycles; a trial that let a held line with a ready run take it after one cycle passed this case but left two full-load draws at 0.70. In a cycle trace of `+test=stream` (a scratch copy of the scheduler), the run's line takes the stream in the cycle after its own head is ready, and the cycles it loses are one walker gap and three around the operation of o2 between. The walker's yield to a full write ring (10 cycles) was chosen by trial; yielding at once halved the full-load completion rate (0.636). The stream's new next-line rule has no directed case of its own.
+- The slow full-load state (`signoff/pending`, `full_load_draws`). In 15 of the 1,000 draws of `make full-load-draws-wide` the engine falls a run behind and stays there. Two ways into it remain. A line whose whole run has joined while the next-line place is taken gets no further request, so runs that join later take the place before it, and a stream given up for another held line with a ready head is given up whatever the streaming line has left. Either way the line's rest issues only from its head while other lines stream and is still queued when the line's next run joins. A trial that offered a free place to the lowest held line with a queued run, ahead of a joining request, removed the slow state from the 400 draws of seeds 1,001 to 1,400 (lowest 0.8127) but lowered the others (374 of 400 under 0.838), the workload's full-load window from 0.838 to 0.764 and its interleaved window from 0.488 to 0.471, and raised the late first responses of `+test=credits` from 21 to 34, because a run that arrives while a queued line holds the place is then written to the descriptor RAM whole. Offering the place only to a line passed over twice changed no draw ([record](runs/2026-12-29-full-load-draws-beyond-the-chosen-seeds.rst), not merged).
 - Cells. The operand path v2 took synthesis from 102,977 to about 147,000 cells, over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal. Synthesis without ABC's buffers gives 139,399 cells on `80d88f9`; the buffers return in the placement repair.
 - Physical closure. The layout of `089274f` meets setup and hold after the ECO of `3f7dbd7`, which times the nets that its repair changes from their incremental global route and keeps the wires of untouched nets and of cells swapped only in threshold voltage (835 nets routed again in one route round of 18 minutes, and `make eco` through in 37 minutes). Four scan inputs stay over the slew limit by up to 3.4 ps, which the flow's extraction read as met, and `1574e53` repairs slew 10% inside the limit in the next ECO. The earlier ECOs, which routed every net again (-33.3 ps) or timed their new nets with wire-load models (-43.3 ps), are in their records. `make signoff`, the views, gate simulation and the project's own checks have not run on this layout. The RTL of this commit differs from that layout by the stream rule of `db4b0b7`, whose own layout is described at the top.
 - Power, IR drop and the power ratios cannot run on the final layout, since sign-off and `scripts/check_power_ratios.py` take their activity from `+test=workload`, which misses its full-load window and first-response bound.
@@ -69,5 +70,6 @@ Tools the project needs: the `signoff` command (the project's sign-off; only its
 | `make own-checks-cases` | each own check on its bad input in `tests/cases`, which it must fail |
 | `make model` | both Murphi models (outside CI) |
 | `make full-load-draws` | `+test=full_load` over 100 draws with the table at 24 and at 40 lines, failing on any draw under 0.838 operations a cycle (outside CI, about 8 minutes) |
+| `make full-load-draws-wide` | the same over the 1,000 draws of seeds 1,001 to 2,000, in five runs of 200 seeds for each size (outside CI, about 20 minutes on 10 threads) |
 
 Each flow stage reruns when the content of its inputs changes, so `build/` can be kept between sessions. The thread count (`NUM_CORES`, 8) is one of those inputs, since runs repeat exactly only at a fixed count. CI aims at 20 minutes; a clean clone of `26113b2` passed `.ci/run` with an empty `HOME` in 1,258 s with no other run on the machine, one of `80d88f9` in 1,488 s beside a 12-thread ECO run, one of `d7433b2` in 1,359 s beside the placement and clock tree of the layout of `089274f`, and one of `18fe7f4` in 1,550 s beside the final stage and sign-off of that layout. Synthesis of this RTL takes about 10 minutes and placement about 20.
