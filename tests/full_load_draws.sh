@@ -26,7 +26,7 @@ for tool in verilator python3; do
   fi
 done
 
-# Build one bench with the table at the given size
+# Build one bench with the table and the bench's line count at the given size
 build() {
   local lines=$1 dir=$out/lines$1
   local package=$dir/atomic_engine_pkg.sv
@@ -36,8 +36,22 @@ build() {
     echo "full_load_draws: LINES = 24 not found in rtl/atomic_engine_pkg.sv"
     return 1
   fi
-  local sources=()
+  local bench_package=$dir/atomic_engine_tb_pkg.sv
+  sed "s/^\(  localparam int PENDING_LINES = \)24;/\1$lines;/" "$root/tb/atomic_engine_tb_pkg.sv" > "$bench_package"
+  if ! grep -q "^  localparam int PENDING_LINES = $lines;" "$bench_package"; then
+    echo "full_load_draws: PENDING_LINES = 24 not found in tb/atomic_engine_tb_pkg.sv"
+    return 1
+  fi
+  local benches=()
   local file
+  for file in "$root"/tb/*.sv; do
+    if [ "$file" = "$root/tb/atomic_engine_tb_pkg.sv" ]; then
+      benches+=("$bench_package")
+    else
+      benches+=("$file")
+    fi
+  done
+  local sources=()
   for file in $(python3 -c 'import json; print(" ".join(json.load(open("'"$root"'/design.json"))["files"]))'); do
     if [ "$file" = rtl/atomic_engine_pkg.sv ]; then
       sources+=("$package")
@@ -49,7 +63,7 @@ build() {
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     --top-module atomic_engine_tb -o bench --Mdir "$dir/obj" -j 4 -I"$root/tb" -I"$root/rtl" \
-    "$root"/models/*.sv "$root/sim/cells/ICGx1_ASAP7_75t_R.v" "${sources[@]}" "$root"/tb/*.sv > "$dir/build.log" 2>&1
+    "$root"/models/*.sv "$root/sim/cells/ICGx1_ASAP7_75t_R.v" "${sources[@]}" "${benches[@]}" > "$dir/build.log" 2>&1
 }
 
 # Judge one run's log
