@@ -109,3 +109,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-28 layout of db4b0b7,db4b0b7 (flow of 1574e53),GDS (ECO figures),-22.5,-29,8.0 (slow); 7.3 (fast),0,0 (router),-,"CTS -118.1 (clock-gate enables), GRT -35.8, droute -69.5, ECO repair estimate -4.2; three ECO route rounds (two DRT-1231); sign-off: lvs passes, the rest not run"
 2026-12-29 one-line faults against +test=ecc,9df8587 (RTL of db4b0b7),RTL,-,-,-,-,-,-,"F1, F2 and F3 of e071507 each fail +test=ecc (RTL assertions off; F1 CompData at 5,444, F2 DAT-in credits 5 of 4 at 3,993, F3 write-back at 4,666); ecc passes on the RTL, largest first response 9 cycles; other runs unchanged"
 2026-12-29 full-load draws beyond the chosen seeds,RTL of db4b0b7,RTL,-,-,-,-,-,-,"make full-load-draws-wide (seeds 1,001 to 2,000): lowest 0.627, 15 of 1,000 draws slow (0.627 to 0.816), 24 under 0.838, N = 24 and 40 alike; trial of the next-line place for queued runs removed the slow state but lowered the others (not merged)"
+2026-12-29 first-response causes and REQ credits,RTL of db4b0b7,RTL,-,-,-,-,-,-,"cycle trace of +test=first_response (seed 1): 133 of 136 late lines of the random case at N = 24 waited in the engine before allocation; REQ credits against the room for new lines left 27 of 594 late (26 of 530 at N = 40), spread window 0.502 to 0.221 and a new miss in +test=credits (not merged)"
