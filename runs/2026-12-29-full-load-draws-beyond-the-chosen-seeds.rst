@@ -49,7 +49,7 @@ All trials ran on the RTL of ``db4b0b7``, first over the 400 draws of seeds 1,00
 
 Trial 1 (``2026-12-29-next-line-place-for-queued-runs.patch``) offers a free next-line place to the lowest held line with a queued run (head in the table, more than one operation, neither streaming nor next) while a request for another line than the streaming one is in P3, ahead of that request. The line's whole rest lies in the descriptor RAM up to its tail, which the switch walks. A cycle print in a scratch copy, over the ten draws of seeds 1,001 to 1,010 at N = 24, showed 718 cycles with an offer, 716 of them to a line holding 39 or 40 operations, a whole run that had joined while the place was taken. The slow state went, but every other draw lost about 0.015, because a run that arrives while a queued line holds the place is now written to the RAM whole and is offered the place only after it has joined.
 
-Trial 2 offered the place only to a line that stayed queued while the place freed twice. Its count started again whenever the line's head left the table for a refill, so no offer was made, and every draw gave the figure of ``db4b0b7``. Trial 3 counts while the line holds more than its head, whether or not the head is in the table. It made 8 offers in the 400 draws at N = 24. Trial 4 also counts the loss of the stream with a queue left as a pass, and gave the figures of trial 3 in every one of the 400 draws. Trial 5 offers the place, as trial 1 does, but only to a line that lost the stream with a queue left. It gave the figures of ``db4b0b7`` in every one of the 400 draws (in four runs of 100), and in the bench runs it moved late first responses both ways (``snoop`` 232 to 222, ``reset_core`` 12 to 8, ``random`` 1,807 to 1,818). Trial 3 also ran ``make full-load-draws-wide`` (seeds 1,001 to 2,000 in five runs) and the twelve bench runs.
+Trial 2 offered the place only to a line that stayed queued while the place freed twice. Its count started again whenever the line's head left the table for a refill, so no offer was made, and every draw gave the figure of ``db4b0b7``. Trial 3 counts while the line holds more than its head, whether or not the head is in the table. It made 8 offers in the 400 draws at N = 24. Trial 4 also counts the loss of the stream with a queue left as a pass, and gave the figures of trial 3 in every one of the 400 draws. Trial 5 offers the place, as trial 1 does, but only to a line that lost the stream with a queue left. It gave the figures of ``db4b0b7`` in every one of the 400 draws (in four runs of 100), and in the bench runs it moved late first responses both ways (``snoop`` 232 to 222, ``reset_core`` 12 to 8, ``random`` 1,807 to 1,818). Trial 6 let the walker follow the streaming line's joins in the RAM while the next line can issue, so that a stream would end only with its line's run. It left both slow draws of the 400 as they were, and eight bench runs failed on CompData that matched no open request or came out of order, so the switch to the next line relies on the walker leaving those joins. Trial 3 also ran ``make full-load-draws-wide`` (seeds 1,001 to 2,000 in five runs) and the twelve bench runs.
 
 .. list-table:: Trials against the RTL of ``db4b0b7``
    :header-rows: 1
