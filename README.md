@@ -44,7 +44,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 
 ## Open
 
-- The full-load window and the first-response bound (rows of `signoff/pending`). A cycle trace of the full-load draws found every idle RSP cycle in or just after a P3 wait for the full descriptor write ring, which fills because about every second run is written to the descriptor RAM whole, and two scheduling trials that moved or yielded that traffic both lowered the rate ([record](runs/2026-12-28-write-ring-stalls-at-full-load.rst)). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, and a trial that answered every AtomicStore of a held line with CompDBIDResp still completed only 0.800 a cycle, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). Three mends of the first-response bound have landed: first operations oldest first (`564de48`), waiting fills and snoop data let through first (`55320ce`, [record](runs/2026-12-27-design-bug-mends.rst)), and each line-buffer macro arbitrated on its own with evictions of one half (`b5d3542`). The bound is still missed. A new line costs about 3.5 half-macro cycles (its fill, first read, eviction and write-back read), so the random case of `+test=first_response` at 0.85 requests a cycle with 70% new lines asks for about 4.2 half-macro cycles a cycle against the two macros' 2, and the bound allows nothing for other lines' fills or snoop data. Late data-array reads (a read waits for a free table line while about ten of the 24 wait for their write-back read) and late DBIDResps behind P3 stalls make the rest. A trial that writes a retiring line back from a copy of its eviction and skips that eviction's macro write takes the random case twice as fast, but its new lines then wait for a free table entry, and more of them are late ([record](runs/2026-12-28-write-back-from-eviction.rst), not merged). Larger tables with and without the trial do not close it either, and the trial at N = 40 synthesizes to 167,602 cells ([record](runs/2026-12-28-table-size-and-write-back-copies.rst)). In the random case the engine takes at most about 0.45 of the 0.85 requests a cycle offered, and a request held inside the engine past its DBIDResp cycle charges the operand delay to the bound, so the case cannot pass while the engine takes less than is offered. A trial that grants REQ credits only against the room for new lines (free table entries and read-queue places) keeps the wait at the requester, outside the interval: the random case falls from 163 of 566 lines late to 29 of 586 and the held-together case from 3 of 39 to 0, but the spread window falls from 0.502 to 0.221 requests a cycle and a case of `+test=credits` fails ([record](runs/2026-12-28-req-credits-against-table-room.rst), kept as a patch, not merged). A cycle trace of `+test=first_response` on the RTL of `db4b0b7` (seed 1) found 133 of the 136 late lines of the random case at N = 24, and 116 of 119 at N = 40, held in the engine before their line was allocated. The same trial applied to that RTL left 27 of 594 late at N = 24 and 26 of 530 at N = 40, with the same costs, and four further trials on top of it (faster write-backs, new-line DBIDResps ahead of Comps, more requests past the room, a cap on lines waiting for their data) each lost more elsewhere than they gained ([record](runs/2026-12-29-first-response-causes-and-req-credits.rst), not merged). The line-buffer port and DBIDResps one or two cycles late behind first-response Comps make the rest. Two further trials ran on this RTL and are kept as patches, not merged. An allowance of up to four REQ credits past the room, while few of the last 16 requests needed a new line, keeps the spread window at 0.502 with the credit rule and leaves `+test=first_response` at 29 late lines, but the STOP case of `+test=credits` still fails and the interleaved window falls to 0.467 ([record](runs/2026-12-29-req-credits-past-the-room.rst)). A first operation that takes its line from copies of the last four fill and snoop-data writes of each half, and so needs no port read, cuts the late lines of `+test=snoop` from 232 to 156 and of `+test=first_response` from 139 to 126, for about 7,650 more generic cells in the line buffer and an interleaved window of 0.460 ([record](runs/2026-12-29-first-operation-from-copies.rst)). The pipeline's unit bench (`tests/unit/run_execution_pipeline.sh`) does not build, since it still connects a `fill_ready` port that the pipeline no longer has. Coverage, mutants and the SRAM-enable check wait for these runs to pass.
+- The full-load window and the first-response bound (rows of `signoff/pending`). A cycle trace of the full-load draws found every idle RSP cycle in or just after a P3 wait for the full descriptor write ring, which fills because about every second run is written to the descriptor RAM whole, and two scheduling trials that moved or yielded that traffic both lowered the rate ([record](runs/2026-12-28-write-ring-stalls-at-full-load.rst)). RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked, and a trial that answered every AtomicStore of a held line with CompDBIDResp still completed only 0.800 a cycle, so RSP is not the only limit ([record](runs/2026-12-27-late-dbidresp-and-rsp.rst)). Three mends of the first-response bound have landed: first operations oldest first (`564de48`), waiting fills and snoop data let through first (`55320ce`, [record](runs/2026-12-27-design-bug-mends.rst)), and each line-buffer macro arbitrated on its own with evictions of one half (`b5d3542`). The bound is still missed. A new line costs about 3.5 half-macro cycles (its fill, first read, eviction and write-back read), so the random case of `+test=first_response` at 0.85 requests a cycle with 70% new lines asks for about 4.2 half-macro cycles a cycle against the two macros' 2, and the bound allows nothing for other lines' fills or snoop data. Late data-array reads (a read waits for a free table line while about ten of the 24 wait for their write-back read) and late DBIDResps behind P3 stalls make the rest. A trial that writes a retiring line back from a copy of its eviction and skips that eviction's macro write takes the random case twice as fast, but its new lines then wait for a free table entry, and more of them are late ([record](runs/2026-12-28-write-back-from-eviction.rst), not merged). Larger tables with and without the trial do not close it either, and the trial at N = 40 synthesizes to 167,602 cells ([record](runs/2026-12-28-table-size-and-write-back-copies.rst)). In the random case the engine takes at most about 0.45 of the 0.85 requests a cycle offered, and a request held inside the engine past its DBIDResp cycle charges the operand delay to the bound, so the case cannot pass while the engine takes less than is offered. A trial that grants REQ credits only against the room for new lines (free table entries and read-queue places) keeps the wait at the requester, outside the interval: the random case falls from 163 of 566 lines late to 29 of 586 and the held-together case from 3 of 39 to 0, but the spread window falls from 0.502 to 0.221 requests a cycle and a case of `+test=credits` fails ([record](runs/2026-12-28-req-credits-against-table-room.rst), kept as a patch, not merged). A cycle trace of `+test=first_response` on the RTL of `db4b0b7` (seed 1) found 133 of the 136 late lines of the random case at N = 24, and 116 of 119 at N = 40, held in the engine before their line was allocated. The same trial applied to that RTL left 27 of 594 late at N = 24 and 26 of 530 at N = 40, with the same costs, and four further trials on top of it (faster write-backs, new-line DBIDResps ahead of Comps, more requests past the room, a cap on lines waiting for their data) each lost more elsewhere than they gained ([record](runs/2026-12-29-first-response-causes-and-req-credits.rst), not merged). The line-buffer port and DBIDResps one or two cycles late behind first-response Comps make the rest. Two further trials ran on this RTL and are kept as patches, not merged. An allowance of up to four REQ credits past the room, while few of the last 16 requests needed a new line, keeps the spread window at 0.502 with the credit rule and leaves `+test=first_response` at 29 late lines, but the STOP case of `+test=credits` still fails and the interleaved window falls to 0.467 ([record](runs/2026-12-29-req-credits-past-the-room.rst)). A first operation that takes its line from copies of the last four fill and snoop-data writes of each half, and so needs no port read, cuts the late lines of `+test=snoop` from 232 to 156 and of `+test=first_response` from 139 to 126, for about 7,650 more generic cells in the line buffer and an interleaved window of 0.460 ([record](runs/2026-12-29-first-operation-from-copies.rst)). Both together leave `+test=first_response` at 16 late lines (case A none of 39, largest 10; case B 16 of 589, largest 33) and `+test=snoop` at 33, with windows of 0.838, 0.500 and 0.468 and the STOP case still failing; of the 340 cycles of case B's late lines, 133 follow a DBIDResp one cycle late, most of them behind another line's first-response Comp on RSP ([record](runs/2026-12-29-credits-and-copies-together.rst), kept as a patch). The pipeline's unit bench (`tests/unit/run_execution_pipeline.sh`) does not build, since it still connects a `fill_ready` port that the pipeline no longer has. Coverage, mutants and the SRAM-enable check wait for these runs to pass.
 - The slow-run stream case misses by one cycle on its AtomicLoad run (61 of 60) with seed 1, and with seeds 3 and 4 as well (AtomicLoad 58 of 55 and 62 of 60, AtomicCompare 63 of 55). A trial that lets a word just read by the walker count as ready in its operand's arrival cycle passed the seed-1 case but added late first responses in `+test=ordering` (15 to 20), and trials that let a line take the stream after one cycle of waiting when the streaming line's rest is short brought the slow full-load state back ([record](runs/2026-12-28-slow-run-stream-case.rst), not merged). The stream is again given up only after seven cycles; a trial that let a held line with a ready run take it after one cycle passed this case but left two full-load draws at 0.70. In a cycle trace of `+test=stream` (a scratch copy of the scheduler), the run's line takes the stream in the cycle after its own head is ready, and the cycles it loses are one walker gap and three around the operation of o2 between. The walker's yield to a full write ring (10 cycles) was chosen by trial; yielding at once halved the full-load completion rate (0.636). The stream's new next-line rule has no directed case of its own.
 - The slow full-load state (`signoff/pending`, `full_load_draws`). In 15 of the 1,000 draws of `make full-load-draws-wide` the engine falls a run behind and stays there. Two ways into it remain. A line whose whole run has joined while the next-line place is taken gets no further request, so runs that join later take the place before it, and a stream given up for another held line with a ready head is given up whatever the streaming line has left. Either way the line's rest issues only from its head while other lines stream and is still queued when the line's next run joins. A trial that offered a free place to the lowest held line with a queued run, ahead of a joining request, removed the slow state from the 400 draws of seeds 1,001 to 1,400 (lowest 0.8127) but lowered the others (374 of 400 under 0.838), the workload's full-load window from 0.838 to 0.764 and its interleaved window from 0.488 to 0.471, and raised the late first responses of `+test=credits` from 21 to 34, because a run that arrives while a queued line holds the place is then written to the descriptor RAM whole. Offering the place only to a line that stayed queued while the place freed twice lifted 4 of the 15 slow draws but lowered the spread and interleaved windows of the workload (0.502 to 0.462 and 0.488 to 0.459) and added late first responses in `+test=ordering` (15 to 23) ([record](runs/2026-12-29-full-load-draws-beyond-the-chosen-seeds.rst), not merged).
 - Cells. The operand path v2 took synthesis from 102,977 to about 147,000 cells, over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal. Synthesis without ABC's buffers gives 139,399 cells on `80d88f9`; the buffers return in the placement repair.
