@@ -172,6 +172,9 @@ export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_TNS_PERCENT = 0
 export ECO_SETUP_PASSES = 10
 
+# ECO passes, each from the routed database of the one before (flow/flow.mk)
+export ECO_PASSES = 2
+
 # Final report and GDS: the kit gives M8 and M9 no resistance, and the
 # fakeregfile has no layout.
 export PRE_FINAL_REPORT_TCL = $(ENGINE_HOME)/flow/pre_final_report.tcl

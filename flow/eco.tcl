@@ -1,7 +1,7 @@
 # ECO on the routed database
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ENGINE_HOME)/flow/stage_figures.tcl
-load_design 5_2_droute.odb 5_1_grt.sdc
+load_design $::env(ECO_SOURCE).odb 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(ENGINE_SDC)
 
@@ -16,9 +16,9 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_2_droute.spef]
+    read_spef -corner $corner [file join $::env(RESULTS_DIR) $::env(ECO_SOURCE).spef]
 }
-report_stage_figures 5_2_eco_start
+report_stage_figures $::env(ECO_STAGE)_start
 
 # Each instance's master, place and nets, to find what the repair changed
 proc instance_state {inst} {
@@ -46,7 +46,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ECO_SETUP_TN
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -max_passes 3 -verbose
 
-report_stage_figures 5_2_eco_repaired
+report_stage_figures $::env(ECO_STAGE)_repaired
 
 # Hold every cell that the repair left alone or only swapped to another
 # threshold voltage in place, and legalise the rest. The three threshold

@@ -58,7 +58,7 @@ puts [format "ECO route: %d more nets freed" $freed]
 
 # Route the freed nets over the kept wires
 set_propagated_clock [all_clocks]
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_2_eco_drc.rpt] \
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) $::env(ECO_STAGE)_drc.rpt] \
     -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 set antenna_rounds 0
@@ -67,7 +67,7 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
     detailed_route {*}$route_args
     incr antenna_rounds
 }
-check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_eco_antennas.log]
+check_antennas -report_file [file join $::env(REPORTS_DIR) $::env(ECO_STAGE)_antennas.log]
 if {![design_is_routed]} {
     utl::error FLW 940 "ECO: the design has unrouted nets."
 }
@@ -77,10 +77,10 @@ if {![design_is_routed]} {
 # V1 enclosure and M2 and M3 corner spacing then fail in the GDS
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 define_process_corner -ext_model_index 0 X
-set spef [file join $::env(RESULTS_DIR) 5_2_eco.spef]
+set spef [file join $::env(RESULTS_DIR) $::env(ECO_STAGE).spef]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
-report_stage_figures 5_2_eco
+report_stage_figures $::env(ECO_STAGE)

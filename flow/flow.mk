@@ -111,23 +111,47 @@ route-resume: $(FLOW_STAMPS)/route.digest $(FLOW_STAMPS)/global_route.done
 # ECO_ROUTE_ROUNDS rounds. The route runs on the C library's allocator, since
 # with jemalloc it stopped with signal 11 at the start of pin access on
 # 5_2_eco_placed.odb of 089274f, and ran without it.
+# A pass whose routed database still misses setup or hold at either corner is
+# followed by another from that database, up to ECO_PASSES, because the new
+# wires of the first pass on db4b0b7 came out 18 ps slower than the repair's
+# estimate from their global route.
 ECO_ROUTE_ROUNDS := 4
+ECO_PASSES := $(shell sed -n 's/^export ECO_PASSES = *//p' $(ENGINE_HOME)/flow/config.mk)
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.digest $(FLOW_STAMPS)/route.done
-	rm -f $(FLOW_RESULTS)/5_2_droute.spef $(FLOW_RESULTS)/5_2_eco_placed.odb $(FLOW_RESULTS)/5_2_eco_retry.txt $(FLOW_RESULTS)/5_2_route.odb
-	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract NUM_CORES=$(ROUTE_CORES)
-	$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco NUM_CORES=$(ROUTE_CORES)
-	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
-		log=$(FLOW_BUILD)/logs/asap7/atomic_engine/base/5_2_eco_route_$$round.log; \
-		echo "ECO: route round $$round"; \
-		if $(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco_route.tcl \
-			RUN_LOG_NAME_STEM=5_2_eco_route_$$round NUM_CORES=$(ROUTE_CORES); then \
-			test -f $(FLOW_RESULTS)/5_2_route.odb && exit 0; \
-			echo "ECO: round $$round wrote no 5_2_route.odb"; exit 1; \
+	rm -f $(FLOW_RESULTS)/5_2_droute.spef $(FLOW_RESULTS)/5_2_eco*.odb $(FLOW_RESULTS)/5_2_eco*.spef \
+		$(FLOW_RESULTS)/5_2_eco_retry.txt $(FLOW_RESULTS)/5_2_route.odb $(FLOW_REPORTS)/5_2_eco*_figures.txt
+	@source=5_2_droute; \
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+		stage=5_2_eco; if [ $$pass -gt 1 ]; then stage=5_2_eco$$pass; fi; \
+		echo "ECO: pass $$pass from $$source.odb"; \
+		rm -f $(FLOW_RESULTS)/5_2_eco_retry.txt $(FLOW_RESULTS)/5_2_eco_placed.odb; \
+		if [ $$pass -gt 1 ]; then rm -f $(FLOW_RESULTS)/5_2_route.odb; fi; \
+		$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$${stage}_extract \
+			NUM_CORES=$(ROUTE_CORES) ECO_SOURCE=$$source ECO_STAGE=$$stage || exit 1; \
+		$(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stage \
+			NUM_CORES=$(ROUTE_CORES) ECO_SOURCE=$$source ECO_STAGE=$$stage || exit 1; \
+		routed=0; \
+		for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+			log=$(FLOW_BUILD)/logs/asap7/atomic_engine/base/$${stage}_route_$$round.log; \
+			echo "ECO: pass $$pass, route round $$round"; \
+			if $(ORFS) run RUN_SCRIPT=$(ENGINE_HOME)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$${stage}_route_$$round \
+				NUM_CORES=$(ROUTE_CORES) ECO_SOURCE=$$source ECO_STAGE=$$stage; then \
+				test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "ECO: round $$round wrote no 5_2_route.odb"; exit 1; }; \
+				routed=1; break; \
+			fi; \
+			if ! grep -q 'DRT-1231' $$log; then echo "ECO: round $$round failed"; exit 1; fi; \
+			grep 'DRT-1231' $$log >> $(FLOW_RESULTS)/5_2_eco_retry.txt; \
+		done; \
+		if [ $$routed = 0 ]; then echo "ECO: the route still stops on pins without access after $(ECO_ROUTE_ROUNDS) rounds"; exit 1; fi; \
+		figures=$(FLOW_REPORTS)/$${stage}_figures.txt; \
+		misses=$$(awk '/^(setup|hold)_wns_/ { if ($$2 + 0 < 0) n++ } END { print n + 0 }' $$figures) || exit 1; \
+		grep -q '^setup_wns_slow_ps ' $$figures || { echo "ECO: no setup figure in $$figures"; exit 1; }; \
+		echo "ECO: pass $$pass leaves $$misses of setup and hold at the two corners missed"; \
+		if [ $$misses = 0 ]; then break; fi; \
+		if [ $$pass -lt $(ECO_PASSES) ]; then \
+			source=$${stage}_routed; cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/$$source.odb; \
 		fi; \
-		if ! grep -q 'DRT-1231' $$log; then echo "ECO: round $$round failed"; exit 1; fi; \
-		grep 'DRT-1231' $$log >> $(FLOW_RESULTS)/5_2_eco_retry.txt; \
-	done; \
-	echo "ECO: the route still stops on pins without access after $(ECO_ROUTE_ROUNDS) rounds"; exit 1
+	done
 	touch $@
 
 # Filler cells, final report with extracted parasitics, and the GDS

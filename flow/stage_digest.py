@@ -60,7 +60,7 @@ MOVED["ROUTE_CORES"] = ["route", "eco"]
 
 # The ECO on the routed database has settings of its own, which the flow does
 # not know. The thread count and the corners count there too.
-for name in ["ECO_TCL", "ECO_ROUTE_TCL", "ECO_EXTRACT_TCL", "ECO_SETUP_MARGIN", "ECO_HOLD_MARGIN", "ECO_SETUP_TNS_PERCENT", "ECO_SETUP_PASSES", "ECO_SLEW_MARGIN"]:
+for name in ["ECO_TCL", "ECO_ROUTE_TCL", "ECO_EXTRACT_TCL", "ECO_SETUP_MARGIN", "ECO_HOLD_MARGIN", "ECO_SETUP_TNS_PERCENT", "ECO_SETUP_PASSES", "ECO_SLEW_MARGIN", "ECO_PASSES"]:
     MOVED[name] = ["eco"]
 
 
