@@ -172,8 +172,11 @@ export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_TNS_PERCENT = 0
 export ECO_SETUP_PASSES = 10
 
-# ECO passes, each from the routed database of the one before (flow/flow.mk)
-export ECO_PASSES = 2
+# ECO passes, each from the routed database of the one before (flow/flow.mk).
+# One pass only: the second pass on the layout of db4b0b7 stopped in its slew
+# repair (RSZ-0074, a global route that reached 49 of the 50 pins of a net
+# that the first pass had buffered).
+export ECO_PASSES = 1
 
 # Final report and GDS: the kit gives M8 and M9 no resistance, and the
 # fakeregfile has no layout.

@@ -60,7 +60,18 @@ Stages
 
 The stage times are longer than those of the first layout because the RTL simulations shared the machine. The first pass's route came out within 1 ps of its estimate this time (-5.5 against -6.5), where the first layout lost 18 ps, and ``r_operand`` is no longer among the worst endpoints after it. The worst four are the clock-gate enables ``_221333_``, ``_221358_``, ``_221348_`` and ``_221374_`` (ICGx1), whose clocks arrive about 200 ps ahead of the flops that launch their enables, as in the first layout.
 
+The second pass
+---------------
+
+The second pass started from the routed database of the first (``5_2_eco_routed.odb``). Its extraction read the same figures as the first pass's route, and its repair then stopped in ``repair_design``:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'load_slew42414/Y' and net 'net42413' at grid (303525, 47025): found route to 49 pins, expected 50
+
+``load_slew42414`` is a slew buffer that the first pass inserted, so the incremental global route that the second pass starts from does not hold a whole route for every net that the first pass changed. ``ECO_PASSES`` is set back to 1 until the second pass builds its global routes afresh for those nets. The final stage was then run by hand on the first pass's routed database (``do-5_3_fillcell`` to ``do-gds`` of the flow, with ``5_2_eco_routed.odb`` copied to ``5_2_route.odb``), which is the database that ``make final`` with one pass gives.
+
 Not checked yet
 ---------------
 
-The second ECO pass started from the routed database of the first at 01:05 and had not ended when this record was written, so no final database, GDS or sign-off figure of this layout exists yet. The layout and sign-off figures of the README remain those of ``089274f``.
+The final stage and sign-off had not ended when this record was written, so no GDS or sign-off figure of this layout exists yet. The layout and sign-off figures of the README remain those of ``089274f``.
