@@ -71,7 +71,32 @@ The second pass started from the routed database of the first (``5_2_eco_routed.
 
 ``load_slew42414`` is a slew buffer that the first pass inserted, so the incremental global route that the second pass starts from does not hold a whole route for every net that the first pass changed. ``ECO_PASSES`` is set back to 1 until the second pass builds its global routes afresh for those nets. The final stage was then run by hand on the first pass's routed database (``do-5_3_fillcell`` to ``do-gds`` of the flow, with ``5_2_eco_routed.odb`` copied to ``5_2_route.odb``), which is the database that ``make final`` with one pass gives.
 
-Not checked yet
----------------
+Sign-off
+--------
 
-The final stage and sign-off had not ended when this record was written, so no GDS or sign-off figure of this layout exists yet. The layout and sign-off figures of the README remain those of ``089274f``.
+The final stage took the first pass's database to GDS in 18 minutes (``6_final``: setup -5.5 ps, TNS -12 ps, hold 9.4 and 6.3 ps by the flow's extraction, 181,659 cells, 33,250 um2 of cell area). ``signoff run --only layout``, ``--only decks`` and ``--only slack,corners,parasitics,electrical`` then ran side by side on it, each with its own output folder:
+
+::
+
+    PASS  placement    4 of 4 items passed, 90 s
+    PASS  grid         7 of 7 items passed, 596 s
+    OPEN  power        0 of 1 items passed, 846 s
+    OPEN  ir           0 of 1 items passed, 846 s
+    PASS  macros       15 of 15 items passed, 1197 s
+    PASS  routing      6 of 6 items passed, 1611 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  lvs          7 of 7 items passed, 342 s
+    PASS  drc          3 of 3 items passed, 1223 s
+    PASS  parasitics   3 of 3 items passed, 2288 s
+    PASS  corners      11 of 11 items passed, 2294 s
+    FAIL  electrical   13 of 14 items passed, 2273 s
+            fail pending/*: nothing fails under the pending row atomic_engine:electrical: remove the row
+    FAIL  slack        41 of 42 items passed, 2294 s
+            fail setup/func/SS: -0.005543 ns (at least 0), u_pending_line_table.first_ready[15]$_SDFF_PP0_/QN to _221332_/ENA; 5 of 98257 endpoints miss, by 0.01147 ns in all
+
+Slew now stays inside its limit at every corner (worst 302.1 ps against 320 at SS), since the ECO repairs slew 10% inside it, so the electrical row of ``signoff/pending`` is removed. Setup misses by 5.5 ps at SS in ``func`` on five clock-gate enables, as the flow read, and a slack row takes its place. Hold is met by 0.6 ps at SS and 6.3 ps at FF. Power and IR cannot run while ``+test=workload`` fails. The routed layout is ``runs/layout_routed_db4b0b7_second.png``.
+
+Not checked here
+----------------
+
+The clocks, sdc, constrained and exceptions checks, which took about three hours on the layout of ``089274f``, did not run on this layout, nor did the logic group, gate simulation, the views or the project's own checks. The clock-gate enables that miss need their clock later or their enable earlier; a second ECO pass that builds the global routes of the first pass's nets afresh, or a larger setup margin for the first pass, was not tried.

@@ -4,7 +4,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Final layout of 089274f after the ECO of 3f7dbd7 on the 379.08 x 189.54 um die, drawn by flow/routed_picture.tcl from the database of the run in runs/2026-12-28-eco-timed-from-global-route.rst](runs/layout_routed_089274f_eco.png)
 
-The design is **not signed off**. The RTL of this commit is that of `db4b0b7`. It passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), and misses the 10-cycle first-response bound and the 0.95 full-load target, so signoff's coverage and mutant checks cannot run either. Every one of the 100 full-load draws of seeds 1 to 100 completes at least 0.839 operations a cycle at N = 24 and at N = 40 (`make full-load-draws`), but of 1,000 further draws (`make full-load-draws-wide`, seeds 1,001 to 2,000) 15 fall into the slow state and complete 0.627 to 0.816, and 9 more complete 0.832 to 0.838, so the figure that every draw meets is 0.627, listed as a miss. The last layout is that of `089274f`, the RTL before `db4b0b7` ([record](runs/2026-12-28-layout-of-089274f.rst)). After the ECO of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)), sign-off of its final database passes placement, macros, grid, routing, LVS, DRC (145 of 722 windows), corners, parasitics and slack: setup is met by 11.6 ps at SS in `func`, and hold by 2.9 ps. Four scan inputs are 0.8 to 3.4 ps over the 320 ps slew limit at SS, power and IR cannot run while the workload fails, antenna is not applicable, and its clocks, sdc, constrained and exceptions checks pass, for the first time on a routed layout (the timing group took 3 hours). A layout of `db4b0b7` with the flow of `1574e53` ran in this session ([record](runs/2026-12-28-layout-of-db4b0b7.rst)): by the flow's timing setup reads -118.1 ps after the clock tree (clock-gate enables), -35.8 ps at global route with no overflow, and -69.5 ps after a clean detailed route (`opbuf_read_index` to `r_operand`), and after its ECO (three route rounds, two freeing a pin without access point) -22.5 ps (TNS -29 ps, one `r_operand` endpoint and three clock-gate enables) with hold met (8.0 and 7.3 ps), against the -4.2 ps that the repair estimated. It was taken to GDS and passes sign-off's LVS; the other sign-off checks have not run on it. `6273a6a` gave the ECO a second pass from the routed database of the first, for when that leaves setup or hold missed, and `237cf8b` sets it back to one pass, since the second stopped in its slew repair (RSZ-0074, a global route to 49 of the 50 pins of a net that the first pass had buffered). A second layout of `db4b0b7` with that flow ([record](runs/2026-12-30-layout-of-db4b0b7-with-two-eco-passes.rst)) read -119.7 ps after the clock tree, -39.4 ps at global route with no overflow and -72.7 ps after a clean detailed route, and its first ECO pass routed to -5.5 ps (four clock-gate enables) against an estimate of -6.5 ps, with hold met (9.4 and 6.3 ps). Its final stage, run from the first pass's database, and sign-off had not ended at the time of this commit, so the layout and sign-off figures above remain those of `089274f`.
+The design is **not signed off**. The RTL of this commit is that of `db4b0b7`. It passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), and misses the 10-cycle first-response bound and the 0.95 full-load target, so signoff's coverage and mutant checks cannot run either. Every one of the 100 full-load draws of seeds 1 to 100 completes at least 0.839 operations a cycle at N = 24 and at N = 40 (`make full-load-draws`), but of 1,000 further draws (`make full-load-draws-wide`, seeds 1,001 to 2,000) 15 fall into the slow state and complete 0.627 to 0.816, and 9 more complete 0.832 to 0.838, so the figure that every draw meets is 0.627, listed as a miss. The last layout is that of `089274f`, the RTL before `db4b0b7` ([record](runs/2026-12-28-layout-of-089274f.rst)). After the ECO of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)), sign-off of its final database passes placement, macros, grid, routing, LVS, DRC (145 of 722 windows), corners, parasitics and slack: setup is met by 11.6 ps at SS in `func`, and hold by 2.9 ps. Four scan inputs are 0.8 to 3.4 ps over the 320 ps slew limit at SS, power and IR cannot run while the workload fails, antenna is not applicable, and its clocks, sdc, constrained and exceptions checks pass, for the first time on a routed layout (the timing group took 3 hours). A layout of `db4b0b7` with the flow of `1574e53` ran in this session ([record](runs/2026-12-28-layout-of-db4b0b7.rst)): by the flow's timing setup reads -118.1 ps after the clock tree (clock-gate enables), -35.8 ps at global route with no overflow, and -69.5 ps after a clean detailed route (`opbuf_read_index` to `r_operand`), and after its ECO (three route rounds, two freeing a pin without access point) -22.5 ps (TNS -29 ps, one `r_operand` endpoint and three clock-gate enables) with hold met (8.0 and 7.3 ps), against the -4.2 ps that the repair estimated. It was taken to GDS and passes sign-off's LVS; the other sign-off checks have not run on it. `6273a6a` gave the ECO a second pass from the routed database of the first, for when that leaves setup or hold missed, and `237cf8b` sets it back to one pass, since the second stopped in its slew repair (RSZ-0074, a global route to 49 of the 50 pins of a net that the first pass had buffered). A second layout of `db4b0b7` with that flow ([record](runs/2026-12-30-layout-of-db4b0b7-with-two-eco-passes.rst)) read -119.7 ps after the clock tree, -39.4 ps at global route with no overflow and -72.7 ps after a clean detailed route, and its first ECO pass routed to -5.5 ps (four clock-gate enables) against an estimate of -6.5 ps, with hold met (9.4 and 6.3 ps). Its final stage ran from the first pass's database, and sign-off of it passes placement, grid, macros, routing, LVS, DRC, corners, parasitics and electrical, and misses setup by 5.5 ps at SS in `func` on five clock-gate enables (hold +0.6 ps at SS, +6.3 ps at FF); power and IR cannot run while the workload fails, and its clocks, sdc, constrained and exceptions checks and the logic group have not run. The table gives these figures beside those of `089274f`, which met setup.
 
 ## RTL freeze
 
@@ -29,8 +29,8 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Cells with scan and BIST | about 50,000 (ceiling 100,000, synthesis at most 150,000) | 139,240 after synthesis of `089274f` (ABC's buffers left to the placement repair); 149,372 after synthesis of `10f1088` and 184,041 after its ECO | `make synthesis` on `089274f`, and the layout of `10f1088` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
 | Die area (goal) | at most 51,965 um2 | 71,851 um2 (379.08 x 189.54 um) | `flow/config.mk` on `9bc14de` | open |
 | Starting utilization | 48% | 48.9% on the floorplan of `10f1088` with its synthesis | `flow/floorplan.tcl` on `10f1088` ([record](runs/2026-12-27-layout-of-the-mended-rtl.rst)) | met |
-| Setup at SS, `func` | slack at least 0 | +11.6 ps (`_223029_/ENA`, a clock-gate enable) on the final layout of `089274f` after the ECO of `3f7dbd7` (sign-off), where the flow's extraction also reads +11.6 ps; -4.8 ps after its detailed route, -33.3 ps after the earlier ECO that routed every net again and -43.3 ps after the one that timed its new nets with wire-load models | `signoff run --only timing` on the final database of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)) | met on the layout of `089274f` |
-| Hold at SS and FF | slack at least 0 | +2.9 ps at SS and +3.2 ps at FF in both modes on the final layout of `089274f` after the ECO of `3f7dbd7` (sign-off) | same | met on the layout of `089274f` |
+| Setup at SS, `func` | slack at least 0 | -5.5 ps on five clock-gate enables (worst `_221332_/ENA`) on the final layout of this RTL, the second layout of `db4b0b7` (sign-off, [record](runs/2026-12-30-layout-of-db4b0b7-with-two-eco-passes.rst)). +11.6 ps (`_223029_/ENA`, a clock-gate enable) on the final layout of `089274f` after the ECO of `3f7dbd7` (sign-off), where the flow's extraction also reads +11.6 ps; -4.8 ps after its detailed route, -33.3 ps after the earlier ECO that routed every net again and -43.3 ps after the one that timed its new nets with wire-load models | `signoff run --only timing` on the final database of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)) | open on this RTL; met on the layout of `089274f` |
+| Hold at SS and FF | slack at least 0 | +0.6 ps at SS and +6.3 ps at FF in both modes on the second layout of `db4b0b7` (sign-off); +2.9 ps at SS and +3.2 ps at FF in both modes on the final layout of `089274f` after the ECO of `3f7dbd7` (sign-off) | same | met on this RTL |
 | Setup and hold in `shift` | slack at least 0, every scan and clock-gate test pin timed | setup and hold met in `shift` after the ECO of the detailed route of `10f1088`, with `test_scan_en` free (147,509 hold endpoints against 98,150 in `func`), but with the 83 scan enables of the `pclk` chain held at 1 and so untimed; without the ECO, hold missed by 7.7 ps at FF as in `func`. Timing them with a `pclk` copy of the enable (`89f6ab2`) read 4,042.9 ps of setup and 415.4 ps of hold slack in OpenROAD on the same database, but signoff cannot accept the copy's paths to the other clock: as false paths they fail its constrained check, and bounded by the shift period they exceed the limits' 1.111 ns cap on `set_max_delay`, so `b6a2936` holds the pins at 1 again and the 83 stay untimed (`signoff/pending`) | `signoff run --only decks,timing` on the ECO of `fc6ad80` ([record](runs/2026-12-28-first-clean-detailed-route.rst)); OpenROAD on its database; `signoff run --early` on the CI trial's placement | open (83 scan enables untimed) |
 | Global-route overflow | none before detailed routing | 0 after the congestion iterations (route 872 s) with 10% of the M4 to M7 tracks reserved, on `10f1088`; its detailed route ended with 0 violations after 8 iterations | `make global-route` and `make route` on `10f1088` | met |
 | Flops behind clock gates | at least 90% | 99.2% of 47,696 flops on the routed netlist of `10f1088` | same | met |
@@ -40,7 +40,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 | Static IR drop | at most 2.4% per rail at full load | cannot run on the route of `10f1088`: sign-off takes its activity from `+test=workload` on the final netlist, which fails as on the RTL; 1.69% on VDD and 2.26% on VSS on the first route iteration of `bec6c8b` with the old landings (macro power from Liberty, so estimates) | `signoff run --only layout,decks,timing` ([record](runs/2026-12-28-first-clean-detailed-route.rst)) | open |
 | SRAM enables | none unused | cannot run while `+test=workload` fails | `scripts/check_sram_enables.py` on `3cddffe` | open |
 | Scan shift, BIST on the final netlist | every chain, all ten macros | 17 of 17 chains (47,678 flops) shift without loss on the routed netlist of `10f1088`; BIST on that netlist not run, since sign-off's gate simulation was left out of that run; 10 of 10 macros on the first route iteration of `d4147f3` | same | chains met, BIST open |
-| Routing, DRC, LVS, clock slew, electrical | none | on the final layout of `089274f` after the ECO of `3f7dbd7`: routing, LVS and DRC pass (DRC on 145 of 722 windows), capacitance passes, and slew is over the 320 ps limit on 4 scan inputs at SS by 0.8 to 3.4 ps (334 pins after the earlier ECO); the ECO of `1574e53` repairs slew 10% inside the limit | `signoff run --only layout`, `--only decks` and `--only timing` on the final database of `3f7dbd7` | open (4 pins) |
+| Routing, DRC, LVS, clock slew, electrical | none | on the second layout of `db4b0b7` (this RTL): placement, grid, macros, routing, LVS, DRC, corners, parasitics and electrical pass, slew at most 302.1 ps against 320; on the final layout of `089274f` after the ECO of `3f7dbd7`: routing, LVS and DRC pass (DRC on 145 of 722 windows), capacitance passes, and slew is over the 320 ps limit on 4 scan inputs at SS by 0.8 to 3.4 ps (334 pins after the earlier ECO); the ECO of `1574e53` repairs slew 10% inside the limit | `signoff run --only layout`, `--only decks` and `--only slack,corners,parasitics,electrical` on the second layout of `db4b0b7`; `--only layout`, `--only decks` and `--only timing` on the final database of `3f7dbd7` | met on this RTL |
 
 ## Open
 
@@ -48,7 +48,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 - The slow-run stream case misses by one cycle on its AtomicLoad run (61 of 60) with seed 1, and with seeds 3 and 4 as well (AtomicLoad 58 of 55 and 62 of 60, AtomicCompare 63 of 55). A trial that lets a word just read by the walker count as ready in its operand's arrival cycle passed the seed-1 case but added late first responses in `+test=ordering` (15 to 20), and trials that let a line take the stream after one cycle of waiting when the streaming line's rest is short brought the slow full-load state back ([record](runs/2026-12-28-slow-run-stream-case.rst), not merged). The stream is again given up only after seven cycles; a trial that let a held line with a ready run take it after one cycle passed this case but left two full-load draws at 0.70. In a cycle trace of `+test=stream` (a scratch copy of the scheduler), the run's line takes the stream in the cycle after its own head is ready, and the cycles it loses are one walker gap and three around the operation of o2 between. The walker's yield to a full write ring (10 cycles) was chosen by trial; yielding at once halved the full-load completion rate (0.636). The stream's new next-line rule has no directed case of its own.
 - The slow full-load state (`signoff/pending`, `full_load_draws`). In 15 of the 1,000 draws of `make full-load-draws-wide` the engine falls a run behind and stays there. Two ways into it remain. A line whose whole run has joined while the next-line place is taken gets no further request, so runs that join later take the place before it, and a stream given up for another held line with a ready head is given up whatever the streaming line has left. Either way the line's rest issues only from its head while other lines stream and is still queued when the line's next run joins. A trial that offered a free place to the lowest held line with a queued run, ahead of a joining request, removed the slow state from the 400 draws of seeds 1,001 to 1,400 (lowest 0.8127) but lowered the others (374 of 400 under 0.838), the workload's full-load window from 0.838 to 0.764 and its interleaved window from 0.488 to 0.471, and raised the late first responses of `+test=credits` from 21 to 34, because a run that arrives while a queued line holds the place is then written to the descriptor RAM whole. Offering the place only to a line that stayed queued while the place freed twice lifted 4 of the 15 slow draws but lowered the spread and interleaved windows of the workload (0.502 to 0.462 and 0.488 to 0.459) and added late first responses in `+test=ordering` (15 to 23) ([record](runs/2026-12-29-full-load-draws-beyond-the-chosen-seeds.rst), not merged).
 - Cells. The operand path v2 took synthesis from 102,977 to about 147,000 cells, over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal. Synthesis without ABC's buffers gives 139,399 cells on `80d88f9`; the buffers return in the placement repair.
-- Physical closure. The layout of `089274f` meets setup and hold after the ECO of `3f7dbd7`, which times the nets that its repair changes from their incremental global route and keeps the wires of untouched nets and of cells swapped only in threshold voltage (835 nets routed again in one route round of 18 minutes, and `make eco` through in 37 minutes). Four scan inputs stay over the slew limit by up to 3.4 ps, which the flow's extraction read as met, and `1574e53` repairs slew 10% inside the limit in the next ECO. The earlier ECOs, which routed every net again (-33.3 ps) or timed their new nets with wire-load models (-43.3 ps), are in their records. `make signoff`, the views, gate simulation and the project's own checks have not run on this layout. The RTL of this commit differs from that layout by the stream rule of `db4b0b7`, whose own layout is described at the top.
+- Physical closure. The layout of `089274f` meets setup and hold after the ECO of `3f7dbd7`, which times the nets that its repair changes from their incremental global route and keeps the wires of untouched nets and of cells swapped only in threshold voltage (835 nets routed again in one route round of 18 minutes, and `make eco` through in 37 minutes). Four scan inputs stay over the slew limit by up to 3.4 ps, which the flow's extraction read as met, and `1574e53` repairs slew 10% inside the limit in the next ECO, which on the second layout of `db4b0b7` left every pin inside it. That layout misses setup by 5.5 ps on five clock-gate enables, whose clocks arrive about 200 ps ahead of the flops that launch their enables. The earlier ECOs, which routed every net again (-33.3 ps) or timed their new nets with wire-load models (-43.3 ps), are in their records. `make signoff`, the views, gate simulation and the project's own checks have not run on this layout. The RTL of this commit differs from that layout by the stream rule of `db4b0b7`, whose own layout is described at the top.
 - Power, IR drop and the power ratios cannot run on the final layout, since sign-off and `scripts/check_power_ratios.py` take their activity from `+test=workload`, which misses its full-load window and first-response bound.
 - Design review row 51 (high, open): a burst of fills holds a line's dirty snoop data for the whole burst, 20 to 23 cycles in a directed case; letting an older flit go ahead of the fill was tried again with the age order and was no better.
 - Weaknesses seen and not yet covered. With the table and the bench's `PENDING_LINES` both at 40, `+test=workload` and `+test=ecc` report the lines of the 32-byte AtomicCompare spread group not held after 2,000 cycles, and the workload's spread window has no steady part (scratch copies, seed 1, [record](runs/2026-12-29-first-response-causes-and-req-credits.rst)), so only the full-load draws and the first-response figures are given at N = 40. The stream rule of `db4b0b7` allows a next line to take the stream only from a line with fewer than eight operations left, a bound chosen from a trace of seeds 1 to 100; beyond them, at N = 24 only, seeds 101 to 200 left one draw at 0.8370, under 0.838 though not in the slow state, against six under 0.838 (four of them 0.70 to 0.76) before the rule (helper trial, [record](runs/2026-12-28-issue35-trace.rst)). A trial that makes a join to a long queue wait in P3 for a pool pair cleared those draws as well, but lowered the interleaved window from 0.488 to 0.474 and added late first responses in `+test=credits` ([record](runs/2026-12-28-issue35-pool.rst), not merged). `da_rdata_ready` stays high during a BIST, so read data that the data array sends without a request would be taken. The identifier copy has two corners: with CTRL.LINK_UP left at 0 while the mesh stop raises the receive link, both links can later be in STOP with responses owed and a copy taken then would reach them, and a CTRL write made after a core reset while a hand-off waits is taken only at the next STOP. `+test=reset_both` catches the identifier bug with seed 1 only; seeds 2 to 6 send no flit inside its short window. The first-response mends were measured at N = 40 only in scratch copies of the bench, where more lines were late (7.1% to 11.8% in the case of lines held together) with a shorter longest wait. Nothing in the RTL checks that a line held back behind a waiting write is released within a set number of cycles. The stream case's allowance of about five cycles for each interrupting operation is not derived in the specification. The line-buffer arbitration by half is not covered by the Murphi pipeline model. The RTL's assertions wait for the first core reset, and six runs have not been started from a random state. Nine of the twelve runs fail on the first-response bound, the full-load window or the slow-run stream case, so a fault whose effect shows only in them passes CI, as three did until `9df8587` ([record](runs/2026-12-29-one-line-faults-in-the-ecc-run.rst)); no passing run writes the back snoop-data register, and dirty data between spread operations, which made 3 to 14 first responses late when tried in `+test=ecc`, runs only in `+test=snoop`. The bench's agents share one random generator, so RTL and netlist builds get different stimulus.
