@@ -4,7 +4,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 ![Final layout of 089274f after the ECO of 3f7dbd7 on the 379.08 x 189.54 um die, drawn by flow/routed_picture.tcl from the database of the run in runs/2026-12-28-eco-timed-from-global-route.rst](runs/layout_routed_089274f_eco.png)
 
-The design is **not signed off**. The RTL of this commit is that of `db4b0b7`. It passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), and misses the 10-cycle first-response bound and the 0.95 full-load target, so signoff's coverage and mutant checks cannot run either. Every one of the 100 full-load draws of seeds 1 to 100 completes at least 0.839 operations a cycle at N = 24 and at N = 40 (`make full-load-draws`), but of 1,000 further draws (`make full-load-draws-wide`, seeds 1,001 to 2,000) 15 fall into the slow state and complete 0.627 to 0.816, and 9 more complete 0.832 to 0.838, so the figure that every draw meets is 0.627, listed as a miss. The last layout is that of `089274f`, the RTL before `db4b0b7` ([record](runs/2026-12-28-layout-of-089274f.rst)). After the ECO of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)), sign-off of its final database passes placement, macros, grid, routing, LVS, DRC (145 of 722 windows), corners, parasitics and slack: setup is met by 11.6 ps at SS in `func`, and hold by 2.9 ps. Four scan inputs are 0.8 to 3.4 ps over the 320 ps slew limit at SS, power and IR cannot run while the workload fails, antenna is not applicable, and its clocks, sdc, constrained and exceptions checks pass, for the first time on a routed layout (the timing group took 3 hours). A layout of `db4b0b7` with the flow of `1574e53` ran in this session ([record](runs/2026-12-28-layout-of-db4b0b7.rst)): by the flow's timing setup reads -118.1 ps after the clock tree (clock-gate enables), -35.8 ps at global route with no overflow, and -69.5 ps after a clean detailed route (`opbuf_read_index` to `r_operand`), and after its ECO (three route rounds, two freeing a pin without access point) -22.5 ps (TNS -29 ps, one `r_operand` endpoint and three clock-gate enables) with hold met (8.0 and 7.3 ps), against the -4.2 ps that the repair estimated. It was taken to GDS and passes sign-off's LVS; the other sign-off checks have not run on it. `6273a6a` gave the ECO a second pass from the routed database of the first, for when that leaves setup or hold missed, and `237cf8b` sets it back to one pass, since the second stopped in its slew repair (RSZ-0074, a global route to 49 of the 50 pins of a net that the first pass had buffered). A second layout of `db4b0b7` with that flow ([record](runs/2026-12-30-layout-of-db4b0b7-with-two-eco-passes.rst)) read -119.7 ps after the clock tree, -39.4 ps at global route with no overflow and -72.7 ps after a clean detailed route, and its first ECO pass routed to -5.5 ps (four clock-gate enables) against an estimate of -6.5 ps, with hold met (9.4 and 6.3 ps). Its final stage ran from the first pass's database, and sign-off of it passes placement, grid, macros, routing, LVS, DRC, corners, parasitics and electrical, and misses setup by 5.5 ps at SS in `func` on five clock-gate enables (hold +0.6 ps at SS, +6.3 ps at FF); power and IR cannot run while the workload fails, and its clocks, sdc, constrained and exceptions checks and the logic group have not run. The table gives these figures beside those of `089274f`, which met setup.
+The design is **not signed off**. The RTL of this commit is that of `db4b0b7`. It passes 3 of the testbench's 12 runs: it meets the run and spread budgets and every case added for the design bugs below except the first-response cases and the slow-run stream case (61 cycles against 60), and misses the 10-cycle first-response bound and the 0.95 full-load target, so signoff's coverage and mutant checks cannot run either. Every one of the 100 full-load draws of seeds 1 to 100 completes at least 0.839 operations a cycle at N = 24 and at N = 40 (`make full-load-draws`), but of 1,000 further draws (`make full-load-draws-wide`, seeds 1,001 to 2,000) 15 fall into the slow state and complete 0.627 to 0.816, and 9 more complete 0.832 to 0.838, so the figure that every draw meets is 0.627, listed as a miss. The last layout that met setup at sign-off is that of `089274f`, the RTL before `db4b0b7` ([record](runs/2026-12-28-layout-of-089274f.rst)). After the ECO of `3f7dbd7` ([record](runs/2026-12-28-eco-timed-from-global-route.rst)), sign-off of its final database passes placement, macros, grid, routing, LVS, DRC (145 of 722 windows), corners, parasitics and slack: setup is met by 11.6 ps at SS in `func`, and hold by 2.9 ps. Four scan inputs are 0.8 to 3.4 ps over the 320 ps slew limit at SS, power and IR cannot run while the workload fails, antenna is not applicable, and its clocks, sdc, constrained and exceptions checks pass, for the first time on a routed layout (the timing group took 3 hours). A layout of `db4b0b7` with the flow of `1574e53` ran in this session ([record](runs/2026-12-28-layout-of-db4b0b7.rst)): by the flow's timing setup reads -118.1 ps after the clock tree (clock-gate enables), -35.8 ps at global route with no overflow, and -69.5 ps after a clean detailed route (`opbuf_read_index` to `r_operand`), and after its ECO (three route rounds, two freeing a pin without access point) -22.5 ps (TNS -29 ps, one `r_operand` endpoint and three clock-gate enables) with hold met (8.0 and 7.3 ps), against the -4.2 ps that the repair estimated. It was taken to GDS and passes sign-off's LVS; the other sign-off checks have not run on it. `6273a6a` gave the ECO a second pass from the routed database of the first, for when that leaves setup or hold missed, and `237cf8b` sets it back to one pass, since the second stopped in its slew repair (RSZ-0074, a global route to 49 of the 50 pins of a net that the first pass had buffered). A second layout of `db4b0b7` with that flow ([record](runs/2026-12-30-layout-of-db4b0b7-with-two-eco-passes.rst)) read -119.7 ps after the clock tree, -39.4 ps at global route with no overflow and -72.7 ps after a clean detailed route, and its first ECO pass routed to -5.5 ps (four clock-gate enables) against an estimate of -6.5 ps, with hold met (9.4 and 6.3 ps). Its final stage ran from the first pass's database, and sign-off of it passes placement, grid, macros, routing, LVS, DRC, corners, parasitics and electrical, and misses setup by 5.5 ps at SS in `func` on five clock-gate enables (hold +0.6 ps at SS, +6.3 ps at FF); power and IR cannot run while the workload fails, and its clocks, sdc, constrained and exceptions checks and the logic group have not run. The table gives these figures beside those of `089274f`, which met setup.
 
 ## RTL freeze
 
