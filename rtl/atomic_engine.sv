@@ -392,6 +392,7 @@ module atomic_engine
   logic stream_chained;
   logic front_empty;
   logic [LINES-1:0] line_more;
+  logic [LINES-1:0] line_long;
   logic stream_queued;
   logic stream_short;
   logic [OP_BITS-1:0] join_tail;
@@ -582,6 +583,7 @@ module atomic_engine
     .line_held(line_held),
     .line_head(line_head),
     .line_more(line_more),
+    .line_long(line_long),
     .stream_queued(stream_queued),
     .stream_short(stream_short),
     .join_tail(join_tail),
@@ -831,6 +833,7 @@ module atomic_engine
     .stream_queued(stream_queued),
     .stream_short(stream_short),
     .line_more(line_more),
+    .line_long(line_long),
     .stream_drop(stream_drop),
     .next_blocked(next_blocked),
     .stream_waiting(stream_waiting),

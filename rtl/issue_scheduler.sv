@@ -53,6 +53,7 @@ module issue_scheduler
   input logic stream_queued,
   input logic stream_short,
   input logic [LINES-1:0] line_more,
+  input logic [LINES-1:0] line_long,
   output logic stream_drop,
   output logic next_blocked,
   output logic stream_waiting,
@@ -163,6 +164,9 @@ module issue_scheduler
   logic [SLOT_BITS-1:0] next_slot;
   logic next_switch;
   logic next_headless;
+  logic [LINES-1:0] passed_new;
+  logic [LINES-1:0] passed_line;
+  logic start_ahead;
   logic stream_wanted;
   logic [2:0] stall_count;
   logic stream_stalled;
@@ -455,14 +459,41 @@ module issue_scheduler
 
   // A line issued from its head while no run is streaming becomes the
   // streaming line, and the walker starts on the rest of its queue. A next
-  // line whose head has issued or issues now takes the stream instead.
+  // line whose head has issued or issues now takes the stream instead,
+  // unless a passed line is waiting.
   assign next_headless = (next_line & line_head) == '0 || (pick && from_head && head_vec == next_line);
-  assign stream_start = pick && from_head && (stream_idle || stream_drop) && !(next_valid && next_headless);
+  assign stream_start = pick && from_head && (stream_idle || stream_drop)
+                        && !(next_valid && next_headless && !(start_ahead && (head_vec & passed_line & ~next_line) != '0));
 
   // The next line takes over the stream once the entries ahead of its own
   // have gone or are dropped and its head issues or has issued. Its entries
   // are all in the buffer, so the walker stays idle.
-  assign next_switch = next_valid && (front_empty || stream_drop) && next_headless;
+  assign next_switch = next_valid && (front_empty || stream_drop) && next_headless && !start_ahead;
+
+  // A line is passed when a new line takes the next-line place while it
+  // holds a long queue, or when it loses the stream with a long rest. A
+  // passed line whose head is ready starts a stream ahead of a next line
+  // whose head has gone, because its rest would otherwise issue only from
+  // its head and still be queued when its next run joins.
+  assign passed_new = (enq_valid && enq_next && (join_vec & line_more) == '0 ? line_long & line_head & ~stream_mask & ~join_vec : '0)
+                      | (stream_drop && !stream_short ? stream_line : '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      passed_line <= '0;
+    end else begin
+      passed_line <= (passed_line | passed_new) & line_long & ~(stream_start ? head_vec : '0);
+    end
+  end
+
+  // a passed line waits with its head ready
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_ahead <= 1'b0;
+    end else begin
+      start_ahead <= ((first_ready | spread_ready) & passed_line & ~stream_mask & ~(next_valid ? next_line : '0)) != '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -501,9 +532,9 @@ module issue_scheduler
 
   // A start finds the next line's head waiting, so the picked head is its
   // own or the next line's. Once the next line's head has gone, only the
-  // switch starts a walk.
+  // switch and the start of a passed line start a walk.
   assign stream_switch = next_switch;
-  assign stream_start_link = next_valid && (next_line & line_head) == '0 ? next_link : head_link_pick;
+  assign stream_start_link = next_valid && (next_line & line_head) == '0 && !start_ahead ? next_link : head_link_pick;
   assign stream_start_tail = head_tail_pick;
   assign stream_start_joined = (join_vec & head_vec) != '0;
 

@@ -60,6 +60,7 @@ module pending_line_table
   output logic [LINES-1:0] line_held,
   output logic [LINES-1:0] line_head,
   output logic [LINES-1:0] line_more,
+  output logic [LINES-1:0] line_long,
   output logic stream_queued,
   output logic stream_short,
   output logic [OP_BITS-1:0] join_tail,
@@ -327,6 +328,7 @@ module pending_line_table
       nextable_vec[entry] = head_valid[entry] && (queue_count[entry] == 6'd1 || !stream_valid || !stream_front);
       line_more[entry] = queue_count[entry] > 6'd1;
       short_vec[entry] = queue_count[entry] < 6'(SHORT_REST);
+      line_long[entry] = !short_vec[entry];
       refill_wanted[entry] = active[entry] && !head_valid[entry] && !empty_vec[entry] && !stream_vec[entry] && !next_vec[entry]
                              && !(hold_valid && hold_entry == ENTRY_BITS'(entry));
     end
