@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/atomic_engine.toml
 CORES ?= 8
 
-.PHONY: all ci bench mutants early model full-load-draws full-load-draws-wide own-checks own-checks-cases clean signoff signoff-scripts
+.PHONY: all ci bench mutants early model full-load-draws full-load-draws-wide full-load-draws-held-out own-checks own-checks-cases clean signoff signoff-scripts
 
 all: ci
 
@@ -26,6 +26,12 @@ full-load-draws:
 # 1,000 further draws, from which no rule of the design was chosen, outside CI (20 minutes on 10 threads)
 full-load-draws-wide:
 	DRAWS=1000 FIRST_SEED=1001 JOBS=5 DRAWS_BUILD=build/full_load_draws_wide bash tests/full_load_draws.sh
+
+# 600 draws of seeds 100,001 to 100,600, kept from every choice of a rule or
+# bound of the design, each of which must complete at least 0.83 operations a
+# cycle (outside CI, about 15 minutes on 10 threads)
+full-load-draws-held-out:
+	DRAWS=600 FIRST_SEED=100001 JOBS=5 RATE_MIN=0.83 DRAWS_BUILD=build/full_load_draws_held_out bash tests/full_load_draws.sh
 
 -include flow/flow.mk
 

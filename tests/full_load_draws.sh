@@ -3,7 +3,8 @@
 #
 # Runs +test=full_load over DRAWS draws (100 unless set) from seed FIRST_SEED
 # (1 unless set) with the table at 24 and at 40 lines, and fails when a draw
-# completes less than the stated full-load rate, when a run prints fewer draws
+# completes less than RATE_MIN (the stated full-load rate, 0.838, unless set),
+# when a run prints fewer draws
 # than asked, or when it fails for any reason other than the rate and
 # first-response budgets. JOBS (1 unless set) splits the draws of each size
 # into that many runs of consecutive seeds side by side; each run starts its
@@ -16,7 +17,7 @@ out=${DRAWS_BUILD:-$root/build/full_load_draws}
 draws=${DRAWS:-100}
 first_seed=${FIRST_SEED:-1}
 jobs=${JOBS:-1}
-rate_min=0.838
+rate_min=${RATE_MIN:-0.838}
 mkdir -p "$out"
 
 for tool in verilator python3; do
