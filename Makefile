@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/atomic_engine.toml
 CORES ?= 8
 
-.PHONY: all ci bench mutants early model full-load-draws full-load-draws-wide own-checks own-checks-cases clean signoff signoff-scripts
+.PHONY: all ci bench mutants early model full-load-draws full-load-draws-wide first-response-draws own-checks own-checks-cases clean signoff signoff-scripts
 
 all: ci
 
@@ -26,6 +26,10 @@ full-load-draws:
 # 1,000 further draws, from which no rule of the design was chosen, outside CI (20 minutes on 10 threads)
 full-load-draws-wide:
 	DRAWS=1000 FIRST_SEED=1001 JOBS=5 DRAWS_BUILD=build/full_load_draws_wide bash tests/full_load_draws.sh
+
+# seven draws of each first-response case with the table at 24 and at 40 lines, outside CI (17 minutes on 3 threads)
+first-response-draws:
+	JOBS=3 bash tests/first_response_draws.sh
 
 -include flow/flow.mk
 

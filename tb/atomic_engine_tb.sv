@@ -472,6 +472,14 @@ module atomic_engine_tb;
         start_engine(7'h2A, 7'h40);
         held.first_response();
       end
+      "first_response_held": begin
+        start_engine(7'h2A, 7'h40);
+        held.first_response_held();
+      end
+      "first_response_bursts": begin
+        start_engine(7'h2A, 7'h40);
+        held.first_response_bursts();
+      end
       "ordering": begin
         ordering.ordering();
         held.stream();

@@ -21,6 +21,23 @@ module held_line_tests
   localparam int RANDOM_REQUESTS = 800;
   localparam int STREAM_GROUP = 900;
 
+  // traffic of the held-line and burst cases
+  localparam int HELD_ROUNDS = 4;
+  localparam int BURST_CASE_REQUESTS = 80000;
+  localparam int BURST_CASE_LINES = 90;
+  localparam int OFFER_PERCENT = 85;
+  localparam int BURST_PERCENT = 10;
+  localparam int BURST_MIN = 8;
+  localparam int BURST_MAX = 80;
+  localparam int WIDE_COMPARE_PERCENT = 30;
+  localparam int SHARED_PERCENT = 60;
+  localparam int DIRTY_PERCENT = 40;
+  localparam int READ_ERROR_PERCENT = 15;
+  localparam int SNOOP_ANSWER_MIN = 2;
+  localparam int SNOOP_ANSWER_MAX = 24;
+  localparam int READ_ANSWER_MIN = 2;
+  localparam int READ_ANSWER_MAX = 12;
+
   // Shapes of these cases come from a generator of their own, so that they do not move with the agents' draws
   longint unsigned stimulus = 64'd1;
 
@@ -270,22 +287,14 @@ module held_line_tests
 
   // New lines, each with one sharer, a third of them dirty, and one 8-byte request. Their snoop answers are held until
   // the table is full and then released within 4 to 60 cycles.
-  task automatic lines_held_together();
+  task automatic hold_round(input int count);
     request_record r;
     request_record round[$];
-    int since;
     int core;
     int snooped;
     int still;
-    int slow;
-    int late_dbid;
-    int late_read;
-    since = requests.size();
-    slow = slow_misses;
-    late_dbid = late_dbid_misses;
-    late_read = late_read_misses;
     atomic_engine_tb.mesh.park_snoop_answers(1'b1);
-    for (int i = 0; i < TOGETHER_LINES; i++) begin
+    for (int i = 0; i < count; i++) begin
       r = narrow_request(traffic::new_line());
       core = draw(0, 63);
       model::plan_snoops(r, 64'h1 << core, (i % 3 == 0) ? core : -1);
@@ -308,8 +317,21 @@ module held_line_tests
         atomic_engine_tb.mesh.release_parked(round[i], cycle + longint'(draw(4, 60)));
       end
     end
-    $display("first-response case: snoop answers of %0d of %0d lines released from cycle %0d", snooped, TOGETHER_LINES, cycle);
+    $display("first-response case: snoop answers of %0d of %0d lines released from cycle %0d", snooped, count, cycle);
     atomic_engine_tb.drain(4000);
+  endtask
+
+  // one round of 39 lines
+  task automatic lines_held_together();
+    int since;
+    int slow;
+    int late_dbid;
+    int late_read;
+    since = requests.size();
+    slow = slow_misses;
+    late_dbid = late_dbid_misses;
+    late_read = late_read_misses;
+    hold_round(TOGETHER_LINES);
     judge_first_responses("lines held together", since, slow, late_dbid, late_read);
   endtask
 
@@ -386,6 +408,124 @@ module held_line_tests
     random_at_high_rate();
     atomic_engine_tb.nominal_settings();
     $display("first-response cases done at cycle %0d", cycle);
+  endtask
+
+  // Case A: rounds of N - 1 new lines held together, each with one sharer and one request
+  task automatic first_response_held();
+    int since;
+    int slow;
+    int late_dbid;
+    int late_read;
+    seed_stimulus(atomic_engine_tb.seed + 200);
+    if (atomic_engine_tb.watchdog_limit < cycle + 30000) begin
+      atomic_engine_tb.watchdog_limit = cycle + 30000;
+    end
+    atomic_engine_tb.nominal_settings();
+    since = requests.size();
+    slow = slow_misses;
+    late_dbid = late_dbid_misses;
+    late_read = late_read_misses;
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      hold_round(PENDING_LINES - 1);
+    end
+    judge_first_responses($sformatf("case A, %0d rounds of %0d lines held together", HELD_ROUNDS, PENDING_LINES - 1), since,
+                          slow, late_dbid, late_read);
+    $display("first-response case A done at cycle %0d", cycle);
+  endtask
+
+  // Case B: random traffic at 0.85 a cycle over 90 lines, with bursts of 8 to 80 requests to one line, wide compares,
+  // sharers, dirty copies and check-bit errors on new lines, and no port stalled
+  task automatic first_response_bursts();
+    request_record r;
+    logic [41:0] pool[$];
+    logic [41:0] line;
+    logic [41:0] burst_line;
+    logic [63:0] sharers;
+    int burst_left;
+    int bursts;
+    int since;
+    int kind;
+    int size;
+    int align;
+    int core;
+    int word;
+    int slow;
+    int late_dbid;
+    int late_read;
+    seed_stimulus(atomic_engine_tb.seed + 300);
+    if (atomic_engine_tb.watchdog_limit < cycle + 4 * BURST_CASE_REQUESTS) begin
+      atomic_engine_tb.watchdog_limit = cycle + 4 * BURST_CASE_REQUESTS;
+    end
+    atomic_engine_tb.nominal_settings();
+    snoop_delay_min = SNOOP_ANSWER_MIN;
+    snoop_delay_max = SNOOP_ANSWER_MAX;
+    read_latency_min = READ_ANSWER_MIN;
+    read_latency_max = READ_ANSWER_MAX;
+    since = requests.size();
+    slow = slow_misses;
+    late_dbid = late_dbid_misses;
+    late_read = late_read_misses;
+    for (int i = 0; i < BURST_CASE_LINES; i++) begin
+      pool.push_back(traffic::new_line());
+    end
+    $display("first-response case B: %0d requests over %0d lines from cycle %0d", BURST_CASE_REQUESTS, BURST_CASE_LINES,
+             cycle);
+
+    // offer while fewer than 8 requests wait at the mesh stop
+    burst_left = 0;
+    bursts = 0;
+    for (int i = 0; i < BURST_CASE_REQUESTS; ) begin
+      if (requests.size() - next_request < 8 && draw(0, 99) < OFFER_PERCENT) begin
+        if (burst_left == 0 && draw(0, 99) < BURST_PERCENT) begin
+          burst_line = pool[draw(0, BURST_CASE_LINES - 1)];
+          burst_left = draw(BURST_MIN, BURST_MAX);
+          bursts++;
+        end
+        if (burst_left > 0) begin
+          line = burst_line;
+          burst_left--;
+        end else begin
+          line = pool[draw(0, BURST_CASE_LINES - 1)];
+        end
+        if (draw(0, 99) < WIDE_COMPARE_PERCENT) begin
+          kind = KIND_COMPARE;
+          size = 5;
+        end else begin
+          kind = draw(KIND_STORE, KIND_COMPARE);
+          size = (kind == KIND_COMPARE) ? draw(1, 5) : draw(0, 3);
+        end
+        align = (kind == KIND_COMPARE) ? (1 << size) / 2 : 1 << size;
+        r = model::new_request(line, kind, draw(0, 7), size, draw(0, 63) & ~(align - 1), COMPARE_RANDOM);
+
+        // plan a new line: sharers, a dirty copy, or a bit error in the data-array read
+        if (model::line_idle(line)) begin
+          sharers = '0;
+          core = -1;
+          if (draw(0, 99) < SHARED_PERCENT) begin
+            repeat (draw(1, 4)) begin
+              core = draw(0, 63);
+              sharers[core] = 1'b1;
+            end
+            core = (draw(0, 99) < DIRTY_PERCENT) ? core : -1;
+          end
+          if (core < 0 && draw(0, 99) < READ_ERROR_PERCENT) begin
+            model::plan_snoops(r, sharers, -1);
+            word = draw(0, 7);
+            r.error_mask[72 * word + draw(0, 71)] = 1'b1;
+          end else if (sharers != 0) begin
+            model::plan_snoops(r, sharers, core);
+          end
+        end
+        offer_at(r, cycle + 1, draw(OPERAND_DELAY_MIN, OPERAND_DELAY_MAX));
+        i++;
+      end
+      atomic_engine_tb.wait_cycles(1);
+    end
+    $display("first-response case B: %0d requests offered by cycle %0d, %0d bursts", BURST_CASE_REQUESTS, cycle, bursts);
+    atomic_engine_tb.drain(8000);
+    atomic_engine_tb.nominal_settings();
+    judge_first_responses("case B, bursts at 0.85 a cycle", since, slow, late_dbid, late_read);
+    $display("first-response case B done at cycle %0d", cycle);
   endtask
 
 endmodule
