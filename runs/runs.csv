@@ -115,3 +115,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-29 REQ credits and first operations from copies together (not merged),44af391 with runs/2026-12-29-credits-and-copies-together.patch,RTL,-,-,-,-,-,-,"seed 1, N = 24: +test=first_response 139 to 16 late (case A 0 of 39, largest 10; case B 16 of 589, largest 33); snoop 232 to 33, credits 21 to 20, ordering 15 to 22, workload 29 to 25; windows 0.838 / 0.500 / 0.468; STOP case of +test=credits fails; 100 full-load draws lowest 0.8392 at N = 24 and 40; of 340 cycles of the late lines of case B, 133 follow a DBIDResp one cycle late"
 2026-12-30 second layout of db4b0b7 (ECO pass 1),44af391 (flow of 6273a6a),ECO pass 1 routed,-5.5,-11,9.4 (slow); 6.3 (fast),0,0 (router),33250,"CTS -119.7, GRT -39.4, droute -72.7 (r_operand[156]); ECO pass 1: 1,211 cells changed, 1,847 nets routed again in two rounds (one DRT-1231), estimate -6.5; four clock-gate enables missed by 0.4 to 3.4 ps; pass 2 stopped on RSZ-0074 (ECO_PASSES back to 1); final and sign-off not finished"
 2026-12-30 sign-off of the second layout of db4b0b7,44af391 (flow of 237cf8b),GDS,-5.5,-11.5,0.6 (SS); 6.3 (FF),0,0 (3 of 3 items),33250,"placement, grid, macros, routing, lvs, drc, corners, parasitics and electrical pass (slew worst 302.1 ps against 320); slack fails on 5 clock-gate enables at SS in func; power and ir cannot run while the workload fails; clocks, sdc, constrained, exceptions and the logic group not run"
+2026-12-30 first response: REQ credits, copies and the RSP order (not merged),0e8d023 with runs/2026-12-30-first-response-credits-copies-and-rsp-order.patch,RTL,-,-,-,-,-,-,"issue 46 cases over seeds 1 to 7: A 13 to 7 late at N = 24 and 106 to 54 at N = 40; B 49,950 to 41,955 of about 89,000 at N = 24 and 46,991 to 43,519 at N = 40; snoop 232 to 11, workload 29 to 31; STOP case of +test=credits passes; windows 0.838 / 0.499 / 0.473 against 0.838 / 0.502 / 0.488; 100 full-load draws lowest 0.8392 at N = 24 and 40; about 2,530 flops added"
