@@ -104,4 +104,20 @@ What failed or went unchecked
 
 Late first responses must not grow in any run, and they grow in three: ``credits`` from 21 to 22, ``ordering`` from 15 to 20 and ``reset_core`` from 12 to 14. The rule fires in those runs, where many lines are held with queues of 10 to 25 operations, and a trace of ``ordering`` shows one switch held for 22 cycles while the spread candidate went round to the passed line. Trial 3 shortens that hold, but ``credits`` and ``ordering`` still grow. The interleaved window of ``+test=workload`` falls from 0.488 to 0.470. The scratch trace printed no passed line and no held switch inside that window, which here starts at cycle 2,045 instead of 2,004, and trial 2, which holds nothing, gave 0.475, so the window moves with small changes to what runs before it. The cause was not found. In ``ordering`` the drained-queue case above eight held lines now has 1 of 384 requests joining a held line instead of 133. That case is not judged, but it no longer shows what it was written for.
 
-Not checked: synthesis and timing. The passed bits add 24 flops and an OR of 24 terms into ``start_ahead``, and ``start_ahead`` reaches ``next_switch``, ``stream_start`` and the walker's start address, which meet the late pick. Also not run: N = 32, the gate-level bench, mutants and coverage, and the held-out draws. ``make full-load-draws-wide`` builds both sizes side by side with four threads each, so its build and run commands were run from a scratch script that keeps to four threads, with the same split into runs. The draws at N = 40 were not run on ``c5d725f``, so that column gives the record "Full-load draws beyond the chosen seeds" for the wide set (the same figures as N = 24 in every draw) and the specification's floor for seeds 1 to 100. The README and ``signoff/pending`` still list the slow state as a miss.
+Not checked: synthesis and timing. The passed bits add 24 flops and an OR of 24 terms into ``start_ahead``, and ``start_ahead`` reaches ``next_switch``, ``stream_start`` and the walker's start address, which meet the late pick. Also not run: N = 32, the gate-level bench, mutants and coverage. ``make full-load-draws-wide`` builds both sizes side by side with four threads each, so its build and run commands were run from a scratch script that keeps to four threads, with the same split into runs. The draws at N = 40 were not run on ``c5d725f``, so that column gives the record "Full-load draws beyond the chosen seeds" for the wide set (the same figures as N = 24 in every draw) and the specification's floor for seeds 1 to 100.
+
+Held-out draws
+--------------
+
+``make full-load-draws-held-out`` (seeds 100,001 to 100,600, kept from every choice of the rule above) ran once on the merge of this change into main (``ce718fb``), with four runs for each size. It still fails, on one draw:
+
+::
+
+    N = 24: 600 draws, lowest 0.8297, 1 under 0.83
+      seed 100516: 0.8297
+    N = 40: 600 draws, lowest 0.8297, 1 under 0.83
+      seed 100516: 0.8297
+    full_load_draws: FAIL
+
+On ``abe248a`` the same set had 10 draws under 0.83 at each size (0.6277 to 0.8272), seed 100516 among them at 0.7435. Whether that draw still enters the slow state late in its window, or only runs slowly, was not traced, since a trace of a held-out draw would make it a draw from which the design's rules are chosen.
+
