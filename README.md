@@ -44,7 +44,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 
 ## Open
 
-- The first-response bound (`signoff/pending`, the `goals:bench_snoop_to_response_cycles` row and the rows of nine runs). `make first-response-draws` runs its two cases over seeds 1 to 7 at N = 24 and N = 40 and fails. Case A has 13 of 644 lines late at N = 24 (largest 16 cycles) and 106 of 1,092 at N = 40 (largest 36), and case B 49,541 of 88,839 (largest 182) and 45,914 of 85,809 (largest 133), about two thirds of them after a late DBIDResp. In case B most late lines follow a late DBIDResp. Requests leave the ingress queue in order, and P3 stalls on a join whose line's queue is at its limit of 48 (bursts run up to 80 requests), on a full descriptor write ring or on a full stream buffer, so every new line behind such a join sends its DBIDResp late (in 1,572, 687 and 579 of 10,000 cycles of a trace at N = 40, [record](runs/2026-12-30-first-response-credits-copies-and-rsp-order.rst)). A new line also costs about 3.5 half-macro cycles of the line buffer (its fill, first read, eviction and write-back read), and the bound allows nothing for other lines' fills, snoop data or evictions. In case A every late line is late from its last input, with dirty snoop data waiting at the line-buffer port behind other lines' first operations and their evictions. With clean sharers only, no line of case A is late. The furthest trial, REQ credits against the room for new lines, first operations from copies of recent fills and a first Comp kept behind a waiting DBIDResp, halves the late lines of case A and cuts case B by a sixth, for about 2,530 flops, and the workload's spread window then has no steady part at seeds 2 and 4. It is kept as a patch with its record, as are the earlier trials that it builds on ([credits past the room](runs/2026-12-29-req-credits-past-the-room.rst), [copies](runs/2026-12-29-first-operation-from-copies.rst), [both](runs/2026-12-29-credits-and-copies-together.rst)). The pipeline's unit bench (`tests/unit/run_execution_pipeline.sh`) does not build, since it still connects a `fill_ready` port that the pipeline no longer has. Coverage, mutants and the SRAM-enable check wait for the bench runs to pass.
+- The first-response bound (`signoff/pending`, the `goals:bench_snoop_to_response_cycles` row and the rows of nine runs). `make first-response-draws` runs its two cases over seeds 1 to 7 at N = 24 and N = 40 and fails. Case A has 13 of 644 lines late at N = 24 (largest 16 cycles) and 106 of 1,092 at N = 40 (largest 36), and case B 49,541 of 88,839 (largest 182) and 45,914 of 85,809 (largest 133), about two thirds of them after a late DBIDResp. In case B most late lines follow a late DBIDResp. Requests leave the ingress queue in order, and P3 stalls on a join whose line's queue is at its limit of 48 (bursts run up to 80 requests), on a full descriptor write ring or on a full stream buffer, so every new line behind such a join sends its DBIDResp late (in 1,572, 687 and 579 of 10,000 cycles of a trace at N = 40, [record](runs/2026-12-30-first-response-credits-copies-and-rsp-order.rst)). A new line also costs about 3.5 half-macro cycles of the line buffer (its fill, first read, eviction and write-back read), and the bound allows nothing for other lines' fills, snoop data or evictions. In case A every late line is late from its last input, with dirty snoop data waiting at the line-buffer port behind other lines' first operations and their evictions. With clean sharers only, no line of case A is late. A trace of case A at N = 40 found the port taken by first operations of lines that completed after the late line and by other lines' snoop-data writes, and two faults: the hold of first operations behind a waiting write judges a snoop-data flit only from the cycle it reaches the port, not from its arrival, and the receiver lets a newly captured snoop-data flit pass one waiting at the head of its buffer, which the specification (Link layer) does not allow. Holding lines that become ready behind older snoop data took case A from 106 to 68 late lines at N = 40 and 13 to 6 at N = 24, but added a late line to `+test=reset_core`, so it is kept as a patch with its [record](runs/2026-12-30-held-lines-behind-old-snoop-data.rst), not merged. The furthest trial, REQ credits against the room for new lines, first operations from copies of recent fills and a first Comp kept behind a waiting DBIDResp, halves the late lines of case A and cuts case B by a sixth, for about 2,530 flops, and the workload's spread window then has no steady part at seeds 2 and 4. It is kept as a patch with its record, as are the earlier trials that it builds on ([credits past the room](runs/2026-12-29-req-credits-past-the-room.rst), [copies](runs/2026-12-29-first-operation-from-copies.rst), [both](runs/2026-12-29-credits-and-copies-together.rst)). The pipeline's unit bench (`tests/unit/run_execution_pipeline.sh`) does not build, since it still connects a `fill_ready` port that the pipeline no longer has. Coverage, mutants and the SRAM-enable check wait for the bench runs to pass.
 - The full-load window of `+test=workload` takes and completes 0.838 operations a cycle against 0.95. Idle RSP cycles fall in or just after P3 waits for the full descriptor write ring, since about every second run is written to the descriptor RAM whole, and RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked ([record](runs/2026-12-28-write-ring-stalls-at-full-load.rst), [record](runs/2026-12-27-late-dbidresp-and-rsp.rst)).
 - The slow full-load state. A passed line now streams ahead of the next line, so a line whose whole run joined while the next-line place was taken, or that lost the stream with eight or more operations left, no longer issues its rest from its head. No draw of `make full-load-draws` (lowest 0.8392) or `make full-load-draws-wide` (lowest 0.8353, median 0.8473, 8 under 0.838) falls into the slow state, at N = 24 and N = 40 alike. `make full-load-draws-held-out` still fails on one of its 600 draws (seed 100516, 0.8297 against 0.83, 0.7435 before), which was not traced, so that its draws stay apart from every choice of a rule. The rule added late first responses in `+test=credits` (21 to 22), `+test=ordering` (15 to 20) and `+test=reset_core` (12 to 14), where a switch can wait up to 22 cycles for the spread candidate to reach the passed line, and the workload's interleaved window fell from 0.488 to 0.470 for a cause not found ([record](runs/2026-12-30-passed-lines-stream-ahead.rst)). Its 24 flops and the OR that reaches the stream start next to the late pick have not been through synthesis or timing.
 - The slow-run stream case misses by one cycle on its AtomicLoad run (61 of 60) with seed 1, and with seeds 3 and 4 as well (AtomicLoad 58 of 55 and 62 of 60, AtomicCompare 63 of 55). The stream is given up only after seven cycles of waiting, as full load needs, and the trials that passed this case brought the slow full-load state back ([record](runs/2026-12-28-slow-run-stream-case.rst)).
