@@ -48,7 +48,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 - The full-load window of `+test=workload` takes and completes 0.838 operations a cycle against 0.95. Idle RSP cycles fall in or just after P3 waits for the full descriptor write ring, since about every second run is written to the descriptor RAM whole, and RSP carries a DBIDResp for every request and a late Comp for every AtomicStore of a line not yet checked ([record](runs/2026-12-28-write-ring-stalls-at-full-load.rst), [record](runs/2026-12-27-late-dbidresp-and-rsp.rst)).
 - The slow full-load state. A passed line now streams ahead of the next line, so a line whose whole run joined while the next-line place was taken, or that lost the stream with eight or more operations left, no longer issues its rest from its head. No draw of `make full-load-draws` (lowest 0.8392) or `make full-load-draws-wide` (lowest 0.8353, median 0.8473, 8 under 0.838) falls into the slow state, at N = 24 and N = 40 alike. `make full-load-draws-held-out` still fails on one of its 600 draws (seed 100516, 0.8297 against 0.83, 0.7435 before), which was not traced, so that its draws stay apart from every choice of a rule. The rule added late first responses in `+test=credits` (21 to 22), `+test=ordering` (15 to 20) and `+test=reset_core` (12 to 14), where a switch can wait up to 22 cycles for the spread candidate to reach the passed line, and the workload's interleaved window fell from 0.488 to 0.470 for a cause not found ([record](runs/2026-12-30-passed-lines-stream-ahead.rst)). Its 24 flops and the OR that reaches the stream start next to the late pick have not been through synthesis or timing.
 - The slow-run stream case misses by one cycle on its AtomicLoad run (61 of 60) with seed 1, and with seeds 3 and 4 as well (AtomicLoad 58 of 55 and 62 of 60, AtomicCompare 63 of 55). The stream is given up only after seven cycles of waiting, as full load needs, and the trials that passed this case brought the slow full-load state back ([record](runs/2026-12-28-slow-run-stream-case.rst)).
-- Cells. The operand path v2 took synthesis from 102,977 to about 139,000 cells, over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal.
+- Cells. The operand path v2 took synthesis from 102,977 to about 139,000 cells (139,458 on `ce718fb`, 777 more than `db4b0b7`, by `make synth-report`), over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal.
 - Physical closure. The clock-gate enables are the worst endpoints of every layout of `db4b0b7`, since their clocks arrive about 200 ps ahead of the flops that launch the enables, and the ECO's repair estimated -6.5 ps on them after its ten setup passes. The flow of `c5d725f` gives the repair forty passes. A second ECO pass stopped on RSZ-0074, a global route to 49 of 50 pins of a net that the first pass had buffered, so the ECO runs one pass (`ECO_PASSES`). `make signoff`, the views, gate simulation, the project's own checks and the logic group have not run on a layout of `db4b0b7`.
 - Power, IR drop and the power ratios cannot run on the final layout, since sign-off and `scripts/check_power_ratios.py` take their activity from `+test=workload`, which misses its full-load window and first-response bound.
 - Design review row 51 (high, open): a burst of fills holds a line's dirty snoop data for the whole burst, 20 to 23 cycles in a directed case.
