@@ -6,7 +6,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 The design is **not signed off**. Its RTL is that of `db4b0b7` with one scheduler change, passed lines streaming ahead of the next line (`9292e3f`, [record](runs/2026-12-30-passed-lines-stream-ahead.rst)). It passes 3 of the testbench's 12 runs (`ecc`, `idle`, `quarter`) and meets the run and spread budgets. It misses the 10-cycle first-response bound in nine runs and in both cases of `make first-response-draws`, the 0.95 full-load target, and the slow-run stream case by one cycle (61 against 60), so signoff's coverage and mutant checks cannot run. No full-load draw of seeds 1 to 100 or 1,001 to 2,000 falls into the slow state, but one of the 600 held-out draws of `make full-load-draws-held-out` completes 0.8297 operations a cycle against 0.83.
 
-The last layout that met setup and hold at sign-off is that of `089274f`, whose RTL is the one before `db4b0b7`. After the ECO of `3f7dbd7` it meets setup by 11.6 ps at SS in `func` and hold by 2.9 ps, and passes placement, macros, grid, routing, LVS, DRC, corners, parasitics, clocks, sdc, constrained and exceptions, with four scan inputs 0.8 to 3.4 ps over the 320 ps slew limit ([record](runs/2026-12-28-eco-timed-from-global-route.rst)). The RTL of `db4b0b7` (that of `abe248a`) has been laid out twice. Sign-off of the second layout passes placement, grid, macros, routing, LVS, DRC, corners, parasitics and electrical and misses setup by 5.5 ps at SS in `func` on five clock-gate enables ([record](runs/2026-12-30-layout-of-db4b0b7-with-two-eco-passes.rst)). A third layout of it with the flow of `c5d725f` (forty setup passes in the ECO's repair) reached global route with no overflow and -41.7 ps of setup by the flow's timing (-117.6 ps after the clock tree), and its detailed route, ECO and sign-off had not ended at this commit. The RTL of this commit, with the passed-line rule, has not been laid out.
+The last layout that met setup and hold at sign-off is that of `089274f`, whose RTL is the one before `db4b0b7`. After the ECO of `3f7dbd7` it meets setup by 11.6 ps at SS in `func` and hold by 2.9 ps, and passes placement, macros, grid, routing, LVS, DRC, corners, parasitics, clocks, sdc, constrained and exceptions, with four scan inputs 0.8 to 3.4 ps over the 320 ps slew limit ([record](runs/2026-12-28-eco-timed-from-global-route.rst)). The RTL of `db4b0b7` (that of `abe248a`) has been laid out twice. Sign-off of the second layout passes placement, grid, macros, routing, LVS, DRC, corners, parasitics and electrical and misses setup by 5.5 ps at SS in `func` on five clock-gate enables ([record](runs/2026-12-30-layout-of-db4b0b7-with-two-eco-passes.rst)). A third layout of it with forty setup passes in the ECO's repair (flow of `c5d725f`) routed clean at -128.0 ps, and the repair stopped after 27 passes at an estimate of -6.8 ps on the same clock-gate enables, so more passes do not close them ([record](runs/2026-12-30-third-layout-of-db4b0b7.rst)); its ECO route, final stage and sign-off had not ended at this commit. The RTL of this commit, with the passed-line rule, has not been laid out.
 
 ## RTL freeze
 
@@ -49,7 +49,7 @@ Each figure names its run and commit. The block is flat, so its timing is the fl
 - The slow full-load state. A passed line now streams ahead of the next line, so a line whose whole run joined while the next-line place was taken, or that lost the stream with eight or more operations left, no longer issues its rest from its head. No draw of `make full-load-draws` (lowest 0.8392) or `make full-load-draws-wide` (lowest 0.8353, median 0.8473, 8 under 0.838) falls into the slow state, at N = 24 and N = 40 alike. `make full-load-draws-held-out` still fails on one of its 600 draws (seed 100516, 0.8297 against 0.83, 0.7435 before), which was not traced, so that its draws stay apart from every choice of a rule. The rule added late first responses in `+test=credits` (21 to 22), `+test=ordering` (15 to 20) and `+test=reset_core` (12 to 14), where a switch can wait up to 22 cycles for the spread candidate to reach the passed line, and the workload's interleaved window fell from 0.488 to 0.470 for a cause not found ([record](runs/2026-12-30-passed-lines-stream-ahead.rst)). Its 24 flops and the OR that reaches the stream start next to the late pick have not been through synthesis or timing.
 - The slow-run stream case misses by one cycle on its AtomicLoad run (61 of 60) with seed 1, and with seeds 3 and 4 as well (AtomicLoad 58 of 55 and 62 of 60, AtomicCompare 63 of 55). The stream is given up only after seven cycles of waiting, as full load needs, and the trials that passed this case brought the slow full-load state back ([record](runs/2026-12-28-slow-run-stream-case.rst)).
 - Cells. The operand path v2 took synthesis from 102,977 to about 139,000 cells (139,458 on `ce718fb`, 777 more than `db4b0b7`, by `make synth-report`), over the ceiling of 100,000 once scan, the tree and repairs are in, and the die grew with it past the die-area goal.
-- Physical closure. The clock-gate enables are the worst endpoints of every layout of `db4b0b7`, since their clocks arrive about 200 ps ahead of the flops that launch the enables, and the ECO's repair estimated -6.5 ps on them after its ten setup passes. The flow of `c5d725f` gives the repair forty passes. A second ECO pass stopped on RSZ-0074, a global route to 49 of 50 pins of a net that the first pass had buffered, so the ECO runs one pass (`ECO_PASSES`). `make signoff`, the views, gate simulation, the project's own checks and the logic group have not run on a layout of `db4b0b7`.
+- Physical closure. The clock-gate enables are the worst endpoints of every layout of `db4b0b7`, since their clocks arrive about 200 ps ahead of the flops that launch the enables, and the ECO's repair estimated -6.5 ps on them after its ten setup passes. With forty passes (`c5d725f`) the repair stopped after 27 at -6.8 ps on the same enables, so they need their clock later or their enable earlier, in the tree or the RTL. A second ECO pass stopped on RSZ-0074, a global route to 49 of 50 pins of a net that the first pass had buffered, so the ECO runs one pass (`ECO_PASSES`). `make signoff`, the views, gate simulation, the project's own checks and the logic group have not run on a layout of `db4b0b7`.
 - Power, IR drop and the power ratios cannot run on the final layout, since sign-off and `scripts/check_power_ratios.py` take their activity from `+test=workload`, which misses its full-load window and first-response bound.
 - Design review row 51 (high, open): a burst of fills holds a line's dirty snoop data for the whole burst, 20 to 23 cycles in a directed case.
 - Weaknesses seen and not yet covered. With the table and the bench's `PENDING_LINES` both at 40, `+test=workload` and `+test=ecc` report the lines of the 32-byte AtomicCompare spread group not held after 2,000 cycles, and the workload's spread window has no steady part (scratch copies, seed 1, [record](runs/2026-12-29-first-response-causes-and-req-credits.rst)), so only the full-load draws and the first-response figures are given at N = 40. The stream rule of `db4b0b7` allows a next line to take the stream only from a line with fewer than eight operations left, a bound chosen from a trace of seeds 1 to 100; beyond them, at N = 24 only, seeds 101 to 200 left one draw at 0.8370, under 0.838 though not in the slow state, against six under 0.838 (four of them 0.70 to 0.76) before the rule (helper trial, [record](runs/2026-12-28-issue35-trace.rst)). A trial that makes a join to a long queue wait in P3 for a pool pair cleared those draws as well, but lowered the interleaved window from 0.488 to 0.474 and added late first responses in `+test=credits` ([record](runs/2026-12-28-issue35-pool.rst), not merged). `da_rdata_ready` stays high during a BIST, so read data that the data array sends without a request would be taken. The identifier copy has two corners: with CTRL.LINK_UP left at 0 while the mesh stop raises the receive link, both links can later be in STOP with responses owed and a copy taken then would reach them, and a CTRL write made after a core reset while a hand-off waits is taken only at the next STOP. `+test=reset_both` catches the identifier bug with seed 1 only; seeds 2 to 6 send no flit inside its short window. Nothing in the RTL checks that a line held back behind a waiting write is released within a set number of cycles. The stream case's allowance of about five cycles for each interrupting operation is not derived in the specification. The line-buffer arbitration by half is not covered by the Murphi pipeline model. The RTL's assertions wait for the first core reset, and six runs have not been started from a random state. Nine of the twelve runs fail on the first-response bound, the full-load window or the slow-run stream case, so a fault whose effect shows only in them passes CI, as three did until `9df8587` ([record](runs/2026-12-29-one-line-faults-in-the-ecc-run.rst)); no passing run writes the back snoop-data register, and dirty data between spread operations, which made 3 to 14 first responses late when tried in `+test=ecc`, runs only in `+test=snoop`. The bench's agents share one random generator, so RTL and netlist builds get different stimulus. The bench decides which other first operations issued first from when their responses left, with a fixed four cycles from issue to response, so a line whose first operation issued earlier but was answered later gets no allowance, and it keeps the last 64 first responses for that count. Case B of `make first-response-draws` starts a burst at one request in ten that is not already in a burst, so about 2% of requests start one and about 89% lie in one, and its bit errors are single-bit only. Since the passed-line rule, the drained-queue case of `+test=ordering` above eight held lines has 1 of 384 requests joining a held line instead of 133, so it no longer shows what it was written for; the case is not judged.
