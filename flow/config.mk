@@ -168,9 +168,9 @@ export ECO_SLEW_MARGIN = 10
 # Each setup move on the routed database takes about 15 s, most of it in
 # retiming the whole design, so only the worst endpoint is repaired in each
 # pass. Without -skip_last_gasp the repair went on past its passes (151 moves
-# in 40 minutes on the global-route database of 3a2f1e6). Ten passes left five
-# clock-gate enables at -6.5 ps by the repair's estimate on the second layout
-# of db4b0b7, so the repair now has forty, about ten minutes at most.
+# in 40 minutes on the global-route database of 3a2f1e6). The repair stops
+# sooner when its worst endpoint no longer improves: 27 passes on the third
+# layout of db4b0b7, which left its clock-gate enables at -6.8 ps.
 export ECO_SETUP_TNS_PERCENT = 0
 export ECO_SETUP_PASSES = 40
 
