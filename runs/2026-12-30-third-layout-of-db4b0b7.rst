@@ -70,4 +70,11 @@ So the number of passes was not what limited the repair: it ends on the same clo
 Not run
 -------
 
-The ECO's first route round stopped on ``DRT-1231`` (``u_operation_queue.pair_high[71][3]`` SE without an access point), as in the second layout, and its second round was still routing when this record was committed, so the ECO's routed figures, the final stage and sign-off of this layout are not given here. Since the repair's estimate already misses setup on the clock-gate enables, this layout is not expected to meet setup at sign-off.
+The ECO's first route round stopped on ``DRT-1231`` (``u_operation_queue.pair_high[71][3]`` SE without an access point), as in the second layout. Its second round was killed by the kernel for lack of memory at 80% of its first iteration (openroad at 31.5 GB resident, 26,069 violations at that point) while a CI trial ran beside it on the 47 GB machine:
+
+::
+
+    Out of memory: Killed process 32269 (openroad.bin) total-vm:32676720kB, anon-rss:31459092kB
+    ECO: round 2 failed
+
+So the ECO's routed figures, the final stage and sign-off of this layout do not exist. Since the repair's estimate already misses setup on the clock-gate enables, this layout would not have met setup at sign-off. A route round of the ECO needs about 31 GB, so nothing of more than a few GB may run beside it.

@@ -117,4 +117,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area 
 2026-12-30 sign-off of the second layout of db4b0b7,44af391 (flow of 237cf8b),GDS,-5.5,-11.5,0.6 (SS); 6.3 (FF),0,0 (3 of 3 items),33250,"placement, grid, macros, routing, lvs, drc, corners, parasitics and electrical pass (slew worst 302.1 ps against 320); slack fails on 5 clock-gate enables at SS in func; power and ir cannot run while the workload fails; clocks, sdc, constrained, exceptions and the logic group not run"
 2026-12-30 first response: REQ credits, copies and the RSP order (not merged),0e8d023 with runs/2026-12-30-first-response-credits-copies-and-rsp-order.patch,RTL,-,-,-,-,-,-,"issue 46 cases over seeds 1 to 7: A 13 to 7 late at N = 24 and 106 to 54 at N = 40; B 49,950 to 41,955 of about 89,000 at N = 24 and 46,991 to 43,519 at N = 40; snoop 232 to 11, workload 29 to 31; STOP case of +test=credits passes; windows 0.838 / 0.499 / 0.473 against 0.838 / 0.502 / 0.488; 100 full-load draws lowest 0.8392 at N = 24 and 40; about 2,530 flops added"
 2026-12-30 held lines behind old snoop data (not merged),154e8f3 with runs/2026-12-30-held-lines-behind-old-snoop-data.patch,RTL,-,-,-,-,-,-,"issue 46 case A over seeds 1 to 7: 106 to 68 late at N = 40 (largest 36 to 26) and 13 to 6 at N = 24 (largest 16 to 15); bench at seed 1: snoop 232 to 213, reset_core 12 to 13, other runs unchanged; windows 0.838 / 0.502 / 0.488 unchanged; 100 full-load draws lowest 0.8392 at N = 24 and 40; 134 flops added at N = 40 (85 at N = 24); not to be merged while reset_core has the extra late line"
-2026-12-30 third layout of db4b0b7 (forty ECO setup passes),c5d725f,ECO repair (route not finished),-6.8 (estimate),-8 (estimate),11.3 (slow); 8.0 (fast) (estimate),0,0 (router before the ECO),33278,"CTS -117.6, GRT -41.7 no overflow, droute -128.0 (r_operand[69]); repair stopped after 27 of 40 passes, worst _221335_/ENA (clock-gate enable); ECO route round 1 stopped on DRT-1231; final and sign-off not run"
+2026-12-30 third layout of db4b0b7 (forty ECO setup passes),c5d725f,ECO repair (route killed for lack of memory),-6.8 (estimate),-8 (estimate),11.3 (slow); 8.0 (fast) (estimate),0,0 (router before the ECO),33278,"CTS -117.6, GRT -41.7 no overflow, droute -128.0 (r_operand[69]); repair stopped after 27 of 40 passes, worst _221335_/ENA (clock-gate enable); ECO route round 1 stopped on DRT-1231, round 2 killed by the kernel at 31.5 GB beside a CI trial; final and sign-off not run"

@@ -6,7 +6,7 @@ The far atomic engine executes CHI atomics (AtomicStore, AtomicLoad, AtomicSwap,
 
 The design is **not signed off**. Its RTL is that of `db4b0b7` with one scheduler change, passed lines streaming ahead of the next line (`9292e3f`, [record](runs/2026-12-30-passed-lines-stream-ahead.rst)). It passes 3 of the testbench's 12 runs (`ecc`, `idle`, `quarter`) and meets the run and spread budgets. It misses the 10-cycle first-response bound in nine runs and in both cases of `make first-response-draws`, the 0.95 full-load target, and the slow-run stream case by one cycle (61 against 60), so signoff's coverage and mutant checks cannot run. No full-load draw of seeds 1 to 100 or 1,001 to 2,000 falls into the slow state, but one of the 600 held-out draws of `make full-load-draws-held-out` completes 0.8297 operations a cycle against 0.83.
 
-The last layout that met setup and hold at sign-off is that of `089274f`, whose RTL is the one before `db4b0b7`. After the ECO of `3f7dbd7` it meets setup by 11.6 ps at SS in `func` and hold by 2.9 ps, and passes placement, macros, grid, routing, LVS, DRC, corners, parasitics, clocks, sdc, constrained and exceptions, with four scan inputs 0.8 to 3.4 ps over the 320 ps slew limit ([record](runs/2026-12-28-eco-timed-from-global-route.rst)). The RTL of `db4b0b7` (that of `abe248a`) has been laid out twice. Sign-off of the second layout passes placement, grid, macros, routing, LVS, DRC, corners, parasitics and electrical and misses setup by 5.5 ps at SS in `func` on five clock-gate enables ([record](runs/2026-12-30-layout-of-db4b0b7-with-two-eco-passes.rst)). A third layout of it with forty setup passes in the ECO's repair (flow of `c5d725f`) routed clean at -128.0 ps, and the repair stopped after 27 passes at an estimate of -6.8 ps on the same clock-gate enables, so more passes do not close them ([record](runs/2026-12-30-third-layout-of-db4b0b7.rst)); its ECO route, final stage and sign-off had not ended at this commit. The RTL of this commit, with the passed-line rule, has not been laid out.
+The last layout that met setup and hold at sign-off is that of `089274f`, whose RTL is the one before `db4b0b7`. After the ECO of `3f7dbd7` it meets setup by 11.6 ps at SS in `func` and hold by 2.9 ps, and passes placement, macros, grid, routing, LVS, DRC, corners, parasitics, clocks, sdc, constrained and exceptions, with four scan inputs 0.8 to 3.4 ps over the 320 ps slew limit ([record](runs/2026-12-28-eco-timed-from-global-route.rst)). The RTL of `db4b0b7` (that of `abe248a`) has been laid out twice. Sign-off of the second layout passes placement, grid, macros, routing, LVS, DRC, corners, parasitics and electrical and misses setup by 5.5 ps at SS in `func` on five clock-gate enables ([record](runs/2026-12-30-layout-of-db4b0b7-with-two-eco-passes.rst)). A third layout of it with forty setup passes in the ECO's repair (flow of `c5d725f`) routed clean at -128.0 ps, and the repair stopped after 27 passes at an estimate of -6.8 ps on the same clock-gate enables, so more passes do not close them ([record](runs/2026-12-30-third-layout-of-db4b0b7.rst)); its ECO route was killed for lack of memory beside a CI trial, so it has no final stage or sign-off. The RTL of this commit, with the passed-line rule, has not been laid out.
 
 ## RTL freeze
 
