@@ -75,4 +75,4 @@ Tools the project needs: the `signoff` command (the project's sign-off; only its
 | `make full-load-draws-held-out` | 600 draws of seeds 100,001 to 100,600 at N = 24 and N = 40, kept from every choice of a rule or bound of the design, failing on any draw under 0.83 operations a cycle (outside CI, about 11 minutes on 10 threads) |
 | `make first-response-draws` | the two first-response cases over seeds 1 to 7 with the table at 24 and at 40 lines: N - 1 lines held together (`+test=first_response_held`) and bursts at 0.85 requests a cycle (`+test=first_response_bursts`), failing on any line answered later than the bound (outside CI, about 17 minutes on 3 threads) |
 
-Each flow stage reruns when the content of its inputs changes, so `build/` can be kept between sessions. The thread count (`NUM_CORES`, 8) is one of those inputs, since runs repeat exactly only at a fixed count. CI aims at 20 minutes. A clean clone of `26113b2` passed `.ci/run` with an empty `HOME` in 1,258 s with no other run on the machine, and one of `3015d39` passed in 4,369 s beside the detailed route of a layout (12 threads) and an RTL trial of four threads. `make full-load-draws` passes on `9292e3f` (lowest 0.8392 at N = 24 and at N = 40). Synthesis of this RTL takes about 10 minutes and placement about 20.
+Each flow stage reruns when the content of its inputs changes, so `build/` can be kept between sessions. The thread count (`NUM_CORES`, 8) is one of those inputs, since runs repeat exactly only at a fixed count. CI aims at 20 minutes. A clean clone of `26113b2` passed `.ci/run` with an empty `HOME` in 1,258 s with no other run on the machine, one of `3015d39` passed in 4,369 s beside the detailed route of a layout (12 threads) and an RTL trial of four threads, and one of `a6e83fc` in 3,106 s, beside an ECO route for its first 10 minutes, which is over the 20-minute aim. `make full-load-draws` passes on `9292e3f` (lowest 0.8392 at N = 24 and at N = 40). Synthesis of this RTL takes about 10 minutes and placement about 20.
